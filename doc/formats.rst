@@ -1,0 +1,374 @@
+Formats and unit boundaries
+===========================
+
+This part of the specification fixes every format that crosses a unit boundary: the
+descriptor, the verdict, the table entries, the key record, the hashes, the token
+arithmetic, the denial record, the SDRAM request, the host operations and the register
+map. The SystemVerilog package ``rtl/cac_pkg.sv`` holds the same layouts as packed
+structs, and the bit-exact model in ``model/`` mirrors them. Where this page and the
+package disagree, the package is wrong.
+
+All multi-bit fields are listed from the most significant end, as in the packed structs.
+
+Ports and directions
+--------------------
+
+Port 0 and port 1 form link A, port 2 and port 3 link B. Even ports face the network,
+odd ports face the host. A frame received on port ``p`` leaves on port ``p ^ 1``, so the
+four directions are named by their receive port. A port is host-side when ``p[0]`` is 1.
+
+Descriptor
+----------
+
+Every frame that is written into a packet buffer gets a sequence number (7 bits, per
+direction, counting every such frame, runts and aborted frames included) and exactly one
+descriptor. A close message uses the same layout with ``close`` set and carries no
+sequence number of meaning. It never gets a verdict.
+
+============== ===== ==========================================================
+Field          Bits  Meaning
+============== ===== ==========================================================
+close          1     1 for a close message sent after a good FCS
+port           2     receive port
+seq            7     frame sequence number within the direction
+cls            2     0 untracked, 1 TCP, 2 UDP
+cause          3     why the frame is untracked (table below), 0 when tracked
+final_fcs      1     sent at the frame end with a good FCS (frames of up to 128 bytes)
+sel_vni        1     tenant selector kind, 0 VLAN ID, 1 VXLAN VNI
+sel_id         24    VLAN ID (zero-extended) or VNI
+tuple.tcp      1     protocol, 1 TCP, 0 UDP
+tuple.peer_addr  32  network-side IPv4 address
+tuple.local_addr 32  host-side IPv4 address
+tuple.peer_port  16  network-side port
+tuple.local_port 16  host-side port
+syn ack fin rst 4    TCP flags as received
+no_flags       1     TCP first fragment whose IP payload ends before the flags byte
+============== ===== ==========================================================
+
+The descriptor is 141 bits. A network-side port puts the source address and port of the
+frame into ``peer``, a host-side port the destination address and port, so both
+directions of one connection carry the same tuple. The tenant selector is the VNI of a
+VXLAN frame, else the outer VLAN ID, else VLAN ID 0. For a VXLAN frame the tuple and
+flags come from the inner header.
+
+===== ===================== ===============================================
+Cause Name                  Verdict
+===== ===================== ===============================================
+1     not trackable         untracked policy (IPv6, ARP, other protocols)
+2     later fragment        untracked policy
+3     unmapped tenant       untracked policy (set by the core, never the parser)
+4     bad frame             drop (short frame with bad FCS or receive error)
+5     runt                  drop
+6     aborted               drop (frame closed by a receive-domain reset)
+7     tiny fragment         drop (TCP first fragment without both ports, or
+                            TCP fragment at offset 1)
+===== ===================== ===============================================
+
+TCP openers
+-----------
+
+A TCP segment is an opener when SYN is set and ACK and RST are clear, whatever FIN is.
+A TCP first fragment that ends before the flags byte (``no_flags``) is also an opener.
+An opener that verifies against an existing entry is a duplicate opener and is treated
+as an established packet, never as a close. A UDP datagram is an opener when it has no
+verified entry.
+
+Verdict
+-------
+
+``{port[1:0], seq[6:0], forward}``, 10 bits. The transmitter of direction ``port`` keeps
+the verdict in its verdict store at index ``seq`` and releases frames strictly in
+sequence.
+
+Hashes
+------
+
+All hashes are Toeplitz hashes over GF(2) with seeds that the host writes while the
+tables are empty. For an input ``K`` of ``n`` bits and a seed ``S``, output bit ``j`` is
+the parity of ``K[i] & S[i + j]`` over ``i = 0 .. n-1``.
+
+Connection key (107 bits)
+  ``{tenant[9:0], tcp, peer_addr, local_addr, peer_port, local_port}``, hashed with the
+  142-bit connection seed into 36 bits ``h``. Bucket A is ``h[11:0]``, bucket B is
+  ``h[23:12]`` and the signature is ``h[35:24]``.
+
+Tenant map key (25 bits)
+  ``{vni, id[23:0]}``, hashed with the 42-bit map seed into 18 bits. Set 0 is ``h[8:0]``,
+  set 1 is ``h[17:9]``.
+
+Source key (42 bits)
+  ``X = {tenant[9:0], peer_addr}``. Three Feistel rounds with 21-bit halves make a keyed
+  bijection. With ``L = X[41:21]``, ``R = X[20:0]`` and ``F_r`` the Toeplitz hash of a
+  21-bit input with the 41-bit round seed ``r`` into 21 bits::
+
+      L1 = L  ^ F_1(R)
+      R2 = R  ^ F_2(L1)
+      L3 = L1 ^ F_3(R2)
+      H  = {L3, R2}
+
+  Set A is ``H[9:0]`` and the quotient is ``Q = H[41:10]``. Set B is
+  ``H[9:0] ^ G(Q)``, where ``G`` is the Toeplitz hash of ``Q`` with the fourth 41-bit seed
+  into 10 bits. Because ``H`` is a bijection of ``X`` and set A follows from set B and
+  ``Q``, an entry's half, set and quotient identify its source exactly.
+
+Seeds are written low word first. The connection seed takes five 32-bit words (bits 142
+to 159 ignored), the map seed two words (bits 42 to 63 ignored) and the source seed
+six words, round seeds 1 to 3 and the set-B seed at bit offsets 0, 41, 82 and 123 (bits
+164 to 191 ignored).
+
+Signature table
+---------------
+
+Two halves (A and B) of 4,096 buckets with eight ways. A slot is ``{half, bucket[11:0],
+way[2:0]}``, 16 bits, and its number is also the key record address. An entry is
+``{state[1:0], age[3:0], signature[11:0]}`` with state 0 free, 1 UDP, 2 TCP opening,
+3 TCP established.
+
+A key matches a slot when the entry is not free and its signature equals the key's.
+Candidate slots are ordered half A way 0 to 7, then half B way 0 to 7. An insert goes to
+the bucket with more free ways (half A on a tie), into its lowest free way.
+
+Key record
+----------
+
+16 bytes, written at the slot number times 16 in SDRAM.
+
+============ ===== =========================================
+Field        Bits  Meaning
+============ ===== =========================================
+reserved     8     written as zero
+service      12    spare for the service index, written as zero
+valid        1     1 for a live record
+tcp          1     protocol
+tenant       10    tenant index
+local_port   16
+peer_port    16
+local_addr   32
+peer_addr    32
+============ ===== =========================================
+
+A verify succeeds when the record is valid and its tenant, protocol and tuple equal the
+operation's key. A record is never cleared on free. Its slot state says whether it is
+live.
+
+Source table
+------------
+
+Two halves of 1,024 sets with eight ways, 16K entries, each
+``{valid, quotient[31:0], sessions[12:0], tokens[11:0], stamp[13:0]}`` (72 bits).
+A source matches an entry when it is valid and the quotient equals the source's quotient
+in that half. A new source goes to the set with more free ways (set A on a tie), into its
+lowest free way, with full tokens. An entry is freed only when its session count is zero
+and its refilled tokens equal its burst.
+
+Tenant map
+----------
+
+Two tables of 512 sets with two ways, entries ``{valid, vni, id[23:0], tenant[9:0]}``
+(36 bits). A lookup reads set 0 of table 0 and set 1 of table 1 and takes the valid
+entry whose ``{vni, id}`` matches. The host computes the hashes, places every entry and
+moves an entry by writing its new place before clearing the old one. Two valid entries
+for one selector must name the same tenant.
+
+Tenant configuration and state
+------------------------------
+
+Configuration, written by the host only::
+
+    {enabled, host_exempt, rate[17:0], burst[19:0], session_limit[15:0],
+     source_rate[17:0], source_burst[11:0], source_session_limit[12:0]}
+
+State, written by the core::
+
+    {tokens[19:0], stamp[13:0], sessions[15:0]}
+
+Token arithmetic
+----------------
+
+A tick is 2^14 core cycles (218.45 us at 75 MHz). ``now`` is the 14-bit tick count, and a
+stamp holds ``now`` at its last update. Tokens are in 1/16 token, rates in 2^-12 token per
+tick (so a tenant rate of 2^17 is 32 tokens a tick, about 146,000 a second). For a bucket
+with ``tokens``, ``stamp``, ``rate`` and ``burst``::
+
+    elapsed = (now - stamp) mod 2^14
+    refill  = (rate * elapsed) >> 8
+    level   = min(burst, tokens + refill)
+
+An opener passes a bucket when ``level >= 16`` and then stores ``level - 16`` with
+``stamp = now``. A denial writes no bucket. A host-side opener of a tenant with
+``host_exempt`` set skips both token checks and leaves both buckets unchanged, but still
+counts against the session limits. The scanner visits every tenant and every source entry
+well within 2^14 ticks (3.58 s) and stores ``level`` with ``stamp = now``, so ``elapsed``
+never wraps.
+
+Admission checks, in order, and the reason of the first that fails:
+
+1. tenant disabled (``enabled`` clear)
+2. global limit: live entries at the global limit register
+3. table full: no free way in either candidate bucket
+4. tenant sessions at ``session_limit``
+5. tenant rate
+6. source table full: no entry and no free way in either candidate set
+7. source sessions at ``source_session_limit``
+8. source rate
+
+An admitted opener inserts its entry (state UDP or TCP opening, age 0), adds one to the
+tenant's and the source's session counts and to the live count, takes the tokens, adds
+one to the tenant's admitted counter and writes its key record. A denied opener adds one
+to the denied counter and logs a denial record. It changes nothing else.
+
+Denial record
+-------------
+
+128 bits: ``{time[14:0], port[1:0], reason[3:0], tenant[9:0], tcp, peer_addr,
+local_addr, peer_port, local_port}``. The time is the low 15 bits of the tick count. The
+reasons are numbered as in the list above (1 to 8).
+
+SDRAM requests
+--------------
+
+Core to controller: ``{write, slot[15:0], tag[4:0], data[127:0]}``. Controller to core:
+``{tag[4:0], data[127:0]}`` for each read, in any order. The controller completes two
+requests to one slot in the order it accepted them.
+
+Core pipeline
+-------------
+
+The core issues at most one operation a cycle through eight stages:
+
+====== ===== =========================================================
+Stage  Cycle Work
+====== ===== =========================================================
+ARB    0     choose the operation
+MAP    1     read both tenant map tables
+KEY    2     resolve the tenant, compute the hashes
+READ   3     present addresses of buckets, source sets, tenant memories
+SELECT 4     block RAM outputs, depth mux
+MATCH  5     forward from WRITE and two write-behind registers, compare
+               signatures and quotients, count free ways, form refill products
+DECIDE 6     forward from WRITE, add, clamp, check, choose verdict and slot
+WRITE  7     write back, push verdict, SDRAM request and denial record
+====== ===== =========================================================
+
+A read in cycle ``c`` sees every write made before cycle ``c``. An operation issued at
+cycle ``i`` reads at ``i + 3`` and writes at ``i + 7``, so the four operations issued just
+before it are not in the memory it reads. When it is in MATCH, the operation one ahead is
+in DECIDE, two ahead in WRITE, three and four ahead in the write-behind registers; DECIDE
+takes the last of these (one ahead) from WRITE. The result is the same as running the
+operations one at a time in issue order, and the model checks exactly that.
+
+ARB priority: second passes and commits, then host operations, then the four descriptor
+FIFOs round robin, then the scanner. The scanner wins over descriptors once every
+``SCAN_GAP`` cycles. After a host write ARB issues nothing for seven cycles. ARB issues no
+first pass when the pending table, the verdict FIFO, the SDRAM request FIFO or the log
+ring lacks room for every operation already in the pipeline.
+
+Passes
+------
+
+A pending entry (32 of them) holds the descriptor or host key, the kind (lookup, delete,
+expiry, flush), the slot being read, a stale bit, a failed-slot mask over the 16
+candidate slots and whether a verdict has been sent.
+
+1. A pass computes the key's matching slots and drops those in the failed-slot mask.
+2. If one remains, the pass reads the lowest with one SDRAM read and keeps its pending
+   entry. A TCP segment that is not an opener has its verdict (forward) sent by its first
+   pass.
+3. If none remains, an opener runs admission, a non-opener frame is forwarded (when its
+   verdict is still owed) and a delete answers not found. The pending entry is freed.
+4. The second pass, issued when the read returns, checks the stale bit. A stale pass
+   restarts as a first pass with its mask cleared and no second verdict.
+5. A record that matches the key acts on the slot: refresh the age to 0, move TCP opening
+   to established on an ACK, close on FIN or RST when ``final_fcs`` or ``close`` is set,
+   forward a duplicate opener, delete on a host delete. A failed record adds the slot to
+   the mask, and the pass continues at step 1.
+
+An insert, a free and a new key mark stale every pending read of that slot. An insert
+into a bucket also clears that way from the failed-slot mask of every pending entry whose
+candidate bucket it is. An age refresh marks nothing stale.
+
+Scanner
+-------
+
+The scanner walks the 8,192 buckets, then the 16,384 source entries, then the 1,024
+tenants, one step every ``SCAN_GAP`` cycles. A bucket step advances the age of each live
+entry by one on the passes selected by its state's divider, saturating at 15. An entry at
+15 gets one tag read per step, lowest way first, and the scanner stays on the bucket until
+each has been read. The expiry commit frees the entry only when its read is not stale and
+the age is still 15. A source step refills one entry and frees it when its session count
+is zero and its tokens are full. A tenant step refills the tenant bucket. In flush mode
+the bucket walk reads every live entry and frees those whose record names the flushed
+tenant. Every free of a live entry decrements the tenant, source and live counts and adds
+one to the tenant's expired counter.
+
+Register map
+------------
+
+The SPI slave is mode 0, most significant bit first. A transfer is a command byte
+(``0x02`` write, ``0x03`` read), a 16-bit register address, for a read one turnaround
+byte, then 32-bit words. Each further word goes to the next address. Registers are 32
+bits.
+
+======= ================= ====== ============ =============================================
+Address Name              Access Reset        Fields
+======= ================= ====== ============ =============================================
+0x0000  ID                RO     0x43414331   "CAC1"
+0x0001  STATUS            RO     0            [0] core ready, [1] SDRAM ready,
+                                              [5:2] receive clock present, [6] host busy,
+                                              [7] flush running
+0x0002  PORT_ENABLE       RW     0            [3:0] one bit a port
+0x0003  VXLAN_PORT        RW     4789         [15:0]
+0x0004  UNTRACKED_POLICY  RW     1            [0] forward untracked frames
+0x0005  GLOBAL_LIMIT      RW     32768        [16:0]
+0x0006  LIVE_ENTRIES      RO     0            [16:0]
+0x0007  SCAN_GAP          RW     1024         [12:0] cycles between scanner steps
+0x0008  AGE_DIVIDER       RW     0x3C0C06     [7:0] TCP opening, [15:8] UDP,
+                                              [23:16] TCP established, passes per age step
+0x0010  HOST_COMMAND      RW     0            write starts an operation, [3:0] opcode
+0x0011  HOST_ARG0..4      RW     0            0x0011 to 0x0015, operation arguments
+0x0018  HOST_RESULT0..5   RO     0            0x0018 to 0x001D, operation results
+0x0020  LOG_STATUS        RO     0            [9:0] records held
+0x0021  LOG_DROPS         RO     0            records dropped because the ring was full
+0x0022  LOG_RECORD0..3    RO     0            0x0022 to 0x0025, oldest record, low word
+                                              first, reading 0x0025 pops it
+0x0040  PORT_STATS        RO     0            0x0040 + 8 * port + counter, see the
+                                              interface document
+======= ================= ====== ============ =============================================
+
+Host operations (opcode in HOST_COMMAND, busy in STATUS[6]):
+
+======== ============ ===========================================================
+Opcode   Name         Arguments
+======== ============ ===========================================================
+1        map write    ARG0 [9:0] set, [10] table, [11] way; ARG1 entry [31:0];
+                      ARG2 [3:0] entry [35:32]
+2        config write ARG0 [9:0] tenant; ARG1..ARG4 configuration, low bits first
+3        state write  ARG0 [9:0] tenant; ARG1..ARG2 state, low bits first
+4        snapshot     ARG0 [9:0] tenant; RESULT0..4 admitted, denied, expired
+                      (three 48-bit counters, low bits first)
+5        delete       ARG0..ARG3 connection key, low bits first; RESULT5[0] found
+6        flush        ARG0 [9:0] tenant
+7        seed write   ARG0 [3:0] seed word index (0..4 connection, 5..6 map,
+                      7..12 source); ARG1 word
+8        global write ARG0 [15:0] register address (UNTRACKED_POLICY, GLOBAL_LIMIT,
+                      SCAN_GAP or AGE_DIVIDER); ARG1 value. The host unit sends one
+                      whenever the host writes one of these registers, so the core
+                      holds its own copy and changes it between operations.
+======== ============ ===========================================================
+
+Unit boundaries
+---------------
+
+Every crossing is an asynchronous FIFO with Gray pointers (``rtl/common/async_fifo.sv``)
+or a synchronizer (``rtl/common/sync_bit.sv``, ``rtl/common/reset_sync.sv``).
+
+=================== ============== =================================================
+Unit                Clock          Boundary
+=================== ============== =================================================
+``port_rx``         ``rx_clk[p]``  RGMII in, buffer write, descriptor FIFO write
+``port_tx``         ``clk_tx``     buffer read, verdict store, RGMII out
+``parser``          ``rx_clk[p]``  byte stream in, descriptor and close out
+``core``            ``clk_core``   descriptors, host requests, SDRAM, verdicts, log
+``sdram_ctrl``      ``clk_sdram``  requests and responses, SDRAM pins
+``host``            ``clk_ctrl``   SPI, registers, host requests and results
+=================== ============== =================================================

@@ -1,0 +1,115 @@
+// Dual-clock FIFO with Gray-coded pointers.
+// Each side has its own reset. A side in reset accepts nothing: the write side reports
+// full and the read side reports empty. KEEP_WRITE_POINTER keeps the write pointer
+// through a write-side reset, so a receive domain that loses its clock neither replays
+// nor skips entries that the read side has not taken yet.
+module async_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH_BITS = 4,
+  parameter int SPACE_BITS = DEPTH_BITS + 1,
+  parameter bit KEEP_WRITE_POINTER = 1'b0
+) (
+  input  logic                   write_clk,
+  input  logic                   write_rst,
+  input  logic                   write_en,
+  input  logic [WIDTH-1:0]       write_data,
+  output logic                   full,
+  output logic [SPACE_BITS-1:0]  write_space,
+
+  input  logic                   read_clk,
+  input  logic                   read_rst,
+  input  logic                   read_en,
+  output logic [WIDTH-1:0]       read_data,
+  output logic                   empty,
+  output logic [DEPTH_BITS:0]    read_count
+);
+
+  localparam int DEPTH = 1 << DEPTH_BITS;
+
+  logic [WIDTH-1:0] storage [DEPTH];
+
+  logic [DEPTH_BITS:0] write_binary, write_gray;
+  logic [DEPTH_BITS:0] read_binary, read_gray;
+  logic [DEPTH_BITS:0] read_gray_at_write, write_gray_at_read;
+  logic [DEPTH_BITS:0] read_binary_at_write, write_binary_at_read;
+
+  function automatic logic [DEPTH_BITS:0] to_gray(logic [DEPTH_BITS:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [DEPTH_BITS:0] from_gray(logic [DEPTH_BITS:0] value);
+    logic [DEPTH_BITS:0] result;
+    result[DEPTH_BITS] = value[DEPTH_BITS];
+    for (int i = DEPTH_BITS - 1; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  // write side
+  logic write_accept;
+  assign write_accept = write_en && !full && !write_rst;
+
+  always_ff @(posedge write_clk) begin
+    if (write_accept) storage[write_binary[DEPTH_BITS-1:0]] <= write_data;
+  end
+
+  generate
+    if (KEEP_WRITE_POINTER) begin : g_kept_pointer
+      // no reset: the pointer starts at zero by initial value and survives a lost clock
+      initial begin
+        write_binary = '0;
+        write_gray   = '0;
+      end
+      always_ff @(posedge write_clk) begin
+        if (write_accept) begin
+          write_binary <= write_binary + 1'b1;
+          write_gray   <= to_gray(write_binary + 1'b1);
+        end
+      end
+    end else begin : g_reset_pointer
+      always_ff @(posedge write_clk or posedge write_rst) begin
+        if (write_rst) begin
+          write_binary <= '0;
+          write_gray   <= '0;
+        end else if (write_accept) begin
+          write_binary <= write_binary + 1'b1;
+          write_gray   <= to_gray(write_binary + 1'b1);
+        end
+      end
+    end
+  endgenerate
+
+  sync_bit #(.WIDTH(DEPTH_BITS + 1)) read_pointer_sync (
+    .clk(write_clk), .rst(write_rst), .in(read_gray), .out(read_gray_at_write)
+  );
+
+  assign read_binary_at_write = from_gray(read_gray_at_write);
+
+  logic [DEPTH_BITS:0] used_at_write;
+  assign used_at_write = write_binary - read_binary_at_write;
+  assign full = write_rst || used_at_write[DEPTH_BITS];
+  assign write_space = write_rst ? '0 : SPACE_BITS'(DEPTH) - SPACE_BITS'(used_at_write);
+
+  // read side
+  logic read_accept;
+  assign read_accept = read_en && !empty && !read_rst;
+
+  always_ff @(posedge read_clk or posedge read_rst) begin
+    if (read_rst) begin
+      read_binary <= '0;
+      read_gray   <= '0;
+    end else if (read_accept) begin
+      read_binary <= read_binary + 1'b1;
+      read_gray   <= to_gray(read_binary + 1'b1);
+    end
+  end
+
+  sync_bit #(.WIDTH(DEPTH_BITS + 1)) write_pointer_sync (
+    .clk(read_clk), .rst(read_rst), .in(write_gray), .out(write_gray_at_read)
+  );
+
+  assign write_binary_at_read = from_gray(write_gray_at_read);
+  assign read_count = read_rst ? '0 : write_binary_at_read - read_binary;
+  assign empty = read_rst || (read_count == '0);
+  assign read_data = storage[read_binary[DEPTH_BITS-1:0]];
+
+endmodule
