@@ -372,3 +372,32 @@ Unit                Clock          Boundary
 ``sdram_ctrl``      ``clk_sdram``  requests and responses, SDRAM pins
 ``host``            ``clk_ctrl``   SPI, registers, host requests and results
 =================== ============== =================================================
+
+Issue trace
+-----------
+
+The model runs the operations in the order that ARB issued them. In simulation the core
+reports each issue through a DPI call, compiled in when ``CAC_ISSUE_TRACE`` is defined::
+
+    import "DPI-C" function void cac_issue(input int kind, input int pending,
+                                           input int tick, input bit [255:0] payload);
+
+``tick`` is the 14-bit tick count that the operation uses as ``now``. ``pending`` is the
+pending entry that the operation holds (or -1). The payload depends on the kind:
+
+==== ============== ===========================================================
+Kind Operation      Payload
+==== ============== ===========================================================
+1    first pass     ``[140:0]`` descriptor (a restarted pass is reported again)
+2    second pass    ``[127:0]`` key record returned by the read
+3    commit         ``[127:0]`` key record of an expiry or flush read
+4    scanner step   ``[15:0]`` index within the walk, ``[17:16]`` walk (0 buckets,
+                    1 source entries, 2 tenants), ``[20:18]`` age advance for
+                    TCP opening, UDP and TCP established, ``[21]`` flush mode,
+                    ``[29:22]`` ways already read on this bucket
+5    host operation ``[163:0]`` host request
+6    delete pass    ``[106:0]`` connection key of a host delete
+==== ============== ===========================================================
+
+The core's outputs (verdicts, SDRAM requests, denial records, host results) leave in
+issue order, so the testbench compares them one for one with the model's.
