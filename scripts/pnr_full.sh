@@ -1,0 +1,23 @@
+#!/usr/bin/env bash
+# Place and route the whole design on the LFE5U-85F with the product's pin plan
+# usage: scripts/pnr_full.sh NETLIST.json OUTDIR SEED
+set -uo pipefail
+
+netlist=$1
+out=$2
+seed=$3
+mkdir -p "$out"
+start=$(date +%s)
+
+# no allow-fail and no allow-unconstrained: a missed clock or a loose port fails the run
+nextpnr-ecp5 -q --85k --package CABGA554 --speed 7 \
+  --json "$netlist" --lpf constraints/cac.lpf --seed "$seed" --placer static \
+  --report "$out/report.json" --log "$out/pnr.log" --write "$out/routed.json" \
+  --textcfg "$out/cac_top.config"
+status=$?
+
+echo "seed $seed exit $status run time $(( $(date +%s) - start )) s" > "$out/summary.txt"
+python3 scripts/pnr_summary.py "$out/pnr.log" >> "$out/summary.txt"
+summary_status=$?
+cat "$out/summary.txt"
+[ $status -eq 0 ] && [ $summary_status -eq 0 ]
