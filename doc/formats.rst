@@ -159,7 +159,9 @@ Two halves of 1,024 sets with eight ways, 16K entries, each
 A source matches an entry when it is valid and the quotient equals the source's quotient
 in that half. A new source goes to the set with more free ways (set A on a tie), into its
 lowest free way, with full tokens. An entry is freed only when its session count is zero
-and its refilled tokens equal its burst.
+and its refilled tokens equal its burst. A decrement that leaves the count at zero frees
+the entry at once when its refilled tokens are full, and the scanner's source walk frees
+the others later.
 
 Tenant map
 ----------
