@@ -333,8 +333,10 @@ Address Name              Access Reset        Fields
 0x0021  LOG_DROPS         RO     0            records dropped because the ring was full
 0x0022  LOG_RECORD0..3    RO     0            0x0022 to 0x0025, oldest record, low word
                                               first, reading 0x0025 pops it
-0x0040  PORT_STATS        RO     0            0x0040 + 8 * port + counter, see the
-                                              interface document
+0x0040  RX_STATS          RO     0            0x0040 + 8 * port + counter, receive
+                                              counters, see the interface document
+0x0060  TX_STATS          RO     0            0x0060 + 4 * port + counter, transmit
+                                              counters
 ======= ================= ====== ============ =============================================
 
 Host operations (opcode in HOST_COMMAND, busy in STATUS[6]):

@@ -1,4 +1,9 @@
-// Host unit: SPI slave, register file, host operation crossing, log ring read side.
+// Host unit: the SPI register bus, the host operations sent to the core and the log ring.
+// Registers live on the control clock. A HOST_COMMAND write sends one operation to the
+// core through a small FIFO and holds STATUS[6] until its result is back. Writes of the
+// four global registers are sent the same way, one at a time, whenever no command runs,
+// so the core keeps its own copy. Port counters and the live count arrive as Gray codes
+// and are converted after a two-flop synchronizer.
 module host
   import cac_pkg::*;
 (
@@ -35,5 +40,332 @@ module host
   output logic [3:0]      port_enable,
   output logic [15:0]     vxlan_port
 );
+
+  localparam logic [15:0] ADDR_ID               = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS           = 16'h0001;
+  localparam logic [15:0] ADDR_PORT_ENABLE      = 16'h0002;
+  localparam logic [15:0] ADDR_VXLAN_PORT       = 16'h0003;
+  localparam logic [15:0] ADDR_UNTRACKED_POLICY = 16'h0004;
+  localparam logic [15:0] ADDR_GLOBAL_LIMIT     = 16'h0005;
+  localparam logic [15:0] ADDR_LIVE_ENTRIES     = 16'h0006;
+  localparam logic [15:0] ADDR_SCAN_GAP         = 16'h0007;
+  localparam logic [15:0] ADDR_AGE_DIVIDER      = 16'h0008;
+  localparam logic [15:0] ADDR_HOST_COMMAND     = 16'h0010;
+  localparam logic [15:0] ADDR_LOG_STATUS       = 16'h0020;
+  localparam logic [15:0] ADDR_LOG_DROPS        = 16'h0021;
+  localparam logic [15:0] ADDR_LOG_RECORD3      = 16'h0025;
+  localparam logic [15:0] ADDR_RX_STATS         = 16'h0040;
+  localparam logic [15:0] ADDR_TX_STATS         = 16'h0060;
+
+  localparam logic [31:0] DEVICE_ID = 32'h43414331;
+  localparam int VXLAN_SETTLE_CYCLES = 16;
+
+  // global registers, in address order, which is also the order their writes are sent
+  localparam int GLOBALS = 4;
+  localparam logic [GLOBALS*16-1:0] GLOBAL_ADDRESS = {
+    ADDR_AGE_DIVIDER, ADDR_SCAN_GAP, ADDR_GLOBAL_LIMIT, ADDR_UNTRACKED_POLICY
+  };
+
+  // each bit is the parity of the Gray bits above it, as a tree rather than a chain
+  function automatic logic [31:0] from_gray(logic [31:0] value);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++) result[i] = ^(value >> i);
+    return result;
+  endfunction
+
+  // SPI slave
+  logic [15:0] read_address, read_done_address, write_address;
+  logic [31:0] read_data, write_data;
+  logic        read_done, write_strobe;
+
+  host_spi spi (
+    .clk(clk), .rst(rst),
+    .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
+    .read_address(read_address), .read_data(read_data),
+    .read_done(read_done), .read_done_address(read_done_address),
+    .write_strobe(write_strobe), .write_address(write_address), .write_data(write_data)
+  );
+
+  // status from other domains
+  logic        core_ready_sync, sdram_ready_sync, flush_running_sync;
+  logic [3:0]  rx_clock_present_sync;
+  logic [16:0] live_entries_gray_sync;
+
+  sync_bit #(.WIDTH(7)) status_sync (
+    .clk(clk), .rst(rst),
+    .in({flush_running, rx_clock_present, sdram_ready, core_ready}),
+    .out({flush_running_sync, rx_clock_present_sync, sdram_ready_sync, core_ready_sync})
+  );
+
+  sync_bit #(.WIDTH(17)) live_entries_sync (
+    .clk(clk), .rst(rst), .in(live_entries_gray), .out(live_entries_gray_sync)
+  );
+
+  // port counters, one synchronizer per counter
+  logic [31:0] stats_gray_sync [4][12];
+
+  for (genvar port = 0; port < 4; port++) begin : g_port_stats
+    for (genvar counter = 0; counter < 12; counter++) begin : g_counter
+      sync_bit #(.WIDTH(32)) stat_sync (
+        .clk(clk), .rst(rst),
+        .in(port_stats_gray[port][counter]), .out(stats_gray_sync[port][counter])
+      );
+    end
+  end
+
+  // operation crossings, both sides restart together
+  logic link_rst_ctrl, link_rst_core;
+
+  reset_sync ctrl_link_reset (.clk(clk),      .rst_in(rst || core_rst), .rst_out(link_rst_ctrl));
+  reset_sync core_link_reset (.clk(core_clk), .rst_in(rst || core_rst), .rst_out(link_rst_core));
+
+  host_request_t send_request;
+  logic          send, request_full, request_empty;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  async_fifo #(.WIDTH($bits(host_request_t)), .DEPTH_BITS(2)) request_fifo (
+    .write_clk(clk), .write_rst(link_rst_ctrl), .write_en(send), .write_data(send_request),
+    .full(request_full), .write_space(),
+    .read_clk(core_clk), .read_rst(link_rst_core), .read_en(core_host_ready),
+    .read_data(core_host_request), .empty(request_empty), .read_count()
+  );
+
+  assign core_host_valid = !request_empty;
+
+  // the core answers every operation, including global writes, with one result
+  /* verilator lint_off UNUSEDSIGNAL */
+  host_result_t result_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic         result_empty, take_result;
+
+  async_fifo #(.WIDTH($bits(host_result_t)), .DEPTH_BITS(2)) result_fifo (
+    .write_clk(core_clk), .write_rst(link_rst_core), .write_en(core_result_valid),
+    .write_data(core_result), .full(), .write_space(),
+    .read_clk(clk), .read_rst(link_rst_ctrl), .read_en(take_result),
+    .read_data(result_out), .empty(result_empty), .read_count()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign take_result = !result_empty;
+
+  // log ring
+  logic [127:0] log_record;
+  logic [9:0]   log_count;
+  logic [31:0]  log_drops;
+  logic         log_pop;
+
+  assign log_pop = read_done && read_done_address == ADDR_LOG_RECORD3;
+
+  host_log_ring log_ring (
+    .write_clk(core_clk), .write_rst(core_rst), .write_valid(core_log_valid),
+    .write_record(core_log_record), .write_space(core_log_space),
+    .read_clk(clk), .read_rst(rst), .pop(log_pop),
+    .read_record(log_record), .read_count(log_count), .drops(log_drops)
+  );
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) host_irq <= 1'b0;
+    else     host_irq <= log_count != '0;
+  end
+
+  // register file
+  logic [3:0]  port_enable_register;
+  logic [15:0] vxlan_port_register;
+  logic        untracked_policy;
+  logic [16:0] global_limit;
+  logic [12:0] scan_gap;
+  logic [23:0] age_divider;
+  logic [3:0]  host_command;
+  logic [31:0] host_arg [HOST_ARG_WORDS];
+  logic [31:0] host_result [6];
+  logic [31:0] global_value [GLOBALS];
+
+  assign global_value[0] = {31'b0, untracked_policy};
+  assign global_value[1] = {15'b0, global_limit};
+  assign global_value[2] = {19'b0, scan_gap};
+  assign global_value[3] = {8'b0, age_divider};
+
+  // operation sequencer: one operation in flight, an accepted command before pending globals
+  logic [GLOBALS-1:0] global_dirty;
+  logic               command_pending, in_flight, in_flight_command;
+  host_request_t      command_request;
+  logic               send_global, send_command, busy;
+  logic [1:0]         global_pick;
+
+  always_comb begin
+    global_pick = '0;
+    for (int i = GLOBALS - 1; i >= 0; i--) if (global_dirty[i]) global_pick = 2'(i);
+  end
+
+  assign send_command = !in_flight && !request_full && command_pending;
+  assign send_global  = !in_flight && !request_full && !command_pending && global_dirty != '0;
+  assign send         = send_command || send_global;
+  assign busy         = command_pending || in_flight || global_dirty != '0;
+
+  always_comb begin
+    send_request = command_request;
+    if (send_global) begin
+      send_request.opcode = HOST_GLOBAL_WRITE;
+      send_request.args   = {96'b0, global_value[global_pick], 16'b0, GLOBAL_ADDRESS[global_pick*16 +: 16]};
+    end
+  end
+
+  // a core reset loses the operation in flight
+  always_ff @(posedge clk or posedge link_rst_ctrl) begin
+    if (link_rst_ctrl) begin
+      in_flight         <= 1'b0;
+      in_flight_command <= 1'b0;
+    end else if (send) begin
+      in_flight         <= 1'b1;
+      in_flight_command <= send_command;
+    end else if (take_result) begin
+      in_flight         <= 1'b0;
+    end
+  end
+
+  // the host may start opcodes 1 to 7, and only while STATUS[6] is clear
+  logic command_accepted;
+  assign command_accepted = write_strobe && write_address == ADDR_HOST_COMMAND && !busy
+                         && write_data[3:0] != HOST_NOP && write_data[3:0] < HOST_GLOBAL_WRITE;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      port_enable_register <= '0;
+      vxlan_port_register  <= 16'd4789;
+      untracked_policy     <= 1'b1;
+      global_limit         <= 17'd32768;
+      scan_gap             <= 13'd1024;
+      age_divider          <= 24'h3C0C06;
+      host_command         <= '0;
+      for (int i = 0; i < HOST_ARG_WORDS; i++) host_arg[i] <= '0;
+      for (int i = 0; i < 6; i++) host_result[i] <= '0;
+      global_dirty         <= '0;
+      command_pending      <= 1'b0;
+      command_request      <= '0;
+    end else begin
+      if (send_command) command_pending <= 1'b0;
+      if (send_global) global_dirty[global_pick] <= 1'b0;
+
+      if (take_result && in_flight && in_flight_command) begin
+        host_result[0] <= result_out.data[31:0];
+        host_result[1] <= result_out.data[63:32];
+        host_result[2] <= result_out.data[95:64];
+        host_result[3] <= result_out.data[127:96];
+        host_result[4] <= {16'b0, result_out.data[143:128]};
+        host_result[5] <= {31'b0, result_out.found};
+      end
+
+      if (command_accepted) begin
+        host_command            <= write_data[3:0];
+        command_pending         <= 1'b1;
+        command_request.opcode  <= host_opcode_t'(write_data[3:0]);
+        command_request.args    <= {host_arg[4], host_arg[3], host_arg[2], host_arg[1], host_arg[0]};
+      end
+
+      if (write_strobe) begin
+        for (int i = 0; i < GLOBALS; i++)
+          if (write_address == GLOBAL_ADDRESS[i*16 +: 16]) global_dirty[i] <= 1'b1;
+
+        case (write_address)
+          ADDR_PORT_ENABLE:      port_enable_register <= write_data[3:0];
+          ADDR_VXLAN_PORT:       vxlan_port_register  <= write_data[15:0];
+          ADDR_UNTRACKED_POLICY: untracked_policy     <= write_data[0];
+          ADDR_GLOBAL_LIMIT:     global_limit         <= write_data[16:0];
+          ADDR_SCAN_GAP:         scan_gap             <= write_data[12:0];
+          ADDR_AGE_DIVIDER:      age_divider          <= write_data[23:0];
+          16'h0011, 16'h0012, 16'h0013, 16'h0014, 16'h0015:
+                                 host_arg[write_address[2:0] - 3'd1] <= write_data;
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // Port configuration. The ports synchronize the VXLAN port bit by bit, so a new value
+  // goes out only while every port enable is clear, and the enables then stay clear for
+  // VXLAN_SETTLE_CYCLES so that each parser sees a settled value before its next frame.
+  logic [4:0] vxlan_settle;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      vxlan_port   <= 16'd4789;
+      vxlan_settle <= '0;
+      port_enable  <= '0;
+    end else begin
+      if (port_enable == '0 && vxlan_port != vxlan_port_register) begin
+        vxlan_port   <= vxlan_port_register;
+        vxlan_settle <= 5'(VXLAN_SETTLE_CYCLES);
+      end else if (vxlan_settle != '0) begin
+        vxlan_settle <= vxlan_settle - 1'b1;
+      end
+
+      if (vxlan_settle != '0 || (port_enable == '0 && vxlan_port != vxlan_port_register))
+        port_enable <= '0;
+      else
+        port_enable <= port_enable_register;
+    end
+  end
+
+  // Read path. The counter select is registered from the address, which settles at least
+  // eight SCK periods before a word is loaded, so the counter itself passes only the
+  // synchronizer and the read register and is at most three cycles old when loaded.
+  logic [63:0] stat_select;
+  logic [31:0] stat_pick, read_value;
+  logic [1:0]  record_word;
+  logic        rx_stats_address, tx_stats_address;
+
+  assign rx_stats_address = read_address[15:5] == ADDR_RX_STATS[15:5];
+  assign tx_stats_address = read_address[15:4] == ADDR_TX_STATS[15:4];
+  assign record_word      = read_address[1:0] - 2'd2;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stat_select <= '0;
+    end else begin
+      stat_select <= '0;
+      if (rx_stats_address) stat_select[{read_address[4:3], 1'b0, read_address[2:0]}] <= 1'b1;
+      if (tx_stats_address) stat_select[{read_address[3:2], 2'b10, read_address[1:0]}] <= 1'b1;
+    end
+  end
+
+  // one-hot AND-OR pick, cheaper than a 48-way multiplexer tree
+  always_comb begin
+    stat_pick = '0;
+    for (int port = 0; port < 4; port++)
+      for (int counter = 0; counter < 12; counter++)
+        stat_pick |= stats_gray_sync[port][counter] & {32{stat_select[port * 16 + counter]}};
+  end
+
+  always_comb begin
+    read_value = '0;
+    case (read_address)
+      ADDR_ID:               read_value = DEVICE_ID;
+      ADDR_STATUS:           read_value = {24'b0, flush_running_sync, busy, rx_clock_present_sync,
+                                           sdram_ready_sync, core_ready_sync};
+      ADDR_PORT_ENABLE:      read_value = {28'b0, port_enable_register};
+      ADDR_VXLAN_PORT:       read_value = {16'b0, vxlan_port_register};
+      ADDR_UNTRACKED_POLICY: read_value = global_value[0];
+      ADDR_GLOBAL_LIMIT:     read_value = global_value[1];
+      ADDR_LIVE_ENTRIES:     read_value = from_gray({15'b0, live_entries_gray_sync});
+      ADDR_SCAN_GAP:         read_value = global_value[2];
+      ADDR_AGE_DIVIDER:      read_value = global_value[3];
+      ADDR_HOST_COMMAND:     read_value = {28'b0, host_command};
+      16'h0011, 16'h0012, 16'h0013, 16'h0014, 16'h0015:
+                             read_value = host_arg[read_address[2:0] - 3'd1];
+      16'h0018, 16'h0019, 16'h001A, 16'h001B, 16'h001C, 16'h001D:
+                             read_value = host_result[read_address[2:0]];
+      ADDR_LOG_STATUS:       read_value = {22'b0, log_count};
+      ADDR_LOG_DROPS:        read_value = log_drops;
+      16'h0022, 16'h0023, 16'h0024, 16'h0025:
+                             read_value = log_count != '0 ? log_record[record_word * 32 +: 32] : '0;
+      default:
+        if (rx_stats_address || tx_stats_address) read_value = from_gray(stat_pick);
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) read_data <= '0;
+    else     read_data <= read_value;
+  end
 
 endmodule

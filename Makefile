@@ -1,0 +1,74 @@
+# oakham-cac flow: tests, synthesis, packing, out-of-context timing and full-device runs
+
+BUILD ?= build
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+RTL := $(shell cat rtl/files.f)
+PRIMITIVES := $(wildcard tb/primitives/*.v)
+TESTBENCHES := core parser port sdram host top
+STAGE := python3 scripts/stage.py
+
+.PHONY: test lint model-test tb-test $(addprefix tb-,$(TESTBENCHES)) synth pack pins \
+        model runs ooc pnr pnr-seeds clean
+
+# everything CI runs
+test: lint pins model-test tb-test pack
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module cac_top -DSYNTHESIS \
+	  $(RTL) $(PRIMITIVES) rtl/core/core.vlt 2>&1 | tee $(BUILD)/lint.log | grep -E '^%(Error|Warning)' | head -40; \
+	  ! grep -q '^%Error' $(BUILD)/lint.log
+
+pins:
+	python3 scripts/pinplan.py --check
+
+model-test:
+	$(MAKE) -C model test
+
+tb-test: $(addprefix tb-,$(TESTBENCHES))
+
+$(addprefix tb-,$(TESTBENCHES)): tb-%:
+	$(MAKE) -C tb/$* test
+
+# whole design: synthesis and pack
+synth: $(BUILD)/synth/cac_top.json
+
+$(BUILD)/synth/cac_top.json: FORCE
+	@mkdir -p $(BUILD)/synth
+	$(STAGE) synth --inputs $(RTL) scripts/synth.tcl --outputs $@ -- \
+	  sh -c 'yosys -q -l $(BUILD)/synth/synth.log -c scripts/synth.tcl -- $(BUILD)/synth'
+
+pack: synth
+	$(STAGE) pack --inputs $(BUILD)/synth/cac_top.json constraints/cac.lpf -- \
+	  nextpnr-ecp5 -q --85k --package CABGA554 --speed 7 --lpf constraints/cac.lpf \
+	    --json $(BUILD)/synth/cac_top.json --pack-only --log $(BUILD)/synth/pack.log
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C proto
+
+runs:
+	$(MAKE) -C model runs
+
+# units alone, a third faster than their clocks
+ooc:
+	scripts/ooc.sh core 100 $(BUILD)/ooc/core 1 -- rtl/cac_pkg.sv $(filter rtl/common/% rtl/core/%,$(RTL))
+	scripts/ooc.sh parser 167 $(BUILD)/ooc/parser 1 -- rtl/cac_pkg.sv rtl/parser/parser.sv
+	scripts/ooc.sh sdram_ctrl 133 $(BUILD)/ooc/sdram 1 -- $(PRIMITIVES_BB) rtl/cac_pkg.sv $(filter rtl/common/% rtl/sdram/%,$(RTL))
+
+# whole device on the committed seed, then on the others side by side
+pnr: synth
+	$(STAGE) pnr-$(SEED) --inputs $(BUILD)/synth/cac_top.json constraints/cac.lpf scripts/pnr_full.sh \
+	  --outputs $(BUILD)/pnr/seed$(SEED)/routed.json -- \
+	  scripts/pnr_full.sh $(BUILD)/synth/cac_top.json $(BUILD)/pnr/seed$(SEED) $(SEED)
+
+pnr-seeds: synth
+	$(MAKE) -j4 $(addprefix pnr-seed-,$(SEEDS))
+
+pnr-seed-%:
+	$(MAKE) pnr SEED=$*
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:
