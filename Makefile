@@ -9,7 +9,7 @@ TESTBENCHES := core parser port sdram host top
 STAGE := python3 scripts/stage.py
 
 .PHONY: test lint model-test tb-test $(addprefix tb-,$(TESTBENCHES)) synth pack pins \
-        model runs ooc pnr pnr-seeds clean
+        model runs ooc ooc-core ooc-parser ooc-port ooc-sdram ooc-host pnr pnr-seeds clean
 
 # everything CI runs
 test: lint pins model-test tb-test pack
@@ -51,10 +51,25 @@ runs:
 	$(MAKE) -C model runs
 
 # units alone, a third faster than their clocks
-ooc:
-	scripts/ooc.sh core 100 $(BUILD)/ooc/core 1 -- rtl/cac_pkg.sv $(filter rtl/common/% rtl/core/%,$(RTL))
-	scripts/ooc.sh parser 167 $(BUILD)/ooc/parser 1 -- rtl/cac_pkg.sv rtl/parser/parser.sv
-	scripts/ooc.sh sdram_ctrl 133 $(BUILD)/ooc/sdram 1 -- $(PRIMITIVES_BB) rtl/cac_pkg.sv $(filter rtl/common/% rtl/sdram/%,$(RTL))
+COMMON := rtl/cac_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv
+
+ooc: ooc-core ooc-parser ooc-port ooc-sdram ooc-host
+
+ooc-core:
+	scripts/ooc.sh core 100 $(BUILD)/ooc/core 1 -- $(COMMON) $(filter rtl/core/%,$(RTL))
+
+ooc-parser:
+	scripts/ooc.sh parser 167 $(BUILD)/ooc/parser 1 -- $(COMMON) rtl/parser/parser.sv
+
+ooc-port:
+	scripts/ooc.sh port_direction 167 $(BUILD)/ooc/port 1 -- -DOUT_OF_CONTEXT $(COMMON) \
+	  $(filter rtl/parser/% rtl/port/%,$(RTL))
+
+ooc-sdram:
+	scripts/ooc.sh sdram_ctrl 133 $(BUILD)/ooc/sdram 1 -- -DOUT_OF_CONTEXT $(COMMON) $(filter rtl/sdram/%,$(RTL))
+
+ooc-host:
+	scripts/ooc.sh host 67 $(BUILD)/ooc/host 1 -- $(COMMON) $(filter rtl/host/%,$(RTL))
 
 # whole device on the committed seed, then on the others side by side
 pnr: synth

@@ -1,8 +1,8 @@
 // Dual-clock FIFO with Gray-coded pointers.
 // Each side has its own reset. A side in reset accepts nothing: the write side reports
 // full and the read side reports empty. KEEP_WRITE_POINTER keeps the write pointer
-// through a write-side reset, so a receive domain that loses its clock neither replays
-// nor skips entries that the read side has not taken yet.
+// through a reset of the write side alone, so a receive domain that loses its clock
+// neither replays nor skips entries that the read side has not taken yet.
 module async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH_BITS = 4,
@@ -52,42 +52,55 @@ module async_fifo #(
     if (write_accept) storage[write_binary[DEPTH_BITS-1:0]] <= write_data;
   end
 
+  // A kept pointer clears only when both sides are in reset (the global reset), so a
+  // write-side reset alone leaves it where the read side expects it.
+  logic write_pointer_clear;
+
   generate
     if (KEEP_WRITE_POINTER) begin : g_kept_pointer
-      // no reset: the pointer starts at zero by initial value and survives a lost clock
-      initial begin
-        write_binary = '0;
-        write_gray   = '0;
-      end
-      always_ff @(posedge write_clk) begin
-        if (write_accept) begin
-          write_binary <= write_binary + 1'b1;
-          write_gray   <= to_gray(write_binary + 1'b1);
-        end
-      end
+      assign write_pointer_clear = write_rst && read_rst;
     end else begin : g_reset_pointer
-      always_ff @(posedge write_clk or posedge write_rst) begin
-        if (write_rst) begin
-          write_binary <= '0;
-          write_gray   <= '0;
-        end else if (write_accept) begin
-          write_binary <= write_binary + 1'b1;
-          write_gray   <= to_gray(write_binary + 1'b1);
-        end
-      end
+      assign write_pointer_clear = write_rst;
     end
   endgenerate
+
+  always_ff @(posedge write_clk or posedge write_pointer_clear) begin
+    if (write_pointer_clear) begin
+      write_binary <= '0;
+      write_gray   <= '0;
+    end else if (write_accept) begin
+      write_binary <= write_binary + 1'b1;
+      write_gray   <= to_gray(write_binary + 1'b1);
+    end
+  end
 
   sync_bit #(.WIDTH(DEPTH_BITS + 1)) read_pointer_sync (
     .clk(write_clk), .rst(write_rst), .in(read_gray), .out(read_gray_at_write)
   );
 
-  assign read_binary_at_write = from_gray(read_gray_at_write);
+  // decoded pointer registered to keep the Gray decode out of the full flag path; the
+  // writer then sees the reader one cycle late, which only makes the FIFO look fuller
+  always_ff @(posedge write_clk or posedge write_rst) begin
+    if (write_rst) read_binary_at_write <= '0;
+    else           read_binary_at_write <= from_gray(read_gray_at_write);
+  end
+
+  // After a write-side reset the synchronized read pointer restarts from zero while a
+  // kept write pointer does not, so the writer waits until the real pointer has arrived.
+  logic [2:0] settle;
+  logic       settled;
+
+  always_ff @(posedge write_clk or posedge write_rst) begin
+    if (write_rst)     settle <= '0;
+    else if (!settled) settle <= settle + 1'b1;
+  end
+
+  assign settled = settle[2];
 
   logic [DEPTH_BITS:0] used_at_write;
   assign used_at_write = write_binary - read_binary_at_write;
-  assign full = write_rst || used_at_write[DEPTH_BITS];
-  assign write_space = write_rst ? '0 : SPACE_BITS'(DEPTH) - SPACE_BITS'(used_at_write);
+  assign full = write_rst || !settled || used_at_write[DEPTH_BITS];
+  assign write_space = full ? '0 : SPACE_BITS'(DEPTH) - SPACE_BITS'(used_at_write);
 
   // read side
   logic read_accept;
@@ -107,7 +120,10 @@ module async_fifo #(
     .clk(read_clk), .rst(read_rst), .in(write_gray), .out(write_gray_at_read)
   );
 
-  assign write_binary_at_read = from_gray(write_gray_at_read);
+  always_ff @(posedge read_clk or posedge read_rst) begin
+    if (read_rst) write_binary_at_read <= '0;
+    else          write_binary_at_read <= from_gray(write_gray_at_read);
+  end
   assign read_count = read_rst ? '0 : write_binary_at_read - read_binary;
   assign empty = read_rst || (read_count == '0);
   assign read_data = storage[read_binary[DEPTH_BITS-1:0]];

@@ -3,8 +3,8 @@
 // 10 and 15). PLL B runs at 600 MHz and gives the SDRAM clock and its shifted copy.
 module cac_clocks #(
   // delay of the shifted SDRAM clock in eighths of a VCO period (7.5 degrees at 100 MHz),
-  // 270 degrees by default
-  parameter int SDRAM_SHIFT_EIGHTHS = 36
+  // 180 degrees by default, which the read capture budget in sdram_capture needs
+  parameter int SDRAM_SHIFT_EIGHTHS = 24
 ) (
   input  logic clk_ref,
 

@@ -1,0 +1,42 @@
+# Host unit testbench
+
+The testbench runs `host` alone in Verilator with a C++ harness. An SPI master drives
+the register bus in mode 0 at 9.87 MHz unless a case sets another period, so its edges
+drift across the 50 MHz control clock. A core model on the 75 MHz core clock takes every
+host operation, answers it after a set latency, keeps its own copy of the four global
+registers and pushes denial records. The harness also checks that MISO changes 40 to
+90 ns after the SCK rising edge, as the interface chapter requires.
+
+`make -C tb/host test` builds the model into `build/tb_host` and runs every
+`tests/cases/host_*.txt`. It fails if any case fails or if no case is found.
+`make -C tb/host coverage` runs the same cases on a build with line coverage and prints
+the share of coverage points that were hit at least once.
+
+## Case commands
+
+Numbers may be decimal or `0x` hexadecimal. In `read` and `expect_op`, `-` matches any
+value. Operations of opcode 8 only update the core's copy of the globals unless
+`strict_globals 1` queues them for `expect_op` too. A case fails if an operation reaches
+the core and no `expect_op` checks it.
+
+| Command | Action |
+|---|---|
+| `reset ctrl\|core\|both [cycles]` | assert the resets, release after the given cycles (8) and return in the first cycle after |
+| `arm_reset ctrl\|core\|both BIT [cycles] [bait]` | the next transfer asserts the reset after data bit BIT and holds SCK low until 100 ns after the release. With `bait`, the rest of the transfer is a write of 0xF to PORT_ENABLE |
+| `write ADDR W...` | one write transfer, a burst if more than one word |
+| `read ADDR E...` | one read transfer, each word compared with its expected value |
+| `write_cut ADDR BITS W...`, `read_cut ADDR BITS` | a transfer ended after BITS data bits |
+| `raw B...` | a transfer of the given bytes |
+| `spi_period NS` | SCK period |
+| `status key=value...` | `core_ready`, `sdram_ready`, `rx`, `flush`, `live` inputs |
+| `stat PORT N VALUE` | port counter input `port_stats_gray[PORT][N]` |
+| `core_accept 0\|1`, `core_latency CYCLES` | whether the core takes operations, and how long it takes to answer |
+| `result FOUND W0 W1 W2 W3 W4` | result of the next operation other than a global write |
+| `expect_op OPCODE A0 A1 A2 A3 A4`, `expect_no_op` | the next operation that reached the core, or none |
+| `strict_globals 0\|1`, `one_at_a_time 0\|1` | queue global writes for `expect_op`, fail if an operation arrives before the last one's result |
+| `expect_globals UNTRACKED LIMIT SCAN AGE` | the core's copy of the globals |
+| `expect_irq 0\|1`, `expect_output port_enable\|vxlan_port VALUE` | output pins |
+| `log_push TAG COUNT` | the core offers COUNT records of batch TAG, one a cycle, and the case waits until all are offered |
+| `log_offer TAG COUNT GAP` | the same, one record every GAP core cycles, while the case goes on |
+| `log_expect TAG COUNT FIRST` | read COUNT records through LOG_RECORD0 to 3 and compare with batch TAG from record FIRST |
+| `wait_ctrl N`, `wait_us T`, `wait_idle [polls]` | wait, or poll STATUS until bit 6 clears |
