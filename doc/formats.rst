@@ -45,7 +45,7 @@ syn ack fin rst 4    TCP flags as received
 no_flags       1     TCP first fragment whose IP payload ends before the flags byte
 ============== ===== ==========================================================
 
-The descriptor is 141 bits. A network-side port puts the source address and port of the
+The descriptor is 143 bits. A network-side port puts the source address and port of the
 frame into ``peer``, a host-side port the destination address and port, so both
 directions of one connection carry the same tuple. The tenant selector is the VNI of a
 VXLAN frame, else the outer VLAN ID, else VLAN ID 0. For a VXLAN frame the tuple and
@@ -392,7 +392,7 @@ pending entry that the operation holds (or -1). The payload depends on the kind:
 ==== ============== ===========================================================
 Kind Operation      Payload
 ==== ============== ===========================================================
-1    first pass     ``[140:0]`` descriptor (a restarted pass is reported again)
+1    first pass     ``[142:0]`` descriptor (a restarted pass is reported again)
 2    second pass    ``[127:0]`` key record returned by the read
 3    commit         ``[127:0]`` key record of an expiry or flush read
 4    scanner step   ``[15:0]`` index within the walk, ``[17:16]`` walk (0 buckets,

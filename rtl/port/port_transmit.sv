@@ -1,0 +1,496 @@
+// Transmit side of one direction: reads the packet buffer, holds each frame until its
+// verdict, and sends forwarded frames strictly in sequence through the transmit MAC.
+// A frame starts once its verdict is known and 64 of its bytes (or all of it) are buffered.
+// A frame that runs dry mid-way carries error symbols and is cut after STALL_LIMIT byte
+// times (16, or 128 ns), which only a stopped receive clock can cause.
+// After a reset of this side, or when hold is raised for a core reset, we discard every
+// frame buffered up to that point, because its verdict may be lost, and resume at the next.
+module port_transmit
+  import cac_pkg::*;
+#(
+  parameter int ADDRESS_BITS = 13,
+  parameter int GAP_WATERMARK = 256,
+  parameter int STALL_LIMIT = 16
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    hold,
+
+  // packet buffer read port and the counts that cross to and from the receive side
+  output logic                    buffer_read,
+  output logic [ADDRESS_BITS-1:0] buffer_address,
+  input  logic [8:0]              buffer_data,
+  input  logic [ADDRESS_BITS:0]   write_gray,
+  output logic [ADDRESS_BITS:0]   read_gray,
+  input  logic [7:0]              frames_done_gray,
+  output logic [7:0]              released_gray,
+
+  input  logic                    verdict_valid,
+  input  logic [SEQ_BITS-1:0]     verdict_seq,
+  input  logic                    verdict_forward,
+
+  output logic                    tx_enable,
+  output logic                    tx_error,
+  output logic [7:0]              tx_data,
+
+  output logic [3:0][31:0]        stats_gray
+);
+
+  // Gap shrink. A receiver 150 ppm fast that sends 2,000-byte frames with 12-byte gaps
+  // gains 2,020 x 150e-6 = 0.3 byte a frame on us, and one 8-byte gap wins back 4 bytes.
+  // GAP_WATERMARK (256 words, 2 us of line time) sits below the backlog that one verdict
+  // wait leaves behind (about 450 bytes), so drift never adds to the latency, and far
+  // below the 6,186 words at which the receive side starts refusing frames.
+  localparam int NORMAL_GAP = 12;
+  localparam int SHORT_GAP = 8;
+
+  // start word, 64 bytes and the word after them
+  localparam int START_WORDS = 66;
+  localparam int QUEUE_DEPTH = 6;
+  localparam logic [2:0] END_GOOD = 3'd0;
+
+  function automatic logic [ADDRESS_BITS:0] pointer_to_gray(logic [ADDRESS_BITS:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [ADDRESS_BITS:0] pointer_from_gray(logic [ADDRESS_BITS:0] value);
+    logic [ADDRESS_BITS:0] result;
+    result[ADDRESS_BITS] = value[ADDRESS_BITS];
+    for (int i = ADDRESS_BITS - 1; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  function automatic logic [7:0] count_from_gray(logic [7:0] value);
+    logic [7:0] result;
+    result[7] = value[7];
+    for (int i = 6; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  // buffer words: {0, byte}, start {1, 1, seq}, end marker {1, 0, 0000, code}
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic is_start(logic [8:0] word);
+    return word[8:7] == 2'b11;
+  endfunction
+
+  function automatic logic is_end(logic [8:0] word);
+    return word[8:7] == 2'b10;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // crossings from the receive side
+  logic [ADDRESS_BITS:0] write_pointer;
+  logic [7:0]            frames_done;
+  logic [ADDRESS_BITS:0] write_gray_sync;
+  logic [7:0]            frames_done_gray_sync;
+
+  sync_bit #(.WIDTH(ADDRESS_BITS + 1)) write_pointer_sync (
+    .clk(clk), .rst(rst), .in(write_gray), .out(write_gray_sync)
+  );
+  sync_bit #(.WIDTH(8)) frames_done_sync (
+    .clk(clk), .rst(rst), .in(frames_done_gray), .out(frames_done_gray_sync)
+  );
+
+  // converted a cycle later, to keep the Gray decode out of the pop path
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_pointer <= '0;
+      frames_done   <= '0;
+    end else begin
+      write_pointer <= pointer_from_gray(write_gray_sync);
+      frames_done   <= count_from_gray(frames_done_gray_sync);
+    end
+  end
+
+  // state kept through a reset of this side: the buffer position and the frames released
+  logic [ADDRESS_BITS:0] read_pointer, read_pointer_next;
+  logic [7:0]            released, released_next;
+  logic                  between_frames;
+
+  initial begin
+    read_pointer      = '0;
+    read_pointer_next = (ADDRESS_BITS + 1)'(1);
+    read_gray         = '0;
+    released          = '0;
+    released_next     = 8'd1;
+    released_gray     = '0;
+    between_frames    = 1'b1;
+  end
+
+  typedef enum logic [2:0] {SETTLE, SEEK, IDLE, DROP, PREAMBLE, DATA, FINISH, SKIP} state_t;
+
+  state_t state;
+  logic   pop;
+
+  // Read-ahead queue, refilled from the buffer one word a cycle. A read reaches the queue
+  // two cycles after it is issued, because the block RAM output goes straight into a
+  // register with no logic in between. The fill level is kept as a thermometer code.
+  logic [ADDRESS_BITS:0]  fetch_pointer;
+  logic [8:0]             queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] filled;
+  logic                   reading, fetched_valid;
+  logic [8:0]             fetched;
+  logic                   fetch, room;
+  logic [8:0]             head, next;
+  logic                   has_head, has_next;
+
+  assign room = !filled[QUEUE_DEPTH-1]
+                && !(filled[QUEUE_DEPTH-2] && (reading || fetched_valid))
+                && !(filled[QUEUE_DEPTH-3] && reading && fetched_valid);
+
+  // more: words beyond the fetch pointer, judged against the write pointer a cycle ago
+  logic                  more;
+  logic [ADDRESS_BITS:0] fetch_pointer_next;
+
+  assign fetch          = state != SETTLE && more && room;
+  assign buffer_read    = fetch;
+  assign buffer_address = fetch_pointer[ADDRESS_BITS-1:0];
+
+  assign head     = queue[0];
+  assign next     = queue[1];
+  assign has_head = filled[0];
+  assign has_next = filled[1];
+
+  always_ff @(posedge clk) begin
+    if (state == SETTLE) begin
+      fetch_pointer      <= read_pointer;
+      fetch_pointer_next <= read_pointer_next;
+    end else if (fetch) begin
+      fetch_pointer      <= fetch_pointer_next;
+      fetch_pointer_next <= fetch_pointer_next + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                 more <= 1'b0;
+    else if (state == SETTLE) more <= 1'b0;
+    else if (fetch)          more <= write_pointer != fetch_pointer_next;
+    else                     more <= write_pointer != fetch_pointer;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      filled        <= '0;
+      reading       <= 1'b0;
+      fetched_valid <= 1'b0;
+    end else if (state == SETTLE) begin
+      filled        <= '0;
+      reading       <= 1'b0;
+      fetched_valid <= 1'b0;
+    end else begin
+      reading       <= fetch;
+      fetched_valid <= reading;
+      if (fetched_valid && !pop)      filled <= {filled[QUEUE_DEPTH-2:0], 1'b1};
+      else if (pop && !fetched_valid) filled <= {1'b0, filled[QUEUE_DEPTH-1:1]};
+    end
+  end
+
+  // each entry takes the fetched word when it is the first free one after this cycle's pop
+  always_ff @(posedge clk) begin
+    fetched <= buffer_data;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      logic lands_here;
+      if (pop) lands_here = filled[i] && (i == QUEUE_DEPTH - 1 || !filled[i+1]);
+      else     lands_here = !filled[i] && (i == 0 || filled[i-1]);
+      if (fetched_valid && lands_here) queue[i] <= fetched;
+      else if (pop && i < QUEUE_DEPTH - 1) queue[i] <= queue[i+1];
+    end
+  end
+
+  // verdict store, one entry per sequence number
+  logic [VERDICT_STORE_DEPTH-1:0] verdict_known;
+  logic [VERDICT_STORE_DEPTH-1:0] verdict_pass;
+  logic                           incoming_valid;
+  logic [SEQ_BITS-1:0]            incoming_seq;
+  logic                           incoming_forward;
+  logic                           incoming_in_window;
+  logic                           release_frame;
+
+  // Only the 64 sequence numbers from the oldest unreleased frame on can be in flight, so
+  // a verdict behind that window belongs to a frame discarded after a reset and is ignored.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      incoming_valid     <= 1'b0;
+      incoming_in_window <= 1'b0;
+    end else begin
+      incoming_valid     <= verdict_valid;
+      incoming_in_window <= 7'(verdict_seq - released[SEQ_BITS-1:0]) < 7'd64;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    incoming_seq     <= verdict_seq;
+    incoming_forward <= verdict_forward;
+  end
+
+  // a released frame clears its entry a cycle later, to keep the pop logic off the store
+  logic                clear_valid;
+  logic [SEQ_BITS-1:0] clear_seq;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) clear_valid <= 1'b0;
+    else     clear_valid <= release_frame;
+  end
+
+  always_ff @(posedge clk) begin
+    clear_seq <= released[SEQ_BITS-1:0];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      verdict_known <= '0;
+    end else begin
+      if (incoming_valid && incoming_in_window) verdict_known[incoming_seq] <= 1'b1;
+      if (clear_valid) verdict_known[clear_seq] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (incoming_valid && incoming_in_window) verdict_pass[incoming_seq] <= incoming_forward;
+  end
+
+  // Head frame lookups, registered. The store is read in two steps (eight entries, then
+  // sixteen groups), so a lookup is fresh once the head has stayed put for two cycles.
+  logic        lookup_settling, lookup_fresh, lookup_known, lookup_pass;
+  logic [15:0] group_known, group_pass;
+  logic [3:0]  group_select;
+  logic        enough_buffered, head_complete, backlog_high;
+  logic [ADDRESS_BITS:0] buffered;
+
+  assign buffered = write_pointer - read_pointer;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 16; g++) begin
+      group_known[g] <= verdict_known[{4'(g), head[2:0]}];
+      group_pass[g]  <= verdict_pass[{4'(g), head[2:0]}];
+    end
+    group_select <= head[SEQ_BITS-1:3];
+    lookup_known <= group_known[group_select];
+    lookup_pass  <= group_pass[group_select];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      lookup_settling <= 1'b0;
+      lookup_fresh    <= 1'b0;
+      enough_buffered <= 1'b0;
+      head_complete   <= 1'b0;
+      backlog_high    <= 1'b0;
+    end else begin
+      lookup_settling <= has_head && !pop;
+      lookup_fresh    <= lookup_settling && has_head && !pop;
+      enough_buffered <= buffered >= (ADDRESS_BITS + 1)'(START_WORDS);
+      head_complete   <= frames_done != released;
+      backlog_high    <= buffered > (ADDRESS_BITS + 1)'(GAP_WATERMARK);
+    end
+  end
+
+  // transmit state machine
+  logic [2:0]            settle_count;
+  logic [ADDRESS_BITS:0] seek_left;
+  logic                  boundary_reached;
+  logic [2:0]            preamble_count;
+  logic [4:0]            stall_count;
+  logic                  stall_last;
+  logic                  errored;
+  logic [3:0]            gap_count;
+  logic                  gap_done;
+  logic                  send_enable, send_error;
+  logic [7:0]            send_data;
+  state_t                state_next;
+  logic                  cut, finish, stalled;
+  logic [3:0]            stat_event;
+
+  // Words leave the queue in these cases only. Pop is written out per state, apart from
+  // the case statement, because it is the deepest net of this side.
+  assign pop = (state == SEEK && !hold && !(boundary_reached && between_frames) && has_head)
+               || (state == IDLE && !hold && has_head && is_start(head) && lookup_fresh
+                   && lookup_known && (!lookup_pass || (gap_done && (enough_buffered || head_complete))))
+               || ((state == DROP || state == SKIP) && !hold && has_head)
+               || (state == DATA && has_head && has_next && !is_end(head))
+               || state == FINISH;
+
+  always_comb begin
+    state_next  = state;
+    send_enable = 1'b0;
+    send_error  = 1'b0;
+    send_data   = 8'h00;
+    cut         = 1'b0;
+    finish      = 1'b0;
+    stalled     = 1'b0;
+
+    case (state)
+      SETTLE: ;
+
+      SEEK:
+        if (hold) state_next = SETTLE;
+        else if (boundary_reached && between_frames) state_next = IDLE;
+
+      IDLE:
+        if (hold) begin
+          state_next = SETTLE;
+        end else if (has_head && !is_start(head)) begin
+          state_next = SKIP;
+        end else if (has_head && lookup_fresh && lookup_known) begin
+          if (!lookup_pass)                                        state_next = DROP;
+          else if (gap_done && (enough_buffered || head_complete)) state_next = PREAMBLE;
+        end
+
+      DROP, SKIP:
+        if (hold) begin
+          state_next = SETTLE;
+        end else if (has_head && is_end(head)) begin
+          state_next = IDLE;
+        end
+
+      PREAMBLE: begin
+        send_enable = 1'b1;
+        send_data   = preamble_count == 3'd7 ? 8'hD5 : 8'h55;
+        if (preamble_count == 3'd7) state_next = DATA;
+      end
+
+      DATA:
+        if (has_head && is_end(head)) begin
+          // frame closed with no bytes at all
+          send_enable = 1'b1;
+          send_error  = 1'b1;
+          state_next  = FINISH;
+        end else if (has_head && has_next) begin
+          send_enable = 1'b1;
+          send_data   = head[7:0];
+          if (next[8]) begin
+            send_error = errored || !is_end(next) || next[2:0] != END_GOOD;
+            if (is_end(next)) state_next = FINISH;
+            else              state_next = SKIP;
+            cut        = is_start(next);
+          end
+        end else begin
+          // ran dry: error symbols until the data returns or the limit is reached
+          send_enable = 1'b1;
+          send_error  = 1'b1;
+          stalled     = 1'b1;
+          if (stall_last) begin
+            state_next = SKIP;
+            cut        = 1'b1;
+          end
+        end
+
+      FINISH: begin
+        finish     = 1'b1;
+        state_next = IDLE;
+      end
+
+      default:
+        state_next = SETTLE;
+    endcase
+  end
+
+  // the same as pop of an end marker, written out per state to keep it shallow
+  assign release_frame = is_end(head) && has_head
+                         && (state == FINISH
+                             || (!hold && (state == DROP || state == SKIP
+                                           || (state == SEEK && !(boundary_reached && between_frames)))));
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state            <= SETTLE;
+      settle_count     <= '0;
+      seek_left        <= '0;
+      boundary_reached <= 1'b0;
+      preamble_count   <= '0;
+      stall_count      <= '0;
+      stall_last       <= 1'b0;
+      errored          <= 1'b0;
+      gap_count        <= '0;
+      gap_done         <= 1'b1;
+      tx_enable        <= 1'b0;
+      tx_error         <= 1'b0;
+      tx_data          <= '0;
+    end else begin
+      state     <= state_next;
+      tx_enable <= send_enable;
+      tx_error  <= send_error;
+      tx_data   <= send_data;
+
+      if (state != SETTLE) settle_count <= '0;
+
+      if (state == SETTLE) begin
+        // wait for the pointer synchronizers and for the core side to finish its flush
+        if (settle_count != 3'd7) settle_count <= settle_count + 1'b1;
+        else if (!hold) begin
+          state            <= SEEK;
+          seek_left        <= write_pointer - read_pointer;
+          boundary_reached <= write_pointer == read_pointer;
+        end
+      end
+
+      // everything written before the seek began is discarded
+      if (state == SEEK && pop) begin
+        seek_left <= seek_left - 1'b1;
+        if (seek_left == 1) boundary_reached <= 1'b1;
+      end
+
+      if (state == PREAMBLE) preamble_count <= preamble_count + 1'b1;
+      else                   preamble_count <= '0;
+
+      if (stalled) begin
+        stall_count <= stall_count + 1'b1;
+        stall_last  <= stall_count == 5'(STALL_LIMIT - 2);
+        errored     <= 1'b1;
+      end else if (state != DATA) begin
+        stall_count <= '0;
+        stall_last  <= 1'b0;
+        errored     <= 1'b0;
+      end
+
+      // the gap counts idle byte times after the last byte, shrunk while the backlog is high
+      if (finish) begin
+        gap_count <= 4'(backlog_high ? SHORT_GAP - 2 : NORMAL_GAP - 2);
+        gap_done  <= 1'b0;
+      end else if (cut) begin
+        gap_count <= 4'(backlog_high ? SHORT_GAP - 1 : NORMAL_GAP - 1);
+        gap_done  <= 1'b0;
+      end else if (!gap_done) begin
+        gap_count <= gap_count - 1'b1;
+        gap_done  <= gap_count == 4'd1;
+      end
+    end
+  end
+
+  // kept state updates; the incremented values are ready in advance
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      read_pointer      <= read_pointer_next;
+      read_pointer_next <= read_pointer_next + 1'b1;
+      read_gray         <= pointer_to_gray(read_pointer_next);
+      if (is_end(head))   between_frames <= 1'b1;
+      if (is_start(head)) between_frames <= 1'b0;
+    end
+    if (release_frame) begin
+      released      <= released_next;
+      released_next <= released_next + 1'b1;
+      released_gray <= released_next ^ (released_next >> 1);
+    end
+  end
+
+  // statistics
+  logic finish_error;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) finish_error <= 1'b0;
+    else if (state == DATA) finish_error <= send_error;
+  end
+
+  // written out per state rather than through pop, which is the deepest net here
+  assign stat_event[0] = state == FINISH && !finish_error;
+  assign stat_event[1] = state == DROP && !hold && has_head && is_end(head);
+  assign stat_event[2] = (state == FINISH && finish_error) || cut;
+  assign stat_event[3] = (state == SEEK && !hold && !(boundary_reached && between_frames)
+                          && has_head && is_end(head))
+                         || (state == IDLE && !hold && has_head && !is_start(head));
+
+  for (genvar i = 0; i < 4; i++) begin : g_stat
+    gray_counter stat (.clk(clk), .increment(stat_event[i]), .gray(stats_gray[i]));
+  end
+
+endmodule
