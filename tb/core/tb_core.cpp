@@ -1,0 +1,742 @@
+// Core unit testbench: plays a case file into the core and compares every output with the model
+//
+// The core reports each issued operation through the cac_issue DPI call. The model runs it at
+// once and queues what the core must send for it, and the outputs that leave the core several
+// cycles later are compared one for one, in order, per stream. Descriptor FIFOs, the SDRAM
+// (random read latency, replies in any order) and the host request port are modelled here.
+#include <cstdarg>
+#include <cstdio>
+#include <deque>
+#include <fstream>
+#include <map>
+#include <memory>
+#include <random>
+#include <sstream>
+#include <string>
+#include <vector>
+
+#include "Vcore.h"
+#include "Vcore__Dpi.h"
+#include "cac/core.hpp"
+#include "verilated.h"
+
+using namespace cac;
+
+namespace {
+
+const int RESET_LIMIT = 200000;
+const int IDLE_LIMIT = 2000000;
+
+template <typename Words>
+Wide wide_of(const Words& words, int count) {
+  Wide wide;
+  for (int i = 0; i < count; i++) wide.set(32 * i, 32, words[i]);
+  return wide;
+}
+
+template <typename Words>
+void copy_to(Words& words, const Wide& wide, int count) {
+  for (int i = 0; i < count; i++) words[i] = uint32_t(wide.get(32 * i, 32));
+}
+
+uint32_t address(const std::string& text) {
+  unsigned a, b, c, d;
+  if (sscanf(text.c_str(), "%u.%u.%u.%u", &a, &b, &c, &d) != 4) throw std::runtime_error("bad address " + text);
+  return a << 24 | b << 16 | c << 8 | d;
+}
+
+uint64_t number(const std::string& text) { return std::stoull(text, nullptr, 0); }
+
+struct Read {
+  uint64_t due;
+  int tag;
+  Wide data;
+};
+
+// one planned issue order of frames, checked against the cycles they issued at
+struct Burst {
+  std::vector<std::pair<int, int>> frames;  // port, seq
+  std::map<std::pair<int, int>, uint64_t> issued;
+  int line;
+};
+
+class Bench {
+ public:
+  explicit Bench(const std::string& name);
+  ~Bench();
+
+  void run_file(const std::string& path);
+  void on_issue(int kind, int pending, int tick, const svBitVecVal* payload);
+  int errors() const { return errors_; }
+  std::string summary() const;
+
+ private:
+  void error(const char* pattern, ...) __attribute__((format(printf, 2, 3)));
+  void step();
+  void reset();
+  void idle();
+  void host(const HostRequest& request);
+  void command(std::vector<std::string>& words);
+  Descriptor frame(const std::vector<std::string>& words, size_t first, int port);
+  void push(int port, Descriptor d);
+  void check_bursts();
+  void compare_outputs();
+  bool quiet() const;
+  uint32_t tick() const { return uint32_t(cycle_ >> 14) & STAMP_MASK; }
+
+  std::string name_;
+  std::unique_ptr<VerilatedContext> context_;
+  std::unique_ptr<Vcore> top_;
+  Core model_;
+  bool model_failed_ = false;
+  int errors_ = 0;
+  int line_ = 0;
+  uint64_t cycle_ = 0;
+
+  // descriptor FIFOs and round robin
+  std::deque<Descriptor> fifo_[4];
+  int seq_[4] = {0, 0, 0, 0};
+  int next_port_ = 0;
+
+  // host port
+  std::deque<HostRequest> host_queue_;
+  uint64_t host_sent_ = 0, host_answered_ = 0;
+  int map_used_[2][MAP_SETS] = {};
+
+  // SDRAM
+  std::vector<Wide> memory_;
+  std::vector<Read> reads_;
+  int latency_min_ = 20, latency_max_ = 60;
+  int verdict_space_ = 32, request_space_ = 32, log_space_ = 512;
+  bool hold_ = false;
+  std::mt19937_64 random_;
+
+  // expected outputs, in issue order
+  std::deque<Verdict> verdicts_;
+  std::deque<SdramRequest> requests_;
+  std::deque<DenialRecord> denials_;
+  std::deque<HostResult> results_;
+  uint64_t compared_[4] = {0, 0, 0, 0};
+  uint64_t issues_ = 0;
+  int max_pending_ = 0;
+
+  std::vector<Burst> bursts_;
+  bool in_burst_ = false;
+  Burst burst_;
+  int burst_position_ = 0;
+  std::map<int, uint32_t> vlan_of_;
+};
+
+Bench* current = nullptr;
+
+Bench::Bench(const std::string& name)
+    : name_(name), context_(new VerilatedContext), memory_(SLOTS), random_(1) {
+  top_.reset(new Vcore(context_.get(), "core"));
+  current = this;
+  reset();
+}
+
+Bench::~Bench() {
+  top_->final();
+  current = nullptr;
+}
+
+void Bench::error(const char* pattern, ...) {
+  char text[600];
+  va_list args;
+  va_start(args, pattern);
+  vsnprintf(text, sizeof text, pattern, args);
+  va_end(args);
+  errors_++;
+  if (errors_ <= 20) printf("  %s:%d cycle %llu: %s\n", name_.c_str(), line_, (unsigned long long)cycle_, text);
+}
+
+std::string Bench::summary() const {
+  char text[300];
+  snprintf(text, sizeof text,
+           "%llu issues, %llu verdicts, %llu SDRAM requests, %llu denials, %llu host results compared, "
+           "%llu admitted, %llu freed, %llu restarts, %llu verify failures, %d pending at most",
+           (unsigned long long)issues_, (unsigned long long)compared_[0], (unsigned long long)compared_[1],
+           (unsigned long long)compared_[2], (unsigned long long)compared_[3],
+           (unsigned long long)model_.counters.admissions,
+           (unsigned long long)(model_.counters.expiries + model_.counters.closes + model_.counters.deletes +
+                                model_.counters.flush_frees),
+           (unsigned long long)model_.counters.restarts,
+           (unsigned long long)model_.counters.verify_failures, max_pending_);
+  return text;
+}
+
+// issue trace from the core
+void Bench::on_issue(int kind, int pending, int tick, const svBitVecVal* payload) {
+  issues_++;
+  Wide wide = wide_of(payload, 8);
+  if (kind == ISSUE_FIRST_PASS) {
+    Descriptor d = Descriptor::unpack(wide);
+    for (auto& burst : bursts_) {
+      auto key = std::make_pair(d.port, d.seq);
+      for (auto& f : burst.frames)
+        if (f == key && !burst.issued.count(key)) burst.issued[key] = cycle_;
+    }
+  }
+  if (model_failed_) return;
+  Outputs out;
+  try {
+    out = model_.issue(kind, pending, uint32_t(tick), wide);
+  } catch (const Violation& violation) {
+    error("model: %s (issue kind %d, pending %d)", violation.what(), kind, pending);
+    model_failed_ = true;
+    return;
+  }
+  max_pending_ = std::max(max_pending_, model_.pending_in_use());
+  if (out.has_verdict) verdicts_.push_back(out.verdict);
+  if (out.has_sdram) requests_.push_back(out.sdram);
+  if (out.has_denial) denials_.push_back(out.denial);
+  if (out.has_host) results_.push_back(out.host);
+}
+
+void Bench::compare_outputs() {
+  if (top_->verdict_valid) {
+    Verdict got = Verdict::unpack(wide_of(std::vector<uint32_t>{top_->verdict}, 1));
+    if (verdicts_.empty()) {
+      error("core sent verdict port %d seq %d %s that the model did not", got.port, got.seq,
+            got.forward ? "forward" : "drop");
+    } else {
+      Verdict want = verdicts_.front();
+      verdicts_.pop_front();
+      if (!(got == want))
+        error("verdict port %d seq %d %s, model port %d seq %d %s", got.port, got.seq,
+              got.forward ? "forward" : "drop", want.port, want.seq, want.forward ? "forward" : "drop");
+      compared_[0]++;
+    }
+  }
+
+  if (top_->sdram_request_valid) {
+    Wide bits = wide_of(top_->sdram_request, 5);
+    SdramRequest got = SdramRequest::unpack(bits);
+    if (requests_.empty()) {
+      error("core sent SDRAM %s of slot %d that the model did not", got.write ? "write" : "read", got.slot);
+    } else {
+      SdramRequest want = requests_.front();
+      requests_.pop_front();
+      bool same = got.write == want.write && got.slot == want.slot &&
+                  (got.write ? got.data == want.data : got.tag == want.tag);
+      if (!same)
+        error("SDRAM %s slot %d tag %d data %s, model %s slot %d tag %d data %s", got.write ? "write" : "read",
+              got.slot, got.tag, got.data.pack().hex(128).c_str(), want.write ? "write" : "read", want.slot,
+              want.tag, want.data.pack().hex(128).c_str());
+      compared_[1]++;
+    }
+    if (got.write) {
+      memory_[got.slot] = got.data.pack();
+    } else {
+      std::uniform_int_distribution<int> latency(latency_min_, latency_max_);
+      reads_.push_back({cycle_ + latency(random_), got.tag, memory_[got.slot]});
+    }
+  }
+
+  if (top_->log_valid) {
+    DenialRecord got = DenialRecord::unpack(wide_of(top_->log_record, 4));
+    if (denials_.empty()) {
+      error("core logged a denial (reason %d, tenant %d) that the model did not", got.reason, got.tenant);
+    } else {
+      DenialRecord want = denials_.front();
+      denials_.pop_front();
+      if (!(got == want))
+        error("denial %s, model %s", got.pack().hex(128).c_str(), want.pack().hex(128).c_str());
+      compared_[2]++;
+    }
+  }
+
+  if (top_->host_result_valid) {
+    host_answered_++;
+    HostResult got = HostResult::unpack(wide_of(top_->host_result, 5));
+    if (results_.empty()) {
+      error("core sent a host result that the model did not");
+    } else {
+      HostResult want = results_.front();
+      results_.pop_front();
+      if (!(got == want))
+        error("host result %s, model %s", got.pack().hex(146).c_str(), want.pack().hex(146).c_str());
+      compared_[3]++;
+    }
+  }
+}
+
+// one core clock: drive, sample, rising edge, consume
+void Bench::step() {
+  top_->clk = 0;
+  uint8_t empty = 0;
+  for (int p = 0; p < 4; p++) {
+    if (fifo_[p].empty())
+      empty |= 1 << p;
+    else
+      copy_to(top_->desc_data[p], fifo_[p].front().pack(), 5);
+  }
+  top_->desc_empty = empty;
+  top_->host_valid = !host_queue_.empty();
+  if (!host_queue_.empty()) copy_to(top_->host_request, host_queue_.front().pack(), 6);
+
+  // one reply a cycle, the oldest that is due
+  int reply = -1;
+  if (!hold_)
+    for (size_t i = 0; i < reads_.size(); i++)
+      if (reads_[i].due <= cycle_ && (reply < 0 || reads_[i].due < reads_[reply].due)) reply = int(i);
+  top_->sdram_response_valid = reply >= 0;
+  if (reply >= 0) {
+    Wide response = reads_[reply].data;
+    response.set(128, 5, reads_[reply].tag);
+    copy_to(top_->sdram_response, response, 5);
+  }
+  top_->verdict_space = verdict_space_;
+  top_->sdram_request_space = request_space_;
+  top_->log_space = log_space_;
+  top_->sdram_ready = 1;
+  top_->eval();
+
+  uint8_t taken = top_->desc_read;
+  bool host_taken = top_->host_valid && top_->host_ready;
+  if (!top_->ready && (taken || host_taken))
+    error("core took a %s before it was ready", taken ? "descriptor" : "host request");
+  compare_outputs();
+
+  top_->clk = 1;
+  top_->eval();
+
+  for (int p = 0; p < 4; p++)
+    if ((taken >> p) & 1) {
+      if (fifo_[p].empty())
+        error("core read the empty descriptor FIFO of port %d", p);
+      else
+        fifo_[p].pop_front();
+      next_port_ = (p + 1) & 3;
+    }
+  if (host_taken) {
+    host_queue_.pop_front();
+    host_sent_++;
+  }
+  if (reply >= 0) reads_.erase(reads_.begin() + reply);
+  cycle_++;
+}
+
+void Bench::reset() {
+  top_->rst = 1;
+  for (int i = 0; i < 8; i++) {
+    top_->clk = 0;
+    top_->eval();
+    top_->clk = 1;
+    top_->eval();
+  }
+  top_->rst = 0;
+  cycle_ = 0;
+  for (int i = 0; i < RESET_LIMIT && !top_->ready; i++) step();
+  if (!top_->ready) error("core not ready %d cycles after reset", RESET_LIMIT);
+}
+
+bool Bench::quiet() const {
+  for (const auto& f : fifo_)
+    if (!f.empty()) return false;
+  return host_queue_.empty() && host_sent_ == host_answered_ && reads_.empty() && verdicts_.empty() &&
+         requests_.empty() && denials_.empty() && results_.empty() && model_.pending_in_use() == 0;
+}
+
+// until nothing is left in flight, then a few cycles for the pipeline
+void Bench::idle() {
+  int cycles = 0;
+  while (!quiet() && cycles < IDLE_LIMIT && !model_failed_) {
+    step();
+    cycles++;
+  }
+  if (!quiet() && !model_failed_) {
+    error("still busy after %d cycles: %zu reads, %zu verdicts, %zu requests, %zu denials, %zu results owed, "
+          "%d pending%s",
+          IDLE_LIMIT, reads_.size(), verdicts_.size(), requests_.size(), denials_.size(), results_.size(),
+          model_.pending_in_use(), hold_ ? ", SDRAM held" : "");
+  }
+  for (int i = 0; i < 16; i++) step();
+  check_bursts();
+
+  // live count on the status port, as a Gray code
+  uint32_t gray = top_->live_entries_gray, live = 0;
+  for (; gray; gray >>= 1) live ^= gray;
+  if (!model_failed_ && live != model_.live()) error("live count %u on the status port, model %u", live, model_.live());
+}
+
+void Bench::host(const HostRequest& request) {
+  host_queue_.push_back(request);
+  int cycles = 0;
+  while ((!host_queue_.empty() || host_sent_ != host_answered_) && cycles < IDLE_LIMIT) {
+    step();
+    cycles++;
+  }
+  if (cycles >= IDLE_LIMIT) error("host operation %d not answered", request.opcode);
+}
+
+void Bench::check_bursts() {
+  for (auto& burst : bursts_) {
+    if (burst.issued.size() != burst.frames.size()) {
+      error("burst of line %d: %zu of %zu frames issued", burst.line, burst.issued.size(), burst.frames.size());
+      continue;
+    }
+    uint64_t first = burst.issued[burst.frames[0]];
+    std::string offsets;
+    bool planned = true;
+    for (size_t i = 0; i < burst.frames.size(); i++) {
+      uint64_t offset = burst.issued[burst.frames[i]] - first;
+      offsets += " " + std::to_string(offset);
+      planned = planned && offset == i;
+    }
+    if (!planned) error("burst of line %d issued at offsets%s, not in consecutive cycles", burst.line, offsets.c_str());
+  }
+  bursts_.clear();
+}
+
+void Bench::push(int port, Descriptor d) {
+  d.port = port;
+  d.seq = seq_[port]++ & 127;
+  fifo_[port].push_back(d);
+  if (in_burst_) burst_.frames.push_back({port, d.seq});
+}
+
+// frame tcp|udp vlan V peer A [local A] [pport N] [lport N] [flags SAFRN] [close] [long] [port P]
+Descriptor Bench::frame(const std::vector<std::string>& words, size_t first, int port) {
+  Descriptor d;
+  d.port = port;
+  d.final_fcs = true;
+  d.tuple.local_addr = 0x0A000001;
+  d.tuple.peer_port = 1000;
+  d.tuple.local_port = 80;
+  for (size_t i = first; i < words.size(); i++) {
+    const std::string& w = words[i];
+    auto value = [&]() -> const std::string& {
+      if (i + 1 >= words.size()) throw std::runtime_error("missing value after " + w);
+      return words[++i];
+    };
+    if (w == "tcp" || w == "udp") {
+      d.tuple.tcp = w == "tcp";
+      d.cls = d.tuple.tcp ? CLASS_TCP : CLASS_UDP;
+    } else if (w == "vlan") {
+      d.sel_id = number(value());
+    } else if (w == "peer") {
+      d.tuple.peer_addr = address(value());
+    } else if (w == "local") {
+      d.tuple.local_addr = address(value());
+    } else if (w == "pport") {
+      d.tuple.peer_port = number(value());
+    } else if (w == "lport") {
+      d.tuple.local_port = number(value());
+    } else if (w == "flags") {
+      for (char c : value()) {
+        d.syn |= c == 'S';
+        d.ack |= c == 'A';
+        d.fin |= c == 'F';
+        d.rst |= c == 'R';
+        d.no_flags |= c == 'N';
+      }
+    } else if (w == "close") {
+      d.close = true;
+    } else if (w == "long") {
+      d.final_fcs = false;
+    } else if (w == "port") {
+      d.port = number(value());
+    } else {
+      throw std::runtime_error("unknown frame field " + w);
+    }
+  }
+  return d;
+}
+
+// Case commands, one a line, '#' to the end of a line is a comment:
+//   seeds N | conn_seed zero              seed words from a generator seeded N, or a zero connection seed
+//   tenant T vlan V [FIELD VALUE]...      map, configuration and full tokens; fields enabled exempt rate
+//                                         burst sessions source_rate source_burst source_sessions
+//   tokens T N | global REG N             state write, or policy | limit | scan_gap | age_divider
+//   latency MIN MAX | hold on|off         SDRAM read latency in core cycles, replies held or not
+//   space verdict|sdram|log N             free places that the core sees in its output FIFOs
+//   reset                                 core reset alone, then a host request in its first cycle
+//   frame tcp|udp vlan V peer A [local A] [pport N] [lport N] [flags SAFRN] [close] [long] [port P]
+//   filler [P]                            untracked frame
+//   burst ... end                         frames issued in consecutive cycles from the round-robin port
+//   delete T FRAME-FIELDS | flush T | snapshot T
+//   traffic COUNT SEED [GAP]              random frames of the mapped tenants, under GAP cycles apart
+//   wait N | idle | wait_live N | wait_flush | wait_age AGE FRAME-FIELDS
+//   expect|peek WHAT [T] [>=] N           model figure after idle (expect) or at once (peek): admitted
+//                                         denied expired sessions T, live, reason R, restarts,
+//                                         verify_failures, expiries, pending, max_pending
+void Bench::command(std::vector<std::string>& w) {
+  const std::string& op = w[0];
+  auto arg = [&](size_t i) -> const std::string& {
+    if (i >= w.size()) throw std::runtime_error("missing argument to " + op);
+    return w[i];
+  };
+
+  if (op == "seeds") {
+    std::mt19937 seeds(uint32_t(number(arg(1))));
+    for (int i = 0; i < 13; i++) host(host_seed_write(i, seeds()));
+  } else if (op == "conn_seed") {
+    for (int i = 0; i < 5; i++) host(host_seed_write(i, arg(1) == "zero" ? 0 : uint32_t(random_())));
+  } else if (op == "tenant") {
+    int tenant = int(number(arg(1)));
+    TenantConfig c;
+    c.enabled = true;
+    c.rate = 1 << 17;
+    c.burst = 1 << 16;
+    c.session_limit = 1000;
+    c.source_rate = 1 << 12;
+    c.source_burst = 4095;
+    c.source_session_limit = 100;
+    uint32_t vlan = 0;
+    for (size_t i = 2; i + 1 < w.size(); i += 2) {
+      uint32_t v = uint32_t(number(w[i + 1]));
+      if (w[i] == "vlan") vlan = v;
+      else if (w[i] == "enabled") c.enabled = v;
+      else if (w[i] == "exempt") c.host_exempt = v;
+      else if (w[i] == "rate") c.rate = v;
+      else if (w[i] == "burst") c.burst = v;
+      else if (w[i] == "sessions") c.session_limit = v;
+      else if (w[i] == "source_rate") c.source_rate = v;
+      else if (w[i] == "source_burst") c.source_burst = v;
+      else if (w[i] == "source_sessions") c.source_session_limit = v;
+      else throw std::runtime_error("unknown tenant field " + w[i]);
+    }
+    if (!vlan_of_.count(tenant)) {
+      MapHash hash = model_.seeds().map(false, vlan);
+      MapEntry entry;
+      entry.valid = true;
+      entry.id = vlan;
+      entry.tenant = tenant;
+      int place = -1;
+      for (int choice = 0; choice < 4 && place < 0; choice++) {
+        int table = choice >> 1, set = table ? hash.set1 : hash.set0;
+        if (!((map_used_[table][set] >> (choice & 1)) & 1)) {
+          map_used_[table][set] |= 1 << (choice & 1);
+          place = choice;
+          host(host_map_write(table, set, choice & 1, entry));
+        }
+      }
+      if (place < 0) throw std::runtime_error("no map place for VLAN " + std::to_string(vlan));
+      vlan_of_[tenant] = vlan;
+    }
+    host(host_config_write(tenant, c));
+    TenantState state;
+    state.tokens = c.burst;
+    state.stamp = tick();
+    state.sessions = model_.tenant_state(tenant).sessions;
+    host(host_state_write(tenant, state));
+  } else if (op == "tokens") {
+    int tenant = int(number(arg(1)));
+    TenantState state;
+    state.tokens = uint32_t(number(arg(2)));
+    state.stamp = tick();
+    state.sessions = model_.tenant_state(tenant).sessions;
+    host(host_state_write(tenant, state));
+  } else if (op == "global") {
+    static const std::map<std::string, int> registers = {{"policy", REG_UNTRACKED_POLICY},
+                                                         {"limit", REG_GLOBAL_LIMIT},
+                                                         {"scan_gap", REG_SCAN_GAP},
+                                                         {"age_divider", REG_AGE_DIVIDER}};
+    auto it = registers.find(arg(1));
+    if (it == registers.end()) throw std::runtime_error("unknown register " + arg(1));
+    host(host_global_write(it->second, uint32_t(number(arg(2)))));
+  } else if (op == "space") {
+    int value = int(number(arg(2)));
+    if (arg(1) == "verdict") verdict_space_ = value;
+    else if (arg(1) == "sdram") request_space_ = value;
+    else if (arg(1) == "log") log_space_ = value;
+    else throw std::runtime_error("unknown space " + arg(1));
+  } else if (op == "reset") {
+    // Core reset alone: outputs in flight are lost, the FIFOs and the SDRAM keep their
+    // contents, and a snapshot request waits at the host port from the first cycle.
+    verdicts_.clear();
+    requests_.clear();
+    denials_.clear();
+    results_.clear();
+    reads_.clear();
+    host_queue_.clear();
+    host_sent_ = host_answered_ = 0;
+    bursts_.clear();
+    vlan_of_.clear();
+    for (auto& table : map_used_)
+      for (auto& set : table) set = 0;
+    model_ = Core();
+    model_failed_ = false;
+    top_->rst = 1;
+    for (int i = 0; i < 4; i++) step();
+    top_->rst = 0;
+    cycle_ = 0;
+    host(host_snapshot(0));
+    if (!top_->ready) error("core not ready after reset");
+  } else if (op == "latency") {
+    latency_min_ = int(number(arg(1)));
+    latency_max_ = int(number(arg(2)));
+  } else if (op == "hold") {
+    hold_ = arg(1) == "on";
+  } else if (op == "frame") {
+    Descriptor d = frame(w, 1, 0);
+    int port = d.port;
+    if (in_burst_) port = (next_port_ + burst_position_++) & 3;
+    push(port, d);
+  } else if (op == "filler") {
+    Descriptor d;
+    d.cls = CLASS_UNTRACKED;
+    d.cause = CAUSE_NOT_TRACKABLE;
+    d.final_fcs = true;
+    int port = in_burst_ ? (next_port_ + burst_position_++) & 3 : int(number(arg(1)));
+    push(port, d);
+  } else if (op == "burst") {
+    in_burst_ = true;
+    burst_ = Burst();
+    burst_.line = line_;
+    burst_position_ = 0;
+  } else if (op == "end") {
+    in_burst_ = false;
+    bursts_.push_back(burst_);
+  } else if (op == "wait") {
+    for (uint64_t i = number(arg(1)); i > 0; i--) step();
+  } else if (op == "idle") {
+    idle();
+  } else if (op == "snapshot") {
+    host(host_snapshot(int(number(arg(1)))));
+  } else if (op == "delete") {
+    Descriptor d = frame(w, 2, 0);
+    ConnKey key;
+    key.tenant = int(number(arg(1)));
+    key.tuple = d.tuple;
+    host(host_delete(key));
+  } else if (op == "flush") {
+    host(host_flush(int(number(arg(1)))));
+  } else if (op == "traffic") {
+    // traffic COUNT SEED [GAP]: random frames of the mapped tenants over a small key space
+    int count = int(number(arg(1)));
+    std::mt19937_64 traffic(number(arg(2)));
+    int gap = w.size() > 3 ? int(number(w[3])) : 4;
+    std::vector<uint32_t> vlans;
+    for (auto& t : vlan_of_) vlans.push_back(t.second);
+    for (int i = 0; i < count; i++) {
+      Descriptor d;
+      bool tcp = traffic() % 3 != 0;
+      d.cls = tcp ? CLASS_TCP : CLASS_UDP;
+      d.final_fcs = traffic() % 4 != 0;
+      d.sel_id = vlans[traffic() % vlans.size()];
+      d.tuple.tcp = tcp;
+      d.tuple.peer_addr = 0x0C000000 + uint32_t(traffic() % 12);
+      d.tuple.local_addr = 0x0A000001 + uint32_t(traffic() % 2);
+      d.tuple.peer_port = 2000 + traffic() % 3;
+      d.tuple.local_port = 80;
+      if (tcp) {
+        switch (traffic() % 8) {
+          case 0: case 1: d.syn = true; break;
+          case 2: d.syn = d.fin = true; break;
+          case 3: d.fin = d.ack = true; break;
+          case 4: d.rst = true; break;
+          case 5: d.no_flags = true; break;
+          default: d.ack = true; break;
+        }
+        // the port sends a close message only for a long non-opener with FIN or RST
+        d.close = !d.final_fcs && (d.fin || d.rst) && !tcp_opener(d) && traffic() % 2;
+      }
+      if (traffic() % 40 == 0) {
+        d.cls = CLASS_UNTRACKED;
+        d.cause = 1 + traffic() % 7;
+      }
+      push(int(traffic() % 4), d);
+      for (int c = int(traffic() % gap); c > 0; c--) step();
+    }
+  } else if (op == "wait_age") {
+    // wait_age AGE FRAME-FIELDS: until the flow's entry reaches AGE
+    int age = int(number(arg(1)));
+    Descriptor d = frame(w, 2, 0);
+    ConnKey key;
+    key.tenant = model_.lookup_tenant(false, d.sel_id);
+    key.tuple = d.tuple;
+    int cycles = 0;
+    for (; cycles < IDLE_LIMIT * 4; cycles++) {
+      int slot = model_.live_slot(key);
+      if (slot < 0 || model_.entry(slot).age >= age) break;
+      step();
+    }
+    if (model_.live_slot(key) < 0) error("wait_age: the flow has no entry");
+    else if (cycles >= IDLE_LIMIT * 4) error("wait_age: age %d not reached", age);
+  } else if (op == "wait_live") {
+    uint32_t live = uint32_t(number(arg(1)));
+    int cycles = 0;
+    for (; cycles < IDLE_LIMIT * 8 && model_.live() != live && !model_failed_; cycles++) step();
+    if (model_.live() != live) error("wait_live: %u live entries, not %u", model_.live(), live);
+  } else if (op == "wait_flush") {
+    int cycles = 0;
+    for (; cycles < IDLE_LIMIT && top_->flush_running; cycles++) step();
+    if (top_->flush_running) error("flush still running after %d cycles", IDLE_LIMIT);
+  } else if (op == "expect" || op == "peek") {
+    if (op == "expect") idle();
+    std::string what = arg(1);
+    uint64_t got = 0, want = number(w.back());
+    bool at_least = w.size() > 3 && w[w.size() - 2] == ">=";
+    if (what == "admitted") got = model_.tenant_counters(int(number(arg(2)))).admitted;
+    else if (what == "denied") got = model_.tenant_counters(int(number(arg(2)))).denied;
+    else if (what == "expired") got = model_.tenant_counters(int(number(arg(2)))).expired;
+    else if (what == "sessions") got = model_.tenant_state(int(number(arg(2)))).sessions;
+    else if (what == "live") got = model_.live();
+    else if (what == "reason") got = model_.counters.denials[number(arg(2))];
+    else if (what == "restarts") got = model_.counters.restarts;
+    else if (what == "expiries") got = model_.counters.expiries;
+    else if (what == "verify_failures") got = model_.counters.verify_failures;
+    else if (what == "max_pending") got = uint64_t(max_pending_);
+    else if (what == "pending") got = uint64_t(model_.pending_in_use());
+    else throw std::runtime_error("unknown expectation " + what);
+    if (at_least ? got < want : got != want)
+      error("expect %s: model has %llu, case wants %s%llu", what.c_str(), (unsigned long long)got,
+            at_least ? ">= " : "", (unsigned long long)want);
+  } else {
+    throw std::runtime_error("unknown command " + op);
+  }
+}
+
+void Bench::run_file(const std::string& path) {
+  std::ifstream in(path);
+  if (!in) {
+    error("cannot open %s", path.c_str());
+    return;
+  }
+  std::string text;
+  while (std::getline(in, text) && errors_ == 0) {
+    line_++;
+    size_t hash = text.find('#');
+    if (hash != std::string::npos) text.resize(hash);
+    std::istringstream stream(text);
+    std::vector<std::string> words;
+    for (std::string word; stream >> word;) words.push_back(word);
+    if (words.empty()) continue;
+    try {
+      command(words);
+    } catch (const std::exception& problem) {
+      error("%s", problem.what());
+    }
+  }
+  if (errors_ == 0) {
+    idle();
+    try {
+      if (!model_failed_) model_.check_all();
+    } catch (const Violation& violation) {
+      error("model recount: %s", violation.what());
+    }
+  }
+}
+
+}  // namespace
+
+void cac_issue(int kind, int pending, int tick, const svBitVecVal* payload) {
+  if (current) current->on_issue(kind, pending, tick, payload);
+}
+
+int main(int argc, char** argv) {
+  int failed = 0;
+  for (int i = 1; i < argc; i++) {
+    std::string path = argv[i];
+    std::string name = path.substr(path.find_last_of('/') + 1);
+    Bench bench(name);
+    bench.run_file(path);
+    printf("%s %s: %s\n", bench.errors() ? "FAIL" : "PASS", name.c_str(), bench.summary().c_str());
+    failed += bench.errors() != 0;
+  }
+  printf("%d of %d cases failed\n", failed, argc - 1);
+  return failed == 0 && argc > 1 ? 0 : 1;
+}

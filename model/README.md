@@ -1,0 +1,59 @@
+# Core model
+
+The model is a bit-exact C++17 copy of the admission core, written from the formats chapter
+and the core chapter of the specification. It keeps the same tables as the core (signature
+table, source table, tenant map, tenant configuration and state, statistics, live count and
+the verify-pending table) plus an image of the key records in SDRAM. It runs each operation
+to completion in the order the core issued it, which is the result the pipeline forwarding
+must reproduce, and returns what the core must send for it.
+
+`make -C model test` builds the static library `build/model/libcacmodel.a` and runs the unit
+tests. `make -C model runs` runs the four sizing runs and rewrites their records in `runs/`.
+
+## Interface
+
+`cac::Core::issue(kind, pending, tick, payload)` takes one entry of the issue trace and
+returns an `Outputs` with the verdict, SDRAM request, denial record and host result that the
+operation produces, each optional. Typed calls (`first_pass`, `second_pass`, `commit`,
+`scanner_step`, `host`, `delete_pass`) do the same from unpacked fields. Every packed format
+has `pack` and `unpack` in `cac/formats.hpp`, bit for bit as in the SystemVerilog package.
+
+After every operation the model checks the invariants of every tenant and source the
+operation touched, against a shadow of the live keys kept apart from the modelled counters:
+
+| Check | Fails when |
+|---|---|
+| Tenant sessions | a tenant's count differs from its live entries, or admitted minus expired differs from it |
+| Source sessions | a source entry's count differs from its live entries |
+| Live count | the live count differs from the live entries |
+| Decrement | a count would go negative, or a free hits a slot with no live connection |
+| One entry per key | a connection is inserted while it is live |
+| No drop of established traffic | an opener of a live connection is denied |
+| One verdict | a descriptor gets two verdicts, or its pending entry is released without one |
+| SDRAM order | a returned record differs from the image when the read was issued |
+| Trace | a second pass or commit names a pending entry with no read, or a first pass takes a busy one |
+
+`check_all()` recounts every table from scratch. A violation throws `cac::Violation`, or is
+collected in `violations` when `throw_on_violation` is cleared.
+
+`cac::Driver` plays descriptors and host operations through the model on its own, with the
+core's issue priority, a scanner stepping every SCAN_GAP cycles, and SDRAM reads answered
+after a random latency. `cac::forward_reference` gives the expected output frames of one
+direction from its input frames and their verdicts.
+
+## Reading of the specification
+
+Where the formats chapter leaves a choice open, the model takes the following reading.
+
+| Point | Model |
+|---|---|
+| Descriptor width | 143 bits as in the package (the field table also sums to 143), trace payload `[142:0]` |
+| Denial record time | bit 14 of the tick is rebuilt from the wraps of the 14-bit trace tick, counted from reset |
+| Stale second pass | reported as kind 2 with no output, then restarted as kind 1 (kind 6 for a delete) on the same pending entry; a kind 1 on a stale entry without the kind 2 is also taken as its restart |
+| Close message | never opens and never gets a verdict; when it verifies it closes on FIN or RST unless its flags make it an opener, and otherwise changes nothing |
+| Source free | only on the scanner's source walk; `free_source_on_decrement` adds a free at a decrement that leaves the entry idle and full |
+| Decrement | stores no refill in the tenant or source bucket |
+| Flush commit | frees only an entry whose record names the flushed tenant; an entry of another tenant at age 15 waits for the next walk |
+| Scanner index | buckets `{half, bucket}`, source entries `{half, set, way}`, tenants `tenant` |
+| Host results | one per host operation with `done` set; a delete answers when it resolves, with `found` |
+| SDRAM requests | a read carries the pending entry as its tag and zero data; the tag of a write is not checked |
