@@ -1,5 +1,11 @@
 // Header parser of one receive port: one descriptor per frame and a close message
 // for a long frame with FIN or RST once its FCS proves good.
+//
+// A small state machine walks the header one byte at a time, with index counting bytes
+// within the current header, and shifts the fields it needs into registers. A frame
+// that ends within 128 bytes is described at its end with its FCS status, a longer one
+// once its header is done and its 129th byte has arrived. A reset drops the open frame
+// and any descriptor not yet presented, and the receive side owes those as aborted.
 module parser
   import cac_pkg::*;
 #(
@@ -25,5 +31,442 @@ module parser
   output logic                 desc_valid,
   output descriptor_t          desc
 );
+
+  localparam bit HOST_SIDE = PORT % 2 == 1;
+
+  typedef enum logic [2:0] {
+    WALK_MAC,
+    WALK_TYPE,
+    WALK_TAG,
+    WALK_IP,
+    WALK_L4,
+    WALK_VXLAN,
+    WALK_DONE
+  } walk_t;
+
+  // input stage, so that no path from the receive MAC runs into the walk
+  logic                in_valid;
+  logic [7:0]          in_byte;
+  logic                in_start;
+  logic [SEQ_BITS-1:0] in_seq;
+  logic                in_end;
+  logic                in_good;
+  logic                in_runt;
+  logic                in_aborted;
+  logic [15:0]         in_vxlan_port;
+
+  // byte values the walk branches on, compared as the byte is registered
+  logic in_zero;
+  logic in_one;
+  logic in_08;
+  logic in_81;
+  logic in_88;
+  logic in_a8;
+  logic in_tcp;
+  logic in_udp;
+  logic in_ipv4_start;
+  logic in_vxlan_high;
+  logic in_vxlan_low;
+
+  always_ff @(posedge clk) begin
+    in_zero       <= byte_data == 8'h00;
+    in_one        <= byte_data == 8'h01;
+    in_08         <= byte_data == 8'h08;
+    in_81         <= byte_data == 8'h81;
+    in_88         <= byte_data == 8'h88;
+    in_a8         <= byte_data == 8'hA8;
+    in_tcp        <= byte_data == 8'd6;
+    in_udp        <= byte_data == 8'd17;
+    in_ipv4_start <= byte_data[7:4] == 4'd4 && byte_data[3:0] >= 4'd5;
+    in_vxlan_high <= byte_data == in_vxlan_port[15:8];
+    in_vxlan_low  <= byte_data == in_vxlan_port[7:0];
+  end
+
+  always_ff @(posedge clk) begin
+    in_byte       <= byte_data;
+    in_seq        <= frame_seq;
+    in_good       <= frame_good;
+    in_runt       <= frame_runt;
+    in_aborted    <= frame_aborted;
+    in_vxlan_port <= vxlan_port;
+    if (rst) begin
+      in_valid <= 1'b0;
+      in_start <= 1'b0;
+      in_end   <= 1'b0;
+    end else begin
+      in_valid <= byte_valid;
+      in_start <= frame_start;
+      in_end   <= frame_end;
+    end
+  end
+
+  // frame tracking
+  logic                frame_open;
+  logic                described;
+  logic [SEQ_BITS-1:0] open_seq;
+  logic                long_frame;
+  logic [7:0]          byte_count;
+  logic [2:0]          tail_bytes;
+
+  // decision stage
+  logic                emit_pending;
+  logic                keep_pending;
+  logic                close_pending;
+  logic                final_pending;
+  untracked_cause_t    cause_pending;
+  logic [SEQ_BITS-1:0] seq_pending;
+
+  // header walk
+  walk_t       walk;
+  logic [5:0]  index;
+  logic        inner;
+  logic [1:0]  tags;
+  logic [4:0]  held_byte;
+  logic [3:0]  header_words;
+  logic [3:0]  header_last;
+  logic [15:0] total_length;
+  logic        more_fragments;
+  logic        later_fragment;
+  logic        offset_one;
+  logic        is_tcp;
+  logic        is_udp;
+  logic        no_payload;
+  logic        no_ports;
+  logic        short_tcp;
+  logic        l4_follows;
+  untracked_cause_t ip_cause;
+
+  // parse result
+  untracked_cause_t parsed_cause;
+  logic             sel_vni;
+  logic [11:0]      vlan_id;
+  logic [23:0]      vni;
+  logic [31:0]      source_addr;
+  logic [31:0]      destination_addr;
+  logic [15:0]      source_port;
+  logic [15:0]      destination_port;
+  logic             syn, ack, fin, rst_flag;
+  logic             no_flags;
+  logic             parse_tracked;
+  logic             closable;
+
+  logic take;
+  assign take = in_valid && walk != WALK_DONE;
+
+  // IP payload from the total length, so Ethernet padding never counts
+  logic [16:0] payload_length;
+  assign payload_length = {1'b0, total_length} - {11'd0, header_words, 2'b00};
+
+  // high bytes are compared a cycle ahead of the low bytes
+  logic type_high_ip;
+  logic type_high_customer;
+  logic type_high_service;
+  logic vxlan_high;
+
+  logic is_ip_type;
+  logic is_tag_type;
+  assign is_ip_type  = type_high_ip && in_zero;
+  assign is_tag_type = (type_high_customer && in_zero) || (type_high_service && in_a8);
+
+  logic tag_allowed;
+  assign tag_allowed = inner ? tags == 2'd0 : tags != 2'd2;
+
+  // Clear the result one cycle after the frame start, because the last frame's
+  // descriptor may still be loading from it in that cycle.
+  logic clear_result;
+
+  always_ff @(posedge clk) begin
+    clear_result <= in_start && !rst;
+    if (clear_result) begin
+      sel_vni      <= 1'b0;
+      vlan_id      <= '0;
+      {syn, ack, fin, rst_flag} <= '0;
+      no_flags     <= 1'b0;
+      closable     <= 1'b0;
+      parsed_cause <= CAUSE_NOT_TRACKABLE;
+    end
+
+    if (rst) begin
+      walk <= WALK_DONE;
+    end else if (in_start) begin
+      walk         <= WALK_MAC;
+      index        <= {5'd0, in_valid};
+      inner        <= 1'b0;
+      tags         <= 2'd0;
+      parse_tracked <= 1'b0;
+    end else if (in_end) begin
+      walk <= WALK_DONE;
+    end else if (take) begin
+      index <= index + 6'd1;
+
+      case (walk)
+        WALK_MAC: begin
+          if (index == 6'd11) begin
+            walk  <= WALK_TYPE;
+            index <= '0;
+          end
+        end
+
+        // ether type, then up to two tags outside and one inside a tunnel
+        WALK_TYPE: begin
+          type_high_ip       <= in_08;
+          type_high_customer <= in_81;
+          type_high_service  <= in_88;
+          if (index[0]) begin
+            index <= '0;
+            if (is_ip_type)
+              walk <= WALK_IP;
+            else if (is_tag_type && tag_allowed)
+              walk <= WALK_TAG;
+            else
+              walk <= WALK_DONE;
+          end
+        end
+
+        WALK_TAG: begin
+          held_byte <= in_byte[4:0];
+          if (index[0]) begin
+            index <= '0;
+            tags  <= tags + 2'd1;
+            walk  <= WALK_TYPE;
+            if (!inner && tags == 2'd0) vlan_id <= {held_byte[3:0], in_byte};
+          end
+        end
+
+        WALK_IP: begin
+          case (index)
+            6'd0: begin
+              header_words <= in_byte[3:0];
+              header_last  <= in_byte[3:0] - 4'd1;
+              if (!in_ipv4_start) walk <= WALK_DONE;
+            end
+            6'd2, 6'd3: total_length <= {total_length[7:0], in_byte};
+            6'd4: begin
+              no_payload <= payload_length[16];
+              no_ports   <= !payload_length[16] && payload_length[15:2] == '0;
+              short_tcp  <= !payload_length[16] && payload_length[15:4] == '0
+                            && payload_length[3:0] < 4'd14;
+            end
+            6'd6: begin
+              held_byte      <= in_byte[4:0];
+              more_fragments <= in_byte[5];
+            end
+            6'd7: begin
+              later_fragment <= held_byte != '0 || !in_zero;
+              offset_one     <= held_byte == '0 && in_one;
+            end
+            6'd9: begin
+              is_tcp <= in_tcp;
+              is_udp <= in_udp;
+            end
+
+            // decide on fragments and room for the ports early, to act on at the end
+            6'd10: begin
+              l4_follows <= (is_tcp || is_udp) && !later_fragment && !no_payload && !no_ports
+                            && !(is_tcp && short_tcp && !more_fragments);
+              if ((is_tcp || is_udp) && later_fragment && !(is_tcp && offset_one))
+                ip_cause <= CAUSE_LATER_FRAGMENT;
+              else if ((is_tcp || is_udp) && (later_fragment || (!no_payload && no_ports && more_fragments)))
+                ip_cause <= CAUSE_TINY_FRAGMENT;
+              else
+                ip_cause <= CAUSE_NOT_TRACKABLE;
+            end
+            default: ;
+          endcase
+
+          if (index[5:2] == 4'd3) source_addr <= {source_addr[23:0], in_byte};
+          if (index[5:2] == 4'd4) destination_addr <= {destination_addr[23:0], in_byte};
+
+          // end of header with options
+          if (index == {header_last, 2'b11}) begin
+            index <= '0;
+            if (l4_follows) begin
+              walk <= WALK_L4;
+            end else begin
+              walk         <= WALK_DONE;
+              parsed_cause <= ip_cause;
+            end
+          end
+        end
+
+        WALK_L4: begin
+          if (index[5:1] == 5'd0) source_port <= {source_port[7:0], in_byte};
+          if (index[5:1] == 5'd1) destination_port <= {destination_port[7:0], in_byte};
+          vxlan_high <= in_vxlan_high;
+
+          if (index == 6'd3) begin
+            if (is_udp && (inner || !vxlan_high || !in_vxlan_low)) begin
+              walk         <= WALK_DONE;
+              parse_tracked <= 1'b1;
+            end else if (is_tcp && short_tcp) begin
+              // first fragment that stops before the flags byte
+              walk         <= WALK_DONE;
+              parse_tracked <= 1'b1;
+              no_flags     <= 1'b1;
+            end
+          end
+
+          if (index == 6'd7 && is_udp) begin
+            walk  <= WALK_VXLAN;
+            index <= '0;
+          end
+
+          if (index == 6'd13) begin
+            walk         <= WALK_DONE;
+            parse_tracked <= 1'b1;
+            {syn, ack, fin, rst_flag} <= {in_byte[1], in_byte[4], in_byte[0], in_byte[2]};
+            // an opener (SYN without ACK or RST) never closes, even with FIN
+            closable     <= in_byte[2] || (in_byte[0] && !(in_byte[1] && !in_byte[4]));
+          end
+        end
+
+        // the VNI takes over from any outer VLAN ID as the tenant selector
+        WALK_VXLAN: begin
+          if (index == 6'd0 && !in_byte[3]) walk <= WALK_DONE;
+          if (index[5:2] == 4'd1 && index[1:0] != 2'd3) begin
+            vni     <= {vni[15:0], in_byte};
+            sel_vni <= 1'b1;
+          end
+          if (index == 6'd7) begin
+            walk  <= WALK_MAC;
+            index <= '0;
+            inner <= 1'b1;
+            tags  <= 2'd0;
+          end
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  // frame boundaries and the 128-byte rule
+  logic closing;
+  logic abort_end;
+  logic long_now;
+  logic end_emit;
+  logic long_emit;
+  logic close_emit;
+
+  // A frame start over a frame that never ended closes the old frame as aborted.
+  assign closing   = frame_open && (in_end || in_start);
+  assign abort_end = in_aborted || !in_end;
+
+  // byte_count stops at 129, so its top bit marks the 128th byte
+  assign long_now   = long_frame || (in_valid && byte_count[7]);
+  assign end_emit   = closing && !described;
+  assign long_emit  = frame_open && !described && !in_end && !in_start && walk == WALK_DONE
+                      && long_now;
+  assign close_emit = frame_open && in_end && described && in_good && !in_aborted && closable;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_open <= 1'b0;
+      described  <= 1'b0;
+    end else begin
+      if (in_start) begin
+        frame_open <= 1'b1;
+        described  <= 1'b0;
+        long_frame <= 1'b0;
+        byte_count <= {7'd0, in_valid};
+        tail_bytes <= '0;
+        open_seq   <= in_seq;
+      end else begin
+        if (in_end) frame_open <= 1'b0;
+        if (long_emit) described <= 1'b1;
+        if (in_valid && frame_open && !long_frame) begin
+          byte_count <= byte_count + 8'd1;
+          if (byte_count[7]) long_frame <= 1'b1;
+        end
+        if (in_valid && walk == WALK_DONE && !tail_bytes[2]) tail_bytes <= tail_bytes + 3'd1;
+      end
+    end
+  end
+
+  // descriptor or close message for this cycle
+  logic             emit;
+  logic             keep_fields;
+  logic             emit_final_fcs;
+  untracked_cause_t emit_cause;
+
+  // A short frame is trackable only if its header ends before the FCS.
+  logic short_bad;
+  logic short_cut;
+  assign short_bad = !long_frame && !in_good;
+  assign short_cut = !long_frame && !tail_bytes[2];
+
+  assign emit = end_emit || long_emit || close_emit;
+  assign keep_fields = parse_tracked && !(end_emit && (abort_end || short_bad || short_cut));
+  assign emit_final_fcs = end_emit && !long_frame && !abort_end && in_good;
+
+  always_comb begin
+    emit_cause = parsed_cause;
+    if (parse_tracked) emit_cause = CAUSE_NONE;
+    if (end_emit) begin
+      if (abort_end)
+        emit_cause = CAUSE_ABORTED;
+      else if (!long_frame && in_runt)
+        emit_cause = CAUSE_RUNT;
+      else if (short_bad)
+        emit_cause = CAUSE_BAD_FRAME;
+      else if (walk != WALK_DONE || short_cut)
+        emit_cause = CAUSE_NOT_TRACKABLE;
+    end
+  end
+
+  // decision, then the descriptor register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      emit_pending <= 1'b0;
+      desc_valid   <= 1'b0;
+    end else begin
+      emit_pending <= emit;
+      desc_valid   <= emit_pending;
+    end
+
+    keep_pending  <= keep_fields;
+    close_pending <= close_emit;
+    final_pending <= emit_final_fcs;
+    cause_pending <= emit_cause;
+    seq_pending   <= open_seq;
+  end
+
+  // Untracked descriptors carry zero selector, tuple and flags.
+  always_ff @(posedge clk) begin
+    if (emit_pending) begin
+      desc.close     <= close_pending;
+      desc.port      <= 2'(PORT);
+      desc.seq       <= seq_pending;
+      desc.cause     <= cause_pending;
+      desc.final_fcs <= final_pending;
+      if (keep_pending) begin
+        if (is_tcp) desc.cls <= CLASS_TCP;
+        else desc.cls <= CLASS_UDP;
+        desc.sel_vni   <= sel_vni;
+        desc.sel_id    <= sel_vni ? vni : {12'd0, vlan_id};
+        desc.tuple.tcp <= is_tcp;
+        if (HOST_SIDE) begin
+          desc.tuple.peer_addr  <= destination_addr;
+          desc.tuple.local_addr <= source_addr;
+          desc.tuple.peer_port  <= destination_port;
+          desc.tuple.local_port <= source_port;
+        end else begin
+          desc.tuple.peer_addr  <= source_addr;
+          desc.tuple.local_addr <= destination_addr;
+          desc.tuple.peer_port  <= source_port;
+          desc.tuple.local_port <= destination_port;
+        end
+        {desc.syn, desc.ack, desc.fin, desc.rst} <= {syn, ack, fin, rst_flag};
+        desc.no_flags <= no_flags;
+      end else begin
+        desc.cls      <= CLASS_UNTRACKED;
+        desc.sel_vni  <= 1'b0;
+        desc.sel_id   <= '0;
+        desc.tuple    <= '0;
+        {desc.syn, desc.ack, desc.fin, desc.rst} <= '0;
+        desc.no_flags <= 1'b0;
+      end
+    end
+  end
 
 endmodule
