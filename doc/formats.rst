@@ -259,6 +259,13 @@ in DECIDE, two ahead in WRITE, three and four ahead in the write-behind register
 takes the last of these (one ahead) from WRITE. The result is the same as running the
 operations one at a time in issue order, and the model checks exactly that.
 
+Forwarded state includes the pending stale bits, because a second pass that closes a slot
+marks the reads of the pass right behind it. The refill product formed in MATCH uses the
+youngest stamp that MATCH sees. When the operation one ahead, then in WRITE, wrote the
+same tenant bucket or source entry, DECIDE takes its tokens and the elapsed time from its
+stamp, which is that operation's issue tick, so a bucket is never refilled twice for one
+interval.
+
 ARB priority: second passes and commits, then host operations, then the four descriptor
 FIFOs round robin, then the scanner. The scanner wins over descriptors once every
 ``SCAN_GAP`` cycles. After a host write ARB issues nothing for seven cycles. ARB issues no
@@ -285,7 +292,8 @@ candidate slots and whether a verdict has been sent.
    forward a duplicate opener, delete on a host delete. A failed record adds the slot to
    the mask, and the pass continues at step 1.
 
-An insert, a free and a new key mark stale every pending read of that slot. An insert
+An insert, a free and a new key mark stale every pending read of that slot, including a
+read that has returned but whose second pass has not issued yet. An insert
 into a bucket also clears that way from the failed-slot mask of every pending entry whose
 candidate bucket it is. An age refresh marks nothing stale.
 
