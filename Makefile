@@ -5,19 +5,21 @@ SEED ?= 1
 SEEDS ?= 1 2 3 4
 RTL := $(shell cat rtl/files.f)
 PRIMITIVES := $(wildcard tb/primitives/*.v)
-TESTBENCHES := core parser port sdram host top
+TESTBENCHES := core parser port sdram host top fourstate flash
 STAGE := python3 scripts/stage.py
 
 .PHONY: test lint model-test tb-test $(addprefix tb-,$(TESTBENCHES)) synth pack pins \
-        model runs ooc ooc-core ooc-parser ooc-port ooc-sdram ooc-host pnr pnr-seeds clean
+        mutants model runs ooc ooc-core ooc-parser ooc-port ooc-sdram ooc-host pnr pnr-seeds clean
 
 # everything CI runs
 test: lint pins model-test tb-test pack
 
 lint:
+	@mkdir -p $(BUILD)
 	verilator --lint-only -Wall -Wno-fatal --top-module cac_top -DSYNTHESIS \
-	  $(RTL) $(PRIMITIVES) rtl/core/core.vlt 2>&1 | tee $(BUILD)/lint.log | grep -E '^%(Error|Warning)' | head -40; \
-	  ! grep -q '^%Error' $(BUILD)/lint.log
+	  $(RTL) $(PRIMITIVES) rtl/core/core.vlt > $(BUILD)/lint.log 2>&1; status=$$?; \
+	  grep -E '^%(Error|Warning)' $(BUILD)/lint.log | head -40; \
+	  test $$status -eq 0 && test -s $(BUILD)/lint.log && ! grep -q '^%Error' $(BUILD)/lint.log
 
 pins:
 	python3 scripts/pinplan.py --check
@@ -42,6 +44,10 @@ pack: synth
 	$(STAGE) pack --inputs $(BUILD)/synth/cac_top.json constraints/cac.lpf -- \
 	  nextpnr-ecp5 -q --85k --package CABGA554 --speed 7 --lpf constraints/cac.lpf \
 	    --json $(BUILD)/synth/cac_top.json --pack-only --log $(BUILD)/synth/pack.log
+
+# planted faults, each of which its check must catch
+mutants:
+	python3 scripts/mutants.py run --jobs 4
 
 # protocol models, outside CI
 model:

@@ -1,12 +1,17 @@
 #!/usr/bin/env python3
-"""Draw the placed cells of a routed nextpnr netlist, coloured by top-level instance, as a small PNG."""
+"""Draw the placed cells of a routed nextpnr netlist, coloured by unit, as a small PNG.
+
+The legend is printed, not drawn, because the image tools here have no fonts."""
 import json
 import re
 import subprocess
 import sys
 
-PALETTE = ["#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd", "#8c564b",
-           "#e377c2", "#7f7f7f", "#bcbd22", "#17becf"]
+UNITS = [("g_direction[0]", "direction 0", "#1f77b4"), ("g_direction[1]", "direction 1", "#aec7e8"),
+         ("g_direction[2]", "direction 2", "#2ca02c"), ("g_direction[3]", "direction 3", "#98df8a"),
+         ("admission_core", "core", "#d62728"), ("key_store", "SDRAM controller", "#9467bd"),
+         ("host_unit", "host", "#ff7f0e")]
+OTHER = ("other", "#7f7f7f")
 BEL = re.compile(r"X(\d+)/Y(\d+)/(\w+)")
 
 
@@ -21,32 +26,34 @@ def main():
     cells = []
     for name, cell in modules[top]["cells"].items():
         match = BEL.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
-        if match:
-            unit = re.split(r"[.\[]", name.lstrip("\\"), maxsplit=1)[0]
-            cells.append((int(match.group(1)), int(match.group(2)), unit, match.group(3)))
+        if not match:
+            continue
+        label, colour = OTHER
+        for prefix, unit_label, unit_colour in UNITS:
+            if prefix in name:
+                label, colour = unit_label, unit_colour
+                break
+        cells.append((int(match.group(1)), int(match.group(2)), label, colour, match.group(3)))
     if not cells:
         sys.exit("placement_png: no placed cells in the netlist")
 
-    units = sorted({unit for _, _, unit, _ in cells})
-    colour = {unit: PALETTE[index % len(PALETTE)] for index, unit in enumerate(units)}
-    width = max(x for x, _, _, _ in cells) + 2
-    height = max(y for _, y, _, _ in cells) + 2
+    width = max(cell[0] for cell in cells) + 2
+    height = max(cell[1] for cell in cells) + 2
     scale = 5
-    legend = 14 * len(units) + 10
 
     # block RAMs and multipliers drawn larger than slices
     shapes = []
-    for x, y, unit, kind in cells:
+    counts = {}
+    for x, y, label, colour, kind in cells:
         size = 3 if kind.startswith(("DP16KD", "MULT", "ALU")) else 1
+        counts[(label, colour)] = counts.get((label, colour), 0) + 1
         shapes.append(f'<rect x="{x * scale}" y="{y * scale}" width="{size * scale}" '
-                      f'height="{size * scale}" fill="{colour[unit]}" fill-opacity="0.6"/>')
-    for index, unit in enumerate(units):
-        y = height * scale + 14 * index + 12
-        shapes.append(f'<rect x="4" y="{y - 9}" width="10" height="10" fill="{colour[unit]}"/>'
-                      f'<text x="20" y="{y}" font-size="11" font-family="sans-serif">{unit}</text>')
+                      f'height="{size * scale}" fill="{colour}" fill-opacity="0.6"/>')
     svg = (f'<svg xmlns="http://www.w3.org/2000/svg" width="{width * scale}" '
-           f'height="{height * scale + legend}"><rect width="100%" height="100%" fill="white"/>'
+           f'height="{height * scale}"><rect width="100%" height="100%" fill="white"/>'
            + "".join(shapes) + "</svg>")
+    for (label, colour), count in sorted(counts.items()):
+        print(f"{colour}  {label:18s} {count} placed cells")
 
     svg_path = sys.argv[2].rsplit(".", 1)[0] + ".svg"
     with open(svg_path, "w") as handle:
