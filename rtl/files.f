@@ -23,6 +23,8 @@ rtl/sdram/sdram_queue.sv
 rtl/host/host.sv
 rtl/host/host_log_ring.sv
 rtl/host/host_spi.sv
+rtl/host/host_mdio.sv
+rtl/host/host_flash.sv
 rtl/top/rx_clock_monitor.sv
 rtl/top/cac_resets.sv
 rtl/top/cac_clocks.sv

@@ -3,10 +3,13 @@
 // core through a small FIFO and holds STATUS[6] until its result is back. Writes of the
 // four global registers are sent the same way, one at a time, whenever no command runs,
 // so the core keeps its own copy. Port counters and the live count arrive as Gray codes
-// and are converted after a two-flop synchronizer.
+// and are converted after a two-flop synchronizer. The flash controller, the keyed
+// reboot and both MDIO masters sit on the same register bus.
 module host
   import cac_pkg::*;
-(
+#(
+  parameter int FLASH_TIMEOUT_BITS = 29
+) (
   input  logic            clk,
   input  logic            rst,
 
@@ -38,7 +41,20 @@ module host
 
   // port configuration, changed by the host only while the port is disabled
   output logic [3:0]      port_enable,
-  output logic [15:0]     vxlan_port
+  output logic [15:0]     vxlan_port,
+
+  // configuration flash and reboot
+  output logic            flash_sck,
+  output logic            flash_cs_n,
+  output logic            flash_mosi,
+  input  logic            flash_miso,
+  output logic            program_n,
+
+  // PHY management, index 0 for link A and 1 for link B
+  output logic [1:0]      mdc,
+  output logic [1:0]      mdio_out,
+  output logic [1:0]      mdio_oe,
+  input  logic [1:0]      mdio_in
 );
 
   localparam logic [15:0] ADDR_ID               = 16'h0000;
@@ -50,6 +66,8 @@ module host
   localparam logic [15:0] ADDR_LIVE_ENTRIES     = 16'h0006;
   localparam logic [15:0] ADDR_SCAN_GAP         = 16'h0007;
   localparam logic [15:0] ADDR_AGE_DIVIDER      = 16'h0008;
+  localparam logic [15:0] ADDR_MDIO_COMMAND     = 16'h000A;
+  localparam logic [15:0] ADDR_MDIO_STATUS      = 16'h000B;
   localparam logic [15:0] ADDR_HOST_COMMAND     = 16'h0010;
   localparam logic [15:0] ADDR_LOG_STATUS       = 16'h0020;
   localparam logic [15:0] ADDR_LOG_DROPS        = 16'h0021;
@@ -168,6 +186,40 @@ module host
     else     host_irq <= log_count != '0;
   end
 
+  // flash controller and reboot
+  logic [31:0] flash_read_value;
+  logic        flash_read_hit;
+
+  host_flash #(.TIMEOUT_BITS(FLASH_TIMEOUT_BITS)) flash (
+    .clk(clk), .rst(rst),
+    .write_strobe(write_strobe), .write_address(write_address), .write_data(write_data),
+    .read_address(read_address), .read_value(flash_read_value), .read_hit(flash_read_hit),
+    .flash_sck(flash_sck), .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi),
+    .flash_miso(flash_miso), .program_n(program_n)
+  );
+
+  // MDIO, one master per link, one frame at a time on either
+  logic [31:0] mdio_command;
+  logic [1:0]  mdio_start, mdio_busy;
+  logic [15:0] mdio_read_data [2];
+  logic        mdio_link, mdio_command_valid;
+
+  assign mdio_command_valid = write_data[31:30] == 2'd1 || write_data[31:30] == 2'd2;
+
+  for (genvar link = 0; link < 2; link++) begin : g_mdio
+    assign mdio_start[link] = write_strobe && write_address == ADDR_MDIO_COMMAND
+                           && mdio_busy == '0 && mdio_command_valid && write_data[29] == 1'(link);
+
+    host_mdio master (
+      .clk(clk), .rst(rst),
+      .start(mdio_start[link]), .write(write_data[30]),
+      .phy(write_data[25:21]), .register_number(write_data[20:16]), .write_data(write_data[15:0]),
+      .busy(mdio_busy[link]), .read_data(mdio_read_data[link]),
+      .mdc(mdc[link]), .mdio_out(mdio_out[link]), .mdio_oe(mdio_oe[link]),
+      .mdio_in(mdio_in[link])
+    );
+  end
+
   // register file
   logic [3:0]  port_enable_register;
   logic [15:0] vxlan_port_register;
@@ -242,6 +294,8 @@ module host
       global_dirty         <= '0;
       command_pending      <= 1'b0;
       command_request      <= '0;
+      mdio_command         <= '0;
+      mdio_link            <= 1'b0;
     end else begin
       if (send_command) command_pending <= 1'b0;
       if (send_global) global_dirty[global_pick] <= 1'b0;
@@ -260,6 +314,11 @@ module host
         command_pending         <= 1'b1;
         command_request.opcode  <= host_opcode_t'(write_data[3:0]);
         command_request.args    <= {host_arg[4], host_arg[3], host_arg[2], host_arg[1], host_arg[0]};
+      end
+
+      if (mdio_start != '0) begin
+        mdio_command <= write_data;
+        mdio_link    <= write_data[29];
       end
 
       if (write_strobe) begin
@@ -349,6 +408,8 @@ module host
       ADDR_LIVE_ENTRIES:     read_value = from_gray({15'b0, live_entries_gray_sync});
       ADDR_SCAN_GAP:         read_value = global_value[2];
       ADDR_AGE_DIVIDER:      read_value = global_value[3];
+      ADDR_MDIO_COMMAND:     read_value = mdio_command;
+      ADDR_MDIO_STATUS:      read_value = {15'b0, mdio_busy != '0, mdio_read_data[mdio_link]};
       ADDR_HOST_COMMAND:     read_value = {28'b0, host_command};
       16'h0011, 16'h0012, 16'h0013, 16'h0014, 16'h0015:
                              read_value = host_arg[read_address[2:0] - 3'd1];
@@ -360,6 +421,7 @@ module host
                              read_value = log_count != '0 ? log_record[record_word * 32 +: 32] : '0;
       default:
         if (rx_stats_address || tx_stats_address) read_value = from_gray(stat_pick);
+        else if (flash_read_hit) read_value = flash_read_value;
     endcase
   end
 

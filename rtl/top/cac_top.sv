@@ -25,11 +25,7 @@ module cac_top
   output logic [3:0]  phy1_txd,
   output logic        phy1_reset_n,
   output logic        phy_a_mdc,
-  /* verilator lint_off UNUSEDSIGNAL */
-  /* verilator lint_off UNDRIVEN */
   inout  wire         phy_a_mdio,
-  /* verilator lint_on UNDRIVEN */
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // link B, bank 2
   input  logic        phy2_rxc,
@@ -47,11 +43,7 @@ module cac_top
   output logic [3:0]  phy3_txd,
   output logic        phy3_reset_n,
   output logic        phy_b_mdc,
-  /* verilator lint_off UNUSEDSIGNAL */
-  /* verilator lint_off UNDRIVEN */
   inout  wire         phy_b_mdio,
-  /* verilator lint_on UNDRIVEN */
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // SDRAM, banks 3 and 4
   output logic        sdram_clk,
@@ -75,9 +67,7 @@ module cac_top
   // configuration flash, clocked through USRMCLK
   output logic        flash_cs_n,
   output logic        flash_mosi,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        flash_miso
-  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   // clocks
@@ -128,9 +118,13 @@ module cac_top
 
   assign {phy3_reset_n, phy2_reset_n, phy1_reset_n, phy0_reset_n} = {4{phy_reset_n}};
 
-  // MDIO master not built: clock held low, data pins left undriven
-  assign phy_a_mdc = 1'b0;
-  assign phy_b_mdc = 1'b0;
+  // MDIO, released while idle and during the turnaround of a read
+  logic [1:0] mdc, mdio_out, mdio_oe, mdio_in;
+
+  assign {phy_b_mdc, phy_a_mdc} = mdc;
+  assign phy_a_mdio = mdio_oe[0] ? mdio_out[0] : 1'bz;
+  assign phy_b_mdio = mdio_oe[1] ? mdio_out[1] : 1'bz;
+  assign mdio_in    = {phy_b_mdio, phy_a_mdio};
 
   // core
   logic [3:0]        desc_read, desc_empty;
@@ -241,7 +235,7 @@ module cac_top
   );
 
   // host; MISO is released while the select is high and during reset
-  logic host_miso;
+  logic host_miso, flash_sck;
 
   assign spi_miso = spi_cs_n || rst_ctrl ? 1'bz : host_miso;
 
@@ -256,17 +250,13 @@ module cac_top
     .core_ready(core_ready), .sdram_ready(sdram_ready), .rx_clock_present(rx_clock_present),
     .flush_running(flush_running), .live_entries_gray(live_entries_gray),
     .port_stats_gray(port_stats_gray),
-    .port_enable(port_enable), .vxlan_port(vxlan_port)
+    .port_enable(port_enable), .vxlan_port(vxlan_port),
+    .flash_sck(flash_sck), .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi),
+    .flash_miso(flash_miso), .program_n(program_n),
+    .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio_in)
   );
 
-  // Flash controller not built: chip deselected and CCLK held low through USRMCLK,
-  // the only way to drive CCLK after configuration.
-  assign flash_cs_n = 1'b1;
-  assign flash_mosi = 1'b0;
-
-  USRMCLK flash_clock (.USRMCLKI(1'b0), .USRMCLKTS(1'b0));
-
-  // reconfiguration request, inactive until the keyed reboot register is built
-  assign program_n = 1'b1;
+  // USRMCLK is the only way to drive CCLK after configuration
+  USRMCLK flash_clock (.USRMCLKI(flash_sck), .USRMCLKTS(1'b0));
 
 endmodule

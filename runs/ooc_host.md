@@ -67,3 +67,50 @@ tied to zero. The unit's estimate for the host bus, log ring and flash update to
 The out-of-context run leaves the SPI pins and the crossings unconstrained. Paths
 between the two clocks are not timed here, and the skew of the Gray-coded buses
 between their source registers and the synchronizers is not bounded by this run.
+
+## Flash controller, keyed reboot and MDIO masters
+
+The flash controller (`host_flash.sv`) with its page buffer and the reboot register, and
+two MDIO masters (`host_mdio.sv`), were added to the unit. We ran the unit before and
+after the change on seeds 1 and 2 with the same tools:
+
+    scripts/ooc.sh host 67 OUTDIR SEED -- rtl/cac_pkg.sv rtl/common/sync_bit.sv \
+        rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/host/host_spi.sv \
+        rtl/host/host_log_ring.sv rtl/host/host_mdio.sv rtl/host/host_flash.sv \
+        rtl/host/host.sv
+
+| Version | Seed | Control clock | Core clock | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|---|
+| before, log ring and operations only | 1 | 90.47 MHz | 112.26 MHz | 2,960 | 4,261 | 4 |
+| before, log ring and operations only | 2 | 93.91 MHz | 120.45 MHz | 2,960 | 4,261 | 4 |
+| page buffer with two read-write ports | 1 | 89.60 MHz | 136.26 MHz | 3,756 | 4,734 | 6 |
+| flash and MDIO, page buffer in one block RAM | 1 | 82.32 MHz | 108.74 MHz | 3,714 | 4,733 | 5 |
+| flash and MDIO, page buffer in one block RAM | 2 | 86.53 MHz | 117.80 MHz | 3,714 | 4,733 | 5 |
+
+Every run met 67 MHz on both clocks. The rerun of the unchanged unit gave 90.47 MHz on
+seed 1, below the 98.03 MHz recorded for the same source above, so we compare only runs
+made side by side.
+
+The first version gave the page buffer a read-write port for the host and another for
+the controller. A DP16KD is at most 18 bits wide with two write ports, so the 32-bit
+buffer took two block RAMs. The host touches the buffer only while the controller is
+idle, so the final version switches one write port and one read port between them and
+the buffer fits one DP16KD in its 36-bit mode.
+
+The control clock's critical path on both seeds now starts at the page buffer output
+(4.85 ns clock to output, the block RAM's output register is not used) and runs through
+the register read multiplexer into the read data register:
+
+    Info:   clk-to-q  4.85  4.85 Source flash.page.0.0.DOA5
+    ...
+    Info: Max frequency for clock      'clk': 86.53 MHz (PASS at 67.00 MHz)
+
+Synthesized alone, the flash controller takes 414 LUT4, 28 CCU2C, 246 flip-flops and one
+DP16KD, and each MDIO master 96 LUT4, 5 CCU2C and 97 flip-flops. The unit grew by about
+750 cells to 3,714, against an estimate of 2,500 LUTs for the host bus, log ring and
+flash update together. The statistics crossing was already past that estimate before
+the flash controller was added.
+
+The flash pins (MOSI, MISO, chip select, and CCLK through USRMCLK), the MDIO pins and
+PROGRAMN are unconstrained in this run. The flash read path leaves about 30 ns in each
+40 ns CCLK period for the CCLK output and MISO input paths, by calculation only.
