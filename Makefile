@@ -30,7 +30,7 @@ model-test:
 tb-test: $(addprefix tb-,$(TESTBENCHES))
 
 $(addprefix tb-,$(TESTBENCHES)): tb-%:
-	$(MAKE) -C tb/$* test
+	python3 scripts/check_tb.py tb-$* $(MAKE) --no-print-directory -C tb/$* test
 
 # whole design: synthesis and pack
 synth: $(BUILD)/synth/cac_top.json
