@@ -25,25 +25,26 @@ direction, counting every such frame, runts and aborted frames included) and exa
 descriptor. A close message uses the same layout with ``close`` set and carries no
 sequence number of meaning. It never gets a verdict.
 
-============== ===== ==========================================================
-Field          Bits  Meaning
-============== ===== ==========================================================
-close          1     1 for a close message sent after a good FCS
-port           2     receive port
-seq            7     frame sequence number within the direction
-cls            2     0 untracked, 1 TCP, 2 UDP
-cause          3     why the frame is untracked (table below), 0 when tracked
-final_fcs      1     sent at the frame end with a good FCS (frames of up to 128 bytes)
-sel_vni        1     tenant selector kind, 0 VLAN ID, 1 VXLAN VNI
-sel_id         24    VLAN ID (zero-extended) or VNI
-tuple.tcp      1     protocol, 1 TCP, 0 UDP
-tuple.peer_addr  32  network-side IPv4 address
-tuple.local_addr 32  host-side IPv4 address
-tuple.peer_port  16  network-side port
-tuple.local_port 16  host-side port
-syn ack fin rst 4    TCP flags as received
-no_flags       1     TCP first fragment whose IP payload ends before the flags byte
-============== ===== ==========================================================
+================ ===== ==========================================================
+Field            Bits  Meaning
+================ ===== ==========================================================
+close            1     1 for a close message sent after a good FCS
+port             2     receive port
+seq              7     frame sequence number within the direction
+cls              2     0 untracked, 1 TCP, 2 UDP
+cause            3     why the frame is untracked (table below), 0 when tracked
+final_fcs        1     sent at the frame end with a good FCS (frames of up to 128
+                       bytes)
+sel_vni          1     tenant selector kind, 0 VLAN ID, 1 VXLAN VNI
+sel_id           24    VLAN ID (zero-extended) or VNI
+tuple.tcp        1     protocol, 1 TCP, 0 UDP
+tuple.peer_addr  32    network-side IPv4 address
+tuple.local_addr 32    host-side IPv4 address
+tuple.peer_port  16    network-side port
+tuple.local_port 16    host-side port
+syn ack fin rst  4     TCP flags as received
+no_flags         1     TCP first fragment whose IP payload ends before the flags byte
+================ ===== ==========================================================
 
 The descriptor is 143 bits. A network-side port puts the source address and port of the
 frame into ``peer``, a host-side port the destination address and port, so both
@@ -230,7 +231,8 @@ SDRAM requests
 --------------
 
 Core to controller: ``{write, slot[15:0], tag[4:0], data[127:0]}``. Controller to core:
-``{tag[4:0], data[127:0]}`` for each read, in any order. The controller completes two
+``{tag[4:0], data[127:0]}`` for each read, in any order. The tag of a write carries no
+meaning. The controller completes two
 requests to one slot in the order it accepted them.
 
 Core pipeline
@@ -269,8 +271,9 @@ interval.
 ARB priority: second passes and commits, then host operations, then the four descriptor
 FIFOs round robin, then the scanner. The scanner wins over descriptors once every
 ``SCAN_GAP`` cycles. After a host write ARB issues nothing for seven cycles. ARB issues no
-first pass when the pending table, the verdict FIFO, the SDRAM request FIFO or the log
-ring lacks room for every operation already in the pipeline.
+first pass when the pending table, the verdict FIFO or the SDRAM request FIFO lacks room
+for every operation already in the pipeline. The log ring never holds ARB: a record
+offered to a full ring is dropped and counted in LOG_DROPS.
 
 Passes
 ------

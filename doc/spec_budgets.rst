@@ -1,0 +1,278 @@
+Budgets
+=======
+
+Rates
+-----
+
+A minimum frame occupies 84 byte times on the wire (64 bytes, 8 of preamble and SFD,
+12 of gap), 672 ns at 1 Gb/s, so a port carries ``1 / 672 ns = 1.488`` Mpps. Every frame
+has one descriptor, and the core sees ``4 x 1.488 = 5.95`` million lookups a second, one
+every 12.6 core cycles at 75 MHz.
+
+=============================== ================ ===============================================
+Core operations                 Rate             Basis
+=============================== ================ ===============================================
+first and second passes,        11.9 M/s         one of each per 64-byte frame, plus false
+64-byte frames                                   matches (1 in 500)
+passes with close messages,     13.4 M/s         a 129-byte FIN frame (149 byte times, 3.36 M/s
+129-byte frames                                  on four ports) takes four passes
+scanner steps and commits       0.15 M/s         73,000 steps a second at SCAN_GAP 1,024
+host operations                 0.1 M/s at most  limited by the SPI bus
+worst total                     13.7 M/s         18% of the 75 M/s that ARB can issue
+=============================== ================ ===============================================
+
+The spare issue slots absorb bursts: after an ARB hold, the four descriptor FIFOs drain
+at up to 75 M/s.
+
+SDRAM
+-----
+
+The bus moves ``100 MHz x 4 bytes = 400`` MB/s at best. At the assumed 70% efficiency it
+gives 280 MB/s. A lookup needs at most 32 bytes (one 16-byte verify and one 16-byte
+insert), ``5.95 M x 32 = 190`` MB/s, 68% of 280 MB/s. Scanner reads add
+``73,000 x 16 = 1.2`` MB/s at most. The SDRAM chapter explains why in-order service
+reaches only about 63% and what must recover the rest.
+
+Verify-pending table
+--------------------
+
+A pending entry is held from the first pass to the second pass, about 1 us on average
+and 2 us at worst with a refresh and a full queue. At 5.95 million verifies a second that
+is ``5.95 M x 2 us = 12`` entries deep. The table has 32, so it fills only when the SDRAM
+stalls, and then it holds first passes only.
+
+Added latency
+-------------
+
+Added latency is measured from the first preamble bit at the receive pins to the first
+preamble bit at the transmit pins. The worst ordinary case is a long frame with the
+deepest header (190 bytes) whose lookup matches and is verified once:
+
+===================================================== ========= =========================================
+Step                                                  Time      Basis
+===================================================== ========= =========================================
+preamble, SFD and header in                           1,584 ns  ``(8 + 190) x 8 ns``
+parser output and descriptor FIFO write               16 ns     2 receive cycles
+descriptor crossing                                   40 ns     3 core cycles
+wait at ARB                                           213 ns    16 core cycles: three other ports, a
+                                                                scanner step, a host write and its
+                                                                seven-cycle drain, second passes
+first pass                                            107 ns    8 core cycles, ARB to WRITE
+request crossing                                      40 ns     4 SDRAM cycles
+SDRAM queue and read                                  530 ns    a refresh (70 ns), six requests ahead
+                                                                (360 ns), own read (100 ns)
+response crossing                                     50 ns     1 SDRAM and 3 core cycles
+second pass, including its wait                       133 ns    10 core cycles
+verdict crossing                                      37 ns     1 core and 3 transmit cycles
+verdict store and transmit start                      24 ns     3 transmit cycles
+total                                                 2,774 ns
+===================================================== ========= =========================================
+
+That leaves 1.2 us against the 4 us limit. A false match costs one more SDRAM round trip
+(about 730 ns, 3.5 us in all). A frame of up to 128 bytes has its descriptor at its end,
+at most ``(8 + 128) x 8 = 1,088`` ns after its first bit, earlier than the long frame's
+header. The backlog of clock drift is held below the 384-byte watermark, 3.1 us (data
+path chapter).
+
+Buffers, stores and FIFOs
+-------------------------
+
+=========================== ======================= ================================================
+Store                       Size                    Basis
+=========================== ======================= ================================================
+packet buffer               8 KB per direction      350 bytes of verdict latency, 384 of drift
+                                                    backlog and a 2,000-byte frame accepted at its
+                                                    SFD leave 5.4 KB, 43 us of transmitter hold
+verdict store               128 per direction       one per 7-bit sequence number, with at most 64
+                                                    frames outstanding (a 64-byte frame takes 66
+                                                    buffer words, so 64 of them fill half the
+                                                    buffer)
+descriptor FIFO             32 per direction        a frame is accepted only with room for two
+                                                    entries
+verdict FIFO                32                      drained every transmit cycle
+SDRAM request FIFO          32                      one per pending entry
+SDRAM response FIFO         32                      one per pending entry, so the controller never
+                                                    waits
+host operation and result   4 each                  one operation at a time
+log ring                    512 records             drops and counts when full
+verify-pending table        32                      12 deep at full rate (above)
+=========================== ======================= ================================================
+
+The FIFOs use distributed RAM, because ``async_fifo`` reads its storage asynchronously.
+
+Block RAMs
+----------
+
+The LFE5U-85F has 208 DP16KD block RAMs of 18 Kbit (1,024 x 18 or 512 x 36).
+
+=========================== ================================================ ========
+Memory                      Organization                                     DP16KD
+=========================== ================================================ ========
+signature table             2 halves x 8 ways x 4,096 x 18 bits              64
+tenant map                  2 tables x 2 ways x 512 x 36 bits                4
+tenant configuration        1,024 x 99 bits                                  6
+tenant state                1,024 x 50 bits                                  3
+source table                2 halves x 8 ways x 1,024 x 72 bits              64
+statistics                  1,024 x 144 bits                                 8
+packet buffers              4 x 8,192 x 9 bits                               16
+log ring                    512 x 128 bits                                   4
+flash page buffer           256 bytes                                        1
+FIFOs, stores, pending      distributed RAM and registers                    0
+total                                                                        170 (82%)
+=========================== ================================================ ========
+
+Logic, multipliers and I/O
+--------------------------
+
+================================================ ======= ======================================
+Unit                                             Count   LUTs
+================================================ ======= ======================================
+RGMII MAC, packet buffer, FIFOs                  4       8,000
+parser and tunnel decapsulation                  4       12,000
+tenant map, hash, signature table, lookup        1       7,000
+admission: buckets, session counts, source table 1       6,000
+expiry scanner and TCP state                     1       3,000
+SDRAM controller                                 1       2,500
+egress policy, per-tenant statistics             1       3,000
+host bus, log ring, flash update                 1       2,500
+total                                                    44,000 of 83,640 (53%)
+================================================ ======= ======================================
+
+The refill products (rate 18 bits times elapsed 14 bits, one for the tenant and one for
+the source) take one MULT18X18D each. The budget allows 8 of the device's 156, leaving
+room for the later service level and for pipelining. The design uses 125 of the 259 user
+I/O of the package.
+
+Pins and banks
+--------------
+
+The CABGA554 package bonds 259 user I/O of the LFE5U-85F in eight banks:
+
+==== ============== ===== =============================================================
+Bank Edge           Pins  Use
+==== ============== ===== =============================================================
+0    top            32    host SPI and interrupt, reference clock, card reset,
+1    top            40    PROGRAMN drive (8 pins in one of the two, 3.3 V)
+2    right          32    link B: PHY 2 and PHY 3, MDIO, two PHY resets (28, 2.5 V)
+3    right, lower   48    SDRAM (43, 3.3 V), PLL B input pins
+4    bottom         14    SDRAM (14, 3.3 V)
+6    left, lower    48    unused
+7    left           32    link A: PHY 0 and PHY 1, MDIO, two PHY resets (28, 2.5 V)
+8    bottom         13    configuration flash (4, 3.3 V), dual-purpose configuration pins
+==== ============== ===== =============================================================
+
+A 32-bit SDR SDRAM needs ``32 + 13 + 2 + 4 + 6 = 57`` pins (data, address, bank,
+byte masks, and clock, CKE, CS, RAS, CAS, WE). The card places it on the bottom edge, but
+that edge has only the 14 user pins of bank 4 and the 13 configuration pins of bank 8,
+which the flash needs. The SDRAM therefore takes all of bank 4 and 43 of the 48 pins of
+bank 3, at the lower-right corner. A PHY link needs ``2 x 12 + 4 = 28`` pins (RGMII
+clocks, control and data both ways for two PHYs, MDC, MDIO and two resets), which fits
+the 32 of banks 7 and 2. The pin chapter gives the assignment.
+
+Interface timing
+----------------
+
+Every figure marked *assumed* comes from a typical part or board and must be replaced by
+the data sheet of the part fitted or the routed report. The FPGA-side figures become
+known from the routed design. Slack below is the margin left at the worst corner.
+
+RGMII receive
+~~~~~~~~~~~~~
+
+The PHY runs with its internal receive delay, so RXD and RX_CTL are centred on RXC at the
+PHY pins. The FPGA takes RXC on a PCLK pin onto the primary clock network and delays
+the data with a fixed DELAYG before the IDDRX1F, so that the data window is centred on the
+clock at the register.
+
+=============================================== ================ ========
+Figure                                          Value            Source
+=============================================== ================ ========
+data valid before and after each RXC edge       1.2 ns           assumed
+at the PHY pins (internal delay on)
+RXC to RXD trace mismatch                       0.05 ns          assumed
+RXC insertion, pin to IDDRX1F                   2.6 to 3.4 ns    assumed
+data path, pin to DELAYG input                  0.3 to 0.5 ns    assumed
+DELAYG setting                                  2.65 ns          chosen
+IDDRX1F setup and hold                          0.2 and 0.3 ns   assumed
+clock jitter                                    0.1 ns           assumed
+setup slack, 2.6 + 1.15 - 0.5 - 2.65 - 0.2      0.30 ns
+- 0.1
+hold slack, 1.15 + 0.3 + 2.65 - 3.4 - 0.3 -     0.30 ns
+0.1
+=============================================== ================ ========
+
+The DELAYG value is set from the routed clock insertion. A spread of the insertion
+wider than 0.8 ns, or a PHY window narrower than 1.2 ns, leaves no margin, so this is
+the budget that most needs the real figures.
+
+RGMII transmit
+~~~~~~~~~~~~~~
+
+The FPGA sends TXC edge-aligned with the data from ODDRX1F cells on ``clk_tx`` and the PHY
+delays the clock internally.
+
+=============================================== ================ ========
+Figure                                          Value            Source
+=============================================== ================ ========
+PHY internal transmit clock delay               1.7 to 2.3 ns    assumed
+PHY setup and hold after its internal delay     0.9 and 0.9 ns   assumed
+skew between ODDRX1F outputs of one bank        0.2 ns           assumed
+TXC to TXD trace mismatch                       0.05 ns          assumed
+clock jitter                                    0.1 ns           assumed
+setup slack, 1.7 - 0.25 - 0.9 - 0.1             0.45 ns
+hold slack, 4 - 2.3 - 0.25 - 0.9 - 0.1          0.45 ns
+=============================================== ================ ========
+
+SDRAM
+~~~~~
+
+Commands, addresses and write data leave through ODDRX1F cells on ``clk_sdram``. The
+SDRAM clock pin is driven through an ODDRX1F from ``clk_shifted``, 180 degrees (5.0 ns)
+later, so the SDRAM samples every command half a cycle after it changes. Read data is
+captured by IDDRX1F cells on ``clk_sdram``, on the rising edge two cycles after the
+``clk_sdram`` edge whose shifted copy starts the access time of the beat. Counted from
+the engine's register, beat 0 of a read is in the fabric six cycles after the READ.
+
+=============================================== ================ ========
+Figure                                          Value            Source
+=============================================== ================ ========
+FPGA output delay, I/O cell to pad, LVCMOS33    2.0 to 5.0 ns    assumed
+FPGA input delay, pad to IDDRX1F                0.8 to 1.5 ns    assumed
+IDDRX1F setup and hold                          0.5 and 0.8 ns   assumed
+skew between two output pins of banks 3 and 4   0.5 ns           assumed
+board trace delay, each way, clock matched      0.5 ns           assumed
+SDRAM access time tAC (CL 2) and hold tOH       6.0 and 2.5 ns   assumed
+SDRAM input setup tIS and hold tIH              1.5 and 0.8 ns   assumed
+PLL B jitter, reference over the primary clock  0.2 ns           assumed
+network
+clock phase                                     5.0 ns           chosen
+=============================================== ================ ========
+
+Clock and commands leave through the same kind of I/O cell, so their output delays
+cancel to within the pin skew. For read data the whole output delay range counts once on
+the way out, to the SDRAM clock pin.
+
+============= ================================================================= ======
+Check         Arithmetic                                                        Slack
+============= ================================================================= ======
+command setup ``5.0 - 0.5 - 0.2 - 1.5``                                         2.8 ns
+command hold  ``10.0 - 5.0 - 0.5 - 0.2 - 0.8``                                  3.5 ns
+read setup    ``20.0 - (5.0 + 5.0 + 0.5 + 6.0 + 0.5 + 1.5) - 0.2 - 0.5``        0.8 ns
+read hold     ``(5.0 + 10.0 + 2.0 + 0.5 + 2.5 + 0.5 + 0.8) - 20.0 - 0.2 - 0.8`` 0.3 ns
+============= ================================================================= ======
+
+The read margins are small, because the full output delay range of the pad counts once
+in the round trip. If the data sheet figures leave no margin, an input delay (DELAYG)
+or the phase of ``clk_shifted`` moves the window, and the controller's read latency and
+capture edge are parameters that follow it. A simulation without pad delays sees the read
+window 2 to 5 ns earlier than the board, so the testbench delays the SDRAM model's clock
+by a typical output delay of 3.5 ns.
+
+Flash
+~~~~~
+
+The flash clock is 25 MHz (one control cycle high, one low), so each half period is
+20 ns. With an assumed flash output valid time of 7 ns, an assumed 5 ns from the USRMCLK
+input to the CCLK pin and 2 ns of input path, read data is sampled with 6 ns to spare.
+The flash's assumed 2 ns setup and 3 ns hold are met by more than 10 ns, because MOSI
+changes half a period away from the sampling edge.

@@ -1,0 +1,171 @@
+Clocks and resets
+=================
+
+Clocks
+------
+
+================ ============ ========================================== ==========================================
+Clock            Frequency    Source                                     Logic
+================ ============ ========================================== ==========================================
+``clk_ref``      25 MHz       card oscillator on a PCLK pin of bank 0    PLL A reference, PLL B reference
+``clk_tx``       125 MHz      PLL A, VCO 750 MHz divided by 6            four transmit MACs, buffer read sides,
+                                                                         verdict stores
+``rx_clk[0..3]`` 125 MHz,     RXC of each PHY, on a PCLK pin of its      receive MAC, parser, buffer write side
+                 100 ppm      bank
+``clk_core``     75 MHz       PLL A, divided by 10                       core pipeline and every table
+``clk_sdram``    100 MHz      PLL B, VCO 600 MHz divided by 6            SDRAM controller, I/O registers
+``clk_shifted``  100 MHz      PLL B, same division, shifted 180 degrees  SDRAM clock pin (ODDR)
+``clk_ctrl``     50 MHz       PLL A, divided by 15                       SPI slave, registers, MDIO, log ring,
+                                                                         flash controller
+================ ============ ========================================== ==========================================
+
+PLL A sits at the upper-left corner. PLL B sits at the lower-right corner next to the
+SDRAM, but its own input pins are in bank 3 and taken by the SDRAM, so its reference
+reaches it from the same pad over the primary clock network. That path adds
+jitter, which the SDRAM budget carries. The flash clock is made by control-domain logic
+and leaves through USRMCLK, so it is not a clock domain. The SPI clock from the host is
+sampled as data at 50 MHz and is not a clock domain either.
+
+Every pair of these clocks is asynchronous for timing, because no clock crossing relies
+on a phase relation, even between the outputs of PLL A.
+
+Clock crossings
+---------------
+
+Every crossing is an asynchronous FIFO with Gray pointers (``async_fifo``, or the log
+ring and the packet buffers, which are built the same way around block RAM), a two-flop
+synchronizer (``sync_bit``) on a single bit or a Gray code, or a reset synchronizer
+(``reset_sync``). Nothing else crosses.
+
+== ============== ============== ========================================== =============================================
+#  From           To             Mechanism                                  What crosses
+== ============== ============== ========================================== =============================================
+1  ``rx_clk[p]``  ``clk_tx``     Gray pointer, ``sync_bit``                 packet buffer write pointer (data and end
+                                                                            marks stay in the buffer memory)
+2  ``clk_tx``     ``rx_clk[p]``  Gray pointer, ``sync_bit``                 packet buffer read pointer, for the room
+                                                                            check and the frame count
+3  ``rx_clk[p]``  ``clk_core``   ``async_fifo``, write pointer kept through descriptors and close messages
+                                 a receive-domain reset
+4  ``clk_core``   ``clk_tx``     ``async_fifo``                             verdicts
+5  ``clk_core``   ``clk_sdram``  ``async_fifo``                             SDRAM requests
+6  ``clk_sdram``  ``clk_core``   ``async_fifo``, 32 places                  SDRAM read responses
+7  ``clk_sdram``  ``clk_core``,  ``sync_bit``                               controller ready
+                  ``clk_ctrl``
+8  ``clk_ctrl``   ``clk_core``   ``async_fifo``                             host operations, global register writes
+9  ``clk_core``   ``clk_ctrl``   ``async_fifo``                             host results
+10 ``clk_core``   ``clk_ctrl``   log ring, Gray pointers and Gray drop      denial records, drop count
+                                 count
+11 ``clk_core``   ``clk_ctrl``   ``sync_bit``                               core ready, flush running
+12 ``clk_core``   ``clk_ctrl``   ``sync_bit`` on a Gray code                live count
+13 ``rx_clk[p]``  ``clk_ctrl``   ``sync_bit`` on Gray codes                 eight receive counters of each port
+14 ``clk_tx``     ``clk_ctrl``   ``sync_bit`` on Gray codes                 four transmit counters of each port
+15 ``clk_ctrl``   ``rx_clk[p]``  ``sync_bit``, sampled at the SFD           port enable
+16 ``clk_ctrl``   ``rx_clk[p]``  ``sync_bit`` on a bus held stable while    VXLAN port
+                                 every port is disabled
+17 ``rx_clk[p]``  ``clk_ctrl``   toggle through ``sync_bit``                receive clock activity
+18 ``clk_ctrl``   ``rx_clk[p]``  ``reset_sync``                             receive-domain reset on a lost clock
+19 card reset,    every domain   ``reset_sync`` per domain                  global reset
+   PLL locks
+20 SPI pins       ``clk_ctrl``   ``sync_bit``, oversampled                  SCK, CS_N, MOSI
+21 MDIO pins      ``clk_ctrl``   ``sync_bit``                               MDIO read data
+== ============== ============== ========================================== =============================================
+
+A Gray code through ``sync_bit`` is safe only if the source changes it by at most one
+step per source cycle and all its bits arrive within one period of the faster clock. The
+flow reports the routed delay of every crossing net, and each must stay under 8 ns (the
+transmit and receive period). A counter that is read on the far side can lag by up to
+three destination cycles.
+
+Configuration registers in the control domain reach the core as host operations (#8),
+so the core changes its own copy of UNTRACKED_POLICY, GLOBAL_LIMIT, SCAN_GAP and
+AGE_DIVIDER between operations. The port enable is a single bit that each receive MAC
+samples only at an SFD, so a change never splits a frame. The VXLAN port is a 16-bit bus:
+the host unit passes a new value to the ports only while all four port enables are
+clear, and holds the enables clear for 16 control cycles after it, so every parser sees a
+settled value before its port can accept a frame.
+
+Reset sources
+-------------
+
+The global reset is asserted while the card reset pin is asserted or either PLL is out
+of lock. Every domain applies it with asynchronous assertion and synchronous release
+(three cycles) through its own ``reset_sync``.
+
+================= ======================================= =========================================
+Domain            Reset by                                Alone
+================= ======================================= =========================================
+``rx_clk[p]``     global reset, or its receive clock lost yes, on a lost receive clock
+``clk_tx``        global reset                            never
+``clk_core``      global reset                            never
+``clk_ctrl``      global reset                            never
+``clk_sdram``     global reset (PLL B lock is one of its  never
+                  sources)
+================= ======================================= =========================================
+
+Only a receive domain is ever reset alone. The transmit, core and control domains all
+come from PLL A and the card reset, so no source can reset one without the others. PLL B
+losing lock affects only the SDRAM clock, but it is widened to the global reset on
+purpose: the core's pending reads would never return, and without refresh the key store
+can no longer be trusted. A global reset in mid-traffic therefore clears every table and
+starts the device from the beginning.
+
+Global reset
+------------
+
+While the global reset is asserted every output is idle: TX_EN and TX_ER are low on all
+four ports, MISO is high impedance, the SDRAM sees CKE low, and the PHY reset pins are
+asserted. A frame that was leaving when the reset came is cut short without TX_ER, and
+its receiver sees a bad FCS. Every table, register, verdict store and FIFO pointer on the
+core, transmit, SDRAM and control side returns to its reset value.
+
+The receive side's kept state (sequence counter, descriptor FIFO write pointer, buffer
+write pointer, open-frame flag, port counters) has no reset, so the two ends of the
+descriptor FIFO and of the packet buffer disagree after a global reset. Two rules bring
+them back together. The core side of each descriptor FIFO reads away every entry left
+between the pointers before the core sees the FIFO. The transmit side, which is reset
+with every core reset, discards every frame buffered up to its reset, counts each in
+transmit counter 3, and resumes at the next frame start. No verdict is therefore ever
+applied to a frame of another round.
+
+When the reset ends:
+
+* The control domain is ready in the first cycle. An SPI transfer whose CS_N falls in
+  that cycle is served normally and reads the reset values (ID reads ``0x43414331``). A
+  transfer whose CS_N fell during the reset is ignored until CS_N rises.
+* All ports are disabled. A frame whose SFD arrives in the first receive cycle after the
+  reset ends is dropped and counted as a receive drop while disabled.
+* The core clears its tables (1,024 cycles, 14 us) and waits for the SDRAM controller's
+  initialization (about 100 us). Until both are done, STATUS bits 0 and 1 read 0, and a
+  host operation written in the meantime waits with STATUS bit 6 set and runs once the
+  core is ready.
+
+Receive-domain reset
+--------------------
+
+The control domain detects a lost receive clock. Each receive clock drives a free-running
+divider whose top bit toggles every eight receive cycles (64 ns). The control domain
+declares the clock lost when the synchronized bit has not changed for 64 control cycles
+(1.28 us), asserts that receive domain's reset at once (asynchronously) and clears its
+bit in STATUS. It declares the clock present again after 16 toggles (about 1 us), and the
+reset is then released by the domain's ``reset_sync``, three receive cycles later.
+
+During the reset the receive MAC and the parser are idle, the partial descriptor is
+discarded, and nothing is written to the buffer or the descriptor FIFO. The sequence
+counter, the descriptor FIFO write pointer, the buffer write pointer and the receive
+counters keep their values. The paired transmitter keeps running and cuts a frame whose
+data stopped (data path chapter). The other link never sees the event.
+
+When the reset ends:
+
+* The receive side first waits eight cycles for its synchronizers. If a frame was open,
+  the buffer then gets its abort mark, and every frame that still owes a descriptor gets
+  an aborted descriptor, before any later descriptor. The frame was accepted with room
+  for it, so the FIFO has room.
+* Until then no frame is accepted. A frame whose SFD arrives meanwhile is dropped whole
+  and counted as a drop for lack of room.
+* A frame in progress at the first cycle (RX_DV already asserted) is ignored up to the
+  next idle and gets no sequence number.
+* A frame whose RX_DV rises in the first cycle after the reset has its SFD seven cycles
+  later, close to the end of the settling time. It is received whole, dropped whole and
+  counted, or, when the input registers already held its first nibbles as the reset
+  ended, ignored whole like a frame in progress. It is never taken part way.

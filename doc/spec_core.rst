@@ -1,0 +1,314 @@
+Core
+====
+
+The core is one in-order pipeline on the 75 MHz core clock. It owns every piece of
+connection state: the tenant map, the tenant configuration and state, the signature
+table, the source table, the statistics, the live count and the verify-pending table.
+Everything that reads and writes an entry, a bucket or a counter passes through the same
+stages, so the check, the increment and the insertion of an admission happen in one
+operation. The layouts of all these tables, the hashes and the token arithmetic are in
+the formats chapter.
+
+Operations
+----------
+
+=================== ============================================= ================================
+Operation           Issued for                                    Trace kind
+=================== ============================================= ================================
+first pass          a descriptor or close message from a FIFO     1
+second pass         an SDRAM read of a lookup or delete returning 2
+commit              an SDRAM read of an expiry or flush returning 3
+scanner step        the scanner, once every SCAN_GAP cycles       4
+host operation      a request from the host unit                  5
+delete pass         a host delete (its first pass)                6
+=================== ============================================= ================================
+
+ARB chooses one operation a cycle in this order: second passes and commits, then host
+operations, then the four descriptor FIFOs round robin, then the scanner. The scanner
+wins over the descriptor FIFOs once it is due, that is once every SCAN_GAP cycles, so it
+keeps a guaranteed share under full traffic. After a host write (map, configuration,
+state, seed or global register) ARB issues nothing for seven cycles, so every operation
+issued afterwards reads the new value from memory and no forwarding of host writes is
+needed.
+
+There are no stalls inside the pipeline. Only ARB waits:
+
+* A first pass, delete pass or scanner step that may need a pending entry or may push
+  into a FIFO is held while the verify-pending table, the verdict FIFO or the SDRAM
+  request FIFO lacks room for it and for every operation already in the pipeline.
+* A second pass or commit is never held by the pending table, because it frees entries
+  rather than taking them. It is held only while the SDRAM request FIFO lacks room for
+  the operations in the pipeline. That FIFO always drains, because the response FIFO has
+  one place for every pending entry and the controller never waits for it.
+* The core accepts no descriptor and no host operation until it has cleared its tables
+  after reset and the SDRAM controller reports ready.
+
+ARB never waits for the log ring. The core writes denial records straight into the
+512-record ring on its own clock, and a record offered to a full ring is dropped and
+counted (host chapter). Holding ARB instead would let a flood of denials stop all four
+ports until the host read the ring.
+
+Pipeline
+--------
+
+================ ===== ===================================================================
+Stage            Cycle Work
+================ ===== ===================================================================
+ARB              0     choose the operation, take its pending entry
+MAP              1     read set 0 of map table 0 and set 1 of map table 1
+KEY              2     resolve the tenant, hash the connection and source keys
+READ             3     present the addresses of both candidate buckets, both source sets,
+                       the tenant configuration, state and statistics
+SELECT           4     block RAM outputs arrive, depth multiplexers
+MATCH            5     forward from WRITE and both write-behind registers, compare
+                       signatures and quotients, count free ways, form the refill
+                       products from the youngest stamps
+DECIDE           6     forward from WRITE, add refill and clamp, check tokens and limits,
+                       choose verdict, slot and source way, check the stale bit
+WRITE            7     write bucket, tenant state, source entry, statistics and live count,
+                       push verdict, SDRAM request and denial record, update pending table
+================ ===== ===================================================================
+
+A block RAM read presented in cycle ``c`` sees every write made before cycle ``c``. An
+operation issued at cycle ``i`` presents its reads at ``i + 3`` and writes at ``i + 7``.
+The operations issued at ``i - 1`` to ``i - 4`` write at ``i + 6`` down to ``i + 3``, so
+none of their writes is in what it reads, and the read-to-write distance is four. The
+operation issued at ``i - 5`` wrote at ``i + 2`` and is in memory.
+
+Forwarding fills exactly that gap. When operation ``i`` is in MATCH (cycle ``i + 5``):
+
+================= ================================ ================================
+Operation         Where it is at cycle ``i + 5``   Taken by ``i`` in
+================= ================================ ================================
+``i - 1``         DECIDE, result not known yet     DECIDE, from WRITE (cycle ``i + 6``)
+``i - 2``         WRITE                            MATCH
+``i - 3``         write-behind register 1          MATCH
+``i - 4``         write-behind register 2          MATCH
+``i - 5``         in memory                        read directly
+================= ================================ ================================
+
+Each forwarding point compares the operation's keys with the older operation's and takes
+the youngest match. The keys are the bucket index in each half (for the signature
+buckets), the tenant (for tenant state and statistics), the source set in each half (for
+source entries) and nothing for the live count, which is a register that DECIDE reads
+with the forward from WRITE. The result equals running the operations one at a time in
+issue order. If a later change adds a stage between READ and WRITE, the distance grows by
+one and a third write-behind register is needed.
+
+The refill product ``rate x elapsed`` is formed in MATCH. A forwarded stamp is the issue
+tick of the older operation, known a cycle early, so DECIDE keeps only the add, the
+clamp, the compare and the select, and the product never sits in the one-cycle loop from
+DECIDE through WRITE back into DECIDE.
+
+Example: a tenant has ``session_limit`` 5 and 4 sessions. Opener A from port 0 issues
+at cycle 100, and opener B of the same tenant from port 3 issues at cycle 103 (ports 1
+and 2 took 101 and 102). A reads at 103, admits in DECIDE at 106 and writes 5 sessions
+at 107. B reads at 106, before A's write, and reaches MATCH at 108, when A sits in
+write-behind register 1. B takes 5 sessions from there and is denied with reason 4.
+Without the write-behind registers both would be admitted, and if both keys had the same
+candidate bucket B could also overwrite A's way.
+
+Tenant map
+----------
+
+The tenant map turns a selector (VLAN ID or VNI) into a tenant index. It is a two-choice
+cuckoo table: two tables of 512 sets with two ways. A selector can live in four places:
+way 0 or 1 of set ``h[8:0]`` in table 0, or way 0 or 1 of set ``h[17:9]`` in table 1,
+with ``h`` the map hash (formats chapter). MAP reads both sets, and KEY takes the valid
+entry whose kind and ID match. No match gives the untracked cause 3, which follows the
+untracked policy.
+
+The host computes the hash and places every entry itself with map writes. When all four
+places of a new selector are taken, the host moves one of the occupants to a free place
+of its own other set, and repeats if needed. A move writes the entry at its new place
+first and clears the old place afterwards, so a lookup between the two writes finds the
+entry in either place and both name the same tenant. A lookup issued before a map write
+sees the old map and one issued after sees the new map, because ARB drains the pipeline
+after every host write.
+
+Passes and the verify-pending table
+-----------------------------------
+
+A lookup takes two passes. The first pass finds the matching slots in both candidate
+buckets (signature equal, entry not free), in the order half A way 0 to 7, then half B
+way 0 to 7.
+
+* No match: an opener runs admission in this pass. A non-opener is forwarded. A close
+  message does nothing. No pending entry is kept.
+* A match: the pass takes a pending entry and reads the key record of the lowest
+  matching slot. A TCP segment that is not an opener gets its forward verdict in this
+  pass, because it is forwarded whatever the record says.
+
+The second pass is issued when the read returns. If the pending entry is stale, the
+pass restarts as a first pass with an empty failed-slot mask and sends no second verdict.
+Otherwise it compares the record with the key:
+
+* Verified: the pass acts on the slot. It resets the age, moves TCP opening to TCP
+  established on an ACK, closes the entry on FIN or RST when ``final_fcs`` or ``close``
+  is set and the segment is not an opener, treats an opener as a duplicate (forward), and
+  sends the verdict if it is still owed.
+* Failed: the slot goes into the pending entry's failed-slot mask, and the pass matches
+  the current buckets again, skipping masked slots. A new match (for example an entry
+  inserted since the first pass) is read and verified in turn. When no match remains,
+  the opener runs admission in this pass.
+
+A verify-pending entry (32 of them) holds the descriptor or host key, the kind (lookup,
+delete, expiry, flush), the slot being read, a stale bit, the failed-slot mask and
+whether the verdict has been sent. An insert into a slot, a free of a slot and a new key
+in a slot mark stale every pending read of that slot. An insert also clears that way
+from the failed-slot mask of every pending entry whose candidate bucket it is. An age
+refresh marks nothing stale, otherwise one busy connection would restart its own reads
+without bound.
+
+Without the stale bit, a FIN whose verify was in flight while its slot was freed and
+given a new key would close the new connection and decrement the old tenant. Without the
+re-match, two datagrams of a new UDP flow whose key falsely matches an existing entry
+would both fail against it and both be admitted, and the flow would hold two entries.
+With 16 candidate slots and 12-bit signatures, a lookup in a full table falsely matches
+about ``16 x 0.5 / 4,096 = 0.002`` slots, about eight in every 4,096 lookups.
+
+Each descriptor gets exactly one verdict: from its first pass, or from the second pass
+that completes it, never from both, and never again from a restarted pass. A close
+message gets none.
+
+Admission
+---------
+
+An opener with no verified entry is admitted when all eight checks pass. The first that
+fails gives the denial reason:
+
+== =================== =====================================================================
+#  Reason              Fails when
+== =================== =====================================================================
+1  tenant disabled     ``enabled`` is clear
+2  global limit        the live count equals GLOBAL_LIMIT
+3  table full          neither candidate bucket has a free way
+4  tenant sessions     the tenant's sessions equal ``session_limit``
+5  tenant rate         the refilled tenant level is under 16 (one token)
+6  source table full   the source has no entry and neither candidate set has a free way
+7  source sessions     the source's sessions equal ``source_session_limit``
+8  source rate         the refilled source level is under 16
+== =================== =====================================================================
+
+A host-side opener of a tenant with ``host_exempt`` set skips checks 5 and 8 and leaves
+both buckets unchanged, but still counts against checks 1 to 4, 6 and 7.
+
+An admitted opener inserts its entry (state UDP or TCP opening, age 0) into the bucket
+with more free ways (half A on a tie), lowest free way, and writes its key record. It
+adds one to the tenant's and the source's sessions, to the live count and to the tenant's
+admitted counter, and stores the tenant and source levels less 16 with ``stamp = now``.
+A new source takes the set with more free ways (set A on a tie), lowest free way, and
+starts with ``source_burst`` tokens. A denied opener adds one to the tenant's denied
+counter and logs a denial record, and writes nothing else: no bucket, no stamp, no
+source entry.
+
+A tick is 2^14 core cycles, 218.45 us. A rate of ``r`` gives ``r / 2^12`` tokens a tick,
+so ``r`` openers a second need ``rate = r x 2^12 x 2^14 / 75e6 = 0.895 r``. For 100
+openers a second the host writes 90 (100.6 a second).
+
+Example 1: tenant rate 131,072 (32 tokens a tick), burst 1,600 (100 tokens), state
+``tokens = 40``, ``stamp = 1,000``. An opener at ``now = 1,002`` gives ``elapsed = 2``,
+``refill = (131,072 x 2) >> 8 = 1,024`` and ``level = min(1,600, 1,064) = 1,064``. The
+check passes and stores 1,048 with stamp 1,002.
+
+Example 2: source rate 4,096 (one token a tick), burst 160, ``tokens = 5`` at
+``stamp = 16,380``. At ``now = 4`` the elapsed time wraps: ``(4 - 16,380) mod 2^14 = 8``,
+``refill = (4,096 x 8) >> 8 = 128`` and ``level = min(160, 133) = 133``, so 117 is stored.
+
+Example 3: tenant tokens 10 at ``stamp = now``. The level is 10, under 16, and the
+opener is denied with reason 5 if checks 1 to 4 passed. Nothing is written.
+
+The refill is truncated to 1/16 token at every update, so a bucket that is updated often
+runs a little slow. At rate 90 with an opener every 46 ticks (100 a second), each update
+adds ``(90 x 46) >> 8 = 16`` and loses 0.17 of a sixteenth, under 1.1%. The model uses
+the same truncation.
+
+Source table
+------------
+
+A source is a tenant and peer address pair. Each live source has its own entry: two
+halves of 1,024 sets with eight ways, 16,384 places for 8,192 live sources. The key is
+stored as the quotient of a keyed bijective hash (formats chapter), so an entry
+identifies its source exactly in 32 bits, and two sources never share a bucket or a
+count. Untagged hashed slots would have merged 63% of 8,192 sources into shared slots.
+
+A source becomes live at its first admission and stays live until it is idle: no
+sessions and a full bucket. Two things free an idle source. A decrement that leaves the
+session count at zero frees the entry at once if its refilled level equals
+``source_burst``. Otherwise the scanner frees it on its walk over the source entries,
+where each step refills one entry (stores its level with ``stamp = now``) and frees it
+when its session count is zero and its level equals ``source_burst``. A source whose
+last connection closed while its bucket was still refilling therefore stays until the
+walk passes it after the bucket is full again. The 8,192 figure counts these lingering
+sources too. The churn run in the model showed one set overflow in a million inserts at
+8,192 live sources when only the walk freed entries, and none with the free at the
+decrement as well.
+
+A closed or expired connection finds its source again from the tenant and peer address
+in its key record, so the record holds no source index. The source table is sized by a
+churn run in the model at 8,192 live sources with the scanner's frees included, which
+must show no overflow in a million inserts. At half load with two choices of eight ways,
+an overflow needs nine live sources in both candidate sets at once.
+
+The hash seeds are written by the host while the tables are empty (after reset, before
+any port is enabled). Changing them with live entries would strand every entry.
+
+Scanner
+-------
+
+The scanner walks the 8,192 signature buckets (half A, then half B), then the 16,384
+source entries, then the 1,024 tenants, and starts again. It takes one step when it is
+due, every SCAN_GAP cycles. With the default of 1,024 a walk without expiries takes
+``25,600 x 1,024 / 75e6 = 0.35`` s.
+
+Ages advance by walk. The walks are counted from 0 after reset, and walk ``n`` advances
+the ages of a state whose divider ``d`` (AGE_DIVIDER) is not zero when
+``n mod d = d - 1``. A divider of 0 stops ageing for that state. A bucket step advances
+the age of each live entry of an advancing state by one, saturating at 15. Each entry at
+15 then gets one tag read per step, lowest way first, and the scanner stays on the bucket
+until each has been read. When the read returns, the commit frees the entry only if the
+read is not stale and the age is still 15. A lookup that verifies in between resets the
+age, and the entry lives on.
+
+An entry's idle time before removal is between ``14 d`` and ``15 d`` walks plus the time
+of its tag read. With the defaults:
+
+================= ======= ===================== ==================
+State             Divider Walks to age 15       Idle timeout
+================= ======= ===================== ==================
+TCP opening       6       84 to 90              29 to 31.5 s
+UDP               12      168 to 180            59 to 63 s
+TCP established   60      840 to 900            294 to 315 s
+================= ======= ===================== ==================
+
+A source step refills and perhaps frees one source entry (above). A tenant step refills
+the tenant bucket. Every tenant and source bucket is therefore stored at least once a
+walk, and ``elapsed`` never wraps as long as a walk takes under 2^14 ticks (3.58 s). The
+longest walk has all 8,192 buckets full of expiring entries, ``8 x 8,192 + 17,408 =
+82,944`` steps, so SCAN_GAP must not exceed ``3.58 s x 75e6 / 82,944 = 3,237``. The
+host keeps SCAN_GAP between 64 and 3,200.
+
+Every free of a live entry, whether by close, expiry, delete or flush, decrements the
+tenant's and the source's sessions and the live count and adds one to the tenant's
+expired counter. Admitted minus expired therefore equals the tenant's sessions.
+
+Delete and flush
+----------------
+
+A host delete carries a full connection key. It runs a delete pass, which matches and
+verifies like a lookup, and a verified slot is freed. HOST_RESULT5 bit 0 reports whether
+the key was found. A delete of a key with no entry changes nothing.
+
+A flush removes every entry of one tenant. It runs as a mode of the scanner at the
+scanner's own pace and priority, never at host priority, because reading up to 32,768
+records takes about 1.8 ms of SDRAM time, far more than the 65 us of traffic that an
+8 KB buffer covers. The flush starts with the next bucket walk and lasts that one walk.
+Every bucket step still advances ages, and reads each live entry of the bucket, one per
+step. The commit frees an entry whose record is valid and names the flushed tenant. An
+entry of another tenant at age 15 is kept and expires on the next walk. STATUS bit 7 is set from the flush command until the walk ends. At the
+default SCAN_GAP, a flush of a full table takes ``(8,192 + 32,768) x 1,024 / 75e6 =
+0.56`` s and reads 1.2 MB/s from SDRAM.
+
+A flush removes the entries of the tenant that are live when the walk passes their
+bucket. The host disables the tenant first, otherwise entries admitted behind the walk
+survive the flush.

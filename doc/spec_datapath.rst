@@ -1,0 +1,186 @@
+Data path
+=========
+
+Links and directions
+--------------------
+
+Port 0 and port 1 form link A, port 2 and port 3 link B. Even ports face the network and
+odd ports face the host. A frame received on port ``p`` leaves on port ``p ^ 1``, and a
+direction is named by its receive port.
+
+==== ==== ======= =================== ===========================
+Port Link Side    Receive clock       Transmits the frames of
+==== ==== ======= =================== ===========================
+0    A    network ``rx_clk[0]``       port 1
+1    A    host    ``rx_clk[1]``       port 0
+2    B    network ``rx_clk[2]``       port 3
+3    B    host    ``rx_clk[3]``       port 2
+==== ==== ======= =================== ===========================
+
+A direction (``port_direction``) holds a receive MAC and parser on the port's own PHY
+clock, a packet buffer written on that clock and read on the shared 125 MHz transmit
+clock ``clk_tx``, a verdict store, and the transmit MAC of the paired port. The only
+things that leave a direction are its descriptors (to the core) and its statistics (to
+the host unit). Verdicts come back from the core.
+
+Receiving a frame
+-----------------
+
+The receive MAC takes bytes from the RGMII pins on both clock edges. A frame starts at
+the first ``0xD5`` byte (SFD) while RX_DV is asserted, after at least one ``0x55``
+preamble byte, and ends when RX_DV falls. The frame length counts the bytes after the
+SFD, FCS included. A carrier event without an SFD is ignored. RX_ER during a frame marks
+a receive error. RX_ER without RX_DV (carrier extension, false carrier) is ignored.
+
+At the SFD the MAC decides whether to accept the frame. It is accepted when the port is
+enabled, the buffer has room for a whole 2,000-byte frame, fewer than 64 frames of the
+direction are waiting for release, and the descriptor FIFO (32 entries) has room for
+three entries (the descriptor, a possible close message and a possible aborted
+descriptor). Otherwise the whole frame is dropped, takes no sequence number and is
+counted (receive drops while disabled, or drops for lack of room). Deciding at the SFD
+means that a frame is never cut part way for lack of room.
+
+An accepted frame gets the next 7-bit sequence number of its direction and is written
+into the buffer as it arrives. Every accepted frame gets exactly one descriptor and
+exactly one verdict, whatever happens to it afterwards.
+
+Frame sizes and errors
+----------------------
+
+A frame is classified at its end, in this order of precedence: aborted, oversize, runt,
+receive error, bad FCS, good. Each accepted frame is counted as received and in at most
+one of the error counters.
+
+================================= ==================== ==================== ===========================
+Frame                             Descriptor           Verdict              Transmitted
+================================= ==================== ==================== ===========================
+good, 64 to 128 bytes             at the frame end,    from the core        unchanged
+                                  ``final_fcs`` set
+bad FCS or receive error,         at the frame end,    drop                 no
+64 to 128 bytes                   cause 4 (bad frame)
+runt, under 64 bytes              at the frame end,    drop                 no
+                                  cause 5 (runt)
+good, 129 to 2,000 bytes          when the header is   from the core        unchanged
+                                  parsed
+bad FCS or receive error,         when the header is   from the core        TX_ER on the last byte
+129 to 2,000 bytes                parsed
+over 2,000 bytes                  when the header is   from the core        first 2,000 bytes, TX_ER
+                                  parsed                                    on the 2,000th byte
+================================= ==================== ==================== ===========================
+
+The packet buffer stores 9-bit words: a data byte, a start word carrying the sequence
+number, and an end word carrying the frame's status (good, bad, runt, cut or aborted).
+A 64-byte frame therefore takes 66 words.
+
+The 128-byte rule keeps state changes behind the FCS wherever that costs little. Waiting
+for the end of a frame of up to 128 bytes costs at most 64 byte times (512 ns) over the
+64-byte start rule, and still ends before the deepest header of a long frame has arrived,
+so the descriptor of such a frame waits for the frame end and carries the FCS status. A bad short frame
+is then untracked and changes no state. A longer frame is already leaving when its FCS
+arrives, so its descriptor goes out as soon as both its 129th byte and its last header
+byte (at most byte 190) have arrived. A bad long frame is forwarded with a transmit
+error so that the next station drops it, and is counted.
+
+State changes caused by a bad long frame are limited to two cases.
+
+* A FIN or RST in a long frame closes its entry only through a close message, which the
+  parser sends after the frame has ended with a good FCS, no receive error and no more
+  than 2,000 bytes. A damaged close therefore never leaves a live connection untracked.
+* A long opener that is admitted and then proves bad stays admitted. Its host never
+  answers, so the entry ages out as a half-open connection (TCP) or an idle flow (UDP).
+
+A close message is a descriptor with ``close`` set. It gets no verdict and never admits.
+An opener never sends a close message, even with FIN set.
+
+Cut-through start rule
+----------------------
+
+The transmitter of a direction releases frames strictly in sequence. It starts the frame
+with the next sequence number when all of these hold:
+
+* its verdict is in the verdict store,
+* 64 bytes of it are in the buffer, or the whole frame if it is shorter,
+* the inter-frame gap after the previous frame has passed (below).
+
+A forward verdict sends the preamble (seven ``0x55``), the SFD and then the frame bytes
+as they become available. A drop verdict discards the frame's bytes, up to its end mark,
+without sending anything. Either way the verdict store entry is consumed and the next
+sequence number becomes current. Because verdicts can return out of frame order (a first
+pass can overtake the second pass of an earlier frame), the verdict store is indexed by
+sequence number. It has 128 entries, one for every 7-bit sequence number, while at most
+64 frames are outstanding, so a verdict is never confused with one of the previous
+round.
+
+Store-and-forward would break the latency limit. A 64-byte frame behind a 1,518-byte
+frame would wait for the long frame's whole reception (12.1 us) before the long frame
+even started to leave.
+
+The buffer cannot run dry during a frame in normal operation. The receiver can be up to
+150 ppm slower than the transmitter, which over a 2,000-byte frame loses
+``2,000 x 150e-6 = 0.3`` bytes against the 64 bytes buffered at the start. If the buffer
+does run dry mid-frame, which only happens when the receive clock stops, the transmitter
+sends error symbols (TX_EN and TX_ER) while it waits. If data returns within 16 byte
+times the frame goes on and ends with TX_ER. Otherwise the frame is cut there, and the
+rest of it is discarded up to its end mark. A frame that reaches its abort mark while it
+is leaving ends with TX_ER.
+
+Inter-frame gap and clock tolerance
+-----------------------------------
+
+Each receive clock is within 100 ppm of 125 MHz. The transmit clock comes from the
+25 MHz reference, which is assumed within 50 ppm. A receiver can therefore run
+``100 + 50 = 150`` ppm faster than its paired transmitter.
+
+A 2,000-byte frame occupies 2,020 byte times on the wire (8 bytes of preamble and SFD,
+12 bytes of gap). Back to back at line rate, the receiver delivers one such frame every
+``2,020 x (1 - 150e-6)`` transmit byte times, so the backlog grows by
+
+``2,020 x 150e-6 = 0.303`` bytes per 2,000-byte frame,
+
+that is 18,750 bytes a second at any frame size. Left alone it fills the 8 KB buffer in
+0.44 s and breaks the latency limit far sooner.
+
+The transmitter samples the buffer fill (words written and not yet read or discarded)
+whenever it ends a frame. If the fill is above the watermark of 256 words, the following
+gap is 8 bytes (64 bit times, the least that 802.3 receivers accept) instead of 12. That
+removes 4 bytes of backlog per frame, 13 times the worst growth, so drift can never push
+the fill more than one frame's growth above the watermark.
+
+In a back-to-back train the fill at a frame end equals the added latency times 125 bytes
+per microsecond. The verdict path keeps that latency under 2.8 us (see the budgets), a
+fill of up to ``2.8 x 125 = 350`` bytes, so with slow verdicts the gaps are also short.
+That does no harm, since the frames wait for their verdicts anyway. What the watermark
+bounds is the drift backlog: a frame whose verdict is ready waits at most
+``(256 + 4) / 125 = 2.1`` us behind the frames ahead of it.
+
+Lost receive clock
+------------------
+
+A control-domain detector watches each receive clock (see the clocks chapter). When a
+clock stops, its receive domain is held in reset until the clock returns. The paired
+transmitter keeps running and the other link never sees the event. The port's
+connections age out through the scanner as usual.
+
+The rules of a lost clock keep every sequence number paired with exactly one descriptor
+and one verdict, so a lost clock never misaligns or replays verdicts:
+
+* The sequence counter, the descriptor FIFO write pointer, the buffer write pointer, the
+  open-frame flag and the port's receive counters have no reset at all. They start from
+  zero at configuration and survive every reset.
+* A frame that was open when the clock stopped is closed with an abort mark in the buffer
+  when the clock returns.
+* If that frame's descriptor had not been sent yet, the receive side sends an untracked
+  descriptor with cause 6 (aborted) and the frame's sequence number as soon as the reset
+  ends, ahead of any later descriptor. If it had been sent, nothing more is sent.
+* The transmitter always consumes the frame's verdict. A frame cut while leaving
+  (underrun above) or marked aborted before it left is not sent again.
+* The receive side ignores a frame that is in progress when its reset ends, up to the
+  next idle, and gives it no sequence number.
+
+Frame counters
+--------------
+
+Every direction keeps eight receive counters on its receive clock and four transmit
+counters on the transmit clock. They are 32 bits, count from configuration, wrap at 2^32,
+are cleared by no reset, and cross to the host unit as Gray codes. The interface chapter
+lists them.

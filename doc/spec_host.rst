@@ -1,0 +1,101 @@
+Host unit, statistics, log ring and flash
+=========================================
+
+The host unit lives in the 50 MHz control domain. It holds the SPI slave, the register
+file, the MDIO masters (one bus per link), the PHY resets, the port enables, the log ring
+and the flash controller. Table writes, counter snapshots, deletes and flushes are host
+operations, which cross into the core one at a time. The register map, the SPI transfer
+format and the rules for the host software are in the interface chapter.
+
+Statistics
+----------
+
+The core keeps three 48-bit counters per tenant (admitted, denied, expired) in its
+statistics memory. A snapshot is one core operation that reads all three with the same
+forwarding as any other read, so the three values are consistent with each other: they
+include every operation issued before the snapshot and none issued after it. The
+counters never wrap in practice (2^48 openers take 1.5 years at 5.95 Mpps) and are cleared
+only by the global reset.
+
+Every decrement of a session count also adds one to the tenant's expired counter,
+whatever removed the entry (close, idle expiry, delete or flush). For every tenant,
+admitted minus expired is therefore its session count.
+
+The per-port frame counters are kept by the ports themselves (data path chapter) and
+cross as Gray codes, so a read returns a value that the counter held within the last
+few control cycles.
+
+Log ring
+--------
+
+Every denial produces a 128-bit denial record (formats chapter). The core writes it into
+a ring of 512 records, written on the core clock and read on the control clock, with
+Gray-coded pointers. When the ring is full, the arriving record is dropped and a drop
+count on the core side is incremented. The count crosses as a Gray code and reads as
+LOG_DROPS. A denial flood can produce 5.95 million records a second, far more than
+any SPI host can read (about 60,000 a second at 10 MHz, 160 bits a record), so dropping is the only choice
+that keeps the ports running. The denied counters stay exact whatever the ring does, and
+over any interval
+
+``denied (all tenants) = records read + records held + records dropped``.
+
+The host reads the oldest record in LOG_RECORD0 to LOG_RECORD3 and pops it by reading
+LOG_RECORD3. The interrupt pin is asserted while the ring holds a record.
+
+Flash and field update
+----------------------
+
+The configuration flash sits on the configuration pins of bank 8. The flash controller
+drives its clock through USRMCLK at 25 MHz and uses only five commands: read (``0x03``),
+write enable (``0x06``), page program (``0x02``), 64 KB block erase (``0xD8``) and read
+status (``0x05``). It never issues a status-register write, so the protection bits set
+when the card is built are never changed from this image.
+
+The flash holds 16 MB (a 128 Mbit SPI NOR part is assumed):
+
+====================== ================= =====================================================
+Range                  Region            Use
+====================== ================= =====================================================
+0x000000 to 0x3FFFFF   golden image      written when the card is built, never erased or
+                                         programmed by this image, begins with the jump to
+                                         the update region
+0x400000 to 0x7FFFFF   update region     the image that the host writes in the field
+0x800000 to 0xFFFFFF   unused            never erased or programmed
+====================== ================= =====================================================
+
+The controller checks every erase and program address in hardware. An erase must be
+64 KB aligned and a program 256-byte aligned, and both must lie in the update region.
+Any other address is refused: nothing is sent to the flash and FLASH_STATUS bit 1 is set.
+Reads are allowed anywhere.
+
+The update follows the remote logic update scheme of "Data and Clock Transmission
+Interface for the WCDA in LHAASO" (section 2.2.3): erase only the update region, write
+it, read it back, then reboot.
+
+1. Erase each of the 64 blocks of the update region (FLASH_ADDRESS, then FLASH_COMMAND
+   erase) and wait for FLASH_STATUS bit 0 to clear after each.
+2. Program the image page by page: write the 64 words of FLASH_PAGE, then FLASH_ADDRESS,
+   then FLASH_COMMAND program, and wait for busy to clear.
+3. Read every page back (FLASH_COMMAND read, wait, read FLASH_PAGE) and compare it with
+   the image.
+4. Write the key ``0x424F4F54`` to REBOOT.
+
+The reboot drives the pin wired to PROGRAMN low for 64 control cycles (1.28 us), and the
+device reconfigures from the flash. The reboot is refused while an erase or program is
+still running (FLASH_STATUS bit 0, which stays set until the flash's own write-in-progress
+bit has cleared), and FLASH_STATUS bit 2 then reports the refusal. A wrong key is ignored
+and reported the same way. A reboot during an erase would otherwise load a half-written
+update region.
+
+At configuration the device follows the jump at the bottom of the golden image to the
+update region. If the update region fails to configure (a bad CRC, or a region left
+blank by an interrupted update), the device's dual-boot fallback loads the golden image.
+That fallback is device behaviour. No simulation in this project exercises it, and it can
+only be shown on a board.
+
+PHY management
+--------------
+
+Each link has one MDIO bus (MDC at 2.5 MHz, clause 22) shared by its two PHYs, which
+the host reaches through the MDIO registers. Each PHY has its own reset pin, asserted
+during the global reset and released with the control domain.
