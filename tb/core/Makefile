@@ -5,25 +5,54 @@ BUILD ?= $(ROOT)/build/tb_core
 RTL := $(filter %/cac_pkg.sv rtl/core/%,$(shell cat $(ROOT)/rtl/files.f))
 RTL := $(addprefix $(ROOT)/,$(RTL))
 CASES ?= $(sort $(wildcard $(ROOT)/tests/cases/model_core_*.txt))
+PROTO_CASES ?= $(sort $(wildcard $(ROOT)/tests/cases/proto_*.txt))
 MODEL_LIB := $(ROOT)/build/model/libcacmodel.a
 BINARY := $(BUILD)/obj/Vcore
+SOURCES := tb_core.cpp replay.cpp rate.cpp
 
-.PHONY: all test clean FORCE
+.PHONY: all test proto selftest rate-short rate clean FORCE
 
 all: $(BINARY)
 
-test: $(BINARY)
+# case files, protocol model counterexamples and the short rate runs
+test: $(BINARY) selftest
 	@test -n "$(CASES)" || { echo "tb/core: no cases in tests/cases" >&2; exit 1; }
-	timeout 1200 $(BINARY) $(CASES)
+	@test -n "$(PROTO_CASES)" || { echo "tb/core: no protocol cases in tests/cases" >&2; exit 1; }
+	timeout 1200 $(BINARY) $(CASES) $(PROTO_CASES) --rate link 1000 --rate mixed 10000 16
+
+# the replay must reject a wrong expected outcome and an operation issued off its cycle
+selftest: $(BINARY)
+	@mkdir -p $(BUILD)/selftest
+	sed 's/^expect 3 deny 4$$/expect 3 deny 2/' $(ROOT)/tests/cases/proto_spacing3_last_session.txt \
+	  > $(BUILD)/selftest/proto_wrong_denial.txt
+	sed 's/^expect verdict 3 drop 5$$/expect verdict 3 forward/' \
+	  $(ROOT)/tests/cases/proto_close_before_duplicate_syn.txt > $(BUILD)/selftest/proto_wrong_verdict.txt
+	! timeout 60 $(BINARY) $(BUILD)/selftest/proto_wrong_denial.txt > $(BUILD)/selftest/denial.log
+	grep -q "the core gave deny 4, the case wants deny 2" $(BUILD)/selftest/denial.log
+	! timeout 60 $(BINARY) $(BUILD)/selftest/proto_wrong_verdict.txt > $(BUILD)/selftest/verdict.log
+	grep -q "the core gave drop 5, the case wants forward" $(BUILD)/selftest/verdict.log
+	! timeout 60 $(BINARY) --skew 1 $(ROOT)/tests/cases/proto_spacing3_no_write_behind.txt > $(BUILD)/selftest/skew.log
+	grep -q "issued at cycle 4 of the case, not 3" $(BUILD)/selftest/skew.log
+
+proto: $(BINARY)
+	timeout 600 $(BINARY) $(PROTO_CASES)
+
+rate-short: $(BINARY)
+	timeout 300 $(BINARY) --rate link 1000 --rate mixed 10000 16
+
+# full-length rate runs, outside CI
+rate: $(BINARY)
+	@mkdir -p $(BUILD)
+	timeout 3600 $(BINARY) --record $(BUILD)/core_rate.txt --rate link 10000 --rate mixed 60000 64
 
 $(MODEL_LIB): FORCE
 	$(MAKE) -C $(ROOT)/model lib
 
-$(BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt tb_core.cpp $(MODEL_LIB)
+$(BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt $(SOURCES) bench.hpp $(MODEL_LIB)
 	@mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-style +define+CAC_ISSUE_TRACE \
-	  --top-module core $(RTL) $(ROOT)/rtl/core/core.vlt $(CURDIR)/tb_core.cpp \
-	  -CFLAGS "-std=c++17 -O1 -I$(ROOT)/model/include" -LDFLAGS $(MODEL_LIB) \
+	  --top-module core $(RTL) $(ROOT)/rtl/core/core.vlt $(addprefix $(CURDIR)/,$(SOURCES)) \
+	  -CFLAGS "-std=c++17 -O1 -I$(ROOT)/model/include -I$(CURDIR)" -LDFLAGS $(MODEL_LIB) \
 	  -Mdir $(BUILD)/obj -o Vcore
 
 clean:

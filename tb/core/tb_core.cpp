@@ -1,31 +1,16 @@
-// Core unit testbench: plays a case file into the core and compares every output with the model
-//
-// The core reports each issued operation through the cac_issue DPI call. The model runs it at
-// once and queues what the core must send for it, and the outputs that leave the core several
-// cycles later are compared one for one, in order, per stream. Descriptor FIFOs, the SDRAM
-// (random read latency, replies in any order) and the host request port are modelled here.
+// Core testbench: case files, protocol model replays and rate runs on the core RTL
 #include <cstdarg>
 #include <cstdio>
-#include <deque>
+#include <cstring>
 #include <fstream>
-#include <map>
-#include <memory>
-#include <random>
 #include <sstream>
-#include <string>
-#include <vector>
 
-#include "Vcore.h"
 #include "Vcore__Dpi.h"
-#include "cac/core.hpp"
-#include "verilated.h"
+#include "bench.hpp"
 
-using namespace cac;
+namespace tb {
 
 namespace {
-
-const int RESET_LIMIT = 200000;
-const int IDLE_LIMIT = 2000000;
 
 template <typename Words>
 Wide wide_of(const Words& words, int count) {
@@ -39,6 +24,8 @@ void copy_to(Words& words, const Wide& wide, int count) {
   for (int i = 0; i < count; i++) words[i] = uint32_t(wide.get(32 * i, 32));
 }
 
+}  // namespace
+
 uint32_t address(const std::string& text) {
   unsigned a, b, c, d;
   if (sscanf(text.c_str(), "%u.%u.%u.%u", &a, &b, &c, &d) != 4) throw std::runtime_error("bad address " + text);
@@ -47,91 +34,30 @@ uint32_t address(const std::string& text) {
 
 uint64_t number(const std::string& text) { return std::stoull(text, nullptr, 0); }
 
-struct Read {
-  uint64_t due;
-  int tag;
-  Wide data;
-};
+void LatencyFigures::add(uint64_t cycles) {
+  count++;
+  total += cycles;
+  worst = std::max(worst, cycles);
+  if (histogram.size() <= cycles) histogram.resize(cycles + 1);
+  histogram[cycles]++;
+}
 
-// one planned issue order of frames, checked against the cycles they issued at
-struct Burst {
-  std::vector<std::pair<int, int>> frames;  // port, seq
-  std::map<std::pair<int, int>, uint64_t> issued;
-  int line;
-};
-
-class Bench {
- public:
-  explicit Bench(const std::string& name);
-  ~Bench();
-
-  void run_file(const std::string& path);
-  void on_issue(int kind, int pending, int tick, const svBitVecVal* payload);
-  int errors() const { return errors_; }
-  std::string summary() const;
-
- private:
-  void error(const char* pattern, ...) __attribute__((format(printf, 2, 3)));
-  void step();
-  void reset();
-  void idle();
-  void host(const HostRequest& request);
-  void command(std::vector<std::string>& words);
-  Descriptor frame(const std::vector<std::string>& words, size_t first, int port);
-  void push(int port, Descriptor d);
-  void check_bursts();
-  void compare_outputs();
-  bool quiet() const;
-  uint32_t tick() const { return uint32_t(cycle_ >> 14) & STAMP_MASK; }
-
-  std::string name_;
-  std::unique_ptr<VerilatedContext> context_;
-  std::unique_ptr<Vcore> top_;
-  Core model_;
-  bool model_failed_ = false;
-  int errors_ = 0;
-  int line_ = 0;
-  uint64_t cycle_ = 0;
-
-  // descriptor FIFOs and round robin
-  std::deque<Descriptor> fifo_[4];
-  int seq_[4] = {0, 0, 0, 0};
-  int next_port_ = 0;
-
-  // host port
-  std::deque<HostRequest> host_queue_;
-  uint64_t host_sent_ = 0, host_answered_ = 0;
-  int map_used_[2][MAP_SETS] = {};
-
-  // SDRAM
-  std::vector<Wide> memory_;
-  std::vector<Read> reads_;
-  int latency_min_ = 20, latency_max_ = 60;
-  int verdict_space_ = 32, request_space_ = 32, log_space_ = 512;
-  bool hold_ = false;
-  std::mt19937_64 random_;
-
-  // expected outputs, in issue order
-  std::deque<Verdict> verdicts_;
-  std::deque<SdramRequest> requests_;
-  std::deque<DenialRecord> denials_;
-  std::deque<HostResult> results_;
-  uint64_t compared_[4] = {0, 0, 0, 0};
-  uint64_t issues_ = 0;
-  int max_pending_ = 0;
-
-  std::vector<Burst> bursts_;
-  bool in_burst_ = false;
-  Burst burst_;
-  int burst_position_ = 0;
-  std::map<int, uint32_t> vlan_of_;
-};
+uint64_t LatencyFigures::percentile(double fraction) const {
+  uint64_t seen = 0;
+  for (size_t i = 0; i < histogram.size(); i++) {
+    seen += histogram[i];
+    if (seen >= fraction * count) return i;
+  }
+  return worst;
+}
 
 Bench* current = nullptr;
 
 Bench::Bench(const std::string& name)
     : name_(name), context_(new VerilatedContext), memory_(SLOTS), random_(1) {
   top_.reset(new Vcore(context_.get(), "core"));
+  // the core chapter frees an idle source with full tokens at its last decrement
+  model_.free_source_on_decrement = true;
   current = this;
   reset();
 }
@@ -180,6 +106,7 @@ void Bench::on_issue(int kind, int pending, int tick, const svBitVecVal* payload
   }
   if (model_failed_) return;
   Outputs out;
+  uint32_t live_before = model_.live();
   try {
     out = model_.issue(kind, pending, uint32_t(tick), wide);
   } catch (const Violation& violation) {
@@ -188,6 +115,27 @@ void Bench::on_issue(int kind, int pending, int tick, const svBitVecVal* payload
     return;
   }
   max_pending_ = std::max(max_pending_, model_.pending_in_use());
+  if (recording_) trace_.push_back({cycle_, kind, pending, tick, wide, out, live_before, model_.live()});
+  if (kind == ISSUE_SCANNER && wide.bit(21)) {
+    if (!flush_step_first_) flush_step_first_ = cycle_;
+    flush_step_last_ = cycle_;
+  }
+  if (kind == ISSUE_SECOND_PASS || kind == ISSUE_COMMIT) {
+    auto presented = response_presented_.find(pending);
+    if (presented != response_presented_.end()) {
+      if (cycle_ - presented->second > response_wait_worst_) {
+        response_wait_worst_ = cycle_ - presented->second;
+        response_wait_cycle_ = cycle_;
+      }
+      response_presented_.erase(presented);
+    }
+  } else {
+    for (const auto& presented : response_presented_)
+      if (presented.second < cycle_) {
+        overtaken_[kind & 7]++;
+        break;
+      }
+  }
   if (out.has_verdict) verdicts_.push_back(out.verdict);
   if (out.has_sdram) requests_.push_back(out.sdram);
   if (out.has_denial) denials_.push_back(out.denial);
@@ -208,6 +156,10 @@ void Bench::compare_outputs() {
               got.forward ? "forward" : "drop", want.port, want.seq, want.forward ? "forward" : "drop");
       compared_[0]++;
     }
+    rtl_verdicts_[{got.port, got.seq}] = got.forward;
+    if (!got.forward && top_->log_valid)
+      rtl_reasons_[{got.port, got.seq}] = DenialRecord::unpack(wide_of(top_->log_record, 4)).reason;
+    if (measure_latency_) latency_.add(cycle_ - taken_cycle_[got.port][got.seq]);
   }
 
   if (top_->sdram_request_valid) {
@@ -226,12 +178,7 @@ void Bench::compare_outputs() {
               want.tag, want.data.pack().hex(128).c_str());
       compared_[1]++;
     }
-    if (got.write) {
-      memory_[got.slot] = got.data.pack();
-    } else {
-      std::uniform_int_distribution<int> latency(latency_min_, latency_max_);
-      reads_.push_back({cycle_ + latency(random_), got.tag, memory_[got.slot]});
-    }
+    schedule_read(got);
   }
 
   if (top_->log_valid) {
@@ -250,6 +197,12 @@ void Bench::compare_outputs() {
   if (top_->host_result_valid) {
     host_answered_++;
     HostResult got = HostResult::unpack(wide_of(top_->host_result, 5));
+    if (host_labels_.empty()) {
+      error("host result with no host request outstanding");
+    } else {
+      if (host_labels_.front() >= 0) rtl_results_[host_labels_.front()] = got;
+      host_labels_.pop_front();
+    }
     if (results_.empty()) {
       error("core sent a host result that the model did not");
     } else {
@@ -260,6 +213,33 @@ void Bench::compare_outputs() {
       compared_[3]++;
     }
   }
+}
+
+void Bench::schedule_read(const SdramRequest& request) {
+  Wide data = request.data.pack();
+  if (request.write) rtl_writes_++;
+  else rtl_reads_++;
+  if (sdram_mode_ == SDRAM_HOLD) {
+    held_.push_back({request.write, request.slot, request.tag, data});
+    return;
+  }
+  if (request.write) {
+    memory_[request.slot] = data;
+    return;
+  }
+  if (hold_reads_) {
+    parked_[request.tag] = memory_[request.slot];
+    return;
+  }
+  uint64_t due;
+  if (sdram_mode_ == SDRAM_RATE) {
+    std::uniform_real_distribution<double> latency(latency_ns_min_, latency_ns_max_);
+    due = cycle_ + uint64_t(latency(random_) * 75e-3 + 0.999);
+  } else {
+    std::uniform_int_distribution<int> latency(latency_min_, latency_max_);
+    due = cycle_ + latency(random_);
+  }
+  reads_.push_back({due, request.tag, memory_[request.slot]});
 }
 
 // one core clock: drive, sample, rising edge, consume
@@ -278,7 +258,7 @@ void Bench::step() {
 
   // one reply a cycle, the oldest that is due
   int reply = -1;
-  if (!hold_)
+  if (!hold_ && !(sdram_mode_ == SDRAM_RATE && in_refresh()))
     for (size_t i = 0; i < reads_.size(); i++)
       if (reads_[i].due <= cycle_ && (reply < 0 || reads_[i].due < reads_[reply].due)) reply = int(i);
   top_->sdram_response_valid = reply >= 0;
@@ -286,6 +266,7 @@ void Bench::step() {
     Wide response = reads_[reply].data;
     response.set(128, 5, reads_[reply].tag);
     copy_to(top_->sdram_response, response, 5);
+    response_presented_[reads_[reply].tag] = cycle_;
   }
   top_->verdict_space = verdict_space_;
   top_->sdram_request_space = request_space_;
@@ -299,19 +280,32 @@ void Bench::step() {
     error("core took a %s before it was ready", taken ? "descriptor" : "host request");
   compare_outputs();
 
+  uint64_t issued_before = issues_;
   top_->clk = 1;
   top_->eval();
+  if (issues_ == issued_before)
+    for (const auto& presented : response_presented_)
+      if (presented.second < cycle_) {
+        idle_waiting_++;
+        break;
+      }
 
   for (int p = 0; p < 4; p++)
     if ((taken >> p) & 1) {
       if (fifo_[p].empty())
         error("core read the empty descriptor FIFO of port %d", p);
-      else
+      else {
+        int seq = fifo_[p].front().seq & 127;
+        taken_cycle_[p][seq] = cycle_;
+        if (measure_latency_) fifo_wait_worst_ = std::max(fifo_wait_worst_, cycle_ - arrival_cycle_[p][seq]);
         fifo_[p].pop_front();
+      }
       next_port_ = (p + 1) & 3;
     }
   if (host_taken) {
+    host_labels_.push_back(host_queue_labels_.front());
     host_queue_.pop_front();
+    host_queue_labels_.pop_front();
     host_sent_++;
   }
   if (reply >= 0) reads_.erase(reads_.begin() + reply);
@@ -363,12 +357,31 @@ void Bench::idle() {
 
 void Bench::host(const HostRequest& request) {
   host_queue_.push_back(request);
+  host_queue_labels_.push_back(-1);
   int cycles = 0;
   while ((!host_queue_.empty() || host_sent_ != host_answered_) && cycles < IDLE_LIMIT) {
     step();
     cycles++;
   }
   if (cycles >= IDLE_LIMIT) error("host operation %d not answered", request.opcode);
+}
+
+int Bench::map_tenant(int tenant, uint32_t vlan) {
+  MapHash hash = model_.seeds().map(false, vlan);
+  MapEntry entry;
+  entry.valid = true;
+  entry.id = vlan;
+  entry.tenant = tenant;
+  for (int choice = 0; choice < 4; choice++) {
+    int table = choice >> 1, set = table ? hash.set1 : hash.set0;
+    if (!((map_used_[table][set] >> (choice & 1)) & 1)) {
+      map_used_[table][set] |= 1 << (choice & 1);
+      host(host_map_write(table, set, choice & 1, entry));
+      vlan_of_[tenant] = vlan;
+      return choice;
+    }
+  }
+  throw std::runtime_error("no map place for VLAN " + std::to_string(vlan));
 }
 
 void Bench::check_bursts() {
@@ -394,6 +407,8 @@ void Bench::push(int port, Descriptor d) {
   d.port = port;
   d.seq = seq_[port]++ & 127;
   fifo_[port].push_back(d);
+  arrival_cycle_[port][d.seq] = cycle_;
+  fifo_peak_[port] = std::max(fifo_peak_[port], fifo_[port].size());
   if (in_burst_) burst_.frames.push_back({port, d.seq});
 }
 
@@ -498,24 +513,7 @@ void Bench::command(std::vector<std::string>& w) {
       else if (w[i] == "source_sessions") c.source_session_limit = v;
       else throw std::runtime_error("unknown tenant field " + w[i]);
     }
-    if (!vlan_of_.count(tenant)) {
-      MapHash hash = model_.seeds().map(false, vlan);
-      MapEntry entry;
-      entry.valid = true;
-      entry.id = vlan;
-      entry.tenant = tenant;
-      int place = -1;
-      for (int choice = 0; choice < 4 && place < 0; choice++) {
-        int table = choice >> 1, set = table ? hash.set1 : hash.set0;
-        if (!((map_used_[table][set] >> (choice & 1)) & 1)) {
-          map_used_[table][set] |= 1 << (choice & 1);
-          place = choice;
-          host(host_map_write(table, set, choice & 1, entry));
-        }
-      }
-      if (place < 0) throw std::runtime_error("no map place for VLAN " + std::to_string(vlan));
-      vlan_of_[tenant] = vlan;
-    }
+    if (!vlan_of_.count(tenant)) map_tenant(tenant, vlan);
     host(host_config_write(tenant, c));
     TenantState state;
     state.tokens = c.burst;
@@ -552,12 +550,15 @@ void Bench::command(std::vector<std::string>& w) {
     results_.clear();
     reads_.clear();
     host_queue_.clear();
+    host_queue_labels_.clear();
+    host_labels_.clear();
     host_sent_ = host_answered_ = 0;
     bursts_.clear();
     vlan_of_.clear();
     for (auto& table : map_used_)
       for (auto& set : table) set = 0;
     model_ = Core();
+    model_.free_source_on_decrement = true;
     model_failed_ = false;
     top_->rst = 1;
     for (int i = 0; i < 4; i++) step();
@@ -721,22 +722,61 @@ void Bench::run_file(const std::string& path) {
   }
 }
 
-}  // namespace
+}  // namespace tb
 
 void cac_issue(int kind, int pending, int tick, const svBitVecVal* payload) {
-  if (current) current->on_issue(kind, pending, tick, payload);
+  if (tb::current) tb::current->on_issue(kind, pending, tick, payload);
 }
 
+// Vcore CASE...             case files; protocol model cases (first line "model ...") are replayed
+// Vcore --rate link US      one UDP flow both ways on a link, records to --record FILE
+// Vcore --rate mixed US GAP four ports of mixed traffic with a tenant flush, SCAN_GAP GAP
+// Vcore --skew N CASE...    present the last operation of each pipeline case N cycles late
 int main(int argc, char** argv) {
-  int failed = 0;
+  int failed = 0, runs = 0, skew = 0;
+  FILE* record = nullptr;
   for (int i = 1; i < argc; i++) {
-    std::string path = argv[i];
-    std::string name = path.substr(path.find_last_of('/') + 1);
-    Bench bench(name);
-    bench.run_file(path);
+    std::string arg = argv[i];
+    if (arg == "--record" && i + 1 < argc) {
+      record = fopen(argv[++i], "w");
+      if (!record) {
+        printf("FAIL cannot write %s\n", argv[i]);
+        return 1;
+      }
+      continue;
+    }
+    if (arg == "--skew" && i + 1 < argc) {
+      skew = atoi(argv[++i]);
+      continue;
+    }
+    if (arg == "--rate" && i + 2 < argc) {
+      std::string which = argv[++i];
+      double duration = atof(argv[++i]);
+      int gap = 64;
+      if (which == "mixed" && i + 1 < argc) gap = atoi(argv[++i]);
+      std::string name = "rate_" + which;
+      tb::Bench bench(name);
+      if (which == "link") bench.rate_link(duration, record);
+      else if (which == "mixed") bench.rate_mixed(duration, gap, record);
+      else bench.error("unknown rate run %s", which.c_str());
+      printf("%s %s: %s\n", bench.errors() ? "FAIL" : "PASS", name.c_str(), bench.summary().c_str());
+      failed += bench.errors() != 0;
+      runs++;
+      continue;
+    }
+    std::string name = arg.substr(arg.find_last_of('/') + 1);
+    std::ifstream probe(arg);
+    std::string first;
+    while (std::getline(probe, first) && (first.empty() || first[0] == '#')) {}
+    tb::Bench bench(name);
+    bench.skew = skew;
+    if (first.rfind("model ", 0) == 0) bench.replay_case(arg);
+    else bench.run_file(arg);
     printf("%s %s: %s\n", bench.errors() ? "FAIL" : "PASS", name.c_str(), bench.summary().c_str());
     failed += bench.errors() != 0;
+    runs++;
   }
-  printf("%d of %d cases failed\n", failed, argc - 1);
-  return failed == 0 && argc > 1 ? 0 : 1;
+  if (record) fclose(record);
+  printf("%d of %d cases failed\n", failed, runs);
+  return failed == 0 && runs > 0 ? 0 : 1;
 }

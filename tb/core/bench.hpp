@@ -1,0 +1,199 @@
+// Core testbench: the core in Verilator, its issue trace into the model, outputs compared in order
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <map>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vcore.h"
+#include "cac/core.hpp"
+#include "verilated.h"
+
+namespace tb {
+
+using namespace cac;
+
+const int RESET_LIMIT = 200000;
+const int IDLE_LIMIT = 2000000;
+const int DESCRIPTOR_FIFO_DEPTH = 32;
+
+uint32_t address(const std::string& text);
+uint64_t number(const std::string& text);
+
+struct Read {
+  uint64_t due;
+  int tag;
+  Wide data;
+};
+
+// one planned issue order of frames, checked against the cycles they issued at
+struct Burst {
+  std::vector<std::pair<int, int>> frames;  // port, seq
+  std::map<std::pair<int, int>, uint64_t> issued;
+  int line;
+};
+
+// one traced issue with what the model made of it
+struct Issue {
+  uint64_t cycle;
+  int kind;
+  int pending;
+  int tick;
+  Wide payload;
+  Outputs out;
+  uint32_t live_before;
+  uint32_t live_after;
+};
+
+// SDRAM request accepted but not completed, for cases that complete them one by one
+struct HeldRequest {
+  bool write;
+  int slot;
+  int tag;
+  Wide data;
+};
+
+enum SdramMode {
+  SDRAM_RANDOM,  // reads answered after a random latency, writes at once
+  SDRAM_HOLD,    // every request waits until the case completes it
+  SDRAM_RATE     // measured controller latency, crossings and refresh stalls
+};
+
+struct LatencyFigures {
+  uint64_t count = 0;
+  uint64_t total = 0;
+  uint64_t worst = 0;
+  std::vector<uint64_t> histogram;  // by core cycle
+  void add(uint64_t cycles);
+  uint64_t percentile(double fraction) const;
+};
+
+class Bench {
+ public:
+  explicit Bench(const std::string& name);
+  ~Bench();
+
+  void run_file(const std::string& path);
+  void on_issue(int kind, int pending, int tick, const svBitVecVal* payload);
+  int errors() const { return errors_; }
+  std::string summary() const;
+
+  // protocol model counterexamples (replay.cpp)
+  struct Replay;
+  void replay_case(const std::string& path);
+
+  // rate runs (rate.cpp)
+  void rate_link(double duration_us, FILE* record);
+  void rate_mixed(double duration_us, int scan_gap, FILE* record);
+
+  void error(const char* pattern, ...) __attribute__((format(printf, 2, 3)));
+
+  // presents the last operation of a pipeline case this many cycles late, to see the spacing check fail
+  int skew = 0;
+
+ private:
+  void step();
+  void reset();
+  void idle();
+  void host(const HostRequest& request);
+  void command(std::vector<std::string>& words);
+  Descriptor frame(const std::vector<std::string>& words, size_t first, int port);
+  void push(int port, Descriptor d);
+  void check_bursts();
+  void compare_outputs();
+  void schedule_read(const SdramRequest& request);
+  bool quiet() const;
+  uint32_t tick() const { return uint32_t(cycle_ >> 14) & STAMP_MASK; }
+  int map_tenant(int tenant, uint32_t vlan);
+
+  // protocol case replay (replay.cpp)
+  void replay_setup(Replay& r, int fillers);
+  void replay_table(Replay& r, const std::vector<std::vector<std::string>>& lines);
+  void replay_pipeline(Replay& r, const std::vector<std::vector<std::string>>& lines);
+  bool settle(int limit = 4000);
+  void admit_key(const ConnKey& key, int expected_slot, const char* what);
+  void close_key(const ConnKey& key, const char* what);
+  Descriptor descriptor_of(const ConnKey& key, const std::string& packet, uint32_t vlan);
+  void place_scanner(Replay& r, uint64_t& step_cycle);
+
+  // rate runs (rate.cpp)
+  bool in_refresh() const;
+  void rate_setup(int tenants);
+
+  std::string name_;
+  std::unique_ptr<VerilatedContext> context_;
+  std::unique_ptr<Vcore> top_;
+  Core model_;
+  bool model_failed_ = false;
+  int errors_ = 0;
+  int line_ = 0;
+  uint64_t cycle_ = 0;
+
+  // descriptor FIFOs and round robin
+  std::deque<Descriptor> fifo_[4];
+  int seq_[4] = {0, 0, 0, 0};
+  int next_port_ = 0;
+  size_t fifo_peak_[4] = {0, 0, 0, 0};
+  uint64_t fifo_overflows_ = 0;
+  uint64_t taken_cycle_[4][128] = {};
+  uint64_t arrival_cycle_[4][128] = {};
+  uint64_t fifo_wait_worst_ = 0;
+
+  // host port
+  std::deque<HostRequest> host_queue_;
+  std::deque<int> host_queue_labels_;
+  std::deque<int> host_labels_;  // delete number of each host request sent, or -1
+  uint64_t host_sent_ = 0, host_answered_ = 0;
+  int map_used_[2][MAP_SETS] = {};
+
+  // SDRAM
+  SdramMode sdram_mode_ = SDRAM_RANDOM;
+  std::vector<Wide> memory_;
+  std::vector<Read> reads_;
+  std::deque<HeldRequest> held_;
+  bool hold_reads_ = false;             // SDRAM_RANDOM: park reads in parked_ by tag
+  std::map<int, Wide> parked_;
+  int latency_min_ = 20, latency_max_ = 60;
+  int verdict_space_ = 32, request_space_ = 32, log_space_ = 512;
+  bool hold_ = false;
+  std::mt19937_64 random_;
+  uint64_t rtl_reads_ = 0, rtl_writes_ = 0;
+  uint64_t refresh_period_ = 585, refresh_stall_ = 90;
+  double latency_ns_min_ = 150, latency_ns_max_ = 590;
+
+  // expected outputs, in issue order
+  std::deque<Verdict> verdicts_;
+  std::deque<SdramRequest> requests_;
+  std::deque<DenialRecord> denials_;
+  std::deque<HostResult> results_;
+  uint64_t compared_[4] = {0, 0, 0, 0};
+  uint64_t issues_ = 0;
+  int max_pending_ = 0;
+
+  // what the core sent, kept for replays and rate runs
+  bool recording_ = false;
+  std::vector<Issue> trace_;
+  std::map<std::pair<int, int>, int> rtl_verdicts_;  // port, seq: 1 forward, 0 drop
+  std::map<std::pair<int, int>, int> rtl_reasons_;
+  std::map<int, HostResult> rtl_results_;             // by delete number
+  bool measure_latency_ = false;
+  LatencyFigures latency_;
+  uint64_t response_wait_worst_ = 0;
+  uint64_t response_wait_cycle_ = 0;
+  uint64_t overtaken_[8] = {};  // issues of each kind while a returned read waited
+  uint64_t idle_waiting_ = 0;    // cycles without an issue while a returned read waited
+  uint64_t flush_step_first_ = 0, flush_step_last_ = 0;  // scanner steps in flush mode
+  std::map<int, uint64_t> response_presented_;       // tag, cycle
+
+  std::vector<Burst> bursts_;
+  bool in_burst_ = false;
+  Burst burst_;
+  int burst_position_ = 0;
+  std::map<int, uint32_t> vlan_of_;
+};
+
+}  // namespace tb

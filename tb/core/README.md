@@ -5,12 +5,24 @@ core reports every operation it issues through `cac_issue`, the model (`model/`)
 operation at once, and the verdicts, SDRAM requests, denial records and host results that
 leave the core later are compared one for one with the model's, in order. The model also
 checks its invariants after every operation and recounts its tables at the end of a case.
+The model frees an idle source with full tokens at its last decrement, as the core chapter
+requires.
 
 The testbench models the four descriptor FIFOs, the host request port and an SDRAM that
-answers reads after a random latency, in any order, with the data as of the request.
-`make -C tb/core test` builds it and runs every `tests/cases/model_core_*.txt`, and fails when
-any case has a mismatch, a model violation, a failed expectation or a time-out. The commands
-of a case file are listed above `Bench::command` in `tb_core.cpp`.
+answers reads after a random latency, in any order, with the data as of the request. The
+commands of a case file are listed above `Bench::command` in `tb_core.cpp`.
+
+| Target | Runs |
+|---|---|
+| `make -C tb/core test` | the self-test below, every `tests/cases/model_core_*.txt`, every `tests/cases/proto_*.txt` and the short rate runs |
+| `make -C tb/core proto` | the protocol model cases alone |
+| `make -C tb/core rate-short` | the short rate runs alone |
+| `make -C tb/core rate` | the full rate runs, outside CI, figures in `build/tb_core/core_rate.txt` |
+
+Each run fails on a mismatch with the model, a model violation, a failed expectation or a
+time-out.
+
+## Case files
 
 | Case | What it drives |
 |---|---|
@@ -24,3 +36,62 @@ of a case file are listed above `Bench::command` in `tb_core.cpp`.
 
 A burst in a case is checked to issue in consecutive cycles, so a race that the scanner or a
 second pass pushed apart fails rather than passing at the wrong spacing.
+
+## Protocol model cases
+
+Every counterexample of the two Murphi models is replayed on the RTL from its own case file
+(format in the protocol models chapter). The binary recognizes such a file by its `model`
+line. Each replay writes the seeds, solves the keyed hash for keys of the wanted bucket pair
+and signature, and fills the low ways of both buckets with entries of a filler tenant
+(1,000) through real openers. The global limit is raised by the number of fillers, and
+`final live` is checked against the case's figure plus the fillers.
+
+| Model | Fillers | Case slots on the core |
+|---|---|---|
+| table | ways 0 to 5 of both buckets | A0, A1, B0, B1 are ways 6 and 7 of bucket A and of bucket B |
+| pipeline | ways 0 to 6 of both buckets | way 0 is way 7 of bucket A, way 1 is way 7 of bucket B |
+
+Table cases run with every SDRAM request held. `sdram write` and `sdram read` complete the
+oldest request to the slot, which must be of the named kind and, for a read, of the named
+operation's pending entry. `pass N` presents the returned record, so the second pass issues
+in the next cycle, and the trace must show it. Tenants 1 and 2 get the case's limits, a
+burst of one token and no refill. Each event settles before the next starts.
+
+Pipeline cases set up their start state with real operations inside one tick: live ways by
+openers, source tokens by openers of another bucket of the same source that close again,
+and one FIN per `close` whose verify read is held. The tenant state and the case's limits
+are written last. Descriptors are then presented, and held reads released, so that ARB
+issues each operation at its stated cycle. A `tenant_step` needs the scanner: it is run
+into the tenant walk at SCAN_GAP 1, its step spacing is measured at SCAN_GAP 300, and
+SCAN_GAP is then set so that the next tenant's step lands at the planned cycle. That
+tenant becomes the case's tenant. A `source_step` cannot be placed this way and fails the
+case.
+
+The trace must show every operation at its planned cycle and tick, and no other operation
+between the first and the last. The outcome is read from the core's own outputs (verdict,
+denial reason, SDRAM write slot, live count on the status port, snapshot counters) and
+from the model, which has matched the core one output at a time. Tokens and stamps are not
+visible at the core's ports and are checked in the model only.
+
+`make selftest` (part of `test`) must see three replays fail with the expected message: a
+copy of `proto_spacing3_last_session` expecting the wrong denial reason, a copy of
+`proto_close_before_duplicate_syn` expecting the wrong verdict, and
+`proto_spacing3_no_write_behind` with its last opener presented one cycle late (`--skew 1`).
+
+## Rate runs
+
+The SDRAM answers each read after 60 to 500 ns of controller latency (uniform, mean
+280 ns, the paced figures of the SDRAM efficiency run) plus 90 ns of request and response
+crossing, and returns nothing during a 1.2 us refresh stall every 7.8 us. Frames arrive
+every 672 ns on each port. A descriptor FIFO that holds 31 entries when a frame arrives
+counts an overflow, because the port accepts a frame only with room for two entries.
+
+| Run | Traffic | Fails when |
+|---|---|---|
+| `--rate link US` | one UDP flow in both directions of link A, the host side 336 ns behind | a frame after the first costs other than exactly one verify read, a restart, FIFO wait plus verdict latency above 2,299 ns, a FIFO overflow |
+| `--rate mixed US GAP` | four ports of eight tenants, 10% openers, 5% FINs, the rest established; tenant 3 disabled and flushed at 30% of the run | a FIFO overflow, the flush not complete, sessions left in tenant 3, a full pending table, an operation of lower priority issued while a second pass or commit waited |
+
+The 2,299 ns is the 4 us limit less the header in, parser output, descriptor crossing,
+verdict crossing and transmit start terms of the budgets chapter, for the deepest header.
+CI runs 1 ms of the link run and 10 ms of the mixed run at SCAN_GAP 16, so that the flush
+walk starts and ends inside the run. The full runs are 10 ms and 60 ms at SCAN_GAP 64.
