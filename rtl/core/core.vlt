@@ -1,0 +1,5 @@
+`verilator_config
+// the shared package declares constants that the core does not use
+lint_off -rule UNUSEDPARAM -file "*/cac_pkg.sv"
+// the log never holds ARB, so the core does not read the log space that the host unit offers
+lint_off -rule UNUSEDSIGNAL -file "*/core.sv" -match "*'log_space'*"
