@@ -139,8 +139,10 @@ Address Name              Access Reset        Fields
                                               established, walks per age step, 0 stops ageing
 0x000A  MDIO_COMMAND      RW     0            write starts: [31:30] 1 write, 2 read, [29] link
                                               (0 A, 1 B), [25:21] PHY, [20:16] register,
-                                              [15:0] write data
-0x000B  MDIO_STATUS       RO     0            [15:0] read data, [16] busy
+                                              [15:0] write data, reads the last command
+                                              started
+0x000B  MDIO_STATUS       RO     0            [15:0] read data of the last command's link,
+                                              [16] busy
 0x0010  HOST_COMMAND      RW     0            [3:0] opcode, a write starts the operation
 0x0011  HOST_ARG0..4      RW     0            0x0011 to 0x0015, arguments
 0x0018  HOST_RESULT0..5   RO     0            0x0018 to 0x001D, results
@@ -150,15 +152,22 @@ Address Name              Access Reset        Fields
                                               reading 0x0025 pops it, all 0 when the ring is empty
 0x0030  FLASH_ADDRESS     RW     0            [23:0] byte address
 0x0031  FLASH_COMMAND     RW     0            [1:0] 1 read page, 2 program page, 3 erase 64 KB
-                                              block, a write starts the command
-0x0032  FLASH_STATUS      RO     0            [0] busy, [1] last command refused, [2] last reboot
-                                              refused
-0x0033  REBOOT            WO     0            key ``0x424F4F54`` reboots from the flash
+                                              block, a write starts the command, reads the
+                                              last command written while idle
+0x0032  FLASH_STATUS      RO     1            [0] busy, [1] last command refused, [2] last
+                                              reboot refused, [3] status poll timed out,
+                                              [15:8] last flash status byte
+0x0033  REBOOT            WO     0            key ``0x424F4F54`` reboots from the flash, reads 0
 0x0040  RX_STATS          RO     0            0x0040 + 8 * port + counter, receive counters
 0x0060  TX_STATS          RO     0            0x0060 + 4 * port + counter, transmit counters
-0x0100  FLASH_PAGE        RW     0            0x0100 to 0x013F, page buffer, word ``n`` holds bytes
-                                              ``4n`` (bits [31:24]) to ``4n + 3``
+0x0100  FLASH_PAGE        RW     none         0x0100 to 0x013F, page buffer, 64 words
 ======= ================= ====== ============ ===================================================
+
+FLASH_STATUS reads 1 after a reset, because the flash controller polls the flash before
+it takes a command, and bit 0 clears once the flash reports write-in-progress clear.
+Word ``n`` of FLASH_PAGE (address ``0x0100 + n``) holds bytes ``4n`` to ``4n + 3`` of the
+page, the first in bits [31:24]. The page buffer is a block RAM and keeps its contents
+through a reset.
 
 Port counters
 ~~~~~~~~~~~~~
@@ -213,7 +222,7 @@ Opcode Operation      Arguments                                      Results
 4      snapshot       ARG0 [9:0] tenant                              RESULT0 to RESULT4: admitted,
                                                                      denied, expired (144 bits)
 5      delete         ARG0 to ARG3 the 107-bit connection key        RESULT5 [0] found
-6      flush          ARG0 [9:0] tenant                              RESULT5 [0] started
+6      flush          ARG0 [9:0] tenant                              none
 7      seed write     ARG0 [3:0] word (0 to 4 connection, 5 to 6     none
                       map, 7 to 12 source), ARG1 the word
 ====== ============== ============================================== ===============================
@@ -278,13 +287,24 @@ log record arriving at a full ring       the record is dropped and LOG_DROPS inc
                                          arrival in one cycle both take effect
 LOG_RECORD3 read on an empty ring        reads 0, pops nothing
 HOST_COMMAND while STATUS bit 6 is set   ignored
-flush while a flush runs                 ignored, RESULT5 bit 0 reads 0
+flush while a flush runs or waits for    held in the core until that flush has ended, with
+its walk                                 STATUS bit 6 set, then started
 global register written while busy       applied later in address order, the register reads the new value
 PORT_ENABLE change during a frame        takes effect at the next SFD, the frame completes
 VXLAN_PORT written with a port enabled   held until all four ports are disabled
 FLASH_COMMAND while busy                 ignored
-FLASH_PAGE written while busy            ignored
+FLASH_ADDRESS or FLASH_PAGE written      ignored, and a FLASH_PAGE read returns no set value
+while busy
+MDIO_COMMAND while either MDIO master    ignored
+is busy
 erase or program outside the update      refused, FLASH_STATUS bit 1 set, nothing sent to the flash
 region or misaligned
 REBOOT while an erase or program runs    refused, FLASH_STATUS bit 2 set, no reboot
+REBOOT in the first cycle after a        refused, because the controller leaves reset busy and
+control-domain reset                     stays busy until the flash reports write-in-progress
+                                         clear (about 1 us with an idle flash)
+control-domain reset during a flash      the transfer is cut at once. An erase or program that
+transfer                                 the flash had already accepted runs on, and the
+                                         controller stays busy until it ends. A cut page
+                                         program may leave part of the page written
 ======================================== ================================================================

@@ -30,8 +30,9 @@ SDRAM
 The bus moves ``100 MHz x 4 bytes = 400`` MB/s at best. At the assumed 70% efficiency it
 gives 280 MB/s. A lookup needs at most 32 bytes (one 16-byte verify and one 16-byte
 insert), ``5.95 M x 32 = 190`` MB/s, 68% of 280 MB/s. Scanner reads add
-``73,000 x 16 = 1.2`` MB/s at most. The SDRAM chapter explains why in-order service
-reaches only about 63% and what must recover the rest.
+``73,000 x 16 = 1.2`` MB/s at most. In-order service would reach only about 63%. The
+controller, with its bank look-ahead and write grouping, reaches 89.7% on the lookup mix
+(``runs/sdram_efficiency.md``, SDRAM chapter).
 
 Verify-pending table
 --------------------
@@ -39,7 +40,9 @@ Verify-pending table
 A pending entry is held from the first pass to the second pass, about 1 us on average
 and 2 us at worst with a refresh and a full queue. At 5.95 million verifies a second that
 is ``5.95 M x 2 us = 12`` entries deep. The table has 32, so it fills only when the SDRAM
-stalls, and then it holds first passes only.
+stalls, and then it holds first passes only. The core rate runs saw at most 6 entries in
+use with one flow both ways on a link and 14 with mixed traffic on four ports, with a
+refresh stall of 1.2 us every 7.8 us (``runs/core_rate.md``).
 
 Added latency
 -------------
@@ -71,8 +74,31 @@ total                                                 2,774 ns
 That leaves 1.2 us against the 4 us limit. A false match costs one more SDRAM round trip
 (about 730 ns, 3.5 us in all). A frame of up to 128 bytes has its descriptor at its end,
 at most ``(8 + 128) x 8 = 1,088`` ns after its first bit, earlier than the long frame's
-header. The backlog of clock drift is held below the 384-byte watermark, 3.1 us (data
-path chapter).
+header. The backlog of clock drift stays within 260 bytes (the 256-word watermark and
+one frame's growth), 2.1 us (data path chapter).
+
+The core rate runs in ``runs/core_rate.md`` measure the core's part of this path, from
+the descriptor FIFO to the verdict. Their SDRAM answers after 60 to 500 ns (mean
+280 ns, after the paced controller run in ``runs/sdram_efficiency.md``, which gave
+279.9 ns mean and 493.4 ns at most) plus the crossings, and stalls for 1.2 us every
+7.8 us. The bar for that part is the 4 us limit less the terms outside the core,
+2,299 ns for the deepest header.
+
+=========================================== ============== ========= ==================
+Run                                         Worst verdict  Worst     Result
+                                            latency        FIFO wait
+=========================================== ============== ========= ==================
+one UDP flow both ways on link A, 10 ms     2,000 ns       67 ns     2,067 ns at worst,
+                                                                     within the bar
+four ports of mixed traffic with a flush,   2,533 ns       253 ns    above 2,299 ns,
+60 ms                                                                run fails, a
+                                                                     listed miss
+=========================================== ============== ========= ==================
+
+The mixed run fails because a source step of the scanner and the probe before it go
+ahead of waiting second passes, which the ARB order forbids, and that wait shows in its
+latency. Part of its excess is the
+second SDRAM round trip of its 189 false matches, which the budget above allows apart.
 
 Buffers, stores and FIFOs
 -------------------------
@@ -80,19 +106,24 @@ Buffers, stores and FIFOs
 =========================== ======================= ================================================
 Store                       Size                    Basis
 =========================== ======================= ================================================
-packet buffer               8 KB per direction      350 bytes of verdict latency, 384 of drift
+packet buffer               8 KB per direction      350 bytes of verdict latency, 260 of drift
                                                     backlog and a 2,000-byte frame accepted at its
-                                                    SFD leave 5.4 KB, 43 us of transmitter hold
+                                                    SFD leave 5.5 KB, 44 us of transmitter hold
 verdict store               128 per direction       one per 7-bit sequence number, with at most 64
                                                     frames outstanding (a 64-byte frame takes 66
                                                     buffer words, so 64 of them fill half the
                                                     buffer)
-descriptor FIFO             32 per direction        a frame is accepted only with room for two
-                                                    entries
+descriptor FIFO             32 per direction        a frame is accepted only with room for three
+                                                    entries (descriptor, close message, aborted
+                                                    descriptor)
 verdict FIFO                32                      drained every transmit cycle
 SDRAM request FIFO          32                      one per pending entry
-SDRAM response FIFO         32                      one per pending entry, so the controller never
-                                                    waits
+SDRAM request window        8                       shared by the four banks, enough look-ahead for
+                                                    the efficiency bar (SDRAM chapter)
+SDRAM response FIFO         16                      drained every core cycle, read issue checks
+                                                    its room
+core response queue         32                      one per pending entry, so every response is
+                                                    taken when it arrives
 host operation and result   4 each                  one operation at a time
 log ring                    512 records             drops and counts when full
 verify-pending table        32                      12 deep at full rate (above)
@@ -142,6 +173,13 @@ The refill products (rate 18 bits times elapsed 14 bits, one for the tenant and 
 the source) take one MULT18X18D each. The budget allows 8 of the device's 156, leaving
 room for the later service level and for pipelining. The design uses 125 of the 259 user
 I/O of the package.
+
+The first full-device place and route (``runs/pnr_first.md``) was run on a netlist taken
+while the core, the directions and the SDRAM controller were still being written. It
+used 44,516 LUT4 and carry halves, 173 block RAMs, 4 multipliers and 124 I/O, close to
+these estimates. Its timing is far from closed: the core clock reached 43.24 MHz
+against 75 MHz and the transmit and receive clocks 103.79 to 112.64 MHz against 125 MHz,
+while the SDRAM and control clocks were met.
 
 Pins and banks
 --------------

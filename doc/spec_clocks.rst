@@ -47,8 +47,9 @@ synchronizer (``sync_bit``) on a single bit or a Gray code, or a reset synchroni
 3  ``rx_clk[p]``  ``clk_core``   ``async_fifo``, write pointer kept through descriptors and close messages
                                  a receive-domain reset
 4  ``clk_core``   ``clk_tx``     ``async_fifo``                             verdicts
-5  ``clk_core``   ``clk_sdram``  ``async_fifo``                             SDRAM requests
-6  ``clk_sdram``  ``clk_core``   ``async_fifo``, 32 places                  SDRAM read responses
+5  ``clk_core``   ``clk_sdram``  ``async_fifo``, 32 places                  SDRAM requests
+6  ``clk_sdram``  ``clk_core``   ``async_fifo``, 16 places, drained every   SDRAM read responses
+                                 core cycle
 7  ``clk_sdram``  ``clk_core``,  ``sync_bit``                               controller ready
                   ``clk_ctrl``
 8  ``clk_ctrl``   ``clk_core``   ``async_fifo``                             host operations, global register writes
@@ -132,8 +133,19 @@ When the reset ends:
 * The control domain is ready in the first cycle. An SPI transfer whose CS_N falls in
   that cycle is served normally and reads the reset values (ID reads ``0x43414331``). A
   transfer whose CS_N fell during the reset is ignored until CS_N rises.
-* All ports are disabled. A frame whose SFD arrives in the first receive cycle after the
-  reset ends is dropped and counted as a receive drop while disabled.
+* All ports are disabled. The clock monitors also start with every receive clock absent,
+  so each receive domain stays in reset until its monitor has seen 16 toggles (about
+  1 us after the control domain leaves reset). A frame whose SFD arrives in the first
+  receive cycle after that is dropped and counted as a receive drop while disabled.
+* The flash controller starts busy (FLASH_STATUS bit 0). A reset cuts any flash transfer
+  on the spot, but the flash may go on with an erase or program that it had already
+  accepted, so the controller first polls the flash status and stays busy until the
+  write-in-progress bit reads clear. With an idle flash that takes about 1 us. A REBOOT
+  write in the first cycle after the reset is therefore refused (FLASH_STATUS bit 2), and
+  FLASH_ADDRESS, FLASH_COMMAND and FLASH_PAGE writes in that cycle are ignored.
+  FLASH_ADDRESS reads 0.
+* The MDIO masters are idle and both MDC pins low. An MDIO_COMMAND in the first cycle is
+  taken. The PHY reset pins are released with the control domain.
 * The core clears its tables (1,024 cycles, 14 us) and waits for the SDRAM controller's
   initialization (about 100 us). Until both are done, STATUS bits 0 and 1 read 0, and a
   host operation written in the meantime waits with STATUS bit 6 set and runs once the

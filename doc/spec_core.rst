@@ -38,8 +38,9 @@ There are no stalls inside the pipeline. Only ARB waits:
   request FIFO lacks room for it and for every operation already in the pipeline.
 * A second pass or commit is never held by the pending table, because it frees entries
   rather than taking them. It is held only while the SDRAM request FIFO lacks room for
-  the operations in the pipeline. That FIFO always drains, because the response FIFO has
-  one place for every pending entry and the controller never waits for it.
+  the operations in the pipeline. That FIFO always drains, because the core takes every
+  read response in the cycle it arrives into a 32-place queue, one place for every
+  pending entry, so the controller never waits long for room (SDRAM chapter).
 * The core accepts no descriptor and no host operation until it has cleared its tables
   after reset and the SDRAM controller reports ready.
 
@@ -95,10 +96,20 @@ with the forward from WRITE. The result equals running the operations one at a t
 issue order. If a later change adds a stage between READ and WRITE, the distance grows by
 one and a third write-behind register is needed.
 
-The refill product ``rate x elapsed`` is formed in MATCH. A forwarded stamp is the issue
-tick of the older operation, known a cycle early, so DECIDE keeps only the add, the
-clamp, the compare and the select, and the product never sits in the one-cycle loop from
-DECIDE through WRITE back into DECIDE.
+The refill product ``rate x elapsed`` is formed in MATCH from the youngest stamp that
+MATCH sees. The operation one ahead is still in DECIDE at that point. When it writes the
+same tenant bucket or source entry, DECIDE takes its tokens from WRITE a cycle later, and
+the elapsed time from its stamp. That stamp is the older operation's issue tick, known a
+cycle early, so this product too is formed in MATCH. A bucket is therefore never refilled twice
+for one interval, DECIDE keeps only the add, the clamp, the compare and the select, and
+the product never sits in the one-cycle loop from DECIDE through WRITE back into DECIDE.
+
+The stale bits of the pending table are forwarded with the bucket, at MATCH from WRITE
+and the write-behind registers and at DECIDE from WRITE. An insert or a free sets them at
+WRITE, and a second pass right behind it read them earlier. Without the forward, two
+verified FINs of one connection issued on consecutive cycles would both close it. The
+pipeline model found both rules missing from an earlier text (``runs/proto_models.md``,
+variants ``pipeline_match_product`` and ``pipeline_stale_unforwarded``).
 
 Example: a tenant has ``session_limit`` 5 and 4 sessions. Opener A from port 0 issues
 at cycle 100, and opener B of the same tenant from port 3 issues at cycle 103 (ports 1
@@ -155,7 +166,8 @@ Otherwise it compares the record with the key:
 A verify-pending entry (32 of them) holds the descriptor or host key, the kind (lookup,
 delete, expiry, flush), the slot being read, a stale bit, the failed-slot mask and
 whether the verdict has been sent. An insert into a slot, a free of a slot and a new key
-in a slot mark stale every pending read of that slot. An insert also clears that way
+in a slot mark stale every pending read of that slot, including a read that has returned
+but whose second pass has not issued yet. An insert also clears that way
 from the failed-slot mask of every pending entry whose candidate bucket it is. An age
 refresh marks nothing stale, otherwise one busy connection would restart its own reads
 without bound.
@@ -165,7 +177,8 @@ given a new key would close the new connection and decrement the old tenant. Wit
 re-match, two datagrams of a new UDP flow whose key falsely matches an existing entry
 would both fail against it and both be admitted, and the flow would hold two entries.
 With 16 candidate slots and 12-bit signatures, a lookup in a full table falsely matches
-about ``16 x 0.5 / 4,096 = 0.002`` slots, about eight in every 4,096 lookups.
+about ``16 x 0.5 / 4,096 = 0.002`` slots, about eight in every 4,096 lookups. The model
+counted 7.61 in 4,096 at 32,768 live entries (``runs/model_false_match.md``).
 
 Each descriptor gets exactly one verdict: from its first pass, or from the second pass
 that completes it, never from both, and never again from a restarted pass. A close
@@ -230,7 +243,9 @@ A source is a tenant and peer address pair. Each live source has its own entry: 
 halves of 1,024 sets with eight ways, 16,384 places for 8,192 live sources. The key is
 stored as the quotient of a keyed bijective hash (formats chapter), so an entry
 identifies its source exactly in 32 bits, and two sources never share a bucket or a
-count. Untagged hashed slots would have merged 63% of 8,192 sources into shared slots.
+count. Untagged hashed slots would have merged 63% of 8,192 sources into shared slots
+by the design review's estimate, and 66% of the final set of the sharing run in
+``runs/model_source_sharing.md``, which found no entry shared by two live sources.
 
 A source becomes live at its first admission and stays live until it is idle: no
 sessions and a full bucket. Two things free an idle source. A decrement that leaves the
@@ -240,9 +255,12 @@ where each step refills one entry (stores its level with ``stamp = now``) and fr
 when its session count is zero and its level equals ``source_burst``. A source whose
 last connection closed while its bucket was still refilling therefore stays until the
 walk passes it after the bucket is full again. The 8,192 figure counts these lingering
-sources too. The churn run in the model showed one set overflow in a million inserts at
-8,192 live sources when only the walk freed entries, and none with the free at the
-decrement as well.
+sources too.
+
+The source churn run in ``runs/model_churn_sources.md`` shows why the decrement frees as
+well. With only the walk freeing entries, lingering sources raised the mean table load
+from 8,410 to 9,932 entries, and one set overflowed in 3,000,159 source inserts over
+three seeds. With the free at the decrement there was no overflow in 1,000,077 inserts.
 
 A closed or expired connection finds its source again from the tenant and peer address
 in its key record, so the record holds no source index. The source table is sized by a
@@ -305,9 +323,14 @@ records takes about 1.8 ms of SDRAM time, far more than the 65 us of traffic tha
 8 KB buffer covers. The flush starts with the next bucket walk and lasts that one walk.
 Every bucket step still advances ages, and reads each live entry of the bucket, one per
 step. The commit frees an entry whose record is valid and names the flushed tenant. An
-entry of another tenant at age 15 is kept and expires on the next walk. STATUS bit 7 is set from the flush command until the walk ends. At the
-default SCAN_GAP, a flush of a full table takes ``(8,192 + 32,768) x 1,024 / 75e6 =
-0.56`` s and reads 1.2 MB/s from SDRAM.
+entry of another tenant at age 15 is kept and expires on the next walk. STATUS bit 7 is
+set from the flush command until the walk ends. At the default SCAN_GAP, a flush of a
+full table takes ``(8,192 + 32,768) x 1,024 / 75e6 = 0.56`` s and reads 1.2 MB/s from
+SDRAM.
+
+Only one flush runs at a time. ARB holds a flush request that arrives while another
+flush waits for its walk or runs, until that flush has ended, and the host unit keeps
+STATUS bit 6 set meanwhile. A flush returns no result.
 
 A flush removes the entries of the tenant that are live when the walk passes their
 bucket. The host disables the tenant first, otherwise entries admitted behind the walk

@@ -63,10 +63,33 @@ Range                  Region            Use
 0x800000 to 0xFFFFFF   unused            never erased or programmed
 ====================== ================= =====================================================
 
+The host fills or reads a 256-byte page buffer (FLASH_PAGE, 64 words) and starts one
+command at a time by writing FLASH_COMMAND (1 read a page, 2 program a page, 3 erase a
+64 KB block) at the address in FLASH_ADDRESS. The controller then shifts the command out
+with CCLK at half the control clock. A program or erase is preceded by a write enable
+and followed by status polls until the flash's write-in-progress bit clears. FLASH_STATUS
+bit 0 is set from the command until the controller is idle again, and bits 15 to 8 hold
+the last status byte that the flash returned. While the controller is busy it ignores
+FLASH_COMMAND, FLASH_ADDRESS and FLASH_PAGE writes, and FLASH_PAGE reads return no set
+value, because the buffer then belongs to the transfer.
+
 The controller checks every erase and program address in hardware. An erase must be
 64 KB aligned and a program 256-byte aligned, and both must lie in the update region.
-Any other address is refused: nothing is sent to the flash and FLASH_STATUS bit 1 is set.
+Any other address, and any FLASH_COMMAND value other than 1, 2 or 3, is refused: nothing
+is sent to the flash and FLASH_STATUS bit 1 is set until the next accepted command.
 Reads are allowed anywhere.
+
+A flash that never clears write-in-progress would keep the controller busy for ever, so
+polling stops 2^28 control cycles (5.4 s) after the command started, busy clears and
+FLASH_STATUS bit 3 is set.
+
+A reset of the control domain raises the flash select at once and cuts whatever transfer
+was running. An erase or program that the flash had already accepted goes on, so the
+controller leaves reset busy, polls the status first and stays busy until
+write-in-progress reads clear. A reboot in the first cycle after the reset is therefore
+refused. A command cut part way is not carried out by the flash model of the testbench,
+but a real part may program the whole bytes of a cut page program, so after a reset in
+the middle of an update the host erases and writes the affected block again.
 
 The update follows the remote logic update scheme of "Data and Clock Transmission
 Interface for the WCDA in LHAASO" (section 2.2.3): erase only the update region, write
@@ -81,11 +104,11 @@ it, read it back, then reboot.
 4. Write the key ``0x424F4F54`` to REBOOT.
 
 The reboot drives the pin wired to PROGRAMN low for 64 control cycles (1.28 us), and the
-device reconfigures from the flash. The reboot is refused while an erase or program is
-still running (FLASH_STATUS bit 0, which stays set until the flash's own write-in-progress
-bit has cleared), and FLASH_STATUS bit 2 then reports the refusal. A wrong key is ignored
-and reported the same way. A reboot during an erase would otherwise load a half-written
-update region.
+device reconfigures from the flash. The reboot is refused while the controller is busy
+(FLASH_STATUS bit 0, which stays set until the flash's own write-in-progress bit has
+cleared), and FLASH_STATUS bit 2 then reports the refusal. A wrong key is refused and
+reported the same way, and an accepted reboot clears bit 2. A reboot during an erase
+would otherwise load a half-written update region.
 
 At configuration the device follows the jump at the bottom of the golden image to the
 update region. If the update region fails to configure (a bad CRC, or a region left
@@ -96,6 +119,13 @@ only be shown on a board.
 PHY management
 --------------
 
-Each link has one MDIO bus (MDC at 2.5 MHz, clause 22) shared by its two PHYs, which
-the host reaches through the MDIO registers. Each PHY has its own reset pin, asserted
-during the global reset and released with the control domain.
+Each link has one MDIO bus shared by its two PHYs, with its own master that sends
+clause 22 frames (32 preamble bits, MDC at 2.5 MHz, 25.6 us a frame). A write of
+MDIO_COMMAND starts one frame on the link that it names, and only while neither master
+is busy, so one frame runs at a time. A command with an opcode other than write or read
+is ignored. MDIO_COMMAND reads back the last command that started, and MDIO_STATUS holds
+the busy bit and the data of the last read on that command's link. A read of an absent
+PHY returns 0xFFFF, because the card pulls the bus up.
+
+Each PHY has its own reset pin. All four are asserted during the global reset and
+released with the control domain.

@@ -3,8 +3,24 @@ Parser
 
 Each receive port has its own parser on its receive clock. It reads the frame bytes as
 they arrive and sends one descriptor per accepted frame, plus a close message for a long
-frame with FIN or RST once its FCS proves good. The descriptor layout and the cause codes
-are in the formats chapter.
+frame with FIN or RST once its FCS proves good. The descriptor (143 bits) and the cause
+codes are laid out in the formats chapter.
+
+Byte stream
+-----------
+
+The receive MAC strips the preamble and the SFD and passes the frame bytes, FCS
+included, one a cycle. It raises ``frame_start`` for one cycle in the SFD cycle, one
+cycle before the first byte, and the receive side passes it on with the frame's
+sequence number only when it accepts the frame. The frame ends with a one-cycle
+``frame_end`` that carries the status (good, runt, aborted). The parser also accepts
+``frame_start`` in the same cycle as the first byte, and then counts that byte as byte 0.
+The parser testbench drives it that way, and the direction drives it a cycle early, so
+both are exercised.
+
+A ``frame_start`` that arrives while a frame is still open closes the open frame as
+aborted. A parser reset drops the open frame and any descriptor not yet sent, and the
+receive side then owes that frame an aborted descriptor (data path chapter).
 
 Headers
 -------
