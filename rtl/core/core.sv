@@ -93,6 +93,7 @@ module core
     logic [2:0]       advance;
     logic             flush;
     logic [7:0]       ways_read;
+    logic             after_probe;
   } op_t;
 
   // what an operation wrote, as seen by the operations behind it
@@ -122,7 +123,7 @@ module core
     logic             tenant_at_limit;
   } forward_t;
 
-  // helpers
+  // small functions
   function automatic logic [3:0] count8(input logic [7:0] value);
     logic [3:0] total;
     total = '0;
@@ -295,6 +296,10 @@ module core
   logic [9:0]  probe_tenant;
   logic        probe_live;
   logic        probe_disturbed;
+  logic        probe_unchecked;
+
+  assign probe_unchecked = (s_map.valid && s_map.after_probe) || (s_key.valid && s_key.after_probe)
+                        || (s_read.valid && s_read.after_probe);
   logic [7:0]  walk_count [3];
   logic        flush_pending;
   logic        flush_mode;
@@ -374,12 +379,15 @@ module core
     take_scan = 1'b0;
     take_desc = 1'b0;
     // Between a probe and its source step only returned reads and restarts may issue. A live
-    // entry keeps its source until the scanner frees it, so the step stays valid; a free way
-    // could take a source of another tenant meanwhile, so that probe is dropped and redone.
+    // entry keeps its source until the scanner frees it, so the step stays valid. A free way
+    // could take a new source meanwhile, but only from an operation whose own set is the
+    // walked set, so the step waits until those operations have their sets (READ) and the
+    // probe is redone if one matched.
     if (can_issue) begin
       if (!response_empty && read_room) take_response = 1'b1;
       else if (!restart_empty && room) take_restart = 1'b1;
-      else if (probe_state == 2'd2) take_scan = room && (probe_live || !probe_disturbed);
+      else if (probe_state == 2'd2)
+        take_scan = room && (probe_live || (!probe_disturbed && !probe_unchecked));
       else if (probe_state == 2'd0) begin
         if (host_allowed && (room || host_request.opcode != HOST_DELETE)) take_host = 1'b1;
         else if (scan_ready && room) take_scan = 1'b1;
@@ -409,6 +417,7 @@ module core
 
   always_comb begin
     arb_op = '0;
+    arb_op.after_probe = probe_state != 2'd0;
     arb_op.now = tick[13:0];
     arb_op.time_ticks = tick;
     arb_allocate = 1'b0;
@@ -1228,7 +1237,10 @@ module core
   logic           n_live_increment, n_live_decrement;
 
   always_comb begin
+    // the probe marker of the operation is not needed past READ
+    /* verilator lint_off UNUSEDSIGNAL */
     op_t              op;
+    /* verilator lint_on UNUSEDSIGNAL */
     sig_entry_t [1:0][7:0] bucket;
     sig_entry_t [7:0] written, changed_bucket;
     sig_entry_t       way_entry;
@@ -1963,7 +1975,9 @@ module core
         probe_disturbed <= 1'b0;
       end else if (take_scan) probe_state <= 2'd0;
       else if (probe_state == 2'd2 && !probe_live && probe_disturbed) probe_state <= 2'd0;
-      if (probe_state != 2'd0 && (take_response || take_restart)) probe_disturbed <= 1'b1;
+      if (s_read.valid && s_read.after_probe && (s_read.kind == OP_LOOKUP || s_read.kind == OP_SECOND)
+          && read_set[scan_index[13]] == scan_index[12:3])
+        probe_disturbed <= 1'b1;
       if (s_write.valid && s_write.kind == OP_PROBE) begin
         probe_state <= 2'd2;
         probe_tenant <= w_probe_tenant;
