@@ -1,32 +1,91 @@
-// Event counter published as a Gray code for another clock domain
+// Event counters of one clock domain, published as Gray codes for another domain.
+// The binary counts sit in distributed RAM and share one incrementer and one Gray
+// conversion, so each counter costs little more than its 32 output flip-flops. An event
+// waits in a flag until the incrementer takes it, lowest counter first, and its Gray
+// output moves by one step four cycles after the event.
 module gray_counter #(
+  parameter int COUNTERS = 8,
   parameter int WIDTH = 32
 ) (
-  input  logic             clk,
-  input  logic             increment,
-  output logic [WIDTH-1:0] gray
+  input  logic                             clk,
+  input  logic [COUNTERS-1:0]              increment,
+  output logic [COUNTERS-1:0][WIDTH-1:0]   gray
 );
 
-  logic [WIDTH-1:0] count;
-  logic [WIDTH-1:0] count_next;
-  logic             counted;
+  localparam int INDEX_BITS = COUNTERS > 1 ? $clog2(COUNTERS) : 1;
 
-  // no reset: the count runs from configuration and survives a reset of its clock domain
+  // No reset anywhere: the counts run from configuration and survive a reset of their
+  // clock domain. The events of one counter must come at least three cycles apart, and at
+  // most two counters may count in one cycle, so a flag is always taken before its next
+  // event. Both sides of a direction meet this by a wide margin.
+  logic [WIDTH-1:0]      count [COUNTERS];
+  logic [COUNTERS-1:0]   waiting;
+  logic                  chosen_valid, summed_valid;
+  logic [INDEX_BITS-1:0] chosen, summed_index;
+  logic [WIDTH-1:0]      sum;
+
   initial begin
-    count   = '0;
-    gray    = '0;
-    counted = 1'b0;
+    for (int i = 0; i < COUNTERS; i++) count[i] = '0;
+    waiting      = '0;
+    chosen_valid = 1'b0;
+    chosen       = '0;
+    summed_valid = 1'b0;
+    summed_index = '0;
+    sum          = '0;
+    gray         = '0;
   end
 
-  assign count_next = count + 1'b1;
+  // choose the lowest waiting event
+  logic                  pick_valid;
+  logic [INDEX_BITS-1:0] pick;
 
-  // the event is registered first, so the increment is off the path that raised it
-  always_ff @(posedge clk) begin
-    counted <= increment;
-    if (counted) begin
-      count <= count_next;
-      gray  <= count_next ^ (count_next >> 1);
+  always_comb begin
+    pick_valid = 1'b0;
+    pick       = '0;
+    for (int i = COUNTERS - 1; i >= 0; i--) begin
+      if (waiting[i]) begin
+        pick_valid = 1'b1;
+        pick       = INDEX_BITS'(i);
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (increment[i])                              waiting[i] <= 1'b1;
+      else if (pick_valid && pick == INDEX_BITS'(i)) waiting[i] <= 1'b0;
+    end
+    chosen_valid <= pick_valid;
+    chosen       <= pick;
+  end
+
+  // read, add and write back in one cycle
+  always_ff @(posedge clk) begin
+    if (chosen_valid) count[chosen] <= count[chosen] + 1'b1;
+    sum          <= count[chosen] + 1'b1;
+    summed_valid <= chosen_valid;
+    summed_index <= chosen;
+  end
+
+  // publish
+  logic [WIDTH-1:0] sum_gray;
+
+  assign sum_gray = sum ^ (sum >> 1);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (summed_valid && summed_index == INDEX_BITS'(i)) gray[i] <= sum_gray;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // an event that finds its own flag still raised would be lost
+  always @(posedge clk) begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (increment[i] && waiting[i] && !(pick_valid && pick == INDEX_BITS'(i)))
+        $error("gray_counter: event %0d arrived while the previous one was waiting", i);
+    end
+  end
+`endif
 
 endmodule

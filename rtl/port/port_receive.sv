@@ -311,8 +311,6 @@ module port_receive
   assign stat_event[6] = mac_start && !enabled;
   assign stat_event[7] = mac_start && enabled && !take;
 
-  for (genvar i = 0; i < 8; i++) begin : g_stat
-    gray_counter stat (.clk(clk), .increment(stat_event[i]), .gray(stats_gray[i]));
-  end
+  gray_counter #(.COUNTERS(8)) stats (.clk(clk), .increment(stat_event), .gray(stats_gray));
 
 endmodule

@@ -46,7 +46,7 @@ module port_transmit
 
   // start word, 64 bytes and the word after them
   localparam int START_WORDS = 66;
-  localparam int QUEUE_DEPTH = 6;
+  localparam int QUEUE_DEPTH = 7;
   localparam logic [2:0] END_GOOD = 3'd0;
 
   function automatic logic [ADDRESS_BITS:0] pointer_to_gray(logic [ADDRESS_BITS:0] value);
@@ -104,12 +104,15 @@ module port_transmit
 
   // state kept through a reset of this side: the buffer position and the frames released
   logic [ADDRESS_BITS:0] read_pointer, read_pointer_next;
+  logic [ADDRESS_BITS:0] start_mark, backlog_mark;
   logic [7:0]            released, released_next;
   logic                  between_frames;
 
   initial begin
     read_pointer      = '0;
     read_pointer_next = (ADDRESS_BITS + 1)'(1);
+    start_mark        = (ADDRESS_BITS + 1)'(START_WORDS);
+    backlog_mark      = (ADDRESS_BITS + 1)'(GAP_WATERMARK + 1);
     read_gray         = '0;
     released          = '0;
     released_next     = 8'd1;
@@ -122,28 +125,31 @@ module port_transmit
   state_t state;
   logic   pop;
 
-  // Read-ahead queue, refilled from the buffer one word a cycle. A read reaches the queue
-  // two cycles after it is issued, because the block RAM output goes straight into a
-  // register with no logic in between. The fill level is kept as a thermometer code.
+  // Read-ahead queue, refilled from the buffer one word a cycle. The block RAM reads every
+  // cycle, and its output passes three plain registers before the queue. The first has no
+  // other load, so the placer keeps it close to the block RAM, whose clock-to-output takes
+  // 5 ns of the 6 ns cycle at 167 MHz. A read therefore reaches the queue four cycles
+  // after it is issued. The fill level is kept as a thermometer code.
   logic [ADDRESS_BITS:0]  fetch_pointer;
   logic [8:0]             queue [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] filled;
-  logic                   reading, fetched_valid;
-  logic [8:0]             fetched;
+  logic                   reading, captured_valid, delayed_valid, fetched_valid;
+  logic [8:0]             captured, delayed, fetched;
   logic                   fetch, room;
   logic [8:0]             head, next;
   logic                   has_head, has_next;
+  logic [QUEUE_DEPTH-1:0] claimed;
 
-  assign room = !filled[QUEUE_DEPTH-1]
-                && !(filled[QUEUE_DEPTH-2] && (reading || fetched_valid))
-                && !(filled[QUEUE_DEPTH-3] && reading && fetched_valid);
+  // Words read and not yet popped, a thermometer code like the fill. A read is issued only
+  // while they leave room in the queue.
+  assign room = !claimed[QUEUE_DEPTH-1];
 
   // more: words beyond the fetch pointer, judged against the write pointer a cycle ago
   logic                  more;
   logic [ADDRESS_BITS:0] fetch_pointer_next;
 
   assign fetch          = state != SETTLE && more && room;
-  assign buffer_read    = fetch;
+  assign buffer_read    = 1'b1;
   assign buffer_address = fetch_pointer[ADDRESS_BITS-1:0];
 
   assign head     = queue[0];
@@ -170,31 +176,52 @@ module port_transmit
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      filled        <= '0;
-      reading       <= 1'b0;
-      fetched_valid <= 1'b0;
+      filled         <= '0;
+      claimed        <= '0;
+      reading        <= 1'b0;
+      captured_valid <= 1'b0;
+      delayed_valid  <= 1'b0;
+      fetched_valid  <= 1'b0;
     end else if (state == SETTLE) begin
-      filled        <= '0;
-      reading       <= 1'b0;
-      fetched_valid <= 1'b0;
+      filled         <= '0;
+      claimed        <= '0;
+      reading        <= 1'b0;
+      captured_valid <= 1'b0;
+      delayed_valid  <= 1'b0;
+      fetched_valid  <= 1'b0;
     end else begin
-      reading       <= fetch;
-      fetched_valid <= reading;
+      reading        <= fetch;
+      captured_valid <= reading;
+      delayed_valid  <= captured_valid;
+      fetched_valid  <= delayed_valid;
       if (fetched_valid && !pop)      filled <= {filled[QUEUE_DEPTH-2:0], 1'b1};
       else if (pop && !fetched_valid) filled <= {1'b0, filled[QUEUE_DEPTH-1:1]};
+      if (fetch && !pop)              claimed <= {claimed[QUEUE_DEPTH-2:0], 1'b1};
+      else if (pop && !fetch)         claimed <= {1'b0, claimed[QUEUE_DEPTH-1:1]};
     end
   end
 
-  // each entry takes the fetched word when it is the first free one after this cycle's pop
-  always_ff @(posedge clk) begin
-    fetched <= buffer_data;
+  // Each entry takes the fetched word when it is the first free one after this cycle's
+  // pop. Both outcomes are formed ahead, and pop, the latest signal here, only picks one.
+  logic [8:0] popped_entry [QUEUE_DEPTH];
+  logic [8:0] kept_entry [QUEUE_DEPTH];
+
+  always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      logic lands_here;
-      if (pop) lands_here = filled[i] && (i == QUEUE_DEPTH - 1 || !filled[i+1]);
-      else     lands_here = !filled[i] && (i == 0 || filled[i-1]);
-      if (fetched_valid && lands_here) queue[i] <= fetched;
-      else if (pop && i < QUEUE_DEPTH - 1) queue[i] <= queue[i+1];
+      if (fetched_valid && filled[i] && (i == QUEUE_DEPTH - 1 || !filled[i+1])) popped_entry[i] = fetched;
+      else if (i < QUEUE_DEPTH - 1)                                            popped_entry[i] = queue[i+1];
+      else                                                                     popped_entry[i] = queue[i];
+
+      if (fetched_valid && !filled[i] && (i == 0 || filled[i-1])) kept_entry[i] = fetched;
+      else                                                        kept_entry[i] = queue[i];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    captured <= buffer_data;
+    delayed  <= captured;
+    fetched  <= delayed;
+    for (int i = 0; i < QUEUE_DEPTH; i++) queue[i] <= pop ? popped_entry[i] : kept_entry[i];
   end
 
   // verdict store, one entry per sequence number
@@ -255,9 +282,14 @@ module port_transmit
   logic [15:0] group_known, group_pass;
   logic [3:0]  group_select;
   logic        enough_buffered, head_complete, backlog_high;
-  logic [ADDRESS_BITS:0] buffered;
 
-  assign buffered = write_pointer - read_pointer;
+  // The start and gap thresholds ride along with the read pointer, so each check is a
+  // single subtraction whose sign says whether the fill is below the threshold. The fill
+  // never exceeds the buffer size, so the difference cannot wrap into the positive half.
+  logic [ADDRESS_BITS:0] start_shortfall, backlog_shortfall;
+
+  assign start_shortfall   = write_pointer - start_mark;
+  assign backlog_shortfall = write_pointer - backlog_mark;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 16; g++) begin
@@ -279,9 +311,9 @@ module port_transmit
     end else begin
       lookup_settling <= has_head && !pop;
       lookup_fresh    <= lookup_settling && has_head && !pop;
-      enough_buffered <= buffered >= (ADDRESS_BITS + 1)'(START_WORDS);
+      enough_buffered <= !start_shortfall[ADDRESS_BITS];
       head_complete   <= frames_done != released;
-      backlog_high    <= buffered > (ADDRESS_BITS + 1)'(GAP_WATERMARK);
+      backlog_high    <= !backlog_shortfall[ADDRESS_BITS];
     end
   end
 
@@ -301,12 +333,59 @@ module port_transmit
   logic                  cut, finish, stalled;
   logic [3:0]            stat_event;
 
+  // The start rule of a frame whose verdict is known, formed from the next values of its
+  // inputs so that pop sees a single flag. The gap count ignores a finish or cut in this
+  // cycle, which never precedes an IDLE cycle with a fresh lookup.
+  logic start_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) start_ready <= 1'b0;
+    else     start_ready <= group_known[group_select]
+                            && (!group_pass[group_select]
+                                || ((gap_done || gap_count == 4'd1)
+                                    && (!start_shortfall[ADDRESS_BITS] || frames_done != released)));
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (state == IDLE && lookup_fresh
+        && start_ready != (lookup_known && (!lookup_pass || (gap_done && (enough_buffered || head_complete)))))
+      $error("port_transmit: start_ready disagrees with the start rule");
+  end
+`endif
+
+  // A hold that rises and falls while a frame is leaving would go unseen, and we would
+  // then wait for a verdict that the core reset lost. So stop keeps every hold until we
+  // settle, and the write pointer at the end of the hold marks where the seek goes. When
+  // the hold is still up as we settle, the seek goes to the pointer at its release.
+  logic                  stop, seek_from_hold;
+  logic [ADDRESS_BITS:0] hold_pointer, seek_distance;
+
+  always_ff @(posedge clk) begin
+    if (hold) hold_pointer <= write_pointer;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stop           <= 1'b0;
+      seek_from_hold <= 1'b0;
+    end else begin
+      stop <= hold || (stop && state != SETTLE);
+      if (state != SETTLE) seek_from_hold <= stop && !hold;
+      else if (hold)       seek_from_hold <= 1'b0;
+    end
+  end
+
+  // formed a cycle ahead, while the read pointer stands still in SETTLE
+  always_ff @(posedge clk) begin
+    seek_distance <= (seek_from_hold ? hold_pointer : write_pointer) - read_pointer;
+  end
+
   // Words leave the queue in these cases only. Pop is written out per state, apart from
   // the case statement, because it is the deepest net of this side.
-  assign pop = (state == SEEK && !hold && !(boundary_reached && between_frames) && has_head)
-               || (state == IDLE && !hold && has_head && is_start(head) && lookup_fresh
-                   && lookup_known && (!lookup_pass || (gap_done && (enough_buffered || head_complete))))
-               || ((state == DROP || state == SKIP) && !hold && has_head)
+  assign pop = (state == SEEK && !stop && !(boundary_reached && between_frames) && has_head)
+               || (state == IDLE && !stop && has_head && is_start(head) && lookup_fresh && start_ready)
+               || ((state == DROP || state == SKIP) && !stop && has_head)
                || (state == DATA && has_head && has_next && !is_end(head))
                || state == FINISH;
 
@@ -323,11 +402,11 @@ module port_transmit
       SETTLE: ;
 
       SEEK:
-        if (hold) state_next = SETTLE;
+        if (stop) state_next = SETTLE;
         else if (boundary_reached && between_frames) state_next = IDLE;
 
       IDLE:
-        if (hold) begin
+        if (stop) begin
           state_next = SETTLE;
         end else if (has_head && !is_start(head)) begin
           state_next = SKIP;
@@ -337,7 +416,7 @@ module port_transmit
         end
 
       DROP, SKIP:
-        if (hold) begin
+        if (stop) begin
           state_next = SETTLE;
         end else if (has_head && is_end(head)) begin
           state_next = IDLE;
@@ -388,7 +467,7 @@ module port_transmit
   // the same as pop of an end marker, written out per state to keep it shallow
   assign release_frame = is_end(head) && has_head
                          && (state == FINISH
-                             || (!hold && (state == DROP || state == SKIP
+                             || (!stop && (state == DROP || state == SKIP
                                            || (state == SEEK && !(boundary_reached && between_frames)))));
 
   always_ff @(posedge clk or posedge rst) begin
@@ -419,8 +498,8 @@ module port_transmit
         if (settle_count != 3'd7) settle_count <= settle_count + 1'b1;
         else if (!hold) begin
           state            <= SEEK;
-          seek_left        <= write_pointer - read_pointer;
-          boundary_reached <= write_pointer == read_pointer;
+          seek_left        <= seek_distance[ADDRESS_BITS] ? '0 : seek_distance;
+          boundary_reached <= seek_distance[ADDRESS_BITS] || seek_distance == '0;
         end
       end
 
@@ -457,12 +536,24 @@ module port_transmit
     end
   end
 
-  // kept state updates; the incremented values are ready in advance
+  // Kept state updates, with the incremented values ready in advance. The read pointer and
+  // the start mark follow a registered copy of pop, to keep the fanout of pop low. Nothing
+  // reads them within two cycles of a pop, apart from the receive side, for which the
+  // buffer then looks fuller for one cycle.
+  logic popped;
+
+  initial popped = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (pop) begin
+    popped <= pop;
+    if (popped) begin
       read_pointer      <= read_pointer_next;
       read_pointer_next <= read_pointer_next + 1'b1;
+      start_mark        <= start_mark + 1'b1;
       read_gray         <= pointer_to_gray(read_pointer_next);
+    end
+    if (pop) begin
+      backlog_mark <= backlog_mark + 1'b1;
       if (is_end(head))   between_frames <= 1'b1;
       if (is_start(head)) between_frames <= 1'b0;
     end
@@ -483,14 +574,12 @@ module port_transmit
 
   // written out per state rather than through pop, which is the deepest net here
   assign stat_event[0] = state == FINISH && !finish_error;
-  assign stat_event[1] = state == DROP && !hold && has_head && is_end(head);
+  assign stat_event[1] = state == DROP && !stop && has_head && is_end(head);
   assign stat_event[2] = (state == FINISH && finish_error) || cut;
-  assign stat_event[3] = (state == SEEK && !hold && !(boundary_reached && between_frames)
+  assign stat_event[3] = (state == SEEK && !stop && !(boundary_reached && between_frames)
                           && has_head && is_end(head))
-                         || (state == IDLE && !hold && has_head && !is_start(head));
+                         || (state == IDLE && !stop && has_head && !is_start(head));
 
-  for (genvar i = 0; i < 4; i++) begin : g_stat
-    gray_counter stat (.clk(clk), .increment(stat_event[i]), .gray(stats_gray[i]));
-  end
+  gray_counter #(.COUNTERS(4)) stats (.clk(clk), .increment(stat_event), .gray(stats_gray));
 
 endmodule

@@ -59,51 +59,163 @@ They went in one at a time, on seed 1.
 The final rows include the real parser and the `OUT_OF_CONTEXT` I/O registers, and the
 rows above them the stand-ins. Every row misses 167 MHz on at least one clock.
 
-## What still limits each clock
+## Registered FIFO decode
 
-Receive and core clock. Both critical paths lie inside `async_fifo`. On the write side
-the synchronized read pointer is decoded from Gray, subtracted from the write pointer
-and compared, and the resulting `full` gates the write enable of all 72 distributed RAM
-cells in the same cycle. The read side does the same for `empty` and the read pointer
-enable. At seed 2 the receive path is 7.57 ns, of which 2.50 ns is logic:
-
-    clk-to-q  0.46  0.46 Source descriptor_fifo.read_pointer_sync.meta ... .Q
-    logic     0.35  3.86 Source receive.descriptor_space ... CCU2C ... COMB1.F
-    logic     0.21  6.21 Source descriptor_fifo.write_accept_LUT4_D.F
-    setup     0.33  7.57 Source descriptor_fifo.storage.0.21$DPRAM_COMB3.WRE
-
-At 134 to 138 MHz this path also has little margin at the 125 MHz of the device. To
-measure the cure, we ran a copy of `async_fifo` (kept out of the repository) in which
-the two decoded pointers are registered, four lines that add one cycle to `full` and
-`empty`. The core clock then passes and the receive clock comes within 4% of the
-target. Its worst path is the FIFO's remaining subtraction at seed 1 and the parser at
-seed 2:
+The worst receive and core paths of the final version above lay inside `async_fifo`. The
+synchronized pointer was decoded from Gray, subtracted and compared, and the resulting
+`full` gated the write enable of all 72 distributed RAM cells in the same cycle. At
+seed 2 the receive path was 7.57 ns, of which 2.50 ns was logic. A copy of `async_fifo`
+with the two decoded pointers registered, which adds one cycle to `full` and `empty`,
+gave:
 
 | Version | Seed | Receive clock | Transmit clock | Core clock |
 |---|---|---|---|---|
 | final, registered FIFO decode | 1 | 161.11 MHz | 163.35 MHz | 193.35 MHz |
 | final, registered FIFO decode | 2 | 166.69 MHz | 167.45 MHz | 179.34 MHz |
 
-Transmit clock. The pop decision takes four LUT levels from registered inputs and two
-more into the queue registers, with about 1 ns of routing per net in these placements, 6.2 to
-6.8 ns in all. Registering the decision would cost one byte time on every gap. Behind
-it, the block RAM reads without its output register. Its clock-to-output is 5.05 ns,
-which caps the read path near 167 MHz whatever the placement, and in both runs with the
-registered FIFO decode this path set the transmit figure. The DP16KD output register
-would lift it, but Yosys does not infer it, and an instantiated DP16KD has no simulation
-model among the installed tools, so it was left out.
+`async_fifo` now has that change, and the tree with it is the starting point of the
+second round below.
+
+## Second round
+
+We ran the tree as it stood (registered FIFO decode, parser as in the working tree) on
+seeds 1 and 2, and then on 3 and 4 for the later versions. The transmit clock was set by
+the block RAM read, 5.05 ns to its output and 0.86 to 1.09 ns of routing to the capture
+register, which also fed the six queue entries:
+
+    clk-to-q  5.05  5.05 Source buffer.g_slice[2].storage.0.0.DOB1
+    routing   1.09  6.13 Net buffer_read_data[5] (62,46) -> (59,43)
+
+The receive clock was set by the write side of the descriptor FIFO, from the write
+pointer through the subtraction, `full` and `write_accept` to the write enable of the
+distributed RAM, 5.74 to 6.07 ns with about 4 ns of routing.
+
+The changes went in one version at a time. Every version but the fifth was simulated
+(below) before it was placed and routed.
+
+1. The twelve statistics counters of a direction share one incrementer and one Gray
+   conversion per clock (`gray_counter`). The binary counts sit in distributed RAM, an
+   event raises a flag, and the lowest flagged counter is read, incremented and written
+   back in one cycle. Its Gray register moves by one step four cycles after the event,
+   two cycles later than before. Events of one counter are at least three cycles apart
+   and at most two counters count in one cycle, so a flag is always taken before its
+   next event. Every Gray output still changes one bit at a time.
+2. The block RAM reads every cycle, and its output goes into a register with no other
+   load before it reaches the queue. This is version 1.
+3. Each queue entry's next value is formed for both outcomes of pop, and pop only picks
+   one. The start and gap thresholds ride along with the read pointer, so each check is
+   one subtraction and its sign.
+4. A core reset whose hold came and went while a frame was leaving was never seen by the
+   transmit state machine, which then waited for the lost verdict of the next frame
+   until the next hold. A copy of the testbench found it once its core model and its
+   verdict process drew from separate random streams (see below). The hold now latches
+   until the transmitter settles, and the seek goes to the write pointer at the end of
+   the hold. This is version 2.
+5. Version 2 had put the latch in front of pop and the seek subtraction behind a
+   multiplexer, which cost 10 to 20 MHz on the transmit clock. Both are registered now
+   (version 3).
+6. The start rule is formed a cycle ahead from the next values of its inputs, so pop
+   sees one flag (`start_ready`), and the read pointer follows a registered copy of pop
+   to cut the fanout of pop. A simulation check compares `start_ready` with the rule
+   whenever a fresh lookup is waiting in IDLE (version 4).
+7. A third register between the block RAM and the queue, with the queue one entry
+   deeper (version 5), and the words read and not yet popped kept as a thermometer code,
+   so the read request is one LUT from registers (version 6, the version in the tree).
+
+## Results
+
+Out of context at 167 MHz, placer static, parser as in the working tree for every row:
+
+| Version | Seed | Receive clock | Transmit clock | Core clock | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|---|
+| before | 1 | 164.61 MHz | 169.43 MHz | 202.96 MHz | 3,094 | 2,284 |
+| before | 2 | 174.06 MHz | 163.05 MHz | 186.46 MHz | 3,094 | 2,284 |
+| 1, shared counters, capture register | 1 | 172.35 MHz | 172.74 MHz | 193.39 MHz | 2,545 | 2,000 |
+| 1 | 2 | 165.92 MHz | 171.29 MHz | 192.23 MHz | 2,545 | 2,000 |
+| 1 | 3 | 164.04 MHz | 165.29 MHz | 194.67 MHz | 2,545 | 2,000 |
+| 1 | 4 | 157.41 MHz | 163.53 MHz | 183.39 MHz | 2,545 | 2,000 |
+| 2, queue, thresholds, hold latch | 1 | 161.13 MHz | 147.38 MHz | 187.13 MHz | 2,607 | 2,044 |
+| 2 | 2 | 155.13 MHz | 158.68 MHz | 171.00 MHz | 2,607 | 2,044 |
+| 3, registered latch and seek | 1 | 170.42 MHz | 166.81 MHz | 175.96 MHz | 2,604 | 2,058 |
+| 3 | 2 | 169.12 MHz | 157.48 MHz | 174.13 MHz | 2,604 | 2,058 |
+| 4, start rule ahead | 1 | 165.48 MHz | 167.87 MHz | 178.06 MHz | 2,599 | 2,060 |
+| 4 | 2 | 169.43 MHz | 164.39 MHz | 165.76 MHz | 2,599 | 2,060 |
+| 4 | 3 | 168.24 MHz | 164.50 MHz | 185.60 MHz | 2,599 | 2,060 |
+| 4 | 4 | 164.47 MHz | 167.11 MHz | 204.08 MHz | 2,599 | 2,060 |
+| 5, third read register | 1 | 172.06 MHz | 171.32 MHz | 182.88 MHz | 2,618 | 2,080 |
+| 5 | 2 | 161.92 MHz | 169.89 MHz | 168.10 MHz | 2,618 | 2,080 |
+| 5 | 3 | 159.13 MHz | 167.31 MHz | 188.96 MHz | 2,618 | 2,080 |
+| 5 | 4 | 167.70 MHz | 166.81 MHz | 178.57 MHz | 2,618 | 2,080 |
+| 6, read credits | 1 | 171.20 MHz | 171.29 MHz | 197.08 MHz | 2,616 | 2,087 |
+| 6 | 2 | 161.06 MHz | 167.22 MHz | 172.98 MHz | 2,616 | 2,087 |
+| 6 | 3 | 173.82 MHz | 172.77 MHz | 192.60 MHz | 2,616 | 2,087 |
+| 6 | 4 | 163.37 MHz | 171.14 MHz | 175.53 MHz | 2,616 | 2,087 |
+
+Per clock, the version in the tree against the starting point:
+
+| Clock | Seed 1 before | Seed 1 after | Seed 2 before | Seed 2 after |
+|---|---|---|---|---|
+| Receive | 164.61 MHz | 171.20 MHz | 174.06 MHz | 161.06 MHz |
+| Transmit | 169.43 MHz | 171.29 MHz | 163.05 MHz | 167.22 MHz |
+| Core | 202.96 MHz | 197.08 MHz | 186.46 MHz | 172.98 MHz |
+
+Seeds 1 and 3 meet 167 MHz on every clock. Seeds 2 and 4 miss it on the receive clock
+alone, by 3.6% and 2.2%. The tree as it stands gives the same figures as version 6 on
+seed 1 (`make ooc-port`) and on seed 3.
+
+## What limits each clock now
+
+Transmit clock. In every run of version 6 the worst transmit path is the block RAM
+output into its capture register, 5.05 ns plus 0.74 to 0.93 ns of routing. The margin
+is thin, because 167 MHz leaves 0.94 ns for that one net, and with two registers after
+the block RAM (version 4) it came to 0.91 to 1.04 ns on all four seeds. Our own logic
+(pop, the queue and the read request) stays below it. The DP16KD output register would
+remove this path, but the ECP5 block RAM map of the installed Yosys has no output
+register option, so it cannot be inferred, and an instantiated DP16KD needs a black box
+in the synthesis scripts and a simulation model in the testbenches, which this unit
+does not own.
+
+Receive clock. In every run of version 6 the worst receive path is the write side of
+the descriptor FIFO, 5.75 to 6.21 ns, of which about 4 ns is routing to the 72
+distributed RAM cells. At seed 2 (version 5) it reads:
+
+    clk-to-q  0.46  0.46 Source descriptor_fifo.write_binary_TRELLIS_FF_Q_3.Q
+    routing   1.42  4.58 Net descriptor_fifo.write_accept (62,44) -> (51,47)
+    setup     0.33  6.18 Source descriptor_fifo.storage.0.11$DPRAM_COMB3.WRE
+
+The path lies wholly inside `async_fifo`. Computing `full` a cycle ahead there would
+take it out. In version 4 at seed 1 the parser set the receive figure instead.
+
+Core clock. The read side of the same FIFO (`empty` into the read pointer enable) came
+to 6.03 ns once, in version 4 at seed 2. Versions 5 and 6 pass on every seed.
+
+## Checks in simulation
+
+The direction testbench passes all eleven port cases with version 6, and the parser
+testbench all ten of its cases. A copy of the direction testbench, kept out of the
+repository, also writes the transmit pins, the descriptors read by the core and every
+counter change to a trace, and gives the core model and the verdict process their own
+random streams. With one shared stream the order in which the simulator runs those two
+processes reshuffles the stimulus whenever the design changes.
+
+Versions 1, 2, 3, 4 and 6 ran all eleven cases in that copy (version 5 was only placed
+and routed, and version 6 contains it). Against the starting point, version 6 gives the
+same pin and descriptor traces and the same counter values in nine cases. In the
+transmit reset case the frames after each reset leave a few byte times later, with the
+same bytes and counts. In the core reset case the starting point fails, with 30 frames
+not accepted while it waited for the lost verdict, and versions 2 to 6 pass.
 
 ## Utilization
 
-The final unit takes 5 of 208 block RAMs, 72 distributed RAM cells (the 32 x 141-bit
-descriptor FIFO), 3,076 TRELLIS_COMB and 2,268 flip-flops, parser included. Synthesized
-alone, the parts without the parser come to about 2,180 LUT4 (a carry cell counted as
-two): 768 for the twelve 32-bit Gray counters, about 890 for the transmit side with
-the verdict store, about 190 for the receive side, 118 for the MAC and 213 for the
-FIFO logic. That is above the 2,000 LUTs per direction of the estimate, by about the
-size of the statistics counters.
+Version 6 takes 5 of 208 block RAMs, 88 distributed RAM cells (72 for the 32 x 141-bit
+descriptor FIFO and 8 for each counter bank), 2,616 TRELLIS_COMB and 2,087 flip-flops,
+parser included. Counting a carry cell as two LUTs, synthesis gives 1,958 LUT4 for the
+direction with its parser and 254 for the parser alone, so about 1,700 without it,
+against 2,246 counted the same way at the starting point. That is within the 2,000
+LUTs per direction of the estimate.
 
 ## Not checked here
 
 Pad timing, hold, and the unit inside the whole device were not part of these runs. The
-parser body was the one in the working tree at the time of the run.
+parser was the working-tree version, unchanged during the runs. No formal check of the
+counter bank or of the start flag was made, only the simulations above.
