@@ -78,13 +78,6 @@ module async_fifo #(
     .clk(write_clk), .rst(write_rst), .in(read_gray), .out(read_gray_at_write)
   );
 
-  // decoded pointer registered to keep the Gray decode out of the full flag path; the
-  // writer then sees the reader one cycle late, which only makes the FIFO look fuller
-  always_ff @(posedge write_clk or posedge write_rst) begin
-    if (write_rst) read_binary_at_write <= '0;
-    else           read_binary_at_write <= from_gray(read_gray_at_write);
-  end
-
   // After a write-side reset the synchronized read pointer restarts from zero while a
   // kept write pointer does not, so the writer waits until the real pointer has arrived.
   logic [2:0] settle;
@@ -97,9 +90,28 @@ module async_fifo #(
 
   assign settled = settle[2];
 
-  logic [DEPTH_BITS:0] used_at_write;
-  assign used_at_write = write_binary - read_binary_at_write;
-  assign full = write_rst || !settled || used_at_write[DEPTH_BITS];
+  // Fill level formed a cycle ahead from the next pointers, so the write enable sees a
+  // register and not the Gray decode and subtraction. The level equals the one taken
+  // from a registered copy of the decoded read pointer.
+  logic [DEPTH_BITS:0] used_at_write, used_if_idle, used_if_write, used_next;
+  logic                used_full;
+
+  assign read_binary_at_write = from_gray(read_gray_at_write);
+  assign used_if_idle  = write_binary - read_binary_at_write;
+  assign used_if_write = write_binary + 1'b1 - read_binary_at_write;
+  assign used_next     = write_accept ? used_if_write : used_if_idle;
+
+  always_ff @(posedge write_clk or posedge write_rst) begin
+    if (write_rst) begin
+      used_at_write <= '0;
+      used_full     <= 1'b0;
+    end else begin
+      used_at_write <= used_next;
+      used_full     <= used_next[DEPTH_BITS];
+    end
+  end
+
+  assign full = write_rst || !settled || used_full;
   assign write_space = full ? '0 : SPACE_BITS'(DEPTH) - SPACE_BITS'(used_at_write);
 
   // read side
@@ -120,12 +132,27 @@ module async_fifo #(
     .clk(read_clk), .rst(read_rst), .in(write_gray), .out(write_gray_at_read)
   );
 
+  // fill level formed a cycle ahead, as on the write side
+  logic [DEPTH_BITS:0] held, held_if_idle, held_if_read, held_next;
+  logic                held_none;
+
+  assign write_binary_at_read = from_gray(write_gray_at_read);
+  assign held_if_idle = write_binary_at_read - read_binary;
+  assign held_if_read = write_binary_at_read - read_binary - 1'b1;
+  assign held_next    = read_accept ? held_if_read : held_if_idle;
+
   always_ff @(posedge read_clk or posedge read_rst) begin
-    if (read_rst) write_binary_at_read <= '0;
-    else          write_binary_at_read <= from_gray(write_gray_at_read);
+    if (read_rst) begin
+      held      <= '0;
+      held_none <= 1'b1;
+    end else begin
+      held      <= held_next;
+      held_none <= held_next == '0;
+    end
   end
-  assign read_count = read_rst ? '0 : write_binary_at_read - read_binary;
-  assign empty = read_rst || (read_count == '0);
+
+  assign read_count = read_rst ? '0 : held;
+  assign empty = read_rst || held_none;
   assign read_data = storage[read_binary[DEPTH_BITS-1:0]];
 
 endmodule
