@@ -407,8 +407,9 @@ Kind Operation      Payload
 2    second pass    ``[127:0]`` key record returned by the read
 3    commit         ``[127:0]`` key record of an expiry or flush read
 4    scanner step   ``[15:0]`` index within the walk, ``[17:16]`` walk (0 buckets,
-                    1 source entries, 2 tenants), ``[20:18]`` age advance for
-                    TCP opening, UDP and TCP established, ``[21]`` flush mode,
+                    1 source entries, 2 tenants), age advance ``[20]`` for TCP
+                    opening, ``[19]`` UDP and ``[18]`` TCP established, ``[21]``
+                    flush mode,
                     ``[29:22]`` ways already read on this bucket
 5    host operation ``[163:0]`` host request
 6    delete pass    ``[106:0]`` connection key of a host delete
