@@ -39,7 +39,8 @@ Verify-pending table
 
 A pending entry is held from the first pass to the second pass, about 1 us on average
 and 2 us at worst with a refresh and a full queue. At 5.95 million verifies a second that
-is ``5.95 M x 2 us = 12`` entries deep. The table has 32, so it fills only when the SDRAM
+is ``5.95 M x 2 us = 12`` entries deep. The table has 32 entries, of which 31 can be in
+use because one is held in reserve for ARB (core chapter). It fills only when the SDRAM
 stalls, and then it holds first passes only. The core rate runs saw at most 6 entries in
 use with one flow both ways on a link and 14 with mixed traffic on four ports, with a
 refresh stall of 1.2 us every 7.8 us (``runs/core_rate.md``).
@@ -95,10 +96,12 @@ four ports of mixed traffic with a flush,   2,533 ns       253 ns    above 2,299
                                                                      listed miss
 =========================================== ============== ========= ==================
 
-The mixed run fails because a source step of the scanner and the probe before it go
+The mixed run failed because a source step of the scanner and the probe before it went
 ahead of waiting second passes, which the ARB order forbids, and that wait shows in its
-latency. Part of its excess is the
-second SDRAM round trip of its 189 false matches, which the budget above allows apart.
+latency. Part of its excess is the second SDRAM round trip of its 189 false matches,
+which the budget above allows apart. ARB has since been changed so that only returned
+reads and restarts issue between a probe and its source step. The full-length runs have
+not been repeated on the changed core, so both rows are figures of the earlier core.
 
 Buffers, stores and FIFOs
 -------------------------
@@ -126,7 +129,10 @@ core response queue         32                      one per pending entry, so ev
                                                     taken when it arrives
 host operation and result   4 each                  one operation at a time
 log ring                    512 records             drops and counts when full
-verify-pending table        32                      12 deep at full rate (above)
+verify-pending table        32, 31 in use at most   12 deep at full rate (above)
+restart queue               32                      one per pending entry
+transmit read-ahead queue   7 words per direction   four reads on their way from the
+                                                    block RAM and its three registers
 =========================== ======================= ================================================
 
 The FIFOs use distributed RAM, because ``async_fifo`` reads its storage asynchronously.
@@ -145,12 +151,17 @@ tenant configuration        1,024 x 99 bits                                  6
 tenant state                1,024 x 50 bits                                  3
 source table                2 halves x 8 ways x 1,024 x 72 bits              64
 statistics                  1,024 x 144 bits                                 8
-packet buffers              4 x 8,192 x 9 bits                               16
+packet buffers              4 x 5 slices of 8,192 x 2 bits                   20
 log ring                    512 x 128 bits                                   4
 flash page buffer           256 bytes                                        1
 FIFOs, stores, pending      distributed RAM and registers                    0
-total                                                                        170 (82%)
+total                                                                        174 (84%)
 =========================== ================================================ ========
+
+Each packet buffer is built from five slices of 8,192 x 2 bits, one block RAM each, so
+that its read data needs no multiplexer before the first register. That costs one block
+RAM a direction over four blocks of 2,048 x 9 bits, and lifted the transmit clock of a
+direction out of context from 116.23 to 139.06 MHz (``runs/ooc_port.md``).
 
 Logic, multipliers and I/O
 --------------------------
@@ -169,9 +180,16 @@ host bus, log ring, flash update                 1       2,500
 total                                                    44,000 of 83,640 (53%)
 ================================================ ======= ======================================
 
-The refill products (rate 18 bits times elapsed 14 bits, one for the tenant and one for
-the source) take one MULT18X18D each. The budget allows 8 of the device's 156, leaving
-room for the later service level and for pipelining. The design uses 125 of the 259 user
+The refill products (rate 18 bits times elapsed 14 bits) take six MULT18X18D in the core
+out of context (``runs/ooc_core.md``): ``rate x elapsed`` and ``rate x (elapsed + 1)`` for
+the tenant bucket, and the same pair for the source bucket in each half. The budget
+allows 8 of the device's 156, which leaves two for the later service level.
+
+The out-of-context runs put the core at 26,964 LUT4 and carry halves
+(``runs/ooc_core.md``), against the 16,000 of its three rows above. The keyed hashes
+alone take about 5,000. A direction takes 1,958 LUT4 with its parser and the parser 254,
+counting a carry cell as two LUTs (``runs/ooc_port.md``), so about 1,700 and 254 against
+the 2,000 and 3,000 of their rows. The design uses 125 of the 259 user
 I/O of the package.
 
 The first full-device place and route (``runs/pnr_first.md``) was run on a netlist taken

@@ -58,8 +58,10 @@ synchronizer (``sync_bit``) on a single bit or a Gray code, or a reset synchroni
                                  count
 11 ``clk_core``   ``clk_ctrl``   ``sync_bit``                               core ready, flush running
 12 ``clk_core``   ``clk_ctrl``   ``sync_bit`` on a Gray code                live count
-13 ``rx_clk[p]``  ``clk_ctrl``   ``sync_bit`` on Gray codes                 eight receive counters of each port
-14 ``clk_tx``     ``clk_ctrl``   ``sync_bit`` on Gray codes                 four transmit counters of each port
+13 ``rx_clk[p]``  ``clk_ctrl``   ``sync_bit`` on Gray codes, each moving    eight receive counters of each port
+                                 four source cycles after its event
+14 ``clk_tx``     ``clk_ctrl``   ``sync_bit`` on Gray codes, each moving    four transmit counters of each port
+                                 four source cycles after its event
 15 ``clk_ctrl``   ``rx_clk[p]``  ``sync_bit``, sampled at the SFD           port enable
 16 ``clk_ctrl``   ``rx_clk[p]``  ``sync_bit`` on a bus held stable while    VXLAN port
                                  every port is disabled
@@ -74,8 +76,26 @@ synchronizer (``sync_bit``) on a single bit or a Gray code, or a reset synchroni
 A Gray code through ``sync_bit`` is safe only if the source changes it by at most one
 step per source cycle and all its bits arrive within one period of the faster clock. The
 flow reports the routed delay of every crossing net, and each must stay under 8 ns (the
-transmit and receive period). A counter that is read on the far side can lag by up to
-three destination cycles.
+transmit and receive period).
+
+The frame counters of one direction and clock share one incrementer and one Gray
+conversion (``gray_counter``). An event raises a flag, the lowest flagged counter is
+incremented from distributed RAM, and its Gray register moves one step four source cycles
+after the event. Events of one counter must come at least three source cycles apart, and
+at most two counters may count in one cycle, so a flag is always taken before its next
+event and every change of a Gray output is still a single bit. The shortest frame is far
+longer than three cycles, so both sides meet this with a wide margin. A counter read on
+the far side lags its event by the four source cycles and up to three destination cycles,
+at most ``4 x 8 + 3 x 20 = 92`` ns for the port counters. The live count (#12) moves by
+at most one step a cycle.
+
+Each side of an ``async_fifo`` forms its flag (full or empty) and its fill level a cycle
+ahead, from the pointer it will hold next and the synchronized pointer of the other side,
+so the write and read enables see a register rather than the Gray decode and the
+subtraction. The levels are the same as those taken from a registered copy of the
+decoded pointer. A write is therefore seen by the reader within three reader cycles (two
+synchronizer stages and the register), and a read frees its place for the writer within
+three writer cycles.
 
 Configuration registers in the control domain reach the core as host operations (#8),
 so the core changes its own copy of UNTRACKED_POLICY, GLOBAL_LIMIT, SCAN_GAP and
@@ -123,10 +143,17 @@ The receive side's kept state (sequence counter, descriptor FIFO write pointer, 
 write pointer, open-frame flag, port counters) has no reset, so the two ends of the
 descriptor FIFO and of the packet buffer disagree after a global reset. Two rules bring
 them back together. The core side of each descriptor FIFO reads away every entry left
-between the pointers before the core sees the FIFO. The transmit side, which is reset
-with every core reset, discards every frame buffered up to its reset, counts each in
-transmit counter 3, and resumes at the next frame start. No verdict is therefore ever
-applied to a frame of another round.
+between the pointers before the core sees the FIFO. The transmit side is held while the
+core side of its descriptor FIFO drains, then discards every frame buffered up to the end
+of that hold, counts each in transmit counter 3, and resumes at the next frame start. No
+verdict is therefore ever applied to a frame of another round.
+
+The hold is latched. A frame that is leaving when the hold rises finishes first, and a
+hold that rises and falls meanwhile is kept until the transmitter has stopped and waited
+eight cycles for its pointer synchronizers. The discard then ends at the buffer write
+pointer as it stood when the hold ended. Without the latch a short hold during a long
+frame would go unseen, and the transmitter would wait for the verdict of a frame whose
+descriptor the core reset had lost.
 
 When the reset ends:
 
@@ -146,8 +173,8 @@ When the reset ends:
   FLASH_ADDRESS reads 0.
 * The MDIO masters are idle and both MDC pins low. An MDIO_COMMAND in the first cycle is
   taken. The PHY reset pins are released with the control domain.
-* The core clears its tables (1,024 cycles, 14 us) and waits for the SDRAM controller's
-  initialization (about 100 us). Until both are done, STATUS bits 0 and 1 read 0, and a
+* The core clears its tables (4,096 cycles, 54.6 us) and waits for the SDRAM
+  controller's initialization (about 100 us). Until both are done, STATUS bits 0 and 1 read 0, and a
   host operation written in the meantime waits with STATUS bit 6 set and runs once the
   core is ready.
 

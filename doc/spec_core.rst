@@ -12,37 +12,54 @@ the formats chapter.
 Operations
 ----------
 
-=================== ============================================= ================================
-Operation           Issued for                                    Trace kind
-=================== ============================================= ================================
-first pass          a descriptor or close message from a FIFO     1
-second pass         an SDRAM read of a lookup or delete returning 2
-commit              an SDRAM read of an expiry or flush returning 3
-scanner step        the scanner, once every SCAN_GAP cycles       4
-host operation      a request from the host unit                  5
-delete pass         a host delete (its first pass)                6
-=================== ============================================= ================================
+=================== ============================================== ==========
+Operation           Issued for                                     Trace kind
+=================== ============================================== ==========
+first pass          a descriptor or close message from a FIFO, or  1
+                    the restart of a stale lookup
+second pass         an SDRAM read of a lookup or delete returning  2
+commit              an SDRAM read of an expiry or flush returning  3
+scanner step        the scanner, once every SCAN_GAP cycles        4
+host operation      a request from the host unit                   5
+delete pass         a host delete, or the restart of a stale one   6
+probe               the scanner, ahead of each source step         not traced
+=================== ============================================== ==========
 
-ARB chooses one operation a cycle in this order: second passes and commits, then host
-operations, then the four descriptor FIFOs round robin, then the scanner. The scanner
-wins over the descriptor FIFOs once it is due, that is once every SCAN_GAP cycles, so it
-keeps a guaranteed share under full traffic. After a host write (map, configuration,
-state, seed or global register) ARB issues nothing for seven cycles, so every operation
-issued afterwards reads the new value from memory and no forwarding of host writes is
-needed.
+ARB chooses one operation a cycle in this order: returned reads (second passes and
+commits), restarts, host operations, the scanner once it is due, and the four descriptor
+FIFOs round robin. The scanner is due once every SCAN_GAP cycles and then goes ahead of
+the descriptor FIFOs, so it keeps a guaranteed share under full traffic. After a host
+write (map, configuration, state, seed or global register) ARB issues nothing for seven
+cycles, so every operation issued afterwards reads the new value from memory and no
+forwarding of host writes is needed.
 
-There are no stalls inside the pipeline. Only ARB waits:
+A write of a source seed word (7 to 12) also starts a rebuild of the source hash
+matrices from the new seed, 116 columns of five cycles each (580 cycles, 7.7 us), and ARB
+issues nothing while it runs. The rebuild starts one cycle after the seven-cycle hold
+ends, and an operation issued in that cycle hashes its source with the old matrices.
+That is harmless because seeds are written only while the tables are empty and the
+ports are disabled.
 
-* A first pass, delete pass or scanner step that may need a pending entry or may push
-  into a FIFO is held while the verify-pending table, the verdict FIFO or the SDRAM
-  request FIFO lacks room for it and for every operation already in the pipeline.
-* A second pass or commit is never held by the pending table, because it frees entries
-  rather than taking them. It is held only while the SDRAM request FIFO lacks room for
-  the operations in the pipeline. That FIFO always drains, because the core takes every
-  read response in the cycle it arrives into a 32-place queue, one place for every
-  pending entry, so the controller never waits long for room (SDRAM chapter).
-* The core accepts no descriptor and no host operation until it has cleared its tables
-  after reset and the SDRAM controller reports ready.
+Apart from these two holds, ARB waits only in the cases below, each decided from
+registers:
+
+* Room. A first pass, delete pass, scanner step or probe issues only while the verdict
+  FIFO and the SDRAM request FIFO each have room for every operation in the pipeline and
+  for one more. A second pass or commit needs that room in the SDRAM request FIFO alone.
+  The flags are formed a cycle early from the FIFO spaces and the count of operations in
+  the pipeline, and the extra place covers the operation that ARB issues in that cycle.
+  Host operations other than deletes never wait for room.
+* Pending entries. A tracked descriptor, a host delete and a bucket step each take a
+  pending entry at ARB (below). ARB takes no descriptor, tracked or not, no host delete
+  and no bucket step while no entry is on offer.
+* Source steps. Between a probe and its source step only returned reads and restarts
+  issue (see the scanner).
+* Reset. ARB issues nothing until the core has cleared its tables, the source hash
+  matrices are built and the SDRAM controller reports ready (see reset below).
+
+The SDRAM request FIFO always drains, because the core takes every read response in the
+cycle it arrives into a 32-place queue, one place for every pending entry, so the
+controller never waits long for room (SDRAM chapter).
 
 ARB never waits for the log ring. The core writes denial records straight into the
 512-record ring on its own clock, and a record offered to a full ring is dropped and
@@ -59,15 +76,16 @@ ARB              0     choose the operation, take its pending entry
 MAP              1     read set 0 of map table 0 and set 1 of map table 1
 KEY              2     resolve the tenant, hash the connection and source keys
 READ             3     present the addresses of both candidate buckets, both source sets,
-                       the tenant configuration, state and statistics
+                       the tenant configuration and state
 SELECT           4     block RAM outputs arrive, depth multiplexers
 MATCH            5     forward from WRITE and both write-behind registers, compare
                        signatures and quotients, count free ways, form the refill
                        products from the youngest stamps
 DECIDE           6     forward from WRITE, add refill and clamp, check tokens and limits,
                        choose verdict, slot and source way, check the stale bit
-WRITE            7     write bucket, tenant state, source entry, statistics and live count,
-                       push verdict, SDRAM request and denial record, update pending table
+WRITE            7     write bucket, tenant state, source entry and live count, read the
+                       statistics, push verdict, SDRAM request and denial record, update
+                       pending table
 ================ ===== ===================================================================
 
 A block RAM read presented in cycle ``c`` sees every write made before cycle ``c``. An
@@ -90,19 +108,25 @@ Operation         Where it is at cycle ``i + 5``   Taken by ``i`` in
 
 Each forwarding point compares the operation's keys with the older operation's and takes
 the youngest match. The keys are the bucket index in each half (for the signature
-buckets), the tenant (for tenant state and statistics), the source set in each half (for
+buckets), the tenant (for tenant state), the source set in each half (for
 source entries) and nothing for the live count, which is a register that DECIDE reads
 with the forward from WRITE. The result equals running the operations one at a time in
 issue order. If a later change adds a stage between READ and WRITE, the distance grows by
 one and a third write-behind register is needed.
 
+The statistics are updated behind WRITE. The counters of the tenant are read at WRITE,
+incremented two cycles later and written back in the cycle after that, with a forward
+from each of the three updates still on their way. Increments and snapshots therefore
+take effect in issue order.
+
 The refill product ``rate x elapsed`` is formed in MATCH from the youngest stamp that
 MATCH sees. The operation one ahead is still in DECIDE at that point. When it writes the
 same tenant bucket or source entry, DECIDE takes its tokens from WRITE a cycle later, and
 the elapsed time from its stamp. That stamp is the older operation's issue tick, known a
-cycle early, so this product too is formed in MATCH. A bucket is therefore never refilled twice
-for one interval, DECIDE keeps only the add, the clamp, the compare and the select, and
-the product never sits in the one-cycle loop from DECIDE through WRITE back into DECIDE.
+cycle early, so this product too is formed in MATCH. A bucket is therefore never refilled
+twice for one interval, DECIDE keeps only the add, the clamp, the compare and the select,
+and the product never sits in the one-cycle loop from DECIDE through WRITE back into
+DECIDE.
 
 The stale bits of the pending table are forwarded with the bucket, at MATCH from WRITE
 and the write-behind registers and at DECIDE from WRITE. An insert or a free sets them at
@@ -146,13 +170,16 @@ way 0 to 7.
 
 * No match: an opener runs admission in this pass. A non-opener is forwarded. A close
   message does nothing. No pending entry is kept.
-* A match: the pass takes a pending entry and reads the key record of the lowest
+* A match: the pass keeps its pending entry and reads the key record of the lowest
   matching slot. A TCP segment that is not an opener gets its forward verdict in this
   pass, because it is forwarded whatever the record says.
 
 The second pass is issued when the read returns. If the pending entry is stale, the
-pass restarts as a first pass with an empty failed-slot mask and sends no second verdict.
-Otherwise it compares the record with the key:
+pass is traced as kind 2 and does nothing at WRITE but put its pending entry into the
+restart queue (32 places). ARB issues the restart right after the returned reads, on the
+same pending entry, as a first pass (kind 1) or, for a host delete, a delete pass
+(kind 6). It starts with an empty failed-slot mask and sends no second verdict. A pass
+that is not stale compares the record with the key:
 
 * Verified: the pass acts on the slot. It resets the age, moves TCP opening to TCP
   established on an ACK, closes the entry on FIN or RST when ``final_fcs`` or ``close``
@@ -163,14 +190,29 @@ Otherwise it compares the record with the key:
   inserted since the first pass) is read and verified in turn. When no match remains,
   the opener runs admission in this pass.
 
-A verify-pending entry (32 of them) holds the descriptor or host key, the kind (lookup,
-delete, expiry, flush), the slot being read, a stale bit, the failed-slot mask and
-whether the verdict has been sent. An insert into a slot, a free of a slot and a new key
-in a slot mark stale every pending read of that slot, including a read that has returned
-but whose second pass has not issued yet. An insert also clears that way
-from the failed-slot mask of every pending entry whose candidate bucket it is. An age
-refresh marks nothing stale, otherwise one busy connection would restart its own reads
-without bound.
+The verify-pending table has 32 entries. Each holds the descriptor or host key, the kind
+(lookup, delete, expiry, flush), the slot being read, a stale bit, the failed-slot mask
+and whether the verdict has been sent. ARB takes an entry for every tracked descriptor
+(a class other than untracked and cause 0), every host delete and every bucket step,
+whether or not the operation will read. WRITE frees it again when the operation keeps no
+read in flight, for example a first pass with no match or a bucket step with nothing to
+read. A stale second pass keeps its entry for the restart.
+
+ARB takes the entry on offer in a register that is formed a cycle early. The entry on
+offer may be taken in the cycle in which the next offer is formed, so the next offer is
+always another entry, and one free entry is held in reserve. At most 31 entries are
+therefore in use at once.
+
+Every SDRAM request carries a pending entry as its 5-bit tag. A read carries the entry
+that waits for it, and zero data. A write carries the entry of the pass that admitted
+the opener, which means nothing to the controller and may be free again before the write
+is served.
+
+An insert into a slot, a free of a slot and a new key in a slot mark stale every pending
+read of that slot, including a read that has returned but whose second pass has not
+issued yet. An insert also clears that way from the failed-slot mask of every pending
+entry whose candidate bucket it is. An age refresh marks nothing stale, otherwise one
+busy connection would restart its own reads without bound.
 
 Without the stale bit, a FIN whose verify was in flight while its slot was freed and
 given a new key would close the new connection and decrement the old tenant. Without the
@@ -182,7 +224,7 @@ counted 7.61 in 4,096 at 32,768 live entries (``runs/model_false_match.md``).
 
 Each descriptor gets exactly one verdict: from its first pass, or from the second pass
 that completes it, never from both, and never again from a restarted pass. A close
-message gets none.
+message gets none, and never admits.
 
 Admission
 ---------
@@ -194,12 +236,12 @@ fails gives the denial reason:
 #  Reason              Fails when
 == =================== =====================================================================
 1  tenant disabled     ``enabled`` is clear
-2  global limit        the live count equals GLOBAL_LIMIT
+2  global limit        the live count is at or above GLOBAL_LIMIT
 3  table full          neither candidate bucket has a free way
-4  tenant sessions     the tenant's sessions equal ``session_limit``
+4  tenant sessions     the tenant's sessions are at or above ``session_limit``
 5  tenant rate         the refilled tenant level is under 16 (one token)
 6  source table full   the source has no entry and neither candidate set has a free way
-7  source sessions     the source's sessions equal ``source_session_limit``
+7  source sessions     the source's sessions are at or above ``source_session_limit``
 8  source rate         the refilled source level is under 16
 == =================== =====================================================================
 
@@ -214,6 +256,10 @@ A new source takes the set with more free ways (set A on a tie), lowest free way
 starts with ``source_burst`` tokens. A denied opener adds one to the tenant's denied
 counter and logs a denial record, and writes nothing else: no bucket, no stamp, no
 source entry.
+
+A decrement never takes a tenant's or a source's session count below zero. A count that
+is already zero stays zero, which the model reports as a violation because the count was
+wrong before.
 
 A tick is 2^14 core cycles, 218.45 us. A rate of ``r`` gives ``r / 2^12`` tokens a tick,
 so ``r`` openers a second need ``rate = r x 2^12 x 2^14 / 75e6 = 0.895 r``. For 100
@@ -280,13 +326,14 @@ due, every SCAN_GAP cycles. With the default of 1,024 a walk without expiries ta
 ``25,600 x 1,024 / 75e6 = 0.35`` s.
 
 Ages advance by walk. The walks are counted from 0 after reset, and walk ``n`` advances
-the ages of a state whose divider ``d`` (AGE_DIVIDER) is not zero when
-``n mod d = d - 1``. A divider of 0 stops ageing for that state. A bucket step advances
-the age of each live entry of an advancing state by one, saturating at 15. Each entry at
-15 then gets one tag read per step, lowest way first, and the scanner stays on the bucket
-until each has been read. When the read returns, the commit frees the entry only if the
-read is not stale and the age is still 15. A lookup that verifies in between resets the
-age, and the entry lives on.
+the ages of a state whose divider ``d`` (AGE_DIVIDER) is not zero when ``n mod d = d -
+1``. A divider of 0 stops ageing for that state. The first step on a bucket advances the
+age of each live entry of an advancing state by one, saturating at 15, and a step that
+stays on the bucket for another read advances nothing. Each entry at 15 then gets one tag
+read per step, lowest way first, and the scanner stays on the bucket until each has been
+read. When the read returns, the commit frees the entry only if the read is not stale and
+the age is still 15. A lookup that verifies in between resets the age, and the entry
+lives on.
 
 An entry's idle time before removal is between ``14 d`` and ``15 d`` walks plus the time
 of its tag read. With the defaults:
@@ -299,12 +346,28 @@ UDP               12      168 to 180            59 to 63 s
 TCP established   60      840 to 900            294 to 315 s
 ================= ======= ===================== ==================
 
-A source step refills and perhaps frees one source entry (above). A tenant step refills
-the tenant bucket. Every tenant and source bucket is therefore stored at least once a
-walk, and ``elapsed`` never wraps as long as a walk takes under 2^14 ticks (3.58 s). The
-longest walk has all 8,192 buckets full of expiring entries, ``8 x 8,192 + 17,408 =
-82,944`` steps, so SCAN_GAP must not exceed ``3.58 s x 75e6 / 82,944 = 3,237``. The
-host keeps SCAN_GAP between 64 and 3,200.
+The issue trace reports the advance of a bucket step in bit 20 (TCP opening), bit 19
+(UDP) and bit 18 (TCP established) of its payload, the order that the core and the model
+use. The formats chapter gave these three bits in the opposite order and has been
+corrected to match. With the defaults, walk 5 advances TCP opening alone, walk 11 TCP
+opening and UDP, and walk 59 all three.
+
+A source step refills and perhaps frees one source entry (above). It needs the tenant of
+the entry for the tenant's source rate and burst, and the entry holds no tenant. The core
+finds it with a probe, an internal operation that reads the walked entry and inverts the
+source hash from its half, set and quotient. The probe is not traced. Between the probe
+and its step ARB issues only returned reads and restarts. A live entry keeps its source
+until the scanner itself frees it, so the tenant found for a live entry stays right. A
+free way can take a new source in the meantime, but only from an operation whose source
+set is the walked set. The step therefore waits until every operation issued after the
+probe has passed READ, and the probe is redone if it saw a free way and one of those
+operations has the walked set.
+
+A tenant step refills the tenant bucket. Every tenant and source bucket is therefore
+stored at least once a walk, and ``elapsed`` never wraps as long as a walk takes under
+2^14 ticks (3.58 s). The longest walk has all 8,192 buckets full of expiring entries, ``8
+x 8,192 + 17,408 = 82,944`` steps, so SCAN_GAP must not exceed ``3.58 s x 75e6 / 82,944 =
+3,237``. The host keeps SCAN_GAP between 64 and 3,200.
 
 Every free of a live entry, whether by close, expiry, delete or flush, decrements the
 tenant's and the source's sessions and the live count and adds one to the tenant's
@@ -320,18 +383,57 @@ the key was found. A delete of a key with no entry changes nothing.
 A flush removes every entry of one tenant. It runs as a mode of the scanner at the
 scanner's own pace and priority, never at host priority, because reading up to 32,768
 records takes about 1.8 ms of SDRAM time, far more than the 65 us of traffic that an
-8 KB buffer covers. The flush starts with the next bucket walk and lasts that one walk.
-Every bucket step still advances ages, and reads each live entry of the bucket, one per
-step. The commit frees an entry whose record is valid and names the flushed tenant. An
-entry of another tenant at age 15 is kept and expires on the next walk. STATUS bit 7 is
-set from the flush command until the walk ends. At the default SCAN_GAP, a flush of a
-full table takes ``(8,192 + 32,768) x 1,024 / 75e6 = 0.56`` s and reads 1.2 MB/s from
-SDRAM.
+8 KB buffer covers. The flush command only records the tenant. The flush starts with the
+next bucket walk, once the walk in progress has passed the last tenant, and lasts that
+one bucket walk. Every bucket step still advances ages as usual, and reads every live
+entry of its bucket, one per step, whatever its tenant and age. The commit frees the
+entry when the read is not stale, the way is still live and the record is valid and
+names the flushed tenant. An entry of another tenant is kept, even at age 15, and expires
+on a later walk. At the default SCAN_GAP, a flush of a full table takes
+``(8,192 + 32,768) x 1,024 / 75e6 = 0.56`` s and reads 1.2 MB/s from SDRAM.
 
-Only one flush runs at a time. ARB holds a flush request that arrives while another
-flush waits for its walk or runs, until that flush has ended, and the host unit keeps
-STATUS bit 6 set meanwhile. A flush returns no result.
+STATUS bit 7 is set from the flush command until the bucket walk has ended and every read
+that it issued has been committed. Only one flush runs at a time. ARB holds a second
+flush request until then, and the host unit keeps STATUS bit 6 set meanwhile.
 
 A flush removes the entries of the tenant that are live when the walk passes their
 bucket. The host disables the tenant first, otherwise entries admitted behind the walk
 survive the flush.
+
+Host operations
+---------------
+
+The core reads argument word ``n`` of a host request as ``args[32n +: 32]``, so ARG0 is
+``args[31:0]``. It uses the fields below and ignores every other bit.
+
+============= ==========================================================================
+Operation     Fields used by the core
+============= ==========================================================================
+map write     ARG0[8:0] set, ARG0[10] table, ARG0[11] way, entry ``{ARG2[3:0], ARG1}``
+config write  ARG0[9:0] tenant, the configuration from ARG1 upwards
+state write   ARG0[9:0] tenant, the state from ARG1 upwards
+snapshot      ARG0[9:0] tenant
+delete        ``args[106:0]`` connection key (ARG0 to ARG3)
+flush         ARG0[9:0] tenant
+seed write    ARG0[3:0] word, ARG1 value
+global write  ARG0[15:0] register address, ARG1 value
+============= ==========================================================================
+
+A map table has 512 sets, so a map write takes its set from ARG0[8:0] and ignores ARG0[9].
+A host delete is traced as kind 6, and again as kind 6 when it restarts.
+
+Every host operation returns exactly one result. A delete returns it when it resolves,
+with ``found``. A snapshot returns it from the statistics pipeline three cycles after its
+WRITE, with every counter update of the operations issued before it, and its data is
+``{expired, denied, admitted}`` with the admitted count in bits [47:0]. Every other
+operation returns its result at WRITE, a flush included, long before its walk starts. The
+host unit sends the next operation only after the result.
+
+Reset
+-----
+
+After reset the core sweeps every table memory, writing zeros to one address of each in
+every cycle. The sweep takes 4,096 cycles (54.6 us), the depth of the signature memories.
+The core raises ready, and ARB starts to issue, once the sweep has ended, the source hash
+matrices are built (580 cycles, inside the sweep) and the SDRAM controller reports ready.
+The SDRAM initialization takes about 100 us, so it usually decides the moment.

@@ -111,6 +111,14 @@ sequence number. It has 128 entries, one for every 7-bit sequence number, while 
 64 frames are outstanding, so a verdict is never confused with one of the previous
 round.
 
+The transmitter reads the buffer ahead into a queue of seven words. The block RAM is read
+every cycle and its output passes three registers on the way, so a word reaches the queue
+four transmit cycles after its read is issued. A read is issued only while the words read
+and not yet taken from the queue leave a place in it, and seven places keep one word a
+cycle flowing with four reads on their way. A descriptor leaves only after at least 64
+bytes of its frame have arrived, so the first words of a good frame are read ahead long
+before its verdict returns, and the read latency adds nothing to the start of the frame.
+
 Store-and-forward would break the latency limit. A 64-byte frame behind a 1,518-byte
 frame would wait for the long frame's whole reception (12.1 us) before the long frame
 even started to leave.
@@ -182,5 +190,5 @@ Frame counters
 
 Every direction keeps eight receive counters on its receive clock and four transmit
 counters on the transmit clock. They are 32 bits, count from configuration, wrap at 2^32,
-are cleared by no reset, and cross to the host unit as Gray codes. The interface chapter
-lists them.
+are cleared by no reset, and cross to the host unit as Gray codes (clocks chapter). The
+interface chapter lists them.

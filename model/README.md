@@ -51,9 +51,14 @@ Where the formats chapter leaves a choice open, the model takes the following re
 | Denial record time | bit 14 of the tick is rebuilt from the wraps of the 14-bit trace tick, counted from reset |
 | Stale second pass | reported as kind 2 with no output, then restarted as kind 1 (kind 6 for a delete) on the same pending entry; a kind 1 on a stale entry without the kind 2 is also taken as its restart |
 | Close message | never opens and never gets a verdict; when it verifies it closes on FIN or RST unless its flags make it an opener, and otherwise changes nothing |
-| Source free | only on the scanner's source walk; `free_source_on_decrement` adds a free at a decrement that leaves the entry idle and full |
+| Source free | on the scanner's source walk, and at a decrement that leaves the entry with no sessions and full tokens when `free_source_on_decrement` is set, as the core chapter requires |
 | Decrement | stores no refill in the tenant or source bucket |
 | Flush commit | frees only an entry whose record names the flushed tenant; an entry of another tenant at age 15 waits for the next walk |
 | Scanner index | buckets `{half, bucket}`, source entries `{half, set, way}`, tenants `tenant` |
 | Host results | one per host operation with `done` set; a delete answers when it resolves, with `found` |
-| SDRAM requests | a read carries the pending entry as its tag and zero data; the tag of a write is not checked |
+| SDRAM requests | a read carries its pending entry as the tag and zero data; a write carries the pending entry of the pass that admitted it, which means nothing to the controller and is not checked |
+| Age advance | bits [20], [19] and [18] of a scanner step's payload advance TCP opening, UDP and TCP established |
+
+`free_source_on_decrement` is off by default, so a `cac::Core` frees a source only on the
+walk unless its owner sets it. The core testbench sets it for every case. The source churn
+run plays three seeds with it off and the first seed once more with it on.
