@@ -100,3 +100,18 @@ it the longest check in the run, about as long as the clean run of the same targ
 beside it. We did not time the run with `--jobs 4`. From the times above, the longest
 single check took under 3 minutes, so four jobs on free cores should finish well inside
 8 minutes.
+
+## Run with every check passing clean
+
+After the core's flush and log-ring fixes and the flash testbench, the whole table was
+run again on the tree of commit 2b8be4e with `make mutants` (four jobs, 260 s). Every live row is
+caught and every check passes on the clean tree. Row m003 now names the flash testbench,
+which has the flash model that the host testbench lacks.
+
+| Row | Fault | Check | Result | Time |
+|---|---|---|---|---|
+| m001 | LPF I/O standard changed | `make pins` | caught | 0 s |
+| m002 | signature RAM depth off by one | `make tb-core` | equivalent, not run | |
+| m003 | flash controller constant off by one | `make tb-flash` | caught | 127 s |
+| m004 | core statistics opcode off by one | `make tb-core` | caught | 49 s |
+| m005 | port enable reset value dropped | `make tb-host && make -C tb/fourstate test` | caught | 112 s |
