@@ -57,8 +57,88 @@ build folder can be a link to a cache folder outside the checkout.
 
 ## Status
 
-STATUS_TABLE
+Figures name the commit whose files gave them and the run record that holds them.
+
+### Met
+
+| Figure | Result | Commit | Record |
+|---|---|---|---|
+| Signature table at 32K live connections | no overflow in 1,000,192 churned inserts | 77bbbb0 | runs/model_churn_connections.md |
+| False signature matches at 32K live | 7.61 in 4,096 lookups, all removed by the verify | 77bbbb0 | runs/model_false_match.md |
+| Source sharing | none among 90,112 distinct sources | 77bbbb0 | runs/model_source_sharing.md |
+| Table protocol, Murphi message model | no error in 2,242,957 states, 117 s | c213b55 | runs/proto_models.md |
+| Core pipeline, Murphi cycle model | equals one-at-a-time execution at every spacing, 12,706,117 states | c213b55 | runs/proto_models.md |
+| Model unit tests | 53 of 53 pass | 77bbbb0 | `make -C model test` |
+| Core testbench against the model | 21 of 21 runs pass, all nine protocol counterexamples replayed at their cycles | 0b8ffe4 | tb/core/README.md |
+| One UDP flow both ways at line rate (review finding 2) | one verify read a frame, verdict within 2,067 ns against a 2,299 ns share of the 4 us limit | af15734 | runs/core_rate.md |
+| Top-level testbench | 22 of 22 cases pass, largest added latency 1,955 ns, 94.2% of RTL lines hit | 38ce147 | tb/top/README.md |
+| Direction, parser, SDRAM, host, flash testbenches | 11, 10, 1, 12 and 8 cases, all pass | 2b8be4e | tb/*/README.md |
+| Four-state run after reset | no unknown control output in 84,450 checks | 2db7fa4 | runs/mutants.md |
+| Planted faults | 4 of 4 live faults caught, one row equivalent | 2b8be4e | runs/mutants.md |
+| SDRAM bus efficiency on random reads and writes | 89.7% against the 70% bar | c213b55 | runs/sdram_efficiency.md |
+| Parser alone at 167 MHz | 180.15, 200.48, 208.29 MHz on seeds 1 to 3 | ae94ee2 | runs/ooc_parser.md |
+| Direction alone at 167 MHz | receive 171.20, transmit 171.29, core side 197.08 MHz on seed 1, also met on seed 3 | a309cee | runs/ooc_port.md |
+| Host unit alone at 67 MHz | 82.32 and 86.53 MHz on seeds 1 and 2 | 02b260d | runs/ooc_host.md |
+| SDRAM controller alone, SDRAM clock at 133 MHz | 151.26 MHz | 601f699 | runs/ooc_sdram.md |
+| Pin plan | 124 package pins and CCLK, every port placed by bank and I/O standard and checked against the package data | 6a86da4 | doc/pins.rst |
+| Whole design packs for the device | 173 block RAMs, 124 I/O, `nextpnr-ecp5 --pack-only` passes | 2b8be4e | `make pack` |
+
+FULL_RUN_MET
+
+### Open
+
+| Figure | Result | Commit | Record |
+|---|---|---|---|
+| Core alone at 100 MHz (device clock 75 MHz) | 59.73 MHz, missed | 0b8ffe4 | runs/ooc_core.md |
+| SDRAM controller alone, core side at 133 MHz | 131.32 MHz, missed by 1.3% | 601f699 | runs/ooc_sdram.md |
+| Sources at 8K live, core as built | 1 set overflow in 3,000,159 inserts (the decrement free that brings it to none in 1,000,077 is not built) | 77bbbb0 | runs/model_churn_sources.md |
+FULL_RUN_OPEN
+
 
 ## Known issues
 
-KNOWN_ISSUES
+Every item below is open, with its reason. A target that is missed stays a target.
+
+1. **Core clock.** The core reaches 59.73 MHz alone against the 100 MHz out-of-context
+   target and 43.24 MHz in the first full-device run against 75 MHz. Eight recorded
+   restructurings (runs/ooc_core.md) moved the worst path from the quotient compare into
+   the multiplier, to DECIDE's admit decision, to ARB's chained distributed RAM reads. What
+   remains is the admit decision behind the forward from WRITE and the compares right
+   behind the block RAM outputs (5.05 ns clock to output without the output register,
+   which the installed Yosys does not infer for DP16KD). Closing it needs one more
+   pipeline stage after the block RAMs, with a third write-behind register, or the DP16KD
+   output register instantiated directly.
+2. **Source free at a decrement.** The specification frees a source entry at a decrement
+   that leaves it idle with full tokens. The core frees idle sources only on the scanner's
+   source walk, which gave 1 set overflow in 3,000,159 inserts at 8K live sources against
+   the bar of none in a million. No testbench case observes the difference at the core's
+   ports yet.
+3. **Full-device timing on other seeds and the release runs.** A release needs every
+   clock met on the committed seed and on one of three others, a smoke test of the
+   synthesized netlist and full-length Verilator runs at the stated rates. None of these
+   is met or built yet.
+4. **I/O timing.** The RGMII and SDRAM budgets are calculated in the budgets chapter with
+   the PHY and SDRAM figures marked as assumed. Pad timing is not checked against the
+   routed design, and the flash and MDIO pins have no timing constraint.
+5. **Hold analysis.** nextpnr prints a hold count only when it is not zero, and no probe
+   design has yet shown its ECP5 hold analysis reporting a violation, so "no hold
+   violation" rests on the tool's silence.
+6. **Size.** The core uses about 27,000 LUTs against the 16,000 estimated for its units
+   (the keyed hashes alone take about 5,000), and the host unit 3,714 against 2,500. The
+   whole design still uses 53% of the LUTs and 83% of the block RAMs.
+7. **Linear hashes.** Every keyed hash is linear over GF(2), so structured keys fall on a
+   subspace: with one map seed, VLAN IDs 100 to 1,123 reached only 128 sets of one map
+   table. Host software must check that its placement succeeds and choose another seed
+   if not.
+8. **Device behavior not simulated.** The dual-boot fallback to the golden image and the
+   reconfiguration through PROGRAMN are device behavior that no simulation here
+   exercises. Building the golden image with the update region's boot address was not
+   tried.
+9. **Coverage gaps.** MDIO is 25% covered at the top level, idle expiry at age 15 is
+   reached only in the core testbench, and the full flash update is exercised only in the
+   flash testbench.
+10. **Service quota.** The third admission level is not started. The key record keeps its
+    12 spare bits for the service index.
+11. **Map-write set field.** The core takes the set of a map write from ARG0[8:0] and
+    ignores bit 9, while the register map lists ARG0[9:0].
+
