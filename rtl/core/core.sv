@@ -107,6 +107,7 @@ module core
     logic [7:0]       bucket_change;
     logic             bucket_insert;
     logic [2:0]       bucket_way;
+    logic             way_freed;
     logic             source_write;
     logic             source_half;
     logic [9:0]       source_set;
@@ -145,11 +146,35 @@ module core
     return index;
   endfunction
 
+  // byte first, then bit, to keep the free entry search shallow
   function automatic logic [4:0] lowest32(input logic [31:0] value);
     logic [4:0] index;
     index = '0;
-    for (int i = 31; i >= 0; i--) if (value[i]) index = 5'(i);
+    for (int g = 3; g >= 0; g--) if (|value[8*g +: 8]) index = {2'(g), lowest8(value[8*g +: 8])};
     return index;
+  endfunction
+
+  function automatic logic more_than_one(input logic [7:0] value);
+    logic [3:0] pair_any, pair_both;
+    for (int i = 0; i < 4; i++) begin
+      pair_any[i] = value[2*i] | value[2*i + 1];
+      pair_both[i] = value[2*i] & value[2*i + 1];
+    end
+    return |pair_both || (pair_any[0] && |pair_any[3:1]) || (pair_any[1] && |pair_any[3:2])
+        || (pair_any[2] && pair_any[3]);
+  endfunction
+
+  // an entry gets a tag read once its age, after this step, is 15
+  function automatic logic tag_read_due(input entry_state_t state, input logic [3:0] age,
+                                        input logic [2:0] advance, input logic flush);
+    logic step;
+    case (state)
+      ENTRY_TCP_OPENING: step = advance[2];
+      ENTRY_UDP:         step = advance[1];
+      ENTRY_TCP_OPEN:    step = advance[0];
+      default:           step = 1'b0;
+    endcase
+    return state != ENTRY_FREE && (flush || age == 4'd15 || (step && age == 4'd14));
   endfunction
 
   // carry out of a 4-bit add, written as logic so that it maps to LUTs, not a carry chain
@@ -226,6 +251,10 @@ module core
   /* verilator lint_on UNUSEDSIGNAL */
   op_t s_map, s_key, s_read, s_select, s_match, s_decide;
   forward_t write_forward, behind1, behind2;
+  // the memory write ports take only the address, data and enable fields
+  /* verilator lint_off UNUSEDSIGNAL */
+  forward_t memory_write;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // slot that the operation in WRITE inserted or freed
   logic  w_mark_valid, w_mark_insert;
@@ -264,26 +293,95 @@ module core
 
   // ---------------------------------------------------------------------------
   // returned reads and restarts
-  sdram_response_t response_head;
-  logic            response_empty;
+  // Each queue has a registered head that is loaded together with its pending entry's
+  // fields, so ARB issues a second pass, commit or restart from flops. A word pushed into an
+  // empty queue goes straight to the head, which keeps the issue cycle unchanged.
+  op_t             response_op, response_fields;
+  logic            response_loaded, response_load;
+  sdram_response_t response_queued, response_next;
+  logic            response_queue_empty, response_queue_push, response_queue_pop;
   logic            response_pop;
-  logic [4:0]      restart_head;
-  logic            restart_empty;
+  op_t             restart_op, restart_fields;
+  logic            restart_loaded, restart_load;
+  logic [4:0]      restart_queued, restart_next;
+  logic            restart_queue_empty, restart_queue_push, restart_queue_pop;
   logic            restart_pop;
   logic            restart_push;
   logic [4:0]      restart_entry;
 
+  assign response_load = !response_loaded || response_pop;
+  assign response_queue_pop = response_load && !response_queue_empty;
+  assign response_queue_push = sdram_response_valid && !(response_load && response_queue_empty);
+  assign response_next = response_queue_empty ? sdram_response : response_queued;
+
   core_fifo #(.WIDTH($bits(sdram_response_t)), .DEPTH_BITS(5)) response_queue (
     .clk, .rst,
-    .push(sdram_response_valid), .push_data(sdram_response),
-    .pop(response_pop), .head(response_head), .empty(response_empty)
+    .push(response_queue_push), .push_data(sdram_response),
+    .pop(response_queue_pop), .head(response_queued), .empty(response_queue_empty)
   );
+
+  assign restart_load = !restart_loaded || restart_pop;
+  assign restart_queue_pop = restart_load && !restart_queue_empty;
+  assign restart_queue_push = restart_push && !(restart_load && restart_queue_empty);
+  assign restart_next = restart_queue_empty ? restart_entry : restart_queued;
 
   core_fifo #(.WIDTH(5), .DEPTH_BITS(5)) restart_queue (
     .clk, .rst,
-    .push(restart_push), .push_data(restart_entry),
-    .pop(restart_pop), .head(restart_head), .empty(restart_empty)
+    .push(restart_queue_push), .push_data(restart_entry),
+    .pop(restart_queue_pop), .head(restart_queued), .empty(restart_queue_empty)
   );
+
+  // the pending entry's fields do not change while its read or restart waits
+  always_comb begin
+    logic [4:0] entry;
+    entry = response_next.tag;
+    response_fields = '0;
+    response_fields.valid = 1'b1;
+    response_fields.pend_valid = 1'b1;
+    response_fields.pend = entry;
+    response_fields.pend_kind = pend_kind[entry];
+    response_fields.verdict_sent = pend_verdict_sent[entry];
+    response_fields.slot = pend_slot[entry];
+    response_fields.record = response_next.data;
+    if (pend_kind[entry] == PEND_LOOKUP || pend_kind[entry] == PEND_DELETE) begin
+      response_fields.kind = OP_SECOND;
+      response_fields.desc = pend_desc[entry];
+      response_fields.tenant = pend_tenant[entry];
+    end else begin
+      // a commit finds its source and tenant from the record
+      response_fields.kind = OP_COMMIT;
+      response_fields.desc.tuple = {response_next.data.tcp, response_next.data.peer_addr,
+                                    response_next.data.local_addr, response_next.data.peer_port,
+                                    response_next.data.local_port};
+      response_fields.tenant = response_next.data.tenant;
+    end
+
+    entry = restart_next;
+    restart_fields = '0;
+    restart_fields.valid = 1'b1;
+    restart_fields.pend_valid = 1'b1;
+    restart_fields.pend = entry;
+    restart_fields.pend_kind = pend_kind[entry];
+    restart_fields.verdict_sent = pend_verdict_sent[entry];
+    restart_fields.kind = pend_kind[entry] == PEND_DELETE ? OP_DELETE : OP_LOOKUP;
+    restart_fields.desc = pend_desc[entry];
+    restart_fields.tenant = pend_tenant[entry];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      response_loaded <= 1'b0;
+      restart_loaded <= 1'b0;
+    end else begin
+      if (response_load) response_loaded <= !response_queue_empty || sdram_response_valid;
+      if (restart_load) restart_loaded <= !restart_queue_empty || restart_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_load) response_op <= response_fields;
+    if (restart_load) restart_op <= restart_fields;
+  end
 
   // ---------------------------------------------------------------------------
   // scanner state
@@ -363,6 +461,8 @@ module core
 
   logic scan_needs_entry;
   logic scan_ready;
+  logic scan_probe;
+  assign scan_probe = scan_walk == WALK_SOURCES && probe_state == 2'd0;
   assign scan_needs_entry = scan_walk == WALK_BUCKETS;
   assign scan_ready = scan_due && !scan_inflight && (!scan_needs_entry || pend_available);
 
@@ -384,8 +484,8 @@ module core
     // walked set, so the step waits until those operations have their sets (READ) and the
     // probe is redone if one matched.
     if (can_issue) begin
-      if (!response_empty && read_room) take_response = 1'b1;
-      else if (!restart_empty && room) take_restart = 1'b1;
+      if (response_loaded && read_room) take_response = 1'b1;
+      else if (restart_loaded && room) take_restart = 1'b1;
       else if (probe_state == 2'd2)
         take_scan = room && (probe_live || (!probe_disturbed && !probe_unchecked));
       else if (probe_state == 2'd0) begin
@@ -409,10 +509,8 @@ module core
   op_t        arb_op;
   logic       arb_allocate;
   logic [1:0] arb_allocate_kind;
-  logic [4:0] response_entry;
   conn_key_t  host_key;
 
-  assign response_entry = response_head.tag;
   assign host_key = host_request.args[CONN_KEY_BITS-1:0];
 
   always_comb begin
@@ -424,34 +522,15 @@ module core
     arb_allocate_kind = PEND_LOOKUP;
 
     if (take_response) begin
-      arb_op.valid = 1'b1;
-      arb_op.pend_valid = 1'b1;
-      arb_op.pend = response_entry;
-      arb_op.pend_kind = pend_kind[response_entry];
-      arb_op.verdict_sent = pend_verdict_sent[response_entry];
-      arb_op.slot = pend_slot[response_entry];
-      arb_op.record = response_head.data;
-      if (pend_kind[response_entry] == PEND_LOOKUP || pend_kind[response_entry] == PEND_DELETE) begin
-        arb_op.kind = OP_SECOND;
-        arb_op.desc = pend_desc[response_entry];
-        arb_op.tenant = pend_tenant[response_entry];
-      end else begin
-        // a commit finds its source and tenant from the record
-        arb_op.kind = OP_COMMIT;
-        arb_op.desc.tuple = {response_head.data.tcp, response_head.data.peer_addr,
-                             response_head.data.local_addr, response_head.data.peer_port,
-                             response_head.data.local_port};
-        arb_op.tenant = response_head.data.tenant;
-      end
+      arb_op = response_op;
+      arb_op.after_probe = probe_state != 2'd0;
+      arb_op.now = tick[13:0];
+      arb_op.time_ticks = tick;
     end else if (take_restart) begin
-      arb_op.valid = 1'b1;
-      arb_op.pend_valid = 1'b1;
-      arb_op.pend = restart_head;
-      arb_op.pend_kind = pend_kind[restart_head];
-      arb_op.verdict_sent = pend_verdict_sent[restart_head];
-      arb_op.kind = pend_kind[restart_head] == PEND_DELETE ? OP_DELETE : OP_LOOKUP;
-      arb_op.desc = pend_desc[restart_head];
-      arb_op.tenant = pend_tenant[restart_head];
+      arb_op = restart_op;
+      arb_op.after_probe = probe_state != 2'd0;
+      arb_op.now = tick[13:0];
+      arb_op.time_ticks = tick;
     end else if (take_host) begin
       arb_op.valid = 1'b1;
       arb_op.host = host_request;
@@ -485,7 +564,7 @@ module core
         end
         WALK_SOURCES: begin
           // a source step needs its tenant, which a probe finds first
-          if (probe_state == 2'd0) arb_op.kind = OP_PROBE;
+          if (scan_probe) arb_op.kind = OP_PROBE;
           arb_op.tenant = probe_tenant;
         end
         default: arb_op.tenant = scan_index[9:0];
@@ -549,7 +628,7 @@ module core
       else if (hold_count != 3'd0) hold_count <= hold_count - 1'b1;
       if (take_host) host_busy <= 1'b1;
       else if (host_result_valid) host_busy <= 1'b0;
-      if (take_scan && arb_op.kind == OP_SCAN) begin
+      if (take_scan && !scan_probe) begin
         scan_wait <= '0;
         scan_due <= scan_gap == 13'd0;
       end else begin
@@ -737,9 +816,9 @@ module core
     for (genvar w = 0; w < 8; w++) begin : g_sig_way
       core_ram #(.WIDTH(18), .DEPTH(4096)) sig_ram (
         .clk,
-        .write_en(sweep_active || (write_forward.bucket_write && write_forward.bucket_half == 1'(h))),
-        .write_address(sweep_active ? sweep_index : write_forward.bucket_index),
-        .write_data(sweep_active ? 18'b0 : write_forward.bucket_data[w]),
+        .write_en(sweep_active || (memory_write.bucket_write && memory_write.bucket_half == 1'(h))),
+        .write_address(sweep_active ? sweep_index : memory_write.bucket_index),
+        .write_data(sweep_active ? 18'b0 : memory_write.bucket_data[w]),
         .read_address(read_bucket[h]),
         .read_data(sig_read[h][w])
       );
@@ -751,10 +830,10 @@ module core
     for (genvar w = 0; w < 8; w++) begin : g_source_way
       core_ram #(.WIDTH(72), .DEPTH(1024)) source_ram (
         .clk,
-        .write_en(sweep_active || (write_forward.source_write && write_forward.source_half == 1'(h)
-                                   && write_forward.source_way == 3'(w))),
-        .write_address(sweep_active ? sweep_index[9:0] : write_forward.source_set),
-        .write_data(sweep_active ? 72'b0 : write_forward.source_entry),
+        .write_en(sweep_active || (memory_write.source_write && memory_write.source_half == 1'(h)
+                                   && memory_write.source_way == 3'(w))),
+        .write_address(sweep_active ? sweep_index[9:0] : memory_write.source_set),
+        .write_data(sweep_active ? 72'b0 : memory_write.source_entry),
         .read_address(read_set[h]),
         .read_data(source_read[8*h + w])
       );
@@ -781,9 +860,9 @@ module core
   tenant_state_t state_write_data;
 
   always_comb begin
-    state_write_en = write_forward.tenant_write;
-    state_write_address = write_forward.tenant_index;
-    state_write_data = write_forward.tenant_state;
+    state_write_en = memory_write.tenant_write;
+    state_write_address = memory_write.tenant_index;
+    state_write_data = memory_write.tenant_state;
     if (s_write.valid && s_write.kind == OP_HOST && s_write.host.opcode == HOST_STATE_WRITE) begin
       state_write_en = 1'b1;
       state_write_address = s_write.host.args[9:0];
@@ -942,8 +1021,7 @@ module core
   // the two multipliers into one behind a mux on their inputs
   (* keep *) logic [1:0][31:0] half_product, half_product_next;
   logic             upper_half;
-  logic [31:0]      memory_source_product, memory_source_product_next;
-  logic [31:0]      memory_tenant_product, memory_tenant_product_next;
+  (* keep *) logic [31:0] memory_tenant_product, memory_tenant_product_next;
 
   for (genvar h = 0; h < 2; h++) begin : g_source_product
     assign half_product[h] = m_config.source_rate * pick_elapsed[h];
@@ -951,9 +1029,6 @@ module core
   end
 
   assign upper_half = |memory_select[15:8];
-  assign memory_source_product = (half_product[1] & {32{upper_half}}) | (half_product[0] & {32{!upper_half}});
-  assign memory_source_product_next = (half_product_next[1] & {32{upper_half}})
-                                    | (half_product_next[0] & {32{!upper_half}});
   assign memory_tenant_product = m_config.rate * m_state_elapsed;
   assign memory_tenant_product_next = m_config.rate * m_state_elapsed_next;
 
@@ -969,6 +1044,7 @@ module core
   tenant_state_t    match_state;
   logic [31:0]      tenant_product, tenant_product_next;
   logic [31:0]      match_source_quotient;
+  logic             source_pick_at_limit, tenant_pick_at_limit;
 
   always_comb begin
     // a few fields of the older writes and of each way are not compared here
@@ -993,6 +1069,10 @@ module core
     logic [15:0]      overwritten;
     logic             memory_found;
     logic [1:0]       tenant_origin;
+    logic [15:0]      way_at_limit;
+    logic             older_at_limit [3];
+    logic             older_tenant_at_limit [3];
+    logic [2:0]       source_take, tenant_take;
 
     // what each older write did, summarized on its own registers
     for (int k = 0; k < 3; k++) begin
@@ -1071,16 +1151,26 @@ module core
     memory_found = match_location_addressed ? memory_pick.valid && !overwritten[walked_way]
                                             : |(m_source_match & ~overwritten);
     source_entry = memory_pick;
-    source_product = memory_source_product;
-    source_product_next = memory_source_product_next;
     source_found = memory_found;
     source_location = match_location_addressed ? walked_way : lowest16(m_source_match);
+
+    // session limit of every candidate, compared before the pick
+    for (int i = 0; i < 16; i++) begin
+      raw = m_source_memory[i];
+      way_at_limit[i] = raw.sessions >= m_config.source_session_limit;
+    end
+    source_pick_at_limit = |(memory_select & way_at_limit);
+    for (int k = 0; k < 3; k++) begin
+      older = forward_from[k];
+      older_at_limit[k] = older.source_entry.sessions >= m_config.source_session_limit;
+      older_tenant_at_limit[k] = older.tenant_state.sessions >= m_config.session_limit;
+    end
+
     for (int k = 2; k >= 0; k--)
       if (mine[k]) begin
+        source_pick_at_limit = older_at_limit[k];
         older = forward_from[k];
         source_entry = older.source_entry;
-        source_product = delta[k] ? older.source_product_next : older.source_product;
-        source_product_next = older.source_product_next;
         source_found = older.source_entry.valid;
         source_location = {older.source_half, older.source_way};
       end
@@ -1092,15 +1182,36 @@ module core
       if (older.tenant_write && older.tenant_index == s_match.tenant) tenant_origin = 2'(k);
     end
     match_state = m_state_memory;
-    tenant_product = memory_tenant_product;
-    tenant_product_next = memory_tenant_product_next;
+    tenant_pick_at_limit = m_state_memory.sessions >= m_config.session_limit;
     for (int k = 0; k < 3; k++)
       if (tenant_origin == 2'(k)) begin
         older = forward_from[k];
         match_state = older.tenant_state;
-        tenant_product = delta[k] ? older.tenant_product_next : older.tenant_product;
-        tenant_product_next = older.tenant_product_next;
+        tenant_pick_at_limit = older_tenant_at_limit[k];
       end
+
+    // The multiplier outputs arrive last. Every product source gets a one-hot select made from
+    // the forward hits, and the products pass through a single AND-OR.
+    for (int k = 0; k < 3; k++) begin
+      source_take[k] = mine[k];
+      for (int j = 0; j < 3; j++) if (j < k && mine[j]) source_take[k] = 1'b0;
+      tenant_take[k] = tenant_origin == 2'(k);
+    end
+    source_product = (half_product[1] & {32{upper_half && !(|source_take)}})
+                   | (half_product[0] & {32{!upper_half && !(|source_take)}});
+    source_product_next = (half_product_next[1] & {32{upper_half && !(|source_take)}})
+                        | (half_product_next[0] & {32{!upper_half && !(|source_take)}});
+    tenant_product = memory_tenant_product & {32{tenant_origin == 2'd3}};
+    tenant_product_next = memory_tenant_product_next & {32{tenant_origin == 2'd3}};
+    for (int k = 0; k < 3; k++) begin
+      older = forward_from[k];
+      source_product = source_product
+                     | ((delta[k] ? older.source_product_next : older.source_product) & {32{source_take[k]}});
+      source_product_next = source_product_next | (older.source_product_next & {32{source_take[k]}});
+      tenant_product = tenant_product
+                     | ((delta[k] ? older.tenant_product_next : older.tenant_product) & {32{tenant_take[k]}});
+      tenant_product_next = tenant_product_next | (older.tenant_product_next & {32{tenant_take[k]}});
+    end
 
     match_source_quotient = match_location_addressed ? source_entry.quotient : m_quotient;
   end
@@ -1167,9 +1278,8 @@ module core
     d_stale_read <= match_stale;
 
     // limits and bursts compared ahead of DECIDE
-    d_tenant_at_limit <= match_state.sessions >= m_config.session_limit;
-    d_source_at_limit <= source_found ? source_entry.sessions >= m_config.source_session_limit
-                                      : m_config.source_session_limit == 13'd0;
+    d_tenant_at_limit <= tenant_pick_at_limit;
+    d_source_at_limit <= source_found ? source_pick_at_limit : m_config.source_session_limit == 13'd0;
     d_source_limit_zero <= m_config.source_session_limit == 13'd0;
     d_burst_has_token <= m_config.burst >= 20'(ONE_TOKEN);
     d_source_burst_has_token <= m_config.source_burst >= 12'(ONE_TOKEN);
@@ -1242,14 +1352,14 @@ module core
     op_t              op;
     /* verilator lint_on UNUSEDSIGNAL */
     sig_entry_t [1:0][7:0] bucket;
-    sig_entry_t [7:0] written, changed_bucket;
+    sig_entry_t [7:0] changed_bucket, memory_word, written_word;
     sig_entry_t       way_entry;
     logic [2:0]       slot_way;
     logic [7:0]       changed_ways;
     logic [31:0]      probe_quotient;
     logic [9:0]       probe_set;
     sig_entry_t [7:0] aged;
-    logic [7:0]       wanted, remaining;
+    logic [7:0]       wanted, remaining, memory_due, written_due;
     logic [2:0]       read_way;
     logic             advance;
     logic [1:0]       bucket_hit;
@@ -1261,7 +1371,9 @@ module core
     logic [31:0]      s_product, s_product_next;
     tenant_state_t    state;
     logic [31:0]      t_product, t_product_next;
-    logic [24:0]      t_sum, s_sum;
+    logic [24:0]      t_sum_memory, t_sum_written, s_sum_memory, s_sum_written;
+    logic             t_over_memory, t_over_written, s_over_memory, s_over_written;
+    logic             location_addressed;
     logic [19:0]      t_level;
     logic [11:0]      s_level;
     logic             t_pass, s_pass, t_pass_match, t_pass_written, s_pass_match, s_pass_written;
@@ -1276,12 +1388,14 @@ module core
     logic             exempt, table_full, source_full;
     deny_reason_t     reason;
     logic             admit, deny;
-    logic [1:0][3:0]  count, source_count;
+    logic [1:0][3:0]  source_count;
+    logic [1:0]       taken, freed;
+    logic             count_greater, count_not_less, count_two_more;
     logic [1:0][2:0]  lowest, source_lowest;
     logic [2:0]       changed_way;
     logic             was_free, now_free;
     logic [15:0]      source_free_now, free_now;
-    logic             t_over, s_over, t_at_limit, s_at_limit;
+    logic             t_at_limit, s_at_limit;
     logic [19:0]      t_taken;
     logic [11:0]      s_taken;
     logic [12:0]      s_sessions;
@@ -1315,8 +1429,6 @@ module core
     n_pend_release = 1'b0;
     n_pend_keep = 1'b0;
     n_pend_verdict_sent = 1'b0;
-    n_pend_mask = '0;
-    n_pend_slot = '0;
     n_restart = 1'b0;
     n_scan_stay = 1'b0;
     n_scan_ways_read = '0;
@@ -1330,42 +1442,33 @@ module core
       bucket[h] = bucket_hit[h] ? write_forward.bucket_data : d_bucket_data[h];
     end
     ways = d_match_ways;
-    written = write_forward.bucket_data;
     changed_ways = write_forward.bucket_change;
     for (int h = 0; h < 2; h++)
-      for (int w = 0; w < 8; w++) begin
-        way_entry = written[w];
-        if (bucket_hit[h] && changed_ways[w]) begin
-          ways[8*h + w] = way_entry.state != ENTRY_FREE
+      for (int w = 0; w < 8; w++)
+        if (bucket_hit[h] && changed_ways[w])
+          ways[8*h + w] = !write_forward.way_freed
                        && (write_forward.bucket_insert ? d_signature_equal : d_match_ways[8*h + w]);
-        end
-      end
 
     free_now = d_free_ways;
     for (int h = 0; h < 2; h++)
-      for (int w = 0; w < 8; w++) begin
-        way_entry = written[w];
-        if (bucket_hit[h] && changed_ways[w]) free_now[8*h + w] = way_entry.state == ENTRY_FREE;
-      end
+      for (int w = 0; w < 8; w++)
+        if (bucket_hit[h] && changed_ways[w]) free_now[8*h + w] = write_forward.way_freed;
 
-    // free ways of each bucket: the one-hot change of the operation one ahead
-    count = d_free_count;
+    // Free ways of each bucket. The change of the operation one ahead moves one count by one,
+    // and the three possible half compares are made on the registered counts.
     lowest = d_free_lowest;
     changed_way = write_forward.bucket_way;
-    way_entry = written[changed_way];
-    now_free = way_entry.state == ENTRY_FREE;
+    now_free = write_forward.way_freed;
     for (int h = 0; h < 2; h++) begin
       was_free = d_free_ways[8*h + int'(changed_way)];
-      if (bucket_hit[h] && |changed_ways) begin
-        if (was_free && !now_free) begin
-          count[h] = d_free_count[h] - 4'd1;
-          if (changed_way == d_free_lowest[h]) lowest[h] = d_free_second[h];
-        end else if (!was_free && now_free) begin
-          count[h] = d_free_count[h] + 4'd1;
-          if (d_free_count[h] == 4'd0 || changed_way < d_free_lowest[h]) lowest[h] = changed_way;
-        end
-      end
+      taken[h] = bucket_hit[h] && |changed_ways && was_free && !now_free;
+      freed[h] = bucket_hit[h] && |changed_ways && !was_free && now_free;
+      if (taken[h] && changed_way == d_free_lowest[h]) lowest[h] = d_free_second[h];
+      if (freed[h] && (d_free_count[h] == 4'd0 || changed_way < d_free_lowest[h])) lowest[h] = changed_way;
     end
+    count_greater = d_free_count[1] > d_free_count[0];
+    count_not_less = d_free_count[1] >= d_free_count[0];
+    count_two_more = {1'b0, d_free_count[1]} > {1'b0, d_free_count[0]} + 5'd1;
 
     // source entry: the operation one ahead wrote at most one
     write_source_hit = write_forward.source_write && d_set_equal[write_forward.source_half];
@@ -1385,7 +1488,8 @@ module core
     entry = d_source_entry;
     s_product = d_source_product;
     s_product_next = d_source_product_next;
-    if (op.kind == OP_PROBE || (op.kind == OP_SCAN && op.walk == WALK_SOURCES)) begin
+    location_addressed = op.kind == OP_PROBE || (op.kind == OP_SCAN && op.walk == WALK_SOURCES);
+    if (location_addressed) begin
       if (write_at_mine) begin
         found = write_forward.source_entry.valid;
         entry = write_forward.source_entry;
@@ -1417,25 +1521,44 @@ module core
       t_product_next = write_forward.tenant_product_next;
     end
 
-    // refill, clamp and compare
-    t_sum = {5'b0, state.tokens} + {1'b0, t_product[31:8]};
-    t_over = t_sum > {5'b0, d_config.burst};
-    t_level = t_over ? d_config.burst : t_sum[19:0];
-    t_taken = t_over ? d_burst_less_token : t_sum[19:0] - 20'(ONE_TOKEN);
+    // Refill, clamp and compare on the registered and the forwarded word at once. The adders
+    // then start from registers and the forward hit only selects.
+    written_tenant_product = d_delta ? write_forward.tenant_product_next[31:8] : write_forward.tenant_product[31:8];
+    written_source_product = d_delta ? write_forward.source_product_next[31:8] : write_forward.source_product[31:8];
+    t_sum_memory = {5'b0, d_state.tokens} + {1'b0, d_tenant_product[31:8]};
+    t_sum_written = {5'b0, write_forward.tenant_state.tokens} + {1'b0, written_tenant_product};
+    t_over_memory = t_sum_memory > {5'b0, d_config.burst};
+    t_over_written = t_sum_written > {5'b0, d_config.burst};
+    if (write_forward.tenant_write && d_tenant_equal) begin
+      t_level = t_over_written ? d_config.burst : t_sum_written[19:0];
+      t_taken = t_over_written ? d_burst_less_token : t_sum_written[19:0] - 20'(ONE_TOKEN);
+    end else begin
+      t_level = t_over_memory ? d_config.burst : t_sum_memory[19:0];
+      t_taken = t_over_memory ? d_burst_less_token : t_sum_memory[19:0] - 20'(ONE_TOKEN);
+    end
     // level >= 16 without waiting for the full sum: either part reaches a token, or the low
     // nibbles carry into one. Both possible sources are checked at once and the forward
     // hit only selects.
-    written_tenant_product = d_delta ? write_forward.tenant_product_next[31:8] : write_forward.tenant_product[31:8];
-    written_source_product = d_delta ? write_forward.source_product_next[31:8] : write_forward.source_product[31:8];
     t_pass_match = |d_state.tokens[19:4] || |d_tenant_product[31:12]
                 || nibble_carry(d_state.tokens[3:0], d_tenant_product[11:8]);
     t_pass_written = |write_forward.tenant_state.tokens[19:4] || |written_tenant_product[31:12]
                   || nibble_carry(write_forward.tenant_state.tokens[3:0], written_tenant_product[11:8]);
     t_pass = d_burst_has_token && (write_forward.tenant_write && d_tenant_equal ? t_pass_written : t_pass_match);
-    s_sum = {13'b0, entry.tokens} + {1'b0, s_product[31:8]};
-    s_over = !found || s_sum > {13'b0, d_config.source_burst};
-    s_level = s_over ? d_config.source_burst : s_sum[11:0];
-    s_taken = s_over ? d_source_burst_less_token : s_sum[11:0] - 12'(ONE_TOKEN);
+    s_sum_memory = {13'b0, d_source_entry.tokens} + {1'b0, d_source_product[31:8]};
+    s_sum_written = {13'b0, write_forward.source_entry.tokens} + {1'b0, written_source_product};
+    s_over_memory = !d_source_found || s_sum_memory > {13'b0, d_config.source_burst};
+    s_over_written = !write_forward.source_entry.valid || s_sum_written > {13'b0, d_config.source_burst};
+    // a write at the matched way by another source leaves this one not found, with full tokens
+    if (location_addressed ? write_at_mine : write_is_mine) begin
+      s_level = s_over_written ? d_config.source_burst : s_sum_written[11:0];
+      s_taken = s_over_written ? d_source_burst_less_token : s_sum_written[11:0] - 12'(ONE_TOKEN);
+    end else if (!location_addressed && write_at_mine) begin
+      s_level = d_config.source_burst;
+      s_taken = d_source_burst_less_token;
+    end else begin
+      s_level = s_over_memory ? d_config.source_burst : s_sum_memory[11:0];
+      s_taken = s_over_memory ? d_source_burst_less_token : s_sum_memory[11:0] - 12'(ONE_TOKEN);
+    end
     s_pass_match = !d_source_found || |d_source_entry.tokens[11:4] || |d_source_product[31:12]
                 || nibble_carry(d_source_entry.tokens[3:0], d_source_product[11:8]);
     s_pass_written = |write_forward.source_entry.tokens[11:4] || |written_source_product[31:12]
@@ -1453,8 +1576,7 @@ module core
 
     // pass state
     // the operation one ahead can only have freed the slot, since an insert needs a free first
-    way_entry = written[op.slot.way];
-    stale = d_stale_read || (bucket_hit[op.slot.half] && changed_ways[op.slot.way] && way_entry.state == ENTRY_FREE);
+    stale = d_stale_read || (bucket_hit[op.slot.half] && changed_ways[op.slot.way] && write_forward.way_freed);
     mask = d_mask_read;
     if (w_mark_insert && bucket_hit[w_mark_slot.half])
       mask[{w_mark_slot.half, w_mark_slot.way}] = 1'b0;
@@ -1506,7 +1628,9 @@ module core
     admit = op.valid && admission && checks_pass;
     deny = op.valid && admission && !checks_pass;
 
-    insert_half = count[1] > count[0];
+    if (taken[0] || freed[1]) insert_half = count_not_less;
+    else if (freed[0] || taken[1]) insert_half = count_two_more;
+    else insert_half = count_greater;
     insert_way = insert_half ? lowest[1] : lowest[0];
     source_half = source_count[1] > source_count[0];
     source_way = source_half ? source_lowest[1] : source_lowest[0];
@@ -1555,8 +1679,6 @@ module core
       if (is_second && stale) n_restart = 1'b1;
       else if (read_next) begin
         n_pend_keep = 1'b1;
-        n_pend_mask = mask;
-        n_pend_slot = {next_candidate[3], d_bucket[next_candidate[3]], next_candidate[2:0]};
       end else if (!(op.kind == OP_SCAN && op.walk == WALK_BUCKETS)) n_pend_release = 1'b1;
     end
 
@@ -1586,8 +1708,17 @@ module core
       endcase
       if (advance && way_entry.age != 4'd15) way_entry.age = way_entry.age + 1'b1;
       aged[w] = way_entry;
-      wanted[w] = way_entry.state != ENTRY_FREE && (op.flush || way_entry.age == 4'd15);
     end
+    // due ways of both possible words, selected by the forward hit
+    memory_word = d_bucket_data[op.index[12]];
+    written_word = write_forward.bucket_data;
+    for (int w = 0; w < 8; w++) begin
+      way_entry = memory_word[w];
+      memory_due[w] = tag_read_due(way_entry.state, way_entry.age, op.advance, op.flush);
+      way_entry = written_word[w];
+      written_due[w] = tag_read_due(way_entry.state, way_entry.age, op.advance, op.flush);
+    end
+    wanted = bucket_hit[op.index[12]] ? written_due : memory_due;
     remaining = wanted & ~op.ways_read;
     read_way = lowest8(remaining);
     scan_read = op.valid && scan_buckets && |remaining;
@@ -1608,6 +1739,7 @@ module core
       n_forward.bucket_data = changed_bucket;
       n_forward.bucket_change = 8'b1 << slot_way;
       n_forward.bucket_way = slot_way;
+      n_forward.way_freed = clears_slot || slot_state == ENTRY_FREE;
     end else begin
       n_forward.bucket_half = insert_half;
       n_forward.bucket_index = d_bucket[insert_half];
@@ -1705,11 +1837,16 @@ module core
     n_live_increment = admit;
     n_live_decrement = free_slot;
 
+    // The pending entry loads these only when it is kept. They follow the mode alone and do
+    // not wait for the decision.
+    n_pend_mask = scan_buckets ? '0 : mask;
+    n_pend_slot = scan_buckets ? {op.index[12], op.index[11:0], read_way}
+                               : {next_candidate[3], d_bucket[next_candidate[3]], next_candidate[2:0]};
+
     // scanner walk
     if (scan_read) begin
       n_pend_keep = 1'b1;
-      n_pend_slot = {op.index[12], op.index[11:0], read_way};
-      n_scan_stay = |(remaining & ~(8'b1 << read_way));
+      n_scan_stay = more_than_one(remaining);
       n_scan_ways_read = op.ways_read | (8'b1 << read_way);
     end else if (op.valid && scan_buckets) begin
       n_pend_release = 1'b1;
@@ -1740,21 +1877,29 @@ module core
   end
 
   // live count, with the limit comparison kept one step ahead of the operations
-  logic live_plus_at_limit, live_same_at_limit, live_minus_at_limit;
-  assign live_plus_at_limit  = live_count + 17'd1 >= global_limit;
+  // Both neighbours are formed from the register and the decision only selects. This keeps
+  // the carry chain off the admit path.
+  (* keep *) logic [16:0] live_up, live_down;
+  assign live_up = live_count + 17'd1;
+  assign live_down = live_count - 17'd1;
+
+  // the three compares are kept apart, or synthesis shares one comparator behind a mux
+  (* keep *) logic live_plus_at_limit, live_same_at_limit, live_minus_at_limit;
+  assign live_plus_at_limit  = live_up >= global_limit;
   assign live_same_at_limit  = live_count >= global_limit;
-  assign live_minus_at_limit = live_count - 17'd1 >= global_limit;
+  assign live_minus_at_limit = live_down >= global_limit;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       live_count <= '0;
       live_at_limit <= 1'b0;
     end else begin
-      if (n_live_increment) live_count <= live_count + 17'd1;
-      else if (n_live_decrement) live_count <= live_count - 17'd1;
-      if (n_live_increment) live_at_limit <= live_plus_at_limit;
-      else if (n_live_decrement) live_at_limit <= live_minus_at_limit;
-      else live_at_limit <= live_same_at_limit;
+      live_count <= (live_up & {17{n_live_increment}})
+                  | (live_down & {17{n_live_decrement && !n_live_increment}})
+                  | (live_count & {17{!n_live_increment && !n_live_decrement}});
+      live_at_limit <= (live_plus_at_limit && n_live_increment)
+                    || (live_minus_at_limit && n_live_decrement && !n_live_increment)
+                    || (live_same_at_limit && !n_live_increment && !n_live_decrement);
     end
   end
 
@@ -1811,6 +1956,11 @@ module core
       w_restart <= n_restart;
     end
   end
+
+  // A second copy of the write fields, without reset so that synthesis keeps it apart, drives
+  // the memories. They are spread over the die and would otherwise pull the forwarding
+  // registers of the DECIDE loop away from it. The reset sweep covers the copy after reset.
+  always_ff @(posedge clk) memory_write <= n_forward;
 
   always_ff @(posedge clk) begin
     w_mark_slot <= n_mark_slot;
@@ -1882,11 +2032,11 @@ module core
       end
 
       if (arb_allocate) begin
-        pend_busy[arb_op.pend] <= 1'b1;
-        pend_kind[arb_op.pend] <= arb_allocate_kind;
-        pend_verdict_sent[arb_op.pend] <= 1'b0;
-        pend_stale[arb_op.pend] <= 1'b0;
-        pend_tenant[arb_op.pend] <= host_key.tenant;
+        pend_busy[pend_free_index] <= 1'b1;
+        pend_kind[pend_free_index] <= arb_allocate_kind;
+        pend_verdict_sent[pend_free_index] <= 1'b0;
+        pend_stale[pend_free_index] <= 1'b0;
+        pend_tenant[pend_free_index] <= host_key.tenant;
       end
     end
   end
@@ -1970,7 +2120,7 @@ module core
       flush_mode <= 1'b0;
       for (int s = 0; s < 3; s++) walk_count[s] <= '0;
     end else begin
-      if (take_scan && arb_op.kind == OP_PROBE) begin
+      if (take_scan && scan_probe) begin
         probe_state <= 2'd1;
         probe_disturbed <= 1'b0;
       end else if (take_scan) probe_state <= 2'd0;

@@ -2,29 +2,32 @@
 
 The core runs on the 75 MHz core clock in the device. We placed and routed it alone on the
 LFE5U-85F, speed grade 7, CABGA554, constrained at 100 MHz to leave a third of margin for
-the full die, with the committed script (static placer, seed 1):
+the full die, with the committed script (static placer), on seeds 1 and 2 side by side:
 
-    scripts/ooc.sh core 100 build/core/ooc 1 -- rtl/cac_pkg.sv rtl/core/*.sv
+    scripts/ooc.sh core 100 build/core/ooc_s1 1 -- rtl/cac_pkg.sv rtl/common/sync_bit.sv \
+      rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/core/*.sv
 
 ## Result
 
 The target is missed. The last run, on the current RTL, gives:
 
-| Clock | Achieved | Target | Verdict |
-|---|---|---|---|
-| clk | 59.73 MHz | 100 MHz | missed |
+| Clock | Seed 1 | Seed 2 | Target | Verdict |
+|---|---|---|---|---|
+| clk | 62.50 MHz | 59.01 MHz | 100 MHz | missed |
 
-It also misses the 75 MHz of the device clock, so the core does not close in the full
-design yet. The run took 15.5 minutes.
+Run 11 is the best so far. It misses the 100 MHz target and also the 75 MHz of the
+device clock, and the core does not close in the full design yet. A run took 13 to 25
+minutes with three or four runs on the machine. Runs 9 to 11 read the core files from a
+copy in the build folder. Those of run 11 are the files now in rtl/core, which differ
+only in comments.
 
 | Resource | Used | Available |
 |---|---|---|
-| TRELLIS_COMB (nextpnr) | 26,964 | 83,640 |
-| LUT4 and CCU2C (Yosys) | 24,458 and 664 | |
-| TRELLIS_FF | 14,962 | 83,640 |
+| TRELLIS_COMB (nextpnr) | 28,743 | 83,640 |
+| TRELLIS_FF | 15,694 | 83,640 |
 | DP16KD | 149 | 208 |
 | MULT18X18D | 6 | 156 |
-| TRELLIS_RAMW (pending keys, returned reads, restarts) | 134 | 10,455 |
+| TRELLIS_RAMW (pending keys, returned reads, restarts) | 206 | 10,455 |
 
 The 149 block RAMs are the signature table (64, 1K x 18 each behind a four-deep mux), the
 source table (64, 1K x 72 per half and way), the tenant map (4), the tenant configuration
@@ -33,24 +36,10 @@ products in MATCH: rate x elapsed and rate x (elapsed + 1) for the tenant bucket
 same pair for the source bucket in each half, so that the pick of the matched way is only
 eight deep.
 
-The core uses about 27,000 LUTs against the 16,000 that the requirements estimate for its
+The core uses about 28,700 LUTs against the 16,000 that the requirements estimate for its
 three rows. The keyed hashes alone take about 5,000: the connection Toeplitz hash has a
 variable seed on 107 input bits, and the source hash runs as a 42 x 52 matrix so that its
 tenant part can be added after the map lookup.
-
-The critical path of the last run:
-
-    Info:   clk-to-q  0.46  0.46 Source response_queue.read_pointer_TRELLIS_FF_Q.Q
-    Info:      logic  0.21  1.64 Source response_queue.storage.0.32$DPRAM_COMB1.F
-    ...
-    Info:      logic  0.21 13.55 Source pend_desc.0.0_DO_LUT4_Z.F
-    ...
-    Info:      setup  0.00 16.74 Source s_map_TRELLIS_FF_Q_194.DI
-    Info: 2.75 ns logic, 13.99 ns routing
-    Warning: Max frequency for clock 'clk': 59.73 MHz (FAIL at 100.00 MHz)
-
-It runs in ARB: the head of the returned-read queue (distributed RAM) gives the pending
-entry, whose stored key (distributed RAM again) goes through the issue mux into MAP.
 
 ## What we changed
 
@@ -58,16 +47,19 @@ nextpnr reports only the worst path. To see the others we ranked the registers o
 synthesized netlist by estimated logic depth, grouped by the source line that assigns
 them, which showed several stages at 11 to 14 LUT levels at once.
 
-| Run | Change | Fmax | TRELLIS_COMB | TRELLIS_FF | MULT18X18D |
-|---|---|---|---|---|---|
-| 1 | first complete core | 41.40 MHz | 24,992 | 13,026 | 4 |
-| 2 | SELECT only registers the RAM words and compares quotients | 52.19 MHz | 27,236 | 14,560 | 4 |
-| 3 | elapsed ticks in SELECT, bucket summaries per forward source | 56.15 MHz | 27,036 | 15,030 | 4 |
-| 4 | ARB room, free entry and scanner pace registered, half multipliers kept apart | 60.77 MHz | 27,206 | 15,045 | 6 |
-| 5 | next read slot and one-token check off the admit path | 56.75 MHz | 27,176 | 15,046 | 6 |
-| 6 | balanced compares behind the RAMs, SDRAM data gated at the port | 53.76 MHz | 26,822 | 14,954 | 6 |
-| 7 | carry of the one-token check in LUTs, both forward sources checked at once | 66.09 MHz | 26,807 | 14,954 | 6 |
-| 8 | matrix engine store cycle, ARB holds as the core chapter states | 59.73 MHz | 26,964 | 14,962 | 6 |
+| Run | Change | Seed 1 | Seed 2 | TRELLIS_COMB | TRELLIS_FF | MULT18X18D |
+|---|---|---|---|---|---|---|
+| 1 | first complete core | 41.40 MHz | not run | 24,992 | 13,026 | 4 |
+| 2 | SELECT only registers the RAM words and compares quotients | 52.19 MHz | not run | 27,236 | 14,560 | 4 |
+| 3 | elapsed ticks in SELECT, bucket summaries per forward source | 56.15 MHz | not run | 27,036 | 15,030 | 4 |
+| 4 | ARB room, free entry and scanner pace registered, half multipliers kept apart | 60.77 MHz | not run | 27,206 | 15,045 | 6 |
+| 5 | next read slot and one-token check off the admit path | 56.75 MHz | not run | 27,176 | 15,046 | 6 |
+| 6 | balanced compares behind the RAMs, SDRAM data gated at the port | 53.76 MHz | not run | 26,822 | 14,954 | 6 |
+| 7 | carry of the one-token check in LUTs, both forward sources checked at once | 66.09 MHz | not run | 26,807 | 14,954 | 6 |
+| 8 | matrix engine store cycle, ARB holds as the core chapter states | 59.73 MHz | stopped | 26,964 | 14,962 | 6 |
+| 9 | registered queue heads in ARB, limit compares and insert half ahead of the forward select | 57.25 MHz | 55.10 MHz | 28,355 | 15,398 | 6 |
+| 10 | refill products through one AND-OR, live limit compares apart, due ways on both words | 58.23 MHz | 60.54 MHz | 28,424 | 15,398 | 6 |
+| 11 | refill adders on both words, separate write registers for the memories | 62.50 MHz | 59.01 MHz | 28,743 | 15,694 | 6 |
 
 The first path ran from a source RAM output (5.05 ns clock to output) through the
 quotient compare, a priority pick and a 16-way mux of the 72-bit entry, all in SELECT
@@ -91,18 +83,111 @@ of run 7.
 
 Runs 5 and 6 removed logic and still came out slower than run 4. With the static placer
 and a single seed, the figure moves by several MHz from run to run, so small changes
-cannot be judged from one run.
+cannot be judged from one run. From run 9 on every version runs on seeds 1 and 2.
+
+### Runs 9 to 11
+
+Run 8's worst path read the head of the returned-read queue (distributed RAM), used its
+tag to read the pending entry's key (distributed RAM again) and went through the issue
+mux into MAP. Both queues (returned reads and restarts) now have a registered head. It is
+loaded together with every field of its pending entry (kind, slot, tenant, key and
+whether the verdict was sent), so ARB issues a second pass, commit or restart from
+flops. A word pushed into an empty queue goes straight into the head, which keeps the
+issue cycle. The fields can be read early because nothing writes a pending entry while
+its read or restart waits.
+
+With ARB gone from the top, the ranking showed these, each fixed in the same run:
+
+- MATCH compared the session count with the limit after the forward select of the
+  source entry (a 13-bit carry chain behind three levels of muxing). Every candidate
+  (16 memory ways, three forwarded writes) is now compared at once and the select picks
+  a bit. The tenant count got the same treatment.
+- DECIDE adjusted both free-way counts by the forward from WRITE and then compared them
+  to choose the insert half. The change moves one count by one, so the three possible
+  compares are made on the registered counts and the change only selects. Whether the
+  changed way is now free travels with the forwarded write as one bit.
+- The live count shared one adder between increment and decrement behind the admit
+  decision. Both are now formed from the register and admit selects (run 9). The three
+  limit compares are kept apart in run 10, because synthesis had shared one comparator
+  behind a mux and put it behind admit again.
+- The free pending entry search, the next pending slot and the scanner's "more ways due"
+  flag were written more shallowly, and the pending slot and mask no longer wait for the
+  keep decision, which they do not need.
+
+Run 9 then failed on the DECIDE loop itself, from the forwarded source write through the
+source hit, the refill adder, the clamp and the token select back into the forward
+register:
+
+    Info:   clk-to-q  0.46  0.46 Source write_forward_TRELLIS_FF_Q_336.Q
+    Info:    routing  2.33  2.79 Net forward_from[277] (64,39) -> (64,73)
+    ...
+    Info:    routing  2.23 17.14 Net n_forward_LUT4_Z_15_C[3] (62,78) -> (89,69)
+    Info:      setup  0.00 17.47 Source write_forward_TRELLIS_FF_Q_191.DI
+    Info: 3.50 ns logic, 13.97 ns routing
+
+Run 10 moved the MATCH products through a single AND-OR with one-hot selects made from
+the forward hits (the multiplier outputs arrive last), and found the bucket step's due
+ways on both the registered and the forwarded word. Its worst path stayed the same source
+token loop at 58 and 61 MHz. Run 11 forms the tenant and source refill sums, clamps and
+token takes on the registered word and on the forwarded word in parallel, so the adders
+start from flops and the forward hit only selects at the end. It also gives the memories
+their own copy of the write fields, without reset so that synthesis keeps it apart from
+the forwarding registers. The 128 signature and source block RAMs are spread over the
+die, and in runs 9 and 10 the forwarding registers sat far from DECIDE (2.3 to 2.5 ns on
+the first net of every worst path).
+
+Run 11 moved the token loop off the top. Its worst path on both seeds is the admit loop
+itself: the forwarded bucket write enable, the bucket hit, the candidate and free-way
+checks, admit, and the bucket write enable again, with one net of 3.64 ns between the
+bucket logic and the token checks:
+
+    Info:   clk-to-q  0.46  0.46 Source write_forward_TRELLIS_FF_Q_222.Q
+    Info:    routing  1.24  1.70 Net forward_from[448] (36,59) -> (35,69)
+    ...
+    Info:    routing  3.64  9.12 Net d_source_burst_has_token_LUT4_A_Z_LUT4_Z_1_D_LUT4_B_Z_LUT4_Z_D[1] (33,69) -> (78,43)
+    ...
+    Info:      setup  0.00 16.00 Source write_forward_TRELLIS_FF_Q_222.M
+    Info: 2.75 ns logic, 13.25 ns routing
+
+On seed 2 the same loop runs through the pending mask and the candidate check into admit
+(16.95 ns). Against run 8 the three runs gain little: the mean of the two seeds went from
+56.2 MHz (run 9) to 59.4 MHz (run 10) and 60.8 MHz (run 11), while run 8 gave 59.73 MHz
+on its one seed.
+
+The first attempt at run 9 stopped in elaboration, because read_slang rejects a signal
+used before its declaration, which Verilator accepted. After each change the core
+testbench passed all 21 runs with issue counts and latencies identical to run 8, and
+the top-level testbench passed its 22 cases on the versions of runs 9, 10 and 11.
+
+## Placer
+
+We placed the netlist of run 9 once with the analytic placer (`--placer heap`, seed 1,
+nextpnr started by hand with the script's other options) to see whether the placer is
+the limit. It reached 60.09 MHz against 57.25 MHz for the static placer on the same
+netlist and seed. Its wirelength after placement was 245,700 against 166,300, routing
+took 1,576 s against 311 s, and the whole run 37 minutes against 16. Its worst path moved
+to ARB's head load (returned-read queue pointer, pending kind, registered head), with
+2.69 ns of logic and 13.95 ns of routing. The placer moves the figure by a few MHz, about
+as much as a change of seed, and does not explain the gap to 100 MHz.
 
 ## What remains
 
-Run 8 changed ARB's holds and the probe of the source walk, so that second passes are
-never kept waiting (the core testbench checks this), and lost 6 MHz against run 7. Its
-worst path is the chained distributed RAM read in ARB above; a registered head for the
-returned-read queue would take one of the two reads off it. Behind it wait DECIDE's
-admit decision behind the forward from WRITE, and the compares right behind the block
-RAMs in KEY and SELECT, where the 5 ns clock to output leaves about five LUT levels. Reaching 100 MHz needs the admit decision split over MATCH
-and DECIDE, for example with both outcomes of the operation one ahead evaluated in MATCH,
-or the block RAM output registers, which Yosys does not infer for the DP16KD.
+With the static placer, every worst path since run 9 is the one-cycle loop through
+DECIDE, and about four fifths of it is routing. The loop is the forward from WRITE: an
+operation in DECIDE takes the write of the operation one ahead, decides, and its own
+write is forwarded to the next one in the following cycle. Its depth is now about ten
+LUT levels, but DECIDE reads the MATCH registers, which sit next to the block RAMs spread
+over the die, and drives the SDRAM, verdict, log and pending-table registers, so the
+placer stretches it.
 
-Only seed 1 was run to the end; a seed 2 run was stopped to stay within two cores. No
-full-die run includes this version of the core.
+Reaching 100 MHz needs the loop itself shortened. The admit decision can be split over
+MATCH and DECIDE by evaluating in MATCH the outcome both for "the operation one ahead
+wrote" and for "it did not", and selecting in DECIDE. The write of the operation one
+ahead is known only at the end of its own DECIDE, so its write fields (insert way, source
+location, tokens) would have to be made in MATCH as well. The compares right behind the
+block RAMs in KEY and SELECT (three LUT levels after a 5.05 ns clock to output) are the
+next limit after DECIDE. The DP16KD output register or one more stage would remove them,
+at one more forwarding distance. None of these was attempted here, and the stage list and
+forwarding of the core pipeline are unchanged.
+
+No full-die run includes runs 9 to 11 yet.
