@@ -85,10 +85,12 @@ run exists yet.
      - breaks 75 MHz closure
      - Form ``rate x elapsed`` in MATCH from the youngest stamp, keep add, clamp, compare
        and select in DECIDE
-     - ``runs/pnr_first.md`` (full device, seed 1). No out-of-context run record of the
-       core yet
-     - not met. The core is far from its clock: 43.24 MHz against 75 MHz on the full
-       device and 41 to 56 MHz out of context against 100 MHz, limited by MATCH
+     - ``runs/ooc_core.md`` (eleven out-of-context runs), ``runs/pnr_first.md`` (full
+       device, seed 1)
+     - not met. The product is out of the forwarding loop, but the core is far from its
+       clock: 62.50 and 59.01 MHz out of context against 100 MHz on seeds 1 and 2, and
+       43.24 MHz against 75 MHz on the first full-device run. The loop from the
+       forwarded write through DECIDE is now the limit
    * - 8
      - State changed before the FCS was known. A 64-byte RST with a bad FCS closes its
        entry, the host never sees the RST, and the connection stays open untracked.
@@ -111,11 +113,10 @@ run exists yet.
      - Flush as a paced scanner mode at scanner priority
      - ``top_flush_traffic``, ``top_long_flush`` (outside CI), ``runs/core_rate.md``
        mixed run, ``model_core_expiry``
-     - ``top_flush_traffic`` passes, and ``top_long_flush`` passed in its last run. The
-       mixed rate run fails
-       (known miss: scanner steps go ahead of waiting second passes), and
-       ``model_core_expiry`` fails (known miss: the flush frees another tenant's entry at
-       age 15)
+     - passes. ``top_flush_traffic``, ``model_core_expiry`` and the short mixed rate run
+       of the core testbench pass, and ``top_long_flush`` passed in its last run. The
+       10 ms mixed run recorded in ``runs/core_rate.md`` failed on an earlier core whose
+       scanner step went ahead of waiting second passes, and has not been rerun
    * - 11
      - In-order service of random 16-byte reads and writes gives about 63% (250 MB/s),
        not the 70% (280 MB/s) of the budget.
@@ -207,8 +208,7 @@ run exists yet.
      - ARB never waits for the ring. A record offered to a full ring is dropped and
        counted
      - ``top_log_overflow``, ``model_core_log_full``, ``host_log_ring``
-     - ``host_log_ring`` passes. ``top_log_overflow`` and ``model_core_log_full`` fail
-       (known miss: the core still holds ARB on a full ring)
+     - passes
    * - 21
      - Second passes held by a full SDRAM request FIFO, while the controller waits for
        room in a response FIFO that only second passes drain, deadlock.
