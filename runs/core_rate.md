@@ -91,3 +91,25 @@ from the cycle in which a descriptor becomes visible to the core. Tokens, stamps
 source table are compared with the model only through the core's outputs. The SDRAM
 request FIFO never fills here, because the model SDRAM takes every request at once. The
 latency of the mixed run is recorded and not held to a bar.
+
+## Full runs on the retimed core
+
+Both full runs were made again on the core of commit edf94af with `make -C tb/core rate`,
+and both pass. The mixed run no longer issues scanner steps while a returned read waits.
+
+| Figure | Link run, 10 ms | Mixed run, 60 ms, SCAN_GAP 64 |
+|---|---|---|
+| Frames | 29,762 on ports 0 and 1 | 357,143 on four ports |
+| Verify reads | 29,761 (1.0000 a frame after the first) | 313,181 |
+| Pending entries, mean and max | 1.73 and 6, never full | 3.04 and 14, never full |
+| Verdict latency from FIFO read, mean, 99.9% and max | 674, 1,933 and 2,000 ns | 390, 1,893 and 2,600 ns |
+| Issued while a returned read waited | nothing | nothing, one idle cycle |
+| Descriptor FIFO peak | 1 of 32 | 1 of 32 on each port |
+| Flush | | 18.0 to 36.4 ms, 978 entries freed, tenant left at 0 sessions |
+
+    link run: ... FIFO wait plus verdict latency at most 2067 ns
+    issued while a returned read waited: first passes 0, scanner steps 0, host 0, deletes 0; cycles without an issue while one waited 1
+    PASS rate_mixed: 735233 issues, 357143 verdicts, 345911 SDRAM requests, 16515 denials, ...
+
+The mixed run's 2,600 ns maximum is recorded against no bar, as before, because its
+SDRAM model adds a 1.2 us refresh stall every 7.8 us.
