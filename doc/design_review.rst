@@ -115,8 +115,8 @@ run exists yet.
        mixed run, ``model_core_expiry``
      - passes. ``top_flush_traffic``, ``model_core_expiry`` and the short mixed rate run
        of the core testbench pass, and ``top_long_flush`` passed in its last run. The
-       10 ms mixed run recorded in ``runs/core_rate.md`` failed on an earlier core whose
-       scanner step went ahead of waiting second passes, and has not been rerun
+       60 ms mixed run of ``runs/core_rate.md`` passes on the retimed core (it had failed
+       on an earlier core whose scanner step went ahead of waiting second passes)
    * - 11
      - In-order service of random 16-byte reads and writes gives about 63% (250 MB/s),
        not the 70% (280 MB/s) of the budget.
