@@ -69,8 +69,9 @@ Figures name the commit whose files gave them and the run record that holds them
 | Table protocol, Murphi message model | no error in 2,242,957 states, 117 s | c213b55 | runs/proto_models.md |
 | Core pipeline, Murphi cycle model | equals one-at-a-time execution at every spacing, 12,706,117 states | c213b55 | runs/proto_models.md |
 | Model unit tests | 53 of 53 pass | 77bbbb0 | `make -C model test` |
-| Core testbench against the model | 21 of 21 runs pass, all nine protocol counterexamples replayed at their cycles | 0b8ffe4 | tb/core/README.md |
-| One UDP flow both ways at line rate (review finding 2) | one verify read a frame, verdict within 2,067 ns against a 2,299 ns share of the 4 us limit | af15734 | runs/core_rate.md |
+| Core testbench against the model | 21 of 21 runs pass, all nine protocol counterexamples replayed at their cycles | edf94af | tb/core/README.md |
+| Core rate runs, 10 ms link and 60 ms mixed with a flush (review findings 2 and 10) | one verify read a frame, nothing issued ahead of a returned read, pending table never full | edf94af | runs/core_rate.md |
+| One UDP flow both ways at line rate (review finding 2) | verdict within 2,067 ns against a 2,299 ns share of the 4 us limit | edf94af | runs/core_rate.md |
 | Top-level testbench | 22 of 22 cases pass, largest added latency 1,955 ns, 94.2% of RTL lines hit | 38ce147 | tb/top/README.md |
 | Direction, parser, SDRAM, host, flash testbenches | 11, 10, 1, 12 and 8 cases, all pass | 2b8be4e | tb/*/README.md |
 | Four-state run after reset | no unknown control output in 84,450 checks | 2db7fa4 | runs/mutants.md |
@@ -83,28 +84,34 @@ Figures name the commit whose files gave them and the run record that holds them
 | Pin plan | 124 package pins and CCLK, every port placed by bank and I/O standard and checked against the package data | 6a86da4 | doc/pins.rst |
 | Whole design packs for the device | 173 block RAMs, 124 I/O, `nextpnr-ecp5 --pack-only` passes | 2b8be4e | `make pack` |
 
-FULL_RUN_MET
+The one full-device run that finished routed the whole design in 35 minutes on seed 1
+(runs/pnr_first.md). Its netlist came from the working tree on top of commit 601f699,
+while the core, the direction and the SDRAM controller were still being written, so its
+figures stand for that state only: the SDRAM clock (116.85 MHz against 100) and the
+control clock (71.45 MHz against 50) were met, no hold violation was reported, and every
+clock-to-clock path was at most 5.13 ns against the shorter period of its two clocks.
 
 ### Open
 
 | Figure | Result | Commit | Record |
 |---|---|---|---|
-| Core alone at 100 MHz (device clock 75 MHz) | 59.73 MHz, missed | 0b8ffe4 | runs/ooc_core.md |
+| Core alone at 100 MHz (device clock 75 MHz) | 62.50 and 59.01 MHz on seeds 1 and 2, missed | edf94af | runs/ooc_core.md |
 | SDRAM controller alone, core side at 133 MHz | 131.32 MHz, missed by 1.3% | 601f699 | runs/ooc_sdram.md |
 | Sources at 8K live, core as built | 1 set overflow in 3,000,159 inserts (the decrement free that brings it to none in 1,000,077 is not built) | 77bbbb0 | runs/model_churn_sources.md |
-FULL_RUN_OPEN
+| Full device, first run (working tree on 601f699, seed 1) | core 43.24 MHz against 75, transmit 112.64 and receive 103.79 to 107.74 against 125, missed | 601f699 and uncommitted unit RTL | runs/pnr_first.md |
+| Full device on 20e2653, seeds 1 to 4 | routing did not finish; placement estimates core 43 to 47 MHz, transmit 72 to 107 MHz | 20e2653 | runs/pnr_final.md |
 
 
 ## Known issues
 
 Every item below is open, with its reason. A target that is missed stays a target.
 
-1. **Core clock.** The core reaches 59.73 MHz alone against the 100 MHz out-of-context
-   target and 43.24 MHz in the first full-device run against 75 MHz. Eight recorded
-   restructurings (runs/ooc_core.md) moved the worst path from the quotient compare into
-   the multiplier, to DECIDE's admit decision, to ARB's chained distributed RAM reads. What
-   remains is the admit decision behind the forward from WRITE and the compares right
-   behind the block RAM outputs (5.05 ns clock to output without the output register,
+1. **Core clock.** The core reaches 62.50 and 59.01 MHz alone (seeds 1 and 2) against the
+   100 MHz out-of-context target, and 43.24 MHz in the first full-device run against
+   75 MHz. Eleven recorded restructurings (runs/ooc_core.md) moved the worst path from the
+   quotient compare into the multiplier, to DECIDE's admit decision, to ARB's chained
+   distributed RAM reads and back to DECIDE. What remains is the loop from the forwarded
+   write through DECIDE and the compares right behind the block RAM outputs (5.05 ns clock to output without the output register,
    which the installed Yosys does not infer for DP16KD). Closing it needs one more
    pipeline stage after the block RAMs, with a third write-behind register, or the DP16KD
    output register instantiated directly.
@@ -113,10 +120,14 @@ Every item below is open, with its reason. A target that is missed stays a targe
    source walk, which gave 1 set overflow in 3,000,159 inserts at 8K live sources against
    the bar of none in a million. No testbench case observes the difference at the core's
    ports yet.
-3. **Full-device timing on other seeds and the release runs.** A release needs every
-   clock met on the committed seed and on one of three others, a smoke test of the
-   synthesized netlist and full-length Verilator runs at the stated rates. None of these
-   is met or built yet.
+3. **Full-device routing and the release runs.** The netlist of commit 20e2653 did not
+   finish routing on any of four seeds, nor with router2 on seed 1 (runs/pnr_final.md):
+   the grown core congests the die, and the only routed full-device figures come from
+   an earlier working tree. The transmit and receive clocks missed 125 MHz there (103.79
+   to 112.64 MHz) although each direction alone now meets 167 MHz. A release also needs
+   every clock met on the committed seed and on one of three others, a smoke test of the
+   synthesized netlist and full-length top-level Verilator runs at the stated rates, none
+   of which is met or built yet.
 4. **I/O timing.** The RGMII and SDRAM budgets are calculated in the budgets chapter with
    the PHY and SDRAM figures marked as assumed. Pad timing is not checked against the
    routed design, and the flash and MDIO pins have no timing constraint.
