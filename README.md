@@ -69,12 +69,13 @@ Figures name the commit whose files gave them and the run record that holds them
 | Table protocol, Murphi message model | no error in 2,242,957 states, 117 s | c213b55 | runs/proto_models.md |
 | Core pipeline, Murphi cycle model | equals one-at-a-time execution at every spacing, 12,706,117 states | c213b55 | runs/proto_models.md |
 | Model unit tests | 53 of 53 pass | 77bbbb0 | `make -C model test` |
-| Core testbench against the model | 21 of 21 runs pass, all nine protocol counterexamples replayed at their cycles | edf94af | tb/core/README.md |
+| Core testbench against the model | 21 of 21 runs pass, all nine protocol counterexamples replayed at their cycles | 760e03f | tb/core/README.md |
 | Core rate runs, 10 ms link and 60 ms mixed with a flush (review findings 2 and 10) | one verify read a frame, nothing issued ahead of a returned read, pending table never full | edf94af | runs/core_rate.md |
 | One UDP flow both ways at line rate (review finding 2) | verdict within 2,067 ns against a 2,299 ns share of the 4 us limit | edf94af | runs/core_rate.md |
-| Top-level testbench | 22 of 22 cases pass, largest added latency 1,955 ns, 94.2% of RTL lines hit | 38ce147 | tb/top/README.md |
-| Direction, parser, SDRAM, host, flash testbenches | 11, 10, 1, 12 and 8 cases, all pass | 2b8be4e | tb/*/README.md |
-| Four-state run after reset | no unknown control output in 84,450 checks | 2db7fa4 | runs/mutants.md |
+| Top-level testbench | 22 of 22 cases pass | 760e03f | tb/top/README.md |
+| Top-level line coverage and latency | 94.2% of RTL lines hit, largest added latency 1,955 ns | 38ce147 | tb/top/README.md |
+| Direction, parser, SDRAM, host, flash testbenches | 11, 10, 1, 12 and 8 cases, all pass | 760e03f | tb/*/README.md |
+| Four-state run after reset | no unknown control output after reset | 760e03f | tb/fourstate/README.md |
 | Planted faults | 4 of 4 live faults caught, one row equivalent | 2b8be4e | runs/mutants.md |
 | SDRAM bus efficiency on random reads and writes | 89.7% against the 70% bar | c213b55 | runs/sdram_efficiency.md |
 | Parser alone at 167 MHz | 180.15, 200.48, 208.29 MHz on seeds 1 to 3 | ae94ee2 | runs/ooc_parser.md |
@@ -82,7 +83,7 @@ Figures name the commit whose files gave them and the run record that holds them
 | Host unit alone at 67 MHz | 82.32 and 86.53 MHz on seeds 1 and 2 | 02b260d | runs/ooc_host.md |
 | SDRAM controller alone, SDRAM clock at 133 MHz | 151.26 MHz | 601f699 | runs/ooc_sdram.md |
 | Pin plan | 124 package pins and CCLK, every port placed by bank and I/O standard and checked against the package data | 6a86da4 | doc/pins.rst |
-| Whole design packs for the device | 173 block RAMs, 124 I/O, `nextpnr-ecp5 --pack-only` passes | 2b8be4e | `make pack` |
+| Whole design packs for the device | 174 block RAMs, 6 multipliers, 124 I/O, `nextpnr-ecp5 --pack-only` passes | 760e03f | `make pack` |
 
 The one full-device run that finished routed the whole design in 35 minutes on seed 1
 (runs/pnr_first.md). Its netlist came from the working tree on top of commit 601f699,
@@ -134,9 +135,10 @@ Every item below is open, with its reason. A target that is missed stays a targe
 5. **Hold analysis.** nextpnr prints a hold count only when it is not zero, and no probe
    design has yet shown its ECP5 hold analysis reporting a violation, so "no hold
    violation" rests on the tool's silence.
-6. **Size.** The core uses about 27,000 LUTs against the 16,000 estimated for its units
-   (the keyed hashes alone take about 5,000), and the host unit 3,714 against 2,500. The
-   whole design still uses 53% of the LUTs and 83% of the block RAMs.
+6. **Size.** The core uses about 28,700 LUT4 and carry halves against the 16,000 LUTs
+   estimated for its units (the keyed hashes alone take about 5,000), and the host unit
+   3,714 against 2,500. The netlist of commit 20e2653 uses 52% of the LUTs and 84% of the
+   block RAMs (runs/pnr_final.md).
 7. **Linear hashes.** Every keyed hash is linear over GF(2), so structured keys fall on a
    subspace: with one map seed, VLAN IDs 100 to 1,123 reached only 128 sets of one map
    table. Host software must check that its placement succeeds and choose another seed
