@@ -73,7 +73,7 @@ Figures name the commit whose files gave them and the run record that holds them
 | Core rate runs, 10 ms link and 60 ms mixed with a flush (review findings 2 and 10) | one verify read a frame, nothing issued ahead of a returned read, pending table never full | edf94af | runs/core_rate.md |
 | One UDP flow both ways at line rate (review finding 2) | verdict within 2,067 ns against a 2,299 ns share of the 4 us limit | edf94af | runs/core_rate.md |
 | Top-level testbench | 22 of 22 cases pass | 760e03f | tb/top/README.md |
-| Top-level line coverage and latency | 94.2% of RTL lines hit, largest added latency 1,955 ns | 38ce147 | tb/top/README.md |
+| Top-level line coverage | 95.6% of RTL line points hit (MDIO 39.5%) against the 90% release bar | 83ba44c | runs/top_coverage.md |
 | Direction, parser, SDRAM, host, flash testbenches | 11, 10, 1, 12 and 8 cases, all pass | 760e03f | tb/*/README.md |
 | Four-state run after reset | no unknown control output after reset | 760e03f | tb/fourstate/README.md |
 | Planted faults | 4 of 4 live faults caught, one row equivalent | 2b8be4e | runs/mutants.md |
@@ -147,7 +147,7 @@ Every item below is open, with its reason. A target that is missed stays a targe
    reconfiguration through PROGRAMN are device behavior that no simulation here
    exercises. Building the golden image with the update region's boot address was not
    tried.
-9. **Coverage gaps.** MDIO is 25% covered at the top level, idle expiry at age 15 is
+9. **Coverage gaps.** MDIO is 39.5% covered at the top level, idle expiry at age 15 is
    reached only in the core testbench, and the full flash update is exercised only in the
    flash testbench.
 10. **Service quota.** The third admission level is not started. The key record keeps its
