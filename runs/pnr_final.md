@@ -39,4 +39,6 @@ the other option. Neither was tried.
 
 ## Not checked
 
-Setup, hold and crossing delays of this netlist, because no seed finished routing.
+Setup, hold and crossing delays of this netlist, because no seed finished routing. There
+is no placement picture of this run either, because nextpnr writes the placed netlist
+only at the end of routing.
