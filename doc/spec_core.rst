@@ -34,8 +34,12 @@ cycles, so every operation issued afterwards reads the new value from memory and
 forwarding of host writes is needed.
 
 A write of a source seed word (7 to 12) also starts a rebuild of the source hash
-matrices from the new seed, 116 columns of five cycles each (580 cycles, 7.7 us), and ARB
-issues nothing while it runs. The rebuild starts one cycle after the seven-cycle hold
+tables from the new seed, and ARB issues nothing while it runs. The source hash is linear
+over GF(2), so the core keeps the image of every value of each peer address byte in four
+block RAM tables of 256 words, read in MAP beside the map tables, and the ten tenant
+columns in registers, added in READ once the tenant is known. The rebuild runs the hash
+on 84 unit vectors (tenant and inverse columns) and 1,024 byte values, five cycles each
+(5,540 cycles, 74 us). The rebuild starts one cycle after the seven-cycle hold
 ends, and an operation issued in that cycle hashes its source with the old matrices.
 That is harmless because seeds are written only while the tables are empty and the
 ports are disabled.
@@ -356,12 +360,14 @@ A source step refills and perhaps frees one source entry (above). It needs the t
 the entry for the tenant's source rate and burst, and the entry holds no tenant. The core
 finds it with a probe, an internal operation that reads the walked entry and inverts the
 source hash from its half, set and quotient. The probe is not traced. Between the probe
-and its step ARB issues only returned reads and restarts. A live entry keeps its source
-until the scanner itself frees it, so the tenant found for a live entry stays right. A
-free way can take a new source in the meantime, but only from an operation whose source
-set is the walked set. The step therefore waits until every operation issued after the
-probe has passed READ, and the probe is redone if it saw a free way and one of those
-operations has the walked set.
+and its step ARB issues only returned reads and restarts. Two things can change the
+walked entry in the meantime, and both need an operation whose source set is the walked
+set. A second pass or commit can free a live entry at its last decrement, after which an
+insert can put another tenant's source in the way, and an insert can fill a way that the
+probe saw free. The step therefore waits until every operation issued after the probe has
+passed READ, and the probe is redone if one of those operations has the walked set and
+can insert (a lookup or second pass, when the probe saw a free way) or can decrement (a
+second pass or commit, when it saw a live one).
 
 A tenant step refills the tenant bucket. Every tenant and source bucket is therefore
 stored at least once a walk, and ``elapsed`` never wraps as long as a walk takes under

@@ -230,7 +230,9 @@ module core
   logic         source_seed_changed;
 
   logic              hash_busy;
-  logic [41:0][51:0] source_columns;
+  logic [9:0][51:0]  tenant_columns;
+  logic [31:0]       peer_address;
+  logic [51:0]       peer_hash;
   logic [31:0][9:0]  inverse_a, inverse_b;
   logic [9:0][9:0]   inverse_set;
 
@@ -239,7 +241,9 @@ module core
     .start(source_seed_changed),
     .seed(source_seed[163:0]),
     .busy(hash_busy),
-    .forward_columns(source_columns),
+    .peer_address,
+    .peer_hash,
+    .tenant_columns,
     .inverse_a, .inverse_b, .inverse_set
   );
 
@@ -394,6 +398,7 @@ module core
   logic [9:0]  probe_tenant;
   logic        probe_live;
   logic        probe_disturbed;
+  logic        probe_freeing;
   logic        probe_unchecked;
 
   assign probe_unchecked = (s_map.valid && s_map.after_probe) || (s_key.valid && s_key.after_probe)
@@ -478,16 +483,16 @@ module core
     take_host = 1'b0;
     take_scan = 1'b0;
     take_desc = 1'b0;
-    // Between a probe and its source step only returned reads and restarts may issue. A live
-    // entry keeps its source until the scanner frees it, so the step stays valid. A free way
-    // could take a new source meanwhile, but only from an operation whose own set is the
-    // walked set, so the step waits until those operations have their sets (READ) and the
-    // probe is redone if one matched.
+    // Between a probe and its source step only returned reads and restarts issue, and the step
+    // waits until they have passed READ. The probe is redone when one of them has the walked set
+    // and could insert into a way the probe saw free, or free a live entry at its last decrement
+    // (second pass or commit). After such a free an insert can give the way to another tenant's
+    // source, and the step would refill it with the probed tenant's rate and burst.
     if (can_issue) begin
       if (response_loaded && read_room) take_response = 1'b1;
       else if (restart_loaded && room) take_restart = 1'b1;
       else if (probe_state == 2'd2)
-        take_scan = room && (probe_live || (!probe_disturbed && !probe_unchecked));
+        take_scan = room && !probe_unchecked && !(probe_live ? probe_freeing : probe_disturbed);
       else if (probe_state == 2'd0) begin
         if (host_allowed && (room || host_request.opcode != HOST_DELETE)) take_host = 1'b1;
         else if (scan_ready && room) take_scan = 1'b1;
@@ -647,24 +652,15 @@ module core
   end
 
   // ---------------------------------------------------------------------------
-  // MAP: read both tenant map tables, hash the tuple part of each key
+  // MAP: read both tenant map tables and the peer byte tables, hash the tuple part of each key
   logic [17:0] map_set;
   map_entry_t [3:0] map_read;
   logic [35:0] tuple_hash;
-  logic [51:0] peer_hash;
   logic        record_matches;
 
   assign map_set = map_hash({s_map.desc.sel_vni, s_map.desc.sel_id}, tenant_map_seed);
   assign tuple_hash = connection_hash({10'b0, s_map.desc.tuple}, connection_seed);
-
-  logic [31:0] peer_address;
   assign peer_address = s_map.desc.tuple.peer_addr;
-
-  always_comb begin
-    peer_hash = '0;
-    for (int k = 0; k < 32; k++)
-      if (peer_address[k]) peer_hash = peer_hash ^ source_columns[k];
-  end
 
   assign record_matches = s_map.record.valid && s_map.record.tenant == s_map.tenant
                        && {s_map.record.tcp, s_map.record.peer_addr, s_map.record.local_addr,
@@ -702,12 +698,10 @@ module core
   end
 
   logic [35:0] k_tuple_hash;
-  logic [51:0] k_peer_hash;
   logic        k_record_matches;
 
   always_ff @(posedge clk) begin
     k_tuple_hash <= tuple_hash;
-    k_peer_hash <= peer_hash;
     k_record_matches <= record_matches;
   end
 
@@ -770,7 +764,7 @@ module core
     r_hits <= key_hits;
     r_tenants <= key_tenants;
     r_tuple_hash <= k_tuple_hash;
-    r_peer_hash <= k_peer_hash;
+    r_peer_hash <= peer_hash;
     r_record_matches <= k_record_matches;
     r_fixed_bucket <= key_fixed_bucket;
     r_fixed_set <= key_fixed_set;
@@ -797,7 +791,7 @@ module core
     read_hash = r_tuple_hash ^ connection_hash({read_tenant, 97'b0}, connection_seed);
     read_source_hash = r_peer_hash;
     for (int k = 0; k < 10; k++)
-      if (read_tenant[k]) read_source_hash = read_source_hash ^ source_columns[32 + k];
+      if (read_tenant[k]) read_source_hash = read_source_hash ^ tenant_columns[k];
 
     read_bucket[0] = r_fixed_bucket ? r_bucket_index : read_hash[11:0];
     read_bucket[1] = r_fixed_bucket ? r_bucket_index : read_hash[23:12];
@@ -1400,6 +1394,8 @@ module core
     logic [11:0]      s_taken;
     logic [12:0]      s_sessions;
     logic             t_plus_full, t_minus_full, s_plus_full, s_minus_full;
+    logic [12:0]      idle_sessions;
+    logic             s_idle_memory, s_idle_written, s_idle;
     logic             insert_half, source_half;
     logic [2:0]       insert_way, source_way;
     entry_state_t     slot_state;
@@ -1780,6 +1776,16 @@ module core
     end
     n_forward.tenant_write = admit || free_slot || (op.valid && scan_tenants);
 
+    // An idle source has no sessions left and its refilled level at the burst. A source step
+    // frees it, and so does the decrement that takes its last session. Both words are judged
+    // at once, as for the sums, so the forward hit only selects.
+    idle_sessions = on_slot ? 13'd1 : 13'd0;
+    s_idle_memory = d_source_entry.sessions == idle_sessions
+                 && (!d_source_found || s_sum_memory >= {13'b0, d_config.source_burst});
+    s_idle_written = write_forward.source_entry.sessions == idle_sessions
+                  && (!write_forward.source_entry.valid || s_sum_written >= {13'b0, d_config.source_burst});
+    s_idle = (location_addressed ? write_at_mine : write_is_mine) ? s_idle_written : s_idle_memory;
+
     // source entry
     n_forward.source_half = location[3];
     n_forward.source_way = location[2:0];
@@ -1793,11 +1799,12 @@ module core
       n_forward.source_at_limit = s_at_limit;
       n_forward.source_product = '0;
       n_forward.source_product_next = {14'b0, d_config.source_rate};
-      if (entry.sessions == 13'd0 && s_level == d_config.source_burst) n_forward.source_entry = '0;
+      if (s_idle) n_forward.source_entry = '0;
     end else if (on_slot) begin
       n_forward.source_set = d_set[location[3]];
       if (entry.sessions != 13'd0) n_forward.source_entry.sessions = entry.sessions - 1'b1;
       n_forward.source_at_limit = s_minus_full;
+      if (s_idle) n_forward.source_entry = '0;
     end else begin
       if (found) begin
         n_forward.source_entry.sessions = entry.sessions + 1'b1;
@@ -2117,17 +2124,20 @@ module core
       probe_tenant <= '0;
       probe_live <= 1'b0;
       probe_disturbed <= 1'b0;
+      probe_freeing <= 1'b0;
       flush_mode <= 1'b0;
       for (int s = 0; s < 3; s++) walk_count[s] <= '0;
     end else begin
       if (take_scan && scan_probe) begin
         probe_state <= 2'd1;
         probe_disturbed <= 1'b0;
+        probe_freeing <= 1'b0;
       end else if (take_scan) probe_state <= 2'd0;
-      else if (probe_state == 2'd2 && !probe_live && probe_disturbed) probe_state <= 2'd0;
-      if (s_read.valid && s_read.after_probe && (s_read.kind == OP_LOOKUP || s_read.kind == OP_SECOND)
-          && read_set[scan_index[13]] == scan_index[12:3])
-        probe_disturbed <= 1'b1;
+      else if (probe_state == 2'd2 && (probe_live ? probe_freeing : probe_disturbed)) probe_state <= 2'd0;
+      if (s_read.valid && s_read.after_probe && read_set[scan_index[13]] == scan_index[12:3]) begin
+        if (s_read.kind == OP_LOOKUP || s_read.kind == OP_SECOND) probe_disturbed <= 1'b1;
+        if (s_read.kind == OP_SECOND || s_read.kind == OP_COMMIT) probe_freeing <= 1'b1;
+      end
       if (s_write.valid && s_write.kind == OP_PROBE) begin
         probe_state <= 2'd2;
         probe_tenant <= w_probe_tenant;

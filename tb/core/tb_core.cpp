@@ -1,8 +1,10 @@
 // Core testbench: case files, protocol model replays and rate runs on the core RTL
+#include <algorithm>
 #include <cstdarg>
 #include <cstdio>
 #include <cstring>
 #include <fstream>
+#include <set>
 #include <sstream>
 
 #include "Vcore__Dpi.h"
@@ -53,12 +55,24 @@ uint64_t LatencyFigures::percentile(double fraction) const {
 
 Bench* current = nullptr;
 
+// peers named @0, @1, ... by set_pair, all with the candidate source sets of @0
+static std::vector<uint32_t> named_peers;
+static uint32_t named_sets = 0;
+
+static uint32_t peer_address(const std::string& text) {
+  if (text.empty() || text[0] != '@') return address(text);
+  size_t index = std::stoul(text.substr(1));
+  if (index >= named_peers.size()) throw std::runtime_error("no peer " + text + " from set_pair");
+  return named_peers[index];
+}
+
 Bench::Bench(const std::string& name)
     : name_(name), context_(new VerilatedContext), memory_(SLOTS), random_(1) {
   top_.reset(new Vcore(context_.get(), "core"));
   // the core chapter frees an idle source with full tokens at its last decrement
   model_.free_source_on_decrement = true;
   current = this;
+  named_peers.clear();
   reset();
 }
 
@@ -432,7 +446,7 @@ Descriptor Bench::frame(const std::vector<std::string>& words, size_t first, int
     } else if (w == "vlan") {
       d.sel_id = number(value());
     } else if (w == "peer") {
-      d.tuple.peer_addr = address(value());
+      d.tuple.peer_addr = peer_address(value());
     } else if (w == "local") {
       d.tuple.local_addr = address(value());
     } else if (w == "pport") {
@@ -476,7 +490,15 @@ Descriptor Bench::frame(const std::vector<std::string>& words, size_t first, int
 //   wait N | idle | wait_live N | wait_flush | wait_age AGE FRAME-FIELDS
 //   expect|peek WHAT [T] [>=] N           model figure after idle (expect) or at once (peek): admitted
 //                                         denied expired sessions T, live, reason R, restarts,
-//                                         verify_failures, expiries, pending, max_pending
+//                                         verify_failures, expiries, pending, max_pending, sources,
+//                                         source_frees_decrement, source_frees_scanner
+//   set_pair T COUNT                      COUNT more peers of tenant T, named @0 upwards, whose
+//                                         sources all have the candidate sets of @0
+//   after_free N[+] FRAME-FIELDS [+ FRAME-FIELDS]...
+//                                         frames that issue back to back from N cycles after the
+//                                         next operation that frees a live entry, with N+ also
+//                                         behind operations that ARB ranks above descriptors
+//   wait_sources N                        until the model holds N source entries
 void Bench::command(std::vector<std::string>& w) {
   const std::string& op = w[0];
   auto arg = [&](size_t i) -> const std::string& {
@@ -662,6 +684,146 @@ void Bench::command(std::vector<std::string>& w) {
     int cycles = 0;
     for (; cycles < IDLE_LIMIT * 8 && model_.live() != live && !model_failed_; cycles++) step();
     if (model_.live() != live) error("wait_live: %u live entries, not %u", model_.live(), live);
+  } else if (op == "set_pair") {
+    // The source hash is linear over GF(2), so the peer bits are solved for the set pair
+    // from a random start, as the replays solve connection keys.
+    int tenant = int(number(arg(1)));
+    int count = int(number(arg(2)));
+    const Seeds& seeds = model_.seeds();
+    auto sets = [&](uint32_t peer) {
+      SourceHash hash = seeds.source(tenant, peer);
+      return uint32_t(hash.set_a) | uint32_t(hash.set_b) << 10;
+    };
+    std::mt19937 pick(uint32_t(named_peers.size()) + 1);
+    if (named_peers.empty()) {
+      named_peers.push_back(pick());
+      named_sets = sets(named_peers[0]);
+      count--;
+    }
+
+    struct Basis {
+      uint32_t vector, combination;
+      int pivot;
+    };
+    std::vector<Basis> basis;
+    uint32_t offset = sets(0);
+    for (int i = 0; i < 32; i++) {
+      uint32_t v = sets(1u << i) ^ offset, c = 1u << i;
+      for (const auto& b : basis)
+        if ((v >> b.pivot) & 1) {
+          v ^= b.vector;
+          c ^= b.combination;
+        }
+      if (!v) continue;
+      int pivot = 31 - __builtin_clz(v);
+      for (auto& b : basis)
+        if ((b.vector >> pivot) & 1) {
+          b.vector ^= v;
+          b.combination ^= c;
+        }
+      basis.push_back({v, c, pivot});
+    }
+
+    for (int tries = 0; count > 0; tries++) {
+      if (tries > 1000) throw std::runtime_error("set_pair: no peer of the set pair");
+      uint32_t peer = pick();
+      uint32_t residual = sets(peer) ^ named_sets;
+      for (const auto& b : basis)
+        if ((residual >> b.pivot) & 1) {
+          residual ^= b.vector;
+          peer ^= b.combination;
+        }
+      if (residual || sets(peer) != named_sets) continue;
+      if (std::find(named_peers.begin(), named_peers.end(), peer) != named_peers.end()) continue;
+      named_peers.push_back(peer);
+      count--;
+    }
+  } else if (op == "after_free") {
+    // each frame goes to the next round-robin port, so they issue in consecutive cycles
+    bool later = !arg(1).empty() && arg(1).back() == '+';
+    int spacing = int(number(later ? arg(1).substr(0, arg(1).size() - 1) : arg(1)));
+    if (spacing < 1) throw std::runtime_error("after_free needs a spacing of 1 or more");
+    std::vector<Descriptor> frames;
+    std::vector<std::string> fields = {op};
+    for (size_t i = 2; i <= w.size(); i++) {
+      if (i == w.size() || w[i] == "+") {
+        frames.push_back(frame(fields, 1, 0));
+        fields.resize(1);
+      } else {
+        fields.push_back(w[i]);
+      }
+    }
+
+    // the next free of a live entry
+    bool recording = recording_;
+    recording_ = true;
+    trace_.clear();
+    uint64_t freed = 0;
+    for (int cycles = 0; !freed && cycles < IDLE_LIMIT * 4 && !model_failed_; cycles++) {
+      step();
+      for (const auto& issue : trace_)
+        if (issue.live_after < issue.live_before) freed = issue.cycle;
+      trace_.clear();
+    }
+    if (!freed) {
+      recording_ = recording;
+      if (!model_failed_) error("after_free: no live entry freed");
+      return;
+    }
+    while (cycle_ < freed + spacing) step();
+    trace_.clear();
+
+    // frames in, and every issue until the last of them
+    std::vector<std::pair<int, int>> planned;
+    for (size_t i = 0; i < frames.size(); i++) {
+      int port = (next_port_ + int(i)) & 3;
+      push(port, frames[i]);
+      planned.push_back({port, (seq_[port] - 1) & 127});
+    }
+    std::map<std::pair<int, int>, uint64_t> issued;
+    std::set<uint64_t> others;
+    for (int cycles = 0; issued.size() < planned.size() && cycles < 1000 && !model_failed_; cycles++) {
+      step();
+      for (const auto& issue : trace_) {
+        std::pair<int, int> key(-1, -1);
+        if (issue.kind == ISSUE_FIRST_PASS) {
+          Descriptor d = Descriptor::unpack(issue.payload);
+          key = {d.port, d.seq};
+        }
+        if (std::find(planned.begin(), planned.end(), key) != planned.end() && !issued.count(key))
+          issued[key] = issue.cycle;
+        else
+          others.insert(issue.cycle);
+      }
+      trace_.clear();
+    }
+    recording_ = recording;
+
+    std::string offsets;
+    bool planned_cycles = true;
+    uint64_t due = freed + spacing;
+    for (const auto& key : planned) {
+      while (later && others.count(due)) due++;
+      auto found = issued.find(key);
+      if (found == issued.end()) {
+        offsets += " never";
+        planned_cycles = false;
+      } else {
+        offsets += " " + std::to_string(found->second - freed);
+        planned_cycles = planned_cycles && found->second == due;
+      }
+      due++;
+    }
+    if (!planned_cycles)
+      error("after_free: frames issued at%s cycles after the free at cycle %llu, not from %d%s on", offsets.c_str(),
+            (unsigned long long)freed, spacing, later ? " and the other operations" : "");
+  } else if (op == "wait_sources") {
+    int sources = int(number(arg(1)));
+    int cycles = 0;
+    for (; cycles < IDLE_LIMIT * 4 && model_.source_valid_count() != sources && !model_failed_; cycles += 64)
+      for (int i = 0; i < 64; i++) step();
+    if (model_.source_valid_count() != sources)
+      error("wait_sources: %d source entries, not %d", model_.source_valid_count(), sources);
   } else if (op == "wait_flush") {
     int cycles = 0;
     for (; cycles < IDLE_LIMIT && top_->flush_running; cycles++) step();
@@ -682,6 +844,9 @@ void Bench::command(std::vector<std::string>& w) {
     else if (what == "verify_failures") got = model_.counters.verify_failures;
     else if (what == "max_pending") got = uint64_t(max_pending_);
     else if (what == "pending") got = uint64_t(model_.pending_in_use());
+    else if (what == "sources") got = uint64_t(model_.source_valid_count());
+    else if (what == "source_frees_decrement") got = model_.counters.source_frees_decrement;
+    else if (what == "source_frees_scanner") got = model_.counters.source_frees_scanner;
     else throw std::runtime_error("unknown expectation " + what);
     if (at_least ? got < want : got != want)
       error("expect %s: model has %llu, case wants %s%llu", what.c_str(), (unsigned long long)got,

@@ -33,9 +33,16 @@ time-out.
 | `model_core_stale` | verifies made stale by a close or a delete, restarts without a second verdict, refreshes that mark nothing stale |
 | `model_core_expiry` | idle expiry, tenant flush, and an entry of another tenant at age 15 when the flush walk reads it |
 | `model_core_traffic` | 8,000 random frames of five tenants over a small key space at random latency |
+| `model_core_source_free` | 16 sources filling one pair of source sets, freed at the last close, host delete, flush and idle expiry and by the source walk, with new sources issued 1 to 5 cycles behind the close |
 
 A burst in a case is checked to issue in consecutive cycles, so a race that the scanner or a
 second pass pushed apart fails rather than passing at the wrong spacing.
+
+Sources that compete for one pair of source sets are made with `set_pair`, which solves the
+source hash for peer addresses named `@0` upwards. `after_free` places frames a given number
+of cycles behind the next free of a live entry and fails when they issue at another cycle.
+In the form `N+` the frames may also wait behind operations that ARB ranks above descriptors,
+which a free by the scanner needs because the next scanner step often follows at once.
 
 ## Protocol model cases
 
