@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Draw the placed cells of a routed nextpnr netlist, coloured by unit, as a small PNG.
+"""Draw the placed cells of a routed nextpnr netlist, or the cell list that
+placed_cells.py writes before routing, coloured by unit, as a small PNG.
 
 The legend is printed, not drawn, because the image tools here have no fonts."""
 import json
@@ -15,25 +16,33 @@ OTHER = ("other", "#7f7f7f")
 BEL = re.compile(r"X(\d+)/Y(\d+)/(\w+)")
 
 
-def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: placement_png.py ROUTED.json OUT.png")
-    netlist = json.load(open(sys.argv[1]))
+def placed(path):
+    if path.endswith(".tsv"):
+        for line in open(path):
+            name, kind, x, y = line.rstrip("\n").split("\t")
+            yield name, int(x), int(y), kind
+        return
+    netlist = json.load(open(path))
     modules = netlist["modules"]
     top = next(name for name, module in modules.items()
                if module.get("attributes", {}).get("top"))
-
-    cells = []
     for name, cell in modules[top]["cells"].items():
         match = BEL.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
-        if not match:
-            continue
+        if match:
+            yield name, int(match.group(1)), int(match.group(2)), match.group(3)
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: placement_png.py ROUTED.json|PLACED.tsv OUT.png")
+    cells = []
+    for name, x, y, kind in placed(sys.argv[1]):
         label, colour = OTHER
         for prefix, unit_label, unit_colour in UNITS:
             if prefix in name:
                 label, colour = unit_label, unit_colour
                 break
-        cells.append((int(match.group(1)), int(match.group(2)), label, colour, match.group(3)))
+        cells.append((x, y, label, colour, kind))
     if not cells:
         sys.exit("placement_png: no placed cells in the netlist")
 
@@ -41,24 +50,26 @@ def main():
     height = max(cell[1] for cell in cells) + 2
     scale = 5
 
-    # block RAMs and multipliers drawn larger than slices
-    shapes = []
+    # paint into a raster at 60% opacity, block RAMs and multipliers larger than slices
+    row = width * scale * 3
+    pixels = bytearray(b"\xff" * (row * height * scale))
     counts = {}
     for x, y, label, colour, kind in cells:
         size = 3 if kind.startswith(("DP16KD", "MULT", "ALU")) else 1
         counts[(label, colour)] = counts.get((label, colour), 0) + 1
-        shapes.append(f'<rect x="{x * scale}" y="{y * scale}" width="{size * scale}" '
-                      f'height="{size * scale}" fill="{colour}" fill-opacity="0.6"/>')
-    svg = (f'<svg xmlns="http://www.w3.org/2000/svg" width="{width * scale}" '
-           f'height="{height * scale}"><rect width="100%" height="100%" fill="white"/>'
-           + "".join(shapes) + "</svg>")
+        rgb = [int(colour[i:i + 2], 16) for i in (1, 3, 5)]
+        for line in range(y * scale, min((y + size) * scale, height * scale)):
+            for column in range(x * scale, min((x + size) * scale, width * scale)):
+                at = line * row + column * 3
+                for channel in range(3):
+                    pixels[at + channel] = (2 * pixels[at + channel] + 3 * rgb[channel]) // 5
     for (label, colour), count in sorted(counts.items()):
         print(f"{colour}  {label:18s} {count} placed cells")
 
-    svg_path = sys.argv[2].rsplit(".", 1)[0] + ".svg"
-    with open(svg_path, "w") as handle:
-        handle.write(svg)
-    subprocess.run(["magick", svg_path, "-resize", "640x", "-colors", "64", sys.argv[2]], check=True)
+    raster_path = sys.argv[2].rsplit(".", 1)[0] + ".ppm"
+    with open(raster_path, "wb") as handle:
+        handle.write(f"P6 {width * scale} {height * scale} 255\n".encode() + pixels)
+    subprocess.run(["magick", raster_path, "-resize", "640x", "-colors", "64", sys.argv[2]], check=True)
 
 
 if __name__ == "__main__":

@@ -9,15 +9,24 @@ seed=$3
 mkdir -p "$out"
 start=$(date +%s)
 
+# the cell list written before routing gives a placement picture even when routing stalls
+export PLACED_CELLS="$out/placed.tsv"
+
 # no allow-fail and no allow-unconstrained: a missed clock or a loose port fails the run
 nextpnr-ecp5 -q --85k --package CABGA554 --speed 7 \
   --json "$netlist" --lpf constraints/cac.lpf --seed "$seed" --placer static \
   --report "$out/report.json" --log "$out/pnr.log" --write "$out/routed.json" \
-  --textcfg "$out/cac_top.config"
+  --textcfg "$out/cac_top.config" \
+  --pre-route "$(dirname "$0")/placed_cells.py"
 status=$?
 
 echo "seed $seed exit $status run time $(( $(date +%s) - start )) s" > "$out/summary.txt"
 python3 scripts/pnr_summary.py "$out/pnr.log" >> "$out/summary.txt"
 summary_status=$?
+if [ -s "$out/placed.tsv" ]; then
+  python3 scripts/placement_png.py "$out/placed.tsv" "$out/placement.png" >> "$out/summary.txt"
+else
+  echo "no placement: the run stopped before routing" >> "$out/summary.txt"
+fi
 cat "$out/summary.txt"
 [ $status -eq 0 ] && [ $summary_status -eq 0 ]
