@@ -355,7 +355,7 @@ Host operations (opcode in HOST_COMMAND, busy in STATUS[6]):
 ======== ============ ===========================================================
 Opcode   Name         Arguments
 ======== ============ ===========================================================
-1        map write    ARG0 [9:0] set, [10] table, [11] way; ARG1 entry [31:0];
+1        map write    ARG0 [8:0] set, [10] table, [11] way; ARG1 entry [31:0];
                       ARG2 [3:0] entry [35:32]
 2        config write ARG0 [9:0] tenant; ARG1..ARG4 configuration, low bits first
 3        state write  ARG0 [9:0] tenant; ARG1..ARG2 state, low bits first

@@ -213,7 +213,7 @@ Arguments and results are packed low bits first across the words.
 ====== ============== ============================================== ===============================
 Opcode Operation      Arguments                                      Results
 ====== ============== ============================================== ===============================
-1      map write      ARG0 [9:0] set, [10] table, [11] way,          none
+1      map write      ARG0 [8:0] set, [10] table, [11] way,          none
                       ARG1 entry [31:0], ARG2 [3:0] entry [35:32]
 2      config write   ARG0 [9:0] tenant, ARG1 to ARG4 the 99-bit     none
                       configuration

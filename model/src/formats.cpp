@@ -308,7 +308,7 @@ static HostRequest request(int opcode) {
 HostRequest host_map_write(int table, int set, int way, const MapEntry& entry) {
   HostRequest r = request(HOST_MAP_WRITE);
   uint64_t bits = entry.pack();
-  r.args[0] = (set & 0x3FF) | (table & 1) << 10 | (way & 1) << 11;
+  r.args[0] = (set & 0x1FF) | (table & 1) << 10 | (way & 1) << 11;
   r.args[1] = uint32_t(bits);
   r.args[2] = uint32_t(bits >> 32) & 0xF;
   return r;
