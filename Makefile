@@ -9,10 +9,10 @@ TESTBENCHES := core parser port sdram host top fourstate flash
 STAGE := python3 scripts/stage.py
 
 .PHONY: test lint model-test tb-test $(addprefix tb-,$(TESTBENCHES)) synth pack pins \
-        mutants model runs ooc ooc-core ooc-parser ooc-port ooc-sdram ooc-host pnr pnr-seeds clean
+        mutants model runs ooc ooc-core ooc-parser ooc-port ooc-sdram ooc-host pnr pnr-seeds hold-probe clean
 
 # everything CI runs
-test: lint pins model-test tb-test pack
+test: lint pins model-test tb-test pack hold-probe
 
 lint:
 	@mkdir -p $(BUILD)
@@ -31,6 +31,10 @@ tb-test: $(addprefix tb-,$(TESTBENCHES))
 
 $(addprefix tb-,$(TESTBENCHES)): tb-%:
 	python3 scripts/check_tb.py tb-$* $(MAKE) --no-print-directory -C tb/$* test
+
+# nextpnr's hold report on a register pair with a late capture clock, and on its match
+hold-probe:
+	scripts/hold_probe.sh $(BUILD)/hold_probe
 
 # whole design: synthesis and pack
 synth: $(BUILD)/synth/cac_top.json

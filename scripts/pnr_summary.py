@@ -11,9 +11,9 @@ import sys
 
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 HOLD = re.compile(r"(\d+) Hold/min time violations")
-HOLD_CLOCK = re.compile(r"Hold(?:/min)? time violation for clock '([^']+)'")
+HOLD_CLOCK = re.compile(r"Hold(?:/min)? time violation for (?:clock '([^']+)'|path '([^']+)' -> '([^']+)')")
 CROSSING = re.compile(r"Critical path report for cross-domain path '([^']+)' -> '([^']+)'")
-TOTAL = re.compile(r"Info: ([\d.]+) ns logic, ([\d.]+) ns routing")
+TOTAL = re.compile(r"Info: (-?[\d.]+) ns logic, (-?[\d.]+) ns routing")
 UTIL = re.compile(r"^Info:\s+(TRELLIS_COMB|TRELLIS_FF|TRELLIS_IO|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_RAMW|DCCA):\s+(\d+)/\s*(\d+)")
 
 
@@ -48,7 +48,7 @@ def main():
             hold_failures = int(match.group(1))
         match = HOLD_CLOCK.search(line)
         if match:
-            hold_clocks.add(match.group(1))
+            hold_clocks.add(match.group(1) or f"{match.group(2)} -> {match.group(3)}")
         match = UTIL.search(line)
         if match:
             utilization[match.group(1)] = (int(match.group(2)), int(match.group(3)))
