@@ -12,9 +12,11 @@ start=$(date +%s)
 # the cell list written before routing gives a placement picture even when routing stalls
 export PLACED_CELLS="$out/placed.tsv"
 
-# no allow-fail and no allow-unconstrained: a missed clock or a loose port fails the run
+# no allow-fail and no allow-unconstrained: a missed clock or a loose port fails the run.
+# Placement is by wirelength alone. Timing-driven placement packed the core's failing
+# paths so tightly that the router never finished (runs/pnr_congestion.md).
 nextpnr-ecp5 -q --85k --package CABGA554 --speed 7 \
-  --json "$netlist" --lpf constraints/cac.lpf --seed "$seed" --placer static \
+  --json "$netlist" --lpf constraints/cac.lpf --seed "$seed" --placer static --no-tmdriv \
   --report "$out/report.json" --log "$out/pnr.log" --write "$out/routed.json" \
   --textcfg "$out/cac_top.config" \
   --pre-route "$(dirname "$0")/placed_cells.py"
