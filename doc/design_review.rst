@@ -85,12 +85,12 @@ run exists yet.
      - breaks 75 MHz closure
      - Form ``rate x elapsed`` in MATCH from the youngest stamp, keep add, clamp, compare
        and select in DECIDE
-     - ``runs/ooc_core.md`` (eleven out-of-context runs), ``runs/pnr_first.md`` (full
-       device, seed 1)
+     - ``runs/ooc_core.md`` (eleven out-of-context runs), ``runs/pnr_full.md`` (full
+       device, committed seed)
      - not met. The product is out of the forwarding loop, but the core is far from its
        clock: 62.50 and 59.01 MHz out of context against 100 MHz on seeds 1 and 2, and
-       43.24 MHz against 75 MHz on the first full-device run. The loop from the
-       forwarded write through DECIDE is now the limit
+       45.12 MHz against 75 MHz in the full device, placed by wirelength. The loop from
+       the forwarded write through DECIDE is now the limit out of context
    * - 8
      - State changed before the FCS was known. A 64-byte RST with a bad FCS closes its
        entry, the host never sees the RST, and the connection stays open untracked.
@@ -159,7 +159,9 @@ run exists yet.
        walk over the source entries frees the others once their buckets refill
      - ``runs/model_churn_sources.md`` (one overflow in 3,000,159 inserts with the walk
        alone, none with both), model unit tests ``source_walk_frees_idle_sources`` and
-       ``source_freed_by_decrement_option``, ``top_source_free``
+       ``source_freed_by_decrement_option``, core case ``model_core_source_free`` (free at
+       the last close, delete, flush and expiry, openers 1 to 5 cycles behind),
+       ``top_source_free``
      - passes
    * - 16
      - The opener rule required FIN clear, and a duplicate SYN with FIN could be read as a

@@ -4,6 +4,7 @@ placed_cells.py writes before routing, coloured by unit, as a small PNG.
 
 The legend is printed, not drawn, because the image tools here have no fonts."""
 import json
+import os
 import re
 import subprocess
 import sys
@@ -70,6 +71,7 @@ def main():
     with open(raster_path, "wb") as handle:
         handle.write(f"P6 {width * scale} {height * scale} 255\n".encode() + pixels)
     subprocess.run(["magick", raster_path, "-resize", "640x", "-colors", "64", sys.argv[2]], check=True)
+    os.remove(raster_path)
 
 
 if __name__ == "__main__":

@@ -66,6 +66,7 @@ Figures name the commit whose files gave them and the run record that holds them
 | Signature table at 32K live connections | no overflow in 1,000,192 churned inserts | 77bbbb0 | runs/model_churn_connections.md |
 | False signature matches at 32K live | 7.61 in 4,096 lookups, all removed by the verify | 77bbbb0 | runs/model_false_match.md |
 | Source sharing | none among 90,112 distinct sources | 77bbbb0 | runs/model_source_sharing.md |
+| Sources at 8K live, freed at the last decrement and on the walk | no set overflow in 1,000,077 inserts (model); the core frees at the decrement as the model does from 02bf7fc | 77bbbb0, 02bf7fc | runs/model_churn_sources.md, `model_core_source_free` |
 | Table protocol, Murphi message model | no error in 2,242,957 states, 117 s | c213b55 | runs/proto_models.md |
 | Core pipeline, Murphi cycle model | equals one-at-a-time execution at every spacing, 12,706,117 states | c213b55 | runs/proto_models.md |
 | Model unit tests | 53 of 53 pass | 77bbbb0 | `make -C model test` |
@@ -83,14 +84,14 @@ Figures name the commit whose files gave them and the run record that holds them
 | Host unit alone at 67 MHz | 82.32 and 86.53 MHz on seeds 1 and 2 | 02b260d | runs/ooc_host.md |
 | SDRAM controller alone, SDRAM clock at 133 MHz | 151.26 MHz | 601f699 | runs/ooc_sdram.md |
 | Pin plan | 124 package pins and CCLK, every port placed by bank and I/O standard and checked against the package data | 6a86da4 | doc/pins.rst |
-| Whole design packs for the device | 174 block RAMs, 6 multipliers, 124 I/O, `nextpnr-ecp5 --pack-only` passes | 760e03f | `make pack` |
+| Whole design packs for the device | 182 block RAMs, 6 multipliers, 124 I/O, `nextpnr-ecp5 --pack-only` passes | 67dd1a6 | `make pack` |
+| Full device placed and routed on the committed seed (1) | routed in 1,193 s; SDRAM clock 112.03 MHz against 100, control clock 59.92 against 50; all 31 clock-to-clock paths within their bounds (longest 5.46 ns against 8.00) | 67dd1a6 | runs/pnr_full.md |
+| nextpnr's hold check, probed on the device | a capture clock 1.46 ns late over general routing is reported at -0.82 ns, its matched design passes | fa8fab0 | runs/hold_probe.md |
 
-The one full-device run that finished routed the whole design in 35 minutes on seed 1
-(runs/pnr_first.md). Its netlist came from the working tree on top of commit 601f699,
-while the core, the direction and the SDRAM controller were still being written, so its
-figures stand for that state only: the SDRAM clock (116.85 MHz against 100) and the
-control clock (71.45 MHz against 50) were met, no hold violation was reported, and every
-clock-to-clock path was at most 5.13 ns against the shorter period of its two clocks.
+The full device routes only when it is placed by wirelength alone. With timing-driven
+placement the router stalled on every seed tried (runs/pnr_congestion.md), so
+`scripts/pnr_full.sh` places with `--no-tmdriv`. Older full-device records
+(runs/pnr_first.md, runs/pnr_final.md) describe earlier netlists.
 
 ### Open
 
@@ -98,9 +99,8 @@ clock-to-clock path was at most 5.13 ns against the shorter period of its two cl
 |---|---|---|---|
 | Core alone at 100 MHz (device clock 75 MHz) | 62.50 and 59.01 MHz on seeds 1 and 2, missed | edf94af | runs/ooc_core.md |
 | SDRAM controller alone, core side at 133 MHz | 131.32 MHz, missed by 1.3% | 601f699 | runs/ooc_sdram.md |
-| Sources at 8K live, core as built | 1 set overflow in 3,000,159 inserts (the decrement free that brings it to none in 1,000,077 is not built) | 77bbbb0 | runs/model_churn_sources.md |
-| Full device, first run (working tree on 601f699, seed 1) | core 43.24 MHz against 75, transmit 112.64 and receive 103.79 to 107.74 against 125, missed | 601f699 and uncommitted unit RTL | runs/pnr_first.md |
-| Full device on 20e2653, seeds 1 to 4 | routing did not finish; placement estimates core 43 to 47 MHz, transmit 72 to 107 MHz | 20e2653 | runs/pnr_final.md |
+| Full device, committed seed (1) | core 45.12 MHz against 75, transmit 104.13 and receive 107.12 to 116.59 against 125, missed | 67dd1a6 | runs/pnr_full.md |
+| Full device, seeds 2 to 4 | seed 2 stalled in the router; seeds 3 and 4 unfinished | 67dd1a6 | runs/pnr_full.md |
 
 
 ## Known issues
@@ -108,37 +108,48 @@ clock-to-clock path was at most 5.13 ns against the shorter period of its two cl
 Every item below is open, with its reason. A target that is missed stays a target.
 
 1. **Core clock.** The core reaches 62.50 and 59.01 MHz alone (seeds 1 and 2) against the
-   100 MHz out-of-context target, and 43.24 MHz in the first full-device run against
-   75 MHz. Eleven recorded restructurings (runs/ooc_core.md) moved the worst path from the
+   100 MHz out-of-context target, and 45.12 MHz in the full device against 75 MHz
+   (runs/pnr_full.md). Eleven recorded restructurings (runs/ooc_core.md) moved the worst path from the
    quotient compare into the multiplier, to DECIDE's admit decision, to ARB's chained
    distributed RAM reads and back to DECIDE. What remains is the loop from the forwarded
    write through DECIDE and the compares right behind the block RAM outputs (5.05 ns clock to output without the output register,
    which the installed Yosys does not infer for DP16KD). Closing it needs one more
    pipeline stage after the block RAMs, with a third write-behind register, or the DP16KD
    output register instantiated directly.
-2. **Source free at a decrement.** The specification frees a source entry at a decrement
-   that leaves it idle with full tokens. The core frees idle sources only on the scanner's
-   source walk, which gave 1 set overflow in 3,000,159 inserts at 8K live sources against
-   the bar of none in a million. No testbench case observes the difference at the core's
-   ports yet.
-3. **Full-device routing and the release runs.** The netlist of commit 20e2653 did not
-   finish routing on any of four seeds, nor with router2 on seed 1 (runs/pnr_final.md):
-   the grown core congests the die, and the only routed full-device figures come from
-   an earlier working tree. The transmit and receive clocks missed 125 MHz there (103.79
-   to 112.64 MHz) although each direction alone now meets 167 MHz. A release also needs
-   every clock met on the committed seed and on one of three others, a smoke test of the
-   synthesized netlist and full-length top-level Verilator runs at the stated rates, none
-   of which is met or built yet.
+2. **Probe redo after a free.** A source step's probe is redone whenever a second pass or
+   commit of the walked set follows it, not only when that operation really frees the
+   entry, so live steps can wait up to three cycles longer than needed. The hazard it
+   guards (a freed way taken by another tenant's source before the step) was found by a
+   random search around one probe and has no committed test case.
+3. **Full-device timing and the release runs.** The design routes on the committed seed
+   only with placement by wirelength (runs/pnr_congestion.md), and then its worst paths
+   are mostly routing: the core reset into ARB and across the die (20.25 of 22.17 ns),
+   the packet buffer's unregistered block RAM output on the transmit clock (5.05 ns
+   clock to output), and receive statistics counters placed far from their address
+   registers (runs/pnr_full.md). Seed 2 stalled in the router. The transmit and receive
+   clocks miss 125 MHz (104.13 to 116.59 MHz) although each direction alone meets 167 MHz.
+   A release also needs every clock met on the committed seed and on one of three others,
+   a smoke test of the synthesized netlist and full-length top-level Verilator runs at
+   the stated rates, none of which is met or built yet.
 4. **I/O timing.** The RGMII and SDRAM budgets are calculated in the budgets chapter with
    the PHY and SDRAM figures marked as assumed. Pad timing is not checked against the
    routed design, and the flash and MDIO pins have no timing constraint.
-5. **Hold analysis.** nextpnr prints a hold count only when it is not zero, and no probe
-   design has yet shown its ECP5 hold analysis reporting a violation, so "no hold
-   violation" rests on the tool's silence.
-6. **Size.** The core uses about 28,700 LUT4 and carry halves against the 16,000 LUTs
-   estimated for its units (the keyed hashes alone take about 5,000), and the host unit
-   3,714 against 2,500. The netlist of commit 20e2653 uses 52% of the LUTs and 84% of the
-   block RAMs (runs/pnr_final.md).
+5. **Hold analysis.** nextpnr-ecp5 does report hold violations: in the probe of
+   runs/hold_probe.md (`make hold-probe`, part of `make test`), a register pair whose
+   capture clock arrives 1.46 ns late over general routing is reported at -0.82 ns and
+   fails pnr_summary.py, while its matched design passes. nextpnr gives a clock on the
+   global network no delay, however, and every clock of the product is on a global.
+   Inside a clock its hold check is then clock-to-output (at least 0.32 ns) plus routing
+   minus hold (at most 0.357 ns), which cannot fail, and paths between the product's
+   clocks get no hold check at all. A full-device run without a hold line therefore shows
+   no hold margin. Real global-network skew and I/O-cell hold against the PHY and SDRAM
+   pins remain unchecked.
+6. **Size.** The core used 28,829 LUT4 and carry halves out of context before its peer
+   hash moved into block RAM, which saved 792 LUT4 in synthesis, against the 16,000 LUTs
+   estimated for its units. By cell names in the placement, the connection hash network
+   and the source hash engine take about 2,300 and 2,200. The host unit uses 3,714
+   against 2,500. The netlist of commit 67dd1a6 uses 53% of the LUTs and 88% of the
+   block RAMs (runs/pnr_full.md).
 7. **Linear hashes.** Every keyed hash is linear over GF(2), so structured keys fall on a
    subspace: with one map seed, VLAN IDs 100 to 1,123 reached only 128 sets of one map
    table. Host software must check that its placement succeeds and choose another seed
@@ -152,6 +163,4 @@ Every item below is open, with its reason. A target that is missed stays a targe
    flash testbench.
 10. **Service quota.** The third admission level is not started. The key record keeps its
     12 spare bits for the service index.
-11. **Map-write set field.** The core takes the set of a map write from ARG0[8:0] and
-    ignores bit 9, while the register map lists ARG0[9:0].
 

@@ -1,0 +1,82 @@
+# Full device on commit 67dd1a6
+
+`make pnr-seeds` was run on a clean clone of commit 67dd1a6: synthesis once, then seeds 1
+to 4 side by side, each placed by wirelength with the static placer and routed with
+router1 on the LFE5U-85F, speed grade 7, CABGA554, with the pin plan of constraints/cac.lpf
+and no allow-fail option. Seed 1, the committed seed, routed in 1,193 s from the start of
+nextpnr (794 s of routing). Every cross-clock path is within its bound and no hold
+violation was reported, but four of the five clock groups miss their targets, so
+`make pnr` fails as it should.
+
+    make pnr-seeds BUILD=build        # pnr-1 is `make pnr`
+
+| Clock | Target (MHz) | Seed 1 (MHz) | Result |
+|---|---|---|---|
+| clk_core | 75 | 45.12 | missed |
+| clk_tx | 125 | 104.13 | missed |
+| rx_clk 0 to 3 | 125 | 109.75, 116.59, 111.11, 107.12 | missed |
+| clk_sdram | 100 | 112.03 | met |
+| clk_ctrl | 50 | 59.92 | met |
+
+Hold: no line in the log. As runs/hold_probe.md shows, nextpnr cannot report a hold
+violation inside a clock on the global network, and all nine clock nets are on globals,
+so this says nothing about hold margin.
+
+Crossings: 31 clock-to-clock paths, the longest 5.46 ns (clk_core to the receive clock
+of port 2) against the 8.00 ns bound of the shorter period.
+
+| Resource | Used | Available |
+|---|---|---|
+| TRELLIS_COMB (LUT4 and carry halves) | 44,519 | 83,640 |
+| TRELLIS_FF | 28,716 | 83,640 |
+| TRELLIS_RAMW (distributed RAM) | 766 | 10,455 |
+| DP16KD block RAMs | 182 | 208 |
+| MULT18X18D | 6 | 156 |
+| I/O | 124 | 365 |
+| EHXPLLL | 2 | 4 |
+| DCCA | 10 | 56 |
+
+![placement](pnr_full_placement.png)
+
+The placement (pnr_full_placement.png, drawn by scripts/placement_png.py from the cell
+list written before routing): the core (red) fills the lower two thirds, the four
+directions (blues and greens) the top between their banks, the host (orange) the middle
+and a patch near the SDRAM controller (purple) at the lower right. Colours: direction 0
+#1f77b4, direction 1 #aec7e8, direction 2 #2ca02c, direction 3 #98df8a, core #d62728,
+SDRAM controller #9467bd, host #ff7f0e, other #7f7f7f.
+
+## Causes
+
+Placement by wirelength alone is what lets the design route (runs/pnr_congestion.md),
+and it leaves every critical path to chance. Each worst path is mostly routing:
+
+| Clock | Worst path | Logic | Routing |
+|---|---|---|---|
+| clk_core | core reset into a descriptor FIFO's read enable (top of the die), ARB's choice, the host request FIFO and the response fields (bottom) | 1.92 ns | 20.25 ns |
+| clk_tx | packet buffer block RAM output (5.05 ns clock to output, no output register) into the transmit capture register | 5.05 ns | 4.56 ns |
+| rx_clk 3 | receive statistics counter in distributed RAM, read and incremented back, its address register 52 columns away | 2.05 ns | 7.29 ns |
+| clk_sdram | met, 1.92 ns logic and 7.01 ns routing | | |
+
+    Info:    routing  3.91  4.37 Net rst_core (70,45) -> (111,14)
+    Info:    routing  4.46  10.68 Net admission_core.take_desc_LUT4_Z_B[1] (90,15) -> (68,63)
+    Info: 1.92 ns logic, 20.25 ns routing
+
+The core path has nine LUT levels. With its cells together it would fit the period,
+but the core also misses 100 MHz alone (runs/ooc_core.md), which is why timing-driven
+placement clustered it until the router could not finish. The fixes belong in the
+design: take the reset out of the FIFO read and write enables (the flags are already
+held by their asynchronous resets), register the packet buffer's block RAM output, keep
+each statistics counter next to its address register, and give the core the stage after
+its block RAMs. Then timing-driven placement can be tried again.
+
+## Other seeds
+
+Seed 2 stalled in the router (40,005 arcs left after 416 s, with batches of 274 s). Seeds
+3 and 4 were still in placement when the record was written, with the machine fully
+loaded by the other runs. Their outcome is added below when known.
+
+## Not checked
+
+The I/O timing of the RGMII and SDRAM pins against the routed design (nextpnr treats the
+pins as unclocked, and gives the global clocks no insertion delay). The design was not
+packed into a bitstream from this run and nothing was loaded into a device.
