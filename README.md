@@ -100,7 +100,7 @@ placement the router stalled on every seed tried (runs/pnr_congestion.md), so
 | Core alone at 100 MHz (device clock 75 MHz) | 62.50 and 59.01 MHz on seeds 1 and 2, missed | edf94af | runs/ooc_core.md |
 | SDRAM controller alone, core side at 133 MHz | 131.32 MHz, missed by 1.3% | 601f699 | runs/ooc_sdram.md |
 | Full device, committed seed (1) | core 45.12 MHz against 75, transmit 104.13 and receive 107.12 to 116.59 against 125, missed | 67dd1a6 | runs/pnr_full.md |
-| Full device, seeds 2 to 4 | seed 2 stalled in the router; seeds 3 and 4 unfinished | 67dd1a6 | runs/pnr_full.md |
+| Full device, seeds 2 to 4 | seed 2 stalled in the router; on seeds 3 and 4 the static placer did not legalize the block RAMs (17.6% overlap after 8,500 iterations) | 67dd1a6 | runs/pnr_full.md |
 
 
 ## Known issues
@@ -126,7 +126,8 @@ Every item below is open, with its reason. A target that is missed stays a targe
    are mostly routing: the core reset into ARB and across the die (20.25 of 22.17 ns),
    the packet buffer's unregistered block RAM output on the transmit clock (5.05 ns
    clock to output), and receive statistics counters placed far from their address
-   registers (runs/pnr_full.md). Seed 2 stalled in the router. The transmit and receive
+   registers (runs/pnr_full.md). Seed 2 stalled in the router, and on seeds 3 and 4 the
+   static placer could not legalize 182 block RAMs in 208 sites. The transmit and receive
    clocks miss 125 MHz (104.13 to 116.59 MHz) although each direction alone meets 167 MHz.
    A release also needs every clock met on the committed seed and on one of three others,
    a smoke test of the synthesized netlist and full-length top-level Verilator runs at

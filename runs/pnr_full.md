@@ -71,9 +71,14 @@ its block RAMs. Then timing-driven placement can be tried again.
 
 ## Other seeds
 
-Seed 2 stalled in the router (40,005 arcs left after 416 s, with batches of 274 s). Seeds
-3 and 4 were still in placement when the record was written, with the machine fully
-loaded by the other runs. Their outcome is added below when known.
+None of the other seeds gave a result. Seed 2 placed and then stalled in the router: 40,433
+arcs were left after 1,334 s of routing, the last batch of 1,000 arcs having taken 918 s.
+On seeds 3 and 4 the static placer never legalized the block RAMs. After more than 8,500
+iterations the block RAM overlap stood at 17.6% on both, while seed 1 reached zero
+overlap within 576 iterations. With 182 of the 208 DP16KD sites used, the placer has
+little room to move them. All three runs were stopped after about 45 minutes.
+
+    Info: overlap: COMB=1.2%, FF=0.1%, RAM=17.6%, MUL=0.0%
 
 ## Not checked
 
