@@ -4,8 +4,9 @@
 usage: check_tb.py NAME MAKE_COMMAND...
 
 A case listed in tests/known_misses.txt for NAME must fail, and every other case must
-pass. The run fails on an unlisted failure, on a listed miss that now passes, and on a
-non-zero exit that names no failing case (a build error, a crash or a time-out).
+pass. The run fails on an unlisted failure, on a listed miss that now passes, on a
+non-zero exit that names no failing case (a build error, a crash or a time-out), and on
+a clean exit that names no passing case.
 """
 import os
 import re
@@ -63,6 +64,8 @@ def main():
         problems.append(f"listed miss {case} {state}; update tests/known_misses.txt")
     if status == 0 and failed:
         problems.append("cases failed but the bench exited 0")
+    if status == 0 and not passed:
+        problems.append("the bench exited 0 but reported no passing case")
 
     for case in sorted(failed & set(misses)):
         print(f"{name}: known miss {case}: {misses[case]}")

@@ -605,6 +605,7 @@ int run_case(const std::string& path) {
     frames = read_case(path);
   } catch (const std::exception& error) {
     fail(name, error.what());
+    std::printf("FAIL %s: unreadable\n", name.c_str());
     return 1;
   }
 
@@ -660,7 +661,8 @@ int run_case(const std::string& path) {
   }
 
   size_t count = failures.size() - before;
-  std::printf("  %zu frames, %s\n", frames.size(), count ? "FAILED" : "passed");
+  if (count) std::printf("FAIL %s: %zu frames, %zu failures\n", name.c_str(), frames.size(), count);
+  else std::printf("PASS %s: %zu frames\n", name.c_str(), frames.size());
   return count ? 1 : 0;
 }
 
