@@ -45,8 +45,11 @@ module async_fifo #(
   endfunction
 
   // write side
+  // The reset reaches the flags only through their asynchronous resets (settle and held_none
+  // below), which hold full and empty for the whole reset. Leaving it out of the enables
+  // keeps the reset net off the data paths of both clocks.
   logic write_accept;
-  assign write_accept = write_en && !full && !write_rst;
+  assign write_accept = write_en && !full;
 
   always_ff @(posedge write_clk) begin
     if (write_accept) storage[write_binary[DEPTH_BITS-1:0]] <= write_data;
@@ -111,12 +114,12 @@ module async_fifo #(
     end
   end
 
-  assign full = write_rst || !settled || used_full;
+  assign full = !settled || used_full;
   assign write_space = full ? '0 : SPACE_BITS'(DEPTH) - SPACE_BITS'(used_at_write);
 
   // read side
   logic read_accept;
-  assign read_accept = read_en && !empty && !read_rst;
+  assign read_accept = read_en && !empty;
 
   always_ff @(posedge read_clk or posedge read_rst) begin
     if (read_rst) begin
@@ -151,8 +154,8 @@ module async_fifo #(
     end
   end
 
-  assign read_count = read_rst ? '0 : held;
-  assign empty = read_rst || held_none;
+  assign read_count = held;
+  assign empty = held_none;
   assign read_data = storage[read_binary[DEPTH_BITS-1:0]];
 
 endmodule

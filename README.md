@@ -80,9 +80,8 @@ Figures name the commit whose files gave them and the run record that holds them
 | Planted faults | 4 of 4 live faults caught, one row equivalent | 2b8be4e | runs/mutants.md |
 | SDRAM bus efficiency on random reads and writes | 89.7% against the 70% bar | c213b55 | runs/sdram_efficiency.md |
 | Parser alone at 167 MHz | 180.15, 200.48, 208.29 MHz on seeds 1 to 3 | ae94ee2 | runs/ooc_parser.md |
-| Direction alone at 167 MHz | receive 171.20, transmit 171.29, core side 197.08 MHz on seed 1, also met on seed 3 | a309cee | runs/ooc_port.md |
 | Host unit alone at 67 MHz | 82.32 and 86.53 MHz on seeds 1 and 2 | 02b260d | runs/ooc_host.md |
-| SDRAM controller alone, SDRAM clock at 133 MHz | 151.26 MHz | 601f699 | runs/ooc_sdram.md |
+| SDRAM controller alone at 133 MHz | SDRAM clock 138.39 MHz, core side 167.93 MHz on seed 1 | 3d87cbf | runs/ooc_sdram.md |
 | Pin plan | 124 package pins and CCLK, every port placed by bank and I/O standard and checked against the package data | 6a86da4 | doc/pins.rst |
 | Whole design packs for the device | 182 block RAMs, 6 multipliers, 124 I/O, `nextpnr-ecp5 --pack-only` passes | 67dd1a6 | `make pack` |
 | Full device placed and routed on the committed seed (1) | routed in 1,193 s; SDRAM clock 112.03 MHz against 100, control clock 59.92 against 50; all 31 clock-to-clock paths within their bounds (longest 5.46 ns against 8.00) | 67dd1a6 | runs/pnr_full.md |
@@ -98,7 +97,7 @@ placement the router stalled on every seed tried (runs/pnr_congestion.md), so
 | Figure | Result | Commit | Record |
 |---|---|---|---|
 | Core alone at 100 MHz (device clock 75 MHz) | 62.50 and 59.01 MHz on seeds 1 and 2, missed | edf94af | runs/ooc_core.md |
-| SDRAM controller alone, core side at 133 MHz | 131.32 MHz, missed by 1.3% | 601f699 | runs/ooc_sdram.md |
+| Direction alone at 167 MHz | receive 148.10, transmit 166.89, core side 153.33 MHz on seed 1, missed (met at a309cee: 171.20, 171.29, 197.08) | 3d87cbf | runs/ooc_port.md |
 | Full device, committed seed (1) | core 45.12 MHz against 75, transmit 104.13 and receive 107.12 to 116.59 against 125, missed | 67dd1a6 | runs/pnr_full.md |
 | Full device, seeds 2 to 4 | seed 2 stalled in the router; on seeds 3 and 4 the static placer did not legalize the block RAMs (17.6% overlap after 8,500 iterations) | 67dd1a6 | runs/pnr_full.md |
 

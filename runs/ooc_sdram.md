@@ -93,6 +93,17 @@ The core clock runs at 75 MHz, so the margin in the device is ample, but the
 out-of-context target is missed. It can be closed in `async_fifo` by registering the
 decoded read pointer, which makes the full flag one cycle more cautious.
 
+## Core clock met after the FIFO change
+
+Commit 2b8be4e forms both fill levels of `async_fifo` a cycle ahead from the next
+pointers, so the full flag is a register. `make ooc-sdram` on a checkout of commit
+3d87cbf (seed 1) then meets every clock:
+
+| Tree | SDRAM clock | Core clock | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|
+| 3d87cbf | 138.39 MHz | 167.93 MHz | 2,446 | 1,625 |
+| 3d87cbf with the reset taken out of the FIFO enables | 136.86 MHz | 165.84 MHz | 2,450 | 1,625 |
+
 ## Not checked
 
 The crossings are not constrained in these runs, and nextpnr only reports their delays
