@@ -127,7 +127,8 @@ Every item below is open, with its reason. A target that is missed stays a targe
    clock to output), and receive statistics counters placed far from their address
    registers (runs/pnr_full.md). Seed 2 stalled in the router, and on seeds 3 and 4 the
    static placer could not legalize 182 block RAMs in 208 sites. The transmit and receive
-   clocks miss 125 MHz (104.13 to 116.59 MHz) although each direction alone meets 167 MHz.
+   clocks miss 125 MHz (104.13 to 116.59 MHz), and the direction alone now misses its
+   167 MHz target too (148.10 to 166.89 MHz on seed 1, runs/ooc_port.md).
    A release also needs every clock met on the committed seed and on one of three others,
    a smoke test of the synthesized netlist and full-length top-level Verilator runs at
    the stated rates, none of which is met or built yet.
