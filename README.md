@@ -99,6 +99,7 @@ placement the router stalled on every seed tried (runs/pnr_congestion.md), so
 | Core alone at 100 MHz (device clock 75 MHz) | 62.50 and 59.01 MHz on seeds 1 and 2, missed | edf94af | runs/ooc_core.md |
 | Direction alone at 167 MHz | receive 148.10, transmit 166.89, core side 153.33 MHz on seed 1, missed (met at a309cee: 171.20, 171.29, 197.08) | 3d87cbf | runs/ooc_port.md |
 | Full device, committed seed (1) | core 45.12 MHz against 75, transmit 104.13 and receive 107.12 to 116.59 against 125, missed | 67dd1a6 | runs/pnr_full.md |
+| Full device, timing-driven placement on seed 2, run by hand outside the committed flow | routed in 3,487 s; core 56.32 MHz, transmit 116.50, receive 118.79 to 124.75, missed; SDRAM 122.91 and control 77.39 met | 67dd1a6 (same netlist) | runs/pnr_congestion.md |
 | Full device, seeds 2 to 4 | seed 2 stalled in the router; on seeds 3 and 4 the static placer did not legalize the block RAMs (17.6% overlap after 8,500 iterations) | 67dd1a6 | runs/pnr_full.md |
 
 

@@ -15,6 +15,7 @@ design where it was hot, and ran again.
 | seed 2 | 02bf7fc | static, timing-driven | router1 | 49,851 arcs left after 1,790 s, stopped |
 | seed 3 | 02bf7fc | static, timing-driven | router1 | 189,162 arcs left after 1,319 s, stopped |
 | F | 02bf7fc | static, wirelength only (`--no-tmdriv`) | router1 | routed, 753 s of routing, 1,139 s in all |
+| G | 02bf7fc | static, timing-driven, seed 2 | router1 | routed, 2,785 s of routing, 3,487 s in all |
 
 ## The peer hash
 
@@ -47,13 +48,21 @@ routing: the core reset into a descriptor FIFO's read enable at the top of the d
 ARB's choice, the host request FIFO and the response fields near the bottom. Nine LUT
 levels account for 1.92 ns.
 
-| Clock | Target (MHz) | First routed run (pnr_first.md) | F |
-|---|---|---|---|
-| clk_core | 75 | 43.24 | 45.12 |
-| clk_tx | 125 | 112.64 | 104.13 |
-| rx_clk 0 to 3 | 125 | 103.79 to 107.74 | 107.12 to 116.59 |
-| clk_sdram | 100 | 116.85 | 112.03 |
-| clk_ctrl | 50 | 71.45 | 59.92 |
+Run G repeated the timing-driven seed 2 and was left running. It finished after 58
+minutes, and its figures show what the wirelength placement gives away:
+
+| Clock | Target (MHz) | First routed run (pnr_first.md) | F, wirelength, seed 1 | G, timing-driven, seed 2 |
+|---|---|---|---|---|
+| clk_core | 75 | 43.24 | 45.12 | 56.32 |
+| clk_tx | 125 | 112.64 | 104.13 | 116.50 |
+| rx_clk 0 to 3 | 125 | 103.79 to 107.74 | 107.12 to 116.59 | 118.79 to 124.75 |
+| clk_sdram | 100 | 116.85 | 112.03 | 122.91 |
+| clk_ctrl | 50 | 71.45 | 59.92 | 77.39 |
+
+G reported no hold violation and its longest crossing was 5.21 ns against 8.00 ns. Its
+routing time is not predictable, since seeds 1 and 3 of the same netlist were still far
+from done after more than 20 minutes, so the committed flow keeps the wirelength
+placement, which finished in 19 minutes.
 
 `scripts/pnr_full.sh` places with `--no-tmdriv` from commit 67dd1a6. The committed
 seeds are in pnr_full.md.
@@ -61,5 +70,7 @@ seeds are in pnr_full.md.
 ## Not checked
 
 Which nets make the density peak in the directions' region was not broken down, and no
-floorplan was tried. Runs A and seed 2 might have finished given more time. They were
-stopped to free the machine for the committed seeds.
+floorplan was tried. Runs A and seed 2 (timing-driven, 02bf7fc) might have finished given more time. They
+were stopped to free the machine for the committed seeds. Run G was started by hand
+with the options of the table, outside `scripts/pnr_full.sh`, and left no placement
+picture.
