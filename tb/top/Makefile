@@ -6,6 +6,8 @@ BUILD ?= $(ROOT)/build/tb_top
 CASES ?= $(sort $(filter-out $(ROOT)/tests/cases/top_long_%,$(wildcard $(ROOT)/tests/cases/top_*.txt)))
 LONG_CASES := $(sort $(wildcard $(ROOT)/tests/cases/top_long_*.txt))
 JOBS ?= 2
+# seconds a case may run; test-long gives its cases longer
+CASE_TIMEOUT ?= 900
 
 SDRAM_FILES ?= $(ROOT)/tb/sdram/sdram_model.sv
 
@@ -13,7 +15,9 @@ RTL := $(addprefix $(ROOT)/,$(shell grep -v '^\s*#' $(ROOT)/rtl/files.f))
 PRIMITIVES := $(sort $(wildcard $(ROOT)/tb/primitives/*.v))
 TB := tb_top.sv flash_model.sv
 HARNESS := harness.cpp packet.cpp
-MODEL_LIB := $(ROOT)/build/model/libcacmodel.a
+# the model library is built inside BUILD, so that a build folder never links a stale one
+MODEL_BUILD := $(BUILD)/model
+MODEL_LIB := $(MODEL_BUILD)/libcacmodel.a
 # COVERAGE=1 builds apart with line coverage and writes one coverage file per case
 COVERAGE ?= 0
 COVERAGE_FLAGS := $(if $(filter 1,$(COVERAGE)),--coverage-line,)
@@ -32,7 +36,7 @@ VERILATOR_FLAGS := --cc --exe --build --timing -j $(JOBS) --top-module tb_top \
 all: test
 
 model:
-	$(MAKE) -C $(ROOT)/model lib
+	$(MAKE) -C $(ROOT)/model lib BUILD=$(MODEL_BUILD)
 
 $(BINARY): $(RTL) $(PRIMITIVES) $(SDRAM_FILES) $(TB) $(HARNESS) harness.hpp packet.hpp | model
 	@test -f "$(SDRAM_FILES)" || { echo "tb/top: no SDRAM model at $(SDRAM_FILES)" >&2; exit 1; }
@@ -47,7 +51,7 @@ test: $(BINARY)
 	@test -n "$(CASES)" || { echo "tb/top: no test cases" >&2; exit 1; }
 	@printf '%s\n' $(CASES) | xargs -P $(JOBS) -I{} sh -c \
 	  'name=$$(basename {} .txt); \
-	   if TB_COVERAGE_FILE=$(BUILD)/$$name.coverage.dat timeout 900 $(BINARY) {} > $(BUILD)/$$name.log 2>&1; \
+	   if TB_COVERAGE_FILE=$(BUILD)/$$name.coverage.dat timeout $(CASE_TIMEOUT) $(BINARY) {} > $(BUILD)/$$name.log 2>&1; \
 	   then echo "PASS $$name"; \
 	   else echo "FAIL $$name"; fi' > $(BUILD)/results; \
 	sort -k2 $(BUILD)/results; \
@@ -59,7 +63,7 @@ test: $(BINARY)
 	test $$fail -eq 0 -a $$pass -gt 0
 
 test-long:
-	$(MAKE) test CASES="$(LONG_CASES)" JOBS=$(JOBS)
+	$(MAKE) test CASES="$(LONG_CASES)" JOBS=$(JOBS) CASE_TIMEOUT=3600
 
 clean:
 	rm -rf $(BUILD)

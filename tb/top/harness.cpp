@@ -2,6 +2,7 @@
 #include "harness.hpp"
 
 #include <algorithm>
+#include <chrono>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -102,11 +103,24 @@ struct TestCase {
   bool expect_flush_frees = false;
   bool expect_no_reboot = false;
   bool expect_flash_erase = false;
+  bool expect_no_denials = false;
+  uint32_t expect_live = 0;        // live connections reached at some time, at least
+  uint32_t expect_sources = 0;     // source entries holding sessions at the end, at least
   bool latency_limit = true;
   std::vector<std::string> expect_denials;  // reasons that must occur
 };
 
 TestCase test;
+
+// wall clock of the run and its traffic, for the rate summary
+using WallClock = std::chrono::steady_clock;
+WallClock::time_point wall_start = WallClock::now(), wall_traffic_start, wall_traffic_end;
+double traffic_end_ns = 0;
+int64_t live_entries_read = -1;
+
+double seconds_between(WallClock::time_point from, WallClock::time_point to) {
+  return std::chrono::duration<double>(to - from).count();
+}
 
 uint32_t number(const std::string& text) { return uint32_t(std::stoul(text, nullptr, 0)); }
 
@@ -156,6 +170,9 @@ void load_case(const std::string& path) {
         else if (w[i] == "flush_frees") test.expect_flush_frees = true;
         else if (w[i] == "no_reboot") test.expect_no_reboot = true;
         else if (w[i] == "flash_erase") test.expect_flash_erase = true;
+        else if (w[i] == "no_denials") test.expect_no_denials = true;
+        else if (w[i].rfind("live=", 0) == 0) test.expect_live = number(w[i].substr(5));
+        else if (w[i].rfind("sources=", 0) == 0) test.expect_sources = number(w[i].substr(8));
         else test.expect_denials.push_back(w[i]);
       }
     }
@@ -445,6 +462,7 @@ uint64_t denials_before_reset = 0;
 uint64_t issues = 0;
 bool model_failed = false;
 int max_pending = 0;
+uint32_t peak_live = 0;
 double last_opener_ns[cac::TENANTS];
 uint64_t spacing_seen[8] = {};
 
@@ -815,6 +833,7 @@ extern "C" void cac_issue(int kind, int pending, int tick, const svBitVecVal* pa
     return;
   }
   max_pending = std::max(max_pending, model->pending_in_use());
+  peak_live = std::max(peak_live, model->live());
   if (out.restart && pending_descriptor.close) directions[pending_descriptor.port & 3].close_restarts.push_back(pending_descriptor);
   if (kind == cac::ISSUE_FIRST_PASS) {
     cac::Descriptor d = cac::Descriptor::unpack(wide);
@@ -1040,6 +1059,9 @@ FrameSpec make_spec(int port, const Traffic& t) {
     s.tcp_flags = 0x04;
   } else if (kind == "udp") {
     flow = pick(0, 1) ? old_flow(false) : new_flow(false, false);
+  } else if (kind == "newsyn") {
+    flow = new_flow(true, false);
+    s.tcp_flags = 0x02;
   } else if (kind == "newudp") {
     flow = new_flow(false, false);
   } else if (kind == "vxlan") {
@@ -1419,6 +1441,7 @@ void bring_up() {
     if (!bring_up_done) {
       bring_up_done = true;
       run_start_ns = now_ns();
+      wall_traffic_start = WallClock::now();
       traffic_enabled = true;
       for (int p = 0; p < 4; p++)
         phys[p].next_pause_ns = now_ns() + (test.traffic[p].empty() ? 0.0 : test.traffic[p][0].pause_every_us * 1000.0);
@@ -1437,6 +1460,8 @@ void bring_up() {
 void final_checks() {
   host_call([]() {
     traffic_enabled = false;
+    wall_traffic_end = WallClock::now();
+    traffic_end_ns = now_ns();
     note("traffic stopped, draining");
   });
   host_wait(test.drain_us);
@@ -1480,6 +1505,7 @@ void final_checks() {
 
   host_read(REG_LIVE, 1, [](const std::vector<uint32_t>& w) {
     checks_run.push_back("live count");
+    if (!w.empty()) live_entries_read = w[0];
     if (model && !w.empty() && w[0] != model->live())
       fail("LIVE_ENTRIES reads %u, model holds %u", w[0], model->live());
   });
@@ -1794,7 +1820,8 @@ int main(int argc, char** argv) {
   spi.paused = true;
   bring_up();
 
-  double limit_ns = (test.duration_us + test.drain_us + 3000.0) * 1000.0;
+  // bring-up and the end checks take about 200 us of SPI traffic for each tenant
+  double limit_ns = (test.duration_us + test.drain_us + 3000.0 + 250.0 * test.tenants) * 1000.0;
   while (!context->gotFinish()) {
     top->eval();
     if (!top->eventsPending()) break;
@@ -1873,6 +1900,17 @@ int main(int argc, char** argv) {
     if (test.expect_scanner_frees && model->counters.source_frees_scanner == 0)
       fail("the scanner freed no source entry");
     if (test.expect_flush_frees && model->counters.flush_frees == 0) fail("the flush freed no entry");
+    uint64_t denied = 0;
+    for (int r = 1; r < 9; r++) denied += model->counters.denials[r];
+    if (test.expect_no_denials && denied != 0) fail("%llu openers were denied, expected none", (unsigned long long)denied);
+    if (peak_live < test.expect_live)
+      fail("the live connections reached %u, expected at least %u", peak_live, test.expect_live);
+    if (test.expect_sources > 0) {
+      uint32_t holding = 0;
+      for (int i = 0; i < cac::SOURCE_ENTRIES; i++) holding += model->source_entry(i).valid && model->source_entry(i).sessions > 0;
+      if (holding < test.expect_sources)
+        fail("%u source entries hold sessions at the end, expected at least %u", holding, test.expect_sources);
+    }
     if (test.expect_no_restarts && model->counters.restarts != 0)
       fail("%llu passes restarted, expected none", (unsigned long long)model->counters.restarts);
     std::printf("model: %llu first passes, %llu second passes, %llu restarts, %llu admissions, %llu closes, "
@@ -1908,6 +1946,40 @@ int main(int argc, char** argv) {
   for (int d = 0; d < 4; d++)
     std::printf("  direction %d: %llu frames out, %llu seen\n", d, (unsigned long long)directions[d].forwarded,
                 (unsigned long long)directions[d].outputs_seen);
+
+  // rate summary: time, frames per direction, worst latency, openers and table occupancy
+  WallClock::time_point wall_end = WallClock::now();
+  double traffic_us = traffic_end_ns > 0 && run_start_ns >= 0 ? (traffic_end_ns - run_start_ns) / 1000.0 : 0.0;
+  std::printf("rate: %.0f us of traffic, %.0f us simulated in all, %.0f s wall clock (%.0f s of it with traffic)\n",
+              traffic_us, now_ns() / 1000.0, seconds_between(wall_start, wall_end),
+              traffic_end_ns > 0 ? seconds_between(wall_traffic_start, wall_traffic_end) : 0.0);
+  for (int d = 0; d < 4; d++) {
+    uint64_t in = 0, taken = 0, refused = 0, denied_frames = 0;
+    for (auto& f : directions[d].sent) {
+      if (f.sfd_ns <= 0) continue;
+      in++;
+      if (f.described || f.taken == 1) taken++;
+      else if (f.taken == 0 || f.dropped_at_sfd) refused++;
+      if (f.described && f.verdict == 0) denied_frames++;
+    }
+    std::printf("rate: port %d to %d: %llu frames in, %llu taken, %llu refused at the SFD, %llu dropped by verdict, "
+                "%llu out, worst added latency %.0f ns of 4000\n", d, d ^ 1, (unsigned long long)in,
+                (unsigned long long)taken, (unsigned long long)refused, (unsigned long long)denied_frames,
+                (unsigned long long)directions[d].outputs_seen, directions[d].max_latency_ns);
+  }
+  if (model && !model_failed) {
+    uint64_t denied = 0;
+    for (int r = 1; r < 9; r++) denied += model->counters.denials[r];
+    uint32_t valid = 0, holding = 0;
+    for (int i = 0; i < cac::SOURCE_ENTRIES; i++) {
+      valid += model->source_entry(i).valid;
+      holding += model->source_entry(i).valid && model->source_entry(i).sessions > 0;
+    }
+    std::printf("rate: openers %llu admitted, %llu denied; live connections %u at most, %u at the end "
+                "(LIVE_ENTRIES %lld); %u source entries valid, %u holding sessions\n",
+                (unsigned long long)model->counters.admissions, (unsigned long long)denied, peak_live, model->live(),
+                (long long)live_entries_read, valid, holding);
+  }
   std::set<std::string> distinct(checks_run.begin(), checks_run.end());
   std::printf("end checks run:");
   for (auto& check : distinct) std::printf(" [%s]", check.c_str());

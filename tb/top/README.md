@@ -9,7 +9,8 @@ ARB issues also runs through the bit-exact model in `model/`.
 `make -C tb/top test` builds the simulator under `build/tb_top/`, runs every
 `tests/cases/top_*.txt` except the `top_long_*` ones two at a time (`make test-long` runs
 those), prints one line per case and a closing
-`top: N passed, M failed`, and exits non-zero if any case failed or none ran. A single
+`top: N passed, M failed`, and exits non-zero if any case failed or none ran. A case may
+run for 15 minutes, a long one for an hour. A single
 case runs as `build/tb_top/obj/Vtb_top tests/cases/top_basic.txt`, and its log shows
 every error (the first 40 in full, or all of them with `TB_ALL_ERRORS=1`).
 
@@ -51,8 +52,16 @@ bring-up.
 | `overload` | lookups may take longer than the budget: no latency limit, and frames may be dropped at their SFD for lack of room |
 | `spi_first_cycle`, `rx_first_cycle PORT` | accesses in the first cycle after each control reset or receive reset of the port |
 | `at US EVENT ARGS` | `rx_stop PORT US`, `card_reset US`, `pll_b_unlock US`, `sdram_freeze US` (holds the SDRAM clocks, controller and part together), `enable MASK`, `write ADDRESS VALUE`, `config TENANT FIELD VALUE`, `flush TENANT [nowait]`, `flash_erase ADDRESS`, `reboot` |
-| `expect ...` | denial reasons that must occur, or `spacings`, `pending_full`, `no_restarts`, `scanner_frees`, `flush_frees`, `no_reboot` |
+| `expect ...` | denial reasons that must occur, or `spacings`, `pending_full`, `no_restarts`, `scanner_frees`, `flush_frees`, `no_reboot`, `no_denials`, `live=N` (live connections reached, at least), `sources=N` (source entries holding sessions at the end, at least) |
 
 Traffic kinds for the mix: `syn`, `synfin`, `synack`, `tcp`, `fin`, `rst`, `udp`,
-`newudp`, `vxlan`, `arp`, `ipv6`, `icmp`, `frag`, `shortfrag`, `options`, `twotags`,
-`unmapped`.
+`newsyn`, `newudp`, `vxlan`, `arp`, `ipv6`, `icmp`, `frag`, `shortfrag`, `options`,
+`twotags`, `unmapped`. A `syn` opens a VXLAN flow one time in eight, and `newsyn` never
+does, so a mix of `newsyn`, `newudp`, `tcp`, `udp`, `fin` and `rst` at `length 64 64`
+keeps every frame at the minimum size.
+
+Every run ends with `rate:` lines: the traffic time, the simulated and wall-clock time,
+and for each direction the frames sent in, taken, refused at the SFD, dropped by verdict
+and seen out, with the worst added latency. The last gives the openers admitted and
+denied, the most live connections and those at the end (the model's and LIVE_ENTRIES),
+and the source entries that are valid and that hold sessions at the end.
