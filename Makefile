@@ -9,7 +9,7 @@ TESTBENCHES := core parser port sdram host top fourstate flash
 STAGE := python3 scripts/stage.py
 
 .PHONY: test lint model-test tb-test $(addprefix tb-,$(TESTBENCHES)) synth pack pins \
-        mutants model runs ooc ooc-core ooc-parser ooc-port ooc-sdram ooc-host pnr pnr-seeds hold-probe clean
+        mutants model runs ooc ooc-core ooc-parser ooc-port ooc-sdram ooc-host pnr pnr-seeds hold-probe tb-netlist clean
 
 # everything CI runs
 test: lint pins model-test tb-test pack hold-probe
@@ -35,6 +35,11 @@ $(addprefix tb-,$(TESTBENCHES)): tb-%:
 # nextpnr's hold report on a register pair with a late capture clock, and on its match
 hold-probe:
 	scripts/hold_probe.sh $(BUILD)/hold_probe
+
+# synthesized netlist against the RTL at the pins, outside CI (about 15 minutes after synth)
+tb-netlist: synth
+	python3 scripts/check_tb.py tb-netlist $(MAKE) --no-print-directory -C tb/netlist test \
+	  SYNTH_JSON=$(abspath $(BUILD))/synth/cac_top.json
 
 # whole design: synthesis and pack
 synth: $(BUILD)/synth/cac_top.json

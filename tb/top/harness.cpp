@@ -252,146 +252,32 @@ enum Register : uint16_t {
 
 constexpr uint32_t DEVICE_ID = 0x43414331;
 
-// SPI master, mode 0 at 10 MHz, four 25 ns ticks a bit
+// SPI master, held off the pins during a global reset
 
-struct Spi {
-  std::deque<HostStep> steps;
-  bool active = false;        // CS low
-  std::vector<int> out_bits;
-  std::vector<int> in_bits;
-  size_t bit = 0;
-  int phase = 0;              // 0 setup ticks, 1 bits, 2 hold ticks, 3 gap ticks
-  int wait_ticks = 0;
-  int tick_in_bit = 0;
-  int sck = 0, mosi = 0, cs_n = 1;
-  HostStep current;
-  bool busy = false;
-  double wait_until_ns = 0;
-  bool paused = false;        // during a global reset
+struct Spi : SpiHost {
+  bool paused = false;
   bool armed_first_cycle = false;
-  uint64_t transfers = 0;
-
-  void start_transfer(const HostStep& step) {
-    current = step;
-    out_bits.clear();
-    in_bits.clear();
-    auto push = [&](uint32_t value, int bits) {
-      for (int i = bits - 1; i >= 0; i--) out_bits.push_back((value >> i) & 1);
-    };
-    if (step.type == HostStep::WRITE) {
-      push(0x02, 8);
-      push(step.address, 16);
-      for (uint32_t word : step.words) push(word, 32);
-    } else {
-      push(0x03, 8);
-      push(step.address, 16);
-      push(0, 8);
-      for (int i = 0; i < (step.type == HostStep::POLL ? 1 : step.count); i++) push(0, 32);
-    }
-    bit = 0;
-    phase = 0;
-    wait_ticks = 4;
-    tick_in_bit = 0;
-    cs_n = 0;
-    sck = 0;
-    active = true;
-    busy = true;
-    transfers++;
-  }
-
-  std::vector<uint32_t> read_words() const {
-    std::vector<uint32_t> words;
-    size_t first = 32;
-    for (size_t at = first; at + 32 <= in_bits.size(); at += 32) {
-      uint32_t word = 0;
-      for (int i = 0; i < 32; i++) word = word << 1 | uint32_t(in_bits[at + i]);
-      words.push_back(word);
-    }
-    return words;
-  }
 
   void finish_transfer();
 
   void tick(int miso) {
     if (paused) {
-      cs_n = 1;
-      sck = 0;
+      wire.cs_n = 1;
+      wire.sck = 0;
       return;
     }
-    if (!busy) {
-      if (now_ns() < wait_until_ns) return;
-      while (!steps.empty()) {
-        HostStep step = steps.front();
-        steps.pop_front();
-        if (step.type == HostStep::CALL) {
-          if (step.call) step.call();
-          continue;
-        }
-        if (step.type == HostStep::WAIT_US) {
-          wait_until_ns = now_ns() + step.wait_us * 1000.0;
-          return;
-        }
-        if (step.type == HostStep::WAIT_CONDITION) {
-          if (!step.condition()) {
-            steps.push_front(step);
-            return;
-          }
-          continue;
-        }
-        start_transfer(step);
-        break;
-      }
-      if (!busy) return;
-    }
-    switch (phase) {
-      case 0:
-        if (--wait_ticks <= 0) phase = 1;
-        break;
-      case 1:
-        if (tick_in_bit == 0) {
-          mosi = out_bits[bit];
-          sck = 0;
-        } else if (tick_in_bit == 2) {
-          in_bits.push_back(miso);
-          sck = 1;
-        }
-        if (++tick_in_bit == 4) {
-          tick_in_bit = 0;
-          if (++bit == out_bits.size()) {
-            phase = 2;
-            wait_ticks = 4;
-            sck = 0;
-          }
-        }
-        break;
-      case 2:
-        if (--wait_ticks <= 0) {
-          cs_n = 1;
-          active = false;
-          phase = 3;
-          wait_ticks = 4;
-        }
-        break;
-      case 3:
-        if (--wait_ticks <= 0) {
-          busy = false;
-          finish_transfer();
-        }
-        break;
-    }
+    if (SpiHost::tick(miso, now_ns())) finish_transfer();
   }
 };
 
 Spi spi;
 
 void Spi::finish_transfer() {
-  if (current.type == HostStep::WRITE) return;
-  std::vector<uint32_t> words = read_words();
+  std::vector<uint32_t> words = wire.read_words();
   if (current.type == HostStep::POLL) {
     if (words.empty() || (words[0] & current.mask) != current.value) {
       if (now_ns() > 1e9) return;
-      steps.push_front(current);
-      wait_until_ns = now_ns() + 2000.0;
+      retry(now_ns());
       return;
     }
   }
@@ -399,45 +285,17 @@ void Spi::finish_transfer() {
 }
 
 // host program helpers
-void host_write(uint16_t address, std::vector<uint32_t> words) {
-  HostStep step;
-  step.type = HostStep::WRITE;
-  step.address = address;
-  step.words = std::move(words);
-  spi.steps.push_back(step);
-}
+void host_write(uint16_t address, std::vector<uint32_t> words) { spi.write(address, std::move(words)); }
 
 void host_read(uint16_t address, int count, std::function<void(const std::vector<uint32_t>&)> on_read) {
-  HostStep step;
-  step.type = HostStep::READ;
-  step.address = address;
-  step.count = count;
-  step.on_read = std::move(on_read);
-  spi.steps.push_back(step);
+  spi.read(address, count, std::move(on_read));
 }
 
-void host_poll(uint16_t address, uint32_t mask, uint32_t value) {
-  HostStep step;
-  step.type = HostStep::POLL;
-  step.address = address;
-  step.mask = mask;
-  step.value = value;
-  spi.steps.push_back(step);
-}
+void host_poll(uint16_t address, uint32_t mask, uint32_t value) { spi.poll(address, mask, value); }
 
-void host_call(std::function<void()> call) {
-  HostStep step;
-  step.type = HostStep::CALL;
-  step.call = std::move(call);
-  spi.steps.push_back(step);
-}
+void host_call(std::function<void()> call) { spi.call(std::move(call)); }
 
-void host_wait(double us) {
-  HostStep step;
-  step.type = HostStep::WAIT_US;
-  step.wait_us = us;
-  spi.steps.push_back(step);
-}
+void host_wait(double us) { spi.wait(us); }
 
 // one host operation: arguments, command, wait for STATUS bit 6, results
 void host_operation(const cac::HostRequest& request,
@@ -1675,9 +1533,9 @@ extern "C" int tb_tick(double now, int miso, int program_n, int irq) {
   spi.tick(miso);
 
   int card_reset_n = now_ns() < 200.0 || control_bits_card ? 0 : 1;
-  int bits = spi.mosi | spi.sck << 1 | spi.cs_n << 2 | card_reset_n << 3 | control_bits_pll << 4 |
+  int bits = spi.wire.mosi | spi.wire.sck << 1 | spi.wire.cs_n << 2 | card_reset_n << 3 | control_bits_pll << 4 |
              control_bits_freeze << 5;
-  if (finishing && spi.steps.empty() && !spi.busy) bits |= 1 << 7;
+  if (finishing && spi.steps.empty() && !spi.wire.busy) bits |= 1 << 7;
   return bits;
 }
 
@@ -1694,7 +1552,7 @@ extern "C" int tb_reset_edge(int domain, int asserted, double now) {
         bringing_up_again = true;
         spi.paused = true;
         spi.steps.clear();
-        spi.busy = false;
+        spi.wire.busy = false;
         for (auto& dir : directions) {
           for (auto& f : dir.sent)
             if (!f.output_done) f.flushed = true;
@@ -1741,9 +1599,9 @@ extern "C" int tb_reset_edge(int domain, int asserted, double now) {
       });
       for (auto& later : saved) spi.steps.push_back(later);
       spi.steps.push_front(step);
-      if (!spi.busy) {
+      if (!spi.wire.busy) {
         spi.steps.pop_front();
-        spi.start_transfer(step);
+        spi.start(step);
         return 1;
       }
     }

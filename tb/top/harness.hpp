@@ -11,6 +11,7 @@
 #include <string>
 #include <vector>
 
+#include "../common/spi_host.hpp"
 #include "cac/core.hpp"
 #include "cac/frames.hpp"
 #include "packet.hpp"
@@ -58,20 +59,6 @@ struct Output {
   bool tx_error = false;
   long first_error = -1;         // first byte sent with TX_ER
   double start_ns = 0;
-};
-
-// one step of the host program, run by the SPI engine
-struct HostStep {
-  enum Type { WRITE, READ, WAIT_US, POLL, CALL, WAIT_CONDITION } type = CALL;
-  uint16_t address = 0;
-  std::vector<uint32_t> words;   // WRITE
-  int count = 0;                 // READ
-  uint32_t mask = 0, value = 0;  // POLL: repeat until (word & mask) == value
-  double wait_us = 0;
-  std::function<void(const std::vector<uint32_t>&)> on_read;
-  std::function<void()> call;
-  std::function<bool()> condition;
-  std::string label;
 };
 
 }  // namespace tb
