@@ -50,7 +50,9 @@ Runs outside CI:
 | `make pnr` | synthesis and place and route of the whole design on the committed seed (1) |
 | `make pnr-seeds` | the same on seeds 1 to 4 side by side |
 | `make -C tb/core rate` | the core's full-length rate runs |
-| `make -C tb/top test-long` | the long top-level flush run |
+| `make -C tb/top test-long` | the long top-level flush run and the rate runs (up to 25 minutes a case) |
+| `make tb-netlist` | the synthesized netlist against the RTL at the pins (about 15 minutes after synthesis) |
+| `make hold-probe` | nextpnr's hold report on a probe design (also part of `make test`) |
 
 Every stage keys on the content of its inputs, so a rerun redoes only what changed. The
 build folder can be a link to a cache folder outside the checkout.
@@ -74,6 +76,8 @@ Figures name the commit whose files gave them and the run record that holds them
 | Core rate runs, 10 ms link and 60 ms mixed with a flush (review findings 2 and 10) | one verify read a frame, nothing issued ahead of a returned read, pending table never full | edf94af | runs/core_rate.md |
 | One UDP flow both ways at line rate (review finding 2) | verdict within 2,067 ns against a 2,299 ns share of the 4 us limit | edf94af | runs/core_rate.md |
 | Top-level testbench | 22 of 22 cases pass | 760e03f | tb/top/README.md |
+| Top-level rate runs: 100 ms of 64-byte frames, 120 ms of 64 to 2,000 bytes, a 40 ms table fill | no frame lost, worst added latency 2,704 ns against 4 us, every verdict against the model, 32,768 connections and 8,294 sources with sessions reached | 1650e8a | runs/top_rate.md |
+| Synthesized netlist smoke test | the netlist and the RTL pass the same pin-level checks and leave identical transcripts (6 admissions, 3 denials, closes, plain traffic) | 1598f76 | tb/netlist/README.md |
 | Top-level line coverage | 95.6% of RTL line points hit (MDIO 39.5%) against the 90% release bar | 83ba44c | runs/top_coverage.md |
 | Direction, parser, SDRAM, host, flash testbenches | 11, 10, 1, 12 and 8 cases, all pass | 760e03f | tb/*/README.md |
 | Four-state run after reset | no unknown control output after reset | 760e03f | tb/fourstate/README.md |
@@ -130,9 +134,7 @@ Every item below is open, with its reason. A target that is missed stays a targe
    static placer could not legalize 182 block RAMs in 208 sites. The transmit and receive
    clocks miss 125 MHz (104.13 to 116.59 MHz), and the direction alone now misses its
    167 MHz target too (148.10 to 166.89 MHz on seed 1, runs/ooc_port.md).
-   A release also needs every clock met on the committed seed and on one of three others,
-   a smoke test of the synthesized netlist and full-length top-level Verilator runs at
-   the stated rates, none of which is met or built yet.
+   A release also needs every clock met on the committed seed and on one of three others.
 4. **I/O timing.** The RGMII and SDRAM budgets are calculated in the budgets chapter with
    the PHY and SDRAM figures marked as assumed. Pad timing is not checked against the
    routed design, and the flash and MDIO pins have no timing constraint.
@@ -163,6 +165,11 @@ Every item below is open, with its reason. A target that is missed stays a targe
 9. **Coverage gaps.** MDIO is 39.5% covered at the top level, idle expiry at age 15 is
    reached only in the core testbench, and the full flash update is exercised only in the
    flash testbench.
-10. **Service quota.** The third admission level is not started. The key record keeps its
+10. **Rate-run reach.** The testbench's reference clock is exactly nominal, so the rate
+    runs put a receive clock at most 100 ppm from the transmit clock. A fast receive
+    clock against a slow reference, with both tolerances added, was not run. Once the table is full, the testbench's
+    closes pick mostly flows that were denied, so churn at 32K live connections is shown
+    by the model run only (runs/top_rate.md).
+11. **Service quota.** The third admission level is not started. The key record keeps its
     12 spare bits for the service index.
 
