@@ -67,13 +67,17 @@ module async_fifo #(
     end
   endgenerate
 
+  logic [DEPTH_BITS:0] write_binary_next;
+
   always_ff @(posedge write_clk or posedge write_pointer_clear) begin
     if (write_pointer_clear) begin
-      write_binary <= '0;
-      write_gray   <= '0;
+      write_binary      <= '0;
+      write_binary_next <= (DEPTH_BITS + 1)'(1);
+      write_gray        <= '0;
     end else if (write_accept) begin
-      write_binary <= write_binary + 1'b1;
-      write_gray   <= to_gray(write_binary + 1'b1);
+      write_binary      <= write_binary_next;
+      write_binary_next <= write_binary_next + 1'b1;
+      write_gray        <= to_gray(write_binary_next);
     end
   end
 
@@ -94,14 +98,19 @@ module async_fifo #(
   assign settled = settle[2];
 
   // Fill level formed a cycle ahead from the next pointers, so the write enable sees a
-  // register and not the Gray decode and subtraction. The level equals the one taken
-  // from a registered copy of the decoded read pointer.
+  // register and not the subtraction. The synchronized pointer is decoded into a register
+  // first, which shows space freed by the reader one cycle later, and each level is one
+  // carry chain. The settle count above covers the extra cycle after a write-side reset.
   logic [DEPTH_BITS:0] used_at_write, used_if_idle, used_if_write, used_next;
   logic                used_full;
 
-  assign read_binary_at_write = from_gray(read_gray_at_write);
+  always_ff @(posedge write_clk or posedge write_rst) begin
+    if (write_rst) read_binary_at_write <= '0;
+    else           read_binary_at_write <= from_gray(read_gray_at_write);
+  end
+
   assign used_if_idle  = write_binary - read_binary_at_write;
-  assign used_if_write = write_binary + 1'b1 - read_binary_at_write;
+  assign used_if_write = write_binary_next - read_binary_at_write;
   assign used_next     = write_accept ? used_if_write : used_if_idle;
 
   always_ff @(posedge write_clk or posedge write_rst) begin
@@ -121,13 +130,17 @@ module async_fifo #(
   logic read_accept;
   assign read_accept = read_en && !empty;
 
+  logic [DEPTH_BITS:0] read_binary_next;
+
   always_ff @(posedge read_clk or posedge read_rst) begin
     if (read_rst) begin
-      read_binary <= '0;
-      read_gray   <= '0;
+      read_binary      <= '0;
+      read_binary_next <= (DEPTH_BITS + 1)'(1);
+      read_gray        <= '0;
     end else if (read_accept) begin
-      read_binary <= read_binary + 1'b1;
-      read_gray   <= to_gray(read_binary + 1'b1);
+      read_binary      <= read_binary_next;
+      read_binary_next <= read_binary_next + 1'b1;
+      read_gray        <= to_gray(read_binary_next);
     end
   end
 
@@ -135,13 +148,17 @@ module async_fifo #(
     .clk(read_clk), .rst(read_rst), .in(write_gray), .out(write_gray_at_read)
   );
 
-  // fill level formed a cycle ahead, as on the write side
+  // fill level formed a cycle ahead from a registered decode, as on the write side
   logic [DEPTH_BITS:0] held, held_if_idle, held_if_read, held_next;
   logic                held_none;
 
-  assign write_binary_at_read = from_gray(write_gray_at_read);
+  always_ff @(posedge read_clk or posedge read_rst) begin
+    if (read_rst) write_binary_at_read <= '0;
+    else          write_binary_at_read <= from_gray(write_gray_at_read);
+  end
+
   assign held_if_idle = write_binary_at_read - read_binary;
-  assign held_if_read = write_binary_at_read - read_binary - 1'b1;
+  assign held_if_read = write_binary_at_read - read_binary_next;
   assign held_next    = read_accept ? held_if_read : held_if_idle;
 
   always_ff @(posedge read_clk or posedge read_rst) begin

@@ -53,6 +53,7 @@ module parser
   logic                in_good;
   logic                in_runt;
   logic                in_aborted;
+  logic                in_step;
   logic [15:0]         in_vxlan_port;
 
   // byte values the walk branches on, compared as the byte is registered
@@ -93,10 +94,12 @@ module parser
       in_valid <= 1'b0;
       in_start <= 1'b0;
       in_end   <= 1'b0;
+      in_step  <= 1'b0;
     end else begin
       in_valid <= byte_valid;
       in_start <= frame_start;
       in_end   <= frame_end;
+      in_step  <= byte_valid && !frame_start && !frame_end;
     end
   end
 
@@ -150,12 +153,12 @@ module parser
   logic             parse_tracked;
   logic             closable;
 
-  logic take;
-  assign take = in_valid && walk != WALK_DONE;
+  // a byte that moves the walk on: neither a frame start nor a frame end
+  logic step;
+  assign step = in_step && walk != WALK_DONE;
 
   // IP payload from the total length, so Ethernet padding never counts
   logic [16:0] payload_length;
-  assign payload_length = {1'b0, total_length} - {11'd0, header_words, 2'b00};
 
   // high bytes are compared a cycle ahead of the low bytes
   logic type_high_ip;
@@ -175,28 +178,14 @@ module parser
   // descriptor may still be loading from it in that cycle.
   logic clear_result;
 
+  // A step never comes with a start or an end, so the three need no priority among them
+  // and the field enables see one registered flag. The reset reaches the walk state
+  // alone, at the end of this block. Whatever a byte under reset writes into the fields
+  // is written again before a later frame reads it.
   always_ff @(posedge clk) begin
     clear_result <= in_start && !rst;
-    if (clear_result) begin
-      sel_vni      <= 1'b0;
-      vlan_id      <= '0;
-      {syn, ack, fin, rst_flag} <= '0;
-      no_flags     <= 1'b0;
-      closable     <= 1'b0;
-      parsed_cause <= CAUSE_NOT_TRACKABLE;
-    end
 
-    if (rst) begin
-      walk <= WALK_DONE;
-    end else if (in_start) begin
-      walk         <= WALK_MAC;
-      index        <= {5'd0, in_valid};
-      inner        <= 1'b0;
-      tags         <= 2'd0;
-      parse_tracked <= 1'b0;
-    end else if (in_end) begin
-      walk <= WALK_DONE;
-    end else if (take) begin
+    if (step) begin
       index <= index + 6'd1;
 
       case (walk)
@@ -241,7 +230,8 @@ module parser
               if (!in_ipv4_start) walk <= WALK_DONE;
             end
             6'd2, 6'd3: total_length <= {total_length[7:0], in_byte};
-            6'd4: begin
+            6'd4: payload_length <= {1'b0, total_length} - {11'd0, header_words, 2'b00};
+            6'd5: begin
               no_payload <= payload_length[16];
               no_ports   <= !payload_length[16] && payload_length[15:2] == '0;
               short_tcp  <= !payload_length[16] && payload_length[15:4] == '0
@@ -338,6 +328,29 @@ module parser
         default: ;
       endcase
     end
+
+    if (in_end) walk <= WALK_DONE;
+
+    if (in_start) begin
+      walk          <= WALK_MAC;
+      index         <= {5'd0, in_valid};
+      inner         <= 1'b0;
+      tags          <= 2'd0;
+      parse_tracked <= 1'b0;
+    end
+
+    // The walk never writes these fields in the cycle after a start, so the clear can
+    // come last. That makes it a plain synchronous clear from one register.
+    if (clear_result) begin
+      sel_vni      <= 1'b0;
+      vlan_id      <= '0;
+      {syn, ack, fin, rst_flag} <= '0;
+      no_flags     <= 1'b0;
+      closable     <= 1'b0;
+      parsed_cause <= CAUSE_NOT_TRACKABLE;
+    end
+
+    if (rst) walk <= WALK_DONE;
   end
 
   // frame boundaries and the 128-byte rule
@@ -359,27 +372,28 @@ module parser
                       && long_now;
   assign close_emit = frame_open && in_end && described && in_good && !in_aborted && closable;
 
+  // As in the walk, the reset needs to reach only the open and described flags.
   always_ff @(posedge clk) begin
+    if (in_start) begin
+      frame_open <= 1'b1;
+      described  <= 1'b0;
+      long_frame <= 1'b0;
+      byte_count <= {7'd0, in_valid};
+      tail_bytes <= '0;
+      open_seq   <= in_seq;
+    end else begin
+      if (in_end) frame_open <= 1'b0;
+      if (long_emit) described <= 1'b1;
+      if (in_valid && frame_open && !long_frame) begin
+        byte_count <= byte_count + 8'd1;
+        if (byte_count[7]) long_frame <= 1'b1;
+      end
+      if (in_valid && walk == WALK_DONE && !tail_bytes[2]) tail_bytes <= tail_bytes + 3'd1;
+    end
+
     if (rst) begin
       frame_open <= 1'b0;
       described  <= 1'b0;
-    end else begin
-      if (in_start) begin
-        frame_open <= 1'b1;
-        described  <= 1'b0;
-        long_frame <= 1'b0;
-        byte_count <= {7'd0, in_valid};
-        tail_bytes <= '0;
-        open_seq   <= in_seq;
-      end else begin
-        if (in_end) frame_open <= 1'b0;
-        if (long_emit) described <= 1'b1;
-        if (in_valid && frame_open && !long_frame) begin
-          byte_count <= byte_count + 8'd1;
-          if (byte_count[7]) long_frame <= 1'b1;
-        end
-        if (in_valid && walk == WALK_DONE && !tail_bytes[2]) tail_bytes <= tail_bytes + 3'd1;
-      end
     end
   end
 

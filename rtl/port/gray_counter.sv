@@ -2,7 +2,8 @@
 // The binary counts sit in distributed RAM and share one incrementer and one Gray
 // conversion, so each counter costs little more than its 32 output flip-flops. An event
 // waits in a flag until the incrementer takes it, lowest counter first, and its Gray
-// output moves by one step four cycles after the event.
+// output moves by one step four cycles after the event. The count is read in the cycle
+// its counter is picked and incremented and written back in the next.
 module gray_counter #(
   parameter int COUNTERS = 8,
   parameter int WIDTH = 32
@@ -20,9 +21,9 @@ module gray_counter #(
   // event. Both sides of a direction meet this by a wide margin.
   logic [WIDTH-1:0]      count [COUNTERS];
   logic [COUNTERS-1:0]   waiting;
-  logic                  chosen_valid, summed_valid;
+  logic                  chosen_valid, summed_valid, forward;
   logic [INDEX_BITS-1:0] chosen, summed_index;
-  logic [WIDTH-1:0]      sum;
+  logic [WIDTH-1:0]      current, sum;
 
   initial begin
     for (int i = 0; i < COUNTERS; i++) count[i] = '0;
@@ -31,6 +32,8 @@ module gray_counter #(
     chosen       = '0;
     summed_valid = 1'b0;
     summed_index = '0;
+    forward      = 1'b0;
+    current      = '0;
     sum          = '0;
     gray         = '0;
   end
@@ -59,10 +62,17 @@ module gray_counter #(
     chosen       <= pick;
   end
 
-  // read, add and write back in one cycle
+  // Read at the pick, add and write back a cycle later. A counter picked in two cycles
+  // running is read before its first write lands, so it takes the sum just written.
+  logic [WIDTH-1:0] incremented;
+
+  assign incremented = (forward ? sum : current) + 1'b1;
+
   always_ff @(posedge clk) begin
-    if (chosen_valid) count[chosen] <= count[chosen] + 1'b1;
-    sum          <= count[chosen] + 1'b1;
+    current <= count[pick];
+    forward <= chosen_valid && chosen == pick;
+    if (chosen_valid) count[chosen] <= incremented;
+    sum          <= incremented;
     summed_valid <= chosen_valid;
     summed_index <= chosen;
   end

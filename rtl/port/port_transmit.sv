@@ -276,11 +276,12 @@ module port_transmit
     if (incoming_valid && incoming_in_window) verdict_pass[incoming_seq] <= incoming_forward;
   end
 
-  // Head frame lookups, registered. The store is read in two steps (eight entries, then
-  // sixteen groups), so a lookup is fresh once the head has stayed put for two cycles.
+  // Head frame lookups, registered. The store is read in two steps (sixteen entries, then
+  // eight groups), so a lookup is fresh once the head has stayed put for two cycles. The
+  // second step is the narrower one because the start rule below adds its own logic to it.
   logic        lookup_settling, lookup_fresh, lookup_known, lookup_pass;
-  logic [15:0] group_known, group_pass;
-  logic [3:0]  group_select;
+  logic [7:0]  group_known, group_pass;
+  logic [2:0]  group_select;
   logic        enough_buffered, head_complete, backlog_high;
 
   // The start and gap thresholds ride along with the read pointer, so each check is a
@@ -292,11 +293,11 @@ module port_transmit
   assign backlog_shortfall = write_pointer - backlog_mark;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 16; g++) begin
-      group_known[g] <= verdict_known[{4'(g), head[2:0]}];
-      group_pass[g]  <= verdict_pass[{4'(g), head[2:0]}];
+    for (int g = 0; g < 8; g++) begin
+      group_known[g] <= verdict_known[{3'(g), head[3:0]}];
+      group_pass[g]  <= verdict_pass[{3'(g), head[3:0]}];
     end
-    group_select <= head[SEQ_BITS-1:3];
+    group_select <= head[SEQ_BITS-1:4];
     lookup_known <= group_known[group_select];
     lookup_pass  <= group_pass[group_select];
   end

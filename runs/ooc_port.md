@@ -219,3 +219,132 @@ LUTs per direction of the estimate.
 Pad timing, hold, and the unit inside the whole device were not part of these runs. The
 parser was the working-tree version, unchanged during the runs. No formal check of the
 counter bank or of the start flag was made, only the simulations above.
+
+## Third round
+
+Two later changes to `async_fifo` formed its fill levels a cycle ahead from the next
+pointers (2b8be4e) and took the reset out of its enables and flags (b027103). With them
+the direction missed 167 MHz on every clock at seed 1. We read the worst path of each
+clock on seeds 1 and 2, removed its cause and ran again, one change at a time.
+
+Core clock. Every run ended in the read side of the descriptor FIFO. The path starts at
+the synchronized write pointer and runs through the Gray decode, the subtraction, a
+second carry chain for the minus one of `held_if_read`, the select on the read enable
+and the zero compare into `held_none`, six LUTs and two carry chains (3d87cbf, seed 1):
+
+    clk-to-q  0.46  0.46 Source descriptor_fifo.write_pointer_sync.meta_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.Q
+    setup     0.00  6.52 Source desc_read_LUT4_D_Z_TRELLIS_FF_Q.DI
+    2.83 ns logic, 3.69 ns routing
+
+The write side has the same shape into `used_at_write`, and it set the receive clock at
+b027103 (6.43 ns). The cause lies in `async_fifo`, so we placed and routed a copy of it
+that decodes each synchronized pointer into a register and keeps the incremented
+pointers in registers, which leaves one carry chain per fill level. The decoded pointer
+shows a new entry or freed space one cycle later, which errs on the safe side, and the
+write side's settle count of four cycles still covers the extra register after a
+write-side reset. With the copy the core clock reaches 188 to 228 MHz. The copy is the
+committed `async_fifo` now.
+
+The copy also helped the other two clocks. With the FIFO of b027103 the worst receive
+path of the final parser below has seven LUTs (`walk` to `walk`), and with the copy five.
+We think abc9 recovers area on every cone up to the depth of the deepest one, which the
+FIFO cones set.
+
+Receive clock. Apart from the FIFO, the parser set the receive clock. At 3d87cbf it ran
+from the walk state through six LUTs into the synchronous reset (LSR) of `index` at seed 1
+(6.75 ns, 0.36 ns of it LSR setup), and from `index` through eight LUTs back into `index`
+at seed 2. With the FIFO copy it ran through five LUTs into the enables of `source_addr`
+and `destination_addr` (6.03 to 6.44 ns). Every field update of the walk sat behind the
+reset, the frame start and the frame end, so each enable and each synchronous clear
+(`index` returns to zero at the end of every header) carried those three on top of the
+walk state and the byte position. The fields cleared one cycle after a start were also
+written over by the walk, which made their clears LSR functions of the walk. The input
+stage now registers a step flag (a byte that is neither a start nor an end), the reset
+reaches only the walk state and the open and described flags, and the clear comes after
+the walk. That order is free because the walk never writes those fields in the cycle
+after a start. The IP payload length is registered at header byte 4 and tested at byte 5.
+
+The next receive path was the statistics bank, whose 32-bit count was read, incremented
+and written back in one cycle (5.96 ns at seed 2 of version 3). `gray_counter` now reads
+the count in the cycle its counter is picked and adds and writes it back in the next. A
+counter picked in two cycles running takes the sum just written. The Gray outputs move
+in the same cycle as before.
+
+Transmit clock. The second lookup step of the verdict store chose among sixteen groups
+and fed the start rule, six LUTs from `group_pass` into `start_ready` (b027103, seed 1,
+6.25 ns). The store is now read as sixteen entries and then eight groups, the same lookup
+in the same two cycles with one LUT level less in the second step.
+
+| Version | Seed | Receive clock | Transmit clock | Core clock | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|---|
+| 3d87cbf | 1 | 148.10 MHz | 166.89 MHz | 153.33 MHz | 2,645 | 2,088 |
+| 3d87cbf | 2 | 156.37 MHz | 156.20 MHz | 147.80 MHz | 2,645 | 2,088 |
+| b027103 | 1 | 155.57 MHz | 160.03 MHz | 137.63 MHz | 2,633 | 2,088 |
+| b027103 | 2 | 146.67 MHz | 167.06 MHz | 140.53 MHz | 2,633 | 2,088 |
+| 1, FIFO copy | 1 | 155.33 MHz | 162.71 MHz | 199.64 MHz | 2,641 | 2,112 |
+| 1 | 2 | 165.95 MHz | 170.85 MHz | 188.25 MHz | 2,641 | 2,112 |
+| 2, parser | 1 | 173.16 MHz | 167.45 MHz | 208.38 MHz | 2,616 | 2,129 |
+| 2 | 2 | 193.69 MHz | 171.61 MHz | 212.77 MHz | 2,616 | 2,129 |
+| 3, verdict store groups | 1 | 185.22 MHz | 169.52 MHz | 209.34 MHz | 2,617 | 2,112 |
+| 3 | 2 | 167.84 MHz | 165.86 MHz | 212.59 MHz | 2,617 | 2,112 |
+| 4, counter bank | 1 | 170.77 MHz | 169.09 MHz | 201.98 MHz | 2,690 | 2,178 |
+| 4 | 2 | 179.12 MHz | 171.29 MHz | 195.85 MHz | 2,690 | 2,178 |
+| 4 | 3 | 167.53 MHz | 166.61 MHz | 221.39 MHz | 2,690 | 2,178 |
+| 4 | 4 | 187.16 MHz | 167.00 MHz | 227.58 MHz | 2,690 | 2,178 |
+| 4 with the FIFO of b027103 | 1 | 153.75 MHz | 165.37 MHz | 143.66 MHz | 2,683 | 2,154 |
+| 4 with the FIFO of b027103 | 2 | 149.72 MHz | 170.24 MHz | 146.13 MHz | 2,683 | 2,154 |
+
+Each numbered version adds one change to the one before. Version 4 with the FIFO copy is
+the committed RTL, and the last two rows show version 4 with the FIFO of
+b027103. `make ooc-port` gives exactly the seed 1 row of each. Per clock, against
+3d87cbf:
+
+| Clock | Seed 1 before | Seed 1 after | Seed 2 before | Seed 2 after |
+|---|---|---|---|---|
+| Receive | 148.10 MHz | 170.77 MHz | 156.37 MHz | 179.12 MHz |
+| Transmit | 166.89 MHz | 169.09 MHz | 156.20 MHz | 171.29 MHz |
+| Core | 153.33 MHz | 201.98 MHz | 147.80 MHz | 195.85 MHz |
+
+### Still missed
+
+The transmit clock of version 4 is set on every seed by the block RAM output into its
+capture register, and it misses 167 MHz at seed 3 by 0.2%:
+
+    clk-to-q  5.05  5.05 Source buffer.g_slice[0].storage.0.0.DOB0
+    routing   0.87  5.91 Net buffer_read_data[0] (60,46) -> (58,45)
+
+That one net must stay under 0.94 ns, and in this round it took 0.78 to 0.98 ns. The
+Trellis timing data give the DP16KD 4.85 ns from clock to output on port A against
+5.05 ns on port B, but Yosys puts the write port on A. The output register is still out
+of reach for the reason given above.
+
+Without the FIFO change, the core and receive clocks miss by 12 to 14% and 8 to 10% on
+seeds 1 and 2, and the transmit clock misses at seed 1 (165.37 MHz, from the verdict
+lookup through `pop` into the queue).
+
+### Checks
+
+With version 4 and the FIFO of b027103, `make lint` passes with only the
+warnings it gave before (timescale, and the mixed use of the receive resets), and
+`make tb-parser` (10 of 10), `make tb-port` (11 of 11), `make tb-top` (22 of 22) and
+`make tb-fourstate` (1 of 1) pass. With the FIFO copy, `lint`
+passes with the same warnings, and `tb-port` (11 of 11), `tb-top` (22 of 22), `tb-sdram`
+(1 of 1), `tb-host` (12 of 12) and `tb-flash` (8 of 8) pass.
+
+The verdict store and counter changes were checked formally. Yosys (`equiv_make`,
+`equiv_simple` and `equiv_induct` over three cycles) proves `port_transmit` and
+`gray_counter` equal to their versions at 3d87cbf on every output and every register
+that both have, apart from the counter's `sum`, which now differs in cycles whose sum is
+never published. Each proof fails on a planted fault: swapped select bits in the group
+step left 2 cells unproven, and a counter without the forwarded sum 288.
+
+The parser is not equal register for register, because a byte under reset can now
+change fields that a later frame rewrites before it reads them. A differential
+simulation, kept out of the repository, ran the new and the previous parser side by side
+for ports 0 and 1 on 40,000 random frames per seed (tags, IPv4 options, fragments, TCP,
+UDP and VXLAN, cut frames, missing ends, starts and ends with a byte in the same cycle,
+and random resets). Seeds 1 to 3 gave about 79,000 descriptors each, 21,000 of them
+tracked, with no difference in any cycle. With the short-TCP threshold planted one lower
+it reported 28,896 differing cycles.
+
+Hold, pad timing and the unit inside the whole device were not part of this round.
