@@ -84,6 +84,7 @@ Figures name the commit whose files gave them and the run record that holds them
 | Planted faults | 4 of 4 live faults caught, one row equivalent | 2b8be4e | runs/mutants.md |
 | SDRAM bus efficiency on random reads and writes | 89.7% against the 70% bar | c213b55 | runs/sdram_efficiency.md |
 | Parser alone at 167 MHz | 180.15, 200.48, 208.29 MHz on seeds 1 to 3 | ae94ee2 | runs/ooc_parser.md |
+| Direction alone at 167 MHz | receive 170.77, transmit 169.09, core side 201.98 MHz on seed 1; also met on seeds 2 and 4 | ce2b89f | runs/ooc_port.md |
 | Host unit alone at 67 MHz | 82.32 and 86.53 MHz on seeds 1 and 2 | 02b260d | runs/ooc_host.md |
 | SDRAM controller alone at 133 MHz | SDRAM clock 138.39 MHz, core side 167.93 MHz on seed 1 | 3d87cbf | runs/ooc_sdram.md |
 | Pin plan | 124 package pins and CCLK, every port placed by bank and I/O standard and checked against the package data | 6a86da4 | doc/pins.rst |
@@ -101,7 +102,7 @@ placement the router stalled on every seed tried (runs/pnr_congestion.md), so
 | Figure | Result | Commit | Record |
 |---|---|---|---|
 | Core alone at 100 MHz (device clock 75 MHz) | 62.50 and 59.01 MHz on seeds 1 and 2, missed | edf94af | runs/ooc_core.md |
-| Direction alone at 167 MHz | receive 148.10, transmit 166.89, core side 153.33 MHz on seed 1, missed (met at a309cee: 171.20, 171.29, 197.08) | 3d87cbf | runs/ooc_port.md |
+| Direction alone at 167 MHz, seed 3 | transmit 166.61 MHz, missed by 0.2% (block RAM clock to output 5.05 ns of the 5.99 ns period) | ce2b89f | runs/ooc_port.md |
 | Full device, committed seed (1) | core 45.12 MHz against 75, transmit 104.13 and receive 107.12 to 116.59 against 125, missed | 67dd1a6 | runs/pnr_full.md |
 | Full device, timing-driven placement on seed 2, run by hand outside the committed flow | routed in 3,487 s; core 56.32 MHz, transmit 116.50, receive 118.79 to 124.75, missed; SDRAM 122.91 and control 77.39 met | 67dd1a6 (same netlist) | runs/pnr_congestion.md |
 | Full device, seeds 2 to 4 | seed 2 stalled in the router; on seeds 3 and 4 the static placer did not legalize the block RAMs (17.6% overlap after 8,500 iterations) | 67dd1a6 | runs/pnr_full.md |
@@ -132,8 +133,8 @@ Every item below is open, with its reason. A target that is missed stays a targe
    clock to output), and receive statistics counters placed far from their address
    registers (runs/pnr_full.md). Seed 2 stalled in the router, and on seeds 3 and 4 the
    static placer could not legalize 182 block RAMs in 208 sites. The transmit and receive
-   clocks miss 125 MHz (104.13 to 116.59 MHz), and the direction alone now misses its
-   167 MHz target too (148.10 to 166.89 MHz on seed 1, runs/ooc_port.md).
+   clocks miss 125 MHz (104.13 to 116.59 MHz), while the direction alone meets 167 MHz
+   on seeds 1, 2 and 4 and misses it by 0.2% on seed 3 (runs/ooc_port.md).
    A release also needs every clock met on the committed seed and on one of three others.
 4. **I/O timing.** The RGMII and SDRAM budgets are calculated in the budgets chapter with
    the PHY and SDRAM figures marked as assumed. Pad timing is not checked against the

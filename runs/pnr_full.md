@@ -80,6 +80,22 @@ little room to move them. All three runs were stopped after about 45 minutes.
 
     Info: overlap: COMB=1.2%, FF=0.1%, RAM=17.6%, MUL=0.0%
 
+## The netlist after the FIFO change
+
+Commit b027103 took the reset out of the FIFO enables and flags, which changes the
+netlist a little (same cell counts within a few dozen). `make pnr` on a clean clone of
+9efd689, whose RTL that is, did not get past placement: the static placer left 32 block
+RAMs overlapping (17.6%) after 5,700 iterations on seed 1. The same happened on seeds 2
+and 3 with wirelength placement. Placed by the heap placer instead, seed 1 stalled in
+the router (batches of 49 s after 138 s). Timing-driven placement legalized on seeds 1
+and 2. Seed 2 then routed slowly with router1 (126,920 arcs left after 3,154 s), and
+seed 1 with router2 on four threads was at 6,569 overused wires after 14 iterations.
+So at this size the committed flow is a lottery on any change of the netlist: the
+wirelength placement fails to legalize the block RAMs on most seeds, and the
+timing-driven placement congests the router.
+
+    Info: overlap: COMB=1.3%, FF=0.2%, RAM=17.6%, MUL=0.0%
+
 ## Not checked
 
 The I/O timing of the RGMII and SDRAM pins against the routed design (nextpnr treats the
