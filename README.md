@@ -132,7 +132,11 @@ Every item below is open, with its reason. A target that is missed stays a targe
    the packet buffer's unregistered block RAM output on the transmit clock (5.05 ns
    clock to output), and receive statistics counters placed far from their address
    registers (runs/pnr_full.md). Seed 2 stalled in the router, and on seeds 3 and 4 the
-   static placer could not legalize 182 block RAMs in 208 sites. The transmit and receive
+   static placer could not legalize 182 block RAMs in 208 sites. Any change of the
+   netlist redraws this: after the FIFO change of b027103, wirelength placement failed to
+   legalize the block RAMs on seeds 1 to 3, and timing-driven placement legalized but
+   routed slowly or not at all (runs/pnr_full.md). Timing-driven placement gives far
+   better figures when it routes (core 56.32 MHz on seed 2, runs/pnr_congestion.md). The transmit and receive
    clocks miss 125 MHz (104.13 to 116.59 MHz), while the direction alone meets 167 MHz
    on seeds 1, 2 and 4 and misses it by 0.2% on seed 3 (runs/ooc_port.md).
    A release also needs every clock met on the committed seed and on one of three others.
