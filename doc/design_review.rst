@@ -43,7 +43,8 @@ run exists yet.
      - Only an insert, a free or a new key marks reads stale. The expiry commit rechecks
        the age
      - ``runs/core_rate.md`` link run (1.0000 reads a frame, no restart, 2,067 ns against
-       2,299 ns), ``top_udp_both_ways``
+       2,299 ns), ``top_udp_both_ways``, ``runs/top_rate.md`` (100 ms of 64-byte frames
+       on four ports, worst added latency 2,704 ns)
      - passes
    * - 3
      - A failed verify ran admission without matching again, and only one match was
@@ -104,7 +105,8 @@ run exists yet.
        stopped ARB, including the second passes that free it.
      - puts line rate at risk and can deadlock
      - 32 entries, and a full table holds only first passes
-     - ``top_sdram_stall``, ``model_core_stall``
+     - ``top_sdram_stall``, ``model_core_stall``, ``runs/top_rate.md`` (no frame refused
+       at its start in three long runs at line rate)
      - passes
    * - 10
      - A tenant flush ran at host priority and reads up to 32K records, about 1.8 ms of
