@@ -15,7 +15,10 @@ export PLACED_CELLS="$out/placed.tsv"
 # no allow-fail and no allow-unconstrained: a missed clock or a loose port fails the run.
 # Placement is by wirelength alone. Timing-driven placement packed the core's failing
 # paths so tightly that the router never finished (runs/pnr_congestion.md).
-nextpnr-ecp5 -q --85k --package CABGA554 --speed 7 \
+# The placer can fail to legalize the block RAMs without ever stopping, so the run is cut
+# off after two hours (PNR_TIME_LIMIT seconds) and fails.
+limit=${PNR_TIME_LIMIT:-7200}
+timeout "$limit" nextpnr-ecp5 -q --85k --package CABGA554 --speed 7 \
   --json "$netlist" --lpf constraints/cac.lpf --seed "$seed" --placer static --no-tmdriv \
   --report "$out/report.json" --log "$out/pnr.log" --write "$out/routed.json" \
   --textcfg "$out/cac_top.config" \
@@ -23,6 +26,7 @@ nextpnr-ecp5 -q --85k --package CABGA554 --speed 7 \
 status=$?
 
 echo "seed $seed exit $status run time $(( $(date +%s) - start )) s" > "$out/summary.txt"
+[ $status -eq 124 ] && echo "timed out after $limit s" >> "$out/summary.txt"
 python3 scripts/pnr_summary.py "$out/pnr.log" >> "$out/summary.txt"
 summary_status=$?
 if [ -s "$out/placed.tsv" ]; then
