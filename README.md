@@ -59,7 +59,9 @@ build folder can be a link to a cache folder outside the checkout.
 
 ## Status
 
-Figures name the commit whose files gave them and the run record that holds them.
+Figures name the commit whose files gave them and the run record that holds them. The
+test figures at 1ad3b4f come from `bash .ci/run` on a clean clone with an empty home
+folder (8 minutes 47 seconds).
 
 ### Met
 
@@ -71,24 +73,24 @@ Figures name the commit whose files gave them and the run record that holds them
 | Sources at 8K live, freed at the last decrement and on the walk | no set overflow in 1,000,077 inserts (model); the core frees at the decrement as the model does from 02bf7fc | 77bbbb0, 02bf7fc | runs/model_churn_sources.md, `model_core_source_free` |
 | Table protocol, Murphi message model | no error in 2,242,957 states, 117 s | c213b55 | runs/proto_models.md |
 | Core pipeline, Murphi cycle model | equals one-at-a-time execution at every spacing, 12,706,117 states | c213b55 | runs/proto_models.md |
-| Model unit tests | 53 of 53 pass | 77bbbb0 | `make -C model test` |
-| Core testbench against the model | 21 of 21 runs pass, all nine protocol counterexamples replayed at their cycles | 760e03f | tb/core/README.md |
+| Model unit tests | 53 of 53 pass | 1ad3b4f | `make -C model test` |
+| Core testbench against the model | 22 of 22 runs pass, all nine protocol counterexamples replayed at their cycles | 1ad3b4f | tb/core/README.md |
 | Core rate runs, 10 ms link and 60 ms mixed with a flush (review findings 2 and 10) | one verify read a frame, nothing issued ahead of a returned read, pending table never full | edf94af | runs/core_rate.md |
 | One UDP flow both ways at line rate (review finding 2) | verdict within 2,067 ns against a 2,299 ns share of the 4 us limit | edf94af | runs/core_rate.md |
-| Top-level testbench | 22 of 22 cases pass | 760e03f | tb/top/README.md |
+| Top-level testbench | 22 of 22 cases pass | 1ad3b4f | tb/top/README.md |
 | Top-level rate runs: 100 ms of 64-byte frames, 120 ms of 64 to 2,000 bytes, a 40 ms table fill | no frame lost, worst added latency 2,704 ns against 4 us, every verdict against the model, 32,768 connections and 8,294 sources with sessions reached | 1650e8a | runs/top_rate.md |
 | Synthesized netlist smoke test | the netlist and the RTL pass the same pin-level checks and leave identical transcripts (6 admissions, 3 denials, closes, plain traffic) | 1598f76 | tb/netlist/README.md |
 | Top-level line coverage | 95.6% of RTL line points hit (MDIO 39.5%) against the 90% release bar | 83ba44c | runs/top_coverage.md |
-| Direction, parser, SDRAM, host, flash testbenches | 11, 10, 1, 12 and 8 cases, all pass | 760e03f | tb/*/README.md |
-| Four-state run after reset | no unknown control output after reset | 760e03f | tb/fourstate/README.md |
-| Planted faults | 4 of 4 live faults caught, one row equivalent | 2b8be4e | runs/mutants.md |
+| Direction, parser, SDRAM, host, flash testbenches | 11, 10, 1, 12 and 8 cases, all pass | 1ad3b4f | tb/*/README.md |
+| Four-state run after reset | no unknown control output after reset | 1ad3b4f | tb/fourstate/README.md |
+| Planted faults | 4 of 4 live faults caught, one row equivalent | 1ad3b4f | runs/mutants.md |
 | SDRAM bus efficiency on random reads and writes | 89.7% against the 70% bar | c213b55 | runs/sdram_efficiency.md |
 | Parser alone at 167 MHz | 180.15, 200.48, 208.29 MHz on seeds 1 to 3 | ae94ee2 | runs/ooc_parser.md |
 | Direction alone at 167 MHz | receive 170.77, transmit 169.09, core side 201.98 MHz on seed 1; also met on seeds 2 and 4 | ce2b89f | runs/ooc_port.md |
 | Host unit alone at 67 MHz | 82.32 and 86.53 MHz on seeds 1 and 2 | 02b260d | runs/ooc_host.md |
 | SDRAM controller alone at 133 MHz | SDRAM clock 138.39 MHz, core side 167.93 MHz on seed 1 | 3d87cbf | runs/ooc_sdram.md |
 | Pin plan | 124 package pins and CCLK, every port placed by bank and I/O standard and checked against the package data | 6a86da4 | doc/pins.rst |
-| Whole design packs for the device | 182 block RAMs, 6 multipliers, 124 I/O, `nextpnr-ecp5 --pack-only` passes | 67dd1a6 | `make pack` |
+| Whole design packs for the device | 182 block RAMs, 6 multipliers, 124 I/O, `nextpnr-ecp5 --pack-only` passes | 1ad3b4f | `make pack` |
 | Full device placed and routed on the committed seed (1) | routed in 1,193 s; SDRAM clock 112.03 MHz against 100, control clock 59.92 against 50; all 31 clock-to-clock paths within their bounds (longest 5.46 ns against 8.00) | 67dd1a6 | runs/pnr_full.md |
 | nextpnr's hold check, probed on the device | a capture clock 1.46 ns late over general routing is reported at -0.82 ns, its matched design passes | fa8fab0 | runs/hold_probe.md |
 
