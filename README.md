@@ -107,6 +107,7 @@ placement the router stalled on every seed tried (runs/pnr_congestion.md), so
 | Direction alone at 167 MHz, seed 3 | transmit 166.61 MHz, missed by 0.2% (block RAM clock to output 5.05 ns of the 5.99 ns period) | ce2b89f | runs/ooc_port.md |
 | Full device, committed seed (1) | core 45.12 MHz against 75, transmit 104.13 and receive 107.12 to 116.59 against 125, missed | 67dd1a6 | runs/pnr_full.md |
 | Full device, timing-driven placement on seed 2, run by hand outside the committed flow | routed in 3,487 s; core 56.32 MHz, transmit 116.50, receive 118.79 to 124.75, missed; SDRAM 122.91 and control 77.39 met | 67dd1a6 (same netlist) | runs/pnr_congestion.md |
+| Full device, `make pnr` on 1ad3b4f | placement did not legalize the block RAMs (17.6% overlap after 1,695 iterations); no routed figure for this netlist | 1ad3b4f | runs/pnr_full.md |
 | Full device, seeds 2 to 4 | seed 2 stalled in the router; on seeds 3 and 4 the static placer did not legalize the block RAMs (17.6% overlap after 8,500 iterations) | 67dd1a6 | runs/pnr_full.md |
 
 
@@ -135,9 +136,10 @@ Every item below is open, with its reason. A target that is missed stays a targe
    clock to output), and receive statistics counters placed far from their address
    registers (runs/pnr_full.md). Seed 2 stalled in the router, and on seeds 3 and 4 the
    static placer could not legalize 182 block RAMs in 208 sites. Any change of the
-   netlist redraws this: after the FIFO change of b027103, wirelength placement failed to
-   legalize the block RAMs on seeds 1 to 3, and timing-driven placement legalized but
-   routed slowly or not at all (runs/pnr_full.md). Timing-driven placement gives far
+   netlist redraws this: after the FIFO change of b027103, and again on 1ad3b4f,
+   wirelength placement failed to legalize the block RAMs on seed 1, and timing-driven
+   placement legalized but routed slowly or not at all (runs/pnr_full.md). So `make pnr`
+   on the current commit does not finish; the routed figures are those of 67dd1a6. Timing-driven placement gives far
    better figures when it routes (core 56.32 MHz on seed 2, runs/pnr_congestion.md). The transmit and receive
    clocks miss 125 MHz (104.13 to 116.59 MHz), while the direction alone meets 167 MHz
    on seeds 1, 2 and 4 and misses it by 0.2% on seed 3 (runs/ooc_port.md).

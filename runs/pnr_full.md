@@ -90,9 +90,24 @@ and 3 with wirelength placement. Placed by the heap placer instead, seed 1 stall
 the router (batches of 49 s after 138 s). Timing-driven placement legalized on seeds 1
 and 2. Seed 2 then routed slowly with router1 (126,920 arcs left after 3,154 s), and
 seed 1 with router2 on four threads was at 6,569 overused wires after 14 iterations.
+The netlist of 1ad3b4f (the direction's timing changes on top) fared the same. `make pnr`
+on a clean clone left the block RAMs at 17.6% overlap after 1,695 iterations and was
+stopped. Timing-driven placement legalized on seeds 1 and 2 again, but router2 on seed 1
+(three threads) came down to 2,182 overused wires at iteration 19 and rose to 2,797 by
+iteration 30, and router1 on seed 2 still had 132,872 arcs left after 2,548 s of routing. Both were stopped.
+
+To see whether the extra block RAMs of the peer tables cause the failed legalization, we
+built the netlist of 1ad3b4f with the peer hash back as the AND-XOR network (174 block
+RAMs). Placed by wirelength, seed 1 stuck at 18.4% block RAM overlap as well, while seed 2
+legalized and routed in 2,530 s (core 48.53 MHz, transmit 101.61, receive 111.40 to
+133.39, SDRAM 116.71, control 60.02, no hold line, longest crossing 6.27 ns). That
+variant was built for this test only and is not committed. The failure is therefore a matter of the
+seed and not only of the 182 block RAMs.
+
 So at this size the committed flow is a lottery on any change of the netlist: the
-wirelength placement fails to legalize the block RAMs on most seeds, and the
-timing-driven placement congests the router.
+wirelength placement often fails to legalize the block RAMs, and the timing-driven
+placement congests the router. `scripts/pnr_full.sh` now stops a run after two hours,
+so a placement that never converges fails instead of hanging.
 
     Info: overlap: COMB=1.3%, FF=0.2%, RAM=17.6%, MUL=0.0%
 
