@@ -79,9 +79,8 @@ header. The backlog of clock drift stays within 260 bytes (the 256-word watermar
 one frame's growth), 2.1 us (data path chapter).
 
 The core rate runs in ``runs/core_rate.md`` measure the core's part of this path, from
-the descriptor FIFO to the verdict. Their SDRAM answers after 60 to 500 ns (mean
-280 ns, after the paced controller run in ``runs/sdram_efficiency.md``, which gave
-279.9 ns mean and 493.4 ns at most) plus the crossings, and stalls for 1.2 us every
+the descriptor FIFO to the verdict. Their SDRAM answers after 60 to 534 ns, uniform up
+to the worst paced read of the early-enable controller (SDRAM chapter), plus the crossings, and stalls for 1.2 us every
 7.8 us. The bar for that part is the 4 us limit less the terms outside the core,
 2,299 ns for the deepest header.
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Hold probe: nextpnr-ecp5 must report the late capture clock and stay silent on its match
+# Hold probe: nextpnr-ecp5 must report the late capture clock and stay silent on its match,
+# and must time the release of an asynchronous reset
 # usage: scripts/hold_probe.sh OUTDIR
 set -uo pipefail
 
@@ -8,7 +9,7 @@ probe=tests/cases/hold_probe
 mkdir -p "$out"
 
 # each design on its own, no allow-fail option
-for design in late_capture clean late_capture_global; do
+for design in late_capture clean late_capture_global reset_release_far reset_release_near; do
   rm -f "$out/$design.json" "$out/$design.pnr.log"
   yosys -q -l "$out/$design.synth.log" \
     -p "read_verilog $probe/$design.v; synth_ecp5 -top $design -json $out/$design.json"
@@ -45,6 +46,25 @@ if hold_line clean | grep -Eq '^hold +no violations reported' \
   echo "PASS clean: no hold violation, nextpnr and pnr_summary exit 0"
 else
   echo "FAIL clean: the matched design was flagged or its run failed"
+  failed=1
+fi
+
+# An asynchronous reset is timed as a setup check at the flip-flop's LSR pin, so a reset
+# branch released too late for its clock fails the run like any other path.
+if [ "$(cat "$out/reset_release_far.pnr.status")" != 0 ] \
+   && grep -Eq '^setup .* FAIL$' "$out/reset_release_far.summary" \
+   && grep -A12 'Critical path report for clock' "$out/reset_release_far.pnr.log" | grep -Eq 'setup .*\.LSR$'; then
+  echo "PASS reset_release_far: the late reset release fails its clock at an LSR setup check"
+else
+  echo "FAIL reset_release_far: no failing LSR setup path reported for a reset routed across the die"
+  failed=1
+fi
+
+if [ "$(cat "$out/reset_release_near.pnr.status")" = 0 ] && [ "$(cat "$out/reset_release_near.summary.status")" = 0 ] \
+   && grep -A12 'Critical path report for clock' "$out/reset_release_near.pnr.log" | grep -Eq 'setup .*\.LSR$'; then
+  echo "PASS reset_release_near: the reset release is timed at the LSR pin and met"
+else
+  echo "FAIL reset_release_near: the nearby reset release failed or was not timed at the LSR pin"
   failed=1
 fi
 

@@ -43,11 +43,11 @@ void Bench::rate_setup(int tenants) {
     host(host_state_write(t, state));
   }
 
-  // measured controller latency, uniform 60 to 500 ns (mean 280 ns), plus 40 ns request
-  // and 50 ns response crossing
+  // controller latency, uniform 60 to 534 ns (the worst paced read of the SDRAM chapter),
+  // plus 40 ns request and 50 ns response crossing
   sdram_mode_ = SDRAM_RATE;
   latency_ns_min_ = 60 + 90;
-  latency_ns_max_ = 500 + 90;
+  latency_ns_max_ = 534 + 90;
   refresh_period_ = uint64_t(7800 / CYCLE_NS);
   refresh_stall_ = uint64_t(1200 / CYCLE_NS);
 }

@@ -1,0 +1,22 @@
+// Reset register driving an asynchronous reset in the next tile
+module reset_release_near (
+  input  wire       phy0_rxc,
+  input  wire [0:0] phy0_rxd,
+  output wire [0:0] phy0_txd
+);
+
+  wire first, reset, state, captured;
+
+  // reset branch register
+  (* BEL = "X4/Y44/SLICEA.FF1" *) TRELLIS_FF input_stage (.CLK(phy0_rxc), .DI(phy0_rxd[0]), .Q(first));
+  (* BEL = "X4/Y44/SLICEA.FF0" *) TRELLIS_FF reset_branch (.CLK(phy0_rxc), .DI(first), .Q(reset));
+
+  // flip-flops with an asynchronous reset, a toggle and its output register
+  (* BEL = "X5/Y44/SLICEA.FF0" *)
+  TRELLIS_FF #(.SRMODE("ASYNC"), .REGSET("RESET")) target (.CLK(phy0_rxc), .LSR(reset), .DI(~state), .Q(state));
+  (* BEL = "X5/Y44/SLICEA.FF1" *)
+  TRELLIS_FF #(.SRMODE("ASYNC"), .REGSET("RESET")) output_stage (.CLK(phy0_rxc), .LSR(reset), .DI(state), .Q(captured));
+
+  assign phy0_txd[0] = captured;
+
+endmodule

@@ -85,7 +85,7 @@ same registers, and that netlist was not placed and routed.
 | Core pipeline, Murphi model in two-cycle slots | equals one-at-a-time execution at every spacing of three operations (3,667,864 states); twelve variants without a rule fail | 19f19c3 | runs/proto_models.md |
 | Model unit tests | 53 of 53 pass | 8776e2c | `make -C model test` |
 | Core testbench against the model | 28 of 28 runs pass: 14 core cases, 12 protocol counterexamples replayed at their slots, 2 short rate runs | 8776e2c | tb/core/README.md |
-| Core rate runs, 10 ms link and 60 ms mixed with a flush (review findings 2 and 10) | FIFO wait plus verdict latency 2,200 ns against 2,299 and 2,773 against 3,307; one verify read a frame; nothing of lower priority issued while a returned read waited; pending table never full | 25f751d | runs/core_rate.md |
+| Core rate runs, 10 ms link and 60 ms mixed with a flush (review findings 2 and 10), SDRAM reads up to 534 ns | FIFO wait plus verdict latency 2,227 ns against 2,299 and 2,800 against 3,307; one verify read a frame; nothing of lower priority issued while a returned read waited; pending table never full | RATE_COMMIT | runs/core_rate.md |
 | Top-level testbench | 28 of 28 cases pass, among them the slot review's races, a lost clock with descriptors waiting, map writes under traffic, the whole flash update and MDIO on both buses | 8776e2c | tb/top/README.md |
 | Top-level long runs: 100 ms of 64-byte frames, 120 ms of mixed sizes, a 40 ms table fill, receive clocks 100 ppm fast against a reference 50 ppm slow and the opposite extreme, churn held at 32,768 live connections, an idle expiry racing a FIN, a flush | no frame lost or refused, worst added latency 2,696 ns against 4 us, every gap at least 8 bytes, counts equal to the live entries | 25f751d | runs/top_rate.md |
 | Synthesized netlist smoke test | the netlist and the RTL pass the same pin-level checks and leave identical transcripts (admissions, denials, closes, plain traffic) | 480c90f | tb/netlist/README.md |
@@ -158,8 +158,9 @@ Every item below is open, with its reason. A target that is missed stays a targe
    run checks against the netlist and the routed report (runs/crossings.md), and hold at
    the I/O cells is calculated in the budgets chapter. The real skew of the global network
    inside a clock is modelled by no tool here, so a full-device run without a hold
-   violation shows no margin against it. The core's reset branches drive asynchronous
-   resets, and whether nextpnr times their release into the flip-flops was not checked.
+   violation shows no margin against it. The release of an asynchronous reset is timed:
+   nextpnr checks the LSR pin as a register input with a setup time, and a probe whose
+   reset crosses the die fails its clock there (runs/hold_probe.md).
 6. **Size.** The routed design uses 43,370 TRELLIS_COMB (52%) and 162 block RAMs (78%)
    (25f751d). The core alone takes 26,215 TRELLIS_COMB against the 16,000 LUTs estimated
    for its units, and registers the full signature and source words into MATCH instead of
@@ -183,11 +184,9 @@ Every item below is open, with its reason. A target that is missed stays a targe
 10. **Pipeline model size.** The cycle-level Murphi model of the slot pipeline runs three
     operations at every spacing; with four it had not finished after five minutes
     (34,390,000 states, no error) and was cut (doc/protocol_models.rst).
-11. **Core rate runs' SDRAM latency.** The core rate runs' SDRAM answers within 500 ns,
-    while the early-enable controller's worst paced read is 534 ns.
-12. **Testbench clock freeze.** The top-level testbench freezes the SDRAM clocks through a
+11. **Testbench clock freeze.** The top-level testbench freezes the SDRAM clocks through a
     PLL model whose outputs invert themselves; a release in the wrong phase once turned
     both clocks by half a period (fixed in 70afee5). Nothing checks that the controller and
     the part see the same number of edges.
-13. **Service quota.** The third admission level is not started. The key record keeps its
+12. **Service quota.** The third admission level is not started. The key record keeps its
     12 spare bits for the service index, and 46 block RAM sites are free.

@@ -142,5 +142,24 @@ verdict latency from FIFO read: mean 520 ns, 99.9% 2040 ns, max 2733 ns; FIFO wa
 
 The link run lost 133 ns against the earlier core and keeps 99 ns of its share. The five
 slots without an issue while a returned read waited were not traced; the host-write hold,
-which holds returned reads too, would give such slots. The testbench's read latency was not
-raised to the 534 ns worst read of the early-enable SDRAM controller (runs/io_fix.md).
+which holds returned reads too, would give such slots.
+
+## Read latency up to 534 ns
+
+The runs above drew the SDRAM read latency from 60 to 500 ns. The early-enable controller's
+worst paced read is 534 ns (runs/io_fix.md), so the bench now draws from 60 to 534 ns.
+`make -C tb/core rate` on the core of ad171d5 with that bench (the commit that raised it):
+
+```
+budget: 2299 ns for the deepest header, 3307 ns for a 64-byte frame; FIFO wait plus verdict latency of one frame at most 2227 ns (the worst wait and the worst latency, of different frames, add to 2360 ns)
+PASS rate_link: 60270 issues, 29762 verdicts, 29762 SDRAM requests, 0 denials, 16 host results compared, 1 admitted, 0 freed, 0 restarts, 0 verify failures, 7 pending at most
+issued while a returned read waited: first passes 0, scanner steps 0, host 0, deletes 0; slots without an issue while one waited 4
+verdict latency from FIFO read: mean 529 ns, 99.9% 2093 ns, max 2760 ns; FIFO wait plus verdict latency of one frame at most 2800 ns; scanner steps 58329
+PASS rate_mixed: 731317 issues, 357143 verdicts, 348533 SDRAM requests, 15708 denials, 40 host results compared, 32730 admitted, 7392 freed, 2 restarts, 188 verify failures, 14 pending at most
+```
+
+| Figure | Reads up to 500 ns | Reads up to 534 ns | Bar |
+|---|---|---|---|
+| Link run: FIFO wait plus verdict latency of one frame | 2,200 ns | 2,227 ns | 2,299 ns |
+| Mixed run: FIFO wait plus verdict latency of one frame | 2,773 ns | 2,800 ns | 3,307 ns |
+| Pending table | 15 of 32 at most, never full | 14 of 32 at most, never full | never full |

@@ -24,7 +24,8 @@ hold_probe.lpf (taken from the product's plan) and no allow-fail option, and run
 scripts/pnr_summary.py on the log. It fails unless pnr_summary reports a hold violation
 for late_capture and none for clean (with nextpnr and pnr_summary both exiting 0 there),
 and it fails if any log lacks the routed timing report. late_capture_global is shown but
-not gated. The whole run takes 11 s with nextpnr-0.11.1 and Yosys 0.69.
+not gated. With the two reset designs below, the whole run takes 19 s with nextpnr-0.11.1
+and Yosys 0.69 on a loaded machine.
 
 ## How nextpnr checks hold
 
@@ -110,6 +111,33 @@ although the launch clock is the late one and the path is safe for hold. With th
 on the capture clock, a real hold hazard, it reported nothing and added the 0.83 ns to the
 setup path instead. The product has no clock made in logic, but any derived clock added
 later would be checked backwards.
+
+## Release of an asynchronous reset
+
+The core's reset tree and the per-domain resets drive the flip-flops' LSR pins with an
+asynchronous assert and a registered release. To see whether nextpnr times that release,
+two more designs in tests/cases/hold_probe/ put a reset register and two flip-flops with
+`SRMODE="ASYNC"` on the PHY 0 receive clock: reset_release_near in the next tile, and
+reset_release_far with the reset register at X120, Y5 and the flip-flops at X4, Y90. The
+same script runs them and requires the far design to fail its clock at an LSR setup check
+and the near one to pass with its worst path ending at the LSR pin.
+
+| Design | nextpnr exit | Worst path of the clock | Verdict |
+|---|---|---|---|
+| reset_release_near | 0 | reset register to `target.LSR`, 0.52 ns routing, 0.36 ns setup, 746.27 MHz | pass |
+| reset_release_far | 1 | reset register to `output_stage.LSR`, 9.45 ns routing and 5.00 ns clock skew, 0.36 ns setup, 65.47 MHz against 125 | fails as required |
+
+    Info:   clk-skew  5.00  5.00 Net phy0_rxc$TRELLIS_IO_IN (120,5) -> (4,90)
+    Info:   clk-to-q  0.46  5.46 Source reset_branch.Q
+    Info:    routing  9.45  14.92 Net reset (120,5) -> (4,90)
+    Info:      setup  0.36  15.27 Source output_stage.LSR
+
+So nextpnr treats the LSR pin as a register input in every mode, with the 0.36 ns setup
+of the speed-7 database standing in for recovery, and the release of every reset branch
+is part of the clock's setup figure in a full-device run. The probe's clock stays on
+general routing (a single pin with six loads is not promoted), which is why skew appears
+here; on the product's global clocks it is zero in the analysis. Removal is checked like
+any other hold, with the limits above.
 
 ## Not checked
 

@@ -146,8 +146,8 @@ a word is undefined, and the core must never use it.
 
 ## Rate runs
 
-The SDRAM answers each read after 60 to 500 ns of controller latency (uniform, mean
-280 ns, the paced figures of the SDRAM efficiency run) plus 90 ns of request and response
+The SDRAM answers each read after 60 to 534 ns of controller latency (uniform, up to the
+worst paced read of the early-enable controller in the SDRAM chapter) plus 90 ns of request and response
 crossing, and returns nothing during a 1.2 us refresh stall every 7.8 us. Frames arrive
 every 672 ns on each port. A descriptor FIFO that holds 31 entries when a frame arrives
 counts an overflow, because the port accepts a frame only with room for two entries.
