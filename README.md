@@ -85,7 +85,7 @@ same registers, and that netlist was not placed and routed.
 | Core pipeline, Murphi model in two-cycle slots | equals one-at-a-time execution at every spacing of three operations (3,667,864 states); twelve variants without a rule fail | 19f19c3 | runs/proto_models.md |
 | Model unit tests | 53 of 53 pass | 8776e2c | `make -C model test` |
 | Core testbench against the model | 28 of 28 runs pass: 14 core cases, 12 protocol counterexamples replayed at their slots, 2 short rate runs | 8776e2c | tb/core/README.md |
-| Core rate runs, 10 ms link and 60 ms mixed with a flush (review findings 2 and 10), SDRAM reads up to 534 ns | FIFO wait plus verdict latency 2,227 ns against 2,299 and 2,800 against 3,307; one verify read a frame; nothing of lower priority issued while a returned read waited; pending table never full | RATE_COMMIT | runs/core_rate.md |
+| Core rate runs, 10 ms link and 60 ms mixed with a flush (review findings 2 and 10), SDRAM reads up to 534 ns | FIFO wait plus verdict latency 2,227 ns against 2,299 and 2,800 against 3,307; one verify read a frame; nothing of lower priority issued while a returned read waited; pending table never full | ca68ccd |  runs/core_rate.md |
 | Top-level testbench | 28 of 28 cases pass, among them the slot review's races, a lost clock with descriptors waiting, map writes under traffic, the whole flash update and MDIO on both buses | 8776e2c | tb/top/README.md |
 | Top-level long runs: 100 ms of 64-byte frames, 120 ms of mixed sizes, a 40 ms table fill, receive clocks 100 ppm fast against a reference 50 ppm slow and the opposite extreme, churn held at 32,768 live connections, an idle expiry racing a FIN, a flush | no frame lost or refused, worst added latency 2,696 ns against 4 us, every gap at least 8 bytes, counts equal to the live entries | 25f751d | runs/top_rate.md |
 | Synthesized netlist smoke test | the netlist and the RTL pass the same pin-level checks and leave identical transcripts (admissions, denials, closes, plain traffic) | 480c90f | tb/netlist/README.md |

@@ -148,7 +148,7 @@ which holds returned reads too, would give such slots.
 
 The runs above drew the SDRAM read latency from 60 to 500 ns. The early-enable controller's
 worst paced read is 534 ns (runs/io_fix.md), so the bench now draws from 60 to 534 ns.
-`make -C tb/core rate` on the core of ad171d5 with that bench (the commit that raised it):
+`make -C tb/core rate` on commit ca68ccd, whose bench raised it:
 
 ```
 budget: 2299 ns for the deepest header, 3307 ns for a 64-byte frame; FIFO wait plus verdict latency of one frame at most 2227 ns (the worst wait and the worst latency, of different frames, add to 2360 ns)
