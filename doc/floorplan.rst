@@ -101,7 +101,10 @@ Timing-driven placement draws the directions toward the middle of the die. On se
 and 4 of the same netlist the receive counter banks of directions 0 and 1 landed on the
 right half, near the host that reads them, and their receive-clock paths crossed the die
 (``runs/pnr_full.md``). Regioning those banks alone moved the misses elsewhere in the
-directions, so no unit has a region yet.
+directions, so no unit has a region yet. The banks have since gone: each event now steps
+a 5-bit Gray count beside its own logic, the 32-bit sums are kept in the host unit (data
+path chapter), and 40 receive nets a port cross instead of 256. That netlist has not been
+placed and routed yet.
 
 We tried regions for these units as well, boxes of the top-left and top-right corners
 for the links, the top middle for the host and the lower-right corner for the SDRAM

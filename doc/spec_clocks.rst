@@ -37,7 +37,8 @@ Every crossing is one of five synchronizers, and nothing else crosses:
 
 * an asynchronous FIFO (``async_fifo``) with its words in distributed RAM and its pointers
   crossing as Gray codes through ``sync_bit``
-* a Gray-coded count through ``sync_bit`` (frame counts, statistics, live count, drops)
+* a Gray-coded count through ``sync_bit`` (frame counts, live count, drops, and the 5-bit
+  event counts of the port statistics)
 * a two-flop synchronizer (``sync_bit``) on a single bit
 * a reset synchronizer (``reset_sync``), asserted asynchronously and released on the
   destination clock
@@ -113,8 +114,8 @@ read from, since it lands in whatever registers the reader keeps it in.
    34, clk_core, clk_ctrl, "core ready, flush running, SDRAM ready", two-flop bit, *, host_unit.status_sync.meta*, 20.00
    35, clk_core, clk_ctrl, core reset into the operation FIFOs and the log ring, reset synchronizer, *, @reset_sync/LSR, 20.00
    36, clk_ctrl, clk_core, control reset into the operation FIFOs and the log ring, reset synchronizer, *, @reset_sync/LSR, 13.33
-   37, rx_clk[p], clk_ctrl, eight receive counters of port p, Gray code, *, host_unit.g_port_stats[p].g_counter[*].stat_sync.meta*, 8.00
-   38, clk_tx, clk_ctrl, four transmit counters of each port, Gray code, *, host_unit.g_port_stats[*].g_counter[*].stat_sync.meta*, 8.00
+   37, rx_clk[p], clk_ctrl, "eight receive event counts of port p, 5 bits each", Gray code, *, host_unit.g_port_stats[p].bank.g_counter[*].event_sync.meta*, 8.00
+   38, clk_tx, clk_ctrl, "four transmit event counts of each port, 5 bits each", Gray code, *, host_unit.g_port_stats[*].bank.g_counter[*].event_sync.meta*, 8.00
    39, rx_clk[p], clk_ctrl, receive clock activity (divider toggle), two-flop bit, *, resets.g_rx[p].monitor.heartbeat_sync.meta*, 20.00
    40, clk_ctrl, rx_clk[p], port enable, two-flop bit, *, g_direction[p].direction_unit.receive.enable_sync.meta*, 8.00
    41, clk_ctrl, rx_clk[p], VXLAN port, quasi-static bus, host_unit.vxlan_port*, g_direction[p].direction_unit.header_parser.in_vxlan_port*, 320.00
@@ -182,16 +183,16 @@ The statement about FIFO words rests on nextpnr's report. In the routed run of c
 1.56 ns (``runs/crossings.md``), while a descriptor word passes several levels of logic
 after the RAM before its register in the core.
 
-The frame counters of one direction and clock share one incrementer and one Gray
-conversion (``gray_counter``). An event raises a flag, the lowest flagged counter is
-incremented from distributed RAM, and its Gray register moves one step four source cycles
-after the event. Events of one counter must come at least three source cycles apart, and
-at most two counters may count in one cycle, so a flag is always taken before its next
-event and every change of a Gray output is still a single bit. The shortest frame is far
-longer than three cycles, so both sides meet this with a wide margin. A counter read on
-the far side lags its event by the four source cycles and up to three destination cycles,
-at most ``4 x 8 + 3 x 20 = 92`` ns for the port counters. The live count (#33) moves by
-at most one step a cycle.
+Each port statistic crosses as a 5-bit event count (#37, #38) that its event steps
+directly in a register (``event_counter``), so every change is a single bit, and two
+changes of one count are at least two source cycles apart. The host unit's counter bank
+of the port samples each count every 12 control cycles and adds the difference into the
+32-bit counter, and the data path chapter shows that 5 bits cannot wrap between two
+samples. An event reaches the counter within one source cycle, the crossing, three
+control cycles of synchronizer, up to 12 of waiting for its turn and two of the add, at
+most ``8 + 8 + 17 x 20 = 356`` ns. Neither the event counts nor the bank take a reset,
+so a reset of the source domain or of the control domain loses no event and adds none.
+The live count (#33) moves by at most one step a cycle.
 
 Each side of an ``async_fifo`` forms its flag (full or empty) and its fill level a cycle
 ahead, from the pointer it will hold next and the synchronized pointer of the other side,
@@ -288,7 +289,8 @@ While the global reset is asserted every output is idle: TX_EN and TX_ER are low
 four ports, MISO is high impedance, the SDRAM sees CKE low, and the PHY reset pins are
 asserted. A frame that was leaving when the reset came is cut short without TX_ER, and
 its receiver sees a bad FCS. Every table, register, verdict store and FIFO pointer on the
-core, transmit, SDRAM and control side returns to its reset value.
+core, transmit, SDRAM and control side returns to its reset value, except the port
+counters, whose event counts and 32-bit sums have no reset.
 
 The receive side's kept state (sequence counter, descriptor FIFO write pointer, buffer
 write pointer, open-frame flag, port counters) has no reset, so the two ends of the

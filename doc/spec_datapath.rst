@@ -245,7 +245,38 @@ and one verdict, so a lost clock never misaligns or replays verdicts:
 Frame counters
 --------------
 
-Every direction keeps eight receive counters on its receive clock and four transmit
-counters on the transmit clock. They are 32 bits, count from configuration, wrap at 2^32,
-are cleared by no reset, and cross to the host unit as Gray codes (clocks chapter). The
-interface chapter lists them.
+Every direction counts eight receive events on its receive clock and four transmit events
+on the transmit clock (the interface chapter lists them). Each event steps its own 5-bit
+Gray-coded event count (``event_counter``), which starts at zero from configuration, has no
+reset and wraps every 32 events. Only these 48 counts of 5 bits cross to the host unit
+(clocks chapter). There a counter bank for each port adds them up into the 32-bit counters
+that the host reads (host chapter). Those count from configuration, wrap at 2^32 and are
+cleared by no reset.
+
+The bank samples each count every 12 control cycles and adds the difference from its
+previous sample, taken modulo 32, so a count must never move by 32 or more between two
+samples. The largest number of events of one counter between two samples is worked out
+like this:
+
+* Two samples of one counter are 12 control cycles apart (240 ns). The two-flop
+  synchronizer can take a change one control cycle early or late, and the Gray-code bound
+  of the crossing lets the sampled value stand for a time up to 8 ns away, so the two
+  samples can cover up to 240 + 20 + 8 = 268 ns of the count's own time. The fixed latency
+  of the synchronizer and the bank's pipeline moves both samples alike and adds nothing.
+* A port clock at 125 MHz + 100 ppm has a period of 7.9992 ns, so 268 ns is 33.5 port
+  cycles.
+* Two events of one counter are at least two port cycles apart. The tightest case is the
+  transmitter discarding buffered frames after a reset (counter TX 3). It pops one buffer
+  word a cycle, and the smallest frame in the buffer is two words (start word and end
+  mark), written for a frame whose RX_DV carries one preamble byte and the SFD only. The
+  receive events are at least three cycles apart, because the MAC needs a preamble byte,
+  the SFD and an idle cycle for each frame, so a flood of runts or of dropped frames gives
+  at most one SFD every three cycles. The other transmit events are further apart still
+  (a frame sent or dropped takes at least four cycles).
+
+In 33.5 cycles at most 33.5 / 2 + 1 = 17 events fit, rounded down, which is below 32, so
+5 bits are enough and 4 bits (at most 15) would not be. ``cac_pkg`` gives the three
+figures as ``EVENT_BITS``, ``EVENT_SPACING`` and ``EVENTS_PER_SERVICE``. In simulation
+``event_counter`` reports two events of one counter that come closer than two cycles,
+and the bank reports any difference above 17, so a broken assumption shows up in every
+testbench long before a count could wrap unseen.

@@ -21,9 +21,25 @@ Every decrement of a session count also adds one to the tenant's expired counter
 whatever removed the entry (close, idle expiry, delete or flush). For every tenant,
 admitted minus expired is therefore its session count.
 
-The per-port frame counters are kept by the ports themselves (data path chapter) and
-cross as Gray codes, so a read returns a value that the counter held within the last
-few control cycles.
+The per-port frame counters are summed here from the ports' 5-bit event counts (data
+path chapter). Each port has a counter bank (``host_stats_bank``) for its 12 counters.
+Every event count passes a two-flop synchronizer and a Gray decode, and the bank serves
+one counter each control cycle in a fixed round robin: it reads the counter's 32-bit sum
+and the event count it saw last time, adds the difference modulo 32, and writes both
+back two cycles later. An event reaches the sum that a register read returns within
+356 ns (clocks chapter).
+
+The sums are in distributed RAM, 16 words of 32 bits (eight 16 x 4 RAM cells), and a
+second copy written alongside gives the register read its own read port. The last seen
+counts take two more cells. In flip-flops the sums alone would be 384 a port, with a
+12-way multiplexer of 32 bits in front of the adder and a 48-way one on the read path,
+so the RAM is the smaller and the simpler choice at 50 MHz. The bank takes no reset at
+all, neither on its synchronizers nor on its RAM, so a control reset never clears a sum
+and never makes a synchronizer show zero, which the bank would otherwise add as a jump
+of up to 31 events. After configuration the bank writes nothing for its first seven
+cycles, until the synchronizers hold a sample. The testbench case ``host_stats_reset``
+resets the control domain twice while three counters count at the tightest spacing and
+checks that every event is counted once.
 
 Log ring
 --------

@@ -6,6 +6,12 @@ package cac_pkg;
   localparam int SEQ_BITS = 7;
   localparam int VERDICT_STORE_DEPTH = 1 << SEQ_BITS;
 
+  // port statistics: event counts that cross to the host, and the most events of one
+  // counter between two services of the host's counter bank (data path chapter)
+  localparam int EVENT_BITS = 5;
+  localparam int EVENT_SPACING = 2;
+  localparam int EVENTS_PER_SERVICE = 17;
+
   // table geometry
   localparam int TENANT_BITS = 10;
   localparam int BUCKET_BITS = 12;

@@ -4,7 +4,7 @@ rtl/common/reset_sync.sv
 rtl/common/async_fifo.sv
 rtl/common/gray_decode.sv
 rtl/parser/parser.sv
-rtl/port/gray_counter.sv
+rtl/port/event_counter.sv
 rtl/port/packet_buffer.sv
 rtl/port/port_direction.sv
 rtl/port/port_receive.sv
@@ -22,6 +22,7 @@ rtl/sdram/sdram_engine.sv
 rtl/sdram/sdram_io.sv
 rtl/sdram/sdram_queue.sv
 rtl/host/host.sv
+rtl/host/host_stats_bank.sv
 rtl/host/host_log_ring.sv
 rtl/host/host_spi.sv
 rtl/host/host_mdio.sv

@@ -2,9 +2,10 @@
 // Registers live on the control clock. A HOST_COMMAND write sends one operation to the
 // core through a small FIFO and holds STATUS[6] until its result is back. Writes of the
 // four global registers are sent the same way, one at a time, whenever no command runs,
-// so the core keeps its own copy. Port counters and the live count arrive as Gray codes
-// and are converted after a two-flop synchronizer. The flash controller, the keyed
-// reboot and both MDIO masters sit on the same register bus.
+// so the core keeps its own copy. The live count arrives as a Gray code and is converted
+// after a two-flop synchronizer, and the port counters are added up here from small event
+// counts. The flash controller, the keyed reboot and both MDIO masters sit on the same
+// register bus.
 module host
   import cac_pkg::*;
 #(
@@ -37,7 +38,7 @@ module host
   input  logic [3:0]      rx_clock_present,
   input  logic            flush_running,
   input  logic [16:0]     live_entries_gray,
-  input  logic [31:0]     port_stats_gray [4][12],
+  input  logic [EVENT_BITS-1:0] port_stats_gray [4][12],
 
   // port configuration, changed by the host only while the port is disabled
   output logic [3:0]      port_enable,
@@ -119,16 +120,21 @@ module host
     .clk(clk), .rst(rst), .in(live_entries_gray), .out(live_entries_gray_sync)
   );
 
-  // port counters, one synchronizer per counter
-  logic [31:0] stats_gray_sync [4][12];
+  // port counters, one bank a port
+  logic [3:0]  stat_counter;
+  logic [31:0] stat_count [4];
 
   for (genvar port = 0; port < 4; port++) begin : g_port_stats
-    for (genvar counter = 0; counter < 12; counter++) begin : g_counter
-      sync_bit #(.WIDTH(32)) stat_sync (
-        .clk(clk), .rst(rst),
-        .in(port_stats_gray[port][counter]), .out(stats_gray_sync[port][counter])
-      );
+    logic [11:0][EVENT_BITS-1:0] events_gray;
+
+    for (genvar counter = 0; counter < 12; counter++) begin : g_event
+      assign events_gray[counter] = port_stats_gray[port][counter];
     end
+
+    host_stats_bank bank (
+      .clk(clk), .events_gray(events_gray),
+      .read_counter(stat_counter), .read_count(stat_count[port])
+    );
   end
 
   // operation crossings, both sides restart together
@@ -365,12 +371,10 @@ module host
     end
   end
 
-  // Read path. The counter select is registered from the address, which settles at least
-  // eight SCK periods before a word is loaded, so the counter itself passes only the
-  // synchronizer and the read register and is at most three cycles old when loaded.
-  logic [63:0] stat_select;
-  logic [31:0] stat_pick, read_value;
-  logic [1:0]  record_word;
+  // Read path. The counter's RAM address is registered from the register address, which
+  // settles at least eight SCK periods before a word is loaded.
+  logic [31:0] read_value;
+  logic [1:0]  record_word, stat_port;
   logic        rx_stats_address, tx_stats_address;
 
   assign rx_stats_address = read_address[15:5] == ADDR_RX_STATS[15:5];
@@ -379,20 +383,15 @@ module host
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      stat_select <= '0;
+      stat_port    <= '0;
+      stat_counter <= '0;
+    end else if (tx_stats_address) begin
+      stat_port    <= read_address[3:2];
+      stat_counter <= {2'b10, read_address[1:0]};
     end else begin
-      stat_select <= '0;
-      if (rx_stats_address) stat_select[{read_address[4:3], 1'b0, read_address[2:0]}] <= 1'b1;
-      if (tx_stats_address) stat_select[{read_address[3:2], 2'b10, read_address[1:0]}] <= 1'b1;
+      stat_port    <= read_address[4:3];
+      stat_counter <= {1'b0, read_address[2:0]};
     end
-  end
-
-  // one-hot AND-OR pick, cheaper than a 48-way multiplexer tree
-  always_comb begin
-    stat_pick = '0;
-    for (int port = 0; port < 4; port++)
-      for (int counter = 0; counter < 12; counter++)
-        stat_pick |= stats_gray_sync[port][counter] & {32{stat_select[port * 16 + counter]}};
   end
 
   always_comb begin
@@ -420,7 +419,7 @@ module host
       16'h0022, 16'h0023, 16'h0024, 16'h0025:
                              read_value = log_count != '0 ? log_record[record_word * 32 +: 32] : '0;
       default:
-        if (rx_stats_address || tx_stats_address) read_value = from_gray(stat_pick);
+        if (rx_stats_address || tx_stats_address) read_value = stat_count[stat_port];
         else if (flash_read_hit) read_value = flash_read_value;
     endcase
   end

@@ -42,12 +42,13 @@ module port_direction
   input  logic            port_enable,
   input  logic [15:0]     vxlan_port,
 
-  // statistics as Gray-coded counters, eight on the receive clock and four on the transmit clock
-  output logic [31:0]     rx_stats_gray [8],
-  output logic [31:0]     tx_stats_gray [4]
+  // statistics as Gray-coded event counts, eight on the receive clock and four on the transmit clock
+  output logic [EVENT_BITS-1:0] rx_stats_gray [8],
+  output logic [EVENT_BITS-1:0] tx_stats_gray [4]
 );
 
-  // Statistics, each a 32-bit Gray-coded event count that runs from configuration:
+  // Statistics, each a small Gray-coded event count that runs from configuration and wraps.
+  // The host unit adds them up into its 32-bit counters.
   //
   //   rx_stats_gray  event
   //   0              frame taken into the buffer (given a sequence number)
@@ -106,7 +107,7 @@ module port_direction
   logic                    descriptor_write, descriptor_full;
   descriptor_t             descriptor;
   logic [DESCRIPTOR_DEPTH_BITS:0] descriptor_space;
-  logic [7:0][31:0]        receive_stats;
+  logic [7:0][EVENT_BITS-1:0] receive_stats;
 
   port_receive #(.PORT(PORT), .ADDRESS_BITS(ADDRESS_BITS)) receive (
     .clk(rx_clk), .rst(rx_rst),
@@ -211,7 +212,7 @@ module port_direction
 
   logic             tx_enable, tx_error;
   logic [7:0]       tx_data;
-  logic [3:0][31:0] transmit_stats;
+  logic [3:0][EVENT_BITS-1:0] transmit_stats;
 
   port_transmit #(.ADDRESS_BITS(ADDRESS_BITS)) transmit (
     .clk(tx_clk), .rst(transmit_rst), .hold(!core_flushed_at_tx),

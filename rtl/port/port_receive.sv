@@ -53,7 +53,7 @@ module port_receive
   input  logic                    descriptor_full,
   input  logic [5:0]              descriptor_space,
 
-  output logic [7:0][31:0]        stats_gray
+  output logic [7:0][EVENT_BITS-1:0] stats_gray
 );
 
   localparam int BUFFER_WORDS = 1 << ADDRESS_BITS;
@@ -304,6 +304,6 @@ module port_receive
   assign stat_event[6] = mac_start && !enabled;
   assign stat_event[7] = mac_start && enabled && !take;
 
-  gray_counter #(.COUNTERS(8)) stats (.clk(clk), .increment(stat_event), .gray(stats_gray));
+  event_counter #(.COUNTERS(8)) stats (.clk(clk), .increment(stat_event), .gray(stats_gray));
 
 endmodule

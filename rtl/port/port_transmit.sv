@@ -33,7 +33,7 @@ module port_transmit
   output logic                    tx_error,
   output logic [7:0]              tx_data,
 
-  output logic [3:0][31:0]        stats_gray
+  output logic [3:0][EVENT_BITS-1:0] stats_gray
 );
 
   // Gap shrink. A receiver 150 ppm fast that sends 2,000-byte frames with 12-byte gaps
@@ -585,6 +585,6 @@ module port_transmit
                           && has_head && is_end(head))
                          || (state == IDLE && !stop && has_head && !is_start(head));
 
-  gray_counter #(.COUNTERS(4)) stats (.clk(clk), .increment(stat_event), .gray(stats_gray));
+  event_counter #(.COUNTERS(4)) stats (.clk(clk), .increment(stat_event), .gray(stats_gray));
 
 endmodule

@@ -189,12 +189,12 @@ module cac_top
   // forwarding directions
   logic [3:0]  port_enable;
   logic [15:0] vxlan_port;
-  logic [31:0] tx_stats_gray [16];
-  logic [31:0] port_stats_gray [4][12];
+  logic [EVENT_BITS-1:0] tx_stats_gray [16];
+  logic [EVENT_BITS-1:0] port_stats_gray [4][12];
 
   for (genvar direction = 0; direction < 4; direction++) begin : g_direction
-    logic [31:0] rx_stats [8];
-    logic [31:0] tx_stats [4];
+    logic [EVENT_BITS-1:0] rx_stats [8];
+    logic [EVENT_BITS-1:0] tx_stats [4];
 
     port_direction #(.PORT(direction)) direction_unit (
       .rx_clk(rx_clk[direction]), .rx_rst(rst_rx[direction]),

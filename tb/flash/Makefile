@@ -7,8 +7,8 @@ RTL_DIR ?= $(ROOT)/rtl
 JOBS ?= 2
 CASES := program_read erase refused reboot reset_mid_erase timeout mdio model_selftest
 
-RTL := $(ROOT)/rtl/cac_pkg.sv $(addprefix $(ROOT)/rtl/common/,sync_bit.sv reset_sync.sv async_fifo.sv) \
-  $(addprefix $(RTL_DIR)/host/,host_spi.sv host_log_ring.sv host_mdio.sv host_flash.sv host.sv)
+RTL := $(ROOT)/rtl/cac_pkg.sv $(addprefix $(ROOT)/rtl/common/,sync_bit.sv reset_sync.sv async_fifo.sv gray_decode.sv) \
+  $(addprefix $(RTL_DIR)/host/,host_spi.sv host_log_ring.sv host_mdio.sv host_flash.sv host_stats_bank.sv host.sv)
 TB := $(addprefix $(CURDIR)/,flash_model.sv mdio_phy_model.sv tb_flash.sv)
 BINARY := $(BUILD)/obj/Vtb_flash
 

@@ -32,7 +32,7 @@ module tb_flash;
   logic        core_host_valid;
   host_request_t core_host_request;
   logic [9:0]  core_log_space;
-  logic [31:0] port_stats_gray [4][12];
+  logic [EVENT_BITS-1:0] port_stats_gray [4][12];
   logic [3:0]  port_enable;
   logic [15:0] vxlan_port;
   logic        flash_sck, flash_cs_n, flash_mosi, flash_miso, program_n;

@@ -6,10 +6,11 @@ CASES ?= $(sort $(wildcard $(ROOT)/tests/cases/host_*.txt))
 JOBS ?= 2
 
 RTL := $(addprefix $(ROOT)/,rtl/cac_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv \
-  rtl/common/async_fifo.sv) $(sort $(wildcard $(ROOT)/rtl/host/*.sv))
+  rtl/common/async_fifo.sv rtl/common/gray_decode.sv) $(sort $(wildcard $(ROOT)/rtl/host/*.sv))
 BINARY := $(BUILD)/obj/Vhost
 
-VERILATOR_FLAGS := --cc --exe --build -j $(JOBS) --top-module host \
+# public so that a case can preset a port counter's sum near 2^32
+VERILATOR_FLAGS := --cc --exe --build -j $(JOBS) --top-module host --public-flat-rw \
   -Wno-fatal -Wno-lint -Wno-style \
   -CFLAGS "-std=c++17 -O1" --Mdir $(BUILD)/obj -o Vhost
 

@@ -1,14 +1,17 @@
-// Host unit testbench: SPI master, core model and the case interpreter.
-// The control clock (50 MHz), the core clock (75 MHz) and the SPI clock run free of each
-// other. The core model takes every host operation, answers each with a result after a
+// Host unit testbench: SPI master, core model, port event sources and the case interpreter.
+// The control clock (50 MHz), the core clock (75 MHz), the port clock (125 MHz + 100 ppm)
+// and the SPI clock run free of each other. The core model takes every host operation, answers each with a result after a
 // set latency, keeps its own copy of the four global registers and pushes denial records
 // on request. A case file drives everything, one command a line (see tests/cases/host_*).
 #include "Vhost.h"
+#include "Vhost___024root.h"
+#include "Vhost_host_stats_bank.h"
 #include "verilated.h"
 #if VM_COVERAGE
 #include "verilated_cov.h"
 #endif
 
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -22,6 +25,8 @@ namespace {
 
 constexpr uint64_t CTRL_HALF = 10000;  // ps
 constexpr uint64_t CORE_HALF = 6667;
+constexpr uint64_t PORT_PERIOD = 7999;
+constexpr uint32_t EVENT_MASK = 0x1f;
 constexpr unsigned OP_GLOBAL_WRITE = 8;
 
 struct Operation {
@@ -32,6 +37,14 @@ struct Operation {
 struct Result {
   bool found = false;
   uint32_t data[5] = {0, 0, 0, 0, 0};
+};
+
+// one port counter's event count, stepped on the port clock
+struct EventSource {
+  uint32_t count = 0;
+  uint64_t queued = 0;
+  unsigned spacing = 2;
+  unsigned since = 0;
 };
 
 uint32_t to_gray(uint32_t value) { return value ^ (value >> 1); }
@@ -84,11 +97,12 @@ class Bench {
   // time and clocks
   void advance_to(uint64_t time) {
     while (true) {
-      uint64_t edge = next_ctrl_ < next_core_ ? next_ctrl_ : next_core_;
+      uint64_t edge = std::min(std::min(next_ctrl_, next_core_), next_port_);
       if (edge > time) break;
       now_ = edge;
       if (next_ctrl_ == edge) ctrl_edge();
       if (next_core_ == edge) core_edge();
+      if (next_port_ == edge) port_edge();
     }
     now_ = time;
     top_->eval();
@@ -226,13 +240,46 @@ class Bench {
     top_->eval();
   }
 
-  void set_stat(unsigned port, unsigned counter, uint32_t value) {
+  // queue events of a port counter, `spacing` port cycles apart
+  void queue_events(unsigned port, unsigned counter, uint32_t events, unsigned spacing) {
+    if (port > 3 || counter > 11 || spacing == 0) {
+      error("no such port counter, or a spacing of 0");
+      return;
+    }
+    events_[port][counter].queued += events;
+    events_[port][counter].spacing = spacing;
+  }
+
+  // Set a port counter's sum, in both RAM copies, at a control cycle in which the bank is
+  // neither fetching nor writing that counter, so the next service adds to the new value.
+  void preset_sum(unsigned port, unsigned counter, uint32_t value) {
     if (port > 3 || counter > 11) {
       error("no such port counter");
       return;
     }
-    top_->port_stats_gray[port][counter] = to_gray(value);
+    Vhost___024root* root = top_->rootp;
+    Vhost_host_stats_bank* banks[4] = {
+        root->__PVT__host__DOT__g_port_stats__BRA__0__KET____DOT__bank,
+        root->__PVT__host__DOT__g_port_stats__BRA__1__KET____DOT__bank,
+        root->__PVT__host__DOT__g_port_stats__BRA__2__KET____DOT__bank,
+        root->__PVT__host__DOT__g_port_stats__BRA__3__KET____DOT__bank};
+    Vhost_host_stats_bank* bank = banks[port];
+    while (bank->service == counter || bank->fetched_index == counter || bank->written_index == counter)
+      advance(2 * CTRL_HALF);
+    bank->total[counter] = value;
+    bank->total_copy[counter] = value;
     top_->eval();
+  }
+
+  bool events_queued() const {
+    for (int p = 0; p < 4; p++)
+      for (int n = 0; n < 12; n++)
+        if (events_[p][n].queued) return true;
+    return false;
+  }
+
+  void wait_events() {
+    while (events_queued()) advance(PORT_PERIOD);
   }
 
   // queue records for the core to offer, one every `gap` core cycles
@@ -277,6 +324,24 @@ class Bench {
       check_miso();
     }
     next_ctrl_ += CTRL_HALF;
+  }
+
+  // each port counter steps its Gray-coded count once per event
+  void port_edge() {
+    for (int p = 0; p < 4; p++) {
+      for (int n = 0; n < 12; n++) {
+        EventSource& source = events_[p][n];
+        if (source.since < source.spacing) source.since++;
+        if (source.queued && source.since >= source.spacing) {
+          source.queued--;
+          source.since = 0;
+          source.count = (source.count + 1) & EVENT_MASK;
+          top_->port_stats_gray[p][n] = to_gray(source.count);
+        }
+      }
+    }
+    top_->eval();
+    next_port_ += PORT_PERIOD;
   }
 
   // MISO may change only 40 to 90 ns after the SCK rising edge that the master sampled on
@@ -367,6 +432,8 @@ class Bench {
   uint64_t now_ = 0;
   uint64_t next_ctrl_ = CTRL_HALF;
   uint64_t next_core_ = CORE_HALF + 1234;
+  uint64_t next_port_ = PORT_PERIOD + 567;
+  EventSource events_[4][12];
   uint64_t spi_half_ = 50650;  // 9.87 MHz, so the SPI edges walk across the control clock
   uint64_t last_rise_ = 0;
   bool last_miso_ = false;
@@ -424,7 +491,11 @@ void run_command(Bench& bench, const std::vector<std::string>& words) {
       bench.set_status(words[i].substr(0, eq), number(words[i].substr(eq + 1)));
     }
   } else if (cmd == "stat") {
-    bench.set_stat(arg(1), arg(2), arg(3));
+    bench.queue_events(arg(1), arg(2), arg(3), words.size() > 4 ? arg(4) : 2);
+  } else if (cmd == "stat_preset") {
+    bench.preset_sum(arg(1), arg(2), arg(3));
+  } else if (cmd == "stat_wait") {
+    bench.wait_events();
   } else if (cmd == "write" || cmd == "write_cut") {
     size_t first = cmd == "write" ? 2 : 3;
     std::vector<uint32_t> data;

@@ -6,7 +6,7 @@ CASES ?= $(sort $(wildcard $(ROOT)/tests/cases/port_*.txt))
 JOBS ?= 2
 
 RTL := $(ROOT)/rtl/cac_pkg.sv $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) \
-  $(ROOT)/rtl/parser/parser.sv $(sort $(wildcard $(ROOT)/rtl/port/*.sv))
+  $(ROOT)/rtl/parser/parser.sv $(sort $(wildcard $(ROOT)/rtl/port/*.sv)) $(ROOT)/rtl/host/host_stats_bank.sv
 PRIMITIVES := $(addprefix $(ROOT)/tb/primitives/,IDDRX1F.v ODDRX1F.v DELAYG.v DP16KD.v)
 TB := port_frames.sv tb_port.sv
 

@@ -100,8 +100,8 @@ module tb_port;
   logic [SEQ_BITS-1:0] verdict_seq = '0;
   logic                verdict_forward = 1'b0;
   logic                port_enable = 1'b0;
-  logic [31:0]         rx_stats_gray [8];
-  logic [31:0]         tx_stats_gray [4];
+  logic [EVENT_BITS-1:0] rx_stats_gray [8];
+  logic [EVENT_BITS-1:0] tx_stats_gray [4];
 
   port_direction #(.PORT(PORT)) dut (
     .rx_clk(rx_clk), .rx_rst(rx_rst), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
@@ -114,12 +114,56 @@ module tb_port;
     .rx_stats_gray(rx_stats_gray), .tx_stats_gray(tx_stats_gray)
   );
 
-  function automatic int unsigned from_gray(logic [31:0] value);
-    logic [31:0] result;
-    result[31] = value[31];
-    for (int i = 30; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+  function automatic logic [EVENT_BITS-1:0] from_gray(logic [EVENT_BITS-1:0] value);
+    logic [EVENT_BITS-1:0] result;
+    result[EVENT_BITS-1] = value[EVENT_BITS-1];
+    for (int i = EVENT_BITS - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
     return result;
   endfunction
+
+  // Event counts, added up twice. On their own clocks, every cycle, a count moves by at
+  // most one, which the frame watch below relies on. The host unit's counter bank on a
+  // 50 MHz control clock adds them the way the device does, and its totals must match.
+  int unsigned           rx_total [8] = '{default: 0};
+  int unsigned           tx_total [4] = '{default: 0};
+  logic [EVENT_BITS-1:0] rx_last [8] = '{default: '0};
+  logic [EVENT_BITS-1:0] tx_last [4] = '{default: '0};
+
+  always @(negedge rx_clk) begin
+    foreach (rx_total[i]) begin
+      automatic logic [EVENT_BITS-1:0] step = from_gray(rx_stats_gray[i]) - rx_last[i];
+      if (step > 1) fail($sformatf("RX event count %0d moved by %0d in one cycle", i, step));
+      rx_total[i] += step;
+      rx_last[i]  = from_gray(rx_stats_gray[i]);
+    end
+  end
+
+  always @(negedge tx_clk) begin
+    foreach (tx_total[i]) begin
+      automatic logic [EVENT_BITS-1:0] step = from_gray(tx_stats_gray[i]) - tx_last[i];
+      if (step > 1) fail($sformatf("TX event count %0d moved by %0d in one cycle", i, step));
+      tx_total[i] += step;
+      tx_last[i]  = from_gray(tx_stats_gray[i]);
+    end
+  end
+
+  logic                  ctrl_clk = 1'b0;
+  logic [11:0][EVENT_BITS-1:0] bank_events;
+  logic [3:0]            bank_counter = '0;
+  logic [31:0]           bank_count;
+
+  always #(10.0) ctrl_clk = !ctrl_clk;
+
+  for (genvar i = 0; i < 8; i++) begin : g_bank_rx
+    assign bank_events[i] = rx_stats_gray[i];
+  end
+  for (genvar i = 0; i < 4; i++) begin : g_bank_tx
+    assign bank_events[8 + i] = tx_stats_gray[i];
+  end
+
+  host_stats_bank bank (
+    .clk(ctrl_clk), .events_gray(bank_events), .read_counter(bank_counter), .read_count(bank_count)
+  );
 
   // case file: "key value" lines, and "at FRAME EVENT [ARGUMENT]" lines
   task automatic read_case(string path);
@@ -257,9 +301,9 @@ module tb_port;
   task automatic watch_take(frame f, bit in_reset_window);
     int unsigned taken, disabled, no_room;
     repeat (10) @(posedge rx_clk);
-    taken    = from_gray(rx_stats_gray[0]);
-    disabled = from_gray(rx_stats_gray[6]);
-    no_room  = from_gray(rx_stats_gray[7]);
+    taken    = rx_total[0];
+    disabled = rx_total[6];
+    no_room  = rx_total[7];
     if (taken - seen_frames > 1) fail($sformatf("frame %0d: RX_FRAMES moved by %0d", f.number, taken - seen_frames));
     if (taken != seen_frames) begin
       f.seq = int'(seen_frames % 128);
@@ -813,8 +857,19 @@ module tb_port;
     int unsigned rx [8];
     int unsigned tx [4];
     int unsigned expected [6] = '{default: 0};
-    foreach (rx[i]) rx[i] = from_gray(rx_stats_gray[i]);
-    foreach (tx[i]) tx[i] = from_gray(tx_stats_gray[i]);
+    // the bank services every counter within 14 control cycles
+    repeat (20) @(posedge ctrl_clk);
+    for (int i = 0; i < 12; i++) begin
+      @(negedge ctrl_clk);
+      bank_counter = 4'(i);
+      #(1.0);
+      if (i < 8) rx[i] = bank_count;
+      else       tx[i - 8] = bank_count;
+    end
+    foreach (rx[i])
+      if (rx[i] != rx_total[i]) fail($sformatf("bank RX counter %0d is %0d, the events add up to %0d", i, rx[i], rx_total[i]));
+    foreach (tx[i])
+      if (tx[i] != tx_total[i]) fail($sformatf("bank TX counter %0d is %0d, the events add up to %0d", i, tx[i], tx_total[i]));
     foreach (frames[i]) begin
       frame f = frames[i];
       if (f.seq < 0) continue;

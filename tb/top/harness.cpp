@@ -1231,7 +1231,12 @@ uint32_t from_gray(uint32_t gray) {
 // Each SFD moves exactly one of the port's counters within a few cycles, unless the
 // receive side is in reset and ignores the frame, so the counters say which frames the
 // device took. A frame left without a counter step 600 ns after its SFD was ignored.
+// The counts are the ports' 5-bit event counts, sampled far more often than they wrap.
+constexpr uint32_t EVENT_MASK = 0x1f;
+
 void decide_frames(PhyRx& phy, uint32_t accepted, uint32_t dropped) {
+  accepted &= EVENT_MASK;
+  dropped &= EVENT_MASK;
   if (!phy.counters_known) {
     phy.accepted = accepted;
     phy.dropped = dropped;
@@ -1249,11 +1254,11 @@ void decide_frames(PhyRx& phy, uint32_t accepted, uint32_t dropped) {
     fail("port %d: a counter stepped with no frame at its SFD", phy.port);
   };
   while (phy.accepted != accepted) {
-    phy.accepted++;
+    phy.accepted = (phy.accepted + 1) & EVENT_MASK;
     take_one(1);
   }
   while (phy.dropped != dropped) {
-    phy.dropped++;
+    phy.dropped = (phy.dropped + 1) & EVENT_MASK;
     take_one(0);
   }
   while (!phy.undecided.empty() && phy.undecided.front()->sfd_ns > 0 &&

@@ -4,7 +4,9 @@ The testbench runs `host` alone in Verilator with a C++ harness. An SPI master d
 the register bus in mode 0 at 9.87 MHz unless a case sets another period, so its edges
 drift across the 50 MHz control clock. A core model on the 75 MHz core clock takes every
 host operation, answers it after a set latency, keeps its own copy of the four global
-registers and pushes denial records. The harness also checks that MISO changes 40 to
+registers and pushes denial records. The 48 port event counts step on a port clock of
+125 MHz + 100 ppm (7.999 ns), one Gray step per event, as the ports' own counters do, so
+a case checks the host's 32-bit sums against the number of events it sent. The harness also checks that MISO changes 40 to
 90 ns after the SCK rising edge, as the interface chapter requires.
 
 `make -C tb/host test` builds the model into `build/tb_host` and runs every
@@ -29,7 +31,9 @@ the core and no `expect_op` checks it.
 | `raw B...` | a transfer of the given bytes |
 | `spi_period NS` | SCK period |
 | `status key=value...` | `core_ready`, `sdram_ready`, `rx`, `flush`, `live` inputs |
-| `stat PORT N VALUE` | port counter input `port_stats_gray[PORT][N]` |
+| `stat PORT N EVENTS [SPACING]` | queue EVENTS events on the event count `port_stats_gray[PORT][N]`, SPACING port cycles apart (2, the tightest the ports produce); the case goes on while they are sent |
+| `stat_wait` | wait until every queued event has been sent |
+| `stat_preset PORT N VALUE` | set the sum of counter N of PORT in the host's bank to VALUE, through the simulator, at a cycle in which the bank is not serving that counter |
 | `core_accept 0\|1`, `core_latency CYCLES` | whether the core takes operations, and how long it takes to answer |
 | `result FOUND W0 W1 W2 W3 W4` | result of the next operation other than a global write |
 | `expect_op OPCODE A0 A1 A2 A3 A4`, `expect_no_op` | the next operation that reached the core, or none |
@@ -40,3 +44,13 @@ the core and no `expect_op` checks it.
 | `log_offer TAG COUNT GAP` | the same, one record every GAP core cycles, while the case goes on |
 | `log_expect TAG COUNT FIRST` | read COUNT records through LOG_RECORD0 to 3 and compare with batch TAG from record FIRST |
 | `wait_ctrl N`, `wait_us T`, `wait_idle [polls]` | wait, or poll STATUS until bit 6 clears |
+
+## Port counter cases
+
+`host_status` sends up to 1,000 events to a counter, so its 5-bit event count wraps many
+times, at spacings of 2 to 40 port cycles and on several counters at once, and reads the
+sums through RX_STATS and TX_STATS. It then presets two sums just below 2^32 and counts
+them past it. `host_stats_reset` resets the control domain twice while three counters
+count at the tightest spacing, reads a resting counter in the first cycle after the
+reset, and checks at the end that every event was counted exactly once. The harness is
+built with `--public-flat-rw` for the preset.

@@ -32,7 +32,10 @@ SFD. After the run the scoreboard checks:
   the receive pins, the preamble is seven 0x55 and an SFD, gaps are at least 8 bytes, and
   TX_ER never comes without TX_EN;
 * once idle, RX counters 1 to 5 match the damaged frames and the four transmit counters
-  add up to RX_FRAMES.
+  add up to RX_FRAMES;
+* the 5-bit event counts move by at most one a cycle. The bench adds them up on their own
+  clocks and also through the host unit's counter bank (`host_stats_bank`) on a 50 MHz
+  control clock, and the bank's sums must equal its own.
 
 The summary also gives the largest buffer fill that the room check saw at an SFD, in
 words. `port_late_verdicts` sends 1,500 to 2,000-byte frames back to back with verdicts

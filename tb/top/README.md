@@ -36,9 +36,9 @@ every error (the first 40 in full, or all of them with `TB_ALL_ERRORS=1`).
 | one admission per race and the loser's denial reason | the core's verdicts, key record writes and denial records |
 | MDIO frames, read data and bus errors | the PHY models |
 
-Whether the device took a frame at its SFD is read from the port's own counters (frames
-taken, dropped while disabled, dropped for lack of room), which step within a few cycles
-of each SFD. At the end every such decision is checked against the enable writes and the
+Whether the device took a frame at its SFD is read from the port's own event counts
+(frames taken, dropped while disabled, dropped for lack of room), which step within a few
+cycles of each SFD. The harness follows the 5-bit counts modulo 32. At the end every such decision is checked against the enable writes and the
 windows in which a lack of room or a reset is possible, and the counters read over SPI
 are checked against the frame classes that the harness sent.
 
