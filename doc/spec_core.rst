@@ -127,7 +127,9 @@ An operation issued in slot ``s`` passes the eight stages in slots ``s`` to ``s 
      - ``s``
      - choose among restarts, host operations, the scanner and the descriptor FIFOs
        (queue heads, room, free entry, scanner due, hold), and register the choice with
-       the entry on offer and the chosen descriptor head
+       the entry on offer, the chosen descriptor head and the write enable of the pending
+       table, which is set when the choice takes an entry and no returned read will be
+       loaded in cycle B
      - issue a returned read if one is loaded, otherwise the choice, pop the FIFO or
        queue, take the pending entry and report the issue at the slot edge
    * - MAP
@@ -152,9 +154,10 @@ An operation issued in slot ``s`` passes the eight stages in slots ``s`` to ``s 
        session limit compares and elapsed ticks beside each source RAM, elapsed ticks
        of the tenant stamp, key compares with the operations in WRITE and write-behind
        register 1, mid-stage register
-     - source match and free vectors without the ways that older writes replaced,
-       elapsed ticks of the picked way, the pending entry's mask and stale bit. The
-       words pass to MATCH unselected
+     - signature compare and free bits picked by the bucket quarter, source match and
+       free vectors without the ways that older writes replaced, elapsed ticks of the
+       picked way, the pending entry's mask and stale bit. The words pass to MATCH
+       unselected
    * - MATCH
      - ``s + 5``
      - bucket quarter and source way picked from the words, refill products of the
@@ -645,9 +648,10 @@ pass in the first eight slots, long before ARB may issue.
 Branch             Registers it resets
 ================== ======================================================================
 ARB                phase, response and restart queues and their heads, operation count,
-                   registered choice, entry on offer and room flag, round robin, hold
-                   count, host busy, scanner wait, due and in-flight flags, busy, flush
-                   and stale bits, masks and slots of the pending table
+                   registered choice, entry on offer, room flag and pending-table write
+                   enable, round robin, hold count, host busy, scanner wait, due and
+                   in-flight flags, busy, flush and stale bits, masks and slots of the
+                   pending table
 MAP to READ        phases of MAP, KEY and READ, map read enable, valid bits of MAP, KEY
                    and READ
 SELECT             phase, read enables of the signature, source and tenant memories,

@@ -442,9 +442,10 @@ module core
   // ---------------------------------------------------------------------------
   // returned reads and restarts
   // Each queue has a registered head that is loaded together with its pending entry's
-  // fields, so ARB issues a second pass, commit or restart from flops. A word pushed into an
-  // empty queue goes straight to the head. Responses are taken in any cycle, and pops happen
-  // at the slot edge.
+  // fields, so ARB issues a second pass, commit or restart from flops. Pops happen at the slot
+  // edge. A response can arrive in any cycle and goes straight to an empty head. A restart is
+  // pushed at the end of cycle A and reaches the head at the slot edge, which is still before
+  // ARB next chooses, so it takes no bypass.
   op_t             response_op, response_fields;
   logic            response_loaded, response_load;
   sdram_response_t response_queued, response_next;
@@ -452,8 +453,8 @@ module core
   logic            response_pop;
   op_t             restart_op, restart_fields;
   logic            restart_loaded, restart_load;
-  logic [4:0]      restart_queued, restart_next;
-  logic            restart_queue_empty, restart_queue_push, restart_queue_pop;
+  logic [4:0]      restart_next;
+  logic            restart_queue_empty, restart_queue_pop;
   logic            restart_pop;
   logic            restart_push;
   logic [4:0]      restart_entry;
@@ -471,13 +472,11 @@ module core
 
   assign restart_load = !restart_loaded || restart_pop;
   assign restart_queue_pop = restart_load && !restart_queue_empty;
-  assign restart_queue_push = restart_push && !(restart_load && restart_queue_empty);
-  assign restart_next = restart_queue_empty ? restart_entry : restart_queued;
 
   core_fifo #(.WIDTH(5), .DEPTH_BITS(5)) restart_queue (
     .clk, .rst(reset_arb),
-    .push(restart_queue_push), .push_data(restart_entry),
-    .pop(restart_queue_pop), .head(restart_queued), .empty(restart_queue_empty)
+    .push(restart_push), .push_data(restart_entry),
+    .pop(restart_queue_pop), .head(restart_next), .empty(restart_queue_empty)
   );
 
   // the pending entry's fields do not change while its read or restart waits
@@ -513,7 +512,7 @@ module core
       restart_loaded <= 1'b0;
     end else begin
       if (response_load) response_loaded <= !response_queue_empty || sdram_response_valid;
-      if (restart_load) restart_loaded <= !restart_queue_empty || restart_push;
+      if (restart_load) restart_loaded <= !restart_queue_empty;
     end
   end
 
@@ -574,7 +573,6 @@ module core
   logic        read_room;
   logic [4:0]  pend_free_index;
   logic        choice_restart, choice_host, choice_scan, choice_desc;
-  logic        choice_allocates;
   logic [1:0]  desc_port;
   logic [1:0]  round_robin;
 
@@ -653,7 +651,6 @@ module core
       choice_host <= 1'b0;
       choice_scan <= 1'b0;
       choice_desc <= 1'b0;
-      choice_allocates <= 1'b0;
       desc_port <= '0;
     end else if (!phase_arb) begin
       read_room <= read_room_now;
@@ -662,17 +659,24 @@ module core
       choice_host <= choice_host_now;
       choice_scan <= choice_scan_now;
       choice_desc <= choice_desc_now;
-      choice_allocates <= choice_allocates_now;
       desc_port <= desc_port_now;
     end
   end
 
+  // The operation mux selects with the picks, which leave the phase out. Its output is used
+  // only at the slot edge, and the phase on every select made a long path from ARB's phase.
+  logic pick_response, pick_restart, pick_host, pick_scan, pick_desc;
   logic take_response, take_restart, take_host, take_scan, take_desc;
-  assign take_response = phase_arb && can_issue && response_loaded && read_room;
-  assign take_restart = phase_arb && choice_restart && !response_loaded;
-  assign take_host = phase_arb && choice_host && !response_loaded;
-  assign take_scan = phase_arb && choice_scan && !response_loaded;
-  assign take_desc = phase_arb && choice_desc && !response_loaded;
+  assign pick_response = can_issue && response_loaded && read_room;
+  assign pick_restart = choice_restart && !response_loaded;
+  assign pick_host = choice_host && !response_loaded;
+  assign pick_scan = choice_scan && !response_loaded;
+  assign pick_desc = choice_desc && !response_loaded;
+  assign take_response = phase_arb && pick_response;
+  assign take_restart = phase_arb && pick_restart;
+  assign take_host = phase_arb && pick_host;
+  assign take_scan = phase_arb && pick_scan;
+  assign take_desc = phase_arb && pick_desc;
   assign take_any = take_response || take_restart || take_host || take_scan || take_desc;
 
   assign response_pop = take_response;
@@ -758,16 +762,22 @@ module core
       response_pick.tenant = response_op.record.tenant;
     end
 
-    arb_op = (response_pick & {$bits(op_t){take_response}}) | (restart_op & {$bits(op_t){take_restart}})
-           | (host_op & {$bits(op_t){take_host}}) | (scan_op & {$bits(op_t){take_scan}})
-           | (desc_op & {$bits(op_t){take_desc}});
+    arb_op = (response_pick & {$bits(op_t){pick_response}}) | (restart_op & {$bits(op_t){pick_restart}})
+           | (host_op & {$bits(op_t){pick_host}}) | (scan_op & {$bits(op_t){pick_scan}})
+           | (desc_op & {$bits(op_t){pick_desc}});
     arb_op.after_probe = probe_state != 2'd0;
     arb_op.now = tick[13:0];
     arb_op.time_ticks = tick;
 
-    // the choice in cycle A also registered whether the operation takes a pending entry
-    arb_allocate = choice_allocates && (take_host || take_scan || take_desc);
-    arb_allocate_kind = take_host ? PEND_DELETE : (take_scan ? scan_op.pend_kind : PEND_LOOKUP);
+    arb_allocate_kind = choice_host ? PEND_DELETE : (choice_scan ? scan_op.pend_kind : PEND_LOOKUP);
+  end
+
+  // The pending entry is allocated in cycle B unless a returned read is loaded by then. Cycle A
+  // knows that already (the head loads at its end from the queue or the SDRAM port), so the
+  // write enable of the pending table comes straight from a register.
+  always_ff @(posedge clk or posedge reset_arb) begin
+    if (reset_arb) arb_allocate <= 1'b0;
+    else arb_allocate <= !phase_arb && choice_allocates_now && response_queue_empty && !sdram_response_valid;
   end
 
   // issue trace, at the slot edge of the issue
@@ -1240,7 +1250,7 @@ module core
 
   // MATCH stage registers
   sig_entry_t [1:0][7:0][3:0] m_sig_word;
-  logic [1:0][7:0][3:0]  m_sig_match, m_sig_free;
+  logic [1:0][7:0]       m_sig_match, m_sig_free;
   logic [15:0]           m_source_match, m_source_free;
   logic [15:0][71:0]     m_source_words;
   logic [15:0]           m_pick;
@@ -1270,10 +1280,29 @@ module core
   logic                  m_same_way;
 
   always_ff @(posedge clk) begin
+    // the bucket bits below the depth are not used here
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [11:0] bucket;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [63:0] sig_match, sig_free;
+    logic [15:0] depth_match, depth_free;
     if (phase_select) begin
       m_sig_word <= sig_word;
-      m_sig_match <= select_sig_match;
-      m_sig_free <= select_sig_free;
+
+      // The compare bits cross to MATCH already picked by depth. Icarus takes only one variable
+      // index into a packed array, so the bits are indexed flat.
+      sig_match = select_sig_match;
+      sig_free = select_sig_free;
+      for (int h = 0; h < 2; h++) begin
+        bucket = sel_bucket[h];
+        for (int w = 0; w < 8; w++) begin
+          depth_match[8*h + w] = sig_match[{1'(h), 3'(w), bucket[11:10]}];
+          depth_free[8*h + w] = sig_free[{1'(h), 3'(w), bucket[11:10]}];
+        end
+      end
+      m_sig_match <= depth_match;
+      m_sig_free <= depth_free;
+
       m_source_match <= select_source_match;
       m_source_free <= select_source_free;
       m_source_words <= select_source_words;
@@ -1337,6 +1366,7 @@ module core
   logic [1:0][3:0]  match_memory_count;
   logic [1:0][2:0]  match_memory_lowest, match_memory_second;
   logic [15:0]      match_candidates [4];
+  logic [3:0]       match_slot_candidate;
   logic [3:0]       match_younger_count;
   logic [2:0]       match_younger_lowest, match_younger_second;
   logic [1:0][3:0]  match_bucket_take;
@@ -1358,29 +1388,28 @@ module core
     sig_entry_t [7:0] younger_ways;
     sig_entry_t [63:0] sig_words;
     sig_entry_t [15:0] depth_words;
-    logic [63:0] sig_match, sig_free;
     logic [7:0]  free_bits, ways_bits;
     logic [1:0]  bucket_from;
-    logic        set_from, tenant_hit;
-    logic [15:0] mask, mask_applied, memory_ways, memory_free;
+    logic        set_from, tenant_hit, way_written;
+    logic [1:0]  set_equal;
+    logic [15:0] mask, mask_applied, memory_ways, memory_free, other_bits;
+    logic [3:0]  slot_way;
+    logic        slot_masked;
+    logic [15:0] candidates [4];
     logic [71:0] pick_word;
 
     younger = write_forward;
     if (!phase_match) begin
-      // the signature words and compares of each way, by depth. Icarus takes only one variable
-      // index into a packed array, so the words are indexed flat.
+      // the signature word of each way, by depth, indexed flat for Icarus
       sig_words = m_sig_word;
-      sig_match = m_sig_match;
-      sig_free = m_sig_free;
       for (int h = 0; h < 2; h++) begin
         bucket = m_bucket[h];
-        for (int w = 0; w < 8; w++) begin
+        for (int w = 0; w < 8; w++)
           depth_words[8*h + w] = sig_words[{1'(h), 3'(w), bucket[11:10]}];
-          memory_ways[8*h + w] = sig_match[{1'(h), 3'(w), bucket[11:10]}];
-          memory_free[8*h + w] = sig_free[{1'(h), 3'(w), bucket[11:10]}];
-        end
       end
       match_bucket_memory <= depth_words;
+      memory_ways = m_sig_match;
+      memory_free = m_sig_free;
 
       pick_word = '0;
       for (int i = 0; i < 16; i++) pick_word = pick_word | (m_source_words[i] & {72{m_pick[i]}});
@@ -1409,8 +1438,8 @@ module core
       match_younger_second <= lowest8(rest8(free_bits));
       for (int h = 0; h < 2; h++)
         bucket_from[h] = younger.bucket_write && younger.bucket_half == 1'(h) && younger.bucket_index == m_bucket[h];
-      set_from = younger.source_write
-              && (younger.source_half ? younger.source_set == m_set[1] : younger.source_set == m_set[0]);
+      for (int h = 0; h < 2; h++) set_equal[h] = younger.source_set == m_set[h];
+      set_from = younger.source_write && set_equal[younger.source_half];
       tenant_hit = younger.tenant_write && younger.tenant_index == s_match.tenant;
       match_set_from <= set_from;
       match_quotient_equal <= younger.source_entry.valid && younger.source_entry.quotient == m_quotient;
@@ -1435,11 +1464,12 @@ module core
       match_superseded[2] <= (set_from && {younger.source_half, younger.source_way}
                                           == {behind2.source_half, behind2.source_way})
                           || (m_set_from[0] && m_same_way);
-      match_overwritten <= '0;
-      match_source_free <= m_source_free;
-      if (set_from) begin
-        match_overwritten[{younger.source_half, younger.source_way}] <= 1'b1;
-        match_source_free[{younger.source_half, younger.source_way}] <= !younger.source_entry.valid;
+      // per way, so the set compare meets the way decode only at the last level
+      for (int i = 0; i < 16; i++) begin
+        way_written = younger.source_write && set_equal[i / 8]
+                   && {younger.source_half, younger.source_way} == 4'(i);
+        match_overwritten[i] <= way_written;
+        match_source_free[i] <= way_written ? !younger.source_entry.valid : m_source_free[i];
       end
 
       // pending entry of the operation, with the insert of the operation in WRITE applied, and
@@ -1449,11 +1479,24 @@ module core
         mask[{w_mark_slot.half, w_mark_slot.way}] = 1'b0;
       match_mask <= mask;
       match_stale <= m_stale_read || (w_mark_valid && w_mark_slot == s_match.slot);
+      // the slot a second pass verifies is kept apart, since it waits for the stale check
       mask_applied = s_match.kind == OP_SECOND ? mask : 16'b0;
-      match_candidates[0] <= memory_ways & ~mask_applied;
-      match_candidates[1] <= {ways_bits, ways_bits} & ~mask_applied;
-      match_candidates[2] <= {m_older_ways[0], m_older_ways[0]} & ~mask_applied;
-      match_candidates[3] <= {m_older_ways[1], m_older_ways[1]} & ~mask_applied;
+      other_bits = s_match.kind == OP_SECOND ? ~(16'b1 << {s_match.slot.half, s_match.slot.way}) : 16'hFFFF;
+      candidates[0] = memory_ways & ~mask_applied;
+      candidates[1] = {ways_bits, ways_bits} & ~mask_applied;
+      candidates[2] = {m_older_ways[0], m_older_ways[0]} & ~mask_applied;
+      candidates[3] = {m_older_ways[1], m_older_ways[1]} & ~mask_applied;
+      for (int k = 0; k < 4; k++) match_candidates[k] <= candidates[k] & other_bits;
+
+      // the slot's own bit, taken straight from the registers to keep the mask patch off its path
+      slot_way = {s_match.slot.half, s_match.slot.way};
+      slot_masked = s_match.kind == OP_SECOND && m_mask_read[slot_way]
+                 && !(w_mark_insert && m_bucket[w_mark_slot.half] == w_mark_slot.bucket
+                      && {w_mark_slot.half, w_mark_slot.way} == slot_way);
+      match_slot_candidate[0] <= memory_ways[slot_way] && !slot_masked;
+      match_slot_candidate[1] <= ways_bits[s_match.slot.way] && !slot_masked;
+      match_slot_candidate[2] <= m_older_ways[0][s_match.slot.way] && !slot_masked;
+      match_slot_candidate[3] <= m_older_ways[1][s_match.slot.way] && !slot_masked;
     end
   end
 
@@ -1483,7 +1526,6 @@ module core
     /* verilator lint_off UNUSEDSIGNAL */
     forward_t    older;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [15:0] candidates, other, slot_bit;
     logic [1:0][3:0] count, source_count;
     logic [7:0]  bits;
     logic [2:0]  set_from, quotient_equal, walked_equal, delta, older_at_limit, older_tenant_at_limit;
@@ -1511,15 +1553,12 @@ module core
     end
 
     // buckets, through one AND-OR per half
-    candidates = '0;
     for (int h = 0; h < 2; h++) begin
       take = match_bucket_take[h];
       match_bucket[h] = match_bucket_memory[h] & {144{take[0]}};
       count[h] = match_memory_count[h] & {4{take[0]}};
       free_lowest[h] = match_memory_lowest[h] & {3{take[0]}};
       free_second[h] = match_memory_second[h] & {3{take[0]}};
-      for (int k = 0; k < 4; k++)
-        candidates[8*h +: 8] = candidates[8*h +: 8] | (match_candidates[k][8*h +: 8] & {8{take[k]}});
       for (int k = 0; k < 3; k++) begin
         older = forward_from[k];
         match_bucket[h] = match_bucket[h] | (older.bucket_data & {144{take[k + 1]}});
@@ -1537,17 +1576,24 @@ module core
     slot_half = match_bucket[s_match.slot.half];
     slot_entry = slot_half[s_match.slot.way];
 
-    // candidates of the next verify read, before the change of the operation one ahead
-    slot_bit = 16'b1 << {s_match.slot.half, s_match.slot.way};
-    other = s_match.kind == OP_SECOND ? candidates & ~slot_bit : candidates;
-    slot_candidate = |(candidates & slot_bit);
+    // Candidates of the next verify read, before the change of the operation one ahead. Every
+    // possible bucket word is summarized, and the youngest write only selects at the end.
+    other_any = '0;
+    other_many = '0;
+    other_lowest = '0;
+    other_second = '0;
     for (int h = 0; h < 2; h++) begin
-      bits = other[8*h +: 8];
-      other_any[h] = |bits;
-      other_many[h] = more_than_one8(bits);
-      other_lowest[h] = lowest8(bits);
-      other_second[h] = lowest8(rest8(bits));
+      take = match_bucket_take[h];
+      for (int k = 0; k < 4; k++) begin
+        bits = match_candidates[k][8*h +: 8];
+        other_any[h] = other_any[h] || (take[k] && |bits);
+        other_many[h] = other_many[h] || (take[k] && more_than_one8(bits));
+        other_lowest[h] = other_lowest[h] | (lowest8(bits) & {3{take[k]}});
+        other_second[h] = other_second[h] | (lowest8(rest8(bits)) & {3{take[k]}});
+      end
     end
+    take = match_bucket_take[s_match.slot.half];
+    slot_candidate = |(take & match_slot_candidate);
 
     // source entry
     for (int k = 0; k < 3; k++)
@@ -1749,8 +1795,7 @@ module core
   logic             decide_tenant_pass, decide_source_pass, decide_source_idle;
   logic             decide_tenant_plus_full, decide_tenant_minus_full;
   logic             decide_source_plus_full, decide_source_minus_full;
-  logic [2:0]       decide_scan_read_way;
-  logic             decide_scan_read_any, decide_scan_stay;
+  logic [7:0]       decide_scan_remaining;
   logic             decide_is_second, decide_is_delete, decide_is_lookup, decide_tracked, decide_opener;
   logic             decide_owed, decide_close_segment, decide_on_slot, decide_clears_slot, decide_exempt;
   logic             decide_scan_buckets, decide_scan_sources, decide_scan_tenants, decide_flush_match;
@@ -1763,6 +1808,7 @@ module core
     sig_entry_t       way_entry;
     /* verilator lint_on UNUSEDSIGNAL */
     sig_entry_t [7:0] memory_word, written_word, aged;
+    sig_entry_t [1:0][7:0] aged_word;
     sig_entry_t [1:0][7:0] bucket_now;
     logic             advance;
     logic [1:0]       bucket_hit;
@@ -1783,10 +1829,13 @@ module core
     logic [19:0]      t_sum_memory, t_sum_written;
     logic [11:0]      s_sum_memory, s_sum_written;
     logic             t_over_memory, t_over_written, s_over_memory, s_over_written;
-    logic             t_pass_match, t_pass_written, s_pass_match, s_pass_written;
+    logic             t_pass_match, s_pass_match;
+    logic [1:0][19:0] tenant_level_written;
+    logic [1:0][11:0] source_level_written;
+    logic [1:0]       tenant_pass_written, source_pass_written, source_reach_written;
     logic             s_idle_memory, s_idle_written;
     logic [12:0]      idle_sessions, s_memory_sessions, s_written_sessions;
-    logic [7:0]       memory_due, written_due, wanted, remaining;
+    logic [7:0]       memory_due, written_due, wanted;
     logic [1:0]       source_case;
 
     op = s_decide;
@@ -1876,20 +1925,23 @@ module core
       decide_slot_signature <= way_entry.signature;
       decide_slot_word <= bucket_now[op.slot.half];
 
-      // scanner bucket step: the entries aged
-      aged = bucket_now[op.index[12]];
-      for (int w = 0; w < 8; w++) begin
-        way_entry = aged[w];
-        case (way_entry.state)
-          ENTRY_TCP_OPENING: advance = op.advance[2];
-          ENTRY_UDP:         advance = op.advance[1];
-          ENTRY_TCP_OPEN:    advance = op.advance[0];
-          default:           advance = 1'b0;
-        endcase
-        if (advance && way_entry.age != 4'd15) way_entry.age = way_entry.age + 1'b1;
-        aged[w] = way_entry;
+      // scanner bucket step: the entries of both possible words aged, and the forward hit selects
+      for (int v = 0; v < 2; v++) begin
+        aged = v == 1 ? wf.bucket_data : d_bucket_data[op.index[12]];
+        for (int w = 0; w < 8; w++) begin
+          way_entry = aged[w];
+          case (way_entry.state)
+            ENTRY_TCP_OPENING: advance = op.advance[2];
+            ENTRY_UDP:         advance = op.advance[1];
+            ENTRY_TCP_OPEN:    advance = op.advance[0];
+            default:           advance = 1'b0;
+          endcase
+          if (advance && way_entry.age != 4'd15) way_entry.age = way_entry.age + 1'b1;
+          aged[w] = way_entry;
+        end
+        aged_word[v] = aged;
       end
-      decide_aged_word <= aged;
+      decide_aged_word <= aged_word[bucket_hit[op.index[12]]];
 
       // scanner bucket step: the due ways of both possible words, selected by the forward hit
       memory_word = d_bucket_data[op.index[12]];
@@ -1900,10 +1952,7 @@ module core
         written_due[w] = tag_read_due(way_entry.state, way_entry.age, op.advance, op.flush);
       end
       wanted = bucket_hit[op.index[12]] ? written_due : memory_due;
-      remaining = wanted & ~op.ways_read;
-      decide_scan_read_way <= lowest8(remaining);
-      decide_scan_read_any <= |remaining;
-      decide_scan_stay <= more_than_one8(remaining);
+      decide_scan_remaining <= wanted & ~op.ways_read;
 
       // source entry: the operation one ahead wrote at most one
       write_source_hit = wf.source_write && d_set_equal[wf.source_half];
@@ -1972,42 +2021,52 @@ module core
         decide_tenant_product_next <= wf.tenant_product_next;
       end
 
-      // refill and clamp of both words; the forward hit selects in cycle B
-      written_tenant_product = d_delta ? wf.tenant_product_next[31:8] : wf.tenant_product[31:8];
-      written_source_product = d_delta ? wf.source_product_next[31:8] : wf.source_product[31:8];
-      // the sums are needed only where they stay under the burst
+      // Refill and clamp of both words, selected by the forward hit in cycle B. The forwarded
+      // word is evaluated for both of its products (same tick, next tick) and the tick only
+      // selects at the end, which keeps it off the carry chains.
       t_sum_memory = d_state.tokens + d_tenant_product[27:8];
-      t_sum_written = wf.tenant_state.tokens + written_tenant_product[27:8];
       t_over_memory = sum_not_negative({2'b0, d_tenant_product[31:8]}, {6'b0, d_state.tokens}, d_burst_exceed);
-      t_over_written = sum_not_negative({2'b0, written_tenant_product}, {6'b0, wf.tenant_state.tokens},
-                                        d_burst_exceed);
       decide_tenant_level_memory <= t_over_memory ? d_config.burst : t_sum_memory;
-      decide_tenant_level_written <= t_over_written ? d_config.burst : t_sum_written;
-
-      // level >= 16 without waiting for the full sum: either part reaches a token, or the low
-      // nibbles carry into one
-      t_pass_match = |d_state.tokens[19:4] || |d_tenant_product[31:12]
-                  || nibble_carry(d_state.tokens[3:0], d_tenant_product[11:8]);
-      t_pass_written = |wf.tenant_state.tokens[19:4] || |written_tenant_product[31:12]
-                    || nibble_carry(wf.tenant_state.tokens[3:0], written_tenant_product[11:8]);
-      decide_tenant_pass <= d_burst_has_token && (wf.tenant_write && d_tenant_equal ? t_pass_written : t_pass_match);
-
       s_sum_memory = d_source_entry.tokens + d_source_product[19:8];
-      s_sum_written = wf.source_entry.tokens + written_source_product[19:8];
       s_over_memory = !d_source_found
                    || sum_not_negative({2'b0, d_source_product[31:8]}, {14'b0, d_source_entry.tokens},
                                        d_source_burst_exceed);
-      s_over_written = !wf.source_entry.valid
-                    || sum_not_negative({2'b0, written_source_product}, {14'b0, wf.source_entry.tokens},
-                                        d_source_burst_exceed);
       decide_source_level_memory <= s_over_memory ? d_config.source_burst : s_sum_memory;
-      decide_source_level_written <= s_over_written ? d_config.source_burst : s_sum_written;
+
+      // the sums are needed only where they stay under the burst
+      for (int v = 0; v < 2; v++) begin
+        written_tenant_product = v == 1 ? wf.tenant_product_next[31:8] : wf.tenant_product[31:8];
+        written_source_product = v == 1 ? wf.source_product_next[31:8] : wf.source_product[31:8];
+        t_sum_written = wf.tenant_state.tokens + written_tenant_product[27:8];
+        t_over_written = sum_not_negative({2'b0, written_tenant_product}, {6'b0, wf.tenant_state.tokens},
+                                          d_burst_exceed);
+        tenant_level_written[v] = t_over_written ? d_config.burst : t_sum_written;
+        // level >= 16 without waiting for the full sum: either part reaches a token, or the low
+        // nibbles carry into one
+        tenant_pass_written[v] = |wf.tenant_state.tokens[19:4] || |written_tenant_product[31:12]
+                              || nibble_carry(wf.tenant_state.tokens[3:0], written_tenant_product[11:8]);
+        s_sum_written = wf.source_entry.tokens + written_source_product[19:8];
+        s_over_written = !wf.source_entry.valid
+                      || sum_not_negative({2'b0, written_source_product}, {14'b0, wf.source_entry.tokens},
+                                          d_source_burst_exceed);
+        source_level_written[v] = s_over_written ? d_config.source_burst : s_sum_written;
+        source_pass_written[v] = |wf.source_entry.tokens[11:4] || |written_source_product[31:12]
+                              || nibble_carry(wf.source_entry.tokens[3:0], written_source_product[11:8]);
+        source_reach_written[v] = !wf.source_entry.valid
+                               || sum_not_negative({2'b0, written_source_product}, {14'b0, wf.source_entry.tokens},
+                                                   d_source_burst_reach);
+      end
+      decide_tenant_level_written <= tenant_level_written[d_delta];
+      decide_source_level_written <= source_level_written[d_delta];
+
+      t_pass_match = |d_state.tokens[19:4] || |d_tenant_product[31:12]
+                  || nibble_carry(d_state.tokens[3:0], d_tenant_product[11:8]);
+      decide_tenant_pass <= d_burst_has_token
+                         && (wf.tenant_write && d_tenant_equal ? tenant_pass_written[d_delta] : t_pass_match);
 
       s_pass_match = !d_source_found || |d_source_entry.tokens[11:4] || |d_source_product[31:12]
                   || nibble_carry(d_source_entry.tokens[3:0], d_source_product[11:8]);
-      s_pass_written = |wf.source_entry.tokens[11:4] || |written_source_product[31:12]
-                    || nibble_carry(wf.source_entry.tokens[3:0], written_source_product[11:8]);
-      if (write_is_mine) decide_source_pass <= d_source_burst_has_token && s_pass_written;
+      if (write_is_mine) decide_source_pass <= d_source_burst_has_token && source_pass_written[d_delta];
       else if (write_at_mine) decide_source_pass <= d_source_burst_has_token;
       else decide_source_pass <= d_source_burst_has_token && s_pass_match;
 
@@ -2018,10 +2077,7 @@ module core
                    && (!d_source_found
                        || sum_not_negative({2'b0, d_source_product[31:8]}, {14'b0, d_source_entry.tokens},
                                            d_source_burst_reach));
-      s_idle_written = wf.source_entry.sessions == idle_sessions
-                    && (!wf.source_entry.valid
-                        || sum_not_negative({2'b0, written_source_product}, {14'b0, wf.source_entry.tokens},
-                                            d_source_burst_reach));
+      s_idle_written = wf.source_entry.sessions == idle_sessions && source_reach_written[d_delta];
       decide_source_idle <= (location_addressed ? write_at_mine : write_is_mine) ? s_idle_written : s_idle_memory;
 
       // the limit flags that the operation behind takes with the new counts, on both words
@@ -2096,6 +2152,9 @@ module core
   logic [9:0]     n_probe_tenant;
   logic           n_probe_live;
   logic           n_live_increment, n_live_decrement;
+  logic [2:0]     scan_read_way;
+
+  assign scan_read_way = lowest8(decide_scan_remaining);
 
   always_comb begin
     // the probe marker of the operation is not needed past READ
@@ -2238,7 +2297,7 @@ module core
 
     // what the operation writes: the data follow from its mode, known early, and only the
     // enables wait for the decision, which keeps the admit fanout small
-    scan_read = decide_valid && decide_scan_buckets && decide_scan_read_any;
+    scan_read = decide_valid && decide_scan_buckets && |decide_scan_remaining;
 
     // bucket: the word of each mode is formed, and the mode picks one through an AND-OR
     way_entry.state = decide_slot_state;
@@ -2348,7 +2407,7 @@ module core
     n_sdram.write = admit;
     n_sdram.tag = op.pend;
     n_sdram_insert_slot = {decide_insert_half, d_bucket[decide_insert_half], decide_insert_way};
-    if (decide_scan_buckets) n_sdram.slot = {op.index[12:0], decide_scan_read_way};
+    if (decide_scan_buckets) n_sdram.slot = {op.index[12:0], scan_read_way};
     else n_sdram.slot = {next_candidate[3], d_bucket[next_candidate[3]], next_candidate[2:0]};
     n_sdram.data = {8'd0, 12'd0, 1'b1, op.desc.tuple.tcp, op.tenant, op.desc.tuple.local_port,
                     op.desc.tuple.peer_port, op.desc.tuple.local_addr, op.desc.tuple.peer_addr};
@@ -2364,14 +2423,14 @@ module core
     // The pending entry loads these only when it is kept. They follow the mode alone and do
     // not wait for the decision.
     n_pend_mask = decide_scan_buckets ? '0 : (failed ? decide_mask | slot_bit : decide_mask);
-    n_pend_slot = decide_scan_buckets ? {op.index[12], op.index[11:0], decide_scan_read_way}
+    n_pend_slot = decide_scan_buckets ? {op.index[12], op.index[11:0], scan_read_way}
                                       : {next_candidate[3], d_bucket[next_candidate[3]], next_candidate[2:0]};
 
     // scanner walk
     if (scan_read) begin
       n_pend_keep = 1'b1;
-      n_scan_stay = decide_scan_stay;
-      n_scan_ways_read = op.ways_read | (8'b1 << decide_scan_read_way);
+      n_scan_stay = more_than_one8(decide_scan_remaining);
+      n_scan_ways_read = op.ways_read | (8'b1 << scan_read_way);
     end else if (decide_valid && decide_scan_buckets) begin
       n_pend_release = 1'b1;
     end
@@ -2642,7 +2701,7 @@ module core
         end
       end
     end else begin
-      if (arb_allocate && take_any) begin
+      if (arb_allocate) begin
         pend_busy[pend_free_index] <= 1'b1;
         pend_flush[pend_free_index] <= arb_allocate_kind == PEND_FLUSH;
         pend_stale[pend_free_index] <= 1'b0;
@@ -2664,14 +2723,14 @@ module core
   descriptor_t stored_desc;
   always_comb begin
     stored_desc = desc_head;
-    if (take_host) begin
+    if (choice_host) begin
       stored_desc = '0;
       stored_desc.tuple = host_key.tuple;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase_arb && arb_allocate && take_any) begin
+    if (arb_allocate) begin
       pend_kind[pend_free_index] <= arb_allocate_kind;
       pend_desc[pend_free_index] <= stored_desc;
     end

@@ -230,3 +230,81 @@ routing, between registers of one stage that the placer spreads toward block RAM
 opposite sides of the die. The target of 100 MHz on both seeds is met on one seed; the
 device clock of 75 MHz is met in the full device on every routed seed, 81.86 to 83.63 MHz
 (runs/pnr_full.md).
+
+# The slot core revision on the Icarus form
+
+A later revision of the slot core (run 23 of the same work) met 100 MHz alone on both seeds,
+104.73 and 103.67 MHz, but was never landed. Against run 17 it picks the signature compare
+and free bits by depth in SELECT cycle B, registers the write enable of the pending table in
+ARB cycle A (cycle A already knows whether a returned read will be loaded in cycle B), loads
+the restart head from its queue without a bypass, patches the free source ways way by way,
+summarizes the next-read candidates for every bucket option in MATCH, evaluates the
+forwarded refill for both ticks, ages both possible bucket words, and finds the scanner's
+next way in DECIDE cycle B. Runs 18 to 22 were the steps toward it, at 87.39 to 102.47 MHz.
+
+This change puts that logic on the core as rewritten for Icarus (ebc19dd). A three-way merge
+left three conflicts in MATCH, where the Icarus form indexes the packed signature words flat.
+The depth pick that run 23 moved into SELECT is written the same way, on a flat view of the
+compare bits. The registers are those of run 23. Synthesis differs in one respect: run 23,
+like run 17, had the tenant map's write port undriven (24 "used but has no driver" lines in
+its synthesis log), and this change has it driven, with a log that passes
+scripts/check_synth_log.sh.
+
+The run is the command of `make ooc-core` on seeds 1 and 2 side by side, into the build
+folder, with five other nextpnr runs on the machine:
+
+    scripts/ooc.sh core 100 build/ooc/core_sN N -- rtl/cac_pkg.sv rtl/common/sync_bit.sv \
+      rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/common/gray_decode.sv rtl/core/*.sv
+
+| Clock | Seed 1 | Seed 2 | Target | Verdict |
+|---|---|---|---|---|
+| clk | 101.54 MHz | 94.26 MHz | 100 MHz | met on seed 1, missed by 6% on seed 2 |
+
+Both seeds use 26,826 TRELLIS_COMB, 20,219 TRELLIS_FF, 149 DP16KD, 4 MULT18X18D and 234
+TRELLIS_RAMW. The router took 1,104 s on seed 1 and 561 s on seed 2, and the whole runs 28
+and 19 minutes.
+
+On seed 1 the worst path (9.85 ns, 2.12 ns logic and 7.72 ns routing) runs from the slot that
+WRITE marks in the pending table (`w_mark_slot`, 2.22 ns first net) through the compare with
+each entry's candidate bucket into the failed-slot mask of a pending entry. The one register
+fans out to all 32 entries. Run 23 had the same worst path on seed 1 at 9.55 ns.
+
+On seed 2 the worst path comes from a register of the source seed write, through the hash busy flag, the
+issue enable and the take of a returned read, into the write enable of the returned-read
+queue's distributed RAM:
+
+    Info:   clk-to-q  0.46  0.46 Source source_seed_write_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+    Info:    routing  2.37  4.48 Net hash_busy (89,33) -> (73,51)
+    Info:    routing  0.92  7.92 Net response_load (71,66) -> (64,66)
+    Info:      setup  0.33 10.61 Source response_queue.storage.0.48$DPRAM_COMB3.WRE
+    Info: 2.04 ns logic, 8.57 ns routing
+
+A response that arrives while the queue is empty goes straight to the head unless the head
+is loading, so the queue's push waits for ARB's take in cycle B, and the take waits for the
+issue enable. That logic is the same in run 17 and run 23, and neither run had it as its worst
+path. Registering the issue enable in cycle A, as run 23 did for the pending-table write
+enable, would take it off this path. We did not try it here.
+
+| Figure | Run 17 (e85c200) | Run 23 (not landed) | This change |
+|---|---|---|---|
+| Seed 1 | 96.02 MHz | 104.73 MHz | 101.54 MHz |
+| Seed 2 | 100.84 MHz | 103.67 MHz | 94.26 MHz |
+| TRELLIS_COMB | 26,215 | 26,839 | 26,826 |
+| TRELLIS_FF | 20,293 | 20,216 | 20,219 |
+| DP16KD, MULT18X18D, TRELLIS_RAMW | 149, 4, 234 | 149, 4, 234 | 149, 4, 234 |
+| Worst path, seed 1 | DECIDE cycle A source refill | pending mask patch | pending mask patch |
+| Worst path, seed 2 | MATCH cycle B candidate summaries | source hash rebuild round | returned-read queue push behind the issue enable |
+
+The target of 100 MHz on both seeds is still missed, now on seed 2. As in runs 18 to 22, every
+worst path is about a fifth logic, and a seed that met in one netlist missed in the next, so
+the margin is placement rather than depth.
+
+On this change the core testbench passed its 28 runs, the collision build its 26 cases (10,627
+block RAM words read at the edge of a write to their address), and both full core rate runs
+passed with the same figures as the slot core in runs/core_rate.md (2,200 ns against 2,299 ns
+on the link run, 2,773 ns against 3,307 ns on the mixed run). Lint gave the same 38 warnings
+as the core of ebc19dd, none of them new. The four-state run found no unknown value in 84,450
+checks, and the top-level testbench passed 28 of 28 cases. The whole design synthesizes and
+packs (`make pack`) with 33,918 LUT4, 35,480 flip-flops, 162 DP16KD and 4 MULT18X18D, against
+33,436 LUT4 and 35,557 flip-flops on ebc19dd. Not run: seeds 3 and 4 alone, the netlist smoke
+test, coverage, and the full device with this core.
