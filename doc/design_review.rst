@@ -275,10 +275,19 @@ run exists yet.
      - SCAN_GAP up to 8,191 slots lets a walk with every bucket expiring take 18 s, so
        ``elapsed`` wraps at 3.58 s and a bucket refills wrongly.
      - wrong refill at extreme settings
-     - SCAN_GAP limited to 1,600 slots by the host rules. Not enforced in hardware
-     - Model walk-length check at SCAN_GAP 1,600
-     - open. Neither the model nor a testbench checks the walk length, and the hardware
-       accepts any SCAN_GAP up to 8,191. Listed in the README's known issues
+     - The host unit clamps every SCAN_GAP write to 32 to 1,600 slots and reads back the
+       value in force, and the core takes SCAN_GAP only from the host unit's global
+       writes. The longest walk takes ``82,944 x (SCAN_GAP + 1) + 16,384 x 8`` slots, so
+       the highest safe gap is 1,615, not the 1,618 first derived from SCAN_GAP slots a
+       step
+     - ``longest_walk_within_elapsed_range`` (the walk run through the model's scanner on
+       a full table at 1,600 and at 1,700), ``model_core_scan_spacing`` (the step spacing
+       that the walk counts, on the core), ``host_scan_gap_clamp`` (writes of 0, 31, 32,
+       1,600, 1,601 and 8,191 read back 32, 32, 32, 1,600, 1,600, 1,600)
+     - passes on this change: ``longest_walk_within_elapsed_range`` in ``make -C model
+       test`` (132,924,416 slots at 1,600 against 2^27, 141,218,816 at 1,700 with the
+       refill cut short), ``model_core_scan_spacing`` in ``make -C tb/core test`` and
+       ``host_scan_gap_clamp`` in ``make -C tb/host test``. The walk runs without traffic
    * - 26
      - A reset of the SDRAM domain alone (PLL B out of lock) leaves the core's pending reads
        unanswered for ever.

@@ -279,11 +279,11 @@ equals the writer's and the second otherwise, so a bucket is never refilled twic
 one interval.
 
 ARB priority: second passes and commits, then restarts, host operations, the scanner
-when it is due (once every ``SCAN_GAP`` slots) and the four descriptor FIFOs round
-robin. Nothing of lower priority issues while a returned read waits. After a host write
-ARB issues nothing, returned reads included, for seven slots. ARB issues no first pass
-when every pending entry is busy or when the verdict FIFO or the SDRAM request FIFO has
-no more free places than the operations in MAP to WRITE plus one. The log ring never
+when it is due (``SCAN_GAP`` slots after its last step) and the four descriptor FIFOs
+round robin. Nothing of lower priority issues while a returned read waits. After a host
+write ARB issues nothing, returned reads included, for seven slots. ARB issues no first
+pass when every pending entry is busy or when the verdict FIFO or the SDRAM request FIFO
+has no more free places than the operations in MAP to WRITE plus one. The log ring never
 holds ARB: a record offered to a full ring is dropped and counted in LOG_DROPS.
 
 Passes
@@ -315,15 +315,16 @@ Scanner
 -------
 
 The scanner walks the 8,192 buckets, then the 16,384 source entries, then the 1,024
-tenants, one step every ``SCAN_GAP`` slots. A bucket step advances the age of each live
-entry by one on the passes selected by its state's divider, saturating at 15. An entry at
-15 gets one tag read per step, lowest way first, and the scanner stays on the bucket until
-each has been read. The expiry commit frees the entry only when its read is not stale and
-the age is still 15. A source step refills one entry and frees it when its session count
-is zero and its tokens are full. A tenant step refills the tenant bucket. In flush mode
-the bucket walk reads every live entry and frees those whose record names the flushed
-tenant. Every free of a live entry decrements the tenant, source and live counts and adds
-one to the tenant's expired counter.
+tenants. Steps are ``SCAN_GAP + 1`` slots apart, and a source step waits eight more for
+its probe. A bucket step advances the age of each live entry by one on the passes
+selected by its state's divider, saturating at 15. An entry at 15 gets one tag read per
+step, lowest way first, and the scanner stays on the bucket until each has been read. The
+expiry commit frees the entry only when its read is not stale and the age is still 15. A
+source step refills one entry and frees it when its session count is zero and its tokens
+are full. A tenant step refills the tenant bucket. In flush mode the bucket walk reads
+every live entry and frees those whose record names the flushed tenant. Every free of a
+live entry decrements the tenant, source and live counts and adds one to the tenant's
+expired counter.
 
 Register map
 ------------
@@ -345,7 +346,10 @@ Address Name              Access Reset        Fields
 0x0004  UNTRACKED_POLICY  RW     1            [0] forward untracked frames
 0x0005  GLOBAL_LIMIT      RW     32768        [16:0]
 0x0006  LIVE_ENTRIES      RO     0            [16:0]
-0x0007  SCAN_GAP          RW     512          [12:0] issue slots between scanner steps
+0x0007  SCAN_GAP          RW     512          [10:0] issue slots from a scanner step until
+                                              the next is due. A write is clamped to 32
+                                              to 1,600, and the clamped value is read
+                                              back and sent to the core
 0x0008  AGE_DIVIDER       RW     0x3C0C06     [7:0] TCP opening, [15:8] UDP,
                                               [23:16] TCP established, passes per age step
 0x0010  HOST_COMMAND      RW     0            write starts an operation, [3:0] opcode
@@ -379,7 +383,8 @@ Opcode   Name         Arguments
 8        global write ARG0 [15:0] register address (UNTRACKED_POLICY, GLOBAL_LIMIT,
                       SCAN_GAP or AGE_DIVIDER); ARG1 value. The host unit sends one
                       whenever the host writes one of these registers, so the core
-                      holds its own copy and changes it between operations.
+                      holds its own copy and changes it between operations. The
+                      value is the register's own, so SCAN_GAP is already clamped.
 ======== ============ ===========================================================
 
 Unit boundaries

@@ -377,13 +377,14 @@ gives the refill arithmetic.
 Idle expiry
 ~~~~~~~~~~~
 
-The scanner takes one step every SCAN_GAP issue slots (two core cycles each). A walk
-visits the 8,192 buckets, the 16,384 source entries and the 1,024 tenants, one step each
-(25,600 steps), and a bucket with several entries to read for expiry takes one step for
-each of them. Walk ``n``, counted from 0 after reset, ages the entries of a state whose
-divider ``d`` in AGE_DIVIDER is not zero when ``n mod d = d - 1``. An entry that no frame
-refreshes is removed after ``14 d`` to ``15 d`` walks, plus the time of its key record
-read. A divider of 0 stops ageing for its state.
+Scanner steps are SCAN_GAP + 1 issue slots (two core cycles each) apart, and a source
+step waits eight slots more for its probe. A walk visits the 8,192 buckets, the 16,384
+source entries and the 1,024 tenants, one step each (25,600 steps), and a bucket with
+several entries to read for expiry takes one step for each of them. Walk ``n``, counted
+from 0 after reset, ages the entries of a state whose divider ``d`` in AGE_DIVIDER is not
+zero when ``n mod d = d - 1``. An entry that no frame refreshes is removed after ``14 d``
+to ``15 d`` walks, plus the time of its key record read. A divider of 0 stops ageing for
+its state.
 
 SPI transfers
 -------------
@@ -484,9 +485,11 @@ global reset.
    * - 0x0007
      - SCAN_GAP
      - RW
-     - 1024
-     - [12:0] issue slots between scanner steps, global write. The host keeps it between
-       32 and 1,600, which the hardware does not enforce
+     - 512
+     - [10:0] issue slots from a scanner step until the next is due, global write. A
+       write below 32 leaves 32 and a write above 1,600 leaves 1,600, compared on all 32
+       bits (a write of 8,192 leaves 1,600). The register reads back the value in force,
+       which is also the value sent to the core
    * - 0x0008
      - AGE_DIVIDER
      - RW
@@ -664,7 +667,10 @@ which the host unit sends by itself. A write of one of them reads back at once a
 it pending, and the host unit sends the pending ones in address order whenever no
 operation runs. STATUS bit 6 stays set until none is pending, so a HOST_COMMAND write in
 the meantime is ignored. Two writes of one register before it is sent reach the core as
-the last value only.
+the last value only. The core takes these four values from nothing else and resets them
+with the host unit at the global reset, so its SCAN_GAP is always 32 to 1,600 (512 after
+reset). The upper limit keeps the longest walk of the scanner inside the 14-bit elapsed
+time of the buckets (core chapter).
 
 Argument and result layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -44,7 +44,7 @@ first pass          a descriptor or close message from a FIFO, or  1
                     the restart of a stale lookup
 second pass         an SDRAM read of a lookup or delete returning  2
 commit              an SDRAM read of an expiry or flush returning  3
-scanner step        the scanner, once every SCAN_GAP slots         4
+scanner step        the scanner, SCAN_GAP + 1 slots apart          4
 host operation      a request from the host unit                   5
 delete pass         a host delete, or the restart of a stale one   6
 probe               the scanner, ahead of each source step         not traced
@@ -52,8 +52,8 @@ probe               the scanner, ahead of each source step         not traced
 
 ARB issues at most one operation a slot, in this order: returned reads (second passes
 and commits), restarts, host operations, the scanner once it is due, and the four
-descriptor FIFOs round robin. The scanner is due once every SCAN_GAP slots and then goes
-ahead of the descriptor FIFOs, so it keeps a guaranteed share under full traffic.
+descriptor FIFOs round robin. The scanner is due SCAN_GAP slots after its last step and
+then goes ahead of the descriptor FIFOs, so it keeps a guaranteed share under full traffic.
 Returned reads issue in the order in which their responses arrived.
 
 While a returned read waits, nothing of lower priority issues, not even a restart, a host
@@ -508,10 +508,13 @@ Scanner
 -------
 
 The scanner walks the 8,192 signature buckets (half A, then half B), then the 16,384
-source entries, then the 1,024 tenants, and starts again. It takes one step when it is
-due, every SCAN_GAP slots. The default of 512 slots keeps the walk at the 1,024 cycles a
-step it had before the slot, so a walk without expiries takes
-``25,600 x 512 x 2 / 75e6 = 0.35`` s and the idle timeouts are unchanged.
+source entries, then the 1,024 tenants, and starts again. A step is due SCAN_GAP slots
+after the step before and issues in the next slot, so steps are SCAN_GAP + 1 slots apart
+when nothing of higher priority is waiting. A source step also waits for its probe
+(below), which issues when the step is due and leaves WRITE eight slots later. At the
+default of 512 slots a walk without expiries takes
+``(25,600 x 513 + 16,384 x 8) x 2 / 75e6 = 0.354`` s, about the 1,024 cycles a step that
+it had before the slot.
 
 Ages advance by walk. The walks are counted from 0 after reset, and walk ``n`` advances
 the ages of a state whose divider ``d`` (AGE_DIVIDER) is not zero when ``n mod d = d -
@@ -529,9 +532,9 @@ of its tag read. With the defaults:
 ================= ======= ===================== ==================
 State             Divider Walks to age 15       Idle timeout
 ================= ======= ===================== ==================
-TCP opening       6       84 to 90              29 to 31.5 s
-UDP               12      168 to 180            59 to 63 s
-TCP established   60      840 to 900            294 to 315 s
+TCP opening       6       84 to 90              30 to 32 s
+UDP               12      168 to 180            59 to 64 s
+TCP established   60      840 to 900            297 to 318 s
 ================= ======= ===================== ==================
 
 The issue trace reports the advance of a bucket step in bit 20 (TCP opening), bit 19
@@ -559,8 +562,27 @@ source with the probed tenant's rate and burst.
 A tenant step refills the tenant bucket. Every tenant and source bucket is therefore
 stored at least once a walk, and ``elapsed`` never wraps as long as a walk takes under
 2^14 ticks (3.58 s, 2^27 slots). The longest walk has all 8,192 buckets full of expiring
-entries, ``8 x 8,192 + 17,408 = 82,944`` steps, so SCAN_GAP must not exceed ``2^27 /
-82,944 = 1,618`` slots. The host keeps SCAN_GAP between 32 and 1,600.
+entries, so it takes ``8 x 8,192 + 17,408 = 82,944`` steps and
+``82,944 x (SCAN_GAP + 1) + 16,384 x 8`` slots. The highest SCAN_GAP that keeps this
+under 2^27 slots is 1,615. The host unit clamps every SCAN_GAP write to the range 32 to
+1,600 (interface chapter), and the core takes SCAN_GAP from nothing else, so no setting
+reaches the limit. At 1,600 the longest walk takes 132,924,416 slots (3.54 s), and the
+refill after it spans 16,226 or 16,227 ticks, 1% short of the wrap.
+
+The model unit test ``longest_walk_within_elapsed_range`` runs that walk for real. It
+fills every way of the table through admissions, ages every entry to 14, then issues a
+whole walk through the model's scanner in the core's order, commits each tag read before
+the next step and counts the slots with the spacing above. The core case
+``model_core_scan_spacing`` checks that spacing in the core's issue trace over a whole
+walk at SCAN_GAP 10 (11 slots before every bucket and tenant step, 19 before every
+source step). At SCAN_GAP 1,600 it frees all
+65,536 entries in 82,944 steps, and a tenant refilled at both ends of the walk gets the
+refill of its whole 16,226 ticks. The same walk at 1,700 takes 141,218,816 slots, beyond
+2^27, and the tenant's ``elapsed`` wraps to 855 ticks, so it gets 13,680 sixteenths of a
+token instead of 275,824. Both runs are without traffic. Under load a due step can also
+wait behind returned reads, restarts and host operations, or for a free pending entry,
+and each wait lengthens the walk. At 1,600 the walk can absorb 1,293,312 such slots, about
+15.6 a step.
 
 Every free of a live entry, whether by close, expiry, delete or flush, decrements the
 tenant's and the source's sessions and the live count and adds one to the tenant's

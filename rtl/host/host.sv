@@ -8,7 +8,8 @@
 module host
   import cac_pkg::*;
 #(
-  parameter int FLASH_TIMEOUT_BITS = 29
+  parameter int FLASH_TIMEOUT_BITS = 29,
+  parameter int SCAN_GAP_LOW = 32
 ) (
   input  logic            clk,
   input  logic            rst,
@@ -77,6 +78,12 @@ module host
 
   localparam logic [31:0] DEVICE_ID = 32'h43414331;
   localparam int VXLAN_SETTLE_CYCLES = 16;
+
+  // A scanner walk with every bucket expiring must end before a bucket's 14-bit elapsed
+  // time wraps, which holds up to a gap of 1,615 slots. A SCAN_GAP write is therefore
+  // clamped to the range 32 to 1,600 that host software uses. Only the top-level
+  // testbench lowers SCAN_GAP_LOW, to walk the tables in a few milliseconds.
+  localparam logic [31:0] SCAN_GAP_HIGH = 32'd1600;
 
   // global registers, in address order, which is also the order their writes are sent
   localparam int GLOBALS = 4;
@@ -225,7 +232,7 @@ module host
   logic [15:0] vxlan_port_register;
   logic        untracked_policy;
   logic [16:0] global_limit;
-  logic [12:0] scan_gap;
+  logic [10:0] scan_gap, scan_gap_written;
   logic [23:0] age_divider;
   logic [3:0]  host_command;
   logic [31:0] host_arg [HOST_ARG_WORDS];
@@ -234,8 +241,14 @@ module host
 
   assign global_value[0] = {31'b0, untracked_policy};
   assign global_value[1] = {15'b0, global_limit};
-  assign global_value[2] = {19'b0, scan_gap};
+  assign global_value[2] = {21'b0, scan_gap};
   assign global_value[3] = {8'b0, age_divider};
+
+  always_comb begin
+    if (write_data < 32'(SCAN_GAP_LOW))  scan_gap_written = 11'(SCAN_GAP_LOW);
+    else if (write_data > SCAN_GAP_HIGH) scan_gap_written = 11'(SCAN_GAP_HIGH);
+    else                                 scan_gap_written = write_data[10:0];
+  end
 
   // operation sequencer: one operation in flight, an accepted command before pending globals
   logic [GLOBALS-1:0] global_dirty;
@@ -286,7 +299,7 @@ module host
       vxlan_port_register  <= 16'd4789;
       untracked_policy     <= 1'b1;
       global_limit         <= 17'd32768;
-      scan_gap             <= 13'd512;
+      scan_gap             <= 11'd512;
       age_divider          <= 24'h3C0C06;
       host_command         <= '0;
       for (int i = 0; i < HOST_ARG_WORDS; i++) host_arg[i] <= '0;
@@ -330,7 +343,7 @@ module host
           ADDR_VXLAN_PORT:       vxlan_port_register  <= write_data[15:0];
           ADDR_UNTRACKED_POLICY: untracked_policy     <= write_data[0];
           ADDR_GLOBAL_LIMIT:     global_limit         <= write_data[16:0];
-          ADDR_SCAN_GAP:         scan_gap             <= write_data[12:0];
+          ADDR_SCAN_GAP:         scan_gap             <= scan_gap_written;
           ADDR_AGE_DIVIDER:      age_divider          <= write_data[23:0];
           16'h0011, 16'h0012, 16'h0013, 16'h0014, 16'h0015:
                                  host_arg[write_address[2:0] - 3'd1] <= write_data;

@@ -4,7 +4,9 @@
 // the SPI register bus, and the SDRAM controller holds the key store.
 module cac_top
   import cac_pkg::*;
-(
+#(
+  parameter int SCAN_GAP_LOW = 32
+) (
   input  logic        clk_ref,
   input  logic        card_reset_n,
   output logic        program_n,
@@ -239,7 +241,7 @@ module cac_top
 
   assign spi_miso = spi_cs_n || rst_ctrl ? 1'bz : host_miso;
 
-  host host_unit (
+  host #(.SCAN_GAP_LOW(SCAN_GAP_LOW)) host_unit (
     .clk(clk_ctrl), .rst(rst_ctrl),
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(host_miso),
     .host_irq(host_irq),

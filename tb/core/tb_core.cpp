@@ -517,6 +517,8 @@ Descriptor Bench::frame(const std::vector<std::string>& words, size_t first, int
 //                                         after the one of source T A (OFFSET -1 is the step before)
 //   release second|commit...              replies out again (hold off); the next issues must be
 //                                         second passes and commits of these kinds, back to back
+//   scan_spacing STEPS BUCKET SOURCE      the next STEPS scanner steps, each source step SOURCE
+//                                         slots and every other step BUCKET slots after the one before
 void Bench::command(std::vector<std::string>& w) {
   const std::string& op = w[0];
   auto arg = [&](size_t i) -> const std::string& {
@@ -890,6 +892,35 @@ void Bench::command(std::vector<std::string>& w) {
       planned = planned && issued[i].kind == wanted[i] && issued[i].slot - issued[0].slot == i;
     }
     if (!planned) error("release: issued kind@offset%s, not the planned kinds back to back", got.c_str());
+  } else if (op == "scan_spacing") {
+    int steps = int(number(arg(1)));
+    uint64_t bucket_gap = number(arg(2)), source_gap = number(arg(3));
+    uint64_t limit = uint64_t(steps + 1) * std::max(bucket_gap, source_gap) * 4 + 1000;
+    bool recording = recording_;
+    recording_ = true;
+    trace_.clear();
+    uint64_t last = 0;
+    int seen = 0, wrong = 0;
+    std::string first_wrong;
+    for (uint64_t cycles = 0; seen <= steps && cycles < limit && !model_failed_; cycles++) {
+      step();
+      for (const auto& issue : trace_) {
+        if (issue.kind != ISSUE_SCANNER) continue;
+        int walk = int(issue.payload.get(16, 2));
+        uint64_t want = walk == 1 ? source_gap : bucket_gap;
+        if (seen > 0 && seen <= steps && issue.slot - last != want && wrong++ == 0)
+          first_wrong = "walk " + std::to_string(walk) + " index " + std::to_string(issue.payload.get(0, 16)) +
+                        " " + std::to_string(issue.slot - last) + " slots after the step before, not " +
+                        std::to_string(want);
+        last = issue.slot;
+        seen++;
+      }
+      trace_.clear();
+    }
+    recording_ = recording;
+    if (seen <= steps && !model_failed_) error("scan_spacing: %d of %d steps in %llu cycles", seen - 1, steps,
+                                               (unsigned long long)limit);
+    if (wrong) error("scan_spacing: %d steps off their spacing, the first at %s", wrong, first_wrong.c_str());
   } else if (op == "wait_sources") {
     int sources = int(number(arg(1)));
     int cycles = 0;

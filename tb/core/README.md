@@ -44,6 +44,7 @@ time-out.
 | `model_core_new_key` | two openers of one new source, and of one new connection (a SYN twice, a flow's first two datagrams), issued 1 to 5 slots apart at a source session limit of 1, and openers right behind the walk's free of an idle source, one of another tenant taking the freed way first |
 | `model_core_commit_close` | an expiry commit followed by the second pass of the same connection's FIN 1 to 5 slots later, and by a new connection in the freed way 1 to 5 slots behind the commit with the FIN after it (connection seed of one bit, so the keys' buckets and signatures are chosen by address) |
 | `model_core_probe` | the source walk's probe window: the walked source freed at its last decrement and its way taken by another tenant's source between the probe and the source step |
+| `model_core_scan_spacing` | one whole walk at SCAN_GAP 10 on an empty table: every source step 19 slots after the step before (its probe waits 8), every other step 11 |
 
 A burst in a case is checked to issue in consecutive slots, so a race that the scanner or a
 second pass pushed apart fails rather than passing at the wrong spacing.

@@ -7,6 +7,12 @@ at its pins: four RGMII PHYs with their own drifting receive clocks, the SDRAM m
 directed scenarios of `scenarios.cpp` add frames and host steps of their own. The core is compiled with `CAC_ISSUE_TRACE`, so every operation that
 ARB issues also runs through the bit-exact model in `model/`.
 
+The testbench builds `cac_top` with `SCAN_GAP_LOW` at 2 rather than 32, so that a case can
+set SCAN_GAP below the host range and finish a walk in a few milliseconds
+(`top_source_free`, `top_flush_fin_race` and two long cases use 2). The device keeps the
+default, and the host unit's testbench checks the clamp at 32 and 1,600
+(`host_scan_gap_clamp`).
+
 `make -C tb/top test` builds the simulator under `build/tb_top/`, runs every
 `tests/cases/top_*.txt` except the `top_long_*` ones two at a time (`make test-long` runs
 those), prints one line per case and a closing
