@@ -7,7 +7,7 @@ Rates
 A minimum frame occupies 84 byte times on the wire (64 bytes, 8 of preamble and SFD,
 12 of gap), 672 ns at 1 Gb/s, so a port carries ``1 / 672 ns = 1.488`` Mpps. Every frame
 has one descriptor, and the core sees ``4 x 1.488 = 5.95`` million lookups a second, one
-every 12.6 core cycles at 75 MHz.
+every 6.3 issue slots of two core cycles at 75 MHz.
 
 =============================== ================ ===============================================
 Core operations                 Rate             Basis
@@ -16,13 +16,15 @@ first and second passes,        11.9 M/s         one of each per 64-byte frame, 
 64-byte frames                                   matches (1 in 500)
 passes with close messages,     13.4 M/s         a 129-byte FIN frame (149 byte times, 3.36 M/s
 129-byte frames                                  on four ports) takes four passes
-scanner steps and commits       0.15 M/s         73,000 steps a second at SCAN_GAP 1,024
+scanner steps and commits       0.15 M/s         73,000 steps a second at the default SCAN_GAP
+                                                 of 512 slots, and at most as many commits
 host operations                 0.1 M/s at most  limited by the SPI bus
-worst total                     13.7 M/s         18% of the 75 M/s that ARB can issue
+worst total                     13.7 M/s         37% of the 37.5 M slots a second in which
+                                                 ARB can issue
 =============================== ================ ===============================================
 
 The spare issue slots absorb bursts: after an ARB hold, the four descriptor FIFOs drain
-at up to 75 M/s.
+at up to 37.5 M/s.
 
 SDRAM
 -----
