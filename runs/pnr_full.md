@@ -1,4 +1,86 @@
-# Full device on commit 25f751d
+# Full device
+
+## Commit 409bcc0: port counters added up in the host, the later core revision
+
+Two changes went in after 25f751d. The directions no longer keep their 32-bit frame
+counters: each sends a 5-bit Gray event count per counter, and the host unit adds them up
+in a counter bank per port (data path chapter, runs/port_stats.md). That takes 1,536
+untimed crossing nets and 4,250 flip-flops out of the design. The core is the later slot
+revision (runs/ooc_core.md). `make pnr-seeds` on a clone of 409bcc0 with the committed
+7,200 s limit, no allow-fail option:
+
+    make pnr-seeds
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 75 | 74.40 | 78.42 | 73.12 | 83.28 |
+| clk_tx | 125 | 137.17 | 145.52 | 148.85 | 137.46 |
+| rx_clk 0 to 3 | 125 | 143.72, 138.29, 145.62, 135.04 | 129.27, 133.46, 143.80, 136.59 | 131.96, 152.95, 154.85, 138.52 | 123.44, 132.00, 130.67, 139.43 |
+| clk_sdram | 100 | 136.02 | 142.33 | 133.35 | 144.61 |
+| clk_ctrl | 50 | 92.01 | 87.57 | 90.06 | 82.34 |
+| hold | | none reported | none reported | none reported | none reported |
+| crossings | | 0 failures | 0 failures | 0 failures | 0 failures |
+| run time | | 1,552 s | 1,687 s | 1,596 s | 1,627 s |
+
+Every seed routed, in 1,060 to 1,200 s of routing at about 2 s per batch of 1,000 arcs,
+where seed 2 of 25f751d had stalled. Seed 2 meets every clock. Seeds 1 and 3 miss the core
+clock by 0.8% and 2.5%, seed 4 receive port 0 by 1.2%. The design has 43,048
+TRELLIS_COMB, 31,230 TRELLIS_FF and 162 DP16KD; 3,338 crossing paths of the netlist are each
+on a row of the crossing list, and all 41 routed clock-pair paths are within their bounds.
+The placement of seed 2 is runs/pnr_full_409bcc0_seed2.png.
+
+The core misses of seeds 1 and 3 are one path: ARB's room flag. The SDRAM request FIFO's
+space comes out of a subtract and a carry-chain compare against the count of operations in
+flight near the FIFO (x 104 to 116), and the flag then crosses to ARB's choice (x 55 to 59),
+3.58 ns of logic and 9.86 ns of routing in 13.44 ns on seed 1. The flags are now registered
+every cycle, with two places more to spare (core chapter, ARB), which leaves that path a
+register-to-register path of its own. Seed 4's receive miss is local: the parser's walk
+state through nine LUT levels inside a few tiles (x 28 to 32, 2.33 ns of logic and 5.77 ns
+of routing).
+
+    Info: 3.58 ns logic, 9.86 ns routing
+    Info:    routing  3.59  11.31 Net admission_core.choice_desc_now_LUT4_Z_C_LUT4_Z_C[1] (104,36) -> (55,52)
+
+## Trial: two registers on the counter events, on ad171d5
+
+The receive counter banks were split across the die because their 256 Gray output nets a
+port pulled the count registers toward the host while the event flags stayed by the
+receive logic. The first change tried on ad171d5 put two registers on the eight event
+inputs of each bank, so that the bank could sit anywhere on a chain of short register
+hops. `make pnr-seeds` (7,200 s limit):
+
+| Seed | Result |
+|---|---|
+| 1 | routed in 3,366 s; core 76.13, transmit 145.69, SDRAM 142.17, control 86.56 MHz; receive 129.27, 123.35 (missed), 123.50 (missed), 129.70 |
+| 2 | stalled in the router, 170,624 arcs left after 1,346 s of routing at 147 s a batch, stopped at 2,071 s |
+| 3 | routed in 2,185 s; core 83.23, transmit 150.29, SDRAM 128.32, control 81.38 MHz; receive 115.87 (port 0, missed), 127.67, 130.87, 132.49 |
+| 4 | routed in 2,233 s; every clock met: core 81.55, transmit 149.23, receive 127.18 to 139.12, SDRAM 128.98, control 79.47 MHz |
+
+On seed 3 the flags of direction 0's bank sat at x 15 and its pick, read and sum at x 84:
+the pick net alone took 3.68 ns. The registers in front of the flags did not keep the bank
+together, so this change was not committed, and the counters were taken out of the
+directions instead (above).
+
+## Seed 2's stall: a congestion map
+
+Seed 2 of ad171d5's netlist (with the trial above) was placed once more and routed with
+router2 and its congestion heat map (`--router router2 --router2-heatmap`). Router2 came
+down to 6,619 overused wires by iteration 15 and then rose again (7,421 at iteration 18),
+so it did not converge either, and it was stopped. Of the overuse at iteration 17, 88% lay
+in the box x 21 to 95, y 60 to 92: the two source table bands (block RAM rows 70 and 82)
+and the core logic between them. By net, the largest shares were:
+
+| Net | Overuse | What it is |
+|---|---|---|
+| select_source_words | 1,508 | registered source RAM outputs, 16 ways of 72 bits, all carried to MATCH |
+| source_seed_write | 1,174 | the source hash seed write strobe and the logic it enables |
+| source_write_data | 690 | write data to the 32 source block RAMs |
+| source RAM outputs | 656 | |
+| sel_quotient | 596 | the quotient compare operand at every source RAM |
+| peer_hash | 576 | |
+| m_source_words, match_source_memory, m_pick | 525, 471, 480 | the 16 words and their pick in MATCH |
+
+## Commit 25f751d
 
 `make pnr-seeds` was run on commit 25f751d, the first with the core on the two-cycle issue
 slot, the packet buffers in two block RAMs a direction and the Gray decode in three LUT
@@ -54,7 +136,7 @@ use   TRELLIS_RAMW      794 / 10455
 The placement picture of seed 1 is runs/pnr_full_placement.png (core red, signature table
 brown, source table pink, directions blue and green, SDRAM controller purple, host orange).
 
-## Worst paths
+### Worst paths
 
 On seed 1 the core's worst path runs from a DECIDE register to the scanner's stay decision
 (3.21 ns logic, 8.81 ns routing, 12.02 ns against 13.33 ns). The transmit clock's worst path
@@ -69,7 +151,7 @@ the die, while their directions sit on the left. Their Gray outputs cross to the
 (256 nets a port), and those untimed nets pull each bank toward the host. On seed 1 the
 same split happened without reaching a failing path.
 
-## Trial: the receive counter banks regioned beside their directions
+### Trial: the receive counter banks regioned beside their directions
 
 To keep each receive counter bank beside its direction, a copy of `scripts/floorplan.py`
 added a region per bank (the logic and flip-flops of `g_direction[d]...receive.stats`, x 1
@@ -93,7 +175,7 @@ and its counter bank and parser follow the nets of the host and the core. A regi
 receive reset branch inside each direction and a region for each whole direction, with a
 placer that honours regions from its first stage, are the next steps; neither was run.
 
-## Trial: a receive reset register in each direction, with the counter banks regioned
+### Trial: a receive reset register in each direction, with the counter banks regioned
 
 A second trial added, on top of the counter-bank regions, a register inside each direction
 that takes the receive reset from the reset unit and fans it out (asserted asynchronously,
@@ -105,7 +187,7 @@ stopped by hand just before the 4,200 s limit. The change is therefore not commi
 Both trials routed more slowly than the committed floorplan, so the counter regions are
 the likelier cause; that was not separated.
 
-## Before and after
+### Before and after
 
 | Figure | 67dd1a6, seed 1 | 25f751d, seed 1 |
 |---|---|---|
@@ -125,13 +207,13 @@ routed seed 1 in 1,787 s with the core at 77.51 MHz and missed the transmit cloc
 121.61 MHz and receive port 0 at 119.77 MHz, both on the twelve-LUT Gray-to-binary chain
 behind the pointer synchronizers; that chain is now three LUT levels (rtl/common/gray_decode.sv).
 
-## Not checked
+### Not checked
 
 The netlist of the commits after 25f751d (the Icarus rewrite of the core in 04e930f, 47 more
 LUT4 with the same registers) was not placed and routed. Pad timing rests on the budgets
 chapter. Global-network skew is not modelled (README known issue 5).
 
-## Earlier netlist: full device on commit 67dd1a6
+## Commit 67dd1a6
 
 `make pnr-seeds` was run on a clean clone of commit 67dd1a6: synthesis once, then seeds 1
 to 4 side by side, each placed by wirelength with the static placer and routed with
