@@ -90,9 +90,12 @@ registers:
   FIFO and the SDRAM request FIFO each have more free places than the operations in MAP
   to WRITE plus one. That is a place for each of them, one for the operation that ARB
   issues and one to spare. A second pass or commit needs that room in the SDRAM request
-  FIFO alone. The count of operations is registered at the slot edge, and the flags are
-  formed from it and the FIFO spaces in cycle A of the issuing slot. Host operations
-  other than deletes never wait for room.
+  FIFO alone. The count of operations is registered at the slot edge. The flags are
+  registered every cycle from the count and the FIFO spaces of that cycle with two more
+  places to spare, so the flags that ARB reads in cycle A, formed in the cycle before,
+  still imply the rule: by cycle A the count can have grown by one at the slot edge and
+  each FIFO can have lost one place to a push. Host operations other than deletes never
+  wait for room.
 * Pending entries. A tracked descriptor, a host delete and a bucket step each take a
   pending entry at ARB (below). ARB takes no descriptor, tracked or not, no host delete
   and no bucket step while every entry is busy.

@@ -584,6 +584,35 @@ module core
   assign scan_probe = scan_walk == WALK_SOURCES && probe_state == 2'd0;
   assign scan_needs_entry = scan_walk == WALK_BUCKETS;
 
+  // The room flags are registered every cycle from the count and the FIFO spaces of the
+  // cycle before, two places more careful than the rule needs: by cycle A the count can have
+  // grown by one at the slot edge and each FIFO lost one place to a push. That keeps the
+  // spaces' subtract and compare off ARB's choice, which is far from both FIFOs.
+  logic        room_early, read_room_early;
+
+  always_ff @(posedge clk or posedge reset_arb) begin
+    if (reset_arb) begin
+      room_early <= 1'b0;
+      read_room_early <= 1'b0;
+    end else begin
+      room_early <= verdict_space > 6'(in_flight) + 6'd3 && sdram_request_space > 6'(in_flight) + 6'd3;
+      read_room_early <= sdram_request_space > 6'(in_flight) + 6'd3;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // the early flags must imply the rule as ARB would form it in cycle A
+  always @(posedge clk) begin
+    if (!reset_arb && !phase_arb && room_early
+        && !(verdict_space > 6'(in_flight) + 6'd1 && sdram_request_space > 6'(in_flight) + 6'd1))
+      $error("core: room flag set with %0d verdict and %0d request places for %0d in flight",
+             verdict_space, sdram_request_space, in_flight);
+    if (!reset_arb && !phase_arb && read_room_early && !(sdram_request_space > 6'(in_flight) + 6'd1))
+      $error("core: read room flag set with %0d request places for %0d in flight",
+             sdram_request_space, in_flight);
+  end
+`endif
+
   logic        room_now, read_room_now, pend_available_now;
   logic [4:0]  pend_free_now;
   logic [1:0]  desc_port_now;
@@ -596,8 +625,8 @@ module core
     logic [3:0] desc_waiting;
     logic       host_allowed, scan_ready, probe_clear;
 
-    room_now = verdict_space > 6'(in_flight) + 6'd1 && sdram_request_space > 6'(in_flight) + 6'd1;
-    read_room_now = sdram_request_space > 6'(in_flight) + 6'd1;
+    room_now = room_early;
+    read_room_now = read_room_early;
     pend_available_now = |(~pend_busy);
     pend_free_now = lowest32(~pend_busy);
 

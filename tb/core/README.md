@@ -36,6 +36,7 @@ time-out.
 | `model_core_basic` | every denial reason, duplicate and SYN+FIN openers, closes and close messages, deletes, snapshots, the untracked policy |
 | `model_core_race` | two openers of one tenant, source and bucket issued 1 to 5 slots apart at the last tenant token, tenant session, source token and source session (made by `race_case.py`) |
 | `model_core_collide` | signature collisions (zero connection seed): a new flow's second datagram inside the first one's verify window, a key matching two slots, 8 new flows of 3 datagrams |
+| `model_core_room` | traffic with five free places in the verdict and SDRAM request FIFOs, so that the room flags throttle ARB; the core checks in simulation that its early flags imply the rule of the core chapter |
 | `model_core_stall` | SDRAM replies held until the 32 pending entries are taken, a host operation meanwhile, then released |
 | `model_core_stale` | verifies made stale by a close or a delete, restarts without a second verdict, refreshes that mark nothing stale |
 | `model_core_expiry` | idle expiry, tenant flush, and an entry of another tenant at age 15 when the flush walk reads it |
