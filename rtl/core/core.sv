@@ -601,13 +601,27 @@ module core
   end
 
 `ifndef SYNTHESIS
-  // the early flags must imply the rule as ARB would form it in cycle A
+  // The early flags must imply the rule as ARB would form it in cycle A. The argument
+  // holds while a FIFO loses at most one place a cycle, which a testbench that sets the
+  // spaces directly can break, so such a cycle is not checked.
+  logic [5:0] verdict_space_before, request_space_before;
+  logic       spaces_steady;
+
   always @(posedge clk) begin
-    if (!reset_arb && !phase_arb && room_early
+    verdict_space_before <= verdict_space;
+    request_space_before <= sdram_request_space;
+  end
+
+  assign spaces_steady = 7'(verdict_space) + 7'd1 >= 7'(verdict_space_before)
+                      && 7'(sdram_request_space) + 7'd1 >= 7'(request_space_before);
+
+  always @(posedge clk) begin
+    if (!reset_arb && !phase_arb && spaces_steady && room_early
         && !(verdict_space > 6'(in_flight) + 6'd1 && sdram_request_space > 6'(in_flight) + 6'd1))
       $error("core: room flag set with %0d verdict and %0d request places for %0d in flight",
              verdict_space, sdram_request_space, in_flight);
-    if (!reset_arb && !phase_arb && read_room_early && !(sdram_request_space > 6'(in_flight) + 6'd1))
+    if (!reset_arb && !phase_arb && spaces_steady && read_room_early
+        && !(sdram_request_space > 6'(in_flight) + 6'd1))
       $error("core: read room flag set with %0d request places for %0d in flight",
              sdram_request_space, in_flight);
   end
