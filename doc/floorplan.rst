@@ -48,10 +48,11 @@ against no floorplan (``runs/floorplan.md``).
 The compare logic of a half is every cell that its block RAM outputs feed, through at
 most four levels of logic, up to and including the first register. In the current core
 that is the depth multiplexers and SELECT registers of a signature half, and the SELECT
-registers and the first quotient compares of a source half. Once the block RAM output
-registers are on, it is the compare logic between them and the next register. These
-cells are confined to the band's columns and six rows above and below the band. We keep
-the region to this first stage on purpose. A deeper cone, two more levels of logic past
+registers, the first quotient compares and the way pick (with the MATCH register of the
+picked word) of a source half. Once the block RAM output registers are on, it is the
+compare logic between them and the next register. These cells are confined to the band's
+columns and six rows above and below the band. We keep the region to this first stage on
+purpose. A deeper cone, two more levels of logic past
 the register, added 6% of wirelength in the same rows, and the router slowed to minutes
 per batch of 1,000 arcs on all three runs that had it (``runs/floorplan.md``). A cell
 fed by two halves is left free, and so are carry chains and distributed RAM, which

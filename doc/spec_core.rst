@@ -80,8 +80,10 @@ columns, and KEY adds the tenant columns once the tenant is known. A write of a 
 seed word (7 to 12) rebuilds all 116 columns from the new seed, one column every five
 cycles, 580 cycles (290 slots) in all. The rebuild starts in the cycle after the slot
 edge that ends the write's WRITE slot ``h + 7``, so it begins exactly as the hold ends,
-and ARB issues nothing, returned reads included, until it has ended. Seeds are written
-only while the tables are empty and the ports are disabled.
+and ARB issues nothing, returned reads included, until it has ended. ARB sees the rebuild
+through a registered busy flag that is set by the seed write itself at that slot edge and
+clears one cycle after the last column is stored. Seeds are written only while the tables
+are empty and the ports are disabled.
 
 Apart from these two holds, ARB waits only in the cases below, each decided from
 registers:
@@ -156,13 +158,15 @@ An operation issued in slot ``s`` passes the eight stages in slots ``s`` to ``s 
        register 1, mid-stage register
      - signature compare and free bits picked by the bucket quarter, source match and
        free vectors without the ways that older writes replaced, elapsed ticks of the
-       picked way, the pending entry's mask and stale bit. The words pass to MATCH
-       unselected
+       picked way, the pending entry's mask and stale bit, the picked source word of
+       each half (one-hot AND-OR beside its band), source set compare with the operation
+       in DECIDE. The signature words pass to MATCH unselected
    * - MATCH
      - ``s + 5``
-     - bucket quarter and source way picked from the words, refill products of the
-       memory words, free-way counts, key compares with the operation in WRITE, its mark
-       applied to the mask and stale bit, mid-stage register
+     - bucket quarter picked from the signature words, source word taken from the half
+       that holds the pick, refill products of the memory words, free-way counts, key
+       compares with the operation in WRITE, its mark applied to the mask and stale bit,
+       mid-stage register
      - forward: the youngest of WRITE, write-behind registers 1 and 2 and memory, for
        the buckets, the source entry, the tenant state and their refill products, key
        equalities with the operation in DECIDE
@@ -214,6 +218,9 @@ Operation         Where it is in slot ``i + 5`` Keys compared        Taken by ``
 ``i - 1``         DECIDE, result not known yet  MATCH cycle B        DECIDE cycle A, from
                                                                      WRITE (``i + 6``)
 ``i - 2``         WRITE                         MATCH cycle A        MATCH cycle B
+                                                (source sets in
+                                                SELECT cycle B, from
+                                                DECIDE)
 ``i - 3``         write-behind register 1       SELECT cycle A, from MATCH cycle B
                                                 WRITE
 ``i - 4``         write-behind register 2       SELECT cycle A, from MATCH cycle B
@@ -225,11 +232,13 @@ Each forwarding point compares the operation's keys with the older operation's a
 the youngest match. The keys are the bucket index in each half (signature buckets), the
 tenant (tenant state) and the source set in each half (source entries). The compares
 with ``i - 3`` and ``i - 4`` are made a slot early, while those two are still in WRITE
-and write-behind register 1, so MATCH only selects. The live count needs no forward. It
-is a register that DECIDE updates at the slot edge, so the next operation reads it in
-its own DECIDE. The result equals running the operations one at a time in issue order.
-If a later change adds a stage between READ and WRITE, the distance grows by one and a
-third write-behind register is needed.
+and write-behind register 1, so MATCH only selects. The source set compare with ``i - 2``
+is made a slot early too, against that operation's sets while it is in DECIDE, because
+the set that it writes in either half is its own set of that half. The live count needs
+no forward. It is a register that DECIDE updates at the slot edge, so the next operation
+reads it in its own DECIDE. The result equals running the operations one at a time in
+issue order. If a later change adds a stage between READ and WRITE, the distance grows by
+one and a third write-behind register is needed.
 
 The forward into DECIDE carries the whole decision of the operation ahead, not only its
 numbers. The WRITE register holds:

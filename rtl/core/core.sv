@@ -370,7 +370,7 @@ module core
   /* verilator lint_off UNUSEDSIGNAL */
   logic [191:0] source_seed;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic         source_seed_write, source_seed_start;
+  logic         source_seed_write;
 
   logic              hash_busy, hash_engine_busy;
   logic [9:0][51:0]  tenant_columns;
@@ -395,7 +395,7 @@ module core
 
   core_source_hash source_hash (
     .clk, .rst(reset_control),
-    .start(source_seed_start),
+    .seed_write(source_seed_write),
     .seed(source_seed[163:0]),
     .busy(hash_engine_busy),
     .peer_address(s_map.desc.tuple.peer_addr),
@@ -1217,9 +1217,11 @@ module core
   // SELECT, cycle B: decide which source way to take.
   // The source ways that the two older writes replaced are taken out of the memory match here;
   // the one that the operation four ahead wrote at the edge of this read holds an undefined
-  // word in the block RAM. The words themselves, of both tables, are registered as they are and
-  // picked in MATCH, so that they cross the die without logic on the way.
+  // word in the block RAM. Each half's source word is picked beside its band, and only the two
+  // picked words cross to MATCH. The signature words are registered as they are and picked by
+  // depth in MATCH.
   logic [15:0]           select_source_match, select_source_free, select_pick;
+  logic [1:0][71:0]      select_source_pick;
   logic [13:0]           select_pick_elapsed, select_pick_elapsed_next;
   logic                  select_pick_at_limit, select_source_found;
   logic [3:0]            select_source_location;
@@ -1227,6 +1229,7 @@ module core
   logic                  select_stale_read;
 
   always_comb begin
+    logic [71:0] pick_word;
     select_source_free = (select_written_free & select_overwritten) | (~select_source_valid & ~select_overwritten);
 
     select_source_match = select_source_valid & select_quotient_high & select_quotient_low & ~select_overwritten;
@@ -1243,6 +1246,14 @@ module core
                                                     : |select_source_match;
     select_source_location = select_location_addressed ? select_walked_way : lowest16(select_source_match);
 
+    // one-hot AND-OR per half, all zeros in a half without the pick
+    for (int h = 0; h < 2; h++) begin
+      pick_word = '0;
+      for (int w = 0; w < 8; w++)
+        pick_word = pick_word | (select_source_words[8*h + w] & {72{select_pick[8*h + w]}});
+      select_source_pick[h] = pick_word;
+    end
+
     // the pending entry, with every update up to the operation three ahead
     select_mask_read = pend_mask[s_select.pend];
     select_stale_read = pend_stale[s_select.pend];
@@ -1252,8 +1263,7 @@ module core
   sig_entry_t [1:0][7:0][3:0] m_sig_word;
   logic [1:0][7:0]       m_sig_match, m_sig_free;
   logic [15:0]           m_source_match, m_source_free;
-  logic [15:0][71:0]     m_source_words;
-  logic [15:0]           m_pick;
+  logic [1:0][71:0]      m_source_pick;
   logic                  m_source_found;
   logic [3:0]            m_source_location;
   logic [13:0]           m_pick_elapsed, m_pick_elapsed_next;
@@ -1278,6 +1288,7 @@ module core
   logic [1:0]            m_set_from, m_tenant_hit, m_quotient_equal, m_walked_equal;
   logic [1:0]            m_delta, m_older_at_limit, m_older_tenant_at_limit;
   logic                  m_same_way;
+  logic [1:0]            m_write_set_equal;
 
   always_ff @(posedge clk) begin
     // the bucket bits below the depth are not used here
@@ -1305,8 +1316,7 @@ module core
 
       m_source_match <= select_source_match;
       m_source_free <= select_source_free;
-      m_source_words <= select_source_words;
-      m_pick <= select_pick;
+      m_source_pick <= select_source_pick;
       m_source_found <= select_source_found;
       m_source_location <= select_source_location;
       m_pick_elapsed <= select_pick_elapsed;
@@ -1396,7 +1406,6 @@ module core
     logic [3:0]  slot_way;
     logic        slot_masked;
     logic [15:0] candidates [4];
-    logic [71:0] pick_word;
 
     younger = write_forward;
     if (!phase_match) begin
@@ -1411,9 +1420,7 @@ module core
       memory_ways = m_sig_match;
       memory_free = m_sig_free;
 
-      pick_word = '0;
-      for (int i = 0; i < 16; i++) pick_word = pick_word | (m_source_words[i] & {72{m_pick[i]}});
-      match_source_memory <= pick_word;
+      match_source_memory <= m_source_pick[0] | m_source_pick[1];
       match_product_source <= product_source;
       match_product_source_next <= product_source_next;
       match_product_tenant <= product_tenant;
@@ -1438,7 +1445,7 @@ module core
       match_younger_second <= lowest8(rest8(free_bits));
       for (int h = 0; h < 2; h++)
         bucket_from[h] = younger.bucket_write && younger.bucket_half == 1'(h) && younger.bucket_index == m_bucket[h];
-      for (int h = 0; h < 2; h++) set_equal[h] = younger.source_set == m_set[h];
+      set_equal = m_write_set_equal;
       set_from = younger.source_write && set_equal[younger.source_half];
       tenant_hit = younger.tenant_write && younger.tenant_index == s_match.tenant;
       match_set_from <= set_from;
@@ -1753,6 +1760,15 @@ module core
       d_quotient_equal <= m_quotient == d_source_quotient;
       d_tenant_equal <= s_match.tenant == s_decide.tenant;
       d_delta <= s_match.now != s_decide.now;
+    end
+  end
+
+  // The operation now in DECIDE is in WRITE when this one is in MATCH, and whichever half it
+  // writes, it writes its own set of that half (a scanner step has the walked set in both).
+  // MATCH therefore takes the set compare with WRITE from here, a slot early.
+  always_ff @(posedge clk) begin
+    if (phase_select) begin
+      for (int h = 0; h < 2; h++) m_write_set_equal[h] <= d_set[h] == sel_set[h];
     end
   end
 
@@ -2746,13 +2762,14 @@ module core
   assign source_seed_write = host_op_at_write && s_write.host.opcode == HOST_SEED_WRITE
                           && seed_word >= 4'd7 && seed_word < 4'd13;
 
-  // The rebuild starts one cycle after the seed write and is seen as busy from the slot edge
-  // of the write, so no operation issues with a half-built matrix.
+  // The rebuild starts one cycle after the seed write. ARB sees it through a register set
+  // from the write itself, so the flag is up from the slot edge that ends the WRITE slot, as
+  // early as the start, and clears one cycle after the engine's last column. The flag then
+  // leaves from a register beside ARB and not from the hash engine.
   always_ff @(posedge clk or posedge reset_control) begin
-    if (reset_control) source_seed_start <= 1'b0;
-    else source_seed_start <= source_seed_write;
+    if (reset_control) hash_busy <= 1'b1;
+    else hash_busy <= source_seed_write || hash_engine_busy;
   end
-  assign hash_busy = hash_engine_busy || source_seed_start;
 
   always_ff @(posedge clk or posedge reset_control) begin
     if (reset_control) begin

@@ -9,8 +9,9 @@
 module core_source_hash (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic                   start,
+  input  logic                   seed_write,
   input  logic [163:0]           seed,
+  // set from the seed write itself, one cycle ahead of the start
   output logic                   busy,
 
   input  logic [31:0]            peer_address,
@@ -48,6 +49,26 @@ module core_source_hash (
     for (int j = 0; j < 10; j++) result[j] = ^(value & key[j +: 32]);
     return result;
   endfunction
+
+  // The rebuild starts in the cycle after a seed write. The write is registered once for the
+  // sequencer and once for each group of matrices to avoid one start flop fanning out over
+  // every column. Each copy takes its own output as feedback so that synthesis cannot merge
+  // the copies. The term changes nothing because a seed write never lasts two cycles.
+  logic start, start_tenant, start_inverse, start_peer;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      start <= 1'b0;
+      start_tenant <= 1'b0;
+      start_inverse <= 1'b0;
+      start_peer <= 1'b0;
+    end else begin
+      start <= seed_write && !start;
+      start_tenant <= seed_write && !start_tenant;
+      start_inverse <= seed_write && !start_inverse;
+      start_peer <= seed_write && !start_peer;
+    end
+  end
 
   logic [6:0]  column;
   logic [2:0]  phase;
@@ -111,16 +132,19 @@ module core_source_hash (
       busy   <= 1'b1;
       column <= '0;
       phase  <= '0;
-    end else if (start) begin
-      busy   <= 1'b1;
-      column <= '0;
-      phase  <= '0;
-    end else if (busy) begin
-      phase <= phase == 3'd4 ? 3'd0 : phase + 1'b1;
-      if (phase == 3'd4) begin
-        column <= column + 1'b1;
-        if (column == 7'(PEER_END - 1)) busy <= 1'b0;
+    end else begin
+      if (start) begin
+        busy   <= 1'b1;
+        column <= '0;
+        phase  <= '0;
+      end else if (busy) begin
+        phase <= phase == 3'd4 ? 3'd0 : phase + 1'b1;
+        if (phase == 3'd4) begin
+          column <= column + 1'b1;
+          if (column == 7'(PEER_END - 1)) busy <= 1'b0;
+        end
       end
+      if (seed_write) busy <= 1'b1;
     end
   end
 
@@ -139,15 +163,17 @@ module core_source_hash (
         right <= right_next;
       end
       if (phase == 3'd2) round_key <= inverse ? round_seed[1] : round_seed[3];
+    end
+  end
 
-      // store the finished vector from the registered halves
-      if (phase == 3'd4) begin
-        if (store_kind[0]) tenant_columns[store_index[3:0]] <= forward_image;
-        if (store_kind[1]) inverse_set[store_index[3:0]] <= left[20:11];
-        if (store_kind[2]) inverse_a[store_index] <= left[20:11];
-        if (store_kind[3]) inverse_b[store_index] <= left[20:11];
-        if (store_kind[4]) peer_columns[store_index] <= forward_image;
-      end
+  // store the finished vector from the registered halves
+  always_ff @(posedge clk) begin
+    if (busy && phase == 3'd4) begin
+      if (store_kind[0] && !start_tenant) tenant_columns[store_index[3:0]] <= forward_image;
+      if (store_kind[1] && !start_inverse) inverse_set[store_index[3:0]] <= left[20:11];
+      if (store_kind[2] && !start_inverse) inverse_a[store_index] <= left[20:11];
+      if (store_kind[3] && !start_inverse) inverse_b[store_index] <= left[20:11];
+      if (store_kind[4] && !start_peer) peer_columns[store_index] <= forward_image;
     end
   end
 

@@ -308,3 +308,95 @@ checks, and the top-level testbench passed 28 of 28 cases. The whole design synt
 packs (`make pack`) with 33,918 LUT4, 35,480 flip-flops, 162 DP16KD and 4 MULT18X18D, against
 33,436 LUT4 and 35,557 flip-flops on ebc19dd. Not run: seeds 3 and 4 alone, the netlist smoke
 test, coverage, and the full device with this core.
+
+# Registered hash busy flag, the source way pick beside the RAMs and an early set compare
+
+On 409bcc0 the worst path of seed 2 (10.61 ns, 8.57 ns of it routing) started at the
+register that delays the source seed write by one cycle. That register fed the hash
+engine and, through `hash_busy = hash_engine_busy || source_seed_start`, ARB's issue
+enable, the take of a returned read and the push of the returned-read queue. This change
+gives ARB its own `hash_busy` register, set by the seed write itself and held while the
+engine is busy. It is up from the slot edge that ends the write's WRITE slot, the same
+cycle as before, and clears one cycle after the last column is stored, so ARB still issues
+nothing while the matrices change. The engine is now marked busy by the seed write too,
+which covers the cycle in which the start is still being registered.
+
+The source way pick moves into SELECT cycle B. Each half picks its word with a one-hot
+AND-OR of its eight ways beside its band, and only the two picked words (2 x 72 bits) are
+registered into MATCH, which ORs them. A half that does not hold the pick gives zeros, so
+MATCH gets exactly the word that it used to pick from all 16. The seed write is registered
+once for the engine's sequencer and once for each group of matrices (tenant, inverse,
+peer) so that no single start flop drives every column. Synthesis merged the four copies
+at the first attempt, so each copy now takes its own output as feedback (a seed write
+never lasts two cycles, so the term changes nothing).
+
+With these two changes alone the core reached 102.09 MHz on seed 1 and 98.58 MHz on seed
+2. Seed 2's worst path (10.14 ns, 2.48 ns logic and 7.66 ns routing) ran in MATCH cycle A
+from the WRITE register through the compare of its source set with the operation's sets
+and the way decode into the free-way bits of the source table:
+
+    Info:   clk-to-q  0.46  0.46 Source write_forward_TRELLIS_FF_Q_240.Q
+    Info:      setup  0.36 10.14 Source match_source_free_TRELLIS_FF_Q_9_DI_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_LSR.LSR
+    Info: 2.48 ns logic, 7.66 ns routing
+
+The operation in WRITE at MATCH was in DECIDE one slot earlier, and the set it writes in
+either half is its own set of that half (a scanner step has the walked set in both). So
+SELECT cycle B now compares the DECIDE register's sets with the operation's own, and MATCH
+takes the two registered equal bits in place of the 10-bit compares. DECIDE already takes
+its own set compare with WRITE in the same way.
+
+The run is the command of `make ooc-core` on seeds 1 and 2 side by side, from a copy of
+the sources, with other nextpnr runs on the machine:
+
+    scripts/ooc.sh core 100 build/ooc/core_sN N -- rtl/cac_pkg.sv rtl/common/sync_bit.sv \
+      rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/common/gray_decode.sv rtl/core/*.sv
+
+| Clock | Seed 1 | Seed 2 | Target | Verdict |
+|---|---|---|---|---|
+| clk | 110.04 MHz | 106.66 MHz | 100 MHz | met on both seeds |
+
+Both seeds use 26,833 TRELLIS_COMB, 19,201 TRELLIS_FF, 149 DP16KD, 4 MULT18X18D and 234
+TRELLIS_RAMW. The 1,018 fewer flip-flops come from registering two picked words into MATCH
+in place of 16 words and their 16 pick bits. The router took 1,012 s on seed 1 and 588 s
+on seed 2, and the whole runs 25 and 17 minutes.
+
+On seed 1 the worst path (9.09 ns, 2.04 ns logic and 7.05 ns routing) is the push of the
+returned-read queue behind the issue enable, as on 409bcc0 seed 2, but it now starts at
+an ARB register and not in the hash engine:
+
+    Info:   clk-to-q  0.46  0.46 Source host_ready_LUT4_D_Z_LUT4_D_Z_LUT4_D_1_Z_TRELLIS_FF_CE_Q_TRELLIS_FF_Q_1.Q
+    Info:    routing  1.16  6.43 Net response_load (31,57) -> (24,60)
+    Info:      setup  0.33  9.09 Source response_queue.storage.0.36$DPRAM_COMB3.WRE
+    Info: 2.04 ns logic, 7.05 ns routing
+
+On seed 2 the worst path (9.38 ns, 1.92 ns logic and 7.46 ns routing) runs from the slot
+that WRITE marks in the pending table through the mask patch of MATCH cycle A into the
+candidates of the next verify read:
+
+    Info:   clk-to-q  0.46  0.46 Source w_mark_slot_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  9.38 Source match_candidates[3]_TRELLIS_FF_Q_4.DI
+    Info: 1.92 ns logic, 7.46 ns routing
+
+| Figure | 409bcc0 | Busy flag and source pick | This change |
+|---|---|---|---|
+| Seed 1 | 101.54 MHz | 102.09 MHz | 110.04 MHz |
+| Seed 2 | 94.26 MHz | 98.58 MHz | 106.66 MHz |
+| TRELLIS_COMB | 26,826 | 26,808 | 26,833 |
+| TRELLIS_FF | 20,219 | 19,199 | 19,201 |
+| DP16KD, MULT18X18D, TRELLIS_RAMW | 149, 4, 234 | 149, 4, 234 | 149, 4, 234 |
+| Worst path, seed 1 | pending mask patch | pending mask patch | returned-read queue push behind the issue enable |
+| Worst path, seed 2 | returned-read queue push behind the issue enable | source free bits behind the set compare with WRITE | next-read candidates behind the mask patch |
+
+The core now meets 100 MHz alone on both seeds. Every worst path is still about a fifth
+logic. Two runs were stopped before routing and are not in the table: the busy flag alone,
+and the first source-pick netlist with the merged start copies.
+
+On this change the core testbench passed its 28 runs, the collision build its 26 cases
+(10,627 block RAM words read at the edge of a write to their address), and both full core
+rate runs passed (verdict latency at most 2,200 ns and FIFO wait plus latency 2,227 ns on
+the link run against 2,299 ns, 2,800 ns on the mixed run against 3,307 ns). Lint gave the
+same 39 warnings as 409bcc0, the four-state run found no unknown value in 84,450 checks,
+and the top-level testbench passed 28 of 28 cases. The full device was not placed and
+routed with this core, so the effect on the router's congestion in the source-table band
+is not measured. Not run either: synthesis and packing of the whole design, the netlist
+smoke test, coverage, and seeds 3 and 4 alone.
