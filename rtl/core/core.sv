@@ -2674,6 +2674,15 @@ module core
     end
   end
 
+`ifndef SYNTHESIS
+  // the premise of MATCH's early set compare with WRITE, checked where the write is taken
+  always @(posedge clk) begin
+    if (phase_write && n_forward.source_write && n_forward.source_set != d_set[n_forward.source_half])
+      $error("core: source write to set %0d of half %0d, the operation's own set there is %0d",
+             n_forward.source_set, n_forward.source_half, d_set[n_forward.source_half]);
+  end
+`endif
+
   always_ff @(posedge clk) begin
     if (sweep_active) begin
       for (int h = 0; h < 2; h++) begin
