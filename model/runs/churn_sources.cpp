@@ -160,44 +160,44 @@ Outcome play(bool decrement_frees, uint64_t seed) {
 
 int main(int argc, char** argv) {
   const uint64_t seeds[3] = {1, 2, 3};
-  Outcome walk[3];
-  for (int i = 0; i < 3; i++) walk[i] = play(false, seeds[i]);
-  Outcome both = play(true, seeds[0]);
+  Outcome rule[3];
+  for (int i = 0; i < 3; i++) rule[i] = play(true, seeds[i]);
+  Outcome walk = play(false, seeds[0]);
 
   auto row = [&](const char* name, auto pick) {
     std::string text = format("| %s |", name);
-    for (auto& o : walk) text += " " + pick(o) + " |";
-    return text + " " + pick(both) + " |\n";
+    for (auto& o : rule) text += " " + pick(o) + " |";
+    return text + " " + pick(walk) + " |\n";
   };
   auto count = [](uint64_t value) { return format("%llu", (unsigned long long)value); };
   auto real = [](double value) { return format("%.0f", value); };
 
-  uint64_t walk_overflow = 0, walk_inserts = 0;
+  uint64_t rule_overflow = 0, rule_inserts = 0;
   int seeds_missed = 0;
-  for (auto& o : walk) {
-    walk_overflow += o.counters.denials[DENY_SOURCE_FULL];
-    walk_inserts += o.counters.source_inserts;
+  for (auto& o : rule) {
+    rule_overflow += o.counters.denials[DENY_SOURCE_FULL];
+    rule_inserts += o.counters.source_inserts;
     seeds_missed += o.counters.denials[DENY_SOURCE_FULL] != 0;
   }
-  uint64_t both_overflow = both.counters.denials[DENY_SOURCE_FULL];
+  uint64_t walk_overflow = walk.counters.denials[DENY_SOURCE_FULL];
   std::string body;
   body += "# Model run: source churn at 8K live sources\n\n";
   body += "The source table keeps one exact entry per live source in two halves of 1,024 sets with eight\n"
           "ways, and an entry is freed only when its session count is zero and its refilled tokens equal\n"
-          "the burst. The core frees entries on the scanner's source walk alone, so a source whose last\n"
-          "connection has closed lingers until its bucket is full and the walk passes it. We ran that rule\n"
-          "with three seeds, and the model with a decrement that finds the entry idle and full freeing it\n"
-          "at once with the first seed, for comparison.\n\n"
+          "the burst. The core frees such an entry at the decrement that leaves it idle and full, and on\n"
+          "the scanner's source walk, which catches a source whose bucket was not yet full at its last\n"
+          "close. We ran that rule with three seeds, and the walk alone with the first seed for\n"
+          "comparison, the rule the core had before it freed at the decrement.\n\n"
           "Every 10 ms of simulated time we count the source entries that hold sessions and start new\n"
           "sources until 8,320 do, which keeps the sampled count above 8,192 on average. Each new source\n"
           "picks a random tenant (of 256) and peer address, opens its first TCP connection at once and up\n"
           "to five more at random times within one second, and each connection closes with a FIN after an\n"
           "exponential lifetime of mean 0.5 s. The source rate is 18 (one token back every 50 ms) with a\n"
           "burst of eight tokens, so a source that opened recently is not yet full when its last connection\n"
-          "closes. The scanner runs at the reset SCAN_GAP of 1,024 cycles, one walk of buckets, sources and\n"
-          "tenants about every 0.35 s. The bar is no set overflow (a source-full denial) in a million\n"
-          "source inserts.\n\n";
-  body += "## Result\n\n| Figure | Walk frees, seed 1 | Seed 2 | Seed 3 | Walk and decrement free, seed 1 |\n"
+          "closes. The model's scanner takes a step every 1,024 core cycles, the reset SCAN_GAP of 512\n"
+          "slots, one walk of buckets, sources and tenants about every 0.35 s. The bar is no set overflow\n"
+          "(a source-full denial) in a million source inserts on each seed.\n\n";
+  body += "## Result\n\n| Figure | Walk and decrement free, seed 1 | Seed 2 | Seed 3 | Walk frees alone, seed 1 |\n"
           "|---|---|---|---|---|\n";
   body += row("Source inserts", [&](const Outcome& o) { return count(o.counters.source_inserts); });
   body += row("Source-full denials (set overflow)",
@@ -215,18 +215,18 @@ int main(int argc, char** argv) {
   body += row("Scanner steps", [&](const Outcome& o) { return count(o.counters.scanner_steps); });
   body += row("Wall time (s)", [&](const Outcome& o) { return format("%.1f", o.wall); });
   body += format("\nWith the core's rule the run saw %llu set overflow%s in %llu source inserts over three seeds,\n"
-                 "so the bar of none in a million is missed on %d of the three. With frees at the decrement as\n"
-                 "well it is %s (%llu overflows).\n"
+                 "so the bar of none in a million is %s%s. With the walk alone it saw %llu.\n"
                  "Lingering sources raise the mean load of the table from %.0f to %.0f entries (%.0f%% of\n"
-                 "16,384), where eight-way sets with two choices start to overflow. Freeing at the decrement, or\n"
-                 "a faster source walk, keeps the load near the live count. The model checked its invariants\n"
-                 "after every operation and recounted every table once a simulated 10 s and at the end.\n\n",
-                 (unsigned long long)walk_overflow, walk_overflow == 1 ? "" : "s", (unsigned long long)walk_inserts,
-                 seeds_missed, both_overflow == 0 ? "met" : "missed",
-                 (unsigned long long)both_overflow, both.entry_mean, walk[0].entry_mean,
-                 100.0 * walk[0].entry_mean / SOURCE_ENTRIES);
+                 "16,384), where eight-way sets with two choices start to overflow, which is why the core\n"
+                 "frees at the decrement. The model checked its invariants after every operation and\n"
+                 "recounted every table once a simulated 10 s and at the end.\n\n",
+                 (unsigned long long)rule_overflow, rule_overflow == 1 ? "" : "s", (unsigned long long)rule_inserts,
+                 seeds_missed == 0 ? "met" : "missed",
+                 seeds_missed == 0 ? " on every seed" : format(" on %d of the three", seeds_missed).c_str(),
+                 (unsigned long long)walk_overflow, rule[0].entry_mean, walk.entry_mean,
+                 100.0 * walk.entry_mean / SOURCE_ENTRIES);
   body += "Seeds 1 to 3 set the hash seeds, the traffic and the SDRAM latency (20 to 60 core cycles).\n"
           "Command: `make -C model churn_sources`.\n";
   write_record(argc > 1 ? argv[1] : "model_churn_sources.md", "churn_sources", body);
-  return walk_overflow == 0 && both_overflow == 0 ? 0 : 1;
+  return rule_overflow == 0 ? 0 : 1;
 }

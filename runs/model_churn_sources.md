@@ -4,10 +4,10 @@
 
 The source table keeps one exact entry per live source in two halves of 1,024 sets with eight
 ways, and an entry is freed only when its session count is zero and its refilled tokens equal
-the burst. The core frees entries on the scanner's source walk alone, so a source whose last
-connection has closed lingers until its bucket is full and the walk passes it. We ran that rule
-with three seeds, and the model with a decrement that finds the entry idle and full freeing it
-at once with the first seed, for comparison.
+the burst. The core frees such an entry at the decrement that leaves it idle and full, and on
+the scanner's source walk, which catches a source whose bucket was not yet full at its last
+close. We ran that rule with three seeds, and the walk alone with the first seed for
+comparison, the rule the core had before it freed at the decrement.
 
 Every 10 ms of simulated time we count the source entries that hold sessions and start new
 sources until 8,320 do, which keeps the sampled count above 8,192 on average. Each new source
@@ -15,36 +15,35 @@ picks a random tenant (of 256) and peer address, opens its first TCP connection 
 to five more at random times within one second, and each connection closes with a FIN after an
 exponential lifetime of mean 0.5 s. The source rate is 18 (one token back every 50 ms) with a
 burst of eight tokens, so a source that opened recently is not yet full when its last connection
-closes. The scanner runs at the reset SCAN_GAP of 1,024 cycles, one walk of buckets, sources and
-tenants about every 0.35 s. The bar is no set overflow (a source-full denial) in a million
-source inserts.
+closes. The model's scanner takes a step every 1,024 core cycles, the reset SCAN_GAP of 512
+slots, one walk of buckets, sources and tenants about every 0.35 s. The bar is no set overflow
+(a source-full denial) in a million source inserts on each seed.
 
 ## Result
 
-| Figure | Walk frees, seed 1 | Seed 2 | Seed 3 | Walk and decrement free, seed 1 |
+| Figure | Walk and decrement free, seed 1 | Seed 2 | Seed 3 | Walk frees alone, seed 1 |
 |---|---|---|---|---|
-| Source inserts | 1000054 | 1000035 | 1000070 | 1000077 |
-| Source-full denials (set overflow) | 1 | 0 | 0 | 0 |
-| Sources freed by a decrement | 0 | 0 | 0 | 927770 |
-| Sources freed by the source walk | 990591 | 990611 | 990525 | 63862 |
+| Source inserts | 1000077 | 1000055 | 1000055 | 1000054 |
+| Source-full denials (set overflow) | 0 | 0 | 0 | 1 |
+| Sources freed by a decrement | 927770 | 927838 | 928046 | 0 |
+| Sources freed by the source walk | 63862 | 63794 | 63610 | 990591 |
 | Sources holding sessions, mean of 10 ms samples | 8250 | 8250 | 8250 | 8250 |
-| Sources holding sessions, lowest sample | 8205 | 8203 | 8204 | 8203 |
-| Valid source entries, mean | 9932 | 9933 | 9931 | 8410 |
-| Valid source entries, peak (of 16,384) | 10769 | 10749 | 10758 | 8958 |
-| Openers offered | 2710018 | 2707875 | 2707680 | 2313923 |
-| Connections admitted | 2710017 | 2707875 | 2707680 | 2313923 |
+| Sources holding sessions, lowest sample | 8203 | 8203 | 8204 | 8205 |
+| Valid source entries, mean | 8410 | 8410 | 8410 | 9932 |
+| Valid source entries, peak (of 16,384) | 8958 | 8934 | 8886 | 10769 |
+| Openers offered | 2313923 | 2310041 | 2309390 | 2710018 |
+| Connections admitted | 2313923 | 2310041 | 2309390 | 2710017 |
 | Source-rate denials | 0 | 0 | 0 | 0 |
-| Simulated time, samples from 2 s on (s) | 110.7 | 110.8 | 110.8 | 94.5 |
-| Scanner steps | 8110837 | 8113034 | 8115231 | 6917722 |
-| Wall time (s) | 52.1 | 51.2 | 57.1 | 43.3 |
+| Simulated time, samples from 2 s on (s) | 94.5 | 94.4 | 94.4 | 110.7 |
+| Scanner steps | 6917722 | 6916257 | 6914792 | 8110837 |
+| Wall time (s) | 36.4 | 36.0 | 36.1 | 44.6 |
 
-With the core's rule the run saw 1 set overflow in 3000159 source inserts over three seeds,
-so the bar of none in a million is missed on 1 of the three. With frees at the decrement as
-well it is met (0 overflows).
+With the core's rule the run saw 0 set overflows in 3000187 source inserts over three seeds,
+so the bar of none in a million is met on every seed. With the walk alone it saw 1.
 Lingering sources raise the mean load of the table from 8410 to 9932 entries (61% of
-16,384), where eight-way sets with two choices start to overflow. Freeing at the decrement, or
-a faster source walk, keeps the load near the live count. The model checked its invariants
-after every operation and recounted every table once a simulated 10 s and at the end.
+16,384), where eight-way sets with two choices start to overflow, which is why the core
+frees at the decrement. The model checked its invariants after every operation and
+recounted every table once a simulated 10 s and at the end.
 
 Seeds 1 to 3 set the hash seeds, the traffic and the SDRAM latency (20 to 60 core cycles).
 Command: `make -C model churn_sources`.

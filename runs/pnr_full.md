@@ -1,5 +1,26 @@
 # Full device
 
+## Commit 7f9c20a: ARB's room flags registered
+
+The same flow on 7f9c20a, which is 409bcc0 (below) with ARB's room flags registered (core chapter,
+ARB). Seed 4 was stopped at 2,050 s with 77,564 arcs left, its router slowed by the release
+run that started beside it, so it has no figures.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| clk_core | 75 | 94.20 | 94.33 | 92.64 |
+| clk_tx | 125 | 138.56 | 130.51 | 143.10 |
+| rx_clk 0 to 3 | 125 | 165.86, 118.60, 137.95, 157.21 | 155.59, 136.72, 138.85, 135.69 | 119.37, 121.34, 138.48, 145.37 |
+| clk_sdram | 100 | 140.21 | 142.25 | 142.39 |
+| clk_ctrl | 50 | 93.83 | 92.49 | 96.66 |
+| run time | | 2,111 s | 2,277 s | 2,186 s |
+
+The core clock gained 20 MHz on every seed and now has a quarter of margin. Seed 2 meets every
+clock again. The receive misses of seeds 1 and 3 are all in the parser's header walk: the next
+walk state through nine LUT levels (2.33 ns of logic, 5.9 to 6.1 ns of routing in a few
+tiles), and on seed 3 port 0's receive reset, whose synchronizer register sat at x 89 while
+the parser was at x 33 (4.14 ns of one net into the walk state's logic).
+
 ## Commit 409bcc0: port counters added up in the host, the later core revision
 
 Two changes went in after 25f751d. The directions no longer keep their 32-bit frame
