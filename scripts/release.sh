@@ -60,9 +60,15 @@ done
 
 # steps
 # Each step writes its log, and a record of exit status, start, end and the largest
-# process's resident size in kilobytes.
+# process's resident size in kilobytes. A failed step is recorded and each lane goes on
+# with the steps that do not need its result, so one run shows every miss. Only an
+# interrupt or a change to the checkout stops the lanes.
 stop() {
   echo "$1" >> "$out/stop"
+}
+
+failed() {
+  echo "$1" >> "$out/failed"
 }
 
 run() {
@@ -82,7 +88,7 @@ run() {
 }
 
 step() {
-  run "$@" || { stop "$1"; return 1; }
+  run "$@" || { failed "$1"; return 1; }
 }
 
 status_of() {
@@ -126,26 +132,26 @@ device() {
   done
   wait
   [ -e "$out/stop" ] && return 1
-  seeds_met > "$out/seeds.txt" || { stop "the seed rule"; return 1; }
+  seeds_met > "$out/seeds.txt" || failed "the seed rule"
 
-  step crossings make crossings SEED="$committed" &&
+  # both read the routed committed seed, whether or not it met every clock
+  step crossings make crossings SEED="$committed"
   step images make images SEED="$committed"
 }
 
 simulation() {
-  step fourstate make tb-fourstate &&
-  step coverage make coverage &&
-  step core-rate make -C tb/core rate &&
+  step fourstate make tb-fourstate
+  step coverage make coverage
+  step core-rate make -C tb/core rate
   step top-long make -C tb/top test-long
 }
 
 # The model runs write their records next to the release, not over those in runs/.
 models() {
   mkdir -p "$out/model_runs"
-  step model make model &&
-  step runs make -C model runs RUNS="$(realpath "$out")/model_runs" &&
-  wait_for synth &&
-  step netlist make tb-netlist
+  step model make model
+  step runs make -C model runs RUNS="$(realpath "$out")/model_runs"
+  wait_for synth && step netlist make tb-netlist
 }
 
 # A timeout wrapper puts its command in a process group of its own, so a lane is stopped
@@ -374,6 +380,9 @@ if [ -n "$(git status --porcelain --untracked-files=all)" ]; then
 fi
 
 if [ -e "$out/stop" ]; then
-  finish "FAIL at $(head -1 "$out/stop")"
+  finish "FAIL, stopped by $(head -1 "$out/stop")"
+fi
+if [ -e "$out/failed" ]; then
+  finish "FAIL at $(paste -sd, "$out/failed" | sed 's/,/, /g')"
 fi
 finish pass

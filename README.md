@@ -56,7 +56,7 @@ Runs outside CI:
 | `make crossings-test` | the crossing check on a routed two-clock probe and on bad inputs (also part of `make test`) |
 | `make crossings` | every clock crossing of the netlist and of the routed report of the committed seed against the list in doc/spec_clocks.rst |
 | `make images` | golden and update bitstreams of the routed committed seed and the flash image, checked against the flash map |
-| `make release` | every run above that a release needs, side by side, from a clean checkout into an empty build folder, with the top-level line coverage (`make coverage`, at least 90% of RTL lines). It stops at the first failure, needs every clock met on seed 1 and on one of seeds 2 to 4, and writes the commit with each step's figures and run time to `build/release/summary.md` |
+| `make release` | every run above that a release needs, side by side, from a clean checkout into an empty build folder, with the top-level line coverage (`make coverage`, at least 90% of RTL lines). A failed step is listed and every step that does not need its result still runs; the release passes only when every step passes and every clock is met on seed 1 and on one of seeds 2 to 4. It writes the commit with each step's figures and run time to `build/release/summary.md` |
 
 Every stage keys on the content of its inputs, so a rerun redoes only what changed. The
 build folder can be a link to a cache folder outside the checkout.
