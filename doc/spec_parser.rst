@@ -20,7 +20,10 @@ both are exercised.
 
 A ``frame_start`` that arrives while a frame is still open closes the open frame as
 aborted. A parser reset drops the open frame and any descriptor not yet sent, and the
-receive side then owes that frame an aborted descriptor (data path chapter).
+receive side then owes that frame an aborted descriptor (data path chapter). The parser
+registers the receive reset once, so it leaves reset one receive cycle after its domain.
+The receive side accepts no frame for eight cycles after the reset (clocks chapter), so
+the parser is always out of reset before the next frame starts.
 
 Headers
 -------

@@ -11,11 +11,7 @@ module port_direction
 ) (
   // receive side, on the PHY's clock
   input  logic            rx_clk,
-  // The parser takes this reset synchronously and the rest of the receive side
-  // asynchronously. Both follow the same synchronized release, so the mix is waived.
-  /* verilator lint_off SYNCASYNCNET */
   input  logic            rx_rst,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic [3:0]      rgmii_rxd,
   input  logic            rgmii_rx_ctl,
 

@@ -71,7 +71,7 @@ enable of the tag counter (5.55 ns, 1.50 ns of it logic). The spread between see
 
 ## Size
 
-Yosys maps the final version to 224 LUT4, 15 CCU2C and 429 flip-flops, with no block
+Yosys mapped the version above to 224 LUT4, 15 CCU2C and 429 flip-flops, with no block
 RAM. The budget for a port's parser is 3,000 LUTs, so a parser takes about 8% of it.
 Most of the flip-flops are the descriptor register (143 bits) and the header fields behind it.
 
@@ -80,3 +80,69 @@ Most of the flip-flops are the descriptor register (143 bits) and the header fie
 The run times only paths inside the parser. Its inputs and outputs are unconstrained
 ports out of context, so the paths from the receive MAC and into the descriptor FIFO
 are timed only in the full-device run. Hold time is not reported here.
+
+## Shorter walk state path
+
+In full-device runs the receive clocks missed only on the header walk, at 118.60 to
+123.44 MHz on three seeds, although the parser alone met 167 MHz. The reason is the
+synthesis of the whole device. Its critical paths are in the core, so ABC maps the parser
+for area, and the next value of `walk` came out through eight or nine LUT levels (index
+compares, `l4_follows`, the byte compares, `step`, the case on the state, the frame start
+and end, the reset). The same netlist alone had five. The receive reset also ran from its
+synchronizer into that logic, across the die on some seeds.
+
+We changed three things and kept every output cycle for cycle:
+
+1. The walk is one-hot, with each state bit written as its own sum of terms, so no priority
+   chain is built between the branches.
+2. The index positions that move the walk (0, 3, 7, 11, 13 and the last IPv4 header byte)
+   are flags registered a byte ahead, from the index before it advances. The flags for
+   the last header byte and for byte 3 of the ports also hold the decision taken there,
+   since it rests on fields that are settled a byte earlier. The tag room check is folded
+   into the registered tag type high bytes.
+3. The parser registers its own reset. It asserts asynchronously with the receive reset
+   and releases one cycle later. The receive side sends nothing for eight cycles after its
+   reset, so the extra cycle is not seen, and the receive reset now ends at one flip-flop
+   of each parser.
+
+A simulation check in the parser compares every flag with the index compare it stands
+for and checks that the walk is one-hot. It was seen to fail with `at_13` set a byte
+early and with the VXLAN header ending at byte 3.
+
+LUT levels below were counted on the Yosys netlists (`synth_ecp5 -nowidelut`, as in
+`scripts/ooc.sh` and `scripts/synth.tcl`) by a short script outside the repository, from
+any flip-flop output to a flip-flop input, with a carry step counting no level.
+
+| Path | 074f6b0 | this change |
+|---|---|---|
+| into `walk`, parser alone | 5 | 3 |
+| into `walk`, whole device (worst of four parsers) | 9 | 4 |
+| any parser register, parser alone | 5 | 3 |
+| any parser register, whole device | 9 | 5 (the cause register and two flags) |
+
+The parser alone at 167 MHz, `make ooc-parser` for seed 1 and the same `scripts/ooc.sh`
+command for seeds 2 and 3, one run at a time:
+
+| Version | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|
+| 074f6b0 | 179.92 MHz | 192.38 MHz | 195.31 MHz | 268 | 429 |
+| this change | 225.94 MHz | 239.81 MHz | 235.24 MHz | 239 | 456 |
+
+The worst paths now run through three LUT levels, from the index to a field register's
+clock enable or from `in_step` through the walk state. On seed 1:
+
+    Info:   clk-to-q  0.46  0.46 Source index_TRELLIS_FF_Q_3.Q
+    Info:      setup  0.00  4.43 Source l4_follows_TRELLIS_FF_Q.CE
+    Info: 1.08 ns logic, 3.34 ns routing
+    Info: Max frequency for clock 'clk': 225.94 MHz (PASS at 167.00 MHz)
+
+In the whole device the change costs 40 flip-flops and 9 LUTs over the four parsers.
+Besides the parser, direction, four-state and top-level testbenches, the new parser was run
+against the one of 074f6b0 on 500,000 random frames (tags, IPv4 options and fragments,
+TCP, UDP and VXLAN, cut and corrupted headers, gaps between bytes, restarts and resets in
+mid-frame with at least one idle cycle after the reset), and every descriptor matched.
+That comparison bench is not part of the repository.
+
+No full-device run was made with this change, so the receive clocks in the device are
+still to be confirmed. Hold time is not reported here.
+
