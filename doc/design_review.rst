@@ -96,10 +96,10 @@ run exists yet.
        and select in DECIDE
      - ``runs/ooc_core.md`` (eleven out-of-context runs), ``runs/pnr_full.md`` (full
        device, committed seed)
-     - 75 MHz met in the full device on every routed seed of 25f751d, 81.86 to 83.63 MHz
-       (``runs/pnr_full.md``), with the core on the two-cycle slot. Out of context the core
-       reaches 96.02 and 100.84 MHz on seeds 1 and 2 against 100 MHz (``runs/ooc_core.md``,
-       e85c200), so seed 1 misses; known issue 1 of the README
+     - 75 MHz met in the full device on every routed seed of the release run of 7a6d504,
+       79.90 to 90.99 MHz (``runs/release.md``), with the core on the two-cycle slot. Out
+       of context the core reaches 110.04 and 106.66 MHz on seeds 1 and 2 against 100 MHz
+       (``runs/ooc_core.md``, 65652fd)
    * - 8
      - State changed before the FCS was known. A 64-byte RST with a bad FCS closes its
        entry, the host never sees the RST, and the connection stays open untracked.
@@ -169,8 +169,8 @@ run exists yet.
      - passes on assumed figures: ``make pins`` on this change, and the SDRAM budgets of
        the budgets chapter, which carry the PLL B jitter as assumed, on the pin paths of
        the routed run of 67dd1a6 (``runs/io_budgets.md``) with the enable fix of b2d5eec
-       (``runs/io_fix.md``). The netlist of b2d5eec is not routed (known issues 3 and 4
-       of the README)
+       (``runs/io_fix.md``). The routed pin paths of the release netlist were not read
+       into the budgets (known issue 3 of the README)
    * - 15
      - Nothing freed a source whose sessions had all closed, so sources accumulated until
        the source table overflowed under churn.
@@ -284,7 +284,7 @@ run exists yet.
        a full table at 1,600 and at 1,700), ``model_core_scan_spacing`` (the step spacing
        that the walk counts, on the core), ``host_scan_gap_clamp`` (writes of 0, 31, 32,
        1,600, 1,601 and 8,191 read back 32, 32, 32, 1,600, 1,600, 1,600)
-     - passes on this change: ``longest_walk_within_elapsed_range`` in ``make -C model
+     - passes on d7ea64b: ``longest_walk_within_elapsed_range`` in ``make -C model
        test`` (132,924,416 slots at 1,600 against 2^27, 141,218,816 at 1,700 with the
        refill cut short), ``model_core_scan_spacing`` in ``make -C tb/core test`` and
        ``host_scan_gap_clamp`` in ``make -C tb/host test``. The walk runs without traffic
@@ -422,5 +422,6 @@ which issued one operation a cycle with the same stage timing.
        in all and at most 170 with the service quota
      - Full-device runs on four seeds with the block RAM count reported (``make
        pnr-seeds``, ``runs/pnr_full.md``), the service quota's own review
-     - 162 block RAMs in the synthesized design from 25f751d (``make synth``,
-       ``make pack``); the four-seed runs are in ``runs/pnr_full.md``
+     - 162 block RAMs in the release run of 7a6d504, routed on seeds 1, 3 and 4
+       (``runs/release.md``); every clock met on seed 3 only, and seed 2 stopped in the
+       router (known issue 2 of the README)

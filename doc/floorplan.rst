@@ -28,10 +28,10 @@ the same short horizontal run.
 ================= ========== ===== ========= ====================== =============
 Table half        Block RAMs Row y Sites x   Compare region x, y    Compare cells
 ================= ========== ===== ========= ====================== =============
-signature half 0  32         22    22 to 93  21 to 95, 16 to 28     432
-signature half 1  32         46    22 to 93  21 to 95, 40 to 52     432
-source half 0     32         70    22 to 93  21 to 95, 64 to 76     1,336
-source half 1     32         82    22 to 93  21 to 95, 76 to 88     1,336
+signature half 0  32         22    22 to 93  21 to 95, 16 to 28     576
+signature half 1  32         46    22 to 93  21 to 95, 40 to 52     576
+source half 0     32         70    22 to 93  21 to 95, 64 to 76     576
+source half 1     32         82    22 to 93  21 to 95, 76 to 88     576
 ================= ========== ===== ========= ====================== =============
 
 The two halves of one table sit in neighboring rows. Every key has one candidate bucket
@@ -46,11 +46,11 @@ tried the halves of each table in the outer and the middle rows (signature in 22
 against no floorplan (``runs/floorplan.md``).
 
 The compare logic of a half is every cell that its block RAM outputs feed, through at
-most four levels of logic, up to and including the first register. In the current core
-that is the depth multiplexers and SELECT registers of a signature half, and the SELECT
-registers, the first quotient compares and the way pick (with the MATCH register of the
-picked word) of a source half. Once the block RAM output registers are on, it is the
-compare logic between them and the next register. These cells are confined to the band's
+most four levels of logic, up to and including the first register. The core registers
+every block RAM output in the fabric, so the region of a half now holds exactly its 576
+output registers (32 block RAMs of 18 bits, the counts in the table above, from the
+release run of 7a6d504), and the compares and the source way pick behind them are left
+to the placer, which keeps them next to the band. These cells are confined to the band's
 columns and six rows above and below the band. We keep the region to this first stage on
 purpose. A deeper cone, two more levels of logic past
 the register, added 6% of wirelength in the same rows, and the router slowed to minutes
@@ -104,8 +104,8 @@ right half, near the host that reads them, and their receive-clock paths crossed
 (``runs/pnr_full.md``). Regioning those banks alone moved the misses elsewhere in the
 directions, so no unit has a region yet. The banks have since gone: each event now steps
 a 5-bit Gray count beside its own logic, the 32-bit sums are kept in the host unit (data
-path chapter), and 40 receive nets a port cross instead of 256. That netlist has not been
-placed and routed yet.
+path chapter), and 40 receive nets a port cross instead of 256. With that netlist no
+receive path crosses the die on any routed seed (``runs/pnr_full.md``).
 
 We tried regions for these units as well, boxes of the top-left and top-right corners
 for the links, the top middle for the host and the lower-right corner for the SDRAM
@@ -153,8 +153,8 @@ Placement picture
 
 .. image:: ../runs/pnr_full_placement.png
 
-The picture is the placement of the routed seed-1 run of 25f751d with this floorplan
-(``runs/pnr_full.md``, every clock met), drawn by
+The picture is the placement of seed 3 of the release run of 7a6d504 with this floorplan
+(``runs/release.md``, every clock met), drawn by
 ``scripts/placement_png.py`` from the cell list that ``scripts/placed_cells.py`` writes
 before routing. The top edge of the die is at the top, one tile is five pixels, and
 block RAMs and multipliers are drawn three tiles wide. The four white lines with the

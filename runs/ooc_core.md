@@ -9,17 +9,17 @@ the full die, with the committed script (static placer), on seeds 1 and 2 side b
 
 ## Result
 
-The target is missed. The last run, on the current RTL, gives:
+The target is met on both seeds since 65652fd (last section of this record, the two-cycle
+issue slot with the source way pick beside the source block RAMs):
 
 | Clock | Seed 1 | Seed 2 | Target | Verdict |
 |---|---|---|---|---|
-| clk | 62.50 MHz | 59.01 MHz | 100 MHz | missed |
+| clk | 110.04 MHz | 106.66 MHz | 100 MHz | met |
 
-Run 11 is the best so far. It misses the 100 MHz target and also the 75 MHz of the
-device clock, and the core does not close in the full design yet. A run took 13 to 25
-minutes with three or four runs on the machine. Runs 9 to 11 read the core files from a
-copy in the build folder. Those of run 11 are the files now in rtl/core, which differ
-only in comments.
+That run used 26,833 TRELLIS_COMB, 19,201 TRELLIS_FF, 149 DP16KD, 4 MULT18X18D and 234
+TRELLIS_RAMW. The sections below run in order, from the core that issued one operation a
+cycle (runs 1 to 11, best 62.50 and 59.01 MHz) to the slot core. The resource table and
+the two paragraphs after it describe run 11.
 
 | Resource | Used | Available |
 |---|---|---|
@@ -242,12 +242,12 @@ summarizes the next-read candidates for every bucket option in MATCH, evaluates 
 forwarded refill for both ticks, ages both possible bucket words, and finds the scanner's
 next way in DECIDE cycle B. Runs 18 to 22 were the steps toward it, at 87.39 to 102.47 MHz.
 
-This change puts that logic on the core as rewritten for Icarus (ebc19dd). A three-way merge
+Commit 096144a puts that logic on the core as rewritten for Icarus (ebc19dd). A three-way merge
 left three conflicts in MATCH, where the Icarus form indexes the packed signature words flat.
 The depth pick that run 23 moved into SELECT is written the same way, on a flat view of the
 compare bits. The registers are those of run 23. Synthesis differs in one respect: run 23,
 like run 17, had the tenant map's write port undriven (24 "used but has no driver" lines in
-its synthesis log), and this change has it driven, with a log that passes
+its synthesis log), and 096144a has it driven, with a log that passes
 scripts/check_synth_log.sh.
 
 The run is the command of `make ooc-core` on seeds 1 and 2 side by side, into the build
@@ -285,7 +285,7 @@ issue enable. That logic is the same in run 17 and run 23, and neither run had i
 path. Registering the issue enable in cycle A, as run 23 did for the pending-table write
 enable, would take it off this path. We did not try it here.
 
-| Figure | Run 17 (e85c200) | Run 23 (not landed) | This change |
+| Figure | Run 17 (e85c200) | Run 23 (not landed) | Commit 096144a |
 |---|---|---|---|
 | Seed 1 | 96.02 MHz | 104.73 MHz | 101.54 MHz |
 | Seed 2 | 100.84 MHz | 103.67 MHz | 94.26 MHz |
@@ -299,7 +299,7 @@ The target of 100 MHz on both seeds is still missed, now on seed 2. As in runs 1
 worst path is about a fifth logic, and a seed that met in one netlist missed in the next, so
 the margin is placement rather than depth.
 
-On this change the core testbench passed its 28 runs, the collision build its 26 cases (10,627
+On 096144a the core testbench passed its 28 runs, the collision build its 26 cases (10,627
 block RAM words read at the edge of a write to their address), and both full core rate runs
 passed with the same figures as the slot core in runs/core_rate.md (2,200 ns against 2,299 ns
 on the link run, 2,773 ns against 3,307 ns on the mixed run). Lint gave the same 38 warnings
@@ -314,7 +314,7 @@ test, coverage, and the full device with this core.
 On 409bcc0 the worst path of seed 2 (10.61 ns, 8.57 ns of it routing) started at the
 register that delays the source seed write by one cycle. That register fed the hash
 engine and, through `hash_busy = hash_engine_busy || source_seed_start`, ARB's issue
-enable, the take of a returned read and the push of the returned-read queue. This change
+enable, the take of a returned read and the push of the returned-read queue. Commit 65652fd
 gives ARB its own `hash_busy` register, set by the seed write itself and held while the
 engine is busy. It is up from the slot edge that ends the write's WRITE slot, the same
 cycle as before, and clears one cycle after the last column is stored, so ARB still issues
@@ -377,7 +377,7 @@ candidates of the next verify read:
     Info:      setup  0.00  9.38 Source match_candidates[3]_TRELLIS_FF_Q_4.DI
     Info: 1.92 ns logic, 7.46 ns routing
 
-| Figure | 409bcc0 | Busy flag and source pick | This change |
+| Figure | 409bcc0 | Busy flag and source pick | Commit 65652fd |
 |---|---|---|---|
 | Seed 1 | 101.54 MHz | 102.09 MHz | 110.04 MHz |
 | Seed 2 | 94.26 MHz | 98.58 MHz | 106.66 MHz |
@@ -391,7 +391,7 @@ The core now meets 100 MHz alone on both seeds. Every worst path is still about 
 logic. Two runs were stopped before routing and are not in the table: the busy flag alone,
 and the first source-pick netlist with the merged start copies.
 
-On this change the core testbench passed its 28 runs, the collision build its 26 cases
+On 65652fd the core testbench passed its 28 runs, the collision build its 26 cases
 (10,627 block RAM words read at the edge of a write to their address), and both full core
 rate runs passed (verdict latency at most 2,200 ns and FIFO wait plus latency 2,227 ns on
 the link run against 2,299 ns, 2,800 ns on the mixed run against 3,307 ns). Lint gave the

@@ -113,7 +113,7 @@ LUT levels below were counted on the Yosys netlists (`synth_ecp5 -nowidelut`, as
 `scripts/ooc.sh` and `scripts/synth.tcl`) by a short script outside the repository, from
 any flip-flop output to a flip-flop input, with a carry step counting no level.
 
-| Path | 074f6b0 | this change |
+| Path | 074f6b0 | 933146a |
 |---|---|---|
 | into `walk`, parser alone | 5 | 3 |
 | into `walk`, whole device (worst of four parsers) | 9 | 4 |
@@ -126,7 +126,7 @@ command for seeds 2 and 3, one run at a time:
 | Version | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | TRELLIS_FF |
 |---|---|---|---|---|---|
 | 074f6b0 | 179.92 MHz | 192.38 MHz | 195.31 MHz | 268 | 429 |
-| this change | 225.94 MHz | 239.81 MHz | 235.24 MHz | 239 | 456 |
+| 933146a | 225.94 MHz | 239.81 MHz | 235.24 MHz | 239 | 456 |
 
 The worst paths now run through three LUT levels, from the index to a field register's
 clock enable or from `in_step` through the walk state. On seed 1:
@@ -143,6 +143,6 @@ TCP, UDP and VXLAN, cut and corrupted headers, gaps between bytes, restarts and 
 mid-frame with at least one idle cycle after the reset), and every descriptor matched.
 That comparison bench is not part of the repository.
 
-No full-device run was made with this change, so the receive clocks in the device are
+No full-device run was made with 933146a, so the receive clocks in the device are
 still to be confirmed. Hold time is not reported here.
 

@@ -7,18 +7,18 @@ untimed nets pulled the receive counter banks of directions 0 and 1 across the d
 the host, and the receive clocks of ports 0 and 1 missed on seeds 3 and 4 on the path
 from the pick logic to the counter register.
 
-This change counts each event in a 5-bit Gray register beside the logic that raises it
+c920583 counts each event in a 5-bit Gray register beside the logic that raises it
 (`event_counter`), and the host unit adds the counts into 32-bit sums in distributed RAM
 (`host_stats_bank`, one a port, one counter a control cycle in round robin). The data
 path chapter derives the 5 bits: at most 17 events of one counter between two samples,
-against 32. The figures below are from this change, on top of ad171d5, against ad171d5
+against 32. The figures below are from c920583, on top of ad171d5, against ad171d5
 itself run the same way from an exported copy.
 
 ## Synthesis
 
 `make synth`, whose log check passed:
 
-| Cells | ad171d5 | this change |
+| Cells | ad171d5 | c920583 |
 |---|---|---|
 | TRELLIS_FF | 35,557 | 31,307 |
 | LUT4 | 33,436 | 31,992 |
@@ -50,7 +50,7 @@ the new synchronizers and rows 37 and 38 finding nothing (245 failures).
 
 `make ooc-host` (67 MHz) and `make ooc-port` (167 MHz):
 
-| Unit | Figure | ad171d5 | this change |
+| Unit | Figure | ad171d5 | c920583 |
 |---|---|---|---|
 | host | control clock | 86.10 MHz | 94.70 MHz |
 | host | core clock | 121.45 MHz | 122.17 MHz |
