@@ -236,7 +236,7 @@ from:
 
 * *device*: the speed-grade 7 timing database that nextpnr uses for the LFE5U-85F (I/O
   cell and pad delays, register setup and hold).
-* *routed*: the routed run of commit 67dd1a6 on seed 1 (``runs/pnr_full.md``), either a
+* *routed*: seed 1 of the release run of commit aaa7967 (``runs/release.md``), either a
   clock path or I/O cell setting of its routed design or a path delay that nextpnr
   reports. The single pin paths come from a repeat of that run with nextpnr's detailed
   net timing, which routed the design identically (``runs/io_budgets.md``).
@@ -292,8 +292,8 @@ tap.
 DEL_VALUE over the preset of any mode, so a mode beside a number has no effect (the
 routed run of 67dd1a6 set 0 taps this way and missed hold by 1.71 ns). SCLK_CENTERED
 alone would give its preset of 39 taps (0.98 ns) and still miss hold by 0.73 ns. The
-packed netlist of this change carries ``DELAY.DEL_VALUE`` 81 in all 20 receive I/O cells
-(``runs/io_fix.md``). The tap and the insertion are not in the timing database, so both
+routed design of aaa7967 carries ``DELAY.DEL_VALUE`` 81 in all 20 receive I/O cells
+(``runs/io_budgets.md``). The tap and the insertion are not in the timing database, so both
 must come from the device data sheet or a measurement before the setting is final.
 
 RGMII transmit
@@ -370,12 +370,12 @@ enable on.
 ============================================================ ================== ========
 Figure                                                       Value              Source
 ============================================================ ================== ========
-enable register to the tristate input of the pad, over the   2.14 to 3.80 ns    routed
+enable register to the tristate input of the pad, over the   2.18 to 4.14 ns    routed
 32 pins
 tristate input to pad, LVCMOS33                              2.158 to 2.783 ns  device
-pads driving, latest, 3.80 + 2.783                           6.583 ns
+pads driving, latest, 4.14 + 2.783                           6.923 ns
 first beat at the pin, earliest, 10.0 + 2.764                12.764 ns
-pads driving before the first beat arrives, 12.764 - 6.583   6.18 ns
+pads driving before the first beat arrives, 12.764 - 6.923   5.84 ns
 setup slack, every beat                                      2.42 ns
 hold slack, last beat (the enable falls and the data changes 3.12 ns
 one cycle later, as for a command)
@@ -383,23 +383,22 @@ SDRAM output turn-off tHZ after the edge of its last beat    6.0 ns             
 board trace delay, each way                                  0.5 ns             assumed
 read data released at the FPGA pin, latest, -20.0 + 5.0 +    -4.702 ns
 3.298 + 0.5 + 6.0 + 0.5
-pads driving, earliest, 2.14 + 2.158                         4.298 ns
+pads driving, earliest, 2.18 + 2.158                         4.338 ns
 skew of the two PLL B clocks, PLL B jitter                   0.3, 0.2 ns        assumed
-idle bus between read and write data, 4.298 + 4.702 - 0.3 -  8.50 ns
+idle bus between read and write data, 4.338 + 4.702 - 0.3 -  8.54 ns
 0.2
 ============================================================ ================== ========
 
 The part's clock edge for the last read beat lies 5.0 ns (the shifted clock), the clock
 pin's output delay and the trace after the ``clk_sdram`` edge two cycles ahead of the
-enable. With one idle bus cycle instead of two, the idle time would be -1.50 ns, so the
+enable. With one idle bus cycle instead of two, the idle time would be -1.46 ns, so the
 pads could turn on while the part still drives.
 
 The second idle cycle costs about 1.2 points of bus efficiency on the lookup mix, which
 drops from 89.7% to 88.5% on three seeds, and the longest read of the paced run at the
-budget rate grows from 520.0 to 533.4 ns (this change, ``runs/io_fix.md``). The enable
-path figures are those of the routed run of 67dd1a6, in which the enable was already a
-register per pin driving the pad through a LUT. This change moves only the logic in
-front of those registers and has not been placed and routed.
+budget rate grows from 520.0 to 533.4 ns (b2d5eec, ``runs/io_fix.md``). The enable
+path figures are those of the routed release design (aaa7967, seed 1), in which the
+enable is a register per pin driving the pad through a LUT.
 
 The controller testbench checks the rule in every cycle of the part's clock and fails
 when the part and the controller drive DQ in the same one (``tb/sdram``). A controller
@@ -451,30 +450,30 @@ E0.
 ============================================================ ================== ========
 Figure                                                       Value              Source
 ============================================================ ================== ========
-flash_sck register to USRMCLK                                7.73 to 7.81 ns    routed
+flash_sck register to USRMCLK                                7.92 to 8.00 ns    routed
 USRMCLK to the CCLK pin                                      3.0 to 6.0 ns      assumed
-MOSI register to its pad                                     7.50 to 7.58 ns    routed
-CS_N register to its pad                                     7.65 to 7.73 ns    routed
+MOSI register to its pad                                     8.04 to 8.12 ns    routed
+CS_N register to its pad                                     8.33 to 8.42 ns    routed
 output pad, LVCMOS33                                         1.903 to 2.433 ns  device
-MISO pad to its registers                                    6.82 to 10.97 ns   routed
+MISO pad to its registers                                    6.80 to 11.66 ns   routed
 input pad, LVCMOS33                                          0.956 to 1.055 ns  device
 register hold                                                0.27 ns            device
 board trace, each way                                        0.5 ns             assumed
 flash clock-low to output valid, output hold                 7.0, 1.0 ns        assumed
 flash input setup and hold                                   2.0, 3.0 ns        assumed
-read setup slack, 40 - (7.81 + 6.0 + 0.5 + 7.0 + 0.5 + 1.055 6.17 ns
-+ 10.97)
-read hold slack, 7.73 + 3.0 + 0.5 + 1.0 - 0.27 + 0.5 + 0.956 20.24 ns
-+ 6.82
-write setup slack, (20 + 7.73 + 3.0 + 0.5) - (7.58 + 2.433 + 18.72 ns
+read setup slack, 40 - (8.00 + 6.0 + 0.5 + 7.0 + 0.5 + 1.055 5.29 ns
++ 11.66)
+read hold slack, 7.92 + 3.0 + 0.5 + 1.0 - 0.27 + 0.5 + 0.956 20.41 ns
++ 6.80
+write setup slack, (20 + 7.92 + 3.0 + 0.5) - (8.12 + 2.433 + 18.37 ns
 0.5) - 2.0
-write hold slack, (40 + 7.50 + 1.903 + 0.5) - (20 + 7.81 +   12.59 ns
+write hold slack, (40 + 8.04 + 1.903 + 0.5) - (20 + 8.00 +   12.94 ns
 6.0 + 0.5) - 3.0
 ============================================================ ================== ========
 
 CS_N falls two control cycles before the first rising edge of CCLK and rises with the
 last falling edge, so it has the MOSI margins and more. All three outputs cross most of
-the die in the fabric (about 7.5 ns of routing), because the flash controller is placed
+the die in the fabric (about 8 ns of routing), because the flash controller is placed
 with the host near the top while CCLK and the flash pins sit at the bottom left.
 
 MDIO
@@ -489,22 +488,22 @@ sample is the pin value of 40 ns before that edge.
 ============================================================ ================== ========
 Figure                                                       Value              Source
 ============================================================ ================== ========
-MDC register to its pad, both links                          3.86 to 3.99 ns    routed
-MDIO data and enable registers to its pad, both links        2.85 to 4.67 ns    routed
-MDIO pad to its synchronizer, both links                     3.22 to 3.87 ns    routed
+MDC register to its pad, both links                          2.97 to 5.66 ns    routed
+MDIO data and enable registers to its pad, both links        2.72 to 6.48 ns    routed
+MDIO pad to its synchronizer, both links                     2.96 to 5.92 ns    routed
 output pad, LVCMOS25                                         1.841 to 1.844 ns  device
 input pad, LVCMOS25                                          0.857 to 0.940 ns  device
 register hold                                                0.27 ns            device
 board trace, each way                                        0.5 ns             assumed
 PHY setup and hold at the rising edge of MDC                 10, 10 ns          assumed
 PHY read output delay after the rising edge of MDC           0 to 300 ns        assumed
-write setup slack, 180 + (3.86 + 1.841) - (4.67 + 1.844) -   169.19 ns
+write setup slack, 180 + (2.97 + 1.841) - (6.48 + 1.844) -   166.49 ns
 10
-write hold slack, 220 + (2.85 + 1.841) - (3.99 + 1.844) - 10 208.86 ns
-read setup slack, 400 - 40 - (3.99 + 1.844 + 0.5 + 300 + 0.5 48.36 ns
-+ 0.940 + 3.87)
-read hold slack, 40 + 3.86 + 1.841 + 0.5 + 0.5 + 0.857 +     50.51 ns
-3.22 - 0.27
+write hold slack, 220 + (2.72 + 1.841) - (5.66 + 1.844) - 10 207.06 ns
+read setup slack, 400 - 40 - (5.66 + 1.844 + 0.5 + 300 + 0.5 44.64 ns
++ 0.940 + 5.92)
+read hold slack, 40 + 2.97 + 1.841 + 0.5 + 0.5 + 0.857 +     49.36 ns
+2.96 - 0.27
 ============================================================ ================== ========
 
 SPI slave
@@ -520,22 +519,22 @@ rising edge of SCK, and that MISO changes 40 to 90 ns after it.
 ============================================================ ================== ========
 Figure                                                       Value              Source
 ============================================================ ================== ========
-SCK pad to its synchronizer                                  1.63 ns            routed
-MOSI pad to its synchronizer                                 2.71 ns            routed
-CS_N pad to its synchronizer                                 1.82 ns            routed
-MISO register to its pad                                     3.42 to 3.50 ns    routed
-CS_N pad to the tristate input of MISO                       2.17 to 4.68 ns    routed
+SCK pad to its synchronizer                                  3.49 ns            routed
+MOSI pad to its synchronizer                                 4.72 ns            routed
+CS_N pad to its synchronizer                                 3.06 ns            routed
+MISO register to its pad                                     6.31 to 6.39 ns    routed
+CS_N pad to the tristate input of MISO                       3.12 to 5.23 ns    routed
 input pad, LVCMOS33                                          0.956 to 1.055 ns  device
 output pad, LVCMOS33                                         1.903 to 2.433 ns  device
-SCK path less MOSI path, at the synchronizer                 -1.17 to -0.98 ns
-MOSI sampled after the SCK edge at the pins, (SCK path -     -1.17 to 19.03 ns
+SCK path less MOSI path, at the synchronizer                 -1.34 to -1.14 ns
+MOSI sampled after the SCK edge at the pins, (SCK path -     -1.34 to 18.86 ns
 MOSI path) + 0 to 20
-MOSI hold slack against the promised 25 ns, 25 - 19.03       5.97 ns
-MISO change after the SCK edge at the pins, SCK path + 40 to 47.91 to 68.62 ns
+MOSI hold slack against the promised 25 ns, 25 - 18.86       6.14 ns
+MISO change after the SCK edge at the pins, SCK path + 40 to 52.66 to 73.37 ns
 60 + MISO path
-MISO slack against the promised 40 to 90 ns                  7.91 and 21.38 ns
+MISO slack against the promised 40 to 90 ns                  12.66 and 16.63 ns
 ============================================================ ================== ========
 
-The pin paths come out nearly equal because the three synchronizers sit beside their
-pins on the top edge. An SCK path longer than the MOSI path takes from the 5.97 ns one
-for one, so a new placement must be read against this budget again.
+The three input paths differ by little more than a nanosecond because the synchronizers
+sit near their pins on the top edge. An SCK path longer than the MOSI path takes from the
+6.14 ns one for one, so a new placement must be read against this budget again.

@@ -1,4 +1,62 @@
-# Pin paths of the routed run of 67dd1a6, for the interface budgets
+# Pin paths of the routed design, for the interface budgets
+
+## Release design, aaa7967 seed 1
+
+The budgets chapter reads its routed figures from seed 1 of the release run of aaa7967
+(runs/release.md). The timing report of that run gives the longest path of each clock
+pair only, so the run was repeated on the release netlist with the options of
+scripts/pnr_full.sh and nextpnr's detailed net timing:
+
+    nextpnr-ecp5 -q --85k --package CABGA554 --speed 7 --threads 2 \
+      --json <release>/synth/cac_top.json --lpf constraints/cac.lpf --seed 1 \
+      --placer static --pre-place scripts/floorplan.py \
+      --report report.json --detailed-timing-report --textcfg cac_top.config
+
+Its configuration file is byte for byte that of the release's seed 1 (`cmp` of the two),
+so the paths below are those of the release design. `scripts/pin_paths.py report.json`
+lists them:
+
+| Pin path | Earliest | Latest |
+|---|---|---|
+| `flash_sck` register to the USRMCLK input | 7.92 ns | 8.00 ns |
+| flash MOSI, CS_N register to pad | 8.04, 8.33 ns | 8.12, 8.42 ns |
+| flash MISO pad to its first registers | 6.80 ns | 7.11 ns |
+| flash MISO pad to any register (row 46 of the crossing check, longest pin-to-control path) | | 11.66 ns |
+| MDC register to pad, link A, link B | 5.58, 2.97 ns | 5.66, 3.05 ns |
+| MDIO data and enable registers to pad, link A, link B | 5.91, 2.72 ns | 6.48, 4.04 ns |
+| MDIO pad to synchronizer, link A, link B | 5.92, 2.96 ns | |
+| SPI SCK, MOSI, CS_N pad to synchronizer | 3.49, 4.72, 3.06 ns | |
+| SPI MISO register to pad | 6.31 ns | 6.39 ns |
+| SPI CS_N pad to MISO tristate | 3.12 ns | 5.23 ns |
+| SDRAM DQ output enable register to the 32 tristate inputs | 2.18 ns | 4.14 ns |
+| PHY reset outputs, ports 0 to 3 | 3.53 ns | 4.38 ns |
+
+The I/O cell settings of the routed design: 101 I/O cells in mode IDDRX1_ODDRX1, of
+which the 20 RGMII receive cells have `DELAY.DEL_VALUE` 81 (binary 1010001) and the other
+81 have 0; the receive clocks enter on PCLKT7_0, PCLKT7_1, PCLKT2_0 and PCLKT2_1 straight
+into LDCC2, LDCC3, RDCC0 and RDCC1, as before. The SDRAM DQ output enable now reaches
+4.14 ns, the longest output path of `clk_sdram` in the crossing check.
+
+With these figures every budget stays met (budgets chapter):
+
+| Budget | 67dd1a6 with the fixes of b2d5eec | aaa7967 |
+|---|---|---|
+| SDRAM write data, pads driving before the first beat | 6.18 ns | 5.84 ns |
+| SDRAM idle bus between read and write data | 8.50 ns | 8.54 ns |
+| Flash read setup, hold | 6.17, 20.24 ns | 5.29, 20.41 ns |
+| Flash write setup, hold | 18.72, 12.59 ns | 18.37, 12.94 ns |
+| MDIO write setup, hold | 169.19, 208.86 ns | 166.49, 207.06 ns |
+| MDIO read setup, hold | 48.36, 50.51 ns | 44.64, 49.36 ns |
+| SPI MOSI hold against the interface chapter | 5.97 ns | 6.14 ns |
+| SPI MISO against 40 to 90 ns | 7.91, 21.38 ns | 12.66, 16.63 ns |
+
+The RGMII and SDRAM command and read budgets use no routed path delay, only the I/O
+cell settings above, and do not change. Clock insertion and skew of the global network,
+the tap delay and the path from USRMCLK to the CCLK pin remain assumed, and no figure was
+measured on a board.
+
+## Commit 67dd1a6
+
 
 The interface budgets of the budgets chapter needed the routed delay of single pin paths,
 while the timing report of the full-device run (runs/pnr_full.md) gives only the longest

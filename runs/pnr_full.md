@@ -1,5 +1,53 @@
 # Full device
 
+## Release commit aaa7967: the parser's one-hot walk
+
+The four seeds of the release run (runs/release.md) on a clean clone of aaa7967, whose RTL
+is that of cf00322: the parser's header walk as a one-hot state with its index positions
+flagged a byte ahead and a local registered receive reset (933146a, runs/ooc_parser.md).
+The run is the committed flow, timing-driven placement with the floorplan, the 7,200 s
+limit and no allow-fail or allow-unconstrained option, four seeds side by side:
+
+    make release        # make pnr SEED=1 to 4, as make pnr-seeds runs them
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 75 | 90.03 | 86.41 | 84.20 | 82.64 |
+| clk_tx | 125 | 140.11 | 142.71 | 148.37 | 144.05 |
+| rx_clk 0 to 3 | 125 | 163.77, 143.06, 158.38, 153.28 | 154.46, 146.33, 156.01, 160.21 | 152.09, 150.38, 155.55, 161.86 | 146.86, 160.23, 166.72, 163.08 |
+| clk_sdram | 100 | 134.68 | 134.68 | 122.90 | 132.17 |
+| clk_ctrl | 50 | 97.06 | 99.53 | 96.39 | 95.85 |
+| hold | | none reported | none reported | none reported | none reported |
+| crossings | | 0 failures | 0 failures | 0 failures | 0 failures |
+| run time | | 986 s | 923 s | 968 s | 923 s |
+
+Every clock is met on all four seeds, and every seed placed, legalized and routed within
+the limit. Each seed reports all 41 routed clock-pair paths within their bounds of the
+crossing list, and 3,338 crossing paths of the netlist each on a row of the list. The
+design uses 43,098 TRELLIS_COMB, 30,252 TRELLIS_FF, 162 DP16KD, 802 TRELLIS_RAMW,
+4 MULT18X18D and 124 I/O. The placement of seed 1 is runs/pnr_full_placement.png.
+
+The receive clocks, which missed on the parser's walk state on at least one seed of each
+full-device run of 409bcc0, 7f9c20a and 7a6d504, now have 14% to 33% of margin, and seed 2, which had stalled in the router on most
+earlier netlists, routed in 923 s. The run times are those of a machine with four seeds
+and two simulation lanes beside them and are about half those of the earlier runs below,
+which shared their machine with other runs.
+
+### Before and after
+
+| Figure | 67dd1a6, seed 1 | aaa7967, seed 1 | aaa7967, seeds 2 to 4 |
+|---|---|---|---|
+| Placement | static, by wirelength | static, timing-driven, floorplan | the same |
+| clk_core (75 MHz) | 45.12 MHz | 90.03 MHz | 82.64 to 86.41 MHz |
+| clk_tx (125 MHz) | 104.13 MHz | 140.11 MHz | 142.71 to 148.37 MHz |
+| rx_clk (125 MHz) | 107.12 to 116.59 MHz | 143.06 to 163.77 MHz | 146.33 to 166.72 MHz |
+| clk_sdram (100 MHz) | 112.03 MHz | 134.68 MHz | 122.90 to 134.68 MHz |
+| clk_ctrl (50 MHz) | 59.92 MHz | 97.06 MHz | 95.85 to 99.53 MHz |
+| Block RAMs | 182 | 162 | 162 |
+| TRELLIS_COMB | 44,519 | 43,098 | 43,098 |
+| Run time | 1,193 s | 986 s | 923 to 968 s |
+| Seeds routed of four | 1 | 4 | |
+
 ## Commit 7f9c20a: ARB's room flags registered
 
 The same flow on 7f9c20a, which is 409bcc0 (below) with ARB's room flags registered (core chapter,
