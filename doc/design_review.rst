@@ -96,8 +96,8 @@ run exists yet.
        and select in DECIDE
      - ``runs/ooc_core.md`` (eleven out-of-context runs), ``runs/pnr_full.md`` (full
        device, committed seed)
-     - 75 MHz met in the full device on every routed seed of the release run of 7a6d504,
-       79.90 to 90.99 MHz (``runs/release.md``), with the core on the two-cycle slot. Out
+     - 75 MHz met in the full device on all four seeds of the release run of aaa7967,
+       82.64 to 90.03 MHz (``runs/release.md``), with the core on the two-cycle slot. Out
        of context the core reaches 110.04 and 106.66 MHz on seeds 1 and 2 against 100 MHz
        (``runs/ooc_core.md``, 65652fd)
    * - 8
@@ -166,11 +166,11 @@ run exists yet.
        plan corrected
      - SDRAM timing budget of the budgets chapter, pin and bank plan checked against the
        package data by ``make pins``
-     - passes on assumed figures: ``make pins`` on this change, and the SDRAM budgets of
-       the budgets chapter, which carry the PLL B jitter as assumed, on the pin paths of
-       the routed run of 67dd1a6 (``runs/io_budgets.md``) with the enable fix of b2d5eec
-       (``runs/io_fix.md``). The routed pin paths of the release netlist were not read
-       into the budgets (known issue 3 of the README)
+     - passes on assumed figures: ``make pins`` (09c33c8), and the SDRAM budgets of the
+       budgets chapter, which carry the PLL B jitter as assumed, with the enable fix of
+       b2d5eec (``runs/io_fix.md``) and the routed pin paths of seed 1 of the release of
+       aaa7967 (``runs/io_budgets.md``); the board figures stay assumed (known issue 3 of
+       the README)
    * - 15
      - Nothing freed a source whose sessions had all closed, so sources accumulated until
        the source table overflowed under churn.
@@ -422,6 +422,5 @@ which issued one operation a cycle with the same stage timing.
        in all and at most 170 with the service quota
      - Full-device runs on four seeds with the block RAM count reported (``make
        pnr-seeds``, ``runs/pnr_full.md``), the service quota's own review
-     - 162 block RAMs in the release run of 7a6d504, routed on seeds 1, 3 and 4
-       (``runs/release.md``); every clock met on seed 3 only, and seed 2 stopped in the
-       router (known issue 2 of the README)
+     - 162 block RAMs in the release run of aaa7967, routed on all four seeds with every
+       clock met (``runs/release.md``)

@@ -49,7 +49,7 @@ The compare logic of a half is every cell that its block RAM outputs feed, throu
 most four levels of logic, up to and including the first register. The core registers
 every block RAM output in the fabric, so the region of a half now holds exactly its 576
 output registers (32 block RAMs of 18 bits, the counts in the table above, from the
-release run of 7a6d504), and the compares and the source way pick behind them are left
+release run of aaa7967), and the compares and the source way pick behind them are left
 to the placer, which keeps them next to the band. These cells are confined to the band's
 columns and six rows above and below the band. We keep the region to this first stage on
 purpose. A deeper cone, two more levels of logic past
@@ -153,7 +153,7 @@ Placement picture
 
 .. image:: ../runs/pnr_full_placement.png
 
-The picture is the placement of seed 3 of the release run of 7a6d504 with this floorplan
+The picture is the placement of seed 1 of the release run of aaa7967 with this floorplan
 (``runs/release.md``, every clock met), drawn by
 ``scripts/placement_png.py`` from the cell list that ``scripts/placed_cells.py`` writes
 before routing. The top edge of the die is at the top, one tile is five pixels, and

@@ -63,93 +63,91 @@ build folder can be a link to a cache folder outside the checkout.
 
 ## Status
 
-Figures name the commit whose files gave them and the run record that holds them. The
-test figures at 8776e2c come from `bash .ci/run` on a clean clone with an empty home
-folder (13 minutes 29 seconds on a loaded machine), and `bash .ci/run` passed again on 935e045
-(12 minutes 14 seconds). The full-device figures come from
-`make pnr-seeds` on 25f751d; the core was rewritten afterwards for Icarus (04e930f) with the
-same registers, and that netlist was not placed and routed.
+Release 1.0 is commit aaa7967. `make release` ran on a clean clone of it into an empty
+build folder and passed in 49 minutes (runs/release.md): synthesis, the four seeds with
+every clock met on each of them, the crossing check, the netlist smoke test, the
+four-state run, top-level line coverage, the core and top-level rate runs, both Murphi
+models, the model runs and the boot images. Its RTL is that of cf00322. An earlier
+release run, of 7a6d504, failed the seed rule on the parser's walk state and is kept in
+the same record. Commits after aaa7967 change records only.
+
+Figures name the commit whose files gave them and the run record that holds them. The test
+figures of the aaa7967 rows come from `bash .ci/run` on a clean clone with an empty home
+folder (8 minutes 11 seconds, beside the release run).
 
 ### Met
 
 | Figure | Result | Commit | Record |
 |---|---|---|---|
-| Full device, committed seed (1) | every clock met: core 83.18 MHz against 75, transmit 143.53 against 125, receive 129.13 to 137.17 against 125, SDRAM 128.75 against 100, control 82.90 against 50; no hold violation; all 31 clock-to-clock paths within their bounds (4.68 ns at most against 8.00); 4,634 crossing paths of the netlist each on a row of the crossing list; routed in 2,276 s with timing-driven placement and the floorplan | 25f751d | runs/pnr_full.md |
-| Block RAMs | 162 of 208 (at most 170 with the service quota), 43,370 TRELLIS_COMB, 35,557 TRELLIS_FF, 4 MULT18X18D, 124 I/O | 25f751d | runs/pnr_full.md |
-| Core alone at 100 MHz, seed 2 | 100.84 MHz on the two-cycle issue slot (62.50 and 59.01 MHz before, one operation a cycle) | e85c200 | runs/ooc_core.md |
-| Signature table at 32K live connections | no overflow in 1,000,192 churned inserts | 77bbbb0 | runs/model_churn_connections.md |
-| False signature matches at 32K live | 7.61 in 4,096 lookups, all removed by the verify | 77bbbb0 | runs/model_false_match.md |
-| Source sharing | none among 90,112 distinct sources | 77bbbb0 | runs/model_source_sharing.md |
-| Sources at 8K live, freed at the last decrement and on the walk | no set overflow in 1,000,077 inserts (model); the core frees at the decrement as the model does from 02bf7fc | 77bbbb0, 02bf7fc | runs/model_churn_sources.md, `model_core_source_free` |
-| Table protocol, Murphi message model | no error in 2,242,957 states, 116 s | 19f19c3 | runs/proto_models.md |
-| Core pipeline, Murphi model in two-cycle slots | equals one-at-a-time execution at every spacing of three operations (3,667,864 states); twelve variants without a rule fail | 19f19c3 | runs/proto_models.md |
-| Model unit tests | 53 of 53 pass | 8776e2c | `make -C model test` |
-| Core testbench against the model | 28 of 28 runs pass: 14 core cases, 12 protocol counterexamples replayed at their slots, 2 short rate runs | 8776e2c | tb/core/README.md |
-| Core rate runs, 10 ms link and 60 ms mixed with a flush (review findings 2 and 10), SDRAM reads up to 534 ns | FIFO wait plus verdict latency 2,227 ns against 2,299 and 2,800 against 3,307; one verify read a frame; nothing of lower priority issued while a returned read waited; pending table never full | ca68ccd |  runs/core_rate.md |
-| Top-level testbench | 28 of 28 cases pass, among them the slot review's races, a lost clock with descriptors waiting, map writes under traffic, the whole flash update and MDIO on both buses | 8776e2c | tb/top/README.md |
-| Top-level long runs: 100 ms of 64-byte frames, 120 ms of mixed sizes, a 40 ms table fill, receive clocks 100 ppm fast against a reference 50 ppm slow and the opposite extreme, churn held at 32,768 live connections, an idle expiry racing a FIN, a flush | no frame lost or refused, worst added latency 2,696 ns against 4 us, every gap at least 8 bytes, counts equal to the live entries | 25f751d | runs/top_rate.md |
-| Synthesized netlist smoke test | the netlist and the RTL pass the same pin-level checks and leave identical transcripts (admissions, denials, closes, plain traffic) | 480c90f | tb/netlist/README.md |
-| Top-level line coverage | 97.9% of RTL line points hit (3,085 of 3,151) against the 90% release bar | 15f24d5 | runs/top_coverage.md |
-| Direction, parser, SDRAM, host, flash testbenches | 12, 10, 1, 12 and 8 cases, all pass | 8776e2c | tb/*/README.md |
-| Four-state run after reset | no unknown control output after reset (84,450 checks) | 8776e2c | tb/fourstate/README.md |
-| Planted faults | 4 of 4 live faults caught, one row equivalent | 8776e2c | runs/mutants.md |
-| SDRAM bus efficiency on random reads and writes | 88.5% against the 70% bar, with the data pads on a cycle before the first write beat | b2d5eec | runs/io_fix.md |
-| Interface budgets | RGMII, SDRAM, flash, MDIO and SPI each with a written margin; all met on their figures | b2d5eec | doc/spec_budgets.rst, runs/io_fix.md |
-| Parser alone at 167 MHz | 180.15, 200.48, 208.29 MHz on seeds 1 to 3 | ae94ee2 | runs/ooc_parser.md |
-| Direction alone at 167 MHz | met on seeds 1 to 4; lowest receive 175.19, transmit 176.62 MHz; two block RAMs with registered output | 24ae730 | runs/ooc_port.md |
-| Host unit alone at 67 MHz | 82.32 and 86.53 MHz on seeds 1 and 2 | 02b260d | runs/ooc_host.md |
+| Full device, all four seeds | every clock met on seeds 1 to 4: core 82.64 to 90.03 MHz against 75, transmit 140.11 to 148.37 against 125, receive 143.06 to 166.72 against 125, SDRAM 122.90 to 134.68 against 100, control 95.85 to 99.53 against 50; no hold violation reported; all 41 routed clock-pair paths within their bounds; each seed routed in 923 to 986 s against the 7,200 s limit | aaa7967 | runs/release.md, runs/pnr_full.md |
+| Full device, committed seed 1 | core 90.03, transmit 140.11, receive 163.77, 143.06, 158.38, 153.28, SDRAM 134.68, control 97.06 MHz | aaa7967 | runs/release.md |
+| Clock crossings | 3,338 crossing paths of the netlist each on a row of the crossing list, 0 failures on every routed seed | aaa7967 | runs/release.md |
+| Block RAMs | 162 of 208 (at most 170 with the service quota); 43,098 TRELLIS_COMB, 30,252 TRELLIS_FF, 4 MULT18X18D, 124 I/O | aaa7967 | runs/release.md |
+| Core alone at 100 MHz | 110.04 and 106.66 MHz on seeds 1 and 2 | 65652fd | runs/ooc_core.md |
+| Signature table at 32K live connections | no overflow in 1,000,192 churned inserts | aaa7967 | runs/release.md, runs/model_churn_connections.md |
+| False signature matches at 32K live | 7.61 in 4,096 lookups, all removed by the verify | aaa7967 | runs/release.md, runs/model_false_match.md |
+| Source sharing | none among 90,112 distinct sources | aaa7967 | runs/release.md, runs/model_source_sharing.md |
+| Sources at 8K live, freed at the last decrement and on the walk | no set overflow in 3,000,187 inserts over three seeds | aaa7967 | runs/release.md, runs/model_churn_sources.md |
+| Table protocol, Murphi message model | no error in 2,242,957 states, 89 s | aaa7967 | runs/release.md, runs/proto_models.md |
+| Core pipeline, Murphi model in two-cycle slots | equals one-at-a-time execution at every spacing of three operations (3,667,864 states); every variant without a rule fails | aaa7967 | runs/release.md, runs/proto_models.md |
+| Longest scanner walk at SCAN_GAP 1,600 | 132,924,416 slots against 2^27, the host clamps SCAN_GAP to 32 to 1,600 | d7ea64b | `model_walk` in `make -C model test`, review row 25 |
+| Model unit tests | 54 of 54 pass | aaa7967 | `make -C model test` |
+| Core testbench against the model | 30 of 30 pass, among them the protocol counterexamples at their slots and the room-flag case | aaa7967 | tb/core/README.md |
+| Core rate runs, 10 ms link and 60 ms mixed with a flush, SDRAM reads up to 534 ns | FIFO wait plus verdict latency 2,227 ns against 2,299 and 2,800 against 3,307; nothing of lower priority issued while a returned read waited; pending table never full | aaa7967 | runs/release.md, runs/core_rate.md |
+| Top-level testbench | 28 of 28 pass | aaa7967 | tb/top/README.md |
+| Top-level long runs: 100 ms of 64-byte frames, 120 ms of mixed sizes, a 40 ms table fill, receive clocks 100 ppm fast against a reference 50 ppm slow and the opposite extreme, churn held at 32,768 live connections, an idle expiry racing a FIN, a flush | 10 of 10 pass: no frame lost or refused, worst added latency 2,696 ns against 4 us; the churn run counted 52,143 full-table denials with LIVE_ENTRIES equal to the live count at all 73 snapshots | aaa7967 | runs/release.md, runs/top_rate.md |
+| Synthesized netlist smoke test | the netlist and the RTL pass the same pin-level checks and leave identical transcripts | aaa7967 | runs/release.md |
+| Top-level line coverage | 98.0% of RTL line points (3,160 of 3,225) against the 90% release bar | aaa7967 | runs/release.md |
+| Four-state run after reset | no unknown control output after reset (84,450 checks) | aaa7967 | runs/release.md |
+| Direction, parser, SDRAM, host, flash testbenches | all pass: parser 10, direction 12, SDRAM controller 1 (15 scenarios), host 14, flash 8, four-state 1 | aaa7967 | tb/*/README.md |
+| Planted faults | 4 planted faults, 4 caught (a fifth is marked equivalent and not run) | aaa7967 | runs/mutants.md |
+| Boot images | golden and update bitstreams and the flash image packed from the routed seed 1, each 54.9% of its 4 MB region, checked against the flash map; seed 1 meets every clock | aaa7967 | runs/release.md |
+| SDRAM bus efficiency on random reads and writes | 88.5% against the 70% bar | b2d5eec | runs/io_fix.md |
+| Interface budgets | RGMII, SDRAM, flash, MDIO and SPI each with a written margin; all met on their figures, with the routed pin paths of the release's seed 1 (smallest: RGMII receive 0.33 and 0.32 ns, RGMII transmit 0.44 ns, flash read setup 5.29 ns) | aaa7967 | doc/spec_budgets.rst, runs/io_budgets.md |
+| Parser alone at 167 MHz | 225.94, 239.81, 235.24 MHz on seeds 1 to 3 | 933146a | runs/ooc_parser.md |
+| Direction alone at 167 MHz | receive 182.88, transmit 175.53 MHz on seed 1 (met on seeds 1 to 4 at 24ae730) | c920583 | runs/port_stats.md, runs/ooc_port.md |
+| Host unit alone at 67 MHz | 94.70 MHz on seed 1 | c920583 | runs/port_stats.md |
 | SDRAM controller alone at 133 MHz | SDRAM clock 135.14 MHz on seed 1 | b2d5eec | runs/io_fix.md |
 | Pin plan | 124 package pins and CCLK, every port placed by bank and I/O standard and checked against the package data | 09c33c8 | doc/pins.rst |
-| Boot images | golden and update bitstreams of the routed seed 1 and the flash image, each 54.9% of its 4 MB region, checked against the flash map | 25f751d | runs/images.md |
-| nextpnr's hold check, probed on the device | a capture clock 1.46 ns late over general routing is reported at -0.82 ns, its matched design passes | fa8fab0 | runs/hold_probe.md |
+| nextpnr's hold check, probed on the device | a capture clock 1.46 ns late is reported at -0.82 ns; an asynchronous reset released across the die fails its clock at the LSR pin | ca68ccd | runs/hold_probe.md |
 
 ### Open
 
 | Figure | Result | Commit | Record |
 |---|---|---|---|
-| Core alone at 100 MHz, seed 1 | 96.02 MHz, missed by 4% | e85c200 | runs/ooc_core.md |
-| Full device on seeds 3 and 4 | receive ports 0 and 1 at 116.73 and 116.46 MHz (seed 3) and 119.59 and 108.07 MHz (seed 4) against 125, missed; every other clock met, no hold violation, crossings within their bounds | 25f751d | runs/pnr_full.md |
-| Full device on seed 2 | placed and legalized, stopped by the 4,200 s time limit in the router with 148,454 overused wires; not routed | 25f751d | runs/pnr_full.md |
-| Every clock met on the committed seed and on one of seeds 2 to 4 | met on seed 1 only, missed | 25f751d | runs/pnr_full.md |
+| Hold against the real skew of the global network | not analyzed: nextpnr gives global nets no delay, so its hold check cannot fail on this design (known issue 4) | ca68ccd | runs/hold_probe.md |
+| Interface margins on the board | calculated only, with the PHY, SDRAM, flash, tap and clock-insertion figures assumed (known issue 3) | aaa7967 | doc/spec_budgets.rst |
+| Multiboot, reboot and fallback on a failed boot | not simulated and not shown on a board (known issue 7) | aaa7967 | runs/images.md |
+| Pipeline model with four operations | cut at three operations after five minutes without an error (known issue 8) | aaa7967 | doc/protocol_models.rst |
 
 ## Known issues
 
 Every item below is open, with its reason. A target that is missed stays a target.
 
-1. **Core clock alone.** On the two-cycle issue slot the core reaches 96.02 and 100.84 MHz
-   alone on seeds 1 and 2 against the 100 MHz out-of-context target (runs/ooc_core.md), so
-   seed 1 misses by 4%; in the device it meets 75 MHz with room (83.18 MHz on seed 1). The
-   worst paths are a quarter logic and three quarters routing, in DECIDE's first cycle
-   (source refill behind the product select) and MATCH's second cycle (candidate
-   summaries). That run's source had the tenant map's write port undriven in synthesis
-   (since fixed, and synthesis now fails on such a log), and the Icarus rewrite of
-   04e930f was not timed alone.
-2. **Probe redo after a free.** A source step's probe is redone whenever a second pass or
+1. **Probe redo after a free.** A source step's probe is redone whenever a second pass or
    commit of the walked set follows it, not only when that operation really frees the
    entry, so live steps can wait up to three slots longer than needed. The hazard it
    guards (a freed way taken by another tenant's source before the step) is real: the
    directed case `model_core_probe` fails on a core without the redo.
-3. **Full device on seeds 2 to 4.** Seed 1 meets every clock, but none of seeds 2 to 4 does, so the bar of
-   the committed seed and one other is missed. Seed 2 placed and legalized but stalled in the router (148,454 overused wires after 3,394 s of routing). The run used a time limit of 4,200 s
-   (`PNR_TIME_LIMIT`) in place of the flow's 7,200 s so that it ended inside the session.
-   On seeds 3 and 4 the receive clocks of ports 0 and 1 miss (108.07 to 119.59 MHz): the
-   receive counter banks of the two left-side directions are placed on the right half of
-   the die, pulled toward the host unit by their 256 untimed Gray output nets a port, and
-   the path from the pick logic beside the receive logic to the counter register crosses
-   the die (up to 7.55 ns of routing). Regioning each bank beside its direction removed
-   those paths but, on seed 1, moved the failures to the receive reset and the parsers,
-   and routed more slowly (runs/pnr_full.md); it is not committed. A second trial that
-   also registered the receive reset inside each direction did not finish routing on any
-   seed within the limit. Neither is committed; a region for each whole direction, with a
-   placer that honours regions from its first stage, is the next thing to try.
-4. **I/O timing.** Every external interface has a calculated budget in the budgets
-   chapter (runs/io_budgets.md). Since b2d5eec all are met on their figures
-   (runs/io_fix.md): RGMII receive at 81 taps of input delay gives 0.33 ns setup and
-   0.32 ns hold, and the first SDRAM write beat has 2.42 ns setup. The routed figures in
-   those budgets come from the run of 67dd1a6, not from the routed slot design. The tap
-   delay, the receive clock insertion and the global network's insertion and skew are
-   assumed, since nextpnr gives global nets no delay.
-5. **Hold analysis.** nextpnr-ecp5 checks hold inside each clock after routing and fails
+2. **Router stalls on earlier netlists.** The release run of aaa7967 routed all four
+   seeds in 923 to 986 s. Before it, seed 2 had stalled in the router on most netlists
+   (runs/pnr_full.md): a router2 congestion map of a stalled seed put 88% of the overuse
+   in the source-table band (block RAM rows 70 and 82), on the source words carried to
+   MATCH, the seed-write strobe and the write data. The port counters moving into the
+   host (c920583) and the source way pick moving beside the RAMs (65652fd) cut those
+   buses, but the release netlist of 7a6d504, with both, still stalled on seed 2. No
+   congestion map was made of aaa7967, so what changed for seed 2 is not known, and a
+   later netlist may stall again; the 7,200 s limit then fails the run rather than let
+   it hang.
+3. **I/O timing.** Every external interface has a calculated budget in the budgets
+   chapter, all met on their figures: RGMII receive at 81 taps of input delay gives
+   0.33 ns setup and 0.32 ns hold, RGMII transmit 0.44 ns each way, the SDRAM commands
+   2.42 ns setup. The routed pin paths are those of seed 1 of the release (aaa7967,
+   runs/io_budgets.md); seeds 2 to 4 were not read, and the bitstream that a board would
+   load is seed 1's. The tap delay, the receive clock insertion and the global network's
+   insertion and skew are assumed, since nextpnr gives global nets no delay, as are every
+   PHY, SDRAM, flash and board figure.
+4. **Hold analysis.** nextpnr-ecp5 checks hold inside each clock after routing and fails
    the run on a violation (runs/hold_probe.md, `make hold-probe`, part of `make test`). On
    this design that check cannot fail: every clock is on the global network, to which
    nextpnr gives no delay, so each path's hold slack is clock-to-output (at least
@@ -161,32 +159,39 @@ Every item below is open, with its reason. A target that is missed stays a targe
    violation shows no margin against it. The release of an asynchronous reset is timed:
    nextpnr checks the LSR pin as a register input with a setup time, and a probe whose
    reset crosses the die fails its clock there (runs/hold_probe.md).
-6. **Size.** The routed design uses 43,370 TRELLIS_COMB (52%) and 162 block RAMs (78%)
-   (25f751d). The core alone takes 26,215 TRELLIS_COMB against the 16,000 LUTs estimated
-   for its units, and registers the full signature and source words into MATCH instead of
-   only the match and free vectors that the plan asks to cross the die.
-7. **Linear hashes.** Every keyed hash is linear over GF(2), so structured keys fall on a
+5. **Size.** The release netlist uses 43,098 TRELLIS_COMB (52%) and 162 block RAMs (78%)
+   (aaa7967). The core alone takes 26,833 TRELLIS_COMB against the 16,000 LUTs estimated
+   for its units. Only one source word a half now crosses to MATCH, but the signature
+   words of all 16 ways still do, where the plan asks for the match and free vectors alone.
+6. **Linear hashes.** Every keyed hash is linear over GF(2), so structured keys fall on a
    subspace: with one map seed, VLAN IDs 100 to 1,123 reached only 128 sets of one map
    table. Host software must check that its placement succeeds and choose another seed
    if not.
-8. **Device behavior not simulated.** The multiboot from the golden image to the update
+7. **Device behavior not simulated.** The multiboot from the golden image to the update
    region, the reboot through PROGRAMN and the fallback to the golden image when the
    update fails to configure are device behavior that no simulation here exercises, and
    none has been shown on a board. `make images` builds the golden image with the update
    region's boot address (runs/images.md), but the installed ecpmulti writes no fallback
    jump table for a golden image at address 0, and after every power-up the golden image
    runs until the host writes REBOOT.
-9. **Scanner walk length.** A walk with every bucket expiring must end within 2^14
-   ticks (3.58 s), or a bucket's elapsed time wraps and it refills wrongly. That holds
-   only for SCAN_GAP up to 1,618 slots. The hardware accepts up to 8,191, the host rules
-   keep it between 32 and 1,600, and no model or testbench check of the walk length at
-   1,600 exists yet (review row 25).
-10. **Pipeline model size.** The cycle-level Murphi model of the slot pipeline runs three
-    operations at every spacing; with four it had not finished after five minutes
-    (34,390,000 states, no error) and was cut (doc/protocol_models.rst).
-11. **Testbench clock freeze.** The top-level testbench freezes the SDRAM clocks through a
-    PLL model whose outputs invert themselves; a release in the wrong phase once turned
-    both clocks by half a period (fixed in 70afee5). Nothing checks that the controller and
-    the part see the same number of edges.
+8. **Pipeline model size.** The cycle-level Murphi model of the slot pipeline runs three
+   operations at every spacing; with four it had not finished after five minutes
+   (34,390,000 states, no error) and was cut (doc/protocol_models.rst).
+9. **Testbench clock freeze.** The top-level testbench freezes the SDRAM clocks through a
+   PLL model whose outputs invert themselves; a release in the wrong phase once turned
+   both clocks by half a period (fixed in 70afee5). Nothing checks that the controller and
+   the part see the same number of edges.
+10. **Top-level SCAN_GAP floor.** The top-level testbench builds the design with the host's
+    SCAN_GAP floor at 2 slots instead of 32, so that its source-free and expiry cases walk
+    the tables in milliseconds. The product's floor of 32 is checked in the host testbench
+    (`host_scan_gap_clamp`) only. The longest walk at 1,600 was run in the model without
+    traffic; under load it has 1,293,312 slots of slack (about 15.6 a step), and the delay
+    that returned reads and host operations add to due steps was not measured.
+11. **Port counter spacing.** The port counters cross as 5-bit event counts, which holds
+    while events of one counter are at least two cycles apart (a receive or transmit clock)
+    and at most 17 arrive between two services of the host's bank (data path chapter).
+    The spacing rests on a reading of the receive MAC's runt path and the transmitter's
+    discard after a reset. Simulation checks both bounds, but no bench drives a sustained
+    flood at that spacing.
 12. **Service quota.** The third admission level is not started. The key record keeps its
     12 spare bits for the service index, and 46 block RAM sites are free.
