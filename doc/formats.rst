@@ -138,7 +138,7 @@ Key record
 Field        Bits  Meaning
 ============ ===== =========================================
 reserved     8     written as zero
-service      12    spare for the service index, written as zero
+service      12    ``{counted, pair[10:0]}``, service field (service quota below)
 valid        1     1 for a live record
 tcp          1     protocol
 tenant       10    tenant index
@@ -163,6 +163,69 @@ lowest free way, with full tokens. An entry is freed only when its session count
 and its refilled tokens equal its burst. A decrement that leaves the count at zero frees
 the entry at once when its refilled tokens are full, and the scanner's source walk frees
 the others later.
+
+Service quota
+-------------
+
+A service is a protocol and a destination port, taken from the side that the opener
+arrives on: the local port of an opener from a network-side port, the peer port of an
+opener from a host-side port. A pair is a tenant and one of its services, named by the
+28-bit pair key ``K = {tenant[9:0], side, tcp, port[15:0]}`` with ``side`` the receive
+port's bit 0. Up to 2,048 pairs are configured. Each has a pair index (11 bits) that the
+host gives it, a session count, and a quota class that selects one of 32 quota values.
+
+Pair hash
+  The quotient is the key above its low nine bits, ``Q = K[27:9] = {tenant, side, tcp,
+  port[15:9]}``. Table ``k`` (0 to 4) holds the key in set ``S_k``, whose bit ``j`` is
+  ``K[j]`` XOR the parity of ``Q & M[k][j]``, with the 19-bit masks below, in hexadecimal
+  (mask bits 18 to 9 are tenant bits 9 to 0, bit 8 is side, bit 7 tcp, bits 6 to 0 port
+  bits 15 to 9). ``{Q, S_0}`` is a bijection of ``K``, and ``S_k`` follows
+  from ``S_0`` and ``Q``, so a table, a set and a quotient identify a key exactly.
+
+  ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+  Table j=0   j=1   j=2   j=3   j=4   j=5   j=6   j=7   j=8
+  ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+  0     60080 10020 08002 04008 02010 01004 00801 00500 00240
+  1     60404 12001 08808 06100 02440 01402 00A10 00620 00280
+  2     70040 11100 0A002 04808 02204 01801 00A10 00680 00220
+  3     60480 10420 0A100 04402 02404 01208 00C10 00601 00240
+  4     60440 12100 08880 06004 02401 01808 00C10 00620 00202
+  ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+  Every mask has tenant bit ``8 - j`` (and bit ``j = 0`` also tenant bit 9), one bit of
+  ``{side, tcp, port[15:9]}``, and in tables 1 to 4 one lower tenant bit. The low tenant
+  bits therefore move the high set bits while the low port bits move the low ones, so a
+  range of tenants times a range of ports reaches every set of each table. A random
+  choice of sparse masks did not: 128 tenants on 16 consecutive ports left 768 of 2,048
+  pairs without a place. The hash is fixed, because only the host adds pairs, and costs
+  one or two LUTs a set bit.
+
+Service map
+  Five tables of 512 sets with one way, 2,560 places for 2,048 pairs (80% full), each
+  table in one 512 x 36 block RAM. An entry is ``{valid, quotient[18:0], pair[10:0],
+  class[4:0]}`` (36 bits). A lookup reads set ``S_k`` of every table and takes the valid
+  entry whose quotient equals ``Q``. The host computes the hash and places every entry
+  (augmenting paths over the five places, the reference routine is in the model). An
+  entry is moved by writing its new place before the old one is cleared or overwritten,
+  and two valid entries for one key must name the same pair and class.
+
+Sessions and quotas
+  The session counts are 2,048 words of 16 bits, written by the core only, in two block
+  RAMs of 1,024 x 18 (pair bit 10 picks the block RAM). The quota values are 32 words of
+  16 bits in distributed RAM, written by the host, all zero after reset. A pair's quota
+  is the value of its class.
+
+Service field
+  An admission of an opener whose pair is configured writes ``{1, pair}`` into the key
+  record, any other insert ``{0, 0}``. Every decrement of the connection (close, idle
+  expiry, host delete, tenant flush) decrements the count of the record's pair when
+  ``counted`` is set, and never looks the map up again.
+
+The block RAM arithmetic fixes these sizes. A tenth of the admission unit's 73 block RAMs
+of release 1.0 (tenant configuration and state 9, source table 64) is 7.3. The counts take
+2 and the exact map 5, 7 in all. A 16-bit quota for each pair would take 2 more, 9 in all
+or 12.3%, so the host sets 32 quota values and names one in each map entry. A key with
+the destination address in it would be 60 bits, and its quotient would double the map.
 
 Tenant map
 ----------
@@ -200,7 +263,7 @@ second). For a bucket with ``tokens``, ``stamp``, ``rate`` and ``burst``::
 An opener passes a bucket when ``level >= 16`` and then stores ``level - 16`` with
 ``stamp = now``. A denial writes no bucket. A host-side opener of a tenant with
 ``host_exempt`` set skips both token checks and leaves both buckets unchanged, but still
-counts against the session limits. The scanner visits every tenant and every source entry
+counts against the session limits and the service quota. The scanner visits every tenant and every source entry
 well within 2^14 ticks (3.58 s) and stores ``level`` with ``stamp = now``, so ``elapsed``
 never wraps.
 
@@ -214,9 +277,12 @@ Admission checks, in order, and the reason of the first that fails:
 6. source table full: no entry and no free way in either candidate set
 7. source sessions at ``source_session_limit``
 8. source rate
+9. service quota: the opener's pair is configured and its session count is at or above
+   its quota
 
 An admitted opener inserts its entry (state UDP or TCP opening, age 0), adds one to the
-tenant's and the source's session counts and to the live count, takes the tokens, adds
+tenant's and the source's session counts, to its pair's count when the pair is configured,
+and to the live count, takes the tokens, adds
 one to the tenant's admitted counter and writes its key record. A denied opener adds one
 to the denied counter and logs a denial record. It changes nothing else.
 
@@ -225,7 +291,10 @@ Denial record
 
 128 bits: ``{time[14:0], port[1:0], reason[3:0], tenant[9:0], tcp, peer_addr,
 local_addr, peer_port, local_port}``. The time is the low 15 bits of the tick count. The
-reasons are numbered as in the list above (1 to 8).
+reasons are numbered as in the list above (1 to 9). A service denial uses the same layout
+with reason 9 and carries no pair index, because the record is full. The host finds the
+pair again from the tenant, the protocol, the receive port and the destination port on
+that side (``local_port`` for an even port, ``peer_port`` for an odd one).
 
 SDRAM requests
 --------------
@@ -352,6 +421,7 @@ Address Name              Access Reset        Fields
                                               back and sent to the core
 0x0008  AGE_DIVIDER       RW     0x3C0C06     [7:0] TCP opening, [15:8] UDP,
                                               [23:16] TCP established, passes per age step
+0x0009  FEATURES          RO     0x00000001   [0] service quota. Release 1.0 reads 0
 0x0010  HOST_COMMAND      RW     0            write starts an operation, [3:0] opcode
 0x0011  HOST_ARG0..4      RW     0            0x0011 to 0x0015, operation arguments
 0x0018  HOST_RESULT0..5   RO     0            0x0018 to 0x001D, operation results
@@ -385,7 +455,16 @@ Opcode   Name         Arguments
                       whenever the host writes one of these registers, so the core
                       holds its own copy and changes it between operations. The
                       value is the register's own, so SCAN_GAP is already clamped.
+9        service      ARG0 [8:0] set, [11:9] table (0 to 4); ARG1 entry [31:0];
+         write        ARG2 [3:0] entry [35:32]. A table number of 5 to 7 writes
+                      nothing
+10       quota write  ARG0 [4:0] class; ARG1 [15:0] quota value
+11       service read ARG0 [10:0] pair; RESULT0 [15:0] session count
 ======== ============ ===========================================================
+
+The host may start opcodes 1 to 7 and 9 to 11. Release 1.0 accepts 1 to 7 only and ignores
+a HOST_COMMAND write of any other value, so it never becomes busy for one (interface
+chapter).
 
 Unit boundaries
 ---------------

@@ -25,6 +25,72 @@ package cac_pkg;
   localparam int PENDING_ENTRIES = 32;
   localparam int PENDING_BITS = 5;
 
+  // service quota: pair key, service map, sessions and quota classes
+  localparam int PAIRS = 2048;
+  localparam int PAIR_BITS = 11;
+  localparam int PAIR_KEY_BITS = 28;
+  localparam int SERVICE_TABLES = 5;
+  localparam int SERVICE_SET_BITS = 9;
+  localparam int SERVICE_QUOTIENT_BITS = 19;
+  localparam int QUOTA_CLASSES = 32;
+  localparam int QUOTA_CLASS_BITS = 5;
+  localparam int SERVICE_COUNT_BITS = 16;
+
+  // FEATURES register; release 1.0 reads zero at its address
+  localparam logic [31:0] FEATURES_VALUE = 32'h0000_0001;
+
+  // side is 1 for an opener from a host-side port; port is the destination port on that side
+  typedef struct packed {
+    logic [TENANT_BITS-1:0] tenant;
+    logic                   side;
+    logic                   tcp;
+    logic [15:0]            port;
+  } pair_key_t;
+
+  typedef struct packed {
+    logic                             valid;
+    logic [SERVICE_QUOTIENT_BITS-1:0] quotient;
+    logic [PAIR_BITS-1:0]             pair;
+    logic [QUOTA_CLASS_BITS-1:0]      quota_class;
+  } service_entry_t;
+
+  // the key record's service field, written by the insert and read by every decrement
+  typedef struct packed {
+    logic                 counted;
+    logic [PAIR_BITS-1:0] pair;
+  } service_field_t;
+
+  // Set bit j of table k is key bit j XOR the parity of the quotient under mask [k][j].
+  // The quotient is the key above its low nine bits: {tenant, side, tcp, port[15:9]}.
+  // Mask [k][j] is at row 9k + j, so the rows run from table 4, set bit 8 down to table 0,
+  // set bit 0.
+  localparam logic [SERVICE_TABLES*SERVICE_SET_BITS*SERVICE_QUOTIENT_BITS-1:0] PAIR_SET_MASK = {
+    {19'h00202, 19'h00620, 19'h00C10, 19'h01808, 19'h02401, 19'h06004, 19'h08880, 19'h12100, 19'h60440},
+    {19'h00240, 19'h00601, 19'h00C10, 19'h01208, 19'h02404, 19'h04402, 19'h0A100, 19'h10420, 19'h60480},
+    {19'h00220, 19'h00680, 19'h00A10, 19'h01801, 19'h02204, 19'h04808, 19'h0A002, 19'h11100, 19'h70040},
+    {19'h00280, 19'h00620, 19'h00A10, 19'h01402, 19'h02440, 19'h06100, 19'h08808, 19'h12001, 19'h60404},
+    {19'h00240, 19'h00500, 19'h00801, 19'h01004, 19'h02010, 19'h04008, 19'h08002, 19'h10020, 19'h60080}
+  };
+
+  function automatic logic [SERVICE_QUOTIENT_BITS-1:0] pair_quotient(pair_key_t key);
+    return {key.tenant, key.side, key.tcp, key.port[15:SERVICE_SET_BITS]};
+  endfunction
+
+  function automatic logic [SERVICE_SET_BITS-1:0] pair_set(pair_key_t key, int table_index);
+    logic [SERVICE_QUOTIENT_BITS-1:0] quotient;
+    logic [SERVICE_SET_BITS-1:0] result;
+    logic [SERVICE_TABLES*SERVICE_SET_BITS*SERVICE_QUOTIENT_BITS-1:0] masks;
+    logic [SERVICE_SET_BITS-1:0] low;
+    quotient = pair_quotient(key);
+    low = key.port[SERVICE_SET_BITS-1:0];
+    masks = PAIR_SET_MASK >> (table_index * SERVICE_SET_BITS * SERVICE_QUOTIENT_BITS);
+    for (int j = 0; j < SERVICE_SET_BITS; j++) begin
+      result[j] = low[j] ^ (^(quotient & masks[SERVICE_QUOTIENT_BITS-1:0]));
+      masks = masks >> SERVICE_QUOTIENT_BITS;
+    end
+    return result;
+  endfunction
+
   // time base: one tick is 2**14 core cycles
   localparam int TICK_SHIFT = 14;
   localparam int STAMP_BITS = 14;
@@ -125,7 +191,7 @@ package cac_pkg;
   // 16-byte record at the slot's SDRAM address; spare bits read back as written
   typedef struct packed {
     logic [7:0]             reserved;
-    logic [11:0]            service;
+    service_field_t         service;
     logic                   valid;
     logic                   tcp;
     logic [TENANT_BITS-1:0] tenant;
@@ -176,7 +242,8 @@ package cac_pkg;
     DENY_TENANT_RATE     = 4'd5,
     DENY_SOURCE_FULL     = 4'd6,
     DENY_SOURCE_SESSIONS = 4'd7,
-    DENY_SOURCE_RATE     = 4'd8
+    DENY_SOURCE_RATE     = 4'd8,
+    DENY_SERVICE_QUOTA   = 4'd9
   } deny_reason_t;
 
   typedef struct packed {
@@ -210,7 +277,10 @@ package cac_pkg;
     HOST_DELETE       = 4'd5,
     HOST_FLUSH        = 4'd6,
     HOST_SEED_WRITE   = 4'd7,
-    HOST_GLOBAL_WRITE = 4'd8
+    HOST_GLOBAL_WRITE = 4'd8,
+    HOST_SERVICE_WRITE = 4'd9,
+    HOST_QUOTA_WRITE  = 4'd10,
+    HOST_SERVICE_READ = 4'd11
   } host_opcode_t;
 
   localparam int HOST_ARG_WORDS = 5;
