@@ -424,3 +424,91 @@ which issued one operation a cycle with the same stage timing.
        pnr-seeds``, ``runs/pnr_full.md``), the service quota's own review
      - 162 block RAMs in the release run of aaa7967, routed on all four seeds with every
        clock met (``runs/release.md``)
+
+Review of the service quota
+---------------------------
+
+Before any work on the service quota, one reviewer who had no part in the plan read the
+requirements and the whole plan, with the landed core and formats chapters, and worked
+cases through the change: openers, closes, expiry, duplicates, false matches, second
+passes that admit, openers of one pair at spacings 1 to 5, pairs removed, moved and reused
+under traffic, flush, delete and host-exempt openers. Three faults did not come through,
+rows 35 to 37. Rows 38 to 41 are the lesser points of the same reading, fixed in the plan
+before the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 11 24 21 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - 35
+     - The service map (6 block RAMs), the pair hash and the compares were put in the
+       lookup unit and only the quotas and counts (4) in admission. Counted with the
+       level it serves, admission grows from 73 to 83 block RAMs, 13.7% against a tenth.
+       An exact map with a 16-bit quota and count for each pair needs at least 9.
+     - breaks the growth limit of the requirements
+     - Everything the quota adds is counted in admission and host. The map is five
+       one-way tables (5 block RAMs, 80% full, placed by augmenting paths), the counts
+       take 2, and each pair names one of 32 quota values through its map entry: 7 block
+       RAMs, 9.6%. The arithmetic is in the formats chapter
+     - Per-unit synthesis of release 1.0 and 1.1 with the map, hash and compares in the
+       admission hierarchy (``make unit-sizes``), the placement run on random and
+       structured key sets (``runs/model_service_place.md``)
+     - planned
+   * - 36
+     - After a failed update the device boots the golden image, release 1.0, which
+       returns the same ID. The host writes map entries and quotas with operations that
+       1.0 does not define, no quota is enforced, and the host believes it is.
+     - puts the policy and the fallback at risk
+     - FEATURES register, reading 0 on release 1.0; the host reads it after every reboot
+       before any service operation (interface chapter)
+     - Top-level host sequence against the release 1.0 build and the 1.1 build, refusing
+       service operations on 1.0
+     - planned
+   * - 37
+     - The pair index was to go into the denial record, but the release 1.0 record is
+       full at 128 bits. Eleven more bits make 139 and move the ring's pop register, a
+       change to a 1.0 register.
+     - breaks the 128-bit record and register compatibility
+     - The 1.0 layout with reason 9. The host finds the pair from tenant, protocol,
+       receive port and the destination port on that side
+     - Model cases comparing service denial records bit for bit in the 1.0 layout, and a
+       ring drain of four words at the 1.0 addresses
+     - planned
+   * - 38
+     - The session memory is read in MATCH, two slots after the other tables, so the
+       forward of the other tables does not cover it.
+     - breaks one-step admission at the last quota unit
+     - Its own forward in DECIDE from WRITE and write-behind register 1, keyed by pair
+       index (core chapter, read-to-write distance two slots)
+     - Murphi pipeline model with openers of one pair at every spacing and its variant
+       without the pair forward, the collision build of the core testbench, top-level
+       openers of one pair at spacings 1 to 3
+     - planned
+   * - 39
+     - The key with the destination address was counted as 59 bits; it is 60.
+     - arithmetic slip, no design effect
+     - The key without the address (28 bits) is the one used; the 60-bit figure is in
+       the formats chapter's arithmetic
+     - none needed
+     - closed
+   * - 40
+     - The reset sweep ran 1,024 cycles, but the session words are 2,048.
+     - counts left from before a reset
+     - The two session block RAMs are 1,024 words deep each and both are written at every
+       sweep address
+     - Top-level reset in mid-traffic with pairs at high indices, their counts zero
+       after it
+     - planned
+   * - 41
+     - A keyed pair hash needs seed writes with the ports disabled, like the source hash.
+     - adds host steps and logic
+     - A fixed hash, since only the host adds pairs. Its masks are chosen so that ranges
+       of tenants times ranges of ports place
+     - Placement run on structured key sets
+     - planned

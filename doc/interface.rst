@@ -496,6 +496,11 @@ global reset.
      - 0x3C0C06
      - [7:0] TCP opening, [15:8] UDP, [23:16] TCP established, walks per age step, 0
        stops ageing. Global write
+   * - 0x0009
+     - FEATURES
+     - RO
+     - 0x00000001
+     - [0] service quota (opcodes 9 to 11). Release 1.0 has no register here and reads 0
    * - 0x000A
      - MDIO_COMMAND
      - RW
@@ -513,8 +518,8 @@ global reset.
      - HOST_COMMAND
      - RW
      - 0
-     - [3:0] opcode 1 to 7. A write starts the operation and the register reads back the
-       last opcode started
+     - [3:0] opcode 1 to 7 or 9 to 11. A write starts the operation and the register
+       reads back the last opcode started
    * - 0x0011 to 0x0015
      - HOST_ARG0 to HOST_ARG4
      - RW
@@ -637,7 +642,7 @@ The host writes the arguments to HOST_ARG0 to HOST_ARG4 and the opcode to HOST_C
 The host unit copies the arguments at that moment and sets STATUS bit 6, which clears
 once the core has finished and the results are in HOST_RESULT0 to HOST_RESULT5. Only one
 operation runs at a time. A HOST_COMMAND write while STATUS bit 6 is set, or with an
-opcode outside 1 to 7, is ignored and leaves HOST_COMMAND unchanged.
+opcode outside 1 to 7 and 9 to 11, is ignored and leaves HOST_COMMAND unchanged.
 
 ====== ============== ======================================== ================================
 Opcode Operation      Arguments                                Results
@@ -655,7 +660,29 @@ Opcode Operation      Arguments                                Results
 7      seed write     ARG0 [3:0] word (0 to 4 connection, 5    none
                       and 6 map, 7 to 12 source), ARG1 the
                       word
+9      service write  ARG0 [8:0] set, [11:9] table 0 to 4,     none
+                      ARG1 and ARG2 the service map entry
+10     quota write    ARG0 [4:0] class, ARG1 [15:0] quota      none
+11     service read   ARG0 [10:0] pair                         RESULT0 [15:0] session count
 ====== ============== ======================================== ================================
+
+Opcodes 9 to 11 exist only where FEATURES bit 0 is set. Release 1.0 ignores a HOST_COMMAND
+write of 9 to 11 like any other unknown opcode: STATUS bit 6 stays clear, HOST_COMMAND keeps
+its last value and nothing reaches the core. After every reboot, and before any service
+operation, the host reads FEATURES, because a failed update boots the golden image, which
+is release 1.0 and enforces no quota. A host that finds bit 0 clear must not report any
+quota as enforced.
+
+Service pairs
+~~~~~~~~~~~~~
+
+The host owns the pair indices and the placement. To add a pair it picks an index whose
+count reads zero, writes the quota of the pair's class if not yet set (opcode 10), computes
+the five places of the key (formats chapter) and writes the entry into a free one, moving
+other entries along an augmenting path where all five are taken. Each move writes the
+entry's new place before its old place is cleared or overwritten. To remove a pair it
+clears the entry, then reads the count (opcode 11) until it is zero before it gives the
+index to another key. Lowering a quota is allowed at any time.
 
 Every operation started through HOST_COMMAND replaces all six results. One without
 results leaves RESULT0 to RESULT5 at 0, and a delete leaves RESULT0 to RESULT4 at 0. A
@@ -761,7 +788,7 @@ Word        Bits
 LOG_RECORD0 [15:0] local port, [31:16] peer port
 LOG_RECORD1 local address
 LOG_RECORD2 peer address
-LOG_RECORD3 [0] protocol (1 TCP), [10:1] tenant, [14:11] reason (1 to 8),
+LOG_RECORD3 [0] protocol (1 TCP), [10:1] tenant, [14:11] reason (1 to 9),
             [16:15] receive port, [31:17] low 15 bits of the tick count
 =========== ========================================================================
 
@@ -852,6 +879,28 @@ is fixed:
      - The first issued is admitted or denied. If it is admitted, the second is forwarded
        as established and counts nothing. If it is denied, the second runs admission on
        its own. One entry exists at most.
+   * - openers of one configured pair at its last quota unit, on one port or on two, in
+       adjacent slots or further apart
+     - Exactly one is admitted, the first issued, whatever the spacing, and the other is
+       denied with reason 9. A host-side opener of a host-exempt tenant is no exception.
+   * - a quota write and openers of that pair
+     - An opener issued before the write is checked against the old value and one issued
+       after against the new. A value below the count denies every opener with reason 9
+       until closes bring the count under it. The count never drops below zero.
+   * - a service map write (add, clear, move or class change) and openers of that pair
+     - An opener issued before the write sees the old entry and one issued after the new.
+       A move writes the new place first, so the pair is never missing in between. An
+       opener admitted while the pair was configured is counted against it and
+       decremented from it later, even if the pair has been cleared or moved since, and an
+       opener admitted while it was not configured never touches its count.
+   * - a close, expiry, delete or flush commit and an admission of the same pair
+     - Both take effect in issue order, and the count ends at its old value: one up, one
+       down. If the decrement comes first at the quota, the admission passes.
+   * - a service read and traffic of that pair
+     - The read returns the count with every operation issued before it and none after.
+   * - a new pair given an index whose count is not yet zero
+     - Not allowed. The new pair starts at the old count, and the old key's connections
+       decrement it as they close (core chapter).
    * - two host operations, on one tenant or not
      - They run in the order in which their HOST_COMMAND writes were taken, and each sees
        every effect of the one before. A write during STATUS bit 6 is ignored.

@@ -519,6 +519,90 @@ an overflow needs nine live sources in both candidate sets at once.
 The hash seeds are written by the host while the tables are empty (after reset, before
 any port is enabled). Changing them with live entries would strand every entry.
 
+Service quota
+-------------
+
+The service quota is the third admission level. A pair is a tenant and a destination
+service, named by the pair key ``{tenant, side, tcp, port}`` of the formats chapter, and an
+opener of a configured pair is admitted only while the pair's session count is below its
+quota. An opener whose service has no pair is not limited at this level. The quota check
+is the ninth, after the source rate, and a failure denies with reason 9. As before, when
+any check fails nothing is incremented, and an admission adds one to the tenant's, the
+source's and the pair's counts, inserts the entry and writes the key record in one
+operation. A host-side opener of a host-exempt tenant skips only the token checks, so it
+is still held to the quota.
+
+We take the service from the side the opener arrives on because that is where its
+destination is. For a network-side port the destination is the local port, for a
+host-side port the peer port. A pair of a web service on port 443 of tenant 5 therefore
+counts the connections opened towards the tenant's hosts, and another pair with side 1
+counts those its hosts open towards the network.
+
+In the pipeline the quota runs beside the source table. KEY forms the five set indices
+from the pair key once the tenant is known, READ reads the five service map tables with
+the other table memories, and SELECT compares each table's quotient beside its block RAM
+and picks the hit, the pair index and the class. MATCH reads the session word of the
+pair, with the block RAM's output register, and the quota value of the class. DECIDE
+checks the count against the quota in its first cycle and forms the written word in its
+second, and WRITE writes it.
+
+=================== ============ ==========================================================
+Step                Slot         Work
+=================== ============ ==========================================================
+pair hash           ``i + 2``    KEY: five set indices, tenant part in cycle B
+map read            ``i + 3``    READ: five 512 x 36 block RAMs, end of cycle A
+compares            ``i + 4``    SELECT: quotient compares, pick of hit, pair and class
+session read        ``i + 5``    MATCH: session word at the end of cycle A, quota value
+check               ``i + 6``    DECIDE: forward, count against quota, written word
+session write       ``i + 7``    WRITE: end of cycle A
+=================== ============ ==========================================================
+
+The session memory is read in slot ``i + 5`` and written in slot ``i + 7``. The operations
+issued in slots ``i - 1`` and ``i - 2`` write it at the ends of cycle A of slots ``i + 6`` and
+``i + 5``, and a block RAM read misses a write made at the same edge, so both are missed.
+The operation from ``i - 3`` wrote at ``i + 4`` and is seen. The read-to-write distance of
+the session memory is therefore two slots, against four for the other tables, and its
+forward is shorter: in the first cycle of DECIDE the operation compares its pair index
+with the operation in WRITE (one ahead) and the one in write-behind register 1 (two
+ahead) and takes the younger word that matches, else the memory word. Both are
+registers, so the forward costs one compare of 11 bits each and a three-way select of 16
+bits ahead of the compare with the quota. The core testbench's collision build, which
+inverts every block RAM word read at the edge that writes its address, covers the session
+memory too.
+
+The pair index of an admission always comes from the map lookup of the same pass. The
+pair index of a decrement always comes from the key record's service field, which the
+insert wrote: a FIN or RST close, an expiry commit, a flush commit and a host delete all
+read the record before they free the entry, and each decrements the record's pair when
+``counted`` is set. The map is never looked up for a decrement. A pair that is removed,
+moved or given another class while its connections live is therefore decremented exactly
+once by each connection that was counted against it, and never by one that was not. The
+invariant that the model checks after every event reads: a pair's count equals the live
+entries whose record names it as counted.
+
+A decrement of a count that is already zero leaves it at zero. The host can lower a quota
+below a pair's count. The pair's openers are then denied until closes bring the count
+below the quota, and the count never goes below zero. Raising the quota again admits at
+once.
+
+A pair index is given to a new key only after the old key's map entry is cleared and its
+count reads zero (host operation 11), because the live connections of the old key still
+name the index in their records. A host that breaks this rule sees the old key's
+connections counted against the new key: the new pair starts at the old count, each old
+connection's close decrements it, and its openers are denied earlier than its quota
+says. Nothing else is affected, no count goes below zero, and the count reads correctly
+again once the old connections have closed.
+
+Host operations 9 (service write) and 10 (quota write) write at WRITE like a tenant map
+write, and ARB's hold of seven slots after a host write covers both: the map is read in
+slot ``s + 3`` and the quota value in ``s + 5``, so an operation issued at ``s >= h + 5``
+already sees a write issued at ``h``. Host operation 11 returns the count of the pair that
+DECIDE takes from the forward, so it includes every operation issued before it.
+
+With no pair configured (every map entry invalid, as after reset) the core gives the
+verdicts, counters and denial records of release 1.0, and every key record has a zero
+service field as before.
+
 Scanner
 -------
 
@@ -647,6 +731,9 @@ delete        ``args[106:0]`` connection key (ARG0 to ARG3)
 flush         ARG0[9:0] tenant
 seed write    ARG0[3:0] word, ARG1 value
 global write  ARG0[15:0] register address, ARG1 value
+service write ARG0[8:0] set, ARG0[11:9] table, entry ``{ARG2[3:0], ARG1}``
+quota write   ARG0[4:0] class, ARG1[15:0] quota value
+service read  ARG0[10:0] pair
 ============= ==========================================================================
 
 A map table has 512 sets, so a map write takes its set from ARG0[8:0] and ignores ARG0[9].
@@ -709,7 +796,8 @@ After reset the core sweeps every table memory, writing zeros to one address of 
 every cycle through the write registers of WRITE. No operation is in flight, so the
 sweep need not keep to cycle A. The memories are 1,024 words deep (each quarter of the
 signature table, each slice of the source table, tenant configuration and state,
-statistics), and the tenant map tables of 512 words are written twice. The sweep takes
+statistics, and both block RAMs of the service sessions, so all 2,048 session words are
+cleared), and the tenant map and service map tables of 512 words are written twice. The sweep takes
 1,024 cycles (13.7 us). The core raises ready, and ARB starts to issue, once the sweep
 has ended, the source hash columns are built (580 cycles, inside the sweep) and the
 SDRAM controller reports ready. The SDRAM initialization takes about 100 us, so it
