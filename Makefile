@@ -10,7 +10,8 @@ STAGE := python3 scripts/stage.py
 
 .PHONY: test lint model-test tb-test $(addprefix tb-,$(TESTBENCHES)) synth pack pins \
         mutants model runs ooc ooc-core ooc-parser ooc-port ooc-sdram ooc-host pnr pnr-seeds hold-probe tb-netlist clean \
-        crossings crossings-test images coverage release
+        crossings crossings-test images coverage release unit-sizes unit-sizes-report \
+        unit-sizes-baseline unit-sizes-test
 
 # everything CI runs
 test: lint pins model-test tb-test pack hold-probe crossings-test
@@ -71,6 +72,34 @@ pack: synth
 	$(STAGE) pack --inputs $(BUILD)/synth/cac_top.json constraints/cac.lpf -- \
 	  nextpnr-ecp5 -q --85k --package CABGA554 --speed 7 --lpf constraints/cac.lpf \
 	    --json $(BUILD)/synth/cac_top.json --pack-only --log $(BUILD)/synth/pack.log
+
+# size of each unit with its hierarchy kept, and the service quota's growth against release 1.0
+UNIT_SIZES := $(BUILD)/unit_sizes
+UNIT_BASELINE := runs/unit_sizes_1.0.json
+
+unit-sizes: unit-sizes-report unit-sizes-test
+	python3 scripts/unit_growth.py $(UNIT_BASELINE) $(UNIT_SIZES)/units.json > $(UNIT_SIZES)/growth.md; \
+	  status=$$?; cat $(UNIT_SIZES)/growth.md; exit $$status
+
+unit-sizes-report: $(UNIT_SIZES)/stat.json synth
+	python3 scripts/unit_sizes.py report --map scripts/unit_map.txt --modules $(UNIT_SIZES)/modules.txt \
+	  --stat $(UNIT_SIZES)/stat.json --flat $(BUILD)/synth/stat.txt \
+	  --json $(UNIT_SIZES)/units.json --markdown $(UNIT_SIZES)/units.md
+
+$(UNIT_SIZES)/stat.json: FORCE
+	@mkdir -p $(UNIT_SIZES)
+	$(STAGE) unit-sizes --inputs $(RTL) scripts/unit_sizes.tcl scripts/unit_sizes.py scripts/unit_map.txt \
+	  scripts/check_synth_log.sh tb/primitives/DP16KD.v --outputs $@ $(UNIT_SIZES)/modules.txt -- \
+	  sh -c 'yosys -q -l $(UNIT_SIZES)/synth.log -c scripts/unit_sizes.tcl -- $(UNIT_SIZES) && \
+	    scripts/check_synth_log.sh $(UNIT_SIZES)/synth.log'
+
+# once, on the release 1.0 tree; the file is committed and never written over
+unit-sizes-baseline: unit-sizes-report
+	@test ! -e $(UNIT_BASELINE) || { echo "$(UNIT_BASELINE) exists; it holds release 1.0 and is not written over" >&2; exit 1; }
+	cp $(UNIT_SIZES)/units.json $(UNIT_BASELINE)
+
+unit-sizes-test:
+	scripts/unit_sizes_test.sh $(BUILD)/unit_sizes_test
 
 # planted faults, each of which its check must catch
 mutants:

@@ -55,6 +55,9 @@ Runs outside CI:
 | `make hold-probe` | nextpnr's hold report on a probe design (also part of `make test`) |
 | `make crossings-test` | the crossing check on a routed two-clock probe and on bad inputs (also part of `make test`) |
 | `make crossings` | every clock crossing of the netlist and of the routed report of the committed seed against the list in doc/spec_clocks.rst |
+| `make unit-sizes` | size of every unit of the requirements' table from one synthesis with the units' hierarchy kept (`scripts/unit_map.txt`), checked to sum to the design and compared with `make synth`, then the service quota's growth of the admission and host units against `runs/unit_sizes_1.0.json` (about five minutes beside `make synth`, runs/unit_sizes.md) |
+| `make unit-sizes-baseline` | the same sizes written once to `runs/unit_sizes_1.0.json` on the release 1.0 tree |
+| `make unit-sizes-test` | the unit charging and the growth check on small inputs, good and bad (under ten seconds, also part of `make unit-sizes`) |
 | `make images` | golden and update bitstreams of the routed committed seed and the flash image, checked against the flash map |
 | `make release` | every run above that a release needs, side by side, from a clean checkout into an empty build folder, with the top-level line coverage (`make coverage`, at least 90% of RTL lines). A failed step is listed and every step that does not need its result still runs; the release passes only when every step passes and every clock is met on seed 1 and on one of seeds 2 to 4. It writes the commit with each step's figures and run time to `build/release/summary.md` |
 

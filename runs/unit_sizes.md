@@ -1,0 +1,147 @@
+# Unit sizes with the unit hierarchy kept
+
+The service quota may grow the admission and host units by at most a tenth of their release
+1.0 size, in LUTs, block RAMs and multipliers, with everything that it adds outside those two
+units charged to admission (architecture, "Service quota (release 1.1)" and the budget row
+"Service quota growth"). We measure every unit of the requirements' unit table in one
+synthesis of the whole design in which each unit keeps its own hierarchy:
+
+    make unit-sizes             # sizes, self-test, growth against runs/unit_sizes_1.0.json
+    make unit-sizes-baseline    # once, on the release 1.0 tree, writes runs/unit_sizes_1.0.json
+    make unit-sizes-test        # the self-test alone
+
+## How a cell finds its unit
+
+`scripts/unit_sizes.tcl` reads the design as `scripts/synth.tcl` does, with the same black
+boxes, but passes `--keep-hierarchy` to read_slang. read_slang then gives every instance a
+module of its own, named by module and instance path (`parser$cac_top.g_direction[0].direction_unit.header_parser`).
+`scripts/unit_map.txt` names a unit for each module, or for one instance path, which wins over
+its module's row. A module whose row says `parent` belongs to the instance that contains it.
+Every module with a unit gets `keep_hierarchy`, every other module is flattened into the unit
+above it, and `synth_ecp5 -nowidelut -top cac_top` runs as in `make synth`.
+`scripts/unit_sizes.py` then charges the cells of each kept module to its unit from Yosys's
+`stat -json`.
+
+The run fails when a module of the design has no row, when a row matches no module, when a
+unit has no module, when a kept module is not instantiated exactly once, when a cell type is
+not one that the figures count (a generic gate left unmapped, for example), or when the units
+do not sum, cell type by cell type, to the totals that Yosys counts over the hierarchy. The
+figures of a failed run are printed and written to units.md, but units.json is not written,
+so a baseline is never taken from them.
+
+| Figure | Cells |
+|---|---|
+| LUTs | LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4 |
+| Flip-flops | TRELLIS_FF |
+| Block RAMs | DP16KD |
+| Multipliers | MULT18X18D |
+
+Yosys writes LUT4, CCU2C and TRELLIS_DPR16X4, not the TRELLIS_COMB and TRELLIS_RAMW cells
+that nextpnr reports after packing. The LUT figure counts the LUT positions that those cells
+take. We packed small designs with `nextpnr-ecp5 --pack-only` to get the weights: 16 CCU2C
+became 38 TRELLIS_COMB, and n TRELLIS_DPR16X4 (n = 1, 2, 4, 8) became n TRELLIS_RAMW and
+6n + 1 TRELLIS_COMB. The carry chain ends and feed-through cells that the packer adds belong
+to no unit, so they are left out. On the release netlist this count gives 41,461 LUTs where
+nextpnr reported 43,098 TRELLIS_COMB, and its 802 TRELLIS_RAMW are the netlist's 802
+TRELLIS_DPR16X4. The CCU2C and TRELLIS_DPR16X4 counts are shown beside the LUT figure.
+
+## Units and their modules
+
+| Module or instance | Unit | Why |
+|---|---|---|
+| `port_direction` and everything in it except the parser: RGMII I/O cells, receive MAC, packet buffer, receive and transmit sides, event counters, descriptor FIFO | ports | the requirements' "RGMII MAC, packet buffer, FIFOs" |
+| `parser` (one in each direction) | parser | |
+| `core` with `core_fifo`, `core_ram` and `core_source_hash` | lookup, until the core is split | the pipeline shell is lookup's |
+| `sdram_ctrl` with its request and response FIFOs, queue, engine, I/O and capture | sdram | |
+| `host` with the SPI slave, port counter banks, log ring, flash controller, MDIO masters and the host request and result FIFOs | host | the port counter banks sit in the control domain for the host to read, and the statistics unit holds the per-tenant counters |
+| `cac_top` itself: verdict FIFO and its two reset synchronizers, the verdict register and the compare that steers each verdict to its direction, PHY reset register, MDIO and MISO drivers | ports | the verdict path is the transmit sides' counterpart of the descriptor FIFOs, and the rest is three tristate drivers and one register |
+| `cac_clocks` (two PLLs and the reference buffer) | ports | no logic cells, and PLL A exists first for the transmit clock |
+| `cac_resets` with the four receive clock monitors | ports | the monitors and four of the eight reset synchronizers serve the receive ports |
+| `reset_sync`, `sync_bit`, `gray_decode`, `async_fifo` | parent | shared by every unit |
+
+When the core is split, its rows become `core` lookup, `core_admission` admission,
+`core_scanner` scanner and `core_statistics` egress, with `core_source_hash` left at `parent`
+so that it goes with `core_admission`, which contains it. The quota's `core_service` gets a
+row of its own (admission). Until those rows are in the map, a run on the split core fails on
+the modules that have none.
+
+## Growth check
+
+`scripts/unit_growth.py BEFORE AFTER` reads two units.json files, which must hold all eight
+units, each with a module, and units that sum to the design. For each of LUTs, block RAMs
+and multipliers it charges admission with its own change plus every increase of the six other
+units outside host, and host with its own change. A unit that shrinks is not credited. Each
+charge may be at most the integer floor of a tenth of the unit's release 1.0 figure, so a unit
+with 0 or 5 block RAMs may not grow at all. It prints every unit before and after, the design's
+change, each charge against its limit, and PASS or FAIL. `make unit-sizes` fails while
+runs/unit_sizes_1.0.json does not exist.
+
+## Run on the release 1.0 RTL, core as one unit
+
+`make unit-sizes` ran on fd9c6a9 (the RTL of aaa7967) with Yosys 0.69. It failed as it must,
+because admission, scanner and egress have no module until the core is split:
+
+    FAIL unit admission has no module
+    FAIL unit scanner has no module
+    FAIL unit egress has no module
+
+| Unit | LUTs | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| ports | 8,901 | 5,647 | 745 | 294 | 5,290 | 8 | 0 |
+| parser | 888 | 768 | 60 | 0 | 1,824 | 0 | 0 |
+| lookup (whole core) | 26,200 | 22,756 | 1,020 | 234 | 19,203 | 149 | 4 |
+| admission, scanner, egress | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| sdram | 2,325 | 1,269 | 90 | 146 | 1,587 | 0 | 0 |
+| host | 3,588 | 2,298 | 195 | 150 | 2,485 | 5 | 0 |
+| design | 41,902 | 32,738 | 2,110 | 824 | 30,389 | 162 | 4 |
+
+Against the flattened `make synth` of the same tree, kept hierarchy costs 441 LUTs (1.1%) and
+137 flip-flops (0.5%), made of 299 LUT4, 5 CCU2C and 22 TRELLIS_DPR16X4. Block RAMs and
+multipliers are equal. We did not locate the extra cells. They come from what synthesis cannot
+do across a kept boundary (constants, unused outputs and duplicate registers stay).
+
+The kept-hierarchy synthesis took 314 s (240 s of CPU, 0.98 GB peak) where `make synth` took
+276 s (240 s of CPU, 1.2 GB) on the same loaded machine. A second run took 5 min 16 s for the
+whole target. The report, the self-test and the growth check add a few seconds.
+
+To see the whole path pass and fail on real figures, we ran the synthesis once more with an
+interim map outside the repository that gave `core_source_hash` to admission, the restart
+queue (`cac_top.admission_core.restart_queue`) to scanner and the statistics RAM
+(`cac_top.admission_core.stats_ram`) to egress. Admission came to 2,617 LUTs, lookup to 23,626,
+and the design to 41,995, 93 LUTs more than with the source hash inside the core. Checked
+against itself, the growth check passed. With admission 200 LUTs and lookup 62 LUTs larger and
+the parser 300 smaller, it failed:
+
+    FAIL admission LUTs: charge +262 (own +200, other units +62) against 261, a tenth of 2,617
+    FAIL unit growth: admission LUTs past a tenth of release 1.0
+
+## Self-test
+
+`scripts/unit_sizes_test.sh` runs both scripts on the small inputs of tests/cases/unit_sizes/
+(a map and module list in the design's naming, a `stat -json` report typed for the test, and the
+requirements' unit estimates as release 1.0 figures) and on copies edited by the script. All 17
+cases came out as expected in 6 s. The charging must pass the good design and fail on a new
+module without a row, a stale row, a unit without a module, a design total one LUT4 off, an
+unmapped `$lut` cell and a cut module list. The growth check must pass a change within every
+limit (admission 590 of 600 LUTs with a 500-LUT parser saving not credited, 3 of 3 block RAMs,
+host at its 250 LUTs) and fail on admission 601 LUTs over, admission pushed past its tenth by
+scanner and egress, one more host block RAM (a tenth of 6 is none), one more admission
+multiplier (a tenth of 8 is none), a missing unit, a cut JSON file and a missing baseline.
+Each failure must show its own line, so a case that fails for another reason fails the test.
+We broke the scripts three ways in a copy (a fifth instead of a tenth, shrinking units credited,
+the cell-type check removed), and the self-test failed on each.
+
+## Open
+
+The baseline runs/unit_sizes_1.0.json is not written yet. It needs the split core and its rows
+in the map, then `make unit-sizes-baseline` once on that tree, committed with the map.
+
+The admission limits follow from what the split puts in `core_admission`. The architecture's
+block RAM arithmetic (7 of the 7.3 that a tenth of 73 allows) assumes that the tenant
+configuration and state RAMs (9) and the source table (64) are in it. If the source RAMs stay
+in the pipeline shell, admission's tenth is 0 block RAMs and the quota's 7 fail. The same holds
+for the four refill multipliers, although the quota adds none.
+
+The synthesis is not in `make test`. It takes about as long as `make synth` and runs beside it
+on its own core under `make -j`. The self-test alone takes seconds and could join `make test`
+at no cost.
