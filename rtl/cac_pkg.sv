@@ -231,4 +231,130 @@ package cac_pkg;
     return {slot.half, slot.bucket, slot.way};
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // core pipeline: operations, what they write, counters
+
+  // operation kinds
+  localparam logic [2:0] OP_LOOKUP = 3'd1;
+  localparam logic [2:0] OP_SECOND = 3'd2;
+  localparam logic [2:0] OP_COMMIT = 3'd3;
+  localparam logic [2:0] OP_SCAN   = 3'd4;
+  localparam logic [2:0] OP_HOST   = 3'd5;
+  localparam logic [2:0] OP_DELETE = 3'd6;
+  localparam logic [2:0] OP_PROBE  = 3'd7;
+
+  // pending entry kinds
+  localparam logic [1:0] PEND_LOOKUP = 2'd0;
+  localparam logic [1:0] PEND_DELETE = 2'd1;
+  localparam logic [1:0] PEND_EXPIRY = 2'd2;
+  localparam logic [1:0] PEND_FLUSH  = 2'd3;
+
+  // scanner walks
+  localparam logic [1:0] WALK_BUCKETS = 2'd0;
+  localparam logic [1:0] WALK_SOURCES = 2'd1;
+  localparam logic [1:0] WALK_TENANTS = 2'd2;
+
+  // statistics counters
+  localparam logic [1:0] STAT_ADMITTED = 2'd0;
+  localparam logic [1:0] STAT_DENIED   = 2'd1;
+  localparam logic [1:0] STAT_EXPIRED  = 2'd2;
+  localparam logic [1:0] STAT_SNAPSHOT = 2'd3;
+
+  typedef struct packed {
+    logic [2:0]       kind;
+    logic             pend_valid;
+    logic [4:0]       pend;
+    logic [1:0]       pend_kind;
+    logic             verdict_sent;
+    logic [13:0]      now;
+    logic [14:0]      time_ticks;
+    descriptor_t      desc;
+    logic [9:0]       tenant;
+    slot_t            slot;
+    key_record_t      record;
+    host_request_t    host;
+    logic [1:0]       walk;
+    logic [13:0]      index;
+    logic [2:0]       advance;
+    logic             flush;
+    logic [7:0]       ways_read;
+    logic             after_probe;
+  } op_t;
+
+  // what an operation wrote, as seen by the operations behind it
+  typedef struct packed {
+    logic [13:0]      now;
+    logic             bucket_write;
+    logic             bucket_half;
+    logic [11:0]      bucket_index;
+    sig_entry_t [7:0] bucket_data;
+    logic [7:0]       bucket_change;
+    logic             bucket_insert;
+    logic [2:0]       bucket_way;
+    logic             way_freed;
+    logic             way_taken;
+    logic             way_released;
+    logic             source_write;
+    logic             source_half;
+    logic [9:0]       source_set;
+    logic [2:0]       source_way;
+    source_entry_t    source_entry;
+    logic             source_taken;
+    logic             source_released;
+    logic [31:0]      source_product;
+    logic [31:0]      source_product_next;
+    logic             source_at_limit;
+    logic             tenant_write;
+    logic [9:0]       tenant_index;
+    tenant_state_t    tenant_state;
+    logic [31:0]      tenant_product;
+    logic [31:0]      tenant_product_next;
+    logic             tenant_at_limit;
+  } forward_t;
+
+  typedef struct packed {
+    logic [47:0] expired;
+    logic [47:0] denied;
+    logic [47:0] admitted;
+  } counters_t;
+
+  // small functions, written for shallow logic: a 4-bit count is one LUT per bit, and the
+  // lowest set bit of a byte is two levels
+  function automatic logic [2:0] count4(input logic [3:0] value);
+    case (value)
+      4'b0000: return 3'd0;
+      4'b0001, 4'b0010, 4'b0100, 4'b1000: return 3'd1;
+      4'b0111, 4'b1011, 4'b1101, 4'b1110: return 3'd3;
+      4'b1111: return 3'd4;
+      default: return 3'd2;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] count8(input logic [7:0] value);
+    return {1'b0, count4(value[3:0])} + {1'b0, count4(value[7:4])};
+  endfunction
+
+  // lowest set bit of four, from the low three: all three clear means bit 3
+  function automatic logic [1:0] lowest4(input logic [2:0] value);
+    return {!(value[0] || value[1]), !value[0] && (value[1] || !value[2])};
+  endfunction
+
+  // bit 7 is implied when the others are clear
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [2:0] lowest8(input logic [7:0] value);
+    logic low_empty;
+    low_empty = !(|value[3:0]);
+    return {low_empty, low_empty ? lowest4(value[6:4]) : lowest4(value[2:0])};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // the byte without its lowest set bit
+  function automatic logic [7:0] rest8(input logic [7:0] value);
+    return value & (value - 8'd1);
+  endfunction
+
+  function automatic logic more_than_one8(input logic [7:0] value);
+    return |rest8(value);
+  endfunction
+
 endpackage

@@ -16,6 +16,7 @@ rtl/core/core.sv
 rtl/core/core_fifo.sv
 rtl/core/core_ram.sv
 rtl/core/core_source_hash.sv
+rtl/core/core_statistics.sv
 rtl/sdram/sdram_capture.sv
 rtl/sdram/sdram_ctrl.sv
 rtl/sdram/sdram_engine.sv

@@ -47,127 +47,8 @@ module core
   input  logic [9:0]      log_space
 );
 
-  // operation kinds
-  localparam logic [2:0] OP_LOOKUP = 3'd1;
-  localparam logic [2:0] OP_SECOND = 3'd2;
-  localparam logic [2:0] OP_COMMIT = 3'd3;
-  localparam logic [2:0] OP_SCAN   = 3'd4;
-  localparam logic [2:0] OP_HOST   = 3'd5;
-  localparam logic [2:0] OP_DELETE = 3'd6;
-  localparam logic [2:0] OP_PROBE  = 3'd7;
-
-  // pending entry kinds
-  localparam logic [1:0] PEND_LOOKUP = 2'd0;
-  localparam logic [1:0] PEND_DELETE = 2'd1;
-  localparam logic [1:0] PEND_EXPIRY = 2'd2;
-  localparam logic [1:0] PEND_FLUSH  = 2'd3;
-
-  // scanner walks
-  localparam logic [1:0] WALK_BUCKETS = 2'd0;
-  localparam logic [1:0] WALK_SOURCES = 2'd1;
-  localparam logic [1:0] WALK_TENANTS = 2'd2;
-
-  // statistics counters
-  localparam logic [1:0] STAT_ADMITTED = 2'd0;
-  localparam logic [1:0] STAT_DENIED   = 2'd1;
-  localparam logic [1:0] STAT_EXPIRED  = 2'd2;
-  localparam logic [1:0] STAT_SNAPSHOT = 2'd3;
-
   // slots without an issue after a host write
   localparam int HOST_HOLD = 7;
-
-  typedef struct packed {
-    logic [2:0]       kind;
-    logic             pend_valid;
-    logic [4:0]       pend;
-    logic [1:0]       pend_kind;
-    logic             verdict_sent;
-    logic [13:0]      now;
-    logic [14:0]      time_ticks;
-    descriptor_t      desc;
-    logic [9:0]       tenant;
-    slot_t            slot;
-    key_record_t      record;
-    host_request_t    host;
-    logic [1:0]       walk;
-    logic [13:0]      index;
-    logic [2:0]       advance;
-    logic             flush;
-    logic [7:0]       ways_read;
-    logic             after_probe;
-  } op_t;
-
-  // what an operation wrote, as seen by the operations behind it
-  typedef struct packed {
-    logic [13:0]      now;
-    logic             bucket_write;
-    logic             bucket_half;
-    logic [11:0]      bucket_index;
-    sig_entry_t [7:0] bucket_data;
-    logic [7:0]       bucket_change;
-    logic             bucket_insert;
-    logic [2:0]       bucket_way;
-    logic             way_freed;
-    logic             way_taken;
-    logic             way_released;
-    logic             source_write;
-    logic             source_half;
-    logic [9:0]       source_set;
-    logic [2:0]       source_way;
-    source_entry_t    source_entry;
-    logic             source_taken;
-    logic             source_released;
-    logic [31:0]      source_product;
-    logic [31:0]      source_product_next;
-    logic             source_at_limit;
-    logic             tenant_write;
-    logic [9:0]       tenant_index;
-    tenant_state_t    tenant_state;
-    logic [31:0]      tenant_product;
-    logic [31:0]      tenant_product_next;
-    logic             tenant_at_limit;
-  } forward_t;
-
-  typedef struct packed {
-    logic [47:0] expired;
-    logic [47:0] denied;
-    logic [47:0] admitted;
-  } counters_t;
-
-  // small functions, written for shallow logic: a 4-bit count is one LUT per bit, and the
-  // lowest set bit of a byte is two levels
-  function automatic logic [2:0] count4(input logic [3:0] value);
-    case (value)
-      4'b0000: return 3'd0;
-      4'b0001, 4'b0010, 4'b0100, 4'b1000: return 3'd1;
-      4'b0111, 4'b1011, 4'b1101, 4'b1110: return 3'd3;
-      4'b1111: return 3'd4;
-      default: return 3'd2;
-    endcase
-  endfunction
-
-  function automatic logic [3:0] count8(input logic [7:0] value);
-    return {1'b0, count4(value[3:0])} + {1'b0, count4(value[7:4])};
-  endfunction
-
-  // lowest set bit of four, from the low three: all three clear means bit 3
-  function automatic logic [1:0] lowest4(input logic [2:0] value);
-    return {!(value[0] || value[1]), !value[0] && (value[1] || !value[2])};
-  endfunction
-
-  // bit 7 is implied when the others are clear
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [2:0] lowest8(input logic [7:0] value);
-    logic low_empty;
-    low_empty = !(|value[3:0]);
-    return {low_empty, low_empty ? lowest4(value[6:4]) : lowest4(value[2:0])};
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  // the byte without its lowest set bit
-  function automatic logic [7:0] rest8(input logic [7:0] value);
-    return value & (value - 8'd1);
-  endfunction
 
   function automatic logic [3:0] lowest16(input logic [15:0] value);
     logic low_empty;
@@ -181,10 +62,6 @@ module core
     for (int g = 0; g < 3; g++) empty[g] = !(|value[8*g +: 8]);
     group = {empty[0] && empty[1], empty[0] && (!empty[1] || empty[2])};
     return {group, lowest8(value[8*group +: 8])};
-  endfunction
-
-  function automatic logic more_than_one8(input logic [7:0] value);
-    return |rest8(value);
   endfunction
 
   function automatic logic more_than_one16(input logic [15:0] value);
@@ -278,9 +155,9 @@ module core
 
   // slot phase, 0 in cycle A and 1 in cycle B, one copy per stage group
   (* keep *) logic phase_arb, phase_map, phase_key, phase_read, phase_select, phase_match;
-  (* keep *) logic phase_decide, phase_write, phase_stats;
+  (* keep *) logic phase_decide, phase_write;
   // read clock enables of the block RAMs, 1 in cycle A
-  (* keep *) logic       read_cycle_map, read_cycle_tenant, read_cycle_stats;
+  (* keep *) logic       read_cycle_map, read_cycle_tenant;
   (* keep *) logic [1:0] read_cycle_signature, read_cycle_source;
 
   always_ff @(posedge clk or posedge reset_arb) begin
@@ -331,16 +208,6 @@ module core
   always_ff @(posedge clk or posedge reset_write) begin
     if (reset_write) phase_write <= 1'b0;
     else phase_write <= !phase_write;
-  end
-
-  always_ff @(posedge clk or posedge reset_stats) begin
-    if (reset_stats) begin
-      phase_stats <= 1'b0;
-      read_cycle_stats <= 1'b1;
-    end else begin
-      phase_stats <= !phase_stats;
-      read_cycle_stats <= !read_cycle_stats;
-    end
   end
 
   // ---------------------------------------------------------------------------
@@ -2930,87 +2797,22 @@ module core
   end
 
   // ---------------------------------------------------------------------------
-  // statistics: read-modify-write behind WRITE, one slot apart, ordered with the snapshots
-  // Read at the end of cycle A of WRITE, select and add in the next slot (one cycle each), write
-  // at the end of cycle A of the slot after. The read misses the writes of the two operations
-  // ahead, which are taken from the add stage and the register behind it.
-  counters_t   stats_word;
-  logic        stats_valid, stats_add_write, stats_behind_write;
-  logic [1:0]  stats_kind;
-  logic [9:0]  stats_tenant, stats_add_tenant, stats_behind_tenant;
-  counters_t   stats_add_counters, stats_behind_counters;
-  counters_t   stats_counters, stats_updated;
-  counters_t   stats_selected;
-  logic        stats_write_enable;
-  logic [9:0]  stats_write_address;
-  counters_t   stats_write_data;
-  logic        snapshot_strobe;
-  counters_t   snapshot_counters;
+  // statistics, behind WRITE
+  logic      snapshot_strobe;
+  counters_t snapshot_counters;
 
-  core_ram #(.WIDTH($bits(counters_t)), .DEPTH(1024)) stats_ram (
+  core_statistics statistics (
     .clk,
-    .write_en(stats_write_enable),
-    .write_address(stats_write_address),
-    .write_data(stats_write_data),
-    .read_en(read_cycle_stats),
-    .read_address(w_stat_tenant),
-    .read_data(stats_word)
+    .reset_stats,
+    .sweep_active,
+    .sweep_index,
+    .write_valid,
+    .stat_valid(w_stat_valid),
+    .stat_kind(w_stat_kind),
+    .stat_tenant(w_stat_tenant),
+    .snapshot_strobe,
+    .snapshot_counters
   );
-
-  always_comb begin
-    stats_counters = stats_word;
-    if (stats_behind_write && stats_behind_tenant == stats_tenant) stats_counters = stats_behind_counters;
-    if (stats_add_write && stats_add_tenant == stats_tenant) stats_counters = stats_add_counters;
-  end
-
-  always_ff @(posedge clk) if (!phase_stats) stats_selected <= stats_counters;
-
-  always_comb begin
-    stats_updated = stats_selected;
-    case (stats_kind)
-      STAT_ADMITTED: stats_updated.admitted = stats_selected.admitted + 48'd1;
-      STAT_DENIED:   stats_updated.denied = stats_selected.denied + 48'd1;
-      STAT_EXPIRED:  stats_updated.expired = stats_selected.expired + 48'd1;
-      default: ;
-    endcase
-  end
-
-  always_ff @(posedge clk or posedge reset_stats) begin
-    if (reset_stats) begin
-      stats_valid <= 1'b0;
-      stats_add_write <= 1'b0;
-      stats_behind_write <= 1'b0;
-      stats_write_enable <= 1'b0;
-      snapshot_strobe <= 1'b0;
-    end else begin
-      stats_write_enable <= sweep_active || (phase_stats && stats_valid && stats_kind != STAT_SNAPSHOT);
-      snapshot_strobe <= phase_stats && stats_valid && stats_kind == STAT_SNAPSHOT;
-      if (phase_stats) begin
-        stats_valid <= write_valid && w_stat_valid;
-        stats_add_write <= stats_valid && stats_kind != STAT_SNAPSHOT;
-        stats_behind_write <= stats_add_write;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase_stats) begin
-      stats_kind <= w_stat_kind;
-      stats_tenant <= w_stat_tenant;
-      stats_add_tenant <= stats_tenant;
-      stats_add_counters <= stats_updated;
-      stats_behind_tenant <= stats_add_tenant;
-      stats_behind_counters <= stats_add_counters;
-      snapshot_counters <= stats_selected;
-    end
-    if (sweep_active) begin
-      stats_write_address <= sweep_index;
-      stats_write_data <= '0;
-    end else if (phase_stats) begin
-      stats_write_address <= stats_tenant;
-      stats_write_data <= stats_updated;
-    end
-  end
 
   // host results: a delete or write answers from WRITE, a snapshot from the statistics
   assign host_result_valid = w_host_strobe || snapshot_strobe;
