@@ -15,6 +15,7 @@ rtl/port/rgmii_transmit_io.sv
 rtl/core/core.sv
 rtl/core/core_fifo.sv
 rtl/core/core_ram.sv
+rtl/core/core_scanner.sv
 rtl/core/core_source_hash.sv
 rtl/core/core_statistics.sv
 rtl/sdram/sdram_capture.sv

@@ -229,8 +229,6 @@ module core
   // global registers, seeds and hash matrices
   logic        untracked_policy;
   logic [16:0] global_limit;
-  logic [12:0] scan_gap;
-  logic [23:0] age_divider;
   logic [159:0] connection_seed;
   logic [63:0]  tenant_map_seed;
   // source seed words span 192 bits; the top 28 are ignored
@@ -389,36 +387,14 @@ module core
   end
 
   // ---------------------------------------------------------------------------
-  // scanner state
-  logic [1:0]  scan_walk;
-  logic [13:0] scan_index;
-  logic [7:0]  scan_ways_read;
-  logic [12:0] scan_wait;
-  logic        scan_inflight;
-  logic [1:0]  probe_state;
-  logic [9:0]  probe_tenant;
-  logic        probe_live;
-  logic        probe_disturbed;
-  logic        probe_freeing;
-  logic        probe_unchecked;
-
-  assign probe_unchecked = (map_valid && s_map.after_probe) || (key_valid && s_key.after_probe)
-                        || (read_valid && s_read.after_probe);
-  logic [7:0]  walk_count [3];
-  logic        flush_pending;
-  logic        flush_mode;
-  logic [9:0]  flush_tenant;
-  logic        host_busy;
-  logic [2:0]  hold_count;
-
-  logic scan_due;
-
-  // ages advance on walk n of a state with divider d when n mod d = d - 1
-  logic [2:0] walk_advance;
-  always_comb begin
-    for (int s = 0; s < 3; s++)
-      walk_advance[2 - s] = age_divider[8*s +: 8] != 8'd0 && walk_count[s] == age_divider[8*s +: 8] - 8'd1;
-  end
+  // scanner, offering a step to ARB
+  op_t        scan_op;
+  logic       scan_request, scan_needs_entry, probe_clear;
+  logic [1:0] probe_state;
+  logic       flush_pending;
+  logic [9:0] flush_tenant;
+  logic       host_busy;
+  logic [2:0] hold_count;
 
   // ---------------------------------------------------------------------------
   // ARB
@@ -445,11 +421,6 @@ module core
 
   logic can_issue;
   assign can_issue = ready && hold_count == 3'd0 && !hash_busy;
-
-  logic scan_needs_entry;
-  logic scan_probe;
-  assign scan_probe = scan_walk == WALK_SOURCES && probe_state == 2'd0;
-  assign scan_needs_entry = scan_walk == WALK_BUCKETS;
 
   // The room flags are registered every cycle from the count and the FIFO spaces of the
   // cycle before, two places more careful than the rule needs: by cycle A the count can have
@@ -504,7 +475,7 @@ module core
 
   always_comb begin
     logic [3:0] desc_waiting;
-    logic       host_allowed, scan_ready, probe_clear;
+    logic       host_allowed, scan_ready;
 
     room_now = room_early;
     read_room_now = read_room_early;
@@ -520,14 +491,7 @@ module core
     host_allowed = host_valid && !host_busy
                 && !(host_request.opcode == HOST_FLUSH && (flush_running || flush_pending))
                 && !(host_request.opcode == HOST_DELETE && !pend_available_now);
-    scan_ready = scan_due && !scan_inflight && (!scan_needs_entry || pend_available_now);
-
-    // Between a probe and its source step only returned reads and restarts issue, and the step
-    // waits until they have passed READ. The probe is redone when one of them has the walked
-    // set and could insert into a way the probe saw free, or free a live entry at its last
-    // decrement (second pass or commit). After such a free an insert can give the way to
-    // another tenant's source, and the step would refill it with the probed tenant's rate.
-    probe_clear = !probe_unchecked && !(probe_live ? probe_freeing : probe_disturbed);
+    scan_ready = scan_request && (!scan_needs_entry || pend_available_now);
 
     choice_restart_now = 1'b0;
     choice_host_now = 1'b0;
@@ -543,7 +507,7 @@ module core
           choice_allocates_now = host_request.opcode == HOST_DELETE;
         end else if (scan_ready && room_now) begin
           choice_scan_now = 1'b1;
-          choice_allocates_now = scan_walk == WALK_BUCKETS;
+          choice_allocates_now = scan_needs_entry;
         end else if (|desc_waiting && pend_available_now && room_now) begin
           choice_desc_now = 1'b1;
           choice_allocates_now = desc_offered.cls != CLASS_UNTRACKED
@@ -617,7 +581,7 @@ module core
 
   // every source forms its operation, and one AND-OR picks the one taken
   always_comb begin
-    op_t host_op, scan_op, desc_op, response_pick;
+    op_t host_op, desc_op, response_pick;
     logic tracked;
 
     host_op = '0;
@@ -632,27 +596,6 @@ module core
     end else begin
       host_op.kind = OP_HOST;
     end
-
-    scan_op = '0;
-    scan_op.kind = OP_SCAN;
-    scan_op.walk = scan_walk;
-    scan_op.index = scan_index;
-    scan_op.ways_read = scan_ways_read;
-    case (scan_walk)
-      WALK_BUCKETS: begin
-        scan_op.flush = flush_mode;
-        scan_op.advance = scan_ways_read == 8'd0 ? walk_advance : 3'b000;
-        scan_op.pend_valid = 1'b1;
-        scan_op.pend = pend_free_index;
-        scan_op.pend_kind = flush_mode ? PEND_FLUSH : PEND_EXPIRY;
-      end
-      WALK_SOURCES: begin
-        // a source step needs its tenant, which a probe finds first
-        if (scan_probe) scan_op.kind = OP_PROBE;
-        scan_op.tenant = probe_tenant;
-      end
-      default: scan_op.tenant = scan_index[9:0];
-    endcase
 
     tracked = desc_head.cls != CLASS_UNTRACKED && desc_head.cause == CAUSE_NONE;
     desc_op = '0;
@@ -719,16 +662,12 @@ module core
 `endif
 
   // ARB state, at the slot edge
-  logic scan_at_write;
 
   always_ff @(posedge clk or posedge reset_arb) begin
     if (reset_arb) begin
       round_robin <= '0;
       hold_count <= '0;
       host_busy <= 1'b0;
-      scan_wait <= '0;
-      scan_due <= 1'b0;
-      scan_inflight <= 1'b0;
     end else begin
       if (host_result_valid) host_busy <= 1'b0;
       if (phase_arb) begin
@@ -736,15 +675,6 @@ module core
         if (take_host && host_write_op) hold_count <= 3'(HOST_HOLD);
         else if (hold_count != 3'd0) hold_count <= hold_count - 1'b1;
         if (take_host) host_busy <= 1'b1;
-        if (take_scan && !scan_probe) begin
-          scan_wait <= '0;
-          scan_due <= scan_gap == 13'd0;
-        end else begin
-          if (!scan_due) scan_wait <= scan_wait + 1'b1;
-          scan_due <= scan_due || scan_wait + 13'd1 >= scan_gap;
-        end
-        if (take_scan) scan_inflight <= 1'b1;
-        else if (write_valid && (s_write.kind == OP_SCAN || s_write.kind == OP_PROBE)) scan_inflight <= 1'b0;
       end
     end
   end
@@ -1733,10 +1663,8 @@ module core
     forward_t         wf;
     sig_entry_t       way_entry;
     /* verilator lint_on UNUSEDSIGNAL */
-    sig_entry_t [7:0] memory_word, written_word, aged;
-    sig_entry_t [1:0][7:0] aged_word;
+    sig_entry_t [7:0] written_word;
     sig_entry_t [1:0][7:0] bucket_now;
-    logic             advance;
     logic [1:0]       bucket_hit;
     logic [1:0]       taken, freed;
     logic [1:0][2:0]  lowest;
@@ -1761,7 +1689,6 @@ module core
     logic [1:0]       tenant_pass_written, source_pass_written, source_reach_written;
     logic             s_idle_memory, s_idle_written;
     logic [12:0]      idle_sessions, s_memory_sessions, s_written_sessions;
-    logic [7:0]       memory_due, written_due, wanted;
     logic [1:0]       source_case;
 
     op = s_decide;
@@ -1850,35 +1777,6 @@ module core
       decide_slot_age <= way_entry.age;
       decide_slot_signature <= way_entry.signature;
       decide_slot_word <= bucket_now[op.slot.half];
-
-      // scanner bucket step: the entries of both possible words aged, and the forward hit selects
-      for (int v = 0; v < 2; v++) begin
-        aged = v == 1 ? wf.bucket_data : d_bucket_data[op.index[12]];
-        for (int w = 0; w < 8; w++) begin
-          way_entry = aged[w];
-          case (way_entry.state)
-            ENTRY_TCP_OPENING: advance = op.advance[2];
-            ENTRY_UDP:         advance = op.advance[1];
-            ENTRY_TCP_OPEN:    advance = op.advance[0];
-            default:           advance = 1'b0;
-          endcase
-          if (advance && way_entry.age != 4'd15) way_entry.age = way_entry.age + 1'b1;
-          aged[w] = way_entry;
-        end
-        aged_word[v] = aged;
-      end
-      decide_aged_word <= aged_word[bucket_hit[op.index[12]]];
-
-      // scanner bucket step: the due ways of both possible words, selected by the forward hit
-      memory_word = d_bucket_data[op.index[12]];
-      for (int w = 0; w < 8; w++) begin
-        way_entry = memory_word[w];
-        memory_due[w] = tag_read_due(way_entry.state, way_entry.age, op.advance, op.flush);
-        way_entry = written_word[w];
-        written_due[w] = tag_read_due(way_entry.state, way_entry.age, op.advance, op.flush);
-      end
-      wanted = bucket_hit[op.index[12]] ? written_due : memory_due;
-      decide_scan_remaining <= wanted & ~op.ways_read;
 
       // source entry: the operation one ahead wrote at most one
       write_source_hit = wf.source_write && d_set_equal[wf.source_half];
@@ -2051,10 +1949,6 @@ module core
   logic [15:0]    w_pend_mask;
   slot_t          w_pend_slot;
   logic [1:0][11:0] w_pend_bucket;
-  logic           w_scan_stay;
-  logic [7:0]     w_scan_ways_read;
-  logic [9:0]     w_probe_tenant;
-  logic           w_probe_live;
 
   forward_t       n_forward;
   logic           n_mark_valid, n_mark_insert;
@@ -2073,14 +1967,9 @@ module core
   logic           n_pend_release, n_pend_keep, n_pend_verdict_sent, n_restart;
   logic [15:0]    n_pend_mask;
   slot_t          n_pend_slot;
-  logic           n_scan_stay;
-  logic [7:0]     n_scan_ways_read;
-  logic [9:0]     n_probe_tenant;
-  logic           n_probe_live;
   logic           n_live_increment, n_live_decrement;
+  logic           scan_read;
   logic [2:0]     scan_read_way;
-
-  assign scan_read_way = lowest8(decide_scan_remaining);
 
   always_comb begin
     // the probe marker of the operation is not needed past READ
@@ -2088,11 +1977,9 @@ module core
     op_t              op;
     /* verilator lint_on UNUSEDSIGNAL */
     sig_entry_t       way_entry;
-    logic [31:0]      probe_quotient;
-    logic [9:0]       probe_set;
     logic             stale, verified, failed, resume, resolved, read_next, admission, any_candidate;
     logic [15:0]      slot_bit;
-    logic             checks_pass, scan_read, free_slot, refresh;
+    logic             checks_pass, free_slot, refresh;
     deny_reason_t     reason;
     logic             admit, deny;
     logic [19:0]      t_level, t_taken;
@@ -2126,9 +2013,6 @@ module core
     n_pend_keep = 1'b0;
     n_pend_verdict_sent = 1'b0;
     n_restart = 1'b0;
-    n_scan_stay = 1'b0;
-    n_scan_ways_read = '0;
-    n_probe_tenant = '0;
     n_live_increment = 1'b0;
     n_live_decrement = 1'b0;
 
@@ -2355,22 +2239,8 @@ module core
     // scanner walk
     if (scan_read) begin
       n_pend_keep = 1'b1;
-      n_scan_stay = more_than_one8(decide_scan_remaining);
-      n_scan_ways_read = op.ways_read | (8'b1 << scan_read_way);
     end else if (decide_valid && decide_scan_buckets) begin
       n_pend_release = 1'b1;
-    end
-
-    // probe: the tenant of the entry the next source step refills
-    probe_quotient = decide_entry.quotient;
-    n_probe_live = decide_found;
-    probe_set = op.index[12:3];
-    if (op.kind == OP_PROBE) begin
-      n_probe_tenant = '0;
-      for (int q = 0; q < 32; q++)
-        if (probe_quotient[q]) n_probe_tenant = n_probe_tenant ^ (op.index[13] ? inverse_b[q] : inverse_a[q]);
-      for (int i = 0; i < 10; i++)
-        if (probe_set[i]) n_probe_tenant = n_probe_tenant ^ inverse_set[i];
     end
 
     // host operations
@@ -2504,10 +2374,6 @@ module core
       w_pend_slot <= n_pend_slot;
       w_pend_bucket <= d_bucket;
       w_pend_verdict_sent <= n_pend_verdict_sent;
-      w_scan_stay <= n_scan_stay;
-      w_scan_ways_read <= n_scan_ways_read;
-      w_probe_tenant <= n_probe_tenant;
-      w_probe_live <= n_probe_live;
     end
   end
 
@@ -2674,7 +2540,6 @@ module core
   // ---------------------------------------------------------------------------
   // host side effects at WRITE, at the slot edge
   logic host_op_at_write;
-  logic scan_walk_restarts;
   logic [3:0] seed_word;
   assign host_op_at_write = write_valid && s_write.kind == OP_HOST && phase_write;
   assign seed_word = s_write.host.args[3:0];
@@ -2694,13 +2559,9 @@ module core
     if (reset_control) begin
       untracked_policy <= 1'b1;
       global_limit <= 17'd32768;
-      scan_gap <= 13'd512;
-      age_divider <= 24'h3C0C06;
       connection_seed <= '0;
       tenant_map_seed <= '0;
       source_seed <= '0;
-      flush_pending <= 1'b0;
-      flush_tenant <= '0;
     end else begin
       if (host_op_at_write && s_write.host.opcode == HOST_SEED_WRITE) begin
         if (seed_word < 4'd5) connection_seed[32*seed_word +: 32] <= s_write.host.args[63:32];
@@ -2711,90 +2572,56 @@ module core
         case (s_write.host.args[15:0])
           16'h0004: untracked_policy <= s_write.host.args[32];
           16'h0005: global_limit <= s_write.host.args[48:32];
-          16'h0007: scan_gap <= s_write.host.args[44:32];
-          16'h0008: age_divider <= s_write.host.args[55:32];
           default: ;
         endcase
       end
-      if (host_op_at_write && s_write.host.opcode == HOST_FLUSH) begin
-        flush_pending <= 1'b1;
-        flush_tenant <= s_write.host.args[9:0];
-      end
-      if (scan_walk_restarts) flush_pending <= 1'b0;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // scanner walk, at the slot edge
-  assign scan_at_write = write_valid && s_write.kind == OP_SCAN;
-  assign scan_walk_restarts = scan_at_write && phase_write && s_write.walk == WALK_TENANTS
-                           && s_write.index[9:0] == 10'd1023;
-
-  always_ff @(posedge clk or posedge reset_control) begin
-    if (reset_control) begin
-      scan_walk <= WALK_BUCKETS;
-      scan_index <= '0;
-      scan_ways_read <= '0;
-      probe_state <= 2'd0;
-      probe_tenant <= '0;
-      probe_live <= 1'b0;
-      probe_disturbed <= 1'b0;
-      probe_freeing <= 1'b0;
-      flush_mode <= 1'b0;
-      for (int s = 0; s < 3; s++) walk_count[s] <= '0;
-    end else if (phase_write) begin
-      if (take_scan && scan_probe) begin
-        probe_state <= 2'd1;
-        probe_disturbed <= 1'b0;
-        probe_freeing <= 1'b0;
-      end else if (take_scan) probe_state <= 2'd0;
-      else if (probe_state == 2'd2 && (probe_live ? probe_freeing : probe_disturbed)) probe_state <= 2'd0;
-      if (read_valid && s_read.after_probe && read_set[scan_index[13]] == scan_index[12:3]) begin
-        if (s_read.kind == OP_LOOKUP || s_read.kind == OP_SECOND) probe_disturbed <= 1'b1;
-        if (s_read.kind == OP_SECOND || s_read.kind == OP_COMMIT) probe_freeing <= 1'b1;
-      end
-      if (write_valid && s_write.kind == OP_PROBE) begin
-        probe_state <= 2'd2;
-        probe_tenant <= w_probe_tenant;
-        probe_live <= w_probe_live;
-      end
-      if (scan_at_write) begin
-        if (s_write.walk == WALK_BUCKETS && w_scan_stay) begin
-          scan_ways_read <= w_scan_ways_read;
-        end else begin
-          scan_ways_read <= '0;
-          scan_index <= scan_index + 1'b1;
-          case (s_write.walk)
-            WALK_BUCKETS: if (s_write.index[12:0] == 13'h1FFF) begin
-              scan_walk <= WALK_SOURCES;
-              scan_index <= '0;
-              flush_mode <= 1'b0;
-            end
-            WALK_SOURCES: if (s_write.index == 14'h3FFF) begin
-              scan_walk <= WALK_TENANTS;
-              scan_index <= '0;
-            end
-            default: if (scan_walk_restarts) begin
-              scan_walk <= WALK_BUCKETS;
-              scan_index <= '0;
-              flush_mode <= flush_pending;
-              for (int s = 0; s < 3; s++)
-                walk_count[s] <= walk_count[s] >= age_divider[8*s +: 8] - 8'd1 ? 8'd0 : walk_count[s] + 8'd1;
-            end
-          endcase
-        end
-      end
-    end
-  end
-
-  logic [31:0] flush_reads;
-  always_comb begin
-    flush_reads = pend_busy & pend_flush;
-  end
-  always_ff @(posedge clk or posedge reset_control) begin
-    if (reset_control) flush_running <= 1'b0;
-    else flush_running <= flush_pending || flush_mode || |flush_reads;
-  end
+  // scanner
+  core_scanner scanner (
+    .clk,
+    .reset_arb,
+    .reset_control,
+    .phase_arb,
+    .phase_decide,
+    .phase_write,
+    .pend_free_index,
+    .take_scan,
+    .scan_op,
+    .scan_request,
+    .scan_needs_entry,
+    .probe_state,
+    .probe_clear,
+    .map_valid,
+    .key_valid,
+    .read_valid,
+    .map_after_probe(s_map.after_probe),
+    .key_after_probe(s_key.after_probe),
+    .read_op(s_read),
+    .read_set,
+    .decide_op(s_decide),
+    .write_forward,
+    .probe_entry(decide_entry),
+    .bucket_memory(d_bucket_data),
+    .bucket_equal(d_bucket_equal),
+    .probe_found(decide_found),
+    .scan_read,
+    .inverse_a,
+    .inverse_b,
+    .inverse_set,
+    .aged_word(decide_aged_word),
+    .scan_remaining(decide_scan_remaining),
+    .scan_read_way,
+    .write_valid,
+    .write_op(s_write),
+    .host_op_at_write,
+    .flush_reads(pend_busy & pend_flush),
+    .flush_pending,
+    .flush_tenant,
+    .flush_running
+  );
 
   // ---------------------------------------------------------------------------
   // statistics, behind WRITE
