@@ -13,6 +13,7 @@ rtl/port/receive_mac.sv
 rtl/port/rgmii_receive_io.sv
 rtl/port/rgmii_transmit_io.sv
 rtl/core/core.sv
+rtl/core/core_admission.sv
 rtl/core/core_fifo.sv
 rtl/core/core_ram.sv
 rtl/core/core_scanner.sv
