@@ -4,7 +4,9 @@
 // the logic needs both cycles, a mid-stage register loaded at the end of A. Tables are read at
 // the end of A in READ and written at the end of A in WRITE four slots later, and forwarding
 // from WRITE and two write-behind registers gives exactly the result of running the operations
-// one at a time in issue order, so a check, its increment and its insert are one step.
+// one at a time in issue order, so a check, its increment and its insert are one step. The
+// admission, scanner and statistics units have their own modules, and this one keeps ARB, the
+// pending table, the tenant map, the signature table and the decision.
 module core
   import cac_pkg::*;
 (
@@ -780,7 +782,7 @@ module core
   end
 
   // ---------------------------------------------------------------------------
-  // READ: the table memories, read at the end of cycle A, written at the end of cycle A of
+  // READ: the signature table, read at the end of cycle A, written at the end of cycle A of
   // WRITE from its own registers
   sig_entry_t [1:0][7:0][3:0]     sig_word;
 
@@ -827,9 +829,8 @@ module core
   end
 
   // ---------------------------------------------------------------------------
-  // SELECT, cycle A: compares beside each block RAM. The signature RAMs give a match and a
-  // free bit each, the source RAMs the two halves of the quotient compare, the session limit
-  // compare and the elapsed ticks of every way.
+  // SELECT, cycle A: compares beside each block RAM, a match and a free bit from every
+  // signature RAM
   logic [1:0][7:0][3:0] select_sig_match, select_sig_free;
 
   for (genvar h = 0; h < 2; h++) begin : g_select_half
@@ -950,9 +951,8 @@ module core
   end
 
   // ---------------------------------------------------------------------------
-  // MATCH, cycle A: the refill products of the memory words, the free-way summaries of the
-  // memory word, and the compares with the write now in WRITE (two ahead), which join those of
-  // write-behind 1 and 2 made in SELECT
+  // MATCH, cycle A: the free-way summaries of the memory word, and the compares with the write
+  // now in WRITE (two ahead), which join those of write-behind 1 and 2 made in SELECT
   forward_t [2:0] forward_from;
   assign forward_from[0] = write_forward;
   assign forward_from[1] = behind1;
@@ -1055,7 +1055,7 @@ module core
   end
 
   // MATCH, cycle B: take the youngest of the older writes, or the memory word, and summarize
-  // the candidates of the next verify read and the free source ways by half
+  // the candidates of the next verify read
   sig_entry_t [1:0][7:0] match_bucket;
   logic [1:0][2:0]  free_lowest, free_second;
   logic             count_greater, count_not_less, count_two_more, free_none, free_one;
@@ -1187,11 +1187,10 @@ module core
   end
 
   // ---------------------------------------------------------------------------
-  // DECIDE, cycle A: apply the write of the operation one ahead (in WRITE) and evaluate the
-  // refill, clamp, token, limit and space checks on the registered and the forwarded word side
-  // by side. The operation one ahead read the same memory words, so its own write tells whether
-  // it took a free way or freed a live one, and the free-way and candidate summaries change by
-  // that one way only.
+  // DECIDE, cycle A: apply the bucket write of the operation one ahead (in WRITE); the admission
+  // unit does the same for its source and tenant words and runs the checks. The operation one
+  // ahead read the same memory words, so its own write tells whether it took a free way or freed
+  // a live one, and the free-way and candidate summaries change by that one way only.
   logic        live_at_limit;
 
   sig_entry_t [1:0][7:0] decide_bucket;

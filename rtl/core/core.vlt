@@ -3,7 +3,7 @@
 lint_off -rule UNUSEDPARAM -file "*/cac_pkg.sv"
 // the log never holds ARB, so the core does not read the log space that the host unit offers
 lint_off -rule UNUSEDSIGNAL -file "*/core.sv" -match "*'log_space'*"
-// the unit modules carry no timescale, like every other RTL file; only the primitives set one
+// the unit modules carry no timescale, like the rest of the RTL, and only the primitives set one
 lint_off -rule TIMESCALEMOD -file "*/core_statistics.sv"
 lint_off -rule TIMESCALEMOD -file "*/core_scanner.sv"
 lint_off -rule TIMESCALEMOD -file "*/core_admission.sv"
