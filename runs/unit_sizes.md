@@ -51,7 +51,11 @@ TRELLIS_DPR16X4. The CCU2C and TRELLIS_DPR16X4 counts are shown beside the LUT f
 |---|---|---|
 | `port_direction` and everything in it except the parser: RGMII I/O cells, receive MAC, packet buffer, receive and transmit sides, event counters, descriptor FIFO | ports | the requirements' "RGMII MAC, packet buffer, FIFOs" |
 | `parser` (one in each direction) | parser | |
-| `core` with `core_fifo`, `core_ram` and `core_source_hash` | lookup, until the core is split | the pipeline shell is lookup's |
+| `core` with `core_fifo` and `core_ram` | lookup | the pipeline shell is lookup's (below) |
+| `core_admission` with `core_source_hash` | admission | |
+| `core_scanner` | scanner | |
+| `core_statistics` | egress | the per-tenant statistics; the egress policy itself (verdict store, untracked policy) sits in the transmit sides and counts as ports |
+| `core_service` (release 1.1) | admission | everything the quota adds |
 | `sdram_ctrl` with its request and response FIFOs, queue, engine, I/O and capture | sdram | |
 | `host` with the SPI slave, port counter banks, log ring, flash controller, MDIO masters and the host request and result FIFOs | host | the port counter banks sit in the control domain for the host to read, and the statistics unit holds the per-tenant counters |
 | `cac_top` itself: verdict FIFO and its two reset synchronizers, the verdict register and the compare that steers each verdict to its direction, PHY reset register, MDIO and MISO drivers | ports | the verdict path is the transmit sides' counterpart of the descriptor FIFOs, and the rest is three tristate drivers and one register |
@@ -59,11 +63,44 @@ TRELLIS_DPR16X4. The CCU2C and TRELLIS_DPR16X4 counts are shown beside the LUT f
 | `cac_resets` with the four receive clock monitors | ports | the monitors and four of the eight reset synchronizers serve the receive ports |
 | `reset_sync`, `sync_bit`, `gray_decode`, `async_fifo` | parent | shared by every unit |
 
-When the core is split, its rows become `core` lookup, `core_admission` admission,
-`core_scanner` scanner and `core_statistics` egress, with `core_source_hash` left at `parent`
-so that it goes with `core_admission`, which contains it. The quota's `core_service` gets a
-row of its own (admission). Until those rows are in the map, a run on the split core fails on
-the modules that have none.
+The core was split into these modules with no change of function (15f8be0). Shared logic
+is assigned as follows.
+
+| Module | Unit | What it holds |
+|---|---|---|
+| `core` | lookup | reset tree and phase copies, ARB, the pending table, returned-read and restart queues, host hold, tenant map and its compares, connection hash, signature table with its compares, the bucket side of the forward, every stage register (the source set and quotient copies that admission reads too), DECIDE cycle A for buckets, all of DECIDE cycle B (verdict, slot choice, every write field, their source and tenant parts included), WRITE's outputs, seeds, globals, sweep and host results |
+| `core_admission` | admission | tenant configuration and state memories and the source table (73 block RAMs) with their write registers, the source compares and way pick beside the RAMs, the source hash and its tenant part, the refill products (4 multipliers), the source and tenant forward in SELECT, MATCH and DECIDE cycle A, every check of DECIDE cycle A (refill add and clamp, tokens, limits, space), the live count and the global limit |
+| `core_scanner` | scanner | walk state, SCAN_GAP pacing, probe bookkeeping and its tenant lookup, age advance and due ways, flush request and state |
+| `core_statistics` | egress | statistics memory, its read-modify-write with its own forward, snapshot result |
+
+The stage registers and DECIDE cycle B stay in lookup because every kind of operation passes
+through them. For the growth check this is the conservative side: a stage register bit or a
+cycle-B term that the quota adds lands in lookup and is charged to admission all the same.
+
+## Release 1.0 figures, split core
+
+`make unit-sizes` and `make unit-sizes-baseline` ran on 6ec22a7, whose RTL is that of 15f8be0
+(the release 1.0 RTL of aaa7967 split into unit modules), and wrote runs/unit_sizes_1.0.json.
+Every cell was charged to one of the eight units and the units summed to the design.
+
+| Unit | LUTs | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| ports | 8,897 | 5,643 | 745 | 294 | 5,290 | 8 | 0 |
+| parser | 900 | 780 | 60 | 0 | 1,824 | 0 | 0 |
+| lookup | 15,827 | 14,041 | 161 | 244 | 12,676 | 68 | 0 |
+| admission | 9,078 | 7,618 | 730 | 0 | 6,959 | 73 | 4 |
+| scanner | 1,339 | 1,221 | 59 | 0 | 300 | 0 | 0 |
+| sdram | 2,318 | 1,260 | 91 | 146 | 1,587 | 0 | 0 |
+| egress | 763 | 619 | 72 | 0 | 913 | 8 | 0 |
+| host | 3,597 | 2,307 | 195 | 150 | 2,485 | 5 | 0 |
+| design | 42,719 | 33,489 | 2,113 | 834 | 32,034 | 162 | 4 |
+
+The quota's allowances follow: admission may be charged 907 LUTs, 7 block RAMs and no
+multiplier, host 359 LUTs and no block RAM. Kept hierarchy costs 1,282 LUTs (3.1%) and
+1,782 flip-flops (5.9%) against the flattened `make synth` of the same tree, more than with
+the core as one unit (441 and 137), because registers that the flattened core shares across
+the new boundaries are kept twice. Both runs of the growth check compare kept-hierarchy
+figures, so this cost cancels.
 
 ## Growth check
 
@@ -132,15 +169,6 @@ We broke the scripts three ways in a copy (a fifth instead of a tenth, shrinking
 the cell-type check removed), and the self-test failed on each.
 
 ## Open
-
-The baseline runs/unit_sizes_1.0.json is not written yet. It needs the split core and its rows
-in the map, then `make unit-sizes-baseline` once on that tree, committed with the map.
-
-The admission limits follow from what the split puts in `core_admission`. The architecture's
-block RAM arithmetic (7 of the 7.3 that a tenth of 73 allows) assumes that the tenant
-configuration and state RAMs (9) and the source table (64) are in it. If the source RAMs stay
-in the pipeline shell, admission's tenth is 0 block RAMs and the quota's 7 fail. The same holds
-for the four refill multipliers, although the quota adds none.
 
 The synthesis is not in `make test`. It takes about as long as `make synth` and runs beside it
 on its own core under `make -j`. The self-test alone takes seconds and could join `make test`
