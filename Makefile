@@ -25,6 +25,7 @@ lint:
 
 pins:
 	python3 scripts/pinplan.py --check
+	python3 scripts/pair_masks.py --check rtl/cac_pkg.sv
 
 model-test:
 	$(MAKE) -C model test

@@ -176,29 +176,37 @@ host gives it, a session count, and a quota class that selects one of 32 quota v
 
 Pair hash
   The quotient is the key above its low nine bits, ``Q = K[27:9] = {tenant, side, tcp,
-  port[15:9]}``. Table ``k`` (0 to 4) holds the key in set ``S_k``, whose bit ``j`` is
-  ``K[j]`` XOR the parity of ``Q & M[k][j]``, with the 19-bit masks below, in hexadecimal
-  (mask bits 18 to 9 are tenant bits 9 to 0, bit 8 is side, bit 7 tcp, bits 6 to 0 port
-  bits 15 to 9). ``{Q, S_0}`` is a bijection of ``K``, and ``S_k`` follows
-  from ``S_0`` and ``Q``, so a table, a set and a quotient identify a key exactly.
+  port[15:9]}``. Table ``k`` (0 to 4) holds the key in set ``S_k``, whose bit ``j`` is the
+  parity of ``K & W[k][j]`` with the 28-bit masks below, in hexadecimal. In table 0 the low
+  nine bits of each mask are key bit ``j`` alone, so ``{Q, S_0}`` is a bijection of ``K``,
+  and ``S_k`` follows from ``S_0`` and ``Q``. A table, a set and a quotient therefore
+  identify a key exactly.
 
-  ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-  Table j=0   j=1   j=2   j=3   j=4   j=5   j=6   j=7   j=8
-  ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-  0     60080 10020 08002 04008 02010 01004 00801 00500 00240
-  1     60404 12001 08808 06100 02440 01402 00A10 00620 00280
-  2     70040 11100 0A002 04808 02204 01801 00A10 00680 00220
-  3     60480 10420 0A100 04402 02404 01208 00C10 00601 00240
-  4     60440 12100 08880 06004 02401 01808 00C10 00620 00202
-  ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+  ===== ======= ======= ======= ======= ======= ======= ======= ======= =======
+  Table j=0     j=1     j=2     j=3     j=4     j=5     j=6     j=7     j=8
+  ===== ======= ======= ======= ======= ======= ======= ======= ======= =======
+  0     6010001 A104002 5400404 0881008 4482010 0280820 8140240 40E0080 8048100
+  1     2008001 B020003 1400407 0A0100D 8600815 8300226 0142045 40D0092 4044144
+  2     4201001 2220003 1104007 890020D 4488013 8282025 0140861 40C0483 C0501C0
+  3     6010001 F004003 1040407 484020E 048081A 826002C 8141043 00C2091 4048181
+  4     6001001 2804003 9400807 090800B 4460019 C290034 0182043 C0C0291 0040542
+  ===== ======= ======= ======= ======= ======= ======= ======= ======= =======
 
-  Every mask has tenant bit ``8 - j`` (and bit ``j = 0`` also tenant bit 9), one bit of
-  ``{side, tcp, port[15:9]}``, and in tables 1 to 4 one lower tenant bit. The low tenant
-  bits therefore move the high set bits while the low port bits move the low ones, so a
-  range of tenants times a range of ports reaches every set of each table. A random
-  choice of sparse masks did not: 128 tenants on 16 consecutive ports left 768 of 2,048
-  pairs without a place. The hash is fixed, because only the host adds pairs, and costs
-  one or two LUTs a set bit.
+  The masks follow three rules. Tenant bit ``8 - j`` is in row ``j`` of every table, with
+  at most one lower tenant bit beside it, so the low tenant bits move the high set bits
+  while the low port bits move the low ones, and a range of tenants times a range of
+  ports reaches every set of each table. Tables 1 to 4 add two lower port bits to each row
+  from ``j = 2`` (one at ``j = 1``), and tenant bits 8 and 9 sit in three rows of each
+  table, chosen apart for each table, so that no small change of a key leaves its place
+  the same in every table. Each row also takes one of ``{side, tcp, port[15:9]}``. The
+  masks were drawn under these rules with a fixed seed (``scripts/pair_masks.py``, which
+  ``make test`` runs to check the package against them) and kept because every key set of
+  the placement run, churn included, placed (``runs/model_service_place.md``). Two
+  simpler choices failed it: random sparse masks left 768 of 2,048 pairs of 128 tenants
+  times 16 ports without a place, and masks that paired port bit ``j`` with tenant bit
+  ``8 - j`` alike in all five tables failed under churn, because a key changed in both
+  bits kept all five places. The hash is fixed, since only the host adds pairs, and costs
+  one to three LUTs a set bit.
 
 Service map
   Five tables of 512 sets with one way, 2,560 places for 2,048 pairs (80% full), each

@@ -60,16 +60,16 @@ package cac_pkg;
     logic [PAIR_BITS-1:0] pair;
   } service_field_t;
 
-  // Set bit j of table k is key bit j XOR the parity of the quotient under mask [k][j].
-  // The quotient is the key above its low nine bits: {tenant, side, tcp, port[15:9]}.
+  // Set bit j of table k is the parity of the pair key under mask [k][j]. Table 0 takes key
+  // bit j itself from the low nine bits, so its set and the quotient give back the key.
   // Mask [k][j] is at row 9k + j, so the rows run from table 4, set bit 8 down to table 0,
   // set bit 0.
-  localparam logic [SERVICE_TABLES*SERVICE_SET_BITS*SERVICE_QUOTIENT_BITS-1:0] PAIR_SET_MASK = {
-    {19'h00202, 19'h00620, 19'h00C10, 19'h01808, 19'h02401, 19'h06004, 19'h08880, 19'h12100, 19'h60440},
-    {19'h00240, 19'h00601, 19'h00C10, 19'h01208, 19'h02404, 19'h04402, 19'h0A100, 19'h10420, 19'h60480},
-    {19'h00220, 19'h00680, 19'h00A10, 19'h01801, 19'h02204, 19'h04808, 19'h0A002, 19'h11100, 19'h70040},
-    {19'h00280, 19'h00620, 19'h00A10, 19'h01402, 19'h02440, 19'h06100, 19'h08808, 19'h12001, 19'h60404},
-    {19'h00240, 19'h00500, 19'h00801, 19'h01004, 19'h02010, 19'h04008, 19'h08002, 19'h10020, 19'h60080}
+  localparam logic [SERVICE_TABLES*SERVICE_SET_BITS*PAIR_KEY_BITS-1:0] PAIR_SET_MASK = {
+    {28'h0040542, 28'hC0C0291, 28'h0182043, 28'hC290034, 28'h4460019, 28'h090800B, 28'h9400807, 28'h2804003, 28'h6001001},
+    {28'h4048181, 28'h00C2091, 28'h8141043, 28'h826002C, 28'h048081A, 28'h484020E, 28'h1040407, 28'hF004003, 28'h6010001},
+    {28'hC0501C0, 28'h40C0483, 28'h0140861, 28'h8282025, 28'h4488013, 28'h890020D, 28'h1104007, 28'h2220003, 28'h4201001},
+    {28'h4044144, 28'h40D0092, 28'h0142045, 28'h8300226, 28'h8600815, 28'h0A0100D, 28'h1400407, 28'hB020003, 28'h2008001},
+    {28'h8048100, 28'h40E0080, 28'h8140240, 28'h0280820, 28'h4482010, 28'h0881008, 28'h5400404, 28'hA104002, 28'h6010001}
   };
 
   function automatic logic [SERVICE_QUOTIENT_BITS-1:0] pair_quotient(pair_key_t key);
@@ -77,16 +77,12 @@ package cac_pkg;
   endfunction
 
   function automatic logic [SERVICE_SET_BITS-1:0] pair_set(pair_key_t key, int table_index);
-    logic [SERVICE_QUOTIENT_BITS-1:0] quotient;
     logic [SERVICE_SET_BITS-1:0] result;
-    logic [SERVICE_TABLES*SERVICE_SET_BITS*SERVICE_QUOTIENT_BITS-1:0] masks;
-    logic [SERVICE_SET_BITS-1:0] low;
-    quotient = pair_quotient(key);
-    low = key.port[SERVICE_SET_BITS-1:0];
-    masks = PAIR_SET_MASK >> (table_index * SERVICE_SET_BITS * SERVICE_QUOTIENT_BITS);
+    logic [SERVICE_TABLES*SERVICE_SET_BITS*PAIR_KEY_BITS-1:0] masks;
+    masks = PAIR_SET_MASK >> (table_index * SERVICE_SET_BITS * PAIR_KEY_BITS);
     for (int j = 0; j < SERVICE_SET_BITS; j++) begin
-      result[j] = low[j] ^ (^(quotient & masks[SERVICE_QUOTIENT_BITS-1:0]));
-      masks = masks >> SERVICE_QUOTIENT_BITS;
+      result[j] = ^(key & masks[PAIR_KEY_BITS-1:0]);
+      masks = masks >> PAIR_KEY_BITS;
     end
     return result;
   endfunction
