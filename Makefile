@@ -10,7 +10,7 @@ STAGE := python3 scripts/stage.py
 
 .PHONY: test lint model-test tb-test $(addprefix tb-,$(TESTBENCHES)) synth pack pins \
         mutants model runs ooc ooc-core ooc-parser ooc-port ooc-sdram ooc-host pnr pnr-seeds hold-probe tb-netlist clean \
-        crossings crossings-test images coverage release
+        crossings crossings-test golden images coverage release
 
 # everything CI runs
 test: lint pins model-test tb-test pack hold-probe crossings-test
@@ -122,9 +122,19 @@ crossings:
 	python3 scripts/check_crossings.py --list doc/spec_clocks.rst --netlist $(BUILD)/synth/cac_top.json \
 	  --report $(BUILD)/pnr/seed$(SEED)/report.json
 
-# golden and update bitstreams of the routed seed and the flash image, outside CI
+# release 1.0 rebuilt from its commit with its own flow and seed, for the golden image
+GOLDEN_COMMIT := aaa7967
+GOLDEN_SEED := 1
+
+golden:
+	scripts/golden.sh $(GOLDEN_COMMIT) $(GOLDEN_SEED) $(BUILD)/golden
+
+# golden image of release 1.0 and update image of this tree, both routed side by side, and
+# the flash image that holds them, outside CI
 images:
-	scripts/images.sh $(BUILD)/pnr/seed$(SEED)/cac_top.config $(BUILD)/images
+	$(MAKE) -j2 golden pnr
+	scripts/images.sh $(BUILD)/golden/pnr/seed$(GOLDEN_SEED)/cac_top.config \
+	  $(BUILD)/pnr/seed$(SEED)/cac_top.config $(BUILD)/images
 
 # every run a release needs, from a clean checkout into an empty build folder (hours)
 release:

@@ -1,14 +1,18 @@
 #!/usr/bin/env bash
-# Golden and update bitstreams of a routed design, and the flash image that holds both
-# usage: scripts/images.sh ROUTED.config OUTDIR
+# Golden and update bitstreams of two routed designs, and the flash image that holds both
+# usage: scripts/images.sh GOLDEN.config UPDATE.config OUTDIR
 set -uo pipefail
 
-config=${1:?usage: scripts/images.sh ROUTED.config OUTDIR}
-out=${2:?usage: scripts/images.sh ROUTED.config OUTDIR}
-if [ ! -s "$config" ]; then
-  echo "images: $config is missing, the routed run has not written it"
-  exit 1
-fi
+usage="usage: scripts/images.sh GOLDEN.config UPDATE.config OUTDIR"
+golden_config=${1:?$usage}
+update_config=${2:?$usage}
+out=${3:?$usage}
+for config in "$golden_config" "$update_config"; do
+  if [ ! -s "$config" ]; then
+    echo "images: $config is missing, the routed run has not written it"
+    exit 1
+  fi
+done
 mkdir -p "$out"
 rm -f "$out/golden.bit" "$out/update.bit" "$out/flash.bin"
 
@@ -19,8 +23,8 @@ flash_mbit=128
 
 # Both images have multiboot on. The golden image boots the update region on a reboot,
 # and the update image boots the golden image.
-ecppack --input "$config" --bit "$out/golden.bit" --bootaddr $update_address || exit 1
-ecppack --input "$config" --bit "$out/update.bit" --bootaddr $golden_address || exit 1
+ecppack --input "$golden_config" --bit "$out/golden.bit" --bootaddr $update_address || exit 1
+ecppack --input "$update_config" --bit "$out/update.bit" --bootaddr $golden_address || exit 1
 
 # ecpmulti sets the boot addresses itself, so its images must equal the two above
 ecpmulti --flashsize $flash_mbit --input "$out/golden.bit" --input "$out/update.bit" \
@@ -32,11 +36,18 @@ python3 scripts/check_flash_map.py --map doc/spec_host.rst --rtl rtl/host/host_f
   | tee "$out/images.txt"
 status=${PIPESTATUS[0]}
 
-# the run the configuration came from
-summary="$(dirname "$config")/summary.txt"
-if [ -s "$summary" ]; then
-  echo "routed run: $(head -1 "$summary")" | tee -a "$out/images.txt"
-else
-  echo "routed run: no summary beside $config" | tee -a "$out/images.txt"
-fi
+# the runs the configurations came from
+for image in golden update; do
+  config=${image}_config
+  summary="$(dirname "${!config}")/summary.txt"
+  if [ -s "$summary" ]; then
+    echo "$image routed run: $(head -1 "$summary")" | tee -a "$out/images.txt"
+  else
+    echo "$image routed run: no summary beside ${!config}" | tee -a "$out/images.txt"
+  fi
+done
+commit="$(dirname "$golden_config")/../../commit.txt"
+[ -s "$commit" ] && echo "golden commit: $(cat "$commit")" | tee -a "$out/images.txt"
+echo "update commit: $(git rev-parse HEAD 2>/dev/null || echo unknown)$(git diff --quiet HEAD 2>/dev/null || echo ' with local changes')" \
+  | tee -a "$out/images.txt"
 exit $status
