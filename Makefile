@@ -10,10 +10,10 @@ STAGE := python3 scripts/stage.py
 
 .PHONY: test lint model-test tb-test $(addprefix tb-,$(TESTBENCHES)) synth pack pins \
         mutants model runs ooc ooc-core ooc-parser ooc-port ooc-sdram ooc-host pnr pnr-seeds hold-probe tb-netlist clean \
-        crossings crossings-test golden images coverage release
+        crossings crossings-test golden images coverage release plan-check plan-reference
 
 # everything CI runs
-test: lint pins model-test tb-test pack hold-probe crossings-test
+test: lint pins plan-check model-test tb-test pack hold-probe crossings-test
 
 lint:
 	@mkdir -p $(BUILD)
@@ -24,6 +24,13 @@ lint:
 
 pins:
 	python3 scripts/pinplan.py --check
+
+# pin and clock plan against release 1.0, then the same check on planted changes
+PLAN_REFERENCE := tests/cases/release_1.0_plan.txt
+
+plan-check: synth
+	python3 scripts/plan_check.py --netlist $(BUILD)/synth/cac_top.json --reference $(PLAN_REFERENCE)
+	scripts/plan_check_test.sh $(BUILD)/synth/cac_top.json $(PLAN_REFERENCE) $(BUILD)/plan_check
 
 model-test:
 	$(MAKE) -C model test
@@ -128,6 +135,13 @@ GOLDEN_SEED := 1
 
 golden:
 	scripts/golden.sh $(GOLDEN_COMMIT) $(GOLDEN_SEED) $(BUILD)/golden
+
+# reference of plan-check, from the netlist and constraints of release 1.0's commit
+plan-reference:
+	scripts/golden.sh $(GOLDEN_COMMIT) $(GOLDEN_SEED) $(BUILD)/golden synth
+	python3 scripts/plan_check.py --netlist $(BUILD)/golden/synth/cac_top.json \
+	  --lpf $(BUILD)/golden/src/constraints/cac.lpf --commit $$(cat $(BUILD)/golden/commit.txt) \
+	  --write $(PLAN_REFERENCE)
 
 # golden image of release 1.0 and update image of this tree, both routed side by side, and
 # the flash image that holds them, outside CI

@@ -30,6 +30,13 @@ sampled as data at 50 MHz and is not a clock domain either.
 Every pair of these clocks is asynchronous for timing, because no clock crossing relies
 on a phase relation, even between the outputs of PLL A.
 
+Release 1.1 keeps the clock plan of release 1.0, and ``make plan-check`` (part of ``make
+test``) holds it to that. The check reads every EHXPLLL's parameters and placement, the
+source and frequency of every net on a clock input of the synthesized netlist and every
+FREQUENCY constraint, with the pin plan, and fails on any difference from
+``tests/cases/release_1.0_plan.txt``, which ``make plan-reference`` generates from commit
+aaa7967.
+
 Clock crossings
 ---------------
 

@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # Release 1.0 rebuilt from its commit with its own flow, for the golden image
-# usage: scripts/golden.sh COMMIT SEED OUTDIR
+# usage: scripts/golden.sh COMMIT SEED OUTDIR [TARGET]   (TARGET pnr by default, or synth)
 set -uo pipefail
 
-commit=${1:?usage: scripts/golden.sh COMMIT SEED OUTDIR}
-seed=${2:?usage: scripts/golden.sh COMMIT SEED OUTDIR}
-out=${3:?usage: scripts/golden.sh COMMIT SEED OUTDIR}
+usage="usage: scripts/golden.sh COMMIT SEED OUTDIR [TARGET]"
+commit=${1:?$usage}
+seed=${2:?$usage}
+out=${3:?$usage}
+target=${4:-pnr}
 
 # The golden image must be the released design and nothing else, so a commit that is
 # unknown here or not behind HEAD stops the stage before anything is built.
@@ -29,8 +31,8 @@ echo "$full" > "$out/commit.txt"
 # Its own Makefile and scripts synthesize, place and route it. The caller's make flags are
 # dropped so that a seed or build folder given to the outer make cannot leak in.
 env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES \
-  make --no-print-directory -C "$out/src" pnr SEED="$seed" BUILD="$out"
+  make --no-print-directory -C "$out/src" "$target" SEED="$seed" BUILD="$out"
 status=$?
 
-echo "golden: $full seed $seed, make pnr exit $status"
+echo "golden: $full seed $seed, make $target exit $status"
 exit $status
