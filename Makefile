@@ -10,7 +10,7 @@ STAGE := python3 scripts/stage.py
 
 .PHONY: test lint model-test tb-test $(addprefix tb-,$(TESTBENCHES)) synth pack pins \
         mutants model runs ooc ooc-core ooc-parser ooc-port ooc-sdram ooc-host pnr pnr-seeds hold-probe tb-netlist clean \
-        crossings crossings-test golden images coverage release plan-check plan-reference
+        crossings crossings-test golden images coverage release plan-check plan-reference hold-margin
 
 # everything CI runs
 test: lint pins plan-check model-test tb-test pack hold-probe crossings-test
@@ -123,6 +123,11 @@ pnr-seeds: synth
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
+
+# smallest same-clock hold margin of each clock on the routed seed, outside CI
+hold-margin:
+	python3 scripts/hold_margin.py --routed $(BUILD)/pnr/seed$(SEED)/routed.json \
+	  --report $(BUILD)/pnr/seed$(SEED)/report.json --out $(BUILD)/hold_margin/seed$(SEED)
 
 # crossing list against the netlist and the routed report of a full-device run
 crossings:

@@ -263,6 +263,14 @@ What covers the rest:
 * Inside a clock, the skew of the global network itself is not modelled by any tool
   here. A full-device run that reports no hold violation shows that no path is shorter
   than nextpnr's zero-skew model allows, not that the real skew leaves margin.
+* ``make hold-margin`` puts a figure on that margin. It loads the routed seed again for
+  nextpnr's earliest arrival at every register input and subtracts the input's hold time
+  from the speed-7 database. On seed 1 of the design before the service quota the
+  smallest same-clock margin is 0.372 ns (``clk_tx``, a register into a packet buffer
+  read address), and 0.462 to 0.471 ns on every other clock (``runs/hold_margin.md``).
+  That is the skew of the global network each clock tolerates. It has not yet been set
+  against the device's primary clock skew, an assumed figure from the ECP5 and ECP5-5G
+  Family Data Sheet, section External Switching Characteristics.
 
 Reset sources
 -------------

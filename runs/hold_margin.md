@@ -1,0 +1,113 @@
+# Hold margin of each clock on the routed seed 1
+
+Commit: (filled at landing)
+
+"No hold violation reported" says that no same-clock path is shorter than nextpnr's model
+allows. This record puts a figure on how much shorter it could get, for each clock of
+the routed seed 1 of the `make images` run (runs/images.md), and of its golden image
+(release 1.0, aaa7967, seed 1) for comparison.
+
+## What nextpnr gives
+
+nextpnr-ecp5 (nextpnr-0.11.1) reports hold only for failing paths. After routing it
+prints `N Hold/min time violations` with the worst paths and exits with status 1, and
+prints nothing about hold when every path passes (runs/hold_probe.md). The JSON report of
+`--report` holds utilization, the fmax of each clock and the setup critical paths, as the
+nextpnr documentation of JSON reports ("JSON Reports") describes, and no hold figure.
+`--help` offers no option that reports hold slack, and its Python interface exposes only
+the fmax table of the timing result.
+
+What the report does give, with `--detailed-timing-report`, is the earliest and latest
+arrival at every register input for each launch clock. The earliest arrival is the
+minimum clock-to-output of the launching cell plus the logic and routed delays, the same
+figure that nextpnr's own hold check starts from. The hold time of the capturing input is
+not in the report. So the margin is a calculation on nextpnr's reported arrivals:
+
+    margin = earliest arrival - hold time of the capturing input
+
+with the hold time taken from the speed-7 cell timing of the Trellis database, which
+nextpnr is built from (the largest of its three corners and of every mode of the cell,
+0.269 ns at a slice register's M input, at most 0.357 ns at a DP16KD's WEB). Every clock
+of the design runs on the global network, and nextpnr gives a global net no delay, so the
+launch and capture clock delays are both zero in this model. `scripts/hold_margin.py`
+refuses a clock that is not on a global net.
+
+## Method
+
+    make hold-margin        # seed 1 of the current tree
+    python3 scripts/hold_margin.py --routed build/golden/pnr/seed1/routed.json \
+      --report build/golden/pnr/seed1/report.json --out build/hold_margin/golden_seed1 \
+      --lpf build/golden/src/constraints/cac.lpf
+
+The full-device flow does not ask for the detailed report, so the script loads the routed
+design (`routed.json`) into nextpnr again with `--detailed-timing-report`. A plain reload
+fails: nextpnr packs and places again, and its global router stops on the stored clock
+routes (`cannot route global from X0/Y0/G_CLKO_TDCC2 to X0/Y0/G_ULPCLK0`).
+`scripts/routed_reload.py` therefore replaces the default flow, rips up the ten nets that
+leave a DCCA and routes again, which routes those on the global network as before and no
+other arc (`Routing 0 arcs`). The script fails unless the router line says 0 arcs and
+every clock's fmax in the reload equals that of the routed run to 0.005 MHz. The reload
+loses the PLL output constraints (each clock shows its target as 12 MHz), which hold does
+not use. It takes 2.5 minutes.
+
+Two kinds of input are treated apart. An input fed through logic from registers of
+several clocks (a reset AND of two domains, for example) appears once for each launch
+clock, but the report names the launch clock only once per net. Its earliest arrival over
+all launch clocks is taken, which can only lower a margin. The IOLOGIC data inputs of
+the RGMII receive pins are timed by nextpnr as launched by their own receive clock from
+the delayed pad input, with 0.600 ns arrival. That path starts at a pin, not a register,
+so it is left out here, and its hold is calculated in the budgets chapter.
+
+## Results
+
+| Clock | Inputs | Smallest margin, update seed 1 (ns) | Where | Golden seed 1 (ns) |
+|---|---|---|---|---|
+| clk_core | 54,467 | 0.462 (0.465 arrival, 0.003 hold) | FF to a source table DP16KD address (ADA6) | 0.237, FF to a log ring DP16KD data input (DIB5, 0.228 hold) |
+| clk_tx | 5,601 | 0.372 (0.465 arrival, 0.093 hold) | FF to a packet buffer DP16KD read address (ADB6) | 0.372 |
+| clk_ctrl | 7,003 | 0.471 (0.740 arrival, 0.269 hold) | FF to FF (M), 36 inputs at this figure | 0.471 |
+| clk_sdram | 4,497 | 0.471 | FF to FF (M), 14 inputs | 0.471 |
+| rx_clk 0 to 3 | 3,946 each | 0.471 | FF to FF (M), 8 to 10 inputs each | 0.471 |
+| smallest | | **0.372 ns, clk_tx** | | **0.237 ns, clk_core** |
+
+    clk_tx     5601  0.465  0.093  0.372  g_direction[0].direction_unit.buffer.g_block[0].ram.ADB6 (DP16KD, hold from database)
+                     from g_direction[0].direction_unit.transmit.fetch_pointer_TRELLIS_FF_Q_4.Q, 2 inputs at this margin
+    20 pad inputs of I/O cells left out (no launch register)
+    smallest margin 0.372 ns at g_direction[0].direction_unit.buffer.g_block[0].ram.ADB6
+
+The figures sit at the floor of the model: 0.740 ns is a slice register's clock-to-output
+(0.378 ns) plus the shortest route into a neighbouring slice, and 0.465 ns the same
+register into a block RAM input nearby. Many inputs share them, so placement hardly moves them. The two runs differ only
+in which block RAM input is nearest, and the golden image's log ring data input, with the
+larger hold of a data pin, gives it the smaller margin. Mixed-clock inputs (6 on
+clk_core, 3 on clk_tx, 39 on clk_ctrl, 20 on each receive clock) arrive 0.878 ns or
+later, so even against the largest hold in the database (0.357 ns) they keep 0.52 ns and
+set no minimum.
+
+## Against the primary clock skew
+
+The margin must cover the skew of the global clock network between two registers of one
+clock, which nextpnr takes as zero. The figure to set it against is the primary clock
+skew of the LFE5U-85F in the ECP5 and ECP5-5G Family Data Sheet, section "External
+Switching Characteristics", and it would be marked as assumed, being a data sheet figure
+at the device's own conditions. The data sheet was not available where this run was made,
+so no skew figure is entered here and the comparison is **not made**. What the run shows
+is the skew that each clock tolerates: 0.372 ns on clk_tx and 0.462 to 0.471 ns on the
+others for the update image, 0.237 ns on clk_core for the golden image. Once the figure is
+typed in, `hold_margin.py --skew-ns` fails every clock whose margin it does not exceed.
+
+## The script on bad inputs
+
+| Bad input | Result |
+|---|---|
+| `--skew-ns 0.4` on update seed 1 | `FAIL posedge $glbnet$clk_tx: margin 0.372 ns within the skew of 0.400 ns`, `7 of 8 clocks above it`, exit 1 |
+| golden routed design with the update run's report | `FAIL $glbnet$clk_core: 90.85 MHz in the routed run, 90.02520751953125 in the re-analysis`, exit 1 |
+| hold probe design `clean`, clocks on general routing | `FAIL clk_capture is not on the global network, its capture clock delay is unknown`, exit 1 |
+| routed design missing | `FAIL missing input build/pnr/seed1/placed_missing.json`, exit 1 |
+| plain reload without `routed_reload.py` (first version of the script) | `FAIL nextpnr exit 125 on the re-analysis: ERROR: cannot route global ...`, exit 1 |
+
+## Not checked
+
+The margin uses nextpnr's single routed delay and the database's minimum clock-to-output,
+with no separate fast corner and no derate. It covers paths within one clock only; paths
+between clocks end in synchronizers (clocks and resets chapter), and the I/O registers
+against the PHY and SDRAM pins are in the budgets chapter. Seeds 2 to 4 were not run.
