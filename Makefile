@@ -10,11 +10,11 @@ STAGE := python3 scripts/stage.py
 
 .PHONY: test lint model-test tb-test $(addprefix tb-,$(TESTBENCHES)) synth pack pins \
         mutants model runs ooc ooc-core ooc-parser ooc-port ooc-sdram ooc-host pnr pnr-seeds hold-probe tb-netlist clean \
-        crossings crossings-test images coverage release unit-sizes unit-sizes-report \
-        unit-sizes-baseline unit-sizes-test
+        crossings crossings-test golden images coverage release plan-check plan-reference hold-margin \
+        unit-sizes unit-sizes-report unit-sizes-baseline unit-sizes-test
 
 # everything CI runs
-test: lint pins model-test tb-test pack hold-probe crossings-test
+test: lint pins plan-check model-test tb-test pack hold-probe crossings-test
 
 lint:
 	@mkdir -p $(BUILD)
@@ -26,6 +26,13 @@ lint:
 pins:
 	python3 scripts/pinplan.py --check
 	python3 scripts/pair_masks.py --check rtl/cac_pkg.sv
+
+# pin and clock plan against release 1.0, then the same check on planted changes
+PLAN_REFERENCE := tests/cases/release_1.0_plan.txt
+
+plan-check: synth
+	python3 scripts/plan_check.py --netlist $(BUILD)/synth/cac_top.json --reference $(PLAN_REFERENCE)
+	scripts/plan_check_test.sh $(BUILD)/synth/cac_top.json $(PLAN_REFERENCE) $(BUILD)/plan_check
 
 model-test:
 	$(MAKE) -C model test
@@ -147,14 +154,36 @@ pnr-seeds: synth
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
 
+# smallest same-clock hold margin of each clock on the routed seed, outside CI
+hold-margin:
+	python3 scripts/hold_margin.py --routed $(BUILD)/pnr/seed$(SEED)/routed.json \
+	  --report $(BUILD)/pnr/seed$(SEED)/report.json --out $(BUILD)/hold_margin/seed$(SEED)
+
 # crossing list against the netlist and the routed report of a full-device run
 crossings:
 	python3 scripts/check_crossings.py --list doc/spec_clocks.rst --netlist $(BUILD)/synth/cac_top.json \
 	  --report $(BUILD)/pnr/seed$(SEED)/report.json
 
-# golden and update bitstreams of the routed seed and the flash image, outside CI
+# release 1.0 rebuilt from its commit with its own flow and seed, for the golden image
+GOLDEN_COMMIT := aaa7967
+GOLDEN_SEED := 1
+
+golden:
+	scripts/golden.sh $(GOLDEN_COMMIT) $(GOLDEN_SEED) $(BUILD)/golden
+
+# reference of plan-check, from the netlist and constraints of release 1.0's commit
+plan-reference:
+	scripts/golden.sh $(GOLDEN_COMMIT) $(GOLDEN_SEED) $(BUILD)/golden synth
+	python3 scripts/plan_check.py --netlist $(BUILD)/golden/synth/cac_top.json \
+	  --lpf $(BUILD)/golden/src/constraints/cac.lpf --commit $$(cat $(BUILD)/golden/commit.txt) \
+	  --write $(PLAN_REFERENCE)
+
+# golden image of release 1.0 and update image of this tree, both routed side by side, and
+# the flash image that holds them, outside CI
 images:
-	scripts/images.sh $(BUILD)/pnr/seed$(SEED)/cac_top.config $(BUILD)/images
+	$(MAKE) -j2 golden pnr
+	scripts/images.sh $(BUILD)/golden/pnr/seed$(GOLDEN_SEED)/cac_top.config \
+	  $(BUILD)/pnr/seed$(SEED)/cac_top.config $(BUILD)/images
 
 # every run a release needs, from a clean checkout into an empty build folder (hours)
 release:

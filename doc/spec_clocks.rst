@@ -30,6 +30,13 @@ sampled as data at 50 MHz and is not a clock domain either.
 Every pair of these clocks is asynchronous for timing, because no clock crossing relies
 on a phase relation, even between the outputs of PLL A.
 
+Release 1.1 keeps the clock plan of release 1.0, and ``make plan-check`` (part of ``make
+test``) holds it to that. The check reads every EHXPLLL's parameters and placement, the
+source and frequency of every net on a clock input of the synthesized netlist and every
+FREQUENCY constraint, with the pin plan, and fails on any difference from
+``tests/cases/release_1.0_plan.txt``, which ``make plan-reference`` generates from commit
+aaa7967.
+
 Clock crossings
 ---------------
 
@@ -256,6 +263,14 @@ What covers the rest:
 * Inside a clock, the skew of the global network itself is not modelled by any tool
   here. A full-device run that reports no hold violation shows that no path is shorter
   than nextpnr's zero-skew model allows, not that the real skew leaves margin.
+* ``make hold-margin`` puts a figure on that margin. It loads the routed seed again for
+  nextpnr's earliest arrival at every register input and subtracts the input's hold time
+  from the speed-7 database. On seed 1 of the design before the service quota the
+  smallest same-clock margin is 0.372 ns (``clk_tx``, a register into a packet buffer
+  read address), and 0.462 to 0.471 ns on every other clock (``runs/hold_margin.md``).
+  That is the skew of the global network each clock tolerates. It has not yet been set
+  against the device's primary clock skew, an assumed figure from the ECP5 and ECP5-5G
+  Family Data Sheet, section External Switching Characteristics.
 
 Reset sources
 -------------

@@ -136,16 +136,22 @@ would otherwise load a half-written update region.
 Boot images
 ~~~~~~~~~~~
 
-``make images`` packs the routed configuration of the committed seed twice with
-``ecppack``, and places both in a flash image with ``ecpmulti``:
+The golden image is release 1.0 and stays so for every later release. ``make images``
+rebuilds it from commit aaa7967 (``scripts/golden.sh``): the commit's sources are unpacked
+with ``git archive`` into the build folder and synthesized, placed and routed by that
+commit's own Makefile and scripts on its committed seed 1. The update image is the current
+design, routed on the committed seed, side by side with the golden run. The stage stops
+before building anything if aaa7967 is not in the history of HEAD. Both configurations are
+then packed with ``ecppack`` and placed in a flash image with ``ecpmulti``:
 
 =============== ================================= ==========================================
 File            Made by                           Contents
 =============== ================================= ==========================================
-``golden.bit``  ``ecppack --bootaddr 0x400000``   golden image, multiboot on, next boot
-                                                  address the update region
-``update.bit``  ``ecppack --bootaddr 0x000000``   update image, multiboot on, next boot
-                                                  address the golden image
+``golden.bit``  ``ecppack --bootaddr 0x400000``   release 1.0 rebuilt from aaa7967, seed 1,
+                                                  multiboot on, next boot address the
+                                                  update region
+``update.bit``  ``ecppack --bootaddr 0x000000``   current design, committed seed, multiboot
+                                                  on, next boot address the golden image
 ``flash.bin``   ``ecpmulti --flashsize 128``      both images at 0x000000 and 0x400000,
                                                   the rest erased, for the card build
 =============== ================================= ==========================================
