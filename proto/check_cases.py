@@ -225,7 +225,7 @@ class Table:
 KEY_SOURCE = {"K1": "P", "K2": "P", "K3": "Q"}
 FINAL_NAME = {"tenant": "tenant", "P": "source", "Q": "other_source"}
 DENIALS = {"global": 2, "table": 3, "tenant_sessions": 4, "tenant_rate": 5,
-           "source_full": 6, "source_sessions": 7, "source_rate": 8}
+           "source_full": 6, "source_sessions": 7, "source_rate": 8, "service": 9}
 
 
 class Pipeline:
@@ -254,6 +254,22 @@ class Pipeline:
         self.session_limit = value("session_limit")
         self.source_session_limit = value("source_session_limit")
         self.global_limit = value("global_limit")
+
+        # the one pair, its map entry and the service fields of the records at the start
+        self.pair_keys = set(config.get("pair_keys", []))
+        if self.pair_keys - set(KEY_SOURCE):
+            raise CaseError("config pair_keys names an unknown key")
+        self.pair_quota = value("pair_quota") if self.pair_keys else None
+        counted = value("counted_ways", 0)
+        if counted & ~live & 3 or counted > 3:
+            raise CaseError("config counted_ways names a way that is not live")
+        self.counted = [bool(counted & 1), bool(counted & 2)]
+        self.held_counted = list(self.counted)
+        self.pair_count = value("pair_count", 0)
+        if self.pair_count != sum(self.counted):
+            raise CaseError("config pair_count differs from the counted ways")
+        self.has_pair = bool(self.pair_keys) or any(
+            name in config for name in ("pair_count", "counted_ways"))
         self.now = 0
         self.outcomes = {}
         self.last_slot = -1
@@ -290,8 +306,14 @@ class Pipeline:
             return f"deny {DENIALS['source_sessions']}"
         if source_level < 1:
             return f"deny {DENIALS['source_rate']}"
+        pair = key in self.pair_keys
+        if pair and self.pair_count >= self.pair_quota:
+            return f"deny {DENIALS['service']}"
 
         self.ways[free] = key
+        self.counted[free] = pair
+        if pair:
+            self.pair_count += 1
         self.stale[free] = True
         if entry is None:
             entry = spare
@@ -319,6 +341,10 @@ class Pipeline:
             fail(line, "count goes negative")
         self.ways[way] = None
         self.stale[way] = True
+        # the pair comes from the record that the read returned, never from the map
+        if self.held_counted[way]:
+            self.pair_count = max(0, self.pair_count - 1)
+        self.counted[way] = False
         self.live -= 1
         self.tenant["sessions"] -= 1
         source["sessions"] -= 1
@@ -361,6 +387,9 @@ class Pipeline:
             case _:
                 fail(line, f"unknown operation {' '.join(words)}")
         self.outcomes[slot] = outcome
+        live_counted = sum(c and k is not None for c, k in zip(self.counted, self.ways))
+        if self.pair_count != live_counted:
+            fail(line, f"pair count {self.pair_count} differs from {live_counted} counted ways")
 
     def event(self, words, line):
         match words:
@@ -394,6 +423,12 @@ class Pipeline:
             case ["live", value]:
                 if self.live != int(value):
                     fail(line, f"live count is {self.live}")
+            case ["pair", "count", value]:
+                if self.pair_count != int(value):
+                    fail(line, f"pair count is {self.pair_count}")
+            case ["counted", *bits]:
+                if [bool(int(b)) for b in bits] != self.counted_ways():
+                    fail(line, f"counted ways are {self.counted_ways()}")
             case [name, *pairs] if name in names:
                 fields = self.fields(names[name])
                 for field, value in zip(pairs[0::2], pairs[1::2]):
@@ -402,6 +437,9 @@ class Pipeline:
             case _:
                 fail(line, f"unknown final check {' '.join(words)}")
 
+    def counted_ways(self):
+        return [c and k is not None for c, k in zip(self.counted, self.ways)]
+
     def final_lines(self):
         lines = [f"final ways {' '.join(str(int(k is not None)) for k in self.ways)}"]
         sources = ["tenant", "P"] + (["Q"] if self.entry_of("Q") is not None else [])
@@ -409,6 +447,9 @@ class Pipeline:
             pairs = " ".join(f"{k} {v}" for k, v in self.fields(source).items())
             lines.append(f"final {FINAL_NAME[source]} {pairs}")
         lines.append(f"final live {self.live}")
+        if self.has_pair:
+            lines.append(f"final pair count {self.pair_count}")
+            lines.append(f"final counted {' '.join(str(int(c)) for c in self.counted_ways())}")
         return lines
 
 
@@ -451,7 +492,7 @@ def check(path):
 
 START = re.compile(r'^Startstate "tables", (.*) fired\.$')
 RULE = re.compile(r'^Rule "([^"]+)"(?:, \w+: (\w+))? fired\.$')
-FAILED = re.compile(r"^\s*Assertion failed: \S+: (.*)$")
+FAILED = re.compile(r'^\s*(?:Assertion failed: \S+: (.*)|invariant "(.*)" failed)$')
 
 # start-state parameters of pipeline.m (burst of two tokens, one token a tick)
 BURST = 2
@@ -462,6 +503,14 @@ def start_config(text):
     start = dict(pair.split(": ") for pair in text.split(", "))
     value = {name: int(v) for name, v in start.items()}
     charged = value["occupied"] or value["lingering"]
+    # the pair as the start state sets it: K1's record counted only when way 0 is live,
+    # a quota of 2 only with that record counted
+    counted = value["occupied"] and value["counted"]
+    pair = []
+    if value["mapped"]:
+        pair += [("pair_keys", "K1 K2"), ("pair_quota", value["quota"] if counted else 1)]
+    if value["mapped"] or counted:
+        pair += [("counted_ways", int(counted)), ("pair_count", int(counted))]
     return [
         ("ways_live", value["occupied"]),
         ("tenant_tokens", BURST - value["spent"]),
@@ -471,7 +520,7 @@ def start_config(text):
         ("session_limit", 2 - value["tight"]),
         ("source_session_limit", 2 - value["source_tight"]),
         ("global_limit", WAYS + 1 if value["global"] == 0 else 1),
-    ]
+    ] + pair
 
 
 def read_trace(path):
@@ -480,7 +529,7 @@ def read_trace(path):
     slot, tick = 0, 0
     for line in path.read_text().splitlines():
         if FAILED.match(line):
-            text = FAILED.match(line).group(1)
+            text = next(g for g in FAILED.match(line).groups() if g)
         elif START.match(line):
             config = start_config(START.match(line).group(1))
         elif RULE.match(line):
@@ -491,7 +540,7 @@ def read_trace(path):
                 continue
             operation = {
                 "issue an opener": f"opener {argument}",
-                "issue a duplicate opener": f"opener {argument}",
+                "issue a repeated opener": f"opener {argument}",
                 "issue a commit": f"commit {argument}",
                 "issue a close": f"close {argument}",
                 "issue a tenant step": "tenant_step",
@@ -517,7 +566,7 @@ def case_text(title, variants, traces):
     for variant, (other_config, _, other_events) in zip(variants[1:], traces[1:]):
         if (other_config, other_events) != (config, events):
             raise CaseError(f"{variant} found another counterexample than {variants[0]}")
-    replay = Pipeline({name: [str(value)] for name, value in config})
+    replay = Pipeline({name: str(value).split() for name, value in config})
     for number, event in enumerate(events, 1):
         replay.event(event.split(), number)
     lines = [f"# {title}",

@@ -8,7 +8,9 @@ const
   -- write-behind registers, 2 the older one, 3 keeps the refill product of MATCH when
   -- DECIDE takes the forward, 4 drops the forward into DECIDE, 5 forwards numbers into
   -- DECIDE without the entry they belong to, 6 decides stale without the compare with
-  -- the operation ahead, 7 takes the stale bit at issue.
+  -- the operation ahead, 7 takes the stale bit at issue, 8 drops the session forward
+  -- into DECIDE, 9 takes it from WRITE only, 10 from write-behind register 1 only, 11
+  -- decrements the pair that the map names instead of the record's.
   VARIANT: 0;
 
   OPS: 3;
@@ -27,14 +29,18 @@ type
   Tokens: 0..BURST;
   Count: 0..WAYS;
   Limit: 1..WAYS + 1;
+  Quota: 1..2;
 
-  -- K1 and K2 are connections of source P, K3 one of source Q, each with its own signature
+  -- K1 and K2 are connections of source P, K3 one of source Q, each with its own signature.
+  -- K1 and K2 open to the service of the one pair, K3 to a service without a pair.
   Key: enum { K1, K2, K3 };
   Source: enum { P, Q };
 
+  -- counted is the service field of the slot's key record
   Entry: record
     live: boolean;
     key: Key;
+    counted: boolean;
   end;
 
   SourceEntry: record
@@ -53,6 +59,7 @@ type
     tenant_stamp: Tick;
     tenant_sessions: Count;
     live_count: Count;
+    pair_sessions: Count;
   end;
 
   StaleBits: array [Way] of boolean;
@@ -61,7 +68,7 @@ type
 
   Outcome: enum { Admitted, Matched, DenyGlobal, DenyTableFull, DenyTenantSessions,
                   DenyTenantRate, DenySourceFull, DenySourceSessions, DenySourceRate,
-                  Closed, Restarted, Refilled, Evicted, Empty };
+                  DenyService, Closed, Restarted, Refilled, Evicted, Empty };
 
   -- the decision that WRITE carries and forwards
   Writes: record
@@ -73,6 +80,7 @@ type
     tenant: boolean;
     tenant_stamp: boolean;
     global: boolean;
+    pair: boolean;
   end;
 
   -- the operation that a stage register holds
@@ -107,6 +115,7 @@ var
   reference_stale: StaleBits;
   pipe: array [Stage] of Operation;
   word: array [Held] of Tables;           -- registered read word, then the forwarded view
+  session_word: Count;                    -- session word that MATCH read, in DECIDE
   decided: array [Retire] of Decision;    -- 0 is WRITE, 1 the younger write-behind register
   intervals: Intervals;
   now: Tick;
@@ -117,6 +126,9 @@ var
   session_limit: Limit;
   source_session_limit: Limit;
   global_limit: Limit;
+  pair_mapped: boolean;                   -- the map entry of the pair's service is valid
+  pair_quota: Quota;
+  record_counted: boolean;                -- service field of the record of way 0 at the start
 
 -- token arithmetic, one token a tick
 
@@ -179,6 +191,27 @@ begin
   return Elapsed(t, tables.sources[UsedEntry(tables, kind, key, source_way)].stamp);
 end;
 
+-- The pair of an opener comes from the map lookup of its pass, the pair of a decrement
+-- from the key record that its read returned, which is the record of way 0 at the start.
+function CountsPair(kind: Kind; key: Key): boolean;
+begin
+  switch kind
+  case Opener:
+    return pair_mapped & key != K3;
+  case Close, Commit:
+    if VARIANT = 11 then return pair_mapped & key != K3; end;
+    return record_counted;
+  else
+    return false;
+  end;
+end;
+
+procedure ClearEntry(var entry: Entry);
+begin
+  undefine entry;
+  entry.live := false;
+end;
+
 procedure ClearSource(var entry: SourceEntry);
 begin
   undefine entry;
@@ -187,7 +220,7 @@ end;
 
 -- one operation on one copy of the tables; the decision of DECIDE
 procedure Execute(kind: Kind; key: Key; way: Way; source_way: SourceWay; t: Tick;
-                  is_stale: boolean; tenant_elapsed: Tick; source_elapsed: Tick;
+                  is_stale: boolean; pair: boolean; tenant_elapsed: Tick; source_elapsed: Tick;
                   var tables: Tables; var writes: Writes; var outcome: Outcome;
                   var slot: Way);
 var
@@ -202,6 +235,7 @@ begin
   writes.tenant := false;
   writes.tenant_stamp := false;
   writes.global := false;
+  writes.pair := false;
   slot := 0;
   tenant_level := Level(tables.tenant_tokens, tenant_elapsed);
 
@@ -245,11 +279,18 @@ begin
       outcome := DenySourceSessions;
     elsif source_level < 1 then
       outcome := DenySourceRate;
+    elsif pair & tables.pair_sessions >= pair_quota then
+      outcome := DenyService;
     else
       outcome := Admitted;
       slot := target;
       tables.bucket[target].live := true;
       tables.bucket[target].key := key;
+      tables.bucket[target].counted := pair;
+      if pair then
+        tables.pair_sessions := tables.pair_sessions + 1;
+        writes.pair := true;
+      end;
       if !known then
         entry := spare;
         tables.sources[entry].live := true;
@@ -284,11 +325,14 @@ begin
       assert tables.tenant_sessions > 0 & tables.sources[entry].sessions > 0 &
              tables.live_count > 0 "count goes negative";
       outcome := Closed;
-      tables.bucket[way].live := false;
-      undefine tables.bucket[way].key;
+      ClearEntry(tables.bucket[way]);
       tables.tenant_sessions := tables.tenant_sessions - 1;
       tables.sources[entry].sessions := tables.sources[entry].sessions - 1;
       tables.live_count := tables.live_count - 1;
+      if pair then
+        if tables.pair_sessions > 0 then tables.pair_sessions := tables.pair_sessions - 1; end;
+        writes.pair := true;
+      end;
       -- the last decrement frees an idle source at once
       if tables.sources[entry].sessions = 0 &
          Level(tables.sources[entry].tokens, source_elapsed) = BURST then
@@ -344,6 +388,7 @@ begin
     undefine tables.tenant_sessions;
   end;
   if !writes.global then undefine tables.live_count; end;
+  if !writes.pair then undefine tables.pair_sessions; end;
 end;
 
 -- the entry, bucket word and tenant word that an older operation writes
@@ -385,10 +430,18 @@ begin
   end;
 end;
 
+-- the session word of an older operation of the same pair; with one pair in the model the
+-- compare of pair indices comes down to the write enable
+procedure ForwardPair(var view: Tables; from: Decision);
+begin
+  if from.valid & from.writes.pair then view.pair_sessions := from.word.pair_sessions; end;
+end;
+
 procedure Store(from: Decision);
 begin
   Forward(memory, from);
   if from.writes.global then memory.live_count := from.word.live_count; end;
+  ForwardPair(memory, from);
 end;
 
 function Idle(): Operation;
@@ -418,6 +471,7 @@ var
   writing: Decision;
   decide: Operation;
   read: Tables;
+  session_read: Count;
   view: Tables;
   tenant_elapsed: Tick;
   source_elapsed: Tick;
@@ -433,6 +487,7 @@ begin
   writing := decided[0];
   decide := pipe[6];
   undefine read;
+  undefine session_read;
   undefine matched;
   made := NoDecision();
 
@@ -440,6 +495,12 @@ begin
   if pipe[3].valid then
     read := memory;
     undefine read.live_count;
+    undefine read.pair_sessions;
+  end;
+
+  -- cycle A: MATCH, session memory read at the end of the cycle
+  if pipe[5].valid & CountsPair(pipe[5].kind, pipe[5].key) then
+    session_read := memory.pair_sessions;
   end;
 
   -- cycle A: DECIDE takes the forward from WRITE and the live count register
@@ -464,6 +525,13 @@ begin
           source_elapsed := intervals.ahead;
         end;
       end;
+    end;
+
+    -- session word, write-behind register 1 first so that WRITE wins
+    if CountsPair(decide.kind, decide.key) then
+      view.pair_sessions := session_word;
+      if VARIANT != 8 & VARIANT != 9 then ForwardPair(view, decided[1]); end;
+      if VARIANT != 8 & VARIANT != 10 then ForwardPair(view, writing); end;
     end;
   end;
 
@@ -497,7 +565,8 @@ begin
       end;
     end;
     Execute(decide.kind, decide.key, decide.way, decide.source_way, decide.now, is_stale,
-            tenant_elapsed, source_elapsed, view, made.writes, outcome, slot);
+            CountsPair(decide.kind, decide.key), tenant_elapsed, source_elapsed, view,
+            made.writes, outcome, slot);
     Trim(view, made.writes);
     made.valid := true;
     made.word := view;
@@ -517,7 +586,7 @@ begin
       is_stale := reference_stale[decide.way];
     end;
     Execute(decide.kind, decide.key, decide.way, decide.source_way, decide.now, is_stale,
-            Elapsed(decide.now, reference.tenant_stamp),
+            CountsPair(decide.kind, decide.key), Elapsed(decide.now, reference.tenant_stamp),
             SourceElapsed(reference, decide.kind, decide.key, decide.source_way, decide.now),
             reference, expect_writes, expect_outcome, expect_slot);
     if expect_writes.bucket then reference_stale[expect_writes.way] := true; end;
@@ -527,6 +596,11 @@ begin
 
   -- slot edge: stage registers
   intervals := matched;
+  if isundefined(session_read) then
+    undefine session_word;
+  else
+    session_word := session_read;
+  end;
   decided[2] := decided[1];
   decided[1] := writing;
   decided[0] := made;
@@ -637,15 +711,15 @@ end;
 
 -- Way 0 free or live with K1, the source of P absent, lingering or charged, and every
 -- limit. The loosest tenant comes first, so that a counterexample prefers two openers.
+-- The pair's map entry is valid or not, and the record of K1 names the pair as counted or
+-- not, so a pair removed or added since K1 was admitted is covered. A quota of 2 is taken
+-- only with K1 counted, and 1 otherwise, so the count starts one below the quota or at it.
 ruleset occupied: 0..1; lingering: 0..1; spent: 0..1; tight: 0..1;
-        source_tight: 0..1; global: 0..1 do
+        source_tight: 0..1; global: 0..1; mapped: 0..1; counted: 0..1; quota: Quota do
   startstate "tables"
   begin
     undefine memory;
-    for w: Way do
-      undefine memory.bucket[w];
-      memory.bucket[w].live := false;
-    end;
+    for w: Way do ClearEntry(memory.bucket[w]); end;
     for e: SourceWay do ClearSource(memory.sources[e]); end;
     if occupied = 1 | lingering = 1 then
       memory.sources[0].live := true;
@@ -654,10 +728,21 @@ ruleset occupied: 0..1; lingering: 0..1; spent: 0..1; tight: 0..1;
       memory.sources[0].tokens := BURST - 1;
       memory.sources[0].stamp := 0;
     end;
+    pair_mapped := mapped = 1;
+    record_counted := occupied = 1 & counted = 1;
+    if !pair_mapped then
+      undefine pair_quota;
+    elsif record_counted then
+      pair_quota := quota;
+    else
+      pair_quota := 1;
+    end;
     if occupied = 1 then
       memory.bucket[0].live := true;
       memory.bucket[0].key := K1;
+      memory.bucket[0].counted := record_counted;
     end;
+    memory.pair_sessions := record_counted ? 1 : 0;
     memory.live_count := occupied;
     memory.tenant_sessions := occupied;
     memory.tenant_tokens := BURST - spent;
@@ -677,6 +762,7 @@ ruleset occupied: 0..1; lingering: 0..1; spent: 0..1; tight: 0..1;
     for s: Stage do pipe[s] := Idle(); end;
     for r: Retire do decided[r] := NoDecision(); end;
     undefine word;
+    undefine session_word;
     undefine intervals;
     now := 0;
     issued := 0;
@@ -697,6 +783,11 @@ invariant "counts equal live entries"
   forall w: Way do
     reference.bucket[w].live -> HasSource(reference, SourceOf(reference.bucket[w].key))
   end;
+
+invariant "pair count equals its counted entries"
+  reference.pair_sessions =
+    (reference.bucket[0].live & reference.bucket[0].counted ? 1 : 0) +
+    (reference.bucket[1].live & reference.bucket[1].counted ? 1 : 0);
 
 invariant "no connection in two ways"
   !(reference.bucket[0].live & reference.bucket[1].live &
