@@ -110,8 +110,10 @@ clocked at the end of cycle A.
 Slot                      Step of an operation issued in slot ``i``
 ========================= ==============================================================
 ``i + 3``, end of cycle A READ presents the address and the block RAMs read
+``i + 5``, end of cycle A MATCH reads the session word of the operation's pair
 ``i + 5``                 MATCH takes the WRITE and write-behind registers
-``i + 6``, cycle A        DECIDE takes the WRITE register and the live count register
+``i + 6``, cycle A        DECIDE takes the WRITE register and the live count register,
+                          and the session word of WRITE and write-behind register 1
 ``i + 6``, cycle B        DECIDE makes the stale decision, the verdict and the write
                           fields
 ``i + 7``, end of cycle A WRITE writes the block RAMs and the live count register
@@ -124,6 +126,16 @@ the read. MATCH takes the WRITE register and the two write-behind registers, old
 so that the youngest value wins, and DECIDE takes the WRITE register. There is no other
 forwarding and no stall.
 
+The session memory of the service quota is read two slots later than the other tables,
+at the end of cycle A of MATCH, and written with them in WRITE, so its read-to-write
+distance is two slots. The operation two ahead writes at the very edge of the read and
+the one three ahead is already in memory. DECIDE therefore compares its pair in cycle A
+with the operations in write-behind register 1 and in WRITE, takes the session word of
+the younger one that writes its pair, and otherwise the word that MATCH read. For
+example, with a quota of 1 and no session, openers of the pair in slots 0 and 2 meet in
+slot 8, when the first is in write-behind register 1 and the second in DECIDE, and the
+second is denied only because of that forward.
+
 ============================ ==========================================================
 Part                         Size in the model
 ============================ ==========================================================
@@ -135,24 +147,51 @@ Source set                   one way, free or holding P or Q with its sessions, 
 Tenant                       tokens, stamp and session count
 Live count                   a register, 0 to 2
 Pending table                one stale bit for the reads of each way
+Service pair                 one pair, the service that K1 and K2 open to (K3 opens to
+                             a service without a pair), its map entry valid or not and
+                             fixed for the run
+Session memory               the pair's count, 0 to 2, against a quota of 1 or 2
+Key records                  the service field (counted or not) of the record of each
+                             live way
 Operations                   three a run: an opener of K1, K2 or K3, the second pass of
                              a verified FIN of way 0 (close), the expiry commit of way 0
                              (once a run), a tenant step and a source step
 Time                         ticks 0 and 1, one token a tick, burst of two tokens
-Start states                 48: way 0 free or holding K1 with a FIN and a tag read
+Start states                 144: way 0 free or holding K1 with a FIN and a tag read
                              pending, P without an entry, lingering (no session, one
                              token) or charged with K1 (one token), tenant tokens 1 or
                              2, tenant and source session limits 1 or 2, global limit 1
-                             or 3
+                             or 3, and for the pair one of the combinations below
 ============================ ==========================================================
 
+The pair starts in one of the following combinations, so its count is one below the
+quota or at it, and a map entry that was removed or added after K1 was admitted is
+covered too.
+
+================ ============== ========== ====== ===================================
+Map entry        Record of K1   Count      Quota  Situation
+================ ============== ========== ====== ===================================
+invalid          not counted    0          none   no pair, as in release 1.0
+valid            not counted    0          1      one session left, or K1 admitted
+                                                  before the pair was added
+valid            counted        1          2      one session left
+valid            counted        1          1      at the quota
+invalid          counted        1          none   pair removed while K1 lives
+================ ============== ========== ====== ===================================
+
+The last three need way 0 live, so a start without a live way takes only the first two,
+and the 48 start states of the tables become 144.
+
 Issue spacing is free, so every spacing from one slot up to the read-to-write distance
-plus one (five slots) and beyond is covered, with any mix of kinds. An opener of a live
-connection matches its way and writes nothing here, because its verify belongs to the
-table model. Any other opener runs the admission checks in the specified order (reasons
-2 to 8), and an admission takes the lowest free way and charges the source's entry, or
-a free source way for a new source. A close or commit restarts when its read is stale,
-and otherwise frees its way and decrements the tenant, the source and the live count.
+plus one (five slots, three for the session memory) and beyond is covered, with any mix
+of kinds. An opener of a live connection matches its way and writes nothing here,
+because its verify belongs to the table model. Any other opener runs the admission checks in the specified order (reasons
+2 to 9), and an admission takes the lowest free way and charges the source's entry, or
+a free source way for a new source. An admission of K1 or K2 while the map entry is
+valid also adds one to the pair's count and sets counted in its record, and any other
+admission clears it. A close or commit restarts when its read is stale, and otherwise
+frees its way and decrements the tenant, the source and the live count, and the pair's
+count when the record that its read returned (that of K1) names the pair as counted.
 The last decrement frees the source entry when its refilled level is the full burst. A
 source step refills its entry, or frees it when it has no session and a full bucket.
 
@@ -165,6 +204,7 @@ reaches DECIDE, after every older one. The model checks the following.
   reference. A drained pipeline holds the reference tables.
 * Ownership: a close or commit that is not stale finds its way holding its connection,
   no connection is in two ways, and every count of the reference equals its live entries.
+  The pair's count equals the live ways whose record names the pair as counted.
 * Deadlock: no state is stuck. The pipeline has no stall, so this only shows that the
   model itself never blocks.
 
@@ -195,6 +235,33 @@ We had to decide the following, because the stage list leaves it open.
   admission or a refill). An operation that writes an entry without a new stamp (a
   decrement) carries the stamp that MATCH has already seen. Keeping the MATCH interval
   refills twice across a tick (``pipeline_match_product``).
+* The session forward carries the whole count that the older operation wrote, not its
+  change, so an admission and a decrement ahead are forwarded alike. When both registers
+  hold the pair (a close in slot 0 and openers in slots 1 and 2, for example), WRITE
+  holds the younger word and wins. A stale close or commit reads the word but writes
+  none, so nothing is forwarded from it.
+* The pair of an admission comes from the map, which is fixed for the run, and the pair
+  of a decrement from K1's record. Host writes are left out, so a map change between an
+  admission and its decrement is a start state in which the record and the map entry
+  disagree. A pair moved to another index looks from the modeled pair like a removal
+  (for the old index) or an addition (for the new one). A rule that took the decrement's
+  pair from the map leaves the count of a removed pair one too high
+  (``pipeline_decrement_by_map``). That variant changes the rule itself, so the
+  reference makes the same mistake and the pair invariant, not the comparison, stops it.
+* The decrement keeps the count at zero, as the formats chapter gives it. That never
+  acts here, because a counted record implies a count of at least one, and the pair
+  invariant would show a second decrement before the clamp could hide it.
+* The counted bit is kept with the way, although the core keeps it in the key record in
+  SDRAM, so that the invariant can name the live entries whose record counts the pair.
+
+The session memory's window is two slots, so three operations a run put every
+combination of older operations into it. Throwaway assertions on the passing model
+showed that it reaches every way in which the session word arrives: a reason 9 denial
+with the word from write-behind register 1 and one with the word from memory (a
+repeated opener two or three slots behind an admission), an opener admitted at the
+quota one, two and three slots behind a commit of K1, a commit of K1 that takes the
+count of an admission one slot ahead from WRITE, and a commit of a removed pair. A
+denial with the word from WRITE is the trace of ``pipeline_no_pair_forward``.
 
 The model has no age, so a commit and a close do the same to the tables. They are kept
 apart because the core issues them from different queues and the cases name them.
@@ -206,6 +273,13 @@ the probe ahead of a source step. Only way 0 can be live at the start, so every 
 commit is of way 0. Runs issue three operations, so an operation meets at most two older
 ones inside its window of four. Four operations did not fit in five minutes (run record).
 
+For the service quota the model leaves out a second pair, so the compare of pair
+indices is checked only as the write enable of the older operation and a word of
+another pair is never offered. It also leaves out the host's service and quota writes
+with their hold, the service read, a quota lowered below the count, a pair index given
+to a new key, the service map with its hash and placement, and the host-side
+exemption. Every decrement is of K1, whose record is fixed at the start.
+
 Results
 -------
 
@@ -214,11 +288,16 @@ Both models run without error.
 =========== ============ ========== ============================================
 Model       States       Time       Result
 =========== ============ ========== ============================================
-table       2,242,957    116 s      no error, no deadlock, liveness proved
-pipeline    3,667,864    29 s       no error, no deadlock
+table       2,242,957    137 s      no error, no deadlock, liveness proved
+pipeline    13,264,476   147 s      no error, no deadlock
 =========== ============ ========== ============================================
 
-The times are for two threads on a shared machine, from the run record of this change.
+The times are for two threads on a shared machine with a load average of 6 to 11, from
+``make -C proto``. Two earlier runs of the same pipeline model took 129 s and 141 s.
+Before the service quota the pipeline model had 3,667,864 states and took 29 s. The
+pair's combinations tripled the start states, the states grew 3.6 times and the time
+about five times, still half the limit, so nothing had to be cut. The variants stop
+within 9 s each.
 
 Broken variants
 ---------------
@@ -229,9 +308,9 @@ expected assertion. The variants run on one thread so that the counterexample is
 same every run, and the pipeline variants issue two operations so that the trace is the
 shortest one. Each counterexample is kept as a test case.
 
-============================= ===================================== ================================
+============================= ===================================== ==================================
 Variant                       Rule removed and check that fails     Test case
-============================= ===================================== ================================
+============================= ===================================== ==================================
 table_reorder                 SDRAM reorders one record's requests. proto_same_record_order
                               A duplicate SYN's verify overtakes
                               the insert's write and reads no
@@ -268,7 +347,21 @@ pipeline_stale_no_compare     DECIDE uses the stale bit without the proto_commit
                               entry.
 pipeline_stale_at_issue       The stale bit is taken at issue. Same proto_commit_then_fin
                               trace.
-============================= ===================================== ================================
+pipeline_no_pair_forward      No session forward into DECIDE. With  proto_service_spacing1_no_forward
+                              a quota of 1 and no session, openers
+                              of the pair in slots 0 and 1 are both
+                              admitted.
+pipeline_pair_behind_only     The session word is taken from        proto_service_spacing1_no_forward
+                              write-behind register 1 only. Same
+                              trace.
+pipeline_pair_write_only      The session word is taken from WRITE  proto_service_spacing2_write_only
+                              only. The same in slots 0 and 2.
+pipeline_decrement_by_map     A decrement takes its pair from the   proto_service_removed_pair
+                              map. A commit of K1, counted against
+                              a pair whose map entry is gone, then
+                              leaves the count at 1 with no counted
+                              connection (pair invariant).
+============================= ===================================== ==================================
 
 The three table variants that share a trace start with a SYN of K1 that is admitted into
 A0, then a second SYN and a FIN of K1 that both read A0. The FIN's second pass closes the
@@ -276,14 +369,20 @@ entry, and the second SYN, whose read returned before the close, would then refr
 free slot as a duplicate. The test case puts the FIN ahead of the second SYN, because the
 core issues second passes in response order and the model does not.
 
+The commit of ``proto_service_removed_pair`` is followed by an opener of K2, which the
+breadth-first search tried before a bubble. K2's service has no pair any more, so it is
+admitted into the freed way without a count, and the case keeps it.
+
 The pipeline cases are made from the counterexamples by ``proto/check_cases.py``, which
 reads each variant's trace, replays its operations one at a time for the expected
 outcomes and final state, and compares the result with the committed file
 (``proto/counterexamples.txt`` names the variants of each case). ``make -C proto cases``
-fails when they differ, and ``make -C proto update-cases`` rewrites them. The table
-cases were written by hand from their traces.
+fails when they differ, and ``make -C proto update-cases`` rewrites them. The target
+also edits the last expectation of ``proto_spacing3_no_write_behind`` and the final
+pair count of ``proto_service_spacing2_write_only`` in copies, and both must be
+reported as different. The table cases were written by hand from their traces.
 
-Four pipeline cases are directed. They are written by hand and checked by the same
+Eight pipeline cases are directed. They are written by hand and checked by the same
 replay, for situations that the shortest counterexamples do not show:
 
 ================================= ========================================================
@@ -297,6 +396,16 @@ proto_double_close_stale          two verified FINs of one connection in adjacen
 proto_commit_insert_fin           an expiry commit, an opener that takes the freed way and
                                   a FIN's second pass of the old connection in adjacent
                                   slots, where the FIN must restart
+proto_service_spacing3_last_unit  two openers of one pair three slots apart with a quota
+                                  of 1 and no session, where the second reads the first
+                                  one's count from memory and is denied (reason 9)
+proto_service_close_opener        a FIN's second pass of a connection counted against a
+_spacing1, _spacing2              pair at its quota, and an opener of the pair one or two
+                                  slots later, which must see the decrement and is
+                                  admitted
+proto_service_added_pair          an opener of a pair that was added after the live
+                                  connection was admitted, and that connection's FIN in
+                                  the next slot, which must leave the pair's count alone
 ================================= ========================================================
 
 Test cases
@@ -320,8 +429,8 @@ Line                          Meaning
 
 Other lines are events in the order given. ``proto/check_cases.py`` replays every case
 one operation at a time by the specification's rules and checks its ``expect`` and
-``final`` lines, and ``make -C proto cases`` runs it, together with a copy of one case
-whose expectation was made wrong, which must fail.
+``final`` lines, and ``make -C proto cases`` runs it, together with copies of a table
+case and of a service case whose expectation was made wrong, which must fail.
 
 Table cases use the keys K1 (TCP, tenant 1), K2 and K3 (UDP, tenant 2, one peer address)
 with one signature and one bucket pair. To replay one on the core, choose a seed and keys
@@ -354,7 +463,9 @@ and ``tenant_rate 0 0``, so tokens come back only through ``refill``.
 
 Pipeline cases use one tenant and one bucket of two ways. K1 and K2 are connections of
 one source and K3 a connection of another source, and the sources compete for one source
-way. Positions count issue slots, so ``op 3`` means the operation issued in slot 3.
+way. K1 and K2 open to one destination service, so on the core they must share the pair
+key (tenant, side, protocol and destination port), and K3 opens to another service.
+Positions count issue slots, so ``op 3`` means the operation issued in slot 3.
 
 =================================== ==============================================
 Pipeline line                       Meaning
@@ -371,6 +482,15 @@ Pipeline line                       Meaning
 ``config session_limit N``          tenant session limit
 ``config source_session_limit N``   source session limit
 ``config global_limit N``           global entry limit
+``config pair_keys K...``           keys whose service has the one pair in the
+                                    service map during the operations; without
+                                    the line no key has a pair
+``config pair_quota N``             quota value of the pair's class, needed
+                                    with ``pair_keys``
+``config counted_ways MASK``        live ways at the start whose key record has
+                                    counted set and names the pair (default 0)
+``config pair_count N``             the pair's session count at the start, equal
+                                    to the number of counted ways (default 0)
 ``tick N``                          the tick count from the next operation on
 ``op S opener K``                   an opener of connection K issued in slot S
 ``op S close W``                    second pass of a verified FIN of way W
@@ -387,11 +507,25 @@ Pipeline line                       Meaning
 ``final source sessions S...``      fields of the source of K1 and K2, and
                                     ``final other_source`` those of K3's source
 ``final live L``                    the live count
+``final pair count N``              the pair's session count (host operation 11)
+``final counted B0 B1``             for each way, 1 when it is live and its key
+                                    record names the pair as counted
 =================================== ==============================================
 
 At the start the session counts and the live count equal the number of live ways. The
 source of K1 and K2 has an entry at the start when a way is live or its tokens are below
 the burst, and the other source has none. A source without an entry reads as no sessions
-and a full bucket in the ``final`` lines. In the core's units one token is 16, so a burst
+and a full bucket in the ``final`` lines. A denial for the service quota is ``deny 9``.
+
+The pair lines give a case's map entry, quota and records and are left out of a case
+without a pair. A counted way is one whose connection was admitted while its service
+had the pair, so a testbench reaches the start by writing the map entry and the quota
+before it admits a counted way, and the map entry of the case (cleared, or written
+after the admission) afterwards. ``counted_ways`` without ``pair_keys`` is a pair
+removed while its connection lives, and ``pair_keys`` with a live way that is not
+counted is a pair added after the admission. The replay takes the pair of a decrement
+from the record of its way at the start, and checks after every operation that the
+pair's count equals the live counted ways. ``final pair count`` and ``final counted``
+are written in every case with a pair line. In the core's units one token is 16, so a burst
 of two tokens is 32 and one token a tick is a rate of 4,096. Only the spacing between the
 operations matters, so a testbench may shift them all by the same number of slots.

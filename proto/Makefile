@@ -35,8 +35,8 @@ variants:
 	$(VARIANT_RUN) pipeline_stale_no_compare pipeline.m 6 2 "free of a way that no longer holds its connection"
 	$(VARIANT_RUN) pipeline_stale_at_issue pipeline.m 7 2 "free of a way that no longer holds its connection"
 	$(VARIANT_RUN) pipeline_no_pair_forward pipeline.m 8 2 "outcome differs from one-at-a-time execution"
-	$(VARIANT_RUN) pipeline_pair_forward_write_only pipeline.m 9 2 "outcome differs from one-at-a-time execution"
-	$(VARIANT_RUN) pipeline_pair_forward_behind_only pipeline.m 10 2 "outcome differs from one-at-a-time execution"
+	$(VARIANT_RUN) pipeline_pair_write_only pipeline.m 9 2 "outcome differs from one-at-a-time execution"
+	$(VARIANT_RUN) pipeline_pair_behind_only pipeline.m 10 2 "outcome differs from one-at-a-time execution"
 	$(VARIANT_RUN) pipeline_decrement_by_map pipeline.m 11 2 "pair count equals its counted entries"
 
 # Pipeline counterexamples must equal their committed case files, every case must replay,
@@ -47,10 +47,10 @@ cases: variants
 	rm -rf $(BUILD)/edited && mkdir -p $(BUILD)/edited && cp $(CASES) $(BUILD)/edited/
 	sed -i 's/^expect 3 .*/expect 3 deny 4/' $(BUILD)/edited/proto_spacing3_no_write_behind.txt
 	sed -i 's/^final pair count 1$$/final pair count 2/' \
-	  $(BUILD)/edited/proto_service_spacing2_write_forward_only.txt
+	  $(BUILD)/edited/proto_service_spacing2_write_only.txt
 	! $(COUNTEREXAMPLES) --case-dir $(BUILD)/edited > $(BUILD)/edited.log
 	grep -q "^proto_spacing3_no_write_behind.txt: FAIL" $(BUILD)/edited.log
-	grep -q "^proto_service_spacing2_write_forward_only.txt: FAIL" $(BUILD)/edited.log
+	grep -q "^proto_service_spacing2_write_only.txt: FAIL" $(BUILD)/edited.log
 	sed 's/^expect verdict 3 drop 5$$/expect verdict 3 forward/' \
 	  ../tests/cases/proto_close_before_duplicate_syn.txt > $(BUILD)/wrong_case.txt
 	! python3 check_cases.py $(BUILD)/wrong_case.txt
