@@ -29,8 +29,8 @@ $(LIBRARY): $(OBJECTS)
 	ar rcs $@ $^
 
 # unit tests
-$(BUILD)/unit_tests: $(TESTS) tests/check.hpp $(LIBRARY)
-	$(CXX) $(CPPFLAGS) -Itests $(CXXFLAGS) $(TESTS) $(LIBRARY) -o $@
+$(BUILD)/unit_tests: $(TESTS) tests/check.hpp tests/bench.hpp $(LIBRARY)
+	$(CXX) $(CPPFLAGS) -Itests -DCAC_ROOT='"$(abspath ..)"' $(CXXFLAGS) $(TESTS) $(LIBRARY) -o $@
 
 test: $(BUILD)/unit_tests
 	timeout 60 $(BUILD)/unit_tests

@@ -42,6 +42,7 @@ static int state_advance_bit(int state) {
 Core::Core()
     : table_(SLOTS),
       sources_(SOURCE_ENTRIES),
+      service_count_(PAIRS, 0),
       config_(TENANTS),
       state_(TENANTS),
       stats_(TENANTS),
@@ -49,7 +50,9 @@ Core::Core()
       written_(SLOTS, false),
       shadow_live_(SLOTS, false),
       shadow_key_(SLOTS),
-      shadow_tenant_sessions_(TENANTS, 0) {
+      shadow_tenant_sessions_(TENANTS, 0),
+      shadow_service_(SLOTS, 0),
+      shadow_pair_sessions_(PAIRS, 0) {
   for (auto& table : map_)
     for (auto& set : table)
       for (auto& way : set) way = MapEntry();
@@ -86,10 +89,14 @@ void Core::begin(uint32_t tick) {
   counters.operations++;
   touched_tenants_.clear();
   touched_sources_.clear();
+  touched_pairs_.clear();
 }
 
 void Core::touch_tenant(int tenant) { touched_tenants_.push_back(tenant); }
 void Core::touch_source(uint64_t source) { touched_sources_.push_back(source); }
+void Core::touch_pair(int service) {
+  if (service & SERVICE_COUNTED) touched_pairs_.push_back(service & (PAIRS - 1));
+}
 
 // invariants of every tenant and source that the operation touched
 void Core::finish() {
@@ -121,6 +128,14 @@ void Core::finish() {
       char text[160];
       snprintf(text, sizeof text, "source %d/%08x session count %d but %d live entries", tenant,
                peer, held, expected);
+      fail(text);
+    }
+  }
+  for (int pair : touched_pairs_) {
+    if (int(service_count_[pair]) != shadow_pair_sessions_[pair]) {
+      char text[160];
+      snprintf(text, sizeof text, "pair %d session count %u but %d live entries name it", pair,
+               service_count_[pair], shadow_pair_sessions_[pair]);
       fail(text);
     }
   }
@@ -183,6 +198,27 @@ int Core::lookup_tenant(bool vni, uint32_t id) const {
       if (e.valid && e.vni == vni && e.id == (id & 0xFFFFFF)) return e.tenant;
     }
   return -1;
+}
+
+// Two valid entries for one key are allowed while the host moves it, and must then agree.
+int Core::lookup_pair(const PairKey& key, int* quota_class) const {
+  uint32_t packed = key.pack();
+  uint32_t quotient = pair_quotient(packed);
+  const ServiceEntry* hit = nullptr;
+  for (int table = 0; table < SERVICE_TABLES; table++) {
+    const ServiceEntry& e = service_map_[table][pair_set(packed, table)];
+    if (!e.valid || e.quotient != quotient) continue;
+    if (hit && (hit->pair != e.pair || hit->quota_class != e.quota_class)) {
+      char text[160];
+      snprintf(text, sizeof text, "two service map entries for pair key %07x name pair %d class %d and pair %d class %d",
+               packed, hit->pair, hit->quota_class, e.pair, e.quota_class);
+      const_cast<Core*>(this)->fail(text);
+    }
+    if (!hit) hit = &e;
+  }
+  if (!hit) return -1;
+  if (quota_class) *quota_class = hit->quota_class;
+  return hit->pair;
 }
 
 bool Core::is_live(const ConnKey& key) const { return live_keys_.count(words_of(key)) != 0; }
@@ -371,6 +407,9 @@ void Core::admit(int index, Outputs& out) {
                                        config.source_rate, config.source_burst, now_)
                         : config.source_burst;
 
+  int quota_class = 0;
+  int pair = lookup_pair(PairKey::of(tenant, d.port, key.tuple), &quota_class);
+
   int reason = DENY_NONE;
   if (!config.enabled)
     reason = DENY_TENANT_DISABLED;
@@ -388,6 +427,8 @@ void Core::admit(int index, Outputs& out) {
     reason = DENY_SOURCE_SESSIONS;
   else if (!exempt && source_level < ONE_TOKEN)
     reason = DENY_SOURCE_RATE;
+  else if (pair >= 0 && service_count_[pair] >= quota_[quota_class])
+    reason = DENY_SERVICE_QUOTA;
 
   // denial
   if (reason != DENY_NONE) {
@@ -439,6 +480,13 @@ void Core::admit(int index, Outputs& out) {
   }
   source.sessions++;
 
+  // pair count, exempt openers included
+  int service = 0;
+  if (pair >= 0) {
+    service_count_[pair]++;
+    service = SERVICE_COUNTED | pair;
+  }
+
   // slot in the bucket with more free ways
   int half = free_b > free_a ? 1 : 0;
   int slot = -1;
@@ -449,13 +497,13 @@ void Core::admit(int index, Outputs& out) {
       break;
     }
   }
-  insert_entry(index, slot, key.tuple.tcp ? ENTRY_TCP_OPENING : ENTRY_UDP, out);
+  insert_entry(index, slot, key.tuple.tcp ? ENTRY_TCP_OPENING : ENTRY_UDP, service, out);
   stats_[tenant].admitted = (stats_[tenant].admitted + 1) & COUNTER_MASK;
   counters.admissions++;
   send_verdict(entry, true, out);
 }
 
-void Core::insert_entry(int index, int slot, int state, Outputs& out) {
+void Core::insert_entry(int index, int slot, int state, int service, Outputs& out) {
   Pending& entry = pending_[index < 0 ? SCRATCH : index];
   const ConnKey& key = entry.key;
   ConnHash hash = seeds_.conn(key);
@@ -467,6 +515,7 @@ void Core::insert_entry(int index, int slot, int state, Outputs& out) {
   live_++;
 
   KeyRecord record = KeyRecord::of(key);
+  record.service = service;
   image_[slot] = record;
   written_[slot] = true;
   out.has_sdram = true;
@@ -499,8 +548,11 @@ void Core::insert_entry(int index, int slot, int state, Outputs& out) {
   shadow_tenant_sessions_[key.tenant]++;
   uint64_t source = uint64_t(key.tenant) << 32 | key.tuple.peer_addr;
   shadow_source_sessions_[source]++;
+  shadow_service_[slot] = service;
+  if (service & SERVICE_COUNTED) shadow_pair_sessions_[service & (PAIRS - 1)]++;
   touch_tenant(key.tenant);
   touch_source(source);
+  touch_pair(service);
 }
 
 void Core::mark_stale(int slot) {
@@ -543,6 +595,15 @@ void Core::free_entry(int slot, const KeyRecord& record) {
     }
   }
 
+  // the record's pair, never the map
+  if (record.service & SERVICE_COUNTED) {
+    int pair = record.service & (PAIRS - 1);
+    if (service_count_[pair] == 0)
+      fail("pair " + std::to_string(pair) + " session count would go negative");
+    else
+      service_count_[pair]--;
+  }
+
   table_[slot] = SigEntry();
   mark_stale(slot);
 
@@ -563,12 +624,23 @@ void Core::free_entry(int slot, const KeyRecord& record) {
     shadow_tenant_sessions_[held.tenant]--;
     uint64_t source = uint64_t(held.tenant) << 32 | held.tuple.peer_addr;
     if (--shadow_source_sessions_[source] == 0) shadow_source_sessions_.erase(source);
+    int service = shadow_service_[slot];
+    if (record.service != service) {
+      char text[120];
+      snprintf(text, sizeof text, "record of slot %d carries service field %03x, the insert wrote %03x", slot,
+               record.service, service);
+      fail(text);
+    }
+    if (service & SERVICE_COUNTED) shadow_pair_sessions_[service & (PAIRS - 1)]--;
+    shadow_service_[slot] = 0;
     shadow_live_[slot] = false;
     touch_tenant(held.tenant);
     touch_source(source);
+    touch_pair(service);
   }
   touch_tenant(tenant);
   touch_source(uint64_t(tenant) << 32 | record.peer_addr);
+  touch_pair(record.service);
 }
 
 // record returned by a verify read
@@ -596,7 +668,7 @@ Outputs Core::second_pass(int index, uint32_t tick, const KeyRecord& record) {
   }
 
   if (record.matches(entry.key)) {
-    act_on_match(index, out);
+    act_on_match(index, record, out);
   } else {
     entry.failed |= 1u << ((entry.slot >> 15) * 8 + (entry.slot & 7));
     counters.verify_failures++;
@@ -607,14 +679,14 @@ Outputs Core::second_pass(int index, uint32_t tick, const KeyRecord& record) {
 }
 
 // step 5 on a verified slot
-void Core::act_on_match(int index, Outputs& out) {
+void Core::act_on_match(int index, const KeyRecord& record, Outputs& out) {
   Pending& entry = pending_[index];
   int slot = entry.slot;
   SigEntry& e = table_[slot];
   if (e.state == ENTRY_FREE) fail("verified slot " + std::to_string(slot) + " is free but not stale");
 
   if (entry.kind == PENDING_DELETE) {
-    free_entry(slot, KeyRecord::of(entry.key));
+    free_entry(slot, record);
     counters.deletes++;
     out.has_host = true;
     out.host = HostResult();
@@ -627,7 +699,7 @@ void Core::act_on_match(int index, Outputs& out) {
   const Descriptor& d = entry.descriptor;
   bool closing = d.tuple.tcp && (d.fin || d.rst) && !tcp_opener(d) && (d.final_fcs || d.close);
   if (closing) {
-    free_entry(slot, KeyRecord::of(entry.key));
+    free_entry(slot, record);
     counters.closes++;
   } else if (!d.close) {
     e.age = 0;
@@ -791,6 +863,18 @@ Outputs Core::host(int index, uint32_t tick, const HostRequest& request) {
       if (live_ != 0 || source_valid_count() != 0) fail("seed written while the tables hold entries");
       seeds_.write_word(args[0] & 0xF, args[1]);
       break;
+    case HOST_SERVICE_WRITE: {
+      int table = (args[0] >> 9) & 7;
+      if (table < SERVICE_TABLES)
+        service_map_[table][args[0] & 0x1FF] = ServiceEntry::unpack(uint64_t(args[1]) | uint64_t(args[2] & 0xF) << 32);
+      break;
+    }
+    case HOST_QUOTA_WRITE:
+      quota_[args[0] & 0x1F] = args[1] & 0xFFFF;
+      break;
+    case HOST_SERVICE_READ:
+      out.host.data.set(0, 16, service_count_[args[0] & 0x7FF]);
+      break;
     case HOST_GLOBAL_WRITE:
       switch (args[0] & 0xFFFF) {
         case REG_UNTRACKED_POLICY: untracked_policy_ = args[1] & 1; break;
@@ -838,6 +922,7 @@ Outputs Core::delete_pass(int index, uint32_t tick, const ConnKey& key) {
 void Core::check_all() {
   std::vector<int> tenant_sessions(TENANTS, 0);
   std::unordered_map<uint64_t, int> source_sessions;
+  std::vector<int> pair_sessions(PAIRS, 0);
   uint32_t live = 0;
   for (int slot = 0; slot < SLOTS; slot++) {
     bool occupied = table_[slot].state != ENTRY_FREE;
@@ -848,6 +933,9 @@ void Core::check_all() {
     if (!record.valid) fail("live slot " + std::to_string(slot) + " has no valid key record");
     tenant_sessions[record.tenant]++;
     source_sessions[uint64_t(record.tenant) << 32 | record.peer_addr]++;
+    if (record.service != shadow_service_[slot])
+      fail("live slot " + std::to_string(slot) + " record service field disagrees with its insert");
+    if (record.service & SERVICE_COUNTED) pair_sessions[record.service & (PAIRS - 1)]++;
     ConnHash hash = seeds_.conn(shadow_key_[slot]);
     int bucket = (slot >> 3) & 0xFFF;
     if ((slot >> 15 ? hash.bucket_b : hash.bucket_a) != bucket || table_[slot].signature != hash.signature)
@@ -861,6 +949,10 @@ void Core::check_all() {
     if (((stats.admitted - stats.expired) & COUNTER_MASK) != state_[tenant].sessions)
       fail("tenant " + std::to_string(tenant) + " admitted minus expired is not its session count");
   }
+  for (int pair = 0; pair < PAIRS; pair++)
+    if (int(service_count_[pair]) != pair_sessions[pair])
+      fail("pair " + std::to_string(pair) + " session count " + std::to_string(service_count_[pair]) + " but " +
+           std::to_string(pair_sessions[pair]) + " live entries name it");
 
   // every valid source entry names exactly one source, and no two share one
   std::set<uint64_t> seen;

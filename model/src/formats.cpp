@@ -278,6 +278,43 @@ MapEntry MapEntry::unpack(uint64_t bits) {
   return e;
 }
 
+// pair key and service map entry
+uint32_t PairKey::pack() const {
+  return uint32_t(port) | uint32_t(tcp) << 16 | uint32_t(side) << 17 | uint32_t(tenant & 0x3FF) << 18;
+}
+
+PairKey PairKey::unpack(uint32_t bits) {
+  PairKey k;
+  k.port = bits & 0xFFFF;
+  k.tcp = (bits >> 16) & 1;
+  k.side = (bits >> 17) & 1;
+  k.tenant = (bits >> 18) & 0x3FF;
+  return k;
+}
+
+PairKey PairKey::of(int tenant, int receive_port, const Tuple& tuple) {
+  PairKey k;
+  k.tenant = tenant;
+  k.side = receive_port & 1;
+  k.tcp = tuple.tcp;
+  k.port = k.side ? tuple.peer_port : tuple.local_port;
+  return k;
+}
+
+uint64_t ServiceEntry::pack() const {
+  return uint64_t(quota_class & 0x1F) | uint64_t(pair & 0x7FF) << 5 | uint64_t(quotient & 0x7FFFF) << 16 |
+         uint64_t(valid) << 35;
+}
+
+ServiceEntry ServiceEntry::unpack(uint64_t bits) {
+  ServiceEntry e;
+  e.quota_class = bits & 0x1F;
+  e.pair = (bits >> 5) & 0x7FF;
+  e.quotient = (bits >> 16) & 0x7FFFF;
+  e.valid = (bits >> 35) & 1;
+  return e;
+}
+
 Wide ScanStep::pack() const {
   Wide bits;
   bits.set(0, 16, index);
@@ -361,6 +398,28 @@ HostRequest host_global_write(int address, uint32_t value) {
   HostRequest r = request(HOST_GLOBAL_WRITE);
   r.args[0] = address & 0xFFFF;
   r.args[1] = value;
+  return r;
+}
+
+HostRequest host_service_write(int table, int set, const ServiceEntry& entry) {
+  HostRequest r = request(HOST_SERVICE_WRITE);
+  uint64_t bits = entry.pack();
+  r.args[0] = (set & 0x1FF) | (table & 7) << 9;
+  r.args[1] = uint32_t(bits);
+  r.args[2] = uint32_t(bits >> 32) & 0xF;
+  return r;
+}
+
+HostRequest host_quota_write(int quota_class, uint32_t quota) {
+  HostRequest r = request(HOST_QUOTA_WRITE);
+  r.args[0] = quota_class & 0x1F;
+  r.args[1] = quota & 0xFFFF;
+  return r;
+}
+
+HostRequest host_service_read(int pair) {
+  HostRequest r = request(HOST_SERVICE_READ);
+  r.args[0] = pair & 0x7FF;
   return r;
 }
 

@@ -10,6 +10,32 @@ uint64_t toeplitz(const Wide& key, int key_bits, const Wide& seed, int out_bits)
   return out;
 }
 
+// rows as in the formats chapter, mask bits 18 to 9 tenant, 8 side, 7 tcp, 6 to 0 port[15:9]
+const uint32_t PAIR_SET_MASK[SERVICE_TABLES][9] = {
+    {0x60080, 0x10020, 0x08002, 0x04008, 0x02010, 0x01004, 0x00801, 0x00500, 0x00240},
+    {0x60404, 0x12001, 0x08808, 0x06100, 0x02440, 0x01402, 0x00A10, 0x00620, 0x00280},
+    {0x70040, 0x11100, 0x0A002, 0x04808, 0x02204, 0x01801, 0x00A10, 0x00680, 0x00220},
+    {0x60480, 0x10420, 0x0A100, 0x04402, 0x02404, 0x01208, 0x00C10, 0x00601, 0x00240},
+    {0x60440, 0x12100, 0x08880, 0x06004, 0x02401, 0x01808, 0x00C10, 0x00620, 0x00202},
+};
+
+uint32_t pair_quotient(uint32_t pair_key) { return (pair_key >> 9) & 0x7FFFF; }
+
+static int quotient_offset(uint32_t quotient, int table) {
+  int offset = 0;
+  for (int j = 0; j < 9; j++) offset |= (__builtin_popcount(quotient & PAIR_SET_MASK[table][j]) & 1) << j;
+  return offset;
+}
+
+int pair_set(uint32_t pair_key, int table) {
+  return int(pair_key & 0x1FF) ^ quotient_offset(pair_quotient(pair_key), table);
+}
+
+uint32_t pair_key_at(int table, int set, uint32_t quotient) {
+  quotient &= 0x7FFFF;
+  return quotient << 9 | uint32_t((set ^ quotient_offset(quotient, table)) & 0x1FF);
+}
+
 Seeds::Seeds() {
   for (auto& w : words_) w = 0;
   rebuild();

@@ -81,7 +81,7 @@ struct CoreCounters {
   uint64_t verify_reads = 0;
   uint64_t verify_failures = 0;
   uint64_t admissions = 0;
-  uint64_t denials[9] = {0, 0, 0, 0, 0, 0, 0, 0, 0};
+  uint64_t denials[10] = {0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
   uint64_t closes = 0;
   uint64_t expiries = 0;
   uint64_t flush_frees = 0;
@@ -136,6 +136,16 @@ class Core {
   int flush_tenant() const { return flush_tenant_; }
   uint64_t time_ticks() const { return tick_extended_; }
 
+  // service quota: the pair index of a configured key (else -1) and its class
+  int lookup_pair(const PairKey& key, int* quota_class = nullptr) const;
+  const ServiceEntry& service_entry(int table, int set) const { return service_map_[table][set]; }
+  uint32_t service_count(int pair) const { return service_count_[pair & (PAIRS - 1)]; }
+  uint32_t quota(int quota_class) const { return quota_[quota_class & (QUOTA_CLASSES - 1)]; }
+
+  // Overwrites a session count the way a corrupted memory would, so that a test can see
+  // the invariant checks fire. Nothing else writes a count from outside.
+  void corrupt_service_count(int pair, uint32_t count) { service_count_[pair & (PAIRS - 1)] = count; }
+
   CoreCounters counters;
 
   // The core frees a source entry only on the scanner's source walk. Set this to also
@@ -168,20 +178,24 @@ class Core {
   void release(int index);
   void continue_pass(int index, Outputs& out);
   void finish_lookup(int index, Outputs& out);
-  void act_on_match(int index, Outputs& out);
+  void act_on_match(int index, const KeyRecord& record, Outputs& out);
   void admit(int index, Outputs& out);
   void send_verdict(Pending& entry, bool forward, Outputs& out);
   void free_entry(int slot, const KeyRecord& record);
-  void insert_entry(int index, int slot, int state, Outputs& out);
+  void insert_entry(int index, int slot, int state, int service, Outputs& out);
   void mark_stale(int slot);
   int locate_source(const SourceHash& hash) const;
   void touch_tenant(int tenant);
   void touch_source(uint64_t source);
+  void touch_pair(int service);
 
   Seeds seeds_;
   std::vector<SigEntry> table_;
   std::vector<SourceEntry> sources_;  // {half, set, way}
   MapEntry map_[2][MAP_SETS][2];
+  ServiceEntry service_map_[SERVICE_TABLES][SERVICE_SETS];
+  std::vector<uint32_t> service_count_;
+  uint32_t quota_[QUOTA_CLASSES] = {};
   std::vector<TenantConfig> config_;
   std::vector<TenantState> state_;
   std::vector<TenantCounters> stats_;
@@ -206,8 +220,11 @@ class Core {
   std::unordered_map<KeyWords, int, KeyWordsHash> live_keys_;
   std::vector<int> shadow_tenant_sessions_;
   std::unordered_map<uint64_t, int> shadow_source_sessions_;
+  std::vector<int> shadow_service_;  // service field that the insert wrote, per slot
+  std::vector<int> shadow_pair_sessions_;
   std::vector<int> touched_tenants_;
   std::vector<uint64_t> touched_sources_;
+  std::vector<int> touched_pairs_;
 };
 
 // verdict of a frame that the core does not track

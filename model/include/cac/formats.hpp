@@ -19,6 +19,13 @@ constexpr int PENDING_ENTRIES = 32;
 constexpr int ONE_TOKEN = 16;
 constexpr int STAMP_MASK = (1 << 14) - 1;
 
+// service quota
+constexpr int PAIRS = 2048;
+constexpr int SERVICE_TABLES = 5;
+constexpr int SERVICE_SETS = 512;
+constexpr int QUOTA_CLASSES = 32;
+constexpr int SERVICE_COUNTED = 1 << 11;  // key record service field {counted, pair[10:0]}
+
 // The package layout is 143 bits wide although the formats page gives 141.
 constexpr int DESCRIPTOR_BITS = 143;
 constexpr int CONN_KEY_BITS = 107;
@@ -48,7 +55,8 @@ enum DenyReason {
   DENY_TENANT_RATE = 5,
   DENY_SOURCE_FULL = 6,
   DENY_SOURCE_SESSIONS = 7,
-  DENY_SOURCE_RATE = 8
+  DENY_SOURCE_RATE = 8,
+  DENY_SERVICE_QUOTA = 9
 };
 
 enum HostOpcode {
@@ -60,7 +68,10 @@ enum HostOpcode {
   HOST_DELETE = 5,
   HOST_FLUSH = 6,
   HOST_SEED_WRITE = 7,
-  HOST_GLOBAL_WRITE = 8
+  HOST_GLOBAL_WRITE = 8,
+  HOST_SERVICE_WRITE = 9,
+  HOST_QUOTA_WRITE = 10,
+  HOST_SERVICE_READ = 11
 };
 
 enum IssueKind {
@@ -226,6 +237,33 @@ struct MapEntry {
   static MapEntry unpack(uint64_t bits);
 };
 
+// 28-bit pair key {tenant[9:0], side, tcp, port[15:0]}
+struct PairKey {
+  int tenant = 0;
+  bool side = false;  // receive port bit 0, 1 for a host-side opener
+  bool tcp = false;
+  uint16_t port = 0;  // destination port on that side
+
+  uint32_t pack() const;
+  static PairKey unpack(uint32_t bits);
+  // local_port for an even receive port, peer_port for an odd one
+  static PairKey of(int tenant, int receive_port, const Tuple& tuple);
+  bool operator==(const PairKey& o) const { return pack() == o.pack(); }
+};
+
+// service map entry, 36 bits {valid, quotient[18:0], pair[10:0], class[4:0]}
+struct ServiceEntry {
+  bool valid = false;
+  uint32_t quotient = 0;
+  int pair = 0;
+  int quota_class = 0;
+
+  uint64_t pack() const;
+  static ServiceEntry unpack(uint64_t bits);
+  bool operator==(const ServiceEntry& o) const { return pack() == o.pack(); }
+  bool operator!=(const ServiceEntry& o) const { return pack() != o.pack(); }
+};
+
 // scanner step payload of the issue trace
 struct ScanStep {
   int index = 0;
@@ -247,6 +285,9 @@ HostRequest host_delete(const ConnKey& key);
 HostRequest host_flush(int tenant);
 HostRequest host_seed_write(int index, uint32_t word);
 HostRequest host_global_write(int address, uint32_t value);
+HostRequest host_service_write(int table, int set, const ServiceEntry& entry);
+HostRequest host_quota_write(int quota_class, uint32_t quota);
+HostRequest host_service_read(int pair);
 
 // token refill shared by every bucket
 uint32_t refill_level(uint32_t tokens, uint32_t stamp, uint32_t rate, uint32_t burst, uint32_t now);

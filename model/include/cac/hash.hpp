@@ -28,6 +28,14 @@ struct MapHash {
   int set1;
 };
 
+// Fixed pair hash of the service map. Set bit j of table k is key bit j XOR the parity
+// of the quotient under PAIR_SET_MASK[k][j].
+extern const uint32_t PAIR_SET_MASK[SERVICE_TABLES][9];
+uint32_t pair_quotient(uint32_t pair_key);
+int pair_set(uint32_t pair_key, int table);
+// the key back from a table, a set and a quotient
+uint32_t pair_key_at(int table, int set, uint32_t quotient);
+
 class Seeds {
  public:
   Seeds();
