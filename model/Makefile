@@ -12,7 +12,7 @@ HEADERS := $(wildcard include/cac/*.hpp)
 LIBRARY := $(BUILD)/libcacmodel.a
 
 TESTS := $(wildcard tests/*.cpp)
-RUN_NAMES := churn_connections churn_sources false_match source_sharing
+RUN_NAMES := churn_connections churn_sources false_match source_sharing service_place
 
 .PHONY: all lib test runs clean $(RUN_NAMES)
 
@@ -32,8 +32,13 @@ $(LIBRARY): $(OBJECTS)
 $(BUILD)/unit_tests: $(TESTS) tests/check.hpp tests/bench.hpp $(LIBRARY)
 	$(CXX) $(CPPFLAGS) -Itests -DCAC_ROOT='"$(abspath ..)"' $(CXXFLAGS) $(TESTS) $(LIBRARY) -o $@
 
-test: $(BUILD)/unit_tests
+# The short placement run must pass, and fail when each add's writes go out reversed.
+test: $(BUILD)/unit_tests $(BUILD)/run_service_place
 	timeout 60 $(BUILD)/unit_tests
+	timeout 120 $(BUILD)/run_service_place --short $(BUILD)/service_place_short.md > $(BUILD)/service_place_short.log
+	grep -E "^The bar is met" $(BUILD)/service_place_short.md
+	! timeout 120 $(BUILD)/run_service_place --short --reverse $(BUILD)/service_place_reverse.md > $(BUILD)/service_place_reverse.log
+	grep -q "lost after the write" $(BUILD)/service_place_reverse.log
 
 # runs, each writing its record
 $(BUILD)/run_%: runs/%.cpp runs/record.hpp $(LIBRARY)

@@ -3,12 +3,15 @@
 The model is a bit-exact C++17 copy of the admission core, written from the formats chapter
 and the core chapter of the specification. It keeps the same tables as the core (signature
 table, source table, tenant map, tenant configuration and state, statistics, live count and
-the verify-pending table) plus an image of the key records in SDRAM. It runs each operation
+the verify-pending table) plus an image of the key records in SDRAM. Release 1.1 adds the service quota: the five
+tables of the service map, the 2,048 session counts and the 32 quota values. It runs each operation
 to completion in the order the core issued it, which is the result the pipeline forwarding
 must reproduce, and returns what the core must send for it.
 
-`make -C model test` builds the static library `build/model/libcacmodel.a` and runs the unit
-tests. `make -C model runs` runs the four sizing runs and rewrites their records in `runs/`.
+`make -C model test` builds the static library `build/model/libcacmodel.a`, runs the unit
+tests and a short variant of the service map placement run, which must also fail when each
+add's writes are issued in reverse order. `make -C model runs` runs the five sizing runs and
+rewrites their records in `runs/`.
 
 ## Interface
 
@@ -33,6 +36,9 @@ operation touched, against a shadow of the live keys kept apart from the modelle
 | SDRAM order | a returned record differs from the image when the read was issued |
 | Trace | a second pass or commit names a pending entry with no read, or a first pass takes a busy one |
 
+| Pair sessions | a pair's count differs from the live entries whose record names it (service field `{1, pair}`), a decrement would take it below zero, or a record's service field differs from what its insert wrote |
+| Service map | two valid entries for one pair key name different pairs or classes when an opener looks the key up |
+
 `check_all()` recounts every table from scratch. A violation throws `cac::Violation`, or is
 collected in `violations` when `throw_on_violation` is cleared.
 
@@ -40,6 +46,33 @@ collected in `violations` when `throw_on_violation` is cleared.
 core's issue priority, a scanner stepping every SCAN_GAP cycles, and SDRAM reads answered
 after a random latency. `cac::forward_reference` gives the expected output frames of one
 direction from its input frames and their verdicts.
+
+## Service quota
+
+The pair key is `cac::PairKey` (`PairKey::of(tenant, receive_port, tuple)` takes the local
+port on an even port and the peer port on an odd one, `pack()` gives the 28-bit key). The
+fixed pair hash is `pair_quotient(key)`, `pair_set(key, table)` and its inverse
+`pair_key_at(table, set, quotient)` in `cac/hash.hpp`, with the masks of the formats chapter
+in `PAIR_SET_MASK`. A unit test reads the masks from the package and the formats chapter and
+compares them with the model's.
+
+| Call | Result |
+|---|---|
+| `host_service_write(table, set, entry)` | host operation 9, `ServiceEntry` {valid, quotient, pair, quota_class} |
+| `host_quota_write(quota_class, value)` | host operation 10 |
+| `host_service_read(pair)` | host operation 11, the count in `HostResult::data[15:0]` |
+| `Core::lookup_pair(key, &quota_class)` | pair index of a configured key, else -1 |
+| `Core::service_count(pair)`, `Core::quota(quota_class)`, `Core::service_entry(table, set)` | inspection |
+| `Core::corrupt_service_count(pair, count)` | overwrites a count, for tests of the checks only |
+
+`cac::ServicePlace` (`cac/service_place.hpp`) is the host's placement routine. It keeps the
+host's image of the map, and `add(pair_key, pair, quota_class)`, `remove(pair_key)`,
+`change_class(pair_key, quota_class)` and `move(pair_key, table)` each return a `Placement`:
+`ok`, the number of entries moved, and the writes in the order they must be issued, each
+with `request()` giving the host operation 9. An add that finds all five places taken moves
+entries along the shortest augmenting path, writing the last entry of the path at its free
+place first and the new key last, so every key is found between any two writes. A call that
+fails returns no writes and changes nothing.
 
 ## Reading of the specification
 
@@ -58,6 +91,9 @@ Where the formats chapter leaves a choice open, the model takes the following re
 | Host results | one per host operation with `done` set; a delete answers when it resolves, with `found` |
 | SDRAM requests | a read carries its pending entry as the tag and zero data; a write carries the pending entry of the pass that admitted it, which means nothing to the controller and is not checked |
 | Age advance | bits [20], [19] and [18] of a scanner step's payload advance TCP opening, UDP and TCP established |
+| Two map hits | two valid service map entries for one key give the lower table's; they must name the same pair and class |
+| Service decrement | takes the pair from the record as the read returned it (verify or tag read), for a close, an expiry, a delete and a flush alike |
+| Quota write | ARG1[15:0]; a quota below the count denies until closes bring the count under it |
 
 `free_source_on_decrement` is off by default, so a `cac::Core` frees a source only on the
 walk unless its owner sets it. The core testbench sets it for every case. The source churn
