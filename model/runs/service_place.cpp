@@ -143,19 +143,20 @@ static std::vector<uint32_t> shared_place_basis() {
 }
 
 static std::string difference_text(uint32_t difference) {
-  std::string text;
-  for (int bit = 27; bit >= 0; bit--) {
+  std::vector<std::string> parts;
+  for (int bit = 27; bit >= 18; bit--)
+    if ((difference >> bit) & 1) parts.push_back(format("tenant bit %d", bit - 18));
+  if ((difference >> 17) & 1) parts.push_back("side");
+  if ((difference >> 16) & 1) parts.push_back("protocol");
+  for (int bit = 15; bit >= 0; bit--) {
     if (!((difference >> bit) & 1)) continue;
-    if (!text.empty()) text += " and ";
-    if (bit >= 18)
-      text += format("tenant bit %d", bit - 18);
-    else if (bit == 17)
-      text += "side";
-    else if (bit == 16)
-      text += "protocol";
-    else
-      text += format("port bit %d", bit);
+    int low = bit;
+    while (low > 0 && ((difference >> (low - 1)) & 1)) low--;
+    parts.push_back(low == bit ? format("port bit %d", bit) : format("port bits %d to %d", bit, low));
+    bit = low;
   }
+  std::string text;
+  for (size_t i = 0; i < parts.size(); i++) text += (i == 0 ? "" : i + 1 == parts.size() ? " and " : ", ") + parts[i];
   return text;
 }
 
@@ -196,7 +197,7 @@ static void run_set(const KeySet& set, Row& row, bool reverse, std::vector<Findi
         text += ")";
       }
       // per set: the number of failures and the smallest group that shows one
-      if (findings.empty() || findings.back().set != set.name) findings.push_back({set.name, 0, 0, ""});
+      if (findings.empty() || findings.back().set != row.name) findings.push_back({row.name, 0, 0, ""});
       Finding& finding = findings.back();
       finding.count++;
       if (finding.text.empty() || group.size() < finding.group) {
@@ -329,6 +330,20 @@ int main(int argc, char** argv) {
       rows.push_back(row);
     }
 
+    // one tenant's ports 0 to 511 on both sides and protocols, churned over ports 0 to 1,023
+    {
+      Row row;
+      row.name = "One tenant (9), ports 0 to 511 on both sides and protocols";
+      KeySet set;
+      set.name = "tenant 9 ports 0 to 511, both sides and protocols";
+      for (int combination = 0; combination < 4; combination++)
+        for (int port = 0; port < 512; port++) set.keys.push_back(key_of(9, combination >> 1, combination & 1, port));
+      set.draw = [](std::mt19937_64& r) { return key_of(9, int(r() & 1), int((r() >> 1) & 1), int((r() >> 2) % 1024)); };
+      set.churn = structured_churn;
+      run_set(set, row, reverse, findings);
+      rows.push_back(row);
+    }
+
     // ports 80 and 443 over every tenant, churned over 80, 443, 8080 and 8443
     {
       Row row;
@@ -411,6 +426,7 @@ int main(int argc, char** argv) {
           "places.\n\n";
   body += "Random keys draw all 28 bits. One tenant holds all 2,048 pairs with random side, protocol and\n"
           "port. The structured sets are one tenant's ports 0 to 2,047 (churned over ports 0 to 4,095),\n"
+          "one tenant's ports 0 to 511 on both sides and protocols (churned over ports 0 to 1,023),\n"
           "ports 80 and 443 over all 1,024 tenants (churned over 80, 443, 8080 and 8443), both for each\n"
           "side and protocol, and ranges of 2^a tenants times 2^(11-a) consecutive ports for a = 0 to 10\n"
           "(churned over twice the ports), starting at tenant 0 and tenant 300 (the last 2^a tenants\n"
@@ -445,11 +461,17 @@ int main(int argc, char** argv) {
     body += format(", so every set of five places is shared by %d keys, and no six of them can be placed\n"
                    "together. A basis, reduced:\n\n", 1 << shared.size());
     for (uint32_t d : shared) body += "- " + difference_text(d) + "\n";
+    body += "\nA tenant bit that sits in the same set bit of every table, and nowhere else, pairs with the\n"
+            "port bit of that set bit in this way. Ranges of many tenants over a few ports hold whole\n"
+            "groups of such keys, and once churn has left six of one group, or a few groups that overlap\n"
+            "in too few places, some key has no place. The masks must be changed so that the space is\n"
+            "empty, with every table still reaching all its sets over the aligned ranges of tenants\n"
+            "times ports.\n";
   }
   if (!findings.empty()) {
-    body += "\nSets that failed, with the number of failures and the smallest group of keys that had fewer\n"
-            "places than keys (tenant/side/protocol/port):\n\n";
-    for (const auto& f : findings) body += format("- %llu failures. %s\n", (unsigned long long)f.count, f.text.c_str());
+    body += "\nFor each row that failed, the smallest group of keys that had fewer places than keys\n"
+            "(tenant/side/protocol/port):\n\n";
+    for (const auto& f : findings) body += "- " + f.text + "\n";
   }
   body += format("\nWall time %.0f s. Command: `make -C model service_place`%s.\n\nCommit: (filled at landing)\n",
                  timer.seconds(), quick ? " (short variant, `--short`)" : "");
