@@ -429,11 +429,11 @@ int main(int argc, char** argv) {
           "one tenant's ports 0 to 511 on both sides and protocols (churned over ports 0 to 1,023),\n"
           "ports 80 and 443 over all 1,024 tenants (churned over 80, 443, 8080 and 8443), both for each\n"
           "side and protocol, and ranges of 2^a tenants times 2^(11-a) consecutive ports for a = 0 to 10\n"
-          "(churned over twice the ports), starting at tenant 0 and tenant 300 (the last 2^a tenants\n"
-          "where 300 does not fit) and at ports 0, 80, 1,000, 8,192 and 40,000. The ranges use network\n"
-          "side TCP alone. Side and protocol are quotient bits, so for a set that holds one combination\n"
-          "they XOR a constant into the set index of each table, and every combination gives the same\n"
-          "placement up to that relabelling. The consecutive and 80/443 sets, run on all four, show it.\n\n";
+          "(churned over twice the ports, and again from a fresh fill over twice the tenants), starting\n"
+          "at tenant 0 and at tenant 300 (or the highest start that fits) and at ports 0, 80, 1,000,\n"
+          "8,192 and 40,000. The ranges use network side TCP alone. Side and protocol are quotient bits,\n"
+          "so in a set that holds one combination they XOR a constant into the set index of each table,\n"
+          "and the other combinations place the same way up to that relabelling.\n\n";
   body += "## Result\n\n";
   body += "| Key set | Sets | Adds (fill + churn) | Failures to place | Longest path (moves) | Mean moves, fill | "
           "Mean moves, churn | Adds that moved an entry | Most places searched |\n";

@@ -18,11 +18,11 @@ port. The structured sets are one tenant's ports 0 to 2,047 (churned over ports 
 one tenant's ports 0 to 511 on both sides and protocols (churned over ports 0 to 1,023),
 ports 80 and 443 over all 1,024 tenants (churned over 80, 443, 8080 and 8443), both for each
 side and protocol, and ranges of 2^a tenants times 2^(11-a) consecutive ports for a = 0 to 10
-(churned over twice the ports), starting at tenant 0 and tenant 300 (the last 2^a tenants
-where 300 does not fit) and at ports 0, 80, 1,000, 8,192 and 40,000. The ranges use network
-side TCP alone. Side and protocol are quotient bits, so for a set that holds one combination
-they XOR a constant into the set index of each table, and every combination gives the same
-placement up to that relabelling. The consecutive and 80/443 sets, run on all four, show it.
+(churned over twice the ports, and again from a fresh fill over twice the tenants), starting
+at tenant 0 and at tenant 300 (or the highest start that fits) and at ports 0, 80, 1,000,
+8,192 and 40,000. The ranges use network side TCP alone. Side and protocol are quotient bits,
+so in a set that holds one combination they XOR a constant into the set index of each table,
+and the other combinations place the same way up to that relabelling.
 
 ## Result
 
@@ -96,6 +96,6 @@ For each row that failed, the smallest group of keys that had fewer places than 
 - tenants 0 to 255, ports 0 to 7, network side TCP, churned over tenants 0 to 511, churn at 2040 keys: 401/net/tcp/5 and 6 placed keys have 6 places (17/net/tcp/6, 81/net/tcp/2, 145/net/tcp/4, 209/net/tcp/0, 465/net/tcp/1, 337/net/tcp/3)
 - tenants 0 to 511, ports 0 to 3, network side TCP, churned over tenants 0 to 1023, churn at 2038 keys: 830/net/tcp/1 and 6 placed keys have 6 places (62/net/tcp/1, 190/net/tcp/3, 318/net/tcp/0, 446/net/tcp/2, 958/net/tcp/3, 702/net/tcp/2)
 
-Wall time 23 s. Command: `make -C model service_place`.
+Wall time 26 s. Command: `make -C model service_place`.
 
 Commit: (filled at landing)
