@@ -10,30 +10,33 @@ uint64_t toeplitz(const Wide& key, int key_bits, const Wide& seed, int out_bits)
   return out;
 }
 
-// rows as in the formats chapter, mask bits 18 to 9 tenant, 8 side, 7 tcp, 6 to 0 port[15:9]
+// rows as in the formats chapter, over the whole 28-bit pair key
 const uint32_t PAIR_SET_MASK[SERVICE_TABLES][9] = {
-    {0x60080, 0x10020, 0x08002, 0x04008, 0x02010, 0x01004, 0x00801, 0x00500, 0x00240},
-    {0x60404, 0x12001, 0x08808, 0x06100, 0x02440, 0x01402, 0x00A10, 0x00620, 0x00280},
-    {0x70040, 0x11100, 0x0A002, 0x04808, 0x02204, 0x01801, 0x00A10, 0x00680, 0x00220},
-    {0x60480, 0x10420, 0x0A100, 0x04402, 0x02404, 0x01208, 0x00C10, 0x00601, 0x00240},
-    {0x60440, 0x12100, 0x08880, 0x06004, 0x02401, 0x01808, 0x00C10, 0x00620, 0x00202},
+    {0x6010001, 0xA104002, 0x5400404, 0x0881008, 0x4482010, 0x0280820, 0x8140240, 0x40E0080, 0x8048100},
+    {0x2008001, 0xB020003, 0x1400407, 0x0A0100D, 0x8600815, 0x8300226, 0x0142045, 0x40D0092, 0x4044144},
+    {0x4201001, 0x2220003, 0x1104007, 0x890020D, 0x4488013, 0x8282025, 0x0140861, 0x40C0483, 0xC0501C0},
+    {0x6010001, 0xF004003, 0x1040407, 0x484020E, 0x048081A, 0x826002C, 0x8141043, 0x00C2091, 0x4048181},
+    {0x6001001, 0x2804003, 0x9400807, 0x090800B, 0x4460019, 0xC290034, 0x0182043, 0xC0C0291, 0x0040542},
 };
 
 uint32_t pair_quotient(uint32_t pair_key) { return (pair_key >> 9) & 0x7FFFF; }
 
-static int quotient_offset(uint32_t quotient, int table) {
-  int offset = 0;
-  for (int j = 0; j < 9; j++) offset |= (__builtin_popcount(quotient & PAIR_SET_MASK[table][j]) & 1) << j;
-  return offset;
-}
-
 int pair_set(uint32_t pair_key, int table) {
-  return int(pair_key & 0x1FF) ^ quotient_offset(pair_quotient(pair_key), table);
+  int set = 0;
+  for (int j = 0; j < 9; j++) set |= (__builtin_popcount(pair_key & PAIR_SET_MASK[table][j]) & 1) << j;
+  return set;
 }
 
+// Row j of every table holds key bit j and lower key bits only, so the low bits follow one
+// by one from the set, the quotient and the bits already found.
 uint32_t pair_key_at(int table, int set, uint32_t quotient) {
-  quotient &= 0x7FFFF;
-  return quotient << 9 | uint32_t((set ^ quotient_offset(quotient, table)) & 0x1FF);
+  uint32_t key = (quotient & 0x7FFFF) << 9;
+  for (int j = 0; j < 9; j++) {
+    uint32_t rest = PAIR_SET_MASK[table][j] & ~(1u << j);
+    uint32_t bit = uint32_t((set >> j) & 1) ^ (__builtin_popcount(key & rest) & 1);
+    key |= bit << j;
+  }
+  return key;
 }
 
 Seeds::Seeds() {

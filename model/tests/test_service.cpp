@@ -71,10 +71,10 @@ static std::vector<std::vector<uint32_t>> read_masks(const std::string& path, co
 
 // The package lists table 4, set bit 8 first; the formats chapter lists table 0, bit 0 first.
 TEST(pair_masks_match_package_and_formats) {
-  auto package = read_masks(CAC_ROOT "/rtl/cac_pkg.sv", std::regex("^\\s*\\{((19'h[0-9A-Fa-f]{5},?\\s*){9})\\},?\\s*$"),
-                            std::regex("19'h([0-9A-Fa-f]{5})"));
-  auto formats = read_masks(CAC_ROOT "/doc/formats.rst", std::regex("^\\s+[0-4]((\\s+[0-9A-F]{5}){9})\\s*$"),
-                            std::regex("([0-9A-F]{5})"));
+  auto package = read_masks(CAC_ROOT "/rtl/cac_pkg.sv", std::regex("^\\s*\\{((28'h[0-9A-Fa-f]{7},?\\s*){9})\\},?\\s*$"),
+                            std::regex("28'h([0-9A-Fa-f]{7})"));
+  auto formats = read_masks(CAC_ROOT "/doc/formats.rst", std::regex("^\\s+[0-4]((\\s+[0-9A-F]{7}){9})\\s*$"),
+                            std::regex("([0-9A-F]{7})"));
   CHECK_EQ(package.size(), 5u);
   CHECK_EQ(formats.size(), 5u);
   for (int k = 0; k < 5; k++)
@@ -84,14 +84,15 @@ TEST(pair_masks_match_package_and_formats) {
     }
 }
 
-// Port 0x1234 has quotient 9 (bits 0 and 3), which table 0 masks in set bits 6 and 3:
-// 0x034 ^ 0x048 = 0x07C. Tenant 1 is quotient bit 9, in the mask of table 0 bit 8 alone.
+// Port 0x1234 has low bits 0x034 and quotient 9 (bits 0 and 3), which table 0 masks in set
+// bits 6 and 3: 0x034 ^ 0x048 = 0x07C. Tenant 1 is key bit 18, in the masks of table 0 set
+// bits 6, 7 and 8.
 TEST(pair_hash_hand_worked) {
   PairKey k = pair_key(0, false, false, 0x1234);
   CHECK_EQ(k.pack(), 0x1234u);
   CHECK_EQ(pair_quotient(k.pack()), 9u);
   CHECK_EQ(pair_set(k.pack(), 0), 0x07C);
-  CHECK_EQ(pair_set(pair_key(1, false, false, 0).pack(), 0), 0x100);
+  CHECK_EQ(pair_set(pair_key(1, false, false, 0).pack(), 0), 0x1C0);
   CHECK_EQ(pair_key(0x3FF, true, true, 0xFFFF).pack(), 0xFFFFFFFu);
   CHECK_EQ(pair_key(1, true, false, 0).pack(), 1u << 18 | 1u << 17);
   CHECK(PairKey::unpack(0xABCDEF1) == PairKey::unpack(0xABCDEF1 | 0xF0000000));

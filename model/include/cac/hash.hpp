@@ -28,8 +28,8 @@ struct MapHash {
   int set1;
 };
 
-// Fixed pair hash of the service map. Set bit j of table k is key bit j XOR the parity
-// of the quotient under PAIR_SET_MASK[k][j].
+// Fixed pair hash of the service map. Set bit j of table k is the parity of the pair key
+// under PAIR_SET_MASK[k][j].
 extern const uint32_t PAIR_SET_MASK[SERVICE_TABLES][9];
 uint32_t pair_quotient(uint32_t pair_key);
 int pair_set(uint32_t pair_key, int table);

@@ -28,74 +28,44 @@ and the other combinations place the same way up to that relabelling.
 
 | Key set | Sets | Adds (fill + churn) | Failures to place | Longest path (moves) | Mean moves, fill | Mean moves, churn | Adds that moved an entry | Most places searched |
 |---|---|---|---|---|---|---|---|---|
-| Random keys, seed 1 | 1 | 2048 + 1000000 | 0 | 2 | 0.031 | 0.336 | 32.54% | 80 |
-| Random keys, seed 2 | 1 | 2048 + 1000000 | 0 | 2 | 0.031 | 0.335 | 32.45% | 73 |
-| Random keys, seed 3 | 1 | 2048 + 1000000 | 0 | 2 | 0.032 | 0.336 | 32.54% | 79 |
-| One tenant (696), seed 1 | 1 | 2048 + 1000000 | 0 | 2 | 0.029 | 0.340 | 32.71% | 87 |
-| One tenant (528), seed 2 | 1 | 2048 + 1000000 | 0 | 2 | 0.035 | 0.340 | 32.69% | 82 |
-| One tenant (15), seed 3 | 1 | 2048 + 1000000 | 0 | 3 | 0.032 | 0.340 | 32.69% | 97 |
-| One tenant (5), ports 0 to 2,047, each side and protocol | 4 | 8192 + 400000 | 0 | 2 | 0.000 | 0.240 | 23.05% | 55 |
-| One tenant (9), ports 0 to 511 on both sides and protocols | 1 | 2048 + 100000 | 0 | 2 | 0.000 | 0.237 | 22.83% | 50 |
-| Ports 80 and 443 over all 1,024 tenants, each side and protocol | 4 | 8192 + 400000 | 0 | 3 | 0.000 | 0.256 | 23.69% | 64 |
-| 1 tenants x 2048 ports, churned over twice the ports | 10 | 20480 + 200000 | 0 | 2 | 0.000 | 0.239 | 21.29% | 69 |
-| 2 tenants x 1024 ports, churned over twice the ports | 10 | 20480 + 200000 | 0 | 2 | 0.002 | 0.237 | 21.14% | 71 |
-| 4 tenants x 512 ports, churned over twice the ports | 10 | 20480 + 200000 | 0 | 2 | 0.000 | 0.238 | 21.23% | 62 |
-| 8 tenants x 256 ports, churned over twice the ports | 10 | 20480 + 200000 | 0 | 2 | 0.002 | 0.242 | 21.44% | 63 |
-| 16 tenants x 128 ports, churned over twice the ports | 10 | 20480 + 200000 | 0 | 2 | 0.001 | 0.246 | 21.68% | 58 |
-| 32 tenants x 64 ports, churned over twice the ports | 10 | 20480 + 199944 | 56 | 5 | 0.003 | 0.256 | 21.86% | 80 |
-| 64 tenants x 32 ports, churned over twice the ports | 10 | 20480 + 199225 | 775 | 7 | 0.000 | 0.256 | 20.09% | 66 |
-| 128 tenants x 16 ports, churned over twice the ports | 10 | 20480 + 198449 | 1551 | 8 | 0.000 | 0.238 | 18.12% | 80 |
-| 256 tenants x 8 ports, churned over twice the ports | 10 | 20480 + 194262 | 5738 | 9 | 0.000 | 0.103 | 7.62% | 40 |
-| 512 tenants x 4 ports, churned over twice the ports | 10 | 20480 + 193208 | 6792 | 2 | 0.000 | 0.063 | 4.68% | 10 |
-| 1024 tenants x 2 ports, churned over twice the ports | 5 | 10240 + 96635 | 3365 | 2 | 0.000 | 0.062 | 4.77% | 10 |
-| 1 tenants x 2048 ports, churned over twice the tenants | 10 | 20480 + 200000 | 0 | 2 | 0.000 | 0.238 | 21.22% | 67 |
-| 2 tenants x 1024 ports, churned over twice the tenants | 10 | 20480 + 200000 | 0 | 2 | 0.002 | 0.240 | 21.32% | 65 |
-| 4 tenants x 512 ports, churned over twice the tenants | 10 | 20480 + 200000 | 0 | 2 | 0.000 | 0.240 | 21.30% | 59 |
-| 8 tenants x 256 ports, churned over twice the tenants | 10 | 20480 + 200000 | 0 | 3 | 0.002 | 0.246 | 21.65% | 69 |
-| 16 tenants x 128 ports, churned over twice the tenants | 10 | 20480 + 199953 | 47 | 5 | 0.001 | 0.259 | 22.03% | 80 |
-| 32 tenants x 64 ports, churned over twice the tenants | 10 | 20480 + 199229 | 771 | 8 | 0.003 | 0.260 | 20.29% | 57 |
-| 64 tenants x 32 ports, churned over twice the tenants | 10 | 20480 + 198466 | 1534 | 10 | 0.000 | 0.237 | 18.03% | 80 |
-| 128 tenants x 16 ports, churned over twice the tenants | 10 | 20480 + 194337 | 5663 | 7 | 0.000 | 0.099 | 7.43% | 40 |
-| 256 tenants x 8 ports, churned over twice the tenants | 10 | 20480 + 193238 | 6762 | 2 | 0.000 | 0.063 | 4.71% | 10 |
-| 512 tenants x 4 ports, churned over twice the tenants | 5 | 10240 + 96630 | 3370 | 2 | 0.000 | 0.062 | 4.66% | 10 |
+| Random keys, seed 1 | 1 | 2048 + 1000000 | 0 | 2 | 0.030 | 0.334 | 32.45% | 76 |
+| Random keys, seed 2 | 1 | 2048 + 1000000 | 0 | 2 | 0.031 | 0.334 | 32.42% | 90 |
+| Random keys, seed 3 | 1 | 2048 + 1000000 | 0 | 2 | 0.031 | 0.335 | 32.47% | 98 |
+| One tenant (696), seed 1 | 1 | 2048 + 1000000 | 0 | 2 | 0.031 | 0.333 | 32.30% | 76 |
+| One tenant (528), seed 2 | 1 | 2048 + 1000000 | 0 | 2 | 0.025 | 0.333 | 32.28% | 74 |
+| One tenant (15), seed 3 | 1 | 2048 + 1000000 | 0 | 2 | 0.028 | 0.334 | 32.40% | 75 |
+| One tenant (5), ports 0 to 2,047, each side and protocol | 4 | 8192 + 400000 | 0 | 2 | 0.000 | 0.239 | 23.01% | 54 |
+| One tenant (9), ports 0 to 511 on both sides and protocols | 1 | 2048 + 100000 | 0 | 2 | 0.000 | 0.239 | 23.00% | 68 |
+| Ports 80 and 443 over all 1,024 tenants, each side and protocol | 4 | 8192 + 400000 | 0 | 2 | 0.000 | 0.240 | 23.10% | 70 |
+| 1 tenants x 2048 ports, churned over twice the ports | 10 | 20480 + 200000 | 0 | 2 | 0.000 | 0.238 | 21.22% | 59 |
+| 2 tenants x 1024 ports, churned over twice the ports | 10 | 20480 + 200000 | 0 | 2 | 0.008 | 0.238 | 21.25% | 57 |
+| 4 tenants x 512 ports, churned over twice the ports | 10 | 20480 + 200000 | 0 | 2 | 0.000 | 0.242 | 21.46% | 76 |
+| 8 tenants x 256 ports, churned over twice the ports | 10 | 20480 + 200000 | 0 | 2 | 0.001 | 0.241 | 21.50% | 54 |
+| 16 tenants x 128 ports, churned over twice the ports | 10 | 20480 + 200000 | 0 | 3 | 0.021 | 0.317 | 27.25% | 117 |
+| 32 tenants x 64 ports, churned over twice the ports | 10 | 20480 + 200000 | 0 | 3 | 0.027 | 0.297 | 25.79% | 121 |
+| 64 tenants x 32 ports, churned over twice the ports | 10 | 20480 + 200000 | 0 | 2 | 0.027 | 0.245 | 21.95% | 62 |
+| 128 tenants x 16 ports, churned over twice the ports | 10 | 20480 + 200000 | 0 | 2 | 0.000 | 0.240 | 21.40% | 61 |
+| 256 tenants x 8 ports, churned over twice the ports | 10 | 20480 + 200000 | 0 | 2 | 0.000 | 0.238 | 21.20% | 59 |
+| 512 tenants x 4 ports, churned over twice the ports | 10 | 20480 + 200000 | 0 | 2 | 0.031 | 0.240 | 21.73% | 66 |
+| 1024 tenants x 2 ports, churned over twice the ports | 5 | 10240 + 100000 | 0 | 2 | 0.000 | 0.240 | 21.37% | 53 |
+| 1 tenants x 2048 ports, churned over twice the tenants | 10 | 20480 + 200000 | 0 | 2 | 0.000 | 0.238 | 21.21% | 67 |
+| 2 tenants x 1024 ports, churned over twice the tenants | 10 | 20480 + 200000 | 0 | 2 | 0.008 | 0.241 | 21.49% | 57 |
+| 4 tenants x 512 ports, churned over twice the tenants | 10 | 20480 + 200000 | 0 | 2 | 0.000 | 0.239 | 21.32% | 58 |
+| 8 tenants x 256 ports, churned over twice the tenants | 10 | 20480 + 200000 | 0 | 3 | 0.001 | 0.318 | 27.17% | 135 |
+| 16 tenants x 128 ports, churned over twice the tenants | 10 | 20480 + 200000 | 0 | 3 | 0.021 | 0.297 | 25.79% | 120 |
+| 32 tenants x 64 ports, churned over twice the tenants | 10 | 20480 + 200000 | 0 | 2 | 0.027 | 0.243 | 21.79% | 58 |
+| 64 tenants x 32 ports, churned over twice the tenants | 10 | 20480 + 200000 | 0 | 2 | 0.027 | 0.240 | 21.67% | 56 |
+| 128 tenants x 16 ports, churned over twice the tenants | 10 | 20480 + 200000 | 0 | 2 | 0.000 | 0.240 | 21.40% | 59 |
+| 256 tenants x 8 ports, churned over twice the tenants | 10 | 20480 + 200000 | 0 | 2 | 0.000 | 0.239 | 21.30% | 58 |
+| 512 tenants x 4 ports, churned over twice the tenants | 5 | 10240 + 100000 | 0 | 2 | 0.062 | 0.238 | 21.81% | 58 |
 
-The bar is missed: 36424 failures to place in 11303896 adds, and 32 keys share each set of five places.
-The longest augmenting path moved 10 entries, the mean was 0.270 moves an add, and no search
-visited more than 97 of the 2,560 places.
+The bar is met: 0 failures to place in 11340320 adds, and 1 keys share each set of five places.
+The longest augmenting path moved 3 entries, the mean was 0.286 moves an add, and no search
+visited more than 135 of the 2,560 places.
 
 The pair hash is linear, so the key differences that change none of the five sets form a
-space. It has dimension 5, so every set of five places is shared by 32 keys, and no six of them can be placed
-together. A basis, reduced:
+space. It has dimension 0.
 
-- tenant bit 9 and port bit 0
-- tenant bit 8 and port bit 0
-- tenant bit 6 and port bit 2
-- tenant bit 5 and port bit 3
-- side, protocol and port bits 15 to 0
-
-A tenant bit that sits in the same set bit of every table, and nowhere else, pairs with the
-port bit of that set bit in this way. Ranges of many tenants over a few ports hold whole
-groups of such keys, and once churn has left six of one group, or a few groups that overlap
-in too few places, some key has no place. The masks must be changed so that the space is
-empty, with every table still reaching all its sets over the aligned ranges of tenants
-times ports.
-
-For each row that failed, the smallest group of keys that had fewer places than keys
-(tenant/side/protocol/port):
-
-- tenants 300 to 331, ports 8192 to 8255, network side TCP, churned over ports 8192 to 8319, churn at 2039 keys: 331/net/tcp/8274 and 76 placed keys have 76 places
-- tenants 0 to 63, ports 0 to 31, network side TCP, churned over ports 0 to 63, churn at 2017 keys: 0/net/tcp/39 and 14 placed keys have 14 places
-- tenants 0 to 127, ports 0 to 15, network side TCP, churned over ports 0 to 31, churn at 2024 keys: 24/net/tcp/25 and 11 placed keys have 11 places
-- tenants 0 to 255, ports 0 to 7, network side TCP, churned over ports 0 to 15, churn at 2047 keys: 52/net/tcp/10 and 6 placed keys have 6 places (20/net/tcp/2, 84/net/tcp/6, 116/net/tcp/14, 212/net/tcp/4, 244/net/tcp/12, 148/net/tcp/0)
-- tenants 0 to 511, ports 0 to 3, network side TCP, churned over ports 0 to 7, churn at 2042 keys: 342/net/tcp/6 and 6 placed keys have 6 places (22/net/tcp/3, 150/net/tcp/1, 278/net/tcp/2, 406/net/tcp/0, 214/net/tcp/5, 470/net/tcp/4)
-- tenants 0 to 1023, ports 0 to 1, network side TCP, churned over ports 0 to 3, churn at 2045 keys: 802/net/tcp/3 and 6 placed keys have 6 places (162/net/tcp/1, 418/net/tcp/0, 290/net/tcp/2, 930/net/tcp/1, 546/net/tcp/2, 674/net/tcp/0)
-- tenants 0 to 15, ports 0 to 127, network side TCP, churned over tenants 0 to 31, churn at 2044 keys: 23/net/tcp/122 and 48 placed keys have 48 places
-- tenants 0 to 31, ports 8192 to 8255, network side TCP, churned over tenants 0 to 63, churn at 2010 keys: 21/net/tcp/8220 and 14 placed keys have 14 places
-- tenants 0 to 63, ports 8192 to 8223, network side TCP, churned over tenants 0 to 127, churn at 1941 keys: 46/net/tcp/8207 and 11 placed keys have 11 places
-- tenants 0 to 127, ports 0 to 15, network side TCP, churned over tenants 0 to 255, churn at 2044 keys: 161/net/tcp/12 and 6 placed keys have 6 places (1/net/tcp/6, 33/net/tcp/14, 129/net/tcp/4, 97/net/tcp/10, 225/net/tcp/8, 65/net/tcp/2)
-- tenants 0 to 255, ports 0 to 7, network side TCP, churned over tenants 0 to 511, churn at 2040 keys: 401/net/tcp/5 and 6 placed keys have 6 places (17/net/tcp/6, 81/net/tcp/2, 145/net/tcp/4, 209/net/tcp/0, 465/net/tcp/1, 337/net/tcp/3)
-- tenants 0 to 511, ports 0 to 3, network side TCP, churned over tenants 0 to 1023, churn at 2038 keys: 830/net/tcp/1 and 6 placed keys have 6 places (62/net/tcp/1, 190/net/tcp/3, 318/net/tcp/0, 446/net/tcp/2, 958/net/tcp/3, 702/net/tcp/2)
-
-Wall time 26 s. Command: `make -C model service_place`.
+Wall time 19 s. Command: `make -C model service_place`.
 
 Commit: (filled at landing)
