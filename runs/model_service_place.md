@@ -68,4 +68,4 @@ space. It has dimension 0.
 
 Wall time 19 s. Command: `make -C model service_place`.
 
-Commit: (filled at landing)
+Commit: a1ad177 (masks of 09aef05)

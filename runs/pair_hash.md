@@ -23,7 +23,7 @@ the draw, and all three placed everything. The model's placement run then gave:
 | Masks | Adds | Failures to place | Keys sharing each set of five places | Longest path |
 |---|---|---|---|---|
 | first (5c72497) | 11,303,896 | 36,424 | 32 | |
-| drawn (this record's commit) | 11,340,320 | 0 | 1 | 3 moves |
+| drawn (a1ad177) | 11,340,320 | 0 | 1 | 3 moves |
 
 The full table of the second run is in `runs/model_service_place.md`. Each set bit now takes
 up to eight key bits, at most three LUTs, against four key bits before.
