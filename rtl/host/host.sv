@@ -68,6 +68,7 @@ module host
   localparam logic [15:0] ADDR_LIVE_ENTRIES     = 16'h0006;
   localparam logic [15:0] ADDR_SCAN_GAP         = 16'h0007;
   localparam logic [15:0] ADDR_AGE_DIVIDER      = 16'h0008;
+  localparam logic [15:0] ADDR_FEATURES         = 16'h0009;
   localparam logic [15:0] ADDR_MDIO_COMMAND     = 16'h000A;
   localparam logic [15:0] ADDR_MDIO_STATUS      = 16'h000B;
   localparam logic [15:0] ADDR_HOST_COMMAND     = 16'h0010;
@@ -294,10 +295,11 @@ module host
     end
   end
 
-  // the host may start opcodes 1 to 7, and only while STATUS[6] is clear
+  // the host may start opcodes 1 to 7 and 9 to 11, and only while STATUS[6] is clear
   logic command_accepted;
   assign command_accepted = write_strobe && write_address == ADDR_HOST_COMMAND && !busy
-                         && write_data[3:0] != HOST_NOP && write_data[3:0] < HOST_GLOBAL_WRITE;
+                         && ((write_data[3:0] != HOST_NOP && write_data[3:0] < HOST_GLOBAL_WRITE)
+                             || (write_data[3:0] >= HOST_SERVICE_WRITE && write_data[3:0] <= HOST_SERVICE_READ));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -420,6 +422,7 @@ module host
       ADDR_LIVE_ENTRIES:     read_value = from_gray({15'b0, live_entries_gray_sync});
       ADDR_SCAN_GAP:         read_value = global_value[2];
       ADDR_AGE_DIVIDER:      read_value = global_value[3];
+      ADDR_FEATURES:         read_value = FEATURES_VALUE;
       ADDR_MDIO_COMMAND:     read_value = mdio_command;
       ADDR_MDIO_STATUS:      read_value = {15'b0, mdio_busy != '0, mdio_read_data[mdio_link]};
       ADDR_HOST_COMMAND:     read_value = {28'b0, host_command};
