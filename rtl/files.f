@@ -17,6 +17,7 @@ rtl/core/core_admission.sv
 rtl/core/core_fifo.sv
 rtl/core/core_ram.sv
 rtl/core/core_scanner.sv
+rtl/core/core_service.sv
 rtl/core/core_source_hash.sv
 rtl/core/core_statistics.sv
 rtl/sdram/sdram_capture.sv

@@ -126,7 +126,7 @@ module core
   (* keep *) logic phase_arb, phase_map, phase_key, phase_read, phase_select, phase_match;
   (* keep *) logic phase_decide, phase_write;
   // read clock enables of the block RAMs, 1 in cycle A
-  (* keep *) logic       read_cycle_map, read_cycle_tenant;
+  (* keep *) logic       read_cycle_map, read_cycle_tenant, read_cycle_service, read_cycle_session;
   (* keep *) logic [1:0] read_cycle_signature, read_cycle_source;
 
   always_ff @(posedge clk or posedge reset_arb) begin
@@ -152,11 +152,13 @@ module core
     if (reset_tables) begin
       phase_select <= 1'b0;
       read_cycle_tenant <= 1'b1;
+      read_cycle_service <= 1'b1;
       read_cycle_signature <= '1;
       read_cycle_source <= '1;
     end else begin
       phase_select <= !phase_select;
       read_cycle_tenant <= !read_cycle_tenant;
+      read_cycle_service <= !read_cycle_service;
       for (int h = 0; h < 2; h++) begin
         read_cycle_signature[h] <= !read_cycle_signature[h];
         read_cycle_source[h] <= !read_cycle_source[h];
@@ -165,8 +167,13 @@ module core
   end
 
   always_ff @(posedge clk or posedge reset_match) begin
-    if (reset_match) phase_match <= 1'b0;
-    else phase_match <= !phase_match;
+    if (reset_match) begin
+      phase_match <= 1'b0;
+      read_cycle_session <= 1'b1;
+    end else begin
+      phase_match <= !phase_match;
+      read_cycle_session <= !read_cycle_session;
+    end
   end
 
   always_ff @(posedge clk or posedge reset_decide) begin
@@ -516,7 +523,8 @@ module core
   logic host_write_op;
   assign host_write_op = host_request.opcode == HOST_MAP_WRITE || host_request.opcode == HOST_CONFIG_WRITE
                       || host_request.opcode == HOST_STATE_WRITE || host_request.opcode == HOST_SEED_WRITE
-                      || host_request.opcode == HOST_GLOBAL_WRITE;
+                      || host_request.opcode == HOST_GLOBAL_WRITE || host_request.opcode == HOST_SERVICE_WRITE
+                      || host_request.opcode == HOST_QUOTA_WRITE;
 
   // the operation ARB issues
   op_t         arb_op;
@@ -537,6 +545,10 @@ module core
 
     host_op = '0;
     host_op.host = host_request;
+    // A service read names its pair where a decrement finds its record's, so the quota takes
+    // both from one field. Every host operation carries ARG0's low bits there, and only a
+    // service read uses them.
+    host_op.record.service.pair = host_request.args[PAIR_BITS-1:0];
     if (host_request.opcode == HOST_DELETE) begin
       host_op.kind = OP_DELETE;
       host_op.pend_valid = 1'b1;
@@ -1336,6 +1348,11 @@ module core
     end
   end
 
+  // service quota results of DECIDE: the pair for the insert's record, and from cycle A the
+  // quota check
+  service_field_t service_field;
+  logic           service_full;
+
   // ---------------------------------------------------------------------------
   // DECIDE, cycle B: the stale decision, the verdict, and the write fields
   logic           w_verdict_strobe, w_sdram_strobe, w_log_strobe, w_host_strobe;
@@ -1343,7 +1360,7 @@ module core
   sdram_request_t w_sdram;
   logic [15:0]    w_sdram_insert_slot;
   denial_record_t w_log;
-  logic           w_host_found;
+  logic           w_host_found, w_service_read;
   logic           w_stat_valid;
   logic [1:0]     w_stat_kind;
   logic [9:0]     w_stat_tenant;
@@ -1451,10 +1468,11 @@ module core
     else if (decide_source_full) reason = DENY_SOURCE_FULL;
     else if (decide_source_at_limit) reason = DENY_SOURCE_SESSIONS;
     else if (!decide_exempt && !decide_source_pass) reason = DENY_SOURCE_RATE;
+    else if (service_full) reason = DENY_SERVICE_QUOTA;
     else reason = DENY_NONE;
     checks_pass = d_config.enabled && !live_at_limit && !decide_table_full && !decide_tenant_at_limit
                 && (decide_exempt || decide_tenant_pass) && !decide_source_full && !decide_source_at_limit
-                && (decide_exempt || decide_source_pass);
+                && (decide_exempt || decide_source_pass) && !service_full;
     admit = decide_valid && admission && checks_pass;
     deny = decide_valid && admission && !checks_pass;
 
@@ -1621,7 +1639,7 @@ module core
     n_sdram_insert_slot = {decide_insert_half, d_bucket[decide_insert_half], decide_insert_way};
     if (decide_scan_buckets) n_sdram.slot = {op.index[12:0], scan_read_way};
     else n_sdram.slot = {next_candidate[3], d_bucket[next_candidate[3]], next_candidate[2:0]};
-    n_sdram.data = {8'd0, 12'd0, 1'b1, op.desc.tuple.tcp, op.tenant, op.desc.tuple.local_port,
+    n_sdram.data = {8'd0, service_field, 1'b1, op.desc.tuple.tcp, op.tenant, op.desc.tuple.local_port,
                     op.desc.tuple.peer_port, op.desc.tuple.local_addr, op.desc.tuple.peer_addr};
 
     // denial record and counters
@@ -1738,6 +1756,7 @@ module core
       w_sdram_insert_slot <= n_sdram_insert_slot;
       w_log <= n_log;
       w_host_found <= n_host_found;
+      w_service_read <= s_decide.host.opcode == HOST_SERVICE_READ;
       w_stat_kind <= n_stat_kind;
       w_stat_tenant <= n_stat_tenant;
       w_pend_mask <= n_pend_mask;
@@ -1996,6 +2015,57 @@ module core
   );
 
   // ---------------------------------------------------------------------------
+  // service quota: the pair hash in KEY, the map from READ, the counts from MATCH
+  // A commit, a second pass on its verified record and a host operation take their pair from
+  // the record's service field; every other operation looks its pair up in the map.
+  logic                          select_fixed;
+  logic [SERVICE_COUNT_BITS-1:0] service_write_count;
+
+  assign select_fixed = s_select.kind == OP_COMMIT || s_select.kind == OP_HOST
+                     || (s_select.kind == OP_SECOND && sel_record_matches);
+
+  // the MATCH registers and the count of DECIDE are not needed outside
+  /* verilator lint_off PINCONNECTEMPTY */
+  core_service service (
+    .clk,
+    .reset_write,
+    .phase_key,
+    .phase_read,
+    .phase_select,
+    .phase_match,
+    .phase_decide,
+    .phase_write,
+    .read_cycle_map(read_cycle_service),
+    .read_cycle_session,
+    .key_side(s_key.desc.port[0]),
+    .key_tcp(s_key.desc.tuple.tcp),
+    .key_local_port(s_key.desc.tuple.local_port),
+    .key_peer_port(s_key.desc.tuple.peer_port),
+    .key_tenant,
+    .select_fixed,
+    .select_service(s_select.record.service),
+    .match_hit(),
+    .match_pair(),
+    .match_class(),
+    .decide_service(service_field),
+    .decide_count(),
+    .decide_full(service_full),
+    .decide_increment(n_live_increment),
+    .decide_decrement(n_live_decrement),
+    .host_at_decide,
+    .decide_opcode(s_decide.host.opcode),
+    .decide_table(s_decide.host.args[11:9]),
+    .write_count(service_write_count),
+    .write_cycle,
+    .table_write_all,
+    .sweep_active,
+    .sweep_index,
+    .map_write_set,
+    .map_write_entry(service_entry_t'(map_write_entry))
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ---------------------------------------------------------------------------
   // scanner
   core_scanner scanner (
     .clk,
@@ -2065,6 +2135,7 @@ module core
     host_result.done = host_result_valid;
     host_result.found = w_host_strobe && w_host_found;
     if (snapshot_strobe) host_result.data = snapshot_counters;
+    else if (w_host_strobe && w_service_read) host_result.data[SERVICE_COUNT_BITS-1:0] = service_write_count;
   end
 
 endmodule

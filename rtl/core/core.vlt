@@ -7,3 +7,4 @@ lint_off -rule UNUSEDSIGNAL -file "*/core.sv" -match "*'log_space'*"
 lint_off -rule TIMESCALEMOD -file "*/core_statistics.sv"
 lint_off -rule TIMESCALEMOD -file "*/core_scanner.sv"
 lint_off -rule TIMESCALEMOD -file "*/core_admission.sv"
+lint_off -rule TIMESCALEMOD -file "*/core_service.sv"
