@@ -1813,6 +1813,21 @@ module core
   assign restart_push = write_valid && w_restart && !phase_write;
   assign restart_entry = s_write.pend;
 
+  // Pending table marks. WRITE's slot is compared with all 32 entries, so the bucket compares
+  // are made in DECIDE cycle B and WRITE only matches the half and way. Nothing writes an
+  // entry's slot or buckets between DECIDE cycle B and WRITE cycle A.
+  logic [31:0] w_mark_slot_equal, w_mark_mask_equal;
+
+  always_ff @(posedge clk) begin
+    if (phase_write) begin
+      for (int p = 0; p < 32; p++) begin
+        w_mark_slot_equal[p] <= pend_slot[p].bucket == (decide_on_slot ? s_decide.slot.bucket
+                                                                         : d_bucket[pend_slot[p].half]);
+        w_mark_mask_equal[p] <= pend_bucket[p][decide_insert_half] == d_bucket[decide_insert_half];
+      end
+    end
+  end
+
   // Pending table updates: WRITE's at the end of its cycle A, together with the SDRAM request,
   // so that a read returning in cycle B already finds the slot and tenant of its entry. ARB
   // takes an entry at the slot edge.
@@ -1830,9 +1845,10 @@ module core
     end else if (!phase_arb) begin
       // an insert or a free marks every read of its slot stale
       for (int p = 0; p < 32; p++) begin
-        if (w_mark_valid && pend_slot[p] == w_mark_slot) pend_stale[p] <= 1'b1;
-        if (w_mark_insert && pend_bucket[p][w_mark_slot.half] == w_mark_slot.bucket)
-          pend_mask[p][{w_mark_slot.half, w_mark_slot.way}] <= 1'b0;
+        if (w_mark_valid && w_mark_slot_equal[p]
+            && {pend_slot[p].half, pend_slot[p].way} == {w_mark_slot.half, w_mark_slot.way})
+          pend_stale[p] <= 1'b1;
+        if (w_mark_insert && w_mark_mask_equal[p]) pend_mask[p][{w_mark_slot.half, w_mark_slot.way}] <= 1'b0;
       end
 
       if (write_valid && s_write.pend_valid) begin
