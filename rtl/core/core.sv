@@ -216,9 +216,10 @@ module core
   // what the operations ahead wrote: WRITE and the two write-behind registers
   forward_t write_forward, behind1, behind2;
 
-  // slot that the operation in WRITE inserted or freed
-  logic  w_mark_valid, w_mark_insert;
-  slot_t w_mark_slot;
+  // half and way of the slot that the operation in WRITE inserted or freed; its bucket is
+  // compared a slot early
+  logic       w_mark_valid, w_mark_insert;
+  logic [3:0] w_mark_way;
 
   // ---------------------------------------------------------------------------
   // reset sweep: every table memory gets zeros, one address a cycle, through the write
@@ -908,6 +909,7 @@ module core
   logic [2:0]            m_older_lowest [2];
   logic [2:0]            m_older_second [2];
   logic [1:0]            m_bucket_from [2];
+  logic                  m_mark_bucket_equal, m_mark_slot_equal;
 
   always_ff @(posedge clk) begin
     // the bucket bits below the depth are not used here
@@ -1029,10 +1031,9 @@ module core
       // pending entry of the operation, with the insert of the operation in WRITE applied, and
       // the candidates of the next verify read of every possible bucket word
       mask = m_mask_read;
-      if (w_mark_insert && m_bucket[w_mark_slot.half] == w_mark_slot.bucket)
-        mask[{w_mark_slot.half, w_mark_slot.way}] = 1'b0;
+      if (w_mark_insert && m_mark_bucket_equal) mask[w_mark_way] = 1'b0;
       match_mask <= mask;
-      match_stale <= m_stale_read || (w_mark_valid && w_mark_slot == s_match.slot);
+      match_stale <= m_stale_read || (w_mark_valid && m_mark_slot_equal);
       // the slot a second pass verifies is kept apart, since it waits for the stale check
       mask_applied = s_match.kind == OP_SECOND ? mask : 16'b0;
       other_bits = s_match.kind == OP_SECOND ? ~(16'b1 << {s_match.slot.half, s_match.slot.way}) : 16'hFFFF;
@@ -1045,8 +1046,7 @@ module core
       // the slot's own bit, taken straight from the registers to keep the mask patch off its path
       slot_way = {s_match.slot.half, s_match.slot.way};
       slot_masked = s_match.kind == OP_SECOND && m_mask_read[slot_way]
-                 && !(w_mark_insert && m_bucket[w_mark_slot.half] == w_mark_slot.bucket
-                      && {w_mark_slot.half, w_mark_slot.way} == slot_way);
+                 && !(w_mark_insert && m_mark_bucket_equal && w_mark_way == slot_way);
       match_slot_candidate[0] <= memory_ways[slot_way] && !slot_masked;
       match_slot_candidate[1] <= ways_bits[s_match.slot.way] && !slot_masked;
       match_slot_candidate[2] <= m_older_ways[0][s_match.slot.way] && !slot_masked;
@@ -1657,6 +1657,15 @@ module core
     end
   end
 
+  // SELECT cycle B compares its slot and buckets with the slot that the operation in DECIDE
+  // (two ahead) will mark, so MATCH takes both equalities from registers.
+  always_ff @(posedge clk) begin
+    if (phase_select) begin
+      m_mark_bucket_equal <= sel_bucket[decide_insert_half] == d_bucket[decide_insert_half];
+      m_mark_slot_equal <= n_mark_slot == s_select.slot;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // pipeline advance at the slot edge
   always_ff @(posedge clk or posedge reset_front) begin
@@ -1732,7 +1741,7 @@ module core
       write_forward <= n_forward;
       behind1 <= write_forward;
       behind2 <= behind1;
-      w_mark_slot <= n_mark_slot;
+      w_mark_way <= {n_mark_slot.half, n_mark_slot.way};
       w_verdict <= n_verdict;
       w_sdram <= n_sdram;
       w_sdram_insert_slot <= n_sdram_insert_slot;
@@ -1846,9 +1855,9 @@ module core
       // an insert or a free marks every read of its slot stale
       for (int p = 0; p < 32; p++) begin
         if (w_mark_valid && w_mark_slot_equal[p]
-            && {pend_slot[p].half, pend_slot[p].way} == {w_mark_slot.half, w_mark_slot.way})
+            && {pend_slot[p].half, pend_slot[p].way} == w_mark_way)
           pend_stale[p] <= 1'b1;
-        if (w_mark_insert && w_mark_mask_equal[p]) pend_mask[p][{w_mark_slot.half, w_mark_slot.way}] <= 1'b0;
+        if (w_mark_insert && w_mark_mask_equal[p]) pend_mask[p][w_mark_way] <= 1'b0;
       end
 
       if (write_valid && s_write.pend_valid) begin
