@@ -1227,6 +1227,7 @@ module core
   logic             decide_is_second, decide_is_delete, decide_is_lookup, decide_tracked, decide_opener;
   logic             decide_owed, decide_close_segment, decide_on_slot, decide_clears_slot, decide_exempt;
   logic             decide_scan_buckets, decide_scan_sources, decide_scan_tenants, decide_flush_match;
+  logic             decide_record_equal, decide_record_differs, decide_admit_first, decide_admit_second;
 
   always_ff @(posedge clk) begin
     // the probe marker of the operation is not needed past READ
@@ -1268,6 +1269,13 @@ module core
       decide_close_segment <= is_lookup && tcp && !opener && (op.desc.fin || op.desc.rst)
                            && (op.desc.final_fcs || op.desc.close);
       decide_on_slot <= op.kind == OP_COMMIT || (is_second && d_record_matches);
+      decide_record_equal <= is_second && d_record_matches;
+      decide_record_differs <= is_second && !d_record_matches;
+      // what an opener's admission needs besides the candidates, the stale bit and the checks
+      // of cycle A; the live count and the configuration hold through the slot
+      decide_admit_first <= decide_valid && opener && !is_second && d_config.enabled && !live_at_limit;
+      decide_admit_second <= decide_valid && opener && is_second && !d_record_matches
+                          && d_config.enabled && !live_at_limit;
       decide_clears_slot <= op.kind == OP_COMMIT || op.kind == OP_DELETE || (is_second && op.pend_kind == PEND_DELETE)
                          || (is_lookup && tcp && !opener && (op.desc.fin || op.desc.rst)
                              && (op.desc.final_fcs || op.desc.close));
@@ -1431,8 +1439,8 @@ module core
     // pass state
     stale = decide_stale;
     slot_bit = 16'b1 << {op.slot.half, op.slot.way};
-    verified = decide_is_second && !stale && d_record_matches;
-    failed = decide_is_second && !stale && !d_record_matches;
+    verified = decide_record_equal && !stale;
+    failed = decide_record_differs && !stale;
     resume = (decide_is_lookup || decide_is_delete) && (!decide_is_second || failed);
     // a second pass never reads its own slot again: it either acts on it or marks it failed
     any_candidate = |decide_other_any || (decide_slot_candidate && !failed);
@@ -1455,7 +1463,11 @@ module core
     checks_pass = d_config.enabled && !live_at_limit && !decide_table_full && !decide_tenant_at_limit
                 && (decide_exempt || decide_tenant_pass) && !decide_source_full && !decide_source_at_limit
                 && (decide_exempt || decide_source_pass);
-    admit = decide_valid && admission && checks_pass;
+    // admission && checks_pass, from the terms registered in cycle A
+    admit = !(|decide_other_any)
+         && ((decide_admit_first && !decide_slot_candidate) || (decide_admit_second && !stale))
+         && !decide_table_full && !decide_tenant_at_limit && (decide_exempt || decide_tenant_pass)
+         && !decide_source_full && !decide_source_at_limit && (decide_exempt || decide_source_pass);
     deny = decide_valid && admission && !checks_pass;
 
     // acting on a verified slot or a committed read
