@@ -1840,11 +1840,18 @@ module core
   logic [31:0] w_mark_slot_equal, w_mark_mask_equal;
 
   always_ff @(posedge clk) begin
+    // the way of an entry's slot is matched in WRITE
+    /* verilator lint_off UNUSEDSIGNAL */
+    slot_t            entry_slot;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [1:0][11:0] entry_bucket;
     if (phase_write) begin
       for (int p = 0; p < 32; p++) begin
-        w_mark_slot_equal[p] <= pend_slot[p].bucket == (decide_on_slot ? s_decide.slot.bucket
-                                                                         : d_bucket[pend_slot[p].half]);
-        w_mark_mask_equal[p] <= pend_bucket[p][decide_insert_half] == d_bucket[decide_insert_half];
+        entry_slot = pend_slot[p];
+        entry_bucket = pend_bucket[p];
+        w_mark_slot_equal[p] <= entry_slot.bucket == (decide_on_slot ? s_decide.slot.bucket
+                                                                     : d_bucket[entry_slot.half]);
+        w_mark_mask_equal[p] <= entry_bucket[decide_insert_half] == d_bucket[decide_insert_half];
       end
     end
   end
@@ -1853,6 +1860,10 @@ module core
   // so that a read returning in cycle B already finds the slot and tenant of its entry. ARB
   // takes an entry at the slot edge.
   always_ff @(posedge clk or posedge reset_arb) begin
+    // the bucket of an entry's slot was compared in DECIDE
+    /* verilator lint_off UNUSEDSIGNAL */
+    slot_t entry_slot;
+    /* verilator lint_on UNUSEDSIGNAL */
     if (reset_arb) begin
       pend_busy <= '0;
       pend_flush <= '0;
@@ -1866,8 +1877,8 @@ module core
     end else if (!phase_arb) begin
       // an insert or a free marks every read of its slot stale
       for (int p = 0; p < 32; p++) begin
-        if (w_mark_valid && w_mark_slot_equal[p]
-            && {pend_slot[p].half, pend_slot[p].way} == w_mark_way)
+        entry_slot = pend_slot[p];
+        if (w_mark_valid && w_mark_slot_equal[p] && {entry_slot.half, entry_slot.way} == w_mark_way)
           pend_stale[p] <= 1'b1;
         if (w_mark_insert && w_mark_mask_equal[p]) pend_mask[p][w_mark_way] <= 1'b0;
       end
