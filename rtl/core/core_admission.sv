@@ -291,6 +291,21 @@ module core_admission
   logic [3:0]  select_walked_way;
   logic [15:0] select_walked;
 
+  // The two writes are those of the operations in DECIDE and in WRITE while this one is in
+  // READ, so their set compares are made there, a slot early. The one in DECIDE writes its own
+  // set of whichever half it writes, as for MATCH's early compare below.
+  logic [1:0]  select_write_set_equal;
+  logic        select_behind_set_from;
+
+  always_ff @(posedge clk) begin
+    if (phase_select) begin
+      for (int h = 0; h < 2; h++) select_write_set_equal[h] <= d_set[h] == read_set[h];
+      select_behind_set_from <= write_forward.source_write
+                             && (write_forward.source_half ? write_forward.source_set == read_set[1]
+                                                           : write_forward.source_set == read_set[0]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     // a few fields of the older writes are not compared here
     /* verilator lint_off UNUSEDSIGNAL */
@@ -298,10 +313,10 @@ module core_admission
     /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0] set_from;
     if (!phase_select) begin
+      set_from[0] = write_forward.source_write && select_write_set_equal[write_forward.source_half];
+      set_from[1] = select_behind_set_from;
       for (int j = 0; j < 2; j++) begin
         older = forward_early[j];
-        set_from[j] = older.source_write
-                   && (older.source_half ? older.source_set == sel_set[1] : older.source_set == sel_set[0]);
         select_set_from[j] <= set_from[j];
         select_tenant_hit[j] <= older.tenant_write && older.tenant_index == select_op.tenant;
         select_quotient_equal[j] <= older.source_entry.valid && older.source_entry.quotient == sel_quotient;
