@@ -9,15 +9,18 @@ the full die, with the committed script (static placer), on seeds 1 and 2 side b
 
 ## Result
 
-The target is met on both seeds since 65652fd (last section of this record, the two-cycle
-issue slot with the source way pick beside the source block RAMs):
+The split of the core into unit modules lost the target on seeds 1 and 2 (96.12 and 98.52
+MHz). Compares moved a slot or a cycle early, from the pending-table mark, the admit decision
+and SELECT's source set compares, win it back (last section of this record), on the core of
+dfccd2d:
 
 | Clock | Seed 1 | Seed 2 | Target | Verdict |
 |---|---|---|---|---|
-| clk | 110.04 MHz | 106.66 MHz | 100 MHz | met |
+| clk | 105.75 MHz | 104.80 MHz | 100 MHz | met |
 
-That run used 26,833 TRELLIS_COMB, 19,201 TRELLIS_FF, 149 DP16KD, 4 MULT18X18D and 234
-TRELLIS_RAMW. The sections below run in order, from the core that issued one operation a
+That run used 27,267 TRELLIS_COMB, 19,253 TRELLIS_FF, 149 DP16KD, 4 MULT18X18D and 234
+TRELLIS_RAMW. On 65652fd, before the split, the core gave 110.04 and 106.66 MHz with 26,833
+TRELLIS_COMB and 19,201 TRELLIS_FF. The sections below run in order, from the core that issued one operation a
 cycle (runs 1 to 11, best 62.50 and 59.01 MHz) to the slot core. The resource table and
 the two paragraphs after it describe run 11.
 
@@ -400,3 +403,119 @@ and the top-level testbench passed 28 of 28 cases. The full device was not place
 routed with this core, so the effect on the router's congestion in the source-table band
 is not measured. Not run either: synthesis and packing of the whole design, the netlist
 smoke test, coverage, and seeds 3 and 4 alone.
+
+# The split core: mark compares and admit terms a slot or a cycle early
+
+Splitting the core into `core`, `core_admission`, `core_scanner` and `core_statistics`
+(15f8be0) changed no register, but the placer spread it differently. The core alone missed
+100 MHz on seeds 1 and 2 (96.12 and 98.52 MHz), where the tree before the split gave 105.85
+and 94.36 MHz. Both worst paths were about four fifths routing.
+
+On seed 1 the path ran from the slot that WRITE marks (`w_mark_slot`) into the pending table
+(10.40 ns, 1.92 ns logic and 8.49 ns routing, 2.88 ns on the first net). The one register
+is compared with the slot and both buckets of all 32 entries, and each compare was a 12-bit
+bucket behind a mux on the half, then the way decode of the mask bit:
+
+    Info:   clk-to-q  0.46  0.46 Source w_mark_slot_TRELLIS_FF_Q.Q
+    Info:    routing  2.88  3.34 Net m_stale_read_LUT4_A_D_..._B[2] (67,55) -> (51,81)
+    Info:    routing  1.98  7.96 Net select_mask_read_LUT4_Z_14_D_..._D[3] (53,79) -> (69,69)
+    Info:      setup  0.00 10.40 Source select_mask_read_..._LUT4_Z_163_D_TRELLIS_FF_Q.DI
+    Info: 1.92 ns logic, 8.49 ns routing
+
+The marked bucket is known in DECIDE cycle B (the slot the operation acts on, or its own
+bucket in the insert half), and nothing writes an entry's slot or buckets between DECIDE
+cycle B and WRITE cycle A. So DECIDE cycle B now compares every entry's slot bucket and
+insert-half bucket with it, and WRITE matches only the 4-bit half and way against the two
+registered equalities (e0dbd96). MATCH cycle A made the same compares of its own slot and
+buckets with WRITE's mark, two ahead. SELECT cycle B now makes them against the operation
+then in DECIDE, and WRITE keeps only the half and way of its mark (7190acc).
+
+On seed 2 the path ran from `d_record_matches` through the pass state (failed, candidates,
+resolved, opener) into admit, out to a LUT that synthesis shared with the live count in
+`core_admission` and back into the forward register (10.15 ns, 1.92 ns logic and 8.23 ns
+routing):
+
+    Info:   clk-to-q  0.46  0.46 Source d_record_matches_TRELLIS_FF_Q.Q
+    Info:    routing  1.97  6.24 Net decide_opener_LUT4_C_1_Z[1] (51,50) -> (75,41)
+    Info:    routing  1.19  7.64 Net decide_flush_match_LUT4_A_Z_LUT4_D_Z[1] (75,41) -> (66,44)
+    Info:    routing  1.51  9.36 Net decide_close_segment_LUT4_A_Z[2] (66,44) -> (50,48)
+    Info:      setup  0.00 10.15 Source write_forward_TRELLIS_FF_Q_182.M
+    Info: 1.92 ns logic, 8.23 ns routing
+
+Only the candidates, the stale bit and the admission checks are formed in DECIDE cycle A
+from the forward. The kind, the record compare, the opener, the valid bit, the tenant's
+enable and the global limit are all known at the slot edge. DECIDE cycle A now registers
+them as two terms, a first-pass opener and a second-pass opener whose record differs, and
+cycle B forms admit as those terms with no candidate left, the stale bit for the second
+pass and the checks (8b28de0). Verified and failed are registered the same way, less the
+stale bit.
+
+Each run is the command of `make ooc-core` on seeds 1 and 2 side by side, from a copy of
+the sources, with up to four other nextpnr or simulation jobs on the machine:
+
+    scripts/ooc.sh core 100 build/ooc/core_sN N -- rtl/cac_pkg.sv rtl/common/sync_bit.sv \
+      rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/common/gray_decode.sv rtl/core/*.sv
+
+Seed 1:
+
+| Core | Fmax | Worst path | Logic | Routing |
+|---|---|---|---|---|
+| 15f8be0 (split) | 96.12 MHz | WRITE's mark into the pending mask | 1.92 ns | 8.49 ns |
+| 8b28de0 | 104.45 MHz | SELECT cycle A source set compare with the older writes into the overwritten ways | 2.12 ns | 7.45 ns |
+| dfccd2d | 105.75 MHz | DECIDE cycle A, the operation's mode into the source entry of `core_admission` | 1.71 ns | 7.75 ns |
+
+Seed 2:
+
+| Core | Fmax | Worst path | Logic | Routing |
+|---|---|---|---|---|
+| 15f8be0 (split) | 98.52 MHz | record compare through the pass state and admit into the forward register | 1.92 ns | 8.23 ns |
+| 8b28de0 | 102.72 MHz | DECIDE cycle A, the operation's mode into the source entry of `core_admission` | 1.71 ns | 8.03 ns |
+| dfccd2d | 104.80 MHz | ARB cycle B, a registered choice through the issue mux and `take_any` into an ARB register | 1.92 ns | 7.63 ns |
+
+| Figure | 15f8be0 | 8b28de0 | dfccd2d |
+|---|---|---|---|
+| TRELLIS_COMB | 26,812 | 27,245 | 27,267 |
+| TRELLIS_FF | 19,203 | 19,261 | 19,253 |
+| DP16KD, MULT18X18D, TRELLIS_RAMW | 149, 4, 234 | 149, 4, 234 | 149, 4, 234 |
+
+The 15f8be0 figures are those of the split's own runs, with the same command. The 433 more
+LUTs are the 32 compares of the pending table with two bucket sources each. The router took
+about 21 minutes a seed on 8b28de0, and 19 and 28 minutes on dfccd2d.
+
+On 8b28de0 seed 1's worst path (9.57 ns) compares the source sets of the two older writes in
+SELECT cycle A, eight LUT levels down to the overwritten ways. Both writes belong to the
+operations that are in DECIDE and in WRITE while this one is in READ, so READ cycle B now
+compares their sets and SELECT cycle A only selects (dfccd2d), on the same premise as
+MATCH's early set compare, which the core's simulation checks. Seed 2's worst path (9.73 ns)
+runs from the operation's kind in DECIDE cycle A through the source forward into
+`decide_entry`, with two nets of 2.4 and 2.6 ns out to the source band and back. It was not
+touched.
+
+With dfccd2d that DECIDE path became seed 1's worst (9.46 ns, two nets of 2.74 and 2.38 ns),
+and seed 2's worst is now in ARB cycle B (9.54 ns), from a registered choice through the issue
+mux, `host_ready` and `take_any`, with two nets of 1.94 and 2.33 ns across the die:
+
+    Info:   clk-to-q  0.46  0.46 Source ready_LUT4_B_Z_TRELLIS_FF_Q_1.Q
+    Info:    routing  1.94  2.40 Net choice_desc_now_TRELLIS_FF_DI_Q[1] (56,59) -> (83,56)
+    Info:    routing  2.33  4.95 Net arb_op_LUT4_Z_93_D[0] (83,56) -> (55,53)
+    Info:      setup  0.00  9.54 Source take_any_LUT4_D_Z_LUT4_D_1_Z_TRELLIS_FF_DI.DI
+    Info: 1.92 ns logic, 7.63 ns routing
+
+The margin is now 5.8% and 4.8%, about what a change of seed moves. The next steps would be
+the operation's mode flags of `core_admission` DECIDE cycle A registered at the slot edge
+from MATCH, and a copy of the ARB choice registers for `take_any`. Neither was tried here.
+
+e0dbd96 alone stopped Icarus on a member select of an unpacked array element, and ecb5f66
+reads the entries through local copies with no change of function. The timed netlists of
+8b28de0 and dfccd2d have the earlier form.
+
+The core testbench passed its 30 runs on e0dbd96, 7190acc, 8b28de0 and on dfccd2d's
+admission change over the earlier form, and every figure that it prints (issues, verdicts,
+denials, latencies, pending depth, restarts) equals that of 15f8be0. The collision build
+passed its 28 cases (10,794 block RAM words read at the edge of a write to their address) on
+8b28de0 and on dfccd2d's admission change over the earlier form, and so did the top-level
+testbench, 28 of 28 cases. The four-state run on the form of ecb5f66 with dfccd2d found no
+unknown value in 84,450 checks. Lint gave the 35 warnings of 15f8be0 on every commit, none
+new. Not run: the core testbench on the exact tree of dfccd2d, seeds 3 and 4, the full
+device, synthesis and packing of the whole design, the netlist smoke test and coverage.
+
