@@ -225,9 +225,13 @@ Operation         Where it is in slot ``i + 5`` Keys compared        Taken by ``
                                                 SELECT cycle B, from
                                                 DECIDE)
 ``i - 3``         write-behind register 1       SELECT cycle A, from MATCH cycle B
-                                                WRITE
+                                                WRITE (source sets
+                                                in READ cycle B,
+                                                from DECIDE)
 ``i - 4``         write-behind register 2       SELECT cycle A, from MATCH cycle B
                                                 write-behind 1
+                                                (source sets in READ
+                                                cycle B, from WRITE)
 ``i - 5``         in memory                                          read directly
 ================= ============================= ==================== ====================
 
@@ -235,7 +239,9 @@ Each forwarding point compares the operation's keys with the older operation's a
 the youngest match. The keys are the bucket index in each half (signature buckets), the
 tenant (tenant state) and the source set in each half (source entries). The compares
 with ``i - 3`` and ``i - 4`` are made a slot early, while those two are still in WRITE
-and write-behind register 1, so MATCH only selects. The source set compare with ``i - 2``
+and write-behind register 1, so MATCH only selects. Their source set compares are made
+two slots early, in READ cycle B against the operations then in DECIDE and WRITE, so that
+SELECT cycle A only takes the ways they replaced out of the memory match. The source set compare with ``i - 2``
 is made a slot early too, against that operation's sets while it is in DECIDE, because
 the set that it writes in either half is its own set of that half. The live count needs
 no forward. It is a register that DECIDE updates at the slot edge, so the next operation
@@ -279,12 +285,15 @@ spacing from 1 to 5.
 
 A second pass or commit is stale when its read was overtaken by an insert or a free of
 its slot. The pending table takes the marks of an operation at the end of cycle A of its
-WRITE slot. Operation ``i`` reads its entry's stale bit in cycle B of SELECT (slot
+WRITE slot. The compares of the marked slot's buckets with every pending entry are made in
+DECIDE cycle B, since nothing writes an entry's slot or buckets between then and WRITE, so
+WRITE only matches the half and way. Operation ``i`` reads its entry's stale bit in cycle B of SELECT (slot
 ``i + 4``), which covers every operation three or more slots ahead. Two compares cover
 the rest:
 
-* MATCH cycle A compares the slot with the slot that the operation in WRITE (``i - 2``)
-  inserts into or frees,
+* MATCH cycle A takes the compare of the slot with the slot that the operation in WRITE
+  (``i - 2``) inserts into or frees, made a slot early in SELECT cycle B against that
+  operation while it was in DECIDE,
 * DECIDE cycle A checks whether the operation in WRITE (``i - 1``) frees the slot. It
   cannot insert into the slot unless an older operation freed it first, and that free
   has already made the read stale.
