@@ -43,7 +43,8 @@ rate-short: $(BINARY)
 # full-length rate runs, outside CI
 rate: $(BINARY)
 	@mkdir -p $(BUILD)
-	timeout 3600 $(BINARY) --record $(BUILD)/core_rate.txt --rate link 10000 --rate mixed 60000 32
+	timeout 7200 $(BINARY) --record $(BUILD)/core_rate.txt --rate link 10000 --rate mixed 60000 32 \
+	  --pairs 2048 --rate link 10000 --rate mixed 60000 32
 
 $(MODEL_LIB): FORCE
 	$(MAKE) -C $(ROOT)/model lib
@@ -59,16 +60,18 @@ $(BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt $(SOURCES) bench.hpp $(MODEL_LIB)
 # build inverts every such word, and the cases must still pass: the core never uses one.
 COLLIDE_BINARY := $(BUILD)/collide/Vcore
 
+# The session memory must see collisions too, counted from the ports of its two block RAMs.
 collide: $(COLLIDE_BINARY)
-	timeout 1200 $(COLLIDE_BINARY) $(CASES) $(PROTO_CASES) > $(BUILD)/collide.log; status=$$?; \
-	  cat $(BUILD)/collide.log; test $$status -eq 0 && grep -Eq '^[1-9][0-9]* block RAM words read' $(BUILD)/collide.log
+	timeout 2400 $(COLLIDE_BINARY) $(CASES) $(PROTO_CASES) > $(BUILD)/collide.log; status=$$?; \
+	  cat $(BUILD)/collide.log; test $$status -eq 0 && grep -Eq '^[1-9][0-9]* block RAM words read' $(BUILD)/collide.log \
+	  && grep -Eq '^[1-9][0-9]* session memory words read' $(BUILD)/collide.log
 
-$(COLLIDE_BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt $(SOURCES) bench.hpp $(MODEL_LIB)
+$(COLLIDE_BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt collide.vlt $(SOURCES) bench.hpp $(MODEL_LIB)
 	@mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-style +define+CAC_ISSUE_TRACE \
 	  +define+CORE_RAM_SCRAMBLE_COLLISION \
-	  --top-module core $(RTL) $(ROOT)/rtl/core/core.vlt $(addprefix $(CURDIR)/,$(SOURCES)) \
-	  -CFLAGS "-std=c++17 -O1 -I$(ROOT)/model/include -I$(CURDIR)" -LDFLAGS $(MODEL_LIB) \
+	  --top-module core $(RTL) $(ROOT)/rtl/core/core.vlt $(CURDIR)/collide.vlt $(addprefix $(CURDIR)/,$(SOURCES)) \
+	  -CFLAGS "-std=c++17 -O1 -I$(ROOT)/model/include -I$(CURDIR) -DTB_RAM_COLLISIONS" -LDFLAGS $(MODEL_LIB) \
 	  -Mdir $(BUILD)/collide -o Vcore
 
 clean:

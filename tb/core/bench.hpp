@@ -6,11 +6,13 @@
 #include <map>
 #include <memory>
 #include <random>
+#include <set>
 #include <string>
 #include <vector>
 
 #include "Vcore.h"
 #include "cac/core.hpp"
+#include "cac/service_place.hpp"
 #include "verilated.h"
 
 namespace tb {
@@ -52,6 +54,32 @@ struct Issue {
   uint64_t source_frees_after;
 };
 
+// a frame named in a case, for verdicts and held reads
+struct NamedFrame {
+  int port;
+  int seq;
+  ConnKey key;
+};
+
+// one item of a timed block: presented in cycle A of slot PRESENT of the block, issued in slot ISSUE
+struct Timed {
+  enum Kind { FRAME, READ, HOST } kind;
+  int issue;
+  int present;
+  int line;
+  Descriptor descriptor;
+  std::string name;
+  int slot = -1;  // READ: the held slot
+  HostRequest request;
+  bool check_count = false;
+  uint32_t count = 0;
+  int label = -1;
+  int seq = -1;
+  int tag = -1;
+  bool seen = false;
+  uint64_t issued = 0;
+};
+
 // SDRAM request accepted but not completed, for cases that complete them one by one
 struct HeldRequest {
   bool write;
@@ -89,7 +117,8 @@ class Bench {
   struct Replay;
   void replay_case(const std::string& path);
 
-  // rate runs (rate.cpp)
+  // rate runs (rate.cpp), with this many service pairs configured
+  int rate_pairs = 0;
   void rate_link(double duration_us, FILE* record);
   void rate_mixed(double duration_us, int scan_gap, FILE* record);
 
@@ -141,6 +170,17 @@ class Bench {
   // rate runs (rate.cpp)
   bool in_refresh() const;
   void rate_setup(int tenants);
+  void rate_pair_setup(int tenants, uint16_t network_base, uint16_t host_base);
+
+  // service pairs (tb_core.cpp)
+  PairKey pair_key(const std::vector<std::string>& words, size_t first);
+  void place(const Placement& placement, const char* what);
+  Placement move_pair(const PairKey& key, const std::string& table);
+  uint32_t service_read(int pair);
+  void read_pairs();
+  void hold_slot_of(const std::string& name);
+  void run_timed();
+  void timed_item(const std::vector<std::string>& words);
 
   std::string name_;
   std::unique_ptr<VerilatedContext> context_;
@@ -200,6 +240,7 @@ class Bench {
   std::map<std::pair<int, int>, int> rtl_verdicts_;  // port, seq: 1 forward, 0 drop
   std::map<std::pair<int, int>, int> rtl_reasons_;
   std::map<int, HostResult> rtl_results_;             // by delete number
+  HostResult last_result_;
   bool measure_latency_ = false;
   LatencyFigures latency_;
   uint64_t response_wait_worst_ = 0;
@@ -208,6 +249,24 @@ class Bench {
   uint64_t idle_waiting_ = 0;    // slots without an issue while a returned read waited
   uint64_t flush_step_first_ = 0, flush_step_last_ = 0;  // scanner steps in flush mode
   std::map<int, uint64_t> response_presented_;       // tag, cycle
+
+  // service pairs: the host's image of the map, and every index given out
+  ServicePlace place_;
+  std::set<int> pairs_used_;
+  bool pair_reads_ = true;
+  bool reading_pairs_ = false;
+  uint64_t pair_reads_done_ = 0;
+  uint64_t pair_moves_ = 0;
+
+  // named frames, reads held by slot, timed blocks
+  std::string frame_name_;
+  std::map<std::string, NamedFrame> names_;
+  std::set<int> hold_slots_;
+  std::map<int, std::pair<int, Wide>> parked_slot_;  // slot: tag, data
+  std::set<int> delete_slots_;                       // held reads of host deletes
+  bool in_timed_ = false;
+  std::vector<Timed> timed_;
+  int next_label_ = 1000000;
 
   std::vector<Burst> bursts_;
   bool in_burst_ = false;

@@ -52,10 +52,33 @@ void Bench::rate_setup(int tenants) {
   refresh_stall_ = uint64_t(1200 / CYCLE_NS);
 }
 
+// Pairs of every tenant, side and protocol on consecutive ports from each base, placed by the
+// model's routine. Class c has a quota of c + 2, so the low classes deny now and then.
+void Bench::rate_pair_setup(int tenants, uint16_t network_base, uint16_t host_base) {
+  int ports = rate_pairs / (tenants * 4);
+  if (ports < 1 || ports * tenants * 4 != rate_pairs)
+    throw std::runtime_error("pairs must be a multiple of four a tenant");
+  for (int c = 0; c < QUOTA_CLASSES; c++) host(host_quota_write(c, uint32_t(c + 2)));
+  int index = 0;
+  for (int t = 1; t <= tenants; t++)
+    for (int side = 0; side < 2; side++)
+      for (int tcp = 0; tcp < 2; tcp++)
+        for (int i = 0; i < ports; i++) {
+          PairKey key;
+          key.tenant = t;
+          key.side = side;
+          key.tcp = tcp;
+          key.port = uint16_t((side ? host_base : network_base) + i);
+          place(place_.add(key.pack(), index, index % QUOTA_CLASSES), "rate pair");
+          pairs_used_.insert(index++);
+        }
+}
+
 // One UDP flow in both directions of link A, a 64-byte frame every 672 ns on each port,
 // the host side 336 ns behind the network side.
 void Bench::rate_link(double duration_us, FILE* record) {
   rate_setup(1);
+  if (rate_pairs) rate_pair_setup(1, 4791, 5001);
   Descriptor d;
   d.cls = CLASS_UDP;
   d.final_fcs = true;
@@ -94,7 +117,7 @@ void Bench::rate_link(double duration_us, FILE* record) {
   double worst = ns(latency_.worst), worst_total = ns(frame_worst_);
   char text[2000];
   snprintf(text, sizeof text,
-           "link run: %.0f us, %llu frames on ports 0 and 1, %llu verify reads (%.4f a frame after the first), "
+           "link run: %.0f us, %d pairs, %llu frames on ports 0 and 1, %llu verify reads (%.4f a frame after the first), "
            "%llu admitted, %llu restarts, %llu verify failures\n"
            "pending entries: mean %.2f, max %d, cycles full %llu\n"
            "verdict latency from FIFO read: mean %.0f ns, 99.9%% %.0f ns, max %.0f ns\n"
@@ -104,7 +127,7 @@ void Bench::rate_link(double duration_us, FILE* record) {
            "budget: %.0f ns for the deepest header, %.0f ns for a 64-byte frame; FIFO wait plus verdict latency "
            "of one frame at most %.0f ns (the worst wait and the worst latency, of different frames, add to "
            "%.0f ns)\n",
-           duration_us, (unsigned long long)frames, (unsigned long long)reads,
+           duration_us, rate_pairs, (unsigned long long)frames, (unsigned long long)reads,
            frames > 1 ? double(reads) / double(frames - 1) : 0.0, (unsigned long long)model_.counters.admissions,
            (unsigned long long)model_.counters.restarts, (unsigned long long)model_.counters.verify_failures,
            cycles ? double(pending_total) / double(cycles) : 0.0, max_pending_, (unsigned long long)pending_full,
@@ -136,6 +159,9 @@ void Bench::rate_mixed(double duration_us, int scan_gap, FILE* record) {
   const int tenants = 8, flushed = 3;
   rate_setup(tenants);
   host(host_global_write(REG_SCAN_GAP, uint32_t(scan_gap)));
+  const uint16_t network_base = 8000, host_base = 9000;
+  int pair_ports = rate_pairs ? rate_pairs / (tenants * 4) : 0;
+  if (rate_pairs) rate_pair_setup(tenants, network_base, host_base);
 
   struct Flow {
     int tenant;
@@ -151,6 +177,11 @@ void Bench::rate_mixed(double duration_us, int scan_gap, FILE* record) {
     f.tuple.local_addr = 0x0A000000 | uint32_t(traffic() % 256);
     f.tuple.peer_port = uint16_t(1024 + traffic() % 60000);
     f.tuple.local_port = uint16_t(traffic() % 2 ? 443 : 8000 + traffic() % 100);
+    // with pairs, every opener names a pair on the side it arrives on
+    if (pair_ports) {
+      f.tuple.local_port = uint16_t(network_base + traffic() % pair_ports);
+      f.tuple.peer_port = uint16_t(host_base + traffic() % pair_ports);
+    }
     return f;
   };
 
@@ -226,8 +257,9 @@ void Bench::rate_mixed(double duration_us, int scan_gap, FILE* record) {
 
   char text[3000];
   snprintf(text, sizeof text,
-           "mixed run: %.0f us, SCAN_GAP %d, %llu frames (%llu openers, %llu FINs), %llu admitted, %llu denied "
-           "(%llu tenant disabled), %llu verify reads, %llu restarts, live peak %u, live at end %u\n"
+           "mixed run: %.0f us, SCAN_GAP %d, %d pairs, %llu frames (%llu openers, %llu FINs), %llu admitted, %llu "
+           "denied (%llu tenant disabled, %llu service quota), %llu verify reads, %llu restarts, live peak %u, live at "
+           "end %u\n"
            "flush: started %.3f ms, ended %.3f ms, walk steps from %.3f to %.3f ms, %llu entries freed, tenant %d "
            "sessions at end %u\n"
            "pending entries: mean %.2f, max %d, cycles full %llu; response to second pass max %llu cycles "
@@ -237,12 +269,13 @@ void Bench::rate_mixed(double duration_us, int scan_gap, FILE* record) {
            "descriptor FIFO peaks %zu %zu %zu %zu of %d, overflows %llu, wait max %.0f ns\n"
            "verdict latency from FIFO read: mean %.0f ns, 99.9%% %.0f ns, max %.0f ns; FIFO wait plus verdict "
            "latency of one frame at most %.0f ns; scanner steps %llu\n",
-           duration_us, scan_gap, (unsigned long long)frames, (unsigned long long)openers,
+           duration_us, scan_gap, rate_pairs, (unsigned long long)frames, (unsigned long long)openers,
            (unsigned long long)fins, (unsigned long long)model_.counters.admissions,
            (unsigned long long)(model_.counters.denials[1] + model_.counters.denials[2] + model_.counters.denials[3] +
                                 model_.counters.denials[4] + model_.counters.denials[5] + model_.counters.denials[6] +
-                                model_.counters.denials[7] + model_.counters.denials[8]),
-           (unsigned long long)model_.counters.denials[1], (unsigned long long)(rtl_reads_ - reads_before),
+                                model_.counters.denials[7] + model_.counters.denials[8] + model_.counters.denials[9]),
+           (unsigned long long)model_.counters.denials[1], (unsigned long long)model_.counters.denials[9],
+           (unsigned long long)(rtl_reads_ - reads_before),
            (unsigned long long)model_.counters.restarts, live_peak, model_.live(),
            flush_started ? ns(flush_started - start) / 1e6 : -1.0, flush_ended ? ns(flush_ended - start) / 1e6 : -1.0,
            flush_step_first_ ? ns(flush_step_first_ - start) / 1e6 : -1.0,

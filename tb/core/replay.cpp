@@ -2,6 +2,7 @@
 #include <algorithm>
 #include <cstdio>
 #include <fstream>
+#include <set>
 #include <sstream>
 
 #include "bench.hpp"
@@ -12,6 +13,11 @@ namespace {
 
 const int FILLER_TENANT = 1000;
 const int TICK_CYCLES = 1 << 14;
+
+// the one pair of a pipeline case, on the local port of network-side openers
+const int PAIR_INDEX = 5;
+const int PAIR_CLASS = 3;
+const uint16_t PAIR_PORT = 7001, OTHER_PORT = 7002, BURN_PORT = 7003;
 
 std::string join(const std::vector<std::string>& words, size_t first) {
   std::string text;
@@ -40,6 +46,7 @@ struct Bench::Replay {
   int bucket_a = 0, bucket_b = 0, signature = 0;
   uint64_t columns[CONN_KEY_BITS];
   std::mt19937_64 random{7};
+  int first_free = 0;  // 16 keeps the local port out of the solved bits
 
   // free key bits: local_port, peer_port and local_addr
   struct Basis {
@@ -63,7 +70,7 @@ struct Bench::Replay {
   }
 };
 
-// keys with a chosen hash: solve the Toeplitz matrix for the 64 free bits
+// keys with a chosen hash: solve the Toeplitz matrix for the free bits of the low 64
 static void build_columns(Bench::Replay& r, const Core& model) {
   for (int i = 0; i < CONN_KEY_BITS; i++) {
     Wide bits;
@@ -71,7 +78,7 @@ static void build_columns(Bench::Replay& r, const Core& model) {
     r.columns[i] = hash_bits(model.seeds().conn(ConnKey::unpack(bits)));
   }
   r.basis.clear();
-  for (int i = 0; i < 64; i++) {
+  for (int i = r.first_free; i < 64; i++) {
     uint64_t v = r.columns[i], c = uint64_t(1) << i;
     for (const auto& b : r.basis)
       if ((v >> b.pivot) & 1) {
@@ -90,13 +97,14 @@ static void build_columns(Bench::Replay& r, const Core& model) {
 }
 
 static bool solve_key(Bench::Replay& r, const Core& model, int tenant, bool tcp, uint32_t peer, uint64_t target,
-                      ConnKey& key) {
+                      ConnKey& key, int local_port = -1) {
   key = ConnKey();
   key.tenant = tenant;
   key.tuple.tcp = tcp;
   key.tuple.peer_addr = peer;
   Wide bits = key.pack();
   uint64_t free_bits = r.random();
+  if (local_port >= 0) free_bits = (free_bits & ~uint64_t(0xFFFF)) | uint64_t(local_port);
   bits.set(0, 64, free_bits);
   uint64_t residual = target;
   for (int i = 0; i < CONN_KEY_BITS; i++)
@@ -555,6 +563,18 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
   if (commit && tenant_step) throw std::runtime_error("a commit and a tenant step cannot both be placed");
   if (!r.config.count("source_session_limit")) throw std::runtime_error("config source_session_limit missing");
 
+  // The pair is the keys' service on the local port, so the solved key bits leave it alone. A
+  // way counted at the start is admitted while the pair is mapped, any other while it is not.
+  std::set<std::string> pair_keys;
+  for (const auto& name : r.config["pair_keys"]) {
+    if (name != "K1" && name != "K2") throw std::runtime_error("pair key " + name + ": only K1 and K2");
+    pair_keys.insert(name);
+  }
+  r.config.erase("pair_keys");
+  const bool pairs = !pair_keys.empty() || r.config.count("counted_ways") || r.config.count("pair_count");
+  const int counted_ways = r.value("counted_ways", 0);
+  if (pairs) r.first_free = 16;
+
   replay_setup(r, 14);
   if (errors_) return;
   uint64_t step_slot = 0;
@@ -586,14 +606,35 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
 
   // keys of the one bucket pair and source, each with its own signature
   int next_signature = 0x800;
-  auto new_key = [&](int bucket_a, int bucket_b) {
+  auto new_key = [&](int bucket_a, int bucket_b, int local_port) {
     ConnKey key;
     uint64_t target = uint64_t(bucket_a) | uint64_t(bucket_b) << 12 |
                       uint64_t(r.signature ^ next_signature++) << 24;
-    if (!solve_key(r, model_, tenant, true, peer, target, key)) throw std::runtime_error("no key for the bucket");
+    if (!solve_key(r, model_, tenant, true, peer, target, key, local_port))
+      throw std::runtime_error("no key for the bucket");
     return key;
   };
-  ConnKey way_key[2] = {new_key(r.bucket_a, r.bucket_b), new_key(r.bucket_a, r.bucket_b)};
+  auto port_of = [&](int way) {
+    if (!pairs) return -1;
+    bool in_pair = pair_keys.count(way ? "K2" : "K1") || ((counted_ways >> way) & 1);
+    return int(in_pair ? PAIR_PORT : OTHER_PORT);
+  };
+  ConnKey way_key[2] = {new_key(r.bucket_a, r.bucket_b, port_of(0)), new_key(r.bucket_a, r.bucket_b, port_of(1))};
+
+  PairKey pair;
+  pair.tenant = tenant;
+  pair.tcp = true;
+  pair.port = PAIR_PORT;
+  bool mapped = false;
+  auto map_pair = [&](bool on) {
+    if (!pairs || on == mapped) return;
+    place(on ? place_.add(pair.pack(), PAIR_INDEX, PAIR_CLASS) : place_.remove(pair.pack()), "pair");
+    mapped = on;
+  };
+  if (pairs) {
+    host(host_quota_write(PAIR_CLASS, 1000));
+    pairs_used_.insert(PAIR_INDEX);
+  }
   const std::map<std::string, ConnKey> keys = {{"K1", way_key[0]}, {"K2", way_key[1]}};
 
   // way 0 aged to the limit, with the tag read of its expiry commit held
@@ -602,6 +643,7 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
       error("setup: a commit of way 0, which is not live at the start");
       return;
     }
+    map_pair(counted_ways & 1);
     admit_key(way_key[0], slot_way[0], "way 0 key");
     if (errors_) return;
     int pending = age_to_commit(slot_way[0]);
@@ -621,10 +663,12 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
   // live ways, then source tokens taken by openers of another bucket that close again
   int admissions = 0;
   if (ways_live && !commit) {
+    map_pair(counted_ways & 1);
     admit_key(way_key[0], slot_way[0], "way 0 key");
     admissions++;
   }
   if (ways_live & 2) {
+    map_pair(counted_ways & 2);
     admit_key(way_key[1], slot_way[1], "way 1 key");
     admissions++;
   }
@@ -638,7 +682,7 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
   }
   for (int i = 0; i < burns; i++) {
     int other_a = r.bucket_a ^ 0x555, other_b = r.bucket_b ^ 0xAAA;
-    ConnKey burn = new_key(other_a, other_b);
+    ConnKey burn = new_key(other_a, other_b, pairs ? BURN_PORT : -1);
     admit_key(burn, slot_number(0, other_a, 0), "source opener");
     close_key(burn, "source opener");
   }
@@ -677,6 +721,14 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
   state.sessions = model_.tenant_state(tenant).sessions;
   host(host_state_write(tenant, state));
   host(host_global_write(REG_GLOBAL_LIMIT, r.value("global_limit", 1) + r.fillers));
+  if (pairs) {
+    map_pair(!pair_keys.empty());
+    if (mapped) host(host_quota_write(PAIR_CLASS, uint32_t(r.value("pair_quota", 1))));
+    if (model_.service_count(PAIR_INDEX) != uint32_t(r.value("pair_count", 0))) {
+      error("setup: pair count %u, the case starts at %d", model_.service_count(PAIR_INDEX), r.value("pair_count", 0));
+      return;
+    }
+  }
   const SourceEntry* source = model_.find_source(tenant, peer);
   if (tick() != setup_tick) {
     error("setup: crossed a tick boundary (ticks %u to %u)", setup_tick, tick());
@@ -834,6 +886,24 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
         if (model_.live() != want || live != want)
           error("final live: model %u, core %u, the case wants %u with %d fillers", model_.live(), live, want,
                 r.fillers);
+      } else if (what == "pair") {
+        // final pair count N, in the model and read from the core
+        if (!pairs || words.at(3) != "count") throw std::runtime_error("final pair count needs a pair in the case");
+        uint32_t want = uint32_t(number(words.at(4)));
+        uint32_t model = model_.service_count(PAIR_INDEX), core = service_read(PAIR_INDEX);
+        if (model != want || core != want)
+          error("final pair count: model %u, core %u, the case wants %u", model, core, want);
+      } else if (what == "counted") {
+        // each way live with a record that the core wrote counted against the pair
+        if (!pairs) throw std::runtime_error("final counted needs a pair in the case");
+        for (int w = 0; w < 2; w++) {
+          bool live = model_.entry(slot_way[w]).state != ENTRY_FREE;
+          int service = KeyRecord::unpack(memory_[slot_way[w]]).service;
+          int counted = live && service == (SERVICE_COUNTED | PAIR_INDEX);
+          if (counted != int(number(words.at(3 + w))))
+            error("final way %d is %scounted (record service field %03x), the case wants %s", w, counted ? "" : "not ",
+                  service, words[3 + w].c_str());
+        }
       } else if (what == "tenant" || what == "source") {
         uint32_t sessions, tokens, stamp;
         if (what == "tenant") {

@@ -9,6 +9,9 @@
 
 #include "Vcore__Dpi.h"
 #include "bench.hpp"
+#ifdef TB_RAM_COLLISIONS
+#include "verilated_syms.h"
+#endif
 
 namespace tb {
 
@@ -55,6 +58,51 @@ uint64_t LatencyFigures::percentile(double fraction) const {
 
 Bench* current = nullptr;
 
+#ifdef TB_RAM_COLLISIONS
+// The collision build counts in the core only the total. The ports of every block RAM are
+// public in it, so the testbench counts the reads at the edge of a write for each RAM as well.
+namespace {
+
+struct RamPorts {
+  std::string name;
+  const VerilatedVar* write_en;
+  const VerilatedVar* read_en;
+  const VerilatedVar* write_address;
+  const VerilatedVar* read_address;
+};
+
+uint32_t value_of(const VerilatedVar* var) {
+  switch (var->vltype()) {
+    case VLVT_UINT8: return *static_cast<const uint8_t*>(var->datap());
+    case VLVT_UINT16: return *static_cast<const uint16_t*>(var->datap());
+    case VLVT_UINT32: return *static_cast<const uint32_t*>(var->datap());
+    default: throw std::runtime_error("RAM port of unexpected width");
+  }
+}
+
+std::vector<RamPorts> ram_ports;
+std::map<std::string, unsigned long long> ram_counts;
+
+void find_rams(VerilatedContext* context) {
+  ram_ports.clear();
+  for (const auto& scope : *context->scopeNameMap()) {
+    const VerilatedScope* s = scope.second;
+    RamPorts ram{s->name(), s->varFind("write_en"), s->varFind("read_en"), s->varFind("write_address"),
+                 s->varFind("read_address")};
+    if (ram.write_en && ram.read_en && ram.write_address && ram.read_address) ram_ports.push_back(ram);
+  }
+  if (ram_ports.empty()) throw std::runtime_error("no block RAM ports in the collision build");
+}
+
+void count_collisions() {
+  for (const auto& ram : ram_ports)
+    if (value_of(ram.read_en) && value_of(ram.write_en) && value_of(ram.write_address) == value_of(ram.read_address))
+      ram_counts[ram.name]++;
+}
+
+}  // namespace
+#endif
+
 // peers named @0, @1, ... by set_pair, all with the candidate source sets of @0
 static std::vector<uint32_t> named_peers;
 static uint32_t named_sets = 0;
@@ -69,6 +117,9 @@ static uint32_t peer_address(const std::string& text) {
 Bench::Bench(const std::string& name)
     : name_(name), context_(new VerilatedContext), memory_(SLOTS), random_(1) {
   top_.reset(new Vcore(context_.get(), "core"));
+#ifdef TB_RAM_COLLISIONS
+  find_rams(context_.get());
+#endif
   // the core chapter frees an idle source with full tokens at its last decrement
   model_.free_source_on_decrement = true;
   current = this;
@@ -103,7 +154,9 @@ std::string Bench::summary() const {
                                 model_.counters.flush_frees),
            (unsigned long long)model_.counters.restarts,
            (unsigned long long)model_.counters.verify_failures, max_pending_);
-  return text;
+  std::string line = text;
+  if (pair_reads_done_) line += ", " + std::to_string(pair_reads_done_) + " pair counts read";
+  return line;
 }
 
 // issue trace from the core
@@ -224,6 +277,7 @@ void Bench::compare_outputs() {
       error("host result with no host request outstanding");
     } else {
       if (host_labels_.front() >= 0) rtl_results_[host_labels_.front()] = got;
+      last_result_ = got;
       host_labels_.pop_front();
     }
     if (results_.empty()) {
@@ -248,6 +302,11 @@ void Bench::schedule_read(const SdramRequest& request) {
   }
   if (request.write) {
     memory_[request.slot] = data;
+    return;
+  }
+  if (hold_slots_.count(request.slot)) {
+    hold_slots_.erase(request.slot);
+    parked_slot_[request.slot] = {request.tag, memory_[request.slot]};
     return;
   }
   if (hold_reads_) {
@@ -296,6 +355,9 @@ void Bench::step() {
   top_->log_space = log_space_;
   top_->sdram_ready = 1;
   top_->eval();
+#ifdef TB_RAM_COLLISIONS
+  count_collisions();
+#endif
 
   uint8_t taken = top_->desc_read;
   bool host_taken = top_->host_valid && top_->host_ready;
@@ -352,8 +414,10 @@ void Bench::reset() {
 bool Bench::quiet() const {
   for (const auto& f : fifo_)
     if (!f.empty()) return false;
-  return host_queue_.empty() && host_sent_ == host_answered_ && reads_.empty() && verdicts_.empty() &&
-         requests_.empty() && denials_.empty() && results_.empty() && model_.pending_in_use() == 0;
+  // a held read keeps its pending entry, and a held delete its host result
+  return host_queue_.empty() && host_sent_ == host_answered_ + delete_slots_.size() && reads_.empty() &&
+         verdicts_.empty() && requests_.empty() && denials_.empty() && results_.empty() &&
+         model_.pending_in_use() == int(parked_slot_.size());
 }
 
 // until nothing is left in flight, then a few cycles for the pipeline
@@ -376,6 +440,7 @@ void Bench::idle() {
   uint32_t gray = top_->live_entries_gray, live = 0;
   for (; gray; gray >>= 1) live ^= gray;
   if (!model_failed_ && live != model_.live()) error("live count %u on the status port, model %u", live, model_.live());
+  read_pairs();
 }
 
 void Bench::host(const HostRequest& request) {
@@ -476,6 +541,8 @@ Descriptor Bench::frame(const std::vector<std::string>& words, size_t first, int
       d.final_fcs = false;
     } else if (w == "port") {
       d.port = number(value());
+    } else if (w == "name") {
+      frame_name_ = value();
     } else {
       throw std::runtime_error("unknown frame field " + w);
     }
@@ -619,10 +686,17 @@ void Bench::command(std::vector<std::string>& w) {
   } else if (op == "hold") {
     hold_ = arg(1) == "on";
   } else if (op == "frame") {
+    frame_name_.clear();
     Descriptor d = frame(w, 1, 0);
     int port = d.port;
     if (in_burst_) port = (next_port_ + burst_position_++) & 3;
     push(port, d);
+    if (!frame_name_.empty()) {
+      ConnKey key;
+      key.tenant = model_.lookup_tenant(d.sel_vni, d.sel_id);
+      key.tuple = d.tuple;
+      names_[frame_name_] = {port, (seq_[port] - 1) & 127, key};
+    }
   } else if (op == "filler") {
     Descriptor d;
     d.cls = CLASS_UNTRACKED;
@@ -635,6 +709,15 @@ void Bench::command(std::vector<std::string>& w) {
     burst_ = Burst();
     burst_.line = line_;
     burst_position_ = 0;
+  } else if (op == "timed") {
+    in_timed_ = true;
+    timed_.clear();
+  } else if (op == "at") {
+    if (!in_timed_) throw std::runtime_error("at outside a timed block");
+    timed_item(w);
+  } else if (op == "end" && in_timed_) {
+    in_timed_ = false;
+    run_timed();
   } else if (op == "end") {
     in_burst_ = false;
     bursts_.push_back(burst_);
@@ -932,6 +1015,102 @@ void Bench::command(std::vector<std::string>& w) {
     int cycles = 0;
     for (; cycles < IDLE_LIMIT && top_->flush_running; cycles++) step();
     if (top_->flush_running) error("flush still running after %d cycles", IDLE_LIMIT);
+  } else if (op == "pair") {
+    PairKey key = pair_key(w, 1);
+    int index = int(number(arg(5))), quota_class = int(number(arg(6)));
+    place(place_.add(key.pack(), index, quota_class), "pair");
+    pairs_used_.insert(index);
+  } else if (op == "unpair") {
+    place(place_.remove(pair_key(w, 1).pack()), "unpair");
+  } else if (op == "reclass") {
+    place(place_.change_class(pair_key(w, 1).pack(), int(number(arg(5)))), "reclass");
+  } else if (op == "move_pair") {
+    place(move_pair(pair_key(w, 1), arg(5)), "move_pair");
+  } else if (op == "pairs") {
+    // pairs COUNT TENANT SEED INDEX: random services of tenants TENANT upwards, one class each
+    int count = int(number(arg(1))), tenant = int(number(arg(2))), index = int(number(arg(4)));
+    std::mt19937 pick(uint32_t(number(arg(3))));
+    for (int placed = 0, tries = 0; placed < count; tries++) {
+      if (tries > 4 * count) throw std::runtime_error("pairs: the placement routine refused too many keys");
+      PairKey key;
+      key.tenant = tenant + int(pick() % 16);
+      key.side = pick() & 1;
+      key.tcp = pick() & 1;
+      key.port = uint16_t(pick());
+      if (place_.find(key.pack()) >= 0) continue;
+      Placement placement = place_.add(key.pack(), index, index % QUOTA_CLASSES);
+      if (!placement.ok) continue;
+      place(placement, "pairs");
+      pairs_used_.insert(index++);
+      placed++;
+    }
+  } else if (op == "quota") {
+    host(host_quota_write(int(number(arg(1))), uint32_t(number(arg(2)))));
+  } else if (op == "service_read") {
+    int pair = int(number(arg(1)));
+    uint32_t got = service_read(pair);
+    if (w.size() > 2 && got != number(w[2]))
+      error("service read of pair %d: the core gave %u, the case wants %llu", pair, got,
+            (unsigned long long)number(w[2]));
+  } else if (op == "pair_reads") {
+    pair_reads_ = arg(1) == "on";
+  } else if (op == "hold_read") {
+    for (size_t i = 1; i < w.size(); i++) hold_slot_of(w[i]);
+  } else if (op == "delete_held") {
+    // the delete's read is held, so its result stays owed until the read is presented
+    const NamedFrame& named = names_.at(arg(1));
+    hold_slot_of(arg(1));
+    int slot = model_.live_slot(named.key);
+    host_queue_.push_back(host_delete(named.key));
+    host_queue_labels_.push_back(-1);
+    delete_slots_.insert(slot);
+    for (int cycles = 0; !parked_slot_.count(slot) && cycles < IDLE_LIMIT && !model_failed_; cycles++) step();
+    if (!parked_slot_.count(slot)) error("delete_held: the delete of %s read nothing", arg(1).c_str());
+  } else if (op == "age_out" || op == "flush_held") {
+    // age_out NAME...: the walk ages TCP opening entries alone, once a walk, until each
+    // named entry's tag read is held. flush_held T NAME...: the flush walk runs until the
+    // read of each named entry is held.
+    size_t first = op == "flush_held" ? 2 : 1;
+    std::vector<int> slots;
+    for (size_t i = first; i < w.size(); i++) {
+      hold_slot_of(w[i]);
+      slots.push_back(model_.live_slot(names_.at(w[i]).key));
+    }
+    uint32_t scan_gap = model_.scan_gap(), age_divider = model_.age_divider();
+    if (op == "flush_held") host(host_flush(int(number(arg(1)))));
+    else host(host_global_write(REG_AGE_DIVIDER, 1));
+    host(host_global_write(REG_SCAN_GAP, 1));
+    auto all_held = [&]() {
+      for (int slot : slots)
+        if (!parked_slot_.count(slot)) return false;
+      return true;
+    };
+    for (int cycles = 0; !all_held() && cycles < 16 * IDLE_LIMIT && !model_failed_; cycles++) step();
+    host(host_global_write(REG_SCAN_GAP, scan_gap));
+    if (op == "age_out") host(host_global_write(REG_AGE_DIVIDER, age_divider));
+    if (!all_held()) error("%s: not every named entry was read", op.c_str());
+  } else if (op == "expect" && arg(1) == "verdict") {
+    // expect verdict NAME forward | deny R, as the core gave it
+    idle();
+    const NamedFrame& named = names_.at(arg(2));
+    std::string want = arg(3), got = "none";
+    if (want == "deny") want += " " + arg(4);
+    auto verdict = rtl_verdicts_.find({named.port, named.seq});
+    if (verdict != rtl_verdicts_.end()) {
+      got = verdict->second ? "forward" : "deny";
+      auto reason = rtl_reasons_.find({named.port, named.seq});
+      if (!verdict->second) got += " " + (reason == rtl_reasons_.end() ? std::string("?") : std::to_string(reason->second));
+    }
+    if (got != want) error("expect verdict %s: the core gave %s, the case wants %s", arg(2).c_str(), got.c_str(),
+                           want.c_str());
+  } else if (op == "expect" && arg(1) == "pair") {
+    // expect pair INDEX N: the model's count and the core's service read
+    idle();
+    int pair = int(number(arg(2)));
+    uint32_t want = uint32_t(number(arg(3)));
+    uint32_t model = model_.service_count(pair), core = service_read(pair);
+    if (model != want || core != want)
+      error("expect pair %d: model %u, core %u, the case wants %u", pair, model, core, want);
   } else if (op == "expect" || op == "peek") {
     if (op == "expect") idle();
     std::string what = arg(1);
@@ -951,6 +1130,7 @@ void Bench::command(std::vector<std::string>& w) {
     else if (what == "sources") got = uint64_t(model_.source_valid_count());
     else if (what == "source_frees_decrement") got = model_.counters.source_frees_decrement;
     else if (what == "source_frees_scanner") got = model_.counters.source_frees_scanner;
+    else if (what == "pair_moves") got = pair_moves_;
     else throw std::runtime_error("unknown expectation " + what);
     if (at_least ? got < want : got != want)
       error("expect %s: model has %llu, case wants %s%llu", what.c_str(), (unsigned long long)got,
@@ -958,6 +1138,264 @@ void Bench::command(std::vector<std::string>& w) {
   } else {
     throw std::runtime_error("unknown command " + op);
   }
+}
+
+// T net|host tcp|udp PORT
+PairKey Bench::pair_key(const std::vector<std::string>& words, size_t first) {
+  if (words.size() < first + 4) throw std::runtime_error("a pair needs TENANT net|host tcp|udp PORT");
+  PairKey key;
+  key.tenant = int(number(words[first]));
+  if (words[first + 1] != "net" && words[first + 1] != "host") throw std::runtime_error("side must be net or host");
+  if (words[first + 2] != "tcp" && words[first + 2] != "udp") throw std::runtime_error("protocol must be tcp or udp");
+  key.side = words[first + 1] == "host";
+  key.tcp = words[first + 2] == "tcp";
+  key.port = uint16_t(number(words[first + 3]));
+  return key;
+}
+
+void Bench::place(const Placement& placement, const char* what) {
+  if (!placement.ok) throw std::runtime_error(std::string(what) + ": the placement routine refused it");
+  for (const auto& write : placement.writes) host(write.request());
+  pair_moves_ += placement.moves;
+}
+
+// to TABLE, or with "next" to the next table after its own that has its place free
+Placement Bench::move_pair(const PairKey& key, const std::string& table) {
+  if (table != "next") return place_.move(key.pack(), int(number(table)));
+  int current = place_.find(key.pack());
+  if (current < 0) throw std::runtime_error("move_pair: the pair is not placed");
+  for (int step = 1; step < SERVICE_TABLES; step++) {
+    Placement placement = place_.move(key.pack(), (current + step) % SERVICE_TABLES);
+    if (placement.ok) return placement;
+  }
+  return Placement();
+}
+
+uint32_t Bench::service_read(int pair) {
+  host(host_service_read(pair));
+  return uint32_t(last_result_.data.get(0, 16));
+}
+
+// the core's count of every pair given out, against the model's
+void Bench::read_pairs() {
+  if (!pair_reads_ || reading_pairs_ || pairs_used_.empty() || model_failed_ || !host_queue_.empty() ||
+      host_sent_ != host_answered_)
+    return;
+  reading_pairs_ = true;
+  for (int pair : pairs_used_) {
+    uint32_t core = service_read(pair), model = model_.service_count(pair);
+    if (core != model) error("pair %d: the core reads %u, the model has %u", pair, core, model);
+    pair_reads_done_++;
+  }
+  reading_pairs_ = false;
+}
+
+void Bench::hold_slot_of(const std::string& name) {
+  auto named = names_.find(name);
+  if (named == names_.end()) throw std::runtime_error("no frame named " + name);
+  int slot = model_.live_slot(named->second.key);
+  if (slot < 0) throw std::runtime_error(name + " has no live entry to hold");
+  hold_slots_.insert(slot);
+}
+
+// at ISSUE[/PRESENT] frame FIELDS | read NAME | service_read PAIR [COUNT] | quota CLASS VALUE
+//    | pair ... | unpair ... | reclass ... | move_pair ...
+void Bench::timed_item(const std::vector<std::string>& w) {
+  if (w.size() < 3) throw std::runtime_error("at needs a slot and an operation");
+  Timed item;
+  item.line = line_;
+  size_t slash = w[1].find('/');
+  item.issue = std::stoi(w[1]);
+  item.present = slash == std::string::npos ? item.issue : std::stoi(w[1].substr(slash + 1));
+  if (item.present < 0 || item.present > item.issue) throw std::runtime_error("present at or before the issue");
+
+  // a placement of several writes takes a slot for each, as in "at 0,20 move_pair ..."
+  std::vector<int> slots;
+  for (size_t at = 0; at != std::string::npos;) {
+    size_t comma = w[1].find(',', at);
+    slots.push_back(std::stoi(w[1].substr(at, comma == std::string::npos ? comma : comma - at)));
+    at = comma == std::string::npos ? comma : comma + 1;
+  }
+  const std::string& what = w[2];
+  auto one_write = [&](const Placement& placement) {
+    if (!placement.ok) throw std::runtime_error(what + ": the placement routine refused it");
+    if (placement.writes.size() != slots.size())
+      throw std::runtime_error(what + " takes " + std::to_string(placement.writes.size()) + " writes, not " +
+                               std::to_string(slots.size()));
+    pair_moves_ += placement.moves;
+    for (size_t k = 0; k + 1 < slots.size(); k++) {
+      Timed write = item;
+      write.kind = Timed::HOST;
+      write.issue = write.present = slots[k];
+      write.request = placement.writes[k].request();
+      timed_.push_back(write);
+    }
+    item.issue = item.present = slots.back();
+    return placement.writes.back().request();
+  };
+  item.kind = Timed::HOST;
+  if (what == "frame") {
+    item.kind = Timed::FRAME;
+    frame_name_.clear();
+    item.descriptor = frame(w, 3, 0);
+    item.name = frame_name_;
+  } else if (what == "read") {
+    item.kind = Timed::READ;
+    item.name = w.at(3);
+    auto named = names_.find(item.name);
+    if (named == names_.end()) throw std::runtime_error("no frame named " + item.name);
+    item.slot = model_.live_slot(named->second.key);
+    if (item.slot < 0) throw std::runtime_error(item.name + " has no live entry");
+  } else if (what == "service_read") {
+    item.request = host_service_read(int(number(w.at(3))));
+    item.check_count = w.size() > 4;
+    if (item.check_count) item.count = uint32_t(number(w[4]));
+  } else if (what == "quota") {
+    item.request = host_quota_write(int(number(w.at(3))), uint32_t(number(w.at(4))));
+  } else if (what == "pair") {
+    item.request = one_write(place_.add(pair_key(w, 3).pack(), int(number(w.at(7))), int(number(w.at(8)))));
+    pairs_used_.insert(int(number(w[7])));
+  } else if (what == "unpair") {
+    item.request = one_write(place_.remove(pair_key(w, 3).pack()));
+  } else if (what == "reclass") {
+    item.request = one_write(place_.change_class(pair_key(w, 3).pack(), int(number(w.at(7)))));
+  } else if (what == "move_pair") {
+    item.request = one_write(move_pair(pair_key(w, 3), w.at(7)));
+  } else {
+    throw std::runtime_error("unknown timed operation " + what);
+  }
+  if (slots.size() > 1 && what != "pair" && what != "unpair" && what != "reclass" && what != "move_pair")
+    throw std::runtime_error("a slot list is for a placement of several writes");
+  timed_.push_back(item);
+}
+
+// Every item is presented in cycle A of its slot, as a descriptor in its port's FIFO, a held
+// read as a response or a request at the host port, and must issue in its planned slot with
+// nothing else issued in between.
+void Bench::run_timed() {
+  for (const auto& item : timed_)
+    if (item.kind == Timed::READ)
+      for (int cycles = 0; !parked_slot_.count(item.slot) && cycles < IDLE_LIMIT && !model_failed_; cycles++) step();
+  if (!settle()) error("timed block of line %d: the core did not settle before it", line_);
+  if (errors_) return;
+
+  int last_present = 0, last_issue = 0;
+  for (const auto& item : timed_) {
+    last_present = std::max(last_present, item.present);
+    last_issue = std::max(last_issue, item.issue);
+  }
+  bool recording = recording_;
+  recording_ = true;
+  trace_.clear();
+  std::vector<Issue> issued;
+  uint64_t base = slot_of(cycle_) + 2;
+  while (cycle_ <= b_cycle(base + last_present)) {
+    for (auto& item : timed_) {
+      if (a_cycle(base + item.present) != cycle_) continue;
+      line_ = item.line;
+      if (item.kind == Timed::FRAME) {
+        int port = item.descriptor.port;
+        if (!fifo_[port].empty()) error("the descriptor FIFO of port %d is not empty", port);
+        push(port, item.descriptor);
+        item.seq = (seq_[port] - 1) & 127;
+        if (!item.name.empty()) {
+          ConnKey key;
+          key.tenant = model_.lookup_tenant(item.descriptor.sel_vni, item.descriptor.sel_id);
+          key.tuple = item.descriptor.tuple;
+          names_[item.name] = {port, item.seq, key};
+        }
+      } else if (item.kind == Timed::READ) {
+        auto parked = parked_slot_.find(item.slot);
+        if (parked == parked_slot_.end()) {
+          error("no held read of %s", item.name.c_str());
+        } else {
+          item.tag = parked->second.first;
+          reads_.push_back({cycle_, item.tag, parked->second.second});
+          parked_slot_.erase(parked);
+          delete_slots_.erase(item.slot);
+        }
+      } else {
+        item.label = next_label_++;
+        host_queue_.push_back(item.request);
+        host_queue_labels_.push_back(item.label);
+      }
+    }
+    step();
+    issued.insert(issued.end(), trace_.begin(), trace_.end());
+    trace_.clear();
+  }
+  auto all_seen = [&]() {
+    for (const auto& item : timed_) {
+      bool found = false;
+      for (const auto& issue : issued) {
+        if (item.kind == Timed::FRAME && issue.kind == ISSUE_FIRST_PASS) {
+          Descriptor d = Descriptor::unpack(issue.payload);
+          found = found || (d.port == item.descriptor.port && d.seq == item.seq);
+        } else if (item.kind == Timed::READ && (issue.kind == ISSUE_SECOND_PASS || issue.kind == ISSUE_COMMIT)) {
+          found = found || issue.pending == item.tag;
+        }
+      }
+      if (!found && item.kind != Timed::HOST) return false;
+    }
+    size_t hosts = 0, host_issues = 0;
+    for (const auto& item : timed_) hosts += item.kind == Timed::HOST;
+    for (const auto& issue : issued) host_issues += issue.kind == ISSUE_HOST;
+    return host_issues >= hosts;
+  };
+  for (int cycles = 0; cycles < 2000 && !all_seen() && !model_failed_; cycles++) {
+    step();
+    issued.insert(issued.end(), trace_.begin(), trace_.end());
+    trace_.clear();
+  }
+  recording_ = recording;
+
+  // host items take the host issues in the order they were presented
+  std::vector<Timed*> hosts;
+  for (auto& item : timed_)
+    if (item.kind == Timed::HOST) hosts.push_back(&item);
+  std::stable_sort(hosts.begin(), hosts.end(), [](const Timed* a, const Timed* b) { return a->present < b->present; });
+  size_t next_host = 0;
+  std::set<uint64_t> planned;
+  for (const auto& issue : issued) {
+    Timed* match = nullptr;
+    for (auto& item : timed_) {
+      if (item.seen) continue;
+      if (item.kind == Timed::FRAME && issue.kind == ISSUE_FIRST_PASS) {
+        Descriptor d = Descriptor::unpack(issue.payload);
+        if (d.port == item.descriptor.port && d.seq == item.seq) match = &item;
+      } else if (item.kind == Timed::READ && (issue.kind == ISSUE_SECOND_PASS || issue.kind == ISSUE_COMMIT)) {
+        if (issue.pending == item.tag) match = &item;
+      }
+      if (match) break;
+    }
+    if (!match && issue.kind == ISSUE_HOST && next_host < hosts.size()) match = hosts[next_host++];
+    if (match) {
+      match->seen = true;
+      match->issued = issue.slot;
+      planned.insert(issue.slot);
+    } else if (issue.slot >= base && issue.slot <= base + uint64_t(last_issue)) {
+      error("timed block: unplanned issue of kind %d at slot %lld of the block", issue.kind,
+            (long long)(issue.slot - base));
+    }
+  }
+  for (const auto& item : timed_) {
+    line_ = item.line;
+    if (!item.seen) error("never issued");
+    else if (item.issued != base + uint64_t(item.issue))
+      error("issued at slot %lld of the block, not %d", (long long)(item.issued - base), item.issue);
+  }
+
+  // counts of the service reads, as the core gave them
+  for (int cycles = 0; host_sent_ != host_answered_ + delete_slots_.size() && cycles < 4000; cycles++) step();
+  for (const auto& item : timed_) {
+    if (!item.check_count) continue;
+    line_ = item.line;
+    auto result = rtl_results_.find(item.label);
+    if (result == rtl_results_.end()) error("service read: no result");
+    else if (uint32_t(result->second.data.get(0, 16)) != item.count)
+      error("service read: the core gave %u, the case wants %u", uint32_t(result->second.data.get(0, 16)), item.count);
+  }
+  timed_.clear();
 }
 
 void Bench::run_file(const std::string& path) {
@@ -1005,8 +1443,9 @@ extern "C" void cac_ram_collision() { ram_collisions++; }
 // Vcore --rate link US      one UDP flow both ways on a link, records to --record FILE
 // Vcore --rate mixed US GAP four ports of mixed traffic with a tenant flush, SCAN_GAP GAP
 // Vcore --skew N CASE...    present the last operation of each pipeline case N cycles late
+// Vcore --pairs N --rate ... the rate runs that follow configure N service pairs
 int main(int argc, char** argv) {
-  int failed = 0, runs = 0, skew = 0;
+  int failed = 0, runs = 0, skew = 0, pairs = 0;
   FILE* record = nullptr;
   for (int i = 1; i < argc; i++) {
     std::string arg = argv[i];
@@ -1018,6 +1457,10 @@ int main(int argc, char** argv) {
       }
       continue;
     }
+    if (arg == "--pairs" && i + 1 < argc) {
+      pairs = atoi(argv[++i]);
+      continue;
+    }
     if (arg == "--skew" && i + 1 < argc) {
       skew = atoi(argv[++i]);
       continue;
@@ -1027,11 +1470,16 @@ int main(int argc, char** argv) {
       double duration = atof(argv[++i]);
       int gap = 64;
       if (which == "mixed" && i + 1 < argc) gap = atoi(argv[++i]);
-      std::string name = "rate_" + which;
+      std::string name = "rate_" + which + (pairs ? "_pairs" : "");
       tb::Bench bench(name);
-      if (which == "link") bench.rate_link(duration, record);
-      else if (which == "mixed") bench.rate_mixed(duration, gap, record);
-      else bench.error("unknown rate run %s", which.c_str());
+      bench.rate_pairs = pairs;
+      try {
+        if (which == "link") bench.rate_link(duration, record);
+        else if (which == "mixed") bench.rate_mixed(duration, gap, record);
+        else bench.error("unknown rate run %s", which.c_str());
+      } catch (const std::exception& problem) {
+        bench.error("%s", problem.what());
+      }
       printf("%s %s: %s\n", bench.errors() ? "FAIL" : "PASS", name.c_str(), bench.summary().c_str());
       failed += bench.errors() != 0;
       runs++;
@@ -1051,6 +1499,32 @@ int main(int argc, char** argv) {
   }
   if (record) fclose(record);
   if (ram_collisions) printf("%llu block RAM words read at the edge of a write to their address\n", ram_collisions);
+#ifdef TB_RAM_COLLISIONS
+  // by memory, generate indices dropped, and each block RAM of the session memory alone
+  unsigned long long counted = 0, session = 0;
+  std::map<std::string, unsigned long long> memories;
+  for (const auto& ram : tb::ram_counts) {
+    std::string memory;
+    int depth = 0;
+    for (char c : ram.first) {
+      depth += c == '[';
+      if (!depth) memory += c;
+      depth -= c == ']';
+    }
+    memories[memory] += ram.second;
+    counted += ram.second;
+    if (ram.first.find("session") != std::string::npos) {
+      session += ram.second;
+      printf("  %llu in %s\n", ram.second, ram.first.c_str());
+    }
+  }
+  for (const auto& memory : memories) printf("  %llu in %s\n", memory.second, memory.first.c_str());
+  printf("%llu session memory words read at the edge of a write to their address\n", session);
+  if (counted != ram_collisions) {
+    printf("FAIL collision count: %llu by RAM port, %llu in the core\n", counted, ram_collisions);
+    failed++;
+  }
+#endif
   printf("%d of %d cases failed\n", failed, runs);
   return failed == 0 && runs > 0 ? 0 : 1;
 }
