@@ -18,7 +18,7 @@ all: $(BINARY)
 test: $(BINARY) selftest
 	@test -n "$(CASES)" || { echo "tb/core: no cases in tests/cases" >&2; exit 1; }
 	@test -n "$(PROTO_CASES)" || { echo "tb/core: no protocol cases in tests/cases" >&2; exit 1; }
-	timeout 1200 $(BINARY) $(CASES) $(PROTO_CASES) --rate link 1000 --rate mixed 20000 8
+	timeout 1500 $(BINARY) $(CASES) $(PROTO_CASES) --rate link 1000 --rate mixed 20000 8 --pairs 2048 --rate mixed 20000 8
 
 # the replay must reject a wrong expected outcome and an operation issued off its slot
 selftest: $(BINARY)
@@ -38,7 +38,7 @@ proto: $(BINARY)
 	timeout 600 $(BINARY) $(PROTO_CASES)
 
 rate-short: $(BINARY)
-	timeout 300 $(BINARY) --rate link 1000 --rate mixed 20000 8
+	timeout 300 $(BINARY) --rate link 1000 --rate mixed 20000 8 --pairs 2048 --rate mixed 20000 8
 
 # full-length rate runs, outside CI
 rate: $(BINARY)

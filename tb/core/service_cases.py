@@ -12,9 +12,22 @@ HEADER = [
 SETUP = ["seeds 3", "global scan_gap 8191", "latency 20 60"]
 
 
+# Host operations go ahead of waiting descriptors, so frames in the FIFOs are let through first.
+HOST_WORDS = {"pair", "unpair", "reclass", "move_pair", "pairs", "quota", "service_read", "delete", "flush",
+              "global", "hold_read", "delete_held", "age_out", "flush_held"}
+
+
 def write(name, title, lines):
+    settled, last = [], ""
+    for line in lines:
+        word = line.split()[0] if line.split() else ""
+        if word in HOST_WORDS and last == "frame":
+            settled.append("idle")
+        if word and not word.startswith("#"):
+            last = word
+        settled.append(line)
     with open(os.path.join(ROOT, "tests", "cases", name + ".txt"), "w") as out:
-        out.write("\n".join(HEADER + ["# " + line for line in title] + SETUP + lines) + "\n")
+        out.write("\n".join(HEADER + ["# " + line for line in title] + SETUP + settled) + "\n")
 
 
 class Pair:
@@ -43,9 +56,9 @@ class Pair:
         self.peers += 1
         return f"12.{self.number}.{self.peers // 250}.{self.peers % 250}"
 
-    def opener(self, port, name, peer=None):
+    def opener(self, port, name, peer=None, extra=""):
         self.peer_of[name] = peer or self.new_peer()
-        return f"frame {self.fields(self.peer_of[name])} port {port} name {name}"
+        return f"frame {self.fields(self.peer_of[name])}{extra} port {port} name {name}"
 
     def fin(self, name, port):
         return f"frame {self.fields(self.peer_of[name], 'FA')} port {port}"
@@ -67,9 +80,10 @@ def spacing_case():
         "quota 1 3",
     ]
     network = Pair(1, 1, 10, "net", "tcp", 80, 1)
-    host = Pair(2, 1, 10, "host", "tcp", 443, 2)
-    exempt = Pair(3, 2, 20, "host", "tcp", 443, 3)
-    udp = Pair(4, 1, 10, "net", "udp", 53, 4)
+    # indices from 1,024 up have their counts in the second block RAM of the session memory
+    host = Pair(1026, 1, 10, "host", "tcp", 443, 2)
+    exempt = Pair(1500, 2, 20, "host", "tcp", 443, 3)
+    udp = Pair(2047, 1, 10, "net", "udp", 53, 4)
     limited = Pair(5, 3, 30, "net", "tcp", 80, 5)
     pairs = [network, host, exempt, udp, limited]
     lines += [p.config(1) for p in pairs]
@@ -137,7 +151,7 @@ def spacing_case():
             "",
             f"# pair 5, the first opener's source at its session limit, spacing {spacing}",
             "timed",
-            f"at 0 {limited.opener(0, a, limited.peer_of['live_5_0'])}",
+            f"at 0 {limited.opener(0, a, limited.peer_of['live_5_0'], ' pport 2000')}",
             f"at {spacing} {limited.opener(2, b)}",
             "end",
             f"expect verdict {a} deny 7",
@@ -290,11 +304,22 @@ def quota_case():
               "end",
               "expect pair 24 1", t.close("remove_after", 2), "expect pair 24 1", t.close("remove_before", 0),
               "expect pair 24 0"]
+    # the reset sweep clears every session word, the map and the quota values
+    u = Pair(1800, 1, 10, "net", "tcp", 8085, 35)
+    lines += ["", "# a core reset with counts in both block RAMs of the session memory", u.config(7),
+              u.opener(0, "swept_0"), u.opener(2, "swept_1"), "expect pair 1800 2", f"expect pair 22 {count}",
+              "reset", "seeds 3", "global scan_gap 8191", "tenant 1 vlan 10",
+              "service_read 1800 0", "service_read 22 0",
+              r.opener(0, "unmapped_after_reset"), "expect verdict unmapped_after_reset forward", "expect pair 22 0",
+              r.config(6), r.opener(2, "zero_quota"), "expect verdict zero_quota deny 9", "expect pair 22 0",
+              "quota 6 1", r.opener(2, "quota_after_reset"), "expect verdict quota_after_reset forward",
+              "expect pair 22 1"]
     write("model_core_service_quota", [
         "Quota writes: a quota lowered below the count denies until closes bring the count under it,",
         "and a raised one admits at once. Quota and map writes between openers of the pair, an opener",
         "presented during ARB's hold issuing in the first slot after it. Service reads at every",
-        "spacing from 1 to 8 behind an admission, and behind denials and closes.",
+        "spacing from 1 to 8 behind an admission, and behind denials and closes. A core reset, after",
+        "which every count reads zero, the map is empty and every quota is zero.",
     ], lines)
 
 
@@ -365,6 +390,20 @@ def map_case():
               g.opener(0, "early_new_2"), "expect verdict early_new_2 forward", "expect pair 35 3",
               f.close("early_1", 2), g.close("early_new_0", 0), "expect pair 35 1"]
 
+    # Pair index 0 beside connections admitted without a pair, whose records carry a service
+    # field of zero. Their closes and deletes after a pair is added for their service must
+    # leave every count alone.
+    z = Pair(0, 1, 10, "net", "tcp", 9007, 47)
+    plain = Pair(44, 1, 10, "net", "tcp", 9008, 48)
+    plain_udp = Pair(45, 1, 10, "net", "udp", 9008, 48)
+    lines += ["", "# pair index 0 and records that are not counted", z.config(8),
+              z.opener(0, "zero_0"), z.opener(2, "zero_1"), "expect pair 0 2",
+              plain.opener(0, "plain_tcp"), plain_udp.opener(2, "plain_udp"), "expect pair 0 2",
+              plain.config(8), plain_udp.config(8),
+              plain.close("plain_tcp", 0), plain_udp.close("plain_udp", 2),
+              "expect pair 0 2", "expect pair 44 0", "expect pair 45 0",
+              z.close("zero_0", 0), "expect pair 0 1"]
+
     # A map filled to 80%, so that adding pairs moves others along augmenting paths, then
     # random traffic whose services are pairs with small quotas.
     lines += ["", "# 2,000 pairs of tenants 100 to 115, then the services of the random traffic",
@@ -378,7 +417,8 @@ def map_case():
     write("model_core_service_map", [
         "Pairs removed, moved and given another class while their connections live, whose closes",
         "decrement the pair that each record names. An index given to a new key after its count read",
-        "zero, and once before, which the host must not do: the new key starts at the old count. Then",
+        "zero, and once before, which the host must not do: the new key starts at the old count. Pair",
+        "index 0 beside closes of connections that were admitted before their service had a pair. Then",
         "a map filled to 80%, where adding pairs moves others, under random traffic of the pairs.",
     ], lines)
 

@@ -586,6 +586,27 @@ Descriptor Bench::frame(const std::vector<std::string>& words, size_t first, int
 //                                         second passes and commits of these kinds, back to back
 //   scan_spacing STEPS BUCKET SOURCE      the next STEPS scanner steps, each source step SOURCE
 //                                         slots and every other step BUCKET slots after the one before
+//   pair T net|host tcp|udp PORT INDEX CLASS
+//                                         a service pair placed by the model's routine, its writes
+//                                         sent as service map writes; unpair, reclass ... CLASS and
+//                                         move_pair ... TABLE|next take the same key
+//   pairs COUNT T SEED INDEX              COUNT random pairs of tenants T to T + 15 from INDEX on
+//   quota CLASS VALUE | service_read INDEX [COUNT] | pair_reads on|off
+//                                         after every idle each pair given out is read from the core
+//                                         and compared with the model, unless turned off
+//   FRAME-FIELDS ... name X               names the frame for the commands below
+//   hold_read X... | delete_held X        the next read of X's entry is held (for a delete, the one
+//                                         its delete pass makes, with the result owed until then)
+//   age_out X... | flush_held T X...      the scanner at SCAN_GAP 1 (TCP opening entries ageing
+//                                         once a walk, or the flush of T) until the tag reads of
+//                                         every X are held
+//   timed ... end                         lines "at ISSUE[/PRESENT] OPERATION", each presented in
+//                                         cycle A of slot PRESENT (ISSUE when omitted) and checked to
+//                                         issue in slot ISSUE of the block, nothing else in between:
+//                                         frame FIELDS, read X (a held read), service_read INDEX
+//                                         [COUNT], quota CLASS VALUE, or a placement of one write
+//                                         (a list "at 0,20" gives one slot to each write)
+//   expect verdict X forward|deny R | expect pair INDEX N | expect pair_moves [>=] N
 void Bench::command(std::vector<std::string>& w) {
   const std::string& op = w[0];
   auto arg = [&](size_t i) -> const std::string& {
@@ -673,6 +694,12 @@ void Bench::command(std::vector<std::string>& w) {
     model_ = Core();
     model_.free_source_on_decrement = true;
     model_failed_ = false;
+    place_ = ServicePlace();
+    pairs_used_.clear();
+    names_.clear();
+    hold_slots_.clear();
+    parked_slot_.clear();
+    delete_slots_.clear();
     top_->rst = 1;
     for (int i = 0; i < 4; i++) step();
     top_->rst = 0;

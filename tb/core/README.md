@@ -20,7 +20,7 @@ commands of a case file are listed above `Bench::command` in `tb_core.cpp`.
 
 | Target | Runs |
 |---|---|
-| `make -C tb/core test` | the self-test below, every `tests/cases/model_core_*.txt`, every `tests/cases/proto_*.txt` and the short rate runs |
+| `make -C tb/core test` | the self-test below, every `tests/cases/model_core_*.txt`, every `tests/cases/proto_*.txt` and the short rate runs, the mixed one also with 2,048 pairs |
 | `make -C tb/core proto` | the protocol model cases alone |
 | `make -C tb/core rate-short` | the short rate runs alone |
 | `make -C tb/core rate` | the full rate runs, outside CI, figures in `build/tb_core/core_rate.txt` |
@@ -46,6 +46,11 @@ time-out.
 | `model_core_commit_close` | an expiry commit followed by the second pass of the same connection's FIN 1 to 5 slots later, and by a new connection in the freed way 1 to 5 slots behind the commit with the FIN after it (connection seed of one bit, so the keys' buckets and signatures are chosen by address) |
 | `model_core_probe` | the source walk's probe window: the walked source freed at its last decrement and its way taken by another tenant's source between the probe and the source step |
 | `model_core_scan_spacing` | one whole walk at SCAN_GAP 10 on an empty table: every source step 19 slots after the step before (its probe waits 8), every other step 11 |
+| `model_core_service_spacing` | two openers of one pair at the last unit of its quota, 1 to 5 slots apart, network side, host side, host-exempt with no tokens and UDP, on one port and on two; three openers with two units left; an opener denied by its source limit ahead of one that takes the unit |
+| `model_core_service_decrement` | a FIN close, a host delete and a flush commit of a counted connection meeting an opener of its pair 1 to 3 slots apart, the decrement first or the opener first |
+| `model_core_service_expiry` | the same with expiry commits, nine connections aged together |
+| `model_core_service_quota` | a quota lowered below the count and raised, quota and map writes between openers, service reads 1 to 8 slots behind an admission and behind denials and closes |
+| `model_core_service_map` | pairs removed, moved (once with an opener between the two writes) and given another class while their connections live, an index reused after its count read zero and once before, a map filled to 80% under random traffic of its pairs |
 
 A burst in a case is checked to issue in consecutive slots, so a race that the scanner or a
 second pass pushed apart fails rather than passing at the wrong spacing.
@@ -62,6 +67,25 @@ and again when a way written by the operation ahead stays among the free ways.
 `model_core_commit_close` fails without DECIDE's compare with the slot that the operation
 ahead frees, and `model_core_probe` without the probe redo. The header of each case says how
 the fault shows.
+
+## Service pairs
+
+A case configures a pair with `pair`, which places it through the model's placement routine
+(`cac/service_place.hpp`) and sends the routine's writes as service map writes. `unpair`,
+`reclass` and `move_pair` change a placed pair the same way, and `pairs` fills the map with random
+keys, so that later adds move entries along augmenting paths. After every `idle` the testbench
+reads the count of every pair index given out with a service read and fails on any difference
+from the model, which checks after every operation that a pair's count equals the live entries
+whose record names it. `expect pair` also wants a given count from both.
+
+The service quota cases are written by `service_cases.py`. Their races run in timed blocks. Each
+line of a block presents one operation in cycle A of its slot (a descriptor in the FIFO of its
+port, a held read as a response, or a host request), and the block fails unless each issues in
+its planned slot with nothing else in between. `at 9/2` presents an operation in slot 2 and wants
+it issued in slot 9, which checks ARB's hold after a quota or map write in slot 1. A decrement
+comes from a held read: `hold_read` holds the next read of a named entry, a FIN then makes that
+read, `delete_held` sends a host delete whose read is held, and `age_out` and `flush_held` run the
+scanner at SCAN_GAP 1 until the tag reads of the named entries are held.
 
 Sources that compete for one pair of source sets are made with `set_pair`, which solves the
 source hash for peer addresses named `@0` upwards. `after_free` places frames a given number
@@ -94,7 +118,15 @@ openers, source tokens by openers of another bucket of the same source that clos
 and one FIN per `close` whose verify read is held. The tenant state and the case's limits
 (`session_limit` for the tenant, `source_session_limit` for the source) are written last.
 K1 and K2 are two fixed keys of the one source, so an opener of K1 while way 0 holds K1 is a
-duplicate of a live connection. K3 needs a source of its own in the same source set, which
+duplicate of a live connection.
+
+A case with a pair (`pair_keys`, `counted_ways`, `pair_count`) keeps the local port out of the
+solved key bits. The keys named in `pair_keys`, and those of ways counted at the start, get the
+pair's port and the others another one. Each way is admitted while the pair is mapped if it is
+counted at the start and while it is not otherwise, the map is set as `pair_keys` says with the
+other limits, and its class gets `pair_quota`. `final pair count` reads the count from the core
+and the model, and `final counted` checks the service field that the core wrote into each live
+way's record. K3 needs a source of its own in the same source set, which
 the replay does not arrange, and fails the case.
 
 A `commit` needs a held tag read of way 0 at age 15, which takes 15 walks of the scanner.
@@ -144,7 +176,10 @@ copy of `proto_spacing3_last_session` expecting the wrong denial reason, a copy 
 
 `make collide` builds the core with `CORE_RAM_SCRAMBLE_COLLISION`, which inverts every block
 RAM word read at the edge that writes its address, and runs the cases again. In the device such
-a word is undefined, and the core must never use it.
+a word is undefined, and the core must never use it. The core counts such reads only in total.
+This build makes the ports of every `core_ram` public (`collide.vlt`), so the testbench counts
+them for each memory as well, checks that both totals agree, and prints the count of the session
+memory's two block RAMs on a line of its own. The target fails unless that count is above zero.
 
 ## Rate runs
 
@@ -159,9 +194,18 @@ counts an overflow, because the port accepts a frame only with room for two entr
 | `--rate link US` | one UDP flow in both directions of link A, the host side 336 ns behind | a frame after the first costs other than exactly one verify read, a restart, FIFO wait plus verdict latency of one frame above 2,299 ns, a FIFO overflow |
 | `--rate mixed US GAP` | four ports of eight tenants, 10% openers, 5% FINs, the rest established; tenant 3 disabled and flushed at 30% of the run | a FIFO overflow, the flush not complete, sessions left in tenant 3, a full pending table, an operation of lower priority issued while a second pass or commit waited, FIFO wait plus verdict latency of one frame above 3,307 ns |
 
+`--pairs 2048` before `--rate` configures 2,048 pairs in the runs that follow, four a tenant for
+every side, protocol and port of a range. In the link run they belong to its one tenant and
+include the flow's service. In the mixed run every flow takes its local port and its peer port
+from the pairs' two ranges, so that every opener names a pair on the side it arrives on. Class
+`c` has a quota of `c + 2`, so the low classes deny with reason 9 now and then. At the end every
+pair's count is read and compared with the model. `make rate` runs both runs with and without the
+pairs.
+
 The 2,299 ns is the 4 us limit less the header in, parser output, descriptor crossing,
 verdict crossing and transmit start terms of the budgets chapter, for the deepest header, and
 3,307 ns the same for a 64-byte frame, which is every frame of the mixed run. SCAN_GAP counts
 slots. CI runs 1 ms of the link run and 20 ms of the mixed run at SCAN_GAP 8, so that the flush
 walk starts and ends inside the run (a walk takes about 9.6 ms at that gap, because a source
-step waits for its probe to pass WRITE). The full runs are 10 ms and 60 ms at SCAN_GAP 32.
+step waits for its probe to pass WRITE), and the mixed run again with the pairs. The full runs
+are 10 ms and 60 ms at SCAN_GAP 32.
