@@ -126,7 +126,7 @@ module core
   (* keep *) logic phase_arb, phase_map, phase_key, phase_read, phase_select, phase_match;
   (* keep *) logic phase_decide, phase_write;
   // read clock enables of the block RAMs, 1 in cycle A
-  (* keep *) logic       read_cycle_map, read_cycle_tenant;
+  (* keep *) logic       read_cycle_map, read_cycle_tenant, read_cycle_service, read_cycle_session;
   (* keep *) logic [1:0] read_cycle_signature, read_cycle_source;
 
   always_ff @(posedge clk or posedge reset_arb) begin
@@ -152,11 +152,13 @@ module core
     if (reset_tables) begin
       phase_select <= 1'b0;
       read_cycle_tenant <= 1'b1;
+      read_cycle_service <= 1'b1;
       read_cycle_signature <= '1;
       read_cycle_source <= '1;
     end else begin
       phase_select <= !phase_select;
       read_cycle_tenant <= !read_cycle_tenant;
+      read_cycle_service <= !read_cycle_service;
       for (int h = 0; h < 2; h++) begin
         read_cycle_signature[h] <= !read_cycle_signature[h];
         read_cycle_source[h] <= !read_cycle_source[h];
@@ -165,8 +167,13 @@ module core
   end
 
   always_ff @(posedge clk or posedge reset_match) begin
-    if (reset_match) phase_match <= 1'b0;
-    else phase_match <= !phase_match;
+    if (reset_match) begin
+      phase_match <= 1'b0;
+      read_cycle_session <= 1'b1;
+    end else begin
+      phase_match <= !phase_match;
+      read_cycle_session <= !read_cycle_session;
+    end
   end
 
   always_ff @(posedge clk or posedge reset_decide) begin
@@ -216,9 +223,10 @@ module core
   // what the operations ahead wrote: WRITE and the two write-behind registers
   forward_t write_forward, behind1, behind2;
 
-  // slot that the operation in WRITE inserted or freed
-  logic  w_mark_valid, w_mark_insert;
-  slot_t w_mark_slot;
+  // half and way of the slot that the operation in WRITE inserted or freed; its bucket is
+  // compared a slot early
+  logic       w_mark_valid, w_mark_insert;
+  logic [3:0] w_mark_way;
 
   // ---------------------------------------------------------------------------
   // reset sweep: every table memory gets zeros, one address a cycle, through the write
@@ -516,7 +524,8 @@ module core
   logic host_write_op;
   assign host_write_op = host_request.opcode == HOST_MAP_WRITE || host_request.opcode == HOST_CONFIG_WRITE
                       || host_request.opcode == HOST_STATE_WRITE || host_request.opcode == HOST_SEED_WRITE
-                      || host_request.opcode == HOST_GLOBAL_WRITE;
+                      || host_request.opcode == HOST_GLOBAL_WRITE || host_request.opcode == HOST_SERVICE_WRITE
+                      || host_request.opcode == HOST_QUOTA_WRITE;
 
   // the operation ARB issues
   op_t         arb_op;
@@ -537,6 +546,10 @@ module core
 
     host_op = '0;
     host_op.host = host_request;
+    // A service read names its pair where a decrement finds its record's, so the quota takes
+    // both from one field. Every host operation carries ARG0's low bits there, and only a
+    // service read uses them.
+    host_op.record.service.pair = host_request.args[PAIR_BITS-1:0];
     if (host_request.opcode == HOST_DELETE) begin
       host_op.kind = OP_DELETE;
       host_op.pend_valid = 1'b1;
@@ -908,6 +921,7 @@ module core
   logic [2:0]            m_older_lowest [2];
   logic [2:0]            m_older_second [2];
   logic [1:0]            m_bucket_from [2];
+  logic                  m_mark_bucket_equal, m_mark_slot_equal;
 
   always_ff @(posedge clk) begin
     // the bucket bits below the depth are not used here
@@ -1029,10 +1043,9 @@ module core
       // pending entry of the operation, with the insert of the operation in WRITE applied, and
       // the candidates of the next verify read of every possible bucket word
       mask = m_mask_read;
-      if (w_mark_insert && m_bucket[w_mark_slot.half] == w_mark_slot.bucket)
-        mask[{w_mark_slot.half, w_mark_slot.way}] = 1'b0;
+      if (w_mark_insert && m_mark_bucket_equal) mask[w_mark_way] = 1'b0;
       match_mask <= mask;
-      match_stale <= m_stale_read || (w_mark_valid && w_mark_slot == s_match.slot);
+      match_stale <= m_stale_read || (w_mark_valid && m_mark_slot_equal);
       // the slot a second pass verifies is kept apart, since it waits for the stale check
       mask_applied = s_match.kind == OP_SECOND ? mask : 16'b0;
       other_bits = s_match.kind == OP_SECOND ? ~(16'b1 << {s_match.slot.half, s_match.slot.way}) : 16'hFFFF;
@@ -1045,8 +1058,7 @@ module core
       // the slot's own bit, taken straight from the registers to keep the mask patch off its path
       slot_way = {s_match.slot.half, s_match.slot.way};
       slot_masked = s_match.kind == OP_SECOND && m_mask_read[slot_way]
-                 && !(w_mark_insert && m_bucket[w_mark_slot.half] == w_mark_slot.bucket
-                      && {w_mark_slot.half, w_mark_slot.way} == slot_way);
+                 && !(w_mark_insert && m_mark_bucket_equal && w_mark_way == slot_way);
       match_slot_candidate[0] <= memory_ways[slot_way] && !slot_masked;
       match_slot_candidate[1] <= ways_bits[s_match.slot.way] && !slot_masked;
       match_slot_candidate[2] <= m_older_ways[0][s_match.slot.way] && !slot_masked;
@@ -1227,6 +1239,7 @@ module core
   logic             decide_is_second, decide_is_delete, decide_is_lookup, decide_tracked, decide_opener;
   logic             decide_owed, decide_close_segment, decide_on_slot, decide_clears_slot, decide_exempt;
   logic             decide_scan_buckets, decide_scan_sources, decide_scan_tenants, decide_flush_match;
+  logic             decide_record_equal, decide_record_differs, decide_admit_first, decide_admit_second;
 
   always_ff @(posedge clk) begin
     // the probe marker of the operation is not needed past READ
@@ -1268,6 +1281,13 @@ module core
       decide_close_segment <= is_lookup && tcp && !opener && (op.desc.fin || op.desc.rst)
                            && (op.desc.final_fcs || op.desc.close);
       decide_on_slot <= op.kind == OP_COMMIT || (is_second && d_record_matches);
+      decide_record_equal <= is_second && d_record_matches;
+      decide_record_differs <= is_second && !d_record_matches;
+      // what an opener's admission needs besides the candidates, the stale bit and the checks
+      // of cycle A; the live count and the configuration hold through the slot
+      decide_admit_first <= decide_valid && opener && !is_second && d_config.enabled && !live_at_limit;
+      decide_admit_second <= decide_valid && opener && is_second && !d_record_matches
+                          && d_config.enabled && !live_at_limit;
       decide_clears_slot <= op.kind == OP_COMMIT || op.kind == OP_DELETE || (is_second && op.pend_kind == PEND_DELETE)
                          || (is_lookup && tcp && !opener && (op.desc.fin || op.desc.rst)
                              && (op.desc.final_fcs || op.desc.close));
@@ -1336,6 +1356,11 @@ module core
     end
   end
 
+  // service quota results of DECIDE: the pair for the insert's record, and from cycle A the
+  // quota check
+  service_field_t service_field;
+  logic           service_full;
+
   // ---------------------------------------------------------------------------
   // DECIDE, cycle B: the stale decision, the verdict, and the write fields
   logic           w_verdict_strobe, w_sdram_strobe, w_log_strobe, w_host_strobe;
@@ -1343,7 +1368,7 @@ module core
   sdram_request_t w_sdram;
   logic [15:0]    w_sdram_insert_slot;
   denial_record_t w_log;
-  logic           w_host_found;
+  logic           w_host_found, w_service_read;
   logic           w_stat_valid;
   logic [1:0]     w_stat_kind;
   logic [9:0]     w_stat_tenant;
@@ -1431,8 +1456,8 @@ module core
     // pass state
     stale = decide_stale;
     slot_bit = 16'b1 << {op.slot.half, op.slot.way};
-    verified = decide_is_second && !stale && d_record_matches;
-    failed = decide_is_second && !stale && !d_record_matches;
+    verified = decide_record_equal && !stale;
+    failed = decide_record_differs && !stale;
     resume = (decide_is_lookup || decide_is_delete) && (!decide_is_second || failed);
     // a second pass never reads its own slot again: it either acts on it or marks it failed
     any_candidate = |decide_other_any || (decide_slot_candidate && !failed);
@@ -1451,11 +1476,17 @@ module core
     else if (decide_source_full) reason = DENY_SOURCE_FULL;
     else if (decide_source_at_limit) reason = DENY_SOURCE_SESSIONS;
     else if (!decide_exempt && !decide_source_pass) reason = DENY_SOURCE_RATE;
+    else if (service_full) reason = DENY_SERVICE_QUOTA;
     else reason = DENY_NONE;
     checks_pass = d_config.enabled && !live_at_limit && !decide_table_full && !decide_tenant_at_limit
                 && (decide_exempt || decide_tenant_pass) && !decide_source_full && !decide_source_at_limit
-                && (decide_exempt || decide_source_pass);
-    admit = decide_valid && admission && checks_pass;
+                && (decide_exempt || decide_source_pass) && !service_full;
+    // admission && checks_pass, from the terms registered in cycle A
+    admit = !(|decide_other_any)
+         && ((decide_admit_first && !decide_slot_candidate) || (decide_admit_second && !stale))
+         && !decide_table_full && !decide_tenant_at_limit && (decide_exempt || decide_tenant_pass)
+         && !decide_source_full && !decide_source_at_limit && (decide_exempt || decide_source_pass)
+         && !service_full;
     deny = decide_valid && admission && !checks_pass;
 
     // acting on a verified slot or a committed read
@@ -1621,7 +1652,7 @@ module core
     n_sdram_insert_slot = {decide_insert_half, d_bucket[decide_insert_half], decide_insert_way};
     if (decide_scan_buckets) n_sdram.slot = {op.index[12:0], scan_read_way};
     else n_sdram.slot = {next_candidate[3], d_bucket[next_candidate[3]], next_candidate[2:0]};
-    n_sdram.data = {8'd0, 12'd0, 1'b1, op.desc.tuple.tcp, op.tenant, op.desc.tuple.local_port,
+    n_sdram.data = {8'd0, service_field, 1'b1, op.desc.tuple.tcp, op.tenant, op.desc.tuple.local_port,
                     op.desc.tuple.peer_port, op.desc.tuple.local_addr, op.desc.tuple.peer_addr};
 
     // denial record and counters
@@ -1654,6 +1685,15 @@ module core
       end else begin
         n_host_done = 1'b1;
       end
+    end
+  end
+
+  // SELECT cycle B compares its slot and buckets with the slot that the operation in DECIDE
+  // (two ahead) will mark, so MATCH takes both equalities from registers.
+  always_ff @(posedge clk) begin
+    if (phase_select) begin
+      m_mark_bucket_equal <= sel_bucket[decide_insert_half] == d_bucket[decide_insert_half];
+      m_mark_slot_equal <= n_mark_slot == s_select.slot;
     end
   end
 
@@ -1732,12 +1772,13 @@ module core
       write_forward <= n_forward;
       behind1 <= write_forward;
       behind2 <= behind1;
-      w_mark_slot <= n_mark_slot;
+      w_mark_way <= {n_mark_slot.half, n_mark_slot.way};
       w_verdict <= n_verdict;
       w_sdram <= n_sdram;
       w_sdram_insert_slot <= n_sdram_insert_slot;
       w_log <= n_log;
       w_host_found <= n_host_found;
+      w_service_read <= s_decide.host.opcode == HOST_SERVICE_READ;
       w_stat_kind <= n_stat_kind;
       w_stat_tenant <= n_stat_tenant;
       w_pend_mask <= n_pend_mask;
@@ -1813,10 +1854,36 @@ module core
   assign restart_push = write_valid && w_restart && !phase_write;
   assign restart_entry = s_write.pend;
 
+  // Pending table marks. WRITE's slot is compared with all 32 entries, so the bucket compares
+  // are made in DECIDE cycle B and WRITE only matches the half and way. Nothing writes an
+  // entry's slot or buckets between DECIDE cycle B and WRITE cycle A.
+  logic [31:0] w_mark_slot_equal, w_mark_mask_equal;
+
+  always_ff @(posedge clk) begin
+    // the way of an entry's slot is matched in WRITE
+    /* verilator lint_off UNUSEDSIGNAL */
+    slot_t            entry_slot;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [1:0][11:0] entry_bucket;
+    if (phase_write) begin
+      for (int p = 0; p < 32; p++) begin
+        entry_slot = pend_slot[p];
+        entry_bucket = pend_bucket[p];
+        w_mark_slot_equal[p] <= entry_slot.bucket == (decide_on_slot ? s_decide.slot.bucket
+                                                                     : d_bucket[entry_slot.half]);
+        w_mark_mask_equal[p] <= entry_bucket[decide_insert_half] == d_bucket[decide_insert_half];
+      end
+    end
+  end
+
   // Pending table updates: WRITE's at the end of its cycle A, together with the SDRAM request,
   // so that a read returning in cycle B already finds the slot and tenant of its entry. ARB
   // takes an entry at the slot edge.
   always_ff @(posedge clk or posedge reset_arb) begin
+    // the bucket of an entry's slot was compared in DECIDE
+    /* verilator lint_off UNUSEDSIGNAL */
+    slot_t entry_slot;
+    /* verilator lint_on UNUSEDSIGNAL */
     if (reset_arb) begin
       pend_busy <= '0;
       pend_flush <= '0;
@@ -1830,9 +1897,10 @@ module core
     end else if (!phase_arb) begin
       // an insert or a free marks every read of its slot stale
       for (int p = 0; p < 32; p++) begin
-        if (w_mark_valid && pend_slot[p] == w_mark_slot) pend_stale[p] <= 1'b1;
-        if (w_mark_insert && pend_bucket[p][w_mark_slot.half] == w_mark_slot.bucket)
-          pend_mask[p][{w_mark_slot.half, w_mark_slot.way}] <= 1'b0;
+        entry_slot = pend_slot[p];
+        if (w_mark_valid && w_mark_slot_equal[p] && {entry_slot.half, entry_slot.way} == w_mark_way)
+          pend_stale[p] <= 1'b1;
+        if (w_mark_insert && w_mark_mask_equal[p]) pend_mask[p][w_mark_way] <= 1'b0;
       end
 
       if (write_valid && s_write.pend_valid) begin
@@ -1996,6 +2064,57 @@ module core
   );
 
   // ---------------------------------------------------------------------------
+  // service quota: the pair hash in KEY, the map from READ, the counts from MATCH
+  // A commit, a second pass on its verified record and a host operation take their pair from
+  // the record's service field; every other operation looks its pair up in the map.
+  logic                          select_fixed;
+  logic [SERVICE_COUNT_BITS-1:0] service_write_count;
+
+  assign select_fixed = s_select.kind == OP_COMMIT || s_select.kind == OP_HOST
+                     || (s_select.kind == OP_SECOND && sel_record_matches);
+
+  // the MATCH registers and the count of DECIDE are not needed outside
+  /* verilator lint_off PINCONNECTEMPTY */
+  core_service service (
+    .clk,
+    .reset_write,
+    .phase_key,
+    .phase_read,
+    .phase_select,
+    .phase_match,
+    .phase_decide,
+    .phase_write,
+    .read_cycle_map(read_cycle_service),
+    .read_cycle_session,
+    .key_side(s_key.desc.port[0]),
+    .key_tcp(s_key.desc.tuple.tcp),
+    .key_local_port(s_key.desc.tuple.local_port),
+    .key_peer_port(s_key.desc.tuple.peer_port),
+    .key_tenant,
+    .select_fixed,
+    .select_service(s_select.record.service),
+    .match_hit(),
+    .match_pair(),
+    .match_class(),
+    .decide_service(service_field),
+    .decide_count(),
+    .decide_full(service_full),
+    .decide_increment(n_live_increment),
+    .decide_decrement(n_live_decrement),
+    .host_at_decide,
+    .decide_opcode(s_decide.host.opcode),
+    .decide_table(s_decide.host.args[11:9]),
+    .write_count(service_write_count),
+    .write_cycle,
+    .table_write_all,
+    .sweep_active,
+    .sweep_index,
+    .map_write_set,
+    .map_write_entry(service_entry_t'(map_write_entry))
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ---------------------------------------------------------------------------
   // scanner
   core_scanner scanner (
     .clk,
@@ -2065,6 +2184,7 @@ module core
     host_result.done = host_result_valid;
     host_result.found = w_host_strobe && w_host_found;
     if (snapshot_strobe) host_result.data = snapshot_counters;
+    else if (w_host_strobe && w_service_read) host_result.data[SERVICE_COUNT_BITS-1:0] = service_write_count;
   end
 
 endmodule
