@@ -68,6 +68,12 @@ and again when a way written by the operation ahead stays among the free ways.
 ahead frees, and `model_core_probe` without the probe redo. The header of each case says how
 the fault shows.
 
+Sources that compete for one pair of source sets are made with `set_pair`, which solves the
+source hash for peer addresses named `@0` upwards. `after_free` places frames a given number
+of slots behind the next free of a live entry and fails when they issue in another slot.
+In the form `N+` the frames may also wait behind operations that ARB ranks above descriptors,
+which a free by the scanner needs because the next scanner step often follows at once.
+
 ## Service pairs
 
 A case configures a pair with `pair`, which places it through the model's placement routine
@@ -87,11 +93,15 @@ comes from a held read: `hold_read` holds the next read of a named entry, a FIN 
 read, `delete_held` sends a host delete whose read is held, and `age_out` and `flush_held` run the
 scanner at SCAN_GAP 1 until the tag reads of the named entries are held.
 
-Sources that compete for one pair of source sets are made with `set_pair`, which solves the
-source hash for peer addresses named `@0` upwards. `after_free` places frames a given number
-of slots behind the next free of a live entry and fails when they issue in another slot.
-In the form `N+` the frames may also wait behind operations that ARB ranks above descriptors,
-which a free by the scanner needs because the next scanner step often follows at once.
+The service cases were seen to fail on copies of the core with one rule taken out:
+
+| Rule taken out | Case | How it fails |
+|---|---|---|
+| the session forward from WRITE | `model_core_service_spacing` | two openers of one pair back to back in the setup leave the count at 1, not 2 |
+| the session forward from write-behind register 1 | `model_core_service_spacing` | the same for openers two slots apart |
+| the younger of the two forwards first | `model_core_service_spacing` | the third of three openers in slots 0, 1 and 2 is admitted over the quota |
+| ARB's hold after a quota write | `model_core_service_quota` | the opener presented in the hold issues in slot 2, not 9 |
+| the sweep of the session memory | `model_core_service_quota` | pair 1800 reads 2 after the core reset |
 
 ## Protocol model cases
 
