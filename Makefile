@@ -14,7 +14,7 @@ STAGE := python3 scripts/stage.py
         unit-sizes unit-sizes-report unit-sizes-baseline unit-sizes-test
 
 # everything CI runs
-test: lint pins plan-check model-test tb-test pack hold-probe crossings-test
+test: lint pins plan-check unit-sizes model-test tb-test pack hold-probe crossings-test
 
 lint:
 	@mkdir -p $(BUILD)

@@ -151,7 +151,9 @@ models() {
   mkdir -p "$out/model_runs"
   step model make model
   step runs make -C model runs RUNS="$(realpath "$out")/model_runs"
-  wait_for synth && step netlist make tb-netlist
+  wait_for synth || return 1
+  step unit-sizes make unit-sizes
+  step netlist make tb-netlist
 }
 
 # A timeout wrapper puts its command in a process group of its own, so a lane is stopped
@@ -250,13 +252,13 @@ write_summary() {
     echo "| Step | Command | Result | Time | Largest process |"
     echo "|---|---|---|---|---|"
     for name in model-library synth $(printf 'pnr-seed-%s ' $seeds) crossings netlist fourstate coverage \
-                core-rate top-long model runs images; do
+                core-rate top-long model runs unit-sizes images; do
       step_row "$name"
     done
     echo
     echo "Steps ran in three lanes side by side: synthesis, the four seeds, crossings and images;"
-    echo "the four-state run, coverage and the rate runs; the protocol models, model runs and"
-    echo "netlist smoke test. Time is wall-clock time, and the largest process is the peak"
+    echo "the four-state run, coverage and the rate runs; the protocol models, model runs, unit"
+    echo "sizes and netlist smoke test. Time is wall-clock time, and the largest process is the peak"
     echo "resident size of the biggest single process of the step."
     ls "$out"/steps/*.start > /dev/null 2>&1 || return 0
 
@@ -311,6 +313,10 @@ write_summary() {
     echo
     echo "The records are in $out/model_runs/."
     figures runs '^(The bar|With the core|The result)' "$out/logs/runs.log"
+
+    echo
+    echo "## Unit sizes and the quota's growth"
+    figures unit-sizes '^\| |^(PASS|FAIL) ' build/unit_sizes/growth.md
 
     echo
     echo "## Images"
