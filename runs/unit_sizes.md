@@ -168,8 +168,61 @@ Each failure must show its own line, so a case that fails for another reason fai
 We broke the scripts three ways in a copy (a fifth instead of a tenth, shrinking units credited,
 the cell-type check removed), and the self-test failed on each.
 
+## Release 1.0 figures re-taken on the timed split
+
+The split of 15f8be0 missed 100 MHz out of context on seeds 1 and 2 (96.12 and 98.52 MHz,
+runs/ooc_core.md). The fixes that brought it to 105.75 and 104.80 MHz change no function
+and add no quota logic, but they put 459 LUTs into the pipeline shell (lookup), mostly the
+32 compares of the pending table's mark, and the growth check would have charged them to
+the quota. We therefore took the baseline again on the split with its timing fixes,
+ee48be1, which holds no quota RTL, with the unit map of 6ec22a7. That run wrote the
+runs/unit_sizes_1.0.json now committed (2510093).
+
+| Unit | LUTs | TRELLIS_FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|
+| ports | 8,897 | 5,290 | 8 | 0 |
+| parser | 900 | 1,824 | 0 | 0 |
+| lookup | 16,286 | 12,734 | 68 | 0 |
+| admission | 9,075 | 6,962 | 73 | 4 |
+| scanner | 1,339 | 300 | 0 | 0 |
+| sdram | 2,318 | 1,587 | 0 | 0 |
+| egress | 763 | 913 | 8 | 0 |
+| host | 3,597 | 2,485 | 5 | 0 |
+| design | 43,175 | 32,095 | 162 | 4 |
+
+Admission may be charged 907 LUTs, 7 block RAMs and no multiplier, host 359 LUTs and no
+block RAM.
+
+## Growth of the service quota
+
+`make unit-sizes` on f96dd3b (RTL of 34744f9: the quota with the timing fixes) against that
+baseline passed:
+
+| Unit | LUTs before | after | change | block RAMs before | after | multipliers |
+|---|---|---|---|---|---|---|
+| ports | 8,897 | 8,906 | +9 | 8 | 8 | 0 |
+| parser | 900 | 886 | -14 | 0 | 0 | 0 |
+| lookup | 16,286 | 16,342 | +56 | 68 | 68 | 0 |
+| admission | 9,075 | 9,488 | +413 | 73 | 80 | 4 |
+| scanner | 1,339 | 1,339 | +0 | 0 | 0 | 0 |
+| sdram | 2,318 | 2,318 | +0 | 0 | 0 | 0 |
+| egress | 763 | 763 | +0 | 8 | 8 | 0 |
+| host | 3,597 | 3,609 | +12 | 5 | 5 | 0 |
+| design | 43,175 | 43,651 | +476 | 162 | 169 | 4 |
+
+    PASS admission LUTs: charge +478 (own +413, other units +65) against 907, a tenth of 9,075
+    PASS admission block RAMs: charge +7 (own +7, other units +0) against 7, a tenth of 73
+    PASS admission multipliers: charge +0 (own +0, other units +0) against 0, a tenth of 4
+    PASS host LUTs: charge +12 (own +12) against 359, a tenth of 3,597
+    PASS host block RAMs: charge +0 (own +0) against 0, a tenth of 5
+
+The quota charges admission 5.3% in LUTs and 9.6% in block RAMs. The 65 LUTs outside
+admission are the pass's pair fields and the ninth check in the pipeline shell (lookup +56)
+and the ports (+9, a synthesis difference in the top level that we did not trace). The
+parser's 14 fewer LUTs are not credited. The block RAMs are the plan's 7 exactly, so any
+further block RAM in admission fails the check.
+
 ## Open
 
-The synthesis is not in `make test`. It takes about as long as `make synth` and runs beside it
-on its own core under `make -j`. The self-test alone takes seconds and could join `make test`
-at no cost.
+`make test` runs the synthesis and the growth check since fdf9cd9, beside `make synth` under
+`make -j`, so CI fails when either unit passes its tenth.
