@@ -5,6 +5,11 @@ BUILD ?= $(ROOT)/build/tb_top
 # top_long_* cases need milliseconds of simulated time and run only under test-long
 CASES ?= $(sort $(filter-out $(ROOT)/tests/cases/top_long_%,$(wildcard $(ROOT)/tests/cases/top_*.txt)))
 LONG_CASES := $(sort $(wildcard $(ROOT)/tests/cases/top_long_*.txt))
+
+# Release 1.0 is built from its own commit, and only the cases that compare the two
+# images run on it. A coverage build leaves it out, because its lines are not the RTL's.
+RELEASE_1_0 := aaa7967
+RELEASE_CASES ?= $(if $(filter 1,$(COVERAGE)),,$(addprefix $(ROOT)/tests/cases/,top_service_features.txt top_service_no_pairs.txt))
 JOBS ?= 2
 # seconds a case may run; test-long gives its cases longer
 CASE_TIMEOUT ?= 900
@@ -15,8 +20,10 @@ MDIO_MODEL := $(ROOT)/tb/flash/mdio_phy_model.sv
 RTL := $(addprefix $(ROOT)/,$(shell grep -v '^\s*#' $(ROOT)/rtl/files.f))
 PRIMITIVES := $(sort $(wildcard $(ROOT)/tb/primitives/*.v))
 TB := tb_top.sv flash_model.sv
-HARNESS := harness.cpp packet.cpp scenarios.cpp
+HARNESS := harness.cpp packet.cpp scenarios.cpp service.cpp
+HEADERS := harness.hpp packet.hpp scenario.hpp
 # the model library is built inside BUILD, so that a build folder never links a stale one
+MODEL := $(ROOT)/model
 MODEL_BUILD := $(BUILD)/model
 MODEL_LIB := $(MODEL_BUILD)/libcacmodel.a
 # COVERAGE=1 builds apart with line coverage and writes one coverage file per case
@@ -25,34 +32,56 @@ COVERAGE_FLAGS := $(if $(filter 1,$(COVERAGE)),--coverage-line,)
 OBJ := $(BUILD)/obj$(if $(filter 1,$(COVERAGE)),_coverage,)
 BINARY := $(OBJ)/Vtb_top
 
-VERILATOR_FLAGS := --cc --exe --build --timing -j $(JOBS) --top-module tb_top \
+VERILATOR_FLAGS = --cc --exe --build --timing -j $(JOBS) --top-module tb_top \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
   +define+CAC_ISSUE_TRACE \
-  -CFLAGS "-std=c++17 -O1 -I$(ROOT)/model/include -I$(CURDIR)" \
-  -LDFLAGS "$(MODEL_LIB)" \
-  $(COVERAGE_FLAGS) --Mdir $(OBJ) -o Vtb_top
+  -CFLAGS "-std=c++17 -O1 -I$(MODEL)/include -I$(CURDIR) $(1)" \
+  -LDFLAGS "$(MODEL_LIB)"
 
 .PHONY: all build test test-long model clean
 
 all: test
 
 model:
-	$(MAKE) -C $(ROOT)/model lib BUILD=$(MODEL_BUILD)
+	$(MAKE) -C $(MODEL) lib BUILD=$(MODEL_BUILD)
 
-$(BINARY): $(RTL) $(PRIMITIVES) $(SDRAM_FILES) $(MDIO_MODEL) $(TB) $(HARNESS) harness.hpp packet.hpp | model
+$(BINARY): $(RTL) $(PRIMITIVES) $(SDRAM_FILES) $(MDIO_MODEL) $(TB) $(HARNESS) $(HEADERS) | model
 	@test -f "$(SDRAM_FILES)" || { echo "tb/top: no SDRAM model at $(SDRAM_FILES)" >&2; exit 1; }
 	@mkdir -p $(BUILD)
-	verilator $(VERILATOR_FLAGS) $(PRIMITIVES) $(RTL) $(SDRAM_FILES) $(MDIO_MODEL) $(addprefix $(CURDIR)/,$(TB)) \
+	verilator $(call VERILATOR_FLAGS,) $(COVERAGE_FLAGS) --Mdir $(OBJ) -o Vtb_top \
+	  $(PRIMITIVES) $(RTL) $(SDRAM_FILES) $(MDIO_MODEL) $(addprefix $(CURDIR)/,$(TB)) \
 	  $(addprefix $(CURDIR)/,$(HARNESS)) > $(BUILD)/build.log 2>&1 || { tail -40 $(BUILD)/build.log; exit 1; }
 
-build: $(BINARY)
+# release 1.0: its RTL and primitives from the commit, the testbench of this tree
+RELEASE_BUILD := $(BUILD)/release_1.0
+RELEASE_SOURCE := $(RELEASE_BUILD)/source
+RELEASE_BINARY := $(RELEASE_BUILD)/obj/Vtb_top
 
-# every case runs even after a failure, two at a time; the summary line counts them
-test: $(BINARY)
+$(RELEASE_SOURCE)/rtl/files.f:
+	@git -C $(ROOT) cat-file -e $(RELEASE_1_0)^{commit} 2>/dev/null || \
+	  { echo "tb/top: release 1.0 ($(RELEASE_1_0)) is not in the repository at $(ROOT); fetch the full history" >&2; exit 1; }
+	@rm -rf $(RELEASE_SOURCE) && mkdir -p $(RELEASE_SOURCE)
+	git -C $(ROOT) archive $(RELEASE_1_0) rtl tb/primitives | tar -x -C $(RELEASE_SOURCE)
+
+$(RELEASE_BINARY): $(RELEASE_SOURCE)/rtl/files.f $(SDRAM_FILES) $(MDIO_MODEL) $(TB) $(HARNESS) $(HEADERS) | model
+	@mkdir -p $(RELEASE_BUILD)
+	verilator $(call VERILATOR_FLAGS,-DTB_RELEASE_1_0) --Mdir $(RELEASE_BUILD)/obj -o Vtb_top \
+	  $(sort $(wildcard $(RELEASE_SOURCE)/tb/primitives/*.v)) \
+	  $(addprefix $(RELEASE_SOURCE)/,$(shell grep -v '^\s*#' $(RELEASE_SOURCE)/rtl/files.f 2>/dev/null)) \
+	  $(SDRAM_FILES) $(MDIO_MODEL) $(addprefix $(CURDIR)/,$(TB)) \
+	  $(addprefix $(CURDIR)/,$(HARNESS)) > $(RELEASE_BUILD)/build.log 2>&1 || { tail -40 $(RELEASE_BUILD)/build.log; exit 1; }
+
+build: $(BINARY) $(if $(RELEASE_CASES),$(RELEASE_BINARY))
+
+# Every case runs even after a failure, two at a time, and the summary line counts them.
+# A case run on the release 1.0 build is named with the suffix _release_1_0.
+test: $(BINARY) $(if $(RELEASE_CASES),$(RELEASE_BINARY))
 	@test -n "$(CASES)" || { echo "tb/top: no test cases" >&2; exit 1; }
-	@printf '%s\n' $(CASES) | xargs -P $(JOBS) -I{} sh -c \
-	  'name=$$(basename {} .txt); \
-	   if TB_COVERAGE_FILE=$(BUILD)/$$name.coverage.dat timeout $(CASE_TIMEOUT) $(BINARY) {} > $(BUILD)/$$name.log 2>&1; \
+	@{ for c in $(CASES); do echo "$(BINARY) $$c $$(basename $$c .txt)"; done; \
+	   for c in $(RELEASE_CASES); do echo "$(RELEASE_BINARY) $$c $$(basename $$c .txt)_release_1_0"; done; } | \
+	 xargs -P $(JOBS) -L 1 sh -c \
+	  'binary=$$0 case=$$1 name=$$2; \
+	   if TB_COVERAGE_FILE=$(BUILD)/$$name.coverage.dat timeout $(CASE_TIMEOUT) $$binary $$case > $(BUILD)/$$name.log 2>&1; \
 	   then echo "PASS $$name"; \
 	   else echo "FAIL $$name"; fi' > $(BUILD)/results; \
 	sort -k2 $(BUILD)/results; \
@@ -64,7 +93,7 @@ test: $(BINARY)
 	test $$fail -eq 0 -a $$pass -gt 0
 
 test-long:
-	$(MAKE) test CASES="$(LONG_CASES)" JOBS=$(JOBS) CASE_TIMEOUT=3600
+	$(MAKE) test CASES="$(LONG_CASES)" RELEASE_CASES= JOBS=$(JOBS) CASE_TIMEOUT=3600
 
 clean:
 	rm -rf $(BUILD)

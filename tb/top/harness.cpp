@@ -87,6 +87,7 @@ struct TestCase {
   double drain_us = 40;
   double limit_us = 0;             // simulated time before a time-out, 0 for the default
   int tenants = 4;
+  int traffic_tenants = 0;         // tenants 1 to N carry the traffic, 0 for all of them
   double ppm_start[4] = {0, 0, 0, 0}, ppm_end[4] = {0, 0, 0, 0};
   double reference_ppm = 0;        // offset of the 25 MHz reference and every clock made from it
   std::vector<Traffic> traffic[4];  // profiles of each port, the first active one applies
@@ -132,13 +133,13 @@ double seconds_between(WallClock::time_point from, WallClock::time_point to) {
 
 uint32_t number(const std::string& text) { return uint32_t(std::stoul(text, nullptr, 0)); }
 
-void load_case(const std::string& path) {
+void load_case(const std::string& path, bool included = false) {
   std::ifstream in(path);
   if (!in) {
     fail("cannot open test case %s", path.c_str());
     return;
   }
-  test.name = path.substr(path.find_last_of('/') + 1);
+  if (!included) test.name = path.substr(path.find_last_of('/') + 1);
   std::string line;
   int line_number = 0;
   while (std::getline(in, line)) {
@@ -154,11 +155,19 @@ void load_case(const std::string& path) {
       return w.size() >= n;
     };
     const std::string& key = w[0];
-    if (key == "seed" && need(2)) test.seed = number(w[1]);
+    std::string service_error;
+    if (key == "include" && need(2)) {
+      // another case of the same folder, read in place of this line
+      size_t slash = path.find_last_of('/');
+      load_case((slash == std::string::npos ? std::string() : path.substr(0, slash + 1)) + w[1], true);
+    } else if (service_directive(w, service_error)) {
+      if (!service_error.empty()) fail("%s:%d: %s", path.c_str(), line_number, service_error.c_str());
+    } else if (key == "seed" && need(2)) test.seed = number(w[1]);
     else if (key == "duration" && need(2)) test.duration_us = std::stod(w[1]);
     else if (key == "drain" && need(2)) test.drain_us = std::stod(w[1]);
     else if (key == "limit" && need(2)) test.limit_us = std::stod(w[1]);
     else if (key == "tenants" && need(2)) test.tenants = int(number(w[1]));
+    else if (key == "traffic_tenants" && need(2)) test.traffic_tenants = int(number(w[1]));
     else if (key == "flows" && need(2)) test.flows_per_link = int(number(w[1]));
     else if (key == "enable" && need(2)) test.enable_mask = number(w[1]);
     else if (key == "spi_first_cycle") test.spi_first_cycle = true;
@@ -233,6 +242,7 @@ void load_case(const std::string& path) {
       e.at_us = std::stod(w[1]);
       e.name = w[2];
       e.args.assign(w.begin() + 3, w.end());
+      service_note_event(e.name);
       test.events.push_back(e);
     } else {
       fail("%s:%d: unknown line '%s'", path.c_str(), line_number, key.c_str());
@@ -285,11 +295,20 @@ void host_call(std::function<void()> call) { spi.call(std::move(call)); }
 
 void host_wait(double us) { spi.wait(us); }
 
+void host_wait_until(std::function<bool()> condition) { spi.wait_until(std::move(condition)); }
+
+void host_next(std::function<void()> build) {
+  std::deque<HostStep> later;
+  later.swap(spi.steps);
+  build();
+  for (auto& step : later) spi.steps.push_back(step);
+}
+
 // one host operation: arguments, command, wait for STATUS bit 6, results
 void host_operation(const cac::HostRequest& request,
                     std::function<void(const std::vector<uint32_t>&)> on_result) {
-  static const int used[9] = {0, 3, 5, 3, 1, 4, 1, 2, 2};
-  int words = request.opcode >= 0 && request.opcode <= 8 ? used[request.opcode] : 5;
+  static const int used[12] = {0, 3, 5, 3, 1, 4, 1, 2, 2, 3, 2, 1};
+  int words = request.opcode >= 0 && request.opcode <= 11 ? used[request.opcode] : 5;
   host_write(REG_HOST_ARG0, std::vector<uint32_t>(request.args, request.args + words));
   host_write(REG_HOST_COMMAND, {uint32_t(request.opcode)});
   host_poll(REG_STATUS, 1u << 6, 0);
@@ -303,7 +322,14 @@ std::deque<cac::Verdict> expected_verdicts;
 std::deque<cac::SdramRequest> expected_sdram;
 std::deque<cac::DenialRecord> expected_denials;
 std::deque<cac::HostResult> expected_host;
-std::deque<int64_t> expected_host_entries;  // live entries of a snapshot's tenant at its issue, -1 for other results
+// the opcode of each host result, and the live entries of a snapshot's tenant or a service
+// read's pair at its issue (-1 for other results)
+struct HostExpectation {
+  int opcode = 0;
+  int64_t entries = -1;
+};
+std::deque<HostExpectation> expected_host_entries;
+int host_issue_count[16] = {};
 std::deque<std::pair<double, uint32_t>> live_history;  // model live count and the time it took that value
 uint64_t snapshot_entry_checks = 0;
 std::vector<cac::DenialRecord> all_denials;  // since the last core reset
@@ -347,6 +373,7 @@ void new_model() {
   expected_host.clear();
   expected_host_entries.clear();
   live_history.clear();
+  for (auto& count : host_issue_count) count = 0;
   denials_before_reset += all_denials.size();
   all_denials.clear();
   last_issue_ns = -1;
@@ -771,6 +798,7 @@ extern "C" void cac_issue(int kind, int pending, int tick, const svBitVecVal* pa
       last_opener_ns[tenant] = now_ns();
     }
   }
+  if (kind == cac::ISSUE_HOST) host_issue_count[cac::HostRequest::unpack(wide).opcode & 15]++;
   cac::Descriptor issued = kind == cac::ISSUE_FIRST_PASS ? cac::Descriptor::unpack(wide) : pending_descriptor;
   scenario_issue(kind, issued, out, wide);
   if (out.has_verdict) {
@@ -784,9 +812,14 @@ extern "C" void cac_issue(int kind, int pending, int tick, const svBitVecVal* pa
   }
   if (out.has_host) {
     expected_host.push_back(out.host);
-    cac::HostRequest request = cac::HostRequest::unpack(wide);
-    bool snapshot = kind == cac::ISSUE_HOST && request.opcode == cac::HOST_SNAPSHOT;
-    expected_host_entries.push_back(snapshot ? live_entries_of(int(request.args[0] & 0x3FF)) : -1);
+    HostExpectation expectation;
+    if (kind == cac::ISSUE_HOST) {
+      cac::HostRequest request = cac::HostRequest::unpack(wide);
+      expectation.opcode = request.opcode;
+      if (request.opcode == cac::HOST_SNAPSHOT) expectation.entries = live_entries_of(int(request.args[0] & 0x3FF));
+      if (request.opcode == cac::HOST_SERVICE_READ) expectation.entries = pair_live_entries(int(request.args[0] & 0x7FF));
+    }
+    expected_host_entries.push_back(expectation);
   }
 }
 
@@ -852,16 +885,18 @@ extern "C" void tb_core_host(const svBitVecVal* value) {
   }
   cac::HostResult want = expected_host.front();
   expected_host.pop_front();
-  int64_t entries = -1;
+  HostExpectation expectation;
   if (!expected_host_entries.empty()) {
-    entries = expected_host_entries.front();
+    expectation = expected_host_entries.front();
     expected_host_entries.pop_front();
   }
+  int64_t entries = expectation.entries;
   if (!(got == want))
     fail("core host result %s, model %s", got.pack().hex(146).c_str(), want.pack().hex(146).c_str());
+  service_result(expectation.opcode, got, entries);
 
   // a tenant's admitted less expired is its session count, which must equal its live entries
-  if (entries >= 0) {
+  if (entries >= 0 && expectation.opcode == cac::HOST_SNAPSHOT) {
     snapshot_entry_checks++;
     int64_t admitted = int64_t(got.data.get(0, 48)), expired = int64_t(got.data.get(96, 48));
     if (admitted - expired != entries)
@@ -944,13 +979,18 @@ FrameSpec make_spec(int port, const Traffic& t) {
   auto& link_flows = flows[link];
   auto new_flow = [&](bool tcp, bool vxlan) {
     Flow f;
-    f.tenant = pick(1, std::max(1, test.tenants));
+    f.tenant = pick(1, std::max(1, test.traffic_tenants > 0 ? test.traffic_tenants : test.tenants));
     f.tcp = tcp;
     f.vxlan = vxlan;
     f.peer = 0xC6336400u + uint32_t(pick(1, std::max(1, test.peers)));
     f.local = 0x0A000000u + uint32_t(pick(1, std::max(1, test.locals)));
     f.peer_port = uint16_t(pick(1024, 65000));
     f.local_port = uint16_t(tcp ? 443 : 53 + pick(0, 3));
+    uint16_t service_base = 0;
+    if (int ports = service_ports(service_base)) {
+      f.local_port = uint16_t(service_base + pick(0, ports - 1));
+      f.peer_port = uint16_t(service_base + pick(0, ports - 1));
+    }
     if (int(link_flows.size()) < test.flows_per_link) link_flows.push_back(f);
     else link_flows[size_t(pick(0, int(link_flows.size()) - 1))] = f;
     return f;
@@ -1464,6 +1504,7 @@ void bring_up() {
       if (!placed) fail("no place in the tenant map for selector %u", id);
     }
   }
+  if (service_used()) service_bring_up();
   write_enable(test.enable_mask);
   host_wait(3.0);
   host_call([]() {
@@ -1484,6 +1525,35 @@ void bring_up() {
     }
   });
 }
+
+// records read from the log ring, in denial order since the last core reset
+struct LogState {
+  uint32_t held = 0, drops = 0;
+  size_t next = 0;
+  uint64_t popped = 0;
+};
+LogState log;
+
+void log_record_read(const std::vector<uint32_t>& words) {
+  if (words.size() < 4) {
+    fail("log record read returned %zu words", words.size());
+    return;
+  }
+  cac::Wide wide;
+  for (int k = 0; k < 4; k++) wide.set(32 * k, 32, words[size_t(k)]);
+  cac::DenialRecord got = cac::DenialRecord::unpack(wide);
+  log.popped++;
+  // records are held in denial order; a record dropped at a full ring is skipped
+  while (log.next < all_denials.size() && !(all_denials[log.next] == got)) log.next++;
+  if (log.next == all_denials.size()) fail("log record %s is not among the model's denials", wide.hex(128).c_str());
+  else log.next++;
+}
+
+int traffic_tenant_count() { return test.traffic_tenants > 0 ? test.traffic_tenants : test.tenants; }
+
+bool traffic_running() { return traffic_enabled; }
+
+int host_issues(int opcode) { return host_issue_count[opcode & 15]; }
 
 // counters, snapshots, live count and log ring against the model and the scoreboard
 void final_checks() {
@@ -1556,13 +1626,9 @@ void final_checks() {
     });
   }
 
+  if (service_used()) service_final_reads();
+
   // the log ring: held records in order, then the drop count
-  struct LogState {
-    uint32_t held = 0, drops = 0;
-    size_t next = 0;
-    uint64_t popped = 0;
-  };
-  static LogState log;
   host_read(REG_LOG_DROPS, 1, [](const std::vector<uint32_t>& w) { log.drops = w.empty() ? 0 : w[0]; });
   host_read(REG_LOG_STATUS, 1, [](const std::vector<uint32_t>& w) {
     log.held = w.empty() ? 0 : w[0] & 0x3FF;
@@ -1574,17 +1640,7 @@ void final_checks() {
       step.type = HostStep::READ;
       step.address = REG_LOG_RECORD0;
       step.count = 4;
-      step.on_read = [](const std::vector<uint32_t>& r) {
-        if (r.size() < 4) return;
-        cac::Wide wide;
-        for (int k = 0; k < 4; k++) wide.set(32 * k, 32, r[size_t(k)]);
-        cac::DenialRecord got = cac::DenialRecord::unpack(wide);
-        log.popped++;
-        // records are held in denial order; a record dropped at a full ring is skipped
-        while (log.next < all_denials.size() && !(all_denials[log.next] == got)) log.next++;
-        if (log.next == all_denials.size()) fail("log record %s is not among the model's denials", wide.hex(128).c_str());
-        else log.next++;
-      };
+      step.on_read = [](const std::vector<uint32_t>& r) { log_record_read(r); };
       spi.steps.insert(spi.steps.begin() + long(i), step);
     }
   });
@@ -1603,6 +1659,11 @@ void final_checks() {
 
 int control_bits_card = 0, control_bits_pll = 0, control_bits_freeze = 0;
 double control_release_ns = 0, freeze_release_ns = 0;
+
+void card_reset(double us) {
+  control_bits_card = 1;
+  control_release_ns = now_ns() + us * 1000.0;
+}
 int program_n_low_count = 0;
 
 // Frames of a port that the device took, that ended at least settle_ns ago and whose
@@ -1674,6 +1735,7 @@ void checkpoint() {
     note("checkpoint %d: LIVE_ENTRIES %u, model %u to %u since the read began", number, w[0], low, high);
     if (!held) fail("checkpoint %d: LIVE_ENTRIES reads %u, the model held %u to %u", number, w[0], low, high);
   });
+  if (service_used()) service_start("service_check", {});
 }
 
 void start_event(Event& e) {
@@ -1834,6 +1896,7 @@ extern "C" int tb_reset_edge(int domain, int asserted, double now) {
           if (enabled[p]) enable_timeline[p].push_back({now_ns(), false});
           enabled[p] = false;
         }
+        service_core_reset();
       }
       new_model();
     } else {
@@ -1954,7 +2017,7 @@ int main(int argc, char** argv) {
   bring_up();
 
   // bring-up and the end checks take about 200 us of SPI traffic for each tenant
-  double limit_ns = (test.duration_us + test.drain_us + 3000.0 + 250.0 * test.tenants) * 1000.0;
+  double limit_ns = (test.duration_us + test.drain_us + 3000.0 + 250.0 * test.tenants + service_setup_us()) * 1000.0;
   if (test.limit_us > 0) limit_ns = test.limit_us * 1000.0;
   while (!context->gotFinish()) {
     top->eval();
@@ -2022,11 +2085,11 @@ int main(int argc, char** argv) {
     } catch (const cac::Violation& violation) {
       fail("model invariants at the end: %s", violation.what());
     }
-    static const char* reasons[9] = {"none", "disabled", "global_limit", "table_full", "tenant_sessions",
-                                     "tenant_rate", "source_full", "source_sessions", "source_rate"};
+    static const char* reasons[10] = {"none", "disabled", "global_limit", "table_full", "tenant_sessions",
+                                      "tenant_rate", "source_full", "source_sessions", "source_rate", "service_quota"};
     for (auto& want : test.expect_denials) {
       int reason = -1;
-      for (int r = 1; r < 9; r++)
+      for (int r = 1; r < 10; r++)
         if (want == reasons[r]) reason = r;
       if (reason < 0) fail("unknown expectation %s", want.c_str());
       else if (model->counters.denials[reason] == 0) fail("no opener was denied for %s", want.c_str());
@@ -2035,7 +2098,7 @@ int main(int argc, char** argv) {
       fail("the scanner freed no source entry");
     if (test.expect_flush_frees && model->counters.flush_frees == 0) fail("the flush freed no entry");
     uint64_t denied = 0;
-    for (int r = 1; r < 9; r++) denied += model->counters.denials[r];
+    for (int r = 1; r < 10; r++) denied += model->counters.denials[r];
     if (test.expect_no_denials && denied != 0) fail("%llu openers were denied, expected none", (unsigned long long)denied);
     uint64_t overflows = model->counters.denials[cac::DENY_TABLE_FULL] + model->counters.denials[cac::DENY_SOURCE_FULL];
     if (test.expect_no_overflow && overflows != 0)
@@ -2057,7 +2120,7 @@ int main(int argc, char** argv) {
                 (unsigned long long)model->counters.second_passes, (unsigned long long)model->counters.restarts,
                 (unsigned long long)model->counters.admissions, (unsigned long long)model->counters.closes,
                 (unsigned long long)model->counters.verify_failures);
-    for (int r = 1; r < 9; r++) std::printf(" %llu", (unsigned long long)model->counters.denials[r]);
+    for (int r = 1; r < 10; r++) std::printf(" %llu", (unsigned long long)model->counters.denials[r]);
     std::printf(", most pending %d, %llu scanner steps, %llu tag reads, %llu commits, %llu flush frees\n",
                 max_pending, (unsigned long long)model->counters.scanner_steps,
                 (unsigned long long)model->counters.tag_reads, (unsigned long long)model->counters.commits,
@@ -2096,6 +2159,7 @@ int main(int argc, char** argv) {
     if (denied == 0) fail("port %d: no opener was denied after its receive clock returned", check.port);
   }
   scenario_end_checks();
+  service_end_checks();
   if (!finished) fail("the test did not reach its end checks");
   if (checkpoints_done != checkpoints_started)
     fail("%d of %d checkpoints finished", checkpoints_done, checkpoints_started);
@@ -2186,7 +2250,7 @@ int main(int argc, char** argv) {
   }
   if (model && !model_failed) {
     uint64_t denied = 0;
-    for (int r = 1; r < 9; r++) denied += model->counters.denials[r];
+    for (int r = 1; r < 10; r++) denied += model->counters.denials[r];
     uint32_t valid = 0, holding = 0;
     for (int i = 0; i < cac::SOURCE_ENTRIES; i++) {
       valid += model->source_entry(i).valid;
@@ -2197,12 +2261,13 @@ int main(int argc, char** argv) {
                 (unsigned long long)model->counters.admissions, (unsigned long long)denied, peak_live, model->live(),
                 (long long)live_entries_read, valid, holding);
     std::printf("rate: denials by reason (global limit, full bucket, tenant sessions, tenant rate, full source set, "
-                "source sessions, source rate) %llu %llu %llu %llu %llu %llu %llu; %llu closes; %llu snapshots checked "
-                "against live entries, %d checkpoints\n",
+                "source sessions, source rate, service quota) %llu %llu %llu %llu %llu %llu %llu %llu; %llu closes; "
+                "%llu snapshots checked against live entries, %d checkpoints\n",
                 (unsigned long long)model->counters.denials[2], (unsigned long long)model->counters.denials[3],
                 (unsigned long long)model->counters.denials[4], (unsigned long long)model->counters.denials[5],
                 (unsigned long long)model->counters.denials[6], (unsigned long long)model->counters.denials[7],
-                (unsigned long long)model->counters.denials[8], (unsigned long long)model->counters.closes,
+                (unsigned long long)model->counters.denials[8], (unsigned long long)model->counters.denials[9],
+                (unsigned long long)model->counters.closes,
                 (unsigned long long)snapshot_entry_checks, checkpoints_done);
   }
   std::set<std::string> distinct(checks_run.begin(), checks_run.end());

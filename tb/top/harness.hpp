@@ -16,6 +16,7 @@
 #include "../common/spi_host.hpp"
 #include "cac/core.hpp"
 #include "cac/frames.hpp"
+#include "cac/service_place.hpp"
 #include "packet.hpp"
 
 namespace tb {
@@ -78,6 +79,7 @@ enum Register : uint16_t {
   REG_LIVE = 0x0006,
   REG_SCAN_GAP = 0x0007,
   REG_AGE_DIVIDER = 0x0008,
+  REG_FEATURES = 0x0009,
   REG_HOST_COMMAND = 0x0010,
   REG_HOST_ARG0 = 0x0011,
   REG_HOST_RESULT0 = 0x0018,
@@ -111,8 +113,20 @@ void host_read(uint16_t address, int count, std::function<void(const std::vector
 void host_poll(uint16_t address, uint32_t mask, uint32_t value);
 void host_call(std::function<void()> call);
 void host_wait(double us);
+void host_wait_until(std::function<bool()> condition);
+// runs build, whose steps then go ahead of every step already queued
+void host_next(std::function<void()> build);
 void host_operation(const cac::HostRequest& request,
                     std::function<void(const std::vector<uint32_t>&)> on_result = nullptr);
+
+// the harness's own host state
+int traffic_tenant_count();  // tenants 1 to N carry the traffic
+bool traffic_running();
+void card_reset(double us);
+int host_issues(int opcode);  // host operations of this opcode that the core issued since its reset
+
+// a record read at LOG_RECORD0 to LOG_RECORD3, held against the model's denials
+void log_record_read(const std::vector<uint32_t>& words);
 
 // A frame that the PHY model of its port starts at a set time. Traffic of the port's
 // profile holds back while a scripted frame is due, and sent points at the frame once
@@ -140,5 +154,22 @@ void scenario_issue(int kind, const cac::Descriptor& descriptor, const cac::Outp
 void scenario_end_checks();
 void scenario_reboot_pulse(double fall_ns, double width_ns);
 void scenario_flash_event(int command, int address, int busy);
+
+// service quota (service.cpp): case lines, bring-up, scenarios and end checks
+bool service_directive(const std::vector<std::string>& words, std::string& error);
+bool service_used();
+void service_note_event(const std::string& name);
+void service_bring_up();
+int service_ports(uint16_t& base);     // destination ports of new flows, 0 for the usual ones
+double service_setup_us();             // host time that the bring-up spends on pairs
+bool service_start(const std::string& name, const std::vector<std::string>& args);
+void service_tick();
+bool service_busy();
+void service_issue(int kind, const cac::Descriptor& descriptor, const cac::Outputs& out, const cac::Wide& payload);
+void service_result(int opcode, const cac::HostResult& result, int64_t entries);
+void service_core_reset();
+void service_final_reads();
+void service_end_checks();
+int64_t pair_live_entries(int pair);  // live entries whose record names the pair as counted
 
 }  // namespace tb
