@@ -13,9 +13,12 @@ rtl/port/receive_mac.sv
 rtl/port/rgmii_receive_io.sv
 rtl/port/rgmii_transmit_io.sv
 rtl/core/core.sv
+rtl/core/core_admission.sv
 rtl/core/core_fifo.sv
 rtl/core/core_ram.sv
+rtl/core/core_scanner.sv
 rtl/core/core_source_hash.sv
+rtl/core/core_statistics.sv
 rtl/sdram/sdram_capture.sv
 rtl/sdram/sdram_ctrl.sv
 rtl/sdram/sdram_engine.sv

@@ -4,7 +4,9 @@
 // the logic needs both cycles, a mid-stage register loaded at the end of A. Tables are read at
 // the end of A in READ and written at the end of A in WRITE four slots later, and forwarding
 // from WRITE and two write-behind registers gives exactly the result of running the operations
-// one at a time in issue order, so a check, its increment and its insert are one step.
+// one at a time in issue order, so a check, its increment and its insert are one step. The
+// admission, scanner and statistics units have their own modules, and this one keeps ARB, the
+// pending table, the tenant map, the signature table and the decision.
 module core
   import cac_pkg::*;
 (
@@ -47,133 +49,8 @@ module core
   input  logic [9:0]      log_space
 );
 
-  // operation kinds
-  localparam logic [2:0] OP_LOOKUP = 3'd1;
-  localparam logic [2:0] OP_SECOND = 3'd2;
-  localparam logic [2:0] OP_COMMIT = 3'd3;
-  localparam logic [2:0] OP_SCAN   = 3'd4;
-  localparam logic [2:0] OP_HOST   = 3'd5;
-  localparam logic [2:0] OP_DELETE = 3'd6;
-  localparam logic [2:0] OP_PROBE  = 3'd7;
-
-  // pending entry kinds
-  localparam logic [1:0] PEND_LOOKUP = 2'd0;
-  localparam logic [1:0] PEND_DELETE = 2'd1;
-  localparam logic [1:0] PEND_EXPIRY = 2'd2;
-  localparam logic [1:0] PEND_FLUSH  = 2'd3;
-
-  // scanner walks
-  localparam logic [1:0] WALK_BUCKETS = 2'd0;
-  localparam logic [1:0] WALK_SOURCES = 2'd1;
-  localparam logic [1:0] WALK_TENANTS = 2'd2;
-
-  // statistics counters
-  localparam logic [1:0] STAT_ADMITTED = 2'd0;
-  localparam logic [1:0] STAT_DENIED   = 2'd1;
-  localparam logic [1:0] STAT_EXPIRED  = 2'd2;
-  localparam logic [1:0] STAT_SNAPSHOT = 2'd3;
-
   // slots without an issue after a host write
   localparam int HOST_HOLD = 7;
-
-  typedef struct packed {
-    logic [2:0]       kind;
-    logic             pend_valid;
-    logic [4:0]       pend;
-    logic [1:0]       pend_kind;
-    logic             verdict_sent;
-    logic [13:0]      now;
-    logic [14:0]      time_ticks;
-    descriptor_t      desc;
-    logic [9:0]       tenant;
-    slot_t            slot;
-    key_record_t      record;
-    host_request_t    host;
-    logic [1:0]       walk;
-    logic [13:0]      index;
-    logic [2:0]       advance;
-    logic             flush;
-    logic [7:0]       ways_read;
-    logic             after_probe;
-  } op_t;
-
-  // what an operation wrote, as seen by the operations behind it
-  typedef struct packed {
-    logic [13:0]      now;
-    logic             bucket_write;
-    logic             bucket_half;
-    logic [11:0]      bucket_index;
-    sig_entry_t [7:0] bucket_data;
-    logic [7:0]       bucket_change;
-    logic             bucket_insert;
-    logic [2:0]       bucket_way;
-    logic             way_freed;
-    logic             way_taken;
-    logic             way_released;
-    logic             source_write;
-    logic             source_half;
-    logic [9:0]       source_set;
-    logic [2:0]       source_way;
-    source_entry_t    source_entry;
-    logic             source_taken;
-    logic             source_released;
-    logic [31:0]      source_product;
-    logic [31:0]      source_product_next;
-    logic             source_at_limit;
-    logic             tenant_write;
-    logic [9:0]       tenant_index;
-    tenant_state_t    tenant_state;
-    logic [31:0]      tenant_product;
-    logic [31:0]      tenant_product_next;
-    logic             tenant_at_limit;
-  } forward_t;
-
-  typedef struct packed {
-    logic [47:0] expired;
-    logic [47:0] denied;
-    logic [47:0] admitted;
-  } counters_t;
-
-  // small functions, written for shallow logic: a 4-bit count is one LUT per bit, and the
-  // lowest set bit of a byte is two levels
-  function automatic logic [2:0] count4(input logic [3:0] value);
-    case (value)
-      4'b0000: return 3'd0;
-      4'b0001, 4'b0010, 4'b0100, 4'b1000: return 3'd1;
-      4'b0111, 4'b1011, 4'b1101, 4'b1110: return 3'd3;
-      4'b1111: return 3'd4;
-      default: return 3'd2;
-    endcase
-  endfunction
-
-  function automatic logic [3:0] count8(input logic [7:0] value);
-    return {1'b0, count4(value[3:0])} + {1'b0, count4(value[7:4])};
-  endfunction
-
-  // lowest set bit of four, from the low three: all three clear means bit 3
-  function automatic logic [1:0] lowest4(input logic [2:0] value);
-    return {!(value[0] || value[1]), !value[0] && (value[1] || !value[2])};
-  endfunction
-
-  // bit 7 is implied when the others are clear
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [2:0] lowest8(input logic [7:0] value);
-    logic low_empty;
-    low_empty = !(|value[3:0]);
-    return {low_empty, low_empty ? lowest4(value[6:4]) : lowest4(value[2:0])};
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  // the byte without its lowest set bit
-  function automatic logic [7:0] rest8(input logic [7:0] value);
-    return value & (value - 8'd1);
-  endfunction
-
-  function automatic logic [3:0] lowest16(input logic [15:0] value);
-    logic low_empty;
-    low_empty = !(|value[7:0]);
-    return {low_empty, low_empty ? lowest8(value[15:8]) : lowest8(value[7:0])};
-  endfunction
 
   function automatic logic [4:0] lowest32(input logic [31:0] value);
     logic [2:0] empty;
@@ -181,14 +58,6 @@ module core
     for (int g = 0; g < 3; g++) empty[g] = !(|value[8*g +: 8]);
     group = {empty[0] && empty[1], empty[0] && (!empty[1] || empty[2])};
     return {group, lowest8(value[8*group +: 8])};
-  endfunction
-
-  function automatic logic more_than_one8(input logic [7:0] value);
-    return |rest8(value);
-  endfunction
-
-  function automatic logic more_than_one16(input logic [15:0] value);
-    return more_than_one8(value[7:0]) || more_than_one8(value[15:8]) || (|value[7:0] && |value[15:8]);
   endfunction
 
   // an entry gets a tag read once its age, after this step, is 15
@@ -203,29 +72,6 @@ module core
     endcase
     return state != ENTRY_FREE && (flush || age == 4'd15 || (step && age == 4'd14));
   endfunction
-
-  // carry out of a 4-bit add, written as logic so that it maps to LUTs, not a carry chain
-  function automatic logic nibble_carry(input logic [3:0] a, input logic [3:0] b);
-    logic [3:0] generate_bits;
-    logic [3:1] propagate_bits;
-    generate_bits = a & b;
-    propagate_bits = a[3:1] | b[3:1];
-    return generate_bits[3] | (propagate_bits[3] & generate_bits[2])
-         | (propagate_bits[3] & propagate_bits[2] & generate_bits[1])
-         | (propagate_bits[3] & propagate_bits[2] & propagate_bits[1] & generate_bits[0]);
-  endfunction
-
-  // a + b + c >= 0 on 26 bits: one carry-save level ahead of a single carry chain, of which
-  // only the sign is used
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic sum_not_negative(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
-    logic [25:0] sum_bits, carry_bits, total;
-    sum_bits = a ^ b ^ c;
-    carry_bits = {(a[24:0] & b[24:0]) | (a[24:0] & c[24:0]) | (b[24:0] & c[24:0]), 1'b0};
-    total = sum_bits + carry_bits;
-    return !total[25];
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic logic [17:0] map_hash(input logic [24:0] key, input logic [63:0] seed);
     logic [17:0] result;
@@ -278,9 +124,9 @@ module core
 
   // slot phase, 0 in cycle A and 1 in cycle B, one copy per stage group
   (* keep *) logic phase_arb, phase_map, phase_key, phase_read, phase_select, phase_match;
-  (* keep *) logic phase_decide, phase_write, phase_stats;
+  (* keep *) logic phase_decide, phase_write;
   // read clock enables of the block RAMs, 1 in cycle A
-  (* keep *) logic       read_cycle_map, read_cycle_tenant, read_cycle_stats;
+  (* keep *) logic       read_cycle_map, read_cycle_tenant;
   (* keep *) logic [1:0] read_cycle_signature, read_cycle_source;
 
   always_ff @(posedge clk or posedge reset_arb) begin
@@ -333,16 +179,6 @@ module core
     else phase_write <= !phase_write;
   end
 
-  always_ff @(posedge clk or posedge reset_stats) begin
-    if (reset_stats) begin
-      phase_stats <= 1'b0;
-      read_cycle_stats <= 1'b1;
-    end else begin
-      phase_stats <= !phase_stats;
-      read_cycle_stats <= !read_cycle_stats;
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // time base, in cycles: a tick stays 2^14 cycles
   logic [13:0] cycle_count;
@@ -361,20 +197,11 @@ module core
   // ---------------------------------------------------------------------------
   // global registers, seeds and hash matrices
   logic        untracked_policy;
-  logic [16:0] global_limit;
-  logic [12:0] scan_gap;
-  logic [23:0] age_divider;
   logic [159:0] connection_seed;
   logic [63:0]  tenant_map_seed;
-  // source seed words span 192 bits; the top 28 are ignored
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [191:0] source_seed;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic         source_seed_write;
 
   logic              hash_busy, hash_engine_busy;
-  logic [9:0][51:0]  tenant_columns;
-  logic [51:0]       peer_hash;
   logic [31:0][9:0]  inverse_a, inverse_b;
   logic [9:0][9:0]   inverse_set;
 
@@ -392,17 +219,6 @@ module core
   // slot that the operation in WRITE inserted or freed
   logic  w_mark_valid, w_mark_insert;
   slot_t w_mark_slot;
-
-  core_source_hash source_hash (
-    .clk, .rst(reset_control),
-    .seed_write(source_seed_write),
-    .seed(source_seed[163:0]),
-    .busy(hash_engine_busy),
-    .peer_address(s_map.desc.tuple.peer_addr),
-    .peer_hash,
-    .tenant_columns,
-    .inverse_a, .inverse_b, .inverse_set
-  );
 
   // ---------------------------------------------------------------------------
   // reset sweep: every table memory gets zeros, one address a cycle, through the write
@@ -522,36 +338,14 @@ module core
   end
 
   // ---------------------------------------------------------------------------
-  // scanner state
-  logic [1:0]  scan_walk;
-  logic [13:0] scan_index;
-  logic [7:0]  scan_ways_read;
-  logic [12:0] scan_wait;
-  logic        scan_inflight;
-  logic [1:0]  probe_state;
-  logic [9:0]  probe_tenant;
-  logic        probe_live;
-  logic        probe_disturbed;
-  logic        probe_freeing;
-  logic        probe_unchecked;
-
-  assign probe_unchecked = (map_valid && s_map.after_probe) || (key_valid && s_key.after_probe)
-                        || (read_valid && s_read.after_probe);
-  logic [7:0]  walk_count [3];
-  logic        flush_pending;
-  logic        flush_mode;
-  logic [9:0]  flush_tenant;
-  logic        host_busy;
-  logic [2:0]  hold_count;
-
-  logic scan_due;
-
-  // ages advance on walk n of a state with divider d when n mod d = d - 1
-  logic [2:0] walk_advance;
-  always_comb begin
-    for (int s = 0; s < 3; s++)
-      walk_advance[2 - s] = age_divider[8*s +: 8] != 8'd0 && walk_count[s] == age_divider[8*s +: 8] - 8'd1;
-  end
+  // scanner, offering a step to ARB
+  op_t        scan_op;
+  logic       scan_request, scan_needs_entry, probe_clear;
+  logic [1:0] probe_state;
+  logic       flush_pending;
+  logic [9:0] flush_tenant;
+  logic       host_busy;
+  logic [2:0] hold_count;
 
   // ---------------------------------------------------------------------------
   // ARB
@@ -578,11 +372,6 @@ module core
 
   logic can_issue;
   assign can_issue = ready && hold_count == 3'd0 && !hash_busy;
-
-  logic scan_needs_entry;
-  logic scan_probe;
-  assign scan_probe = scan_walk == WALK_SOURCES && probe_state == 2'd0;
-  assign scan_needs_entry = scan_walk == WALK_BUCKETS;
 
   // The room flags are registered every cycle from the count and the FIFO spaces of the
   // cycle before, two places more careful than the rule needs: by cycle A the count can have
@@ -637,7 +426,7 @@ module core
 
   always_comb begin
     logic [3:0] desc_waiting;
-    logic       host_allowed, scan_ready, probe_clear;
+    logic       host_allowed, scan_ready;
 
     room_now = room_early;
     read_room_now = read_room_early;
@@ -653,14 +442,7 @@ module core
     host_allowed = host_valid && !host_busy
                 && !(host_request.opcode == HOST_FLUSH && (flush_running || flush_pending))
                 && !(host_request.opcode == HOST_DELETE && !pend_available_now);
-    scan_ready = scan_due && !scan_inflight && (!scan_needs_entry || pend_available_now);
-
-    // Between a probe and its source step only returned reads and restarts issue, and the step
-    // waits until they have passed READ. The probe is redone when one of them has the walked
-    // set and could insert into a way the probe saw free, or free a live entry at its last
-    // decrement (second pass or commit). After such a free an insert can give the way to
-    // another tenant's source, and the step would refill it with the probed tenant's rate.
-    probe_clear = !probe_unchecked && !(probe_live ? probe_freeing : probe_disturbed);
+    scan_ready = scan_request && (!scan_needs_entry || pend_available_now);
 
     choice_restart_now = 1'b0;
     choice_host_now = 1'b0;
@@ -676,7 +458,7 @@ module core
           choice_allocates_now = host_request.opcode == HOST_DELETE;
         end else if (scan_ready && room_now) begin
           choice_scan_now = 1'b1;
-          choice_allocates_now = scan_walk == WALK_BUCKETS;
+          choice_allocates_now = scan_needs_entry;
         end else if (|desc_waiting && pend_available_now && room_now) begin
           choice_desc_now = 1'b1;
           choice_allocates_now = desc_offered.cls != CLASS_UNTRACKED
@@ -750,7 +532,7 @@ module core
 
   // every source forms its operation, and one AND-OR picks the one taken
   always_comb begin
-    op_t host_op, scan_op, desc_op, response_pick;
+    op_t host_op, desc_op, response_pick;
     logic tracked;
 
     host_op = '0;
@@ -765,27 +547,6 @@ module core
     end else begin
       host_op.kind = OP_HOST;
     end
-
-    scan_op = '0;
-    scan_op.kind = OP_SCAN;
-    scan_op.walk = scan_walk;
-    scan_op.index = scan_index;
-    scan_op.ways_read = scan_ways_read;
-    case (scan_walk)
-      WALK_BUCKETS: begin
-        scan_op.flush = flush_mode;
-        scan_op.advance = scan_ways_read == 8'd0 ? walk_advance : 3'b000;
-        scan_op.pend_valid = 1'b1;
-        scan_op.pend = pend_free_index;
-        scan_op.pend_kind = flush_mode ? PEND_FLUSH : PEND_EXPIRY;
-      end
-      WALK_SOURCES: begin
-        // a source step needs its tenant, which a probe finds first
-        if (scan_probe) scan_op.kind = OP_PROBE;
-        scan_op.tenant = probe_tenant;
-      end
-      default: scan_op.tenant = scan_index[9:0];
-    endcase
 
     tracked = desc_head.cls != CLASS_UNTRACKED && desc_head.cause == CAUSE_NONE;
     desc_op = '0;
@@ -852,16 +613,12 @@ module core
 `endif
 
   // ARB state, at the slot edge
-  logic scan_at_write;
 
   always_ff @(posedge clk or posedge reset_arb) begin
     if (reset_arb) begin
       round_robin <= '0;
       hold_count <= '0;
       host_busy <= 1'b0;
-      scan_wait <= '0;
-      scan_due <= 1'b0;
-      scan_inflight <= 1'b0;
     end else begin
       if (host_result_valid) host_busy <= 1'b0;
       if (phase_arb) begin
@@ -869,15 +626,6 @@ module core
         if (take_host && host_write_op) hold_count <= 3'(HOST_HOLD);
         else if (hold_count != 3'd0) hold_count <= hold_count - 1'b1;
         if (take_host) host_busy <= 1'b1;
-        if (take_scan && !scan_probe) begin
-          scan_wait <= '0;
-          scan_due <= scan_gap == 13'd0;
-        end else begin
-          if (!scan_due) scan_wait <= scan_wait + 1'b1;
-          scan_due <= scan_due || scan_wait + 13'd1 >= scan_gap;
-        end
-        if (take_scan) scan_inflight <= 1'b1;
-        else if (write_valid && (s_write.kind == OP_SCAN || s_write.kind == OP_PROBE)) scan_inflight <= 1'b0;
       end
     end
   end
@@ -908,8 +656,7 @@ module core
   // The write enables are registers of WRITE that hold for the slot, combined at each block
   // RAM with cycle A and the quarter or way. The sweep writes every memory in every cycle.
   logic                  write_cycle, table_write_all;
-  logic                  w_bucket_write, w_bucket_half, w_source_write, w_source_half;
-  logic                  w_tenant_write, w_state_host, w_config_host, w_map_host;
+  logic                  w_bucket_write, w_bucket_half, w_map_host;
   logic [1:0]            map_write_which;
 
   // map write port, loaded as a host map write enters WRITE
@@ -931,13 +678,11 @@ module core
   end
 
   logic [35:0] k_tuple_hash;
-  logic [51:0] k_peer_hash;
   logic        k_record_matches;
 
   always_ff @(posedge clk) begin
     if (phase_map) begin
       k_tuple_hash <= {tuple_hash_half, tuple_hash_low};
-      k_peer_hash <= peer_hash;
       k_record_matches <= record_matches;
     end
   end
@@ -993,9 +738,6 @@ module core
     logic [11:0] fixed_bucket_index;
 
     key_hash = k_tuple_hash ^ tenant_hash(key_tenant, connection_seed);
-    key_source_hash = k_peer_hash;
-    for (int k = 0; k < 10; k++)
-      if (key_tenant[k]) key_source_hash = key_source_hash ^ tenant_columns[k];
 
     // commits and scanner steps address their bucket or set directly
     fixed_bucket = 1'b0;
@@ -1040,22 +782,12 @@ module core
   end
 
   // ---------------------------------------------------------------------------
-  // READ: the table memories, read at the end of cycle A, written at the end of cycle A of
+  // READ: the signature table, read at the end of cycle A, written at the end of cycle A of
   // WRITE from its own registers
   sig_entry_t [1:0][7:0][3:0]     sig_word;
-  logic [1:0][7:0][3:0][17:0]     source_word;
-  tenant_config_t                 config_word;
-  tenant_state_t                  state_word;
 
   logic [1:0][11:0]      sig_write_address;
   sig_entry_t [1:0][7:0] sig_write_data;
-  logic [1:0][9:0]       source_write_address;
-  logic [1:0][2:0]       source_write_way;
-  source_entry_t [1:0]   source_write_data;
-  logic [9:0]            config_write_address;
-  tenant_config_t        config_write_data;
-  logic [9:0]            state_write_address;
-  tenant_state_t         state_write_data;
 
   // signature table: per half and way four 1K x 18 block RAMs, one for each quarter of the
   // buckets
@@ -1075,44 +807,6 @@ module core
       end
     end
   end
-
-  // source table: per half and way four 1K x 18 block RAMs, slice s holding entry bits 18s up
-  for (genvar h = 0; h < 2; h++) begin : g_source_half
-    for (genvar w = 0; w < 8; w++) begin : g_source_way
-      for (genvar s = 0; s < 4; s++) begin : g_source_slice
-        core_ram #(.WIDTH(18), .DEPTH(1024)) source_ram (
-          .clk,
-          .write_en(table_write_all || (write_cycle && w_source_write && w_source_half == 1'(h)
-                                        && source_write_way[h] == 3'(w))),
-          .write_address(source_write_address[h]),
-          .write_data(source_write_data[h][18*s +: 18]),
-          .read_en(read_cycle_source[h]),
-          .read_address(read_set[h]),
-          .read_data(source_word[h][w][s])
-        );
-      end
-    end
-  end
-
-  core_ram #(.WIDTH($bits(tenant_config_t)), .DEPTH(1024)) config_ram (
-    .clk,
-    .write_en(table_write_all || (write_cycle && w_config_host)),
-    .write_address(config_write_address),
-    .write_data(config_write_data),
-    .read_en(read_cycle_tenant),
-    .read_address(read_tenant),
-    .read_data(config_word)
-  );
-
-  core_ram #(.WIDTH($bits(tenant_state_t)), .DEPTH(1024)) state_ram (
-    .clk,
-    .write_en(table_write_all || (write_cycle && (w_tenant_write || w_state_host))),
-    .write_address(state_write_address),
-    .write_data(state_write_data),
-    .read_en(read_cycle_tenant),
-    .read_address(read_tenant),
-    .read_data(state_word)
-  );
 
   // SELECT stage registers
   logic [1:0][11:0] sel_bucket;
@@ -1135,18 +829,9 @@ module core
   end
 
   // ---------------------------------------------------------------------------
-  // SELECT, cycle A: compares beside each block RAM. The signature RAMs give a match and a
-  // free bit each, the source RAMs the two halves of the quotient compare, the session limit
-  // compare and the elapsed ticks of every way.
+  // SELECT, cycle A: compares beside each block RAM, a match and a free bit from every
+  // signature RAM
   logic [1:0][7:0][3:0] select_sig_match, select_sig_free;
-  logic [15:0]          select_source_valid, select_quotient_high, select_quotient_low;
-  logic [15:0]          select_source_at_limit;
-  logic [15:0][13:0]    select_elapsed, select_elapsed_next;
-  logic [13:0]          select_state_elapsed, select_state_elapsed_next;
-
-  // the source words by way, half 1 above half 0
-  logic [15:0][71:0]    select_source_words;
-  assign select_source_words = source_word;
 
   for (genvar h = 0; h < 2; h++) begin : g_select_half
     for (genvar w = 0; w < 8; w++) begin : g_select_way
@@ -1162,28 +847,6 @@ module core
     end
   end
 
-  always_ff @(posedge clk) begin
-    // only the parts of each word that the compares need are read here
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [17:0] slice0, slice1, slice2, slice3;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [12:0] sessions;
-    if (!phase_select) begin
-      for (int i = 0; i < 16; i++) begin
-        {slice3, slice2, slice1, slice0} = select_source_words[i];
-        sessions = {slice2[2:0], slice1[17:8]};
-        select_source_valid[i] <= slice3[17];
-        select_quotient_high[i] <= slice3[16:0] == sel_quotient[31:15];
-        select_quotient_low[i] <= slice2[17:3] == sel_quotient[14:0];
-        select_source_at_limit[i] <= sessions >= config_word.source_session_limit;
-        select_elapsed[i] <= s_select.now - slice0[13:0];
-        select_elapsed_next[i] <= sel_now_next - slice0[13:0];
-      end
-      select_state_elapsed <= s_select.now - state_word.stamp;
-      select_state_elapsed_next <= sel_now_next - state_word.stamp;
-    end
-  end
-
   // SELECT, cycle A, continued: the writes that MATCH will take from write-behind 1 and 2 are
   // now in WRITE and write-behind 1, so their compares with this operation are made a slot early
   forward_t [1:0] forward_early;
@@ -1195,13 +858,6 @@ module core
   logic [2:0]  select_older_lowest [2];
   logic [2:0]  select_older_second [2];
   logic [1:0]  select_bucket_from [2];
-  logic [1:0]  select_set_from, select_tenant_hit, select_quotient_equal, select_walked_equal;
-  logic [1:0]  select_delta, select_older_at_limit, select_older_tenant_at_limit;
-  logic        select_same_way;
-  logic [15:0] select_overwritten, select_written_free;
-  logic        select_location_addressed;
-  logic [3:0]  select_walked_way;
-  logic [15:0] select_walked;
 
   always_ff @(posedge clk) begin
     // a few fields of the older writes are not compared here
@@ -1211,12 +867,9 @@ module core
     /* verilator lint_on UNUSEDSIGNAL */
     sig_entry_t [7:0] older_ways;
     logic [7:0] free_bits;
-    logic [1:0] set_from;
     if (!phase_select) begin
       for (int j = 0; j < 2; j++) begin
         older = forward_early[j];
-        set_from[j] = older.source_write
-                   && (older.source_half ? older.source_set == sel_set[1] : older.source_set == sel_set[0]);
         older_ways = older.bucket_data;
         for (int w = 0; w < 8; w++) begin
           way_view = older_ways[w];
@@ -1229,98 +882,25 @@ module core
         for (int h = 0; h < 2; h++)
           select_bucket_from[j][h] <= older.bucket_write && older.bucket_half == 1'(h)
                                    && older.bucket_index == sel_bucket[h];
-        select_set_from[j] <= set_from[j];
-        select_tenant_hit[j] <= older.tenant_write && older.tenant_index == s_select.tenant;
-        select_quotient_equal[j] <= older.source_entry.valid && older.source_entry.quotient == sel_quotient;
-        select_walked_equal[j] <= {older.source_half, older.source_way} == {s_select.index[13], s_select.index[2:0]};
-        select_delta[j] <= s_select.now != older.now;
-        select_older_at_limit[j] <= older.source_entry.sessions >= config_word.source_session_limit;
-        select_older_tenant_at_limit[j] <= older.tenant_state.sessions >= config_word.session_limit;
-      end
-      select_same_way <= {forward_early[0].source_half, forward_early[0].source_way}
-                      == {forward_early[1].source_half, forward_early[1].source_way};
-      select_location_addressed <= s_select.kind == OP_PROBE
-                                || (s_select.kind == OP_SCAN && s_select.walk == WALK_SOURCES);
-      select_walked_way <= {s_select.index[13], s_select.index[2:0]};
-      select_walked <= 16'b1 << {s_select.index[13], s_select.index[2:0]};
-
-      // the source ways the two older writes replaced, and what they left there
-      select_overwritten <= '0;
-      select_written_free <= '0;
-      for (int j = 1; j >= 0; j--) begin
-        older = forward_early[j];
-        if (set_from[j]) begin
-          select_overwritten[{older.source_half, older.source_way}] <= 1'b1;
-          select_written_free[{older.source_half, older.source_way}] <= !older.source_entry.valid;
-        end
       end
     end
   end
 
-  // SELECT, cycle B: decide which source way to take.
-  // The source ways that the two older writes replaced are taken out of the memory match here;
-  // the one that the operation four ahead wrote at the edge of this read holds an undefined
-  // word in the block RAM. Each half's source word is picked beside its band, and only the two
-  // picked words cross to MATCH. The signature words are registered as they are and picked by
-  // depth in MATCH.
-  logic [15:0]           select_source_match, select_source_free, select_pick;
-  logic [1:0][71:0]      select_source_pick;
-  logic [13:0]           select_pick_elapsed, select_pick_elapsed_next;
-  logic                  select_pick_at_limit, select_source_found;
-  logic [3:0]            select_source_location;
-  logic [15:0]           select_mask_read;
-  logic                  select_stale_read;
+  // SELECT, cycle B: the pending entry, with every update up to the operation three ahead
+  logic [15:0] select_mask_read;
+  logic        select_stale_read;
 
-  always_comb begin
-    logic [71:0] pick_word;
-    select_source_free = (select_written_free & select_overwritten) | (~select_source_valid & ~select_overwritten);
-
-    select_source_match = select_source_valid & select_quotient_high & select_quotient_low & ~select_overwritten;
-    select_pick = select_location_addressed ? select_walked : select_source_match;
-
-    select_pick_elapsed = '0;
-    select_pick_elapsed_next = '0;
-    for (int i = 0; i < 16; i++) begin
-      select_pick_elapsed = select_pick_elapsed | (select_elapsed[i] & {14{select_pick[i]}});
-      select_pick_elapsed_next = select_pick_elapsed_next | (select_elapsed_next[i] & {14{select_pick[i]}});
-    end
-    select_pick_at_limit = |(select_pick & select_source_at_limit);
-    select_source_found = select_location_addressed ? |(select_source_valid & ~select_overwritten & select_walked)
-                                                    : |select_source_match;
-    select_source_location = select_location_addressed ? select_walked_way : lowest16(select_source_match);
-
-    // one-hot AND-OR per half, all zeros in a half without the pick
-    for (int h = 0; h < 2; h++) begin
-      pick_word = '0;
-      for (int w = 0; w < 8; w++)
-        pick_word = pick_word | (select_source_words[8*h + w] & {72{select_pick[8*h + w]}});
-      select_source_pick[h] = pick_word;
-    end
-
-    // the pending entry, with every update up to the operation three ahead
-    select_mask_read = pend_mask[s_select.pend];
-    select_stale_read = pend_stale[s_select.pend];
-  end
+  assign select_mask_read = pend_mask[s_select.pend];
+  assign select_stale_read = pend_stale[s_select.pend];
 
   // MATCH stage registers
   sig_entry_t [1:0][7:0][3:0] m_sig_word;
   logic [1:0][7:0]       m_sig_match, m_sig_free;
-  logic [15:0]           m_source_match, m_source_free;
-  logic [1:0][71:0]      m_source_pick;
-  logic                  m_source_found;
-  logic [3:0]            m_source_location;
-  logic [13:0]           m_pick_elapsed, m_pick_elapsed_next;
-  logic                  m_pick_at_limit;
-  logic [13:0]           m_state_elapsed, m_state_elapsed_next;
-  tenant_config_t        m_config;
-  tenant_state_t         m_state_memory;
   logic [1:0][11:0]      m_bucket;
   logic [11:0]           m_signature;
   logic [1:0][9:0]       m_set;
   logic [31:0]           m_quotient;
   logic                  m_mapped, m_record_matches;
-  logic                  m_location_addressed;
-  logic [3:0]            m_walked_way;
   logic [15:0]           m_mask_read;
   logic                  m_stale_read;
   logic [7:0]            m_older_ways [2];
@@ -1328,10 +908,6 @@ module core
   logic [2:0]            m_older_lowest [2];
   logic [2:0]            m_older_second [2];
   logic [1:0]            m_bucket_from [2];
-  logic [1:0]            m_set_from, m_tenant_hit, m_quotient_equal, m_walked_equal;
-  logic [1:0]            m_delta, m_older_at_limit, m_older_tenant_at_limit;
-  logic                  m_same_way;
-  logic [1:0]            m_write_set_equal;
 
   always_ff @(posedge clk) begin
     // the bucket bits below the depth are not used here
@@ -1356,27 +932,12 @@ module core
       end
       m_sig_match <= depth_match;
       m_sig_free <= depth_free;
-
-      m_source_match <= select_source_match;
-      m_source_free <= select_source_free;
-      m_source_pick <= select_source_pick;
-      m_source_found <= select_source_found;
-      m_source_location <= select_source_location;
-      m_pick_elapsed <= select_pick_elapsed;
-      m_pick_elapsed_next <= select_pick_elapsed_next;
-      m_pick_at_limit <= select_pick_at_limit;
-      m_state_elapsed <= select_state_elapsed;
-      m_state_elapsed_next <= select_state_elapsed_next;
-      m_config <= config_word;
-      m_state_memory <= state_word;
       m_bucket <= sel_bucket;
       m_signature <= sel_signature;
       m_set <= sel_set;
       m_quotient <= sel_quotient;
       m_mapped <= sel_mapped;
       m_record_matches <= sel_record_matches;
-      m_location_addressed <= select_location_addressed;
-      m_walked_way <= select_walked_way;
       m_mask_read <= select_mask_read;
       m_stale_read <= select_stale_read;
       for (int j = 0; j < 2; j++) begin
@@ -1386,35 +947,17 @@ module core
         m_older_second[j] <= select_older_second[j];
         m_bucket_from[j] <= select_bucket_from[j];
       end
-      m_set_from <= select_set_from;
-      m_tenant_hit <= select_tenant_hit;
-      m_quotient_equal <= select_quotient_equal;
-      m_walked_equal <= select_walked_equal;
-      m_delta <= select_delta;
-      m_older_at_limit <= select_older_at_limit;
-      m_older_tenant_at_limit <= select_older_tenant_at_limit;
-      m_same_way <= select_same_way;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // MATCH, cycle A: the refill products of the memory words, the free-way summaries of the
-  // memory word, and the compares with the write now in WRITE (two ahead), which join those of
-  // write-behind 1 and 2 made in SELECT
+  // MATCH, cycle A: the free-way summaries of the memory word, and the compares with the write
+  // now in WRITE (two ahead), which join those of write-behind 1 and 2 made in SELECT
   forward_t [2:0] forward_from;
   assign forward_from[0] = write_forward;
   assign forward_from[1] = behind1;
   assign forward_from[2] = behind2;
 
-  logic [31:0] product_source, product_source_next, product_tenant, product_tenant_next;
-  assign product_source = m_config.source_rate * m_pick_elapsed;
-  assign product_source_next = m_config.source_rate * m_pick_elapsed_next;
-  assign product_tenant = m_config.rate * m_state_elapsed;
-  assign product_tenant_next = m_config.rate * m_state_elapsed_next;
-
-  logic [31:0]      match_product_source, match_product_source_next;
-  logic [31:0]      match_product_tenant, match_product_tenant_next;
-  source_entry_t    match_source_memory;
   sig_entry_t [1:0][7:0] match_bucket_memory;
   logic [1:0][3:0]  match_memory_count;
   logic [1:0][2:0]  match_memory_lowest, match_memory_second;
@@ -1423,11 +966,6 @@ module core
   logic [3:0]       match_younger_count;
   logic [2:0]       match_younger_lowest, match_younger_second;
   logic [1:0][3:0]  match_bucket_take;
-  logic             match_set_from, match_quotient_equal, match_walked_equal;
-  logic [2:0]       match_superseded;
-  logic [2:0]       match_tenant_take;
-  logic             match_delta, match_older_at_limit, match_older_tenant_at_limit;
-  logic [15:0]      match_overwritten, match_source_free;
   logic [15:0]      match_mask;
   logic             match_stale;
 
@@ -1443,8 +981,6 @@ module core
     sig_entry_t [15:0] depth_words;
     logic [7:0]  free_bits, ways_bits;
     logic [1:0]  bucket_from;
-    logic        set_from, tenant_hit, way_written;
-    logic [1:0]  set_equal;
     logic [15:0] mask, mask_applied, memory_ways, memory_free, other_bits;
     logic [3:0]  slot_way;
     logic        slot_masked;
@@ -1462,12 +998,6 @@ module core
       match_bucket_memory <= depth_words;
       memory_ways = m_sig_match;
       memory_free = m_sig_free;
-
-      match_source_memory <= m_source_pick[0] | m_source_pick[1];
-      match_product_source <= product_source;
-      match_product_source_next <= product_source_next;
-      match_product_tenant <= product_tenant;
-      match_product_tenant_next <= product_tenant_next;
 
       for (int h = 0; h < 2; h++) begin
         free_bits = memory_free[8*h +: 8];
@@ -1488,15 +1018,6 @@ module core
       match_younger_second <= lowest8(rest8(free_bits));
       for (int h = 0; h < 2; h++)
         bucket_from[h] = younger.bucket_write && younger.bucket_half == 1'(h) && younger.bucket_index == m_bucket[h];
-      set_equal = m_write_set_equal;
-      set_from = younger.source_write && set_equal[younger.source_half];
-      tenant_hit = younger.tenant_write && younger.tenant_index == s_match.tenant;
-      match_set_from <= set_from;
-      match_quotient_equal <= younger.source_entry.valid && younger.source_entry.quotient == m_quotient;
-      match_walked_equal <= {younger.source_half, younger.source_way} == m_walked_way;
-      match_delta <= s_match.now != younger.now;
-      match_older_at_limit <= younger.source_entry.sessions >= m_config.source_session_limit;
-      match_older_tenant_at_limit <= younger.tenant_state.sessions >= m_config.session_limit;
 
       // youngest write first, as one-hot selects
       for (int h = 0; h < 2; h++)
@@ -1504,23 +1025,6 @@ module core
                                  m_bucket_from[0][h] && !bucket_from[h],
                                  bucket_from[h],
                                  !bucket_from[h] && !m_bucket_from[0][h] && !m_bucket_from[1][h]};
-      match_tenant_take <= {m_tenant_hit[1] && !m_tenant_hit[0] && !tenant_hit, m_tenant_hit[0] && !tenant_hit,
-                            tenant_hit};
-
-      // source ways: the younger of two writes on one way wins
-      match_superseded[0] <= 1'b0;
-      match_superseded[1] <= set_from && {younger.source_half, younger.source_way}
-                                      == {behind1.source_half, behind1.source_way};
-      match_superseded[2] <= (set_from && {younger.source_half, younger.source_way}
-                                          == {behind2.source_half, behind2.source_way})
-                          || (m_set_from[0] && m_same_way);
-      // per way, so the set compare meets the way decode only at the last level
-      for (int i = 0; i < 16; i++) begin
-        way_written = younger.source_write && set_equal[i / 8]
-                   && {younger.source_half, younger.source_way} == 4'(i);
-        match_overwritten[i] <= way_written;
-        match_source_free[i] <= way_written ? !younger.source_entry.valid : m_source_free[i];
-      end
 
       // pending entry of the operation, with the insert of the operation in WRITE applied, and
       // the candidates of the next verify read of every possible bucket word
@@ -1551,48 +1055,29 @@ module core
   end
 
   // MATCH, cycle B: take the youngest of the older writes, or the memory word, and summarize
-  // the candidates of the next verify read and the free source ways by half
+  // the candidates of the next verify read
   sig_entry_t [1:0][7:0] match_bucket;
   logic [1:0][2:0]  free_lowest, free_second;
   logic             count_greater, count_not_less, count_two_more, free_none, free_one;
-  logic [1:0]       free_empty, source_empty;
+  logic [1:0]       free_empty;
   logic [1:0]       other_any, other_many;
   logic [1:0][2:0]  other_lowest, other_second;
   logic             slot_candidate;
   sig_entry_t       slot_entry;
-  logic             source_found;
-  logic [3:0]       source_location;
-  source_entry_t    source_entry;
-  logic [31:0]      source_product, source_product_next;
-  logic [1:0][2:0]  source_lowest, source_second;
-  logic             source_greater, source_not_less, source_two_more, source_none, source_one;
-  tenant_state_t    match_state;
-  logic [31:0]      tenant_product, tenant_product_next;
-  logic [31:0]      match_source_quotient;
-  logic             source_pick_at_limit, tenant_pick_at_limit;
 
   always_comb begin
     // a few fields of the older writes are not used here
     /* verilator lint_off UNUSEDSIGNAL */
     forward_t    older;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [1:0][3:0] count, source_count;
+    logic [1:0][3:0] count;
     logic [7:0]  bits;
-    logic [2:0]  set_from, quotient_equal, walked_equal, delta, older_at_limit, older_tenant_at_limit;
-    logic [2:0]  mine, source_take;
     logic [3:0]  older_count [3];
     logic [2:0]  older_lowest [3];
     logic [2:0]  older_second [3];
-    logic        memory_found;
     logic [3:0]  take;
     sig_entry_t [7:0] slot_half;
 
-    set_from = {m_set_from, match_set_from};
-    quotient_equal = {m_quotient_equal, match_quotient_equal};
-    walked_equal = {m_walked_equal, match_walked_equal};
-    delta = {m_delta, match_delta};
-    older_at_limit = {m_older_at_limit, match_older_at_limit};
-    older_tenant_at_limit = {m_older_tenant_at_limit, match_older_tenant_at_limit};
     older_count[0] = match_younger_count;
     older_lowest[0] = match_younger_lowest;
     older_second[0] = match_younger_second;
@@ -1644,94 +1129,28 @@ module core
     end
     take = match_bucket_take[s_match.slot.half];
     slot_candidate = |(take & match_slot_candidate);
-
-    // source entry
-    for (int k = 0; k < 3; k++)
-      mine[k] = set_from[k] && !match_superseded[k] && (m_location_addressed ? walked_equal[k] : quotient_equal[k]);
-    source_take = {mine[2] && !mine[1] && !mine[0], mine[1] && !mine[0], mine[0]};
-    memory_found = m_location_addressed ? m_source_found && !match_overwritten[m_walked_way]
-                                        : |(m_source_match & ~match_overwritten);
-    source_entry = match_source_memory & {72{!(|source_take)}};
-    source_found = memory_found && !(|source_take);
-    source_location = m_source_location & {4{!(|source_take)}};
-    source_pick_at_limit = m_pick_at_limit && !(|source_take);
-    for (int k = 0; k < 3; k++) begin
-      older = forward_from[k];
-      source_entry = source_entry | (older.source_entry & {72{source_take[k]}});
-      source_found = source_found || (source_take[k] && older.source_entry.valid);
-      source_location = source_location | ({older.source_half, older.source_way} & {4{source_take[k]}});
-      source_pick_at_limit = source_pick_at_limit || (source_take[k] && older_at_limit[k]);
-    end
-    for (int h = 0; h < 2; h++) begin
-      bits = match_source_free[8*h +: 8];
-      source_count[h] = count8(bits);
-      source_lowest[h] = lowest8(bits);
-      source_second[h] = lowest8(rest8(bits));
-    end
-    source_greater = source_count[1] > source_count[0];
-    source_not_less = source_count[1] >= source_count[0];
-    source_two_more = {1'b0, source_count[1]} > {1'b0, source_count[0]} + 5'd1;
-    source_empty = {!(|match_source_free[15:8]), !(|match_source_free[7:0])};
-    source_none = &source_empty;
-    source_one = !more_than_one16(match_source_free) && |match_source_free;
-
-    // tenant state
-    match_state = m_state_memory & {50{!(|match_tenant_take)}};
-    tenant_pick_at_limit = m_state_memory.sessions >= m_config.session_limit && !(|match_tenant_take);
-    for (int k = 0; k < 3; k++) begin
-      older = forward_from[k];
-      match_state = match_state | (older.tenant_state & {50{match_tenant_take[k]}});
-      tenant_pick_at_limit = tenant_pick_at_limit || (match_tenant_take[k] && older_tenant_at_limit[k]);
-    end
-
-    // the products pass through a single AND-OR with one-hot selects
-    source_product = match_product_source & {32{!(|source_take)}};
-    source_product_next = match_product_source_next & {32{!(|source_take)}};
-    tenant_product = match_product_tenant & {32{!(|match_tenant_take)}};
-    tenant_product_next = match_product_tenant_next & {32{!(|match_tenant_take)}};
-    for (int k = 0; k < 3; k++) begin
-      older = forward_from[k];
-      source_product = source_product
-                     | ((delta[k] ? older.source_product_next : older.source_product) & {32{source_take[k]}});
-      source_product_next = source_product_next | (older.source_product_next & {32{source_take[k]}});
-      tenant_product = tenant_product
-                     | ((delta[k] ? older.tenant_product_next : older.tenant_product) & {32{match_tenant_take[k]}});
-      tenant_product_next = tenant_product_next | (older.tenant_product_next & {32{match_tenant_take[k]}});
-    end
-
-    match_source_quotient = m_location_addressed ? source_entry.quotient : m_quotient;
   end
 
   // DECIDE stage registers
   sig_entry_t [1:0][7:0] d_bucket_data;
-  logic [1:0][2:0]  d_free_lowest, d_free_second, d_source_lowest, d_source_second;
+  logic [1:0][2:0]  d_free_lowest, d_free_second;
+  // the limits and bursts of the configuration are checked in the admission unit
+  /* verilator lint_off UNUSEDSIGNAL */
+  tenant_config_t   d_config;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic             d_count_greater, d_count_not_less, d_count_two_more, d_free_none, d_free_one;
-  logic             d_source_greater, d_source_not_less, d_source_two_more, d_source_none, d_source_one;
-  logic [1:0]       d_free_empty, d_source_empty;
+  logic [1:0]       d_free_empty;
   logic [1:0]       d_other_any, d_other_many;
   logic [1:0][2:0]  d_other_lowest, d_other_second;
   logic             d_slot_candidate;
   sig_entry_t       d_slot_entry;
-  logic             d_source_found;
-  logic [3:0]       d_source_location;
-  source_entry_t    d_source_entry;
-  logic [31:0]      d_source_product, d_source_product_next;
-  tenant_state_t    d_state;
-  logic [31:0]      d_tenant_product, d_tenant_product_next;
-  tenant_config_t   d_config;
   logic [1:0][11:0] d_bucket;
   logic [11:0]      d_signature;
   logic [1:0][9:0]  d_set;
-  logic [31:0]      d_quotient, d_source_quotient;
+  logic [31:0]      d_quotient;
   logic             d_mapped, d_record_matches;
-  logic [1:0]       d_bucket_equal, d_set_equal;
-  logic             d_signature_equal, d_quotient_equal, d_tenant_equal, d_delta;
-  logic             d_tenant_at_limit, d_source_at_limit, d_source_limit_zero;
-  logic             d_burst_has_token, d_source_burst_has_token;
-  logic [25:0]      d_burst_exceed, d_source_burst_exceed, d_source_burst_reach;
-  logic [15:0]      d_session_limit_less_one;
-  logic [12:0]      d_source_limit_less_one;
-  logic             d_session_limit_zero;
+  logic [1:0]       d_bucket_equal;
+  logic             d_signature_equal;
   logic [15:0]      d_mask_read;
   logic             d_stale_read;
 
@@ -1746,82 +1165,32 @@ module core
       d_free_none <= free_none;
       d_free_one <= free_one;
       d_free_empty <= free_empty;
-      d_source_empty <= source_empty;
-      d_source_lowest <= source_lowest;
-      d_source_second <= source_second;
-      d_source_greater <= source_greater;
-      d_source_not_less <= source_not_less;
-      d_source_two_more <= source_two_more;
-      d_source_none <= source_none;
-      d_source_one <= source_one;
       d_other_any <= other_any;
       d_other_many <= other_many;
       d_other_lowest <= other_lowest;
       d_other_second <= other_second;
       d_slot_candidate <= slot_candidate;
       d_slot_entry <= slot_entry;
-      d_source_found <= source_found;
-      d_source_location <= source_location;
-      d_source_entry <= source_entry;
-      d_source_product <= source_product;
-      d_source_product_next <= source_product_next;
-      d_state <= match_state;
-      d_tenant_product <= tenant_product;
-      d_tenant_product_next <= tenant_product_next;
-      d_config <= m_config;
       d_bucket <= m_bucket;
       d_signature <= m_signature;
       d_set <= m_set;
       d_quotient <= m_quotient;
-      d_source_quotient <= match_source_quotient;
       d_mapped <= m_mapped;
       d_record_matches <= m_record_matches;
       d_mask_read <= match_mask;
       d_stale_read <= match_stale;
 
-      // limits and bursts compared ahead of DECIDE
-      d_tenant_at_limit <= tenant_pick_at_limit;
-      d_source_at_limit <= source_found ? source_pick_at_limit : m_config.source_session_limit == 13'd0;
-      d_source_limit_zero <= m_config.source_session_limit == 13'd0;
-      d_burst_has_token <= m_config.burst >= 20'(ONE_TOKEN);
-      d_source_burst_has_token <= m_config.source_burst >= 12'(ONE_TOKEN);
-      // a refill sum is above the burst when sum - burst - 1 >= 0, and reaches it when
-      // sum - burst >= 0; a count plus one reaches the limit when it is at least limit - 1
-      d_burst_exceed <= ~{6'b0, m_config.burst};
-      d_source_burst_exceed <= ~{14'b0, m_config.source_burst};
-      d_source_burst_reach <= 26'd0 - {14'b0, m_config.source_burst};
-      d_session_limit_less_one <= m_config.session_limit - 16'd1;
-      d_session_limit_zero <= m_config.session_limit == 16'd0;
-      d_source_limit_less_one <= m_config.source_session_limit - 13'd1;
-
       // equalities with the operation one ahead, which DECIDE takes from WRITE next slot
-      for (int h = 0; h < 2; h++) begin
-        d_bucket_equal[h] <= m_bucket[h] == d_bucket[h];
-        d_set_equal[h] <= m_set[h] == d_set[h];
-      end
+      for (int h = 0; h < 2; h++) d_bucket_equal[h] <= m_bucket[h] == d_bucket[h];
       d_signature_equal <= m_signature == d_signature;
-      d_quotient_equal <= m_quotient == d_source_quotient;
-      d_tenant_equal <= s_match.tenant == s_decide.tenant;
-      d_delta <= s_match.now != s_decide.now;
-    end
-  end
-
-  // The operation now in DECIDE is in WRITE when this one is in MATCH, and whichever half it
-  // writes, it writes its own set of that half (a scanner step has the walked set in both).
-  // MATCH therefore takes the set compare with WRITE from here, a slot early.
-  always_ff @(posedge clk) begin
-    if (phase_select) begin
-      for (int h = 0; h < 2; h++) m_write_set_equal[h] <= d_set[h] == sel_set[h];
     end
   end
 
   // ---------------------------------------------------------------------------
-  // DECIDE, cycle A: apply the write of the operation one ahead (in WRITE) and evaluate the
-  // refill, clamp, token, limit and space checks on the registered and the forwarded word side
-  // by side. The operation one ahead read the same memory words, so its own write tells whether
-  // it took a free way or freed a live one, and the free-way and candidate summaries change by
-  // that one way only.
-  logic [16:0] live_count;
+  // DECIDE, cycle A: apply the bucket write of the operation one ahead (in WRITE); the admission
+  // unit does the same for its source and tenant words and runs the checks. The operation one
+  // ahead read the same memory words, so its own write tells whether it took a free way or freed
+  // a live one, and the free-way and candidate summaries change by that one way only.
   logic        live_at_limit;
 
   sig_entry_t [1:0][7:0] decide_bucket;
@@ -1866,10 +1235,8 @@ module core
     forward_t         wf;
     sig_entry_t       way_entry;
     /* verilator lint_on UNUSEDSIGNAL */
-    sig_entry_t [7:0] memory_word, written_word, aged;
-    sig_entry_t [1:0][7:0] aged_word;
+    sig_entry_t [7:0] written_word;
     sig_entry_t [1:0][7:0] bucket_now;
-    logic             advance;
     logic [1:0]       bucket_hit;
     logic [1:0]       taken, freed;
     logic [1:0][2:0]  lowest;
@@ -1878,30 +1245,13 @@ module core
     logic [7:0]       way_changes;
     logic             changed_valid, added, removed, rest_any, base_any;
     logic [2:0]       rest_lowest, base_lowest;
-    logic             is_second, location_addressed, tcp, tracked, is_lookup, opener;
+    logic             is_second, tcp, tracked, is_lookup, opener;
     logic [15:0]      mask;
-    logic             write_source_hit, write_is_mine, write_at_mine, found;
-    logic [1:0]       source_taken, source_freed;
-    logic [1:0][2:0]  lowest_source;
-    logic             source_half;
-    logic [31:8]      written_tenant_product, written_source_product;
-    logic [19:0]      t_sum_memory, t_sum_written;
-    logic [11:0]      s_sum_memory, s_sum_written;
-    logic             t_over_memory, t_over_written, s_over_memory, s_over_written;
-    logic             t_pass_match, s_pass_match;
-    logic [1:0][19:0] tenant_level_written;
-    logic [1:0][11:0] source_level_written;
-    logic [1:0]       tenant_pass_written, source_pass_written, source_reach_written;
-    logic             s_idle_memory, s_idle_written;
-    logic [12:0]      idle_sessions, s_memory_sessions, s_written_sessions;
-    logic [7:0]       memory_due, written_due, wanted;
-    logic [1:0]       source_case;
 
     op = s_decide;
     wf = write_forward;
     if (!phase_decide) begin
       is_second = op.kind == OP_SECOND;
-      location_addressed = op.kind == OP_PROBE || (op.kind == OP_SCAN && op.walk == WALK_SOURCES);
 
       // mode of the operation
       tcp = op.desc.tuple.tcp;
@@ -1983,189 +1333,6 @@ module core
       decide_slot_age <= way_entry.age;
       decide_slot_signature <= way_entry.signature;
       decide_slot_word <= bucket_now[op.slot.half];
-
-      // scanner bucket step: the entries of both possible words aged, and the forward hit selects
-      for (int v = 0; v < 2; v++) begin
-        aged = v == 1 ? wf.bucket_data : d_bucket_data[op.index[12]];
-        for (int w = 0; w < 8; w++) begin
-          way_entry = aged[w];
-          case (way_entry.state)
-            ENTRY_TCP_OPENING: advance = op.advance[2];
-            ENTRY_UDP:         advance = op.advance[1];
-            ENTRY_TCP_OPEN:    advance = op.advance[0];
-            default:           advance = 1'b0;
-          endcase
-          if (advance && way_entry.age != 4'd15) way_entry.age = way_entry.age + 1'b1;
-          aged[w] = way_entry;
-        end
-        aged_word[v] = aged;
-      end
-      decide_aged_word <= aged_word[bucket_hit[op.index[12]]];
-
-      // scanner bucket step: the due ways of both possible words, selected by the forward hit
-      memory_word = d_bucket_data[op.index[12]];
-      for (int w = 0; w < 8; w++) begin
-        way_entry = memory_word[w];
-        memory_due[w] = tag_read_due(way_entry.state, way_entry.age, op.advance, op.flush);
-        way_entry = written_word[w];
-        written_due[w] = tag_read_due(way_entry.state, way_entry.age, op.advance, op.flush);
-      end
-      wanted = bucket_hit[op.index[12]] ? written_due : memory_due;
-      decide_scan_remaining <= wanted & ~op.ways_read;
-
-      // source entry: the operation one ahead wrote at most one
-      write_source_hit = wf.source_write && d_set_equal[wf.source_half];
-      write_is_mine = write_source_hit && wf.source_entry.valid && d_quotient_equal;
-      write_at_mine = write_source_hit && {wf.source_half, wf.source_way} == d_source_location;
-
-      found = d_source_found;
-      decide_entry <= d_source_entry;
-      decide_location <= d_source_location;
-      decide_source_at_limit <= d_source_at_limit;
-      decide_source_product <= d_source_product;
-      decide_source_product_next <= d_source_product_next;
-      source_case = 2'd0;
-      if (location_addressed) begin
-        if (write_at_mine) begin
-          found = wf.source_entry.valid;
-          source_case = 2'd1;
-          decide_entry <= wf.source_entry;
-          decide_source_product <= d_delta ? wf.source_product_next : wf.source_product;
-          decide_source_product_next <= wf.source_product_next;
-        end
-      end else if (write_is_mine) begin
-        found = 1'b1;
-        source_case = 2'd1;
-        decide_entry <= wf.source_entry;
-        decide_location <= {wf.source_half, wf.source_way};
-        decide_source_product <= d_delta ? wf.source_product_next : wf.source_product;
-        decide_source_product_next <= wf.source_product_next;
-        decide_source_at_limit <= wf.source_at_limit;
-      end else if (write_at_mine) begin
-        found = 1'b0;
-        source_case = 2'd2;
-        decide_source_at_limit <= d_source_limit_zero;
-      end
-      decide_found <= found;
-      decide_source_level_case <= source_case;
-
-      // free source ways, with the same one-way change as the buckets
-      for (int h = 0; h < 2; h++) begin
-        source_taken[h] = write_source_hit && wf.source_half == 1'(h) && wf.source_taken;
-        source_freed[h] = write_source_hit && wf.source_half == 1'(h) && wf.source_released;
-      end
-      lowest_source = d_source_lowest;
-      for (int h = 0; h < 2; h++) begin
-        if (source_taken[h] && wf.source_way == d_source_lowest[h]) lowest_source[h] = d_source_second[h];
-        if (source_freed[h] && (d_source_empty[h] || wf.source_way < d_source_lowest[h]))
-          lowest_source[h] = wf.source_way;
-      end
-      if (source_taken[0] || source_freed[1]) source_half = d_source_not_less;
-      else if (source_freed[0] || source_taken[1]) source_half = d_source_two_more;
-      else source_half = d_source_greater;
-      decide_source_half <= source_half;
-      decide_source_way <= source_half ? lowest_source[1] : lowest_source[0];
-      decide_source_full <= !found && ((d_source_none && !(|source_freed)) || (d_source_one && |source_taken));
-
-      // tenant state
-      decide_tenant_hit <= wf.tenant_write && d_tenant_equal;
-      decide_state <= d_state;
-      decide_tenant_product <= d_tenant_product;
-      decide_tenant_product_next <= d_tenant_product_next;
-      decide_tenant_at_limit <= d_tenant_at_limit;
-      if (wf.tenant_write && d_tenant_equal) begin
-        decide_state <= wf.tenant_state;
-        decide_tenant_at_limit <= wf.tenant_at_limit;
-        decide_tenant_product <= d_delta ? wf.tenant_product_next : wf.tenant_product;
-        decide_tenant_product_next <= wf.tenant_product_next;
-      end
-
-      // Refill and clamp of both words, selected by the forward hit in cycle B. The forwarded
-      // word is evaluated for both of its products (same tick, next tick) and the tick only
-      // selects at the end, which keeps it off the carry chains.
-      t_sum_memory = d_state.tokens + d_tenant_product[27:8];
-      t_over_memory = sum_not_negative({2'b0, d_tenant_product[31:8]}, {6'b0, d_state.tokens}, d_burst_exceed);
-      decide_tenant_level_memory <= t_over_memory ? d_config.burst : t_sum_memory;
-      s_sum_memory = d_source_entry.tokens + d_source_product[19:8];
-      s_over_memory = !d_source_found
-                   || sum_not_negative({2'b0, d_source_product[31:8]}, {14'b0, d_source_entry.tokens},
-                                       d_source_burst_exceed);
-      decide_source_level_memory <= s_over_memory ? d_config.source_burst : s_sum_memory;
-
-      // the sums are needed only where they stay under the burst
-      for (int v = 0; v < 2; v++) begin
-        written_tenant_product = v == 1 ? wf.tenant_product_next[31:8] : wf.tenant_product[31:8];
-        written_source_product = v == 1 ? wf.source_product_next[31:8] : wf.source_product[31:8];
-        t_sum_written = wf.tenant_state.tokens + written_tenant_product[27:8];
-        t_over_written = sum_not_negative({2'b0, written_tenant_product}, {6'b0, wf.tenant_state.tokens},
-                                          d_burst_exceed);
-        tenant_level_written[v] = t_over_written ? d_config.burst : t_sum_written;
-        // level >= 16 without waiting for the full sum: either part reaches a token, or the low
-        // nibbles carry into one
-        tenant_pass_written[v] = |wf.tenant_state.tokens[19:4] || |written_tenant_product[31:12]
-                              || nibble_carry(wf.tenant_state.tokens[3:0], written_tenant_product[11:8]);
-        s_sum_written = wf.source_entry.tokens + written_source_product[19:8];
-        s_over_written = !wf.source_entry.valid
-                      || sum_not_negative({2'b0, written_source_product}, {14'b0, wf.source_entry.tokens},
-                                          d_source_burst_exceed);
-        source_level_written[v] = s_over_written ? d_config.source_burst : s_sum_written;
-        source_pass_written[v] = |wf.source_entry.tokens[11:4] || |written_source_product[31:12]
-                              || nibble_carry(wf.source_entry.tokens[3:0], written_source_product[11:8]);
-        source_reach_written[v] = !wf.source_entry.valid
-                               || sum_not_negative({2'b0, written_source_product}, {14'b0, wf.source_entry.tokens},
-                                                   d_source_burst_reach);
-      end
-      decide_tenant_level_written <= tenant_level_written[d_delta];
-      decide_source_level_written <= source_level_written[d_delta];
-
-      t_pass_match = |d_state.tokens[19:4] || |d_tenant_product[31:12]
-                  || nibble_carry(d_state.tokens[3:0], d_tenant_product[11:8]);
-      decide_tenant_pass <= d_burst_has_token
-                         && (wf.tenant_write && d_tenant_equal ? tenant_pass_written[d_delta] : t_pass_match);
-
-      s_pass_match = !d_source_found || |d_source_entry.tokens[11:4] || |d_source_product[31:12]
-                  || nibble_carry(d_source_entry.tokens[3:0], d_source_product[11:8]);
-      if (write_is_mine) decide_source_pass <= d_source_burst_has_token && source_pass_written[d_delta];
-      else if (write_at_mine) decide_source_pass <= d_source_burst_has_token;
-      else decide_source_pass <= d_source_burst_has_token && s_pass_match;
-
-      // An idle source has no sessions left and its refilled level at the burst. A source step
-      // frees it, and so does the decrement that takes its last session.
-      idle_sessions = op.kind == OP_COMMIT || (is_second && d_record_matches) ? 13'd1 : 13'd0;
-      s_idle_memory = d_source_entry.sessions == idle_sessions
-                   && (!d_source_found
-                       || sum_not_negative({2'b0, d_source_product[31:8]}, {14'b0, d_source_entry.tokens},
-                                           d_source_burst_reach));
-      s_idle_written = wf.source_entry.sessions == idle_sessions && source_reach_written[d_delta];
-      decide_source_idle <= (location_addressed ? write_at_mine : write_is_mine) ? s_idle_written : s_idle_memory;
-
-      // the limit flags that the operation behind takes with the new counts, on both words
-      // (a count plus one reaches the limit when the limit is 0 or the count is at least the
-      // limit less one; a count less one, saturating at 0, reaches it when the count is above
-      // the limit or the limit is 0)
-      if (wf.tenant_write && d_tenant_equal) begin
-        decide_tenant_plus_full <= d_session_limit_zero || wf.tenant_state.sessions >= d_session_limit_less_one;
-        decide_tenant_minus_full <= d_session_limit_zero || wf.tenant_state.sessions > d_config.session_limit;
-      end else begin
-        decide_tenant_plus_full <= d_session_limit_zero || d_state.sessions >= d_session_limit_less_one;
-        decide_tenant_minus_full <= d_session_limit_zero || d_state.sessions > d_config.session_limit;
-      end
-      s_memory_sessions = d_source_found ? d_source_entry.sessions : 13'd0;
-      s_written_sessions = wf.source_entry.valid ? wf.source_entry.sessions : 13'd0;
-      case (source_case)
-        2'd1: begin
-          decide_source_plus_full <= d_source_limit_zero || s_written_sessions >= d_source_limit_less_one;
-          decide_source_minus_full <= d_source_limit_zero || s_written_sessions > d_config.source_session_limit;
-        end
-        2'd2: begin
-          decide_source_plus_full <= 13'd1 >= d_config.source_session_limit;
-          decide_source_minus_full <= d_source_limit_zero;
-        end
-        default: begin
-          decide_source_plus_full <= d_source_limit_zero || s_memory_sessions >= d_source_limit_less_one;
-          decide_source_minus_full <= d_source_limit_zero || s_memory_sessions > d_config.source_session_limit;
-        end
-      endcase
     end
   end
 
@@ -2184,10 +1351,6 @@ module core
   logic [15:0]    w_pend_mask;
   slot_t          w_pend_slot;
   logic [1:0][11:0] w_pend_bucket;
-  logic           w_scan_stay;
-  logic [7:0]     w_scan_ways_read;
-  logic [9:0]     w_probe_tenant;
-  logic           w_probe_live;
 
   forward_t       n_forward;
   logic           n_mark_valid, n_mark_insert;
@@ -2206,14 +1369,9 @@ module core
   logic           n_pend_release, n_pend_keep, n_pend_verdict_sent, n_restart;
   logic [15:0]    n_pend_mask;
   slot_t          n_pend_slot;
-  logic           n_scan_stay;
-  logic [7:0]     n_scan_ways_read;
-  logic [9:0]     n_probe_tenant;
-  logic           n_probe_live;
   logic           n_live_increment, n_live_decrement;
+  logic           scan_read;
   logic [2:0]     scan_read_way;
-
-  assign scan_read_way = lowest8(decide_scan_remaining);
 
   always_comb begin
     // the probe marker of the operation is not needed past READ
@@ -2221,11 +1379,9 @@ module core
     op_t              op;
     /* verilator lint_on UNUSEDSIGNAL */
     sig_entry_t       way_entry;
-    logic [31:0]      probe_quotient;
-    logic [9:0]       probe_set;
     logic             stale, verified, failed, resume, resolved, read_next, admission, any_candidate;
     logic [15:0]      slot_bit;
-    logic             checks_pass, scan_read, free_slot, refresh;
+    logic             checks_pass, free_slot, refresh;
     deny_reason_t     reason;
     logic             admit, deny;
     logic [19:0]      t_level, t_taken;
@@ -2259,9 +1415,6 @@ module core
     n_pend_keep = 1'b0;
     n_pend_verdict_sent = 1'b0;
     n_restart = 1'b0;
-    n_scan_stay = 1'b0;
-    n_scan_ways_read = '0;
-    n_probe_tenant = '0;
     n_live_increment = 1'b0;
     n_live_decrement = 1'b0;
 
@@ -2488,22 +1641,8 @@ module core
     // scanner walk
     if (scan_read) begin
       n_pend_keep = 1'b1;
-      n_scan_stay = more_than_one8(decide_scan_remaining);
-      n_scan_ways_read = op.ways_read | (8'b1 << scan_read_way);
     end else if (decide_valid && decide_scan_buckets) begin
       n_pend_release = 1'b1;
-    end
-
-    // probe: the tenant of the entry the next source step refills
-    probe_quotient = decide_entry.quotient;
-    n_probe_live = decide_found;
-    probe_set = op.index[12:3];
-    if (op.kind == OP_PROBE) begin
-      n_probe_tenant = '0;
-      for (int q = 0; q < 32; q++)
-        if (probe_quotient[q]) n_probe_tenant = n_probe_tenant ^ (op.index[13] ? inverse_b[q] : inverse_a[q]);
-      for (int i = 0; i < 10; i++)
-        if (probe_set[i]) n_probe_tenant = n_probe_tenant ^ inverse_set[i];
     end
 
     // host operations
@@ -2516,38 +1655,6 @@ module core
         n_host_done = 1'b1;
       end
     end
-  end
-
-  // live count, with the limit comparison kept one step ahead of the operations
-  // Both neighbours are formed from the register and the decision only selects. This keeps
-  // the carry chain off the admit path.
-  (* keep *) logic [16:0] live_up, live_down;
-  assign live_up = live_count + 17'd1;
-  assign live_down = live_count - 17'd1;
-
-  // the three compares are kept apart, or synthesis shares one comparator behind a mux
-  (* keep *) logic live_plus_at_limit, live_same_at_limit, live_minus_at_limit;
-  assign live_plus_at_limit  = live_up >= global_limit;
-  assign live_same_at_limit  = live_count >= global_limit;
-  assign live_minus_at_limit = live_down >= global_limit;
-
-  always_ff @(posedge clk or posedge reset_decide) begin
-    if (reset_decide) begin
-      live_count <= '0;
-      live_at_limit <= 1'b0;
-    end else if (phase_decide) begin
-      live_count <= (live_up & {17{n_live_increment}})
-                  | (live_down & {17{n_live_decrement && !n_live_increment}})
-                  | (live_count & {17{!n_live_increment && !n_live_decrement}});
-      live_at_limit <= (live_plus_at_limit && n_live_increment)
-                    || (live_minus_at_limit && n_live_decrement && !n_live_increment)
-                    || (live_same_at_limit && !n_live_increment && !n_live_decrement);
-    end
-  end
-
-  always_ff @(posedge clk or posedge reset_decide) begin
-    if (reset_decide) live_entries_gray <= '0;
-    else live_entries_gray <= live_count ^ (live_count >> 1);
   end
 
   // ---------------------------------------------------------------------------
@@ -2637,10 +1744,6 @@ module core
       w_pend_slot <= n_pend_slot;
       w_pend_bucket <= d_bucket;
       w_pend_verdict_sent <= n_pend_verdict_sent;
-      w_scan_stay <= n_scan_stay;
-      w_scan_ways_read <= n_scan_ways_read;
-      w_probe_tenant <= n_probe_tenant;
-      w_probe_live <= n_probe_live;
     end
   end
 
@@ -2655,20 +1758,12 @@ module core
       write_cycle <= 1'b1;
       table_write_all <= 1'b0;
       w_bucket_write <= 1'b0;
-      w_source_write <= 1'b0;
-      w_tenant_write <= 1'b0;
-      w_state_host <= 1'b0;
-      w_config_host <= 1'b0;
       w_map_host <= 1'b0;
     end else begin
       write_cycle <= !write_cycle;
       table_write_all <= sweep_active;
       if (phase_write) begin
         w_bucket_write <= n_forward.bucket_write;
-        w_source_write <= n_forward.source_write;
-        w_tenant_write <= n_forward.tenant_write;
-        w_state_host <= host_at_decide && s_decide.host.opcode == HOST_STATE_WRITE;
-        w_config_host <= host_at_decide && s_decide.host.opcode == HOST_CONFIG_WRITE;
         w_map_host <= host_at_decide && s_decide.host.opcode == HOST_MAP_WRITE;
       end
     end
@@ -2688,34 +1783,15 @@ module core
       for (int h = 0; h < 2; h++) begin
         sig_write_address[h] <= {2'b00, sweep_index};
         sig_write_data[h] <= '0;
-        source_write_address[h] <= sweep_index;
-        source_write_data[h] <= '0;
       end
-      config_write_address <= sweep_index;
-      config_write_data <= '0;
-      state_write_address <= sweep_index;
-      state_write_data <= '0;
       map_write_set <= sweep_index[8:0];
       map_write_entry <= '0;
     end else if (phase_write) begin
       w_bucket_half <= n_forward.bucket_half;
-      w_source_half <= n_forward.source_half;
       map_write_which <= {s_decide.host.args[10], s_decide.host.args[11]};
       for (int h = 0; h < 2; h++) begin
         sig_write_address[h] <= n_forward.bucket_index;
         sig_write_data[h] <= n_forward.bucket_data;
-        source_write_address[h] <= n_forward.source_set;
-        source_write_way[h] <= n_forward.source_way;
-        source_write_data[h] <= n_forward.source_entry;
-      end
-      config_write_address <= s_decide.host.args[9:0];
-      config_write_data <= s_decide.host.args[32 +: $bits(tenant_config_t)];
-      if (host_at_decide && s_decide.host.opcode == HOST_STATE_WRITE) begin
-        state_write_address <= s_decide.host.args[9:0];
-        state_write_data <= s_decide.host.args[32 +: $bits(tenant_state_t)];
-      end else begin
-        state_write_address <= n_forward.tenant_index;
-        state_write_data <= n_forward.tenant_state;
       end
       map_write_set <= s_decide.host.args[8:0];
       map_write_entry <= {s_decide.host.args[67:64], s_decide.host.args[63:32]};
@@ -2807,7 +1883,6 @@ module core
   // ---------------------------------------------------------------------------
   // host side effects at WRITE, at the slot edge
   logic host_op_at_write;
-  logic scan_walk_restarts;
   logic [3:0] seed_word;
   assign host_op_at_write = write_valid && s_write.kind == OP_HOST && phase_write;
   assign seed_word = s_write.host.args[3:0];
@@ -2826,191 +1901,162 @@ module core
   always_ff @(posedge clk or posedge reset_control) begin
     if (reset_control) begin
       untracked_policy <= 1'b1;
-      global_limit <= 17'd32768;
-      scan_gap <= 13'd512;
-      age_divider <= 24'h3C0C06;
       connection_seed <= '0;
       tenant_map_seed <= '0;
-      source_seed <= '0;
-      flush_pending <= 1'b0;
-      flush_tenant <= '0;
     end else begin
       if (host_op_at_write && s_write.host.opcode == HOST_SEED_WRITE) begin
         if (seed_word < 4'd5) connection_seed[32*seed_word +: 32] <= s_write.host.args[63:32];
         else if (seed_word < 4'd7) tenant_map_seed[32*(int'(seed_word) - 5) +: 32] <= s_write.host.args[63:32];
-        else if (seed_word < 4'd13) source_seed[32*(int'(seed_word) - 7) +: 32] <= s_write.host.args[63:32];
       end
       if (host_op_at_write && s_write.host.opcode == HOST_GLOBAL_WRITE) begin
         case (s_write.host.args[15:0])
           16'h0004: untracked_policy <= s_write.host.args[32];
-          16'h0005: global_limit <= s_write.host.args[48:32];
-          16'h0007: scan_gap <= s_write.host.args[44:32];
-          16'h0008: age_divider <= s_write.host.args[55:32];
           default: ;
         endcase
       end
-      if (host_op_at_write && s_write.host.opcode == HOST_FLUSH) begin
-        flush_pending <= 1'b1;
-        flush_tenant <= s_write.host.args[9:0];
-      end
-      if (scan_walk_restarts) flush_pending <= 1'b0;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // scanner walk, at the slot edge
-  assign scan_at_write = write_valid && s_write.kind == OP_SCAN;
-  assign scan_walk_restarts = scan_at_write && phase_write && s_write.walk == WALK_TENANTS
-                           && s_write.index[9:0] == 10'd1023;
-
-  always_ff @(posedge clk or posedge reset_control) begin
-    if (reset_control) begin
-      scan_walk <= WALK_BUCKETS;
-      scan_index <= '0;
-      scan_ways_read <= '0;
-      probe_state <= 2'd0;
-      probe_tenant <= '0;
-      probe_live <= 1'b0;
-      probe_disturbed <= 1'b0;
-      probe_freeing <= 1'b0;
-      flush_mode <= 1'b0;
-      for (int s = 0; s < 3; s++) walk_count[s] <= '0;
-    end else if (phase_write) begin
-      if (take_scan && scan_probe) begin
-        probe_state <= 2'd1;
-        probe_disturbed <= 1'b0;
-        probe_freeing <= 1'b0;
-      end else if (take_scan) probe_state <= 2'd0;
-      else if (probe_state == 2'd2 && (probe_live ? probe_freeing : probe_disturbed)) probe_state <= 2'd0;
-      if (read_valid && s_read.after_probe && read_set[scan_index[13]] == scan_index[12:3]) begin
-        if (s_read.kind == OP_LOOKUP || s_read.kind == OP_SECOND) probe_disturbed <= 1'b1;
-        if (s_read.kind == OP_SECOND || s_read.kind == OP_COMMIT) probe_freeing <= 1'b1;
-      end
-      if (write_valid && s_write.kind == OP_PROBE) begin
-        probe_state <= 2'd2;
-        probe_tenant <= w_probe_tenant;
-        probe_live <= w_probe_live;
-      end
-      if (scan_at_write) begin
-        if (s_write.walk == WALK_BUCKETS && w_scan_stay) begin
-          scan_ways_read <= w_scan_ways_read;
-        end else begin
-          scan_ways_read <= '0;
-          scan_index <= scan_index + 1'b1;
-          case (s_write.walk)
-            WALK_BUCKETS: if (s_write.index[12:0] == 13'h1FFF) begin
-              scan_walk <= WALK_SOURCES;
-              scan_index <= '0;
-              flush_mode <= 1'b0;
-            end
-            WALK_SOURCES: if (s_write.index == 14'h3FFF) begin
-              scan_walk <= WALK_TENANTS;
-              scan_index <= '0;
-            end
-            default: if (scan_walk_restarts) begin
-              scan_walk <= WALK_BUCKETS;
-              scan_index <= '0;
-              flush_mode <= flush_pending;
-              for (int s = 0; s < 3; s++)
-                walk_count[s] <= walk_count[s] >= age_divider[8*s +: 8] - 8'd1 ? 8'd0 : walk_count[s] + 8'd1;
-            end
-          endcase
-        end
-      end
-    end
-  end
-
-  logic [31:0] flush_reads;
-  always_comb begin
-    flush_reads = pend_busy & pend_flush;
-  end
-  always_ff @(posedge clk or posedge reset_control) begin
-    if (reset_control) flush_running <= 1'b0;
-    else flush_running <= flush_pending || flush_mode || |flush_reads;
-  end
-
-  // ---------------------------------------------------------------------------
-  // statistics: read-modify-write behind WRITE, one slot apart, ordered with the snapshots
-  // Read at the end of cycle A of WRITE, select and add in the next slot (one cycle each), write
-  // at the end of cycle A of the slot after. The read misses the writes of the two operations
-  // ahead, which are taken from the add stage and the register behind it.
-  counters_t   stats_word;
-  logic        stats_valid, stats_add_write, stats_behind_write;
-  logic [1:0]  stats_kind;
-  logic [9:0]  stats_tenant, stats_add_tenant, stats_behind_tenant;
-  counters_t   stats_add_counters, stats_behind_counters;
-  counters_t   stats_counters, stats_updated;
-  counters_t   stats_selected;
-  logic        stats_write_enable;
-  logic [9:0]  stats_write_address;
-  counters_t   stats_write_data;
-  logic        snapshot_strobe;
-  counters_t   snapshot_counters;
-
-  core_ram #(.WIDTH($bits(counters_t)), .DEPTH(1024)) stats_ram (
+  // admission
+  core_admission admission (
     .clk,
-    .write_en(stats_write_enable),
-    .write_address(stats_write_address),
-    .write_data(stats_write_data),
-    .read_en(read_cycle_stats),
-    .read_address(w_stat_tenant),
-    .read_data(stats_word)
+    .reset_control,
+    .reset_decide,
+    .reset_write,
+    .phase_map,
+    .phase_select,
+    .phase_match,
+    .phase_decide,
+    .phase_write,
+    .read_cycle_tenant,
+    .read_cycle_source,
+    .host_op_at_write,
+    .source_seed_write,
+    .write_op(s_write),
+    .peer_address(s_map.desc.tuple.peer_addr),
+    .key_tenant,
+    .key_source_hash,
+    .hash_engine_busy,
+    .inverse_a,
+    .inverse_b,
+    .inverse_set,
+    .read_set,
+    .read_tenant,
+    .select_op(s_select),
+    .match_op(s_match),
+    .decide_op(s_decide),
+    .sel_set,
+    .sel_quotient,
+    .sel_now_next,
+    .write_forward,
+    .behind1,
+    .behind2,
+    .m_set,
+    .m_quotient,
+    .d_set,
+    .d_record_matches,
+    .d_config,
+    .decide_found,
+    .decide_location,
+    .decide_entry,
+    .decide_source_product,
+    .decide_source_product_next,
+    .decide_source_at_limit,
+    .decide_source_half,
+    .decide_source_way,
+    .decide_source_full,
+    .decide_tenant_hit,
+    .decide_state,
+    .decide_tenant_product,
+    .decide_tenant_product_next,
+    .decide_tenant_at_limit,
+    .decide_tenant_level_memory,
+    .decide_tenant_level_written,
+    .decide_source_level_memory,
+    .decide_source_level_written,
+    .decide_source_level_case,
+    .decide_tenant_pass,
+    .decide_source_pass,
+    .decide_source_idle,
+    .decide_tenant_plus_full,
+    .decide_tenant_minus_full,
+    .decide_source_plus_full,
+    .decide_source_minus_full,
+    .live_increment(n_live_increment),
+    .live_decrement(n_live_decrement),
+    .live_at_limit,
+    .live_entries_gray,
+    .sweep_active,
+    .sweep_index,
+    .write_cycle,
+    .table_write_all,
+    .next_forward(n_forward),
+    .host_at_decide
   );
 
-  always_comb begin
-    stats_counters = stats_word;
-    if (stats_behind_write && stats_behind_tenant == stats_tenant) stats_counters = stats_behind_counters;
-    if (stats_add_write && stats_add_tenant == stats_tenant) stats_counters = stats_add_counters;
-  end
+  // ---------------------------------------------------------------------------
+  // scanner
+  core_scanner scanner (
+    .clk,
+    .reset_arb,
+    .reset_control,
+    .phase_arb,
+    .phase_decide,
+    .phase_write,
+    .pend_free_index,
+    .take_scan,
+    .scan_op,
+    .scan_request,
+    .scan_needs_entry,
+    .probe_state,
+    .probe_clear,
+    .map_valid,
+    .key_valid,
+    .read_valid,
+    .map_after_probe(s_map.after_probe),
+    .key_after_probe(s_key.after_probe),
+    .read_op(s_read),
+    .read_set,
+    .decide_op(s_decide),
+    .write_forward,
+    .probe_entry(decide_entry),
+    .bucket_memory(d_bucket_data),
+    .bucket_equal(d_bucket_equal),
+    .probe_found(decide_found),
+    .scan_read,
+    .inverse_a,
+    .inverse_b,
+    .inverse_set,
+    .aged_word(decide_aged_word),
+    .scan_remaining(decide_scan_remaining),
+    .scan_read_way,
+    .write_valid,
+    .write_op(s_write),
+    .host_op_at_write,
+    .flush_reads(pend_busy & pend_flush),
+    .flush_pending,
+    .flush_tenant,
+    .flush_running
+  );
 
-  always_ff @(posedge clk) if (!phase_stats) stats_selected <= stats_counters;
+  // ---------------------------------------------------------------------------
+  // statistics, behind WRITE
+  logic      snapshot_strobe;
+  counters_t snapshot_counters;
 
-  always_comb begin
-    stats_updated = stats_selected;
-    case (stats_kind)
-      STAT_ADMITTED: stats_updated.admitted = stats_selected.admitted + 48'd1;
-      STAT_DENIED:   stats_updated.denied = stats_selected.denied + 48'd1;
-      STAT_EXPIRED:  stats_updated.expired = stats_selected.expired + 48'd1;
-      default: ;
-    endcase
-  end
-
-  always_ff @(posedge clk or posedge reset_stats) begin
-    if (reset_stats) begin
-      stats_valid <= 1'b0;
-      stats_add_write <= 1'b0;
-      stats_behind_write <= 1'b0;
-      stats_write_enable <= 1'b0;
-      snapshot_strobe <= 1'b0;
-    end else begin
-      stats_write_enable <= sweep_active || (phase_stats && stats_valid && stats_kind != STAT_SNAPSHOT);
-      snapshot_strobe <= phase_stats && stats_valid && stats_kind == STAT_SNAPSHOT;
-      if (phase_stats) begin
-        stats_valid <= write_valid && w_stat_valid;
-        stats_add_write <= stats_valid && stats_kind != STAT_SNAPSHOT;
-        stats_behind_write <= stats_add_write;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase_stats) begin
-      stats_kind <= w_stat_kind;
-      stats_tenant <= w_stat_tenant;
-      stats_add_tenant <= stats_tenant;
-      stats_add_counters <= stats_updated;
-      stats_behind_tenant <= stats_add_tenant;
-      stats_behind_counters <= stats_add_counters;
-      snapshot_counters <= stats_selected;
-    end
-    if (sweep_active) begin
-      stats_write_address <= sweep_index;
-      stats_write_data <= '0;
-    end else if (phase_stats) begin
-      stats_write_address <= stats_tenant;
-      stats_write_data <= stats_updated;
-    end
-  end
+  core_statistics statistics (
+    .clk,
+    .reset_stats,
+    .sweep_active,
+    .sweep_index,
+    .write_valid,
+    .stat_valid(w_stat_valid),
+    .stat_kind(w_stat_kind),
+    .stat_tenant(w_stat_tenant),
+    .snapshot_strobe,
+    .snapshot_counters
+  );
 
   // host results: a delete or write answers from WRITE, a snapshot from the statistics
   assign host_result_valid = w_host_strobe || snapshot_strobe;
