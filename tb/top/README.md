@@ -21,6 +21,13 @@ run for 15 minutes, a long one for an hour. A single
 case runs as `build/tb_top/obj/Vtb_top tests/cases/top_basic.txt`, and its log shows
 every error (the first 40 in full, or all of them with `TB_ALL_ERRORS=1`).
 
+The same target also builds the testbench against release 1.0, whose RTL and primitives it
+takes from commit aaa7967 with `git archive` into `build/tb_top/release_1.0/`. The build
+stops with a message if the checkout lacks that commit (a shallow clone, for example).
+Only `top_service_features` and `top_service_no_pairs` run on it, reported with the suffix
+`_release_1_0`, because the other cases need nothing that differs between the images. A
+coverage build (`COVERAGE=1`) leaves the release 1.0 build out.
+
 ## What is checked
 
 | Check | Against |
@@ -61,6 +68,9 @@ bring-up.
 | `ppm PORT START [END]` | receive clock offset, drifting linearly over the run |
 | `ppm reference PPM` | offset of the 25 MHz reference, and so of every clock that the PLLs make from it (transmit, core, control, SDRAM) |
 | `tenants N` | tenants 1 to N, mapped from VLAN 100 + t and VNI 5000 + t |
+| `traffic_tenants N` | the traffic uses tenants 1 to N only, and leaves the others to the directed scenarios |
+| `include CASE` | the lines of another case of the same folder, read in place of this line |
+| `pairs N [quota Q] [classes C] [first I] [port P] [tenants T]` | N pairs placed at bring-up (service quota below) |
 | `tenant T FIELD VALUE ...` | configuration field of a tenant (`rate`, `burst`, `session_limit`, `source_rate`, `source_burst`, `source_session_limit`, `enabled`, `host_exempt`) |
 | `global NAME VALUE` | `untracked_policy`, `global_limit`, `scan_gap`, `age_divider`, `vxlan_port` |
 | `enable MASK` | port enables written at bring-up |
@@ -69,8 +79,8 @@ bring-up.
 | `closes table` | `fin`, `rst` and `live` frames go to a random TCP connection of the model's whole table rather than of the link's flow pool |
 | `overload` | lookups may take longer than the budget: no latency limit, and frames may be dropped at their SFD for lack of room |
 | `spi_first_cycle`, `rx_first_cycle PORT` | accesses in the first cycle after each control reset or receive reset of the port |
-| `at US EVENT ARGS` | `rx_stop PORT US [empty \| waiting N] [check N]`, `card_reset US`, `pll_b_unlock US`, `sdram_freeze US` (holds the SDRAM clocks, controller and part together), `enable MASK`, `write ADDRESS VALUE`, `config TENANT FIELD VALUE`, `flush TENANT [nowait]`, `flash_erase ADDRESS`, `reboot`, `checkpoint` (a snapshot of every tenant and a LIVE_ENTRIES read under traffic), and the directed scenarios `race`, `map_race`, `commit_race`, `flash_update` and `mdio` below |
-| `expect ...` | denial reasons that must occur, or `spacings`, `pending_full`, `no_restarts`, `scanner_frees`, `flush_frees`, `no_reboot`, `no_denials`, `no_overflow` (no opener denied for a full bucket or a full source set), `live=N` (live connections reached, at least), `sources=N` (source entries holding sessions at the end, at least), `backlog=N` (lowest backlog of every millisecond of traffic, at most, in bytes) |
+| `at US EVENT ARGS` | `rx_stop PORT US [empty \| waiting N] [check N]`, `card_reset US`, `pll_b_unlock US`, `sdram_freeze US` (holds the SDRAM clocks, controller and part together), `enable MASK`, `write ADDRESS VALUE`, `config TENANT FIELD VALUE`, `flush TENANT [nowait]`, `flash_erase ADDRESS`, `reboot`, `checkpoint` (a snapshot of every tenant and a LIVE_ENTRIES read under traffic), the directed scenarios `race`, `map_race`, `commit_race`, `flash_update` and `mdio` below, and the service events and scenarios of the service quota section |
+| `expect ...` | denial reasons that must occur (`service_quota` for reason 9), or `spacings`, `pending_full`, `no_restarts`, `scanner_frees`, `flush_frees`, `no_reboot`, `no_denials`, `no_overflow` (no opener denied for a full bucket or a full source set), `live=N` (live connections reached, at least), `sources=N` (source entries holding sessions at the end, at least), `backlog=N` (lowest backlog of every millisecond of traffic, at most, in bytes) |
 
 Traffic kinds for the mix: `syn`, `synfin`, `synack`, `tcp`, `live` (an ACK of a
 flow in the link's pool whose connection the model holds, of any flow of the pool when
@@ -185,6 +195,65 @@ reaches the watermark, after about 12 ms with 64-byte frames and 4 ms with mixed
 and stays there. So the fast cases run 40 ms, and without the gap shrink their backlog
 would end about 500 bytes over the bound. With the receivers slow no backlog builds, and
 20 ms gives 30,000 minimum frames or 2,400 mixed frames a port.
+
+## Service quota
+
+The host reads FEATURES at every bring-up of a case that uses the quota, and the read must
+give 1 on the release 1.1 build and 0 on the release 1.0 build. It sends a quota write, a
+service write or a service read only while bit 0 is set, so on release 1.0 it refuses them
+all. Pairs are placed by the model's placement routine (`cac::ServicePlace`), which keeps
+the host's image of the five tables, and each write that it returns goes to the device as
+a service write, in order. The image is cleared at a core reset, as the host would clear
+its own.
+
+Every service read is checked three ways. The core's result must equal the model's, the
+count must equal the live entries whose key record names the pair as counted in the model
+at the read's issue, and RESULT0 read over SPI must carry that result with RESULT1 to
+RESULT5 at zero. Every key record write is compared with the model's bit for bit, so the
+service field of each admission (counted and pair index) is checked as well. Directed
+openers are judged from the core's verdicts, key record writes and denial records.
+
+With `pairs N`, pair i is TCP for even i and UDP for odd i, host-side when bit 1 is set,
+of tenant 1 + (i / 4) mod T and on port P + (i / 4) / T, where T defaults to the traffic
+tenants and P to 8000. Its class is i mod C, and every class gets the quota Q. New flows of
+the traffic then take both ports from that range, so every opener lands on a pair whatever
+its side. The batch of a bring-up rewrites only the argument words that change and polls
+STATUS once at its end, where it checks that the core issued every write, so that 2,048
+pairs take about 31 ms of host time instead of 51 ms.
+
+| Event | What it does |
+|---|---|
+| `service_check` | reads the counts of the next 64 placed pairs (a `checkpoint` does the same) |
+| `quota CLASS VALUE` | quota write |
+| `pair_add I`, `pair_clear I`, `pair_move I`, `pair_class I CLASS` | changes pair I of the `pairs` line through the placement routine; a move goes to the first free place in another table |
+| `delete_live N` | host deletes of N live connections that count against a pair |
+
+The scenarios below are host programs queued in full when their event starts. Each waits
+for the verdicts of its frames and for the model's count before it reads a count, and gives
+up with an error after 400 us.
+
+| Scenario | What it does | Fails unless |
+|---|---|---|
+| `features TENANT` | reads FEATURES. At 0 it writes HOST_COMMAND with 9, 10 and 11 and sends three openers of the would-be pair. At 1 it runs a service write to table 5, a quota of 2 and a pair, three openers, their closes and a clear. Opcode 12 is written on both | FEATURES matches the build. An ignored opcode leaves STATUS bit 6 clear in three reads, HOST_COMMAND unchanged, and no operation of it in the issue trace. The taken service write reads back 9 with zero results and issues once. At 1 two openers are admitted and the third denied with reason 9, and the count reads 2 and then 0 |
+| `pair_race KIND TENANT GROUPS` | `network`, `host` and `exempt` hold the pair at its quota less one and send two openers of it from the two ports of one side at offsets of 0 to 20 bytes, both orders. `close` holds it at its quota and sends an opener timed from -4 to +4 slots around the second pass of a FIN of the same pair, learning the latencies as it goes | in each group the first issued opener is admitted with the pair in its record and the other denied with reason 9, the count returns to its level after the closes, and openers meet at 1, 2 and 3 slots. In the close race the opener is admitted exactly when it issues behind the decrement, and it meets the decrement at 1 to 3 slots on both sides |
+| `quota_swing TENANT` | quota 6 with five connections, lowered to 2, closes down to 1, raised to 6, lowered to 0 with every connection closed | each opener admitted or denied as the count and quota say, and each count read as expected, zero at the end |
+| `pair_lifecycle TENANT` | eight openers every 7 us across a move of the pair, a class of quota 3 under a count of 12, FIN, RST and host delete, a clear with eight connections live, a flush of the tenant, the pair added again | the openers across the move all counted, the others admitted or denied as the count says, the record's pair decremented after the clear, the count 0 after the flush and 2 after the pair is added again |
+| `index_reuse T1 T2` | pair A cleared with two counted connections, read until zero while they close, the index given to B; pair C's index given to D while C still counts two | B counts from zero and A's uncounted close leaves it alone. D starts at 2, its second opener is denied, and C's FIN and host delete come off D's count |
+| `denial_record TENANT` | three pairs of quota 1 (network-side TCP, host-side UDP, host-side TCP of tenants T to T + 2) deny twelve openers, and the ring is drained one record at a time at LOG_RECORD0 to LOG_RECORD3 | every record equals the model's, every reason 9 record names one of the pairs again from its tenant, protocol, receive port and destination port, and the ring reads empty and all zero after it |
+| `reset_pairs TENANT` | eight pairs at 2040 to 2047 with three connections each, then a card reset under traffic | after the bring-up the counts of 2040 to 2047 and of 0, 1023, 1024 and 2039 read 0, openers of the old keys are not counted, a pair placed again denies at quota 0 until its quota is written, then admits four of five |
+| `expiry_pairs TENANT` | six pairs with four connections each, then cleared, moved, narrowed, cleared and added again, left alone and one host delete; the end checks wait until every connection has expired | every count reaches 0 within 150 ms |
+
+| Case | What it covers |
+|---|---|
+| `top_service_features` | the FEATURES sequence, on both builds |
+| `top_service_no_pairs` | traffic with denials of four reasons and no pair, on both builds |
+| `top_service_race_last_unit` | the four pair races, 42 groups each and 36 for the close race |
+| `top_service_quota_change` | the quota swing, with traffic on eight pairs whose class 1 is lowered to 1 and raised again |
+| `top_service_pair_changes` | the pair lifecycle, with traffic on sixteen pairs that are moved, narrowed, cleared, added again and deleted from |
+| `top_service_index_reuse` | the index reuse |
+| `top_service_denial_record` | the denial records |
+| `top_service_reset` | the pairs across a reset, with sixteen traffic pairs placed again by the bring-up |
+| `top_long_service_*` | each long run of traffic with 2,048 pairs (`make test-long`), and `top_long_service_expiry` for expiry |
 
 ## Seeing the checks fail
 
