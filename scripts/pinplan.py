@@ -272,6 +272,10 @@ def render(pins, ports, locations, standards):
         f"The design uses {total} I/O of the {DEVICE} in {PACKAGE}: {len(locations)} package "
         "pins in the constraints and the dedicated CCLK pin, which the flash clock reaches "
         f"through USRMCLK. The package has {len(pins)} user I/O.")
+    paragraph(
+        "Release 1.1 keeps the pins, banks and I/O standards of release 1.0. ``make "
+        "plan-check`` compares every port's pin, bank and I/O settings, with the clock plan, "
+        "against those of release 1.0 (commit aaa7967) and fails on any difference.")
     out("Banks")
     out("-----")
     out("")
