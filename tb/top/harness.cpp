@@ -48,7 +48,7 @@ void fail(const char* format, ...) {
 }
 
 void note(const char* format, ...) {
-  if (notes_printed++ > 400) return;
+  if (notes_printed++ > 400 && !getenv("TB_ALL_NOTES")) return;
   va_list args;
   va_start(args, format);
   std::printf("%10.3f us: ", now_ns() / 1000.0);
@@ -418,6 +418,7 @@ struct Direction {
   bool resync = false;            // after a global reset the sequence base is unknown
   std::deque<cac::Descriptor> close_restarts;  // close messages whose pass the core restarts
   std::deque<Sent*> close_waiting;
+  std::set<int> owed_aborted;     // sequence numbers of aborted descriptors owed from before a global reset
   size_t describe_from = 0;       // first frame that may still be waiting for its descriptor
   size_t output_from = 0;         // first frame that may still be waiting to leave
   uint64_t forwarded = 0, dropped = 0, outputs_seen = 0;
@@ -553,8 +554,13 @@ void on_descriptor(const cac::Descriptor& d) {
     if (earlier) return;
   }
 
-  // after a global reset, aborted descriptors owed from before the reset come first
-  if (dir.resync && d.cause == cac::CAUSE_ABORTED) return;
+  // After a global reset, aborted descriptors owed from before the reset come first. Their
+  // frames were in flight at the reset, and the verdict must not be taken for the frame
+  // that held the same sequence number a lap earlier.
+  if (dir.resync && d.cause == cac::CAUSE_ABORTED) {
+    dir.owed_aborted.insert(d.seq);
+    return;
+  }
 
   for (size_t index = dir.describe_from; index < dir.sent.size(); index++) refresh_drop(dir.sent[index]);
   while (dir.describe_from < dir.sent.size() &&
@@ -605,6 +611,7 @@ void on_descriptor(const cac::Descriptor& d) {
 
 void on_verdict(const cac::Verdict& v) {
   Direction& dir = directions[v.port & 3];
+  if (dir.owed_aborted.erase(v.seq)) return;
   Sent* frame = find_seq(dir, v.seq);
   if (!frame) return;  // a frame discarded at a reset
   if (frame->verdict >= 0) {

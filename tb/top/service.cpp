@@ -305,6 +305,7 @@ void send(Shots shots, double gap_ns = 0) {
 }
 
 bool shots_done(const Shots& shots) {
+  if (!shots) return false;
   for (const Shot& s : *shots)
     if (!has_verdict(s.frame)) return false;
   return true;
@@ -604,10 +605,11 @@ void race_group(Race* r, int g) {
   char what[64];
   std::snprintf(what, sizeof what, "pair race %s group %d", RACE_NAMES[r->kind], g);
   std::string label = what;
+  // the group's frames exist only once its launch has run
   if (r->kind == RACE_CLOSE)
-    wait_until([r]() { return shots_done(r->shots) && r->fin_second_ns >= 0; }, label);
+    wait_until([r]() { return r->shots && shots_done(r->shots) && r->fin_second_ns >= 0; }, label);
   else
-    wait_shots(r->shots, label);
+    wait_until([r]() { return r->shots && shots_done(r->shots); }, label);
 
   host_call([r, g, label]() {
     const Shot& a = (*r->shots)[0];
@@ -619,8 +621,10 @@ void race_group(Race* r, int g) {
       bool after = fb.issue_ns > r->fin_second_ns;
       long units = std::labs(units_between(r->fin_second_ns, fb.issue_ns));
       r->around[after ? 1 : 0][std::min(units, 8L)]++;
-      if (!check_opener(b, after, COUNTED | r->pair, label + (after ? ", opener behind the decrement" :
-                                                                      ", opener ahead of the decrement")))
+      char where[64];
+      std::snprintf(where, sizeof where, ", opener %ld %ss %s the decrement", units, unit_name(),
+                    after ? "behind" : "ahead of");
+      if (!check_opener(b, after, COUNTED | r->pair, label + where))
         r->failures++;
       bool admitted = fb.core_verdict == 1;
       double n = r->samples++;
@@ -649,10 +653,10 @@ void race_group(Race* r, int g) {
     bool a_first = fa.issue_ns < fb.issue_ns;
     const Shot& first = a_first ? a : b;
     const Shot& second = a_first ? b : a;
-    if (std::getenv("TB_DEBUG"))
-      note("%s: ports %d and %d, issued %ld %ss apart", label.c_str(), a.port, b.port, units, unit_name());
-    bool first_ok = check_opener(first, true, COUNTED | r->pair, label + ", first issued");
-    bool second_ok = check_opener(second, false, 0, label + ", second issued");
+    char apart[64];
+    std::snprintf(apart, sizeof apart, " (ports %d and %d, %ld %ss apart)", a.port, b.port, units, unit_name());
+    bool first_ok = check_opener(first, true, COUNTED | r->pair, label + apart + ", first issued");
+    bool second_ok = check_opener(second, false, 0, label + apart + ", second issued");
     if (!first_ok || !second_ok) r->failures++;
   });
 
@@ -1098,7 +1102,7 @@ void reset_pairs_after() {
   Script* script = begin_script("pairs after the reset");
   reset_pairs.phase = 4;
   for (int i = 0; i < 8; i++) read_count(2040 + i, 0, "after the reset");
-  for (int pair : {0, 1023, 1024, 2039}) read_count(pair, 0, "after the reset");
+  for (int pair : {16, 1023, 1024, 2039}) read_count(pair, 0, "after the reset");
 
   // the map is empty, so the old keys are not counted
   for (int i = 0; i < 8; i++) {

@@ -240,7 +240,7 @@ up with an error after 400 us.
 | `pair_lifecycle TENANT` | eight openers every 7 us across a move of the pair, a class of quota 3 under a count of 12, FIN, RST and host delete, a clear with eight connections live, a flush of the tenant, the pair added again | the openers across the move all counted, the others admitted or denied as the count says, the record's pair decremented after the clear, the count 0 after the flush and 2 after the pair is added again |
 | `index_reuse T1 T2` | pair A cleared with two counted connections, read until zero while they close, the index given to B; pair C's index given to D while C still counts two | B counts from zero and A's uncounted close leaves it alone. D starts at 2, its second opener is denied, and C's FIN and host delete come off D's count |
 | `denial_record TENANT` | three pairs of quota 1 (network-side TCP, host-side UDP, host-side TCP of tenants T to T + 2) deny twelve openers, and the ring is drained one record at a time at LOG_RECORD0 to LOG_RECORD3 | every record equals the model's, every reason 9 record names one of the pairs again from its tenant, protocol, receive port and destination port, and the ring reads empty and all zero after it |
-| `reset_pairs TENANT` | eight pairs at 2040 to 2047 with three connections each, then a card reset under traffic | after the bring-up the counts of 2040 to 2047 and of 0, 1023, 1024 and 2039 read 0, openers of the old keys are not counted, a pair placed again denies at quota 0 until its quota is written, then admits four of five |
+| `reset_pairs TENANT` | eight pairs at 2040 to 2047 with three connections each, then a card reset under traffic | after the bring-up the counts of 2040 to 2047 and of 16, 1023, 1024 and 2039 read 0, openers of the old keys are not counted, a pair placed again denies at quota 0 until its quota is written, then admits four of five |
 | `expiry_pairs TENANT` | six pairs with four connections each, then cleared, moved, narrowed, cleared and added again, left alone and one host delete; the end checks wait until every connection has expired | every count reaches 0 within 150 ms |
 
 | Case | What it covers |
