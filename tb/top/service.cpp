@@ -1392,10 +1392,18 @@ void service_end_checks() {
       fail("features: %d of %d opcode probes checked", features.probes_checked, features.probes);
   }
   if (reset_pairs.active && reset_pairs.phase != 4) fail("pairs across a reset: no bring-up after the reset");
-  if (host.used)
-    std::printf("service: %d pairs placed with %d writes (%d moves), %d service reads, %d of them against live "
-                "entries, %d operations refused\n", host.placements, host.writes, host.moves, host.reads,
-                host.reads_against_entries, host.refused);
+  if (!host.used) return;
+  std::set<int> pairs_counted;
+  size_t counted = 0;
+  for (const cac::KeyRecord& record : core_inserts)
+    if (record.service & COUNTED) {
+      counted++;
+      pairs_counted.insert(record.service & (cac::PAIRS - 1));
+    }
+  std::printf("service: %d pairs placed with %d writes (%d moves), %d service reads, %d of them against live "
+              "entries, %d operations refused; %zu of %zu key records written count against a pair, over %zu "
+              "pairs\n", host.placements, host.writes, host.moves, host.reads, host.reads_against_entries,
+              host.refused, counted, core_inserts.size(), pairs_counted.size());
 }
 
 int64_t pair_live_entries(int pair) {

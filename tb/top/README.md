@@ -297,6 +297,22 @@ copies is kept.
 The commit race checks were given their bad inputs in `top_flush_fin_race`. The long
 expiry case runs the same checks and was run only on the design as it is.
 
+The service checks were given their bad inputs on the quota RTL as merged, each in a copy
+of the tree.
+
+| Check | Bad input | The run reported |
+|---|---|---|
+| FEATURES against the build | the 1.1 build before the quota RTL, which reads 0 | `FEATURES reads 00000000 on the release 1.1 build, expected 00000001` in every service case |
+| an ignored opcode changes nothing | opcode 4 (snapshot) probed as ignored on the release 1.0 build | `HOST_COMMAND reads 00000004 after a write of 4, expected it unchanged at 00000001` and `a HOST_COMMAND write of 4 reached the core`. STATUS bit 6 was already clear at the first read, so that check alone would not have caught it |
+| one admission per pair race, the first issued | the session forward from WRITE taken out (`take_write` tied low in `core_service.sv`) | `pair race network group 0 (ports 0 and 2, 1 slots apart), second issued: ... forwarded with 1 key records and reason -1, expected a denial with reason 9`, beside the model mismatch |
+| the same, two slots apart | the forward from write-behind 1 taken out (`behind_hit` tied low) | the same for a group 2 slots apart |
+| the close race | the same two faults, close race alone | `opener 1 slots behind the decrement ... was not admitted` and `opener 2 slots behind the decrement ... was not admitted` |
+| every spacing reached | two groups a race | `no two openers of the pair were issued 2 slots apart` (and 3), and for the close race `no opener issued 1 slots ahead of the decrement` and the others |
+| quota at or above the count | `>` for `>=` in the count check | model mismatches and an opener admitted over the quota in `top_service_quota_change` and the races |
+| count against live entries | the sweep writing 1 instead of 0 into every session word | `service read of pair 2040 returns 4, and 3 live entries name it` and `service read of pair 2040 returns 4, expected 3` |
+| the pair found again from a record | the drain reading the local port on both sides (`service.cpp`) | `reason 9 record of tenant 4, port 3, UDP local port 10008 peer port 5353 names no configured pair`, 8 of 12 records |
+| every write of the batch issued | each HOST_COMMAND of the batch written twice (`service.cpp`) | `pairs of the case: 8 service writes sent, the core issued 16` |
+
 The guards that count what ran (every race group, map write, flash step and MDIO read
 finished, every scenario done before the end checks) fail as a time-out or a count short
 of its target. They were seen to fail that way in the runs above, for example when the
