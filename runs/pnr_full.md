@@ -1,5 +1,41 @@
 # Full device
 
+## Service quota, 34744f9
+
+The first full-device runs of the service quota design: the split core with its timing fixes
+(runs/ooc_core.md) and `core_service`, 169 block RAMs. `make pnr-seeds` ran on a detached
+checkout of 34744f9, four seeds side by side, with the committed flow (timing-driven
+placement with the floorplan, the 7,200 s limit, no allow-fail or allow-unconstrained
+option). The machine carried other runs at the same time (load 8 to 11), so the run times
+are longer than those of the release. The RTL is unchanged up to the commit that adds this
+section.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Release 1.0, seeds 1 to 4 |
+|---|---|---|---|---|---|---|
+| clk_core | 75 | 80.63 | 91.00 | 89.08 | 92.16 | 90.03, 86.41, 84.20, 82.64 |
+| clk_tx | 125 | 127.11 | 137.55 | 134.59 | 135.72 | 140.11, 142.71, 148.37, 144.05 |
+| rx_clk 0 to 3 | 125 | 147.06, 150.92, 164.72, 161.19 | 150.06, 159.44, 155.93, 148.90 | 165.37, 161.29, 169.41, 164.69 | 153.85, 165.78, 160.64, 152.21 | 143.06 to 166.72 |
+| clk_sdram | 100 | 125.00 | 129.02 | 127.49 | 133.53 | 122.90 to 134.68 |
+| clk_ctrl | 50 | 93.14 | 87.57 | 86.90 | 91.38 | 95.85 to 99.53 |
+| hold | | none reported | none reported | none reported | none reported | none reported |
+| crossings | | 0 failures | 0 failures | 0 failures | 0 failures | 0 failures |
+| run time | | 2,453 s | 2,603 s | 2,980 s | 2,835 s | 923 to 986 s |
+
+Every clock is met on all four seeds. Each seed reports 3,385 crossing paths of the netlist
+on rows of the crossing list (3,338 in release 1.0; the host operation and result buses
+are wider) and all 41 routed clock-pair paths within their bounds. The design uses 44,143
+TRELLIS_COMB (43,098 in release 1.0), 169 DP16KD (162) and 4 MULT18X18D. The placement
+of seed 1 is runs/pnr_full_34744f9_seed1.png.
+
+Seed 1 is the committed seed, and its transmit clock has the least margin of any clock:
+127.11 MHz, 1.7% above 125. Its core clock is the lowest of the four seeds. The worst
+paths of seed 1 were not read yet, and no release run has been made on this design.
+
+Before the timing fixes were merged, the quota design of f105ec6 ran the same way and met
+every clock on all four seeds as well: core 94.37, 86.53, 91.29, 91.67, transmit 142.86,
+133.14, 136.78, 133.60, SDRAM 127.34 to 136.63, control 83.10 to 91.72 MHz, 43,705
+TRELLIS_COMB, 169 DP16KD, run times 2,288 to 2,567 s.
+
 ## Release commit aaa7967: the parser's one-hot walk
 
 The four seeds of the release run (runs/release.md) on a clean clone of aaa7967, whose RTL
