@@ -457,9 +457,11 @@ before the specification was written.
        take 2, and each pair names one of 32 quota values through its map entry: 7 block
        RAMs, 9.6%. The arithmetic is in the formats chapter
      - Per-unit synthesis of release 1.0 and 1.1 with the map, hash and compares in the
-       admission hierarchy (``make unit-sizes``), the placement run on random and
-       structured key sets (``runs/model_service_place.md``)
-     - planned
+       admission hierarchy (``make unit-sizes``, in ``make test``), the placement run on
+       random and structured key sets (``runs/model_service_place.md``)
+     - admission charged 478 of 907 LUTs, 7 of 7 block RAMs, no multiplier; host 12 of 359
+       LUTs (``runs/unit_sizes.md``); placement 0 failures in 11,340,320 adds
+       (``runs/pair_hash.md``)
    * - 36
      - After a failed update the device boots the golden image, release 1.0, which
        returns the same ID. The host writes map entries and quotas with operations that
@@ -469,7 +471,7 @@ before the specification was written.
        before any service operation (interface chapter)
      - Top-level host sequence against the release 1.0 build and the 1.1 build, refusing
        service operations on 1.0
-     - planned
+     - ``top_service_features`` and ``top_service_no_pairs`` pass on both builds
    * - 37
      - The pair index was to go into the denial record, but the release 1.0 record is
        full at 128 bits. Eleven more bits make 139 and move the ring's pop register, a
@@ -479,7 +481,8 @@ before the specification was written.
        receive port and the destination port on that side
      - Model cases comparing service denial records bit for bit in the 1.0 layout, and a
        ring drain of four words at the 1.0 addresses
-     - planned
+     - the model's unit tests of the service level, ``top_service_denial_record``
+       (LOG_RECORD0 to LOG_RECORD3) pass
    * - 38
      - The session memory is read in MATCH, two slots after the other tables, so the
        forward of the other tables does not cover it.
@@ -489,7 +492,11 @@ before the specification was written.
      - Murphi pipeline model with openers of one pair at every spacing and its variant
        without the pair forward, the collision build of the core testbench, top-level
        openers of one pair at spacings 1 to 3
-     - planned
+     - pipeline model passes with ``pipeline_no_pair_forward``, ``pipeline_pair_write_only``,
+       ``pipeline_pair_behind_only`` and ``pipeline_decrement_by_map`` failing
+       (doc/protocol_models.rst); ``proto_service_*``, ``model_core_service_spacing`` and
+       ``model_core_service_decrement`` pass, in the collision build too (45 session words
+       read at the edge of their write); ``top_service_race_last_unit`` passes
    * - 39
      - The key with the destination address was counted as 59 bits; it is 60.
      - arithmetic slip, no design effect
@@ -504,11 +511,13 @@ before the specification was written.
        sweep address
      - Top-level reset in mid-traffic with pairs at high indices, their counts zero
        after it
-     - planned
+     - ``top_service_reset`` and ``model_core_service_quota`` pass, and fail with the
+       sweep writing 1 into the session words (tb/top/README.md)
    * - 41
      - A keyed pair hash needs seed writes with the ports disabled, like the source hash.
      - adds host steps and logic
      - A fixed hash, since only the host adds pairs. Its masks are chosen so that ranges
        of tenants times ranges of ports place
      - Placement run on structured key sets
-     - planned
+     - the first masks failed it (36,424 adds without a place); the drawn masks place
+       every set (``runs/pair_hash.md``)

@@ -22,8 +22,8 @@ section.
 | run time | | 2,453 s | 2,603 s | 2,980 s | 2,835 s | 923 to 986 s |
 
 Every clock is met on all four seeds. Each seed reports 3,385 crossing paths of the netlist
-on rows of the crossing list (3,338 in release 1.0; the host operation and result buses
-are wider) and all 41 routed clock-pair paths within their bounds. The design uses 44,143
+on rows of the crossing list (3,338 in release 1.0; the 47 more were not broken down by
+row) and all 41 routed clock-pair paths within their bounds. The design uses 44,143
 TRELLIS_COMB (43,098 in release 1.0), 169 DP16KD (162) and 4 MULT18X18D. The placement
 of seed 1 is runs/pnr_full_34744f9_seed1.png.
 
