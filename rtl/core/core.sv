@@ -277,10 +277,12 @@ module core
   op_t             restart_op, restart_fields;
   logic            restart_loaded, restart_load;
   logic [4:0]      restart_next;
+  logic [1:0]      restart_kind;
   logic            restart_queue_empty, restart_queue_pop;
   logic            restart_pop;
   logic            restart_push;
   logic [4:0]      restart_entry;
+  logic [1:0]      restart_entry_kind;
 
   assign response_load = !response_loaded || response_pop;
   assign response_queue_pop = response_load && !response_queue_empty;
@@ -296,10 +298,12 @@ module core
   assign restart_load = !restart_loaded || restart_pop;
   assign restart_queue_pop = restart_load && !restart_queue_empty;
 
-  core_fifo #(.WIDTH(5), .DEPTH_BITS(5)) restart_queue (
+  // A restart carries its entry's kind, so the head's kind is not a second table read behind
+  // the queue's own.
+  core_fifo #(.WIDTH(7), .DEPTH_BITS(5)) restart_queue (
     .clk, .rst(reset_arb),
-    .push(restart_push), .push_data(restart_entry),
-    .pop(restart_queue_pop), .head(restart_next), .empty(restart_queue_empty)
+    .push(restart_push), .push_data({restart_entry_kind, restart_entry}),
+    .pop(restart_queue_pop), .head({restart_kind, restart_next}), .empty(restart_queue_empty)
   );
 
   // the pending entry's fields do not change while its read or restart waits
@@ -322,9 +326,9 @@ module core
     restart_fields = '0;
     restart_fields.pend_valid = 1'b1;
     restart_fields.pend = entry;
-    restart_fields.pend_kind = pend_kind[entry];
+    restart_fields.pend_kind = restart_kind;
     restart_fields.verdict_sent = pend_verdict_sent[entry];
-    restart_fields.kind = pend_kind[entry] == PEND_DELETE ? OP_DELETE : OP_LOOKUP;
+    restart_fields.kind = restart_kind == PEND_DELETE ? OP_DELETE : OP_LOOKUP;
     restart_fields.desc = pend_desc[entry];
     restart_fields.tenant = pend_tenant[entry];
   end
@@ -361,24 +365,32 @@ module core
   // entry and the room in the output FIFOs. Cycle B issues. A returned read goes first, and
   // while one waits nothing of lower priority issues, also when it arrived during cycle A.
   // operations in MAP to WRITE, counted as they will be after the slot edge
-  logic [3:0] in_flight;
+  // The stages' valid bits change only at the slot edge, so their sum is registered in cycle A
+  // and only the issue itself is added at the edge.
+  logic [3:0] in_flight, in_flight_ahead;
   logic       take_any;
 
   always_ff @(posedge clk or posedge reset_arb) begin
-    if (reset_arb) in_flight <= '0;
-    else if (phase_arb)
-      in_flight <= 4'(take_any) + 4'(map_valid) + 4'(key_valid) + 4'(read_valid) + 4'(select_valid)
-                 + 4'(match_valid) + 4'(decide_valid);
+    if (reset_arb) begin
+      in_flight <= '0;
+      in_flight_ahead <= '0;
+    end else if (phase_arb) begin
+      in_flight <= in_flight_ahead + 4'(take_any);
+    end else begin
+      in_flight_ahead <= 4'(map_valid) + 4'(key_valid) + 4'(read_valid) + 4'(select_valid)
+                       + 4'(match_valid) + 4'(decide_valid);
+    end
   end
 
   logic        read_room;
   logic [4:0]  pend_free_index;
-  logic        choice_restart, choice_host, choice_scan, choice_desc;
+  logic        choice_restart, choice_host, choice_scan, choice_desc, choice_any;
+  logic        hold_clear;
   logic [1:0]  desc_port;
   logic [1:0]  round_robin;
 
   logic can_issue;
-  assign can_issue = ready && hold_count == 3'd0 && !hash_busy;
+  assign can_issue = ready && hold_clear && !hash_busy;
 
   // The room flags are registered every cycle from the count and the FIFO spaces of the
   // cycle before, two places more careful than the rule needs: by cycle A the count can have
@@ -483,6 +495,7 @@ module core
       choice_host <= 1'b0;
       choice_scan <= 1'b0;
       choice_desc <= 1'b0;
+      choice_any <= 1'b0;
       desc_port <= '0;
     end else if (!phase_arb) begin
       read_room <= read_room_now;
@@ -491,6 +504,7 @@ module core
       choice_host <= choice_host_now;
       choice_scan <= choice_scan_now;
       choice_desc <= choice_desc_now;
+      choice_any <= choice_restart_now || choice_host_now || choice_scan_now || choice_desc_now;
       desc_port <= desc_port_now;
     end
   end
@@ -509,7 +523,9 @@ module core
   assign take_host = phase_arb && pick_host;
   assign take_scan = phase_arb && pick_scan;
   assign take_desc = phase_arb && pick_desc;
-  assign take_any = take_response || take_restart || take_host || take_scan || take_desc;
+  // Formed apart from the picks, which drive the whole operation mux and sit spread over it,
+  // so that the issue count and the valid bit of MAP stay beside ARB.
+  assign take_any = phase_arb && (response_loaded ? can_issue && read_room : choice_any);
 
   assign response_pop = take_response;
   assign restart_pop = take_restart;
@@ -630,6 +646,7 @@ module core
     if (reset_arb) begin
       round_robin <= '0;
       hold_count <= '0;
+      hold_clear <= 1'b1;
       host_busy <= 1'b0;
     end else begin
       if (host_result_valid) host_busy <= 1'b0;
@@ -637,6 +654,7 @@ module core
         if (take_desc) round_robin <= desc_port + 2'd1;
         if (take_host && host_write_op) hold_count <= 3'(HOST_HOLD);
         else if (hold_count != 3'd0) hold_count <= hold_count - 1'b1;
+        hold_clear <= !(take_host && host_write_op) && hold_count <= 3'd1;
         if (take_host) host_busy <= 1'b1;
       end
     end
@@ -1831,6 +1849,7 @@ module core
   assign log_record = w_log;
   assign restart_push = write_valid && w_restart && !phase_write;
   assign restart_entry = s_write.pend;
+  assign restart_entry_kind = s_write.pend_kind;
 
   // Pending table updates: WRITE's at the end of its cycle A, together with the SDRAM request,
   // so that a read returning in cycle B already finds the slot and tenant of its entry. ARB

@@ -261,12 +261,15 @@ module core_admission
     logic [17:0] slice0, slice1, slice2, slice3;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [12:0] sessions;
+    logic        searched;
     if (!phase_select) begin
+      searched = !(select_op.kind == OP_PROBE || (select_op.kind == OP_SCAN && select_op.walk == WALK_SOURCES));
       for (int i = 0; i < 16; i++) begin
         {slice3, slice2, slice1, slice0} = select_source_words[i];
         sessions = {slice2[2:0], slice1[17:8]};
         select_source_valid[i] <= slice3[17];
-        select_quotient_high[i] <= slice3[16:0] == sel_quotient[31:15];
+        // the valid bit and the search mode join the high half, so the match in cycle B is one LUT
+        select_quotient_high[i] <= slice3[17] && slice3[16:0] == sel_quotient[31:15] && searched;
         select_quotient_low[i] <= slice2[17:3] == sel_quotient[14:0];
         select_source_at_limit[i] <= sessions >= config_word.source_session_limit;
         select_elapsed[i] <= select_op.now - slice0[13:0];
@@ -315,7 +318,9 @@ module core_admission
       select_location_addressed <= select_op.kind == OP_PROBE
                                 || (select_op.kind == OP_SCAN && select_op.walk == WALK_SOURCES);
       select_walked_way <= {select_op.index[13], select_op.index[2:0]};
-      select_walked <= 16'b1 << {select_op.index[13], select_op.index[2:0]};
+      // zero for an operation that searches, so the pick in cycle B is an OR
+      select_walked <= (16'b1 << {select_op.index[13], select_op.index[2:0]})
+                     & {16{select_op.kind == OP_PROBE || (select_op.kind == OP_SCAN && select_op.walk == WALK_SOURCES)}};
 
       // the source ways the two older writes replaced, and what they left there
       select_overwritten <= '0;
@@ -345,8 +350,8 @@ module core_admission
     logic [71:0] pick_word;
     select_source_free = (select_written_free & select_overwritten) | (~select_source_valid & ~select_overwritten);
 
-    select_source_match = select_source_valid & select_quotient_high & select_quotient_low & ~select_overwritten;
-    select_pick = select_location_addressed ? select_walked : select_source_match;
+    select_source_match = select_quotient_high & select_quotient_low & ~select_overwritten;
+    select_pick = select_walked | select_source_match;
 
     select_pick_elapsed = '0;
     select_pick_elapsed_next = '0;
