@@ -10,6 +10,35 @@ uint64_t toeplitz(const Wide& key, int key_bits, const Wide& seed, int out_bits)
   return out;
 }
 
+// rows as in the formats chapter, over the whole 28-bit pair key
+const uint32_t PAIR_SET_MASK[SERVICE_TABLES][9] = {
+    {0x6010001, 0xA104002, 0x5400404, 0x0881008, 0x4482010, 0x0280820, 0x8140240, 0x40E0080, 0x8048100},
+    {0x2008001, 0xB020003, 0x1400407, 0x0A0100D, 0x8600815, 0x8300226, 0x0142045, 0x40D0092, 0x4044144},
+    {0x4201001, 0x2220003, 0x1104007, 0x890020D, 0x4488013, 0x8282025, 0x0140861, 0x40C0483, 0xC0501C0},
+    {0x6010001, 0xF004003, 0x1040407, 0x484020E, 0x048081A, 0x826002C, 0x8141043, 0x00C2091, 0x4048181},
+    {0x6001001, 0x2804003, 0x9400807, 0x090800B, 0x4460019, 0xC290034, 0x0182043, 0xC0C0291, 0x0040542},
+};
+
+uint32_t pair_quotient(uint32_t pair_key) { return (pair_key >> 9) & 0x7FFFF; }
+
+int pair_set(uint32_t pair_key, int table) {
+  int set = 0;
+  for (int j = 0; j < 9; j++) set |= (__builtin_popcount(pair_key & PAIR_SET_MASK[table][j]) & 1) << j;
+  return set;
+}
+
+// Row j of every table holds key bit j and lower key bits only, so the low bits follow one
+// by one from the set, the quotient and the bits already found.
+uint32_t pair_key_at(int table, int set, uint32_t quotient) {
+  uint32_t key = (quotient & 0x7FFFF) << 9;
+  for (int j = 0; j < 9; j++) {
+    uint32_t rest = PAIR_SET_MASK[table][j] & ~(1u << j);
+    uint32_t bit = uint32_t((set >> j) & 1) ^ (__builtin_popcount(key & rest) & 1);
+    key |= bit << j;
+  }
+  return key;
+}
+
 Seeds::Seeds() {
   for (auto& w : words_) w = 0;
   rebuild();
