@@ -243,17 +243,37 @@ up with an error after 400 us.
 | `reset_pairs TENANT` | eight pairs at 2040 to 2047 with three connections each, then a card reset under traffic | after the bring-up the counts of 2040 to 2047 and of 16, 1023, 1024 and 2039 read 0, openers of the old keys are not counted, a pair placed again denies at quota 0 until its quota is written, then admits four of five |
 | `expiry_pairs TENANT` | six pairs with four connections each, then cleared, moved, narrowed, cleared and added again, left alone and one host delete; the end checks wait until every connection has expired | every count reaches 0 within 150 ms |
 
-| Case | What it covers |
-|---|---|
-| `top_service_features` | the FEATURES sequence, on both builds |
-| `top_service_no_pairs` | traffic with denials of four reasons and no pair, on both builds |
-| `top_service_race_last_unit` | the four pair races, 42 groups each and 36 for the close race |
-| `top_service_quota_change` | the quota swing, with traffic on eight pairs whose class 1 is lowered to 1 and raised again |
-| `top_service_pair_changes` | the pair lifecycle, with traffic on sixteen pairs that are moved, narrowed, cleared, added again and deleted from |
-| `top_service_index_reuse` | the index reuse |
-| `top_service_denial_record` | the denial records |
-| `top_service_reset` | the pairs across a reset, with sixteen traffic pairs placed again by the bring-up |
-| `top_long_service_*` | each long run of traffic with 2,048 pairs (`make test-long`), and `top_long_service_expiry` for expiry |
+| Case | What it covers | Wall time |
+|---|---|---|
+| `top_service_features` | the FEATURES sequence, on both builds | 20 s on each |
+| `top_service_no_pairs` | traffic with denials of four reasons and no pair, on both builds | 30 s on each |
+| `top_service_race_last_unit` | the four pair races, 42 groups each and 36 for the close race | 72 s |
+| `top_service_quota_change` | the quota swing, with traffic on eight pairs whose class 1 is lowered to 1 and raised again | 60 s |
+| `top_service_pair_changes` | the pair lifecycle, with traffic on sixteen pairs that are moved, narrowed, cleared, added again and deleted from. The flush waits for up to two scanner walks at SCAN_GAP 2, 12 ms of simulated time | 180 s |
+| `top_service_index_reuse` | the index reuse | 31 s |
+| `top_service_denial_record` | the denial records | 29 s |
+| `top_service_reset` | the pairs across a reset, with sixteen traffic pairs placed again by the bring-up | 76 s |
+
+Wall times are from one run of `make -C tb/top test JOBS=6` on a machine shared with other
+work (load about 15 on 15 cores). The ten cases add about 9 minutes of run time, and the
+release 1.0 build adds one Verilator build (about a minute at `JOBS=6`). The whole target
+took 5 minutes 37 seconds with both builds, and every case passed, the 28 cases of release
+1.0 among them on the release 1.1 build with no pair configured.
+
+The long runs repeat every traffic run of `make test-long` with 2,048 pairs through
+`include` (`top_long_service_*`), and `top_long_service_expiry` closes counted connections
+by idle expiry. Placing the pairs takes 31 ms of simulated time before the traffic starts,
+about 8 minutes of wall time on the machine above.
+
+| Case | Result | Worst added latency | Wall time |
+|---|---|---|---|
+| `top_long_service_drift_slow_min_frames` | pass, 2,072 service writes (24 moves), 128 counts read | 1,709 ns of 4,000 | 13 min 40 s |
+| `top_long_service_expiry` | pass, 155 expiry commits, every count at zero | 2,208 ns | 33 min 14 s (137 ms simulated, 15 walks) |
+| `top_long_service_churn_full_table` | pass, 2,128 service writes (80 moves), 576 counts read at 8 checkpoints and the end | 1,741 ns | 32 min 19 s (128 ms simulated) |
+
+The other seven were not run on this change. The churn and expiry runs took longer than
+25 minutes on the shared machine, the churn run about 14 minutes more than its release 1.0
+form, most of it the placement.
 
 ## Seeing the checks fail
 
