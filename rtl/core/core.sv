@@ -223,9 +223,10 @@ module core
   // what the operations ahead wrote: WRITE and the two write-behind registers
   forward_t write_forward, behind1, behind2;
 
-  // slot that the operation in WRITE inserted or freed
-  logic  w_mark_valid, w_mark_insert;
-  slot_t w_mark_slot;
+  // half and way of the slot that the operation in WRITE inserted or freed; its bucket is
+  // compared a slot early
+  logic       w_mark_valid, w_mark_insert;
+  logic [3:0] w_mark_way;
 
   // ---------------------------------------------------------------------------
   // reset sweep: every table memory gets zeros, one address a cycle, through the write
@@ -920,6 +921,7 @@ module core
   logic [2:0]            m_older_lowest [2];
   logic [2:0]            m_older_second [2];
   logic [1:0]            m_bucket_from [2];
+  logic                  m_mark_bucket_equal, m_mark_slot_equal;
 
   always_ff @(posedge clk) begin
     // the bucket bits below the depth are not used here
@@ -1041,10 +1043,9 @@ module core
       // pending entry of the operation, with the insert of the operation in WRITE applied, and
       // the candidates of the next verify read of every possible bucket word
       mask = m_mask_read;
-      if (w_mark_insert && m_bucket[w_mark_slot.half] == w_mark_slot.bucket)
-        mask[{w_mark_slot.half, w_mark_slot.way}] = 1'b0;
+      if (w_mark_insert && m_mark_bucket_equal) mask[w_mark_way] = 1'b0;
       match_mask <= mask;
-      match_stale <= m_stale_read || (w_mark_valid && w_mark_slot == s_match.slot);
+      match_stale <= m_stale_read || (w_mark_valid && m_mark_slot_equal);
       // the slot a second pass verifies is kept apart, since it waits for the stale check
       mask_applied = s_match.kind == OP_SECOND ? mask : 16'b0;
       other_bits = s_match.kind == OP_SECOND ? ~(16'b1 << {s_match.slot.half, s_match.slot.way}) : 16'hFFFF;
@@ -1057,8 +1058,7 @@ module core
       // the slot's own bit, taken straight from the registers to keep the mask patch off its path
       slot_way = {s_match.slot.half, s_match.slot.way};
       slot_masked = s_match.kind == OP_SECOND && m_mask_read[slot_way]
-                 && !(w_mark_insert && m_bucket[w_mark_slot.half] == w_mark_slot.bucket
-                      && {w_mark_slot.half, w_mark_slot.way} == slot_way);
+                 && !(w_mark_insert && m_mark_bucket_equal && w_mark_way == slot_way);
       match_slot_candidate[0] <= memory_ways[slot_way] && !slot_masked;
       match_slot_candidate[1] <= ways_bits[s_match.slot.way] && !slot_masked;
       match_slot_candidate[2] <= m_older_ways[0][s_match.slot.way] && !slot_masked;
@@ -1239,6 +1239,7 @@ module core
   logic             decide_is_second, decide_is_delete, decide_is_lookup, decide_tracked, decide_opener;
   logic             decide_owed, decide_close_segment, decide_on_slot, decide_clears_slot, decide_exempt;
   logic             decide_scan_buckets, decide_scan_sources, decide_scan_tenants, decide_flush_match;
+  logic             decide_record_equal, decide_record_differs, decide_admit_first, decide_admit_second;
 
   always_ff @(posedge clk) begin
     // the probe marker of the operation is not needed past READ
@@ -1280,6 +1281,13 @@ module core
       decide_close_segment <= is_lookup && tcp && !opener && (op.desc.fin || op.desc.rst)
                            && (op.desc.final_fcs || op.desc.close);
       decide_on_slot <= op.kind == OP_COMMIT || (is_second && d_record_matches);
+      decide_record_equal <= is_second && d_record_matches;
+      decide_record_differs <= is_second && !d_record_matches;
+      // what an opener's admission needs besides the candidates, the stale bit and the checks
+      // of cycle A; the live count and the configuration hold through the slot
+      decide_admit_first <= decide_valid && opener && !is_second && d_config.enabled && !live_at_limit;
+      decide_admit_second <= decide_valid && opener && is_second && !d_record_matches
+                          && d_config.enabled && !live_at_limit;
       decide_clears_slot <= op.kind == OP_COMMIT || op.kind == OP_DELETE || (is_second && op.pend_kind == PEND_DELETE)
                          || (is_lookup && tcp && !opener && (op.desc.fin || op.desc.rst)
                              && (op.desc.final_fcs || op.desc.close));
@@ -1448,8 +1456,8 @@ module core
     // pass state
     stale = decide_stale;
     slot_bit = 16'b1 << {op.slot.half, op.slot.way};
-    verified = decide_is_second && !stale && d_record_matches;
-    failed = decide_is_second && !stale && !d_record_matches;
+    verified = decide_record_equal && !stale;
+    failed = decide_record_differs && !stale;
     resume = (decide_is_lookup || decide_is_delete) && (!decide_is_second || failed);
     // a second pass never reads its own slot again: it either acts on it or marks it failed
     any_candidate = |decide_other_any || (decide_slot_candidate && !failed);
@@ -1473,7 +1481,12 @@ module core
     checks_pass = d_config.enabled && !live_at_limit && !decide_table_full && !decide_tenant_at_limit
                 && (decide_exempt || decide_tenant_pass) && !decide_source_full && !decide_source_at_limit
                 && (decide_exempt || decide_source_pass) && !service_full;
-    admit = decide_valid && admission && checks_pass;
+    // admission && checks_pass, from the terms registered in cycle A
+    admit = !(|decide_other_any)
+         && ((decide_admit_first && !decide_slot_candidate) || (decide_admit_second && !stale))
+         && !decide_table_full && !decide_tenant_at_limit && (decide_exempt || decide_tenant_pass)
+         && !decide_source_full && !decide_source_at_limit && (decide_exempt || decide_source_pass)
+         && !service_full;
     deny = decide_valid && admission && !checks_pass;
 
     // acting on a verified slot or a committed read
@@ -1675,6 +1688,15 @@ module core
     end
   end
 
+  // SELECT cycle B compares its slot and buckets with the slot that the operation in DECIDE
+  // (two ahead) will mark, so MATCH takes both equalities from registers.
+  always_ff @(posedge clk) begin
+    if (phase_select) begin
+      m_mark_bucket_equal <= sel_bucket[decide_insert_half] == d_bucket[decide_insert_half];
+      m_mark_slot_equal <= n_mark_slot == s_select.slot;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // pipeline advance at the slot edge
   always_ff @(posedge clk or posedge reset_front) begin
@@ -1750,7 +1772,7 @@ module core
       write_forward <= n_forward;
       behind1 <= write_forward;
       behind2 <= behind1;
-      w_mark_slot <= n_mark_slot;
+      w_mark_way <= {n_mark_slot.half, n_mark_slot.way};
       w_verdict <= n_verdict;
       w_sdram <= n_sdram;
       w_sdram_insert_slot <= n_sdram_insert_slot;
@@ -1832,10 +1854,36 @@ module core
   assign restart_push = write_valid && w_restart && !phase_write;
   assign restart_entry = s_write.pend;
 
+  // Pending table marks. WRITE's slot is compared with all 32 entries, so the bucket compares
+  // are made in DECIDE cycle B and WRITE only matches the half and way. Nothing writes an
+  // entry's slot or buckets between DECIDE cycle B and WRITE cycle A.
+  logic [31:0] w_mark_slot_equal, w_mark_mask_equal;
+
+  always_ff @(posedge clk) begin
+    // the way of an entry's slot is matched in WRITE
+    /* verilator lint_off UNUSEDSIGNAL */
+    slot_t            entry_slot;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [1:0][11:0] entry_bucket;
+    if (phase_write) begin
+      for (int p = 0; p < 32; p++) begin
+        entry_slot = pend_slot[p];
+        entry_bucket = pend_bucket[p];
+        w_mark_slot_equal[p] <= entry_slot.bucket == (decide_on_slot ? s_decide.slot.bucket
+                                                                     : d_bucket[entry_slot.half]);
+        w_mark_mask_equal[p] <= entry_bucket[decide_insert_half] == d_bucket[decide_insert_half];
+      end
+    end
+  end
+
   // Pending table updates: WRITE's at the end of its cycle A, together with the SDRAM request,
   // so that a read returning in cycle B already finds the slot and tenant of its entry. ARB
   // takes an entry at the slot edge.
   always_ff @(posedge clk or posedge reset_arb) begin
+    // the bucket of an entry's slot was compared in DECIDE
+    /* verilator lint_off UNUSEDSIGNAL */
+    slot_t entry_slot;
+    /* verilator lint_on UNUSEDSIGNAL */
     if (reset_arb) begin
       pend_busy <= '0;
       pend_flush <= '0;
@@ -1849,9 +1897,10 @@ module core
     end else if (!phase_arb) begin
       // an insert or a free marks every read of its slot stale
       for (int p = 0; p < 32; p++) begin
-        if (w_mark_valid && pend_slot[p] == w_mark_slot) pend_stale[p] <= 1'b1;
-        if (w_mark_insert && pend_bucket[p][w_mark_slot.half] == w_mark_slot.bucket)
-          pend_mask[p][{w_mark_slot.half, w_mark_slot.way}] <= 1'b0;
+        entry_slot = pend_slot[p];
+        if (w_mark_valid && w_mark_slot_equal[p] && {entry_slot.half, entry_slot.way} == w_mark_way)
+          pend_stale[p] <= 1'b1;
+        if (w_mark_insert && w_mark_mask_equal[p]) pend_mask[p][w_mark_way] <= 1'b0;
       end
 
       if (write_valid && s_write.pend_valid) begin
