@@ -1,6 +1,32 @@
 # Protocol model runs
 
-Both Murphi models were run on this change with `make model` (which runs `make -C proto`): rumur v2025.02.02, the generated C built by gcc 12 with `-O2 -mcx16`, two threads for the models and one for each variant, on a shared machine with a load average between 9 and 15. Every figure below comes from the verifiers' own summary lines.
+## Service sessions in the pipeline model, a1ad34d
+
+`make -C proto` on a1ad34d: rumur v2025.02.02, gcc 12 with `-O2 -mcx16`, a machine with a
+load average of 6 to 11. The pipeline model now has the session memory of the service
+quota at its read-to-write distance of two slots, with one pair, a quota of 1 or 2 and a
+starting count one below the quota or at it (doc/protocol_models.rst).
+
+```
+table: pass, 2242957 states, 137 s
+pipeline: pass, 13264476 states, 147 s
+pipeline_no_pair_forward: counterexample as expected, 294186 states, 3 s
+pipeline_pair_write_only: counterexample as expected, 387830 states, 5 s
+pipeline_pair_behind_only: counterexample as expected, 294186 states, 4 s
+pipeline_decrement_by_map: counterexample as expected, 232547 states, 3 s
+```
+
+The other twelve variants stopped at their counterexamples as before (52 to 583,751
+states, 0 to 22 s). The pair's settings tripled the pipeline model's start states, from
+3,667,864 states and 29 s, and no model had to be cut. The whole target took 15 min 28 s.
+Every case check passed: all 19 protocol cases replay, the 8 counterexample cases equal
+their traces, and four edited copies are rejected, two of them service cases (a final pair
+count changed, and `deny 9` turned into `admitted 1`). The four new variants' cases are
+`proto_service_spacing1_no_forward`, `proto_service_spacing2_write_only` and
+`proto_service_removed_pair`, and the core testbench replays them with the four written by
+hand (tb/core/README.md).
+
+Both Murphi models were run on the slot pipeline with `make model` (which runs `make -C proto`): rumur v2025.02.02, the generated C built by gcc 12 with `-O2 -mcx16`, two threads for the models and one for each variant, on a shared machine with a load average between 9 and 15. Every figure below comes from the verifiers' own summary lines.
 
 ```
 table: pass, 2242957 states, 116 s
