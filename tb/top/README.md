@@ -271,7 +271,9 @@ about 8 minutes of wall time on the machine above.
 | `top_long_service_expiry` | pass, 155 expiry commits, every count at zero | 2,208 ns | 33 min 14 s (137 ms simulated, 15 walks) |
 | `top_long_service_churn_full_table` | pass, 2,128 service writes (80 moves), 576 counts read at 8 checkpoints and the end | 1,741 ns | 32 min 19 s (128 ms simulated) |
 
-The other seven were not run on this change. The churn and expiry runs took longer than
+Every opener of these runs lands on a pair: a 2 ms cut of the drift run wrote 4,019 key
+records, all of them counting against a pair, over 1,302 of the 2,048 pairs. The other seven
+were not run on this change. The churn and expiry runs took longer than
 25 minutes on the shared machine, the churn run about 14 minutes more than its release 1.0
 form, most of it the placement.
 
