@@ -257,7 +257,7 @@ up with an error after 400 us.
 Wall times are from one run of `make -C tb/top test JOBS=6` on a machine shared with other
 work (load about 15 on 15 cores). The ten cases add about 9 minutes of run time, and the
 release 1.0 build adds one Verilator build (about a minute at `JOBS=6`). The whole target
-took 5 minutes 37 seconds with both builds, and every case passed, the 28 cases of release
+took 4 minutes 51 seconds with both builds, and every case passed, the 28 cases of release
 1.0 among them on the release 1.1 build with no pair configured.
 
 The long runs repeat every traffic run of `make test-long` with 2,048 pairs through
