@@ -257,7 +257,7 @@ up with an error after 400 us.
 Wall times are from one run of `make -C tb/top test JOBS=6` on a machine shared with other
 work (load about 15 on 15 cores). The ten cases add about 9 minutes of run time, and the
 release 1.0 build adds one Verilator build (about a minute at `JOBS=6`). The whole target
-took 5 minutes 37 seconds with both builds, and every case passed, the 28 cases of release
+took 4 minutes 51 seconds with both builds, and every case passed, the 28 cases of release
 1.0 among them on the release 1.1 build with no pair configured.
 
 The long runs repeat every traffic run of `make test-long` with 2,048 pairs through
@@ -271,7 +271,9 @@ about 8 minutes of wall time on the machine above.
 | `top_long_service_expiry` | pass, 155 expiry commits, every count at zero | 2,208 ns | 33 min 14 s (137 ms simulated, 15 walks) |
 | `top_long_service_churn_full_table` | pass, 2,128 service writes (80 moves), 576 counts read at 8 checkpoints and the end | 1,741 ns | 32 min 19 s (128 ms simulated) |
 
-The other seven were not run on this change. The churn and expiry runs took longer than
+Every opener of these runs lands on a pair: a 2 ms cut of the drift run wrote 4,019 key
+records, all of them counting against a pair, over 1,302 of the 2,048 pairs. The other seven
+were not run on this change. The churn and expiry runs took longer than
 25 minutes on the shared machine, the churn run about 14 minutes more than its release 1.0
 form, most of it the placement.
 
