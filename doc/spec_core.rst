@@ -388,7 +388,8 @@ way 0 to 7.
 
 The second pass is issued when the read returns. If the pending entry is stale, the
 pass is traced as kind 2 and does nothing at WRITE but put its pending entry into the
-restart queue (32 places). ARB issues the restart right after the returned reads, on the
+restart queue (32 places), which holds each entry with its kind, so that its head is loaded
+from one table read. ARB issues the restart right after the returned reads, on the
 same pending entry, as a first pass (kind 1) or, for a host delete, a delete pass
 (kind 6). It starts with an empty failed-slot mask and sends no second verdict. A pass
 that is not stale compares the record with the key:
@@ -574,8 +575,9 @@ the session memory is therefore two slots, against four for the other tables, an
 forward is shorter: in the first cycle of DECIDE the operation compares its pair index
 with the operation in WRITE (one ahead) and the one in write-behind register 1 (two
 ahead) and takes the younger word that matches, else the memory word. Both are
-registers, so the forward costs one compare of 11 bits each and a three-way select of 16
-bits ahead of the compare with the quota. The core testbench's collision build, which
+registers, and the pair compares are made a slot early in MATCH against the operations
+then in DECIDE and WRITE, so DECIDE only selects one of three 16-bit words ahead of the
+compare with the quota. The core testbench's collision build, which
 inverts every block RAM word read at the edge that writes its address, covers the session
 memory too.
 

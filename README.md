@@ -32,10 +32,13 @@ CI runs `bash .ci/run`, which installs what it uses and then runs
     make -j$(nproc) test
     make mutants
 
-`make test` lints the whole design with Verilator, checks the pin plan, runs the model's
-unit tests and every testbench (core, parser, direction, SDRAM controller, host, flash,
-top level, four-state), synthesizes the whole design with `synth_ecp5` and packs it for
-the device with the LPF. Each testbench's failures are held against
+`make test` lints the whole design with Verilator, checks the pin plan and the pair hash's
+masks, holds the pin and clock plan to release 1.0 (`make plan-check`), runs the model's
+unit tests with a short service map placement run and every testbench (core, parser,
+direction, SDRAM controller, host, flash, top level on release 1.1 and, for its FEATURES
+cases, on release 1.0 rebuilt from aaa7967, four-state), synthesizes the whole design with
+`synth_ecp5` and packs it for the device with the LPF, and sizes every unit with the
+service quota's growth check (`make unit-sizes`). Each testbench's failures are held against
 `tests/known_misses.txt`: a case outside that list that fails, or a listed case that
 passes, fails the run. `make mutants` plants the faults of `tests/mutants.tsv` in copies
 of the tree and fails unless its check catches each.
@@ -45,12 +48,12 @@ Runs outside CI:
 | Command | What it does |
 |---|---|
 | `make model` | both Murphi models (rumur, about nine minutes) |
-| `make runs` | the model runs: churn at 32K connections and 8K sources, false matches, source sharing |
+| `make runs` | the model runs: churn at 32K connections and 8K sources, false matches, source sharing, service map placement with churn |
 | `make ooc` | each unit alone, out of context, a third faster than its clock |
 | `make pnr` | synthesis and place and route of the whole design on the committed seed (1) |
 | `make pnr-seeds` | the same on seeds 1 to 4 side by side |
 | `make -C tb/core rate` | the core's full-length rate runs |
-| `make -C tb/top test-long` | the long top-level flush run, the idle-expiry race and the rate runs (up to 25 minutes a case) |
+| `make -C tb/top test-long` | the long top-level flush run, the idle-expiry race, the rate runs and their repeats with 2,048 pairs (up to an hour a case) |
 | `make tb-netlist` | the synthesized netlist against the RTL at the pins (about 15 minutes after synthesis) |
 | `make hold-probe` | nextpnr's hold report on a probe design (also part of `make test`) |
 | `make crossings-test` | the crossing check on a routed two-clock probe and on bad inputs (also part of `make test`) |
@@ -58,7 +61,10 @@ Runs outside CI:
 | `make unit-sizes` | size of every unit of the requirements' table from one synthesis with the units' hierarchy kept (`scripts/unit_map.txt`), checked to sum to the design and compared with `make synth`, then the service quota's growth of the admission and host units against `runs/unit_sizes_1.0.json` (about five minutes beside `make synth`, runs/unit_sizes.md) |
 | `make unit-sizes-baseline` | the same sizes written once to `runs/unit_sizes_1.0.json` on the release 1.0 tree |
 | `make unit-sizes-test` | the unit charging and the growth check on small inputs, good and bad (under ten seconds, also part of `make unit-sizes`) |
-| `make images` | golden and update bitstreams of the routed committed seed and the flash image, checked against the flash map |
+| `make plan-check` | pins, banks, I/O settings, PLL parameters and clocks against release 1.0 (`tests/cases/release_1.0_plan.txt`, written by `make plan-reference` from aaa7967), then the same check on planted changes (also part of `make test`) |
+| `make golden` | release 1.0 rebuilt from commit aaa7967 with its own flow on its seed 1, as the golden image |
+| `make images` | the golden image of `make golden` and the update image of the routed committed seed, both packed, and the flash image, checked against the flash map |
+| `make hold-margin` | the smallest same-clock hold margin of each clock from nextpnr's earliest arrivals on the routed committed seed (runs/hold_margin.md) |
 | `make release` | every run above that a release needs, side by side, from a clean checkout into an empty build folder, with the top-level line coverage (`make coverage`, at least 90% of RTL lines). A failed step is listed and every step that does not need its result still runs; the release passes only when every step passes and every clock is met on seed 1 and on one of seeds 2 to 4. It writes the commit with each step's figures and run time to `build/release/summary.md` |
 
 Every stage keys on the content of its inputs, so a rerun redoes only what changed. The
@@ -72,13 +78,22 @@ every clock met on each of them, the crossing check, the netlist smoke test, the
 four-state run, top-level line coverage, the core and top-level rate runs, both Murphi
 models, the model runs and the boot images. Its RTL is that of cf00322. An earlier
 release run, of 7a6d504, failed the seed rule on the parser's walk state and is kept in
-the same record. Commits after aaa7967 change records only.
+the same record. Its figures are in the two tables that follow.
+
+The service quota, the third admission level of release 1.1, is in the RTL since f105ec6:
+a session quota for up to 2,048 pairs of tenant and destination service, with its
+specification (formats, core and interface chapters), the bit-exact model, the Murphi
+pipeline model, the host's placement routine and the core and top-level tests. Before it,
+the core was split into unit modules with no change of function (15f8be0) and timed again
+(ee48be1), and the sizes of every unit of release 1.0 were frozen from that tree
+(runs/unit_sizes.md). Release 1.1 itself is not released yet: no release run has been made
+on the quota design, and the open items are in the last table and the known issues.
 
 Figures name the commit whose files gave them and the run record that holds them. The test
 figures of the aaa7967 rows come from `bash .ci/run` on a clean clone with an empty home
 folder (8 minutes 11 seconds, beside the release run).
 
-### Met
+### Release 1.0: met
 
 | Figure | Result | Commit | Record |
 |---|---|---|---|
@@ -114,7 +129,7 @@ folder (8 minutes 11 seconds, beside the release run).
 | Pin plan | 124 package pins and CCLK, every port placed by bank and I/O standard and checked against the package data | 09c33c8 | doc/pins.rst |
 | nextpnr's hold check, probed on the device | a capture clock 1.46 ns late is reported at -0.82 ns; an asynchronous reset released across the die fails its clock at the LSR pin | ca68ccd | runs/hold_probe.md |
 
-### Open
+### Release 1.0: open
 
 | Figure | Result | Commit | Record |
 |---|---|---|---|
@@ -122,6 +137,36 @@ folder (8 minutes 11 seconds, beside the release run).
 | Interface margins on the board | calculated only, with the PHY, SDRAM, flash, tap and clock-insertion figures assumed (known issue 3) | aaa7967 | doc/spec_budgets.rst |
 | Multiboot, reboot and fallback on a failed boot | not simulated and not shown on a board (known issue 7) | aaa7967 | runs/images.md |
 | Pipeline model with four operations | cut at three operations after five minutes without an error (known issue 8) | aaa7967 | doc/protocol_models.rst |
+
+### Service quota: met
+
+| Figure | Result | Commit | Record |
+|---|---|---|---|
+| Growth of admission and host against a tenth of release 1.0 | admission charged 488 LUTs of 907 (473 its own, 15 elsewhere), 7 of 7 block RAMs, 0 of 0 multipliers; host 12 LUTs smaller, no block RAM; the design 169 block RAMs | 07a33cf | runs/unit_sizes.md, `make unit-sizes` |
+| Release 1.0 per unit, split core | admission 9,075 LUTs, 73 block RAMs, 4 multipliers; host 3,597 LUTs, 5 block RAMs; design 43,175 LUTs (kept hierarchy) | ee48be1 | runs/unit_sizes.md |
+| Core alone at 100 MHz, split, no quota | 105.75 and 104.80 MHz on seeds 1 and 2 | ee48be1 | runs/ooc_core.md |
+| Core alone at 100 MHz with the quota | 100.42 and 101.84 MHz on seeds 1 and 2 | 2941ad8 | runs/ooc_core.md |
+| Full device with the quota, all four seeds | every clock met on seeds 1 to 4: core 80.63 to 92.16 MHz, transmit 127.11 to 137.55, receive 147.06 to 169.41, SDRAM 125.00 to 133.53, control 86.90 to 93.14; no hold violation reported; 41 routed clock-pair paths within their bounds; 44,143 TRELLIS_COMB, 169 DP16KD | 34744f9 | runs/pnr_full.md |
+| Service map placement | 0 failures in 11,340,320 adds over random, one-tenant and structured key sets with churn; longest augmenting path 3 moves | a72a778 | runs/model_service_place.md, runs/pair_hash.md |
+| Pipeline model with the service sessions | equals one-at-a-time execution at every spacing of three operations with a pair at its last quota unit (13,264,476 states, 147 s); the variants without the pair forward, with one forward register only and with the decrement's pair from the map each fail | a1ad34d | doc/protocol_models.rst |
+| Model unit tests | 72 of 72 pass, among them the service level's 18 | 07a33cf | `make -C model test` |
+| Core testbench against the model | 43 of 43 pass, among them the 7 pipeline-model service cases and 5 service case files | 07a33cf | tb/core/README.md |
+| Collision build of the core testbench | 40 of 40 cases pass with every word read at the edge of its write inverted, 45 of them session words | 2941ad8 | tb/core/README.md, `make -C tb/core collide` |
+| Core rate runs with 2,048 pairs | link 2,200 ns against 2,299, mixed 2,587 ns against 3,307; every pair count equal to the model's at the end | b446e3e | tb/core/README.md |
+| Top-level testbench | 38 of 38 pass on release 1.1, among them the service races at spacings 1 to 3, quota swing, pair moves and reuse, denial records in the 1.0 layout, pairs across a reset; the FEATURES and no-pair cases pass on release 1.0 rebuilt from aaa7967 too | 07a33cf | tb/top/README.md |
+| Top-level long runs with 2,048 pairs | 3 of 10 run and pass: drift with 64-byte frames, idle expiry, churn at a full table; worst added latency 2,208 ns against 4 us | d0ef9e5 | tb/top/README.md |
+| Top-level line coverage with the quota | 98.3% of RTL line points (3,301 of 3,359) against 90%; `core_service.sv` at 100% | ba34300 (RTL of f105ec6) | tb/top/README.md, `make coverage` |
+| Pin and clock plan against release 1.0 | 124 pins, 2 PLLs and 9 clocks, no difference | 07a33cf | `make plan-check` |
+
+### Service quota: open
+
+| Figure | Result | Commit | Record |
+|---|---|---|---|
+| Release run of release 1.1 | not made: `make release` has not run on the quota design | | |
+| Full device on the latest RTL | OPEN_PNR3 | | runs/pnr_full.md |
+| Top-level long runs with 2,048 pairs | 7 of 10 not run | d0ef9e5 | tb/top/README.md |
+| Update image of release 1.1 and its hold margin | `make images` and `make hold-margin` ran only before the quota (3517e46: golden rebuilt from aaa7967, both images 54.9% of their region, smallest hold margin 0.372 ns on clk_tx); the primary clock skew to set it against is not in the documents here | 3517e46 | runs/images.md, runs/hold_margin.md |
+| Interface budgets and floorplan on the quota design | not read again | | doc/spec_budgets.rst, doc/floorplan.rst |
 
 ## Known issues
 
@@ -196,5 +241,25 @@ Every item below is open, with its reason. A target that is missed stays a targe
     The spacing rests on a reading of the receive MAC's runt path and the transmitter's
     discard after a reset. Simulation checks both bounds, but no bench drives a sustained
     flood at that spacing.
-12. **Service quota.** The third admission level is not started. The key record keeps its
-    12 spare bits for the service index, and 46 block RAM sites are free.
+12. **Release 1.1 not released.** The quota design meets every figure that has been run on
+    it (the service quota tables above), but `make release` has not run on it, so the
+    netlist smoke test, seven of the ten long runs with pairs, the update image and its
+    hold margin, and the budgets' routed pin paths are open for it. Two of the long runs
+    with pairs (churn at a full table, idle expiry) took over 30 minutes on a loaded
+    machine, about 8 of them to place 2,048 pairs over SPI, against the hour that
+    `make -C tb/top test-long` gives a case.
+13. **Thin margins of the quota design.** On seed 1, the committed seed, the full device
+    of 34744f9 meets the transmit clock at 127.11 MHz, 1.7% above 125, and its core at
+    80.63 MHz; the worst paths were not read. Out of context the core with the quota
+    meets 100 MHz by 1 to 3% (runs/ooc_core.md), against 5 to 6% for the split core
+    without it.
+14. **Hold margin against the clock skew.** `make hold-margin` gives the smallest
+    same-clock hold margin from nextpnr's earliest arrivals, but the LFE5U-85F data
+    sheet's primary clock skew is not among the documents here, so the margin is not set
+    against it (runs/hold_margin.md).
+15. **Service pipeline model scope.** The Murphi pipeline model has one pair, fixed map and
+    quota for a run, and no host service write, quota write or service read. Those cases
+    are covered only by the core and top-level testbenches (doc/protocol_models.rst).
+16. **Growth check is conservative.** Every LUT that grows outside admission and host is
+    charged to admission, and shrinkage is not credited, so synthesis noise in other
+    units counts against the quota's allowance (15 LUTs at 07a33cf, 65 at f96dd3b).

@@ -519,3 +519,26 @@ unknown value in 84,450 checks. Lint gave the 35 warnings of 15f8be0 on every co
 new. Not run: the core testbench on the exact tree of dfccd2d, seeds 3 and 4, the full
 device, synthesis and packing of the whole design, the netlist smoke test and coverage.
 
+## The core with the service quota
+
+With `core_service` in the pipeline (6b28219) the core alone missed 100 MHz on both seeds,
+97.19 and 96.24 MHz. Its worst paths were in existing logic that the larger core pushed
+apart, not in the quota: ARB's issue flag through the operation mux's picks, the source
+pick of SELECT cycle B, and the restart queue's two chained table reads. 87d6624 shortens
+the three with no change of function. ARB's issue flag and operation count come from the
+registered choices and a registered hold flag, the source match of SELECT cycle B is one
+LUT (the valid bit and search mode taken into the high compare), and the restart queue
+carries its entry's kind so that its head is one table read.
+
+| Core | Seed 1 | Seed 2 |
+|---|---|---|
+| quota integrated (6b28219) | 97.19 | 96.24 |
+| with 87d6624 | 100.72 | 102.88 |
+| quota with the split's timing fixes, without 87d6624 | 101.97 | 100.85 |
+| both (2941ad8, the RTL of 07a33cf) | 100.42 | 101.84 |
+
+The runs are `scripts/ooc.sh core 100 DIR SEED` with the file list of `make ooc-core`, on a
+loaded machine. The worst paths of 2941ad8 are the source hash's rebuild engine (seed 1)
+and MATCH's forward from WRITE (seed 2). The margin is 0.4% and 1.8%, well inside the
+scatter of a seed (about 5%), so the next change to the core can take it below 100 MHz.
+

@@ -216,7 +216,12 @@ baseline passed:
     PASS host LUTs: charge +12 (own +12) against 359, a tenth of 3,597
     PASS host block RAMs: charge +0 (own +0) against 0, a tenth of 5
 
-The quota charges admission 5.3% in LUTs and 9.6% in block RAMs. The 65 LUTs outside
+In CI on 07a33cf (the quota with the core's later timing fixes, runs/ooc_core.md) the same
+check gave admission +473 LUTs of its own and +15 elsewhere (ports +5, lookup +10), a
+charge of 488 against 907, 7 of 7 block RAMs and no multiplier, with host 12 LUTs smaller
+and the design at 43,635 LUTs and 169 block RAMs.
+
+At f96dd3b the quota charges admission 5.3% in LUTs and 9.6% in block RAMs. The 65 LUTs outside
 admission are the pass's pair fields and the ninth check in the pipeline shell (lookup +56)
 and the ports (+9, a synthesis difference in the top level that we did not trace). The
 parser's 14 fewer LUTs are not credited. The block RAMs are the plan's 7 exactly, so any
