@@ -1,6 +1,6 @@
 # Hold margin of each clock on the routed seed 1
 
-Commit: (filled at landing)
+Commit: 3517e46 for the update and golden images below; 34744f9 for the service quota design.
 
 "No hold violation reported" says that no same-clock path is shorter than nextpnr's model
 allows. This record puts a figure on how much shorter it could get, for each clock of
@@ -82,6 +82,23 @@ larger hold of a data pin, gives it the smaller margin. Mixed-clock inputs (6 on
 clk_core, 3 on clk_tx, 39 on clk_ctrl, 20 on each receive clock) arrive 0.878 ns or
 later, so even against the largest hold in the database (0.357 ns) they keep 0.52 ns and
 set no minimum.
+
+## The service quota design
+
+`make hold-margin` on the routed seed 1 of the full-device run of 34744f9 (runs/pnr_full.md),
+the quota design with its timing fixes, gave the same floor:
+
+| Clock | Inputs | Smallest margin (ns) | Where |
+|---|---|---|---|
+| clk_core | 56,219 | 0.471 (0.740 arrival, 0.269 hold) | FF to FF (M), in admission's forward registers |
+| clk_tx | 5,601 | 0.372 (0.465 arrival, 0.093 hold) | FF to a packet buffer DP16KD read address (ADB12) |
+| clk_ctrl | 7,003 | 0.464 (0.692 arrival, 0.228 hold) | FF to a flash page buffer DP16KD data input (DIB13) |
+| clk_sdram | 4,629 | 0.471 | FF to FF (M) |
+| rx_clk 0 to 3 | 3,946 each | 0.471 | FF to FF (M) |
+| smallest | | **0.372 ns, clk_tx** | |
+
+The run's RTL (34744f9) differs from the latest (2941ad8) by the core's three timing fixes
+of runs/ooc_core.md, which were not routed on the full device in time for this record.
 
 ## Against the primary clock skew
 
