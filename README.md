@@ -156,6 +156,7 @@ folder (8 minutes 11 seconds, beside the release run).
 | Top-level testbench | 38 of 38 pass on release 1.1, among them the service races at spacings 1 to 3, quota swing, pair moves and reuse, denial records in the 1.0 layout, pairs across a reset; the FEATURES and no-pair cases pass on release 1.0 rebuilt from aaa7967 too | 07a33cf | tb/top/README.md |
 | Top-level long runs with 2,048 pairs | 3 of 10 run and pass: drift with 64-byte frames, idle expiry, churn at a full table; worst added latency 2,208 ns against 4 us | d0ef9e5 | tb/top/README.md |
 | Top-level line coverage with the quota | 98.3% of RTL line points (3,301 of 3,359) against 90%; `core_service.sv` at 100% | ba34300 (RTL of f105ec6) | tb/top/README.md, `make coverage` |
+| Hold margin of each clock, committed seed | smallest same-clock margin 0.372 ns on clk_tx, 0.464 to 0.471 ns on the others, from nextpnr's earliest arrivals and the database's hold times | 34744f9 | runs/hold_margin.md |
 | Pin and clock plan against release 1.0 | 124 pins, 2 PLLs and 9 clocks, no difference | 07a33cf | `make plan-check` |
 
 ### Service quota: open
@@ -165,7 +166,8 @@ folder (8 minutes 11 seconds, beside the release run).
 | Release run of release 1.1 | not made: `make release` has not run on the quota design | | |
 | Full device on the latest RTL | OPEN_PNR3 | | runs/pnr_full.md |
 | Top-level long runs with 2,048 pairs | 7 of 10 not run | d0ef9e5 | tb/top/README.md |
-| Update image of release 1.1 and its hold margin | `make images` and `make hold-margin` ran only before the quota (3517e46: golden rebuilt from aaa7967, both images 54.9% of their region, smallest hold margin 0.372 ns on clk_tx); the primary clock skew to set it against is not in the documents here | 3517e46 | runs/images.md, runs/hold_margin.md |
+| Update image of release 1.1 | `make images` ran only before the quota (3517e46: golden rebuilt from aaa7967, both images 54.9% of their region); the top-level flash update case programs and reads back three pages, not an image of release 1.1's size | 3517e46 | runs/images.md |
+| Hold margin against the primary clock skew | the data sheet's skew is not in the documents here, so the margins below are not set against it | 34744f9 | runs/hold_margin.md |
 | Interface budgets and floorplan on the quota design | not read again | | doc/spec_budgets.rst, doc/floorplan.rst |
 
 ## Known issues
