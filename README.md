@@ -146,6 +146,7 @@ folder (8 minutes 11 seconds, beside the release run).
 | Release 1.0 per unit, split core | admission 9,075 LUTs, 73 block RAMs, 4 multipliers; host 3,597 LUTs, 5 block RAMs; design 43,175 LUTs (kept hierarchy) | ee48be1 | runs/unit_sizes.md |
 | Core alone at 100 MHz, split, no quota | 105.75 and 104.80 MHz on seeds 1 and 2 | ee48be1 | runs/ooc_core.md |
 | Core alone at 100 MHz with the quota | 100.42 and 101.84 MHz on seeds 1 and 2 | 2941ad8 | runs/ooc_core.md |
+| Full device with the quota, latest RTL | every clock met on seeds 1, 3 and 4: core 80.02, 84.08, 78.47 MHz, transmit 153.54, 143.58, 133.82, receive 148.99 to 173.52, SDRAM 128.60 to 136.20, control 90.96 to 93.98; no hold violation reported; crossings within their bounds; 44,175 TRELLIS_COMB, 169 DP16KD | 07a33cf | runs/pnr_full.md |
 | Full device with the quota, all four seeds | every clock met on seeds 1 to 4: core 80.63 to 92.16 MHz, transmit 127.11 to 137.55, receive 147.06 to 169.41, SDRAM 125.00 to 133.53, control 86.90 to 93.14; no hold violation reported; 41 routed clock-pair paths within their bounds; 44,143 TRELLIS_COMB, 169 DP16KD | 34744f9 | runs/pnr_full.md |
 | Service map placement | 0 failures in 11,340,320 adds over random, one-tenant and structured key sets with churn; longest augmenting path 3 moves | a72a778 | runs/model_service_place.md, runs/pair_hash.md |
 | Pipeline model with the service sessions | equals one-at-a-time execution at every spacing of three operations with a pair at its last quota unit (13,264,476 states, 147 s); the variants without the pair forward, with one forward register only and with the decrement's pair from the map each fail | a1ad34d | doc/protocol_models.rst |
@@ -154,7 +155,7 @@ folder (8 minutes 11 seconds, beside the release run).
 | Collision build of the core testbench | 40 of 40 cases pass with every word read at the edge of its write inverted, 45 of them session words | 2941ad8 | tb/core/README.md, `make -C tb/core collide` |
 | Core rate runs with 2,048 pairs | link 2,200 ns against 2,299, mixed 2,587 ns against 3,307; every pair count equal to the model's at the end | b446e3e | tb/core/README.md |
 | Top-level testbench | 38 of 38 pass on release 1.1, among them the service races at spacings 1 to 3, quota swing, pair moves and reuse, denial records in the 1.0 layout, pairs across a reset; the FEATURES and no-pair cases pass on release 1.0 rebuilt from aaa7967 too | 07a33cf | tb/top/README.md |
-| Top-level long runs with 2,048 pairs | 3 of 10 run and pass: drift with 64-byte frames, idle expiry, churn at a full table; worst added latency 2,208 ns against 4 us | d0ef9e5 | tb/top/README.md |
+| Top-level long runs with 2,048 pairs | 10 of 10 pass: every long run of release 1.0 repeated with 2,048 pairs and openers spread over them, and an idle-expiry run; worst added latency 2,696 ns against 4 us | 07a33cf (3 on f105ec6) | tb/top/README.md |
 | Top-level line coverage with the quota | 98.3% of RTL line points (3,301 of 3,359) against 90%; `core_service.sv` at 100% | ba34300 (RTL of f105ec6) | tb/top/README.md, `make coverage` |
 | Hold margin of each clock, committed seed | smallest same-clock margin 0.372 ns on clk_tx, 0.464 to 0.471 ns on the others, from nextpnr's earliest arrivals and the database's hold times | 34744f9 | runs/hold_margin.md |
 | Pin and clock plan against release 1.0 | 124 pins, 2 PLLs and 9 clocks, no difference | 07a33cf | `make plan-check` |
@@ -164,8 +165,7 @@ folder (8 minutes 11 seconds, beside the release run).
 | Figure | Result | Commit | Record |
 |---|---|---|---|
 | Release run of release 1.1 | not made: `make release` has not run on the quota design | | |
-| Full device on the latest RTL | OPEN_PNR3 | | runs/pnr_full.md |
-| Top-level long runs with 2,048 pairs | 7 of 10 not run | d0ef9e5 | tb/top/README.md |
+| Full device on the latest RTL, seed 2 | still routing when the records were written; seeds 1, 3 and 4 met every clock | 07a33cf | runs/pnr_full.md |
 | Update image of release 1.1 | `make images` ran only before the quota (3517e46: golden rebuilt from aaa7967, both images 54.9% of their region); the top-level flash update case programs and reads back three pages, not an image of release 1.1's size | 3517e46 | runs/images.md |
 | Hold margin against the primary clock skew | the data sheet's skew is not in the documents here, so the margins below are not set against it | 34744f9 | runs/hold_margin.md |
 | Interface budgets and floorplan on the quota design | not read again | | doc/spec_budgets.rst, doc/floorplan.rst |
@@ -245,14 +245,15 @@ Every item below is open, with its reason. A target that is missed stays a targe
     flood at that spacing.
 12. **Release 1.1 not released.** The quota design meets every figure that has been run on
     it (the service quota tables above), but `make release` has not run on it, so the
-    netlist smoke test, seven of the ten long runs with pairs, the update image and its
-    hold margin, and the budgets' routed pin paths are open for it. Two of the long runs
+    netlist smoke test, the update image and the budgets' routed pin paths are open for
+    it. Two of the long runs
     with pairs (churn at a full table, idle expiry) took over 30 minutes on a loaded
     machine, about 8 of them to place 2,048 pairs over SPI, against the hour that
     `make -C tb/top test-long` gives a case.
 13. **Thin margins of the quota design.** On seed 1, the committed seed, the full device
-    of 34744f9 meets the transmit clock at 127.11 MHz, 1.7% above 125, and its core at
-    80.63 MHz; the worst paths were not read. Out of context the core with the quota
+    of 34744f9 met the transmit clock at 127.11 MHz, 1.7% above 125 (153.54 MHz on
+    07a33cf), and the core clock's lowest figure on 07a33cf is 78.47 MHz on seed 4; the
+    worst paths were not read. Out of context the core with the quota
     meets 100 MHz by 1 to 3% (runs/ooc_core.md), against 5 to 6% for the split core
     without it.
 14. **Hold margin against the clock skew.** `make hold-margin` gives the smallest

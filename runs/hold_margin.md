@@ -98,7 +98,7 @@ the quota design with its timing fixes, gave the same floor:
 | smallest | | **0.372 ns, clk_tx** | |
 
 The run's RTL (34744f9) differs from the latest (2941ad8) by the core's three timing fixes
-of runs/ooc_core.md, which were not routed on the full device in time for this record.
+of runs/ooc_core.md. Its own routed seeds (07a33cf, runs/pnr_full.md) were not read for hold.
 
 ## Against the primary clock skew
 

@@ -271,11 +271,25 @@ about 8 minutes of wall time on the machine above.
 | `top_long_service_expiry` | pass, 155 expiry commits, every count at zero | 2,208 ns | 33 min 14 s (137 ms simulated, 15 walks) |
 | `top_long_service_churn_full_table` | pass, 2,128 service writes (80 moves), 576 counts read at 8 checkpoints and the end | 1,741 ns | 32 min 19 s (128 ms simulated) |
 
+The three runs above ran on the quota RTL of f105ec6. The other seven ran on 07a33cf (the
+quota with the core's timing fixes), seven side by side on a loaded machine, in 15 to 39
+minutes each:
+
+| Case | Result | Worst added latency |
+|---|---|---|
+| `top_long_service_drift_fast_min_frames` | pass | 2,696 ns of 4,000 |
+| `top_long_service_drift_fast_mixed_sizes` | pass | 2,266 ns |
+| `top_long_service_drift_slow_mixed_sizes` | pass | 2,297 ns |
+| `top_long_service_flush` | pass | 2,104 ns |
+| `top_long_service_rate_min_frames` | pass | 2,696 ns |
+| `top_long_service_rate_mixed_sizes` | pass | 2,308 ns |
+| `top_long_service_rate_table_fill` | pass | 1,782 ns |
+
 Every opener of these runs lands on a pair: a 2 ms cut of the drift run wrote 4,019 key
-records, all of them counting against a pair, over 1,302 of the 2,048 pairs. The other seven
-were not run on this change. The churn and expiry runs took longer than
-25 minutes on the shared machine, the churn run about 14 minutes more than its release 1.0
-form, most of it the placement.
+records, all of them counting against a pair, over 1,302 of the 2,048 pairs. The churn and
+expiry runs took over 30 minutes on the shared machine, the churn run about 14 minutes more
+than its release 1.0 form, most of it the placement, against the hour that `make
+test-long` gives a case.
 
 ## Seeing the checks fail
 
