@@ -98,8 +98,10 @@ run exists yet.
        device, committed seed)
      - 75 MHz met in the full device on all four seeds of the release run of aaa7967,
        82.64 to 90.03 MHz (``runs/release.md``), with the core on the two-cycle slot. Out
-       of context the core reaches 110.04 and 106.66 MHz on seeds 1 and 2 against 100 MHz
-       (``runs/ooc_core.md``, 65652fd)
+       of context the core reached 110.04 and 106.66 MHz on seeds 1 and 2 against 100 MHz
+       (``runs/ooc_core.md``, 65652fd), and with the service quota 100.42 and 101.84 MHz
+       (2941ad8); the quota design meets 75 MHz on the full device on seeds 1, 3 and 4 of
+       07a33cf (``runs/pnr_full.md``)
    * - 8
      - State changed before the FCS was known. A 64-byte RST with a bad FCS closes its
        entry, the host never sees the RST, and the connection stays open untracked.
@@ -459,8 +461,8 @@ before the specification was written.
      - Per-unit synthesis of release 1.0 and 1.1 with the map, hash and compares in the
        admission hierarchy (``make unit-sizes``, in ``make test``), the placement run on
        random and structured key sets (``runs/model_service_place.md``)
-     - admission charged 478 of 907 LUTs, 7 of 7 block RAMs, no multiplier; host 12 of 359
-       LUTs (``runs/unit_sizes.md``); placement 0 failures in 11,340,320 adds
+     - admission charged 488 of 907 LUTs, 7 of 7 block RAMs, no multiplier, host none
+       (07a33cf, ``runs/unit_sizes.md``); placement 0 failures in 11,340,320 adds
        (``runs/pair_hash.md``)
    * - 36
      - After a failed update the device boots the golden image, release 1.0, which
