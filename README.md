@@ -167,7 +167,7 @@ folder (8 minutes 11 seconds, beside the release run).
 | Release run of release 1.1 | not made: `make release` has not run on the quota design | | |
 | Full device on the latest RTL, seed 2 | still routing when the records were written; seeds 1, 3 and 4 met every clock | 07a33cf | runs/pnr_full.md |
 | Update image of release 1.1 | `make images` ran only before the quota (3517e46: golden rebuilt from aaa7967, both images 54.9% of their region); the top-level flash update case programs and reads back three pages, not an image of release 1.1's size | 3517e46 | runs/images.md |
-| Hold margin against the primary clock skew | the data sheet's skew is not in the documents here, so the margins below are not set against it | 34744f9 | runs/hold_margin.md |
+| Hold margin against the primary clock skew | the data sheet's skew is not in the documents here, so the margins in the table above are not set against it | 34744f9 | runs/hold_margin.md |
 | Interface budgets and floorplan on the quota design | not read again | | doc/spec_budgets.rst, doc/floorplan.rst |
 
 ## Known issues
