@@ -100,7 +100,7 @@ run exists yet.
        82.64 to 90.03 MHz (``runs/release.md``), with the core on the two-cycle slot. Out
        of context the core reached 110.04 and 106.66 MHz on seeds 1 and 2 against 100 MHz
        (``runs/ooc_core.md``, 65652fd), and with the service quota 100.42 and 101.84 MHz
-       (2941ad8); the quota design meets 75 MHz on the full device on seeds 1, 3 and 4 of
+       (2941ad8); the quota design meets 75 MHz on the full device on all four seeds of
        07a33cf (``runs/pnr_full.md``)
    * - 8
      - State changed before the FCS was known. A 64-byte RST with a bad FCS closes its

@@ -146,7 +146,7 @@ folder (8 minutes 11 seconds, beside the release run).
 | Release 1.0 per unit, split core | admission 9,075 LUTs, 73 block RAMs, 4 multipliers; host 3,597 LUTs, 5 block RAMs; design 43,175 LUTs (kept hierarchy) | ee48be1 | runs/unit_sizes.md |
 | Core alone at 100 MHz, split, no quota | 105.75 and 104.80 MHz on seeds 1 and 2 | ee48be1 | runs/ooc_core.md |
 | Core alone at 100 MHz with the quota | 100.42 and 101.84 MHz on seeds 1 and 2 | 2941ad8 | runs/ooc_core.md |
-| Full device with the quota, latest RTL | every clock met on seeds 1, 3 and 4: core 80.02, 84.08, 78.47 MHz, transmit 153.54, 143.58, 133.82, receive 148.99 to 173.52, SDRAM 128.60 to 136.20, control 90.96 to 93.98; no hold violation reported; crossings within their bounds; 44,175 TRELLIS_COMB, 169 DP16KD | 07a33cf | runs/pnr_full.md |
+| Full device with the quota, latest RTL | every clock met on seeds 1 to 4: core 80.02, 88.92, 84.08, 78.47 MHz, transmit 153.54, 147.19, 143.58, 133.82, receive 148.99 to 173.52, SDRAM 128.60 to 136.20, control 90.96 to 93.98; no hold violation reported; crossings within their bounds; 44,175 TRELLIS_COMB, 169 DP16KD | 07a33cf | runs/pnr_full.md |
 | Full device with the quota, all four seeds | every clock met on seeds 1 to 4: core 80.63 to 92.16 MHz, transmit 127.11 to 137.55, receive 147.06 to 169.41, SDRAM 125.00 to 133.53, control 86.90 to 93.14; no hold violation reported; 41 routed clock-pair paths within their bounds; 44,143 TRELLIS_COMB, 169 DP16KD | 34744f9 | runs/pnr_full.md |
 | Service map placement | 0 failures in 11,340,320 adds over random, one-tenant and structured key sets with churn; longest augmenting path 3 moves | a72a778 | runs/model_service_place.md, runs/pair_hash.md |
 | Pipeline model with the service sessions | equals one-at-a-time execution at every spacing of three operations with a pair at its last quota unit (13,264,476 states, 147 s); the variants without the pair forward, with one forward register only and with the decrement's pair from the map each fail | a1ad34d | doc/protocol_models.rst |
@@ -165,7 +165,6 @@ folder (8 minutes 11 seconds, beside the release run).
 | Figure | Result | Commit | Record |
 |---|---|---|---|
 | Release run of release 1.1 | not made: `make release` has not run on the quota design | | |
-| Full device on the latest RTL, seed 2 | still routing when the records were written; seeds 1, 3 and 4 met every clock | 07a33cf | runs/pnr_full.md |
 | Update image of release 1.1 | `make images` ran only before the quota (3517e46: golden rebuilt from aaa7967, both images 54.9% of their region); the top-level flash update case programs and reads back three pages, not an image of release 1.1's size | 3517e46 | runs/images.md |
 | Hold margin against the primary clock skew | the data sheet's skew is not in the documents here, so the margins in the table above are not set against it | 34744f9 | runs/hold_margin.md |
 | Interface budgets and floorplan on the quota design | not read again | | doc/spec_budgets.rst, doc/floorplan.rst |

@@ -4,22 +4,20 @@
 
 `make pnr-seeds` on a detached checkout of 07a33cf, whose RTL is that of 2941ad8: the quota
 design of 34744f9 below with the three shortened core paths of runs/ooc_core.md. The
-machine was loaded as before. Seed 2 was still routing when this record was written, at
-1,724 s of routing with 23,412 overused wires left, so its figures are missing.
+machine was loaded as before.
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_core | 75 | 80.02 | still routing | 84.08 | 78.47 |
-| clk_tx | 125 | 153.54 | | 143.58 | 133.82 |
-| rx_clk 0 to 3 | 125 | 149.88, 153.19, 156.15, 164.20 | | 153.70, 161.94, 148.99, 173.52 | 160.72, 162.84, 159.90, 162.23 |
-| clk_sdram | 100 | 136.20 | | 135.03 | 128.60 |
-| clk_ctrl | 50 | 93.98 | | 93.69 | 90.96 |
-| hold | | none reported | | none reported | none reported |
-| crossings | | 0 failures | | 0 failures | 0 failures |
-| run time | | 2,200 s | | 1,919 s | 1,918 s |
+| clk_core | 75 | 80.02 | 88.92 | 84.08 | 78.47 |
+| clk_tx | 125 | 153.54 | 147.19 | 143.58 | 133.82 |
+| rx_clk 0 to 3 | 125 | 149.88, 153.19, 156.15, 164.20 | 150.49, 168.75, 161.45, 163.51 | 153.70, 161.94, 148.99, 173.52 | 160.72, 162.84, 159.90, 162.23 |
+| clk_sdram | 100 | 136.20 | 131.27 | 135.03 | 128.60 |
+| clk_ctrl | 50 | 93.98 | 93.17 | 93.69 | 90.96 |
+| hold | | none reported | none reported | none reported | none reported |
+| crossings | | 0 failures | 0 failures | 0 failures | 0 failures |
+| run time | | 2,200 s | 2,714 s | 1,919 s | 1,918 s |
 
-Every clock is met on seeds 1, 3 and 4, so the committed seed and two others meet the seed
-rule. Each reports 3,387 crossing paths of the netlist on rows of the list and all 41
+Every clock is met on all four seeds. Each reports 3,387 crossing paths of the netlist on rows of the list and all 41
 routed clock-pair paths within their bounds. The design uses 44,175 TRELLIS_COMB and 169
 DP16KD. The transmit clock of seed 1 now has 23% margin where 34744f9 had 1.7%, and the
 core clock's lowest figure is 78.47 MHz (seed 4), 4.6% above 75. The placement of seed 1
