@@ -56,7 +56,7 @@ their pointers cross in the fabric. The descriptor FIFO also clears its kept wri
 from both resets.
 
 The table below is the list of crossings. It was drawn from the RTL and checked against
-the synthesized netlist of this change, and ``scripts/check_crossings.py`` reads it from
+the synthesized netlist of commit 901b645, and ``scripts/check_crossings.py`` reads it from
 this page:
 
 .. code-block:: sh

@@ -125,11 +125,13 @@ seeds_met() {
 device() {
   step synth make synth || return 1
 
-  # nextpnr runs on one core, so the seeds go side by side as make pnr-seeds runs them
+  # nextpnr runs on one core, so the seeds go side by side as make pnr-seeds runs them,
+  # and release 1.0 is rebuilt for the golden image beside them
   local seed
   for seed in $seeds; do
     run "pnr-seed-$seed" make pnr SEED="$seed" &
   done
+  step golden make golden &
   wait
   [ -e "$out/stop" ] && return 1
   seeds_met > "$out/seeds.txt" || failed "the seed rule"
@@ -251,12 +253,13 @@ write_summary() {
     echo
     echo "| Step | Command | Result | Time | Largest process |"
     echo "|---|---|---|---|---|"
-    for name in model-library synth $(printf 'pnr-seed-%s ' $seeds) crossings netlist fourstate coverage \
+    for name in model-library synth $(printf 'pnr-seed-%s ' $seeds) golden crossings netlist fourstate coverage \
                 core-rate top-long model runs unit-sizes images; do
       step_row "$name"
     done
     echo
-    echo "Steps ran in three lanes side by side: synthesis, the four seeds, crossings and images;"
+    echo "Steps ran in three lanes side by side: synthesis, the four seeds with release 1.0 rebuilt"
+    echo "beside them for the golden image, crossings and images;"
     echo "the four-state run, coverage and the rate runs; the protocol models, model runs, unit"
     echo "sizes and netlist smoke test. Time is wall-clock time, and the largest process is the peak"
     echo "resident size of the biggest single process of the step."

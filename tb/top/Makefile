@@ -11,6 +11,8 @@ LONG_CASES := $(sort $(wildcard $(ROOT)/tests/cases/top_long_*.txt))
 RELEASE_1_0 := aaa7967
 RELEASE_CASES ?= $(if $(filter 1,$(COVERAGE)),,$(addprefix $(ROOT)/tests/cases/,top_service_features.txt top_service_no_pairs.txt))
 JOBS ?= 2
+# the long cases run up to half an hour each, so test-long runs more of them at once
+LONG_JOBS ?= 5
 # seconds a case may run; test-long gives its cases longer
 CASE_TIMEOUT ?= 900
 
@@ -93,7 +95,7 @@ test: $(BINARY) $(if $(RELEASE_CASES),$(RELEASE_BINARY))
 	test $$fail -eq 0 -a $$pass -gt 0
 
 test-long:
-	$(MAKE) test CASES="$(LONG_CASES)" RELEASE_CASES= JOBS=$(JOBS) CASE_TIMEOUT=3600
+	$(MAKE) test CASES="$(LONG_CASES)" RELEASE_CASES= JOBS=$(LONG_JOBS) CASE_TIMEOUT=3600
 
 clean:
 	rm -rf $(BUILD)

@@ -1,7 +1,7 @@
 # SDRAM write enable and RGMII receive delay
 
 The interface budgets of runs/io_budgets.md left two misses, both in the I/O modules.
-This record covers the fix of each, on the uncommitted tree of this change on top of
+This record covers the fix of each, on the tree that became commit b2d5eec, on top of
 45dd948.
 
 ## SDRAM write data, first beat
@@ -40,7 +40,7 @@ target `short_turnaround`), while the model's own turnaround rule passed it:
     model: 0 errors, 0 reads of unwritten data
 
 The same bench on the controller of 45dd948 (enable with the first beat, one idle cycle)
-passes with 0 shared cycles, as does this change:
+passes with 0 shared cycles, as does that of b2d5eec:
 
     dq: 195480 cycles driven by the part, 481988 by the controller, 0 by both
     tb_sdram_ctrl PASSED
@@ -58,7 +58,7 @@ an assumed 25 ps a tap, which leaves 0.33 ns of setup and 0.32 ns of hold. The p
 SCLK_CENTERED alone would still miss hold by 0.73 ns. The tap is not in the timing
 database and stays assumed. At 81 taps the margins hold for a tap of 21.1 to 29.1 ps.
 
-`make synth` on this change, then
+`make synth` on b2d5eec, then
 `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/cac.lpf --json build/synth/cac_top.json --pack-only --write build/synth/packed.json`,
 and a read of the packed netlist:
 
@@ -71,7 +71,7 @@ X0/Y38 to X0/Y44 and X126/Y38 to X126/Y44.
 
 ## Budgets
 
-| Budget | Before (67dd1a6) | This change |
+| Budget | Before (67dd1a6) | b2d5eec |
 |---|---|---|
 | SDRAM write data, first beat setup | -0.87 ns, not met | 2.42 ns |
 | SDRAM write data, last beat hold | 3.12 ns | 3.12 ns |
@@ -81,10 +81,10 @@ X0/Y38 to X0/Y44 and X126/Y38 to X126/Y44.
 
 ## Controller figures
 
-`make -C tb/sdram efficiency` on 45dd948 and on this change (1,000,000 saturated cycles
+`make -C tb/sdram efficiency` on 45dd948 and on b2d5eec (1,000,000 saturated cycles
 and 10 ms at the budget rate per seed):
 
-| Run | 45dd948 efficiency | This change | 45dd948 paced read, mean and max | This change |
+| Run | 45dd948 efficiency | b2d5eec | 45dd948 paced read, mean and max | b2d5eec |
 |---|---|---|---|---|
 | seed 1 | 0.8974 | 0.8850 | 302.5, 520.0 ns | 305.5, 520.0 ns |
 | seed 2 | 0.8980 | 0.8853 | 302.4, 520.0 ns | 305.6, 533.4 ns |

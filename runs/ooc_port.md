@@ -452,7 +452,7 @@ list of `make ooc-port`, placer static:
 
 Version 3 with the counter bank of ce2b89f was also run on seeds 1 and 2 and missed on
 the receive clock (164.77 and 166.86 MHz), through the parser's walk and the counter
-bank's flag loop. Version 4 is this change. Against ce2b89f, per clock:
+bank's flag loop. Version 4 is commit 24ae730. Against ce2b89f, per clock:
 
 | Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|
@@ -494,7 +494,7 @@ buffer) the case fails with 30 frames not accepted. With `+debug` the eleven ear
 cases print the same SFD, descriptor, verdict and transmit-start times as at ce2b89f,
 apart from the one frame start of `port_line_rate` named above.
 
-On this change `make -C tb/top test` passes 22 of 22 cases, `make tb-fourstate` and
+On 24ae730 `make -C tb/top test` passes 22 of 22 cases, `make tb-fourstate` and
 `make tb-netlist` pass (the netlist run, the RTL run and their comparison), and `make
 pack` places 170 DP16KD, 12 fewer than before. The top-level rate run of mixed sizes
 (`top_long_rate_mixed_sizes`, 120 ms at line rate, run alone with the `CASES` variable of

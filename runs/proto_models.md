@@ -66,7 +66,7 @@ The counterexample search starts with the loosest tenant (two tokens, session li
 
 ## Core testbench replay
 
-`make -C tb/core proto` replayed the twelve cases on the core RTL of this change, which still issues one operation a cycle, so each slot of a case is read as a cycle:
+`make -C tb/core proto` replayed the twelve cases on the core RTL of commit 19f19c3, which still issues one operation a cycle, so each slot of a case is read as a cycle:
 
 ```
 PASS proto_spacing1_no_decide_forward.txt: 41 issues, 16 verdicts, ...

@@ -142,7 +142,7 @@ to random connections of the whole table, and a `checkpoint` compares every tena
 snapshot and LIVE_ENTRIES with the model under traffic. The testbench README lists the
 new cases and checks and how each check was seen to fail.
 
-All five new cases pass, on commit 96b4a5d with the testbench changes of this change.
+All five new cases pass, on commit 96b4a5d with the testbench of commit 0b08573.
 The 28 short cases pass with the same testbench (`top: 28 passed, 0 failed`, 5 min 27 s
 at two at a time).
 
@@ -154,7 +154,7 @@ make -C tb/top test JOBS=2
 ```
 
 The five took 22 min 30 s at two at a time. `make -C tb/top test-long` then ran all ten
-long cases on this change, and all pass (`top: 10 passed, 0 failed`, 57 min 17 s at two
+long cases on 0b08573, and all pass (`top: 10 passed, 0 failed`, 57 min 17 s at two
 at a time). The five new cases repeated every figure below. The three earlier rate cases
 moved a little against their figures above, which were taken on commit 1650e8a (case 1
 now reaches 19,023 live connections and a worst latency of 1,411 ns on port 2, case 3

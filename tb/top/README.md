@@ -151,7 +151,7 @@ testbench places the closer spacings directly.
 
 ## Directed cases
 
-Wall times are from one run of `make -C tb/top test JOBS=3` on this change, with the core
+Wall times are from one run of `make -C tb/top test JOBS=3` on commit 0497226, with the core
 issuing every cycle. The six cases in the test target add 191 seconds of run time to the
 408 seconds of the other 22. The target took 3 minutes 2 seconds at three cases at a time
 against 2 minutes 19 seconds before, and at the default of two at a time the new cases
@@ -180,7 +180,7 @@ it) and 12 bytes for the receive pipeline and the write pointer crossing, which 
 see before the transmitter does. A design with another watermark needs another bound.
 The churn case fails on a count that differs from the live entries at a checkpoint or at
 the end, on any opener denied for a full bucket or source set, and on a lost frame.
-Wall times are from one run of the five at two at a time, on this change.
+Wall times are from one run of the five at two at a time, on commit 0b08573.
 
 | Case | What it covers | Wall time |
 |---|---|---|
