@@ -4,7 +4,8 @@
 
 `make pnr-seeds` on a detached checkout of 07a33cf, whose RTL is that of 2941ad8: the quota
 design of 34744f9 below with the three shortened core paths of runs/ooc_core.md. The
-machine was loaded as before.
+machine was loaded as before. Every figure in this section is from seeds 1 to 4 of that
+run, and the RTL and constraints of main have not changed since 07a33cf.
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
@@ -18,10 +19,91 @@ machine was loaded as before.
 | run time | | 2,200 s | 2,714 s | 1,919 s | 1,918 s |
 
 Every clock is met on all four seeds. Each reports 3,387 crossing paths of the netlist on rows of the list and all 41
-routed clock-pair paths within their bounds. The design uses 44,175 TRELLIS_COMB and 169
-DP16KD. The transmit clock of seed 1 now has 23% margin where 34744f9 had 1.7%, and the
-core clock's lowest figure is 78.47 MHz (seed 4), 4.6% above 75. The placement of seed 1
-is runs/pnr_full_07a33cf_seed1.png.
+routed clock-pair paths within their bounds (runs/crossings.md). The design uses 44,175 TRELLIS_COMB and 169
+DP16KD. The core clock's lowest figure is 78.47 MHz (seed 4), 4.6% above 75. The
+placement of seed 1 is runs/pnr_full_07a33cf_seed1.png (doc/floorplan.rst).
+
+The transmit figure of seed 1 needs a caveat. `make hold-margin` loads the routed design of
+seed 1 again for nextpnr's detailed report (runs/hold_margin.md), and that second analysis of
+the same routing gives the transmit clock 148.10 MHz where the run's own log gives 153.54,
+while the other seven clocks agree to the hundredth. Its worst transmit path is the
+synchronized write pointer of direction 0 through a 32-bit carry chain into the verdict
+lookup register, 6.75 ns (2.29 ns logic, 4.46 ns routing), a path that the run's log does
+not report. We have not found why the two analyses differ, so seed 1's transmit clock is
+met at 148.10 MHz at least, 18.5% above 125. Seeds 2 to 4 agree in both analyses.
+
+### Before and after: release 1.0 against 07a33cf
+
+Release 1.0 is the release run of aaa7967 (runs/release.md), seeds 1 to 4 of `make release`.
+The quota design is the run of 07a33cf above. Each cell gives seeds 1, 2, 3 and 4.
+
+| Figure | Release 1.0, aaa7967 | Quota design, 07a33cf |
+|---|---|---|
+| clk_core (75 MHz) | 90.03, 86.41, 84.20, 82.64 | 80.02, 88.92, 84.08, 78.47 |
+| clk_tx (125 MHz) | 140.11, 142.71, 148.37, 144.05 | 153.54 (148.10 in the second analysis), 147.19, 143.58, 133.82 |
+| rx_clk 0 (125 MHz) | 163.77, 154.46, 152.09, 146.86 | 149.88, 150.49, 153.70, 160.72 |
+| rx_clk 1 (125 MHz) | 143.06, 146.33, 150.38, 160.23 | 153.19, 168.75, 161.94, 162.84 |
+| rx_clk 2 (125 MHz) | 158.38, 156.01, 155.55, 166.72 | 156.15, 161.45, 148.99, 159.90 |
+| rx_clk 3 (125 MHz) | 153.28, 160.21, 161.86, 163.08 | 164.20, 163.51, 173.52, 162.23 |
+| clk_sdram (100 MHz) | 134.68, 134.68, 122.90, 132.17 | 136.20, 131.27, 135.03, 128.60 |
+| clk_ctrl (50 MHz) | 97.06, 99.53, 96.39, 95.85 | 93.98, 93.17, 93.69, 90.96 |
+| hold line in the log | none on any seed | none on any seed |
+| crossing paths, routed pairs, failures | 3,338, 41, 0 on every seed | 3,387, 41, 0 on every seed |
+| LUT4 of the netlist | 32,439 | 33,338 |
+| TRELLIS_COMB | 43,098 | 44,175 |
+| TRELLIS_FF | 30,252 | 30,827 |
+| TRELLIS_RAMW | 802 | 823 |
+| DP16KD of 208 | 162 | 169 |
+| MULT18X18D | 4 | 4 |
+| run time | 986, 923, 968, 923 s | 2,200, 2,714, 1,919, 1,918 s |
+
+The quota adds 899 LUT4 (2.8%), 575 registers (1.9%) and 7 block RAMs. The receive,
+SDRAM and control clocks stay within the spread of the release seeds, apart from the
+control clock, which is 3 to 6 MHz lower on every seed and still 82% above its target.
+The core clock lost most: seed 1 went from 90.03 to 80.02 MHz, and the lowest seed from
+82.64 to 78.47 MHz, so the core's margin is now 4.6% to 18.6% where it was 10.2% to 20.0%.
+The run times are not comparable, since the release ran on a machine with little else on
+it and the quota design beside other runs.
+
+### Worst paths, seed 1
+
+nextpnr's log gives the worst path of each clock after routing. On seed 1 of 07a33cf they
+are the following, with release 1.0's seed 1 beside them. The release paths were read
+from the golden image's rebuild of aaa7967 seed 1 (runs/images.md), whose eight clock
+figures equal those of the release run.
+
+| Clock | 07a33cf seed 1: from, to | LUT levels | Logic, routing | aaa7967 seed 1 |
+|---|---|---|---|---|
+| clk_core | direction 3's flushed flag (`core_flushed`, x 83, y 27), the FIFO read accepts of directions 2 and 0, ARB's pick of the offered descriptor (`desc_offered`), into one of ARB's choice registers (x 55, y 49) | 9 | 2.54, 9.96 ns of 12.50 (80% routing) | the same ARB path from direction 0's read accept, 9 levels, 2.54, 8.57 ns of 11.11 |
+| clk_tx | direction 0's verdict lookup register (x 47, y 15) into its transmit queue (x 10, y 17) | 4 | 1.50, 5.01 ns of 6.51 | direction 1's verdict lookup into its transmit queue, 6 levels, 1.92, 5.22 ns of 7.14 |
+| rx_clk 0 | receive reset of port 0 from its synchronizer (x 95, y 20) into the descriptor FIFO's write pointer reset (x 18, y 41) | 0 | 1.02, 5.65 ns of 6.67, one net of 5.10 ns | descriptor FIFO settle into its RAM write enable, 2 levels, 1.41, 4.69 ns of 6.10 |
+| rx_clk 1 | direction 1's read pointer synchronizer through the Gray decode and carry chain | 6 | 1.92, 4.61 ns of 6.53 | receive pending flag, 2 levels, 1.08, 5.91 ns of 6.99 |
+| rx_clk 2 | port enable synchronizer into the descriptor FIFO's RAM write enable | 2 | 1.41, 4.99 ns of 6.40 | write abort into the descriptor FIFO's write enable, 2 levels, 1.41, 4.90 ns of 6.31 |
+| rx_clk 3 | descriptor space flag into the descriptor FIFO's RAM write enable | 2 | 1.41, 4.68 ns of 6.09 | write abort into the pending flag, 2 levels, 1.08, 5.44 ns of 6.52 |
+| clk_sdram | SDRAM controller's incoming request register into the queue's free slot pick | 5 | 1.71, 5.63 ns of 7.34 | engine's byte mask logic into the address register enable, 6 levels, 1.92, 5.51 ns of 7.43 |
+| clk_ctrl | flash controller's load count into a flash register enable | 8 | 2.33, 8.31 ns of 10.64 | flash page buffer block RAM output (no output register) through the SPI read mux into MISO, 4 levels, 6.09, 4.22 ns of 10.31 |
+
+None of these paths, on seed 1 or on seeds 2 to 4, has a cell of `core_service` or
+`core_admission` in it. The core's worst path is ARB's descriptor choice on all four seeds,
+with nine LUT levels and 2.54 ns of logic every time, and 8.71, 9.35 and 10.20 ns of routing on
+seeds 2, 3 and 4. It is the release's worst path too, so the quota did not add a path. It
+lengthened this one: the directions moved outward (median x 20 and 25 for link A where the
+release had 36 and 33), and the quota logic took room in the middle, so the FIFO flags of
+link B now reach ARB over 34 columns (2.99 ns for one net, 2.31 ns in the release).
+
+    Info:    routing  2.99  4.23 Net g_direction[2].direction_unit.descriptor_fifo.read_accept_LUT4_Z_A_LUT4_C_Z[1] (83,27) -> (49,37)
+    Info: 2.54 ns logic, 9.96 ns routing
+
+On seeds 2 to 4 the control clock's worst path is the flash page buffer read into MISO, as
+in the release (6.10 to 6.31 ns of logic, most of it the block RAM's clock to output), the transmit
+clock's the verdict lookup into the transmit queue, and the SDRAM clock's the request queue
+or the engine's reservation logic, each within a unit. The receive clock of port 0 on seed 1
+is the only worst path that crosses the die outside the core. Its reset synchronizer was
+placed beside the host, which drives it on a lost clock (crossing row 42), and the one net
+to the port's FIFO takes 5.10 ns, as in the region trial further down (5.41 ns). It meets
+its clock by 20%, so it was left as it is.
+
+    Info:    routing  5.10  5.56 Net rst_rx[0] (95,20) -> (18,41)
 
 ## Service quota, 34744f9
 
@@ -30,8 +112,8 @@ The first full-device runs of the service quota design: the split core with its 
 checkout of 34744f9, four seeds side by side, with the committed flow (timing-driven
 placement with the floorplan, the 7,200 s limit, no allow-fail or allow-unconstrained
 option). The machine carried other runs at the same time (load 8 to 11), so the run times
-are longer than those of the release. The RTL is unchanged up to the commit that adds this
-section.
+are longer than those of the release. The RTL is unchanged from 34744f9 up to eb8fc20,
+which added this section.
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Release 1.0, seeds 1 to 4 |
 |---|---|---|---|---|---|---|
@@ -186,7 +268,7 @@ hops. `make pnr-seeds` (7,200 s limit):
 
 On seed 3 the flags of direction 0's bank sat at x 15 and its pick, read and sum at x 84:
 the pick net alone took 3.68 ns. The registers in front of the flags did not keep the bank
-together, so this change was not committed, and the counters were taken out of the
+together, so the trial was not committed, and the counters were taken out of the
 directions instead (above).
 
 ## Seed 2's stall: a congestion map
@@ -296,7 +378,7 @@ The counter paths were gone, but on seed 1 the receive clocks then failed elsewh
 receive-domain reset of port 0 runs from its synchronizer at x 100 to flip-flops at x 14
 (5.41 ns of one net), and the parsers of directions 2 and 3 were stretched toward the
 middle of the die (3.2 to 4.0 ns single nets). Routing also converged more slowly on every
-seed. The regions move the directions' problem rather than remove it, so this change is
+seed. The regions move the directions' problem rather than remove it, so the regions are
 not in the committed floorplan. What the runs point to is that nothing holds a direction
 together beside its bank: its receive reset synchronizer sits in the top-level reset unit,
 and its counter bank and parser follow the nets of the host and the core. A registered
