@@ -55,9 +55,11 @@ The log ring and the packet buffers are built like the FIFO around block RAM, so
 their pointers cross in the fabric. The descriptor FIFO also clears its kept write pointer
 from both resets.
 
-The table below is the list of crossings. It was drawn from the RTL and checked against
-the synthesized netlist of this change, and ``scripts/check_crossings.py`` reads it from
-this page:
+The table below is the list of crossings. It was drawn from the RTL, and the netlist of
+release 1.1 (07a33cf) and its four routed seeds pass the check with 3,387 crossing paths
+and 41 routed clock pairs, no failure (``runs/crossings.md``). The service quota runs on
+``clk_core`` and added no row. ``scripts/check_crossings.py`` reads the list from this
+page:
 
 .. code-block:: sh
 
@@ -185,10 +187,10 @@ pins (``async``)   none here                    A pin has no launch clock. The s
                                                 budgeted in the budgets chapter.
 ================== ============================ =================================================
 
-The statement about FIFO words rests on nextpnr's report. In the routed run of commit
-67dd1a6 the longest receive-to-core path of each port was a pointer bit of 1.27 to
-1.56 ns (``runs/crossings.md``), while a descriptor word passes several levels of logic
-after the RAM before its register in the core.
+The statement about FIFO words rests on nextpnr's report. In the four routed seeds of
+07a33cf the longest receive-to-core path of each port is a pointer bit of 1.06 to 1.38 ns
+(``runs/crossings.md``), while a descriptor word passes several levels of logic after the
+RAM before its register in the core.
 
 Each port statistic crosses as a 5-bit event count (#37, #38) that its event steps
 directly in a register (``event_counter``), so every change is a single bit, and two
