@@ -236,10 +236,11 @@ from:
 
 * *device*: the speed-grade 7 timing database that nextpnr uses for the LFE5U-85F (I/O
   cell and pad delays, register setup and hold).
-* *routed*: seed 1 of the release run of commit aaa7967 (``runs/release.md``), either a
-  clock path or I/O cell setting of its routed design or a path delay that nextpnr
-  reports. The single pin paths come from a repeat of that run with nextpnr's detailed
-  net timing, which routed the design identically (``runs/io_budgets.md``).
+* *routed*: seed 1 of the full-device run of release 1.1, commit 07a33cf
+  (``runs/pnr_full.md``), either a clock path or I/O cell setting of its routed design or
+  a path delay that nextpnr reports. The single pin paths come from nextpnr's detailed net
+  timing of that routed design, loaded again with no arc routed anew
+  (``runs/io_budgets.md``), and the release 1.0 figures stand beside them there.
 * *assumed*: a typical figure for the PHY, the SDRAM, the flash, the SPI host or the
   board, or a device figure that no tool here gives (clock network insertion and skew,
   the input delay tap, the path behind USRMCLK). Each must be replaced by the data sheet
@@ -292,7 +293,7 @@ tap.
 DEL_VALUE over the preset of any mode, so a mode beside a number has no effect (the
 routed run of 67dd1a6 set 0 taps this way and missed hold by 1.71 ns). SCLK_CENTERED
 alone would give its preset of 39 taps (0.98 ns) and still miss hold by 0.73 ns. The
-routed design of aaa7967 carries ``DELAY.DEL_VALUE`` 81 in all 20 receive I/O cells
+routed design of 07a33cf carries ``DELAY.DEL_VALUE`` 81 in all 20 receive I/O cells
 (``runs/io_budgets.md``). The tap and the insertion are not in the timing database, so both
 must come from the device data sheet or a measurement before the setting is final.
 
@@ -370,12 +371,12 @@ enable on.
 ============================================================ ================== ========
 Figure                                                       Value              Source
 ============================================================ ================== ========
-enable register to the tristate input of the pad, over the   2.18 to 4.14 ns    routed
+enable register to the tristate input of the pad, over the   1.65 to 3.60 ns    routed
 32 pins
 tristate input to pad, LVCMOS33                              2.158 to 2.783 ns  device
-pads driving, latest, 4.14 + 2.783                           6.923 ns
+pads driving, latest, 3.60 + 2.783                           6.383 ns
 first beat at the pin, earliest, 10.0 + 2.764                12.764 ns
-pads driving before the first beat arrives, 12.764 - 6.923   5.84 ns
+pads driving before the first beat arrives, 12.764 - 6.383   6.38 ns
 setup slack, every beat                                      2.42 ns
 hold slack, last beat (the enable falls and the data changes 3.12 ns
 one cycle later, as for a command)
@@ -383,9 +384,9 @@ SDRAM output turn-off tHZ after the edge of its last beat    6.0 ns             
 board trace delay, each way                                  0.5 ns             assumed
 read data released at the FPGA pin, latest, -20.0 + 5.0 +    -4.702 ns
 3.298 + 0.5 + 6.0 + 0.5
-pads driving, earliest, 2.18 + 2.158                         4.338 ns
+pads driving, earliest, 1.65 + 2.158                         3.808 ns
 skew of the two PLL B clocks, PLL B jitter                   0.3, 0.2 ns        assumed
-idle bus between read and write data, 4.338 + 4.702 - 0.3 -  8.54 ns
+idle bus between read and write data, 3.808 + 4.702 - 0.3 -  8.01 ns
 0.2
 ============================================================ ================== ========
 
@@ -397,8 +398,8 @@ pads could turn on while the part still drives.
 The second idle cycle costs about 1.2 points of bus efficiency on the lookup mix, which
 drops from 89.7% to 88.5% on three seeds, and the longest read of the paced run at the
 budget rate grows from 520.0 to 533.4 ns (b2d5eec, ``runs/io_fix.md``). The enable
-path figures are those of the routed release design (aaa7967, seed 1), in which the
-enable is a register per pin driving the pad through a LUT.
+path figures are those of the routed design of 07a33cf, seed 1, in which the enable is a
+register per pin driving the pad through a LUT.
 
 The controller testbench checks the rule in every cycle of the part's clock and fails
 when the part and the controller drive DQ in the same one (``tb/sdram``). A controller
@@ -450,31 +451,31 @@ E0.
 ============================================================ ================== ========
 Figure                                                       Value              Source
 ============================================================ ================== ========
-flash_sck register to USRMCLK                                7.92 to 8.00 ns    routed
+flash_sck register to USRMCLK                                8.51 to 8.59 ns    routed
 USRMCLK to the CCLK pin                                      3.0 to 6.0 ns      assumed
-MOSI register to its pad                                     8.04 to 8.12 ns    routed
-CS_N register to its pad                                     8.33 to 8.42 ns    routed
+MOSI register to its pad                                     7.67 to 7.75 ns    routed
+CS_N register to its pad                                     8.22 to 8.30 ns    routed
 output pad, LVCMOS33                                         1.903 to 2.433 ns  device
-MISO pad to its registers                                    6.80 to 11.66 ns   routed
+MISO pad to its registers                                    6.94 to 12.41 ns   routed
 input pad, LVCMOS33                                          0.956 to 1.055 ns  device
 register hold                                                0.27 ns            device
 board trace, each way                                        0.5 ns             assumed
 flash clock-low to output valid, output hold                 7.0, 1.0 ns        assumed
 flash input setup and hold                                   2.0, 3.0 ns        assumed
-read setup slack, 40 - (8.00 + 6.0 + 0.5 + 7.0 + 0.5 + 1.055 5.29 ns
-+ 11.66)
-read hold slack, 7.92 + 3.0 + 0.5 + 1.0 - 0.27 + 0.5 + 0.956 20.41 ns
-+ 6.80
-write setup slack, (20 + 7.92 + 3.0 + 0.5) - (8.12 + 2.433 + 18.37 ns
+read setup slack, 40 - (8.59 + 6.0 + 0.5 + 7.0 + 0.5 + 1.055 3.95 ns
++ 12.41)
+read hold slack, 8.51 + 3.0 + 0.5 + 1.0 - 0.27 + 0.5 + 0.956 21.14 ns
++ 6.94
+write setup slack, (20 + 8.51 + 3.0 + 0.5) - (7.75 + 2.433 + 19.33 ns
 0.5) - 2.0
-write hold slack, (40 + 8.04 + 1.903 + 0.5) - (20 + 8.00 +   12.94 ns
+write hold slack, (40 + 7.67 + 1.903 + 0.5) - (20 + 8.59 +   11.98 ns
 6.0 + 0.5) - 3.0
 ============================================================ ================== ========
 
 CS_N falls two control cycles before the first rising edge of CCLK and rises with the
 last falling edge, so it has the MOSI margins and more. All three outputs cross most of
 the die in the fabric (about 8 ns of routing), because the flash controller is placed
-with the host near the top while CCLK and the flash pins sit at the bottom left.
+with the host right of the middle while CCLK and the flash pins sit at the bottom left.
 
 MDIO
 ~~~~
@@ -488,22 +489,22 @@ sample is the pin value of 40 ns before that edge.
 ============================================================ ================== ========
 Figure                                                       Value              Source
 ============================================================ ================== ========
-MDC register to its pad, both links                          2.97 to 5.66 ns    routed
-MDIO data and enable registers to its pad, both links        2.72 to 6.48 ns    routed
-MDIO pad to its synchronizer, both links                     2.96 to 5.92 ns    routed
+MDC register to its pad, both links                          2.49 to 7.34 ns    routed
+MDIO data and enable registers to its pad, both links        2.49 to 7.97 ns    routed
+MDIO pad to its synchronizer, both links                     3.39 to 6.41 ns    routed
 output pad, LVCMOS25                                         1.841 to 1.844 ns  device
 input pad, LVCMOS25                                          0.857 to 0.940 ns  device
 register hold                                                0.27 ns            device
 board trace, each way                                        0.5 ns             assumed
 PHY setup and hold at the rising edge of MDC                 10, 10 ns          assumed
 PHY read output delay after the rising edge of MDC           0 to 300 ns        assumed
-write setup slack, 180 + (2.97 + 1.841) - (6.48 + 1.844) -   166.49 ns
+write setup slack, 180 + (2.49 + 1.841) - (7.97 + 1.844) -   164.52 ns
 10
-write hold slack, 220 + (2.72 + 1.841) - (5.66 + 1.844) - 10 207.06 ns
-read setup slack, 400 - 40 - (5.66 + 1.844 + 0.5 + 300 + 0.5 44.64 ns
-+ 0.940 + 5.92)
-read hold slack, 40 + 2.97 + 1.841 + 0.5 + 0.5 + 0.857 +     49.36 ns
-2.96 - 0.27
+write hold slack, 220 + (2.49 + 1.841) - (7.34 + 1.844) - 10 205.15 ns
+read setup slack, 400 - 40 - (7.34 + 1.844 + 0.5 + 300 + 0.5 42.47 ns
++ 0.940 + 6.41)
+read hold slack, 40 + 2.49 + 1.841 + 0.5 + 0.5 + 0.857 +     49.31 ns
+3.39 - 0.27
 ============================================================ ================== ========
 
 SPI slave
@@ -519,22 +520,22 @@ rising edge of SCK, and that MISO changes 40 to 90 ns after it.
 ============================================================ ================== ========
 Figure                                                       Value              Source
 ============================================================ ================== ========
-SCK pad to its synchronizer                                  3.49 ns            routed
-MOSI pad to its synchronizer                                 4.72 ns            routed
-CS_N pad to its synchronizer                                 3.06 ns            routed
-MISO register to its pad                                     6.31 to 6.39 ns    routed
-CS_N pad to the tristate input of MISO                       3.12 to 5.23 ns    routed
+SCK pad to its synchronizer                                  2.52 ns            routed
+MOSI pad to its synchronizer                                 4.55 ns            routed
+CS_N pad to its synchronizer                                 2.81 ns            routed
+MISO register to its pad                                     6.19 to 6.28 ns    routed
+CS_N pad to the tristate input of MISO                       2.54 to 4.09 ns    routed
 input pad, LVCMOS33                                          0.956 to 1.055 ns  device
 output pad, LVCMOS33                                         1.903 to 2.433 ns  device
-SCK path less MOSI path, at the synchronizer                 -1.34 to -1.14 ns
-MOSI sampled after the SCK edge at the pins, (SCK path -     -1.34 to 18.86 ns
+SCK path less MOSI path, at the synchronizer                 -2.13 to -1.93 ns
+MOSI sampled after the SCK edge at the pins, (SCK path -     -2.13 to 18.07 ns
 MOSI path) + 0 to 20
-MOSI hold slack against the promised 25 ns, 25 - 18.86       6.14 ns
-MISO change after the SCK edge at the pins, SCK path + 40 to 52.66 to 73.37 ns
+MOSI hold slack against the promised 25 ns, 25 - 18.07       6.93 ns
+MISO change after the SCK edge at the pins, SCK path + 40 to 51.57 to 72.29 ns
 60 + MISO path
-MISO slack against the promised 40 to 90 ns                  12.66 and 16.63 ns
+MISO slack against the promised 40 to 90 ns                  11.57 and 17.71 ns
 ============================================================ ================== ========
 
-The three input paths differ by little more than a nanosecond because the synchronizers
+The three input paths differ by about two nanoseconds at most because the synchronizers
 sit near their pins on the top edge. An SCK path longer than the MOSI path takes from the
-6.14 ns one for one, so a new placement must be read against this budget again.
+6.93 ns one for one, so a new placement must be read against this budget again.

@@ -1,5 +1,61 @@
 # Pin paths of the routed design, for the interface budgets
 
+## Release 1.1, 07a33cf
+
+The budgets chapter now reads its routed figures from seed 1 of the full-device run of
+07a33cf (runs/pnr_full.md). `make hold-margin` loads each routed seed of that run into
+nextpnr again with `--detailed-timing-report`, routing no arc anew, and
+`scripts/pin_paths.py` reads the pin paths from that report:
+
+    make hold-margin BUILD=build SEED=1      # and SEED=2, 3, 4
+    python3 scripts/pin_paths.py build/hold_margin/seed1/detailed_report.json
+
+The flash clock's path into USRMCLK is read from the same report, and the longest flash
+MISO path to any register from the crossing check (row 46, runs/crossings.md). On seed 1 the
+second analysis gives the transmit clock 148.10 MHz against the run's 153.54 MHz
+(runs/pnr_full.md), so `hold_margin.py` refuses it, but its report holds the same routing,
+and no pin path is on the transmit clock.
+
+| Pin path | aaa7967 seed 1 | 07a33cf seed 1 | 07a33cf seeds 2 to 4 |
+|---|---|---|---|
+| `flash_sck` register to the USRMCLK input | 7.92 to 8.00 ns | 8.51 to 8.59 ns | 7.69 to 8.42 ns |
+| flash MOSI register to pad | 8.04 to 8.12 ns | 7.67 to 7.75 ns | 8.12 to 8.32 ns |
+| flash CS_N register to pad | 8.33 to 8.42 ns | 8.22 to 8.30 ns | 8.10 to 8.29 ns |
+| flash MISO pad to its first registers | 6.80 to 7.11 ns | 6.94 to 7.38 ns | 6.92 to 8.13 ns |
+| flash MISO pad to any register (row 46) | 11.66 ns | 12.41 ns | 11.70 to 13.50 ns |
+| MDC register to pad, link A, link B | 5.58 to 5.66, 2.97 to 3.05 ns | 7.26 to 7.34, 2.49 to 2.57 ns | 6.01 to 6.51, 2.59 to 3.04 ns |
+| MDIO data and enable registers to pad, link A, link B | 5.91 to 6.48, 2.72 to 4.04 ns | 6.97 to 7.97, 2.49 to 3.28 ns | 6.18 to 7.57, 2.47 to 3.94 ns |
+| MDIO pad to synchronizer, link A, link B | 5.92, 2.96 ns | 6.41, 3.39 ns | 5.91 to 6.33, 2.53 to 2.86 ns |
+| SPI SCK, MOSI, CS_N pad to synchronizer | 3.49, 4.72, 3.06 ns | 2.52, 4.55, 2.81 ns | SCK 2.43 to 3.05, MOSI 3.28 to 3.40 ns |
+| SPI MISO register to pad | 6.31 to 6.39 ns | 6.19 to 6.28 ns | 6.36 to 7.18 ns |
+| SPI CS_N pad to MISO tristate | 3.12 to 5.23 ns | 2.54 to 4.09 ns | 2.89 to 4.83 ns |
+| SDRAM DQ output enable register to the 32 tristate inputs | 2.18 to 4.14 ns | 1.65 to 3.60 ns | 1.97 to 4.11 ns |
+| PHY reset outputs, ports 0 to 3 | 3.53 to 4.38 ns | 3.85 to 4.10 ns | 2.39 to 5.50 ns |
+
+The routed design of 07a33cf has the I/O cells of the release: 101 in mode IDDRX1_ODDRX1,
+the 20 RGMII receive cells with `DELAY.DEL_VALUE` 81 and the other 81 with 0.
+
+| Budget | aaa7967 seed 1 | 07a33cf seed 1 | 07a33cf, lowest of seeds 2 to 4 |
+|---|---|---|---|
+| SDRAM write data, pads driving before the first beat | 5.84 ns | 6.38 ns | 5.88 ns |
+| SDRAM idle bus between read and write data | 8.54 ns | 8.01 ns | 8.33 ns |
+| Flash read setup, hold | 5.29, 20.41 ns | 3.95, 21.14 ns | 3.67, 20.81 ns |
+| Flash write setup, hold | 18.37, 12.94 ns | 19.33, 11.98 ns | 18.05, 12.63 ns |
+| MDIO write setup, hold | 166.49, 207.06 ns | 164.52, 205.15 ns | 165.02, 205.96 ns |
+| MDIO read setup, hold | 44.64, 49.36 ns | 42.47, 49.31 ns | 43.62, 48.64 ns |
+| SPI MOSI hold against the interface chapter | 6.14 ns | 6.93 ns | 5.13 ns |
+| SPI MISO against 40 to 90 ns | 12.66, 16.63 ns | 11.57, 17.71 ns | 11.64, 16.54 ns |
+
+No budget is missed on any of the four seeds. The flash read setup moved most: on seed 1 the
+MISO path to its deepest register grew by 0.75 ns and the clock path into USRMCLK by 0.59 ns,
+which takes 1.34 ns off the 5.29 ns of the release, and seed 2's 13.50 ns MISO path leaves
+3.67 ns. The flash controller sits with the host, right of the middle (runs/floorplan.md),
+while its pins are at the bottom left. The other budgets moved by less than 2.2 ns against
+margins of 5 ns and more, and the RGMII and SDRAM command and read budgets, which use no
+routed path delay, do not change. Clock insertion and skew of the global network, the tap
+delay and the path from USRMCLK to the CCLK pin remain assumed, and no figure was measured
+on a board.
+
 ## Release design, aaa7967 seed 1
 
 The budgets chapter reads its routed figures from seed 1 of the release run of aaa7967
@@ -123,4 +179,4 @@ a cycle ahead of the first write beat.
 Clock insertion and skew of the global network, the delay of a tap in the input delay
 cell and the path from USRMCLK to the CCLK pin are not in the database or the report, and
 are assumed. The netlist is that of 67dd1a6, since `make pnr` does not finish on the RTL
-of this change (runs/pnr_full.md). No figure was measured on a board.
+of 901b645 (runs/pnr_full.md). No figure was measured on a board.
