@@ -1,6 +1,65 @@
 # Hold margin of each clock on the routed seed 1
 
-Commit: 3517e46 for the update and golden images below; 34744f9 for the service quota design.
+Commits: 07a33cf (release 1.1, seeds 1 to 4) in the first section; 3517e46 for the update
+and golden images and 34744f9 for the first quota design further down.
+
+## Release 1.1, 07a33cf
+
+`make hold-margin` ran on each of the four routed seeds of the full-device run of 07a33cf
+(runs/pnr_full.md), with the method described below:
+
+    make hold-margin SEED=1      # and SEED=2, 3, 4, side by side, 2.5 minutes each
+
+| Clock | Inputs | Seed 1 (ns) | Seed 2 (ns) | Seed 3 (ns) | Seed 4 (ns) | aaa7967 seed 1 (ns) |
+|---|---|---|---|---|---|---|
+| clk_core | 56,185 | 0.400 | 0.400 | 0.471 | 0.372 | 0.237 |
+| clk_tx | 5,601 | 0.372 | 0.372 | 0.372 | 0.372 | 0.372 |
+| clk_ctrl | 7,003 | 0.471 | 0.471 | 0.462 | 0.471 | 0.471 |
+| clk_sdram | 4,629 | 0.471 | 0.471 | 0.471 | 0.471 | 0.471 |
+| rx_clk 0 to 3 | 3,946 each | 0.471, 0.462, 0.471, 0.471 | 0.471 | 0.471 | 0.471 | 0.471 |
+| smallest | | **0.372, clk_tx** | **0.372, clk_tx** | **0.372, clk_tx** | **0.372, clk_tx and clk_core** | **0.237, clk_core** |
+
+Every minimum is one of three kinds of input, each at the floor of the model:
+
+| Margin | Arrival | Hold | Input |
+|---|---|---|---|
+| 0.372 ns | 0.465 ns | 0.093 ns | a DP16KD read address (ADB), a packet buffer on clk_tx, a source table block RAM on clk_core (seed 4) |
+| 0.400 ns | 0.465 ns | 0.065 ns | a signature table DP16KD clock enable (CEB), from its read enable register (seeds 1, 2) |
+| 0.462 ns | 0.465 ns | 0.003 ns | a DP16KD write-side address (ADA), flash page buffer or a packet buffer |
+| 0.471 ns | 0.740 ns | 0.269 ns | a slice register's M input from a neighbouring register |
+
+    clk_tx     5601  0.465  0.093  0.372  g_direction[0].direction_unit.buffer.g_block[1].ram.ADB11 (DP16KD, hold from database)
+    clk_core  56185  0.465  0.093  0.372  admission_core.admission.g_source_half[1].g_source_way[6].g_source_slice[1].source_ram.storage.0.0.ADB6 (DP16KD, hold from database)
+    smallest margin 0.372 ns at admission_core.admission.g_source_half[1].g_source_way[6].g_source_slice[1].source_ram.storage.0.0.ADB6
+
+The lines are from seed 4. No clock's margin shrank against release 1.0, and the core's grew
+from 0.237 ns, where the golden image's log ring data input set it, to 0.372 ns or more.
+The quota's own block RAMs (`core_service`) set no minimum on any seed.
+
+Seed 1 needs a caveat. Its second analysis gives the transmit clock 148.10 MHz where the
+routed run's log gives 153.54 MHz (the other seven clocks agree to the hundredth), so the
+script refuses the run, as it must, and exits with status 1:
+
+    FAIL $glbnet$clk_tx: 153.54 MHz in the routed run, 148.10426330566406 in the re-analysis
+
+The router line still reads `Routing 0 arcs`, so the report holds the routing of the run,
+and the seed 1 column above was computed from that report with the script's own functions
+outside its check. The difference is in setup analysis (a carry-chain path that the run's
+log does not report, runs/pnr_full.md), and its cause was not found. Seeds 2 to 4 passed
+the check.
+
+The margin is **not set against the primary clock skew** of the LFE5U-85F. That figure is
+in the device data sheet, which was not at hand for this run, so no skew is entered and
+`--skew-ns` was not used. The margin is only bounded by calculation from nextpnr's own
+figures. The smallest arrival at any same-clock input is 0.465 ns on every seed, the
+minimum slice register clock-to-output of the speed-7 database (0.378 ns) plus the shortest
+routed delay (0.087 ns). The largest hold of any input in the database is 0.357 ns, so no
+same-clock input of this design can have less than 0.465 - 0.357 = 0.108 ns, whatever its
+kind, and with the hold of each actual input the smallest is the 0.372 ns above. A clock
+skew under 0.372 ns is therefore covered. Whether the device's skew is under it is open
+until the data sheet figure is entered.
+
+## Update and golden images, 3517e46
 
 "No hold violation reported" says that no same-clock path is shorter than nextpnr's model
 allows. This record puts a figure on how much shorter it could get, for each clock of
@@ -34,7 +93,7 @@ refuses a clock that is not on a global net.
 
 ## Method
 
-    make hold-margin        # seed 1 of the current tree
+    make hold-margin        # seed 1 of the build folder's full-device run
     python3 scripts/hold_margin.py --routed build/golden/pnr/seed1/routed.json \
       --report build/golden/pnr/seed1/report.json --out build/hold_margin/golden_seed1 \
       --lpf build/golden/src/constraints/cac.lpf
@@ -97,8 +156,8 @@ the quota design with its timing fixes, gave the same floor:
 | rx_clk 0 to 3 | 3,946 each | 0.471 | FF to FF (M) |
 | smallest | | **0.372 ns, clk_tx** | |
 
-The run's RTL (34744f9) differs from the latest (2941ad8) by the core's three timing fixes
-of runs/ooc_core.md. Its own routed seeds (07a33cf, runs/pnr_full.md) were not read for hold.
+The run's RTL (34744f9) differs from that of 2941ad8 and 07a33cf by the core's three timing
+fixes of runs/ooc_core.md. The routed seeds of 07a33cf are in the first section.
 
 ## Against the primary clock skew
 
@@ -127,4 +186,4 @@ typed in, `hold_margin.py --skew-ns` fails every clock whose margin it does not 
 The margin uses nextpnr's single routed delay and the database's minimum clock-to-output,
 with no separate fast corner and no derate. It covers paths within one clock only; paths
 between clocks end in synchronizers (clocks and resets chapter), and the I/O registers
-against the PHY and SDRAM pins are in the budgets chapter. Seeds 2 to 4 were not run.
+against the PHY and SDRAM pins are in the budgets chapter. Seeds 2 to 4 of the images run and of 34744f9 were not run.
