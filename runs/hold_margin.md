@@ -28,7 +28,7 @@ Every minimum is one of three kinds of input, each at the floor of the model:
 | 0.462 ns | 0.465 ns | 0.003 ns | a DP16KD write-side address (ADA), flash page buffer or a packet buffer |
 | 0.471 ns | 0.740 ns | 0.269 ns | a slice register's M input from a neighbouring register |
 
-    clk_tx     5601  0.465  0.093  0.372  g_direction[0].direction_unit.buffer.g_block[1].ram.ADB11 (DP16KD, hold from database)
+    clk_tx     5601  0.465  0.093  0.372  g_direction[1].direction_unit.buffer.g_block[0].ram.ADB6 (DP16KD, hold from database)
     clk_core  56185  0.465  0.093  0.372  admission_core.admission.g_source_half[1].g_source_way[6].g_source_slice[1].source_ram.storage.0.0.ADB6 (DP16KD, hold from database)
     smallest margin 0.372 ns at admission_core.admission.g_source_half[1].g_source_way[6].g_source_slice[1].source_ram.storage.0.0.ADB6
 
