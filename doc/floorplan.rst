@@ -48,8 +48,8 @@ against no floorplan (``runs/floorplan.md``).
 The compare logic of a half is every cell that its block RAM outputs feed, through at
 most four levels of logic, up to and including the first register. The core registers
 every block RAM output in the fabric, so the region of a half now holds exactly its 576
-output registers (32 block RAMs of 18 bits, the counts in the table above, from the
-release run of aaa7967), and the compares and the source way pick behind them are left
+output registers (32 block RAMs of 18 bits, the counts in the table above, the same in
+the release run of aaa7967 and in seed 1 of 07a33cf), and the compares and the source way pick behind them are left
 to the placer, which keeps them next to the band. These cells are confined to the band's
 columns and six rows above and below the band. We keep the region to this first stage on
 purpose. A deeper cone, two more levels of logic past
@@ -62,15 +62,19 @@ Other block RAMs and the units
 ------------------------------
 
 The tables leave 80 sites free: groups 0 and 1 on the left and 10 to 12 on the right of
-every row, 32 and 48 sites. The placer puts the other block RAMs there. In the routed
-seed-1 run of 25f751d the packet buffers took the ends of row 22, each link's on the side
-of its bank (x 4 to 19 for link A, 96 to 102 for link B), the tenant configuration, state
-and map memories the left ends of rows 46 to 82, and the statistics and the log ring the
-right ends of rows 46 and 70.
+every row, 32 and 48 sites. The placer puts the other block RAMs there. In seed 1 of the
+release 1.1 run (07a33cf) the packet buffers took the ends of row 22, each link's on the
+side of its bank (x 8 to 17 for link A, 100 to 109 for link B), and the tenant
+configuration, state and map memories the left ends of rows 46 to 82 (x 6 to 19, one map
+way at x 96). The statistics and the log ring took the right ends of rows 46 and 70, and
+the flash page buffer x 107 of row 46. The service quota's seven block RAMs landed at the
+right end of the source rows, next to the SDRAM controller: its five service map ways in
+row 82 (x 96 to 105) and its two session counters in row 70 (x 98 and 100). Its logic
+stays beside them, 844 cells with a median at x 97, y 80.
 
-===================================== ============= =======
-Memory                                25f751d       Plan
-===================================== ============= =======
+===================================== ============= =============
+Memory                                aaa7967 (1.0) 07a33cf (1.1)
+===================================== ============= =============
 signature table (fixed)               64            64
 source table (fixed)                  64            64
 tenant map                            4             4
@@ -79,23 +83,23 @@ statistics                            8             8
 packet buffers                        8             8
 log ring and flash page buffer        5             5
 peer hash byte tables                 0             0
-service quota                         0             up to 8
-total of 208                          162           162, 170 with the quota
-block RAMs left to the placer         34 of 80      34, 42 with the quota
-===================================== ============= =======
+service quota                         0             7
+total of 208                          162           169
+block RAMs left to the placer         34 of 80      41 of 80
+===================================== ============= =============
 
 The units get no region. Their I/O cells are fixed by the pin plan and pull their logic
 toward the banks, as the placement picture below shows.
 
 ========================== ============================================ ==============================
-Unit                       Pins                                         Placed (routed seed-1 run)
+Unit                       Pins                                         Placed (07a33cf, seed 1)
 ========================== ============================================ ==============================
-directions 0 and 1, link A bank 7, left edge, y = 11 to 44              upper left, median x 40 to 48
-directions 2 and 3, link B bank 2, right edge, y = 11 to 44             upper right, median x 79 to 83
-SDRAM controller           banks 3 and 4, right edge from y = 50 down,  lower right
-                           bottom edge from x = 107
+directions 0 and 1, link A bank 7, left edge, y = 11 to 44              upper left, median x 20 and 25
+directions 2 and 3, link B bank 2, right edge, y = 11 to 44             upper right, median x 86 and 92
+SDRAM controller           banks 3 and 4, right edge from y = 50 down,  lower right, median x 106,
+                           bottom edge from x = 107                     y 74
 host                       bank 0, top edge, x = 51 to 65               right of the middle, median
-                                                                        x 99, y 39
+                                                                        x 104, y 45
 ========================== ============================================ ==============================
 
 Timing-driven placement draws the directions toward the middle of the die. On seeds 3
@@ -151,10 +155,10 @@ netlist in its folder.
 Placement picture
 -----------------
 
-.. image:: ../runs/pnr_full_placement.png
+.. image:: ../runs/pnr_full_07a33cf_seed1.png
 
-The picture is the placement of seed 1 of the release run of aaa7967 with this floorplan
-(``runs/release.md``, every clock met), drawn by
+The picture is the placement of seed 1 of the release 1.1 run of 07a33cf with this
+floorplan (``runs/pnr_full.md``, every clock met), drawn by
 ``scripts/placement_png.py`` from the cell list that ``scripts/placed_cells.py`` writes
 before routing. The top edge of the die is at the top, one tile is five pixels, and
 block RAMs and multipliers are drawn three tiles wide. The four white lines with the
@@ -175,6 +179,9 @@ other                      #7f7f7f
 ========================== ========
 
 The signature bands (brown) are the upper two block RAM rows and the source bands
-(pink) the lower two, each with its compare logic around it, and the core fills the
-rest of the middle and lower half. The patch of host cells on the left edge is part of the
-host request FIFO, beside the core's restart queue and part of ARB.
+(pink) the lower two, each with its compare logic around it. The core fills the rest of
+the middle and lower half and, in release 1.1, also the top middle between the two links,
+which sit closer to their banks than in release 1.0 (``runs/pnr_full_placement.png``).
+The service quota is drawn in the core's red, at the right end of the source rows beside
+the SDRAM controller (purple). The host (orange) sits right of the middle, with a few
+cells near the left edge.

@@ -1,6 +1,46 @@
-# Floorplan trials on the current netlist
+# Floorplan
 
-The netlist is `make synth` at this change (the RTL of 1ad3b4f): 182 DP16KD, 44,719
+## Release 1.1, 07a33cf seed 1
+
+The committed floorplan ran unchanged on the netlist of 07a33cf (169 DP16KD, 44,175
+TRELLIS_COMB), seeds 1 to 4 of `make pnr-seeds` (runs/pnr_full.md). Each seed fixed the same
+128 table sites and regioned the same 576 output registers a half:
+
+    floorplan: signature half 0: 32 block RAMs in row y=22 x 22..93, 576 cells in x 21..95, y 16..28
+    floorplan: signature half 1: 32 block RAMs in row y=46 x 22..93, 576 cells in x 21..95, y 40..52
+    floorplan: source half 0: 32 block RAMs in row y=70 x 22..93, 576 cells in x 21..95, y 64..76
+    floorplan: source half 1: 32 block RAMs in row y=82 x 22..93, 576 cells in x 21..95, y 76..88
+
+The units of seed 1, from the cell list written before routing (`placed.tsv`), against
+seed 1 of the release run of aaa7967 (read from the golden image's rebuild, whose clock
+figures equal the release's):
+
+| Unit | Cells, 07a33cf | Median x, y, 07a33cf | Middle 80%, x and y, 07a33cf | Median x, y, aaa7967 |
+|---|---|---|---|---|
+| direction 0 | 4,187 | 20, 36 | 7 to 66, 9 to 47 | 36, 40 |
+| direction 1 | 4,138 | 25, 28 | 13 to 56, 8 to 40 | 33, 32 |
+| direction 2 | 4,228 | 86, 29 | 65 to 102, 11 to 43 | 95, 31 |
+| direction 3 | 4,179 | 92, 26 | 68 to 112, 11 to 39 | 87, 29 |
+| core without admission and quota | 30,288 | 58, 43 | 31 to 90, 15 to 72 | |
+| core_admission | 15,570 | 47, 78 | 22 to 82, 57 to 91 | |
+| core_service | 844 | 97, 80 | 88 to 101, 68 to 84 | |
+| core, all | 46,702 | | | 55, 61 (45,244 cells) |
+| SDRAM controller | 4,142 | 106, 74 | 93 to 120, 61 to 85 | 108, 75 |
+| host | 5,846 | 104, 45 | 71 to 113, 31 to 57 | 100, 50 |
+
+The core's cell counts include its table block RAMs and output registers. The service
+quota's block RAMs were left to the placer, which put them at the right end of the source
+rows beside the SDRAM controller: the five service map ways in row 82 (x 96 to 105) and the
+two session counters in row 70 (x 98 and 100). Block RAMs outside the tables now take 41
+of the 80 free sites, where the release's took 34. Link A's directions sit 11 to 16
+columns nearer their bank than in the release, and the core reaches into the top middle
+between the links. The longer ARB path of the core clock follows from that
+(runs/pnr_full.md, worst paths). The picture is runs/pnr_full_07a33cf_seed1.png, described
+in doc/floorplan.rst. Seeds 2 to 4 were not broken down by unit.
+
+## Trials on the netlist of 1ad3b4f
+
+The netlist is `make synth` on the RTL of 1ad3b4f: 182 DP16KD, 44,719
 TRELLIS_COMB, 29,164 TRELLIS_FF, 6 MULT18X18D. Every run used `scripts/pnr_full.sh`:
 static placer, timing-driven (no `--no-tmdriv`), router1, no allow-fail option, two
 threads each. Several runs and other work shared the machine, so run times are rough.
@@ -14,7 +54,7 @@ below.
     scripts/pnr_full.sh build/synth/cac_top.json build/trials/route-fp8/seed1 1
     FLOORPLAN= scripts/pnr_full.sh build/synth/cac_top.json build/trials/route-none/seed1 1
 
-## Placement with and without the floorplan
+### Placement with and without the floorplan
 
 | Seed | No floorplan: time, core, wirelength | Committed floorplan: time, core, wirelength |
 |---|---|---|
@@ -40,7 +80,7 @@ is unchanged at about ten minutes. Seed 1 with the floorplan:
     Info: overlap: COMB=9.8%, FF=2.5%, RAM=0.0%, MUL=0.0%
     Info: Strict legalising 53603 cells...
 
-## How the floorplan got there
+### How the floorplan got there
 
 The first floorplan put the signature halves in the outer rows (22 and 82) and the
 source halves in the middle rows (46 and 70), and regioned a deeper cone behind the
@@ -79,7 +119,7 @@ legalizer started from positions far outside the boxes and was still moving cell
 minutes later on both seeds. The units sit by their banks without regions anyway
 (placement picture in doc/floorplan.rst).
 
-## Routed
+### Routed
 
 Seeds 1 to 4 were then placed and routed with the committed floorplan and without one,
 with the same script and the two-hour limit.
@@ -127,7 +167,7 @@ changes with the seed or the netlist, 128 of the 182 block RAMs at fixed sites, 
 less wirelength. The placement picture in doc/floorplan.rst is the routed seed 1 of the
 committed floorplan.
 
-## Failure check
+### Failure check
 
 A netlist with one signature block RAM renamed (`g_sig_half_1` for `g_sig_half[1]`)
 stops the run before placement, and `scripts/pnr_full.sh` exits with status 1:
@@ -136,11 +176,11 @@ stops the run before placement, and `scripts/pnr_full.sh` exits with status 1:
     RuntimeError: floorplan: signature half 1: pattern \.g_sig_half\[1\]\. matches 31 block RAMs, expected 32
     no clock figures in the log: the run did not reach timing analysis
 
-## Not run
+### Not run
 
-The newer netlists (two-cycle issue slot, 162 block RAMs) were not available, so the
-floorplan has not been tried on them. The wirelength placement (`--no-tmdriv`) was not
-tried with the floorplan. The variants ran on the seeds listed only, the unit regions on
+The netlists of the two-cycle issue slot were not available for these trials. The
+committed floorplan has since run on them (runs/pnr_full.md and the first section). The
+wirelength placement (`--no-tmdriv`) was not tried with the floorplan. The variants ran on the seeds listed only, the unit regions on
 two seeds, and seeds 3 and 4 without a floorplan were cut at half their routing time, so
 the routed comparison rests on seeds 1 and 2. No routed run was packed into a bitstream,
 and the I/O timing of the pins was not checked.
