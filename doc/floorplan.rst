@@ -157,8 +157,8 @@ Placement picture
 
 .. image:: ../runs/pnr_full_07a33cf_seed1.png
 
-The picture is the placement of seed 1 of the release 1.1 run of 07a33cf with this
-floorplan (``runs/pnr_full.md``, every clock met), drawn by
+The picture is the placement of seed 1 of ``make pnr-seeds`` on 07a33cf, the RTL of
+release 1.1, with this floorplan (``runs/pnr_full.md``, every clock met), drawn by
 ``scripts/placement_png.py`` from the cell list that ``scripts/placed_cells.py`` writes
 before routing. The top edge of the die is at the top, one tile is five pixels, and
 block RAMs and multipliers are drawn three tiles wide. The four white lines with the
@@ -171,6 +171,7 @@ Unit                       Colour
 signature table            #8c564b
 source table               #e377c2
 rest of the core           #d62728
+service quota              #bcbd22
 direction 0 and 1 (link A) #1f77b4, #aec7e8
 direction 2 and 3 (link B) #2ca02c, #98df8a
 SDRAM controller           #9467bd
@@ -182,6 +183,6 @@ The signature bands (brown) are the upper two block RAM rows and the source band
 (pink) the lower two, each with its compare logic around it. The core fills the rest of
 the middle and lower half and, in release 1.1, also the top middle between the two links,
 which sit closer to their banks than in release 1.0 (``runs/pnr_full_placement.png``).
-The service quota is drawn in the core's red, at the right end of the source rows beside
-the SDRAM controller (purple). The host (orange) sits right of the middle, with a few
+The service quota (olive) sits at the right end of the source rows beside the SDRAM
+controller (purple). The host (orange) sits right of the middle, with a few
 cells near the left edge.

@@ -12,6 +12,7 @@ import sys
 UNITS = [("g_direction[0]", "direction 0", "#1f77b4"), ("g_direction[1]", "direction 1", "#aec7e8"),
          ("g_direction[2]", "direction 2", "#2ca02c"), ("g_direction[3]", "direction 3", "#98df8a"),
          ("g_sig_half", "signature table", "#8c564b"), ("g_source_half", "source table", "#e377c2"),
+         ("admission_core.service.", "service quota", "#bcbd22"),
          ("admission_core", "core", "#d62728"), ("key_store", "SDRAM controller", "#9467bd"),
          ("host_unit", "host", "#ff7f0e")]
 OTHER = ("other", "#7f7f7f")
