@@ -9,6 +9,8 @@ PROTO_CASES ?= $(sort $(wildcard $(ROOT)/tests/cases/proto_*.txt))
 MODEL_LIB := $(ROOT)/build/model/libcacmodel.a
 BINARY := $(BUILD)/obj/Vcore
 SOURCES := tb_core.cpp replay.cpp rate.cpp
+# cases run side by side, each in its own simulation
+JOBS ?= 8
 
 .PHONY: all test proto selftest collide rate-short rate clean FORCE
 
@@ -18,7 +20,16 @@ all: $(BINARY)
 test: $(BINARY) selftest
 	@test -n "$(CASES)" || { echo "tb/core: no cases in tests/cases" >&2; exit 1; }
 	@test -n "$(PROTO_CASES)" || { echo "tb/core: no protocol cases in tests/cases" >&2; exit 1; }
-	timeout 1500 $(BINARY) $(CASES) $(PROTO_CASES) --rate link 1000 --rate mixed 20000 8 --pairs 2048 --rate mixed 20000 8
+	@mkdir -p $(BUILD)/cases
+	@rm -f $(BUILD)/cases/*.log $(BUILD)/cases/exits
+	@{ for c in $(CASES) $(PROTO_CASES); do echo "$$c"; done; echo rate; } | \
+	 xargs -P $(JOBS) -I{} sh -c \
+	  'case={}; name=$$(basename $$case .txt); \
+	   if [ $$case = rate ]; then set -- --rate link 1000 --rate mixed 20000 8 --pairs 2048 --rate mixed 20000 8; \
+	   else set -- $$case; fi; \
+	   timeout 1500 $(BINARY) "$$@" > $(BUILD)/cases/$$name.log 2>&1 || echo "exit $$? $$name" >> $(BUILD)/cases/exits'; \
+	 cat $(BUILD)/cases/*.log; \
+	 if [ -s $(BUILD)/cases/exits ]; then cat $(BUILD)/cases/exits; rm -f $(BUILD)/cases/exits; exit 1; fi
 
 # the replay must reject a wrong expected outcome and an operation issued off its slot
 selftest: $(BINARY)
