@@ -10,7 +10,7 @@ LONG_CASES := $(sort $(wildcard $(ROOT)/tests/cases/top_long_*.txt))
 # images run on it. A coverage build leaves it out, because its lines are not the RTL's.
 RELEASE_1_0 := aaa7967
 RELEASE_CASES ?= $(if $(filter 1,$(COVERAGE)),,$(addprefix $(ROOT)/tests/cases/,top_service_features.txt top_service_no_pairs.txt))
-JOBS ?= 2
+JOBS ?= 4
 # the long cases run up to half an hour each, so test-long runs more of them at once
 LONG_JOBS ?= 5
 # seconds a case may run; test-long gives its cases longer
@@ -75,7 +75,7 @@ $(RELEASE_BINARY): $(RELEASE_SOURCE)/rtl/files.f $(SDRAM_FILES) $(MDIO_MODEL) $(
 
 build: $(BINARY) $(if $(RELEASE_CASES),$(RELEASE_BINARY))
 
-# Every case runs even after a failure, two at a time, and the summary line counts them.
+# Every case runs even after a failure, JOBS at a time, and the summary line counts them.
 # A case run on the release 1.0 build is named with the suffix _release_1_0.
 test: $(BINARY) $(if $(RELEASE_CASES),$(RELEASE_BINARY))
 	@test -n "$(CASES)" || { echo "tb/top: no test cases" >&2; exit 1; }

@@ -14,8 +14,8 @@ default, and the host unit's testbench checks the clamp at 32 and 1,600
 (`host_scan_gap_clamp`).
 
 `make -C tb/top test` builds the simulator under `build/tb_top/`, runs every
-`tests/cases/top_*.txt` except the `top_long_*` ones two at a time (`make test-long` runs
-those), prints one line per case and a closing
+`tests/cases/top_*.txt` except the `top_long_*` ones four at a time (`JOBS`; `make test-long`
+runs those five at a time), prints one line per case and a closing
 `top: N passed, M failed`, and exits non-zero if any case failed or none ran. A case may
 run for 15 minutes, a long one for an hour. A single
 case runs as `build/tb_top/obj/Vtb_top tests/cases/top_basic.txt`, and its log shows
