@@ -156,8 +156,9 @@ pnr-seed-%:
 
 # smallest same-clock hold margin of each clock on the routed seed, outside CI
 hold-margin:
-	python3 scripts/hold_margin.py --routed $(BUILD)/pnr/seed$(SEED)/routed.json \
-	  --report $(BUILD)/pnr/seed$(SEED)/report.json --out $(BUILD)/hold_margin/seed$(SEED)
+	python3 scripts/hold_margin.py --netlist $(BUILD)/synth/cac_top.json \
+	  --routed $(BUILD)/pnr/seed$(SEED)/routed.json --report $(BUILD)/pnr/seed$(SEED)/report.json \
+	  --out $(BUILD)/hold_margin/seed$(SEED)
 
 # crossing list against the netlist and the routed report of a full-device run
 crossings:

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Smallest same-clock hold margin of each clock in a routed full-device run.
 
-usage: hold_margin.py --routed ROUTED.json --report REPORT.json --out DIR [--lpf FILE] [--skew-ns NS]
+usage: hold_margin.py --netlist NETLIST.json --routed ROUTED.json --report REPORT.json --out DIR
+                      [--lpf FILE] [--skew-ns NS]
 
 nextpnr-ecp5 prints hold slack only for a failing path and writes no hold figure into its
 JSON report. With --detailed-timing-report the report does give the earliest arrival at
-every register input, so the routed design is loaded again for that report alone, and the
-hold time of each input is taken from the speed-grade database that nextpnr is built from.
-The reload loses the clock constraints derived from the PLLs, which hold does not use.
+every register input, so the netlist is packed again with the placement and routing of the
+routed design for that report alone, and the hold time of each input is taken from the
+speed-grade database that nextpnr is built from.
 """
 import argparse
 import collections
@@ -80,17 +81,18 @@ def hold_of(cell_type, port, table):
     return max(table.values()), "largest in the database"
 
 
-def reanalyse(routed, lpf, out):
+def reanalyse(netlist, routed, lpf, out):
     report = os.path.join(out, "detailed_report.json")
     log = os.path.join(out, "reanalysis.log")
     for path in (report, log):
         if os.path.exists(path):
             os.remove(path)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "routed_reload.py")
-    command = ["nextpnr-ecp5", "-q", *DEVICE_OPTIONS, "--json", routed, "--lpf", lpf,
+    command = ["nextpnr-ecp5", "-q", *DEVICE_OPTIONS, "--json", netlist, "--lpf", lpf,
                "--run", script, "--report", report, "--detailed-timing-report", "--log", log]
     try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=TIME_LIMIT)
+        result = subprocess.run(command, capture_output=True, text=True, timeout=TIME_LIMIT,
+                                env=dict(os.environ, ROUTED_JSON=routed))
     except subprocess.TimeoutExpired:
         raise MarginError(f"nextpnr did not finish the re-analysis in {TIME_LIMIT} s")
     if result.returncode != 0 or not os.path.isfile(report):
@@ -168,6 +170,7 @@ def margins(report, types, table):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--netlist", required=True, help="synthesized netlist of the routed run")
     parser.add_argument("--routed", required=True)
     parser.add_argument("--report", required=True, help="report.json of the routed run")
     parser.add_argument("--out", required=True)
@@ -178,21 +181,27 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
 
     try:
-        for path in (arguments.routed, arguments.report, arguments.lpf):
+        for path in (arguments.netlist, arguments.routed, arguments.report, arguments.lpf):
             if not os.path.isfile(path):
                 raise MarginError(f"missing input {path}")
         original = json.load(open(arguments.report)).get("fmax")
         if not original:
             raise MarginError(f"{arguments.report} has no fmax section")
         table = hold_table(arguments.database)
-        report = reanalyse(arguments.routed, arguments.lpf, arguments.out)
+        report = reanalyse(arguments.netlist, arguments.routed, arguments.lpf, arguments.out)
 
-        # same figures as the routed run, or the re-analysis timed something else
+        # same figures and targets as the routed run, or the re-analysis timed something else
         again = report.get("fmax", {})
         for clock, figures in original.items():
             if clock not in again or abs(again[clock]["achieved"] - figures["achieved"]) > 0.005:
                 raise MarginError(f"{clock}: {figures['achieved']:.2f} MHz in the routed run, "
                                   f"{again.get(clock, {}).get('achieved', 'none')} in the re-analysis")
+            if abs(again[clock]["constraint"] - figures["constraint"]) > 0.005:
+                raise MarginError(f"{clock}: target {figures['constraint']:.2f} MHz in the routed run, "
+                                  f"{again[clock]['constraint']:.2f} MHz in the re-analysis")
+        for clock in again:
+            if clock not in original:
+                raise MarginError(f"{clock} is timed in the re-analysis only")
 
         results, pins = margins(report, cell_types(arguments.routed), table)
         for capture in results:
