@@ -36,17 +36,56 @@ The lines are from seed 4. No clock's margin shrank against release 1.0, and the
 from 0.237 ns, where the golden image's log ring data input set it, to 0.372 ns or more.
 The quota's own block RAMs (`core_service`) set no minimum on any seed.
 
-Seed 1 needs a caveat. Its second analysis gives the transmit clock 148.10 MHz where the
-routed run's log gives 153.54 MHz (the other seven clocks agree to the hundredth), so the
-script refuses the run, as it must, and exits with status 1:
+All four seeds pass the script's own check since the re-analysis was changed (below). The
+figures did not move with that change, because every minimum is a register next to its
+sink and no carry cell lies on it.
+
+### Seed 1 and the carry cells
+
+Seed 1 was first refused. Its re-analysis gave the transmit clock 148.10 MHz where the
+routed run's log gives 153.54 MHz, with the other seven clocks equal, and the worst
+transmit path of the re-analysis was one the run never reported, 6.75 ns from direction
+0's write pointer through a carry chain into `lookup_known_LUT4_B_C_LUT4_D_C_TRELLIS_FF_Q`,
+the register that launches the run's own worst transmit path:
 
     FAIL $glbnet$clk_tx: 153.54 MHz in the routed run, 148.10426330566406 in the re-analysis
 
-The router line still reads `Routing 0 arcs`, so the report holds the routing of the run,
-and the seed 1 column above was computed from that report with the script's own functions
-outside its check. The difference is in setup analysis (a carry-chain path that the run's
-log does not report, runs/pnr_full.md), and its cause was not found. Seeds 2 to 4 passed
-the check.
+That path is a same-clock path. The write pointer of `port_transmit` is a clk_tx register
+that takes the decoded pointer after its synchronizer, and the chain is the subtraction
+`write_pointer - start_mark` (port_transmit.sv line 295), so it is no crossing. The
+routing was not the cause either. Every one of the 125 routed arcs on the run's critical
+paths has the same delay in the re-analysis to the picosecond, and restoring the PLL
+targets with `ctx.addClock` left clk_tx at 148.10 MHz.
+
+The cause is the timing of the carry cells after a reload. nextpnr times a carry cell in
+the upper half of a slice with its own table, which has no carry-in to carry-out delay
+because the lower half's table holds the whole slice's 0.06 ns. It picks the table by the cell's
+position in its carry cluster. That position is set by the packer and is not stored in
+the routed json, so a design loaded from that json times every carry cell as a lower
+half. Each slice of a chain then costs 0.12 ns instead of 0.06 ns:
+
+    reload of routed.json   logic  0.06  2.62 Source ...CCU2C_S0_CIN_CCU2C_COUT_CIN_CCU2C_COUT$CCU2_COMB1.FCO
+    full-device flow        logic  0.00  7.35 Source ...CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT$CCU2_COMB1.FCO
+
+(the second line is from a full-device run of an earlier commit, because no critical path
+of the 07a33cf runs passes a carry chain). On the write pointer path the latest arrival at
+that register drops from 6.752 ns to 6.437 ns with the packer's positions, under the
+6.513 ns of the run's worst transmit path. Seeds 2 to 4 agreed because on them no carry
+path, even timed 0.06 ns per slice too slow, overtook the worst path of its clock.
+
+The re-analysis now packs the synthesized netlist again instead of loading the routed
+json, binds every cell to the site stored in `routed.json` and every net to its stored
+wires and pips, and leaves the ten nets that leave a DCCA to the global router as before.
+Packing also derives the PLL targets again, so the report now shows 125 MHz on clk_tx
+rather than 12 MHz. On seed 1 every clock then has the run's figure and target, and the
+critical paths of the two reports match segment by segment (297 segments).
+
+| Seed 1, clk_tx | Routed run | Reload of routed.json | Netlist packed again |
+|---|---|---|---|
+| fmax | 153.54 MHz | 148.10 MHz | 153.54 MHz |
+| target | 125 MHz | 12 MHz | 125 MHz |
+| write pointer path, latest arrival | not reported | 6.752 ns | 6.437 ns |
+| router | | `Routing 0 arcs` | `Routing 0 arcs` |
 
 The margin is **not set against the primary clock skew** of the LFE5U-85F. That figure is
 in the device data sheet, which was not at hand for this run, so no skew is entered and
@@ -98,16 +137,23 @@ refuses a clock that is not on a global net.
       --report build/golden/pnr/seed1/report.json --out build/hold_margin/golden_seed1 \
       --lpf build/golden/src/constraints/cac.lpf
 
-The full-device flow does not ask for the detailed report, so the script loads the routed
-design (`routed.json`) into nextpnr again with `--detailed-timing-report`. A plain reload
+The full-device flow does not ask for the detailed report, so the script times the routed
+design again in nextpnr with `--detailed-timing-report`. A plain reload of `routed.json`
 fails: nextpnr packs and places again, and its global router stops on the stored clock
-routes (`cannot route global from X0/Y0/G_CLKO_TDCC2 to X0/Y0/G_ULPCLK0`).
-`scripts/routed_reload.py` therefore replaces the default flow, rips up the ten nets that
-leave a DCCA and routes again, which routes those on the global network as before and no
-other arc (`Routing 0 arcs`). The script fails unless the router line says 0 arcs and
-every clock's fmax in the reload equals that of the routed run to 0.005 MHz. The reload
-loses the PLL output constraints (each clock shows its target as 12 MHz), which hold does
-not use. It takes 2.5 minutes.
+routes (`cannot route global from X0/Y0/G_CLKO_TDCC2 to X0/Y0/G_ULPCLK0`). A reload of
+`routed.json` through a script times carry chains wrongly (seed 1 above). So
+`scripts/routed_reload.py` packs the run's synthesized netlist (`--netlist`), places every
+cell on the site that `routed.json` gives it, binds the stored route of every net except
+the ten that leave a DCCA, and then routes. The global router routes those ten on the
+global network as before and no other arc is routed (`Routing 0 arcs`). The reload fails
+when a cell or net of the routed design is missing from the packed netlist, or when the
+packer placed a cell elsewhere. The script fails unless the router line says 0 arcs and
+every clock's fmax and target in the re-analysis equal those of the routed run to 0.005
+MHz. It takes 2.5 minutes.
+
+The figures of 3517e46 and 34744f9 in the following sections, and the golden image command
+above, are from the earlier script, which reloaded `routed.json` and had no `--netlist`.
+Their minima lie on no carry cell, but those runs were not repeated with the new reload.
 
 Two kinds of input are treated apart. An input fed through logic from registers of
 several clocks (a reset AND of two domains, for example) appears once for each launch
@@ -180,6 +226,8 @@ typed in, `hold_margin.py --skew-ns` fails every clock whose margin it does not 
 | hold probe design `clean`, clocks on general routing | `FAIL clk_capture is not on the global network, its capture clock delay is unknown`, exit 1 |
 | routed design missing | `FAIL missing input build/pnr/seed1/placed_missing.json`, exit 1 |
 | plain reload without `routed_reload.py` (first version of the script) | `FAIL nextpnr exit 125 on the re-analysis: ERROR: cannot route global ...`, exit 1 |
+| 07a33cf seed 1 with clk_tx planted at 160 MHz in the run's report | `FAIL $glbnet$clk_tx: 160.00 MHz in the routed run, 153.53907775878906 in the re-analysis`, exit 1 |
+| 07a33cf seed 1 routed design with the netlist of another commit | `FAIL nextpnr exit 125 on the re-analysis: ... 21672 packed cells not in it (['$nextpnr_CCU2C_801$CCU2_COMB1', ...])`, exit 1 |
 
 ## Not checked
 
