@@ -11,10 +11,9 @@ nextpnr again with `--detailed-timing-report`, routing no arc anew, and
     python3 scripts/pin_paths.py build/hold_margin/seed1/detailed_report.json
 
 The flash clock's path into USRMCLK is read from the same report, and the longest flash
-MISO path to any register from the crossing check (row 46, runs/crossings.md). On seed 1 the
-second analysis gives the transmit clock 148.10 MHz against the run's 153.54 MHz
-(runs/pnr_full.md), so `hold_margin.py` refuses it, but its report holds the same routing,
-and no pin path is on the transmit clock.
+MISO path to any register from the crossing check (row 46, runs/crossings.md). The detailed
+report is that of `make hold-margin`'s reload of the routed design, which equals the run's
+own analysis on every clock of all four seeds (runs/hold_margin.md).
 
 | Pin path | aaa7967 seed 1 | 07a33cf seed 1 | 07a33cf seeds 2 to 4 |
 |---|---|---|---|

@@ -23,14 +23,13 @@ routed clock-pair paths within their bounds (runs/crossings.md). The design uses
 DP16KD. The core clock's lowest figure is 78.47 MHz (seed 4), 4.6% above 75. The
 placement of seed 1 is runs/pnr_full_07a33cf_seed1.png (doc/floorplan.rst).
 
-The transmit figure of seed 1 needs a caveat. `make hold-margin` loads the routed design of
-seed 1 again for nextpnr's detailed report (runs/hold_margin.md), and that second analysis of
-the same routing gives the transmit clock 148.10 MHz where the run's own log gives 153.54,
-while the other seven clocks agree to the hundredth. Its worst transmit path is the
-synchronized write pointer of direction 0 through a 32-bit carry chain into the verdict
-lookup register, 6.75 ns (2.29 ns logic, 4.46 ns routing), a path that the run's log does
-not report. We have not found why the two analyses differ, so seed 1's transmit clock is
-met at 148.10 MHz at least, 18.5% above 125. Seeds 2 to 4 agree in both analyses.
+A first reload of seed 1 for `make hold-margin` gave the transmit clock 148.10 MHz against
+the run's 153.54, on a carry chain from direction 0's write pointer. The reload had timed every
+carry cell as the lower half of its slice, because the packer's slot is not stored in
+`routed.json`. With the netlist packed again and every cell and wire bound as routed, the
+reload gives 153.54 MHz on seed 1, and every clock of all four seeds equals the run's
+(runs/hold_margin.md). The carry path arrives at 6.44 ns against the run's worst transmit
+path of 6.51 ns.
 
 ### Before and after: release 1.0 against 07a33cf
 
@@ -40,7 +39,7 @@ The quota design is the run of 07a33cf above. Each cell gives seeds 1, 2, 3 and 
 | Figure | Release 1.0, aaa7967 | Quota design, 07a33cf |
 |---|---|---|
 | clk_core (75 MHz) | 90.03, 86.41, 84.20, 82.64 | 80.02, 88.92, 84.08, 78.47 |
-| clk_tx (125 MHz) | 140.11, 142.71, 148.37, 144.05 | 153.54 (148.10 in the second analysis), 147.19, 143.58, 133.82 |
+| clk_tx (125 MHz) | 140.11, 142.71, 148.37, 144.05 | 153.54, 147.19, 143.58, 133.82 |
 | rx_clk 0 (125 MHz) | 163.77, 154.46, 152.09, 146.86 | 149.88, 150.49, 153.70, 160.72 |
 | rx_clk 1 (125 MHz) | 143.06, 146.33, 150.38, 160.23 | 153.19, 168.75, 161.94, 162.84 |
 | rx_clk 2 (125 MHz) | 158.38, 156.01, 155.55, 166.72 | 156.15, 161.45, 148.99, 159.90 |
