@@ -138,6 +138,7 @@ device() {
 
   # both read the routed committed seed, whether or not it met every clock
   step crossings make crossings SEED="$committed"
+  step hold-margin make hold-margin SEED="$committed"
   step images make images SEED="$committed"
 }
 
@@ -253,7 +254,7 @@ write_summary() {
     echo
     echo "| Step | Command | Result | Time | Largest process |"
     echo "|---|---|---|---|---|"
-    for name in model-library synth $(printf 'pnr-seed-%s ' $seeds) golden crossings netlist fourstate coverage \
+    for name in model-library synth $(printf 'pnr-seed-%s ' $seeds) golden crossings hold-margin netlist fourstate coverage \
                 core-rate top-long model runs unit-sizes images; do
       step_row "$name"
     done
@@ -282,6 +283,10 @@ write_summary() {
     echo
     echo "## Clock crossings"
     figures crossings '^(FAIL|cross|pins|[0-9]+ crossing paths)' "$out/logs/crossings.log"
+
+    echo
+    echo "## Hold margin of the committed seed"
+    figures hold-margin '^(\$glbnet\$clk_|clk_|phy[0-3]_rxc|smallest margin|skew|FAIL)' "$out/logs/hold-margin.log"
 
     echo
     echo "## Netlist smoke test"

@@ -63,9 +63,9 @@ Runs outside CI:
 | `make unit-sizes-test` | the unit charging and the growth check on small inputs, good and bad (under ten seconds, also part of `make unit-sizes`) |
 | `make plan-check` | pins, banks, I/O settings, PLL parameters and clocks against release 1.0 (`tests/cases/release_1.0_plan.txt`, written by `make plan-reference` from aaa7967), then the same check on planted changes (also part of `make test`) |
 | `make golden` | release 1.0 rebuilt from commit aaa7967 with its own flow on its seed 1, as the golden image |
-| `make images` | the golden image of `make golden` and the update image of the routed committed seed, both packed, and the flash image, checked against the flash map |
+| `make images` | the golden image of `make golden` and the update image of the routed committed seed, both packed, and the flash image, checked against the flash map (release 1.0 as the golden image, the design of the checkout as the update image) |
 | `make hold-margin` | the smallest same-clock hold margin of each clock from nextpnr's earliest arrivals on the routed committed seed (runs/hold_margin.md) |
-| `make release` | every run above that a release needs, side by side, from a clean checkout into an empty build folder, with the top-level line coverage (`make coverage`, at least 90% of RTL lines). A failed step is listed and every step that does not need its result still runs; the release passes only when every step passes and every clock is met on seed 1 and on one of seeds 2 to 4. It writes the commit with each step's figures and run time to `build/release/summary.md` |
+| `make release` | every run above that a release needs, side by side, from a clean checkout into an empty build folder, with the hold margin of the committed seed and the top-level line coverage (`make coverage`, at least 90% of RTL lines). A failed step is listed and every step that does not need its result still runs; the release passes only when every step passes and every clock is met on seed 1 and on one of seeds 2 to 4. It writes the commit with each step's figures and run time to `build/release/summary.md` |
 
 Every stage keys on the content of its inputs, so a rerun redoes only what changed. The
 build folder can be a link to a cache folder outside the checkout.
