@@ -601,6 +601,13 @@ inside it, and any other address or FLASH_COMMAND value is refused with bit 1 se
 nothing sent to the flash. Reads are allowed anywhere. The host chapter gives the flash
 map and the update sequence.
 
+An update erases the blocks of the update region, programs the bitstream page by page from
+0x400100, reads every page back and writes the key to REBOOT. Once the device has
+configured again, the host reads FEATURES before any service operation. Bit 0 set means
+release 1.1 runs from the update region, and bit 0 clear means the golden image (release
+1.0) runs. The device is expected to boot the golden image when an update fails to
+configure. That fallback is device behaviour that no simulation in this project exercises.
+
 An MDIO command runs only while neither master is busy and only with the opcode 1 or 2.
 MDC runs at 2.5 MHz and a frame takes 25.6 us.
 
