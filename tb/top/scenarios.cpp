@@ -8,6 +8,7 @@
 #include <string>
 
 #include "scenario.hpp"
+#include "../flash/update_image.hpp"
 
 namespace tb {
 
@@ -451,7 +452,7 @@ void map_end_checks() {
 }
 
 // ---------------------------------------------------------------------------
-// The field update of the flash, at the registers and pins
+// The field update of the flash, at the registers and pins, over the span of release 1.1
 
 struct FlashUpdate {
   bool active = false;
@@ -460,17 +461,30 @@ struct FlashUpdate {
   double keyed_reboot_ns = -1;  // the accepted reboot is written after this time
   std::vector<std::pair<double, double>> pulses;  // fall, width
   std::vector<std::pair<int, int>> accepted;      // command, address the flash carried out
+  double erase_ns = 0, program_ns = 0, read_ns = 0, mark_ns = 0;
 };
 
 FlashUpdate flash;
 
 constexpr uint32_t REBOOT_KEY = 0x424F4F54;
-const int UPDATE_PAGES[3] = {0x400000, 0x400100, 0x7FFF00};
-const int UPDATE_BLOCKS[2] = {0x400000, 0x7F0000};
+constexpr int IMAGE_START = 0x400100;
+constexpr int IMAGE_END = IMAGE_START + RELEASE_1_1_BITSTREAM_BYTES;
+constexpr int LAST_PAGE = (IMAGE_END - 1) & ~0xFF;
+constexpr int FIRST_BLOCK = 0x400000;
+constexpr int BLOCKS = (((IMAGE_END - 1) >> 16) - (FIRST_BLOCK >> 16)) + 1;
+const int UPDATE_PAGES[3] = {IMAGE_START, IMAGE_START + 0x100, LAST_PAGE};
 
-uint32_t image_word(int address, int word) {
-  uint32_t x = uint32_t(address) * 0x9E3779B1u ^ uint32_t(word) * 0x85EBCA77u;
-  return x ^ x >> 15;
+// generated image bytes, erased past the image's end
+uint8_t image_byte(int at) {
+  if (at < IMAGE_START || at >= IMAGE_END) return 0xFF;
+  uint32_t x = uint32_t(at) * 0x9E3779B1u;
+  return uint8_t(x >> 24 ^ x >> 11);
+}
+
+uint32_t image_word(int page, int word) {
+  uint32_t value = 0;
+  for (int b = 0; b < 4; b++) value = value << 8 | image_byte(page + 4 * word + b);
+  return value;
 }
 
 // the bytes that tb_top loads into the golden image before the run
@@ -493,6 +507,15 @@ void flash_command(int address, uint32_t command) {
 }
 
 void flash_wait_idle() { host_poll(REG_FLASH_STATUS, 1, 0); }
+
+// simulated time of the host steps between two marks
+void flash_mark() {
+  host_call([]() { flash.mark_ns = now_ns(); });
+}
+
+void flash_add_since_mark(double* total) {
+  host_call([total]() { *total += now_ns() - flash.mark_ns; });
+}
 
 void flash_read_page(int address, std::function<uint32_t(int)> want, const char* what) {
   std::string label = what;
@@ -525,29 +548,37 @@ void flash_start() {
   flash_command(0x400100, 3);
   flash_status_expect(0x3, 0x2, "misaligned erase");
 
-  // erase, with a reboot attempt while the flash is busy
-  flash_command(UPDATE_BLOCKS[0], 3);
+  // every block of the image's span, with a reboot attempt during the first erase
+  flash_mark();
+  flash_command(FIRST_BLOCK, 3);
   flash_status_expect(0x3, 0x1, "erase accepted");
   host_write(REG_REBOOT, {REBOOT_KEY});
   flash_status_expect(0x5, 0x5, "reboot during the erase");
   flash_wait_idle();
-  flash_command(UPDATE_BLOCKS[1], 3);
-  flash_wait_idle();
-  flash_status_expect(0xB, 0x0, "after both erases");
-  for (int page : {UPDATE_PAGES[0], UPDATE_PAGES[2]})
-    flash_read_page(page, [](int) { return 0xFFFFFFFFu; }, "erased page");
+  for (int block = 1; block < BLOCKS; block++) {
+    flash_command(FIRST_BLOCK + (block << 16), 3);
+    flash_wait_idle();
+  }
+  flash_add_since_mark(&flash.erase_ns);
+  flash_status_expect(0xB, 0x0, "after the erases");
+  flash_read_page(FIRST_BLOCK, [](int) { return 0xFFFFFFFFu; }, "erased page");
 
-  // program through the page buffer, then read everything back
+  // the first pages and the last one through the page buffer, then everything read back
   for (int page : UPDATE_PAGES) {
     std::vector<uint32_t> words;
     for (int i = 0; i < 64; i++) words.push_back(image_word(page, i));
+    flash_mark();
     host_write(REG_FLASH_PAGE, words);
     flash_command(page, 2);
     flash_wait_idle();
+    flash_add_since_mark(&flash.program_ns);
     flash_status_expect(0xB, 0x0, "after a page program");
   }
-  for (int page : UPDATE_PAGES)
+  for (int page : UPDATE_PAGES) {
+    flash_mark();
     flash_read_page(page, [page](int i) { return image_word(page, i); }, "read-back");
+    flash_add_since_mark(&flash.read_ns);
+  }
   flash_read_page(0x3F0000, [](int i) {
     uint32_t word = 0;
     for (int b = 0; b < 4; b++) word = word << 8 | golden_byte(0x3F0000 + 4 * i + b);
@@ -570,13 +601,13 @@ void flash_end_checks() {
   if (flash.steps_checked != flash.steps_queued)
     fail("flash update: %d of %d register checks ran", flash.steps_checked, flash.steps_queued);
 
-  // exactly the two erases and three page programs reached the flash
+  // exactly the erases of the span and the three page programs reached the flash
   std::vector<std::pair<int, int>> want;
-  for (int block : UPDATE_BLOCKS) want.push_back({0xD8, block});
+  for (int block = 0; block < BLOCKS; block++) want.push_back({0xD8, FIRST_BLOCK + (block << 16)});
   for (int page : UPDATE_PAGES) want.push_back({0x02, page});
   if (flash.accepted != want) {
-    fail("flash update: the %zu erases and programs that the flash carried out are not the update's two erases "
-         "and three programs", flash.accepted.size());
+    fail("flash update: the %zu erases and programs that the flash carried out are not the update's %d erases "
+         "and three programs", flash.accepted.size(), BLOCKS);
     for (auto& c : flash.accepted) note("  flash command %02x at %06x", c.first, c.second);
   }
 
@@ -590,6 +621,14 @@ void flash_end_checks() {
   }
   std::printf("flash update: %d register checks, %zu erases and programs carried out, PROGRAMN low for %.0f ns\n",
               flash.steps_checked, flash.accepted.size(), flash.pulses.empty() ? 0.0 : flash.pulses[0].second);
+
+  // what the whole image would take at these registers
+  int pages = (IMAGE_END - IMAGE_START + 255) / 256;
+  double program_us = flash.program_ns / 3000.0, read_us = flash.read_ns / 3000.0;
+  std::printf("flash update: image %d bytes to %06x, %d blocks erased in %.0f us, a page programmed in %.1f us "
+              "and read back in %.1f us, so %d pages take %.2f s of simulated time\n",
+              RELEASE_1_1_BITSTREAM_BYTES, IMAGE_END - 1, BLOCKS, flash.erase_ns / 1000.0, program_us, read_us, pages,
+              (flash.erase_ns / 1000.0 + pages * (program_us + read_us)) / 1e6);
 }
 
 // ---------------------------------------------------------------------------

@@ -138,12 +138,24 @@ way). So the same cases read in cycles now and in slots on a slot core. Only gap
 | `race KIND TENANT GROUPS` | two SYNs leave two ports at offsets of 0 to 20 bytes, over all six port pairs and either one first, one group at a time. `tenant_sessions` holds the tenant at its session limit less one, `tenant_tokens` writes its state to one token before each group (rate 0 and burst 16 needed), `source_sessions` takes a new peer for each group under a source session limit of 1, and `same_key` sends one new connection from both sides. FINs of both flows then bring the count back | the core writes exactly one key record and forwards exactly one opener in each group (both for `same_key`), the loser's denial record carries reason 4, 5 or 7, and every spacing from 1 to 5 units is reached |
 | `map_race TENANT COUNT` | maps VNI 7000 upwards to the tenant one host operation at a time, then unmaps each. Just before HOST_COMMAND is shifted out, VXLAN openers of the VNI are placed on all four ports so that their first passes land from two units before the write's issue to six units after it, with latencies learnt from the first write | every later write has an opener of its VNI issued 1 to 16 units behind it, and some opener issues ahead of its write |
 | `commit_race expiry\|flush COUNT TENANT_X TENANT_Y` | opens connections X that each sit alone in way 0 of their half-A bucket and solves an opener Y of the other tenant for each, whose half-A candidate is that bucket. A few steps before the scanner reads X (at age 14, or on the flush walk, whose command it writes), a FIN of X is placed to issue from 6 units before that step to 12 after it, and Y to issue 1 to 5 units after the commit. At the end an ACK of every X and every Y is sent | the core restarts every FIN whose second pass comes behind the commit, admits every Y, verifies the ACK of every Y and of no X, and the run has a FIN behind a commit, a FIN ahead of one, a Y between a commit and the FIN's second pass, and a Y in the freed way |
-| `flash_update` | the field update at the registers over two blocks and three pages of the update region: erases and programs of the golden image and a misaligned erase, a reboot during the first erase, erases read back as 0xFF, pages written through the page buffer, programmed and read back, a golden page read back, a wrong key, and the keyed reboot | FLASH_STATUS is as the host chapter says after every step, the flash carries out exactly those two erases and three programs, and PROGRAMN goes low once, after the keyed write, for 64 control cycles (1.28 us, 50 ns allowed) |
+| `flash_update` | the field update at the registers over the span of release 1.1's image (2,319,467 bytes from 0x400100, so its last byte is at 0x63656A): erases and programs of the golden image and a misaligned erase, each of the 36 blocks from 0x400000 to 0x630000 erased with a reboot during the first erase, the first block read back as 0xFF, the first two pages of the image and its last page (0x636500, padded with 0xFF) written through the page buffer, programmed and read back, a golden page read back, a wrong key, and the keyed reboot | FLASH_STATUS is as the host chapter says after every step, the flash carries out exactly those 36 erases and three programs, and PROGRAMN goes low once, after the keyed write, for 64 control cycles (1.28 us, 50 ns allowed) |
 | `mdio` | clause 22 frames on both buses: identifier reads, a write and read-back on each link, an untouched register, absent PHYs, a link B write while link A is busy and an unknown opcode | every read returns what the PHY models hold (0xFFFF for an absent PHY), MDIO_COMMAND keeps the command that started, each bus carries exactly the frames started on it, and the PHY models report no error |
 
 Every flash starts with part of a golden image (0x000000 to 0x000FFF and the block at
 0x3F0000) and of an earlier update, written by `tb_top.sv`, and the golden bytes must be
 unchanged at the end of every case.
+
+The image size is `RELEASE_1_1_BITSTREAM_BYTES` in `tb/flash/update_image.hpp`, the
+uncompressed `ecppack` output of the routed seed 1 of 07a33cf, and the page contents are
+generated. The top-level case does not write the whole image. It prints what one page
+costs at the registers: 330 us to program and 314 us to read back, with the register bus
+at 10 MHz, CCLK at 25 MHz and the flash model programming a page in 20 us. The 9,061
+pages of the image would therefore take 5.84 s of simulated time, and the 36 erases add
+7.9 ms. The whole chip simulates at 13 to 15 s of wall clock per millisecond without
+traffic and 11 to 18 s with traffic at half load of the case's mix, in runs of 2 and 3 ms
+made for the measurement and taken two to four at a time. `top_flash_update` itself ran
+at 11 s per millisecond. Even at that rate the full image would take about 18 hours here. The whole image is written, read back and compared at the host unit
+alone instead, by `make -C tb/flash test-full-image` (tb/flash/README.md).
 
 On the current core two reads of one record return at least six cycles apart, so a FIN's
 second pass lands six cycles or more behind the commit of its X, never closer. The core
@@ -165,7 +177,7 @@ twice as long, so the flush race will take about twice its time.
 | `top_rx_clock_loss_fifo` | a receive clock lost with the descriptor FIFO empty, and one lost with 8 descriptors waiting behind a held SDRAM, then 256 frames of each port | 19 s |
 | `top_flush_fin_race` | 48 flush commits met by FINs, with openers on the freed ways | 52 s |
 | `top_long_expiry_fin_race` | the same with idle expiry, every state ageing each walk. The 15 walks take 68 ms of simulated time, so it runs only under `make test-long` | 9 min 7 s (12 min 41 s on a loaded machine) |
-| `top_flash_update` | the field update, under traffic for its first 300 us | 46 s |
+| `top_flash_update` | the field update over the span of release 1.1, under traffic for its first 300 us, 11.8 ms simulated | 134 s, run alone |
 | `top_mdio` | both MDIO buses under traffic | 16 s |
 
 ## Clock-limit and churn runs
@@ -318,6 +330,7 @@ copies is kept.
 | PROGRAMN width | a 32-cycle reboot pulse (`host_flash.sv`) | `PROGRAMN low for 650 ns, expected 1280 ns` |
 | read-back of programmed pages | the flash model programming every byte with bit 0 flipped (`flash_model.sv`) | `read-back at 400000 word 0 reads 6d41d981, expected 6c40d880` |
 | erased pages read 0xFF | the flash model not erasing (`flash_model.sv`) | `erased page at 400000 word 0 reads a5a4a7a6, expected ffffffff` |
+| every block of the image's span erased | the case erasing one block fewer (`scenarios.cpp`), run on the case over the image's span | `the 38 erases and programs that the flash carried out are not the update's 36 erases and three programs`, and the list of commands ends with the erase at 0x620000 and the three programs |
 | MDIO read data | read data taken one bit late (`host_mdio.sv`) | `link A PHY 1 register 4 reads 00009234, expected 1234` and the other reads |
 | MDIO command while busy, frames per bus | a link B command accepted while link A is busy (`host.sv`) | `MDIO_COMMAND reads 60645555 while busy, expected 80010000`, `link B carried 6 frames, expected 5` |
 | MDIO bus errors | the master released two bits late on a read (`host_mdio.sv`) | the PHY model's `master drives the first turnaround bit of a read` and `master and PHY drive the bus together`, then `the PHY models of link A reported 9 errors` |
@@ -332,6 +345,10 @@ copies is kept.
 
 The commit race checks were given their bad inputs in `top_flush_fin_race`. The long
 expiry case runs the same checks and was run only on the design as it is.
+
+The flash rows above the span row were run on the earlier form of `flash_update`, over two
+blocks and three pages (0x400000, 0x400100 and 0x7FFF00), and were not repeated on the
+case over the image's span.
 
 The service checks were given their bad inputs on the quota RTL as merged, each in a copy
 of the tree.
