@@ -76,14 +76,14 @@ controller's address check allows, address bits 23 and 22 equal to 01:
    :widths: 22, 10, 8, 60
 
    0x000000 to 0x3FFFFF, golden, 4 MB, "golden image, written when the card is built and never erased or programmed by this image"
-   0x400000 to 0x7FFFFF, update, 4 MB, "update image, 64 blocks of 64 KB that the host erases and writes in the field"
+   0x400000 to 0x7FFFFF, update, 4 MB, "update image, 64 blocks of 64 KB, of which the host erases and writes in the field those that the image occupies"
    0x800000 to 0xFFFFFF, unused, 8 MB, never erased or programmed
 
 Each image starts at the bottom of its region with 256 bytes of 0xFF, as ``ecpmulti``
 writes it, followed by the uncompressed bitstream. In the field the host writes the
-update bitstream from 0x400100 and leaves the first 256 bytes erased. The bitstream of the routed run of
-commit 67dd1a6 is 2,349,601 bytes, so an image fills 56.0% of its region
-(``runs/images.md``). ``scripts/check_flash_map.py`` holds this table against the address
+update bitstream from 0x400100 and leaves the first 256 bytes erased. The bitstream of release 1.1 (seed 1 of
+07a33cf) is 2,319,467 bytes, so an image fills 55.3% of its region and spans 36 blocks,
+0x400000 to 0x63FFFF (``runs/images.md``). ``scripts/check_flash_map.py`` holds this table against the address
 check of ``host_flash.sv`` and against the images, and ``make images`` runs it.
 
 The host fills or reads a 256-byte page buffer (FLASH_PAGE, 64 words) and starts one
@@ -118,8 +118,10 @@ The update follows the remote logic update scheme of "Data and Clock Transmissio
 Interface for the WCDA in LHAASO" (section 2.2.3): erase only the update region, write
 it, read it back, then reboot.
 
-1. Erase each of the 64 blocks of the update region (FLASH_ADDRESS, then FLASH_COMMAND
-   erase) and wait for FLASH_STATUS bit 0 to clear after each.
+1. Erase each block of the update region that the image occupies, from 0x400000 up to the
+   block of its last byte (FLASH_ADDRESS, then FLASH_COMMAND erase), and wait for
+   FLASH_STATUS bit 0 to clear after each. Blocks above the image may keep older data,
+   because configuration stops at the end of the bitstream.
 2. Program the image page by page: write the 64 words of FLASH_PAGE, then FLASH_ADDRESS,
    then FLASH_COMMAND program, and wait for busy to clear.
 3. Read every page back (FLASH_COMMAND read, wait, read FLASH_PAGE) and compare it with

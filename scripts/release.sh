@@ -140,6 +140,10 @@ device() {
   step crossings make crossings SEED="$committed"
   step hold-margin make hold-margin SEED="$committed"
   step images make images SEED="$committed"
+
+  # the field update of the update image just packed, page by page at the host unit
+  [ -s build/images/update.bit ] || return 1
+  step flash-image make -C tb/flash test-full-image UPDATE_IMAGE="$(realpath build/images/update.bit)"
 }
 
 simulation() {
@@ -255,7 +259,7 @@ write_summary() {
     echo "| Step | Command | Result | Time | Largest process |"
     echo "|---|---|---|---|---|"
     for name in model-library synth $(printf 'pnr-seed-%s ' $seeds) golden crossings hold-margin netlist fourstate coverage \
-                core-rate top-long model runs unit-sizes images; do
+                core-rate top-long model runs unit-sizes images flash-image; do
       step_row "$name"
     done
     echo
@@ -329,6 +333,10 @@ write_summary() {
     echo
     echo "## Images"
     figures images '.' build/images/images.txt
+
+    echo
+    echo "## Update image written at the host unit"
+    figures flash-image '^(PASS|FAIL|image|erase|[0-9]+ of [0-9]+ flash cases)' "$out/logs/flash-image.log"
 
     echo
     echo "## Content keys"

@@ -23,7 +23,7 @@ RTL := $(addprefix $(ROOT)/,$(shell grep -v '^\s*#' $(ROOT)/rtl/files.f))
 PRIMITIVES := $(sort $(wildcard $(ROOT)/tb/primitives/*.v))
 TB := tb_top.sv flash_model.sv
 HARNESS := harness.cpp packet.cpp scenarios.cpp service.cpp
-HEADERS := harness.hpp packet.hpp scenario.hpp
+HEADERS := harness.hpp packet.hpp scenario.hpp $(ROOT)/tb/flash/update_image.hpp
 # the model library is built inside BUILD, so that a build folder never links a stale one
 MODEL := $(ROOT)/model
 MODEL_BUILD := $(BUILD)/model
