@@ -155,10 +155,11 @@ netlist in its folder.
 Placement picture
 -----------------
 
-.. image:: ../runs/pnr_full_07a33cf_seed1.png
+.. image:: ../runs/pnr_full_c503569_seed1.png
 
-The picture is the placement of seed 1 of ``make pnr-seeds`` on 07a33cf, the RTL of
-release 1.1, with this floorplan (``runs/pnr_full.md``, every clock met), drawn by
+The picture is the placement of seed 1 of the release run of release 1.1 (c503569), the
+same placement as seed 1 of ``make pnr-seeds`` on 07a33cf, with this floorplan
+(``runs/pnr_full.md``, every clock met), drawn by
 ``scripts/placement_png.py`` from the cell list that ``scripts/placed_cells.py`` writes
 before routing. The top edge of the die is at the top, one tile is five pixels, and
 block RAMs and multipliers are drawn three tiles wide. The four white lines with the

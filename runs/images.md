@@ -15,7 +15,26 @@ pnr`). `scripts/images.sh` then packs the golden configuration with the update r
 boot address and the update configuration with the golden image's, and runs the flash map
 check as before.
 
-## Run on this branch
+## Release 1.1, c503569
+
+In the release run of c503569 (runs/release.md) the golden image was rebuilt from aaa7967
+beside the four seeds, and the update image is release 1.1's seed 1. The packed update
+bitstream then went through the field update at the host unit, page by page, in
+`make -C tb/flash test-full-image` (16 min 54 s, pass):
+
+    image  golden   0x000000 + 256 + 2303241 bytes, 54.9% of its region
+    image  update   0x400000 + 256 + 2319467 bytes, 55.3% of its region
+    flash  6514027 bytes, 0 bytes outside the images not erased
+    golden routed run: seed 1 exit 0 run time 1960 s
+    update routed run: seed 1 exit 0 run time 2151 s
+    image 2319467 bytes (.../images/update.bit), 9061 pages from 400100 to 6365ff, 36 blocks
+    erase 15.3 ms, program 3089.3 ms, read-back 2790.8 ms
+    PASS full_image
+
+The update image spans the 36 blocks from 0x400000 to 0x63FFFF. The golden image is the
+same size as in the run below, where it also came from aaa7967.
+
+## Release 1.0 rebuilt as the golden image, 3517e46
 
 The run started at commit 3517e46, whose RTL is that of the main branch after 7834334,
 on a machine shared with other runs. It **passed** in 44 min 19 s:

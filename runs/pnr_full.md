@@ -21,7 +21,9 @@ run, and the RTL and constraints of main have not changed since 07a33cf.
 Every clock is met on all four seeds. Each reports 3,387 crossing paths of the netlist on rows of the list and all 41
 routed clock-pair paths within their bounds (runs/crossings.md). The design uses 44,175 TRELLIS_COMB and 169
 DP16KD. The core clock's lowest figure is 78.47 MHz (seed 4), 4.6% above 75. The
-placement of seed 1 is runs/pnr_full_07a33cf_seed1.png (doc/floorplan.rst).
+placement of seed 1 is runs/pnr_full_07a33cf_seed1.png (doc/floorplan.rst). The release run of
+c503569, with the RTL of 07a33cf, synthesized the same netlist and gave every figure of the
+four seeds again (runs/release.md, runs/pnr_full_c503569_seed1.png).
 
 A first reload of seed 1 for `make hold-margin` gave the transmit clock 148.10 MHz against
 the run's 153.54, on a carry chain from direction 0's write pointer. The reload had timed every

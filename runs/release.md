@@ -1,3 +1,149 @@
+# Release run of 1.1 on commit c503569
+
+`make release` ran on a clean clone of c503569 into an empty build folder, beside a CI run
+for its first 12 minutes. It took 1 hour 30 minutes and **passed**: every step passed, and
+every clock is met on all four seeds. The RTL of c503569 is that of 07a33cf, and synthesis
+gave the same netlist as the `make pnr-seeds` run of 07a33cf (runs/pnr_full.md), so each
+seed placed and routed exactly as there. The summary it wrote (build/release/summary.md)
+gives, for every step:
+
+| Step | Command | Result | Time |
+|---|---|---|---|
+| synth | `make synth` | pass | 6 min 26 s |
+| pnr-seed-1 | `make pnr SEED=1` | pass, every clock met | 35 min 59 s |
+| pnr-seed-2 | `make pnr SEED=2` | pass, every clock met | 45 min 24 s |
+| pnr-seed-3 | `make pnr SEED=3` | pass, every clock met | 31 min 23 s |
+| pnr-seed-4 | `make pnr SEED=4` | pass, every clock met | 31 min 07 s |
+| golden | `make golden` (release 1.0 from aaa7967, seed 1) | pass | 38 min 16 s |
+| crossings | `make crossings SEED=1` | pass | 3 s |
+| hold-margin | `make hold-margin SEED=1` | pass | 2 min 14 s |
+| netlist | `make tb-netlist` | pass | 13 min 31 s |
+| fourstate | `make tb-fourstate` | pass | 1 min 18 s |
+| coverage | `make coverage` | pass | 10 min 06 s |
+| core-rate | `make -C tb/core rate` | pass | 1 min 25 s |
+| top-long | `make -C tb/top test-long` | pass | 1 h 17 min |
+| model | `make model` | pass | 15 min 23 s |
+| runs | `make -C model runs` | pass | 4 min 55 s |
+| unit-sizes | `make unit-sizes` | pass | 4 min 22 s |
+| images | `make images SEED=1` | pass | 11 s |
+| flash-image | `make -C tb/flash test-full-image` with the packed update image | pass | 16 min 54 s |
+
+Tools were Yosys 0.69, nextpnr-0.11.1, Verilator 5.046, Icarus Verilog 13.0 and Rumur
+v2025.02.02-1. The run times of the seeds are longer than release 1.0's 923 to 986 s
+because nine to fifteen other processes shared the machine's fifteen cores.
+
+## Full device
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 75 | 80.02 | 88.92 | 84.08 | 78.47 |
+| clk_tx | 125 | 153.54 | 147.19 | 143.58 | 133.82 |
+| rx_clk 0 to 3 | 125 | 149.88, 153.19, 156.15, 164.20 | 150.49, 168.75, 161.45, 163.51 | 153.70, 161.94, 148.99, 173.52 | 160.72, 162.84, 159.90, 162.23 |
+| clk_sdram | 100 | 136.20 | 131.27 | 135.03 | 128.60 |
+| clk_ctrl | 50 | 93.98 | 93.17 | 93.69 | 90.96 |
+| hold | | none reported | none reported | none reported | none reported |
+| crossings | | 0 failures | 0 failures | 0 failures | 0 failures |
+| run time | | 2,151 s | 2,716 s | 1,874 s | 1,858 s |
+
+Every seed uses 44,175 TRELLIS_COMB of 83,640, 30,827 TRELLIS_FF, 169 DP16KD of 208,
+4 MULT18X18D, 823 TRELLIS_RAMW, 10 DCCA, 2 EHXPLLL and 124 TRELLIS_IO, and places the
+four table halves on their block RAM rows as the floorplan asks. Synthesis gave 33,338
+LUT4 and 2,131 CCU2C. The placement of seed 1 is runs/pnr_full_c503569_seed1.png, the same
+placement as that of 07a33cf. The worst path of every clock is read in runs/pnr_full.md.
+
+The crossing check found 3,387 crossing paths in the netlist, each on a row of the list,
+and 41 routed clock-pair paths, 0 failures. The hold margin of seed 1, from nextpnr's
+earliest arrivals and the database's hold times (runs/hold_margin.md):
+
+```
+clk_core  0.400 ns   clk_tx    0.372 ns   clk_sdram 0.471 ns   clk_ctrl  0.471 ns
+rx_clk 0 to 3        0.471, 0.462, 0.471, 0.471 ns
+smallest margin 0.372 ns at g_direction[0].direction_unit.buffer.g_block[0].ram.ADB12
+skew  not given, margins not set against the clock network
+```
+
+## Simulation
+
+| Run | Result |
+|---|---|
+| Netlist smoke test | `netlist: 3 passed, 0 failed`: the netlist and the RTL pass the same pin-level checks with identical transcripts |
+| Four-state run | `84450 checks from 2052.0 ns to 60000.0 ns, 0 unknown values` |
+| Top-level line coverage | `pass RTL line coverage 98.3% (3337 of 3395 line points, 36 coverage files) against 90%` |
+| Core rate, link 10 ms | FIFO wait plus verdict latency at most 2,227 ns against 2,299; with 2,048 pairs 2,200 ns |
+| Core rate, mixed 60 ms with a flush | at most 2,800 ns against 3,307; with 2,048 pairs 2,587 ns, 13,862 openers denied by the service quota, every pair count equal to the model's |
+| Update image at the host unit | `image 2319467 bytes (.../images/update.bit), 9061 pages from 400100 to 6365ff, 36 blocks`, erase 15.3 ms, program 3,089.3 ms, read-back 2,790.8 ms simulated, `PASS full_image` |
+
+The top-level long runs (`top: 20 passed, 0 failed`, five at a time) refused no frame at
+the SFD, and every frame taken went out except those dropped by their verdict. Worst added latency is the largest of the four directions, against
+4,000 ns. The service runs configure 2,048 pairs over SPI before their traffic, which is
+the difference between their traffic and simulated time.
+
+| Case | Traffic (ms) | Worst added latency (ns) | Wall time (s) |
+|---|---|---|---|
+| top_long_rate_min_frames | 100 | 2,696 | 1,456 |
+| top_long_rate_mixed_sizes | 120 | 2,434 | 1,548 |
+| top_long_rate_table_fill | 40 | 1,788 | 590 |
+| top_long_drift_fast_min_frames | 40 | 2,696 | 661 |
+| top_long_drift_fast_mixed_sizes | 40 | 2,268 | 581 |
+| top_long_drift_slow_min_frames | 20 | 1,165 | 363 |
+| top_long_drift_slow_mixed_sizes | 20 | 2,312 | 344 |
+| top_long_churn_full_table | 90 | 1,988 | 1,280 |
+| top_long_expiry_fin_race | 134 | 1,064 | 1,744 |
+| top_long_flush | 10 | 2,003 | 146 |
+| top_long_service_rate_min_frames | 100 | 2,696 | 1,732 |
+| top_long_service_rate_mixed_sizes | 120 | 2,308 | 1,767 |
+| top_long_service_rate_table_fill | 40 | 1,782 | 855 |
+| top_long_service_drift_fast_min_frames | 40 | 2,696 | 995 |
+| top_long_service_drift_fast_mixed_sizes | 40 | 2,266 | 897 |
+| top_long_service_drift_slow_min_frames | 20 | 1,709 | 678 |
+| top_long_service_drift_slow_mixed_sizes | 20 | 2,297 | 677 |
+| top_long_service_churn_full_table | 90 | 1,741 | 1,614 |
+| top_long_service_expiry | 135 | 2,208 | 1,507 |
+| top_long_service_flush | 11 | 2,104 | 554 |
+
+## Models
+
+Both Murphi models passed: the table protocol in 2,242,957 states (148 s) and the pipeline
+model with the service sessions in 13,264,476 states (139 s). Every variant without a rule
+gave its counterexample, the four service variants among them, and every counterexample
+replays on the core. The model runs wrote their records beside the release:
+
+```
+The bar is met: 0 table-full denials in 1000192 inserts.
+With the core's rule the run saw 0 set overflows in 3000187 source inserts over three seeds,
+The result is as required, no entry was shared.
+The bar is met: 0 failures to place in 11340320 adds, and 1 keys share each set of five places.
+```
+
+## Unit sizes and images
+
+```
+| admission | 9,075 | 9,548 | +473 | 73 | 80 | +7 | 4 | 4 | +0 |
+| host | 3,597 | 3,585 | -12 | 5 | 5 | +0 | 0 | 0 | +0 |
+| design | 43,175 | 43,635 | +460 | 162 | 169 | +7 | 4 | 4 | +0 |
+PASS admission LUTs: charge +488 (own +473, other units +15) against 907, a tenth of 9,075
+PASS admission block RAMs: charge +7 (own +7, other units +0) against 7, a tenth of 73
+PASS host LUTs: charge -12 (own -12) against 359, a tenth of 3,597
+PASS unit growth: admission and host each within a tenth of release 1.0
+```
+
+```
+image  golden   0x000000 + 256 + 2303241 bytes, 54.9% of its region
+image  update   0x400000 + 256 + 2319467 bytes, 55.3% of its region
+flash  6514027 bytes, 0 bytes outside the images not erased
+golden routed run: seed 1 exit 0 run time 1960 s
+update routed run: seed 1 exit 0 run time 2151 s
+golden commit: aaa7967a3d1e9f1a4f3eb8fe1b1f1633a48507a6
+update commit: c503569d7c8bd3731503d33fe34c9b63a63d45c2
+```
+
+## Not run or not checked
+
+The release does not simulate the device's multiboot, the reconfiguration after PROGRAMN or
+the fallback to the golden image, and the hold margins are not set against the data sheet's
+primary clock skew, which is not among the documents here. The top-level flash case writes
+the image's first and last pages only (tb/top/README.md). Nothing was run on a board.
+
 # Release run of 1.0 on commit aaa7967
 
 `make release` ran on a clean clone of aaa7967 into an empty build folder, beside a CI run

@@ -166,7 +166,7 @@ testbench places the closer spacings directly.
 Wall times are from one run of `make -C tb/top test JOBS=3` on commit 0497226, with the core
 issuing every cycle. The six cases in the test target add 191 seconds of run time to the
 408 seconds of the other 22. The target took 3 minutes 2 seconds at three cases at a time
-against 2 minutes 19 seconds before, and at the default of two at a time the new cases
+against 2 minutes 19 seconds before, and at two at a time the new cases
 add about a minute and a half. On a core with a two-cycle slot the scanner walks take
 twice as long, so the flush race will take about twice its time.
 
