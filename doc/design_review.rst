@@ -1,9 +1,8 @@
 Design review
 =============
 
-The architecture was reviewed before design work by reviewers who had no part in it and
-worked only from the requirements and the plan. They worked concrete cases through the
-plan and recomputed its budgets. Every fault below has a failing case, and the plan was
+The architecture was reviewed before design work, from the requirements and the plan
+alone: concrete cases were worked through the plan and its budgets recomputed. Every fault below has a failing case, and the plan was
 fixed before any RTL. Rows 15 to 18 settle cases found on a second reading of the fixed
 plan, and rows 19 onwards came up while the specification and the units were written.
 
@@ -424,15 +423,14 @@ which issued one operation a cycle with the same stage timing.
        in all and at most 170 with the service quota
      - Full-device runs on four seeds with the block RAM count reported (``make
        pnr-seeds``, ``runs/pnr_full.md``), the service quota's own review
-     - 162 block RAMs in the release run of aaa7967, routed on all four seeds with every
-       clock met (``runs/release.md``)
+     - 162 block RAMs in the release run of aaa7967 and 169 in that of release 1.1
+       (c503569), each routed on all four seeds with every clock met (``runs/release.md``)
 
 Review of the service quota
 ---------------------------
 
-Before any work on the service quota, one reviewer who had no part in the plan read the
-requirements and the whole plan, with the landed core and formats chapters, and worked
-cases through the change: openers, closes, expiry, duplicates, false matches, second
+Before any work on the service quota, the requirements and the whole plan, with the
+landed core and formats chapters, were read again against cases worked through the change: openers, closes, expiry, duplicates, false matches, second
 passes that admit, openers of one pair at spacings 1 to 5, pairs removed, moved and reused
 under traffic, flush, delete and host-exempt openers. Three faults did not come through,
 rows 35 to 37. Rows 38 to 41 are the lesser points of the same reading, fixed in the plan
