@@ -521,3 +521,76 @@ before the specification was written.
      - Placement run on structured key sets
      - the first masks failed it (36,424 adds without a place); the drawn masks place
        every set (``runs/pair_hash.md``)
+
+Review of the closure headroom change
+-------------------------------------
+
+Release 1.1 met every clock with little to spare, and the closure headroom change adds a
+descriptor head for each direction at ARB, picks the signature words beside their block
+RAMs and shortens the transmit clock's worst path, with no change of function. Before the
+change, the requirements, the plan and the landed ARB, descriptor FIFO, signature table and
+transmit side were read against worked cases: descriptor streams, round robin,
+back-to-back openers, second passes and restarts, core and receive resets, lost receive
+clocks, port disables, FIFO edges, and the latency, rate and growth budgets. Rows 42 to
+45 did not come through. The lesser points went into the specification: the head's two
+cycles are in the latency table (budgets chapter), the pick by depth stays outside the
+halves' placement regions, and host service writes racing openers are cut to three
+operations in the pipeline model (protocol models chapter).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 11 24 21 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - 42
+     - The core testbench pushes a frame in cycle A of the slot it must issue in. With a
+       head the frame issues a slot later, so the after-free cases issue late, spacing 1
+       after a free cannot be produced, and a burst placed after several ports were read
+       ahead issues in another port order. The cases of rows 1, 30 and 31 fail or lose
+       their spacing.
+     - model and RTL disagree, coverage of rows 1, 30 and 31 lost
+     - The bench takes the round-robin position from the issue trace, pushes each frame a
+       slot ahead, and makes spacing 1 after a free by pushing in the cycle in which the
+       freeing operation's SDRAM reply is presented
+     - The race, new-key, commit-close and source-free cases at spacings 1 to 5, each
+       still failing on its copy of the core with the rule taken out
+     - planned
+   * - 43
+     - Two descriptors a direction cost a 143-bit two-to-one mux each (about 570 LUTs) or
+       an eight-input pick (about 290 to 430), against the 419 LUTs left of admission's
+       tenth after the quota, since the growth check charges every LUT outside admission
+       and host to admission.
+     - budget gap on a release bar
+     - One word a direction, loaded through its clock enable only, and ARB's four-input
+       pick unchanged. A direction issues at most every other slot, 18.75 million a
+       second against 1.488 million frames
+     - ``make unit-sizes`` on the change before its first full-device run, the charge
+       recorded
+     - planned
+   * - 44
+     - A head refilled as soon as the reset tree released would take descriptors during the
+       1,024-cycle table sweep and, at the top level, a descriptor written about 1 us
+       after a global reset while the core is not ready until about 100 us.
+     - breaks the rule that the core takes no descriptor before it is ready
+     - Heads refill only while the core is ready and the FIFO is flushed, and their valid
+       bits and read requests are on ARB's reset branch (core chapter)
+     - The core reset case unchanged, the four-state run checking the descriptor read
+       after reset, a top-level global reset that cuts a frame
+     - planned
+   * - 45
+     - Congestion was judged by the route times of two release runs beside different
+       loads, and the old congestion placed on the signature words where the overuse was
+       on the source words and the peer hash. Overuse per iteration and a congestion map
+       were asked of router1, which reports neither.
+     - a check that cannot run, a claim without a run
+     - Before and after are ``make pnr-seeds`` on release 1.1 and on the change, back to
+       back on one otherwise idle machine, with router1's own figures (route time, arcs
+       remaining per batch). An overuse map comes only from a router2 run on the same
+       placement, named as a diagnostic
+     - Both seed sets in the full-device record
+     - planned

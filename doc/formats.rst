@@ -430,6 +430,8 @@ Address Name              Access Reset        Fields
 0x0008  AGE_DIVIDER       RW     0x3C0C06     [7:0] TCP opening, [15:8] UDP,
                                               [23:16] TCP established, passes per age step
 0x0009  FEATURES          RO     0x00000001   [0] service quota. Release 1.0 reads 0
+0x000C  VERSION           RO     0x00000102   [15:8] major, [7:0] minor release number.
+                                              Releases 1.0 and 1.1 read 0
 0x0010  HOST_COMMAND      RW     0            write starts an operation, [3:0] opcode
 0x0011  HOST_ARG0..4      RW     0            0x0011 to 0x0015, operation arguments
 0x0018  HOST_RESULT0..5   RO     0            0x0018 to 0x001D, operation results

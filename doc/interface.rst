@@ -514,6 +514,13 @@ global reset.
      - 0
      - [15:0] read data of the last command's link (0xFFFF from an absent PHY),
        [16] either master busy
+   * - 0x000C
+     - VERSION
+     - RO
+     - 0x00000102
+     - [15:8] major and [7:0] minor release number, 0x0102 on release 1.2. A constant of
+       the RTL, so a rebuild of one tree gives one bitstream. Releases 1.0 and 1.1 have no
+       register here and read 0
    * - 0x0010
      - HOST_COMMAND
      - RW
@@ -603,9 +610,10 @@ map and the update sequence.
 
 An update erases the blocks of the update region, programs the bitstream page by page from
 0x400100, reads every page back and writes the key to REBOOT. Once the device has
-configured again, the host reads FEATURES before any service operation. Bit 0 set means
-release 1.1 runs from the update region, and bit 0 clear means the golden image (release
-1.0) runs. The device is expected to boot the golden image when an update fails to
+configured again, the host reads FEATURES and VERSION before any service operation.
+FEATURES bit 0 set means that a release with the service quota runs from the update
+region, and VERSION tells which (0 on release 1.1, 0x0102 on release 1.2). FEATURES bit
+0 clear means the golden image (release 1.0) runs, and VERSION then reads 0. The device is expected to boot the golden image when an update fails to
 configure. That fallback is device behaviour that no simulation in this project exercises.
 
 An MDIO command runs only while neither master is busy and only with the opcode 1 or 2.

@@ -60,6 +60,8 @@ Step                                                  Time      Basis
 preamble, SFD and header in                           1,584 ns  ``(8 + 190) x 8 ns``
 parser output and descriptor FIFO write               16 ns     2 receive cycles
 descriptor crossing                                   40 ns     3 core cycles
+descriptor head                                       27 ns     2 core cycles: request, then the
+                                                                head loads (core chapter)
 wait at ARB                                           213 ns    16 core cycles: three other ports, a
                                                                 scanner step, a host write and its
                                                                 seven-cycle drain, second passes
@@ -71,7 +73,7 @@ response crossing                                     50 ns     1 SDRAM and 3 co
 second pass, including its wait                       133 ns    10 core cycles
 verdict crossing                                      37 ns     1 core and 3 transmit cycles
 verdict store and transmit start                      24 ns     3 transmit cycles
-total                                                 2,774 ns
+total                                                 2,801 ns
 ===================================================== ========= =========================================
 
 That leaves 1.2 us against the 4 us limit. A false match costs one more SDRAM round trip

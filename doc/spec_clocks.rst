@@ -315,8 +315,10 @@ descriptor FIFO and of the packet buffer disagree after a global reset. Two rule
 them back together. The core side of each descriptor FIFO reads away every entry left
 between the pointers before the core sees the FIFO. The transmit side is held while the
 core side of its descriptor FIFO drains, then discards every frame buffered up to the end
-of that hold, counts each in transmit counter 3, and resumes at the next frame start. No
-verdict is therefore ever applied to a frame of another round.
+of that hold, counts each in transmit counter 3, and resumes at the next frame start. A
+descriptor that ARB had already taken into its descriptor head is lost with the core's
+state, and its frame is among those discarded. No verdict is therefore ever applied to a
+frame of another round.
 
 The hold is latched. A frame that is leaving when the hold rises finishes first, and a
 hold that rises and falls meanwhile is kept until the transmitter has stopped and waited

@@ -52,8 +52,8 @@ probe               the scanner, ahead of each source step         not traced
 
 ARB issues at most one operation a slot, in this order: returned reads (second passes
 and commits), restarts, host operations, the scanner once it is due, and the four
-descriptor FIFOs round robin. The scanner is due SCAN_GAP slots after its last step and
-then goes ahead of the descriptor FIFOs, so it keeps a guaranteed share under full traffic.
+descriptor heads round robin. The scanner is due SCAN_GAP slots after its last step and
+then goes ahead of the descriptors, so it keeps a guaranteed share under full traffic.
 Returned reads issue in the order in which their responses arrived.
 
 While a returned read waits, nothing of lower priority issues, not even a restart, a host
@@ -115,6 +115,53 @@ ARB never waits for the log ring. The core writes denial records straight into t
 counted (host chapter). Holding ARB instead would let a flood of denials stop all four
 ports until the host read the ring.
 
+Descriptor heads
+----------------
+
+Each direction's descriptor FIFO sits in that direction's part of the die, far from ARB.
+ARB therefore keeps one descriptor of every direction in a head of its own, a descriptor
+word and a valid bit on the core clock beside ARB, and its round-robin pick reads only
+the four heads. When the pick read the FIFOs directly, the empty flags, the words and
+the read enable crossed the die inside ARB's cycle, and that was the worst path of the
+device (``runs/pnr_full.md``).
+
+A head loads through a registered read request. In every cycle the request of direction
+``d`` loads
+
+    ``request[d] = ready and not empty[d] and not valid[d] and not request[d]``
+
+where ``ready`` is the core's ready flag (reset below) and ``empty[d]`` is the FIFO's
+registered empty flag, held high until the FIFO is flushed (data path chapter). While
+``request[d]`` is set the FIFO pops at the end of the cycle, and the head takes the
+FIFO's output word through its clock enable and becomes valid at the same edge. The
+take at the slot edge empties the head. The empty flag, the word and the request each
+run from one register to another, and nothing else feeds the head.
+
+In cycles, a FIFO whose empty flag falls in cycle ``t`` sets its request at the end of
+``t`` and fills the head at the end of ``t + 1``. ARB registers its choice at the end of
+cycle A, so a descriptor issues one slot later than it would if ARB read the FIFO, two
+core cycles (27 ns) at an idle ARB. After a take at the end of slot ``s`` the head
+refills at the end of cycle B of slot ``s + 1`` and can issue in slot ``s + 2``, so one
+direction issues at most every other slot, 18.75 million descriptors a second against the
+1.488 million frames a second of a gigabit port. The frames of one port are at least 25
+slots apart (672 ns), so only a close message right behind its own frame's descriptor
+waits a slot for it. Order within a direction is the FIFO's order, and every descriptor
+still issues exactly once.
+
+A descriptor in a head counts as part of its FIFO for every rule that drains or discards
+the FIFO:
+
+* A core reset clears every head's valid bit and request at once, with ARB's branch of the
+  reset tree. The descriptor in a head is lost with the rest of the core's state, and the
+  transmit side discards its frame together with the frames of the descriptors that the
+  drain reads away (clocks and resets chapter).
+* The heads stay empty until the core is ready and the FIFO is flushed, so no descriptor
+  is taken during the table sweep or, after a global reset, in the 100 us or so before the
+  SDRAM controller is ready.
+* A lost receive clock and a port disable change nothing on the core side. A descriptor
+  already in a head is the oldest of its direction, issues first and gets its verdict
+  like every other descriptor in the FIFO.
+
 Pipeline
 --------
 
@@ -130,13 +177,14 @@ An operation issued in slot ``s`` passes the eight stages in slots ``s`` to ``s 
      - Cycle B
    * - ARB
      - ``s``
-     - choose among restarts, host operations, the scanner and the descriptor FIFOs
+     - choose among restarts, host operations, the scanner and the descriptor heads
        (queue heads, room, free entry, scanner due, hold), and register the choice with
        the entry on offer, the chosen descriptor head and the write enable of the pending
        table, which is set when the choice takes an entry and no returned read will be
        loaded in cycle B
-     - issue a returned read if one is loaded, otherwise the choice, pop the FIFO or
-       queue, take the pending entry and report the issue at the slot edge
+     - issue a returned read if one is loaded, otherwise the choice, empty the
+       descriptor head or pop the queue, take the pending entry and report the issue at
+       the slot edge
    * - MAP
      - ``s + 1``
      - map set addresses, both map tables read at the end of the cycle, low half of the
@@ -159,15 +207,15 @@ An operation issued in slot ``s`` passes the eight stages in slots ``s`` to ``s 
        session limit compares and elapsed ticks beside each source RAM, elapsed ticks
        of the tenant stamp, key compares with the operations in WRITE and write-behind
        register 1, mid-stage register
-     - signature compare and free bits picked by the bucket quarter, source match and
-       free vectors without the ways that older writes replaced, elapsed ticks of the
-       picked way, the pending entry's mask and stale bit, the picked source word of
-       each half (one-hot AND-OR beside its band), source set compare with the operation
-       in DECIDE. The signature words pass to MATCH unselected
+     - signature compare and free bits, and the signature words, picked by the bucket
+       quarter, source match and free vectors without the ways that older writes
+       replaced, elapsed ticks of the picked way, the pending entry's mask and stale bit,
+       the picked source word of each half (one-hot AND-OR beside its band), source set
+       compare with the operation in DECIDE. Only the 16 picked signature words pass to
+       MATCH
    * - MATCH
      - ``s + 5``
-     - bucket quarter picked from the signature words, source word taken from the half
-       that holds the pick, refill products of the memory words, free-way counts, key
+     - source word taken from the half that holds the pick, refill products of the memory words, free-way counts, key
        compares with the operation in WRITE, its mark applied to the mask and stale bit,
        mid-stage register
      - forward: the youngest of WRITE, write-behind registers 1 and 2 and memory, for
@@ -779,7 +827,8 @@ pass in the first eight slots, long before ARB may issue.
 ================== ======================================================================
 Branch             Registers it resets
 ================== ======================================================================
-ARB                phase, response and restart queues and their heads, operation count,
+ARB                phase, descriptor heads' valid bits and read requests, response and
+                   restart queues and their heads, operation count,
                    registered choice, entry on offer, room flag and pending-table write
                    enable, round robin, hold count, host busy, scanner wait, due and
                    in-flight flags, busy, flush and stale bits, masks and slots of the
@@ -812,4 +861,5 @@ cleared), and the tenant map and service map tables of 512 words are written twi
 1,024 cycles (13.7 us). The core raises ready, and ARB starts to issue, once the sweep
 has ended, the source hash columns are built (580 cycles, inside the sweep) and the
 SDRAM controller reports ready. The SDRAM initialization takes about 100 us, so it
-decides the moment.
+decides the moment. The descriptor heads request their first words from the cycle after
+ready rises, so the first descriptor issues two cycles after ARB could first issue.

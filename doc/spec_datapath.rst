@@ -43,7 +43,10 @@ part way for lack of room.
 
 An accepted frame gets the next 7-bit sequence number of its direction and is written
 into the buffer as it arrives. Every accepted frame gets exactly one descriptor and
-exactly one verdict, whatever happens to it afterwards.
+exactly one verdict, whatever happens to it afterwards. A port disable takes effect at
+the next SFD and leaves the frames already accepted alone, so their descriptors, in the
+FIFO or already in the core's descriptor head (core chapter), are looked up and get
+their verdicts in order.
 
 Frame sizes and errors
 ----------------------
@@ -241,6 +244,8 @@ and one verdict, so a lost clock never misaligns or replays verdicts:
   (underrun above) or marked aborted before it left is not sent again.
 * The receive side ignores a frame that is in progress when its reset ends, up to the
   next idle, and gives it no sequence number.
+* The core side of the descriptor FIFO is not touched. Descriptors in the FIFO and the
+  one in the core's descriptor head keep their order and get their verdicts.
 
 Frame counters
 --------------

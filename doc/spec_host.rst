@@ -127,10 +127,11 @@ it, read it back, then reboot.
 3. Read every page back (FLASH_COMMAND read, wait, read FLASH_PAGE) and compare it with
    the image.
 4. Write the key ``0x424F4F54`` to REBOOT.
-5. After the device has configured again, read FEATURES before any service operation. Bit 0
-   set means release 1.1 runs from the update region. Bit 0 clear means the golden image,
-   release 1.0, runs (after a power-up, or after an update that failed to configure), and
-   no service quota is enforced.
+5. After the device has configured again, read FEATURES and VERSION before any service
+   operation. FEATURES bit 0 set means that the update region's image runs, and VERSION
+   gives its release (0x0102 for release 1.2, 0 for release 1.1). Bit 0 clear means the
+   golden image, release 1.0, runs (after a power-up, or after an update that failed to
+   configure), and no service quota is enforced.
 
 The reboot drives the pin wired to PROGRAMN low for 64 control cycles (1.28 us), and the
 device reconfigures from the flash. The reboot is refused while the controller is busy
