@@ -11,6 +11,7 @@ STAGE := python3 scripts/stage.py
 .PHONY: test lint model-test tb-test $(addprefix tb-,$(TESTBENCHES)) synth pack pins \
         mutants model runs ooc ooc-core ooc-parser ooc-port ooc-sdram ooc-host pnr pnr-seeds hold-probe tb-netlist clean \
         crossings crossings-test golden images coverage release plan-check plan-reference hold-margin \
+        closure-bars router-figures \
         unit-sizes unit-sizes-report unit-sizes-baseline unit-sizes-test
 
 # everything CI runs
@@ -159,6 +160,19 @@ hold-margin:
 	python3 scripts/hold_margin.py --netlist $(BUILD)/synth/cac_top.json \
 	  --routed $(BUILD)/pnr/seed$(SEED)/routed.json --report $(BUILD)/pnr/seed$(SEED)/report.json \
 	  --out $(BUILD)/hold_margin/seed$(SEED)
+
+# release bars of the routed seeds (every clock 10% above its target, no hold violation,
+# 169 block RAMs), and router1's own figures of each seed
+closure-bars:
+	python3 scripts/closure_bars.py $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/summary.txt)
+
+router-figures:
+	@echo "| Seed | Run time (s) | Placement (s) | Route (s) | Arcs | Iterations | Ripped up | Remaining at 25, 50, 75% | Slowest batch |"
+	@echo "|---|---|---|---|---|---|---|---|---|"
+	@for seed in $(SEEDS); do \
+	  python3 scripts/router_figures.py $(BUILD)/pnr/seed$$seed/pnr.log --summary $(BUILD)/pnr/seed$$seed/summary.txt \
+	    --markdown --label "seed $$seed" || exit 1; \
+	done
 
 # crossing list against the netlist and the routed report of a full-device run
 crossings:

@@ -136,6 +136,10 @@ device() {
   [ -e "$out/stop" ] && return 1
   seeds_met > "$out/seeds.txt" || failed "the seed rule"
 
+  # the bars of release 1.2 on all four seeds, and router1's figures beside them
+  step closure-bars make closure-bars SEEDS="$seeds"
+  step router-figures make router-figures SEEDS="$seeds"
+
   # both read the routed committed seed, whether or not it met every clock
   step crossings make crossings SEED="$committed"
   step hold-margin make hold-margin SEED="$committed"
@@ -258,7 +262,7 @@ write_summary() {
     echo
     echo "| Step | Command | Result | Time | Largest process |"
     echo "|---|---|---|---|---|"
-    for name in model-library synth $(printf 'pnr-seed-%s ' $seeds) golden crossings hold-margin netlist fourstate coverage \
+    for name in model-library synth $(printf 'pnr-seed-%s ' $seeds) golden closure-bars router-figures crossings hold-margin netlist fourstate coverage \
                 core-rate top-long model runs unit-sizes images flash-image; do
       step_row "$name"
     done
@@ -283,6 +287,14 @@ write_summary() {
       echo "Seed $seed:"
       figures "pnr-seed-$seed" '.' "build/pnr/seed$seed/summary.txt"
     done
+
+    echo
+    echo "## Bars of release 1.2"
+    figures closure-bars '^(\||PASS|FAIL)' "$out/logs/closure-bars.log"
+
+    echo
+    echo "## Router figures"
+    figures router-figures '^\|' "$out/logs/router-figures.log"
 
     echo
     echo "## Clock crossings"
