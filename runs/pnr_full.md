@@ -1,5 +1,68 @@
 # Full device
 
+## Closure headroom baseline: release 1.1, c503569
+
+Before any change for headroom, `make pnr-seeds` ran on a detached checkout of c503569
+(release 1.1) into an empty build folder, from 04:29 to 05:14 UTC (45 min 24 s, synthesis
+included). Nothing else ran on the 15-core machine: the one-minute load average, sampled
+every minute, stayed between 0.7 and 5.4, that is the four nextpnr runs of two threads
+each and synthesis before them. The clock figures, the cell counts and router1's iteration
+counts are exactly those of the release run of c503569, so the flow is repeatable and only
+the times move with the load.
+
+`make closure-bars` on these four seeds (scripts/closure_bars.py):
+
+| Clock | Target (MHz) | Bar (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Lowest margin |
+|---|---|---|---|---|---|---|---|
+| clk_core | 75 | 82.5 | 80.02 | 88.92 | 84.08 | 78.47 | 4.6% |
+| clk_ctrl | 50 | 55 | 93.98 | 93.17 | 93.69 | 90.96 | 81.9% |
+| clk_sdram | 100 | 110 | 136.20 | 131.27 | 135.03 | 128.60 | 28.6% |
+| clk_tx | 125 | 137.5 | 153.54 | 147.19 | 143.58 | 133.82 | 7.1% |
+| rx_clk 0 | 125 | 137.5 | 149.88 | 150.49 | 153.70 | 160.72 | 19.9% |
+| rx_clk 1 | 125 | 137.5 | 153.19 | 168.75 | 161.94 | 162.84 | 22.6% |
+| rx_clk 2 | 125 | 137.5 | 156.15 | 161.45 | 148.99 | 159.90 | 19.2% |
+| rx_clk 3 | 125 | 137.5 | 164.20 | 163.51 | 173.52 | 162.23 | 29.8% |
+
+    FAIL build/pnr/seed1/summary.txt: clk_core 80.02 MHz below 82.50
+    FAIL build/pnr/seed4/summary.txt: clk_core 78.47 MHz below 82.50
+    FAIL build/pnr/seed4/summary.txt: clk_tx 133.82 MHz below 137.50
+
+This is also the check's failing input. Every seed reports no hold violation, 169 DP16KD
+and 44,175 TRELLIS_COMB.
+
+router1's own figures (`make router-figures`, scripts/router_figures.py; the remaining arcs
+are read at a quarter, half and three quarters of the route time):
+
+| Seed | Run time (s) | Placement (s) | Route (s) | Arcs | Iterations | Ripped up | Remaining at 25, 50, 75% | Slowest batch |
+|---|---|---|---|---|---|---|---|---|
+| seed 1 | 1978 | 223 | 1452 | 216,430 | 510,523 | 133,130 | 94,123, 55,911, 20,687 | 103.0 s at 298,000 |
+| seed 2 | 2441 | 143 | 2004 | 216,484 | 503,272 | 137,545 | 122,273, 36,173, 23,321 | 199.8 s at 156,000 |
+| seed 3 | 1715 | 213 | 1200 | 216,238 | 503,991 | 130,420 | 108,146, 55,287, 23,511 | 8.0 s at 465,000 |
+| seed 4 | 1692 | 251 | 1132 | 216,238 | 474,087 | 123,241 | 101,464, 48,610, 21,503 | 7.9 s at 1,000 |
+
+router1 takes 2.2 to 2.4 iterations an arc. Seeds 1 and 2 lose 100 to 200 s in single
+batches of 1,000 iterations where the others take 1 to 8 s (seed 2 has seven batches of
+40 to 200 s, about 800 s of its 2,004), which is router1 ripping up and routing again
+nets of high fanout. router1 names neither the nets nor the overused wires.
+
+### Worst core and transmit paths of the baseline
+
+From nextpnr's critical path reports after routing (scripts/critical_paths.py). A level is
+a LUT on the path.
+
+| Seed | clk_core | clk_tx |
+|---|---|---|
+| 1 | direction 3's `core_flushed` (x 83, y 27) through the FIFO read accepts of directions 2 and 0 and the offered descriptor into ARB's choice register (x 55, y 49): 10 levels, 2.54 ns logic, 9.96 ns routing of 12.50 | direction 0's `lookup_known` register (x 47, y 15) into its transmit queue (x 23, y 9): 5 levels, 1.50 ns logic, 5.01 ns routing of 6.51 |
+| 2 | direction 3's FIFO read accept register (x 83, y 28), the same path into ARB (x 55, y 48): 10 levels, 2.54, 8.71 of 11.25 | direction 0's transmit queue (x 22, y 8) into `group_known` (x 71, y 11): 4 levels, 1.29, 5.50 of 6.79, one net of 3.26 ns |
+| 3 | direction 2's `core_flushed` (x 81, y 31), the same path (x 56, y 50): 10 levels, 2.54, 9.35 of 11.89 | direction 0's `lookup_known` (x 46, y 13) into its queue (x 24, y 9): 5 levels, 1.50, 5.47 of 6.97 |
+| 4 | direction 3's `core_flushed` (x 84, y 29), the same path (x 54, y 51): 10 levels, 2.54, 10.20 of 12.74 | direction 1's `between_frames` (x 17, y 14) through the buffer's next read address into its queue (x 19, y 16): 7 levels, 1.92, 5.56 of 7.48 |
+
+On every seed the core's worst path is ARB's pick of the offered descriptor, starting at a
+FIFO's flushed flag or read accept 25 to 30 columns from ARB and crossing two other
+directions' FIFO logic on the way, with 80% of it in routing. The transmit clock's worst
+path runs inside one direction's transmit side, between its verdict lookup, its queue and
+its frame-group state, with 74 to 81% routing.
+
 ## Service quota with the core's last timing fixes, 07a33cf
 
 `make pnr-seeds` on a detached checkout of 07a33cf, whose RTL is that of 2941ad8: the quota
