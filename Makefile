@@ -11,7 +11,7 @@ STAGE := python3 scripts/stage.py
 .PHONY: test lint model-test tb-test $(addprefix tb-,$(TESTBENCHES)) synth pack pins \
         mutants model runs ooc ooc-core ooc-parser ooc-port ooc-sdram ooc-host pnr pnr-seeds hold-probe tb-netlist clean \
         crossings crossings-test golden images coverage release plan-check plan-reference hold-margin \
-        closure-bars router-figures \
+        closure-bars router-figures router2-diagnostic \
         unit-sizes unit-sizes-report unit-sizes-baseline unit-sizes-test
 
 # everything CI runs
@@ -173,6 +173,15 @@ router-figures:
 	  python3 scripts/router_figures.py $(BUILD)/pnr/seed$$seed/pnr.log --summary $(BUILD)/pnr/seed$$seed/summary.txt \
 	    --markdown --label "seed $$seed" || exit 1; \
 	done
+
+# Diagnostic outside the release flow: the routed seed's placement routed again by router2,
+# which reports overuse per iteration and writes congestion heatmaps (router1 gives neither)
+router2-diagnostic:
+	@mkdir -p $(BUILD)/router2/seed$(SEED)
+	ROUTED_JSON=$(BUILD)/pnr/seed$(SEED)/routed.json RELOAD_PLACEMENT_ONLY=1 \
+	  nextpnr-ecp5 -q --85k --package CABGA554 --speed 7 --threads 2 --json $(BUILD)/synth/cac_top.json \
+	    --lpf constraints/cac.lpf --run scripts/routed_reload.py --router router2 \
+	    --router2-heatmap $(BUILD)/router2/seed$(SEED)/heat --log $(BUILD)/router2/seed$(SEED)/pnr.log
 
 # crossing list against the netlist and the routed report of a full-device run
 crossings:

@@ -35,10 +35,14 @@ for name, cell in stored["cells"].items():
         continue
     ctx.bindBel(bel, cells[name], STRENGTH_USER)
 
+# With RELOAD_PLACEMENT_ONLY set the design is routed again from scratch on the stored
+# placement, by whatever router the command line names (a router2 congestion diagnostic).
+placement_only = os.environ.get("RELOAD_PLACEMENT_ONLY") == "1"
+
 # Nets leaving a DCCA are left to the global router, which fails on their stored routes
 # but routes them on the global network as before. Every other net gets its stored route.
 global_nets = 0
-for name, entry in stored["netnames"].items():
+for name, entry in ([] if placement_only else stored["netnames"].items()):
     routing = entry.get("attributes", {}).get("ROUTING")
     if not routing:
         continue
@@ -56,5 +60,6 @@ for name, entry in stored["netnames"].items():
         else:
             ctx.bindWire(wire, net, STRENGTH_STRONG)
 
-print(f"routed_reload: {len(stored['cells'])} cells placed, {global_nets} global nets routed again")
+print(f"routed_reload: {len(stored['cells'])} cells placed, "
+      f"{'every net' if placement_only else f'{global_nets} global nets'} routed again")
 ctx.route()

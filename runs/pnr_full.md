@@ -4,9 +4,9 @@
 
 Before any change for headroom, `make pnr-seeds` ran on a detached checkout of c503569
 (release 1.1) into an empty build folder, from 04:29 to 05:14 UTC (45 min 24 s, synthesis
-included). Nothing else ran on the 15-core machine: the one-minute load average, sampled
-every minute, stayed between 0.7 and 5.4, that is the four nextpnr runs of two threads
-each and synthesis before them. The clock figures, the cell counts and router1's iteration
+included). Beside it the 15-core machine ran only editing and commands of a few seconds
+on one core: the one-minute load average, sampled every minute, stayed between 0.7 and
+5.4, the four nextpnr runs of two threads each and synthesis before them. The clock figures, the cell counts and router1's iteration
 counts are exactly those of the release run of c503569, so the flow is repeatable and only
 the times move with the load.
 
