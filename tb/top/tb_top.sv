@@ -225,6 +225,40 @@ module tb_top;
     else if (sdram_quiet < 100) sdram_quiet <= sdram_quiet + 1;
   end
 
+  // Rising edges of the controller's clock and of the clock at the part. The part's edge
+  // comes 8.5 ns after the controller's, so between two edges at the part the controller
+  // must see exactly one. A gap at the part of more than one and a half periods is a hold,
+  // and the same count across it shows that neither side lost or gained an edge.
+  int      controller_edges = 0;
+  int      part_edges = 0;
+  int      freezes_asked = 0;
+  int      freezes_seen = 0;
+  realtime part_edge = 0.0;
+
+  always @(posedge dut.clk_sdram) controller_edges++;
+  always @(posedge freeze_sdram) freezes_asked++;
+
+  always @(posedge sdram_clk_at_part) begin
+    if (part_edges > 0) begin
+      if ($realtime - part_edge > 15.0) begin
+        freezes_seen++;
+        $display("SDRAM clock hold %0d, %0.1f ns: controller %0d edge(s), part 1", freezes_seen,
+                 $realtime - part_edge, controller_edges);
+      end
+      if (controller_edges != 1)
+        $fatal(1, "ERROR %10.3f us: the SDRAM controller saw %0d clock edges between two at the part",
+               $realtime / 1000.0, controller_edges);
+    end
+    part_edges++;
+    part_edge = $realtime;
+    controller_edges = 0;
+  end
+
+  final begin
+    if (freezes_seen != freezes_asked)
+      $fatal(1, "ERROR: %0d SDRAM clock holds asked for, %0d seen at the part", freezes_asked, freezes_seen);
+  end
+
   // controller clock edges, to find the clocks' phase while they are held
   realtime sdram_edge = 0.0;
   realtime sdram_period = 0.0;
