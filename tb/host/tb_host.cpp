@@ -17,6 +17,7 @@
 #include <cstdlib>
 #include <deque>
 #include <fstream>
+#include <random>
 #include <sstream>
 #include <string>
 #include <vector>
@@ -29,6 +30,19 @@ constexpr uint64_t PORT_PERIOD = 7999;
 constexpr uint32_t EVENT_MASK = 0x1f;
 constexpr unsigned OP_GLOBAL_WRITE = 8;
 
+// cac_pkg's EVENTS_PER_SERVICE, the bank's counters and its round robin
+constexpr uint64_t EVENTS_PER_SERVICE = 17;
+constexpr int BANK_COUNTERS = 12;
+
+// An event reaches a sum within 356 ns (clocks chapter), a read returns a value that the
+// sum held at most 92 ns before its word starts to leave, and the word starts to leave at
+// least 40 ns after the SCK rising edge ahead of it (interface chapter). The 356 ns count
+// 8 ns of crossing skew.
+constexpr uint64_t EVENT_LATENCY = 356000;
+constexpr uint64_t READ_AGE = 92000;
+constexpr uint64_t MISO_DELAY_MIN = 40000;
+constexpr uint64_t CROSSING_SKEW = 8000;
+
 struct Operation {
   unsigned opcode = 0;
   uint32_t args[5] = {0, 0, 0, 0, 0};
@@ -39,12 +53,30 @@ struct Result {
   uint32_t data[5] = {0, 0, 0, 0, 0};
 };
 
-// one port counter's event count, stepped on the port clock
+// One port counter's event count, stepped on the port clock. Each change reaches the bank
+// at its visible time, and every event's time is kept for the reference counts.
 struct EventSource {
   uint32_t count = 0;
   uint64_t queued = 0;
-  unsigned spacing = 2;
-  unsigned since = 0;
+  double spacing = 2;
+  double since = 0;
+  std::vector<uint64_t> times;
+  std::deque<std::pair<uint64_t, uint32_t>> changes;
+
+  uint64_t sent_by(uint64_t time) const {
+    return std::upper_bound(times.begin(), times.end(), time) - times.begin();
+  }
+};
+
+// the bank's services of one counter, as the harness sees them
+struct ServiceTrack {
+  bool seen = false;
+  uint64_t sample = 0;
+  uint64_t cycle = 0;
+  uint64_t services = 0;
+  uint64_t most_events = 0;
+  uint64_t longest = 0;
+  uint64_t shortest = ~0ull;
 };
 
 uint32_t to_gray(uint32_t value) { return value ^ (value >> 1); }
@@ -146,6 +178,7 @@ class Bench {
 
   std::vector<bool> transfer(std::vector<bool> out, size_t bits) {
     std::vector<bool> in;
+    rises_.clear();
     top_->spi_mosi = bits ? out[0] : 0;
     top_->spi_cs_n = 0;
     top_->eval();
@@ -158,6 +191,7 @@ class Bench {
       top_->spi_sck = 1;
       top_->eval();
       last_rise_ = now_;
+      rises_.push_back(now_);
       advance(spi_half_);
       top_->spi_sck = 0;
       top_->eval();
@@ -240,10 +274,10 @@ class Bench {
     top_->eval();
   }
 
-  // queue events of a port counter, `spacing` port cycles apart
-  void queue_events(unsigned port, unsigned counter, uint32_t events, unsigned spacing) {
-    if (port > 3 || counter > 11 || spacing == 0) {
-      error("no such port counter, or a spacing of 0");
+  // queue events of a port counter, `spacing` port cycles apart on average
+  void queue_events(unsigned port, unsigned counter, uint64_t events, double spacing) {
+    if (port > 3 || counter > 11 || spacing < 1.0) {
+      error("no such port counter, or a spacing under one port cycle");
       return;
     }
     events_[port][counter].queued += events;
@@ -257,18 +291,77 @@ class Bench {
       error("no such port counter");
       return;
     }
-    Vhost___024root* root = top_->rootp;
-    Vhost_host_stats_bank* banks[4] = {
-        root->__PVT__host__DOT__g_port_stats__BRA__0__KET____DOT__bank,
-        root->__PVT__host__DOT__g_port_stats__BRA__1__KET____DOT__bank,
-        root->__PVT__host__DOT__g_port_stats__BRA__2__KET____DOT__bank,
-        root->__PVT__host__DOT__g_port_stats__BRA__3__KET____DOT__bank};
-    Vhost_host_stats_bank* bank = banks[port];
+    Vhost_host_stats_bank* bank = stats_bank(port);
     while (bank->service == counter || bank->fetched_index == counter || bank->written_index == counter)
       advance(2 * CTRL_HALF);
     bank->total[counter] = value;
     bank->total_copy[counter] = value;
     top_->eval();
+  }
+
+  // Each change of an event count reaches the bank up to `skew` late, at random, so that a
+  // sample can stand for a time as far away as the data path chapter allows.
+  void set_event_skew(double ns) { event_skew_ = static_cast<uint64_t>(ns * 1000.0); }
+
+  // Every counter of every port counts at its own spacing for `us` while the host reads
+  // all 48 sums back to back. Each word read must lie between the events sent by the time
+  // it starts to leave, less the read's age and the event latency, and those sent by the
+  // time it is sampled. Afterwards every sum must equal the events sent.
+  void flood(double us, const double spacing[BANK_COUNTERS]) {
+    for (int p = 0; p < 4; p++)
+      for (int n = 0; n < BANK_COUNTERS; n++)
+        queue_events(p, n, static_cast<uint64_t>(us * 1e6 / (spacing[n] * PORT_PERIOD)), spacing[n]);
+
+    uint64_t reads = 0;
+    while (events_queued()) {
+      flood_read(0x0040, 32);
+      flood_read(0x0060, 16);
+      reads += 48;
+    }
+    wait_events();
+    wait_ctrl(40);
+
+    for (int p = 0; p < 4; p++) {
+      std::vector<uint32_t> rx = spi_read(0x0040 + 8 * p, 8, 256);
+      std::vector<uint32_t> tx = spi_read(0x0060 + 4 * p, 4, 128);
+      rx.insert(rx.end(), tx.begin(), tx.end());
+      for (int n = 0; n < BANK_COUNTERS; n++) {
+        uint32_t sent = static_cast<uint32_t>(events_[p][n].times.size());
+        if (rx[n] != sent)
+          error("port " + std::to_string(p) + " counter " + std::to_string(n) + " reads " +
+                std::to_string(rx[n]) + " after " + std::to_string(sent) + " events");
+      }
+    }
+    std::printf("flood: %.0f us, %llu words read under it\n", us, static_cast<unsigned long long>(reads));
+  }
+
+  void report_services() const {
+    bool any = false;
+    for (int p = 0; p < 4; p++)
+      for (int n = 0; n < BANK_COUNTERS; n++) any = any || !events_[p][n].times.empty();
+    if (!any) return;
+
+    // spacing: the tightest of the ports that sent events, 0 if none did
+    std::printf("counter  spacing  events  services  interval  most events in a service\n");
+    for (int n = 0; n < BANK_COUNTERS; n++) {
+      uint64_t events = 0, services = 0, most = 0, longest = 0, shortest = ~0ull;
+      double spacing = 0;
+      for (int p = 0; p < 4; p++) {
+        const ServiceTrack& track = tracks_[p][n];
+        const EventSource& source = events_[p][n];
+        if (!source.times.empty() && (spacing == 0 || source.spacing < spacing)) spacing = source.spacing;
+        events += source.times.size();
+        services += track.services;
+        most = std::max(most, track.most_events);
+        longest = std::max(longest, track.longest);
+        shortest = std::min(shortest, track.shortest);
+      }
+      if (!services) shortest = 0;
+      std::printf("%s %d %8.1f %9llu %9llu   %2llu to %2llu  %2llu\n", n < 8 ? "RX" : "TX", n < 8 ? n : n - 8,
+                  spacing, static_cast<unsigned long long>(events),
+                  static_cast<unsigned long long>(services), static_cast<unsigned long long>(shortest),
+                  static_cast<unsigned long long>(longest), static_cast<unsigned long long>(most));
+    }
   }
 
   bool events_queued() const {
@@ -313,10 +406,98 @@ class Bench {
   const uint32_t* core_globals() const { return core_globals_; }
 
  private:
+  Vhost_host_stats_bank* stats_bank(int port) const {
+    Vhost___024root* root = top_->rootp;
+    Vhost_host_stats_bank* banks[4] = {
+        root->__PVT__host__DOT__g_port_stats__BRA__0__KET____DOT__bank,
+        root->__PVT__host__DOT__g_port_stats__BRA__1__KET____DOT__bank,
+        root->__PVT__host__DOT__g_port_stats__BRA__2__KET____DOT__bank,
+        root->__PVT__host__DOT__g_port_stats__BRA__3__KET____DOT__bank};
+    return banks[port];
+  }
+
+  // one burst read of consecutive port counters, each word against the events around it
+  void flood_read(uint32_t address, size_t count) {
+    std::vector<uint32_t> got = spi_read(address, count, 32 * count);
+    uint64_t allowance = READ_AGE + EVENT_LATENCY + (event_skew_ > CROSSING_SKEW ? event_skew_ - CROSSING_SKEW : 0);
+    for (size_t i = 0; i < count; i++) {
+      uint32_t at = address + static_cast<uint32_t>(i);
+      int port = at < 0x0060 ? (at - 0x0040) / 8 : (at - 0x0060) / 4;
+      int counter = at < 0x0060 ? (at - 0x0040) % 8 : 8 + (at - 0x0060) % 4;
+      const EventSource& source = events_[port][counter];
+      uint64_t ahead = rises_.at(31 + 32 * i) + MISO_DELAY_MIN;
+      uint64_t low = source.sent_by(ahead > allowance ? ahead - allowance : 0);
+      uint64_t high = source.sent_by(rises_.at(32 + 32 * i));
+      if (got[i] < low || got[i] > high) {
+        char text[160];
+        std::snprintf(text, sizeof text, "port %d counter %d read %u, events sent %llu to %llu", port, counter,
+                      got[i], static_cast<unsigned long long>(low), static_cast<unsigned long long>(high));
+        error(text);
+      }
+    }
+  }
+
+  // Each service of a counter is placed on its event times: the sample is the count that
+  // matches it among the last 100 ns of events, so the events between two services are
+  // counted without the 5-bit wrap. More than EVENTS_PER_SERVICE fails the case.
+  void watch_banks() {
+    ctrl_cycle_++;
+    for (int p = 0; p < 4; p++) {
+      Vhost_host_stats_bank* bank = stats_bank(p);
+      if (bank->settle != 7 || bank->fetched_index >= BANK_COUNTERS) continue;
+      int n = bank->fetched_index;
+      const EventSource& source = events_[p][n];
+      ServiceTrack& track = tracks_[p][n];
+
+      uint64_t newest = source.sent_by(now_);
+      uint64_t oldest = source.sent_by(now_ > 100000 ? now_ - 100000 : 0);
+      uint64_t sample = newest - ((newest - bank->fetched_seen) & EVENT_MASK);
+      if (sample < oldest || newest - oldest >= 32) {
+        error("port " + std::to_string(p) + " counter " + std::to_string(n) + " sampled as " +
+              std::to_string(bank->fetched_seen) + ", no count of the last 100 ns");
+        continue;
+      }
+
+      if (track.seen) {
+        uint64_t events = sample - track.sample;
+        uint64_t interval = ctrl_cycle_ - track.cycle;
+        track.services++;
+        track.most_events = std::max(track.most_events, events);
+        track.longest = std::max(track.longest, interval);
+        track.shortest = std::min(track.shortest, interval);
+        if (events > EVENTS_PER_SERVICE)
+          error("port " + std::to_string(p) + " counter " + std::to_string(n) + ": " + std::to_string(events) +
+                " events between two services, at most " + std::to_string(EVENTS_PER_SERVICE));
+        if (((bank->fetched_seen - bank->fetched_last) & EVENT_MASK) != (events & EVENT_MASK))
+          error("port " + std::to_string(p) + " counter " + std::to_string(n) + ": the bank adds " +
+                std::to_string((bank->fetched_seen - bank->fetched_last) & EVENT_MASK) + " for " +
+                std::to_string(events) + " events");
+      }
+      track.seen = true;
+      track.sample = sample;
+      track.cycle = ctrl_cycle_;
+    }
+  }
+
+  // event count changes that have become visible to the bank
+  void show_changes() {
+    for (int p = 0; p < 4; p++) {
+      for (int n = 0; n < BANK_COUNTERS; n++) {
+        auto& changes = events_[p][n].changes;
+        while (!changes.empty() && changes.front().first <= now_) {
+          top_->port_stats_gray[p][n] = changes.front().second;
+          changes.pop_front();
+        }
+      }
+    }
+  }
+
   void ctrl_edge() {
+    show_changes();
     top_->clk = !top_->clk;
     top_->eval();
     if (top_->clk) {
+      watch_banks();
       if (ctrl_hold_ && --ctrl_hold_ == 0) {
         top_->rst = 0;
         top_->eval();
@@ -326,21 +507,28 @@ class Bench {
     next_ctrl_ += CTRL_HALF;
   }
 
-  // each port counter steps its Gray-coded count once per event
+  // Each port counter steps its Gray-coded count once per event. A fractional spacing
+  // keeps its remainder, so 1.5 gives gaps of one and two cycles in turn. A change is never
+  // shown before the one ahead of it, so the bank sees only counts that really occurred.
   void port_edge() {
     for (int p = 0; p < 4; p++) {
       for (int n = 0; n < 12; n++) {
         EventSource& source = events_[p][n];
-        if (source.since < source.spacing) source.since++;
-        if (source.queued && source.since >= source.spacing) {
-          source.queued--;
-          source.since = 0;
-          source.count = (source.count + 1) & EVENT_MASK;
-          top_->port_stats_gray[p][n] = to_gray(source.count);
+        source.since += 1.0;
+        if (!source.queued) {
+          source.since = std::min(source.since, source.spacing - 1.0);
+          continue;
         }
+        if (source.since < source.spacing) continue;
+        source.queued--;
+        source.since -= source.spacing;
+        source.count = (source.count + 1) & EVENT_MASK;
+        source.times.push_back(now_);
+        uint64_t visible = now_ + (event_skew_ ? skew_random_() % event_skew_ : 0);
+        if (!source.changes.empty()) visible = std::max(visible, source.changes.back().first);
+        source.changes.push_back({visible, to_gray(source.count)});
       }
     }
-    top_->eval();
     next_port_ += PORT_PERIOD;
   }
 
@@ -434,6 +622,11 @@ class Bench {
   uint64_t next_core_ = CORE_HALF + 1234;
   uint64_t next_port_ = PORT_PERIOD + 567;
   EventSource events_[4][12];
+  ServiceTrack tracks_[4][12];
+  uint64_t ctrl_cycle_ = 0;
+  uint64_t event_skew_ = 0;
+  std::mt19937_64 skew_random_{12345};
+  std::vector<uint64_t> rises_;
   uint64_t spi_half_ = 50650;  // 9.87 MHz, so the SPI edges walk across the control clock
   uint64_t last_rise_ = 0;
   bool last_miso_ = false;
@@ -491,7 +684,13 @@ void run_command(Bench& bench, const std::vector<std::string>& words) {
       bench.set_status(words[i].substr(0, eq), number(words[i].substr(eq + 1)));
     }
   } else if (cmd == "stat") {
-    bench.queue_events(arg(1), arg(2), arg(3), words.size() > 4 ? arg(4) : 2);
+    bench.queue_events(arg(1), arg(2), arg(3), words.size() > 4 ? std::stod(words[4]) : 2.0);
+  } else if (cmd == "stat_skew") {
+    bench.set_event_skew(std::stod(words.at(1)));
+  } else if (cmd == "stat_flood") {
+    double spacing[BANK_COUNTERS];
+    for (int n = 0; n < BANK_COUNTERS; n++) spacing[n] = std::stod(words.at(2 + n));
+    bench.flood(std::stod(words.at(1)), spacing);
   } else if (cmd == "stat_preset") {
     bench.preset_sum(arg(1), arg(2), arg(3));
   } else if (cmd == "stat_wait") {
@@ -625,6 +824,7 @@ int main(int argc, char** argv) {
   }
 
   bench.set_line(line);
+  bench.report_services();
   Operation op;
   while (bench.next_operation(op)) bench.error("host operation never checked, opcode " + std::to_string(op.opcode));
 

@@ -31,7 +31,9 @@ the core and no `expect_op` checks it.
 | `raw B...` | a transfer of the given bytes |
 | `spi_period NS` | SCK period |
 | `status key=value...` | `core_ready`, `sdram_ready`, `rx`, `flush`, `live` inputs |
-| `stat PORT N EVENTS [SPACING]` | queue EVENTS events on the event count `port_stats_gray[PORT][N]`, SPACING port cycles apart (2, the tightest the ports produce); the case goes on while they are sent |
+| `stat PORT N EVENTS [SPACING]` | queue EVENTS events on the event count `port_stats_gray[PORT][N]`, SPACING port cycles apart (2, the tightest the ports produce); the case goes on while they are sent. A fractional SPACING alternates whole gaps around it |
+| `stat_skew NS` | every later change of an event count reaches the bank a random 0 to NS ns late, never ahead of the change before it (0) |
+| `stat_flood US S0 ... S11` | counter N of every port counts at spacing SN for US microseconds while the host reads all 48 sums back to back, each word checked against the events around it; then every sum must equal the events sent |
 | `stat_wait` | wait until every queued event has been sent |
 | `stat_preset PORT N VALUE` | set the sum of counter N of PORT in the host's bank to VALUE, through the simulator, at a cycle in which the bank is not serving that counter |
 | `core_accept 0\|1`, `core_latency CYCLES` | whether the core takes operations, and how long it takes to answer |
@@ -54,3 +56,40 @@ them past it. `host_stats_reset` resets the control domain twice while three cou
 count at the tightest spacing, reads a resting counter in the first cycle after the
 reset, and checks at the end that every event was counted exactly once. The harness is
 built with `--public-flat-rw` for the preset.
+
+Whenever a bank serves a counter, the harness matches the sample against the events it
+sent in the last 100 ns and so counts the events between two services of that counter
+without the 5-bit wrap. More than 17 (`EVENTS_PER_SERVICE`) fails the case, and so does a
+bank that adds another number than the harness counted. At the end of a case with port
+events, a table gives for each counter its spacing, the events and services of the four
+ports, the shortest and longest service interval in control cycles and the most events
+in one service.
+
+## Port counter flood
+
+`host_stats_flood` drives all 48 counters at once, each at the shortest spacing that its
+side produces, for 2 ms with SCK at 10 MHz and the host reading RX_STATS and TX_STATS in
+bursts back to back. The spacings come from the receive MAC and the transmitter, in port
+cycles:
+
+| Counter | Spacing | Shortest repeat |
+|---|---|---|
+| RX 0, RX 3, RX 6, RX 7 | 3 | a preamble byte, the SFD and one idle cycle, a frame of no bytes |
+| RX 1, RX 2 | 67 | the same around 64 bytes |
+| RX 4 | 2,004 | 2,000 bytes, the byte that cuts the frame and one idle cycle, with the preamble byte and the SFD |
+| RX 5 | 11 | a one-cycle reset, eight settling cycles, the closing cycle and a cycle to take the next frame (the reset synchronizer and the clock monitor make it far longer) |
+| TX 0 | 80 | an 8-byte gap, 8 preamble bytes and 64 bytes |
+| TX 1 | 4 | a start word looked up for two cycles, popped, and the end marker of a frame of no bytes |
+| TX 2 | 17 | the gap, the preamble and the end marker of a forwarded frame of no bytes |
+| TX 3 | 2 | start word and end marker popped back to back while the transmitter discards after a reset |
+
+No port raises all of them at once, and RX 0 runs at 3 only for the 64 frames that the
+verdict window lets in, so the flood is harder than traffic. The bank serves each counter
+every 12 control cycles whatever the host reads, because a read takes the sum from the
+RAM's second copy, so the reads do not lengthen the service. What the run has to sweep is
+the phase of the port clock against the control clock, which walks through a whole event
+spacing of 2, 3 or 4 port cycles in at most 256 us. Each change reaches the bank up to
+28 ns late (`stat_skew 28`), the control cycle that the synchronizer may lose and the 8 ns
+of crossing skew that the data path chapter allows. With SPACING 1.5 for TX 3 the case
+fails on the bound (runs/port_stats.md).
+
