@@ -244,6 +244,9 @@ module tb_top;
         freezes_seen++;
         $display("SDRAM clock hold %0d, %0.1f ns: controller %0d edge(s), part 1", freezes_seen,
                  $realtime - part_edge, controller_edges);
+        if (freezes_seen > freezes_asked)
+          $fatal(1, "ERROR %10.3f us: the SDRAM clock stopped at the part with no hold asked for",
+                 $realtime / 1000.0);
       end
       if (controller_edges != 1)
         $fatal(1, "ERROR %10.3f us: the SDRAM controller saw %0d clock edges between two at the part",
@@ -254,9 +257,13 @@ module tb_top;
     controller_edges = 0;
   end
 
-  final begin
+  // Checked 1 us after each release is asked for, because a check in a final block runs
+  // after the harness's $finish, where $fatal no longer fails the run.
+  always @(negedge freeze_sdram) begin
+    #1000;
     if (freezes_seen != freezes_asked)
-      $fatal(1, "ERROR: %0d SDRAM clock holds asked for, %0d seen at the part", freezes_asked, freezes_seen);
+      $fatal(1, "ERROR %10.3f us: %0d SDRAM clock holds asked for, %0d seen at the part",
+             $realtime / 1000.0, freezes_asked, freezes_seen);
   end
 
   // controller clock edges, to find the clocks' phase while they are held
