@@ -227,23 +227,32 @@ module tb_top;
 
   // Rising edges of the controller's clock and of the clock at the part. The part's edge
   // comes 8.5 ns after the controller's, so between two edges at the part the controller
-  // must see exactly one. A gap at the part of more than one and a half periods is a hold,
-  // and the same count across it shows that neither side lost or gained an edge.
+  // must see exactly one, and always at the same distance. A gap at the part of more than
+  // one and a half periods is a hold, and the same count and distance across it show that
+  // neither side lost or gained an edge or came back turned.
   int      controller_edges = 0;
   int      part_edges = 0;
   int      freezes_asked = 0;
   int      freezes_seen = 0;
+  realtime controller_edge = 0.0;
   realtime part_edge = 0.0;
+  realtime part_lag = -1.0;
 
-  always @(posedge dut.clk_sdram) controller_edges++;
+  always @(posedge dut.clk_sdram) begin
+    controller_edges++;
+    controller_edge = $realtime;
+  end
+
   always @(posedge freeze_sdram) freezes_asked++;
 
   always @(posedge sdram_clk_at_part) begin
+    realtime lag;
+    lag = $realtime - controller_edge;
     if (part_edges > 0) begin
       if ($realtime - part_edge > 15.0) begin
         freezes_seen++;
-        $display("SDRAM clock hold %0d, %0.1f ns: controller %0d edge(s), part 1", freezes_seen,
-                 $realtime - part_edge, controller_edges);
+        $display("SDRAM clock hold %0d, %0.1f ns: controller %0d edge(s), part 1, %0.1f ns apart",
+                 freezes_seen, $realtime - part_edge, controller_edges, lag);
         if (freezes_seen > freezes_asked)
           $fatal(1, "ERROR %10.3f us: the SDRAM clock stopped at the part with no hold asked for",
                  $realtime / 1000.0);
@@ -251,6 +260,11 @@ module tb_top;
       if (controller_edges != 1)
         $fatal(1, "ERROR %10.3f us: the SDRAM controller saw %0d clock edges between two at the part",
                $realtime / 1000.0, controller_edges);
+      if (part_lag < 0.0)
+        part_lag = lag;
+      else if (lag > part_lag + 0.5 || lag < part_lag - 0.5)
+        $fatal(1, "ERROR %10.3f us: the part's SDRAM clock edge came %0.1f ns after the controller's, not %0.1f",
+               $realtime / 1000.0, lag, part_lag);
     end
     part_edges++;
     part_edge = $realtime;
