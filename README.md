@@ -243,10 +243,12 @@ Every item below is open, with its reason. A target that is missed stays a targe
 8. **Pipeline model size.** The cycle-level Murphi model of the slot pipeline runs three
    operations at every spacing; with four it had not finished after five minutes
    (34,390,000 states, no error) and was cut (doc/protocol_models.rst).
-9. **Testbench clock freeze.** The top-level testbench freezes the SDRAM clocks through a
-   PLL model whose outputs invert themselves; a release in the wrong phase once turned
-   both clocks by half a period (fixed in 70afee5). Nothing checks that the controller and
-   the part see the same number of edges.
+9. **Testbench clock freeze.** The top-level testbench freezes the SDRAM clocks by forcing
+   the outputs of a PLL model that invert themselves; a release in the wrong phase once
+   turned both clocks by half a period (fixed in 70afee5). A case now fails when the
+   controller sees other than one edge between two at the part, or sees it at another
+   distance (tb/top/README.md), but only three cases hold the clocks, and never in a
+   burst, because the hold waits for eight quiet cycles.
 10. **Top-level SCAN_GAP floor.** The top-level testbench builds the design with the host's
     SCAN_GAP floor at 2 slots instead of 32, so that its source-free and expiry cases walk
     the tables in milliseconds. The product's floor of 32 is checked in the host testbench
@@ -257,8 +259,10 @@ Every item below is open, with its reason. A target that is missed stays a targe
     while events of one counter are at least two cycles apart (a receive or transmit clock)
     and at most 17 arrive between two services of the host's bank (data path chapter).
     The spacing rests on a reading of the receive MAC's runt path and the transmitter's
-    discard after a reset. Simulation checks both bounds, but no bench drives a sustained
-    flood at that spacing.
+    discard after a reset. Simulation checks both bounds. The host bench drives all 48
+    counts at their shortest spacings for 2 ms under back-to-back reads and reaches 17
+    with each change up to 28 ns late (runs/port_stats.md), but on one port clock and
+    without the ports' own logic behind the counts.
 12. **Update image at the top level.** The top-level `flash_update` case erases the 36
     blocks that release 1.1's image spans and programs and reads back its first pages and
     its last page, not all 9,061. A page costs about 650 us of simulated time at the

@@ -48,6 +48,7 @@ coverage build (`COVERAGE=1`) leaves the release 1.0 build out.
 | spacings of racing openers, of map writes and the openers behind them, of commits and the FINs that meet them | the issue trace, in cycles or slots as the core issues |
 | one admission per race and the loser's denial reason | the core's verdicts, key record writes and denial records |
 | MDIO frames, read data and bus errors | the PHY models |
+| SDRAM clock edges: one rising edge of the controller's clock between two at the part and always the same distance ahead of it (8.5 ns), across every `sdram_freeze` hold as anywhere else, and each hold asked for seen at the part within 1 us of its release | the two clocks in `tb_top.sv` |
 
 Whether the device took a frame at its SFD is read from the port's own event counts
 (frames taken, dropped while disabled, dropped for lack of room), which step within a few
@@ -334,6 +335,9 @@ copies is kept.
 | MDIO read data | read data taken one bit late (`host_mdio.sv`) | `link A PHY 1 register 4 reads 00009234, expected 1234` and the other reads |
 | MDIO command while busy, frames per bus | a link B command accepted while link A is busy (`host.sv`) | `MDIO_COMMAND reads 60645555 while busy, expected 80010000`, `link B carried 6 frames, expected 5` |
 | MDIO bus errors | the master released two bits late on a read (`host_mdio.sv`) | the PHY model's `master drives the first turnaround bit of a read` and `master and PHY drive the bus together`, then `the PHY models of link A reported 9 errors` |
+| SDRAM clock edges across a hold | the freeze of the parent of 70afee5, which releases each clock in its high phase (`git show 70afee5 -- tb/top/tb_top.sv \| patch -R -p1` on an exported tree), `top_verdict_order` | at the first hold `SDRAM clock hold 1, 2005.0 ns: controller 1 edge(s), part 1, 8.5 ns apart`, at the second `the SDRAM controller saw 2 clock edges between two at the part` at 889.953 us, the same edge at which the SDRAM model logged its `WRITE to bank 0 within tRCD` |
+| distance between the edges across a hold | the controller's clock released 2 ns after its edge, in its high phase, and the shifted clock with it (`tb_top.sv`), `top_verdict_order` | `SDRAM clock hold 1, 2010.0 ns: controller 1 edge(s), part 1, 3.5 ns apart`, then `the part's SDRAM clock edge came 3.5 ns after the controller's, not 8.5` at 858.938 us. The edge count alone passes this hold |
+| every hold asked for is seen | both `force` lines of the freeze taken out (`tb_top.sv`), `top_verdict_order` | `1 SDRAM clock holds asked for, 0 seen at the part` at 859.925 us |
 
 | lowest backlog of each millisecond | gap shrink taken out (`port_transmit.sv` always loading the 12-byte gap), the traffic of `top_long_drift_fast_min_frames` for 16 ms with 4 tenants | `direction 0: backlog at least 277 bytes at every frame end of millisecond 14, expected 272 at most`, for all four directions. With mixed sizes the latency check also fails, `direction 0 frame 1785: added latency 4000 ns over the 4 us limit` |
 | gap of 8 bytes at least | shortened gap of 6 bytes (`SHORT_GAP` in `port_transmit.sv`), mixed sizes at +150 ppm for 6 ms | `port 0: gap of 6 bytes before a frame`, 36 times |
@@ -342,6 +346,25 @@ copies is kept.
 | snapshots against live entries | closes and expiries not counted as expired (`core.sv`), the traffic of `top_long_drift_fast_min_frames` for 3 ms with 2 checkpoints | `snapshot: admitted 514 less expired 0 is 514, the tenant holds 38 live entries`, beside the model mismatch of each snapshot result |
 | LIVE_ENTRIES at checkpoints | LIVE_ENTRIES left at 31,999 once the count passes it (`core.sv`), `top_long_churn_full_table` cut to 10 ms, the last 4 of them churn, with 2 checkpoints | `checkpoint 1: LIVE_ENTRIES reads 31999, the model held 32759 to 32768`, and the same at the end |
 | no overflow | `top_long_churn_full_table` with GLOBAL_LIMIT 65,535 and openers only, for 12 ms with 4,000 peers and for 14 ms with its own 1,060 | `0 openers were denied for a full bucket and 23613 for a full source set, expected none`, and `17606 openers were denied for a full bucket and 0 for a full source set` |
+
+The SDRAM clock rows were run on exports of 0244d9b, in which the check is as now. For the
+first row the freeze is that of 70afee5's parent:
+
+    mkdir -p build/freeze_scratch && git archive 0244d9b | tar -x -C build/freeze_scratch
+    git show 70afee5 -- tb/top/tb_top.sv | patch -R -p1 -d build/freeze_scratch
+    make -C build/freeze_scratch/tb/top build RELEASE_CASES= JOBS=1
+    cd build/freeze_scratch && ./build/tb_top/obj/Vtb_top $OLDPWD/tests/cases/top_verdict_order.txt
+    SDRAM clock hold 1, 2005.0 ns: controller 1 edge(s), part 1, 8.5 ns apart
+    ERROR sdram_model 889953500 ns cycle 88366: WRITE to bank 0 within tRCD
+    SDRAM clock hold 2, 2970.0 ns: controller 2 edge(s), part 1, 8.5 ns apart
+    [889954000] %Fatal: tb_top.sv:263: Assertion failed in TOP.tb_top.unnamedblk11: ERROR    889.953 us: the SDRAM controller saw 2 clock edges between two at the part
+
+The first hold came back with both clocks turned by half a period, so no edge was lost and
+the distance held. The second then stopped the part before its edge of a cycle that the
+controller had already begun. On the testbench as it is, the three cases with holds
+(`top_verdict_order`, `top_sdram_stall` and `top_rx_clock_loss_fifo`, four holds of 2 to
+25 us) see one edge each across every hold, 8.5 ns apart. No long case holds the SDRAM
+clocks.
 
 The commit race checks were given their bad inputs in `top_flush_fin_race`. The long
 expiry case runs the same checks and was run only on the design as it is.
