@@ -45,6 +45,28 @@ batches of 1,000 iterations where the others take 1 to 8 s (seed 2 has seven bat
 40 to 200 s, about 800 s of its 2,004), which is router1 ripping up and routing again
 nets of high fanout. router1 names neither the nets nor the overused wires.
 
+### Where the overuse is: a router2 diagnostic
+
+router1 names neither overused wires nor nets, so seed 2's placement (the slowest route)
+was routed again by router2 with its congestion heatmaps, as a diagnostic outside the
+committed flow (`make router2-diagnostic SEED=2`, which binds the stored placement through
+scripts/routed_reload.py with `RELOAD_PLACEMENT_ONLY=1`). It ran beside other work and was
+stopped after 36 iterations (45 minutes) because its overuse had been growing for 18 of
+them:
+
+    iter=1 overused=65877   iter=9 overused=5563   iter=18 overused=3623
+    iter=25 overused=5281   iter=36 overused=10149
+
+At iteration 18, the lowest, the 7,267 overused wire uses of the heatmap by coordinate lie
+74% in the source table's band (y 64 to 88) and 19% below it (y 89 and over), with the
+densest 10 by 10 tile at x 70 to 79, y 80 to 89. The signature halves (y 16 to 28 and 40
+to 52) hold 4%. By net, 33% is in the core's own stage logic (bucket and key fields of KEY
+and the DECIDE register), 33% in the admission unit's source path (elapsed ticks of the
+picked source way and the source compares) and 25% in the peer parts of the source hash
+(`forward_image`). The congestion is therefore on the source words and the peer hash, not
+on the signature words. router2 did not finish, so this locates the overuse of one
+placement and gives no route time.
+
 ### Worst core and transmit paths of the baseline
 
 From nextpnr's critical path reports after routing (scripts/critical_paths.py). A level is
