@@ -12,7 +12,7 @@ SOURCES := tb_core.cpp replay.cpp rate.cpp
 # cases run side by side, each in its own simulation
 JOBS ?= 8
 
-.PHONY: all test proto selftest collide rate-short rate clean FORCE
+.PHONY: all test proto selftest collide rate-short rate rules clean FORCE
 
 all: $(BINARY)
 
@@ -56,6 +56,11 @@ rate: $(BINARY)
 	@mkdir -p $(BUILD)
 	timeout 7200 $(BINARY) --record $(BUILD)/core_rate.txt --rate link 10000 --rate mixed 60000 32 \
 	  --pairs 2048 --rate link 10000 --rate mixed 60000 32
+
+# the race, new-key, commit-close and source-free cases on copies of the core with one rule
+# taken out (rules.py), each of which must fail, outside CI
+rules:
+	python3 rules.py --jobs 2
 
 $(MODEL_LIB): FORCE
 	$(MAKE) -C $(ROOT)/model lib

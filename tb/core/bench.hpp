@@ -140,6 +140,9 @@ class Bench {
   Descriptor frame(const std::vector<std::string>& words, size_t first, int port);
   void push(int port, Descriptor d);
   void check_bursts();
+  bool waiting() const;
+  bool frees(int kind, int pending, const Wide& payload, bool source) const;
+  void after_free(std::vector<std::string>& words);
   void compare_outputs();
   void schedule_read(const SdramRequest& request);
   bool quiet() const;
@@ -151,6 +154,9 @@ class Bench {
   uint64_t slot_of(uint64_t cycle) const { return (cycle + 1 - uint64_t(b_parity_)) / 2; }
   uint64_t a_cycle(uint64_t slot) const { return 2 * slot + uint64_t(b_parity_) - 1; }
   uint64_t b_cycle(uint64_t slot) const { return 2 * slot + uint64_t(b_parity_); }
+  // ARB picks from its descriptor heads, which load two cycles after the FIFO shows a word, so
+  // a frame on offer in a slot is pushed in cycle A of the slot before
+  uint64_t push_cycle(uint64_t slot) const { return a_cycle(slot - 1); }
   uint64_t source_frees() const {
     return model_.counters.source_frees_decrement + model_.counters.source_frees_scanner;
   }
@@ -192,10 +198,23 @@ class Bench {
   uint64_t cycle_ = 0;
   int b_parity_ = -1;
 
-  // descriptor FIFOs and round robin
+  // descriptor FIFOs, and the round robin as the issue trace shows it
   std::deque<Descriptor> fifo_[4];
+  std::deque<int> unissued_[4];  // seq of every descriptor in a FIFO or a head
   int seq_[4] = {0, 0, 0, 0};
   int next_port_ = 0;
+
+  // after_free at spacing 1: frames pushed as soon as a free is foreseen
+  struct Armed {
+    bool on = false;
+    bool source = false;
+    std::vector<Descriptor> frames;
+    uint64_t cycle = 0;  // set once a walk step is foreseen to free
+    uint64_t pushed = 0;
+    std::string by;
+    std::vector<std::pair<int, int>> planned;  // port, seq
+  } armed_;
+  void fire_armed(const char* by);
   size_t fifo_peak_[4] = {0, 0, 0, 0};
   uint64_t fifo_overflows_ = 0;
   uint64_t taken_cycle_[4][128] = {};

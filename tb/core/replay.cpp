@@ -131,8 +131,7 @@ bool Bench::settle(int limit) {
     } else {
       calm++;
     }
-    bool busy = !host_queue_.empty() || !reads_.empty();
-    for (const auto& f : fifo_) busy = busy || !f.empty();
+    bool busy = !host_queue_.empty() || !reads_.empty() || waiting();
     // longer than two trips through the pipeline, so that a request still in it is seen
     if (!busy && calm >= 40) return true;
   }
@@ -751,25 +750,29 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
     while (start < cycle_ + 20) start += TICK_CYCLES;
     base = slot_of(start);
   }
-  if (a_cycle(base) < cycle_ + 2) {
-    error("setup overran the planned start by %llu cycles", (unsigned long long)(cycle_ + 2 - a_cycle(base)));
+  if (push_cycle(base) < cycle_ + 2) {
+    error("setup overran the planned start by %llu cycles", (unsigned long long)(cycle_ + 2 - push_cycle(base)));
     return;
   }
 
-  // A descriptor waits in its FIFO, and a returned read is presented, from cycle A of the slot
-  // in which the operation is to issue.
+  // A returned read is presented from cycle A of the slot in which its pass is to issue, and a
+  // descriptor pushed in cycle A of the slot before, so that it is in its head by then. Each
+  // opener has a port of its own, because one head issues at most every other slot.
   trace_.clear();
   line_ = ops[0].line;
   uint64_t end = base + ops.back().slot + skew;
+  int openers = 0;
   while (cycle_ <= b_cycle(end)) {
     for (auto& op : ops) {
       uint64_t late = &op == &ops.back() ? uint64_t(skew) : 0;
-      if (a_cycle(base + op.slot + late) != cycle_) continue;
+      uint64_t slot = base + op.slot + late;
+      if ((op.words[0] == "opener" ? push_cycle(slot) : a_cycle(slot)) != cycle_) continue;
       if (op.words[0] == "opener") {
-        if (!fifo_[0].empty()) error("line %d: descriptor FIFO not empty", op.line);
-        op.port = 0;
-        op.seq = seq_[0] & 127;
-        push(0, descriptor_of(keys.at(op.words[1]), "syn", vlan));
+        int port = openers++ & 3;
+        if (!fifo_[port].empty()) error("line %d: descriptor FIFO not empty", op.line);
+        op.port = port;
+        op.seq = seq_[port] & 127;
+        push(port, descriptor_of(keys.at(op.words[1]), "syn", vlan));
       } else if (op.words[0] == "close" || op.words[0] == "commit") {
         reads_.push_back({cycle_, op.pending, parked_[op.pending]});
         parked_.erase(op.pending);

@@ -109,12 +109,16 @@ def spacing_case():
             for spacing in range(1, 6):
                 number += 1
                 a, b = f"win_{number}", f"lose_{number}"
+                # One port's descriptor head refills in the slot after its take, so the second
+                # opener of one port, on offer a slot behind the first, issues two behind it.
+                at = "2/1" if first == second and spacing == 1 else str(spacing)
                 lines += [
                     "",
-                    f"# pair {p.index}, ports {first} and {second}, spacing {spacing}",
+                    f"# pair {p.index}, ports {first} and {second}, "
+                    + (f"spacing {spacing}" if at == str(spacing) else "on offer 1 slot apart, issued 2 apart"),
                     "timed",
                     f"at 0 {p.opener(first, a)}",
-                    f"at {spacing} {p.opener(second, b)}",
+                    f"at {at} {p.opener(second, b)}",
                     "end",
                     f"expect verdict {a} forward",
                     f"expect verdict {b} deny 9",

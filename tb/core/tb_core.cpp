@@ -168,6 +168,13 @@ void Bench::on_issue(int kind, int pending, int tick, const svBitVecVal* payload
   Wide wide = wide_of(payload, 8);
   if (kind == ISSUE_FIRST_PASS) {
     Descriptor d = Descriptor::unpack(wide);
+    // A restart issues its descriptor again, so only the oldest unissued one of the port is a
+    // take from the head, which moves the round robin.
+    auto& unissued = unissued_[d.port & 3];
+    if (!unissued.empty() && unissued.front() == d.seq) {
+      unissued.pop_front();
+      next_port_ = (d.port + 1) & 3;
+    }
     for (auto& burst : bursts_) {
       auto key = std::make_pair(d.port, d.seq);
       for (auto& f : burst.frames)
@@ -186,6 +193,19 @@ void Bench::on_issue(int kind, int pending, int tick, const svBitVecVal* payload
     return;
   }
   max_pending_ = std::max(max_pending_, model_.pending_in_use());
+
+  // A source step is foreseen to free from the step before it. Its probe issues when the step
+  // is due and the step eight slots later, and ARB takes no descriptor in between, so frames
+  // pushed in the middle of that window issue right behind the step.
+  if (armed_.on && armed_.source && !armed_.cycle && kind == ISSUE_SCANNER) {
+    ScanStep next = ScanStep::unpack(wide);
+    next.index++;
+    if (next.walk == 1 && next.index < SOURCE_ENTRIES && model_.source_entry(next.index).valid &&
+        model_.source_entry(next.index).sessions == 0 && frees(ISSUE_SCANNER, pending, next.pack(), true)) {
+      armed_.cycle = a_cycle(slot + model_.scan_gap() + 4);
+      armed_.by = "the probe window of the walk step on source entry " + std::to_string(next.index);
+    }
+  }
   if (recording_)
     trace_.push_back({cycle_, slot, kind, pending, tick, wide, out, live_before, model_.live(), source_frees_before,
                       source_frees()});
@@ -327,6 +347,25 @@ void Bench::schedule_read(const SdramRequest& request) {
 // one core clock: drive, sample, rising edge, consume
 void Bench::step() {
   top_->clk = 0;
+
+  // one reply a cycle, the oldest that is due
+  int reply = -1;
+  if (!hold_ && !(sdram_mode_ == SDRAM_RATE && in_refresh()))
+    for (size_t i = 0; i < reads_.size(); i++)
+      if (reads_[i].due <= cycle_ && (reply < 0 || reads_[i].due < reads_[reply].due)) reply = int(i);
+
+  // spacing 1 after a free: the frames go in with the freeing pass's reply
+  if (armed_.on && !armed_.pushed && !model_failed_) {
+    if (reply >= 0) {
+      int tag = reads_[reply].tag;
+      const Pending& held = model_.pending(tag);
+      int kind = held.kind == PENDING_LOOKUP || held.kind == PENDING_DELETE ? ISSUE_SECOND_PASS : ISSUE_COMMIT;
+      if (held.busy && frees(kind, tag, reads_[reply].data, armed_.source))
+        fire_armed(("the SDRAM reply of pending entry " + std::to_string(tag)).c_str());
+    }
+    if (!armed_.pushed && armed_.cycle && cycle_ >= armed_.cycle) fire_armed(armed_.by.c_str());
+  }
+
   uint8_t empty = 0;
   for (int p = 0; p < 4; p++) {
     if (fifo_[p].empty())
@@ -337,12 +376,6 @@ void Bench::step() {
   top_->desc_empty = empty;
   top_->host_valid = !host_queue_.empty();
   if (!host_queue_.empty()) copy_to(top_->host_request, host_queue_.front().pack(), 6);
-
-  // one reply a cycle, the oldest that is due
-  int reply = -1;
-  if (!hold_ && !(sdram_mode_ == SDRAM_RATE && in_refresh()))
-    for (size_t i = 0; i < reads_.size(); i++)
-      if (reads_[i].due <= cycle_ && (reply < 0 || reads_[i].due < reads_[reply].due)) reply = int(i);
   top_->sdram_response_valid = reply >= 0;
   if (reply >= 0) {
     Wide response = reads_[reply].data;
@@ -385,7 +418,6 @@ void Bench::step() {
         if (measure_latency_) fifo_wait_worst_ = std::max(fifo_wait_worst_, cycle_ - arrival_cycle_[p][seq]);
         fifo_[p].pop_front();
       }
-      next_port_ = (p + 1) & 3;
     }
   if (host_taken) {
     host_labels_.push_back(host_queue_labels_.front());
@@ -411,9 +443,14 @@ void Bench::reset() {
   if (!top_->ready) error("core not ready %d cycles after reset", RESET_LIMIT);
 }
 
+bool Bench::waiting() const {
+  for (const auto& unissued : unissued_)
+    if (!unissued.empty()) return true;
+  return false;
+}
+
 bool Bench::quiet() const {
-  for (const auto& f : fifo_)
-    if (!f.empty()) return false;
+  if (waiting()) return false;
   // a held read keeps its pending entry, and a held delete its host result
   return host_queue_.empty() && host_sent_ == host_answered_ + delete_slots_.size() && reads_.empty() &&
          verdicts_.empty() && requests_.empty() && denials_.empty() && results_.empty() &&
@@ -495,6 +532,7 @@ void Bench::push(int port, Descriptor d) {
   d.port = port;
   d.seq = seq_[port]++ & 127;
   fifo_[port].push_back(d);
+  unissued_[port].push_back(d.seq);
   arrival_cycle_[port][d.seq] = cycle_;
   fifo_peak_[port] = std::max(fifo_peak_[port], fifo_[port].size());
   if (in_burst_) burst_.frames.push_back({port, d.seq});
@@ -700,6 +738,12 @@ void Bench::command(std::vector<std::string>& w) {
     hold_slots_.clear();
     parked_slot_.clear();
     delete_slots_.clear();
+    armed_ = Armed();
+    // a descriptor in a head is lost with the core's state, those in the FIFOs wait
+    for (int p = 0; p < 4; p++) {
+      unissued_[p].clear();
+      for (const auto& d : fifo_[p]) unissued_[p].push_back(d.seq);
+    }
     top_->rst = 1;
     for (int i = 0; i < 4; i++) step();
     top_->rst = 0;
@@ -874,88 +918,7 @@ void Bench::command(std::vector<std::string>& w) {
       count--;
     }
   } else if (op == "after_free") {
-    // each frame goes to the next round-robin port, so they issue in consecutive slots
-    bool source = arg(1) == "source";
-    if (source) w.erase(w.begin() + 1);
-    bool later = !arg(1).empty() && arg(1).back() == '+';
-    int spacing = int(number(later ? arg(1).substr(0, arg(1).size() - 1) : arg(1)));
-    if (spacing < 1) throw std::runtime_error("after_free needs a spacing of 1 or more");
-    std::vector<Descriptor> frames;
-    std::vector<std::string> fields = {op};
-    for (size_t i = 2; i <= w.size(); i++) {
-      if (i == w.size() || w[i] == "+") {
-        frames.push_back(frame(fields, 1, 0));
-        fields.resize(1);
-      } else {
-        fields.push_back(w[i]);
-      }
-    }
-
-    // the next free of a live entry
-    bool recording = recording_;
-    recording_ = true;
-    trace_.clear();
-    uint64_t freed = 0;
-    for (int cycles = 0; !freed && cycles < IDLE_LIMIT * 4 && !model_failed_; cycles++) {
-      step();
-      for (const auto& issue : trace_)
-        if (source ? issue.source_frees_after > issue.source_frees_before : issue.live_after < issue.live_before)
-          freed = issue.slot;
-      trace_.clear();
-    }
-    if (!freed) {
-      recording_ = recording;
-      if (!model_failed_) error("after_free: no %s freed", source ? "source entry" : "live entry");
-      return;
-    }
-    // the frames wait in their FIFOs from cycle A of the first slot they may issue in
-    while (cycle_ < a_cycle(freed + spacing)) step();
-    trace_.clear();
-
-    // frames in, and every issue until the last of them
-    std::vector<std::pair<int, int>> planned;
-    for (size_t i = 0; i < frames.size(); i++) {
-      int port = (next_port_ + int(i)) & 3;
-      push(port, frames[i]);
-      planned.push_back({port, (seq_[port] - 1) & 127});
-    }
-    std::map<std::pair<int, int>, uint64_t> issued;
-    std::set<uint64_t> others;
-    for (int cycles = 0; issued.size() < planned.size() && cycles < 1000 && !model_failed_; cycles++) {
-      step();
-      for (const auto& issue : trace_) {
-        std::pair<int, int> key(-1, -1);
-        if (issue.kind == ISSUE_FIRST_PASS) {
-          Descriptor d = Descriptor::unpack(issue.payload);
-          key = {d.port, d.seq};
-        }
-        if (std::find(planned.begin(), planned.end(), key) != planned.end() && !issued.count(key))
-          issued[key] = issue.slot;
-        else
-          others.insert(issue.slot);
-      }
-      trace_.clear();
-    }
-    recording_ = recording;
-
-    std::string offsets;
-    bool planned_cycles = true;
-    uint64_t due = freed + spacing;
-    for (const auto& key : planned) {
-      while (later && others.count(due)) due++;
-      auto found = issued.find(key);
-      if (found == issued.end()) {
-        offsets += " never";
-        planned_cycles = false;
-      } else {
-        offsets += " " + std::to_string(found->second - freed);
-        planned_cycles = planned_cycles && found->second == due;
-      }
-      due++;
-    }
-    if (!planned_cycles)
-      error("after_free: frames issued at%s slots after the free in slot %llu, not from %d%s on", offsets.c_str(),
-            (unsigned long long)freed, spacing, later ? " and the other operations" : "");
+    after_free(w);
   } else if (op == "wait_step") {
     // until the source walk steps on the entry OFFSET places after the source's own
     int tenant = int(number(arg(1)));
@@ -1167,6 +1130,169 @@ void Bench::command(std::vector<std::string>& w) {
   }
 }
 
+// A frame must be in its FIFO a slot ahead of its issue, so frames at spacing 2 or more go in
+// once the free is traced. The free itself issues at the end of its slot, too late for spacing
+// 1, so those frames go in with the SDRAM reply of the freeing pass (the model, copied, tells
+// which reply frees), or in the probe window of a walk step that frees a source entry.
+void Bench::after_free(std::vector<std::string>& w) {
+  const std::string& op = w[0];
+  auto arg = [&](size_t i) -> const std::string& {
+    if (i >= w.size()) throw std::runtime_error("missing argument to " + op);
+    return w[i];
+  };
+  bool source = arg(1) == "source";
+  if (source) w.erase(w.begin() + 1);
+  bool later = !arg(1).empty() && arg(1).back() == '+';
+  int spacing = int(number(later ? arg(1).substr(0, arg(1).size() - 1) : arg(1)));
+  if (spacing < 1) throw std::runtime_error("after_free needs a spacing of 1 or more");
+  std::vector<Descriptor> frames;
+  std::vector<std::string> fields = {op};
+  for (size_t i = 2; i <= w.size(); i++) {
+    if (i == w.size() || w[i] == "+") {
+      frames.push_back(frame(fields, 1, 0));
+      fields.resize(1);
+    } else {
+      fields.push_back(w[i]);
+    }
+  }
+
+  bool recording = recording_;
+  recording_ = true;
+  trace_.clear();
+  std::vector<Issue> issues;
+  auto run = [&]() {
+    step();
+    issues.insert(issues.end(), trace_.begin(), trace_.end());
+    trace_.clear();
+  };
+  auto is_free = [&](const Issue& issue) {
+    return source ? issue.source_frees_after > issue.source_frees_before : issue.live_after < issue.live_before;
+  };
+  auto finish = [&]() {
+    armed_ = Armed();
+    recording_ = recording;
+  };
+
+  // the next free of a live entry or source entry
+  if (spacing == 1) {
+    armed_ = Armed();
+    armed_.on = true;
+    armed_.source = source;
+    armed_.frames = frames;
+  }
+  bool found = false;
+  uint64_t freed = 0;
+  for (int cycles = 0; !found && cycles < IDLE_LIMIT * 4 && !model_failed_; cycles++) {
+    size_t seen = issues.size();
+    run();
+    for (size_t i = seen; i < issues.size() && !found; i++)
+      if (is_free(issues[i])) {
+        found = true;
+        freed = issues[i].slot;
+      }
+  }
+  if (!found) {
+    finish();
+    if (!model_failed_) error("after_free: no %s freed", source ? "source entry" : "live entry");
+    return;
+  }
+
+  // frames in
+  std::vector<std::pair<int, int>> planned;
+  if (spacing == 1) {
+    if (!armed_.pushed) {
+      finish();
+      error("after_free: the free in slot %llu was not foreseen, so no frame could issue in the slot after it",
+            (unsigned long long)freed);
+      return;
+    }
+    planned = armed_.planned;
+  } else {
+    while (cycle_ < push_cycle(freed + spacing)) run();
+    for (size_t i = 0; i < frames.size(); i++) {
+      int port = (next_port_ + int(i)) & 3;
+      push(port, frames[i]);
+      planned.push_back({port, (seq_[port] - 1) & 127});
+    }
+  }
+  std::string by = armed_.by;
+  finish();
+  recording_ = true;
+
+  // every issue until the last of the frames
+  auto all_issued = [&]() {
+    size_t count = 0;
+    for (const auto& issue : issues)
+      if (issue.kind == ISSUE_FIRST_PASS) {
+        Descriptor d = Descriptor::unpack(issue.payload);
+        count += std::find(planned.begin(), planned.end(), std::make_pair(d.port, d.seq)) != planned.end();
+      }
+    return count >= planned.size();
+  };
+  for (int cycles = 0; !all_issued() && cycles < 1000 && !model_failed_; cycles++) run();
+  recording_ = recording;
+
+  std::map<std::pair<int, int>, uint64_t> issued;
+  std::set<uint64_t> others;
+  for (const auto& issue : issues) {
+    if (issue.slot <= freed) continue;
+    std::pair<int, int> key(-1, -1);
+    if (issue.kind == ISSUE_FIRST_PASS) {
+      Descriptor d = Descriptor::unpack(issue.payload);
+      key = {d.port, d.seq};
+    }
+    if (std::find(planned.begin(), planned.end(), key) != planned.end() && !issued.count(key))
+      issued[key] = issue.slot;
+    else
+      others.insert(issue.slot);
+  }
+
+  std::string offsets;
+  bool planned_slots = true;
+  uint64_t due = freed + spacing;
+  for (const auto& key : planned) {
+    while (later && others.count(due)) due++;
+    auto found = issued.find(key);
+    if (found == issued.end()) {
+      offsets += " never";
+      planned_slots = false;
+    } else {
+      offsets += " " + std::to_string(int64_t(found->second - freed));
+      planned_slots = planned_slots && found->second == due;
+    }
+    due++;
+  }
+  if (!planned_slots)
+    error("after_free: frames issued at%s slots after the free in slot %llu, not from %d%s on%s%s", offsets.c_str(),
+          (unsigned long long)freed, spacing, later ? " and the other operations" : "",
+          by.empty() ? "" : ", pushed with ", by.c_str());
+}
+
+void Bench::fire_armed(const char* by) {
+  armed_.by = by;
+  armed_.pushed = cycle_;
+  for (size_t i = 0; i < armed_.frames.size(); i++) {
+    int port = (next_port_ + int(i)) & 3;
+    push(port, armed_.frames[i]);
+    armed_.planned.push_back({port, (seq_[port] - 1) & 127});
+  }
+}
+
+// whether an operation would free a live entry (or a source entry) if it issued now
+bool Bench::frees(int kind, int pending, const Wide& payload, bool source) const {
+  Core copy = model_;
+  copy.throw_on_violation = false;
+  uint64_t source_before = copy.counters.source_frees_decrement + copy.counters.source_frees_scanner;
+  uint32_t live_before = copy.live();
+  try {
+    copy.issue(kind, pending, tick(), payload);
+  } catch (const std::exception&) {
+    return false;
+  }
+  if (source) return copy.counters.source_frees_decrement + copy.counters.source_frees_scanner > source_before;
+  return copy.live() < live_before;
+}
+
 // T net|host tcp|udp PORT
 PairKey Bench::pair_key(const std::vector<std::string>& words, size_t first) {
   if (words.size() < first + 4) throw std::runtime_error("a pair needs TENANT net|host tcp|udp PORT");
@@ -1296,9 +1422,9 @@ void Bench::timed_item(const std::vector<std::string>& w) {
   timed_.push_back(item);
 }
 
-// Every item is presented in cycle A of its slot, as a descriptor in its port's FIFO, a held
-// read as a response or a request at the host port, and must issue in its planned slot with
-// nothing else issued in between.
+// Every item is presented in cycle A of its slot, as a held read as a response or a request at
+// the host port, or as a descriptor in its port's head, which takes a push in the slot before.
+// Each must issue in its planned slot with nothing else issued in between.
 void Bench::run_timed() {
   for (const auto& item : timed_)
     if (item.kind == Timed::READ)
@@ -1318,7 +1444,8 @@ void Bench::run_timed() {
   uint64_t base = slot_of(cycle_) + 2;
   while (cycle_ <= b_cycle(base + last_present)) {
     for (auto& item : timed_) {
-      if (a_cycle(base + item.present) != cycle_) continue;
+      uint64_t slot = base + item.present;
+      if ((item.kind == Timed::FRAME ? push_cycle(slot) : a_cycle(slot)) != cycle_) continue;
       line_ = item.line;
       if (item.kind == Timed::FRAME) {
         int port = item.descriptor.port;
