@@ -39,6 +39,10 @@ package cac_pkg;
   // FEATURES register; release 1.0 reads zero at its address
   localparam logic [31:0] FEATURES_VALUE = 32'h0000_0001;
 
+  // VERSION register, the release as major [15:8] and minor [7:0]; releases 1.0 and 1.1 read
+  // zero at its address
+  localparam logic [31:0] VERSION_VALUE = 32'h0000_0102;
+
   // side is 1 for an opener from a host-side port; port is the destination port on that side
   typedef struct packed {
     logic [TENANT_BITS-1:0] tenant;

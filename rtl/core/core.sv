@@ -393,6 +393,10 @@ module core
   logic can_issue;
   assign can_issue = ready && hold_clear && !hash_busy;
 
+  // descriptor heads, one word a direction, loaded and taken below
+  logic [3:0]  head_valid, head_request;
+  descriptor_t head_word [4];
+
   // The room flags are registered every cycle from the count and the FIFO spaces of the
   // cycle before, two places more careful than the rule needs: by cycle A the count can have
   // grown by one at the slot edge and each FIFO lost one place to a push. That keeps the
@@ -453,11 +457,11 @@ module core
     pend_available_now = |(~pend_busy);
     pend_free_now = lowest32(~pend_busy);
 
-    desc_waiting = ~desc_empty;
+    desc_waiting = head_valid;
     desc_port_now = round_robin;
     for (int i = 3; i >= 0; i--)
       if (desc_waiting[2'(round_robin + 2'(i))]) desc_port_now = 2'(round_robin + 2'(i));
-    desc_offered = desc_data[desc_port_now];
+    desc_offered = head_word[desc_port_now];
 
     host_allowed = host_valid && !host_busy
                 && !(host_request.opcode == HOST_FLUSH && (flush_running || flush_pending))
@@ -532,10 +536,42 @@ module core
   assign restart_pop = take_restart;
   assign host_ready = take_host;
 
-  always_comb begin
-    desc_read = '0;
-    if (take_desc) desc_read[desc_port] = 1'b1;
+  // Descriptor heads. A head is loaded from its FIFO's output through the clock enable alone
+  // and refills only while the core is ready. The FIFO's empty flag, its data and the read
+  // request each run between two registers, so no path from a direction's region reaches
+  // ARB's choice. That costs two cycles from the flag to a valid head. The FIFO's flag shows
+  // a pop one cycle after it, so a request is never followed by another at once.
+  always_ff @(posedge clk or posedge reset_arb) begin
+    if (reset_arb) begin
+      head_valid <= '0;
+      head_request <= '0;
+    end else begin
+      for (int d = 0; d < 4; d++) begin
+        head_request[d] <= ready && !desc_empty[d] && !head_valid[d] && !head_request[d];
+        if (head_request[d]) head_valid[d] <= 1'b1;
+        else if (take_desc && desc_port == 2'(d)) head_valid[d] <= 1'b0;
+      end
+    end
   end
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 4; d++)
+      if (head_request[d]) head_word[d] <= desc_data[d];
+  end
+
+  assign desc_read = head_request;
+
+`ifndef SYNTHESIS
+  // a request pops a word that the FIFO holds into a head that is free
+  always @(posedge clk) begin
+    for (int d = 0; d < 4; d++) begin
+      if (!reset_arb && head_request[d] && head_valid[d])
+        $error("core: descriptor head %0d loaded while valid", d);
+      if (!reset_arb && head_request[d] && desc_empty[d])
+        $error("core: descriptor head %0d requested from an empty FIFO", d);
+    end
+  end
+`endif
 
   logic host_write_op;
   assign host_write_op = host_request.opcode == HOST_MAP_WRITE || host_request.opcode == HOST_CONFIG_WRITE
@@ -552,7 +588,7 @@ module core
 
   assign host_key = host_request.args[CONN_KEY_BITS-1:0];
 
-  // the chosen FIFO's head, registered with the choice; it cannot change before the pop
+  // the chosen head, registered with the choice; it cannot change before the take
   always_ff @(posedge clk) if (!phase_arb) desc_head <= desc_offered;
 
   // every source forms its operation, and one AND-OR picks the one taken
@@ -925,7 +961,7 @@ module core
   assign select_stale_read = pend_stale[s_select.pend];
 
   // MATCH stage registers
-  sig_entry_t [1:0][7:0][3:0] m_sig_word;
+  sig_entry_t [1:0][7:0] m_sig_word;
   logic [1:0][7:0]       m_sig_match, m_sig_free;
   logic [1:0][11:0]      m_bucket;
   logic [11:0]           m_signature;
@@ -947,21 +983,24 @@ module core
     logic [11:0] bucket;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [63:0] sig_match, sig_free;
+    sig_entry_t [63:0] sig_words;
     logic [15:0] depth_match, depth_free;
+    sig_entry_t [15:0] depth_words;
     if (phase_select) begin
-      m_sig_word <= sig_word;
-
-      // The compare bits cross to MATCH already picked by depth. Icarus takes only one variable
-      // index into a packed array, so the bits are indexed flat.
+      // The words and compare bits cross to MATCH already picked by depth. Icarus takes only
+      // one variable index into a packed array, so they are indexed flat.
+      sig_words = sig_word;
       sig_match = select_sig_match;
       sig_free = select_sig_free;
       for (int h = 0; h < 2; h++) begin
         bucket = sel_bucket[h];
         for (int w = 0; w < 8; w++) begin
+          depth_words[8*h + w] = sig_words[{1'(h), 3'(w), bucket[11:10]}];
           depth_match[8*h + w] = sig_match[{1'(h), 3'(w), bucket[11:10]}];
           depth_free[8*h + w] = sig_free[{1'(h), 3'(w), bucket[11:10]}];
         end
       end
+      m_sig_word <= depth_words;
       m_sig_match <= depth_match;
       m_sig_free <= depth_free;
       m_bucket <= sel_bucket;
@@ -1002,15 +1041,12 @@ module core
   logic             match_stale;
 
   always_ff @(posedge clk) begin
-    // a few fields of the write two ahead, and the bucket bits below the depth, are not used here
+    // a few fields of the write two ahead are not used here
     /* verilator lint_off UNUSEDSIGNAL */
     sig_entry_t  way_view;
     forward_t    younger;
-    logic [11:0] bucket;
     /* verilator lint_on UNUSEDSIGNAL */
     sig_entry_t [7:0] younger_ways;
-    sig_entry_t [63:0] sig_words;
-    sig_entry_t [15:0] depth_words;
     logic [7:0]  free_bits, ways_bits;
     logic [1:0]  bucket_from;
     logic [15:0] mask, mask_applied, memory_ways, memory_free, other_bits;
@@ -1020,14 +1056,7 @@ module core
 
     younger = write_forward;
     if (!phase_match) begin
-      // the signature word of each way, by depth, indexed flat for Icarus
-      sig_words = m_sig_word;
-      for (int h = 0; h < 2; h++) begin
-        bucket = m_bucket[h];
-        for (int w = 0; w < 8; w++)
-          depth_words[8*h + w] = sig_words[{1'(h), 3'(w), bucket[11:10]}];
-      end
-      match_bucket_memory <= depth_words;
+      match_bucket_memory <= m_sig_word;
       memory_ways = m_sig_match;
       memory_free = m_sig_free;
 

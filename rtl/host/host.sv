@@ -71,6 +71,7 @@ module host
   localparam logic [15:0] ADDR_FEATURES         = 16'h0009;
   localparam logic [15:0] ADDR_MDIO_COMMAND     = 16'h000A;
   localparam logic [15:0] ADDR_MDIO_STATUS      = 16'h000B;
+  localparam logic [15:0] ADDR_VERSION          = 16'h000C;
   localparam logic [15:0] ADDR_HOST_COMMAND     = 16'h0010;
   localparam logic [15:0] ADDR_LOG_STATUS       = 16'h0020;
   localparam logic [15:0] ADDR_LOG_DROPS        = 16'h0021;
@@ -425,6 +426,7 @@ module host
       ADDR_FEATURES:         read_value = FEATURES_VALUE;
       ADDR_MDIO_COMMAND:     read_value = mdio_command;
       ADDR_MDIO_STATUS:      read_value = {15'b0, mdio_busy != '0, mdio_read_data[mdio_link]};
+      ADDR_VERSION:          read_value = VERSION_VALUE;
       ADDR_HOST_COMMAND:     read_value = {28'b0, host_command};
       16'h0011, 16'h0012, 16'h0013, 16'h0014, 16'h0015:
                              read_value = host_arg[read_address[2:0] - 3'd1];
