@@ -31,7 +31,8 @@ test: $(BINARY) selftest
 	 cat $(BUILD)/cases/*.log; \
 	 if [ -s $(BUILD)/cases/exits ]; then cat $(BUILD)/cases/exits; rm -f $(BUILD)/cases/exits; exit 1; fi
 
-# the replay must reject a wrong expected outcome and an operation issued off its slot
+# the replay must reject a wrong expected outcome and an operation issued off its slot, and
+# after_free frames a slot late
 selftest: $(BINARY)
 	@mkdir -p $(BUILD)/selftest
 	sed 's/^expect 3 deny 4$$/expect 3 deny 2/' $(ROOT)/tests/cases/proto_spacing3_last_session.txt \
@@ -44,6 +45,8 @@ selftest: $(BINARY)
 	grep -q "the core gave drop 5, the case wants forward" $(BUILD)/selftest/verdict.log
 	! timeout 60 $(BINARY) --skew 1 $(ROOT)/tests/cases/proto_spacing3_no_write_behind.txt > $(BUILD)/selftest/skew.log
 	grep -q "issued at slot 4 of the case, not 3" $(BUILD)/selftest/skew.log
+	! timeout 60 $(BINARY) --skew 1 $(ROOT)/tests/cases/model_core_source_free.txt > $(BUILD)/selftest/after_free.log
+	grep -q "after_free: frames issued at 2 slots after the free" $(BUILD)/selftest/after_free.log
 
 proto: $(BINARY)
 	timeout 600 $(BINARY) $(PROTO_CASES)

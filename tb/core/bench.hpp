@@ -124,7 +124,8 @@ class Bench {
 
   void error(const char* pattern, ...) __attribute__((format(printf, 2, 3)));
 
-  // presents the last operation of a pipeline case this many slots late, to see the spacing check fail
+  // presents the last operation of a pipeline case, and the frames of every after_free, this
+  // many slots late, to see the spacing checks fail
   int skew = 0;
 
  private:
@@ -215,6 +216,7 @@ class Bench {
     std::vector<std::pair<int, int>> planned;  // port, seq
   } armed_;
   void fire_armed(const char* by);
+  uint64_t source_step_slot_ = 0, source_step_spacing_ = 0;
   size_t fifo_peak_[4] = {0, 0, 0, 0};
   uint64_t fifo_overflows_ = 0;
   uint64_t taken_cycle_[4][128] = {};

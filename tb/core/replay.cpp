@@ -756,8 +756,9 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
   }
 
   // A returned read is presented from cycle A of the slot in which its pass is to issue, and a
-  // descriptor pushed in cycle A of the slot before, so that it is in its head by then. Each
-  // opener has a port of its own, because one head issues at most every other slot.
+  // descriptor pushed in cycle A of the slot before, so that it is in its head by then. The
+  // openers take the two network-side ports in turn, because one head issues at most every
+  // other slot and the side is part of the pair key.
   trace_.clear();
   line_ = ops[0].line;
   uint64_t end = base + ops.back().slot + skew;
@@ -768,7 +769,7 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
       uint64_t slot = base + op.slot + late;
       if ((op.words[0] == "opener" ? push_cycle(slot) : a_cycle(slot)) != cycle_) continue;
       if (op.words[0] == "opener") {
-        int port = openers++ & 3;
+        int port = 2 * (openers++ & 1);
         if (!fifo_[port].empty()) error("line %d: descriptor FIFO not empty", op.line);
         op.port = port;
         op.seq = seq_[port] & 127;

@@ -17,7 +17,13 @@ WORK = os.path.join(ROOT, "build", "tb_core_rules")
 
 # Each row changes one line of a copy of the core. The line must occur exactly once.
 RULES = [
-    {"id": "tenant_behind1", "case": "model_core_race", "file": "rtl/core/core_admission.sv",
+    {"id": "bucket_behind", "case": "model_core_race", "file": "rtl/core/core.sv",
+     "line": "m_bucket_from[j] <= select_bucket_from[j];",
+     "replacement": "m_bucket_from[j] <= '0;",
+     "rule": "MATCH's bucket forward from write-behind registers 1 and 2"},
+    # The race case's second opener always matches the first one's entry and decides in its
+    # second pass, so the tenant state forward is left to the pipeline case at spacing 3.
+    {"id": "tenant_behind1", "case": "proto_spacing3_last_session", "file": "rtl/core/core_admission.sv",
      "line": "m_tenant_hit[1] && !m_tenant_hit[0] && !tenant_hit, m_tenant_hit[0] && !tenant_hit,",
      "replacement": "m_tenant_hit[1] && !m_tenant_hit[0] && !tenant_hit, 1'b0,",
      "rule": "the tenant state forward from write-behind register 1"},

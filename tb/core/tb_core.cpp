@@ -194,15 +194,23 @@ void Bench::on_issue(int kind, int pending, int tick, const svBitVecVal* payload
   }
   max_pending_ = std::max(max_pending_, model_.pending_in_use());
 
-  // A source step is foreseen to free from the step before it. Its probe issues when the step
-  // is due and the step eight slots later, and ARB takes no descriptor in between, so frames
-  // pushed in the middle of that window issue right behind the step.
+  // A source step is foreseen to free from the step before it. Its probe issues eight slots
+  // ahead of it, and ARB takes no descriptor in between, so frames pushed four slots before the
+  // step issue right behind it. The steps' spacing is taken from the last two, because the
+  // probe waits for the step ahead of it as well as for SCAN_GAP.
+  if (kind == ISSUE_SCANNER && ScanStep::unpack(wide).walk == 1) {
+    if (source_step_slot_ && slot > source_step_slot_) source_step_spacing_ = slot - source_step_slot_;
+    source_step_slot_ = slot;
+  }
   if (armed_.on && armed_.source && !armed_.cycle && kind == ISSUE_SCANNER) {
     ScanStep next = ScanStep::unpack(wide);
     next.index++;
+    // the first step of a walk has no step before it to measure from
+    uint64_t spacing = source_step_spacing_;
+    if (spacing <= 8 || spacing > model_.scan_gap() + 64) spacing = model_.scan_gap() + 9;
     if (next.walk == 1 && next.index < SOURCE_ENTRIES && model_.source_entry(next.index).valid &&
         model_.source_entry(next.index).sessions == 0 && frees(ISSUE_SCANNER, pending, next.pack(), true)) {
-      armed_.cycle = a_cycle(slot + model_.scan_gap() + 4);
+      armed_.cycle = a_cycle(slot + spacing - 4 + skew);
       armed_.by = "the probe window of the walk step on source entry " + std::to_string(next.index);
     }
   }
@@ -356,12 +364,14 @@ void Bench::step() {
 
   // spacing 1 after a free: the frames go in with the freeing pass's reply
   if (armed_.on && !armed_.pushed && !model_failed_) {
-    if (reply >= 0) {
+    if (reply >= 0 && !armed_.cycle) {
       int tag = reads_[reply].tag;
       const Pending& held = model_.pending(tag);
       int kind = held.kind == PENDING_LOOKUP || held.kind == PENDING_DELETE ? ISSUE_SECOND_PASS : ISSUE_COMMIT;
-      if (held.busy && frees(kind, tag, reads_[reply].data, armed_.source))
-        fire_armed(("the SDRAM reply of pending entry " + std::to_string(tag)).c_str());
+      if (held.busy && frees(kind, tag, reads_[reply].data, armed_.source)) {
+        armed_.cycle = cycle_ + 2 * uint64_t(skew);
+        armed_.by = "the SDRAM reply of pending entry " + std::to_string(tag);
+      }
     }
     if (!armed_.pushed && armed_.cycle && cycle_ >= armed_.cycle) fire_armed(armed_.by.c_str());
   }
@@ -739,6 +749,8 @@ void Bench::command(std::vector<std::string>& w) {
     parked_slot_.clear();
     delete_slots_.clear();
     armed_ = Armed();
+    next_port_ = 0;
+    source_step_slot_ = source_step_spacing_ = 0;
     // a descriptor in a head is lost with the core's state, those in the FIFOs wait
     for (int p = 0; p < 4; p++) {
       unissued_[p].clear();
@@ -1201,14 +1213,18 @@ void Bench::after_free(std::vector<std::string>& w) {
   std::vector<std::pair<int, int>> planned;
   if (spacing == 1) {
     if (!armed_.pushed) {
+      if (armed_.cycle)
+        error("after_free: the free in slot %llu came before the frames, due in cycle %llu with %s", (unsigned long long)freed,
+              (unsigned long long)armed_.cycle, armed_.by.c_str());
+      else
+        error("after_free: the free in slot %llu was not foreseen, so no frame could issue in the slot after it",
+              (unsigned long long)freed);
       finish();
-      error("after_free: the free in slot %llu was not foreseen, so no frame could issue in the slot after it",
-            (unsigned long long)freed);
       return;
     }
     planned = armed_.planned;
   } else {
-    while (cycle_ < push_cycle(freed + spacing)) run();
+    while (cycle_ < push_cycle(freed + spacing + skew)) run();
     for (size_t i = 0; i < frames.size(); i++) {
       int port = (next_port_ + int(i)) & 3;
       push(port, frames[i]);
@@ -1596,7 +1612,8 @@ extern "C" void cac_ram_collision() { ram_collisions++; }
 // Vcore CASE...             case files; protocol model cases (first line "model ...") are replayed
 // Vcore --rate link US      one UDP flow both ways on a link, records to --record FILE
 // Vcore --rate mixed US GAP four ports of mixed traffic with a tenant flush, SCAN_GAP GAP
-// Vcore --skew N CASE...    present the last operation of each pipeline case N cycles late
+// Vcore --skew N CASE...    present the last operation of each pipeline case, and the frames
+//                           of every after_free, N slots late
 // Vcore --pairs N --rate ... the rate runs that follow configure N service pairs
 int main(int argc, char** argv) {
   int failed = 0, runs = 0, skew = 0, pairs = 0;

@@ -18,6 +18,32 @@ The testbench models the four descriptor FIFOs, the host request port and an SDR
 answers reads after a random latency, in any order, with the data as of the request. The
 commands of a case file are listed above `Bench::command` in `tb_core.cpp`.
 
+## Descriptor heads
+
+ARB picks among the four descriptor heads, not the FIFOs (core chapter). Each FIFO of the
+testbench is a first-word fall-through FIFO with a registered empty flag: a word pushed
+before cycle `t` shows in `t`, and a `desc_read` in a cycle pops the word at its end. The head
+requests in the cycle after the flag falls and is full a cycle later, so a frame pushed in
+cycle A of slot `s` is on offer to ARB from slot `s + 1`, and a port issues at most every
+other slot. The testbench therefore pushes a frame in cycle A of the slot before the one in
+which it is to be on offer. `desc_read` says nothing about ARB's choice any more, so the
+round-robin position comes from the issue trace: a first pass of the oldest descriptor of its
+port that has not issued yet is a take and moves the round robin past that port, and a
+restart, which issues an older descriptor again, moves nothing. A descriptor counts as in
+flight until it issues, so `idle` waits for the heads as well. A core reset loses the
+descriptors in the heads, and the testbench drops them with the model's state.
+
+`after_free` at a spacing of 2 or more pushes its frames once the trace shows the free, a slot
+ahead as above. The trace shows the free only at the end of its own slot, too late for a frame
+on offer in the next one, so at spacing 1 the frames are pushed before the free is seen. For
+a second pass or commit, they go in with the freeing pass's SDRAM reply, which issues in the
+slot in which the reply is presented (cycle A) or the next (cycle B). Which reply frees is
+decided by issuing its pass on a copy of the model. A walk step that frees an idle source has
+no reply. Its probe issues when the step is due and the step eight slots later, ARB takes no
+descriptor in between, so the frames are pushed four slots into that window once a copy of
+the model shows that the next source step frees. A free that was not foreseen fails the
+command, as does any frame that issues off its slot.
+
 | Target | Runs |
 |---|---|
 | `make -C tb/core test` | the self-test below, then every `tests/cases/model_core_*.txt`, every `tests/cases/proto_*.txt` and the short rate runs (the mixed one also with 2,048 pairs), each case in a simulation of its own, eight at a time (`JOBS`); 2 min 59 s on the RTL of 07a33cf against about 11 minutes in one simulation |
@@ -25,6 +51,7 @@ commands of a case file are listed above `Bench::command` in `tb_core.cpp`.
 | `make -C tb/core rate-short` | the short rate runs alone |
 | `make -C tb/core rate` | the full rate runs, outside CI, figures in `build/tb_core/core_rate.txt` |
 | `make -C tb/core collide` | every case again on block RAMs that invert a word read at the edge of a write to it, outside CI |
+| `make -C tb/core rules` | the race, new-key, commit-close and source-free cases on copies of the core with one rule taken out (`rules.py`), each of which must fail, outside CI |
 
 Each run fails on a mismatch with the model, a model violation, a failed expectation or a
 time-out.
@@ -61,12 +88,9 @@ of their reads, so a case can put one returned read an exact number of slots beh
 `wait_step` runs until the source walk steps on a given source's entry (or one before it), and
 `after_free source` places frames behind the next free of a source entry.
 
-Each of the last three cases was seen to fail on a copy of the core with one rule taken out.
-`model_core_new_key` fails without the source set and quotient in the forward into DECIDE,
-and again when a way written by the operation ahead stays among the free ways.
-`model_core_commit_close` fails without DECIDE's compare with the slot that the operation
-ahead frees, and `model_core_probe` without the probe redo. The header of each case says how
-the fault shows.
+`model_core_probe` was seen to fail on a copy of the core without the probe redo. The header
+of each case says how its fault shows. The race, new-key, commit-close and source-free cases
+have copies of their own in `rules.py` (below).
 
 Sources that compete for one pair of source sets are made with `set_pair`, which solves the
 source hash for peer addresses named `@0` upwards. `after_free` places frames a given number
@@ -85,9 +109,11 @@ from the model, which checks after every operation that a pair's count equals th
 whose record names it. `expect pair` also wants a given count from both.
 
 The service quota cases are written by `service_cases.py`. Their races run in timed blocks. Each
-line of a block presents one operation in cycle A of its slot (a descriptor in the FIFO of its
-port, a held read as a response, or a host request), and the block fails unless each issues in
-its planned slot with nothing else in between. `at 9/2` presents an operation in slot 2 and wants
+line of a block presents one operation in its slot (a descriptor in the head of its port,
+pushed in cycle A of the slot before, or from cycle A a held read as a response or a host
+request), and the block fails unless each issues in its planned slot with nothing else in
+between. The second of two openers of one port on offer a slot apart issues two slots behind
+the first (`at 2/1`), because the head refills only after its take. `at 9/2` presents an operation in slot 2 and wants
 it issued in slot 9, which checks ARB's hold after a quota or map write in slot 1. A decrement
 comes from a held read: `hold_read` holds the next read of a named entry, a FIN then makes that
 read, `delete_held` sends a host delete whose read is held, and `age_out` and `flush_held` run the
@@ -148,8 +174,9 @@ set again only by an opener in the case's tick (way 1 or a source opener of anot
 and the setup fails when there is none. The tag read issues at about cycle 9.4 million, some
 30 s of simulation. Only way 0 can be committed, as in the model.
 
-Descriptors are then presented, and held reads released, from cycle A of the slot in which
-ARB is to issue each operation. A `tenant_step` needs the scanner: it is run
+Held reads are then released from cycle A of the slot in which ARB is to issue each pass, and
+each opener is pushed in cycle A of the slot before, on the network-side ports 0 and 2 in turn,
+so that it is in a head of its own when its slot comes and keeps the side of the pair key. A `tenant_step` needs the scanner: it is run
 into the tenant walk at SCAN_GAP 1, its step spacing is measured at SCAN_GAP 300, and
 SCAN_GAP is then set so that the next tenant's step lands at the planned cycle. That
 tenant becomes the case's tenant. A `source_step` cannot be placed this way and fails the
@@ -183,6 +210,8 @@ openers of one key.
 copy of `proto_spacing3_last_session` expecting the wrong denial reason, a copy of
 `proto_close_before_duplicate_syn` expecting the wrong verdict, and
 `proto_spacing3_no_write_behind` with its last opener presented one slot late (`--skew 1`).
+It must also see `model_core_source_free` fail with `--skew 1`, which pushes the frames of
+every `after_free` a slot late, so its first opener issues two slots behind the close.
 
 `make collide` builds the core with `CORE_RAM_SCRAMBLE_COLLISION`, which inverts every block
 RAM word read at the edge that writes its address, and runs the cases again. In the device such
