@@ -115,3 +115,61 @@ which has the flash model that the host testbench lacks.
 | m003 | flash controller constant off by one | `make tb-flash` | caught | 127 s |
 | m004 | core statistics opcode off by one | `make tb-core` | caught | 49 s |
 | m005 | port enable reset value dropped | `make tb-host && make -C tb/fourstate test` | caught | 112 s |
+
+## Core copies with one rule taken out, on the descriptor heads
+
+With a descriptor head at ARB for each direction, a frame pushed in a slot issues one slot
+later than before, and spacing 1 behind a free can no longer be made by pushing once the free
+is seen. The core testbench now pushes each frame a slot ahead, takes the round robin from the
+issue trace and pushes the frames of a spacing-1 `after_free` with the freeing pass's SDRAM
+reply or in the probe window of a freeing walk step (core testbench README). A case that only
+passes proves little unless it still fails without the rule it guards, so the race, new-key,
+commit-close and source-free cases were run once on copies of the core with one rule taken
+out. These copies are not rows of `tests/mutants.tsv`, whose rows are drawn at random: the
+edits are chosen by hand and listed in `tb/core/rules.py`, which `make -C tb/core rules` runs.
+
+The run was on commit 61e5806 (the testbench of that commit on the core RTL with the heads):
+
+    python3 rules.py --jobs 1        (in tb/core, 535 s, each copy built with two threads)
+
+| Copy | Rule taken out | Case | Result | Time | How it fails |
+|---|---|---|---|---|---|
+| `bucket_behind` | MATCH's bucket forward from write-behind registers 1 and 2 | `model_core_race` | caught | 80 s | tenant 1 at spacing 3: the second opener misses the first one's entry, and the core denies it at once (reason 5) where the model reads the entry's record to verify it |
+| `tenant_behind1` | the tenant state forward from write-behind register 1 | `proto_spacing3_last_session` | caught | 52 s | the opener three slots behind is admitted into a second way, `verdict port 2 seq 0 forward, model ... drop` |
+| `source_identity` | the source set and quotient in the forward into DECIDE | `model_core_new_key` | caught | 134 s | two openers of a new source at spacing 1: the second is forwarded where the model drops it at the source limit |
+| `source_taken` | the source way taken by the operation ahead, withdrawn from DECIDE's free ways | `model_core_new_key` | caught | 86 s | opener of @1 one slot behind the walk's free of @0, @0 right behind it: `verdict port 1 seq 2 forward, model port 1 seq 2 drop` |
+| `stale_compare` | DECIDE's compare with the slot that the operation ahead frees | `model_core_commit_close` | caught | 117 s | commit at u, FIN at u + 1: the FIN closes X again, live count 8 on the status port against the model's 9 |
+| `source_freed` | the source way freed by the operation ahead, counted free in DECIDE | `model_core_source_free` | caught | 67 s | the opener of @15 one slot behind @0's last close is denied with reason 6 where the model admits it |
+
+All six copies fail, and the six cases pass on the unchanged core (`make tb-core`, 43 of 43).
+The first copy tried for the race case took out the tenant state forward from write-behind
+register 1, and `model_core_race` passed on it in 61 s. Its keys all share bucket 0 and
+signature 0 (zero connection seed), so the second opener matches the first one's new entry,
+verifies it and decides in its second pass, long after the first one's write.
+The case therefore guards the bucket forwards, and the tenant state forwards at spacings 3 and
+4 are left to the pipeline cases, such as `proto_spacing3_last_session`, whose keys have a
+signature each. The tenant and source token races of `model_core_race` are decided the same way.
+
+The spacing checks themselves were seen to fail on a late push: with `--skew 1` (frames of
+every `after_free` a slot late) `model_core_source_free` fails with `after_free: frames issued
+at 2 slots after the free in slot 152533, not from 1 on, pushed with the SDRAM reply of pending
+entry 0`, now part of `make -C tb/core selftest`. The probe window of a walk step is eight slots
+wide, so on the first race of `model_core_new_key` a push there stays at spacing 1 up to four
+slots late (`--skew 4` passes) and fails at five (`after_free: the free in slot 106876 came
+before the frames, due in cycle 213754 with the probe window of the walk step on source entry
+2432`).
+
+The drawn core row m004 (the statistics opcode `STAT_SNAPSHOT` off by one, now in
+`rtl/cac_pkg.sv`) was run again on the same tree, since its check is the core testbench:
+
+    JOBS=3 python3 scripts/mutants.py run --jobs 1 --only m004
+
+| Row | Check | Planted | Unplanted | Run |
+|---|---|---|---|---|
+| m004 | `make tb-core` | caught, exit 2 after 47 s | passes in 315 s, 43 of 43 | 366 s |
+
+It was caught by the self-test ahead of the cases: the replay of
+`proto_close_before_duplicate_syn` that must fail on a wrong verdict failed on a host result
+instead (`host result with no host request outstanding`), so the expected message was
+missing and `make selftest` stopped the run. m002 stays equivalent and was not run, and no
+other row checks the core.

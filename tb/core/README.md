@@ -90,7 +90,21 @@ of their reads, so a case can put one returned read an exact number of slots beh
 
 `model_core_probe` was seen to fail on a copy of the core without the probe redo. The header
 of each case says how its fault shows. The race, new-key, commit-close and source-free cases
-have copies of their own in `rules.py` (below).
+are run by `make rules` on copies of the core with one rule taken out (`rules.py`), and each
+must fail there. On 61e5806 all six copies fail (runs/mutants.md):
+
+| Copy | Rule taken out | Case |
+|---|---|---|
+| `bucket_behind` | MATCH's bucket forward from write-behind registers 1 and 2 | `model_core_race` |
+| `tenant_behind1` | the tenant state forward from write-behind register 1 | `proto_spacing3_last_session` |
+| `source_identity` | the source set and quotient in the forward into DECIDE | `model_core_new_key` |
+| `source_taken` | the source way taken by the operation ahead, withdrawn from DECIDE's free ways | `model_core_new_key` |
+| `stale_compare` | DECIDE's compare with the slot that the operation ahead frees | `model_core_commit_close` |
+| `source_freed` | the source way freed by the operation ahead, counted free in DECIDE | `model_core_source_free` |
+
+`model_core_race` passes without the tenant state forward, because its keys share one bucket
+and signature: its second opener matches the first one's new entry, verifies it and decides in
+its second pass, as the case's header says. The tenant state forwards are left to the pipeline cases.
 
 Sources that compete for one pair of source sets are made with `set_pair`, which solves the
 source hash for peer addresses named `@0` upwards. `after_free` places frames a given number
