@@ -46,12 +46,12 @@ command, as does any frame that issues off its slot.
 
 | Target | Runs |
 |---|---|
-| `make -C tb/core test` | the self-test below, then every `tests/cases/model_core_*.txt`, every `tests/cases/proto_*.txt` and the short rate runs (the mixed one also with 2,048 pairs), each case in a simulation of its own, eight at a time (`JOBS`); 2 min 59 s on the RTL of 07a33cf against about 11 minutes in one simulation |
+| `make -C tb/core test` | the self-test below, then every `tests/cases/model_core_*.txt`, every `tests/cases/proto_*.txt` and the short rate runs (the mixed one also with 2,048 pairs), each case in a simulation of its own, eight at a time (`JOBS`); 2 min 59 s on the RTL of 07a33cf against about 11 minutes in one simulation, and 4 min 17 s four at a time with the build on c03088e, the core with descriptor heads (43 of 43 pass) |
 | `make -C tb/core proto` | the protocol model cases alone |
 | `make -C tb/core rate-short` | the short rate runs alone |
 | `make -C tb/core rate` | the full rate runs, outside CI, figures in `build/tb_core/core_rate.txt` |
-| `make -C tb/core collide` | every case again on block RAMs that invert a word read at the edge of a write to it, outside CI |
-| `make -C tb/core rules` | the race, new-key, commit-close and source-free cases on copies of the core with one rule taken out (`rules.py`), each of which must fail, outside CI |
+| `make -C tb/core collide` | every case again on block RAMs that invert a word read at the edge of a write to it, outside CI; on 61e5806 40 of 40 pass with 13,678 such words read, 48 of them in the session memory (13 min 39 s with the build) |
+| `make -C tb/core rules` | the race, new-key, commit-close and source-free cases on copies of the core with one rule taken out (`rules.py`), each of which must fail, outside CI; 6 of 6 fail on 61e5806 (535 s one copy at a time) |
 
 Each run fails on a mismatch with the model, a model violation, a failed expectation or a
 time-out.
