@@ -180,6 +180,42 @@ module tb_fourstate;
 
   always #1 if (armed) check_outputs();
 
+  // ARB's descriptor heads and the descriptor reads, at every core clock edge from the first
+  // one after the core reset ends: never unknown, and all clear until the core is ready,
+  // because the core takes no descriptor before its tables are cleared and the SDRAM is up
+  logic core_reset_seen = 1'b0;
+  logic core_armed = 1'b0;
+  realtime core_armed_at;
+  int core_checks = 0;
+  int core_taken = 0;
+
+  always @(dut.rst_core) begin
+    if (dut.rst_core === 1'b1) core_reset_seen = 1'b1;
+    if (dut.rst_core === 1'b0 && core_reset_seen && !core_armed) begin
+      core_armed = 1'b1;
+      core_armed_at = $realtime;
+    end
+  end
+
+  always @(posedge dut.clk_core) begin
+    if (core_armed) begin
+      core_checks++;
+      expect_known("head_valid", dut.admission_core.head_valid, 4);
+      expect_known("head_request", dut.admission_core.head_request, 4);
+      expect_known("desc_read", dut.desc_read, 4);
+      if (dut.core_ready !== 1'b1 && (dut.desc_read !== 4'b0000 || dut.admission_core.head_valid !== 4'b0000
+                                     || dut.admission_core.head_request !== 4'b0000)) begin
+        errors++;
+        core_taken++;
+        if (reported < 40) begin
+          reported++;
+          $display("ERROR %t: core not ready with desc_read %b, head_valid %b, head_request %b", $realtime,
+                   dut.desc_read, dut.admission_core.head_valid, dut.admission_core.head_request);
+        end
+      end
+    end
+  end
+
   // reset sequence and end checks
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -203,8 +239,14 @@ module tb_fourstate;
       errors++;
       $display("ERROR receive resets still asserted at the end: %b", dut.rst_rx);
     end
+    if (!core_armed || core_checks == 0) begin
+      errors++;
+      $display("ERROR the core reset never ended, so the heads and descriptor reads went unchecked");
+    end
     $display("%0d checks from %t to %t, %0d unknown values",
              checks, armed_at, $realtime, errors);
+    $display("%0d checks of the heads and descriptor reads at core edges from %t, %0d with the core not ready and a head or read set",
+             core_checks, core_armed_at, core_taken);
     if (errors != 0) $fatal(1, "FAIL fourstate");
     $display("PASS fourstate");
     $finish;

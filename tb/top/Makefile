@@ -22,7 +22,12 @@ MDIO_MODEL := $(ROOT)/tb/flash/mdio_phy_model.sv
 RTL := $(addprefix $(ROOT)/,$(shell grep -v '^\s*#' $(ROOT)/rtl/files.f))
 PRIMITIVES := $(sort $(wildcard $(ROOT)/tb/primitives/*.v))
 TB := tb_top.sv flash_model.sv
-HARNESS := harness.cpp packet.cpp scenarios.cpp service.cpp
+HARNESS := harness.cpp packet.cpp scenarios.cpp service.cpp resets.cpp
+# The reset cases probe the core through a module bound into cac_top, in this build only.
+# HEADS=0 leaves ARB's heads out of it, for a core without them (use a BUILD of its own).
+PROBE := resets_probe.sv
+HEADS ?= 1
+PROBE_DEFINES := $(if $(filter 0,$(HEADS)),+define+RESETS_NO_HEADS,)
 HEADERS := harness.hpp packet.hpp scenario.hpp $(ROOT)/tb/flash/update_image.hpp
 # the model library is built inside BUILD, so that a build folder never links a stale one
 MODEL := $(ROOT)/model
@@ -47,11 +52,11 @@ all: test
 model:
 	$(MAKE) -C $(MODEL) lib BUILD=$(MODEL_BUILD)
 
-$(BINARY): $(RTL) $(PRIMITIVES) $(SDRAM_FILES) $(MDIO_MODEL) $(TB) $(HARNESS) $(HEADERS) | model
+$(BINARY): $(RTL) $(PRIMITIVES) $(SDRAM_FILES) $(MDIO_MODEL) $(TB) $(PROBE) $(HARNESS) $(HEADERS) | model
 	@test -f "$(SDRAM_FILES)" || { echo "tb/top: no SDRAM model at $(SDRAM_FILES)" >&2; exit 1; }
 	@mkdir -p $(BUILD)
-	verilator $(call VERILATOR_FLAGS,) $(COVERAGE_FLAGS) --Mdir $(OBJ) -o Vtb_top \
-	  $(PRIMITIVES) $(RTL) $(SDRAM_FILES) $(MDIO_MODEL) $(addprefix $(CURDIR)/,$(TB)) \
+	verilator $(call VERILATOR_FLAGS,) $(COVERAGE_FLAGS) $(PROBE_DEFINES) --Mdir $(OBJ) -o Vtb_top \
+	  $(PRIMITIVES) $(RTL) $(SDRAM_FILES) $(MDIO_MODEL) $(addprefix $(CURDIR)/,$(TB) $(PROBE)) \
 	  $(addprefix $(CURDIR)/,$(HARNESS)) > $(BUILD)/build.log 2>&1 || { tail -40 $(BUILD)/build.log; exit 1; }
 
 # release 1.0: its RTL and primitives from the commit, the testbench of this tree

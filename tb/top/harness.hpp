@@ -123,6 +123,7 @@ void host_operation(const cac::HostRequest& request,
 int traffic_tenant_count();  // tenants 1 to N carry the traffic
 bool traffic_running();
 void card_reset(double us);
+void write_enable(uint32_t mask);  // PORT_ENABLE, with the change recorded for the SFD checks
 int host_issues(int opcode);  // host operations of this opcode that the core issued since its reset
 
 // a record read at LOG_RECORD0 to LOG_RECORD3, held against the model's denials
@@ -154,6 +155,13 @@ void scenario_issue(int kind, const cac::Descriptor& descriptor, const cac::Outp
 void scenario_end_checks();
 void scenario_reboot_pulse(double fall_ns, double width_ns);
 void scenario_flash_event(int command, int address, int busy);
+
+// resets, a lost receive clock and a port disable against ARB's heads (resets.cpp)
+bool resets_start(const std::string& name, const std::vector<std::string>& args);
+void resets_tick();
+bool resets_busy();
+void resets_issue(int kind, const cac::Descriptor& descriptor, const cac::Outputs& out);
+void resets_end_checks();
 
 // service quota (service.cpp): case lines, bring-up, scenarios and end checks
 bool service_directive(const std::vector<std::string>& words, std::string& error);

@@ -1057,20 +1057,23 @@ bool start_scenario(const std::string& name, const std::vector<std::string>& arg
     mdio_start();
     return true;
   }
+  if (resets_start(name, args)) return true;
   return service_start(name, args);
 }
 
 void scenario_tick() {
   race_tick();
   commit_tick();
+  resets_tick();
   service_tick();
 }
 
-bool scenario_busy() { return race_busy() || map_busy() || commit_busy() || service_busy(); }
+bool scenario_busy() { return race_busy() || map_busy() || commit_busy() || resets_busy() || service_busy(); }
 
 void scenario_issue(int kind, const cac::Descriptor& descriptor, const cac::Outputs& out, const cac::Wide& payload) {
   map_issue(kind, descriptor, payload);
   commit_issue(kind, descriptor, out, payload);
+  resets_issue(kind, descriptor, out);
   service_issue(kind, descriptor, out, payload);
 }
 
@@ -1080,6 +1083,7 @@ void scenario_end_checks() {
   commit_end_checks();
   flash_end_checks();
   mdio_end_checks();
+  resets_end_checks();
 }
 
 void scenario_reboot_pulse(double fall_ns, double width_ns) { flash.pulses.push_back({fall_ns, width_ns}); }

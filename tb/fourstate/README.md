@@ -38,6 +38,13 @@ checked output and every nanosecond.
 | `spi_miso`, `phy_a_mdio`, `phy_b_mdio`, `sdram_dq` | 0, 1 or Z, never X |
 | inside `cac_top`: `port_enable`, `vxlan_port`, `desc_read`, `desc_empty`, `verdict_valid`, `verdict_space`, `verdict_empty`, `verdict_out_valid`, `sdram_request_valid`, `sdram_request_space`, `sdram_response_valid`, `sdram_ready`, `host_valid`, `host_ready`, `host_result_valid`, `core_ready`, `flush_running`, `log_valid`, `log_space`, `live_entries_gray`, `rx_clock_present` | 0 or 1 |
 
+ARB's descriptor heads are checked on their own clock. From the first core clock edge
+after the core reset ends, at every core edge, `head_valid` and `head_request` of
+`admission_core` and `desc_read` must be 0 or 1, and all three must be zero while
+`core_ready` is low, because the core takes no descriptor before its tables are cleared
+and the SDRAM is initialized. The core is not ready before about 110 us, so the whole run
+checks the time before it.
+
 The nets inside `cac_top` are checked because the pins alone miss an unknown enable.
 With the ports disabled after reset and no traffic, an X on `port_enable` or on a
 verdict FIFO flag never reaches a pin, since an `if` on X takes the else branch in

@@ -303,6 +303,48 @@ expiry runs took over 30 minutes on the shared machine, the churn run about 14 m
 than its release 1.0 form, most of it the placement, against the hour that `make
 test-long` gives a case.
 
+## Resets and ARB's heads
+
+ARB keeps one descriptor of each direction in a head of its own (`head_valid`, loaded
+through `head_request` from the direction's FIFO). These cases put a descriptor in the
+head, with more behind it in the FIFO, at the moment of a global reset, a lost receive
+clock and a port disable. The way to fill the heads is to hold the SDRAM (`sdram_freeze`)
+under traffic of established flows until the 32 entries of the pending table are in use,
+because ARB then issues no first pass and every descriptor that arrives waits. The core
+domain is never reset alone (clocks chapter, Reset sources), and the testbench has no way
+to do it, so the core reset of these cases is the card reset.
+
+The core is watched through `resets_probe.sv`, a module that the build binds into
+`cac_top`. It reports the heads' valid and request bits, the descriptor reads and empty
+flags, `ready`, every reset edge with each receive side's sequence count, described count,
+held descriptor and open frame at that moment, the transmit MACs and the TX_CTL pins, and
+the port enables. `make -C tb/top HEADS=0 BUILD=...` builds the probe without the heads,
+for a core that has none, and a case that must show a full head then fails with
+`head_valid is not probed in this build`.
+
+These rules are checked in every case of the target, not only in the cases below:
+
+| Rule | Fails with |
+|---|---|
+| no descriptor read, head request or full head while `ready` is low | `core: descriptor read 1 while the core is not ready` (and the same for requests and heads) |
+| no descriptor of a frame taken before a core reset issues after it, except the one held in the receive side's register and the aborted descriptors of frames that owed one, and the first new descriptor takes the next sequence number | `port 2 seq 17: a descriptor taken before the core reset issued after it`, `the first descriptor after the core reset has seq 19, expected 18` |
+| no frame leaves between a transmit reset and the next port enable | `direction 0: a frame left after a transmit reset before any port was enabled again` |
+| TX_CTL low from the third transmit cycle of a reset | `TX_CTL pins not low during the transmit reset` |
+
+| Event | What it does | Fails unless |
+|---|---|---|
+| `heads_reset` | waits until every head is full with its FIFO not empty behind it and the core and the transmitters have been idle for 5 us, reads RX_FRAMES of each port and the transmit counters, then asserts the card reset for 2 us. A frame is sent on every port in the first receive cycle after its receive reset ends | all four heads full and all four FIFOs not empty at the reset, at least two frames outstanding in each direction, each direction's TX_FLUSHED grown by exactly the frames outstanding (RX_FRAMES less the four transmit counters of the paired port, as read before the reset), every first-cycle frame dropped, and after the bring-up at least 20 first passes and 10 forwarded frames a direction and an admission |
+| `head_frames PORT COUNT clock\|disable ADMIT DENY` | waits for a full pending table, then sends COUNT frames on PORT, whose traffic the case has stopped: a SYN of tenant DENY, a SYN of tenant ADMIT, a UDP datagram of DENY and an ACK of ADMIT with no entry, in turn. Once all are taken, `clock` waits for the receive reset of an `rx_stop` of the case, and `disable` clears the port's enable. After every verdict, `disable` enables the port again | the head full and the FIFO behind it not empty at the receive reset or at the fall of the enable, the first frame being the head's (the sequence number after the last one issued), the frames issued in order after the event with consecutive sequence numbers, exactly one verdict each, drop for DENY and forward for ADMIT, and with `disable` a frame whose SFD comes about 200 ns after the enable falls dropped, and one 200 ns after it rises taken |
+| `global_cut` | sends 120-byte frames on ports 0 and 1 and asserts the card reset for 2 us when both are 60 to 100 bytes in and a transmitter is sending (up to eight tries). At the first control edge after the reset it puts a program right behind the first-cycle ID read of `spi_first_cycle`: a REBOOT write, FLASH_ADDRESS and FLASH_COMMAND writes, an MDIO read of PHY 0 register 2 and a snapshot written before the core is ready. A frame is sent on every port in the first receive cycle after its receive reset ends | open frames on ports 0 and 1 and a frame leaving at the reset, no TX_ER in the cut frame, MDC low and the PHY resets asserted as the control reset ends and released two control cycles later, FLASH_STATUS 5 (busy, reboot refused, no command refused) and FLASH_ADDRESS 0 after the writes, and 4 once the flash is idle, STATUS bits 0 and 1 clear and then bit 6 set with the operation waiting, MDIO_COMMAND as written and MDIO_STATUS 0x0141, the snapshot all zero, a descriptor waiting in a FIFO while the core was not ready, the aborted descriptor of ports 0 and 1 issued once after it, and every first-cycle frame dropped |
+| `counters_add_up` | reads the receive and transmit counters of every port, once the traffic has drained | each port's RX_FRAMES equal to the sum of the four transmit counters of the paired port, TX_FLUSHED as `heads_reset` worked out, and RX_ABORTED equal to the frames open at the reset of `global_cut` |
+
+| Case | What it covers | Wall time |
+|---|---|---|
+| `top_reset_heads_full` | `heads_reset` with an ID read in the first control cycle, then traffic of openers, closes and UDP after the bring-up | |
+| `top_rx_clock_loss_head` | `head_frames 2 4 clock`, port 2's clock stopped for 20 us with `rx_first_cycle 2`, the SDRAM released while the receive domain is still in reset, and 64 frames checked after the clock returns | |
+| `top_port_disable_head` | `head_frames 1 4 disable`, the SDRAM released while port 1 is disabled | |
+| `top_reset_cut_frame` | `global_cut` while the erase of a flash block runs, with 1,000 to 1,500-byte frames on ports 2 and 3 | |
+
 ## Seeing the checks fail
 
 Each check of the directed cases was run once on a bad input, a fault planted in a copy of
