@@ -1,6 +1,7 @@
 // Resets, a lost receive clock and a port disable while ARB's descriptor heads hold frames
 #include <algorithm>
 #include <cstdio>
+#include <cstdlib>
 #include <set>
 #include <string>
 #include <vector>
@@ -58,6 +59,7 @@ struct Track {
   int held_seq = -1;
   int next_at_reset = 0;
   int new_after_reset = 0;
+  long new_total = 0;
   std::set<int> aborted_seen;
   double last_issue_ns = -1;
 };
@@ -218,6 +220,7 @@ struct HeadFrames {
   std::vector<Scripted*> frames;
   std::vector<int> forward;  // the verdict each frame must get
   int last_new_before = -1;
+  long new_total_before = 0;
   double event_ns = -1;
   int head_at_event = -1, behind_at_event = -1;
   int mask_before = 0xF;
@@ -262,18 +265,28 @@ void head_frames_tick() {
   if (!h.active || h.state == HeadFrames::FINISHED) return;
   bool late = now_ns() - h.since_ns > WAIT_LIMIT_NS;
   switch (h.state) {
-    case HeadFrames::WAIT_PENDING:
-      if (model && model->pending_in_use() >= cac::PENDING_ENTRIES) {
-        note("head_frames: pending table full, %d frames on port %d", h.count, h.port);
+    case HeadFrames::WAIT_PENDING: {
+      // ARB holds first passes a little before the pending table is full (at 30 entries of
+      // 32 on this core), and descriptors then wait
+      double last_issue = -1;
+      for (auto& t : track) last_issue = std::max(last_issue, t.last_issue_ns);
+      bool waiting = probe.heads == 1 ? probe.head_valid != 0 : probe.desc_empty != 0xF;
+      if (std::getenv("TB_DEBUG") && long(now_ns()) % 500 == 0)
+        note("head_frames: %d pending, heads %x, FIFOs not empty %x, last first pass %.0f ns ago",
+             model ? model->pending_in_use() : -1, probe.head_valid, ~probe.desc_empty & 15, now_ns() - last_issue);
+      if (model && waiting && now_ns() - last_issue >= 2000.0) {
+        note("head_frames: ARB holds first passes with %d pending entries in use, %d frames on port %d",
+             model->pending_in_use(), h.count, h.port);
         head_frames_send();
         h.state = HeadFrames::WAIT_TAKEN;
         h.since_ns = now_ns();
       } else if (late) {
-        fail("head_frames: the pending table never filled (at most %d entries at the end of the wait)",
-             model ? model->pending_in_use() : 0);
+        fail("head_frames: ARB did not hold first passes within 300 us (%d pending entries in use at the end of the "
+             "wait)", model ? model->pending_in_use() : 0);
         h.state = HeadFrames::FINISHED;
       }
       break;
+    }
     case HeadFrames::WAIT_TAKEN: {
       bool settled = true;
       for (Scripted* s : h.frames) {
@@ -298,6 +311,7 @@ void head_frames_tick() {
         if (s->sent->described) fail("head_frames: port %d frame %llu issued while the pending table was full", h.port,
                                      (unsigned long long)s->sent->number);
       h.last_new_before = track[h.port].last_new;
+      h.new_total_before = track[h.port].new_total;
       h.state = HeadFrames::WAIT_EVENT;
       h.since_ns = now_ns();
       if (h.disable) {
@@ -410,7 +424,6 @@ struct GlobalCut {
   int tries = 0;
   Scripted* frames[2] = {nullptr, nullptr};
   int open_at_reset = 0, cut_at_reset = 0;
-  int seq_at_reset[PORTS] = {};
   bool program_queued = false;
   int checks_done = 0, checks_queued = 0;
   int mdc_at_release = -1, phy_reset_at_release = -1, phy_reset_after = -1;
@@ -511,7 +524,6 @@ void global_cut_at_reset(int open) {
   if (!g.active || g.state != GlobalCut::RESETTING) return;
   g.open_at_reset = open;
   g.cut_at_reset = probe.tx_enable;
-  for (int p = 0; p < PORTS; p++) g.seq_at_reset[p] = track[p].next_at_reset;
   g.state = GlobalCut::AFTER;
   arm_first_frames();
 }
@@ -519,14 +531,16 @@ void global_cut_at_reset(int open) {
 void global_cut_end_checks() {
   GlobalCut& g = cut;
   if (!g.active) return;
-  int aborted = 0;
-  for (int p = 0; p < PORTS; p++)
-    if ((g.open_at_reset >> p) & 1) aborted += int(track[p].aborted_seen.count((g.seq_at_reset[p] + 127) & 127));
+  int aborted = 0, owed = 0;
+  for (int p = 0; p < PORTS; p++) {
+    aborted += int(track[p].aborted_seen.size());
+    owed += track[p].owed_size;
+  }
   std::printf("global_cut: %d tries, frames open at the reset %x, transmitters cut %x (%d frames cut, %d with "
-              "TX_ER), %d aborted descriptors issued after it; %d of %d first-cycle checks; MDC %d and PHY resets "
+              "TX_ER), %d of %d owed aborted descriptors issued after it; %d of %d first-cycle checks; MDC %d and PHY resets "
               "%d at the release, PHY resets %d after two control cycles; a descriptor waited while the core was "
               "not ready: %s\n", g.tries + 1, g.open_at_reset, g.cut_at_reset, rules.cut_frames,
-              rules.cut_with_error, aborted, g.checks_done, g.checks_queued, g.mdc_at_release,
+              rules.cut_with_error, aborted, owed, g.checks_done, g.checks_queued, g.mdc_at_release,
               g.phy_reset_at_release, g.phy_reset_after, rules.offered_ns >= 0 ? "yes" : "no");
   if (g.state == GlobalCut::SEND || g.state == GlobalCut::WAIT_CUT || g.state == GlobalCut::RESETTING) {
     fail("global_cut: the reset never came");
@@ -536,11 +550,15 @@ void global_cut_end_checks() {
                                        g.open_at_reset);
   if (g.cut_at_reset == 0) fail("global_cut: no transmitter was sending at the reset");
   if (rules.cut_with_error) fail("global_cut: %d frames cut by the reset carried TX_ER", rules.cut_with_error);
+  // every frame that owed its descriptor at the reset gets an aborted one, the cut 120-byte
+  // frames of ports 0 and 1 among them
   for (int p = 0; p < PORTS; p++) {
-    if (!((g.open_at_reset >> p) & 1)) continue;
-    int seq = (g.seq_at_reset[p] + 127) & 127;
-    if (!track[p].aborted_seen.count(seq))
-      fail("global_cut: port %d seq %d, open at the reset, never got its aborted descriptor", p, seq);
+    const Track& t = track[p];
+    if (p < 2 && t.owed_size == 0) fail("global_cut: port %d owed no descriptor at the reset", p);
+    for (int i = 0; i < t.owed_size; i++) {
+      int seq = (t.owed_from + i) & 127;
+      if (!t.aborted_seen.count(seq)) fail("global_cut: port %d seq %d never got its aborted descriptor", p, seq);
+    }
   }
   if (!g.program_queued || g.checks_done != g.checks_queued)
     fail("global_cut: %d of %d first-cycle checks done", g.checks_done, g.checks_queued);
@@ -673,12 +691,16 @@ void resets_issue(int kind, const cac::Descriptor& d, const cac::Outputs& out) {
         fail("port %d: the first descriptor after the core reset has seq %d, expected %d", p, d.seq, t.next_at_reset);
       t.last_new = d.seq;
       t.new_after_reset++;
+      t.new_total++;
       if (heads_reset.state == HeadsReset::AFTER) heads_reset.first_passes[p]++;
     }
   }
   if (out.has_verdict) {
     int p = out.verdict.port & 3;
-    if (head_frames.active && p == head_frames.port) head_frames.verdicts[out.verdict.seq & 127]++;
+    // counted until the port has issued 64 newer descriptors, before its numbers come round
+    const HeadFrames& h = head_frames;
+    if (h.active && p == h.port && h.last_new_before >= 0 && track[p].new_total - h.new_total_before < 64)
+      head_frames.verdicts[out.verdict.seq & 127]++;
     if (heads_reset.state == HeadsReset::AFTER && out.verdict.forward) heads_reset.forwarded[p]++;
   }
   if (out.has_sdram && out.sdram.write && heads_reset.state == HeadsReset::AFTER) heads_reset.admissions++;
