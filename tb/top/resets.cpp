@@ -234,6 +234,8 @@ HeadFrames head_frames;
 void head_frames_send() {
   HeadFrames& h = head_frames;
   std::fill(std::begin(h.verdicts), std::end(h.verdicts), 0);
+  h.last_new_before = track[h.port].last_new;
+  h.new_total_before = track[h.port].new_total;
   double at = now_ns() + 300.0;
   for (int i = 0; i < h.count; i++) {
     bool admit = i & 1;
@@ -308,10 +310,8 @@ void head_frames_tick() {
         break;
       }
       for (Scripted* s : h.frames)
-        if (s->sent->described) fail("head_frames: port %d frame %llu issued while the pending table was full", h.port,
-                                     (unsigned long long)s->sent->number);
-      h.last_new_before = track[h.port].last_new;
-      h.new_total_before = track[h.port].new_total;
+        if (s->sent->described) fail("head_frames: port %d frame %llu issued before the %s was set up", h.port,
+                                     (unsigned long long)s->sent->number, h.disable ? "disable" : "receive reset");
       h.state = HeadFrames::WAIT_EVENT;
       h.since_ns = now_ns();
       if (h.disable) {
