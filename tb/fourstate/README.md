@@ -50,6 +50,17 @@ With the ports disabled after reset and no traffic, an X on `port_enable` or on 
 verdict FIFO flag never reaches a pin, since an `if` on X takes the else branch in
 simulation.
 
+## Results and bad inputs
+
+On the heads of 0777a57 the run passes with 84,450 checks of the outputs and 4,347 checks
+of the heads and descriptor reads from 2,038.7 ns, none unknown and none set, in 2 minutes
+10 seconds. Two copies of `core.sv` were run as bad inputs:
+
+| Bad input | The run reported |
+|---|---|
+| `head_valid` and `head_request` without a reset | `ERROR 2052.0 ns: head_valid is xxxx` at the first core edge after the reset, every one of the 4,347 core-edge checks flagged, and `FAIL fourstate` |
+| `head_request` alone without a reset | passes, with the same figures as the design. Its next value is `ready && ...`, and `ready` is cleared by the core's reset tree while the core clock already runs during the card reset, so the register holds 0 long before the reset ends. The check cannot tell this copy from the design, and no X can come of it after reset |
+
 ## Not covered
 
 The run sends no frame and no SPI transfer, so it shows only the state right after

@@ -340,10 +340,53 @@ These rules are checked in every case of the target, not only in the cases below
 
 | Case | What it covers | Wall time |
 |---|---|---|
-| `top_reset_heads_full` | `heads_reset` with an ID read in the first control cycle, then traffic of openers, closes and UDP after the bring-up | |
-| `top_rx_clock_loss_head` | `head_frames 2 4 clock`, port 2's clock stopped for 20 us with `rx_first_cycle 2`, the SDRAM released while the receive domain is still in reset, and 64 frames checked after the clock returns | |
-| `top_port_disable_head` | `head_frames 1 4 disable`, the SDRAM released while port 1 is disabled | |
-| `top_reset_cut_frame` | `global_cut` while the erase of a flash block runs, with 1,000 to 1,500-byte frames on ports 2 and 3 | |
+| `top_reset_heads_full` | `heads_reset` with an ID read in the first control cycle, then traffic of openers, closes and UDP after the bring-up | 47 s |
+| `top_rx_clock_loss_head` | `head_frames 2 4 clock`, port 2's clock stopped for 20 us with `rx_first_cycle 2`, the SDRAM released while the receive domain is still in reset, and 64 frames checked after the clock returns | 33 s |
+| `top_port_disable_head` | `head_frames 1 4 disable`, the SDRAM released while port 1 is disabled | 26 s |
+| `top_reset_cut_frame` | `global_cut` while the erase of a flash block runs, with 1,000 to 1,500-byte frames on ports 2 and 3 | 26 s |
+
+Wall times are from runs two at a time on a machine shared with other work, on the heads
+of 0777a57 (the merge of bf19a9c). All four cases pass there. In `top_reset_heads_full`
+the four heads were full with their FIFOs not empty at the reset, 15, 14, 15 and 16 frames
+were outstanding and the same numbers were flushed, all four first-cycle frames started in
+the first receive cycle and were dropped, and after the bring-up the directions issued 29
+to 32 first passes and forwarded 21 to 24 frames, with 45 admissions. In
+`top_reset_cut_frame` the reset came 61 bytes into the frames of ports 0 and 1 with ports
+2 and 3 sending, both cut frames ended without TX_ER, the aborted descriptor of port 1
+waited in its FIFO from 3.2 us after the reset until the core was ready, and the 8
+register checks of the program passed.
+
+The same four cases ran on the RTL of release 1.1 (c503569, whose RTL equals that of
+f82fadd) with `HEADS=0`. `top_reset_cut_frame` passes there, and each of the other three
+fails with the head check alone (`head_valid is not probed in this build`), since that
+core has no heads. Every other check of theirs passes on release 1.1.
+
+Each check below was seen to fail on a bad input, a copy of the tree or of the case with
+one change. None of the copies is kept.
+
+| Check | Bad input | The run reported |
+|---|---|---|
+| no descriptor read or head request while not ready | `ready` taken out of the head request (`core.sv`), `top_reset_cut_frame` | `core: descriptor read 2 while the core is not ready`, `core: head request 2 while the core is not ready` and `core: heads 2 hold descriptors while the core is not ready`, 3.2 us after the reset, when the aborted descriptor of port 1 arrived. `top_reset_heads_full` passes on this copy, because no descriptor reaches a FIFO there before the ports are enabled again |
+| no head held while not ready, no descriptor of a frame taken before the reset issued after it | `head_valid` and `head_request` without a reset (`core.sv`), `top_reset_heads_full` | `core: heads f hold descriptors while the core is not ready` at the reset, then `port 0 seq 12: a descriptor taken before the core reset issued after it` (and ports 1 and 2) once the core was ready, beside the harness's `second verdict` |
+| TX_FLUSHED and the counter sums | frames discarded in the seek not counted in TX 3 (`port_transmit.sv`) | `counters_add_up: port 0 took 314 frames, and port 1 counts 299 in its transmit counters` and `port 1 flushed 0 frames after the reset, and 15 were outstanding`, for every port; `top_reset_cut_frame` gave the sums one short on every port |
+| one verdict for each head frame | the head of port 2 kept on a take with its FIFO empty behind it (`core.sv`), `top_rx_clock_loss_head` | `head_frames: port 2 seq 0 got 11 verdicts, expected one` for the last of the four frames, beside 18,315 `second verdict` of the harness |
+| the head full at the event, the frames issued after it, the head's frame first | SDRAM held for 10 us only and the clock stopped at a fixed 230 us (case) | see the second run below |
+| verdicts of the head frames | the tenants of `head_frames` swapped in `top_port_disable_head` (case) | `head_frames: port 1 seq 120 was forwarded, expected dropped`, and the same for seqs 121 and 122 |
+| FLASH_STATUS, FLASH_ADDRESS and the refused reboot after the reset | `top_reset_cut_frame` without its flash erase (case), so the flash is idle a microsecond after the reset | `FLASH_STATUS after a reboot and an erase written while busy reads 00000101, expected 00000005 under mask 00000007`, `FLASH_ADDRESS after a write while busy reads 00410000`, `FLASH_STATUS once the flash is idle reads 00000000, expected 00000004` and `PROGRAMN was pulled low 1 times` |
+
+Two other faults did not reach the `head_frames` checks. With port 2's head cleared one
+cycle late on a take, the harness reported 365 `second verdict` errors, but the four head
+frames each got one verdict, because round robin came back to port 2 only after the late
+clear. With port 2's head loaded one cycle after its request, the head took a word of the
+empty FIFO, the traffic broke down and the case could not set up (`port 2 frame 252 was
+dropped at its SFD`).
+
+These checks have not been given a bad input of their own: TX_CTL low during a transmit
+reset, no frame between a transmit reset and the next enable, no TX_ER in a frame cut by
+the reset, MDC and the PHY reset pins at the release, STATUS bit 6 with an operation
+waiting, the first-cycle frames dropped, all four heads full at the reset of
+`heads_reset` (the release 1.1 run takes the branch without heads instead), and the first
+new descriptor taking the next sequence number.
 
 ## Seeing the checks fail
 
