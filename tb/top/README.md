@@ -346,7 +346,10 @@ These rules are checked in every case of the target, not only in the cases below
 | `top_reset_cut_frame` | `global_cut` while the erase of a flash block runs, with 1,000 to 1,500-byte frames on ports 2 and 3 | 26 s |
 
 Wall times are from runs two at a time on a machine shared with other work, on the heads
-of 0777a57 (the merge of bf19a9c). All four cases pass there. In `top_reset_heads_full`
+of 0777a57 (the merge of bf19a9c). All four cases pass there, and again in `make tb-top`
+on 7340313 (40 of 42 cases passed in 6 minutes 49 seconds at `JOBS=4`; the two others,
+`top_map_write_openers` and `top_rx_clock_loss_fifo`, fail in the same way on bf19a9c
+without these cases and pass on release 1.1's RTL). In `top_reset_heads_full`
 the four heads were full with their FIFOs not empty at the reset, 15, 14, 15 and 16 frames
 were outstanding and the same numbers were flushed, all four first-cycle frames started in
 the first receive cycle and were dropped, and after the bring-up the directions issued 29
@@ -370,7 +373,7 @@ one change. None of the copies is kept.
 | no head held while not ready, no descriptor of a frame taken before the reset issued after it | `head_valid` and `head_request` without a reset (`core.sv`), `top_reset_heads_full` | `core: heads f hold descriptors while the core is not ready` at the reset, then `port 0 seq 12: a descriptor taken before the core reset issued after it` (and ports 1 and 2) once the core was ready, beside the harness's `second verdict` |
 | TX_FLUSHED and the counter sums | frames discarded in the seek not counted in TX 3 (`port_transmit.sv`) | `counters_add_up: port 0 took 314 frames, and port 1 counts 299 in its transmit counters` and `port 1 flushed 0 frames after the reset, and 15 were outstanding`, for every port; `top_reset_cut_frame` gave the sums one short on every port |
 | one verdict for each head frame | the head of port 2 kept on a take with its FIFO empty behind it (`core.sv`), `top_rx_clock_loss_head` | `head_frames: port 2 seq 0 got 11 verdicts, expected one` for the last of the four frames, beside 18,315 `second verdict` of the harness |
-| the head full at the event, the frames issued after it, the head's frame first | SDRAM held for 10 us only and the clock stopped at a fixed 230 us (case) | see the second run below |
+| the head full at the event, the FIFO not empty behind it, the frames issued after it | `top_rx_clock_loss_head` with the SDRAM held for 10 us only and the clock stopped at a fixed 230 us (case), so the four frames issue first | `head_frames: port 2 frame 253 issued before the receive reset was set up` (and the other three), `the head of port 2 held no descriptor at the receive reset`, `the FIFO of port 2 was empty behind its head at the receive reset` and `frame 0 issued before the receive reset` (and frames 1 to 3) |
 | verdicts of the head frames | the tenants of `head_frames` swapped in `top_port_disable_head` (case) | `head_frames: port 1 seq 120 was forwarded, expected dropped`, and the same for seqs 121 and 122 |
 | FLASH_STATUS, FLASH_ADDRESS and the refused reboot after the reset | `top_reset_cut_frame` without its flash erase (case), so the flash is idle a microsecond after the reset | `FLASH_STATUS after a reboot and an erase written while busy reads 00000101, expected 00000005 under mask 00000007`, `FLASH_ADDRESS after a write while busy reads 00410000`, `FLASH_STATUS once the flash is idle reads 00000000, expected 00000004` and `PROGRAMN was pulled low 1 times` |
 
