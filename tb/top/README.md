@@ -309,8 +309,8 @@ ARB keeps one descriptor of each direction in a head of its own (`head_valid`, l
 through `head_request` from the direction's FIFO). These cases put a descriptor in the
 head, with more behind it in the FIFO, at the moment of a global reset, a lost receive
 clock and a port disable. The way to fill the heads is to hold the SDRAM (`sdram_freeze`)
-under traffic of established flows until the 32 entries of the pending table are in use,
-because ARB then issues no first pass and every descriptor that arrives waits. The core
+under traffic of established flows until the pending table is full (ARB stops issuing
+first passes at 30 of its 32 entries), so that every descriptor that arrives waits. The core
 domain is never reset alone (clocks chapter, Reset sources), and the testbench has no way
 to do it, so the core reset of these cases is the card reset.
 
@@ -334,7 +334,7 @@ These rules are checked in every case of the target, not only in the cases below
 | Event | What it does | Fails unless |
 |---|---|---|
 | `heads_reset` | waits until every head is full with its FIFO not empty behind it and the core and the transmitters have been idle for 5 us, reads RX_FRAMES of each port and the transmit counters, then asserts the card reset for 2 us. A frame is sent on every port in the first receive cycle after its receive reset ends | all four heads full and all four FIFOs not empty at the reset, at least two frames outstanding in each direction, each direction's TX_FLUSHED grown by exactly the frames outstanding (RX_FRAMES less the four transmit counters of the paired port, as read before the reset), every first-cycle frame dropped, and after the bring-up at least 20 first passes and 10 forwarded frames a direction and an admission |
-| `head_frames PORT COUNT clock\|disable ADMIT DENY` | waits for a full pending table, then sends COUNT frames on PORT, whose traffic the case has stopped: a SYN of tenant DENY, a SYN of tenant ADMIT, a UDP datagram of DENY and an ACK of ADMIT with no entry, in turn. Once all are taken, `clock` waits for the receive reset of an `rx_stop` of the case, and `disable` clears the port's enable. After every verdict, `disable` enables the port again | the head full and the FIFO behind it not empty at the receive reset or at the fall of the enable, the first frame being the head's (the sequence number after the last one issued), the frames issued in order after the event with consecutive sequence numbers, exactly one verdict each, drop for DENY and forward for ADMIT, and with `disable` a frame whose SFD comes about 200 ns after the enable falls dropped, and one 200 ns after it rises taken |
+| `head_frames PORT COUNT clock\|disable ADMIT DENY` | waits until no first pass has issued for 2 us with a head full, then sends COUNT frames on PORT, whose traffic the case has stopped: a SYN of tenant DENY, a SYN of tenant ADMIT, a UDP datagram of DENY and an ACK of ADMIT with no entry, in turn. Once all are taken, `clock` waits for the receive reset of an `rx_stop` of the case, and `disable` clears the port's enable. After every verdict, `disable` enables the port again | the head full and the FIFO behind it not empty at the receive reset or at the fall of the enable, the first frame being the head's (the sequence number after the last one issued), the frames issued in order after the event with consecutive sequence numbers, exactly one verdict each, drop for DENY and forward for ADMIT, and with `disable` a frame whose SFD comes about 200 ns after the enable falls dropped, and one 200 ns after it rises taken |
 | `global_cut` | sends 120-byte frames on ports 0 and 1 and asserts the card reset for 2 us when both are 60 to 100 bytes in and a transmitter is sending (up to eight tries). At the first control edge after the reset it puts a program right behind the first-cycle ID read of `spi_first_cycle`: a REBOOT write, FLASH_ADDRESS and FLASH_COMMAND writes, an MDIO read of PHY 0 register 2 and a snapshot written before the core is ready. A frame is sent on every port in the first receive cycle after its receive reset ends | open frames on ports 0 and 1 and a frame leaving at the reset, no TX_ER in the cut frame, MDC low and the PHY resets asserted as the control reset ends and released two control cycles later, FLASH_STATUS 5 (busy, reboot refused, no command refused) and FLASH_ADDRESS 0 after the writes, and 4 once the flash is idle, STATUS bits 0 and 1 clear and then bit 6 set with the operation waiting, MDIO_COMMAND as written and MDIO_STATUS 0x0141, the snapshot all zero, a descriptor waiting in a FIFO while the core was not ready, the aborted descriptor of ports 0 and 1 issued once after it, and every first-cycle frame dropped |
 | `counters_add_up` | reads the receive and transmit counters of every port, once the traffic has drained | each port's RX_FRAMES equal to the sum of the four transmit counters of the paired port, TX_FLUSHED as `heads_reset` worked out, and RX_ABORTED equal to the frames open at the reset of `global_cut` |
 
