@@ -230,11 +230,30 @@ module port_transmit
   // verdict store, one entry per sequence number
   logic [VERDICT_STORE_DEPTH-1:0] verdict_known;
   logic [VERDICT_STORE_DEPTH-1:0] verdict_pass;
+  logic                           captured_verdict;
+  logic [SEQ_BITS-1:0]            captured_seq;
+  logic                           captured_forward;
   logic                           incoming_valid;
   logic [SEQ_BITS-1:0]            incoming_seq;
   logic                           incoming_forward;
   logic                           incoming_in_window;
   logic                           release_frame;
+
+  // The verdict bus leaves one register beside the verdict FIFO and reaches all four
+  // directions. Each direction takes it into a register of its own with nothing in front,
+  // loaded only on its own verdicts so that synthesis cannot merge the four copies into one
+  // register that all four stores hang on. This costs the verdict one transmit cycle.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) captured_verdict <= 1'b0;
+    else     captured_verdict <= verdict_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (verdict_valid) begin
+      captured_seq     <= verdict_seq;
+      captured_forward <= verdict_forward;
+    end
+  end
 
   // Only the 64 sequence numbers from the oldest unreleased frame on can be in flight, so
   // a verdict behind that window belongs to a frame discarded after a reset and is ignored.
@@ -243,14 +262,14 @@ module port_transmit
       incoming_valid     <= 1'b0;
       incoming_in_window <= 1'b0;
     end else begin
-      incoming_valid     <= verdict_valid;
-      incoming_in_window <= 7'(verdict_seq - released[SEQ_BITS-1:0]) < 7'd64;
+      incoming_valid     <= captured_verdict;
+      incoming_in_window <= 7'(captured_seq - released[SEQ_BITS-1:0]) < 7'd64;
     end
   end
 
   always_ff @(posedge clk) begin
-    incoming_seq     <= verdict_seq;
-    incoming_forward <= verdict_forward;
+    incoming_seq     <= captured_seq;
+    incoming_forward <= captured_forward;
   end
 
   // a released frame clears its entry a cycle later, to keep the pop logic off the store
