@@ -8,6 +8,48 @@ the LFE5U-85F, speed grade 7, with every clock constrained to 167 MHz:
     scripts/ooc.sh port_direction 167 OUTDIR SEED -- -DOUT_OF_CONTEXT rtl/cac_pkg.sv \
         rtl/common/*.sv rtl/parser/parser.sv rtl/port/*.sv
 
+## Own verdict register, 86a95d9
+
+In the full device the four directions' verdict registers had been merged into one by
+synthesis, which drew link A's verdict stores toward the verdict FIFO
+(runs/transmit_path.md). At 86a95d9 each direction captures the verdict bus in a register
+of its own and checks the window behind it, one transmit cycle later. A direction alone
+has only its own verdict inputs, so these runs cannot show the merge or its cure. They
+check that the change leaves both sides of a direction above 167 MHz. We ran seeds 1 and 2
+side by side, with the file list of `make ooc-port`, on 86a95d9 and on the tree of release
+1.1 (c503569):
+
+| Tree | Seed | Receive clock | Transmit clock | Core clock | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|---|
+| c503569, release 1.1 | 1 | 198.22 MHz | 173.37 MHz | 224.32 MHz | 2,554 | 1,740 |
+| c503569, release 1.1 | 2 | 183.45 MHz | 174.61 MHz | 218.87 MHz | 2,554 | 1,740 |
+| window in the write cycle (not committed) | 1 | 202.88 MHz | 157.93 MHz | 195.16 MHz | 2,680 | 1,739 |
+| window in the write cycle (not committed) | 2 | 197.01 MHz | 183.86 MHz | 217.11 MHz | 2,680 | 1,739 |
+| 86a95d9 | 1 | 193.76 MHz | 187.97 MHz | 197.12 MHz | 2,541 | 1,749 |
+| 86a95d9 | 2 | 204.79 MHz | 178.95 MHz | 207.47 MHz | 2,541 | 1,749 |
+
+Both clocks of both seeds meet 167 MHz at 86a95d9. The row without the added cycle missed
+the transmit clock on seed 1 through the window check's carry chain and the store's write
+decode (6.33 ns into the clock enable of a `verdict_pass` flip-flop), which is why the
+committed version keeps the check in its own register stage. Release 1.1 has no earlier
+record in this file. The last one above is 24ae730, and the parser has changed since
+(933146a), so the c503569 rows were run for this comparison.
+
+Worst paths at 86a95d9 (nextpnr's critical path report, sources and sinks by RTL line):
+
+| Seed | Clock | Path | Delay | LUT levels | Routing |
+|---|---|---|---|---|---|
+| 1 | transmit | state register through pop into a queue entry (`queue[3]`) | 5.32 ns | 5 | 3.82 ns |
+| 2 | transmit | queue fill (`filled`) through pop into the enable of a state machine register | 5.59 ns | 5 | 4.09 ns |
+| 1 | receive | RGMII input data register through the receive MAC's state logic into the enable of a MAC register | 5.16 ns | 4 | 3.87 ns |
+| 2 | receive | parser step flag into the enable of `source_addr` | 4.88 ns | 3 | 3.80 ns |
+
+and at c503569 the transmit clock was set by the same pop loop (5.77 ns from `filled` on
+seed 1, 5.73 ns from `stop` into `queue[3]` on seed 2), the receive clock by the parser
+(5.05 ns into `destination_addr`, seed 1) and by the port enable synchronizer into the
+buffer's write byte (5.45 ns, seed 2). No verdict store path is among them in either tree.
+Seeds 3 and 4, pad timing, hold and the whole device were not run here.
+
 ## I/O cells out of context
 
 Read alone, `read_slang` does not know the ECP5 I/O primitives
