@@ -119,10 +119,18 @@ later. A differential simulation, kept out of the repository, ran both versions 
 moving ahead of the reader, buffer words with starts, ends and end codes, verdicts for the
 head frame, the next ones and random sequence numbers, holds and transmit resets), the old
 one with its verdict inputs delayed by one cycle, and compared every output in every cycle.
-Seeds 1 to 3 of 200,000 cycles each gave no difference, with about 49,800 verdicts per seed,
-of which 13,400 to 13,900 fell outside the window, 709 to 722 frames sent, 177 to 199
-dropped by verdict, 6 to 10 resets and 34 to 51 holds. With the window check taken
-against the released count one ahead (`released_next`) the comparison failed from cycle
-2,923 on. A window one wider (`< 65`) gave no difference in 200,000 cycles, because the
-stimulus repeats each head frame's verdict many times, so a verdict let in one frame early
-is always followed by the real one before it is read.
+Seeds 1 to 3 of 200,000 cycles each gave no difference, with 49,727 to 49,902 verdicts
+per seed, of which 13,490 to 13,946 fell outside the window, 720 to 722 frames sent, 177 to
+199 dropped by verdict, 6 to 10 transmit resets and 34 to 51 holds. With the window check
+planted against the released count one ahead (`released_next`) the comparison failed from
+about cycle 2,900 on. A window planted one wider (`< 65`) gave no difference in 200,000
+cycles, because the stimulus repeats each head frame's verdict many times, so a verdict let
+in one frame early is always followed by the real one before it is read. The bench does
+not cover that fault.
+
+On 86a95d9 `make lint` gives the 35 warnings of c503569 and no error, `make tb-port`
+passes 12 of 12 cases and `make tb-top` 38 of 38 (with `JOBS=2`, 16 min 51 s including both
+builds). `make unit-sizes` passes: the ports unit is 8,909 LUTs against 8,897 in release 1.0
+(+12, where 07a33cf gave +5), and admission is charged 495 LUTs of its 907 (own +473,
+other units +22), against 488 at 07a33cf.
+
