@@ -17,23 +17,29 @@ of its own and checks the window behind it, one transmit cycle later. A directio
 has only its own verdict inputs, so these runs cannot show the merge or its cure. They
 check that the change leaves both sides of a direction above 167 MHz. We ran seeds 1 and 2
 side by side, with the file list of `make ooc-port`, on 86a95d9 and on the tree of release
-1.1 (c503569):
+1.1 (c503569), and then seeds 3 and 4 one at a time:
 
 | Tree | Seed | Receive clock | Transmit clock | Core clock | TRELLIS_COMB | TRELLIS_FF |
 |---|---|---|---|---|---|---|
 | c503569, release 1.1 | 1 | 198.22 MHz | 173.37 MHz | 224.32 MHz | 2,554 | 1,740 |
 | c503569, release 1.1 | 2 | 183.45 MHz | 174.61 MHz | 218.87 MHz | 2,554 | 1,740 |
+| c503569, release 1.1 | 3 | 194.82 MHz | 190.91 MHz | 200.72 MHz | 2,554 | 1,740 |
+| c503569, release 1.1 | 4 | 201.25 MHz | 187.72 MHz | 216.17 MHz | 2,554 | 1,740 |
 | window in the write cycle (not committed) | 1 | 202.88 MHz | 157.93 MHz | 195.16 MHz | 2,680 | 1,739 |
 | window in the write cycle (not committed) | 2 | 197.01 MHz | 183.86 MHz | 217.11 MHz | 2,680 | 1,739 |
 | 86a95d9 | 1 | 193.76 MHz | 187.97 MHz | 197.12 MHz | 2,541 | 1,749 |
 | 86a95d9 | 2 | 204.79 MHz | 178.95 MHz | 207.47 MHz | 2,541 | 1,749 |
+| 86a95d9 | 3 | 187.86 MHz | 184.06 MHz | 213.17 MHz | 2,541 | 1,749 |
+| 86a95d9 | 4 | 186.60 MHz | 183.02 MHz | 205.30 MHz | 2,541 | 1,749 |
 
-Both clocks of both seeds meet 167 MHz at 86a95d9. The row without the added cycle missed
-the transmit clock on seed 1 through the window check's carry chain and the store's write
-decode (6.33 ns into the clock enable of a `verdict_pass` flip-flop), which is why the
-committed version keeps the check in its own register stage. Release 1.1 has no earlier
-record in this file. The last one above is 24ae730, and the parser has changed since
-(933146a), so the c503569 rows were run for this comparison.
+Every clock of seeds 1 to 4 meets 167 MHz at 86a95d9, as at c503569. The differences
+between the two trees go both ways from seed to seed and are those of a new placement. The
+row without the added cycle missed the transmit clock on seed 1 through the window check's
+carry chain and the store's write decode (6.33 ns into the clock enable of a
+`verdict_pass` flip-flop), which is why the committed version keeps the check in its own
+register stage. Release 1.1 has no earlier record in this file. The last one above is
+24ae730, and the parser has changed since (933146a), so the c503569 rows were run for this
+comparison.
 
 Worst paths at 86a95d9 (nextpnr's critical path report, sources and sinks by RTL line):
 
@@ -48,7 +54,8 @@ and at c503569 the transmit clock was set by the same pop loop (5.77 ns from `fi
 seed 1, 5.73 ns from `stop` into `queue[3]` on seed 2), the receive clock by the parser
 (5.05 ns into `destination_addr`, seed 1) and by the port enable synchronizer into the
 buffer's write byte (5.45 ns, seed 2). No verdict store path is among them in either tree.
-Seeds 3 and 4, pad timing, hold and the whole device were not run here.
+The worst paths of seeds 3 and 4 were not read. Pad timing, hold and the whole device
+were not part of these runs.
 
 ## I/O cells out of context
 
