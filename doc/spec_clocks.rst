@@ -360,7 +360,10 @@ divider whose top bit toggles every eight receive cycles (64 ns). The control do
 declares the clock lost when the synchronized bit has not changed for 64 control cycles
 (1.28 us), asserts that receive domain's reset at once (asynchronously) and clears its
 bit in STATUS. It declares the clock present again after 16 toggles (about 1 us), and the
-reset is then released by the domain's ``reset_sync``, three receive cycles later.
+reset is then released by the domain's ``reset_sync``, three receive cycles later, and
+reaches the receive logic through one more register in its direction, four cycles in
+all. The synchronizer sits beside the control-side monitor, so that register keeps its
+long net off the receive logic's reset inputs.
 
 During the reset the receive MAC and the parser are idle, the partial descriptor is
 discarded, and nothing is written to the buffer or the descriptor FIFO. The sequence

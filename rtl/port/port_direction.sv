@@ -65,6 +65,17 @@ module port_direction
   localparam int ADDRESS_BITS = 12;
   localparam int DESCRIPTOR_DEPTH_BITS = 5;
 
+  // Receive reset branch. The synchronizer sits beside the control-side clock monitor, far
+  // from this direction, so its output drives this one flop and the flop drives the receive
+  // logic. Without it the synchronizer's net to the descriptor FIFO's write pointer was the
+  // receive clock's worst path (6.0 ns in one net). Release comes one cycle later.
+  (* keep *) logic receive_rst;
+
+  always_ff @(posedge rx_clk or posedge rx_rst) begin
+    if (rx_rst) receive_rst <= 1'b1;
+    else receive_rst <= 1'b0;
+  end
+
   // receive MAC
   logic       rx_valid, rx_error;
   logic [7:0] rx_data;
@@ -79,7 +90,7 @@ module port_direction
   logic       mac_fcs_error, mac_receive_error, mac_runt, mac_oversize;
 
   receive_mac mac (
-    .clk(rx_clk), .rst(rx_rst),
+    .clk(rx_clk), .rst(receive_rst),
     .rx_valid(rx_valid), .rx_error(rx_error), .rx_data(rx_data),
     .frame_start(mac_start), .data_valid(mac_valid), .data(mac_data), .frame_end(mac_end),
     .end_fcs_error(mac_fcs_error), .end_receive_error(mac_receive_error),
@@ -106,7 +117,7 @@ module port_direction
   logic [7:0][EVENT_BITS-1:0] receive_stats;
 
   port_receive #(.PORT(PORT), .ADDRESS_BITS(ADDRESS_BITS)) receive (
-    .clk(rx_clk), .rst(rx_rst),
+    .clk(rx_clk), .rst(receive_rst),
     .mac_start(mac_start), .mac_valid(mac_valid), .mac_data(mac_data), .mac_end(mac_end),
     .mac_fcs_error(mac_fcs_error), .mac_receive_error(mac_receive_error),
     .mac_runt(mac_runt), .mac_oversize(mac_oversize),
@@ -125,7 +136,7 @@ module port_direction
   );
 
   parser #(.PORT(PORT)) header_parser (
-    .clk(rx_clk), .rst(rx_rst),
+    .clk(rx_clk), .rst(receive_rst),
     .byte_valid(parse_valid), .byte_data(parse_data),
     .frame_start(parse_start), .frame_seq(parse_seq),
     .frame_end(parse_end), .frame_good(parse_good), .frame_runt(parse_runt),
@@ -144,7 +155,7 @@ module port_direction
     .DEPTH_BITS(DESCRIPTOR_DEPTH_BITS),
     .KEEP_WRITE_POINTER(1'b1)
   ) descriptor_fifo (
-    .write_clk(rx_clk), .write_rst(rx_rst), .write_en(descriptor_write),
+    .write_clk(rx_clk), .write_rst(receive_rst), .write_en(descriptor_write),
     .write_data(descriptor), .full(descriptor_full), .write_space(descriptor_space),
     .read_clk(core_clk), .read_rst(core_rst), .read_en(descriptor_read),
     .read_data(descriptor_out), .empty(descriptor_empty), .read_count(descriptor_count)
