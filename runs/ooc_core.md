@@ -1,3 +1,80 @@
+# Descriptor heads and the signature pick beside the RAMs, at 105 MHz out of context
+
+Release 1.2 asks the core alone to meet 105 MHz on seeds 1 and 2. Commit bf19a9c gives ARB a
+descriptor head for each direction (one descriptor word and a valid bit, loaded from the
+FIFO's output through its clock enable by a registered read request), so ARB's round-robin
+choice reads only local flops, and the FIFO's empty flag, its data and its read enable each run
+between two registers. In the device that takes the FIFO's flag and data out of ARB's choice,
+which was the worst path of the full device. The same commit picks the 16 signature words of
+the key's buckets by depth in SELECT cycle B, in front of the SELECT register, so 288 bits
+cross to MATCH in place of 1,152. Nothing else in the pipeline changes.
+
+Each run is the file list of `make ooc-core` at 105 MHz, seeds 1 and 2 side by side, on a
+machine shared with other jobs:
+
+    scripts/ooc.sh core 105 build/ooc/core_sN N -- rtl/cac_pkg.sv rtl/common/sync_bit.sv \
+      rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/common/gray_decode.sv rtl/core/*.sv
+
+We ran release 1.1's core (the RTL of c503569) the same way for the figures before the
+change. Both seeds gave the figures and worst paths of the 100 MHz runs of 2941ad8 (100.42
+and 101.84 MHz), so the higher target did not move the result.
+
+| Figure | Release 1.1 (c503569) | bf19a9c |
+|---|---|---|
+| Seed 1 | 100.42 MHz, missed | 105.67 MHz, met |
+| Seed 2 | 101.84 MHz, missed | 107.34 MHz, met |
+| TRELLIS_COMB | 27,828 | 27,856 |
+| TRELLIS_FF | 19,742 | 19,458 |
+| DP16KD, MULT18X18D, TRELLIS_RAMW | 156, 4, 246 | 156, 4, 246 |
+| Router1 time, seed 1 and seed 2 | 1,739 s and 611 s | 556 s and 726 s |
+
+The flip-flops drop by 284. The MATCH register of signature words loses 864 bits, and the
+four heads add 4 x 143 bits for the words and 8 for the valid bits and requests.
+
+Both worst paths of bf19a9c are the same path in `core_admission`, DECIDE cycle A. It runs from
+the source entry register through the refill sum against the source burst (a carry chain)
+and the session compare into `decide_source_idle`, six LUT levels besides the carry chain:
+
+| Seed | From | To | LUT levels | Logic | Routing | Delay |
+|---|---|---|---|---|---|---|
+| 1 | `admission.d_source_entry` (tokens) | `admission.decide_source_idle` | 6 and a carry chain | 2.93 ns | 6.53 ns | 9.46 ns |
+| 2 | `admission.d_source_entry` (tokens) | `admission.decide_source_idle` | 6 and a carry chain | 3.06 ns | 6.26 ns | 9.32 ns |
+
+    Info:   clk-to-q  0.46  0.46 Source admission.d_source_entry_TRELLIS_FF_Q_25.Q
+    Info:    routing  1.35  1.81 Net admission.d_source_entry[22] (109,63) -> (109,59)
+    Info:    routing  1.63  6.29 Net admission.decide_entry_..._D[1] (112,55) -> (109,67)
+    Info:      setup  0.00  9.46 Source admission.decide_source_idle_TRELLIS_FF_Q.DI
+    Info: 2.93 ns logic, 6.53 ns routing
+
+Release 1.1's worst paths were the source hash's rebuild engine on seed 1 (`kind_now` through
+one carry cell and seven LUT levels into `right`, 2.70 ns logic, 7.26 ns routing, 9.96 ns),
+and MATCH cycle A on seed 2, from WRITE's bucket word through the compares of the write two
+ahead and the mask patch into `match_slot_candidate` (eight LUT levels, 2.12 ns logic, 7.70
+ns routing, 9.82 ns). Neither is the worst path of bf19a9c. Their logic did not change, so
+the placement moved them, and one run a seed cannot tell which part of the change did that.
+ARB's descriptor choice is not on either worst path of release 1.1 or of bf19a9c. The
+out-of-context reports hold only paths from clk to clk, and the FIFO's flag and data enter
+the core at its input ports there, so the effect of the heads shows only on the full device.
+Both seeds meet 105 MHz, so no fix followed. The margin is 0.6% on seed 1 and 2.2% on seed
+2, inside the scatter of a seed, and the next change to the core can lose it.
+
+The floorplan regions each table half's compare logic as the cone of its block RAM outputs up
+to the first register, and it finds the block RAMs by name. The name patterns select DP16KD
+cells only. In the synthesized netlist of bf19a9c the 64 signature block RAMs feed only their
+1,152 output registers (`sig_ram.read_data`), as in release 1.1, and the pick (864 LUT4 feeding
+the 288 flip-flops of `m_sig_word`) reads those registers and the two depth bits of
+`sel_bucket` in each half. So the pick lies behind the first register and stays outside the
+regions, and none of its cell names matches a table-half pattern.
+
+On bf19a9c lint gave the 35 warnings of release 1.1, none new, the four-state run found no
+unknown value in 84,450 checks, and the host testbench passed its 14 cases with the VERSION
+register. The core testbench passed 15 of its 41 runs, the three short rate runs among them.
+The other 26 fail on the slot in which a frame issues, because a frame pushed into its FIFO
+now issues a slot later, or on checks made before a descriptor that waits in a head has
+issued. Those cases still place frames for release 1.1's timing, so their failures say
+nothing yet about the change's function. Not run: seeds 3 and 4 alone and the full device, so the headroom
+that the heads give on the device clock is not measured here.
+
 # Core, out-of-context timing at 100 MHz
 
 The core runs on the 75 MHz core clock in the device. We placed and routed it alone on the
