@@ -1699,10 +1699,18 @@ std::vector<ClockLossCheck> clock_loss_checks;
 // An rx_stop with a condition waits for it. With "empty" it waits until every frame that
 // has ended on the port has been issued and a frame now arriving has under 64 bytes, so
 // that the descriptor FIFO is empty, and with "waiting N" until N descriptors wait in it.
+// A conditioned stop also waits while the frame now arriving is within OPENING_BYTES of its
+// SFD. The receive side opens a frame and steps its count on the fifth RXC rising edge after
+// the SFD reaches the pins (34 ns), and a stop before that leaves the frame neither dropped
+// at its SFD nor counted.
+constexpr size_t OPENING_BYTES = 16;
+
 bool rx_stop_ready(Event& e) {
   int port = int(std::stoul(e.args.at(0), nullptr, 0)) & 3;
+  const PhyRx& phy = phys[port];
+  bool opening = phy.frame && phy.position > 7 && phy.frame->bytes_sent < OPENING_BYTES;
+  if (e.args.size() > 2 && opening) return false;
   for (size_t i = 2; i < e.args.size(); i++) {
-    const PhyRx& phy = phys[port];
     bool young = !phy.frame || phy.frame->bytes_sent < 64;
     if (e.args[i] == "empty" && (!young || descriptors_waiting(port, 0.0) != 0)) return false;
     if (e.args[i] == "waiting" && i + 1 < e.args.size() &&

@@ -103,6 +103,14 @@ says, and one of them at least must be a denied opener. A condition that is not 
 within 300 us fails the run, and the message gives the most descriptors that waited and
 the most pending entries in use during the wait.
 
+A stop with a condition is also kept out of the first 16 bytes after an SFD. The receive
+side opens a frame and steps its count on the fifth RXC rising edge after the SFD reaches
+the pins (34 ns: two IDDRX1F stages, the input register and the MAC), so a stop just
+after the SFD leaves a frame that was never opened and never counted, and the harness
+fails it with `no counter moved for it outside a reset`. When the condition comes true
+depends on the core's latency, so without this rule a change of that latency can move the
+stop into those 34 ns, as one slot more at ARB did in `top_rx_clock_loss_fifo`.
+
 Every run ends with `rate:` lines: the traffic time, the simulated and wall-clock time,
 and for each direction the frames sent in, taken, refused at the SFD, dropped by verdict
 and seen out, with the worst added latency. Then come the clock offsets and, for each
