@@ -938,6 +938,7 @@ struct PhyRx {
   std::vector<int> error_at;     // stream index with RX_ER, -1 for none
   size_t position = 0;
   int gap = 24;
+  int idle = 0;                  // gap bytes since the last frame
   Sent* frame = nullptr;
   uint8_t byte = 0;
   bool dv = false, er = false;
@@ -1147,6 +1148,7 @@ void start_frame(PhyRx& phy, FrameSpec spec, const Traffic& t) {
   phy.stream.push_back(0xD5);
   phy.stream.insert(phy.stream.end(), sent.bytes.begin(), sent.bytes.end());
   phy.position = 0;
+  phy.idle = 0;
   sent.start_ns = now_ns();
 
   Direction& dir = directions[phy.port];
@@ -1164,10 +1166,10 @@ void next_frame(PhyRx& phy) { start_frame(phy, make_spec(phy.port, *phy.profile)
 
 std::deque<Scripted> scripted_frames;
 
-Scripted* send_at(int port, double at_ns, FrameSpec spec) {
+Scripted* send_at(int port, double at_ns, FrameSpec spec, bool exact) {
   spec.id = frame_ids++;
   spec.vxlan_port = vxlan_port_setting;
-  scripted_frames.push_back(Scripted{port & 3, at_ns, spec, nullptr});
+  scripted_frames.push_back(Scripted{port & 3, at_ns, spec, nullptr, exact});
   Scripted* frame = &scripted_frames.back();
   auto& queue = phys[port & 3].scripted;
   auto at = queue.end();
@@ -1211,9 +1213,16 @@ void phy_step(PhyRx& phy) {
     }
     return;
   }
+  // An exact scripted frame that is due cuts a stretched gap short after the least 12 bytes.
   if (phy.gap > 0) {
-    phy.gap--;
-    return;
+    const Scripted* next = phy.scripted.empty() ? nullptr : phy.scripted.front();
+    bool cut = next && next->exact && now_ns() >= next->at_ns && phy.idle >= 12 && !phy.first_cycle_armed;
+    if (!cut) {
+      phy.gap--;
+      phy.idle++;
+      return;
+    }
+    phy.gap = 0;
   }
   double rel_us = (now_ns() - run_start_ns) / 1000.0;
   const Traffic* active = nullptr;
@@ -1792,6 +1801,7 @@ void start_event(Event& e) {
       }
       phy.frame = nullptr;
       phy.gap = 12;
+      phy.idle = 0;
     }
     if (test.rx_first_cycle == port) phy.first_cycle_armed = true;
   } else if (e.name == "card_reset" || e.name == "pll_b_unlock") {

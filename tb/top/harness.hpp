@@ -131,15 +131,17 @@ void log_record_read(const std::vector<uint32_t>& words);
 
 // A frame that the PHY model of its port starts at a set time. Traffic of the port's
 // profile holds back while a scripted frame is due, and sent points at the frame once
-// it has started.
+// it has started. The gap after a profile frame is stretched for its load and can run
+// past the set time, so an exact frame cuts it short once 12 idle bytes have passed.
 struct Scripted {
   int port = 0;
   double at_ns = 0;
   FrameSpec spec;
   Sent* sent = nullptr;
+  bool exact = false;
 };
 
-Scripted* send_at(int port, double at_ns, FrameSpec spec);
+Scripted* send_at(int port, double at_ns, FrameSpec spec, bool exact = false);
 
 // core cycles between two issue times, and the issue grid of the core in cycles (1 for an
 // operation a cycle, 2 for a two-cycle slot, 0 before two issues were seen)

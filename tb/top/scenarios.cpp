@@ -297,9 +297,9 @@ struct MapRace {
   std::deque<MapWrite> writes;
   MapWrite* in_flight = nullptr;
   int finished = 0;
-  // latencies learnt as the run goes: HOST_COMMAND to issue, frame start to first pass
+  // latencies learnt as the run goes: HOST_COMMAND to issue, frame end to first pass
   double command_to_issue_ns = 6000.0;
-  double frame_to_issue_ns = 1200.0;
+  double frame_to_issue_ns = 250.0;
   int command_samples = 0, frame_samples = 0;
   uint64_t behind[40] = {};  // opener issue less write issue, in issue units, +8 offset
 };
@@ -307,7 +307,8 @@ struct MapRace {
 MapRace map_race;
 
 // Openers of the VNI leave on every port so that their first passes land around the
-// predicted issue of the write, from two units before it to several after.
+// predicted issue of the write, from two units before it to several after. Each is placed
+// by its own end, because the VXLAN TCP and UDP openers differ by 12 bytes (3.6 slots).
 void map_schedule_openers(MapWrite& w) {
   double unit_ns = 1000.0 / 75.0 * std::max(1, issue_unit_cycles());
   double predicted = w.call_ns + map_race.command_to_issue_ns - map_race.frame_to_issue_ns;
@@ -321,7 +322,9 @@ void map_schedule_openers(MapWrite& w) {
     c.peer = 0x0D000000u | uint32_t(index) << 4 | uint32_t(port);
     c.peer_port = uint16_t(40000 + index);
     double jitter = ((index * 3 + port) % 4) * 0.25 * unit_ns;
-    w.openers.push_back(send_at(port, predicted + offsets[port] * unit_ns + jitter, frame_of(c, port, SYN)));
+    FrameSpec spec = frame_of(c, port, SYN);
+    double length_ns = double(build_frame(spec).size() + 8) * BYTE_NS;
+    w.openers.push_back(send_at(port, predicted - length_ns + offsets[port] * unit_ns + jitter, spec, true));
   }
 }
 
@@ -400,10 +403,11 @@ void map_issue(int kind, const cac::Descriptor& d, const cac::Wide& payload) {
   }
   if (kind != cac::ISSUE_FIRST_PASS || !d.sel_vni || d.sel_id < 7000 || d.sel_id >= uint32_t(7000 + map_race.count))
     return;
+  // An opener behind its write waited for the write's hold, so only those ahead of it count.
   for (auto& w : map_race.writes)
     for (Scripted* s : w.openers)
-      if (s->sent && s->sent->issue_ns == now_ns() && s->sent->port == d.port) {
-        double latency = s->sent->issue_ns - s->sent->start_ns;
+      if (s->sent && s->sent->issue_ns == now_ns() && s->sent->port == d.port && w.issue_ns < 0) {
+        double latency = s->sent->issue_ns - s->sent->end_ns;
         map_race.frame_to_issue_ns =
             (map_race.frame_to_issue_ns * map_race.frame_samples + latency) / (map_race.frame_samples + 1);
         map_race.frame_samples++;
@@ -424,9 +428,11 @@ void map_end_checks() {
       continue;
     }
     bool behind = false;
+    std::string placed;
     for (Scripted* s : w.openers) {
       if (!s->sent || s->sent->issue_ns < 0) continue;
       long units = units_between(w.issue_ns, s->sent->issue_ns);
+      placed += (placed.empty() ? "" : ", ") + std::to_string(units);
       map_race.behind[std::max(0L, std::min(39L, units + 8))]++;
       if (units >= 1 && units <= window) {
         behind = true;
@@ -437,8 +443,8 @@ void map_end_checks() {
     if (w.issue_ns < 0) continue;
     if (behind) writes_behind++;
     else
-      fail("map_race: no opener of VNI %u issued within %d %ss behind its %s", w.vni, window, unit_name(),
-           w.valid ? "map write" : "unmap write");
+      fail("map_race: no opener of VNI %u issued within %d %ss behind its %s (openers at %s)", w.vni, window,
+           unit_name(), w.valid ? "map write" : "unmap write", placed.c_str());
   }
   if (map_race.finished < int(map_race.writes.size()))
     fail("map_race: %d of %zu writes finished", map_race.finished, map_race.writes.size());

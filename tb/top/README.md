@@ -144,7 +144,7 @@ way). So the same cases read in cycles now and in slots on a slot core. Only gap
 | Event | What it does | Fails unless |
 |---|---|---|
 | `race KIND TENANT GROUPS` | two SYNs leave two ports at offsets of 0 to 20 bytes, over all six port pairs and either one first, one group at a time. `tenant_sessions` holds the tenant at its session limit less one, `tenant_tokens` writes its state to one token before each group (rate 0 and burst 16 needed), `source_sessions` takes a new peer for each group under a source session limit of 1, and `same_key` sends one new connection from both sides. FINs of both flows then bring the count back | the core writes exactly one key record and forwards exactly one opener in each group (both for `same_key`), the loser's denial record carries reason 4, 5 or 7, and every spacing from 1 to 5 units is reached |
-| `map_race TENANT COUNT` | maps VNI 7000 upwards to the tenant one host operation at a time, then unmaps each. Just before HOST_COMMAND is shifted out, VXLAN openers of the VNI are placed on all four ports so that their first passes land from two units before the write's issue to six units after it, with latencies learnt from the first write | every later write has an opener of its VNI issued 1 to 16 units behind it, and some opener issues ahead of its write |
+| `map_race TENANT COUNT` | maps VNI 7000 upwards to the tenant one host operation at a time, then unmaps each. Just before HOST_COMMAND is shifted out, VXLAN openers of the VNI are placed on all four ports so that their first passes land from two units before the write's issue to six units after it. Each opener is placed by its own end, with the HOST_COMMAND latency and the frame-end-to-first-pass latency learnt as the run goes, the latter only from openers that issued ahead of their write, which did not wait out its hold. The openers are exact frames: one that is due cuts the stretched gap after the port's last frame short, after 12 bytes, so it starts on time | every later write has an opener of its VNI issued 1 to 16 units behind it, and some opener issues ahead of its write |
 | `commit_race expiry\|flush COUNT TENANT_X TENANT_Y` | opens connections X that each sit alone in way 0 of their half-A bucket and solves an opener Y of the other tenant for each, whose half-A candidate is that bucket. A few steps before the scanner reads X (at age 14, or on the flush walk, whose command it writes), a FIN of X is placed to issue from 6 units before that step to 12 after it, and Y to issue 1 to 5 units after the commit. At the end an ACK of every X and every Y is sent | the core restarts every FIN whose second pass comes behind the commit, admits every Y, verifies the ACK of every Y and of no X, and the run has a FIN behind a commit, a FIN ahead of one, a Y between a commit and the FIN's second pass, and a Y in the freed way |
 | `flash_update` | the field update at the registers over the span of release 1.1's image (2,319,467 bytes from 0x400100, so its last byte is at 0x63656A): erases and programs of the golden image and a misaligned erase, each of the 36 blocks from 0x400000 to 0x630000 erased with a reboot during the first erase, the first block read back as 0xFF, the first two pages of the image and its last page (0x636500, padded with 0xFF) written through the page buffer, programmed and read back, a golden page read back, a wrong key, and the keyed reboot | FLASH_STATUS is as the host chapter says after every step, the flash carries out exactly those 36 erases and three programs, and PROGRAMN goes low once, after the keyed write, for 64 control cycles (1.28 us, 50 ns allowed) |
 | `mdio` | clause 22 frames on both buses: identifier reads, a write and read-back on each link, an untouched register, absent PHYs, a link B write while link A is busy and an unknown opcode | every read returns what the PHY models hold (0xFFFF for an absent PHY), MDIO_COMMAND keeps the command that started, each bus carries exactly the frames started on it, and the PHY models report no error |
@@ -412,7 +412,7 @@ copies is kept.
 | spacings 1 to 5 reached | `race_last_unit` with 6 groups a kind | `no two openers were issued 4 cycles apart` (and 5) |
 | issue grid | ARB issuing only when the low two bits of its cycle counter are zero (`core.sv`) | `issue grid of 4 cycles, neither a cycle nor a two-cycle slot` |
 | map writes against the model | no hold after a host write (`HOST_HOLD` 0 in `core.sv`) | openers 1 to 7 cycles behind a write read the old map: `core verdict port 2 seq 21 drop, model port 2 seq 21 forward` and SDRAM request mismatches |
-| an opener right behind each write, one ahead of some write | openers placed 3 us early, or 400 ns late (`scenarios.cpp`) | `no opener of VNI 7001 issued within 16 cycles behind its map write` for all 47 writes, and with the late copy `no opener of a VNI issued ahead of its write` |
+| an opener right behind each write, one ahead of some write | openers placed 3 us early, or 400 ns late (`scenarios.cpp`), rerun on the placement by frame end with exact frames | `no opener of VNI 7001 issued within 16 slots behind its map write (openers at -114, -112, -109, -106)` for all 47 writes, and with the late copy `no opener of a VNI issued ahead of its write` |
 | no replayed verdict after a clock loss | descriptor FIFO write pointer reset with the receive domain (`KEEP_WRITE_POINTER` off in `port_direction.sv`) | `port 0 seq 0: second verdict` at the first clock return, with the FIFO empty. With the port 0 stop taken out of the case, the port 2 stop still finds 8 descriptors waiting and the return gives `port 2 seq 113: second verdict` and 46 more |
 | 256 frames checked after the return | `rx_clock_loss_fifo` with `check 5000` | `port 0: 647 frames checked after its receive clock returned, expected 5000` |
 | a denied opener among them | `rx_clock_loss_fifo` without openers of a limited tenant | `port 0: no opener was denied after its receive clock returned` |
