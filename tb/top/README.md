@@ -188,6 +188,18 @@ twice as long, so the flush race will take about twice its time.
 | `top_flash_update` | the field update over the span of release 1.1, under traffic for its first 300 us, 11.8 ms simulated | 134 s, run alone |
 | `top_mdio` | both MDIO buses under traffic | 16 s |
 
+`top_map_write_openers` and `top_rx_clock_loss_fifo` took 41 s and 28 s in `make tb-top
+JOBS=3` on eaeb95d, the core with ARB's heads, where all 42 cases passed in 10 minutes 2
+seconds. In the map case each of the 47 checked writes had openers 8 to 11 slots behind it
+(the first slot after the hold is 8), and 48 openers issued 1 to 4 slots ahead of their
+write. Before the openers were exact frames, a fifth of them started up to 2 us late
+behind the stretched gap of the port's last frame, on release 1.1's RTL as well, and
+openers that waited out the hold raised the learnt latency, so that others issued up to 7
+slots early. Release 1.1 passed only because every write still kept one opener in the
+window, and on the heads one unmap write kept none (openers at 18, 28, -1 and 79 slots).
+Both cases also pass on release 1.1's RTL (c503569 with `HEADS=0`) with the present
+placement, with the same spread of openers within a slot.
+
 ## Clock-limit and churn runs
 
 These five cases run under `make test-long` only. The drift cases put every receiver at
