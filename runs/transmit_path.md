@@ -62,8 +62,8 @@ the verdict FIFO. Every store hangs on it, and link A's stores are drawn half wa
 
 The window check had the same effect on a smaller scale. It subtracted the released count
 from `verdict_seq` before the first register, so a carry chain (x 61, y 16 on seed 1) sat
-on the long route from the verdict bus, and the released count, its Gray copy and the
-frames-done synchronizer followed it to x 56 to 62.
+on the long route from the verdict bus, and the released count and the frames-done
+synchronizer followed it to x 56 to 62 (the count's Gray copy to x 46).
 
 With the store at x 60 to 70, both lookup steps span the distance: the head index goes
 out to the store's multiplexers, and the start flag, which combines the group registers
@@ -88,9 +88,10 @@ This adds one transmit cycle (8 ns) between the verdict bus and the store write.
 verdict reaches the store, the lookup and the start flag exactly one transmit cycle later
 than in release 1.1, and nothing else moves. A frame whose verdict is the last of its start
 conditions therefore leaves 8 ns later. In the added latency table of the budgets chapter
-the line "verdict store and transmit start" becomes 32 ns, 4 transmit cycles (24 ns, 3
-cycles before), the total 2,782 ns, and the core's share of the 4 us limit 2,291 ns
-instead of 2,299 ns. Frames that wait for their 64 bytes or their gap are not delayed.
+the line "verdict store and transmit start" becomes 32 ns and 4 transmit cycles (24 ns and
+3 cycles before), the total 2,782 ns, and the bar for the core's part of the path 2,291 ns
+instead of 2,299 ns. A frame whose start waits on its 64 bytes or its gap rather than on
+its verdict is not delayed.
 
 In the synthesized netlist of 86a95d9 (`make synth`) each direction has its own
 `incoming_seq` and `incoming_forward`, whose loads all sit in that direction (128 flip-flops
@@ -110,6 +111,38 @@ cone: the captured sequence number, the 7-bit subtraction's carry chain and thre
 the write decode into the clock enable of a `verdict_pass` flip-flop (6.33 ns, 1.93 ns
 logic). Seed 2 gave 183.86 MHz. The window check therefore stays in its own register
 stage, and the verdict takes the extra cycle.
+
+## Full device, seed 4
+
+We placed and routed 86a95d9 on seed 4 alone (`make pnr SEED=4`, two threads, beside
+testbench and out-of-context runs on the same machine), since seed 4 had the smallest
+transmit margin. The stores now sit beside their queues (mean flip-flop positions from
+`placed.tsv`): direction 0 store x 7, queue x 3; direction 1 store x 21, queue x 7;
+direction 2 x 101 and x 107; direction 3 x 118 and x 123.
+
+| Figure, seed 4 | c503569 (release run) | 86a95d9 |
+|---|---|---|
+| clk_tx (125 MHz) | 133.82 MHz | 151.86 MHz |
+| clk_core (75 MHz) | 78.47 MHz | 82.90 MHz |
+| rx_clk 0 to 3 (125 MHz) | 160.72, 162.84, 159.90, 162.23 MHz | 175.01, 173.88, 162.10, 157.83 MHz |
+| clk_sdram (100 MHz) | 128.60 MHz | 135.30 MHz |
+| clk_ctrl (50 MHz) | 90.96 MHz | 96.20 MHz |
+| hold | none reported | none reported |
+| crossings | 0 failures | 3,387 paths, 41 routed pairs, 0 failures |
+| TRELLIS_COMB, TRELLIS_FF | 44,175, 30,827 | 44,291, 30,887 |
+| router1 time, run time | 1,226 s, 1,858 s | 1,135 s, 1,781 s |
+
+The transmit clock is 21.5% above its target, against 7.1% before and the 10% bar of
+release 1.2. Its worst path is now direction 1's own pop cone, from a state machine
+register through four LUTs to pop and two more into a queue entry, all within x 7 to 8:
+
+    clk-to-q  0.46  0.46 Source g_direction[1].direction_unit.transmit.lookup_pass_LUT4_A_Z_TRELLIS_FF_DI.Q
+    routing   1.11  5.38 Net ...buffer.read_address_next_LUT4_Z_4_D_LUT4_Z_D[1] (8,21) -> (7,18)
+    setup     0.00  6.59 Source ...transmit.queue[5]_TRELLIS_FF_Q_2.DI
+    1.92 ns logic, 4.67 ns routing
+
+The two runs did not share a machine load, so their run times say nothing about
+congestion. Seeds 1 to 3 of 86a95d9 were not run.
 
 ## Checks
 
