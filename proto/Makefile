@@ -15,12 +15,18 @@ COUNTEREXAMPLES := python3 check_cases.py --counterexamples counterexamples.txt 
 
 all: models variants cases
 
-# the pipeline model issues three operations a run
+# The pipeline model issues three operations a run without a host write, and four with a
+# quota write (three of the pair) or with a map move's two writes (two of the pair). A
+# move needs no hold, so it must pass without it too.
 models:
 	$(RUN) table table.m 0 - pass
 	$(RUN) pipeline pipeline.m 0 3 pass
+	$(RUN) pipeline_quota pipeline.m 0 4 pass 1
+	$(RUN) pipeline_move pipeline.m 0 4 pass 2
+	$(RUN) pipeline_move_no_hold pipeline.m 12 4 pass 2
 
-# each variant breaks one rule; the pipeline variants issue two operations
+# each variant breaks one rule; the pipeline variants issue two operations, those of a map
+# move three
 variants:
 	$(VARIANT_RUN) table_reorder table.m 1 - "verify read misses the latest record"
 	$(VARIANT_RUN) table_free_not_stale table.m 2 - "verified slot no longer holds the key"
@@ -38,6 +44,10 @@ variants:
 	$(VARIANT_RUN) pipeline_pair_write_only pipeline.m 9 2 "outcome differs from one-at-a-time execution"
 	$(VARIANT_RUN) pipeline_pair_behind_only pipeline.m 10 2 "outcome differs from one-at-a-time execution"
 	$(VARIANT_RUN) pipeline_decrement_by_map pipeline.m 11 2 "pair count equals its counted entries"
+	$(VARIANT_RUN) pipeline_quota_no_hold pipeline.m 12 2 "service check against a quota not in force" 1
+	$(VARIANT_RUN) pipeline_move_hits_added pipeline.m 13 3 "pair count equals its counted entries" 2
+	$(VARIANT_RUN) pipeline_move_clear_first pipeline.m 14 3 \
+	  "opener of a configured pair admitted without its count" 2
 
 # Pipeline counterexamples must equal their committed case files, every case must replay,
 # and both checks must reject a case that was edited.
@@ -57,6 +67,9 @@ cases: variants
 	sed 's/^expect 1 deny 9$$/expect 1 admitted 1/' \
 	  ../tests/cases/proto_service_spacing1_no_forward.txt > $(BUILD)/wrong_service_case.txt
 	! python3 check_cases.py $(BUILD)/wrong_service_case.txt
+	sed 's/^expect 1 issued 8$$/expect 1 issued 1/' \
+	  ../tests/cases/proto_quota_write_hold.txt > $(BUILD)/wrong_hold_case.txt
+	! python3 check_cases.py $(BUILD)/wrong_hold_case.txt
 
 # rewrite the pipeline case files from the variant counterexamples
 update-cases: variants

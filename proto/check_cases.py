@@ -226,6 +226,8 @@ KEY_SOURCE = {"K1": "P", "K2": "P", "K3": "Q"}
 FINAL_NAME = {"tenant": "tenant", "P": "source", "Q": "other_source"}
 DENIALS = {"global": 2, "table": 3, "tenant_sessions": 4, "tenant_rate": 5,
            "source_full": 6, "source_sessions": 7, "source_rate": 8, "service": 9}
+# slots after a host write in which ARB issues nothing (core chapter)
+HOST_HOLD = 7
 
 
 class Pipeline:
@@ -270,9 +272,15 @@ class Pipeline:
             raise CaseError("config pair_count differs from the counted ways")
         self.has_pair = bool(self.pair_keys) or any(
             name in config for name in ("pair_count", "counted_ways"))
+        # the pair's map entry starts in its old place, and a move writes the new one
+        self.places = {"old": bool(self.pair_keys), "new": False}
+        self.host_written = False
         self.now = 0
         self.outcomes = {}
+        self.issued = {}
         self.last_slot = -1
+        self.last_issue = -1
+        self.hold_end = -1
 
     def level(self, bucket):
         return min(self.burst, bucket["tokens"] + self.rate * (self.now - bucket["stamp"]))
@@ -306,7 +314,7 @@ class Pipeline:
             return f"deny {DENIALS['source_sessions']}"
         if source_level < 1:
             return f"deny {DENIALS['source_rate']}"
-        pair = key in self.pair_keys
+        pair = key in self.pair_keys and any(self.places.values())
         if pair and self.pair_count >= self.pair_quota:
             return f"deny {DENIALS['service']}"
 
@@ -367,10 +375,31 @@ class Pipeline:
         source["stamp"] = self.now
         return "refilled"
 
+    def host_write(self, words, line):
+        if not self.pair_keys:
+            fail(line, "a host write needs config pair_keys")
+        match words:
+            case ["quota_write", value]:
+                self.pair_quota = int(value)
+            case ["service_write", "new"]:
+                self.places["new"] = True
+            case ["service_clear", "old"]:
+                self.places["old"] = False
+            case _:
+                fail(line, f"unknown host write {' '.join(words)}")
+        self.host_written = True
+        return "written"
+
     def operate(self, slot, words, line):
+        """Run the operation offered to ARB in the given slot, in the slot that it issues."""
         if slot <= self.last_slot:
-            fail(line, "operations must be listed in issue order, at most one a slot")
+            fail(line, "operations must be listed in the order offered, at most one a slot")
         self.last_slot = slot
+        issue = max(slot, self.last_issue + 1)
+        if issue <= self.hold_end:
+            issue = self.hold_end + 1
+        self.last_issue = issue
+        self.issued[slot] = issue
         match words:
             case ["opener", key]:
                 outcome = self.opener(key, line)
@@ -384,6 +413,9 @@ class Pipeline:
                 outcome = "refilled"
             case ["source_step", entry]:
                 outcome = self.source_step(int(entry), line)
+            case ["quota_write" | "service_write" | "service_clear", *_]:
+                outcome = self.host_write(words, line)
+                self.hold_end = issue + HOST_HOLD
             case _:
                 fail(line, f"unknown operation {' '.join(words)}")
         self.outcomes[slot] = outcome
@@ -402,8 +434,19 @@ class Pipeline:
 
     def expect(self, words, line):
         slot, value = int(words[0]), " ".join(words[1:])
-        if self.outcomes.get(slot) != value:
+        if words[1] == "issued":
+            if self.issued.get(slot) != int(words[2]):
+                fail(line, f"operation offered in slot {slot} issued in {self.issued.get(slot)}")
+        elif self.outcomes.get(slot) != value:
             fail(line, f"operation in slot {slot} gave {self.outcomes.get(slot)}")
+
+    def expect_lines(self):
+        lines = []
+        for slot, outcome in sorted(self.outcomes.items()):
+            lines.append(f"expect {slot} {outcome}")
+            if self.issued[slot] != slot:
+                lines.append(f"expect {slot} issued {self.issued[slot]}")
+        return lines
 
     def fields(self, source):
         """Final fields of the tenant or of a source, an absent source as full and idle."""
@@ -429,6 +472,12 @@ class Pipeline:
             case ["counted", *bits]:
                 if [bool(int(b)) for b in bits] != self.counted_ways():
                     fail(line, f"counted ways are {self.counted_ways()}")
+            case ["quota", value]:
+                if self.pair_quota != int(value):
+                    fail(line, f"quota is {self.pair_quota}")
+            case ["map", old, new]:
+                if [self.places["old"], self.places["new"]] != [bool(int(old)), bool(int(new))]:
+                    fail(line, f"map places are {self.places}")
             case [name, *pairs] if name in names:
                 fields = self.fields(names[name])
                 for field, value in zip(pairs[0::2], pairs[1::2]):
@@ -450,6 +499,9 @@ class Pipeline:
         if self.has_pair:
             lines.append(f"final pair count {self.pair_count}")
             lines.append(f"final counted {' '.join(str(int(c)) for c in self.counted_ways())}")
+        if self.host_written:
+            lines.append(f"final quota {self.pair_quota}")
+            lines.append(f"final map {int(self.places['old'])} {int(self.places['new'])}")
         return lines
 
 
@@ -499,9 +551,12 @@ BURST = 2
 WAYS = 2
 
 
-def start_config(text):
+def start_config(text, host):
     start = dict(pair.split(": ") for pair in text.split(", "))
     value = {name: int(v) for name, v in start.items()}
+    # a run with host writes starts with the pair's map entry valid
+    if host:
+        value["mapped"] = 1
     charged = value["occupied"] or value["lingering"]
     # the pair as the start state sets it: K1's record counted only when way 0 is live,
     # a quota of 2 only with that record counted
@@ -527,11 +582,15 @@ def read_trace(path):
     """Start state, failed assertion and events of one rumur counterexample."""
     config, text, events = None, None, []
     slot, tick = 0, 0
+    # the HOST constant of the model that the log came from, beside it
+    host = re.search(r"^  HOST: (\d+);$", path.with_suffix(".m").read_text(), re.M)
+    if not host:
+        raise CaseError(f"{path.with_suffix('.m').name}: no HOST constant")
     for line in path.read_text().splitlines():
         if FAILED.match(line):
             text = next(g for g in FAILED.match(line).groups() if g)
         elif START.match(line):
-            config = start_config(START.match(line).group(1))
+            config = start_config(START.match(line).group(1), int(host.group(1)))
         elif RULE.match(line):
             rule, argument = RULE.match(line).groups()
             if rule == "tick":
@@ -545,6 +604,9 @@ def read_trace(path):
                 "issue a close": f"close {argument}",
                 "issue a tenant step": "tenant_step",
                 "issue a source step": f"source_step {argument}",
+                "issue a quota write": f"quota_write {argument}",
+                "issue a map write": "service_write new" if argument == "1"
+                                     else "service_clear old",
                 "bubble": None,
             }.get(rule, "unknown")
             if operation == "unknown":
@@ -575,7 +637,7 @@ def case_text(title, variants, traces):
     lines += [f'found {v}: "{trace[1]}"' for v, trace in zip(variants, traces)]
     lines += [f"config {name} {value}" for name, value in config]
     lines += events
-    lines += [f"expect {slot} {outcome}" for slot, outcome in sorted(replay.outcomes.items())]
+    lines += replay.expect_lines()
     lines += replay.final_lines()
     return "\n".join(lines) + "\n"
 

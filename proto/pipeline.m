@@ -10,14 +10,21 @@ const
   -- DECIDE without the entry they belong to, 6 decides stale without the compare with
   -- the operation ahead, 7 takes the stale bit at issue, 8 drops the session forward
   -- into DECIDE, 9 takes it from WRITE only, 10 from write-behind register 1 only, 11
-  -- decrements the pair that the map names instead of the record's.
+  -- decrements the pair that the map names instead of the record's, 12 drops ARB's hold
+  -- after a host write, 13 counts an opener once for each valid map entry of its key, 14
+  -- moves a map entry by clearing the old place before writing the new one.
   VARIANT: 0;
+
+  -- host writes of a run, and their number: 0 none, 1 a quota write with operations of
+  -- the pair, 2 a map move (new place, then old place) with an operation of the pair
+  HOST: 0;
 
   OPS: 3;
   WAYS: 2;
   SOURCE_WAYS: 1;
   MAX_TICK: 1;
   BURST: 2;                  -- tokens, one per opener, refilled at one a tick
+  HOST_HOLD: 7;              -- slots without an issue after a host write
 
 type
   Way: 0..WAYS-1;
@@ -28,8 +35,13 @@ type
   Tick: 0..MAX_TICK;
   Tokens: 0..BURST;
   Count: 0..WAYS;
+  PairCount: 0..WAYS + 1;      -- room for a count that a broken variant takes too far
   Limit: 1..WAYS + 1;
-  Quota: 1..2;
+  Quota: 0..2;
+  Place: 0..1;                 -- the old and the new place of the pair's map entry
+  Hits: 0..2;
+  Hold: 0..HOST_HOLD;
+  Places: array [Place] of boolean;
 
   -- K1 and K2 are connections of source P, K3 one of source Q, each with its own signature.
   -- K1 and K2 open to the service of the one pair, K3 to a service without a pair.
@@ -51,7 +63,8 @@ type
     stamp: Tick;
   end;
 
-  -- block RAM contents and the live count register
+  -- block RAM contents, the live count register and the quota value of the pair's class;
+  -- places holds the valid bit of each place of the pair's map entry
   Tables: record
     bucket: array [Way] of Entry;
     sources: array [SourceWay] of SourceEntry;
@@ -59,16 +72,19 @@ type
     tenant_stamp: Tick;
     tenant_sessions: Count;
     live_count: Count;
-    pair_sessions: Count;
+    pair_sessions: PairCount;
+    places: Places;
+    quota: Quota;
   end;
 
   StaleBits: array [Way] of boolean;
 
-  Kind: enum { Opener, Close, Commit, TenantStep, SourceStep };
+  Kind: enum { Opener, Close, Commit, TenantStep, SourceStep,
+               QuotaWrite, MapWriteNew, MapClearOld };
 
   Outcome: enum { Admitted, Matched, DenyGlobal, DenyTableFull, DenyTenantSessions,
                   DenyTenantRate, DenySourceFull, DenySourceSessions, DenySourceRate,
-                  DenyService, Closed, Restarted, Refilled, Evicted, Empty };
+                  DenyService, Closed, Restarted, Refilled, Evicted, Empty, Written };
 
   -- the decision that WRITE carries and forwards
   Writes: record
@@ -81,9 +97,13 @@ type
     tenant_stamp: boolean;
     global: boolean;
     pair: boolean;
+    quota: boolean;
+    map: boolean;
+    place: Place;
   end;
 
-  -- the operation that a stage register holds
+  -- the operation that a stage register holds; hits is the map lookup of READ, quota the
+  -- value that MATCH read for an opener or the value that a quota write writes
   Operation: record
     valid: boolean;
     kind: Kind;
@@ -92,6 +112,8 @@ type
     source_way: SourceWay;
     now: Tick;
     stale_at_issue: boolean;
+    hits: Hits;
+    quota: Quota;
   end;
 
   -- the WRITE register and the write-behind registers
@@ -115,19 +137,20 @@ var
   reference_stale: StaleBits;
   pipe: array [Stage] of Operation;
   word: array [Held] of Tables;           -- registered read word, then the forwarded view
-  session_word: Count;                    -- session word that MATCH read, in DECIDE
+  session_word: PairCount;                -- session word that MATCH read, in DECIDE
   decided: array [Retire] of Decision;    -- 0 is WRITE, 1 the younger write-behind register
   intervals: Intervals;
   now: Tick;
   issued: 0..OPS;
+  host_issued: 0..2;
+  hold: Hold;                             -- ARB's hold, also the host unit's wait for a result
   pending_read: array [Way] of boolean;   -- a second pass or commit may free this way
   committed: array [Way] of boolean;
   opened: array [Key] of boolean;         -- only to order the issue rules
   session_limit: Limit;
   source_session_limit: Limit;
   global_limit: Limit;
-  pair_mapped: boolean;                   -- the map entry of the pair's service is valid
-  pair_quota: Quota;
+  pair_configured: boolean;               -- the host keeps a map entry of the pair throughout
   record_counted: boolean;                -- service field of the record of way 0 at the start
 
 -- token arithmetic, one token a tick
@@ -191,19 +214,37 @@ begin
   return Elapsed(t, tables.sources[UsedEntry(tables, kind, key, source_way)].stamp);
 end;
 
+-- valid map entries of the key's pair; K3's service has no pair
+function MapHits(places: Places; key: Key): Hits;
+var hits: Hits;
+begin
+  hits := 0;
+  if key != K3 then
+    for p: Place do
+      if places[p] then hits := hits + 1; end;
+    end;
+  end;
+  return hits;
+end;
+
 -- The pair of an opener comes from the map lookup of its pass, the pair of a decrement
 -- from the key record that its read returned, which is the record of way 0 at the start.
-function CountsPair(kind: Kind; key: Key): boolean;
+function CountsPair(kind: Kind; hits: Hits): boolean;
 begin
   switch kind
   case Opener:
-    return pair_mapped & key != K3;
+    return hits > 0;
   case Close, Commit:
-    if VARIANT = 11 then return pair_mapped & key != K3; end;
+    if VARIANT = 11 then return hits > 0; end;
     return record_counted;
   else
     return false;
   end;
+end;
+
+function IsHost(kind: Kind): boolean;
+begin
+  return kind = QuotaWrite | kind = MapWriteNew | kind = MapClearOld;
 end;
 
 procedure ClearEntry(var entry: Entry);
@@ -220,13 +261,14 @@ end;
 
 -- one operation on one copy of the tables; the decision of DECIDE
 procedure Execute(kind: Kind; key: Key; way: Way; source_way: SourceWay; t: Tick;
-                  is_stale: boolean; pair: boolean; tenant_elapsed: Tick; source_elapsed: Tick;
-                  var tables: Tables; var writes: Writes; var outcome: Outcome;
-                  var slot: Way);
+                  is_stale: boolean; hits: Hits; value: Quota; tenant_elapsed: Tick;
+                  source_elapsed: Tick; var tables: Tables; var writes: Writes;
+                  var outcome: Outcome; var slot: Way);
 var
   tenant_level: Tokens; source_level: Tokens;
   known: boolean; entry: SourceWay; room: boolean; spare: SourceWay;
   free: boolean; target: Way; matched: boolean;
+  pair: boolean; step: Hits;
 begin
   undefine writes;
   writes.bucket := false;
@@ -236,7 +278,11 @@ begin
   writes.tenant_stamp := false;
   writes.global := false;
   writes.pair := false;
+  writes.quota := false;
+  writes.map := false;
   slot := 0;
+  pair := CountsPair(kind, hits);
+  if VARIANT = 13 then step := hits; else step := 1; end;
   tenant_level := Level(tables.tenant_tokens, tenant_elapsed);
 
   switch kind
@@ -279,7 +325,7 @@ begin
       outcome := DenySourceSessions;
     elsif source_level < 1 then
       outcome := DenySourceRate;
-    elsif pair & tables.pair_sessions >= pair_quota then
+    elsif pair & tables.pair_sessions >= tables.quota then
       outcome := DenyService;
     else
       outcome := Admitted;
@@ -288,7 +334,7 @@ begin
       tables.bucket[target].key := key;
       tables.bucket[target].counted := pair;
       if pair then
-        tables.pair_sessions := tables.pair_sessions + 1;
+        tables.pair_sessions := tables.pair_sessions + step;
         writes.pair := true;
       end;
       if !known then
@@ -370,6 +416,17 @@ begin
         writes.source_stamp := true;
       end;
     end;
+
+  case QuotaWrite:
+    outcome := Written;
+    tables.quota := value;
+    writes.quota := true;
+
+  case MapWriteNew, MapClearOld:
+    outcome := Written;
+    writes.map := true;
+    writes.place := kind = MapWriteNew ? 1 : 0;
+    tables.places[writes.place] := kind = MapWriteNew;
   end;
 end;
 
@@ -389,6 +446,10 @@ begin
   end;
   if !writes.global then undefine tables.live_count; end;
   if !writes.pair then undefine tables.pair_sessions; end;
+  if !writes.quota then undefine tables.quota; end;
+  for p: Place do
+    if !writes.map | writes.place != p then undefine tables.places[p]; end;
+  end;
 end;
 
 -- the entry, bucket word and tenant word that an older operation writes
@@ -437,11 +498,16 @@ begin
   if from.valid & from.writes.pair then view.pair_sessions := from.word.pair_sessions; end;
 end;
 
+-- Host writes reach memory here and are never forwarded, because of ARB's hold.
 procedure Store(from: Decision);
 begin
   Forward(memory, from);
   if from.writes.global then memory.live_count := from.word.live_count; end;
   ForwardPair(memory, from);
+  if from.valid & from.writes.quota then memory.quota := from.word.quota; end;
+  if from.valid & from.writes.map then
+    memory.places[from.writes.place] := from.word.places[from.writes.place];
+  end;
 end;
 
 function Idle(): Operation;
@@ -471,7 +537,7 @@ var
   writing: Decision;
   decide: Operation;
   read: Tables;
-  session_read: Count;
+  session_read: PairCount;
   view: Tables;
   tenant_elapsed: Tick;
   source_elapsed: Tick;
@@ -483,6 +549,8 @@ var
   expect_writes: Writes;
   expect_outcome: Outcome;
   expect_slot: Way;
+  expect_hits: Hits;
+  seen_count: PairCount;
 begin
   writing := decided[0];
   decide := pipe[6];
@@ -491,15 +559,20 @@ begin
   undefine matched;
   made := NoDecision();
 
-  -- cycle A: READ, block RAM read at the end of the cycle
+  -- cycle A: READ, block RAM read at the end of the cycle, service map lookup
   if pipe[3].valid then
     read := memory;
     undefine read.live_count;
     undefine read.pair_sessions;
+    undefine read.places;
+    undefine read.quota;
+    if pipe[3].kind = Opener | pipe[3].kind = Close | pipe[3].kind = Commit then
+      pipe[3].hits := MapHits(memory.places, pipe[3].key);
+    end;
   end;
 
   -- cycle A: MATCH, session memory read at the end of the cycle
-  if pipe[5].valid & CountsPair(pipe[5].kind, pipe[5].key) then
+  if pipe[5].valid & CountsPair(pipe[5].kind, pipe[5].hits) then
     session_read := memory.pair_sessions;
   end;
 
@@ -528,10 +601,11 @@ begin
     end;
 
     -- session word, write-behind register 1 first so that WRITE wins
-    if CountsPair(decide.kind, decide.key) then
+    if CountsPair(decide.kind, decide.hits) then
       view.pair_sessions := session_word;
       if VARIANT != 8 & VARIANT != 9 then ForwardPair(view, decided[1]); end;
       if VARIANT != 8 & VARIANT != 10 then ForwardPair(view, writing); end;
+      if decide.kind = Opener then view.quota := decide.quota; end;
     end;
   end;
 
@@ -553,6 +627,11 @@ begin
     end;
   end;
 
+  -- cycle B: MATCH, quota value of the class after the write of cycle A
+  if pipe[5].valid & pipe[5].kind = Opener & pipe[5].hits > 0 then
+    pipe[5].quota := memory.quota;
+  end;
+
   -- cycle B: DECIDE, stale decision, verdict and write fields
   if decide.valid then
     is_stale := false;
@@ -564,9 +643,10 @@ begin
         if VARIANT != 6 & Frees(writing, decide.way) then is_stale := true; end;
       end;
     end;
+    if CountsPair(decide.kind, decide.hits) then seen_count := view.pair_sessions; end;
     Execute(decide.kind, decide.key, decide.way, decide.source_way, decide.now, is_stale,
-            CountsPair(decide.kind, decide.key), tenant_elapsed, source_elapsed, view,
-            made.writes, outcome, slot);
+            decide.hits, decide.quota, tenant_elapsed, source_elapsed, view, made.writes,
+            outcome, slot);
     Trim(view, made.writes);
     made.valid := true;
     made.word := view;
@@ -579,6 +659,22 @@ begin
       "tables differ from one-at-a-time execution";
   end;
 
+  -- The quota in force for an opener is the value of the last quota write issued before
+  -- it, which the reference holds now. The count is the one that DECIDE saw, which the
+  -- comparison with the reference checks. Every opener of the pair that a map entry names
+  -- throughout the run is counted against it.
+  if decide.valid & decide.kind = Opener then
+    expect_hits := MapHits(reference.places, decide.key);
+    if CountsPair(Opener, decide.hits) & CountsPair(Opener, expect_hits) &
+       (outcome = Admitted | outcome = DenyService) then
+      assert (outcome = Admitted) = (seen_count < reference.quota)
+        "service check against a quota not in force";
+    end;
+    assert !(outcome = Admitted & pair_configured & decide.key != K3) |
+           CountsPair(Opener, decide.hits)
+      "opener of a configured pair admitted without its count";
+  end;
+
   -- the reference takes the operation in DECIDE, after every older one
   if decide.valid then
     is_stale := false;
@@ -586,7 +682,8 @@ begin
       is_stale := reference_stale[decide.way];
     end;
     Execute(decide.kind, decide.key, decide.way, decide.source_way, decide.now, is_stale,
-            CountsPair(decide.kind, decide.key), Elapsed(decide.now, reference.tenant_stamp),
+            MapHits(reference.places, decide.key), decide.quota,
+            Elapsed(decide.now, reference.tenant_stamp),
             SourceElapsed(reference, decide.kind, decide.key, decide.source_way, decide.now),
             reference, expect_writes, expect_outcome, expect_slot);
     if expect_writes.bucket then reference_stale[expect_writes.way] := true; end;
@@ -611,6 +708,14 @@ begin
     if s < 6 then pipe[7 - s] := pipe[6 - s]; end;
   end;
   pipe[1] := issue;
+
+  -- the hold counts the slots after a host write, and matters no more once all issued
+  if issue.valid & IsHost(issue.kind) then
+    hold := HOST_HOLD;
+  elsif hold > 0 then
+    hold := hold - 1;
+  end;
+  if issued = OPS then hold := 0; end;
 end;
 
 function Issue(kind: Kind; key: Key; way: Way; source_way: SourceWay): Operation;
@@ -624,7 +729,29 @@ begin
   op.source_way := source_way;
   op.now := now;
   if VARIANT = 7 & (kind = Close | kind = Commit) then op.stale_at_issue := stale[way]; end;
+  op.hits := 0;
+  op.quota := 0;
   return op;
+end;
+
+function HostWrite(kind: Kind; value: Quota): Operation;
+var op: Operation;
+begin
+  op := Issue(kind, K1, 0, 0);
+  if kind = QuotaWrite then op.quota := value; end;
+  return op;
+end;
+
+-- ARB issues nothing in the hold, and a host write also waits there for the result of
+-- the one before
+function MayIssue(): boolean;
+begin
+  return issued - host_issued < OPS - HOST & (hold = 0 | VARIANT = 12);
+end;
+
+function MayWrite(): boolean;
+begin
+  return issued < OPS & hold = 0;
 end;
 
 function Drained(): boolean;
@@ -640,11 +767,34 @@ begin
   now := now + 1;
 end;
 
--- ARB, new connections first so that a counterexample prefers them
+-- host writes, then new connections, so that a counterexample prefers them
+
+ruleset written: Quota do
+  rule "issue a quota write"
+    HOST = 1 & MayWrite() & host_issued = 0
+  ==>
+  begin
+    issued := issued + 1;
+    host_issued := host_issued + 1;
+    RunSlot(HostWrite(QuotaWrite, written));
+  end;
+end;
+
+-- a move writes the new place (1) before it clears the old one (0)
+ruleset place: Place do
+  rule "issue a map write"
+    HOST = 2 & MayWrite() & host_issued = ((place = 1) = (VARIANT != 14) ? 0 : 1)
+  ==>
+  begin
+    issued := issued + 1;
+    host_issued := host_issued + 1;
+    RunSlot(HostWrite(place = 1 ? MapWriteNew : MapClearOld, 0));
+  end;
+end;
 
 ruleset k: Key do
   rule "issue an opener"
-    issued < OPS & !opened[k]
+    MayIssue() & !opened[k] & (HOST = 0 | k != K3)
   ==>
   begin
     issued := issued + 1;
@@ -657,7 +807,7 @@ end;
 -- way 0 with K1, the only way that can be live at the start
 ruleset w: Way do
   rule "issue a commit"
-    issued < OPS & pending_read[w] & !committed[w]
+    MayIssue() & pending_read[w] & !committed[w]
   ==>
   begin
     issued := issued + 1;
@@ -666,7 +816,7 @@ ruleset w: Way do
   end;
 
   rule "issue a close"
-    issued < OPS & pending_read[w]
+    MayIssue() & pending_read[w]
   ==>
   begin
     issued := issued + 1;
@@ -675,7 +825,7 @@ ruleset w: Way do
 end;
 
 rule "issue a tenant step"
-  issued < OPS
+  HOST = 0 & MayIssue()
 ==>
 begin
   issued := issued + 1;
@@ -684,7 +834,7 @@ end;
 
 ruleset e: SourceWay do
   rule "issue a source step"
-    issued < OPS
+    HOST = 0 & MayIssue()
   ==>
   begin
     issued := issued + 1;
@@ -694,7 +844,7 @@ end;
 
 ruleset k: Key do
   rule "issue a repeated opener"
-    issued < OPS & opened[k]
+    MayIssue() & opened[k] & (HOST = 0 | k != K3)
   ==>
   begin
     issued := issued + 1;
@@ -714,8 +864,9 @@ end;
 -- The pair's map entry is valid or not, and the record of K1 names the pair as counted or
 -- not, so a pair removed or added since K1 was admitted is covered. A quota of 2 is taken
 -- only with K1 counted, and 1 otherwise, so the count starts one below the quota or at it.
+-- The entry is in its old place, and runs with host writes take it as valid.
 ruleset occupied: 0..1; lingering: 0..1; spent: 0..1; tight: 0..1;
-        source_tight: 0..1; global: 0..1; mapped: 0..1; counted: 0..1; quota: Quota do
+        source_tight: 0..1; global: 0..1; mapped: 0..1; counted: 0..1; quota: 1..2 do
   startstate "tables"
   begin
     undefine memory;
@@ -728,14 +879,16 @@ ruleset occupied: 0..1; lingering: 0..1; spent: 0..1; tight: 0..1;
       memory.sources[0].tokens := BURST - 1;
       memory.sources[0].stamp := 0;
     end;
-    pair_mapped := mapped = 1;
+    pair_configured := mapped = 1 | HOST != 0;
     record_counted := occupied = 1 & counted = 1;
-    if !pair_mapped then
-      undefine pair_quota;
+    memory.places[0] := pair_configured;
+    memory.places[1] := false;
+    if !pair_configured then
+      undefine memory.quota;
     elsif record_counted then
-      pair_quota := quota;
+      memory.quota := quota;
     else
-      pair_quota := 1;
+      memory.quota := 1;
     end;
     if occupied = 1 then
       memory.bucket[0].live := true;
@@ -766,6 +919,8 @@ ruleset occupied: 0..1; lingering: 0..1; spent: 0..1; tight: 0..1;
     undefine intervals;
     now := 0;
     issued := 0;
+    host_issued := 0;
+    hold := 0;
   end;
 end;
 

@@ -1,7 +1,8 @@
 #!/bin/sh
-# Usage: run_model.sh NAME MODEL VARIANT OPS EXPECT
+# Usage: run_model.sh NAME MODEL VARIANT OPS EXPECT [HOST]
 # Builds one model with rumur and runs it. EXPECT is "pass" for a model that must
-# finish without error, else the assertion text that a broken variant must hit.
+# finish without error, else the assertion text that a broken variant must hit. HOST
+# selects the host writes of a pipeline run.
 set -eu
 
 name=$1
@@ -9,12 +10,18 @@ model=$2
 variant=$3
 operations=$4
 expect=$5
+host=${6:-}
 build=${BUILD:-build}
 limit=${TIME_LIMIT:-300}
 
 mkdir -p "$build"
 sed -e "s/^  VARIANT: 0;/  VARIANT: $variant;/" \
-    -e "s/^  OPS: [0-9]*;/  OPS: $operations;/" "$model" > "$build/$name.m"
+    -e "s/^  OPS: [0-9]*;/  OPS: $operations;/" \
+    -e "s/^  HOST: [0-9]*;/  HOST: ${host:-0};/" "$model" > "$build/$name.m"
+if [ -n "$host" ] && ! grep -q "^  HOST: $host;" "$build/$name.m"; then
+  echo "$name: FAIL, $model has no HOST constant to set"
+  exit 1
+fi
 
 rumur --threads "${THREADS:-2}" --deadlock-detection stuck --counterexample-trace diff \
       --output "$build/$name.c" "$build/$name.m"
