@@ -109,14 +109,17 @@ clocked at the end of cycle A.
 ========================= ==============================================================
 Slot                      Step of an operation issued in slot ``i``
 ========================= ==============================================================
-``i + 3``, end of cycle A READ presents the address and the block RAMs read
+``i + 3``, end of cycle A READ presents the address and the block RAMs read, the
+                          service map among them
 ``i + 5``, end of cycle A MATCH reads the session word of the operation's pair
 ``i + 5``                 MATCH takes the WRITE and write-behind registers
+``i + 5``, end of cycle B MATCH takes the quota value of the pair's class
 ``i + 6``, cycle A        DECIDE takes the WRITE register and the live count register,
                           and the session word of WRITE and write-behind register 1
 ``i + 6``, cycle B        DECIDE makes the stale decision, the verdict and the write
                           fields
-``i + 7``, end of cycle A WRITE writes the block RAMs and the live count register
+``i + 7``, end of cycle A WRITE writes the block RAMs and the live count register, and a
+                          host write its map entry or quota value
 ``i + 7``, slot edge      WRITE marks the pending reads of the way it inserts or frees
 ========================= ==============================================================
 
@@ -148,14 +151,17 @@ Tenant                       tokens, stamp and session count
 Live count                   a register, 0 to 2
 Pending table                one stale bit for the reads of each way
 Service pair                 one pair, the service that K1 and K2 open to (K3 opens to
-                             a service without a pair), its map entry valid or not and
-                             fixed for the run
-Session memory               the pair's count, 0 to 2, against a quota of 1 or 2
+                             a service without a pair), its map entry valid or not in
+                             an old place, and a new place for a move
+Session memory               the pair's count, 0 to 2, against a quota of 1 or 2 that a
+                             host write can set to 0, 1 or 2
 Key records                  the service field (counted or not) of the record of each
                              live way
 Operations                   three a run: an opener of K1, K2 or K3, the second pass of
                              a verified FIN of way 0 (close), the expiry commit of way 0
-                             (once a run), a tenant step and a source step
+                             (once a run), a tenant step and a source step, or four in
+                             the runs with host writes, which take the writes and the
+                             operations of the pair only (below)
 Time                         ticks 0 and 1, one token a tick, burst of two tokens
 Start states                 144: way 0 free or holding K1 with a FIN and a tag read
                              pending, P without an entry, lingering (no session, one
@@ -200,8 +206,9 @@ reaches DECIDE, after every older one. The model checks the following.
 
 * Order and data: DECIDE reaches the reference outcome (the same way for an admission or
   a match, the same denial reason, closed, restarted, refilled or freed), and at the
-  slot edge that ends WRITE the block RAMs, the live count and the stale bits equal the
-  reference. A drained pipeline holds the reference tables.
+  slot edge that ends WRITE the block RAMs, the live count, the quota value, the map
+  entry and the stale bits equal the reference. A drained pipeline holds the reference
+  tables.
 * Ownership: a close or commit that is not stale finds its way holding its connection,
   no connection is in two ways, and every count of the reference equals its live entries.
   The pair's count equals the live ways whose record names the pair as counted.
@@ -240,12 +247,12 @@ We had to decide the following, because the stage list leaves it open.
   hold the pair (a close in slot 0 and openers in slots 1 and 2, for example), WRITE
   holds the younger word and wins. A stale close or commit reads the word but writes
   none, so nothing is forwarded from it.
-* The pair of an admission comes from the map, which is fixed for the run, and the pair
-  of a decrement from K1's record. Host writes are left out, so a map change between an
-  admission and its decrement is a start state in which the record and the map entry
-  disagree. A pair moved to another index looks from the modeled pair like a removal
-  (for the old index) or an addition (for the new one). A rule that took the decrement's
-  pair from the map leaves the count of a removed pair one too high
+* The pair of an admission comes from the map lookup of its pass, and the pair of a
+  decrement from K1's record. In a run without host writes the map is fixed, so a map
+  change between an admission and its decrement is a start state in which the record
+  and the map entry disagree. A pair moved to another index looks from the modeled pair
+  like a removal (for the old index) or an addition (for the new one). A rule that took
+  the decrement's pair from the map leaves the count of a removed pair one too high
   (``pipeline_decrement_by_map``). That variant changes the rule itself, so the
   reference makes the same mistake and the pair invariant, not the comparison, stops it.
 * The decrement keeps the count at zero, as the formats chapter gives it. That never
@@ -267,37 +274,128 @@ The model has no age, so a commit and a close do the same to the tables. They ar
 apart because the core issues them from different queues and the cases name them.
 
 Left out: signature collisions (each connection has its own signature), the second
-candidate bucket and source set, tenant configuration, map and other host writes with
-their hold, ages and refreshes, the failed-slot mask, the read that a restart issues, and
-the probe ahead of a source step. Only way 0 can be live at the start, so every close and
-commit is of way 0. Runs issue three operations, so an operation meets at most two older
-ones inside its window of four. Four operations did not fit in five minutes (run record).
+candidate bucket and source set, tenant configuration, the tenant map and every host
+write other than the service and quota writes below, ages and refreshes, the failed-slot
+mask, the read that a restart issues, and the probe ahead of a source step. Only way 0
+can be live at the start, so every close and commit is of way 0. Runs without host
+writes issue three operations, so an operation meets at most two older ones inside its
+window of four. Four operations did not fit in five minutes (run record).
 
 For the service quota the model leaves out a second pair, so the compare of pair
 indices is checked only as the write enable of the older operation and a word of
-another pair is never offered. It also leaves out the host's service and quota writes
-with their hold, the service read, a quota lowered below the count, a pair index given
-to a new key, the service map with its hash and placement, and the host-side
-exemption. Every decrement is of K1, whose record is fixed at the start.
+another pair is never offered. It also leaves out the service read, a pair index given
+to a new key, the service map's hash and placement, and the host-side exemption. Every
+decrement is of K1, whose record is fixed at the start.
+
+Host writes
+-----------
+
+After a host write issued in slot ``h``, ARB issues nothing in slots ``h + 1`` to
+``h + 7``, returned reads included, and the write reaches memory at the end of cycle A of
+its WRITE slot ``h + 7`` (core chapter). Host writes are not forwarded. The model keeps a
+hold count that a host write sets to seven and each slot counts down, and ARB issues
+nothing while it is above zero. The host unit sends its next operation only after the
+result, which a write returns at WRITE, so a second host write waits for the same count
+even in a variant without the hold. The quota value goes into the DECIDE register at the
+end of cycle B of MATCH, after the write of cycle A in the same slot, and the map entry
+is read in READ at the end of cycle A, which misses a write at the same edge, as in the
+RTL.
+
+Two runs add the host writes of the service quota. Each issues four operations, and
+the spacing between them is free, except that the hold puts any operation that follows a
+host write at least eight slots behind it.
+
+================= ===================================================================
+Run               Operations
+================= ===================================================================
+pipeline_quota    one quota write of the pair's class, to 0, 1 or 2, and three
+                  operations of the pair: openers of K1 and K2 (each also repeated),
+                  the close and the commit of K1
+pipeline_move     the two writes of a map move (the entry written into its new place,
+                  then its old place cleared) and two operations of the pair
+================= ===================================================================
+
+Both take the 144 start states of the model with the pair's entry valid in its old place
+(a start with an invalid entry becomes the same start with a valid one). K3 and the
+scanner steps are left out, because they never touch the pair. The quota run therefore
+covers a quota lowered below the count (a count of 1 and a write of 0, or a count of 2
+after an admission and a write of 1), lowered to the count, kept and raised (a quota of
+1 at a count of 1 and a write of 2), each with the openers and the decrement before,
+after and on both sides of the write.
+
+Runs of the model without host writes are cut at three operations, because four did not
+finish in five minutes. These runs offer only the pair's operations, and four fit
+(results below), so they were not cut to three. Runs with fewer operations are part of
+each search, because ARB may always leave a slot empty.
+
+The quota in force for an opener is the value of the last quota write that ARB issued
+before it. That is how the interface chapter gives the outcome (an opener issued before
+the write is checked against the old value and one issued after against the new), and
+it is the value that the reference holds when it takes the opener, since it runs the
+operations in issue order. With the hold, an opener issued in slot ``s < h`` reads the
+quota in ``s + 5 <= h + 4``, before the write, and any later opener issues at ``h + 8``
+or after. Without the hold, an opener issued in ``h + 1`` reads the quota in ``h + 6``
+and is checked against the old value. One issued in ``h + 2`` or later reads the new
+value, but a map write is missed up to ``h + 4``.
+
+In a move the two places of the key are both valid between the writes, and they name
+the same pair and class. The lookup ORs the hits, as SELECT does, so the opener counts
+once. The model checks three more things for these runs.
+
+* Quota in force: an opener of the pair that reaches the quota check is admitted exactly
+  when the count that DECIDE saw is below the reference's quota value ("service check
+  against a quota not in force"). The comparison with the reference checks the count, so
+  together they admit an opener only while the pair's count is below the quota in
+  force.
+* Counted once: an opener of K1 or K2 admitted while the host keeps an entry of the pair
+  in the map is counted against it ("opener of a configured pair admitted without its
+  count"). An opener counted twice, or a decrement that misses, breaks the pair
+  invariant above. The decrement stops at zero, so the count never goes below it, and
+  the invariant shows a decrement too many before the clamp could hide it.
+* Data: the quota value and both places of the entry are part of the tables that WRITE
+  must make equal to the reference.
+
+A move in the specified order keeps the pair at every spacing even without the hold.
+Map writes reach memory in issue order, the new place before the old one is cleared, so
+a lookup in any slot finds at least one valid place. A run of ``pipeline_move`` without
+the hold (variant 12) found no error (results below). The hold is needed for the quota
+value, and for a map entry that is added or cleared, which the model takes only as a
+start state.
+
+The cut to four operations leaves out:
+
+* a quota write with four operations of the pair, such as two openers at the last unit
+  with a close and a commit around them,
+* two quota writes, or a quota write and a map write in one run,
+* a move with three operations of the pair, such as openers before, between and after
+  the writes,
+* a map entry added, cleared or given another class during a run, and a move along a
+  longer augmenting path, which writes more places,
+* the tenant map, configuration, state, seed and global writes with their hold, and the
+  service read,
+* K3 and the scanner steps around a host write.
 
 Results
 -------
 
-Both models run without error.
+Both models run without error, the pipeline model in four runs.
 
-=========== ============ ========== ============================================
-Model       States       Time       Result
-=========== ============ ========== ============================================
-table       2,242,957    137 s      no error, no deadlock, liveness proved
-pipeline    13,264,476   147 s      no error, no deadlock
-=========== ============ ========== ============================================
+===================== ============ ========== ============================================
+Model                 States       Time       Result
+===================== ============ ========== ============================================
+table                 2,242,957    122 s      no error, no deadlock, liveness proved
+pipeline              13,264,476   154 s      no error, no deadlock
+pipeline_quota        12,096,192   155 s      no error, no deadlock
+pipeline_move         1,247,358    13 s       no error, no deadlock
+pipeline_move_no_hold 2,756,436    33 s       no error, no deadlock (variant 12)
+===================== ============ ========== ============================================
 
-The times are for two threads on a shared machine with a load average of 6 to 11, from
-``make -C proto``. Two earlier runs of the same pipeline model took 129 s and 141 s.
-Before the service quota the pipeline model had 3,667,864 states and took 29 s. The
-pair's combinations tripled the start states, the states grew 3.6 times and the time
-about five times, still half the limit, so nothing had to be cut. The variants stop
-within 9 s each.
+The times are for two threads on a shared machine with a load average of 11 to 19, from
+``make -C proto`` on 121a854 (run record). Release 1.1 measured 137 s and 147 s for the
+first two at a load of 6 to 11, with the same state counts, since a run without host
+writes is unchanged. The quota run is the longest of the runs with host writes, and it
+took 217 s in an earlier run at a load of about 21, still inside the limit. The variants
+stop within 21 s each. The whole target took 25 min 39 s, most of it in gcc.
 
 Broken variants
 ---------------
@@ -306,7 +404,8 @@ Each check must be seen to fail. ``make -C proto variants`` builds each model wi
 rule removed (the ``VARIANT`` constant) and passes only if the search stops at the
 expected assertion. The variants run on one thread so that the counterexample is the
 same every run, and the pipeline variants issue two operations so that the trace is the
-shortest one. Each counterexample is kept as a test case.
+shortest one (three for a map move, whose two writes come first). Each counterexample is
+kept as a test case.
 
 ============================= ===================================== ==================================
 Variant                       Rule removed and check that fails     Test case
@@ -361,7 +460,28 @@ pipeline_decrement_by_map     A decrement takes its pair from the   proto_servic
                               a pair whose map entry is gone, then
                               leaves the count at 1 with no counted
                               connection (pair invariant).
+pipeline_quota_no_hold        ARB issues in the hold after a host   proto_quota_write_hold
+                              write. With a quota of 1 and no
+                              session, a write of 0 in slot 0 and
+                              an opener of K1 in slot 1: the opener
+                              reads the old value in slot 6 and is
+                              admitted, where the value in force
+                              denies it (quota in force).
+pipeline_move_hits_added      The lookup adds one for each valid    proto_move_both_places
+                              place of the key. An opener of K1
+                              issued between the writes of a move
+                              finds both places and adds two to
+                              the count (pair invariant).
+pipeline_move_clear_first     The host clears the old place before  proto_move_old_cleared_first
+                              it writes the new one. An opener of
+                              K1 between the writes finds no entry
+                              and is admitted without a count
+                              (counted once).
 ============================= ===================================== ==================================
+
+``pipeline_move_clear_first`` breaks the host's rule rather than the core's, and shows that
+the order of a move's writes is what keeps its pair. Its case holds what the core must
+do with that order: the opener between the writes is admitted without a count.
 
 The three table variants that share a trace start with a SYN of K1 that is admitted into
 A0, then a second SYN and a FIN of K1 that both read A0. The FIN's second pass closes the
@@ -381,6 +501,12 @@ fails when they differ, and ``make -C proto update-cases`` rewrites them. The ta
 also edits the last expectation of ``proto_spacing3_no_write_behind`` and the final
 pair count of ``proto_service_spacing2_write_only`` in copies, and both must be
 reported as different. The table cases were written by hand from their traces.
+
+A trace of ``pipeline_quota_no_hold`` has the opener one slot behind the quota write,
+which the specified core cannot issue. The replay applies the hold, so its case offers
+the opener to ARB in slot 1 and expects it to issue in slot 8 (``expect 1 issued 8``)
+and to be checked against the new value. The target also replays a copy of that case
+that expects the opener in slot 1, which must fail.
 
 Eight pipeline cases are directed. They are written by hand and checked by the same
 replay, for situations that the shortest counterexamples do not show:
@@ -465,7 +591,13 @@ Pipeline cases use one tenant and one bucket of two ways. K1 and K2 are connecti
 one source and K3 a connection of another source, and the sources compete for one source
 way. K1 and K2 open to one destination service, so on the core they must share the pair
 key (tenant, side, protocol and destination port), and K3 opens to another service.
-Positions count issue slots, so ``op 3`` means the operation issued in slot 3.
+Positions count issue slots, so ``op 3`` means the operation offered to ARB in slot 3.
+Without a host write that is also the slot in which it issues. An operation offered in the
+hold after a host write issues in the first slot after the hold, one a slot in the order
+listed, and ``expect S issued T`` then gives its issue slot. Host writes are the pair's:
+``quota_write`` writes the quota value of its class, and a move writes the pair's map
+entry into a new place (``service_write new``) before it clears the old one
+(``service_clear old``).
 
 =================================== ==============================================
 Pipeline line                       Meaning
@@ -483,8 +615,8 @@ Pipeline line                       Meaning
 ``config source_session_limit N``   source session limit
 ``config global_limit N``           global entry limit
 ``config pair_keys K...``           keys whose service has the one pair in the
-                                    service map during the operations; without
-                                    the line no key has a pair
+                                    service map, in its old place, at the start;
+                                    without the line no key has a pair
 ``config pair_quota N``             quota value of the pair's class, needed
                                     with ``pair_keys``
 ``config counted_ways MASK``        live ways at the start whose key record has
@@ -497,10 +629,19 @@ Pipeline line                       Meaning
 ``op S commit W``                   expiry commit of a tag read of way W
 ``op S tenant_step``                scanner tenant step
 ``op S source_step E``              scanner step of source way E
+``op S quota_write V``              host quota write of value V to the pair's
+                                    class (host operation 10)
+``op S service_write new``          host service write of the pair's entry into
+                                    its new place, the same pair and class
+                                    (host operation 9)
+``op S service_clear old``          host service write that clears the entry's
+                                    old place
 ``expect S admitted W``             admitted into way W (``matched W``,
                                     ``deny R``, ``closed``, ``expired``,
                                     ``restarted``, ``refilled``, ``evicted``,
-                                    ``empty``)
+                                    ``empty``, ``written`` for a host write)
+``expect S issued T``               the operation offered in slot S issues in
+                                    slot T
 ``final ways B0 B1``                the live bit of each way
 ``final tenant sessions S...``      tenant fields after the run (``tokens``,
                                     ``stamp``)
@@ -510,6 +651,9 @@ Pipeline line                       Meaning
 ``final pair count N``              the pair's session count (host operation 11)
 ``final counted B0 B1``             for each way, 1 when it is live and its key
                                     record names the pair as counted
+``final quota V``                   the quota value of the pair's class
+``final map OLD NEW``               the valid bit of the entry's old and new
+                                    place
 =================================== ==============================================
 
 At the start the session counts and the live count equal the number of live ways. The
@@ -526,6 +670,24 @@ removed while its connection lives, and ``pair_keys`` with a live way that is no
 counted is a pair added after the admission. The replay takes the pair of a decrement
 from the record of its way at the start, and checks after every operation that the
 pair's count equals the live counted ways. ``final pair count`` and ``final counted``
-are written in every case with a pair line. In the core's units one token is 16, so a burst
+are written in every case with a pair line, and ``final quota`` and ``final map`` in
+every case with a host write. The new place of a move is any other of the key's five
+places that is free. In the core's units one token is 16, so a burst
 of two tokens is 32 and one token a tick is a rate of 4,096. Only the spacing between the
 operations matters, so a testbench may shift them all by the same number of slots.
+
+The core testbench cannot replay the three cases with host writes yet
+(``proto_quota_write_hold``, ``proto_move_both_places`` and
+``proto_move_old_cleared_first``), and they are listed as known misses. Its replay of
+pipeline cases would need the following.
+
+* ``op S quota_write V``, ``op S service_write new`` and ``op S service_clear old``: the
+  host request presented in cycle A of slot S (a quota write of the pair's class, a
+  service write of the pair's entry with its pair and class into another of its five
+  places that is free, or a service write that clears the place where the setup put
+  it), matched in the issue trace as a host operation.
+* ``expect S issued T``: the operation offered in slot S matched at issue slot T, with
+  the end of the case taken from the last issue slot rather than the last offer.
+* ``expect S written``: the write's host result.
+* ``final quota V`` and ``final map OLD NEW``: checked in the bench's model, since the
+  core has no read of a quota value or a map entry.

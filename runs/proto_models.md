@@ -1,5 +1,77 @@
 # Protocol model runs
 
+## Host writes in the pipeline model, 121a854
+
+`make -C proto` on 121a854: rumur v2025.02.02, gcc 12 with `-O2 -mcx16`, two threads for the
+models and one for each variant, on a shared machine with a load average of 11 to 19. The
+pipeline model now holds the pair's quota value and two places of its map entry, reads them
+where the RTL does, and has ARB's hold of seven slots after a host write. Two new runs issue
+host writes with operations of the pair (protocol models chapter, Host writes).
+
+```
+table: pass, 2242957 states, 122 s
+pipeline: pass, 13264476 states, 154 s
+pipeline_quota: pass, 12096192 states, 155 s
+pipeline_move: pass, 1247358 states, 13 s
+pipeline_move_no_hold: pass, 2756436 states, 33 s
+pipeline_quota_no_hold: counterexample as expected, "service check against a quota not in force", 87999 states, 2 s
+pipeline_move_hits_added: counterexample as expected, "pair count equals its counted entries", 69607 states, 1 s
+pipeline_move_clear_first: counterexample as expected, "opener of a configured pair admitted without its count", 69607 states, 1 s
+```
+
+The model without host writes kept its 13,264,476 states. The sixteen earlier variants stopped
+at the same checks with the same state counts as in release 1.1's record, and the eight
+earlier counterexample cases still equal their traces. The three new variants give the cases `proto_quota_write_hold`,
+`proto_move_both_places` and `proto_move_old_cleared_first`. All 22 protocol cases replay,
+the 11 counterexample cases equal their traces, and the five edited copies are rejected,
+the new one with `wrong_hold_case.txt: FAIL, line 21: operation offered in slot 1 issued in
+8`. The whole target took 25 min 39 s (32 min of CPU), against 15 min 28 s for release 1.1
+at a lower load. The new runs take about 3.5 min of it and their six builds about 6 min,
+because gcc needs about a minute for each verifier on this machine. Building the 24
+verifiers side by side would take most of the compile time off the wall clock.
+
+The plan was to cut each host case to three operations, because the model without host
+writes did not finish four in five minutes. The host runs offer only the pair's operations,
+so four fit:
+
+| Run | Operations | States | Time |
+|---|---|---|---|
+| pipeline_quota | a quota write and two of the pair | 1,507,188 | 17 s |
+| pipeline_move | a move's two writes and one of the pair | 97,592 | 2 s, one thread |
+| pipeline_quota | a quota write and three of the pair | 12,096,192 | 166 s at a load of about 15, 217 s at about 21, 155 s in the run above |
+| pipeline_move | a move's two writes and two of the pair | 1,247,358 | 35 s on one thread, 13 s on two |
+
+`make model` therefore runs four. At the highest load seen (217 s) the quota run leaves about
+a quarter of the five-minute limit spare. Five operations were not tried.
+
+The first full run on the changed model stopped at `pipeline_no_pair_forward`. The new check
+of the quota in force compared the reference's count with the reference's quota, so a wrong
+session forward hit it before the comparison of outcomes, and the three session-forward
+variants no longer stopped at their recorded check. The check now takes the count that
+DECIDE saw, so it tests the quota value alone and the comparison with the reference tests
+the count. `pipeline_quota_no_hold` gave the same trace before and after.
+
+Throwaway assertions on the passing runs at three operations (one thread each, stopped at the
+first hit) showed that the runs reach the situations they are meant to cover:
+
+| Situation | Trace (slot, operation) |
+|---|---|
+| an opener denied with the count above the quota in force | count 1, quota 1: 0 quota write 0, 8 opener K2 |
+| an opener admitted after the quota was raised at the count | count 1, quota 1: 0 quota write 2, 8 opener K2 |
+| a decrement with the count above the quota in force | count 1, quota 1: 0 quota write 0, 8 commit |
+| an opener one slot ahead of a quota write, checked against the old value where the new one gives another outcome | count 0, quota 1: 0 opener K1, 1 quota write 0 |
+| an opener that finds both places of the entry, counted once | 0 new place, 8 opener K1, 9 old place cleared |
+| an opener that finds only the new place | 0 new place, 8 old place cleared, 16 opener K1 |
+| a decrement of a counted connection between the writes of a move | 0 new place, 8 commit, 9 old place cleared |
+
+The core testbench cannot present a host write in a protocol case, so the three new cases are
+listed in `tests/known_misses.txt`. Built from 121a854 (`make -C tb/core all`) and run on each
+alone, the replay fails them as expected, for example `proto_quota_write_hold.txt:17 cycle
+5588: line 17: quota_write never issued`. The protocol models chapter lists what the replay
+needs. The whole core testbench (`make tb-core`) was not run. The runs leave out what
+that chapter lists for four operations, such as two quota writes, a move with three
+operations of the pair, and map entries added or cleared during a run.
+
 ## Service sessions in the pipeline model, a1ad34d
 
 `make -C proto` on a1ad34d: rumur v2025.02.02, gcc 12 with `-O2 -mcx16`, a machine with a
