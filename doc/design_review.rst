@@ -559,7 +559,10 @@ operations in the pipeline model (protocol models chapter).
        freeing operation's SDRAM reply is presented
      - The race, new-key, commit-close and source-free cases at spacings 1 to 5, each
        still failing on its copy of the core with the rule taken out
-     - planned
+     - passes on 30dc64e: every case of ``make tb-core`` (43 of 43) and the collision
+       build (40 of 40) on the heads, each case checking its spacing from the issue trace;
+       ``make -C tb/core rules`` catches all six copies with a rule taken out
+       (``runs/mutants.md``)
    * - 43
      - Two descriptors a direction cost a 143-bit two-to-one mux each (about 570 LUTs) or
        an eight-input pick (about 290 to 430), against the 419 LUTs left of admission's
@@ -571,7 +574,8 @@ operations in the pipeline model (protocol models chapter).
        second against 1.488 million frames
      - ``make unit-sizes`` on the change before its first full-device run, the charge
        recorded
-     - planned
+     - admission charged 522 of 907 LUTs (own 493, other units 29) and 7 of 7 block RAMs
+       on ce3c72b, against 488 on release 1.1 (``runs/unit_sizes.md``)
    * - 44
      - A head refilled as soon as the reset tree released would take descriptors during the
        1,024-cycle table sweep and, at the top level, a descriptor written about 1 us
@@ -581,7 +585,10 @@ operations in the pipeline model (protocol models chapter).
        bits and read requests are on ARB's reset branch (core chapter)
      - The core reset case unchanged, the four-state run checking the descriptor read
        after reset, a top-level global reset that cuts a frame
-     - planned
+     - ``top_reset_heads_full``, ``top_reset_cut_frame``, ``top_rx_clock_loss_head`` and
+       ``top_port_disable_head`` pass on ce3c72b, and ``top_reset_cut_frame`` fails on a
+       copy whose heads refill before ready (tb/top/README.md); the four-state run checks the heads and the
+       descriptor reads from the first core edge after reset (tb/fourstate/README.md)
    * - 45
      - Congestion was judged by the route times of two release runs beside different
        loads, and the old congestion placed on the signature words where the overuse was

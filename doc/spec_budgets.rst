@@ -72,8 +72,10 @@ SDRAM queue and read                                  530 ns    a refresh (70 ns
 response crossing                                     50 ns     1 SDRAM and 3 core cycles
 second pass, including its wait                       133 ns    10 core cycles
 verdict crossing                                      37 ns     1 core and 3 transmit cycles
-verdict store and transmit start                      24 ns     3 transmit cycles
-total                                                 2,801 ns
+verdict store and transmit start                      32 ns     4 transmit cycles: the direction's own
+                                                                verdict register, window check and
+                                                                store write, start rule
+total                                                 2,809 ns
 ===================================================== ========= =========================================
 
 That leaves 1.2 us against the 4 us limit. A false match costs one more SDRAM round trip
@@ -86,7 +88,7 @@ The core rate runs in ``runs/core_rate.md`` measure the core's part of this path
 the descriptor FIFO to the verdict. Their SDRAM answers after 60 to 534 ns, uniform up
 to the worst paced read of the early-enable controller (SDRAM chapter), plus the crossings, and stalls for 1.2 us every
 7.8 us. The bar for that part is the 4 us limit less the terms outside the core,
-2,299 ns for the deepest header.
+2,291 ns for the deepest header.
 
 =========================================== ============== ========= ==================
 Run                                         Worst verdict  Worst     Result

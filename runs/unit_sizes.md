@@ -227,6 +227,37 @@ and the ports (+9, a synthesis difference in the top level that we did not trace
 parser's 14 fewer LUTs are not credited. The block RAMs are the plan's 7 exactly, so any
 further block RAM in admission fails the check.
 
+## Growth with the closure headroom change
+
+`make unit-sizes` on 4b6ca9f, whose RTL is that of ce3c72b: the descriptor heads and the
+signature pick in the core, the VERSION register, each direction's own verdict register on
+the transmit side and the receive reset branch. It ran before the change's first
+full-device run, in 11 min 7 s beside other work.
+
+| Unit | LUTs before | after | change | block RAMs before | after | change | multipliers before | after | change |
+|---|---|---|---|---|---|---|---|---|---|
+| ports | 8,897 | 8,887 | -10 | 8 | 8 | +0 | 0 | 0 | +0 |
+| parser | 900 | 880 | -20 | 0 | 0 | +0 | 0 | 0 | +0 |
+| lookup | 16,286 | 16,315 | +29 | 68 | 68 | +0 | 0 | 0 | +0 |
+| admission | 9,075 | 9,568 | +493 | 73 | 80 | +7 | 4 | 4 | +0 |
+| scanner | 1,339 | 1,339 | +0 | 0 | 0 | +0 | 0 | 0 | +0 |
+| sdram | 2,318 | 2,318 | +0 | 0 | 0 | +0 | 0 | 0 | +0 |
+| egress | 763 | 763 | +0 | 8 | 8 | +0 | 0 | 0 | +0 |
+| host | 3,597 | 3,578 | -19 | 5 | 5 | +0 | 0 | 0 | +0 |
+| design | 43,175 | 43,648 | +473 | 162 | 169 | +7 | 4 | 4 | +0 |
+PASS admission LUTs: charge +522 (own +493, other units +29) against 907, a tenth of 9,075
+PASS admission block RAMs: charge +7 (own +7, other units +0) against 7, a tenth of 73
+PASS admission multipliers: charge +0 (own +0, other units +0) against 0, a tenth of 4
+PASS host LUTs: charge -19 (own -19) against 359, a tenth of 3,597
+PASS host block RAMs: charge +0 (own +0) against 0, a tenth of 5
+PASS host multipliers: charge +0 (own +0) against 0, a tenth of 0
+PASS unit growth: admission and host each within a tenth of release 1.0
+
+Against release 1.1 (07a33cf, charge +488) the change costs admission 34 LUTs of the 419
+that were left, so 385 of the 907 remain. The heads are flip-flops loaded through their
+clock enables, and the signature pick only moved from MATCH to SELECT, so neither adds
+much logic. The lookup unit's +29 against release 1.0 is charged to admission.
+
 ## Open
 
 `make test` runs the synthesis and the growth check since fdf9cd9, beside `make synth` under
