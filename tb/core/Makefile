@@ -8,11 +8,11 @@ CASES ?= $(sort $(wildcard $(ROOT)/tests/cases/model_core_*.txt))
 PROTO_CASES ?= $(sort $(wildcard $(ROOT)/tests/cases/proto_*.txt))
 MODEL_LIB := $(ROOT)/build/model/libcacmodel.a
 BINARY := $(BUILD)/obj/Vcore
-SOURCES := tb_core.cpp replay.cpp rate.cpp
+SOURCES := tb_core.cpp replay.cpp rate.cpp scan.cpp
 # cases run side by side, each in its own simulation
 JOBS ?= 8
 
-.PHONY: all test proto selftest collide rate-short rate clean FORCE
+.PHONY: all test proto selftest collide rate-short rate scan clean FORCE
 
 all: $(BINARY)
 
@@ -57,10 +57,16 @@ rate: $(BINARY)
 	timeout 7200 $(BINARY) --record $(BUILD)/core_rate.txt --rate link 10000 --rate mixed 60000 32 \
 	  --pairs 2048 --rate link 10000 --rate mixed 60000 32
 
+# the scanner at the SCAN_GAP floor under full load, 1.4 s of core time with every state
+# ageing at its own divider, outside CI
+scan: $(BINARY)
+	@mkdir -p $(BUILD)
+	timeout 7200 $(BINARY) --record $(BUILD)/scan_gap.txt --rate scan 1400000 32 0x030201
+
 $(MODEL_LIB): FORCE
 	$(MAKE) -C $(ROOT)/model lib
 
-$(BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt $(SOURCES) bench.hpp $(MODEL_LIB)
+$(BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt $(SOURCES) bench.hpp flows.hpp $(MODEL_LIB)
 	@mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-style +define+CAC_ISSUE_TRACE \
 	  --top-module core $(RTL) $(ROOT)/rtl/core/core.vlt $(addprefix $(CURDIR)/,$(SOURCES)) \
@@ -77,7 +83,7 @@ collide: $(COLLIDE_BINARY)
 	  cat $(BUILD)/collide.log; test $$status -eq 0 && grep -Eq '^[1-9][0-9]* block RAM words read' $(BUILD)/collide.log \
 	  && grep -Eq '^[1-9][0-9]* session memory words read' $(BUILD)/collide.log
 
-$(COLLIDE_BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt collide.vlt $(SOURCES) bench.hpp $(MODEL_LIB)
+$(COLLIDE_BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt collide.vlt $(SOURCES) bench.hpp flows.hpp $(MODEL_LIB)
 	@mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-style +define+CAC_ISSUE_TRACE \
 	  +define+CORE_RAM_SCRAMBLE_COLLISION \

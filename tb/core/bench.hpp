@@ -121,6 +121,7 @@ class Bench {
   int rate_pairs = 0;
   void rate_link(double duration_us, FILE* record);
   void rate_mixed(double duration_us, int scan_gap, FILE* record);
+  void rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FILE* record);  // scan.cpp
 
   void error(const char* pattern, ...) __attribute__((format(printf, 2, 3)));
 

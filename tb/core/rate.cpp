@@ -3,6 +3,7 @@
 #include <cstdio>
 
 #include "bench.hpp"
+#include "flows.hpp"
 
 namespace tb {
 
@@ -163,20 +164,10 @@ void Bench::rate_mixed(double duration_us, int scan_gap, FILE* record) {
   int pair_ports = rate_pairs ? rate_pairs / (tenants * 4) : 0;
   if (rate_pairs) rate_pair_setup(tenants, network_base, host_base);
 
-  struct Flow {
-    int tenant;
-    Tuple tuple;
-  };
-  std::vector<Flow> flows;
+  std::vector<RateFlow> flows;
   std::mt19937_64 traffic(3);
   auto new_flow = [&]() {
-    Flow f;
-    f.tenant = 1 + int(traffic() % tenants);
-    f.tuple.tcp = traffic() & 1;
-    f.tuple.peer_addr = 0x0C000000 | uint32_t(f.tenant) << 12 | uint32_t(traffic() % 512);
-    f.tuple.local_addr = 0x0A000000 | uint32_t(traffic() % 256);
-    f.tuple.peer_port = uint16_t(1024 + traffic() % 60000);
-    f.tuple.local_port = uint16_t(traffic() % 2 ? 443 : 8000 + traffic() % 100);
+    RateFlow f = random_flow(traffic, tenants);
     // with pairs, every opener names a pair on the side it arrives on
     if (pair_ports) {
       f.tuple.local_port = uint16_t(network_base + traffic() % pair_ports);
@@ -201,7 +192,7 @@ void Bench::rate_mixed(double duration_us, int scan_gap, FILE* record) {
         Descriptor d;
         d.final_fcs = true;
         unsigned pick = unsigned(traffic() % 100);
-        Flow f;
+        RateFlow f;
         if (pick < 10 || flows.empty()) {
           f = new_flow();
           flows.push_back(f);
@@ -215,18 +206,9 @@ void Bench::rate_mixed(double duration_us, int scan_gap, FILE* record) {
         } else {
           size_t index = traffic() % flows.size();
           f = flows[index];
-          if (pick >= 95 && f.tuple.tcp) {
-            d.fin = d.ack = true;
-            flows[index] = flows.back();
-            flows.pop_back();
-            fins++;
-          } else {
-            d.ack = f.tuple.tcp;
-          }
+          fins += next_frame(flows, index, pick >= 95, d);
         }
-        d.cls = f.tuple.tcp ? CLASS_TCP : CLASS_UDP;
-        d.sel_id = 100 + f.tenant;
-        d.tuple = f.tuple;
+        describe(f, d);
         if (fifo_[p].size() + 2 > size_t(DESCRIPTOR_FIFO_DEPTH)) fifo_overflows_++;
         else push(p, d), frames++;
       }

@@ -1469,6 +1469,7 @@ extern "C" void cac_ram_collision() { ram_collisions++; }
 // Vcore CASE...             case files; protocol model cases (first line "model ...") are replayed
 // Vcore --rate link US      one UDP flow both ways on a link, records to --record FILE
 // Vcore --rate mixed US GAP four ports of mixed traffic with a tenant flush, SCAN_GAP GAP
+// Vcore --rate scan US GAP DIVIDER  step delays and idle expiry at SCAN_GAP GAP and AGE_DIVIDER DIVIDER
 // Vcore --skew N CASE...    present the last operation of each pipeline case N cycles late
 // Vcore --pairs N --rate ... the rate runs that follow configure N service pairs
 int main(int argc, char** argv) {
@@ -1496,13 +1497,16 @@ int main(int argc, char** argv) {
       std::string which = argv[++i];
       double duration = atof(argv[++i]);
       int gap = 64;
-      if (which == "mixed" && i + 1 < argc) gap = atoi(argv[++i]);
+      uint32_t divider = 0;
+      if ((which == "mixed" || which == "scan") && i + 1 < argc) gap = atoi(argv[++i]);
+      if (which == "scan" && i + 1 < argc) divider = uint32_t(strtoul(argv[++i], nullptr, 0));
       std::string name = "rate_" + which + (pairs ? "_pairs" : "");
       tb::Bench bench(name);
       bench.rate_pairs = pairs;
       try {
         if (which == "link") bench.rate_link(duration, record);
         else if (which == "mixed") bench.rate_mixed(duration, gap, record);
+        else if (which == "scan") bench.rate_scan(duration, gap, divider, record);
         else bench.error("unknown rate run %s", which.c_str());
       } catch (const std::exception& problem) {
         bench.error("%s", problem.what());
