@@ -278,17 +278,17 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
         case 3: request = host_global_write(REG_SCAN_GAP, uint32_t(scan_gap)); break;
         case 4: request = host_service_read(int(traffic() % PAIRS)); break;
         default: {
+          // The flow stays in the pool, so that deletes do not thin the flows that fall
+          // silent. A UDP flow is admitted again, and a TCP flow goes on untracked.
           if (pool.empty()) {
             request = host_snapshot(tenant);
             break;
           }
-          size_t index = traffic() % pool.size();
+          const RateFlow& f = pool[traffic() % pool.size()];
           ConnKey key;
-          key.tenant = pool[index].tenant;
-          key.tuple = pool[index].tuple;
+          key.tenant = f.tenant;
+          key.tuple = f.tuple;
           request = host_delete(key);
-          pool[index] = pool.back();
-          pool.pop_back();
           deletes++;
         }
       }
