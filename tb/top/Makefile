@@ -2,8 +2,10 @@
 
 ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/tb_top
-# top_long_* cases need milliseconds of simulated time and run only under test-long
-CASES ?= $(sort $(filter-out $(ROOT)/tests/cases/top_long_%,$(wildcard $(ROOT)/tests/cases/top_*.txt)))
+# top_long_* cases need milliseconds of simulated time and run only under test-long, and
+# top_floor_* cases run only on the floor build below
+CASES ?= $(sort $(filter-out $(ROOT)/tests/cases/top_long_% $(ROOT)/tests/cases/top_floor_%,\
+  $(wildcard $(ROOT)/tests/cases/top_*.txt)))
 LONG_CASES := $(sort $(wildcard $(ROOT)/tests/cases/top_long_*.txt))
 
 # Release 1.0 is built from its own commit, and only the cases that compare the two
@@ -22,7 +24,7 @@ MDIO_MODEL := $(ROOT)/tb/flash/mdio_phy_model.sv
 RTL := $(addprefix $(ROOT)/,$(shell grep -v '^\s*#' $(ROOT)/rtl/files.f))
 PRIMITIVES := $(sort $(wildcard $(ROOT)/tb/primitives/*.v))
 TB := tb_top.sv flash_model.sv
-HARNESS := harness.cpp packet.cpp scenarios.cpp service.cpp
+HARNESS := harness.cpp packet.cpp scenarios.cpp service.cpp scan.cpp
 HEADERS := harness.hpp packet.hpp scenario.hpp $(ROOT)/tb/flash/update_image.hpp
 # the model library is built inside BUILD, so that a build folder never links a stale one
 MODEL := $(ROOT)/model
@@ -73,14 +75,27 @@ $(RELEASE_BINARY): $(RELEASE_SOURCE)/rtl/files.f $(SDRAM_FILES) $(MDIO_MODEL) $(
 	  $(SDRAM_FILES) $(MDIO_MODEL) $(addprefix $(CURDIR)/,$(TB)) \
 	  $(addprefix $(CURDIR)/,$(HARNESS)) > $(RELEASE_BUILD)/build.log 2>&1 || { tail -40 $(RELEASE_BUILD)/build.log; exit 1; }
 
-build: $(BINARY) $(if $(RELEASE_CASES),$(RELEASE_BINARY))
+# The device's own SCAN_GAP floor of 32, where the other builds take 2. A coverage build
+# leaves it out, as it does release 1.0.
+FLOOR_CASES ?= $(if $(filter 1,$(COVERAGE)),,$(sort $(wildcard $(ROOT)/tests/cases/top_floor_*.txt)))
+FLOOR_BUILD := $(BUILD)/floor
+FLOOR_BINARY := $(FLOOR_BUILD)/obj/Vtb_top
+
+$(FLOOR_BINARY): $(RTL) $(PRIMITIVES) $(SDRAM_FILES) $(MDIO_MODEL) $(TB) $(HARNESS) $(HEADERS) | model
+	@mkdir -p $(FLOOR_BUILD)
+	verilator $(call VERILATOR_FLAGS,) +define+TB_SCAN_GAP_LOW=32 --Mdir $(FLOOR_BUILD)/obj -o Vtb_top \
+	  $(PRIMITIVES) $(RTL) $(SDRAM_FILES) $(MDIO_MODEL) $(addprefix $(CURDIR)/,$(TB)) \
+	  $(addprefix $(CURDIR)/,$(HARNESS)) > $(FLOOR_BUILD)/build.log 2>&1 || { tail -40 $(FLOOR_BUILD)/build.log; exit 1; }
+
+build: $(BINARY) $(if $(RELEASE_CASES),$(RELEASE_BINARY)) $(if $(FLOOR_CASES),$(FLOOR_BINARY))
 
 # Every case runs even after a failure, JOBS at a time, and the summary line counts them.
 # A case run on the release 1.0 build is named with the suffix _release_1_0.
-test: $(BINARY) $(if $(RELEASE_CASES),$(RELEASE_BINARY))
+test: $(BINARY) $(if $(RELEASE_CASES),$(RELEASE_BINARY)) $(if $(FLOOR_CASES),$(FLOOR_BINARY))
 	@test -n "$(CASES)" || { echo "tb/top: no test cases" >&2; exit 1; }
 	@{ for c in $(CASES); do echo "$(BINARY) $$c $$(basename $$c .txt)"; done; \
-	   for c in $(RELEASE_CASES); do echo "$(RELEASE_BINARY) $$c $$(basename $$c .txt)_release_1_0"; done; } | \
+	   for c in $(RELEASE_CASES); do echo "$(RELEASE_BINARY) $$c $$(basename $$c .txt)_release_1_0"; done; \
+	   for c in $(FLOOR_CASES); do echo "$(FLOOR_BINARY) $$c $$(basename $$c .txt)"; done; } | \
 	 xargs -P $(JOBS) -L 1 sh -c \
 	  'binary=$$0 case=$$1 name=$$2; \
 	   if TB_COVERAGE_FILE=$(BUILD)/$$name.coverage.dat timeout $(CASE_TIMEOUT) $$binary $$case > $(BUILD)/$$name.log 2>&1; \
@@ -95,7 +110,7 @@ test: $(BINARY) $(if $(RELEASE_CASES),$(RELEASE_BINARY))
 	test $$fail -eq 0 -a $$pass -gt 0
 
 test-long:
-	$(MAKE) test CASES="$(LONG_CASES)" RELEASE_CASES= JOBS=$(LONG_JOBS) CASE_TIMEOUT=3600
+	$(MAKE) test CASES="$(LONG_CASES)" RELEASE_CASES= FLOOR_CASES= JOBS=$(LONG_JOBS) CASE_TIMEOUT=3600
 
 clean:
 	rm -rf $(BUILD)

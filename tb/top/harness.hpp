@@ -155,6 +155,12 @@ void scenario_end_checks();
 void scenario_reboot_pulse(double fall_ns, double width_ns);
 void scenario_flash_event(int command, int address, int busy);
 
+// SCAN_GAP at the host's floor and ceiling (scan.cpp)
+void scan_floor_start();
+bool scan_floor_busy();
+void scan_floor_issue(int kind, const cac::Wide& payload);
+void scan_floor_end_checks();
+
 // service quota (service.cpp): case lines, bring-up, scenarios and end checks
 bool service_directive(const std::vector<std::string>& words, std::string& error);
 bool service_used();

@@ -1057,6 +1057,10 @@ bool start_scenario(const std::string& name, const std::vector<std::string>& arg
     mdio_start();
     return true;
   }
+  if (name == "scan_floor") {
+    scan_floor_start();
+    return true;
+  }
   return service_start(name, args);
 }
 
@@ -1066,12 +1070,13 @@ void scenario_tick() {
   service_tick();
 }
 
-bool scenario_busy() { return race_busy() || map_busy() || commit_busy() || service_busy(); }
+bool scenario_busy() { return race_busy() || map_busy() || commit_busy() || service_busy() || scan_floor_busy(); }
 
 void scenario_issue(int kind, const cac::Descriptor& descriptor, const cac::Outputs& out, const cac::Wide& payload) {
   map_issue(kind, descriptor, payload);
   commit_issue(kind, descriptor, out, payload);
   service_issue(kind, descriptor, out, payload);
+  scan_floor_issue(kind, payload);
 }
 
 void scenario_end_checks() {
@@ -1080,6 +1085,7 @@ void scenario_end_checks() {
   commit_end_checks();
   flash_end_checks();
   mdio_end_checks();
+  scan_floor_end_checks();
 }
 
 void scenario_reboot_pulse(double fall_ns, double width_ns) { flash.pulses.push_back({fall_ns, width_ns}); }

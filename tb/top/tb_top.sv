@@ -121,8 +121,12 @@ module tb_top;
   wire [31:0] sdram_dq;
   wire        flash_cs_n, flash_mosi, flash_miso;
 
-  // SCAN_GAP down to 2, so that cases can finish a walk in a few milliseconds
-  cac_top #(.SCAN_GAP_LOW(2)) dut (
+  // SCAN_GAP down to 2, so that cases can finish a walk in a few milliseconds. The floor
+  // build keeps the device's 32.
+`ifndef TB_SCAN_GAP_LOW
+`define TB_SCAN_GAP_LOW 2
+`endif
+  cac_top #(.SCAN_GAP_LOW(`TB_SCAN_GAP_LOW)) dut (
     .clk_ref(clk_ref), .card_reset_n(card_reset_n), .program_n(program_n),
     .phy0_rxc(rxc[0]), .phy0_rx_ctl(rx_ctl[0]), .phy0_rxd(rxd[0]),
     .phy0_txc(txc[0]), .phy0_tx_ctl(tx_ctl[0]), .phy0_txd(txd[0]), .phy0_reset_n(phy_reset_n[0]),
