@@ -109,6 +109,7 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
   int read_slot[PENDING_ENTRIES] = {}, tag_state[PENDING_ENTRIES] = {};
   int64_t tag_visits[PENDING_ENTRIES] = {};
   std::set<int> restart_due;
+  SourceHash pending_source[PENDING_ENTRIES] = {};  // of the descriptor or key that took the entry
   std::vector<Removal> removals;
   uint64_t removals_unmeasured = 0, tag_reads = 0;
 
@@ -306,17 +307,27 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
       int64_t slot = int64_t(issue.slot);
       int pending = issue.pending;
 
+      // The source sets of an operation: a second pass has those of its descriptor or key,
+      // which differ from the record's after a false signature match, a commit those of its record.
+      SourceHash source{-1, -1, 0};
+      if (issue.kind == ISSUE_FIRST_PASS) {
+        Descriptor d = Descriptor::unpack(issue.payload);
+        int tenant = model_.lookup_tenant(d.sel_vni, d.sel_id);
+        if (tenant >= 0) source = model_.seeds().source(tenant, d.tuple.peer_addr);
+      } else if (issue.kind == ISSUE_DELETE) {
+        ConnKey key = ConnKey::unpack(issue.payload);
+        source = model_.seeds().source(key.tenant, key.tuple.peer_addr);
+      } else if (issue.kind == ISSUE_SECOND_PASS && pending >= 0) {
+        source = pending_source[pending];
+      } else if (issue.kind == ISSUE_COMMIT) {
+        KeyRecord record = KeyRecord::unpack(issue.payload);
+        source = model_.seeds().source(record.tenant, record.peer_addr);
+      }
+      if ((issue.kind == ISSUE_FIRST_PASS || issue.kind == ISSUE_DELETE) && pending >= 0)
+        pending_source[pending] = source;
+
       // an operation issued while a scanner step was due
       if (last_step >= 0 && issue.kind != ISSUE_SCANNER && slot > last_step + gap) {
-        SourceHash source{-1, -1, 0};
-        if (issue.kind == ISSUE_SECOND_PASS || issue.kind == ISSUE_COMMIT) {
-          KeyRecord record = KeyRecord::unpack(issue.payload);
-          source = model_.seeds().source(record.tenant, record.peer_addr);
-        } else if (issue.kind == ISSUE_FIRST_PASS) {
-          Descriptor d = Descriptor::unpack(issue.payload);
-          int tenant = model_.lookup_tenant(d.sel_vni, d.sel_id);
-          if (tenant >= 0) source = model_.seeds().source(tenant, d.tuple.peer_addr);
-        }
         waited.push_back({slot, issue.kind, source});
         if (issue.kind == ISSUE_SECOND_PASS || issue.kind == ISSUE_COMMIT) ahead_reads++;
         else if (issue.kind == ISSUE_HOST || issue.kind == ISSUE_DELETE) ahead_host++;
