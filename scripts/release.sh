@@ -150,6 +150,7 @@ simulation() {
   step fourstate make tb-fourstate
   step coverage make coverage
   step core-rate make -C tb/core rate
+  step core-scan make -C tb/core scan
   step top-long make -C tb/top test-long
 }
 
@@ -259,7 +260,7 @@ write_summary() {
     echo "| Step | Command | Result | Time | Largest process |"
     echo "|---|---|---|---|---|"
     for name in model-library synth $(printf 'pnr-seed-%s ' $seeds) golden crossings hold-margin netlist fourstate coverage \
-                core-rate top-long model runs unit-sizes images flash-image; do
+                core-rate core-scan top-long model runs unit-sizes images flash-image; do
       step_row "$name"
     done
     echo
@@ -308,6 +309,7 @@ write_summary() {
     echo "## Rate runs"
     figures core-rate '^(PASS|FAIL|link run|mixed run|flush|verdict latency|budget|[0-9]+ of [0-9]+ cases)' \
       "$out/logs/core-rate.log"
+    figures core-scan '^(PASS|FAIL|scan run|walks|[a-z]+ steps|TCP|UDP|at SCAN_GAP)' "$out/logs/core-scan.log"
     figures top-long '^top: ' "$out/logs/top-long.log"
     for log in build/tb_top/top_long_*.log; do
       [ -e "$log" ] || continue

@@ -25,7 +25,8 @@ test: $(BINARY) selftest
 	@{ for c in $(CASES) $(PROTO_CASES); do echo "$$c"; done; echo rate; } | \
 	 xargs -P $(JOBS) -I{} sh -c \
 	  'case={}; name=$$(basename $$case .txt); \
-	   if [ $$case = rate ]; then set -- --rate link 1000 --rate mixed 20000 8 --pairs 2048 --rate mixed 20000 8; \
+	   if [ $$case = rate ]; then set -- --rate link 1000 --rate mixed 20000 8 --rate scan 30000 32 0x030201 \
+	     --pairs 2048 --rate mixed 20000 8; \
 	   else set -- $$case; fi; \
 	   timeout 1500 $(BINARY) "$$@" > $(BUILD)/cases/$$name.log 2>&1 || echo "exit $$? $$name" >> $(BUILD)/cases/exits'; \
 	 cat $(BUILD)/cases/*.log; \
@@ -49,7 +50,8 @@ proto: $(BINARY)
 	timeout 600 $(BINARY) $(PROTO_CASES)
 
 rate-short: $(BINARY)
-	timeout 300 $(BINARY) --rate link 1000 --rate mixed 20000 8 --pairs 2048 --rate mixed 20000 8
+	timeout 300 $(BINARY) --rate link 1000 --rate mixed 20000 8 --rate scan 30000 32 0x030201 \
+	  --pairs 2048 --rate mixed 20000 8
 
 # full-length rate runs, outside CI
 rate: $(BINARY)

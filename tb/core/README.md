@@ -20,10 +20,11 @@ commands of a case file are listed above `Bench::command` in `tb_core.cpp`.
 
 | Target | Runs |
 |---|---|
-| `make -C tb/core test` | the self-test below, then every `tests/cases/model_core_*.txt`, every `tests/cases/proto_*.txt` and the short rate runs (the mixed one also with 2,048 pairs), each case in a simulation of its own, eight at a time (`JOBS`); 2 min 59 s on the RTL of 07a33cf against about 11 minutes in one simulation |
+| `make -C tb/core test` | the self-test below, then every `tests/cases/model_core_*.txt`, every `tests/cases/proto_*.txt` and the short rate runs (the mixed one also with 2,048 pairs, and one walk of the scanner run at SCAN_GAP 32), each case in a simulation of its own, eight at a time (`JOBS`); 2 min 59 s on the RTL of 07a33cf against about 11 minutes in one simulation |
 | `make -C tb/core proto` | the protocol model cases alone |
 | `make -C tb/core rate-short` | the short rate runs alone |
 | `make -C tb/core rate` | the full rate runs, outside CI, figures in `build/tb_core/core_rate.txt` |
+| `make -C tb/core scan` | the scanner run below at SCAN_GAP 32 for 1.4 s of core time, outside CI (12 minutes on a loaded machine), figures in `build/tb_core/scan_gap.txt` and runs/scan_gap.md |
 | `make -C tb/core collide` | every case again on block RAMs that invert a word read at the edge of a write to it, outside CI |
 
 Each run fails on a mismatch with the model, a model violation, a failed expectation or a
@@ -219,3 +220,46 @@ slots. CI runs 1 ms of the link run and 20 ms of the mixed run at SCAN_GAP 8, so
 walk starts and ends inside the run (a walk takes about 9.6 ms at that gap, because a source
 step waits for its probe to pass WRITE), and the mixed run again with the pairs. The full runs
 are 10 ms and 60 ms at SCAN_GAP 32.
+
+## Scanner run
+
+`--rate scan US GAP DIVIDER` runs the scanner at SCAN_GAP `GAP` and AGE_DIVIDER `DIVIDER`
+with the SDRAM of the rate runs and all four ports at line rate: a 64-byte frame every
+672 ns on each port, 0.4% of them openers of new flows (half UDP, a third TCP and a sixth
+SYNs that are never answered), 0.1% FINs, and the rest ACKs and datagrams of a pool of
+1,000 live flows. Each new flow pushes a random one out of the pool, and that flow falls
+silent, so its entry ages out. The host sends an operation every 6 to 20 us, one at a
+time, because the SPI at 10 MHz needs 5.6 us for the shortest HOST_COMMAND write:
+snapshots, configuration writes, GLOBAL_LIMIT and SCAN_GAP written again with their
+values, service reads and host deletes of pool flows.
+
+A step's delay is counted from the slot in which it becomes due, SCAN_GAP slots after the
+step before, to its issue. It is 1 slot when nothing waits, and 9 for a source step, whose
+probe leaves WRITE 8 slots after it issues. Every slot beyond that must be explained by
+ARB's rules, or the run fails:
+
+* a bucket or tenant step waits only for second passes, commits, restarts and host
+  operations issued ahead of it, for the seven slots of hold after a host write, and (a
+  bucket step) for a full pending table,
+* a source step's probe takes the first slot that none of these takes, and the step issues
+  in the first slot from 8 after the probe in which no returned read or restart issues and
+  none issued behind the probe is still in MAP, KEY or READ. It may issue later only when
+  one of those had the walked source set, which redoes the probe,
+* no descriptor's first pass issues while a step is due.
+
+The core chapter gives no bound for one step. It bounds the walk: at SCAN_GAP 1,600 the
+longest walk can absorb 1,293,312 slots of waiting, 15.59 a step. Each whole walk of the run
+must keep its steps' waits beyond their nominal delays within 15.59 slots a step on average.
+
+An entry's idle time runs from the issue of the operation that last refreshed it (its
+admission or a verified second pass) to the issue of the commit that frees it. The
+advancing steps on its bucket between the two must number exactly 15. For a state of
+divider d the idle time must lie between 14 d unloaded walks (25,600 steps SCAN_GAP + 1
+slots apart, 8 more for each source step) and 15 d walks that use their whole wait budget,
+with as many bucket steps for tag reads as two walks of the run had, plus the tag read: up
+to seven more steps on the bucket, the request at WRITE, the slowest SDRAM read with a
+refresh stall, and a returned read for every pending entry ahead of the commit. Each state
+must see a removal once the run lasts longer than 15 d + 3 walks. `make scan` ages TCP
+opening, UDP and TCP established at dividers 1, 2 and 3, so that a divider applied to the
+wrong state moves its removals out of their window. CI runs 30 ms of it, one whole walk
+with the checks of every step, in which no entry reaches age 15.

@@ -11,7 +11,9 @@ The testbench builds `cac_top` with `SCAN_GAP_LOW` at 2 rather than 32, so that 
 set SCAN_GAP below the host range and finish a walk in a few milliseconds
 (`top_source_free`, `top_flush_fin_race` and two long cases use 2). The device keeps the
 default, and the host unit's testbench checks the clamp at 32 and 1,600
-(`host_scan_gap_clamp`).
+(`host_scan_gap_clamp`). A third build, under `build/tb_top/floor/`, keeps the device's
+floor of 32 (`TB_SCAN_GAP_LOW`), and the `top_floor_*` cases run on it alone:
+`top_floor_scan_gap` checks that the scanner steps at 32 after a write below it.
 
 `make -C tb/top test` builds the simulator under `build/tb_top/`, runs every
 `tests/cases/top_*.txt` except the `top_long_*` ones four at a time (`JOBS`; `make test-long`
@@ -139,6 +141,7 @@ way). So the same cases read in cycles now and in slots on a slot core. Only gap
 | `map_race TENANT COUNT` | maps VNI 7000 upwards to the tenant one host operation at a time, then unmaps each. Just before HOST_COMMAND is shifted out, VXLAN openers of the VNI are placed on all four ports so that their first passes land from two units before the write's issue to six units after it, with latencies learnt from the first write | every later write has an opener of its VNI issued 1 to 16 units behind it, and some opener issues ahead of its write |
 | `commit_race expiry\|flush COUNT TENANT_X TENANT_Y` | opens connections X that each sit alone in way 0 of their half-A bucket and solves an opener Y of the other tenant for each, whose half-A candidate is that bucket. A few steps before the scanner reads X (at age 14, or on the flush walk, whose command it writes), a FIN of X is placed to issue from 6 units before that step to 12 after it, and Y to issue 1 to 5 units after the commit. At the end an ACK of every X and every Y is sent | the core restarts every FIN whose second pass comes behind the commit, admits every Y, verifies the ACK of every Y and of no X, and the run has a FIN behind a commit, a FIN ahead of one, a Y between a commit and the FIN's second pass, and a Y in the freed way |
 | `flash_update` | the field update at the registers over the span of release 1.1's image (2,319,467 bytes from 0x400100, so its last byte is at 0x63656A): erases and programs of the golden image and a misaligned erase, each of the 36 blocks from 0x400000 to 0x630000 erased with a reboot during the first erase, the first block read back as 0xFF, the first two pages of the image and its last page (0x636500, padded with 0xFF) written through the page buffer, programmed and read back, a golden page read back, a wrong key, and the keyed reboot | FLASH_STATUS is as the host chapter says after every step, the flash carries out exactly those 36 erases and three programs, and PROGRAMN goes low once, after the keyed write, for 64 control cycles (1.28 us, 50 ns allowed) |
+| `scan_floor` | writes SCAN_GAP 2, 1,601 and 32, each read back, and follows the scanner's next 400, 6 and 100 steps in the issue trace, from the step after the core issued the write | each read gives 32, 1,600 and 32 and the core's global write carries it, no step comes sooner than SCAN_GAP + 1 slots after the one before (9 more for a source step), bucket and tenant steps come most often exactly SCAN_GAP + 1 apart, and the steps wait no more than 15.59 slots each beyond that on average, the wait budget of the longest walk at the ceiling |
 | `mdio` | clause 22 frames on both buses: identifier reads, a write and read-back on each link, an untouched register, absent PHYs, a link B write while link A is busy and an unknown opcode | every read returns what the PHY models hold (0xFFFF for an absent PHY), MDIO_COMMAND keeps the command that started, each bus carries exactly the frames started on it, and the PHY models report no error |
 
 Every flash starts with part of a golden image (0x000000 to 0x000FFF and the block at
@@ -179,6 +182,7 @@ twice as long, so the flush race will take about twice its time.
 | `top_long_expiry_fin_race` | the same with idle expiry, every state ageing each walk. The 15 walks take 68 ms of simulated time, so it runs only under `make test-long` | 9 min 7 s (12 min 41 s on a loaded machine) |
 | `top_flash_update` | the field update over the span of release 1.1, under traffic for its first 300 us, 11.8 ms simulated | 134 s, run alone |
 | `top_mdio` | both MDIO buses under traffic | 16 s |
+| `top_floor_scan_gap` | the scanner at the floor of 32 and the ceiling of 1,600 under minimum frames at line rate, on the floor build (b65713a: 375 of 400 spacings at 33 slots, none shorter, at most 34; six at 1,601; 95 of 100 at 33 after the write of 32) | 37 s on the floor build, which adds one Verilator build |
 
 ## Clock-limit and churn runs
 
@@ -333,6 +337,7 @@ copies is kept.
 | every block of the image's span erased | the case erasing one block fewer (`scenarios.cpp`), run on the case over the image's span | `the 38 erases and programs that the flash carried out are not the update's 36 erases and three programs`, and the list of commands ends with the erase at 0x620000 and the three programs |
 | MDIO read data | read data taken one bit late (`host_mdio.sv`) | `link A PHY 1 register 4 reads 00009234, expected 1234` and the other reads |
 | MDIO command while busy, frames per bus | a link B command accepted while link A is busy (`host.sv`) | `MDIO_COMMAND reads 60645555 while busy, expected 80010000`, `link B carried 6 frames, expected 5` |
+| SCAN_GAP at the floor of 32 | `top_floor_scan_gap` run on the build with the floor at 2 | `the core got SCAN_GAP 2 after a write of 2, expected 32` and `SCAN_GAP reads 2 after a write of 2, expected 32`; the steps came 8 and 9 slots apart |
 | MDIO bus errors | the master released two bits late on a read (`host_mdio.sv`) | the PHY model's `master drives the first turnaround bit of a read` and `master and PHY drive the bus together`, then `the PHY models of link A reported 9 errors` |
 
 | lowest backlog of each millisecond | gap shrink taken out (`port_transmit.sv` always loading the 12-byte gap), the traffic of `top_long_drift_fast_min_frames` for 16 ms with 4 tenants | `direction 0: backlog at least 277 bytes at every frame end of millisecond 14, expected 272 at most`, for all four directions. With mixed sizes the latency check also fails, `direction 0 frame 1785: added latency 4000 ns over the 4 us limit` |
