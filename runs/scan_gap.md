@@ -78,7 +78,10 @@ waited beyond the nominal delays was 1.387 slots a step (1.382 with the heads), 
 15.59 that the longest walk at SCAN_GAP 1,600 can absorb.
 
 The waits of a source step are longer because returned reads issue during its probe, and
-the step then waits until each has passed READ. The delays of the main run:
+the step then waits until each has passed READ. The core chapter bounds no single step, and
+a cap of 15 slots beyond the nominal delay on every step, which alone would keep any walk
+inside the range, does not hold: 523 source, 49 bucket and 4 tenant steps of the main run
+waited longer. The delays of the main run:
 
 ```
 bucket delay histogram (slots: steps): 1:363791 2:42720 3:7343 4:2136 5:1884 6:1968 7:1957 8:1730 9:1260 10:770 11:328 12:104 13:37 14:31 15:31 16:27 17:20 18:17 19:9 20:2 21:1
