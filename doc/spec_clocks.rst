@@ -315,8 +315,10 @@ descriptor FIFO and of the packet buffer disagree after a global reset. Two rule
 them back together. The core side of each descriptor FIFO reads away every entry left
 between the pointers before the core sees the FIFO. The transmit side is held while the
 core side of its descriptor FIFO drains, then discards every frame buffered up to the end
-of that hold, counts each in transmit counter 3, and resumes at the next frame start. No
-verdict is therefore ever applied to a frame of another round.
+of that hold, counts each in transmit counter 3, and resumes at the next frame start. A
+descriptor that ARB had already taken into its descriptor head is lost with the core's
+state, and its frame is among those discarded. No verdict is therefore ever applied to a
+frame of another round.
 
 The hold is latched. A frame that is leaving when the hold rises finishes first, and a
 hold that rises and falls meanwhile is kept until the transmitter has stopped and waited
@@ -358,7 +360,10 @@ divider whose top bit toggles every eight receive cycles (64 ns). The control do
 declares the clock lost when the synchronized bit has not changed for 64 control cycles
 (1.28 us), asserts that receive domain's reset at once (asynchronously) and clears its
 bit in STATUS. It declares the clock present again after 16 toggles (about 1 us), and the
-reset is then released by the domain's ``reset_sync``, three receive cycles later.
+reset is then released by the domain's ``reset_sync``, three receive cycles later, and
+reaches the receive logic through one more register in its direction, four cycles in
+all. The synchronizer sits beside the control-side monitor, so that register keeps its
+long net off the receive logic's reset inputs.
 
 During the reset the receive MAC and the parser are idle, the partial descriptor is
 discarded, and nothing is written to the buffer or the descriptor FIFO. The sequence

@@ -125,7 +125,8 @@ class Bench {
 
   void error(const char* pattern, ...) __attribute__((format(printf, 2, 3)));
 
-  // presents the last operation of a pipeline case this many slots late, to see the spacing check fail
+  // presents the last operation of a pipeline case, and the frames of every after_free, this
+  // many slots late, to see the spacing checks fail
   int skew = 0;
 
  private:
@@ -141,6 +142,9 @@ class Bench {
   Descriptor frame(const std::vector<std::string>& words, size_t first, int port);
   void push(int port, Descriptor d);
   void check_bursts();
+  bool waiting() const;
+  bool frees(int kind, int pending, const Wide& payload, bool source) const;
+  void after_free(std::vector<std::string>& words);
   void compare_outputs();
   void schedule_read(const SdramRequest& request);
   bool quiet() const;
@@ -152,6 +156,9 @@ class Bench {
   uint64_t slot_of(uint64_t cycle) const { return (cycle + 1 - uint64_t(b_parity_)) / 2; }
   uint64_t a_cycle(uint64_t slot) const { return 2 * slot + uint64_t(b_parity_) - 1; }
   uint64_t b_cycle(uint64_t slot) const { return 2 * slot + uint64_t(b_parity_); }
+  // ARB picks from its descriptor heads, which load two cycles after the FIFO shows a word, so
+  // a frame on offer in a slot is pushed in cycle A of the slot before
+  uint64_t push_cycle(uint64_t slot) const { return a_cycle(slot - 1); }
   uint64_t source_frees() const {
     return model_.counters.source_frees_decrement + model_.counters.source_frees_scanner;
   }
@@ -193,10 +200,24 @@ class Bench {
   uint64_t cycle_ = 0;
   int b_parity_ = -1;
 
-  // descriptor FIFOs and round robin
+  // descriptor FIFOs, and the round robin as the issue trace shows it
   std::deque<Descriptor> fifo_[4];
+  std::deque<int> unissued_[4];  // seq of every descriptor in a FIFO or a head
   int seq_[4] = {0, 0, 0, 0};
   int next_port_ = 0;
+
+  // after_free at spacing 1: frames pushed as soon as a free is foreseen
+  struct Armed {
+    bool on = false;
+    bool source = false;
+    std::vector<Descriptor> frames;
+    uint64_t cycle = 0;  // set once a walk step is foreseen to free
+    uint64_t pushed = 0;
+    std::string by;
+    std::vector<std::pair<int, int>> planned;  // port, seq
+  } armed_;
+  void fire_armed(const char* by);
+  uint64_t source_step_slot_ = 0, source_step_spacing_ = 0;
   size_t fifo_peak_[4] = {0, 0, 0, 0};
   uint64_t fifo_overflows_ = 0;
   uint64_t taken_cycle_[4][128] = {};

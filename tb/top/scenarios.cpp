@@ -1057,6 +1057,7 @@ bool start_scenario(const std::string& name, const std::vector<std::string>& arg
     mdio_start();
     return true;
   }
+  if (resets_start(name, args)) return true;
   if (name == "scan_floor") {
     scan_floor_start();
     return true;
@@ -1067,14 +1068,18 @@ bool start_scenario(const std::string& name, const std::vector<std::string>& arg
 void scenario_tick() {
   race_tick();
   commit_tick();
+  resets_tick();
   service_tick();
 }
 
-bool scenario_busy() { return race_busy() || map_busy() || commit_busy() || service_busy() || scan_floor_busy(); }
+bool scenario_busy() {
+  return race_busy() || map_busy() || commit_busy() || resets_busy() || service_busy() || scan_floor_busy();
+}
 
 void scenario_issue(int kind, const cac::Descriptor& descriptor, const cac::Outputs& out, const cac::Wide& payload) {
   map_issue(kind, descriptor, payload);
   commit_issue(kind, descriptor, out, payload);
+  resets_issue(kind, descriptor, out);
   service_issue(kind, descriptor, out, payload);
   scan_floor_issue(kind, payload);
 }
@@ -1085,6 +1090,7 @@ void scenario_end_checks() {
   commit_end_checks();
   flash_end_checks();
   mdio_end_checks();
+  resets_end_checks();
   scan_floor_end_checks();
 }
 

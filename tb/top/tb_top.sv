@@ -229,6 +229,61 @@ module tb_top;
     else if (sdram_quiet < 100) sdram_quiet <= sdram_quiet + 1;
   end
 
+  // Rising edges of the controller's clock and of the clock at the part. The part's edge
+  // comes 8.5 ns after the controller's, so between two edges at the part the controller
+  // must see exactly one, and always at the same distance. A gap at the part of more than
+  // one and a half periods is a hold, and the same count and distance across it show that
+  // neither side lost or gained an edge or came back turned.
+  int      controller_edges = 0;
+  int      part_edges = 0;
+  int      freezes_asked = 0;
+  int      freezes_seen = 0;
+  realtime controller_edge = 0.0;
+  realtime part_edge = 0.0;
+  realtime part_lag = -1.0;
+
+  always @(posedge dut.clk_sdram) begin
+    controller_edges++;
+    controller_edge = $realtime;
+  end
+
+  always @(posedge freeze_sdram) freezes_asked++;
+
+  always @(posedge sdram_clk_at_part) begin
+    realtime lag;
+    lag = $realtime - controller_edge;
+    if (part_edges > 0) begin
+      if ($realtime - part_edge > 15.0) begin
+        freezes_seen++;
+        $display("SDRAM clock hold %0d, %0.1f ns: controller %0d edge(s), part 1, %0.1f ns apart",
+                 freezes_seen, $realtime - part_edge, controller_edges, lag);
+        if (freezes_seen > freezes_asked)
+          $fatal(1, "ERROR %10.3f us: the SDRAM clock stopped at the part with no hold asked for",
+                 $realtime / 1000.0);
+      end
+      if (controller_edges != 1)
+        $fatal(1, "ERROR %10.3f us: the SDRAM controller saw %0d clock edges between two at the part",
+               $realtime / 1000.0, controller_edges);
+      if (part_lag < 0.0)
+        part_lag = lag;
+      else if (lag > part_lag + 0.5 || lag < part_lag - 0.5)
+        $fatal(1, "ERROR %10.3f us: the part's SDRAM clock edge came %0.1f ns after the controller's, not %0.1f",
+               $realtime / 1000.0, lag, part_lag);
+    end
+    part_edges++;
+    part_edge = $realtime;
+    controller_edges = 0;
+  end
+
+  // Checked 1 us after each release is asked for, because a check in a final block runs
+  // after the harness's $finish, where $fatal no longer fails the run.
+  always @(negedge freeze_sdram) begin
+    #1000;
+    if (freezes_seen != freezes_asked)
+      $fatal(1, "ERROR %10.3f us: %0d SDRAM clock holds asked for, %0d seen at the part",
+             $realtime / 1000.0, freezes_asked, freezes_seen);
+  end
+
   // controller clock edges, to find the clocks' phase while they are held
   realtime sdram_edge = 0.0;
   realtime sdram_period = 0.0;

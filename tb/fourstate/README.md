@@ -38,10 +38,28 @@ checked output and every nanosecond.
 | `spi_miso`, `phy_a_mdio`, `phy_b_mdio`, `sdram_dq` | 0, 1 or Z, never X |
 | inside `cac_top`: `port_enable`, `vxlan_port`, `desc_read`, `desc_empty`, `verdict_valid`, `verdict_space`, `verdict_empty`, `verdict_out_valid`, `sdram_request_valid`, `sdram_request_space`, `sdram_response_valid`, `sdram_ready`, `host_valid`, `host_ready`, `host_result_valid`, `core_ready`, `flush_running`, `log_valid`, `log_space`, `live_entries_gray`, `rx_clock_present` | 0 or 1 |
 
+ARB's descriptor heads are checked on their own clock. From the first core clock edge
+after the core reset ends, at every core edge, `head_valid` and `head_request` of
+`admission_core` and `desc_read` must be 0 or 1, and all three must be zero while
+`core_ready` is low, because the core takes no descriptor before its tables are cleared
+and the SDRAM is initialized. The core is not ready before about 110 us, so the whole run
+checks the time before it.
+
 The nets inside `cac_top` are checked because the pins alone miss an unknown enable.
 With the ports disabled after reset and no traffic, an X on `port_enable` or on a
 verdict FIFO flag never reaches a pin, since an `if` on X takes the else branch in
 simulation.
+
+## Results and bad inputs
+
+On the heads of 0777a57 the run passes with 84,450 checks of the outputs and 4,347 checks
+of the heads and descriptor reads from 2,038.7 ns, none unknown and none set, in 2 minutes
+10 seconds. Two copies of `core.sv` were run as bad inputs:
+
+| Bad input | The run reported |
+|---|---|
+| `head_valid` and `head_request` without a reset | `ERROR 2052.0 ns: head_valid is xxxx` at the first core edge after the reset, every one of the 4,347 core-edge checks flagged, and `FAIL fourstate` |
+| `head_request` alone without a reset | passes, with the same figures as the design. Its next value is `ready && ...`, and `ready` is cleared by the core's reset tree while the core clock already runs during the card reset, so the register holds 0 long before the reset ends. The check cannot tell this copy from the design, and no X can come of it after reset |
 
 ## Not covered
 

@@ -50,6 +50,7 @@ coverage build (`COVERAGE=1`) leaves the release 1.0 build out.
 | spacings of racing openers, of map writes and the openers behind them, of commits and the FINs that meet them | the issue trace, in cycles or slots as the core issues |
 | one admission per race and the loser's denial reason | the core's verdicts, key record writes and denial records |
 | MDIO frames, read data and bus errors | the PHY models |
+| SDRAM clock edges: one rising edge of the controller's clock between two at the part and always the same distance ahead of it (8.5 ns), across every `sdram_freeze` hold as anywhere else, and each hold asked for seen at the part within 1 us of its release | the two clocks in `tb_top.sv` |
 
 Whether the device took a frame at its SFD is read from the port's own event counts
 (frames taken, dropped while disabled, dropped for lack of room), which step within a few
@@ -307,6 +308,94 @@ expiry runs took over 30 minutes on the shared machine, the churn run about 14 m
 than its release 1.0 form, most of it the placement, against the hour that `make
 test-long` gives a case.
 
+## Resets and ARB's heads
+
+ARB keeps one descriptor of each direction in a head of its own (`head_valid`, loaded
+through `head_request` from the direction's FIFO). These cases put a descriptor in the
+head, with more behind it in the FIFO, at the moment of a global reset, a lost receive
+clock and a port disable. The way to fill the heads is to hold the SDRAM (`sdram_freeze`)
+under traffic of established flows until the pending table is full (ARB stops issuing
+first passes at 30 of its 32 entries), so that every descriptor that arrives waits. The core
+domain is never reset alone (clocks chapter, Reset sources), and the testbench has no way
+to do it, so the core reset of these cases is the card reset.
+
+The core is watched through `resets_probe.sv`, a module that the build binds into
+`cac_top`. It reports the heads' valid and request bits, the descriptor reads and empty
+flags, `ready`, every reset edge with each receive side's sequence count, described count,
+held descriptor and open frame at that moment, the transmit MACs and the TX_CTL pins, and
+the port enables. `make -C tb/top HEADS=0 BUILD=...` builds the probe without the heads,
+for a core that has none, and a case that must show a full head then fails with
+`head_valid is not probed in this build`.
+
+These rules are checked in every case of the target, not only in the cases below:
+
+| Rule | Fails with |
+|---|---|
+| no descriptor read, head request or full head while `ready` is low | `core: descriptor read 1 while the core is not ready` (and the same for requests and heads) |
+| no descriptor of a frame taken before a core reset issues after it, except the one held in the receive side's register and the aborted descriptors of frames that owed one, and the first new descriptor takes the next sequence number | `port 2 seq 17: a descriptor taken before the core reset issued after it`, `the first descriptor after the core reset has seq 19, expected 18` |
+| no frame leaves between a transmit reset and the next port enable | `direction 0: a frame left after a transmit reset before any port was enabled again` |
+| TX_CTL low from the third transmit cycle of a reset | `TX_CTL pins not low during the transmit reset` |
+
+| Event | What it does | Fails unless |
+|---|---|---|
+| `heads_reset` | waits until every head is full with its FIFO not empty behind it and the core and the transmitters have been idle for 5 us, reads RX_FRAMES of each port and the transmit counters, then asserts the card reset for 2 us. A frame is sent on every port in the first receive cycle after its receive reset ends | all four heads full and all four FIFOs not empty at the reset, at least two frames outstanding in each direction, each direction's TX_FLUSHED grown by exactly the frames outstanding (RX_FRAMES less the four transmit counters of the paired port, as read before the reset), every first-cycle frame dropped, and after the bring-up at least 20 first passes and 10 forwarded frames a direction and an admission |
+| `head_frames PORT COUNT clock\|disable ADMIT DENY` | waits until no first pass has issued for 2 us with a head full, then sends COUNT frames on PORT, whose traffic the case has stopped: a SYN of tenant DENY, a SYN of tenant ADMIT, a UDP datagram of DENY and an ACK of ADMIT with no entry, in turn. Once all are taken, `clock` waits for the receive reset of an `rx_stop` of the case, and `disable` clears the port's enable. After every verdict, `disable` enables the port again | the head full and the FIFO behind it not empty at the receive reset or at the fall of the enable, the first frame being the head's (the sequence number after the last one issued), the frames issued in order after the event with consecutive sequence numbers, exactly one verdict each, drop for DENY and forward for ADMIT, and with `disable` a frame whose SFD comes about 200 ns after the enable falls dropped, and one 200 ns after it rises taken |
+| `global_cut` | sends 120-byte frames on ports 0 and 1 and asserts the card reset for 2 us when both are 60 to 100 bytes in and a transmitter is sending (up to eight tries). At the first control edge after the reset it puts a program right behind the first-cycle ID read of `spi_first_cycle`: a REBOOT write, FLASH_ADDRESS and FLASH_COMMAND writes, an MDIO read of PHY 0 register 2 and a snapshot written before the core is ready. A frame is sent on every port in the first receive cycle after its receive reset ends | open frames on ports 0 and 1 and a frame leaving at the reset, no TX_ER in the cut frame, MDC low and the PHY resets asserted as the control reset ends and released two control cycles later, FLASH_STATUS 5 (busy, reboot refused, no command refused) and FLASH_ADDRESS 0 after the writes, and 4 once the flash is idle, STATUS bits 0 and 1 clear and then bit 6 set with the operation waiting, MDIO_COMMAND as written and MDIO_STATUS 0x0141, the snapshot all zero, a descriptor waiting in a FIFO while the core was not ready, the aborted descriptor of ports 0 and 1 issued once after it, and every first-cycle frame dropped |
+| `counters_add_up` | reads the receive and transmit counters of every port, once the traffic has drained | each port's RX_FRAMES equal to the sum of the four transmit counters of the paired port, TX_FLUSHED as `heads_reset` worked out, and RX_ABORTED equal to the frames open at the reset of `global_cut` |
+
+| Case | What it covers | Wall time |
+|---|---|---|
+| `top_reset_heads_full` | `heads_reset` with an ID read in the first control cycle, then traffic of openers, closes and UDP after the bring-up | 47 s |
+| `top_rx_clock_loss_head` | `head_frames 2 4 clock`, port 2's clock stopped for 20 us with `rx_first_cycle 2`, the SDRAM released while the receive domain is still in reset, and 64 frames checked after the clock returns | 33 s |
+| `top_port_disable_head` | `head_frames 1 4 disable`, the SDRAM released while port 1 is disabled | 26 s |
+| `top_reset_cut_frame` | `global_cut` while the erase of a flash block runs, with 1,000 to 1,500-byte frames on ports 2 and 3 | 26 s |
+
+Wall times are from runs two at a time on a machine shared with other work, on the heads
+of 0777a57 (the merge of bf19a9c). All four cases pass there, and again in `make tb-top`
+on 7340313 (40 of 42 cases passed in 6 minutes 49 seconds at `JOBS=4`; the two others,
+`top_map_write_openers` and `top_rx_clock_loss_fifo`, fail in the same way on bf19a9c
+without these cases and pass on release 1.1's RTL). In `top_reset_heads_full`
+the four heads were full with their FIFOs not empty at the reset, 15, 14, 15 and 16 frames
+were outstanding and the same numbers were flushed, all four first-cycle frames started in
+the first receive cycle and were dropped, and after the bring-up the directions issued 29
+to 32 first passes and forwarded 21 to 24 frames, with 45 admissions. In
+`top_reset_cut_frame` the reset came 61 bytes into the frames of ports 0 and 1 with ports
+2 and 3 sending, both cut frames ended without TX_ER, the aborted descriptor of port 1
+waited in its FIFO from 3.2 us after the reset until the core was ready, and the 8
+register checks of the program passed.
+
+The same four cases ran on the RTL of release 1.1 (c503569, whose RTL equals that of
+f82fadd) with `HEADS=0`. `top_reset_cut_frame` passes there, and each of the other three
+fails with the head check alone (`head_valid is not probed in this build`), since that
+core has no heads. Every other check of theirs passes on release 1.1.
+
+Each check below was seen to fail on a bad input, a copy of the tree or of the case with
+one change. None of the copies is kept.
+
+| Check | Bad input | The run reported |
+|---|---|---|
+| no descriptor read or head request while not ready | `ready` taken out of the head request (`core.sv`), `top_reset_cut_frame` | `core: descriptor read 2 while the core is not ready`, `core: head request 2 while the core is not ready` and `core: heads 2 hold descriptors while the core is not ready`, 3.2 us after the reset, when the aborted descriptor of port 1 arrived. `top_reset_heads_full` passes on this copy, because no descriptor reaches a FIFO there before the ports are enabled again |
+| no head held while not ready, no descriptor of a frame taken before the reset issued after it | `head_valid` and `head_request` without a reset (`core.sv`), `top_reset_heads_full` | `core: heads f hold descriptors while the core is not ready` at the reset, then `port 0 seq 12: a descriptor taken before the core reset issued after it` (and ports 1 and 2) once the core was ready, beside the harness's `second verdict` |
+| TX_FLUSHED and the counter sums | frames discarded in the seek not counted in TX 3 (`port_transmit.sv`) | `counters_add_up: port 0 took 314 frames, and port 1 counts 299 in its transmit counters` and `port 1 flushed 0 frames after the reset, and 15 were outstanding`, for every port; `top_reset_cut_frame` gave the sums one short on every port |
+| one verdict for each head frame | the head of port 2 kept on a take with its FIFO empty behind it (`core.sv`), `top_rx_clock_loss_head` | `head_frames: port 2 seq 0 got 11 verdicts, expected one` for the last of the four frames, beside 18,315 `second verdict` of the harness |
+| the head full at the event, the FIFO not empty behind it, the frames issued after it | `top_rx_clock_loss_head` with the SDRAM held for 10 us only and the clock stopped at a fixed 230 us (case), so the four frames issue first | `head_frames: port 2 frame 253 issued before the receive reset was set up` (and the other three), `the head of port 2 held no descriptor at the receive reset`, `the FIFO of port 2 was empty behind its head at the receive reset` and `frame 0 issued before the receive reset` (and frames 1 to 3) |
+| verdicts of the head frames | the tenants of `head_frames` swapped in `top_port_disable_head` (case) | `head_frames: port 1 seq 120 was forwarded, expected dropped`, and the same for seqs 121 and 122 |
+| FLASH_STATUS, FLASH_ADDRESS and the refused reboot after the reset | `top_reset_cut_frame` without its flash erase (case), so the flash is idle a microsecond after the reset | `FLASH_STATUS after a reboot and an erase written while busy reads 00000101, expected 00000005 under mask 00000007`, `FLASH_ADDRESS after a write while busy reads 00410000`, `FLASH_STATUS once the flash is idle reads 00000000, expected 00000004` and `PROGRAMN was pulled low 1 times` |
+
+Two other faults did not reach the `head_frames` checks. With port 2's head cleared one
+cycle late on a take, the harness reported 365 `second verdict` errors, but the four head
+frames each got one verdict, because round robin came back to port 2 only after the late
+clear. With port 2's head loaded one cycle after its request, the head took a word of the
+empty FIFO, the traffic broke down and the case could not set up (`port 2 frame 252 was
+dropped at its SFD`).
+
+These checks have not been given a bad input of their own: TX_CTL low during a transmit
+reset, no frame between a transmit reset and the next enable, no TX_ER in a frame cut by
+the reset, MDC and the PHY reset pins at the release, STATUS bit 6 with an operation
+waiting, the first-cycle frames dropped, all four heads full at the reset of
+`heads_reset` (the release 1.1 run takes the branch without heads instead), and the first
+new descriptor taking the next sequence number.
+
 ## Seeing the checks fail
 
 Each check of the directed cases was run once on a bad input, a fault planted in a copy of
@@ -339,6 +428,9 @@ copies is kept.
 | MDIO command while busy, frames per bus | a link B command accepted while link A is busy (`host.sv`) | `MDIO_COMMAND reads 60645555 while busy, expected 80010000`, `link B carried 6 frames, expected 5` |
 | SCAN_GAP at the floor of 32 | `top_floor_scan_gap` run on the build with the floor at 2 | `the core got SCAN_GAP 2 after a write of 2, expected 32` and `SCAN_GAP reads 2 after a write of 2, expected 32`; the steps came 8 and 9 slots apart |
 | MDIO bus errors | the master released two bits late on a read (`host_mdio.sv`) | the PHY model's `master drives the first turnaround bit of a read` and `master and PHY drive the bus together`, then `the PHY models of link A reported 9 errors` |
+| SDRAM clock edges across a hold | the freeze of the parent of 70afee5, which releases each clock in its high phase (`git show 70afee5 -- tb/top/tb_top.sv \| patch -R -p1` on an exported tree), `top_verdict_order` | at the first hold `SDRAM clock hold 1, 2005.0 ns: controller 1 edge(s), part 1, 8.5 ns apart`, at the second `the SDRAM controller saw 2 clock edges between two at the part` at 889.953 us, the same edge at which the SDRAM model logged its `WRITE to bank 0 within tRCD` |
+| distance between the edges across a hold | the controller's clock released 2 ns after its edge, in its high phase, and the shifted clock with it (`tb_top.sv`), `top_verdict_order` | `SDRAM clock hold 1, 2010.0 ns: controller 1 edge(s), part 1, 3.5 ns apart`, then `the part's SDRAM clock edge came 3.5 ns after the controller's, not 8.5` at 858.938 us. The edge count alone passes this hold |
+| every hold asked for is seen | both `force` lines of the freeze taken out (`tb_top.sv`), `top_verdict_order` | `1 SDRAM clock holds asked for, 0 seen at the part` at 859.925 us |
 
 | lowest backlog of each millisecond | gap shrink taken out (`port_transmit.sv` always loading the 12-byte gap), the traffic of `top_long_drift_fast_min_frames` for 16 ms with 4 tenants | `direction 0: backlog at least 277 bytes at every frame end of millisecond 14, expected 272 at most`, for all four directions. With mixed sizes the latency check also fails, `direction 0 frame 1785: added latency 4000 ns over the 4 us limit` |
 | gap of 8 bytes at least | shortened gap of 6 bytes (`SHORT_GAP` in `port_transmit.sv`), mixed sizes at +150 ppm for 6 ms | `port 0: gap of 6 bytes before a frame`, 36 times |
@@ -347,6 +439,25 @@ copies is kept.
 | snapshots against live entries | closes and expiries not counted as expired (`core.sv`), the traffic of `top_long_drift_fast_min_frames` for 3 ms with 2 checkpoints | `snapshot: admitted 514 less expired 0 is 514, the tenant holds 38 live entries`, beside the model mismatch of each snapshot result |
 | LIVE_ENTRIES at checkpoints | LIVE_ENTRIES left at 31,999 once the count passes it (`core.sv`), `top_long_churn_full_table` cut to 10 ms, the last 4 of them churn, with 2 checkpoints | `checkpoint 1: LIVE_ENTRIES reads 31999, the model held 32759 to 32768`, and the same at the end |
 | no overflow | `top_long_churn_full_table` with GLOBAL_LIMIT 65,535 and openers only, for 12 ms with 4,000 peers and for 14 ms with its own 1,060 | `0 openers were denied for a full bucket and 23613 for a full source set, expected none`, and `17606 openers were denied for a full bucket and 0 for a full source set` |
+
+The SDRAM clock rows were run on exports of 0244d9b, in which the check is as now. For the
+first row the freeze is that of 70afee5's parent:
+
+    mkdir -p build/freeze_scratch && git archive 0244d9b | tar -x -C build/freeze_scratch
+    git show 70afee5 -- tb/top/tb_top.sv | patch -R -p1 -d build/freeze_scratch
+    make -C build/freeze_scratch/tb/top build RELEASE_CASES= JOBS=1
+    cd build/freeze_scratch && ./build/tb_top/obj/Vtb_top $OLDPWD/tests/cases/top_verdict_order.txt
+    SDRAM clock hold 1, 2005.0 ns: controller 1 edge(s), part 1, 8.5 ns apart
+    ERROR sdram_model 889953500 ns cycle 88366: WRITE to bank 0 within tRCD
+    SDRAM clock hold 2, 2970.0 ns: controller 2 edge(s), part 1, 8.5 ns apart
+    [889954000] %Fatal: tb_top.sv:263: Assertion failed in TOP.tb_top.unnamedblk11: ERROR    889.953 us: the SDRAM controller saw 2 clock edges between two at the part
+
+The first hold came back with both clocks turned by half a period, so no edge was lost and
+the distance held. The second then stopped the part before its edge of a cycle that the
+controller had already begun. On the testbench as it is, the three cases with holds
+(`top_verdict_order`, `top_sdram_stall` and `top_rx_clock_loss_fifo`, four holds of 2 to
+25 us) see one edge each across every hold, 8.5 ns apart. No long case holds the SDRAM
+clocks.
 
 The commit race checks were given their bad inputs in `top_flush_fin_race`. The long
 expiry case runs the same checks and was run only on the design as it is.
