@@ -36,7 +36,9 @@ the run checks.
 | Result | pass | pass |
 
 Both ran side by side on a machine loaded by other work (load 16 to 22 on 15 cores),
-Verilator 5.046.
+Verilator 5.046. Once main had taken the heads, the branch was merged with it (44abd5f, main
+at 4b6ca9f) and the run repeated: it passed in 800 s, and every figure equals that of the
+merge with bf19a9c, as the core's RTL is the same.
 
 ```
 scan run: 1400000 us, SCAN_GAP 32, AGE_DIVIDER 0x030201, 8333334 frames (33517 openers, 2699 FINs, 24257 flows fell silent), 45515 admitted, 1772 closed, 11538 expired, 15899 deleted, 107672 host operations, live peak 16762, live at end 16306
