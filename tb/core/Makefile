@@ -8,11 +8,11 @@ CASES ?= $(sort $(wildcard $(ROOT)/tests/cases/model_core_*.txt))
 PROTO_CASES ?= $(sort $(wildcard $(ROOT)/tests/cases/proto_*.txt))
 MODEL_LIB := $(ROOT)/build/model/libcacmodel.a
 BINARY := $(BUILD)/obj/Vcore
-SOURCES := tb_core.cpp replay.cpp rate.cpp
+SOURCES := tb_core.cpp replay.cpp rate.cpp scan.cpp
 # cases run side by side, each in its own simulation
 JOBS ?= 8
 
-.PHONY: all test proto selftest collide rate-short rate rules clean FORCE
+.PHONY: all test proto selftest collide rate-short rate scan rules clean FORCE
 
 all: $(BINARY)
 
@@ -25,7 +25,8 @@ test: $(BINARY) selftest
 	@{ for c in $(CASES) $(PROTO_CASES); do echo "$$c"; done; echo rate; } | \
 	 xargs -P $(JOBS) -I{} sh -c \
 	  'case={}; name=$$(basename $$case .txt); \
-	   if [ $$case = rate ]; then set -- --rate link 1000 --rate mixed 20000 8 --pairs 2048 --rate mixed 20000 8; \
+	   if [ $$case = rate ]; then set -- --rate link 1000 --rate mixed 20000 8 --rate scan 30000 32 0x030201 \
+	     --pairs 2048 --rate mixed 20000 8; \
 	   else set -- $$case; fi; \
 	   timeout 1500 $(BINARY) "$$@" > $(BUILD)/cases/$$name.log 2>&1 || echo "exit $$? $$name" >> $(BUILD)/cases/exits'; \
 	 cat $(BUILD)/cases/*.log; \
@@ -52,13 +53,20 @@ proto: $(BINARY)
 	timeout 600 $(BINARY) $(PROTO_CASES)
 
 rate-short: $(BINARY)
-	timeout 300 $(BINARY) --rate link 1000 --rate mixed 20000 8 --pairs 2048 --rate mixed 20000 8
+	timeout 300 $(BINARY) --rate link 1000 --rate mixed 20000 8 --rate scan 30000 32 0x030201 \
+	  --pairs 2048 --rate mixed 20000 8
 
 # full-length rate runs, outside CI
 rate: $(BINARY)
 	@mkdir -p $(BUILD)
 	timeout 7200 $(BINARY) --record $(BUILD)/core_rate.txt --rate link 10000 --rate mixed 60000 32 \
 	  --pairs 2048 --rate link 10000 --rate mixed 60000 32
+
+# the scanner at the SCAN_GAP floor under full load, 1.4 s of core time with every state
+# ageing at its own divider, outside CI
+scan: $(BINARY)
+	@mkdir -p $(BUILD)
+	timeout 7200 $(BINARY) --record $(BUILD)/scan_gap.txt --rate scan 1400000 32 0x030201
 
 # the race, new-key, commit-close and source-free cases on copies of the core with one rule
 # taken out (rules.py), each of which must fail, outside CI
@@ -68,7 +76,7 @@ rules:
 $(MODEL_LIB): FORCE
 	$(MAKE) -C $(ROOT)/model lib
 
-$(BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt $(SOURCES) bench.hpp $(MODEL_LIB)
+$(BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt $(SOURCES) bench.hpp flows.hpp $(MODEL_LIB)
 	@mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-style +define+CAC_ISSUE_TRACE \
 	  --top-module core $(RTL) $(ROOT)/rtl/core/core.vlt $(addprefix $(CURDIR)/,$(SOURCES)) \
@@ -85,7 +93,7 @@ collide: $(COLLIDE_BINARY)
 	  cat $(BUILD)/collide.log; test $$status -eq 0 && grep -Eq '^[1-9][0-9]* block RAM words read' $(BUILD)/collide.log \
 	  && grep -Eq '^[1-9][0-9]* session memory words read' $(BUILD)/collide.log
 
-$(COLLIDE_BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt collide.vlt $(SOURCES) bench.hpp $(MODEL_LIB)
+$(COLLIDE_BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt collide.vlt $(SOURCES) bench.hpp flows.hpp $(MODEL_LIB)
 	@mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-style +define+CAC_ISSUE_TRACE \
 	  +define+CORE_RAM_SCRAMBLE_COLLISION \

@@ -165,6 +165,12 @@ bool resets_busy();
 void resets_issue(int kind, const cac::Descriptor& descriptor, const cac::Outputs& out);
 void resets_end_checks();
 
+// SCAN_GAP at the host's floor and ceiling (scan.cpp)
+void scan_floor_start();
+bool scan_floor_busy();
+void scan_floor_issue(int kind, const cac::Wide& payload);
+void scan_floor_end_checks();
+
 // service quota (service.cpp): case lines, bring-up, scenarios and end checks
 bool service_directive(const std::vector<std::string>& words, std::string& error);
 bool service_used();
