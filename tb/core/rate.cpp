@@ -14,8 +14,8 @@ const double FRAME_NS = 672.0;  // 64-byte frame with preamble and gap
 
 // Added latency terms of the budgets chapter outside the core: header in, parser output,
 // descriptor crossing, verdict crossing, verdict store and transmit start
-const double BUDGET_NS = 4000.0 - 1584.0 - 16.0 - 40.0 - 37.0 - 24.0;
-const double BUDGET_SHORT_NS = 4000.0 - 576.0 - 16.0 - 40.0 - 37.0 - 24.0;
+const double BUDGET_NS = 4000.0 - 1584.0 - 16.0 - 40.0 - 37.0 - 32.0;
+const double BUDGET_SHORT_NS = 4000.0 - 576.0 - 16.0 - 40.0 - 37.0 - 32.0;
 
 double ns(uint64_t cycles) { return double(cycles) * CYCLE_NS; }
 

@@ -245,8 +245,8 @@ counts an overflow, because the port accepts a frame only with room for two entr
 
 | Run | Traffic | Fails when |
 |---|---|---|
-| `--rate link US` | one UDP flow in both directions of link A, the host side 336 ns behind | a frame after the first costs other than exactly one verify read, a restart, FIFO wait plus verdict latency of one frame above 2,299 ns, a FIFO overflow |
-| `--rate mixed US GAP` | four ports of eight tenants, 10% openers, 5% FINs, the rest established; tenant 3 disabled and flushed at 30% of the run | a FIFO overflow, the flush not complete, sessions left in tenant 3, a full pending table, an operation of lower priority issued while a second pass or commit waited, FIFO wait plus verdict latency of one frame above 3,307 ns |
+| `--rate link US` | one UDP flow in both directions of link A, the host side 336 ns behind | a frame after the first costs other than exactly one verify read, a restart, FIFO wait plus verdict latency of one frame above 2,291 ns, a FIFO overflow |
+| `--rate mixed US GAP` | four ports of eight tenants, 10% openers, 5% FINs, the rest established; tenant 3 disabled and flushed at 30% of the run | a FIFO overflow, the flush not complete, sessions left in tenant 3, a full pending table, an operation of lower priority issued while a second pass or commit waited, FIFO wait plus verdict latency of one frame above 3,299 ns |
 
 `--pairs 2048` before `--rate` configures 2,048 pairs in the runs that follow, four a tenant for
 every side, protocol and port of a range. In the link run they belong to its one tenant and
@@ -256,9 +256,9 @@ from the pairs' two ranges, so that every opener names a pair on the side it arr
 pair's count is read and compared with the model. `make rate` runs both runs with and without the
 pairs.
 
-The 2,299 ns is the 4 us limit less the header in, parser output, descriptor crossing,
+The 2,291 ns is the 4 us limit less the header in, parser output, descriptor crossing,
 verdict crossing and transmit start terms of the budgets chapter, for the deepest header, and
-3,307 ns the same for a 64-byte frame, which is every frame of the mixed run. SCAN_GAP counts
+3,299 ns the same for a 64-byte frame, which is every frame of the mixed run. SCAN_GAP counts
 slots. CI runs 1 ms of the link run and 20 ms of the mixed run at SCAN_GAP 8, so that the flush
 walk starts and ends inside the run (a walk takes about 9.6 ms at that gap, because a source
 step waits for its probe to pass WRITE), and the mixed run again with the pairs. The full runs
