@@ -1,5 +1,102 @@
 # Full device
 
+## Closure headroom change, ce3c72b, back to back with the baseline
+
+`make pnr-seeds` on a detached checkout of ce3c72b into an empty build folder, from 06:42 to
+07:18 UTC (35 min 38 s, synthesis included), on the machine that had run the baseline of
+release 1.1 (next section) from 04:29 to 05:14. In between it ran simulations and other
+place-and-route runs. Beside this run it ran only editing and short single-core commands
+and the tail of one simulation that had started before: the one-minute load average stayed
+between 0.9 and 5.6, as during the baseline (0.7 to 5.4). The change against release 1.1:
+
+* a descriptor head of each direction beside ARB, loaded from the FIFO through its clock
+  enable from a registered read request (core chapter, "Descriptor heads"),
+* the signature words picked by bucket depth before the SELECT register, so 16 words cross
+  to MATCH instead of 64,
+* each direction's transmit side capturing the verdict bus in a register of its own,
+  which synthesis can no longer merge across the four directions (runs/transmit_path.md),
+* a receive reset branch flop in each direction, so the synchronizer beside the clock
+  monitor no longer drives the whole receive side,
+* the read-only VERSION register.
+
+`make closure-bars`:
+
+| Clock | Target (MHz) | Bar (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Lowest margin |
+|---|---|---|---|---|---|---|---|
+| clk_core | 75 | 82.5 | 103.10 | 93.27 | 101.53 | 91.26 | 21.7% |
+| clk_ctrl | 50 | 55 | 86.16 | 88.12 | 93.11 | 87.87 | 72.3% |
+| clk_sdram | 100 | 110 | 135.91 | 136.09 | 136.00 | 138.29 | 35.9% |
+| clk_tx | 125 | 137.5 | 144.74 | 148.54 | 143.12 | 143.51 | 14.5% |
+| rx_clk 0 | 125 | 137.5 | 167.95 | 175.90 | 165.59 | 164.72 | 31.8% |
+| rx_clk 1 | 125 | 137.5 | 176.65 | 175.96 | 168.49 | 177.84 | 34.8% |
+| rx_clk 2 | 125 | 137.5 | 165.40 | 160.80 | 147.43 | 161.13 | 17.9% |
+| rx_clk 3 | 125 | 137.5 | 188.93 | 188.32 | 174.98 | 184.64 | 40.0% |
+
+    PASS every clock 10% above its target on 4 seeds, no hold violation, 169 DP16KD
+
+Every seed reports 3,371 crossing paths of the netlist on rows of the list, all 41 routed
+clock-pair paths within their bounds and 0 failures, and no hold violation. The design
+uses 44,394 TRELLIS_COMB, 30,599 TRELLIS_FF, 823 TRELLIS_RAMW, 169 DP16KD and 4
+MULT18X18D on every seed. `make plan-check` passes on the same netlist.
+
+router1's own figures (`make router-figures`):
+
+| Seed | Run time (s) | Placement (s) | Route (s) | Arcs | Iterations | Ripped up | Remaining at 25, 50, 75% | Slowest batch |
+|---|---|---|---|---|---|---|---|---|
+| seed 1 | 1793 | 251 | 1226 | 216,222 | 484,877 | 129,709 | 106,306, 58,302, 25,514 | 23.3 s at 41,000 |
+| seed 2 | 1647 | 335 | 1004 | 216,013 | 446,773 | 113,675 | 105,393, 62,725, 28,016 | 7.4 s at 1,000 |
+| seed 3 | 1710 | 306 | 1092 | 216,134 | 472,873 | 124,677 | 109,863, 67,051, 28,540 | 7.6 s at 1,000 |
+| seed 4 | 1650 | 315 | 1028 | 216,148 | 452,160 | 115,903 | 106,177, 63,412, 27,227 | 7.9 s at 420,000 |
+
+### Before and after
+
+Release 1.1 is the baseline run of c503569 below; each cell gives seeds 1, 2, 3 and 4.
+
+| Figure | Release 1.1, c503569 | Closure change, ce3c72b |
+|---|---|---|
+| clk_core (bar 82.5 MHz) | 80.02, 88.92, 84.08, 78.47 | 103.10, 93.27, 101.53, 91.26 |
+| clk_tx (bar 137.5) | 153.54, 147.19, 143.58, 133.82 | 144.74, 148.54, 143.12, 143.51 |
+| rx_clk 0 (bar 137.5) | 149.88, 150.49, 153.70, 160.72 | 167.95, 175.90, 165.59, 164.72 |
+| rx_clk 1 | 153.19, 168.75, 161.94, 162.84 | 176.65, 175.96, 168.49, 177.84 |
+| rx_clk 2 | 156.15, 161.45, 148.99, 159.90 | 165.40, 160.80, 147.43, 161.13 |
+| rx_clk 3 | 164.20, 163.51, 173.52, 162.23 | 188.93, 188.32, 174.98, 184.64 |
+| clk_sdram (bar 110) | 136.20, 131.27, 135.03, 128.60 | 135.91, 136.09, 136.00, 138.29 |
+| clk_ctrl (bar 55) | 93.98, 93.17, 93.69, 90.96 | 86.16, 88.12, 93.11, 87.87 |
+| lowest margin, core and transmit | 4.6%, 7.1% | 21.7%, 14.5% |
+| hold, crossings | none reported; 3,387 paths, 41 pairs, 0 failures | none reported; 3,371 paths, 41 pairs, 0 failures |
+| TRELLIS_COMB, TRELLIS_FF | 44,175, 30,827 | 44,394, 30,599 |
+| DP16KD, MULT18X18D, TRELLIS_RAMW | 169, 4, 823 | 169, 4, 823 |
+| run time (s) | 1978, 2441, 1715, 1692 | 1793, 1647, 1710, 1650 |
+| route time (s) | 1452, 2004, 1200, 1132 | 1226, 1004, 1092, 1028 |
+| router1 iterations | 510,523, 503,272, 503,991, 474,087 | 484,877, 446,773, 472,873, 452,160 |
+| arcs ripped up | 133,130, 137,545, 130,420, 123,241 | 129,709, 113,675, 124,677, 115,903 |
+| slowest batch (s) | 103.0, 199.8, 8.0, 7.9 | 23.3, 7.4, 7.6, 7.9 |
+
+The core gains 12.6 to 23.1 MHz on every seed and its lowest margin goes from 4.6% to
+21.7%; the transmit clock's lowest goes from 7.1% to 14.5%, and every receive clock gains
+on the lowest seed. The control clock loses 0.6 to 7.8 MHz and keeps 72% of margin. The
+route needs 5 to 11% fewer iterations and rips up fewer arcs, and the batches of 100 to
+200 s that seeds 1 and 2 spent on the baseline are gone: the route time falls by 16% and
+50% on those seeds and by 9% on the others. The register count falls by 228, since 864
+flip-flops of the unpicked signature words leave the SELECT register while the heads add
+their own, and the LUT count rises by 219 (0.5%).
+
+### Worst paths of the change
+
+| Seed | clk_core | clk_tx |
+|---|---|---|
+| 1 | DECIDE's `decide_other_any` (x 45, y 13) into the session memory's write register (x 96, y 62): 5 levels, 1.50 ns logic, 8.20 ns routing of 9.70 | direction 1's frame state into its queue, all within x 13 to 14: 7 levels, 1.92, 4.99 of 6.91 |
+| 2 | the log ring's write accept (x 108, y 60) through its carry chain into the drop count (x 119, y 41): 19 levels, 3.33, 7.39 of 10.72 | direction 0's frame state into its stall flag, x 3 to 4: 7 levels, 1.92, 4.82 of 6.74 |
+| 3 | the same log ring path: 19 levels, 3.33, 6.51 of 9.84 | direction 0's verdict lookup into the buffer's next read address, x 4 to 8: 7 levels, 1.92, 5.07 of 6.99 |
+| 4 | ARB's own pick from the heads (x 59, y 41) into the pending-table write kind (x 60, y 49): 9 levels, 2.33, 8.63 of 10.96 | direction 0's verdict lookup into its queue, x 3 to 5: 7 levels, 1.92, 5.05 of 6.97 |
+
+ARB's choice now starts and ends beside ARB. On seed 4 it is still the worst core path, at
+10.96 ns where it was 12.74 ns from a FIFO's flag, and on the other seeds other paths lead.
+Every transmit path stays inside one direction's transmit side and its buffer port, near
+the bank, where the worst one ran 37 columns and more. The receive clocks' worst paths are
+the descriptor FIFO's write side and the parser's field captures, with no net from the
+reset synchronizers among them.
+
 ## Closure headroom baseline: release 1.1, c503569
 
 Before any change for headroom, `make pnr-seeds` ran on a detached checkout of c503569
