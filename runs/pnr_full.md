@@ -6,7 +6,7 @@
 07:18 UTC (35 min 38 s, synthesis included), on the machine that had run the baseline of
 release 1.1 (next section) from 04:29 to 05:14. In between it ran simulations and other
 place-and-route runs. Beside this run it ran only editing and short single-core commands
-and the tail of one simulation that had started before: the one-minute load average stayed
+and whatever runs of other work had started before it: the one-minute load average stayed
 between 0.9 and 5.6, as during the baseline (0.7 to 5.4). The change against release 1.1:
 
 * a descriptor head of each direction beside ARB, loaded from the FIFO through its clock
@@ -73,13 +73,14 @@ Release 1.1 is the baseline run of c503569 below; each cell gives seeds 1, 2, 3 
 | slowest batch (s) | 103.0, 199.8, 8.0, 7.9 | 23.3, 7.4, 7.6, 7.9 |
 
 The core gains 12.6 to 23.1 MHz on every seed and its lowest margin goes from 4.6% to
-21.7%; the transmit clock's lowest goes from 7.1% to 14.5%, and every receive clock gains
-on the lowest seed. The control clock loses 0.6 to 7.8 MHz and keeps 72% of margin. The
+21.7%; the transmit clock's lowest goes from 7.1% to 14.5%. The lowest seed of receive
+clocks 0, 1 and 3 gains 12 to 15 MHz, and receive clock 2's loses 1.56 MHz (147.43 against
+148.99) and keeps 17.9%. The control clock loses 0.6 to 7.8 MHz and keeps 72% of margin. The
 route needs 5 to 11% fewer iterations and rips up fewer arcs, and the batches of 100 to
 200 s that seeds 1 and 2 spent on the baseline are gone: the route time falls by 16% and
-50% on those seeds and by 9% on the others. The register count falls by 228, since 864
-flip-flops of the unpicked signature words leave the SELECT register while the heads add
-their own, and the LUT count rises by 219 (0.5%).
+50% on those seeds and by 9% on the others. The register count falls by 228 (the SELECT
+register loses 864 bits of unpicked signature words and the heads add theirs), and the LUT
+count rises by 219 (0.5%).
 
 ### Worst paths of the change
 
