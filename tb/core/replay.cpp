@@ -429,6 +429,7 @@ namespace {
 
 struct PipelineOp {
   int slot;
+  int due;  // issue slot, later than the offer when a host write holds ARB
   int tick;
   std::vector<std::string> words;
   int line;
@@ -437,6 +438,9 @@ struct PipelineOp {
   bool seen = false;
   bool stale = false;  // a commit's read, as the model held it when the commit issued
   size_t trace_index = 0;
+  bool host = false;
+  HostRequest request;
+  int label = -1;
 };
 
 }  // namespace
@@ -539,7 +543,7 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
       relative_tick = int(number(words[2]));
     } else if (words[1] == "op") {
       PipelineOp op;
-      op.slot = int(number(words[2]));
+      op.slot = op.due = int(number(words[2]));
       op.tick = relative_tick;
       op.words.assign(words.begin() + 3, words.end());
       op.line = int(number(words[0]));
@@ -551,6 +555,7 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
                                  "replay");
       if (op.words[0] == "commit" && number(op.words.at(1)) != 0)
         throw std::runtime_error("only way 0 can be aged to an expiry commit");
+      op.host = op.words[0] == "quota_write" || op.words[0] == "service_write" || op.words[0] == "service_clear";
       tenant_step = tenant_step || op.words[0] == "tenant_step";
       ops.push_back(op);
     } else {
@@ -558,6 +563,15 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
     }
   }
   if (ops.empty()) throw std::runtime_error("no operations");
+  for (const auto& words : checks) {
+    if (words[1] != "expect" || words.size() < 5 || words[3] != "issued") continue;
+    int slot = int(number(words[2]));
+    auto op = std::find_if(ops.begin(), ops.end(), [&](const PipelineOp& o) { return o.slot == slot; });
+    if (op == ops.end()) throw std::runtime_error("expect issued: no operation offered in slot " + words[2]);
+    op->due = int(number(words[4]));
+    if (op->due < op->slot) throw std::runtime_error("expect issued: an issue before the offer");
+  }
+  const bool host_writes = std::any_of(ops.begin(), ops.end(), [](const PipelineOp& o) { return o.host; });
   bool commit = std::any_of(ops.begin(), ops.end(), [](const PipelineOp& o) { return o.words[0] == "commit"; });
   if (commit && tenant_step) throw std::runtime_error("a commit and a tenant step cannot both be placed");
   if (!r.config.count("source_session_limit")) throw std::runtime_error("config source_session_limit missing");
@@ -728,6 +742,36 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
       return;
     }
   }
+
+  // the pair's old place, where the setup put it, and the next of its places that is free
+  int old_table = -1, new_table = -1;
+  if (mapped) {
+    old_table = place_.find(pair.pack());
+    for (int step = 1; step < SERVICE_TABLES && new_table < 0; step++) {
+      int table = (old_table + step) % SERVICE_TABLES;
+      if (!place_.entry(table, pair_set(pair.pack(), table)).valid) new_table = table;
+    }
+  }
+
+  // host writes of the pair, the two of a move as the placement routine gives them
+  if (host_writes && (!mapped || new_table < 0))
+    throw std::runtime_error("a host write needs the pair in the map at the start and a free place for it");
+  Placement move;
+  for (auto& op : ops) {
+    if (op.words[0] == "quota_write") {
+      op.request = host_quota_write(PAIR_CLASS, uint32_t(number(op.words.at(1))));
+    } else if (op.host) {
+      bool write_new = op.words[0] == "service_write";
+      if (op.words.at(1) != (write_new ? "new" : "old"))
+        throw std::runtime_error("a move writes its new place and clears its old one");
+      if (!move.ok) {
+        move = place_.move(pair.pack(), new_table);
+        pair_moves_ += move.moves;
+      }
+      if (!move.ok || move.writes.size() != 2) throw std::runtime_error("the placement routine refused the move");
+      op.request = move.writes[write_new ? 0 : 1].request();
+    }
+  }
   const SourceEntry* source = model_.find_source(tenant, peer);
   if (tick() != setup_tick) {
     error("setup: crossed a tick boundary (ticks %u to %u)", setup_tick, tick());
@@ -755,13 +799,14 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
     return;
   }
 
-  // A returned read is presented from cycle A of the slot in which its pass is to issue, and a
-  // descriptor pushed in cycle A of the slot before, so that it is in its head by then. The
-  // openers take the two network-side ports in turn, because one head issues at most every
-  // other slot and the side is part of the pair key.
+  // A returned read or a host request is presented from cycle A of the slot in which it is to
+  // issue, and a descriptor pushed in cycle A of the slot before, so that it is in its head by
+  // then. The openers take the two network-side ports in turn, because one head issues at most
+  // every other slot and the side is part of the pair key.
   trace_.clear();
   line_ = ops[0].line;
   uint64_t end = base + ops.back().slot + skew;
+  for (const auto& op : ops) end = std::max(end, base + op.due);
   int openers = 0;
   while (cycle_ <= b_cycle(end)) {
     for (auto& op : ops) {
@@ -777,6 +822,10 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
       } else if (op.words[0] == "close" || op.words[0] == "commit") {
         reads_.push_back({cycle_, op.pending, parked_[op.pending]});
         parked_.erase(op.pending);
+      } else if (op.host) {
+        op.label = next_label_++;
+        host_queue_.push_back(op.request);
+        host_queue_labels_.push_back(op.label);
       }
     }
     step();
@@ -807,6 +856,8 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
       } else if (kind == "tenant_step" && issue.kind == ISSUE_SCANNER) {
         ScanStep s = ScanStep::unpack(issue.payload);
         match = s.walk == 2 && s.index == tenant;
+      } else if (op.host && issue.kind == ISSUE_HOST) {
+        match = HostRequest::unpack(issue.payload).pack() == op.request.pack();
       }
       if (match) {
         op.seen = true;
@@ -820,9 +871,9 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
     line_ = op.line;
     if (!op.seen) {
       error("line %d: %s never issued", op.line, op.words[0].c_str());
-    } else if (op.issued != base + op.slot) {
+    } else if (op.issued != base + op.due) {
       error("line %d: %s issued at slot %lld of the case, not %d", op.line, op.words[0].c_str(),
-            (long long)(op.issued - base), op.slot);
+            (long long)(op.issued - base), op.due);
     } else if (uint32_t(trace_[op.trace_index].tick) != ((setup_tick + op.tick) & STAMP_MASK)) {
       error("line %d: %s issued in tick %d, not %u", op.line, op.words[0].c_str(), trace_[op.trace_index].tick,
             setup_tick + op.tick);
@@ -840,7 +891,9 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
   // outcomes on the core's outputs and in the model
   for (const auto& words : checks) {
     line_ = int(number(words[0]));
-    if (words[1] == "expect") {
+    if (words[1] == "expect" && words.at(3) == "issued") {
+      continue;  // checked with the trace above
+    } else if (words[1] == "expect") {
       int slot = int(number(words[2]));
       std::string want = join(words, 3), got = "unknown";
       auto op = std::find_if(ops.begin(), ops.end(), [&](const PipelineOp& o) { return o.slot == slot; });
@@ -873,6 +926,9 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
         else got = op->stale ? "restarted" : "no expiry";
       } else if (op->words[0] == "tenant_step") {
         got = "refilled";
+      } else if (op->host) {
+        auto result = rtl_results_.find(op->label);
+        got = result == rtl_results_.end() ? "no host result" : result->second.done ? "written" : "not done";
       }
       if (got != want) error("expect %d: the core gave %s, the case wants %s", slot, got.c_str(), want.c_str());
     } else if (words[1] == "final") {
@@ -907,6 +963,25 @@ void Bench::replay_pipeline(Replay& r, const std::vector<std::vector<std::string
           if (counted != int(number(words.at(3 + w))))
             error("final way %d is %scounted (record service field %03x), the case wants %s", w, counted ? "" : "not ",
                   service, words[3 + w].c_str());
+        }
+      } else if (what == "quota") {
+        // the core has no read of a quota or a map entry, so these are the model's, which has
+        // matched every output of the core
+        if (!pairs) throw std::runtime_error("final quota needs a pair in the case");
+        uint32_t want = uint32_t(number(words.at(3)));
+        if (model_.quota(PAIR_CLASS) != want)
+          error("final quota of class %d is %u, the case wants %u", PAIR_CLASS, model_.quota(PAIR_CLASS), want);
+      } else if (what == "map") {
+        if (old_table < 0 || new_table < 0)
+          throw std::runtime_error("final map needs the pair in the map at the start");
+        const int tables[2] = {old_table, new_table};
+        const char* names[2] = {"old", "new"};
+        for (int k = 0; k < 2; k++) {
+          const ServiceEntry& entry = model_.service_entry(tables[k], pair_set(pair.pack(), tables[k]));
+          bool named = entry.valid && entry.pair == PAIR_INDEX && entry.quota_class == PAIR_CLASS;
+          if (entry.valid != bool(number(words.at(3 + k))) || (entry.valid && !named))
+            error("final map: the %s place (table %d) is %s, the case wants %s", names[k], tables[k],
+                  !entry.valid ? "invalid" : named ? "valid" : "another pair's", words[3 + k].c_str());
         }
       } else if (what == "tenant" || what == "source") {
         uint32_t sessions, tokens, stamp;
