@@ -46,7 +46,7 @@ command, as does any frame that issues off its slot.
 
 | Target | Runs |
 |---|---|
-| `make -C tb/core test` | the self-test below, then every `tests/cases/model_core_*.txt`, every `tests/cases/proto_*.txt` and the short rate runs (the mixed one also with 2,048 pairs), each case in a simulation of its own, eight at a time (`JOBS`); 2 min 59 s on the RTL of 07a33cf against about 11 minutes in one simulation, and 4 min 17 s four at a time with the build on c03088e, the core with descriptor heads (43 of 43 pass) |
+| `make -C tb/core test` | the self-test below, then every `tests/cases/model_core_*.txt`, every `tests/cases/proto_*.txt` and the short rate runs (the mixed one also with 2,048 pairs), each case in a simulation of its own, eight at a time (`JOBS`); 2 min 59 s on the RTL of 07a33cf against about 11 minutes in one simulation, and 4 min 17 s four at a time with the build on c03088e, the core with descriptor heads (43 of 43 pass), and 3 min 18 s in `make tb-core JOBS=4` on a91ee8d with the build made beforehand (46 of 46 pass) |
 | `make -C tb/core proto` | the protocol model cases alone |
 | `make -C tb/core rate-short` | the short rate runs alone |
 | `make -C tb/core rate` | the full rate runs, outside CI, figures in `build/tb_core/core_rate.txt` |
@@ -206,6 +206,23 @@ model restarts it, so a commit that wrote nothing gives `restarted` when the mod
 read stale. Tokens and stamps are not visible at the core's ports and are checked in the
 model only.
 
+Host writes of a case are the pair's. A `quota_write` goes to the pair's class, and a move
+takes its two writes from the placement routine, which writes the entry into the next of the
+key's other places that is free (`service_write new`) and clears the place the setup used
+(`service_clear old`). The case decides which of the two comes first. Each write is presented
+at the host port from cycle A of its slot and issues in it, because ARB ranks host operations
+above descriptors, and it is matched in the trace by its request. An operation offered in the
+hold that follows a host write is planned at the slot of its `expect S issued T` line, and the
+case runs to the last planned issue, so the hold must stay empty. `expect S written` wants the
+core's host result for the write. The core has no read of a quota value or a map entry, so
+`final quota` and `final map` are checked in the model, whose outputs have matched the core's,
+and a valid place must also name the pair and its class.
+
+Each of these checks was seen to fail once on a91ee8d, on a copy of a case with one line
+changed: `final quota 1` and `expect 1 issued 7` in `proto_quota_write_hold`, `final map 1 1`
+in `proto_move_both_places`, and `expect 9 admitted 0` for the second write of
+`proto_move_old_cleared_first`.
+
 Three pipeline cases were seen to fail on copies of the core with one rule taken out:
 
 | Case | Rule taken out | How it fails |
@@ -214,6 +231,35 @@ Three pipeline cases were seen to fail on copies of the core with one rule taken
 | `proto_commit_then_fin` | DECIDE's compare with the slot that the operation ahead frees | the FIN closes the expired entry again, live count one below the model's |
 | `proto_commit_insert_fin` | the way freed by the operation ahead in the forward into DECIDE | the opener is admitted into way 1 (B7), not the freed way 0 |
 | `proto_commit_insert_fin` | MATCH's compare with the slot that WRITE marks | the FIN closes the new connection in way 0, live count one below |
+
+`proto_quota_write_hold` fails on a copy of the core whose quota writes set no hold, because
+its opener then issues in slot 1, reads the old quota of 1 and is admitted, where the model,
+which takes the write first, denies it. On a91ee8d the copy was made and run from the top of
+the checkout with
+
+```
+copy=$PWD/build/tb_core_quota_hold
+files=$(grep -E '/cac_pkg.sv$|^rtl/core/' rtl/files.f)
+for f in $files; do mkdir -p $copy/$(dirname $f); cp $f $copy/$f; done
+sed -i 's/ || host_request.opcode == HOST_QUOTA_WRITE;/;/' $copy/rtl/core/core.sv
+make -s -C tb/core BUILD=$copy/build RTL="$(for f in $files; do printf '%s ' $copy/$f; done)" $copy/build/obj/Vcore
+$copy/build/obj/Vcore $PWD/tests/cases/proto_quota_write_hold.txt
+```
+
+which takes `HOST_QUOTA_WRITE` out of `host_write_op` and printed
+
+```
+  proto_quota_write_hold.txt:17 cycle 5586: verdict port 0 seq 14 forward, model port 0 seq 14 drop
+  proto_quota_write_hold.txt:17 cycle 5586: core sent SDRAM write of slot 19775 that the model did not
+  proto_quota_write_hold.txt:18 cycle 5628: line 18: opener issued at slot 1 of the case, not 8
+FAIL proto_quota_write_hold.txt: 43 issues, 15 verdicts, 14 SDRAM requests, 0 denials, 27 host results compared, 14 admitted, 0 freed, 0 restarts, 0 verify failures, 0 pending at most
+1 of 1 cases failed
+```
+
+The two move cases were not run on a copy without the hold. `proto_move_both_places` is the
+case of SELECT's OR of the two places' hits, `proto_move_old_cleared_first` replays a move in
+the wrong order, and a move in the specified order keeps the pair at every spacing without the
+hold (protocol models chapter).
 
 `proto_commit_insert_fin` passes without DECIDE's compare, because its FIN is two slots
 behind the commit, so MATCH catches the free. `proto_commit_then_fin` and
