@@ -676,18 +676,21 @@ places that is free. In the core's units one token is 16, so a burst
 of two tokens is 32 and one token a tick is a rate of 4,096. Only the spacing between the
 operations matters, so a testbench may shift them all by the same number of slots.
 
-The core testbench cannot replay the three cases with host writes yet
+The core testbench replays the three cases with host writes
 (``proto_quota_write_hold``, ``proto_move_both_places`` and
-``proto_move_old_cleared_first``), and they are listed as known misses. Its replay of
-pipeline cases would need the following.
+``proto_move_old_cleared_first``) as follows.
 
 * ``op S quota_write V``, ``op S service_write new`` and ``op S service_clear old``: the
-  host request presented in cycle A of slot S (a quota write of the pair's class, a
-  service write of the pair's entry with its pair and class into another of its five
-  places that is free, or a service write that clears the place where the setup put
-  it), matched in the issue trace as a host operation.
-* ``expect S issued T``: the operation offered in slot S matched at issue slot T, with
-  the end of the case taken from the last issue slot rather than the last offer.
+  host request is presented from cycle A of slot S (a quota write of the pair's class, a
+  service write of the pair's entry with its pair and class into the next of its five
+  places that is free, or a service write that clears the place where the setup put it)
+  and matched in the issue trace as a host operation.
+* ``expect S issued T``: the operation offered in slot S must issue in slot T, and the
+  case ends at the last issue slot rather than the last offer.
 * ``expect S written``: the write's host result.
 * ``final quota V`` and ``final map OLD NEW``: checked in the bench's model, since the
   core has no read of a quota value or a map entry.
+
+``proto_quota_write_hold`` fails on a copy of the core without the hold after a quota
+write (tb/core/README.md). The two move cases do not depend on the hold, and no copy
+without it was run for them.
