@@ -1,7 +1,79 @@
 # Hold margin of each clock on the routed seed 1
 
-Commits: 07a33cf (release 1.1, seeds 1 to 4) in the first section; 3517e46 for the update
-and golden images and 34744f9 for the first quota design further down.
+Commits: ce3c72b (the closure headroom change, seeds 1 to 4) in the first section, 07a33cf
+(release 1.1, seeds 1 to 4) in the second; 3517e46 for the update and golden images and
+34744f9 for the first quota design further down.
+
+## Closure headroom change, ce3c72b
+
+The change (descriptor heads at ARB, the signature words picked before the SELECT register,
+each transmit direction's own verdict register and a receive reset branch per direction)
+was placed and routed with `make pnr-seeds` on ce3c72b, and every clock met release 1.2's
+bars on all four seeds (`make closure-bars`). `make hold-margin` then ran on each routed
+seed, four side by side in a checkout of ce3c72b, on a machine shared with other jobs:
+
+    make hold-margin SEED=1 BUILD=<build folder of ce3c72b>      # and SEED=2, 3, 4
+
+Each took 2 min 31 s to 2 min 50 s. Every reload was the routed run again. The log says
+`Routing 0 arcs` on each seed, and all eight clocks came back with the run's own fmax and
+target, which the script checks to 0.005 MHz. A direct comparison of the `fmax` sections
+of `report.json` and `detailed_report.json` found no difference at all on any clock of any
+seed:
+
+| Seed of ce3c72b | clk_core | clk_tx | rx_clk 0 to 3 | clk_sdram | clk_ctrl |
+|---|---|---|---|---|---|
+| 1 | 103.10 | 144.74 | 167.95, 176.65, 165.40, 188.93 | 135.91 | 86.16 |
+| 2 | 93.27 | 148.54 | 175.90, 175.96, 160.80, 188.32 | 136.09 | 88.12 |
+| 3 | 101.53 | 143.12 | 165.59, 168.49, 147.43, 174.98 | 136.00 | 93.11 |
+| 4 | 91.26 | 143.51 | 164.72, 177.84, 161.13, 184.64 | 138.29 | 87.87 |
+
+(MHz, the routed run and its reload alike.)
+
+| Clock | Inputs | Seed 1 (ns) | Seed 2 (ns) | Seed 3 (ns) | Seed 4 (ns) | 07a33cf, seeds 1 to 4 (ns) |
+|---|---|---|---|---|---|---|
+| clk_core | 55,605 | 0.400 | 0.462 | 0.462 | 0.237 | 0.400, 0.400, 0.471, 0.372 |
+| clk_tx | 5,697 | 0.471 | 0.372 | 0.372 | 0.372 | 0.372 on each |
+| clk_ctrl | 7,003 | 0.471 | 0.471 | 0.471 | 0.437 | 0.471, 0.471, 0.462, 0.471 |
+| clk_sdram | 4,629 | 0.471 | 0.471 | 0.471 | 0.471 | 0.471 on each |
+| rx_clk 0 to 3 | 3,947 each | 0.471 | 0.471 | 0.462, 0.462, 0.471, 0.471 | 0.471, 0.471, 0.471, 0.462 | 0.462 to 0.471 |
+| smallest | | **0.400, clk_core** | **0.372, clk_tx** | **0.372, clk_tx** | **0.237, clk_core** | 0.372 on each |
+
+Release 1.1 had 56,185 core inputs, 5,601 transmit inputs and 3,946 on each receive clock.
+The minima are again inputs at the floor of the model, now of six kinds:
+
+| Margin | Arrival | Hold | Input | Seeds |
+|---|---|---|---|---|
+| 0.237 ns | 0.465 ns | 0.228 ns | the log ring's DP16KD data input (DIB1), from the core's log word register `w_log` | 4 (clk_core) |
+| 0.372 ns | 0.465 ns | 0.093 ns | a packet buffer DP16KD read address (ADB), from its read address register | 2, 3, 4 (clk_tx) |
+| 0.400 ns | 0.465 ns | 0.065 ns | a signature table DP16KD clock enable (CEB), from its read enable register | 1 (clk_core) |
+| 0.437 ns | 0.465 ns | 0.028 ns | the flash page buffer's DP16KD data input (DIA9), from its data register | 4 (clk_ctrl) |
+| 0.462 ns | 0.465 ns | 0.003 ns | a DP16KD write address (ADA): source table, session counter or packet buffer | 2, 3 (clk_core), 3, 4 (receive) |
+| 0.471 ns | 0.740 ns | 0.269 ns | a slice register's M input from a neighbouring register | all |
+
+    clk_core  55605  0.465  0.228  0.237  host_unit.log_ring.storage.0.1.DIB1 (DP16KD, hold from database)
+                     from admission_core.w_log_TRELLIS_FF_Q_64.Q, 1 inputs at this margin
+    clk_ctrl   7003  0.465  0.028  0.437  host_unit.flash.page.0.0.DIA9 (DP16KD, hold from database)
+    clk_tx     5697  0.465  0.093  0.372  g_direction[0].direction_unit.buffer.g_block[1].ram.ADB6 (DP16KD, hold from database)
+    smallest margin 0.237 ns at host_unit.log_ring.storage.0.1.DIB1
+
+The lines are from seed 4. The committed seed 1 keeps the core figure of release 1.1's seed 1
+(0.400 ns, the same kind of signature table clock enable), and its transmit clock goes from
+0.372 to 0.471 ns because no packet buffer read address landed next to its register. Seed 4's
+core figure falls back to release 1.0's 0.237 ns, set by the same kind of input as in the
+golden image: a log ring data input, whose hold (0.228 ns) is more than twice that of a read
+address, fed from a register in the next slice. It is one input of 55,605, and the next
+on seed 4's core is 0.372 ns (a source table read address, as on release 1.1's seed 4). The
+change touches neither the log ring nor the flash page buffer. Both seed 4 minima follow from
+where the placer put the driving register.
+
+The bound of the second section still holds. The smallest arrival at any same-clock input is
+0.465 ns on every seed, the largest hold among the inputs present is 0.320 ns, and the largest
+in the database 0.357 ns. Against the hold of each actual input, a primary clock skew under
+0.237 ns is covered on all four seeds, and under 0.400 ns on seed 1. The skew itself is still
+not entered, because the device data sheet is not at hand, so `--skew-ns` was not used.
+Mixed-clock inputs (6 on clk_core, 39 on clk_ctrl, 3 on clk_tx, 20 on each receive clock)
+arrive 0.878 ns or later and set no minimum. Twenty pad inputs of I/O cells are left out, as
+before.
 
 ## Release 1.1, 07a33cf
 
