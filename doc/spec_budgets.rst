@@ -240,11 +240,12 @@ from:
 
 * *device*: the speed-grade 7 timing database that nextpnr uses for the LFE5U-85F (I/O
   cell and pad delays, register setup and hold).
-* *routed*: seed 1 of the full-device run of release 1.1, commit 07a33cf
-  (``runs/pnr_full.md``), either a clock path or I/O cell setting of its routed design or
-  a path delay that nextpnr reports. The single pin paths come from nextpnr's detailed net
-  timing of that routed design, loaded again with no arc routed anew
-  (``runs/io_budgets.md``), and the release 1.0 figures stand beside them there.
+* *routed*: seed 1 of ``make pnr-seeds`` on commit ce3c72b, the closure headroom change
+  of release 1.2, either a clock path or I/O cell setting of its routed design or a path
+  delay that nextpnr reports. The single pin paths come from nextpnr's detailed net timing
+  of that routed design, loaded again with no arc routed anew (``runs/hold_margin.md``,
+  ``runs/io_budgets.md``), and the release 1.1 figures and those of seeds 2 to 4 stand
+  beside them there.
 * *assumed*: a typical figure for the PHY, the SDRAM, the flash, the SPI host or the
   board, or a device figure that no tool here gives (clock network insertion and skew,
   the input delay tap, the path behind USRMCLK). Each must be replaced by the data sheet
@@ -297,9 +298,10 @@ tap.
 DEL_VALUE over the preset of any mode, so a mode beside a number has no effect (the
 routed run of 67dd1a6 set 0 taps this way and missed hold by 1.71 ns). SCLK_CENTERED
 alone would give its preset of 39 taps (0.98 ns) and still miss hold by 0.73 ns. The
-routed design of 07a33cf carries ``DELAY.DEL_VALUE`` 81 in all 20 receive I/O cells
-(``runs/io_budgets.md``). The tap and the insertion are not in the timing database, so both
-must come from the device data sheet or a measurement before the setting is final.
+routed design of ce3c72b carries ``DELAY.DEL_VALUE`` 81 in all 20 receive I/O cells on
+all four seeds (``runs/io_budgets.md``). The tap and the insertion are not in the timing
+database, so both must come from the device data sheet or a measurement before the setting
+is final.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -375,12 +377,12 @@ enable on.
 ============================================================ ================== ========
 Figure                                                       Value              Source
 ============================================================ ================== ========
-enable register to the tristate input of the pad, over the   1.65 to 3.60 ns    routed
+enable register to the tristate input of the pad, over the   1.90 to 3.85 ns    routed
 32 pins
 tristate input to pad, LVCMOS33                              2.158 to 2.783 ns  device
-pads driving, latest, 3.60 + 2.783                           6.383 ns
+pads driving, latest, 3.85 + 2.783                           6.633 ns
 first beat at the pin, earliest, 10.0 + 2.764                12.764 ns
-pads driving before the first beat arrives, 12.764 - 6.383   6.38 ns
+pads driving before the first beat arrives, 12.764 - 6.633   6.13 ns
 setup slack, every beat                                      2.42 ns
 hold slack, last beat (the enable falls and the data changes 3.12 ns
 one cycle later, as for a command)
@@ -388,21 +390,21 @@ SDRAM output turn-off tHZ after the edge of its last beat    6.0 ns             
 board trace delay, each way                                  0.5 ns             assumed
 read data released at the FPGA pin, latest, -20.0 + 5.0 +    -4.702 ns
 3.298 + 0.5 + 6.0 + 0.5
-pads driving, earliest, 1.65 + 2.158                         3.808 ns
+pads driving, earliest, 1.90 + 2.158                         4.058 ns
 skew of the two PLL B clocks, PLL B jitter                   0.3, 0.2 ns        assumed
-idle bus between read and write data, 3.808 + 4.702 - 0.3 -  8.01 ns
+idle bus between read and write data, 4.058 + 4.702 - 0.3 -  8.26 ns
 0.2
 ============================================================ ================== ========
 
 The part's clock edge for the last read beat lies 5.0 ns (the shifted clock), the clock
 pin's output delay and the trace after the ``clk_sdram`` edge two cycles ahead of the
-enable. With one idle bus cycle instead of two, the idle time would be -1.46 ns, so the
+enable. With one idle bus cycle instead of two, the idle time would be -1.74 ns, so the
 pads could turn on while the part still drives.
 
 The second idle cycle costs about 1.2 points of bus efficiency on the lookup mix, which
 drops from 89.7% to 88.5% on three seeds, and the longest read of the paced run at the
 budget rate grows from 520.0 to 533.4 ns (b2d5eec, ``runs/io_fix.md``). The enable
-path figures are those of the routed design of 07a33cf, seed 1, in which the enable is a
+path figures are those of the routed design of ce3c72b, seed 1, in which the enable is a
 register per pin driving the pad through a LUT.
 
 The controller testbench checks the rule in every cycle of the part's clock and fails
@@ -455,30 +457,30 @@ E0.
 ============================================================ ================== ========
 Figure                                                       Value              Source
 ============================================================ ================== ========
-flash_sck register to USRMCLK                                8.51 to 8.59 ns    routed
+flash_sck register to USRMCLK                                9.15 to 9.24 ns    routed
 USRMCLK to the CCLK pin                                      3.0 to 6.0 ns      assumed
-MOSI register to its pad                                     7.67 to 7.75 ns    routed
-CS_N register to its pad                                     8.22 to 8.30 ns    routed
+MOSI register to its pad                                     8.54 to 8.62 ns    routed
+CS_N register to its pad                                     8.33 to 8.41 ns    routed
 output pad, LVCMOS33                                         1.903 to 2.433 ns  device
-MISO pad to its registers                                    6.94 to 12.41 ns   routed
+MISO pad to its registers                                    8.59 to 13.29 ns   routed
 input pad, LVCMOS33                                          0.956 to 1.055 ns  device
 register hold                                                0.27 ns            device
 board trace, each way                                        0.5 ns             assumed
 flash clock-low to output valid, output hold                 7.0, 1.0 ns        assumed
 flash input setup and hold                                   2.0, 3.0 ns        assumed
-read setup slack, 40 - (8.59 + 6.0 + 0.5 + 7.0 + 0.5 + 1.055 3.95 ns
-+ 12.41)
-read hold slack, 8.51 + 3.0 + 0.5 + 1.0 - 0.27 + 0.5 + 0.956 21.14 ns
-+ 6.94
-write setup slack, (20 + 8.51 + 3.0 + 0.5) - (7.75 + 2.433 + 19.33 ns
+read setup slack, 40 - (9.24 + 6.0 + 0.5 + 7.0 + 0.5 + 1.055 2.41 ns
++ 13.29)
+read hold slack, 9.15 + 3.0 + 0.5 + 1.0 - 0.27 + 0.5 + 0.956 23.43 ns
++ 8.59
+write setup slack, (20 + 9.15 + 3.0 + 0.5) - (8.62 + 2.433 + 19.10 ns
 0.5) - 2.0
-write hold slack, (40 + 7.67 + 1.903 + 0.5) - (20 + 8.59 +   11.98 ns
+write hold slack, (40 + 8.54 + 1.903 + 0.5) - (20 + 9.24 +   12.20 ns
 6.0 + 0.5) - 3.0
 ============================================================ ================== ========
 
 CS_N falls two control cycles before the first rising edge of CCLK and rises with the
 last falling edge, so it has the MOSI margins and more. All three outputs cross most of
-the die in the fabric (about 8 ns of routing), because the flash controller is placed
+the die in the fabric (8 to 9 ns of routing), because the flash controller is placed
 with the host right of the middle while CCLK and the flash pins sit at the bottom left.
 
 MDIO
@@ -493,22 +495,22 @@ sample is the pin value of 40 ns before that edge.
 ============================================================ ================== ========
 Figure                                                       Value              Source
 ============================================================ ================== ========
-MDC register to its pad, both links                          2.49 to 7.34 ns    routed
-MDIO data and enable registers to its pad, both links        2.49 to 7.97 ns    routed
-MDIO pad to its synchronizer, both links                     3.39 to 6.41 ns    routed
+MDC register to its pad, both links                          2.52 to 6.05 ns    routed
+MDIO data and enable registers to its pad, both links        2.48 to 6.06 ns    routed
+MDIO pad to its synchronizer, both links                     2.54 to 5.85 ns    routed
 output pad, LVCMOS25                                         1.841 to 1.844 ns  device
 input pad, LVCMOS25                                          0.857 to 0.940 ns  device
 register hold                                                0.27 ns            device
 board trace, each way                                        0.5 ns             assumed
 PHY setup and hold at the rising edge of MDC                 10, 10 ns          assumed
 PHY read output delay after the rising edge of MDC           0 to 300 ns        assumed
-write setup slack, 180 + (2.49 + 1.841) - (7.97 + 1.844) -   164.52 ns
+write setup slack, 180 + (2.52 + 1.841) - (6.06 + 1.844) -   166.46 ns
 10
-write hold slack, 220 + (2.49 + 1.841) - (7.34 + 1.844) - 10 205.15 ns
-read setup slack, 400 - 40 - (7.34 + 1.844 + 0.5 + 300 + 0.5 42.47 ns
-+ 0.940 + 6.41)
-read hold slack, 40 + 2.49 + 1.841 + 0.5 + 0.5 + 0.857 +     49.31 ns
-3.39 - 0.27
+write hold slack, 220 + (2.48 + 1.841) - (6.05 + 1.844) - 10 206.43 ns
+read setup slack, 400 - 40 - (6.05 + 1.844 + 0.5 + 300 + 0.5 44.32 ns
++ 0.940 + 5.85)
+read hold slack, 40 + 2.52 + 1.841 + 0.5 + 0.5 + 0.857 +     48.49 ns
+2.54 - 0.27
 ============================================================ ================== ========
 
 SPI slave
@@ -524,22 +526,24 @@ rising edge of SCK, and that MISO changes 40 to 90 ns after it.
 ============================================================ ================== ========
 Figure                                                       Value              Source
 ============================================================ ================== ========
-SCK pad to its synchronizer                                  2.52 ns            routed
-MOSI pad to its synchronizer                                 4.55 ns            routed
-CS_N pad to its synchronizer                                 2.81 ns            routed
-MISO register to its pad                                     6.19 to 6.28 ns    routed
-CS_N pad to the tristate input of MISO                       2.54 to 4.09 ns    routed
+SCK pad to its synchronizer                                  4.61 ns            routed
+MOSI pad to its synchronizer                                 5.02 ns            routed
+CS_N pad to its synchronizer                                 2.79 ns            routed
+MISO register to its pad                                     6.79 to 6.87 ns    routed
+CS_N pad to the tristate input of MISO                       4.33 to 7.28 ns    routed
 input pad, LVCMOS33                                          0.956 to 1.055 ns  device
 output pad, LVCMOS33                                         1.903 to 2.433 ns  device
-SCK path less MOSI path, at the synchronizer                 -2.13 to -1.93 ns
-MOSI sampled after the SCK edge at the pins, (SCK path -     -2.13 to 18.07 ns
+SCK path less MOSI path, at the synchronizer                 -0.51 to -0.31 ns
+MOSI sampled after the SCK edge at the pins, (SCK path -     -0.51 to 19.69 ns
 MOSI path) + 0 to 20
-MOSI hold slack against the promised 25 ns, 25 - 18.07       6.93 ns
-MISO change after the SCK edge at the pins, SCK path + 40 to 51.57 to 72.29 ns
+MOSI hold slack against the promised 25 ns, 25 - 19.69       5.31 ns
+MISO change after the SCK edge at the pins, SCK path + 40 to 54.26 to 74.97 ns
 60 + MISO path
-MISO slack against the promised 40 to 90 ns                  11.57 and 17.71 ns
+MISO slack against the promised 40 to 90 ns                  14.26 and 15.03 ns
 ============================================================ ================== ========
 
-The three input paths differ by about two nanoseconds at most because the synchronizers
-sit near their pins on the top edge. An SCK path longer than the MOSI path takes from the
-6.93 ns one for one, so a new placement must be read against this budget again.
+The three pins sit together on the top edge, but their synchronizers are placed with the
+host, some 40 rows down (SCK and MOSI at x 98 to 102, CS_N at x 61), and the paths differ by
+up to 2.23 ns. An SCK path that grows against the MOSI path takes from the 5.31 ns one for
+one (seed 2 of the same run leaves 4.68 ns), so a new placement must be read against this
+budget again.

@@ -1,5 +1,70 @@
 # Pin paths of the routed design, for the interface budgets
 
+## Closure headroom change, ce3c72b
+
+The budgets chapter now reads its routed figures from seed 1 of `make pnr-seeds` on ce3c72b,
+the closure headroom change, whose four seeds all met release 1.2's bars. The pin paths come
+from the reload that `make hold-margin` made of each routed seed, which equals the run's own
+analysis on every clock of all four seeds (runs/hold_margin.md), and `scripts/pin_paths.py`
+reads them from that report, in a checkout of ce3c72b:
+
+    make hold-margin SEED=1 BUILD=<build folder of ce3c72b>      # and SEED=2, 3, 4
+    python3 scripts/pin_paths.py <build folder>/hold_margin/seed1/detailed_report.json
+
+As before, the flash clock's path into USRMCLK is the `flash_clock` endpoint of the same
+report, and the flash MISO path to any register is row 46 of `make crossings` on each seed
+(runs/crossings.md). The budgets were worked out with the chapter's formulas from these
+figures rounded to 10 ps. Done the same way on the reload of seed 1 of the release run of
+c503569 (the placement of 07a33cf's seed 1), they give back every release 1.1 budget of
+seed 1 in the table below.
+
+| Pin path | 07a33cf seed 1 | 07a33cf seeds 2 to 4 | ce3c72b seed 1 | ce3c72b seeds 2 to 4 |
+|---|---|---|---|---|
+| `flash_sck` register to the USRMCLK input | 8.51 to 8.59 ns | 7.69 to 8.42 ns | 9.15 to 9.24 ns | 8.62 to 9.18 ns |
+| flash MOSI register to pad | 7.67 to 7.75 ns | 8.12 to 8.32 ns | 8.54 to 8.62 ns | 7.76 to 8.58 ns |
+| flash CS_N register to pad | 8.22 to 8.30 ns | 8.10 to 8.29 ns | 8.33 to 8.41 ns | 7.87 to 8.23 ns |
+| flash MISO pad to its first registers | 6.94 to 7.38 ns | 6.92 to 8.13 ns | 8.59 to 8.89 ns | 6.96 to 7.85 ns |
+| flash MISO pad to any register (row 46) | 12.41 ns | 11.70 to 13.50 ns | 13.29 ns | 11.67 to 12.10 ns |
+| MDC register to pad, link A, link B | 7.26 to 7.34, 2.49 to 2.57 ns | 6.01 to 6.51, 2.59 to 3.04 ns | 5.97 to 6.05, 2.52 to 2.60 ns | 5.37 to 5.60, 2.47 to 2.60 ns |
+| MDIO data and enable registers to pad, link A, link B | 6.97 to 7.97, 2.49 to 3.28 ns | 6.18 to 7.57, 2.47 to 3.94 ns | 5.78 to 6.06, 2.48 to 3.36 ns | 5.19 to 6.69, 2.65 to 3.57 ns |
+| MDIO pad to synchronizer, link A, link B | 6.41, 3.39 ns | 5.91 to 6.33, 2.53 to 2.86 ns | 5.85, 2.54 ns | 5.57 to 6.40, 2.15 to 3.37 ns |
+| SPI SCK, MOSI, CS_N pad to synchronizer | 2.52, 4.55, 2.81 ns | SCK 2.43 to 3.05, MOSI 3.28 to 3.40 ns | 4.61, 5.02, 2.79 ns | SCK 3.82 to 4.80, MOSI 4.33 to 5.05, CS_N 2.19 to 3.31 ns |
+| SPI MISO register to pad | 6.19 to 6.28 ns | 6.36 to 7.18 ns | 6.79 to 6.87 ns | 5.89 to 6.77 ns |
+| SPI CS_N pad to MISO tristate | 2.54 to 4.09 ns | 2.89 to 4.83 ns | 4.33 to 7.28 ns | 3.58 to 6.50 ns |
+| SDRAM DQ output enable register to the 32 tristate inputs | 1.65 to 3.60 ns | 1.97 to 4.11 ns | 1.90 to 3.85 ns | 1.93 to 4.69 ns |
+| PHY reset outputs, ports 0 to 3 | 3.85 to 4.10 ns | 2.39 to 5.50 ns | 3.31 to 4.29 ns | 2.75 to 5.53 ns |
+
+The I/O cells are those of the release on all four seeds (read from each `routed.json`):
+101 in mode IDDRX1_ODDRX1, the 20 RGMII receive cells with `DELAY.DEL_VALUE` 81 and the
+other 81 with 0, and the receive clocks still enter on their PCLK pins straight into LDCC2,
+LDCC3, RDCC0 and RDCC1 (seed 1).
+
+| Budget | 07a33cf seed 1 | 07a33cf, lowest of seeds 2 to 4 | ce3c72b seed 1 | ce3c72b, lowest of seeds 2 to 4 |
+|---|---|---|---|---|
+| SDRAM write data, pads driving before the first beat | 6.38 ns | 5.88 ns | 6.13 ns | 5.29 ns (seed 3) |
+| SDRAM idle bus between read and write data | 8.01 ns | 8.33 ns | 8.26 ns | 8.29 ns (seed 3) |
+| Flash read setup, hold | 3.95, 21.14 ns | 3.67, 20.81 ns | **2.41**, 23.43 ns | 3.66 (seed 2), 21.27 ns |
+| Flash write setup, hold | 19.33, 11.98 ns | 18.05, 12.63 ns | 19.10, 12.20 ns | 18.86, 11.48 ns |
+| MDIO write setup, hold | 164.52, 205.15 ns | 165.02, 205.96 ns | 166.46, 206.43 ns | 165.83, 207.05 ns |
+| MDIO read setup, hold | 42.47, 49.31 ns | 43.62, 48.64 ns | 44.32, 48.49 ns | 44.23, 48.10 ns |
+| SPI MOSI hold against the interface chapter | 6.93 ns | 5.13 ns | 5.31 ns | **4.68 ns** (seed 2) |
+| SPI MISO against 40 to 90 ns | 11.57, 17.71 ns | 11.64, 16.54 ns | 14.26, 15.03 ns | 13.06, 14.94 ns |
+
+Every budget is still met on all four seeds. Two margins shrank by more than a nanosecond.
+The flash read setup of seed 1 fell from 3.95 to 2.41 ns: the MISO path to its deepest
+register grew by 0.88 ns (one route of 9.30 ns from the pad at x 11, y 95 to x 113, y 41)
+and the clock path into USRMCLK by 0.65 ns. The `flash_sck` register now sits at x 113, y 41
+(x 108, y 47 in release 1.1), still with the host right of the middle while the flash pins
+are at the bottom left. The SPI MOSI hold fell from 6.93 to 5.31 ns on seed 1 and to 4.68 ns
+on seed 2, because the SCK synchronizer moved from x 59, y 32 to x 98, y 40, beside the MOSI
+synchronizer (x 102, y 41), while the pins stay at x 54 to 56 on the top edge. The SCK path
+grew by 2.09 ns and the MOSI path by 0.47 ns.
+The SDRAM write data margin of seed 3 (5.29 ns) comes from one enable path of 4.69 ns. The
+other budgets moved by less than 2.7 ns and keep 5 ns or more, and the RGMII and
+SDRAM command and read budgets, which use no routed path delay, do not change. Clock
+insertion and skew of the global network, the tap delay and the path from USRMCLK to the
+CCLK pin remain assumed, and no figure was measured on a board.
+
 ## Release 1.1, 07a33cf
 
 The budgets chapter now reads its routed figures from seed 1 of the full-device run of
