@@ -49,8 +49,9 @@ The compare logic of a half is every cell that its block RAM outputs feed, throu
 most four levels of logic, up to and including the first register. The core registers
 every block RAM output in the fabric, so the region of a half now holds exactly its 576
 output registers (32 block RAMs of 18 bits, the counts in the table above, the same in
-the release run of aaa7967 and in seed 1 of 07a33cf), and the compares and the source way pick behind them are left
-to the placer, which keeps them next to the band. These cells are confined to the band's
+the release run of aaa7967, in seed 1 of 07a33cf and in all four seeds of ce3c72b), and the
+compares, the source way pick and the signature pick by depth behind them are left to the
+placer, which keeps them next to the band. These cells are confined to the band's
 columns and six rows above and below the band. We keep the region to this first stage on
 purpose. A deeper cone, two more levels of logic past
 the register, added 6% of wirelength in the same rows, and the router slowed to minutes
@@ -62,48 +63,50 @@ Other block RAMs and the units
 ------------------------------
 
 The tables leave 80 sites free: groups 0 and 1 on the left and 10 to 12 on the right of
-every row, 32 and 48 sites. The placer puts the other block RAMs there. In seed 1 of the
-release 1.1 run (07a33cf) the packet buffers took the ends of row 22, each link's on the
-side of its bank (x 8 to 17 for link A, 100 to 109 for link B), and the tenant
-configuration, state and map memories the left ends of rows 46 to 82 (x 6 to 19, one map
-way at x 96). The statistics and the log ring took the right ends of rows 46 and 70, and
-the flash page buffer x 107 of row 46. The service quota's seven block RAMs landed at the
-right end of the source rows, next to the SDRAM controller: its five service map ways in
-row 82 (x 96 to 105) and its two session counters in row 70 (x 98 and 100). Its logic
-stays beside them, 844 cells with a median at x 97, y 80.
+every row, 32 and 48 sites. The placer puts the other block RAMs there. In seed 1 of
+``make pnr-seeds`` on ce3c72b (release 1.2's closure headroom change) the packet buffers
+took the ends of row 22, each link's on the side of its bank (x 8 to 17 for link A, 105 to
+120 for link B), and the tenant configuration, state and map memories the left ends of rows
+22 to 82 (x 4 to 19). The statistics, the log ring and the flash page buffer took the right
+ends of rows 46 and 70. The service quota's seven block RAMs sit at the right ends of rows
+46 and 70, above the SDRAM controller: three service map ways in row 70 (x 100 to 105), two
+in row 46 (x 96 and 102) and the two session counters in row 70 (x 96 and 98). Its logic
+stays between them, 843 cells with a median at x 100, y 67. In release 1.1 (07a33cf) the
+quota's memories were at the right end of the source rows, 70 and 82.
 
-===================================== ============= =============
-Memory                                aaa7967 (1.0) 07a33cf (1.1)
-===================================== ============= =============
-signature table (fixed)               64            64
-source table (fixed)                  64            64
-tenant map                            4             4
-tenant configuration and state        9             9
-statistics                            8             8
-packet buffers                        8             8
-log ring and flash page buffer        5             5
-peer hash byte tables                 0             0
-service quota                         0             7
-total of 208                          162           169
-block RAMs left to the placer         34 of 80      41 of 80
-===================================== ============= =============
+===================================== ============= ============= =============
+Memory                                aaa7967 (1.0) 07a33cf (1.1) ce3c72b (1.2)
+===================================== ============= ============= =============
+signature table (fixed)               64            64            64
+source table (fixed)                  64            64            64
+tenant map                            4             4             4
+tenant configuration and state        9             9             9
+statistics                            8             8             8
+packet buffers                        8             8             8
+log ring and flash page buffer        5             5             5
+peer hash byte tables                 0             0             0
+service quota                         0             7             7
+total of 208                          162           169           169
+block RAMs left to the placer         34 of 80      41 of 80      41 of 80
+===================================== ============= ============= =============
 
 The units get no region. Their I/O cells are fixed by the pin plan and pull their logic
 toward the banks, as the placement picture below shows.
 
-========================== ============================================ ==============================
-Unit                       Pins                                         Placed (07a33cf, seed 1)
-========================== ============================================ ==============================
-directions 0 and 1, link A bank 7, left edge, y = 11 to 44              upper left, median x 20 and 25
-directions 2 and 3, link B bank 2, right edge, y = 11 to 44             upper right, median x 86 and 92
-SDRAM controller           banks 3 and 4, right edge from y = 50 down,  lower right, median x 106,
-                           bottom edge from x = 107                     y 74
+========================== ============================================ ===============================
+Unit                       Pins                                         Placed (ce3c72b, seed 1)
+========================== ============================================ ===============================
+directions 0 and 1, link A bank 7, left edge, y = 11 to 44              upper left, median x 10 and 22
+directions 2 and 3, link B bank 2, right edge, y = 11 to 44             upper right, median x 100 and
+                                                                        103
+SDRAM controller           banks 3 and 4, right edge from y = 50 down,  lower right, median x 104,
+                           bottom edge from x = 107                     y 73
 host                       bank 0, top edge, x = 51 to 65               right of the middle, median
-                                                                        x 104, y 45
-========================== ============================================ ==============================
+                                                                        x 104, y 43
+========================== ============================================ ===============================
 
 Timing-driven placement draws the directions toward the middle of the die. On seeds 3
-and 4 of the same netlist the receive counter banks of directions 0 and 1 landed on the
+and 4 of an earlier netlist the receive counter banks of directions 0 and 1 landed on the
 right half, near the host that reads them, and their receive-clock paths crossed the die
 (``runs/pnr_full.md``). Regioning those banks alone moved the misses elsewhere in the
 directions, so no unit has a region yet. The banks have since gone: each event now steps
@@ -117,6 +120,35 @@ controller. nextpnr's static placer honors regions only in its legalizer and its
 annealer, not in its analytic stage, so the legalizer had to move some 28,000 cells into
 their boxes one by one and had not finished after 35 minutes. The unit regions are
 therefore left out.
+
+Descriptor heads, signature pick and verdict stores
+---------------------------------------------------
+
+Release 1.2 added registers whose use depends on where they land, and none of them has a
+region or a fixed site. The figures are mean flip-flop positions in seed 1 of ce3c72b.
+Seeds 2 to 4 put ARB, the heads and the FIFOs within two columns of the same places, and
+every transmit store by its own bank (``runs/floorplan.md``).
+
+ARB's choice and operation registers sit in the middle of the die (x 36 to 64, y 33 to
+69) and its descriptor register ``desc_head`` above them, at x 65, y 42. The four
+descriptor heads do not sit beside ARB. Each one settles on its own descriptor FIFO's
+distributed RAM, which the placer puts in the core's upper half: heads 0 and 1 at x 31 to
+33, y 39 to 43, and heads 2 and 3 at x 78 to 79, y 35 to 39. The FIFO's data reaches a head
+through a register, so ARB's choice never sees a FIFO output. The choice does read the
+class and cause of the offered word from the heads, 13 to 34 columns away, and on seed 4
+that round trip is the core clock's worst path (10.96 ns, 91.26 MHz, above the bar of
+82.5 MHz).
+
+The signature pick by depth (864 LUT4 and the 288 flip-flops of the MATCH register
+``m_sig_word``) is in no region, since each half's region still holds exactly its 576 output
+registers. The placer still puts it inside the bands, 576 cells a half among the output
+registers that feed it, where release 1.1's 1,152 MATCH flip-flops sat too.
+
+Each transmit direction's verdict store now sits beside its own queue, by the bank: x 7
+and x 3 for direction 0, x 20 and x 14 for direction 1, x 112 and x 113 for direction 3.
+Direction 2's store is at x 101 with its queue at the right edge (x 122), 21 columns
+away, as on seeds 2 and 4. In release 1.1 link A's stores sat 39 to 67 columns from
+their queues, near the verdict FIFO (``runs/transmit_path.md``).
 
 Checks
 ------
@@ -155,13 +187,13 @@ netlist in its folder.
 Placement picture
 -----------------
 
-.. image:: ../runs/pnr_full_c503569_seed1.png
+.. image:: ../runs/pnr_full_ce3c72b_seed1.png
 
-The picture is the placement of seed 1 of the release run of release 1.1 (c503569), the
-same placement as seed 1 of ``make pnr-seeds`` on 07a33cf, with this floorplan
-(``runs/pnr_full.md``, every clock met), drawn by
-``scripts/placement_png.py`` from the cell list that ``scripts/placed_cells.py`` writes
-before routing. The top edge of the die is at the top, one tile is five pixels, and
+The picture is the placement of seed 1 of ``make pnr-seeds`` on ce3c72b, the closure
+headroom change of release 1.2, with this floorplan (every clock above release 1.2's bars,
+``runs/floorplan.md``), drawn by ``scripts/placement_png.py`` from the cell list that
+``scripts/placed_cells.py`` writes before routing. Release 1.1's seed 1 is
+``runs/pnr_full_c503569_seed1.png``. The top edge of the die is at the top, one tile is five pixels, and
 block RAMs and multipliers are drawn three tiles wide. The four white lines with the
 block RAMs on them are the block RAM rows, and the three without are the multiplier
 rows.
@@ -182,8 +214,10 @@ other                      #7f7f7f
 
 The signature bands (brown) are the upper two block RAM rows and the source bands
 (pink) the lower two, each with its compare logic around it. The core fills the rest of
-the middle and lower half and, in release 1.1, also the top middle between the two links,
-which sit closer to their banks than in release 1.0 (``runs/pnr_full_placement.png``).
-The service quota (olive) sits at the right end of the source rows beside the SDRAM
-controller (purple). The host (orange) sits right of the middle, with a few
-cells near the left edge.
+the middle and lower half and the top middle between the two links, which sit closer to
+their banks than in release 1.1. The light blue and light green bands just above the
+second signature row, at about a quarter and two thirds of the width, are descriptor
+FIFOs 1 and 3 (FIFOs 0 and 2 sit beside them, in the darker colours), with the heads (red)
+among them. The service quota (olive) sits at the right, between the second signature row
+and the first source row, above the SDRAM controller (purple). The host (orange) sits right
+of the middle, with a few cells near the left edge.

@@ -1,5 +1,79 @@
 # Floorplan
 
+## Closure headroom change, ce3c72b seed 1
+
+The committed floorplan ran unchanged on the netlist of ce3c72b (169 DP16KD, 44,394
+TRELLIS_COMB, 30,599 TRELLIS_FF), seeds 1 to 4 of `make pnr-seeds`, which all met release
+1.2's bars. Each seed fixed the same 128 table sites and regioned the same 576 output
+registers a half, with the four `floorplan:` lines of release 1.1 below word for word. So the
+signature pick, which now sits in front of the SELECT register, is in no region, as the
+change intended.
+
+The units of seed 1, from `placed.tsv` with the unit patterns of release 1.1's table:
+
+| Unit | Cells, ce3c72b | Median x, y, ce3c72b | Middle 80%, x and y, ce3c72b | Median x, y, 07a33cf |
+|---|---|---|---|---|
+| direction 0 | 4,169 | 10, 38 | 4 to 34, 16 to 47 | 20, 36 |
+| direction 1 | 4,196 | 22, 30 | 13 to 36, 14 to 39 | 25, 28 |
+| direction 2 | 4,167 | 100, 28 | 79 to 122, 12 to 39 | 86, 29 |
+| direction 3 | 4,170 | 103, 25 | 78 to 114, 11 to 33 | 92, 26 |
+| core without admission and quota | 30,581 | 59, 44 | 34 to 89, 15 to 71 | 58, 43 |
+| core_admission | 15,302 | 48, 79 | 22 to 84, 59 to 91 | 47, 78 |
+| core_service | 843 | 100, 67 | 81 to 105, 54 to 69 | 97, 80 |
+| core, all | 46,726 | 57, 59 | 29 to 88, 18 to 85 | 56, 59 |
+| SDRAM controller | 4,135 | 104, 73 | 91 to 116, 60 to 84 | 106, 74 |
+| host | 5,704 | 104, 43 | 68 to 117, 32 to 55 | 104, 45 |
+
+Every direction sits nearer its bank than in release 1.1, by 3 to 14 columns at the median,
+and the middle 80% of link A's directions now ends at x 34 and 36 (66 and 56 before). The
+packet buffers are in row 22 at x 8 to 17 and x 105 to 120. The service quota moved up from
+the source rows to the right ends of rows 46 and 70: three map ways in row 70 (x 100 to 105),
+two in row 46 (x 96 and 102), its session counters in row 70 (x 96 and 98), and its logic
+between them. The tenant memories still take the left ends of rows 22 to 82, and the
+statistics, log ring and flash page buffer the right ends of rows 46 and 70.
+
+The cells that the change added or moved, as mean flip-flop positions:
+
+| Cells | ce3c72b seed 1 | ce3c72b seeds 2 to 4 | 07a33cf seed 1 |
+|---|---|---|---|
+| ARB's descriptor register `desc_head` (143 bits) | x 65, y 42 | x 65 to 66 | x 67, y 43 |
+| ARB's choice and operation registers | x 36 to 64, y 33 to 69 | | x 41 to 72, y 35 to 66 |
+| head 0 and FIFO 0's storage | x 31, y 43 and x 30, y 45 | x 32 to 33 and x 30 to 32 | FIFO x 33, y 44 |
+| head 1 and FIFO 1's storage | x 33, y 39 and x 32, y 38 | x 34 to 35 and x 33 | FIFO x 33, y 41 |
+| head 2 and FIFO 2's storage | x 79, y 39 and x 81, y 39 | x 79 and x 81 | FIFO x 66, y 42 |
+| head 3 and FIFO 3's storage | x 78, y 35 and x 79, y 33 | x 78 and x 79 | FIFO x 68, y 40 |
+| signature pick, 864 LUT4 and 288 flip-flops of `m_sig_word` | 576 cells in each half's band, none in a region | | 1,152 flip-flops, 576 in each band |
+| verdict store and queue, direction 0 | x 7 and x 3 | x 5 and x 2 to 4 | x 66 and x 6 |
+| direction 1 | x 20 and x 14 | x 17 to 20 and x 9 to 15 | x 56 and x 17 |
+| direction 2 | x 101 and x 122 | x 99 to 117 and x 119 to 122 | x 83 and x 100 |
+| direction 3 | x 112 and x 113 | x 105 to 111 and x 112 to 113 | x 93 and x 110 |
+
+(FIFO storage is the mean of the cells named after it. Store and queue positions follow
+runs/transmit_path.md, from `verdict_known`, `verdict_pass` and the queue flip-flops.)
+
+The four descriptor heads did not settle beside ARB. Each sits on its own FIFO's distributed
+RAM, within three columns of it on every seed, and the FIFOs sit in the core's upper half,
+link A's at x 30 to 33 and link B's at x 79 to 81 (link B's 11 to 15 columns further right
+than in release 1.1). Heads 0 and 1 are therefore 32 to 34 columns left of `desc_head` and heads 2
+and 3 13 to 14 columns right of it. The FIFO's read data still reaches the head through a
+register, so no path from a direction's logic enters ARB's choice. But the choice reads the
+class and cause of the offered word from the heads, and on seed 4 that is the core's worst
+path (10.96 ns, 91.26 MHz against the bar of 82.5 MHz): from a register at x 59, y 41
+through the round-robin pick out to head 0's word at x 32, y 44 and back into
+`arb_allocate_kind` at x 60, y 49, with 1.76 and 1.86 ns of routing on the two long nets.
+
+The signature pick is not regioned, but the placer put it in the bands anyway. All 1,152 of
+its cells lie inside the rectangles of the signature halves' regions (x 21 to 95, y 16 to 28
+and 40 to 52), 576 a half, among the output registers that feed them. Release 1.1's 1,152
+MATCH flip-flops sat there as well.
+
+Each transmit direction's verdict store now sits beside its queue, 1 to 8 columns away on
+link A and 1 to 23 on link B over the four seeds, against 39 to 67 columns for link A on
+release 1.1's four seeds (runs/transmit_path.md). Direction
+2 is the widest, with its store at x 99 to 101 and its queue at the right edge (x 122) on
+seeds 1, 2 and 4. The picture is runs/pnr_full_ce3c72b_seed1.png, described in
+doc/floorplan.rst. Seeds 2 to 4 were broken down only for the rows of the second table.
+
 ## Release 1.1, 07a33cf seed 1
 
 The committed floorplan ran unchanged on the netlist of 07a33cf (169 DP16KD, 44,175
