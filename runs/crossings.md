@@ -1,5 +1,70 @@
 # Clock crossings against the list
 
+## Closure headroom change, ce3c72b
+
+`make crossings` was run in a checkout of ce3c72b on its netlist and the routed report of
+each seed of its `make pnr-seeds` run, against the crossing list of doc/spec_clocks.rst as
+it stands at ce3c72b (4 s a seed). Each seed's `summary.txt` holds the same check from the
+run itself, with the same figures.
+
+    make crossings SEED=1 BUILD=<build folder of ce3c72b>      # and SEED=2, 3, 4
+
+| Seed | Crossing paths in the netlist | Routed pair paths | Failures | Longest against 8.00 ns | Longest against 13.33 ns |
+|---|---|---|---|---|---|
+| ce3c72b, 1 | 3,371 | 41 | 0 | 5.73 ns, clk_core to rx_clk[0], row 8 | 3.73 ns, clk_ctrl to clk_core, row 36 |
+| ce3c72b, 2 | 3,371 | 41 | 0 | 4.90 ns, clk_core to rx_clk[1], row 8 | 3.90 ns, clk_ctrl to clk_core, row 36 |
+| ce3c72b, 3 | 3,371 | 41 | 0 | 6.18 ns, clk_core to rx_clk[0], row 8 | 3.31 ns, clk_ctrl to clk_core, row 36 |
+| ce3c72b, 4 | 3,371 | 41 | 0 | 6.23 ns, clk_core to rx_clk[0], row 8 | 3.68 ns, clk_ctrl to clk_core, row 36 |
+| release 1.1, 07a33cf, 1 to 4 | 3,387 | 41 | 0 | 4.79 to 5.42 ns | 3.77 to 5.25 ns |
+
+Seed 1:
+
+    cross clk_core -> rx_clk[0]: 5.73 ns on row 8 (p=0), bound 8.00 ns (row 7 (p=0))  ok
+    cross clk_ctrl -> clk_core: 3.73 ns on row 36, bound 13.33 ns (row 24)  ok
+    cross clk_ctrl -> rx_clk[2]: 4.22 ns on row 42 (p=2), bound 8.00 ns (row 40 (p=2))  ok
+    cross clk_tx -> clk_core: 2.57 ns on row 13, bound 8.00 ns (row 11)  ok
+    pins -> clk_ctrl: 13.29 ns on row 46, no launch clock
+    3371 crossing paths in the netlist, 41 routed clock-pair paths, 0 failures
+
+Every routed pair is within the tightest bound of its rows on every seed. The longest is
+6.23 ns of 8.00 (seed 4), the core reset clearing port 0's kept write pointer, from the
+core's reset register at x 84, y 27 to the pointer at x 16, y 49. That path crossed the die
+on release 1.1 too (x 78 to x 12 on its seed 3, 5.42 ns). Every receive-to-core pair is a
+descriptor FIFO pointer bit (row 5) of 1.09 to 1.39 ns over the four seeds. The flash MISO
+path of row 46 (11.67 to 13.29 ns) goes into the budgets chapter (runs/io_budgets.md).
+
+The netlist has 16 crossing paths fewer than release 1.1's, all on row 6 (descriptors and
+close messages, receive clock to core clock), which drops from 286 to 282 paths a port. The
+per-row counts of `summary.txt` of seed 1 of the release run of c503569 (the netlist of
+07a33cf) and of seed 1 of ce3c72b differ on that row only. A path here is a launch cell, a
+capture cell and its pin, and we listed them all on both netlists with the check's own
+netlist scan (`Netlist.crossings` of scripts/check_crossings.py, each classified by the
+list of its own commit):
+
+| Row 6, each port | Release 1.1 | ce3c72b |
+|---|---|---|
+| descriptor word register | `desc_head`, 141 flip-flops fed from all four FIFOs through ARB's port pick, 2 storage cells each: 282 | the port's own head `head_word[p]`, 141 flip-flops, 2 storage cells each: 282 |
+| ARB's choice register | 4, from the storage cells holding the offered word's class and cause (`storage.0.32`, `.33`, `.68`, `.69`) through the choice logic | none |
+| total | 286 | 282 |
+
+In release 1.1 ARB's choice read the class and cause of the offered descriptor straight from
+the FIFO's output, so four storage cells of every FIFO reached a register of the choice
+(named after the choice logic, `choice_scan_now_..._TRELLIS_FF_DI`). With the heads the
+choice reads the head, a core-clock register, and those four paths a port are gone.
+
+The other two changes add no crossing path. Each transmit direction's new verdict register
+takes the verdict bus behind the top level's `verdict_out`, a transmit-clock register, so
+rows 9 to 14 keep their counts and cells (the transmit change alone, 86a95d9, also had 3,387
+paths, runs/transmit_path.md). The receive reset branch is a receive-clock flip-flop set by
+the synchronizer's output. Row 42 keeps 3 paths a port, the control-side monitor into the
+asynchronous resets of the synchronizer's three flip-flops, and row 43 keeps its 72. Only
+the name of the synchronizer's last flip-flop changed. Yosys names it after a net it drives,
+`descriptor_fifo.read_pointer_sync.rst` on release 1.1 and `direction_unit.rx_rst` now that
+it drives the branch flop alone. Apart from row 6, the path lists of the two netlists differ
+only in cells that Yosys numbers or names after a driven net, with equal counts on every row.
+
+The check on bad inputs was not repeated on ce3c72b, and the crossing list was not changed.
+
 ## Quota design, 07a33cf
 
 `make crossings` was run on the netlist of 07a33cf and the routed report of each of its four
