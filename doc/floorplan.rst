@@ -124,8 +124,8 @@ therefore left out.
 Descriptor heads, signature pick and verdict stores
 ---------------------------------------------------
 
-Release 1.2 added registers whose use depends on where they land, and none of them has a
-region or a fixed site. The figures are mean flip-flop positions in seed 1 of ce3c72b.
+Release 1.2 added registers whose benefit depends on where they are placed, and none of
+them has a region or a fixed site. The figures are mean flip-flop positions in seed 1 of ce3c72b.
 Seeds 2 to 4 put ARB, the heads and the FIFOs within two columns of the same places, and
 every transmit store by its own bank (``runs/floorplan.md``).
 
@@ -133,8 +133,8 @@ ARB's choice and operation registers sit in the middle of the die (x 36 to 64, y
 69) and its descriptor register ``desc_head`` above them, at x 65, y 42. The four
 descriptor heads do not sit beside ARB. Each one settles on its own descriptor FIFO's
 distributed RAM, which the placer puts in the core's upper half: heads 0 and 1 at x 31 to
-33, y 39 to 43, and heads 2 and 3 at x 78 to 79, y 35 to 39. The FIFO's data reaches a head
-through a register, so ARB's choice never sees a FIFO output. The choice does read the
+33, y 39 to 43, and heads 2 and 3 at x 78 to 79, y 35 to 39. A head is itself the register
+that takes the FIFO's word, so ARB's choice never sees a FIFO output. The choice does read the
 class and cause of the offered word from the heads, 13 to 34 columns away, and on seed 4
 that round trip is the core clock's worst path (10.96 ns, 91.26 MHz, above the bar of
 82.5 MHz).
