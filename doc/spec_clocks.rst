@@ -56,8 +56,8 @@ their pointers cross in the fabric. The descriptor FIFO also clears its kept wri
 from both resets.
 
 The table below is the list of crossings. It was drawn from the RTL, and the netlist of
-release 1.1 (07a33cf) and its four routed seeds pass the check with 3,387 crossing paths
-and 41 routed clock pairs, no failure (``runs/crossings.md``). The service quota runs on
+the closure headroom change (ce3c72b) and its four routed seeds pass the check with 3,371
+crossing paths and 41 routed clock pairs, no failure (``runs/crossings.md``). The service quota runs on
 ``clk_core`` and added no row. ``scripts/check_crossings.py`` reads the list from this
 page:
 
@@ -188,9 +188,10 @@ pins (``async``)   none here                    A pin has no launch clock. The s
 ================== ============================ =================================================
 
 The statement about FIFO words rests on nextpnr's report. In the four routed seeds of
-07a33cf the longest receive-to-core path of each port is a pointer bit of 1.06 to 1.38 ns
-(``runs/crossings.md``), while a descriptor word passes several levels of logic after the
-RAM before its register in the core.
+ce3c72b the longest receive-to-core path of each port is a pointer bit of 1.09 to 1.39 ns
+(``runs/crossings.md``). A descriptor word goes from the FIFO's RAM straight into the
+core's descriptor head, loaded through its clock enable, and is read only after its
+pointer has crossed.
 
 Each port statistic crosses as a 5-bit event count (#37, #38) that its event steps
 directly in a register (``event_counter``), so every change is a single bit, and two

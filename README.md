@@ -213,9 +213,9 @@ Every item below is open, with its reason. A target that is missed stays a targe
 3. **I/O timing.** Every external interface has a calculated budget in the budgets
    chapter, all met on their figures: RGMII receive at 81 taps of input delay gives
    0.33 ns setup and 0.32 ns hold, RGMII transmit 0.44 ns each way, the SDRAM commands
-   2.42 ns setup. The routed pin paths are those of the four seeds of 07a33cf, whose
-   netlist and routing release 1.1 repeats (runs/io_budgets.md); the flash read setup is
-   the smallest routed margin, 3.95 ns on seed 1. The tap delay, the receive clock
+   2.42 ns setup. The routed pin paths are those of the four seeds of ce3c72b
+   (runs/io_budgets.md); the flash read setup is the smallest routed margin, 2.41 ns on
+   seed 1 (3.95 ns in release 1.1), and the SPI MOSI hold is 4.68 ns on seed 2. The tap delay, the receive clock
    insertion and the global network's insertion and skew are assumed, since nextpnr gives
    global nets no delay, as are every PHY, SDRAM, flash and board figure.
 4. **Hold analysis.** nextpnr-ecp5 checks hold inside each clock after routing and fails
@@ -230,10 +230,12 @@ Every item below is open, with its reason. A target that is missed stays a targe
    violation shows no margin against it. The release of an asynchronous reset is timed:
    nextpnr checks the LSR pin as a register input with a setup time, and a probe whose
    reset crosses the die fails its clock there (runs/hold_probe.md).
-5. **Size.** The release 1.1 netlist uses 44,175 TRELLIS_COMB (53%) and 169 block RAMs
-   (81%) (c503569), against 43,098 and 162 in release 1.0 (aaa7967). In release 1.0 the core alone takes 26,833 TRELLIS_COMB against the 16,000 LUTs estimated
-   for its units. Only one source word a half now crosses to MATCH, but the signature
-   words of all 16 ways still do, where the plan asks for the match and free vectors alone.
+5. **Size.** The release 1.2 netlist uses 44,394 TRELLIS_COMB (53%) and 169 block RAMs
+   (81%) (ce3c72b), against 44,175 and 169 in release 1.1 (c503569) and 43,098 and 162 in
+   release 1.0 (aaa7967). In release 1.0 the core alone takes 26,833 TRELLIS_COMB against
+   the 16,000 LUTs estimated for its units. Since ce3c72b only the 16 signature words of
+   the key's buckets cross to MATCH with the match and free vectors, picked by depth before
+   the SELECT register.
 6. **Linear hashes.** Every keyed hash is linear over GF(2), so structured keys fall on a
    subspace: with one map seed, VLAN IDs 100 to 1,123 reached only 128 sets of one map
    table. Host software must check that its placement succeeds and choose another seed
@@ -247,27 +249,37 @@ Every item below is open, with its reason. A target that is missed stays a targe
    runs until the host writes REBOOT.
 8. **Pipeline model size.** The cycle-level Murphi model of the slot pipeline runs three
    operations at every spacing; with four it had not finished after five minutes
-   (34,390,000 states, no error) and was cut (doc/protocol_models.rst).
-9. **Testbench clock freeze.** The top-level testbench freezes the SDRAM clocks by forcing
-   the outputs of a PLL model that invert themselves; a release in the wrong phase once
-   turned both clocks by half a period (fixed in 70afee5). A case now fails when the
-   controller sees other than one edge between two at the part, or sees it at another
-   distance (tb/top/README.md), but only three cases hold the clocks, and never in a
-   burst, because the hold waits for eight quiet cycles.
-10. **Top-level SCAN_GAP floor.** The top-level testbench builds the design with the host's
-    SCAN_GAP floor at 2 slots instead of 32, so that its source-free and expiry cases walk
-    the tables in milliseconds. The product's floor of 32 is checked in the host testbench
-    (`host_scan_gap_clamp`) only. The longest walk at 1,600 was run in the model without
-    traffic; under load it has 1,293,312 slots of slack (about 15.6 a step), and the delay
-    that returned reads and host operations add to due steps was not measured.
+   (34,390,000 states, no error) and was cut (doc/protocol_models.rst). Its runs with a
+   host quota write or a map move issue four operations, and the quota run takes 155 to
+   217 s of its 300 s limit on a loaded machine. They leave out a quota write with four
+   operations of the pair, two host writes in one run, a move with three operations of the
+   pair, and map entries added or cleared during a run.
+9. **Testbench clock freeze.** The top-level testbench counts the SDRAM clock edges that
+   the controller and the part see across every freeze and fails when they differ or the
+   part's edge leaves its place behind the controller's (920951b, tb/top/README.md); it
+   fails on the testbench before 70afee5. Only three cases hold the clocks, four holds in
+   all, never in a burst, because the hold waits for eight quiet cycles, and no long case
+   holds them.
+10. **Scanner at the SCAN_GAP ceiling.** The scanner run (`make -C tb/core scan`,
+    runs/scan_gap.md) measures every due step's delay at the floor of 32 for 1.4 s under
+    full load: at most 1.39 slots of waiting a step over a walk, against the 15.6 that the
+    longest walk at 1,600 can absorb, so the ceiling holds with 0.93% to spare at the
+    measured mean delays. If every step of a longest walk waited as long as the worst one
+    seen (21, 38 and 19 slots for bucket, source and tenant steps), the walk would pass
+    2^27 slots by 0.3% and the highest SCAN_GAP that fits would be 1,593 to 1,595. The
+    walk at 1,600 is calculated from the measured delays, not run under load. The fast
+    top-level cases still build the host's SCAN_GAP floor at 2; a build with the floor of
+    32 runs `top_floor_scan_gap`.
 11. **Port counter spacing.** The port counters cross as 5-bit event counts, which holds
     while events of one counter are at least two cycles apart (a receive or transmit clock)
     and at most 17 arrive between two services of the host's bank (data path chapter).
     The spacing rests on a reading of the receive MAC's runt path and the transmitter's
     discard after a reset. Simulation checks both bounds. The host bench drives all 48
     counts at their shortest spacings for 2 ms under back-to-back reads and reaches 17
-    with each change up to 28 ns late (runs/port_stats.md), but on one port clock and
-    without the ports' own logic behind the counts.
+    with each change up to 28 ns late, and fails on a planted spacing that gives 18 to 23
+    (runs/port_stats.md). It runs every count on one port clock and without the ports' own
+    logic behind the counts, and its spacings are read from the RTL, not measured at the
+    ports. The bank serves each count every 12 control cycles whatever the SPI does.
 12. **Update image at the top level.** The top-level `flash_update` case erases the 36
     blocks that release 1.1's image spans and programs and reads back its first pages and
     its last page, not all 9,061. A page costs about 650 us of simulated time at the
@@ -275,22 +287,42 @@ Every item below is open, with its reason. A target that is missed stays a targe
     the whole image would take about 18 hours there. The whole image is written, read back
     and compared at the host unit alone (`make -C tb/flash test-full-image`, 17 to 18
     minutes), on the packed bitstream in the release run.
-13. **Thin margins of the quota design.** The full device of release 1.1 meets the core
-    clock by 4.6 to 18.6% over the four seeds (78.47 MHz on seed 4), against 10.2 to 20.0%
-    in release 1.0. Its worst path is on every seed the arbiter's choice of descriptor, from
-    a direction's flags across the die, 80% of it routing (runs/pnr_full.md); the quota
-    logic is on no clock's worst path. Out of context the core with the quota meets 100 MHz
-    by 0.4 and 1.8% (runs/ooc_core.md), against 5 to 6% for the split core without it, so
-    the third of headroom asked of a unit alone is not there.
+13. **Core alone at 105 MHz.** The core with the descriptor heads meets 105 MHz out of
+    context by 0.6 and 2.2% (105.67 and 107.34 MHz, bf19a9c, runs/ooc_core.md), on a
+    DECIDE path from the source entry through a carry chain, which the full device, with
+    21.7% of margin on its lowest seed, does not show as its worst.
 14. **Hold margin against the clock skew.** `make hold-margin` gives the smallest
     same-clock hold margin from nextpnr's earliest arrivals, but the LFE5U-85F data
     sheet's primary clock skew is not among the documents here, so the margin is not set
     against it. By calculation the margin is at least 0.108 ns, the smallest arrival
     (0.378 ns clock-to-output and 0.087 ns of route) less the largest hold time in the
-    database (runs/hold_margin.md).
-15. **Service pipeline model scope.** The Murphi pipeline model has one pair, fixed map and
-    quota for a run, and no host service write, quota write or service read. Those cases
-    are covered only by the core and top-level testbenches (doc/protocol_models.rst).
+    database (runs/hold_margin.md). On the four seeds of ce3c72b the smallest margin is
+    0.237 ns (seed 4, clk_core into a log ring block RAM input) and 0.372 to 0.400 ns on
+    the others.
+15. **Service pipeline model scope.** The Murphi pipeline model has one pair a run. A quota
+    write and a map move race the pair's operations (since 1bf2ebf), but no service read,
+    no second host write and no scanner step run beside them; those cases are covered
+    only by the core and top-level testbenches (doc/protocol_models.rst). A map move does
+    not depend on the host-write hold, so only the quota case has a variant without it.
 16. **Growth check is conservative.** Every LUT that grows outside admission and host is
     charged to admission, and shrinkage is not credited, so synthesis noise in other
     units counts against the quota's allowance (15 LUTs at 07a33cf, 65 at f96dd3b).
+17. **Descriptor heads not beside ARB.** The placer puts each descriptor head beside its
+    own FIFO's distributed RAM, 13 to 34 columns from ARB, rather than beside ARB, since
+    nothing in the floorplan places them. On seed 4 of ce3c72b the core's worst path runs
+    from ARB's pick out to head 0's word and back (10.96 ns, 3.6 ns of it on those two
+    nets), at 91.26 MHz against the 82.5 MHz bar (runs/floorplan.md). A placement region
+    for the heads beside ARB is the next step if the core needs more margin. The signature
+    pick is in no region, but the placer put its cells inside the halves' bands.
+18. **Scanner steps at a SCAN_GAP of 2.** At the top-level testbench's floor of 2, source
+    walk steps came 16 slots apart in the core testbench, where the core chapter's wording
+    gives 11 (SCAN_GAP + 1 and the probe's 8); at 10 the measured 19 matches it. The
+    probe appears to wait for the step ahead too. The host clamps SCAN_GAP to at least 32,
+    so only testbenches reach it, and the bench uses the measured spacing (tb/core/README.md).
+19. **Testbench blind spots found on the way.** `model_core_race` exercises only the bucket
+    forwards, since all its keys share one bucket and signature; the tenant-state forwards
+    are covered by the `proto_spacing*` cases (runs/mutants.md). At loads under 1 a
+    scheduled top-level frame that is not marked exact can start up to 3.6 us late, and a
+    receive-clock stop at a fixed time can fall inside the 34 ns in which the receive side
+    opens a frame; both pass on their seeds (tb/top/README.md). The top-level reset cases
+    read internal signal names through a probe bound into `cac_top`.
