@@ -600,4 +600,7 @@ operations in the pipeline model (protocol models chapter).
        remaining per batch). An overuse map comes only from a router2 run on the same
        placement, named as a diagnostic
      - Both seed sets in the full-device record
-     - planned
+     - baseline of c503569 (core 78.47 and transmit 133.82 MHz on seed 4, route 1,132 to
+       2,004 s) and ce3c72b (every clock 10% above its target on all four seeds, route
+       1,004 to 1,226 s), with router1's figures, and a router2 diagnostic of the baseline
+       locating 74% of the overuse in the source band (``runs/pnr_full.md``)
