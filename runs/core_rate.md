@@ -12,6 +12,39 @@ that it returns nothing for 1.2 us out of every 7.8 us, a refresh stall far long
 controller's own (tRFC is 70 ns), so the latency figures below are pessimistic. Every port
 offers a 64-byte frame every 672 ns, 1.488 Mpps.
 
+## Release 1.2: the descriptor heads and the transmit side's own verdict register
+
+`make -C tb/core rate` in the release run of 52bcaeb (runs/release.md), whose core has the
+descriptor heads (two core cycles at an idle ARB, and a direction issues at most every
+other slot). The bars lose the 8 ns of the transmit side's added cycle, which lies outside
+the core: 2,291 ns for the deepest header and 3,299 ns for a 64-byte frame. The heads'
+cycles are inside the measured latency, which runs from the push into the descriptor FIFO.
+
+| Run | Release 1.2, 52bcaeb | Release 1.1, c503569 | Bar |
+|---|---|---|---|
+| link 10 ms, FIFO wait plus verdict latency | 2,240 ns | 2,227 ns | 2,291 ns |
+| link 10 ms with 2,048 pairs | 2,240 ns | 2,200 ns | 2,291 ns |
+| mixed 60 ms with a flush | 2,973 ns | 2,800 ns | 3,299 ns |
+| mixed 60 ms with a flush and 2,048 pairs | 2,587 ns | 2,587 ns | 3,299 ns |
+| link: verify reads a frame after the first, restarts | 1.0000, 0 | 1.0000, 0 | exactly 1, 0 |
+| mixed: pending entries at most, restarts | 15, 2 | | never full |
+
+```
+link run: 10000 us, 0 pairs, 29762 frames on ports 0 and 1, 29761 verify reads (1.0000 a frame after the first), 1 admitted, 0 restarts, 0 verify failures
+verdict latency from FIFO read: mean 897 ns, 99.9% 2160 ns, max 2227 ns
+budget: 2291 ns for the deepest header, 3299 ns for a 64-byte frame; FIFO wait plus verdict latency of one frame at most 2240 ns (the worst wait and the worst latency, of different frames, add to 2240 ns)
+mixed run: 60000 us, SCAN_GAP 32, 0 pairs, 357143 frames (35852 openers, 6924 FINs), 32730 admitted, 15712 denied (15712 tenant disabled, 0 service quota), 315792 verify reads, 2 restarts, live peak 25338, live at end 25338
+verdict latency from FIFO read: mean 599 ns, 99.9% 2173 ns, max 2960 ns; FIFO wait plus verdict latency of one frame at most 2973 ns; scanner steps 58334
+mixed run: 60000 us, SCAN_GAP 32, 2048 pairs, 357143 frames (35789 openers, 6858 FINs), 28435 admitted, 29721 denied (15859 tenant disabled, 13862 service quota), 296774 verify reads, 1 restarts, live peak 21529, live at end 21529
+verdict latency from FIFO read: mean 582 ns, 99.9% 2160 ns, max 2573 ns; FIFO wait plus verdict latency of one frame at most 2587 ns; scanner steps 58983
+0 of 4 cases failed
+```
+
+Every run stays within its bar. The worst of the mixed run grew by 173 ns over release
+1.1 and keeps 326 ns to its bar; the link runs grew by 13 and 40 ns. Every output of every
+run equals the model's, every pair count among them. The mean latencies of release 1.1
+were not recorded, so no mean is compared here.
+
 ## One UDP flow both ways on link A
 
 Ports 0 and 1 carry the same UDP flow, the host side 336 ns behind the network side, for
