@@ -47,7 +47,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make model` | both Murphi models with their variants and counterexample cases, the pipeline model with host quota writes and map moves among them (rumur, about 25 minutes on a loaded machine) |
+| `make model` | both Murphi models with their variants and counterexample cases, the pipeline model with host quota writes and map moves among them (rumur, 25 to 35 minutes on a loaded machine) |
 | `make runs` | the model runs: churn at 32K connections and 8K sources, false matches, source sharing, service map placement with churn |
 | `make ooc` | each unit alone, out of context, a third faster than its clock |
 | `make pnr` | synthesis and place and route of the whole design on the committed seed (1) |
@@ -71,7 +71,7 @@ Runs outside CI:
 | `make router-figures` | router1's own figures of each routed seed: route time, arcs, iterations, arcs remaining over the route, slowest batch |
 | `make router2-diagnostic` | a diagnostic outside the release flow: the placement of a routed seed routed again by router2 with its congestion heatmaps |
 | `make hold-margin` | the smallest same-clock hold margin of each clock from nextpnr's earliest arrivals on the routed committed seed (runs/hold_margin.md) |
-| `make release` | every run above that a release needs, side by side, from a clean checkout into an empty build folder, with the hold margin of the committed seed and the top-level line coverage (`make coverage`, at least 90% of RTL lines). A failed step is listed and every step that does not need its result still runs; the release passes only when every step passes and every clock is met on seed 1 and on one of seeds 2 to 4. It writes the commit with each step's figures and run time to `build/release/summary.md` |
+| `make release` | every run above that a release needs, side by side, from a clean checkout into an empty build folder, with the hold margin of the committed seed and the top-level line coverage (`make coverage`, at least 90% of RTL lines). A failed step is listed and every step that does not need its result still runs; the release passes only when every step passes, every clock is met on seed 1 and on one of seeds 2 to 4, and `make closure-bars` passes on all four. It writes the commit with each step's figures and run time to `build/release/summary.md` |
 
 Every stage keys on the content of its inputs, so a rerun redoes only what changed. The
 build folder can be a link to a cache folder outside the checkout.
@@ -101,6 +101,28 @@ whole update image written and read back at the host unit. Its RTL is that of
 07a33cf. Before the quota, the core was split into unit modules with no change of function
 (15f8be0) and timed again (ee48be1), and the sizes of every unit of release 1.0 were frozen
 from that tree (runs/unit_sizes.md).
+
+Release 1.2 is commit 52bcaeb. It changes no function and gives release 1.1's verdicts,
+counters, records, pins and clocks, with one read-only register added (VERSION at 0x000C,
+reading 0x0102). It gains timing headroom for the next field update: a descriptor head of
+each direction at the arbiter, so that the arbiter's choice no longer reads the FIFOs
+across the die, the signature words picked by bucket depth before the SELECT register,
+each transmit direction's own verdict register, and a receive reset branch in each
+direction. Its RTL is that of ce3c72b, which `make pnr-seeds` ran back to back with a
+baseline of release 1.1 on the same lightly loaded machine (runs/pnr_full.md): every clock
+is at least 10% above its target on all four seeds, where release 1.1 missed that on the
+core (78.47 MHz) and transmit (133.82 MHz) clocks of seed 4. It also closes verification
+gaps of release 1.1: the scanner at the SCAN_GAP floor of 32 under full load, a sustained
+flood of port counter events, an edge count of the SDRAM clocks across every freeze, and
+host quota writes and map moves racing openers in the cycle-level pipeline model. It ships
+as the update image, with release 1.0 rebuilt from aaa7967 as the golden image. `make release` ran on a clean clone of 52bcaeb into an empty build folder and passed in 2 hours
+2 minutes (runs/release.md): synthesis, the four seeds with every clock at least 10% above
+its target on each, release 1.0 rebuilt for the golden image, the crossing check, the hold
+margin, the netlist smoke test, the four-state run, top-level line coverage, the core rate
+runs and the scanner run at SCAN_GAP 32, the top-level long runs with and without 2,048
+pairs, both Murphi models with the host-write runs, the model runs, the unit sizes with the
+growth check, the boot images and the whole update image written and read back at the host
+unit.
 
 Figures name the commit whose files gave them and the run record that holds them. The test
 figures of the aaa7967 rows come from `bash .ci/run` on a clean clone with an empty home
@@ -191,9 +213,55 @@ run on c503569 (11 minutes 37 seconds, beside its release run).
 | Multiboot, reboot and fallback on a failed boot | not simulated and not shown on a board | c503569 | runs/images.md (known issue 7) |
 | Core alone with the quota | meets 100 MHz by 0.4 and 1.8%, against 5 to 6% without the quota; the full device meets 75 MHz by 4.6 to 18.6% | 2941ad8 | runs/ooc_core.md (known issue 13) |
 
+### Release 1.2: met
+
+| Figure | Result | Commit | Record |
+|---|---|---|---|
+| Full device, all four seeds, against release 1.2's bars | every clock at least 10% above its target on seeds 1 to 4: core 103.10, 93.27, 101.53, 91.26 MHz against a bar of 82.5, transmit 144.74, 148.54, 143.12, 143.51 against 137.5, receive 147.43 to 188.93 against 137.5, SDRAM 135.91 to 138.29 against 110, control 86.16 to 93.11 against 55; no hold violation reported; 169 block RAMs; all 41 routed clock-pair paths within their bounds (`make closure-bars`) | ce3c72b, 52bcaeb | runs/pnr_full.md, runs/release.md |
+| Before and after on one machine | baseline of release 1.1 and the change run back to back with the same light load: lowest core margin 4.6% to 21.7%, lowest transmit margin 7.1% to 14.5%; route time 1,132 to 2,004 s to 1,004 to 1,226 s, router1 iterations down 5 to 11%, its batches of 100 to 200 s gone | c503569, ce3c72b | runs/pnr_full.md |
+| Where the congestion was | a router2 diagnostic on the baseline's seed 2 placement put 74% of the overuse in the source table's band and 4% on the signature halves | c503569 | runs/pnr_full.md |
+| Worst core path | ARB's choice now starts and ends beside ARB (10.96 ns on seed 4, from 12.74 ns from a FIFO's flag); on seeds 1 to 3 the log ring or a DECIDE path into the session memory leads | ce3c72b | runs/pnr_full.md |
+| Transmit clock's worst path | the four directions' verdict registers had been merged by synthesis into one beside the verdict FIFO, which pulled link A's verdict stores 39 to 67 columns from their queues; each direction now loads its own, and every worst transmit path stays inside one direction | ce3c72b | runs/transmit_path.md |
+| Core alone | 105.67 and 107.34 MHz on seeds 1 and 2 against 105 (release 1.1's core: 100.42 and 101.84) | bf19a9c | runs/ooc_core.md |
+| A direction alone | receive 186.60 to 204.79 MHz, transmit 178.95 to 187.97 MHz on seeds 1 to 4 against 167 | 86a95d9 | runs/ooc_port.md |
+| Growth of admission and host against a tenth of release 1.0, before the first full-device run | admission charged 522 LUTs of 907 (488 in release 1.1), 7 of 7 block RAMs; host 19 LUTs smaller | 4b6ca9f | runs/unit_sizes.md |
+| Utilization | 44,394 TRELLIS_COMB (53%), 30,599 TRELLIS_FF, 169 of 208 block RAMs, 4 MULT18X18D | ce3c72b | runs/pnr_full.md |
+| Clock crossings | 3,371 crossing paths, each on a row of the list; 41 routed pairs, 0 failures on every seed; the 16 fewer paths than release 1.1 are ARB's old reads of the FIFOs' class and cause | ce3c72b | runs/crossings.md |
+| Hold margin of each clock | smallest same-clock margin 0.400, 0.372, 0.372 and 0.237 ns on seeds 1 to 4 (seed 4: clk_core into a log ring block RAM input) | ce3c72b | runs/hold_margin.md |
+| Interface budgets on the routed pin paths | every budget met on all four seeds; smallest routed margins flash read setup 2.41 ns (3.95 ns in release 1.1), SPI MOSI hold 4.68 ns | ce3c72b | runs/io_budgets.md, doc/spec_budgets.rst |
+| Pin and clock plan against release 1.0 | 124 pins, 2 PLLs and 9 clocks, no difference | ce3c72b | `make plan-check` |
+| Descriptor heads in the core testbench | every core case passes with the bench taking the round robin from the issue trace, pushing a slot ahead and making spacing 1 after a free at the freeing reply; the race, new-key, commit-close and source-free cases each fail on a core copy with their rule taken out (6 of 6 caught) | 30dc64e | runs/mutants.md, tb/core/README.md |
+| Resets with full heads | a card reset with every head full, a lost receive clock and a port disable with a full head, and a card reset that cuts frames, with the accesses of the first cycles after it; the four-state run checks the heads and descriptor reads from the first core edge after reset | ce3c72b | tb/top/README.md, tb/fourstate/README.md |
+| Scanner at the SCAN_GAP floor of 32 under full load | 1.4 s, 51 walks at four ports of line rate with SDRAM stalls and host operations: every due step's wait explained by the arbiter's rules, at most 1.38 slots of waiting a step over a walk against 15.59, every idle removal at its 15th ageing step inside its window for TCP opening, UDP and TCP established; `top_floor_scan_gap` on a build with the floor of 32 | 52bcaeb | runs/scan_gap.md, runs/release.md |
+| Port counter flood | all 48 counters at their shortest spacings for 2 ms under back-to-back SPI reads, every sum right, at most 17 events between two services; fails on a planted spacing | 920951b | runs/port_stats.md |
+| SDRAM clock edges across a freeze | the controller sees exactly one edge between two at the part, 8.5 ns ahead, in every hold; fails on the testbench before 70afee5 | 920951b | tb/top/README.md |
+| Host writes in the pipeline model | a quota write (lowered below the count and raised) and a map move racing openers and a decrement of one pair, four operations at every spacing, pass; the variant without the host-write hold fails, and its counterexample replays on the core | 52bcaeb | runs/proto_models.md, doc/protocol_models.rst, tb/core/README.md |
+| Core rate runs with the heads | FIFO wait plus verdict latency at most 2,240 ns (link, with and without 2,048 pairs) against 2,291, 2,973 and 2,587 ns (mixed, without and with pairs) against 3,299 | 52bcaeb | runs/core_rate.md, runs/release.md |
+| Release run | `make release` passed on a clean clone in 2 h 2 min, every step and the bars of release 1.2 | 52bcaeb | runs/release.md |
+| Top-level long runs, release 1.0's ten and the same with 2,048 pairs | 20 of 20 pass: no frame refused or lost, worst added latency 2,696 ns against 4 us (drift-bound, as in release 1.1), each case within 181 ns of release 1.1's figure | 52bcaeb | runs/release.md |
+| Top-level line coverage | 98.3% of RTL line points (3,357 of 3,415) against the 90% release bar | 52bcaeb | runs/release.md |
+| Synthesized netlist smoke test | the netlist and the RTL pass the same pin-level checks and leave identical transcripts | 52bcaeb | runs/release.md |
+| Four-state run after reset | no unknown control output (84,450 checks), and no unknown or set head or descriptor read while the core is not ready (4,347 checks) | 52bcaeb | runs/release.md |
+| Murphi models and model runs | table 2,242,957 states, pipeline 13,264,476, with a quota write 12,096,192, with a map move 1,247,358, no error; all 19 variants fail as they must; no bucket or source set overflow, 0 failures in 11,340,320 service map adds | 52bcaeb | runs/release.md |
+| Boot images | golden image rebuilt from aaa7967 (2,303,241 bytes, 54.9% of its region) and the update image of seed 1 (2,319,467 bytes, 55.3%, 36 blocks), checked against the flash map | 52bcaeb | runs/release.md |
+| Field update of the whole update image | erased, programmed page by page, read back and compared at the host unit (5.90 s simulated, 21 minutes) | 52bcaeb | runs/release.md |
+| VERSION register | reads 0x0102 on release 1.2 and 0 on release 1.1's host RTL; read-only | bf19a9c | `make tb-host` |
+| Testbenches and planted faults | core 47, parser 10, direction 12, SDRAM controller 1, host 15, flash 8, top level 43, four-state 1, all pass with no listed miss; 4 planted faults, 4 caught | e5c844f | `bash .ci/run` (16 min 23 s on a clean clone, beside the release run) |
+### Release 1.2: open
+
+| Figure | Result | Commit | Record |
+|---|---|---|---|
+| Hold margin against the primary clock skew | the data sheet's skew is not among the documents here; the smallest margin is 0.237 ns (seed 4), and 0.108 ns by calculation | ce3c72b | runs/hold_margin.md (known issue 14) |
+| Scanner walk at SCAN_GAP 1,600 | calculated from the measured delays, not run under load; it fits 2^27 slots with 0.93% to spare at the mean delays, and would pass it by 0.3% if every step waited as long as the worst seen | 52bcaeb | runs/scan_gap.md (known issue 20) |
+| Whole update image at the top level | not simulated there (about 18 hours); written and read back at the host unit | 52bcaeb | known issue 12 |
+| Multiboot, reboot and fallback on a failed boot | not simulated and not shown on a board | 52bcaeb | known issue 7 |
+| Descriptor heads beside ARB | the placer puts each head beside its FIFO, 13 to 34 columns from ARB; seed 4's worst core path runs out to head 0 and back | ce3c72b | runs/floorplan.md (known issue 17) |
+
 ## Known issues
 
-Every item below is open, with its reason. A target that is missed stays a target.
+Every item below is open, with its reason, apart from those that say where release 1.2
+closed them; their numbers are kept because the tables above refer to them. A target that
+is missed stays a target.
 
 1. **Probe redo after a free.** A source step's probe is redone whenever a second pass or
    commit of the walked set follows it, not only when that operation really frees the
@@ -250,36 +318,19 @@ Every item below is open, with its reason. A target that is missed stays a targe
 8. **Pipeline model size.** The cycle-level Murphi model of the slot pipeline runs three
    operations at every spacing; with four it had not finished after five minutes
    (34,390,000 states, no error) and was cut (doc/protocol_models.rst). Its runs with a
-   host quota write or a map move issue four operations, and the quota run takes 155 to
-   217 s of its 300 s limit on a loaded machine. They leave out a quota write with four
+   host quota write or a map move issue four operations. They leave out a quota write with four
    operations of the pair, two host writes in one run, a move with three operations of the
    pair, and map entries added or cleared during a run.
-9. **Testbench clock freeze.** The top-level testbench counts the SDRAM clock edges that
-   the controller and the part see across every freeze and fails when they differ or the
-   part's edge leaves its place behind the controller's (920951b, tb/top/README.md); it
-   fails on the testbench before 70afee5. Only three cases hold the clocks, four holds in
-   all, never in a burst, because the hold waits for eight quiet cycles, and no long case
-   holds them.
-10. **Scanner at the SCAN_GAP ceiling.** The scanner run (`make -C tb/core scan`,
-    runs/scan_gap.md) measures every due step's delay at the floor of 32 for 1.4 s under
-    full load: at most 1.39 slots of waiting a step over a walk, against the 15.6 that the
-    longest walk at 1,600 can absorb, so the ceiling holds with 0.93% to spare at the
-    measured mean delays. If every step of a longest walk waited as long as the worst one
-    seen (21, 38 and 19 slots for bucket, source and tenant steps), the walk would pass
-    2^27 slots by 0.3% and the highest SCAN_GAP that fits would be 1,593 to 1,595. The
-    walk at 1,600 is calculated from the measured delays, not run under load. The fast
-    top-level cases still build the host's SCAN_GAP floor at 2; a build with the floor of
-    32 runs `top_floor_scan_gap`.
-11. **Port counter spacing.** The port counters cross as 5-bit event counts, which holds
-    while events of one counter are at least two cycles apart (a receive or transmit clock)
-    and at most 17 arrive between two services of the host's bank (data path chapter).
-    The spacing rests on a reading of the receive MAC's runt path and the transmitter's
-    discard after a reset. Simulation checks both bounds. The host bench drives all 48
-    counts at their shortest spacings for 2 ms under back-to-back reads and reaches 17
-    with each change up to 28 ns late, and fails on a planted spacing that gives 18 to 23
-    (runs/port_stats.md). It runs every count on one port clock and without the ports' own
-    logic behind the counts, and its spacings are read from the RTL, not measured at the
-    ports. The bank serves each count every 12 control cycles whatever the SPI does.
+9. **Testbench clock freeze.** Closed in release 1.2: the top-level testbench counts the
+   SDRAM clock edges that the controller and the part see across every freeze and fails
+   when they differ (920951b, tb/top/README.md). What it leaves is in item 19.
+10. **Top-level SCAN_GAP floor.** Closed in release 1.2: the scanner run measures every due
+    step's delay at the floor of 32 under full load, and `top_floor_scan_gap` runs on a
+    build with the host's floor of 32 (runs/scan_gap.md). The bound at the ceiling is
+    item 20.
+11. **Port counter spacing.** Closed in release 1.2: the host bench floods all 48 counts at
+    their shortest spacings under back-to-back reads and fails on a planted spacing
+    (920951b, runs/port_stats.md). What it leaves is in item 19.
 12. **Update image at the top level.** The top-level `flash_update` case erases the 36
     blocks that release 1.1's image spans and programs and reads back its first pages and
     its last page, not all 9,061. A page costs about 650 us of simulated time at the
@@ -287,10 +338,9 @@ Every item below is open, with its reason. A target that is missed stays a targe
     the whole image would take about 18 hours there. The whole image is written, read back
     and compared at the host unit alone (`make -C tb/flash test-full-image`, 17 to 18
     minutes), on the packed bitstream in the release run.
-13. **Core alone at 105 MHz.** The core with the descriptor heads meets 105 MHz out of
-    context by 0.6 and 2.2% (105.67 and 107.34 MHz, bf19a9c, runs/ooc_core.md), on a
-    DECIDE path from the source entry through a carry chain, which the full device, with
-    21.7% of margin on its lowest seed, does not show as its worst.
+13. **Thin margins of the quota design.** Closed in release 1.2: every clock is at least
+    10% above its target on all four seeds of ce3c72b (runs/pnr_full.md). The core alone's
+    margin at 105 MHz is item 21.
 14. **Hold margin against the clock skew.** `make hold-margin` gives the smallest
     same-clock hold margin from nextpnr's earliest arrivals, but the LFE5U-85F data
     sheet's primary clock skew is not among the documents here, so the margin is not set
@@ -325,4 +375,18 @@ Every item below is open, with its reason. A target that is missed stays a targe
     scheduled top-level frame that is not marked exact can start up to 3.6 us late, and a
     receive-clock stop at a fixed time can fall inside the 34 ns in which the receive side
     opens a frame; both pass on their seeds (tb/top/README.md). The top-level reset cases
-    read internal signal names through a probe bound into `cac_top`.
+    read internal signal names through a probe bound into `cac_top`. Only three top-level
+    cases hold the SDRAM clocks, four holds in all, never in a burst and in no long case.
+    The port counter flood runs every count on one port clock without the ports' own
+    logic, at spacings read from the RTL rather than measured at the ports.
+20. **Scanner at the SCAN_GAP ceiling.** The scanner run measures at most 1.38 slots of
+    waiting a step over a walk at SCAN_GAP 32, against the 15.6 that the longest walk at
+    1,600 can absorb, so the ceiling holds with 0.93% to spare at the measured mean delays.
+    If every step of a longest walk waited as long as the worst one seen (20, 35 and 17
+    slots for bucket, source and tenant steps in the release run), the walk would pass
+    2^27 slots by 0.3% and the highest SCAN_GAP that fits would be 1,595. The walk at 1,600
+    is calculated from the measured delays, not run under load (runs/scan_gap.md).
+21. **Core alone at 105 MHz.** The core with the descriptor heads meets 105 MHz out of
+    context by 0.6 and 2.2% (105.67 and 107.34 MHz, bf19a9c, runs/ooc_core.md), on a
+    DECIDE path from the source entry through a carry chain. The full device keeps 21.7% on
+    its lowest seed, where that path is not the worst.

@@ -1,3 +1,119 @@
+# Release run of 1.2 on commit 52bcaeb
+
+`make release` ran on a clean clone of 52bcaeb into an empty build folder, from 07:19 UTC,
+beside a CI run, the test suite of main and other work for most of its length. It took
+2 hours 2 minutes and **passed**: every step passed, every clock is met on all four seeds,
+and every clock is at least 10% above its target on all four (`make closure-bars`). The
+RTL of 52bcaeb is that of ce3c72b, and synthesis gave the same netlist as the `make
+pnr-seeds` run of ce3c72b (runs/pnr_full.md), so each seed placed and routed exactly as
+there, with the same clock figures and router1 iterations; only the times differ with the
+load. The summary it wrote (build/release/summary.md) gives, for every step:
+
+| Step | Command | Result | Time |
+| --- | --- | --- | --- |
+| model-library | `make -C model lib` | pass | 12 s |
+| synth | `make synth` | pass | 6 min 47 s |
+| pnr-seed-1 | `make pnr SEED=1` | pass | 41 min 21 s |
+| pnr-seed-2 | `make pnr SEED=2` | pass | 37 min 21 s |
+| pnr-seed-3 | `make pnr SEED=3` | pass | 38 min 50 s |
+| pnr-seed-4 | `make pnr SEED=4` | pass | 36 min 48 s |
+| golden | `make golden` | pass | 50 min 02 s |
+| closure-bars | `make closure-bars SEEDS=1 2 3 4` | pass | 1 s |
+| router-figures | `make router-figures SEEDS=1 2 3 4` | pass | 1 s |
+| crossings | `make crossings SEED=1` | pass | 5 s |
+| hold-margin | `make hold-margin SEED=1` | pass | 2 min 41 s |
+| netlist | `make tb-netlist` | pass | 15 min 44 s |
+| fourstate | `make tb-fourstate` | pass | 1 min 53 s |
+| coverage | `make coverage` | pass | 12 min 29 s |
+| core-rate | `make -C tb/core rate` | pass | 1 min 52 s |
+| core-scan | `make -C tb/core scan` | pass | 16 min 22 s |
+| top-long | `make -C tb/top test-long` | pass | 1 h 29 min |
+| model | `make model` | pass | 34 min 12 s |
+| runs | `make -C model runs RUNS=/var/cache/oakham-cac/rel-52bcaeb/release/model_runs` | pass | 5 min 37 s |
+| unit-sizes | `make unit-sizes` | pass | 5 min 34 s |
+| images | `make images SEED=1` | pass | 12 s |
+| flash-image | `make -C tb/flash test-full-image UPDATE_IMAGE=/var/cache/oakham-cac/rel-52bcaeb/images/update.bit` | pass | 21 min 12 s |
+
+Tools were Yosys 0.69, nextpnr-0.11.1, Verilator 5.046, Icarus Verilog 13.0 and Rumur
+v2025.02.02-1.
+
+## Full device and the bars of release 1.2
+
+```
+| Clock | Target (MHz) | Bar (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Lowest margin |
+|---|---|---|---|---|---|---|---|
+| clk_core | 75 | 82.5 | 103.10 | 93.27 | 101.53 | 91.26 | 21.7% |
+| clk_ctrl | 50 | 55 | 86.16 | 88.12 | 93.11 | 87.87 | 72.3% |
+| clk_sdram | 100 | 110 | 135.91 | 136.09 | 136.00 | 138.29 | 35.9% |
+| clk_tx | 125 | 137.5 | 144.74 | 148.54 | 143.12 | 143.51 | 14.5% |
+| rx_clk 0 | 125 | 137.5 | 167.95 | 175.90 | 165.59 | 164.72 | 31.8% |
+| rx_clk 1 | 125 | 137.5 | 176.65 | 175.96 | 168.49 | 177.84 | 34.8% |
+| rx_clk 2 | 125 | 137.5 | 165.40 | 160.80 | 147.43 | 161.13 | 17.9% |
+| rx_clk 3 | 125 | 137.5 | 188.93 | 188.32 | 174.98 | 184.64 | 40.0% |
+PASS every clock 10% above its target on 4 seeds, no hold violation, 169 DP16KD
+```
+
+| Seed | Run time (s) | Placement (s) | Route (s) | Arcs | Iterations | Ripped up | Remaining at 25, 50, 75% | Slowest batch |
+|---|---|---|---|---|---|---|---|---|
+| seed 1 | 2468 | 320 | 1675 | 216,222 | 484,877 | 129,709 | 117,429, 62,531, 23,967 | 40.5 s at 41,000 |
+| seed 2 | 2230 | 457 | 1312 | 216,013 | 446,773 | 113,675 | 114,105, 65,493, 25,872 | 9.7 s at 1,000 |
+| seed 3 | 2315 | 411 | 1448 | 216,134 | 472,873 | 124,677 | 115,061, 67,501, 26,646 | 13.7 s at 1,000 |
+| seed 4 | 2196 | 398 | 1340 | 216,148 | 452,160 | 115,903 | 114,870, 68,229, 25,915 | 16.1 s at 1,000 |
+
+Every seed uses 44,394 TRELLIS_COMB of 83,640, 30,599 TRELLIS_FF, 169 DP16KD of 208,
+4 MULT18X18D, 823 TRELLIS_RAMW and 124 TRELLIS_IO. The crossing check found 3,371 crossing
+paths in the netlist, each on a row of the list, and 41 routed clock-pair paths, 0
+failures. The hold margin of seed 1 is 0.400 ns on clk_core (a signature block RAM's clock
+enable) and 0.471 ns on every other clock; the four seeds are in runs/hold_margin.md.
+
+## Simulation, models and sizes
+
+| Step | Figures |
+|---|---|
+| Netlist smoke test | `netlist: 3 passed, 0 failed`, `PASS netlist_compare` |
+| Four-state run | 84,450 checks from 2,052 ns, 0 unknown values; 4,347 checks of the heads and descriptor reads at core edges from 2,038.7 ns, none set while the core was not ready |
+| Top-level line coverage | 98.3% (3,357 of 3,415 line points, 40 coverage files) against 90% |
+| Core rate runs | FIFO wait plus verdict latency at most 2,240 ns (link) and 2,973 ns (mixed) without pairs, 2,240 and 2,587 ns with 2,048 pairs, against 2,291 and 3,299 (runs/core_rate.md) |
+| Scanner at SCAN_GAP 32 | 51 whole walks of 26.889 to 26.971 ms; step delays mean 1.304, 10.901 and 1.294 slots, at most 20, 35 and 17 (bucket, source, tenant); at most 1.382 slots of waiting a step over a walk against 15.593; every removal at its 15th ageing step, inside its window; no step wait unexplained (runs/scan_gap.md) |
+| Protocol models | table 2,242,957 states (160 s), pipeline 13,264,476 (208 s), pipeline with a quota write 12,096,192 (228 s), with a map move 1,247,358 and without the hold 2,756,436, no error; all 19 variants stop at their counterexample, among them `pipeline_quota_no_hold`; every case matches its counterexample |
+| Model runs | no bucket overflow in 1,000,192 churned inserts, no source set overflow in 3,000,187, no shared source entry, 0 failures to place in 11,340,320 service map adds |
+| Unit sizes | admission charged 522 LUTs of 907 (own 493, other units 29), 7 of 7 block RAMs; host 19 LUTs smaller; `PASS unit growth` |
+| Images | golden image rebuilt from aaa7967 (2,303,241 bytes, 54.9% of its region), update image of 52bcaeb seed 1 (2,319,467 bytes, 55.3%), flash image checked against the flash map |
+| Update image at the host unit | 2,319,467 bytes, 9,061 pages, 36 blocks: erase 15.3 ms, program 3,089.3 ms, read-back 2,790.8 ms simulated, `PASS full_image` |
+
+The top-level long runs (`top: 20 passed, 0 failed`, five at a time) refused no frame at
+the SFD, and every frame taken went out except those dropped by their verdict. The worst
+added latency is the largest of the four directions, against 4,000 ns, with release 1.1's
+figure beside it. The minimum-frame runs at 2,696 ns are bound by the drift backlog, not by
+the core, and equal release 1.1's.
+
+| Case | Traffic (ms) | Worst added latency, 52bcaeb (ns) | Release 1.1, c503569 (ns) | Wall time (s) |
+|---|---|---|---|---|
+| top_long_rate_min_frames | 100 | 2,696 | 2,696 | 1,694 |
+| top_long_rate_mixed_sizes | 120 | 2,528 | 2,434 | 1,752 |
+| top_long_rate_table_fill | 40 | 1,820 | 1,788 | 674 |
+| top_long_drift_fast_min_frames | 40 | 2,696 | 2,696 | 780 |
+| top_long_drift_fast_mixed_sizes | 40 | 2,297 | 2,268 | 676 |
+| top_long_drift_slow_min_frames | 20 | 1,200 | 1,165 | 388 |
+| top_long_drift_slow_mixed_sizes | 20 | 2,292 | 2,312 | 354 |
+| top_long_churn_full_table | 90 | 2,000 | 1,988 | 1,488 |
+| top_long_expiry_fin_race | 134 | 1,096 | 1,064 | 1,903 |
+| top_long_flush | 10 | 2,037 | 2,003 | 189 |
+| top_long_service_rate_min_frames | 100 | 2,696 | 2,696 | 1,898 |
+| top_long_service_rate_mixed_sizes | 120 | 2,361 | 2,308 | 1,971 |
+| top_long_service_rate_table_fill | 40 | 1,800 | 1,782 | 1,075 |
+| top_long_service_drift_fast_min_frames | 40 | 2,696 | 2,696 | 1,097 |
+| top_long_service_drift_fast_mixed_sizes | 40 | 2,288 | 2,266 | 1,146 |
+| top_long_service_drift_slow_min_frames | 20 | 1,717 | 1,709 | 891 |
+| top_long_service_drift_slow_mixed_sizes | 20 | 2,378 | 2,297 | 867 |
+| top_long_service_churn_full_table | 90 | 1,763 | 1,741 | 1,889 |
+| top_long_service_expiry | 135 | 2,216 | 2,208 | 1,850 |
+| top_long_service_flush | 11 | 2,285 | 2,104 | 714 |
+
+The largest change is 181 ns (`top_long_service_flush`, 2,285 against 2,104 ns), and the
+largest figure apart from the drift-bound 2,696 ns is 2,528 ns, 1.47 us inside the limit. The wall times are longer than release 1.1's because more work
+shared the machine.
+
 # Release run of 1.1 on commit c503569
 
 `make release` ran on a clean clone of c503569 into an empty build folder, beside a CI run
