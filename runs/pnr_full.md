@@ -48,6 +48,19 @@ router1's own figures (`make router-figures`):
 | seed 3 | 1710 | 306 | 1092 | 216,134 | 472,873 | 124,677 | 109,863, 67,051, 28,540 | 7.6 s at 1,000 |
 | seed 4 | 1650 | 315 | 1028 | 216,148 | 452,160 | 115,903 | 106,177, 63,412, 27,227 | 7.9 s at 420,000 |
 
+### A preview run before the complete change
+
+Before the transmit fix and the receive reset branch were in, `make pnr-seeds` ran on
+bf19a9c (the descriptor heads, the signature pick and VERSION only) from 05:27 UTC beside
+simulations and other work, as a preview of the heads; it is not the change's run, and its
+times mean nothing. It started before `make unit-sizes` had finished on that commit. Its
+core clock reached 98.10, 91.52, 94.80 and 95.90 MHz on seeds 1 to 4, but seed 4 had the
+transmit clock at 130.16 MHz (the verdict store path that the transmit fix removes) and
+receive clock 0 at 132.36 MHz. That receive path was one net of 6.0 ns from port 0's reset
+synchronizer, placed beside the control-side clock monitor at x 93, to the descriptor
+FIFO's write pointer at x 8 (the same path was receive clock 0's worst on the baseline's
+seed 1, 6.67 ns). The receive reset branch of 4b6ca9f came from that reading.
+
 ### Before and after
 
 Release 1.1 is the baseline run of c503569 below; each cell gives seeds 1, 2, 3 and 4.

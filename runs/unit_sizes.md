@@ -231,8 +231,10 @@ further block RAM in admission fails the check.
 
 `make unit-sizes` on 4b6ca9f, whose RTL is that of ce3c72b: the descriptor heads and the
 signature pick in the core, the VERSION register, each direction's own verdict register on
-the transmit side and the receive reset branch. It ran before the change's first
-full-device run, in 11 min 7 s beside other work.
+the transmit side and the receive reset branch. It ran before the full-device run of the
+change (ce3c72b), in 11 min 7 s beside other work. A preview place and route of the heads
+alone (bf19a9c, runs/pnr_full.md) had started before any unit-sizes run of that commit
+finished; the growth check passed on bf19a9c too (admission charged 530 LUTs).
 
 | Unit | LUTs before | after | change | block RAMs before | after | change | multipliers before | after | change |
 |---|---|---|---|---|---|---|---|---|---|
