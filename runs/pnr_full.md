@@ -1,6 +1,6 @@
 # Full device
 
-## Closure headroom change, ce3c72b, back to back with the baseline
+## Closure headroom change, ce3c72b, after the baseline on the same machine
 
 `make pnr-seeds` on a detached checkout of ce3c72b into an empty build folder, from 06:42 to
 07:18 UTC (35 min 38 s, synthesis included), on the machine that had run the baseline of
