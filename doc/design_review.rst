@@ -600,7 +600,9 @@ operations in the pipeline model (protocol models chapter).
        remaining per batch). An overuse map comes only from a router2 run on the same
        placement, named as a diagnostic
      - Both seed sets in the full-device record
-     - baseline of c503569 (core 78.47 and transmit 133.82 MHz on seed 4, route 1,132 to
-       2,004 s) and ce3c72b (every clock 10% above its target on all four seeds, route
-       1,004 to 1,226 s), with router1's figures, and a router2 diagnostic of the baseline
-       locating 74% of the overuse in the source band (``runs/pnr_full.md``)
+     - c503569 (core 78.47 and transmit 133.82 MHz on seed 4) and ce3c72b (every clock
+       10% above its target on all four seeds) back to back on an idle machine, twice in
+       opposite orders, with router1's figures: iterations 5 to 11% fewer on every seed,
+       route time over four seeds 14% and 29% less, each run's route time moving up to
+       about 20% with the machine; a router2 diagnostic of the baseline locates 74% of the
+       overuse in the source band (``runs/pnr_full.md``)

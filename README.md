@@ -219,7 +219,7 @@ run on c503569 (11 minutes 37 seconds, beside its release run).
 | Figure | Result | Commit | Record |
 |---|---|---|---|
 | Full device, all four seeds, against release 1.2's bars | every clock at least 10% above its target on seeds 1 to 4: core 103.10, 93.27, 101.53, 91.26 MHz against a bar of 82.5, transmit 144.74, 148.54, 143.12, 143.51 against 137.5, receive 147.43 to 188.93 against 137.5, SDRAM 135.91 to 138.29 against 110, control 86.16 to 93.11 against 55; no hold violation reported; 169 block RAMs; all 41 routed clock-pair paths within their bounds (`make closure-bars`) | ce3c72b, 52bcaeb | runs/pnr_full.md, runs/release.md |
-| Before and after on one machine | baseline of release 1.1 and the change run under the same light load: lowest core margin 4.6% to 21.7%, lowest transmit margin 7.1% to 14.5%; route time 1,132 to 2,004 s to 1,004 to 1,226 s, router1 iterations down 5 to 11%, its batches of 100 to 200 s gone | c503569, ce3c72b | runs/pnr_full.md |
+| Before and after, back to back on an idle machine | `make pnr-seeds` on release 1.1 and on the change directly one after the other, twice, once in each order: lowest core margin 4.6% to 21.7%, lowest transmit margin 7.1% to 14.5% (identical in every run); router1 iterations down 5 to 11% and arcs ripped up down 3 to 17% on every seed, its batches of 87 to 231 s gone; route time summed over four seeds down 14% and 29% in the two orders, seed 2's down 46% and 54%, seeds 3 and 4 within the machine's drift of about 20% between runs of the same work | c503569, ce3c72b | runs/pnr_full.md |
 | Where the congestion was | a router2 diagnostic on the baseline's seed 2 placement put 74% of the overuse in the source table's band and 4% on the signature halves | c503569 | runs/pnr_full.md |
 | Worst core path | ARB's choice now starts and ends beside ARB (10.96 ns on seed 4, from 12.74 ns from a FIFO's flag); on seeds 1 to 3 the log ring or a DECIDE path into the session memory leads | ce3c72b | runs/pnr_full.md |
 | Transmit clock's worst path | the four directions' verdict registers had been merged by synthesis into one beside the verdict FIFO, which pulled link A's verdict stores 39 to 67 columns from their queues; each direction now loads its own, and every worst transmit path stays inside one direction | ce3c72b | runs/transmit_path.md |
@@ -256,7 +256,6 @@ run on c503569 (11 minutes 37 seconds, beside its release run).
 | Scanner walk at SCAN_GAP 1,600 | calculated from the measured delays, not run under load; it fits 2^27 slots with 0.93% to spare at the mean delays, and would pass it by 0.3% if every step waited as long as the worst seen | 52bcaeb | runs/scan_gap.md (known issue 20) |
 | Whole update image at the top level | not simulated there (about 18 hours); written and read back at the host unit | 52bcaeb | known issue 12 |
 | Multiboot, reboot and fallback on a failed boot | not simulated and not shown on a board | 52bcaeb | known issue 7 |
-| Before and after back to back | the baseline (04:29 to 05:14 UTC) and the change's run (06:42 to 07:18) ran on one machine under the same light load (one-minute load 0.7 to 5.6), but with other work between them, not directly one after the other | c503569, ce3c72b | runs/pnr_full.md |
 | Descriptor heads beside ARB | the placer puts each head beside its FIFO, 13 to 34 columns from ARB; seed 4's worst core path runs out to head 0 and back | ce3c72b | runs/floorplan.md (known issue 17) |
 
 ## Known issues

@@ -1,5 +1,81 @@
 # Full device
 
+## Back to back on an idle machine: release 1.1 and the closure change
+
+`make pnr-seeds` ran on detached checkouts of c503569 (release 1.1) and ce3c72b (the
+closure headroom change; release 1.2, 52bcaeb, has the same RTL and flow), each into an
+empty build folder, directly one after the other: c503569 from 09:52:55 to 10:42:39 UTC
+(49 min 43 s, synthesis included), then ce3c72b from 10:42:39 to 11:21:41 (39 min 2 s).
+Nothing else ran on the 15-core machine: the one-minute load average, sampled every minute,
+fell from 2.4 (the end of earlier work) to 1.0 during the first synthesis and was 1.0 to
+1.1 during the second, 4.00 to 4.08 while the four nextpnr runs routed and at most 5.52
+while they placed, and fell to 1.00 as each run's last seed routed alone. Then
+the pair ran again in the other order, ce3c72b first (next table).
+
+Every clock figure, cell count and router1 iteration count of both commits is exactly that
+of their earlier runs below and of the release runs, and each seed's placement is the same
+cell for cell (its `placed.tsv` is identical in all three runs of a commit), so the flow is
+repeatable, the placement pictures of c503569 and ce3c72b stand for these runs, and only
+the times move. `make closure-bars` fails on c503569 (core 80.02 and 78.47 MHz on seeds 1 and
+4, transmit 133.82 on seed 4) and passes on ce3c72b, with the clock tables of the sections
+below; no hold violation and 169 DP16KD on all eight seeds.
+
+router1's own figures (`make router-figures`), first pair:
+
+| Seed | Commit | Run time (s) | Placement (s) | Route (s) | Arcs | Iterations | Ripped up | Remaining at 25, 50, 75% | Slowest batch |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | c503569 | 2019 | 232 | 1481 | 216,430 | 510,523 | 133,130 | 89,126, 49,534, 16,952 | 87.0 s at 298,000 |
+| 2 | c503569 | 2657 | 146 | 2210 | 216,484 | 503,272 | 137,545 | 122,273, 24,777, 23,321 | 192.2 s at 409,000 |
+| 3 | c503569 | 1698 | 209 | 1167 | 216,238 | 503,991 | 130,420 | 104,018, 59,417, 23,904 | 8.4 s at 1,000 |
+| 4 | c503569 | 1675 | 249 | 1116 | 216,238 | 474,087 | 123,241 | 98,566, 50,926, 21,661 | 9.2 s at 464,000 |
+| 1 | ce3c72b | 2000 | 225 | 1450 | 216,222 | 484,877 | 129,709 | 99,662, 50,701, 22,799 | 26.4 s at 41,000 |
+| 2 | ce3c72b | 1827 | 310 | 1186 | 216,013 | 446,773 | 113,675 | 101,229, 51,455, 22,978 | 9.3 s at 431,000 |
+| 3 | ce3c72b | 1922 | 277 | 1319 | 216,134 | 472,873 | 124,677 | 105,909, 54,200, 23,919 | 10.1 s at 444,000 |
+| 4 | ce3c72b | 1780 | 268 | 1183 | 216,148 | 452,160 | 115,903 | 104,809, 53,369, 23,408 | 9.0 s at 420,000 |
+
+Second pair, in the other order: ce3c72b from 11:30:42 to 12:08:50 UTC (38 min 8 s), then
+c503569 from 12:08:50 to 13:05:47 (56 min 56 s), again with nothing else running (the
+same load pattern, 4.00 to 4.17 while routing, at most 5.67 while placing). Both commits'
+clock figures and iteration counts are again exactly those above.
+
+| Seed | Commit | Run time (s) | Placement (s) | Route (s) | Arcs | Iterations | Ripped up | Remaining at 25, 50, 75% | Slowest batch |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | ce3c72b | 1961 | 281 | 1386 | 216,222 | 484,877 | 129,709 | 115,589, 63,987, 29,338 | 36.8 s at 41,000 |
+| 2 | ce3c72b | 1875 | 392 | 1187 | 216,013 | 446,773 | 113,675 | 112,894, 70,534, 32,368 | 9.5 s at 1,000 |
+| 3 | ce3c72b | 1905 | 354 | 1259 | 216,134 | 472,873 | 124,677 | 115,061, 68,670, 32,138 | 9.6 s at 1,000 |
+| 4 | ce3c72b | 1839 | 353 | 1192 | 216,148 | 452,160 | 115,903 | 111,937, 68,789, 29,327 | 9.7 s at 1,000 |
+| 1 | c503569 | 2379 | 302 | 1733 | 216,430 | 510,523 | 133,130 | 85,427, 49,996, 18,491 | 108.7 s at 298,000 |
+| 2 | c503569 | 3099 | 185 | 2579 | 216,484 | 503,272 | 137,545 | 122,343, 30,702, 23,321 | 231.2 s at 409,000 |
+| 3 | c503569 | 2068 | 283 | 1436 | 216,238 | 503,991 | 130,420 | 105,087, 49,273, 20,621 | 8.2 s at 465,000 |
+| 4 | c503569 | 2045 | 328 | 1371 | 216,238 | 474,087 | 123,241 | 96,293, 46,062, 18,311 | 10.7 s at 464,000 |
+
+Route time of ce3c72b against c503569 in each pair:
+
+| Seed | First pair (c503569 first) | Second pair (ce3c72b first) | Iterations | Slowest batch, c503569 and ce3c72b (s) |
+|---|---|---|---|---|
+| 1 | 1,450 against 1,481 s, -2.1% | 1,386 against 1,733 s, -20.0% | -5.0% | 87.0 and 108.7; 26.4 and 36.8 |
+| 2 | 1,186 against 2,210 s, -46.3% | 1,187 against 2,579 s, -54.0% | -11.2% | 192.2 and 231.2; 9.3 and 9.5 |
+| 3 | 1,319 against 1,167 s, +13.0% | 1,259 against 1,436 s, -12.3% | -6.2% | 8.4 and 8.2; 10.1 and 9.6 |
+| 4 | 1,183 against 1,116 s, +6.0% | 1,192 against 1,371 s, -13.1% | -4.6% | 9.2 and 10.7; 9.0 and 9.7 |
+| sum | 5,138 against 5,974 s, -14.0% | 5,024 against 7,119 s, -29.4% | | |
+
+The router's work is the same in every run of a commit, yet the machine's speed moved under
+it: seeds 3 and 4, which have no long batch, took 2.32 and 2.35 ms an iteration on
+c503569 in the first hour and 2.85 and 2.89 ms in the last, and ce3c72b's took 2.27 to
+2.31 ms at 06:42 and 2.62 to 2.79 ms in both pairs. The load inside the machine was the
+same four routers each time, so the drift comes from outside it, and a route time moves
+by up to about 20% between runs of the same work. Read that way, the pairs show:
+
+* seed 2's route falls by about half in both orders (-46% and -54%), and seed 1's by 2% and
+  20%: the batches of 87 to 231 s that c503569 spends on these two seeds are gone
+  (ce3c72b's slowest are 9 to 37 s);
+* seeds 3 and 4 move by +13 and +6% in the first pair and -12 and -13% in the second,
+  which is within the drift; their iteration counts fall by 6.2 and 4.6%;
+* over four seeds the change routes in 14% and 29% less time.
+
+The deterministic figures, router1's iterations (5 to 11% fewer on every seed) and arcs
+ripped up (3 to 17% fewer), are the measure that does not move with the machine.
+
 ## Closure headroom change, ce3c72b, after the baseline on the same machine
 
 `make pnr-seeds` on a detached checkout of ce3c72b into an empty build folder, from 06:42 to
@@ -79,19 +155,24 @@ Release 1.1 is the baseline run of c503569 below; each cell gives seeds 1, 2, 3 
 | hold, crossings | none reported; 3,387 paths, 41 pairs, 0 failures | none reported; 3,371 paths, 41 pairs, 0 failures |
 | TRELLIS_COMB, TRELLIS_FF | 44,175, 30,827 | 44,394, 30,599 |
 | DP16KD, MULT18X18D, TRELLIS_RAMW | 169, 4, 823 | 169, 4, 823 |
-| run time (s) | 1978, 2441, 1715, 1692 | 1793, 1647, 1710, 1650 |
-| route time (s) | 1452, 2004, 1200, 1132 | 1226, 1004, 1092, 1028 |
-| router1 iterations | 510,523, 503,272, 503,991, 474,087 | 484,877, 446,773, 472,873, 452,160 |
-| arcs ripped up | 133,130, 137,545, 130,420, 123,241 | 129,709, 113,675, 124,677, 115,903 |
-| slowest batch (s) | 103.0, 199.8, 8.0, 7.9 | 23.3, 7.4, 7.6, 7.9 |
+| route time (s), back to back, c503569 first | 1481, 2210, 1167, 1116 | 1450, 1186, 1319, 1183 |
+| route time (s), back to back, ce3c72b first | 1733, 2579, 1436, 1371 | 1386, 1187, 1259, 1192 |
+| route time (s), runs at 04:29 and 06:42 | 1452, 2004, 1200, 1132 | 1226, 1004, 1092, 1028 |
+| router1 iterations, every run | 510,523, 503,272, 503,991, 474,087 | 484,877, 446,773, 472,873, 452,160 |
+| arcs ripped up, every run | 133,130, 137,545, 130,420, 123,241 | 129,709, 113,675, 124,677, 115,903 |
+| slowest batch (s), first pair | 87.0, 192.2, 8.4, 9.2 | 26.4, 9.3, 10.1, 9.0 |
 
 The core gains 12.6 to 23.1 MHz on every seed and its lowest margin goes from 4.6% to
 21.7%; the transmit clock's lowest goes from 7.1% to 14.5%. The lowest seed of receive
 clocks 0, 1 and 3 gains 12 to 15 MHz, and receive clock 2's loses 1.56 MHz (147.43 against
 148.99) and keeps 17.9%. The control clock loses 0.6 to 7.8 MHz and keeps 72% of margin. The
-route needs 5 to 11% fewer iterations and rips up fewer arcs, and the batches of 100 to
-200 s that seeds 1 and 2 spent on the baseline are gone: the route time falls by 16% and
-50% on those seeds and by 9% on the others. The register count falls by 228 (the SELECT
+route needs 5 to 11% fewer iterations and rips up 3 to 17% fewer arcs, and the batches of
+87 to 231 s that seeds 1 and 2 spend on the baseline are gone. Back to back on the idle
+machine (first section), seed 2's route time falls by 46% and 54% in the two orders,
+seed 1's by 2% and 20%, and seeds 3 and 4 move by less than the machine's own drift of
+about 20% between runs of the same work; over four seeds the change routes in 14% and
+29% less time. The earlier runs of 04:29 and 06:42, with other work between them, had
+given 16% and 50% on seeds 1 and 2 and 9% on the others. The register count falls by 228 (the SELECT
 register loses 864 bits of unpicked signature words and the heads add theirs), and the LUT
 count rises by 219 (0.5%).
 
