@@ -41,7 +41,7 @@ package cac_pkg;
 
   // VERSION register, the release as major [15:8] and minor [7:0]; releases 1.0 and 1.1 read
   // zero at its address
-  localparam logic [31:0] VERSION_VALUE = 32'h0000_0102;
+  localparam logic [31:0] VERSION_VALUE = 32'h0000_0103;
 
   // side is 1 for an opener from a host-side port; port is the destination port on that side
   typedef struct packed {
@@ -323,6 +323,11 @@ package cac_pkg;
   localparam logic [1:0] WALK_BUCKETS = 2'd0;
   localparam logic [1:0] WALK_SOURCES = 2'd1;
   localparam logic [1:0] WALK_TENANTS = 2'd2;
+
+  // scanner schedule: a step due this many slots goes ahead of returned reads, and the lag
+  // behind the schedule saturates here
+  localparam int SCAN_OVERDUE_SLOTS = 64;
+  localparam int SCAN_LAG_MAX = 65535;
 
   // statistics counters
   localparam logic [1:0] STAT_ADMITTED = 2'd0;

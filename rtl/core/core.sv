@@ -352,7 +352,7 @@ module core
   // ---------------------------------------------------------------------------
   // scanner, offering a step to ARB
   op_t        scan_op;
-  logic       scan_request, scan_needs_entry, probe_clear;
+  logic       scan_request, scan_overdue, scan_needs_entry, probe_clear;
   logic [1:0] probe_state;
   logic       flush_pending;
   logic [9:0] flush_tenant;
@@ -361,10 +361,12 @@ module core
 
   // ---------------------------------------------------------------------------
   // ARB
-  // Cycle A chooses among restarts, host operations, the scanner and the descriptors from
+  // Cycle A chooses among restarts, the scanner, host operations and the descriptors from
   // registers that are stable through the slot, and registers the choice with the free pending
   // entry and the room in the output FIFOs. Cycle B issues. A returned read goes first, and
   // while one waits nothing of lower priority issues, also when it arrived during cycle A.
+  // An overdue scanner step is the exception. Cycle A decides it ahead of every returned
+  // read, so cycle B issues it whatever has loaded meanwhile.
   // operations in MAP to WRITE, counted as they will be after the slot edge
   // The stages' valid bits change only at the slot edge, so their sum is registered in cycle A
   // and only the issue itself is added at the edge.
@@ -383,9 +385,10 @@ module core
     end
   end
 
-  logic        read_room;
+  logic        response_allowed;
   logic [4:0]  pend_free_index;
   logic        choice_restart, choice_host, choice_scan, choice_desc, choice_any;
+  logic        choice_overdue;
   logic        hold_clear;
   logic [1:0]  desc_port;
   logic [1:0]  round_robin;
@@ -446,7 +449,7 @@ module core
   // the descriptor on offer, taken whole before its fields are read, which Icarus needs
   descriptor_t desc_offered;
   logic        choice_restart_now, choice_host_now, choice_scan_now, choice_desc_now;
-  logic        choice_allocates_now;
+  logic        choice_allocates_now, scan_first_now;
 
   always_comb begin
     logic [3:0] desc_waiting;
@@ -468,21 +471,29 @@ module core
                 && !(host_request.opcode == HOST_DELETE && !pend_available_now);
     scan_ready = scan_request && (!scan_needs_entry || pend_available_now);
 
+    // An overdue step or its probe goes ahead of returned reads and restarts once it can
+    // issue, and while its probe is out nothing else issues. That lets the probe be redone
+    // at most once after the step fell overdue.
+    scan_first_now = scan_overdue && (probe_state != 2'd0 || (scan_ready && room_now));
+
     choice_restart_now = 1'b0;
     choice_host_now = 1'b0;
     choice_scan_now = 1'b0;
     choice_desc_now = 1'b0;
     choice_allocates_now = 1'b0;
-    if (can_issue && !response_loaded) begin
+    if (can_issue && scan_first_now) begin
+      choice_scan_now = probe_state == 2'd0 || (probe_state == 2'd2 && room_now && probe_clear);
+      choice_allocates_now = probe_state == 2'd0 && scan_needs_entry;
+    end else if (can_issue && !response_loaded) begin
       if (restart_loaded && room_now) choice_restart_now = 1'b1;
       else if (probe_state == 2'd2) choice_scan_now = room_now && probe_clear;
       else if (probe_state == 2'd0) begin
-        if (host_allowed && (room_now || host_request.opcode != HOST_DELETE)) begin
-          choice_host_now = 1'b1;
-          choice_allocates_now = host_request.opcode == HOST_DELETE;
-        end else if (scan_ready && room_now) begin
+        if (scan_ready && room_now) begin
           choice_scan_now = 1'b1;
           choice_allocates_now = scan_needs_entry;
+        end else if (host_allowed && (room_now || host_request.opcode != HOST_DELETE)) begin
+          choice_host_now = 1'b1;
+          choice_allocates_now = host_request.opcode == HOST_DELETE;
         end else if (|desc_waiting && pend_available_now && room_now) begin
           choice_desc_now = 1'b1;
           choice_allocates_now = desc_offered.cls != CLASS_UNTRACKED
@@ -494,22 +505,24 @@ module core
 
   always_ff @(posedge clk or posedge reset_arb) begin
     if (reset_arb) begin
-      read_room <= 1'b0;
+      response_allowed <= 1'b0;
       pend_free_index <= '0;
       choice_restart <= 1'b0;
       choice_host <= 1'b0;
       choice_scan <= 1'b0;
       choice_desc <= 1'b0;
       choice_any <= 1'b0;
+      choice_overdue <= 1'b0;
       desc_port <= '0;
     end else if (!phase_arb) begin
-      read_room <= read_room_now;
+      response_allowed <= read_room_now && !scan_first_now;
       pend_free_index <= pend_free_now;
       choice_restart <= choice_restart_now;
       choice_host <= choice_host_now;
       choice_scan <= choice_scan_now;
       choice_desc <= choice_desc_now;
       choice_any <= choice_restart_now || choice_host_now || choice_scan_now || choice_desc_now;
+      choice_overdue <= can_issue && scan_first_now && choice_scan_now;
       desc_port <= desc_port_now;
     end
   end
@@ -518,10 +531,10 @@ module core
   // only at the slot edge, and the phase on every select made a long path from ARB's phase.
   logic pick_response, pick_restart, pick_host, pick_scan, pick_desc;
   logic take_response, take_restart, take_host, take_scan, take_desc;
-  assign pick_response = can_issue && response_loaded && read_room;
+  assign pick_response = can_issue && response_loaded && response_allowed;
   assign pick_restart = choice_restart && !response_loaded;
   assign pick_host = choice_host && !response_loaded;
-  assign pick_scan = choice_scan && !response_loaded;
+  assign pick_scan = (choice_scan && !response_loaded) || choice_overdue;
   assign pick_desc = choice_desc && !response_loaded;
   assign take_response = phase_arb && pick_response;
   assign take_restart = phase_arb && pick_restart;
@@ -530,7 +543,7 @@ module core
   assign take_desc = phase_arb && pick_desc;
   // Formed apart from the picks, which drive the whole operation mux and sit spread over it,
   // so that the issue count and the valid bit of MAP stay beside ARB.
-  assign take_any = phase_arb && (response_loaded ? can_issue && read_room : choice_any);
+  assign take_any = phase_arb && (choice_overdue || (response_loaded ? can_issue && response_allowed : choice_any));
 
   assign response_pop = take_response;
   assign restart_pop = take_restart;
@@ -641,13 +654,33 @@ module core
     arb_allocate_kind = choice_host ? PEND_DELETE : (choice_scan ? scan_op.pend_kind : PEND_LOOKUP);
   end
 
-  // The pending entry is allocated in cycle B unless a returned read is loaded by then. Cycle A
-  // knows that already (the head loads at its end from the queue or the SDRAM port), so the
-  // write enable of the pending table comes straight from a register.
+  // The pending entry is allocated in cycle B unless a returned read is loaded by then and
+  // goes first. Cycle A knows that already (the head loads at its end from the queue or the
+  // SDRAM port), so the write enable of the pending table comes straight from a register.
   always_ff @(posedge clk or posedge reset_arb) begin
     if (reset_arb) arb_allocate <= 1'b0;
-    else arb_allocate <= !phase_arb && choice_allocates_now && response_queue_empty && !sdram_response_valid;
+    else arb_allocate <= !phase_arb && choice_allocates_now
+                      && (scan_first_now || (response_queue_empty && !sdram_response_valid));
   end
+
+`ifndef SYNTHESIS
+  // one operation a slot, an entry allocated exactly when an allocating operation issues, and
+  // nothing but the step while an overdue step's probe is out
+  always @(posedge clk) begin
+    if (!reset_arb && phase_arb) begin
+      if (!$onehot0({pick_response, pick_restart, pick_host, pick_scan, pick_desc}))
+        $error("core: ARB picked %b (returned read, restart, host, scanner, descriptor)",
+               {pick_response, pick_restart, pick_host, pick_scan, pick_desc});
+      if (take_any != (pick_response || pick_restart || pick_host || pick_scan || pick_desc))
+        $error("core: ARB issue flag %0d against its picks", take_any);
+      if (arb_allocate != (take_any && arb_op.pend_valid && !pick_response && !pick_restart))
+        $error("core: pending entry allocation %0d for an issue of kind %0d", arb_allocate,
+               take_any ? 32'(arb_op.kind) : -1);
+      if (take_any && !take_scan && scan_overdue && probe_state != 2'd0)
+        $error("core: kind %0d issued while an overdue source step's probe is out", arb_op.kind);
+    end
+  end
+`endif
 
   // issue trace, at the slot edge of the issue
 `ifdef CAC_ISSUE_TRACE
@@ -2175,6 +2208,7 @@ module core
     .take_scan,
     .scan_op,
     .scan_request,
+    .scan_overdue,
     .scan_needs_entry,
     .probe_state,
     .probe_clear,

@@ -924,9 +924,12 @@ module core_admission
       end
       config_write_address <= decide_op.host.args[9:0];
       config_write_data <= decide_op.host.args[32 +: $bits(tenant_config_t)];
+      // A state write is stamped with its own tick, because the host cannot read the tick
+      // count and a stamp of its own would give a wrong refill at the next opener.
       if (host_at_decide && decide_op.host.opcode == HOST_STATE_WRITE) begin
         state_write_address <= decide_op.host.args[9:0];
         state_write_data <= decide_op.host.args[32 +: $bits(tenant_state_t)];
+        state_write_data.stamp <= decide_op.now;
       end else begin
         state_write_address <= next_forward.tenant_index;
         state_write_data <= next_forward.tenant_state;

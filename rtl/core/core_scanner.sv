@@ -1,8 +1,10 @@
 // Expiry scanner of the core: the walk over the buckets, the source sets and the tenants.
-// A step is due every scan gap slots, and ARB issues it as an operation of the pipeline. A
-// bucket step ages the word in DECIDE and asks for a tag read of every due way, one read a
-// step, and a source step first sends a probe that finds the tenant of the walked entry.
-// A tenant flush is a bucket walk that reads every live entry of the flushed tenant.
+// Steps keep a schedule of one every scan gap + 1 slots, and one that issued late pulls the
+// next ones no closer than min(scan gap, 32) + 1 slots after it, so a walk catches up. ARB
+// issues a due step as an operation of the pipeline, and ahead of returned reads once it is
+// overdue. A bucket step ages the word in DECIDE and asks for a tag read of every due way,
+// one read a step, and a source step first sends a probe that finds the tenant of the walked
+// entry. A tenant flush is a bucket walk that reads every live entry of the flushed tenant.
 module core_scanner
   import cac_pkg::*;
 (
@@ -18,6 +20,7 @@ module core_scanner
   input  logic                  take_scan,
   output op_t                   scan_op,
   output logic                  scan_request,
+  output logic                  scan_overdue,
   output logic                  scan_needs_entry,
   output logic [1:0]            probe_state,
   output logic                  probe_clear,
@@ -85,7 +88,8 @@ module core_scanner
   logic [1:0]  scan_walk;
   logic [13:0] scan_index;
   logic [7:0]  scan_ways_read;
-  logic [12:0] scan_wait;
+  logic [13:0] scan_since;
+  logic [15:0] scan_lag;
   logic        scan_due;
   logic        scan_inflight;
   logic [9:0]  probe_tenant;
@@ -142,24 +146,123 @@ module core_scanner
     endcase
   end
 
+  // Schedule. In every slot, scan_since counts the slots between the last step and this one
+  // and scan_lag how late the last step issued against its due slot, so a step is due once
+  //   scan_since + scan_lag >= scan gap  and  scan_since >= min(scan gap, 32).
+  // Reset leaves both at zero, as if a step had issued in the slot before.
+  localparam int OVERDUE_BITS = $clog2(SCAN_OVERDUE_SLOTS);
+
+  logic                    step_taken;
+  logic                    gap_write_at_write;
+  logic [12:0]             gap_next;
+  logic                    due_ahead, gap_zero_ahead;
+  logic [15:0]             lag_ahead;
+  logic [OVERDUE_BITS-1:0] overdue_count;
+
+  assign step_taken = take_scan && !scan_probe;
+
+  // the gap that ARB sees in the next slot, a global write included
+  assign gap_write_at_write = write_valid && write_op.kind == OP_HOST
+                           && write_op.host.opcode == HOST_GLOBAL_WRITE && write_op.host.args[15:0] == 16'h0007;
+  assign gap_next = gap_write_at_write ? write_op.host.args[44:32] : scan_gap;
+
+  // The registers change only at the slot edge, so cycle A forms the due test of the next slot
+  // and the lag of a step taken in this one. That keeps the adds off the edge's own cycle.
+  always_ff @(posedge clk) begin
+    logic [13:0] since_next;
+    logic [12:0] floor;
+    logic [16:0] late;
+
+    if (!phase_arb) begin
+      since_next = scan_since + 14'(scan_since != '1);
+      floor = gap_next < 13'd32 ? gap_next : 13'd32;
+      due_ahead <= 17'(since_next) + 17'(scan_lag) >= 17'(gap_next) && since_next >= 14'(floor);
+      gap_zero_ahead <= gap_next == 13'd0;
+
+      // a step issues only when due, so this never goes below zero
+      late = 17'(scan_since) + 17'(scan_lag) - 17'(scan_gap);
+      lag_ahead <= late > 17'(SCAN_LAG_MAX) ? 16'(SCAN_LAG_MAX) : late[15:0];
+    end
+  end
+
   // pacing, at the slot edge
   always_ff @(posedge clk or posedge reset_arb) begin
     if (reset_arb) begin
-      scan_wait <= '0;
+      scan_since <= '0;
+      scan_lag <= '0;
       scan_due <= 1'b0;
+      scan_overdue <= 1'b0;
+      overdue_count <= '0;
       scan_inflight <= 1'b0;
     end else if (phase_arb) begin
-      if (take_scan && !scan_probe) begin
-        scan_wait <= '0;
-        scan_due <= scan_gap == 13'd0;
+      if (step_taken) begin
+        scan_since <= '0;
+        scan_lag <= lag_ahead;
+        scan_due <= gap_zero_ahead;
       end else begin
-        if (!scan_due) scan_wait <= scan_wait + 1'b1;
-        scan_due <= scan_due || scan_wait + 13'd1 >= scan_gap;
+        if (scan_since != '1) scan_since <= scan_since + 1'b1;
+        scan_due <= due_ahead;
       end
+
+      // slots since the due slot, through a source step's probe window
+      if (!step_taken && scan_due && due_ahead) begin
+        if (!scan_overdue) overdue_count <= overdue_count + 1'b1;
+        if (overdue_count == OVERDUE_BITS'(SCAN_OVERDUE_SLOTS - 1)) scan_overdue <= 1'b1;
+      end else begin
+        overdue_count <= '0;
+        scan_overdue <= 1'b0;
+      end
+
       if (take_scan) scan_inflight <= 1'b1;
       else if (write_valid && (write_op.kind == OP_SCAN || write_op.kind == OP_PROBE)) scan_inflight <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // The schedule counted in whole slots from reset, against which the registers must agree.
+  // The reference saturates the slots since the last step as the register does.
+  longint slot_number, last_step_slot, reference_lag, reference_due_slot;
+  logic   reference_due;
+
+  always_comb begin
+    longint since, gap;
+    since = slot_number - last_step_slot - 1;
+    if (since > 16383) since = 16383;
+    gap = longint'(scan_gap);
+    reference_due = since + reference_lag >= gap && since >= (gap < 32 ? gap : 32);
+  end
+
+  always @(posedge clk) begin
+    if (reset_arb) begin
+      slot_number <= 0;
+      last_step_slot <= -1;
+      reference_lag <= 0;
+      reference_due_slot <= -1;
+    end else if (phase_arb) begin
+      if (scan_due != reference_due)
+        $error("core: scanner due flag %0d in slot %0d, the schedule gives %0d (last step in slot %0d, lag %0d, gap %0d)",
+               scan_due, slot_number, reference_due, last_step_slot, reference_lag, scan_gap);
+      if (take_scan && !scan_due)
+        $error("core: scanner %s issued in slot %0d before its due slot", scan_probe ? "probe" : "step", slot_number);
+      if (scan_overdue != (scan_due && reference_due_slot >= 0 && slot_number - reference_due_slot >= SCAN_OVERDUE_SLOTS))
+        $error("core: scanner overdue flag %0d in slot %0d, due since slot %0d", scan_overdue, slot_number,
+               reference_due_slot);
+
+      if (!scan_due) reference_due_slot <= -1;
+      else if (reference_due_slot < 0) reference_due_slot <= slot_number;
+      if (step_taken) begin
+        longint since;
+        since = slot_number - last_step_slot - 1;
+        if (since > 16383) since = 16383;
+        reference_lag <= since + reference_lag - longint'(scan_gap) > SCAN_LAG_MAX ? SCAN_LAG_MAX
+                       : since + reference_lag - longint'(scan_gap);
+        last_step_slot <= slot_number;
+        reference_due_slot <= -1;
+      end
+      slot_number <= slot_number + 1;
+    end
+  end
+`endif
 
   // ---------------------------------------------------------------------------
   // DECIDE, cycle A: a bucket step ages both possible words and finds their due ways, and the
