@@ -60,6 +60,31 @@ module core
     return {group, lowest8(value[8*group +: 8])};
   endfunction
 
+  // at least two bits set, as an OR tree of the halves
+  function automatic logic two_set32(input logic [31:0] value);
+    logic [15:0] any2, two2;
+    logic [7:0]  any4, two4;
+    logic [3:0]  any8, two8;
+    logic [1:0]  any16, two16;
+    for (int i = 0; i < 16; i++) begin
+      any2[i] = value[2*i] || value[2*i+1];
+      two2[i] = value[2*i] && value[2*i+1];
+    end
+    for (int i = 0; i < 8; i++) begin
+      any4[i] = any2[2*i] || any2[2*i+1];
+      two4[i] = two2[2*i] || two2[2*i+1] || (any2[2*i] && any2[2*i+1]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      any8[i] = any4[2*i] || any4[2*i+1];
+      two8[i] = two4[2*i] || two4[2*i+1] || (any4[2*i] && any4[2*i+1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      any16[i] = any8[2*i] || any8[2*i+1];
+      two16[i] = two8[2*i] || two8[2*i+1] || (any8[2*i] && any8[2*i+1]);
+    end
+    return two16[0] || two16[1] || (any16[0] && any16[1]);
+  endfunction
+
   // an entry gets a tag read once its age, after this step, is 15
   function automatic logic tag_read_due(input entry_state_t state, input logic [3:0] age,
                                         input logic [2:0] advance, input logic flush);
@@ -443,7 +468,7 @@ module core
   end
 `endif
 
-  logic        room_now, read_room_now, pend_available_now;
+  logic        room_now, read_room_now, pend_available_now, pend_spare_now;
   logic [4:0]  pend_free_now;
   logic [1:0]  desc_port_now;
   // the descriptor on offer, taken whole before its fields are read, which Icarus needs
@@ -458,6 +483,9 @@ module core
     room_now = room_early;
     read_room_now = read_room_early;
     pend_available_now = |(~pend_busy);
+    // The last free entry is the scanner's, so that a bucket step never waits for the
+    // chains of failed verifies of 32 lookups, only for its own last tag read.
+    pend_spare_now = two_set32(~pend_busy);
     pend_free_now = lowest32(~pend_busy);
 
     desc_waiting = head_valid;
@@ -468,7 +496,7 @@ module core
 
     host_allowed = host_valid && !host_busy
                 && !(host_request.opcode == HOST_FLUSH && (flush_running || flush_pending))
-                && !(host_request.opcode == HOST_DELETE && !pend_available_now);
+                && !(host_request.opcode == HOST_DELETE && !pend_spare_now);
     scan_ready = scan_request && (!scan_needs_entry || pend_available_now);
 
     // An overdue step or its probe goes ahead of returned reads and restarts once it can
@@ -491,10 +519,12 @@ module core
         if (scan_ready && room_now) begin
           choice_scan_now = 1'b1;
           choice_allocates_now = scan_needs_entry;
-        end else if (host_allowed && (room_now || host_request.opcode != HOST_DELETE)) begin
+        // A due step that waits for room or an entry still holds back host operations and
+        // descriptors, so that a host operation can hold a step only if it came first.
+        end else if (!scan_request && host_allowed && (room_now || host_request.opcode != HOST_DELETE)) begin
           choice_host_now = 1'b1;
           choice_allocates_now = host_request.opcode == HOST_DELETE;
-        end else if (|desc_waiting && pend_available_now && room_now) begin
+        end else if (!scan_request && |desc_waiting && pend_spare_now && room_now) begin
           choice_desc_now = 1'b1;
           choice_allocates_now = desc_offered.cls != CLASS_UNTRACKED
                               && desc_offered.cause == CAUSE_NONE;
