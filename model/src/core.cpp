@@ -845,7 +845,9 @@ Outputs Core::host(int index, uint32_t tick, const HostRequest& request) {
       bits.set(0, 32, args[1]);
       bits.set(32, 32, args[2]);
       int tenant = args[0] & 0x3FF;
+      // The host cannot read the tick count, so its stamp bits are ignored.
       state_[tenant] = TenantState::unpack(bits);
+      state_[tenant].stamp = now_;
       touch_tenant(tenant);
       break;
     }

@@ -116,6 +116,30 @@ TEST(deny_tenant_rate) {
   CHECK_EQ(b.core.tenant_state(1).stamp, b.tick);
 }
 
+// A state write stores the tick of its own issue as the stamp, whatever the argument holds.
+// Stamp 0 at tick 9,155 would otherwise refill 9,156 ticks, and a stamp ahead of the tick
+// would read as a wrap of nearly 2^14 ticks.
+TEST(state_write_stamps_its_own_tick) {
+  for (uint32_t written : {0u, 9160u}) {
+    Bench b;
+    TenantConfig c = open_config();
+    c.rate = 4096;  // one token a tick
+    c.burst = (1 << 20) - 1;
+    b.tenant(1, c, VLAN);
+    b.tick = 9155;
+    TenantState empty;
+    empty.stamp = written;
+    b.host(host_state_write(1, empty));
+    CHECK_EQ(b.core.tenant_state(1).stamp, 9155u);
+    CHECK_EQ(b.core.tenant_state(1).tokens, 0u);
+
+    b.tick += 1;
+    CHECK(b.lookup(0, syn(0, 0, VLAN, 0x10000001)).verdict.forward);
+    CHECK_EQ(b.core.tenant_state(1).tokens, 0u);
+    denied_opener(b, DENY_TENANT_RATE, b.lookup(0, syn(0, 1, VLAN, 0x10000002)));
+  }
+}
+
 TEST(host_exempt_skips_token_checks_only) {
   Bench b;
   TenantConfig c = open_config();
