@@ -3,9 +3,7 @@
 
 namespace cac {
 
-Driver::Driver(Core& core, const DriverConfig& config) : core_(core), config_(config), random_(config.seed) {
-  scan_due_ = core_.scan_gap();
-}
+Driver::Driver(Core& core, const DriverConfig& config) : core_(core), config_(config), random_(config.seed) {}
 
 void Driver::push_descriptor(uint64_t arrival, const Descriptor& descriptor) {
   ports_[descriptor.port & 3].push_back({arrival, descriptor});
@@ -75,10 +73,10 @@ void Driver::scanner_issue() {
   }
   uint64_t issued = cycle_;
   uint32_t tick = uint32_t(cycle_ >> 14);
+  schedule_.issue(core_.scan_gap());
   Outputs out = core_.scanner_step(pending, tick, step);
   if (on_issue) on_issue({cycle_, ISSUE_SCANNER, pending, tick, step.pack(), out});
   cycle_++;
-  scan_due_ = issued + (core_.scan_gap() ? core_.scan_gap() : 1);
 
   if (out.has_sdram) {
     std::uniform_int_distribution<int> latency(config_.sdram_min, config_.sdram_max);
@@ -108,7 +106,28 @@ void Driver::scanner_issue() {
   }
 }
 
+void Driver::update_schedule() {
+  schedule_.advance(cycle_ - schedule_cycle_);
+  schedule_cycle_ = cycle_;
+}
+
+// a bucket step holds a pending entry for its tag read
+bool Driver::scanner_ready() {
+  if (!config_.scanner) return false;
+  update_schedule();
+  return schedule_.due(core_.scan_gap()) && (walk_ != 0 || core_.free_pending() >= 0);
+}
+
+// The driver counts the schedule in its own issue cycles and runs each operation to
+// completion. It has no probe, no pipeline (so no wait for the last step to pass WRITE),
+// no host-write hold, seed rebuild or Room rule. Of the overdue rule it keeps only the
+// order: a step due for SCAN_OVERDUE_SLOTS goes ahead of returned reads and restarts.
 bool Driver::step() {
+  if (scanner_ready() && schedule_.overdue(core_.scan_gap())) {
+    scanner_issue();
+    return true;
+  }
+
   // second passes, commits and restarts
   if (!hold_ && !responses_.empty() && responses_.top().due <= cycle_) {
     Response response = responses_.top();
@@ -124,6 +143,11 @@ bool Driver::step() {
       issue(ISSUE_DELETE, pending, entry.key.pack());
     else
       issue(ISSUE_FIRST_PASS, pending, entry.descriptor.pack());
+    return true;
+  }
+
+  if (scanner_ready()) {
+    scanner_issue();
     return true;
   }
 
@@ -150,12 +174,6 @@ bool Driver::step() {
     }
   }
 
-  // a bucket step holds a pending entry for its tag read
-  if (scanner_due() && (walk_ != 0 || core_.free_pending() >= 0)) {
-    scanner_issue();
-    return true;
-  }
-
   // descriptors round robin
   int pending = core_.free_pending();
   if (pending >= 0) {
@@ -179,7 +197,7 @@ bool Driver::step() {
   if (pending >= 0)
     for (const auto& port : ports_)
       if (!port.empty()) next = std::min(next, port.front().arrival);
-  if (config_.scanner) next = std::min(next, scan_due_);
+  if (config_.scanner) next = std::min(next, cycle_ + schedule_.slots_to_due(core_.scan_gap()));
   if (next == UINT64_MAX) return false;
   cycle_ = next > cycle_ ? next : cycle_ + 1;
   return true;

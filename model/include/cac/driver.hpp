@@ -10,6 +10,7 @@
 #include <vector>
 
 #include "cac/core.hpp"
+#include "cac/scan_schedule.hpp"
 
 namespace cac {
 
@@ -75,7 +76,8 @@ class Driver {
   };
 
   void issue(int kind, int pending, const Wide& payload);
-  bool scanner_due() const { return config_.scanner && cycle_ >= scan_due_; }
+  void update_schedule();
+  bool scanner_ready();
   void scanner_issue();
   int advance_bits() const;
 
@@ -95,8 +97,9 @@ class Driver {
   HostRequest host_request_[PENDING_ENTRIES];
   HostRequest last_host_;
 
-  // scanner position
-  uint64_t scan_due_ = 0;
+  // scanner schedule and position
+  ScanSchedule schedule_;
+  uint64_t schedule_cycle_ = 0;
   int walk_ = 0;
   int index_ = 0;
   int ways_read_ = 0;
