@@ -42,10 +42,39 @@ operation touched, against a shadow of the live keys kept apart from the modelle
 `check_all()` recounts every table from scratch. A violation throws `cac::Violation`, or is
 collected in `violations` when `throw_on_violation` is cleared.
 
+A host state write takes the tokens and sessions from its argument and stores the tick of
+its own issue as the stamp, because the host cannot read the tick count.
+
 `cac::Driver` plays descriptors and host operations through the model on its own, with the
-core's issue priority, a scanner stepping every SCAN_GAP cycles, and SDRAM reads answered
-after a random latency. `cac::forward_reference` gives the expected output frames of one
-direction from its input frames and their verdicts.
+core's issue priority, a scanner on the core's schedule (below), and SDRAM reads answered
+after a random latency. It counts one issue a cycle and has no probe, no pipeline and no
+host-write hold, seed rebuild or Room rule. `cac::forward_reference` gives the expected
+output frames of one direction from its input frames and their verdicts.
+
+## Scanner schedule
+
+`cac::ScanSchedule` (`cac/scan_schedule.hpp`) keeps the scanner's two registers, the slots
+since the last step (saturating at 16,383) and that step's lag behind the schedule
+(saturating at SCAN_LAG_MAX, 65,535). A step is due when `since + lag >= G + 1` and
+`since >= min(G, 32) + 1`, with G the SCAN_GAP in force, so a wait does not move the steps
+behind it and a walk that has fallen behind catches up 33 slots apart. A SCAN_GAP write
+changes only G.
+
+| Call | Result |
+|---|---|
+| `due(gap)`, `slots_to_due(gap)` | due test, slots left until due |
+| `slots_overdue(gap)`, `overdue(gap)` | slots past the due slot, at least SCAN_OVERDUE_SLOTS (64) |
+| `advance(slots)` | slot edges passed |
+| `issue(gap)` | a step issues in the current slot: `lag += since - (G + 1)`, `since = 0` |
+
+SCAN_WAIT_BOUND is the longest that a due step can wait (W), as the specification derives
+it, and is provisionally 1,500 slots. The walk tests in `tests/test_walk.cpp` run the
+longest walk (82,944 steps, every bucket full of expiring entries) at SCAN_GAP 1,600 with
+every step held W slots past its due slot, with the watched tenant's first store in the last
+slot of a tick, and require it to fit 2^27 - 2^13 slots with the unwrapped refill. The same
+walk under the release 1.2 rule (each step due SCAN_GAP + 1 slots after the last issue) must
+break both. A third test checks `max(N (G + 1), N (33 + W)) + W <= 2^27 - 2^13` at every
+SCAN_GAP from 32 to 1,600 and prints the highest W that the bound allows, 1,585 slots.
 
 ## Service quota
 
