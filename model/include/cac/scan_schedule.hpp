@@ -20,10 +20,10 @@ constexpr uint32_t SCAN_GAP_HIGH = 1600;
 // section of the core chapter fixes the value.
 constexpr uint32_t SCAN_WAIT_BOUND = 1500;
 
-// Step n is due G + 1 slots after step n - 1 was due, or m = min(G, 32) + 1 slots after it
-// issued if that is later. The scanner keeps only the slots since the last step and how
-// late that step issued, so a SCAN_GAP write takes effect at the next due test and a wait
-// does not move the steps behind it.
+// Step n is due n (G + 1) slots after the schedule's start, or m = min(G, 32) + 1 slots
+// after step n - 1 issued if that is later. The scanner keeps only the slots since the last
+// step and how far that step issued behind the schedule, so a wait does not move the steps
+// behind it, and a SCAN_GAP write takes effect at the next due test.
 class ScanSchedule {
  public:
   uint32_t since() const { return since_; }
@@ -58,8 +58,6 @@ class ScanSchedule {
     lag_ = uint32_t(std::min<uint64_t>(late, SCAN_LAG_MAX));
     since_ = 0;
   }
-
-  void reset() { since_ = lag_ = 0; }
 
  private:
   uint32_t since_ = 0;
