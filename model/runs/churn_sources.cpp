@@ -194,8 +194,8 @@ int main(int argc, char** argv) {
           "to five more at random times within one second, and each connection closes with a FIN after an\n"
           "exponential lifetime of mean 0.5 s. The source rate is 18 (one token back every 50 ms) with a\n"
           "burst of eight tokens, so a source that opened recently is not yet full when its last connection\n"
-          "closes. The model's scanner takes a step every 1,024 core cycles, the reset SCAN_GAP of 512\n"
-          "slots, one walk of buckets, sources and tenants about every 0.35 s. The bar is no set overflow\n"
+          "closes. The model's scanner takes a step every 1,025 core cycles, about the reset SCAN_GAP of\n"
+          "512 slots, one walk of buckets, sources and tenants about every 0.35 s. The bar is no set overflow\n"
           "(a source-full denial) in a million source inserts on each seed.\n\n";
   body += "## Result\n\n| Figure | Walk and decrement free, seed 1 | Seed 2 | Seed 3 | Walk frees alone, seed 1 |\n"
           "|---|---|---|---|---|\n";
