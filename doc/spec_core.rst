@@ -44,23 +44,39 @@ first pass          a descriptor or close message from a FIFO, or  1
                     the restart of a stale lookup
 second pass         an SDRAM read of a lookup or delete returning  2
 commit              an SDRAM read of an expiry or flush returning  3
-scanner step        the scanner, SCAN_GAP + 1 slots apart          4
+scanner step        the scanner, on its schedule (below)           4
 host operation      a request from the host unit                   5
 delete pass         a host delete, or the restart of a stale one   6
 probe               the scanner, ahead of each source step         not traced
 =================== ============================================== ==========
 
 ARB issues at most one operation a slot, in this order: returned reads (second passes
-and commits), restarts, host operations, the scanner once it is due, and the four
-descriptor heads round robin. The scanner is due SCAN_GAP slots after its last step and
-then goes ahead of the descriptors, so it keeps a guaranteed share under full traffic.
-Returned reads issue in the order in which their responses arrived.
+and commits), restarts, the scanner once a step is due (the step or its probe), host
+operations, and the four descriptor heads round robin. Returned reads issue in the order
+in which their responses arrived. From the slot in which a step is due until it issues,
+ARB issues no host operation and no descriptor, also in a slot in which the step itself
+waits for room or for a pending entry. The scanner therefore keeps a guaranteed share
+under full traffic, and a host operation can hold a due step only if it issued before the
+step was due (scanner, below).
 
 While a returned read waits, nothing of lower priority issues, not even a restart, a host
 operation, a scanner step or a probe. When the returned read itself cannot issue for lack
 of room in the SDRAM request FIFO, the slot stays empty. Second passes and commits free
 pending entries, so letting anything overtake them only lengthens the wait that a full
 pending table causes.
+
+The one exception is an overdue step. A step that has been due for SCAN_OVERDUE_SLOTS =
+64 slots without issuing is overdue, counted from its due slot and through a source step's
+probe window. An overdue step, or its probe, issues in the first slot in which the
+host-write hold, the seed rebuild, the Room rule and, for a bucket step, a free pending
+entry allow it, ahead of returned reads and restarts. While the probe of an overdue source
+step is in flight (issued, and its step not yet issued), ARB issues nothing else, no
+returned read and no restart. The probe is therefore redone at most once after its step
+became overdue, for an operation that issued before. Responses that arrive meanwhile wait
+in the response queue, which has a place for every pending entry. The threshold is above
+every wait that the scanner run of release 1.2 saw (21, 38 and 19 slots for bucket, source
+and tenant steps, ``runs/scan_gap.md``), so in such traffic the order is that of release
+1.2 except that host operations wait behind a due step.
 
 After a host write (map, configuration, state, seed or global register) issued in slot
 ``h``, ARB issues nothing in slots ``h + 1`` to ``h + 7``. The write reaches the table
@@ -82,8 +98,10 @@ cycles, 580 cycles (290 slots) in all. The rebuild starts in the cycle after the
 edge that ends the write's WRITE slot ``h + 7``, so it begins exactly as the hold ends,
 and ARB issues nothing, returned reads included, until it has ended. ARB sees the rebuild
 through a registered busy flag that is set by the seed write itself at that slot edge and
-clears one cycle after the last column is stored. Seeds are written only while the tables
-are empty and the ports are disabled.
+clears one cycle after the last column is stored. The rebuild's start cycle and the flag's
+register each add a cycle, so after a source seed write issued in slot ``h`` ARB issues
+again first in slot ``h + 299``, after 298 empty slots (7 of hold and 291 of rebuild).
+Seeds are written only while the tables are empty and the ports are disabled.
 
 Apart from these two holds, ARB waits only in the cases below, each decided from
 registers:
@@ -99,10 +117,11 @@ registers:
   each FIFO can have lost one place to a push. Host operations other than deletes never
   wait for room.
 * Pending entries. A tracked descriptor, a host delete and a bucket step each take a
-  pending entry at ARB (below). ARB takes no descriptor, tracked or not, no host delete
-  and no bucket step while every entry is busy.
+  pending entry at ARB (below). The last free entry is the scanner's: ARB takes no
+  descriptor, tracked or not, and no host delete while fewer than two entries are free,
+  and no bucket step while none is.
 * Source steps. Between a probe and its source step only returned reads and restarts
-  issue (see the scanner).
+  issue, and nothing at all once the step is overdue (see the scanner).
 * Reset. ARB issues nothing until the core has cleared its tables, the source hash
   columns are built and the SDRAM controller reports ready (see reset below).
 
@@ -461,7 +480,21 @@ read. A stale second pass keeps its entry for the restart.
 
 In cycle A, ARB registers the lowest free entry as the entry on offer, and it takes
 that entry at the slot edge. WRITE releases entries at the end of its cycle A, so a
-release is seen by the next slot's choice. All 32 entries can be in use at once.
+release is seen by the next slot's choice.
+
+All 32 entries can be in use at once, but at least one of them by the scanner, because a
+descriptor or a host delete takes an entry only while at least two are free and only a
+bucket step takes the last one. Traffic therefore holds at most 31. A restart keeps the
+entry of the pass it restarts, so the rule does not touch it. We reserve the last entry to
+bound the wait of a bucket step when the table is full. Every entry is then busy and one
+of them waits for a scanner tag read, and a commit always frees its entry, stale or not,
+so the step waits at most for the commit of one of its own earlier reads (scanner, below).
+Without the reservation all 32 entries could be lookups, and each could run a chain of
+up to 17 SDRAM reads (a stale read, one restart and 16 candidate slots) before the first
+of them frees: about 1,628 slots if the controller served the entries in turn, and about
+1,835 without that assumption, more than the walk can absorb. The core case
+``model_core_stall`` expects at most 31 entries in use, where it expected 32 before, and
+that expectation is the only one that this rule changes.
 
 Every SDRAM request carries a pending entry as its 5-bit tag. A read carries the entry
 that waits for it, and zero data. A write carries the entry of the pass that admitted
@@ -666,13 +699,11 @@ Scanner
 -------
 
 The scanner walks the 8,192 signature buckets (half A, then half B), then the 16,384
-source entries, then the 1,024 tenants, and starts again. A step is due SCAN_GAP slots
-after the step before and issues in the next slot, so steps are SCAN_GAP + 1 slots apart
-when nothing of higher priority is waiting. A source step also waits for its probe
-(below), which issues when the step is due and leaves WRITE eight slots later. At the
-default of 512 slots a walk without expiries takes
-``(25,600 x 513 + 16,384 x 8) x 2 / 75e6 = 0.354`` s, about the 1,024 cycles a step that
-it had before the slot.
+source entries, then the 1,024 tenants, and starts again. Each visit is a step, which ARB
+issues as an operation once it is due. A bucket step ages the bucket and reads the key
+records of entries that have reached age 15, a source step refills and perhaps frees one
+source entry, and a tenant step refills one tenant bucket. A source step first needs a
+probe (below).
 
 Ages advance by walk. The walks are counted from 0 after reset, and walk ``n`` advances
 the ages of a state whose divider ``d`` (AGE_DIVIDER) is not zero when ``n mod d = d -
@@ -684,8 +715,272 @@ read. When the read returns, the commit frees the entry only if the read is not 
 the age is still 15. A lookup that verifies in between resets the age, and the entry
 lives on.
 
+Schedule
+~~~~~~~~
+
+Steps keep a schedule, so that a step that waits does not delay the steps behind it. With
+``G`` the SCAN_GAP in force, step ``n`` has the schedule point ``P(n) = P(n - 1) + G + 1``,
+and it is due at ``P(n)`` or ``m = min(G, 32) + 1`` slots after the last step issued,
+whichever is later. A step that issued late is therefore followed at ``m`` slots until the
+steps are back on their points. At every SCAN_GAP that the host accepts ``m`` is 33, the
+spacing of the product's floor, which the scanner run of release 1.2 showed inside every
+rate budget under full load (``runs/scan_gap.md``). The smaller ``m`` of lower SCAN_GAP
+values serves only testbenches built with a lower floor.
+
+The scanner keeps the schedule in two registers that the core reset clears: ``since``,
+the slots since the last step issued (14 bits, saturating), and ``lag``, how many slots
+the last step issued after its schedule point (16 bits, saturating at SCAN_LAG_MAX =
+65,535). With ``t_last`` the slot of the last step, a step is due in slot ``t`` when
+
+    ``(t - t_last) + lag >= G + 1``  and  ``t - t_last >= m``,
+
+and when it issues in slot ``t`` the lag becomes ``min(65,535, lag + (t - t_last) - (G +
+1))``. The lag never goes negative, because the step was due. Only the clamp moves the
+schedule: a step whose lag would pass 65,535 puts the next point at ``t - 65,535 + G +
+1``.
+
+The schedule runs on across walk boundaries, and a walk starts at the point of its first
+step. A bucket step that stays on its bucket for another read is a step like any other,
+and so is every step of a flush walk. The probe is not a step. It issues when the source
+step is due, and the step issues at the end of the probe's window, so the window counts
+as the step's wait and adds to the lag.
+
+ARB offers the next step or probe only after the last step has passed WRITE, eight slots
+after it issued, because the walk position (the next index, or another read on the same
+bucket) is known only then. That sets the spacing at small SCAN_GAP values. Without waits:
+
+================ ========================== ==========================================
+SCAN_GAP         bucket and tenant steps    source steps
+================ ========================== ==========================================
+2 to 7           8 slots apart              16 (probe 8 slots after the step ahead,
+                                            step 8 after the probe)
+8 to 32          ``G + 1``                  ``G + 9``
+33 to 39         33 while catching up       41, behind their points
+40 and above     ``G + 1``, on their points ``G + 1``, each 8 slots after its point
+================ ========================== ==========================================
+
+At SCAN_GAP 2 the source steps are thus 16 slots apart, not ``G + 9 = 11``, and at 10 they
+are 19. Up to 32, ``m = G + 1`` and the lag never shortens a gap, so every spacing is that
+of release 1.2, and ``model_core_scan_spacing``, the top-level floor case and the scan run
+keep theirs. From 40 on the probe window is absorbed: the first source step of a walk
+comes ``G + 9`` after the last bucket step, the first tenant step ``G - 7`` after the last
+source step, and every other step ``G + 1`` after the one before. A walk without expiries
+then takes exactly ``25,600 x (G + 1)`` slots, 13,132,800 slots (0.350 s) at the default
+of 512. From 33 to 39 a source step still needs 41 slots, so the source walk falls behind
+and the bucket and tenant steps that follow catch up at 33. A walk then takes ``25,600 x
+(G + 1)`` or 975,872 slots, whichever is more, the second when the clamp has moved the
+schedule.
+
+Host writes and resets act on the schedule as follows:
+
+* A SCAN_GAP write. ARB uses the new value in the due test from the slot in which it sees
+  it (``h + 8`` for a global write issued in slot ``h``). The lag and ``since`` are kept,
+  so the next step is due at ``t_last - lag + G + 1`` with the new ``G``, or at ``t_last +
+  m`` with the new ``m`` if that is later. A change from 1,600 to 32 makes a step due at
+  once if 33 slots have passed since the last one.
+* An AGE_DIVIDER write, a flush and a host delete do not touch it. A flush walk is a
+  bucket walk on the same schedule.
+* A core reset clears ``since`` and ``lag``, as if a step had issued in the slot before
+  the reset ended, so the first step is due ``G + 1`` slots later as in release 1.2. It
+  issues once ARB may issue (reset, below), and the slots until then count as its wait,
+  so the steps after it come ``m`` apart until the lag is spent. After a global reset,
+  which keeps ARB from issuing for about 110 us, that is about eight steps at the default
+  SCAN_GAP.
+
+Longest wait of a due step
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``W`` is the longest that a due step can wait from its due slot to its issue, a source
+step's probe and probe window included. It follows from ARB's rules (operations, above),
+term by term. Slots are 26.67 ns and SDRAM cycles 10 ns, so 8 cycles make 3 slots.
+
+================================= ================ ========================================
+Term                              Bound            Rule that bounds it
+================================= ================ ========================================
+host-write hold                   7 slots          ARB issues nothing for 7 slots after a
+                                                   host write. No host operation issues
+                                                   while a step is due, so only one
+                                                   issued before the due slot can hold it
+seed rebuild, with its hold       298 slots        a source seed write is followed by 298
+                                                   empty slots, once, for the same reason
+returned reads and restarts       64 slots         the overdue rule
+Room rule                         25 slots         below
+probe window                      8 slots          the step issues at the end of the window
+probe redo                        7 slots and      at most one redo after the step is
+                                  Room             overdue, none after a rebuild
+full pending table                357 slots, then  below
+                                  8 to the step
+host operations, descriptors      none             they issue only before the due slot
+================================= ================ ========================================
+
+Room. The verdict FIFO has 32 places, and the transmit side takes one verdict in every
+8 ns cycle and never stops, while the core writes at most one a slot. It therefore always
+has room and never holds a step. The SDRAM request FIFO can. Returned reads and restarts
+need room in it under the same limit as the step, and no host operation or descriptor
+issues while the step is due, so while an overdue step lacks room nothing issues at all.
+The registered room flag asks for four more free places than operations in MAP to WRITE.
+Every operation that issued with room left a place for itself, and a host operation,
+which issues without room, pushes no request, so the FIFO never has fewer free places
+than operations in flight. Those operations leave within 7 slots and push at most one
+request each, and then at most 4 requests must leave the FIFO before the step has room:
+4 accesses of at most 10 SDRAM cycles, one refresh of at most 20 cycles and about 6 cycles
+for the read pointer to reach the core and the flag, 66 cycles or 25 slots.
+
+Full pending table. A bucket step needs a pending entry. If every entry is busy at the
+due slot, at least one waits for a scanner tag read (passes, above). From the due slot on,
+no descriptor and no host operation issues, so no new entry is taken except by the
+scanner, and until the first entry frees, nothing can insert, free or give a slot a new
+key, because each of those completes its operation and frees its entry. Until then every
+request that reaches the SDRAM is a read. The scanner's read was sent by a bucket step at
+least 33 slots before the due slot, so it was already in the controller's request path,
+which holds at most 43 requests (the FIFO's 32, the register in front of the window, the
+window's 8, the pick register and the engine's activated access). The window serves a read
+before every younger read of its bank, and reads of other banks fit between the accesses
+of that bank, so at most 42 accesses go ahead of it. Its commit then waits in the response
+queue behind at most 31 responses, one for each other entry. Each of those either
+completes, which frees an entry and ends the wait sooner, or reads again, and the Room
+rule lets them issue only as the FIFO drains. The FIFO holds at most 31 requests when the
+scanner's read leaves it, each of the 31 returned reads ahead of the commit adds one, and
+a returned read issues only while the FIFO holds at most 21 (four free places more than
+the 7 operations that can be in flight). At most ``31 + 31 - 21 = 41`` requests must
+therefore leave it. The commit passes WRITE 7 slots after it issues, the step takes the
+freed entry in the next slot, and it needs room once more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part of the wait
+     - SDRAM cycles
+     - Slots
+   * - 42 accesses ahead of the tag read and the read itself, 10 cycles each (a write
+       to the bank of the access before, the slowest)
+     - 430
+     -
+   * - room for the returned reads up to the commit, 41 accesses
+     - 410
+     -
+   * - room for the step, 4 accesses
+     - 40
+     -
+   * - two refreshes, at most one every 750 cycles, 20 each
+     - 40
+     -
+   * - read data return and the two crossings
+     - 30
+     -
+   * - sum
+     - 950
+     - 357
+   * - commit to the step's slot
+     -
+     - 8
+   * - full pending table
+     -
+     - 365
+
+A source seed write issued just before the due slot can meet a full pending table too.
+No request leaves ARB during the rebuild, and the request path drains in its 298 slots
+(795 cycles against at most 43 accesses and two refreshes), so the tag read has returned
+when the rebuild ends and the returned reads then issue one a slot with room to spare.
+The commit issues at the latest 31 slots after the rebuild and the step 8 slots later,
+337 slots after its due slot.
+
+Some terms add up and some cannot:
+
+* The hold and the rebuild start before the due slot, and the overdue count runs through
+  them, so a step held by a rebuild is overdue when it ends and issues first. They add to
+  no other term: after 298 empty slots the request FIFO has room and no probe is out.
+* The overdue threshold and Room add, and for a source step so do the redo and its
+  window. The last probe before the step was overdue can issue 1 slot before it. The
+  redo is known 7 slots later, and the probe's second issue waits for room, 64 + 7 + 25 +
+  8 = 104 slots.
+* The full pending table contains the overdue threshold, because the step is overdue
+  long before its entry frees. If an entry frees earlier, the step waits at most 64 +
+  25 slots.
+
+For each kind of step:
+
+======= ============================================ ====================
+Step    Case                                         Longest wait (slots)
+======= ============================================ ====================
+bucket  full pending table and request path          365
+bucket  seed rebuild and full pending table          337
+source  seed rebuild, then probe and window          306
+source  overdue, one redo and Room                   104
+tenant  seed rebuild                                 298
+tenant  overdue and Room                             89
+======= ============================================ ====================
+
+``W`` is 365 slots (9.7 us). The testbenches and the model use it as SCAN_WAIT_BOUND.
+It is a bound by the rules, not a figure seen in a run: the scanner run of release 1.2
+saw at most 21, 38 and 19 slots.
+
+Walk length
+~~~~~~~~~~~
+
+Every tenant and source bucket is stored at least once a walk, with ``stamp = now`` at
+the step's tick. Two stores ``L`` slots apart see ``floor(L / 8,192)`` ticks or one more,
+so the 14-bit ``elapsed`` is right as long as ``L <= 2^27 - 2^13 = 134,209,536`` slots
+(16,383 ticks). Between two steps ``n`` apart, issued in slots ``I(k)`` and ``I(k + n)``,
+
+    ``I(k + n) - I(k) <= max(n (G + 1), n (m + W)) + W``,
+
+with ``G`` the largest SCAN_GAP in force between them. Each due slot is at most ``G + 1``
+after the schedule point before it, which is no later than the due slot before, or ``m``
+after the last issue, which is at most ``W`` after that due slot, so due slots are at most
+``max(G + 1, m + W)`` apart, and a step issues at most ``W`` after its due slot. The clamp
+does not break this. It puts the next point at ``I - 65,535 + G + 1``, and since ``I`` is
+at most ``W`` after its due slot and ``W`` is below 65,535, that point is still at most
+``G + 1`` after the last due slot.
+
+A bucket is stored again after at most ``N = 8 x 8,192 + 16,384 + 1,024 = 82,944`` steps,
+when every way of every bucket expires and takes a step of its own. With ``m = 33`` and
+``W = 365`` the longest time between two stores is ``max(82,944 (G + 1), 33,011,712) +
+365`` slots:
+
+======== ==================== ================== ================ ==================
+SCAN_GAP Longest walk (slots) Ticks              Inside the limit Share of the limit
+======== ==================== ================== ================ ==================
+32       33,012,077           4,029 or 4,030     101,197,459      24.6%
+64       33,012,077           4,029 or 4,030     101,197,459      24.6%
+512      42,550,637           5,194 or 5,195     91,658,899       31.7%
+1,024    85,017,965           10,378 or 10,379   49,191,571       63.3%
+1,600    132,793,709          16,210 or 16,211   1,415,827        98.9%
+======== ==================== ================== ================ ==================
+
+Up to ``G = 32 + W = 397`` the catch-up pace of 33 slots and ``W`` set the bound, and above
+it the schedule does, so the worst SCAN_GAP is the ceiling of 1,600, where the walk is
+``82,944 x 1,601 = 132,793,344`` slots and at most ``W`` more (3.54 s). The highest
+SCAN_GAP that would still fit is 1,617, and ``W`` could grow to 1,585 before any SCAN_GAP
+from 32 to 1,600 fails (at 1,585 the bound at ``G <= 32 + W`` is ``82,944 x 1,618 + 1,585
+= 134,204,977``). The host unit clamps every SCAN_GAP write to the range 32 to 1,600
+(interface chapter), the core takes SCAN_GAP from nothing else, and the ceiling stays at
+1,600.
+
+Under the rule of release 1.2, where a step was due SCAN_GAP slots after the last step
+issued, every wait added to the walk. At 1,600 with every step held ``W`` the walk would
+take ``82,944 x 1,966 = 163,067,904`` slots, beyond ``2^27``, and one seed write ahead of
+every step already gave 149,264,384 slots at 1,500.
+
+The model unit test ``longest_walk_within_elapsed_range`` runs the longest walk for real.
+It fills every way of the table through admissions, ages every entry to 14, issues a whole
+walk through the model's scanner in the core's order, commits each tag read before the
+next step and places each step on the schedule above. The walk tests beside it start the
+walk in the last slot of a tick, the worst phase, hold every step ``W`` slots after its
+due slot, and check that a tenant refilled at both ends of the walk gets the refill of the
+whole time between. Run under the rule of release 1.2 the same walk must show the wrap.
+The core case ``model_core_scan_spacing`` checks the spacing without waits in the core's
+issue trace over a whole walk at SCAN_GAP 10 (11 slots before every bucket and tenant
+step, 19 before every source step). The scanner run at the floor checks every step's due
+slot against the schedule and every wait against ``W``, and forces a full pending table
+and a full SDRAM request FIFO while steps are due.
+
 An entry's idle time before removal is between ``14 d`` and ``15 d`` walks plus the time
-of its tag read. With the defaults:
+of its tag read. Up to SCAN_GAP 32 walks take what they took in release 1.2. Above it a
+walk measured between issues can be shorter than its unloaded time by the lag carried
+into it, at most 65,535 slots (1.75 ms), because the schedule points themselves never
+come closer than ``G + 1``. With the defaults:
 
 ================= ======= ===================== ==================
 State             Divider Walks to age 15       Idle timeout
@@ -705,7 +1000,8 @@ A source step refills and perhaps frees one source entry (above). It needs the t
 the entry for the tenant's source rate and burst, and the entry holds no tenant. The core
 finds it with a probe, an internal operation that reads the walked entry and inverts the
 source hash from its half, set and quotient. The probe is not traced. Between the probe
-and its step ARB issues only returned reads and restarts. Two things can change the
+and its step ARB issues only returned reads and restarts, and nothing once the step is
+overdue. Two things can change the
 walked entry in the meantime, and both need an operation whose source set is the walked
 set. A second pass or commit can free a live entry at its last decrement, after which an
 insert can put another tenant's source in the way, and an insert can fill a way that the
@@ -715,32 +1011,8 @@ can insert (a lookup or second pass, when the probe saw a free way) or can decre
 second pass or commit, when it saw a live one). The hazard is real: in
 ``model_core_probe`` the walked source is freed at its last decrement and another tenant's
 source takes the way inside the probe's window, and a core without the redo refills that
-source with the probed tenant's rate and burst.
-
-A tenant step refills the tenant bucket. Every tenant and source bucket is therefore
-stored at least once a walk, and ``elapsed`` never wraps as long as a walk takes under
-2^14 ticks (3.58 s, 2^27 slots). The longest walk has all 8,192 buckets full of expiring
-entries, so it takes ``8 x 8,192 + 17,408 = 82,944`` steps and
-``82,944 x (SCAN_GAP + 1) + 16,384 x 8`` slots. The highest SCAN_GAP that keeps this
-under 2^27 slots is 1,615. The host unit clamps every SCAN_GAP write to the range 32 to
-1,600 (interface chapter), and the core takes SCAN_GAP from nothing else, so no setting
-reaches the limit. At 1,600 the longest walk takes 132,924,416 slots (3.54 s), and the
-refill after it spans 16,226 or 16,227 ticks, 1% short of the wrap.
-
-The model unit test ``longest_walk_within_elapsed_range`` runs that walk for real. It
-fills every way of the table through admissions, ages every entry to 14, then issues a
-whole walk through the model's scanner in the core's order, commits each tag read before
-the next step and counts the slots with the spacing above. The core case
-``model_core_scan_spacing`` checks that spacing in the core's issue trace over a whole
-walk at SCAN_GAP 10 (11 slots before every bucket and tenant step, 19 before every
-source step). At SCAN_GAP 1,600 it frees all
-65,536 entries in 82,944 steps, and a tenant refilled at both ends of the walk gets the
-refill of its whole 16,226 ticks. The same walk at 1,700 takes 141,218,816 slots, beyond
-2^27, and the tenant's ``elapsed`` wraps to 855 ticks, so it gets 13,680 sixteenths of a
-token instead of 275,824. Both runs are without traffic. Under load a due step can also
-wait behind returned reads, restarts and host operations, or for a free pending entry,
-and each wait lengthens the walk. At 1,600 the walk can absorb 1,293,312 such slots, about
-15.6 a step.
+source with the probed tenant's rate and burst. The redo is kept as it is, and the
+overdue rule bounds how often it can happen.
 
 Every free of a live entry, whether by close, expiry, delete or flush, decrements the
 tenant's and the source's sessions and the live count and adds one to the tenant's
