@@ -606,3 +606,92 @@ operations in the pipeline model (protocol models chapter).
        route time over four seeds 14% and 29% less, each run's route time moving up to
        about 20% with the machine; a router2 diagnostic of the baseline locates 74% of the
        overuse in the source band (``runs/pnr_full.md``)
+
+Review of the scanner at its limits
+-----------------------------------
+
+Before release 1.3, the requirements, the whole plan, the landed core and interface
+chapters, the scanner record of release 1.2 and the core RTL, where a rule needed
+checking, were read against worked cases at limits, on errors and at mode changes. The
+plan under review lowered the SCAN_GAP ceiling to fit a bound on each step's wait. Rows 46
+to 49 did not come through, and the plan now puts the scanner on a schedule. Row 50 came
+up while the longest wait was derived from ARB's rules. The lesser points went into the
+specification: the Room rule and a full pending table hold due steps too, so the scanner
+run forces both; a backlog of 32 returned reads takes 32 slots before any read is issued
+again; the single-step waits of release 1.2 are 21, 38 and 19 slots; ``elapsed`` is formed
+in SELECT and its product in MATCH; and the interface chapter states what SCAN_GAP and
+AGE_DIVIDER read back while a held second flush keeps STATUS bit 6 set. "Open" means that
+the named case or run has not yet been run on the release 1.3 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 11 24 21 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - 46
+     - A source seed write holds ARB for 7 + 290 slots, and host operations went ahead of
+       the scanner. A host that writes the seed again as soon as STATUS clears lands
+       inside the rebuild, issues first when it ends and holds the due step again, for as
+       long as it repeats. One seed write ahead of every step already puts the longest
+       walk at SCAN_GAP 1,500 at 149,264,384 slots, 11% past 2^27.
+     - a tenant refilled from a wrapped ``elapsed``, the scanner starved by the host
+     - The scanner is on a schedule, so a wait does not move the steps behind it, and a
+       due step goes ahead of host operations, so a seed write can hold it once, 298
+       empty slots at most (core chapter)
+     - A core case that repeats a seed write ahead of due steps, with each step's due
+       slot checked against the schedule and its wait against W
+     - open
+   * - 47
+     - The probe is redone for every second pass of the walked set that returns in its
+       window, a refresh included, and the rules let the 32 pending entries re-read up to
+       16 slots each after failed verifies, so the chain of redos had no bound.
+     - the wait of a source step not bounded by the rules
+     - The walk bound no longer multiplies a step's wait by 82,944. An overdue step's
+       probe goes ahead of returned reads and nothing issues in its window, so the probe
+       is redone at most once after the step is overdue. The redo itself is kept, and
+       ``model_core_probe`` still fails on a core without it. A source step waits at most
+       306 slots (core chapter)
+     - A core case with the walked source set's reads returning through the probe
+       window, its wait against W
+     - open
+   * - 48
+     - A state write stored the stamp that the host gave, and the host cannot read the
+       tick count. A tenant written empty with stamp 0 two seconds after reset got 9,200
+       ticks of refill at its next opener, its whole burst instead of one token, and a
+       stamp a little ahead of the tick read as a wrap.
+     - wrong refill after a state write
+     - The core stores ``stamp = now`` on a state write and ignores the argument's stamp
+       bits (interface and formats chapters)
+     - A core case writing a tenant's state at a late tick with stamp 0 and with a stamp
+       ahead of the tick, the next opener's tokens against the model
+     - open
+   * - 49
+     - Two stores ``L`` slots apart give ``floor(L / 8,192)`` ticks or one more, so a
+       walk of ``2^27 - 7,728`` slots can wrap a bucket stored in the last slot of a tick
+       to ``elapsed = 0``.
+     - a bound one tick too wide
+     - Walks must fit ``2^27 - 2^13`` slots (16,383 ticks). The longest walk at 1,600 is
+       at most 132,793,709 slots with every wait counted (core chapter)
+     - The model's longest walk at the worst tick phase with every step held W slots,
+       and the same walk failing under the rule of release 1.2
+     - open
+   * - 50
+     - With all 32 pending entries busy, an overdue bucket step waits until one frees,
+       and 32 lookups can each run a chain of up to 17 SDRAM reads (a stale read, one
+       restart, 16 candidate slots) first: about 1,628 slots if the controller serves the
+       entries in turn and about 1,835 without that assumption, above the 1,585 that the
+       walk bound allows.
+     - the wait of a bucket step not bounded within the walk
+     - Descriptors and host deletes take a pending entry only while at least two are
+       free, so the last one is the scanner's. A full table then always waits for a
+       scanner tag read, whose commit frees its entry, and a bucket step waits at most
+       365 slots (core chapter). ``model_core_stall`` expects 31 entries in use at most
+     - The scanner run at the floor, forcing a full pending table and a full SDRAM
+       request FIFO while steps are due, each step's due slot against the schedule and
+       each wait against W
+     - open

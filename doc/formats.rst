@@ -256,6 +256,11 @@ State, written by the core::
 
     {tokens[19:0], stamp[13:0], sessions[15:0]}
 
+A host state write takes tokens and sessions from its argument and stores ``stamp = now``,
+the tick of the write itself. The stamp bits of the argument are ignored, because the host
+cannot read the tick count and any stamp it chose would give a wrong refill at the
+tenant's next opener.
+
 Token arithmetic
 ----------------
 
@@ -271,9 +276,10 @@ second). For a bucket with ``tokens``, ``stamp``, ``rate`` and ``burst``::
 An opener passes a bucket when ``level >= 16`` and then stores ``level - 16`` with
 ``stamp = now``. A denial writes no bucket. A host-side opener of a tenant with
 ``host_exempt`` set skips both token checks and leaves both buckets unchanged, but still
-counts against the session limits and the service quota. The scanner visits every tenant and every source entry
-well within 2^14 ticks (3.58 s) and stores ``level`` with ``stamp = now``, so ``elapsed``
-never wraps.
+counts against the session limits and the service quota. The scanner visits every
+tenant and every source entry and stores ``level`` with ``stamp = now``, and two such
+stores are never more than 2^27 - 2^13 slots (16,383 ticks) apart (core chapter), so
+``elapsed`` never wraps.
 
 Admission checks, in order, and the reason of the first that fails:
 
@@ -355,12 +361,16 @@ operation that takes the entry from a forward takes the first product when its t
 equals the writer's and the second otherwise, so a bucket is never refilled twice for
 one interval.
 
-ARB priority: second passes and commits, then restarts, host operations, the scanner
-when it is due (``SCAN_GAP`` slots after its last step) and the four descriptor FIFOs
-round robin. Nothing of lower priority issues while a returned read waits. After a host
-write ARB issues nothing, returned reads included, for seven slots. ARB issues no first
-pass when every pending entry is busy or when the verdict FIFO or the SDRAM request FIFO
-has no more free places than the operations in MAP to WRITE plus one. The log ring never
+ARB priority: second passes and commits, then restarts, the scanner when a step is due
+(on its schedule, below), host operations and the four descriptor FIFOs round robin.
+Nothing of lower priority issues while a returned read waits, and no host operation or
+descriptor while a step is due. A step that has been due for 64 slots is overdue and
+issues ahead of returned reads and restarts as soon as the holds, room and a pending
+entry allow, and nothing else issues while its probe is in flight. After a host write ARB
+issues nothing, returned reads included, for seven slots, and after a source seed write
+for 298. ARB issues no first pass when fewer than two pending entries are free (the last
+is kept for a bucket step) or when the verdict FIFO or the SDRAM request FIFO has no more
+free places than the operations in MAP to WRITE plus one. The log ring never
 holds ARB: a record offered to a full ring is dropped and counted in LOG_DROPS.
 
 Passes
@@ -392,8 +402,10 @@ Scanner
 -------
 
 The scanner walks the 8,192 buckets, then the 16,384 source entries, then the 1,024
-tenants. Steps are ``SCAN_GAP + 1`` slots apart, and a source step waits eight more for
-its probe. A bucket step advances the age of each live entry by one on the passes
+tenants. Step ``n`` has the schedule point ``P(n) = P(n - 1) + SCAN_GAP + 1`` and is due at
+that point, or ``min(SCAN_GAP, 32) + 1`` slots after the last step issued if that is
+later, so a step that waits does not delay the ones behind it. A source step issues eight
+slots after its probe. A bucket step advances the age of each live entry by one on the passes
 selected by its state's divider, saturating at 15. An entry at 15 gets one tag read per
 step, lowest way first, and the scanner stays on the bucket until each has been read. The
 expiry commit frees the entry only when its read is not stale and the age is still 15. A
@@ -423,14 +435,14 @@ Address Name              Access Reset        Fields
 0x0004  UNTRACKED_POLICY  RW     1            [0] forward untracked frames
 0x0005  GLOBAL_LIMIT      RW     32768        [16:0]
 0x0006  LIVE_ENTRIES      RO     0            [16:0]
-0x0007  SCAN_GAP          RW     512          [10:0] issue slots from a scanner step until
-                                              the next is due. A write is clamped to 32
-                                              to 1,600, and the clamped value is read
-                                              back and sent to the core
+0x0007  SCAN_GAP          RW     512          [10:0] scanner steps are scheduled
+                                              SCAN_GAP + 1 issue slots apart. A write is
+                                              clamped to 32 to 1,600, and the clamped
+                                              value is read back and sent to the core
 0x0008  AGE_DIVIDER       RW     0x3C0C06     [7:0] TCP opening, [15:8] UDP,
                                               [23:16] TCP established, passes per age step
 0x0009  FEATURES          RO     0x00000001   [0] service quota. Release 1.0 reads 0
-0x000C  VERSION           RO     0x00000102   [15:8] major, [7:0] minor release number.
+0x000C  VERSION           RO     0x00000103   [15:8] major, [7:0] minor release number.
                                               Releases 1.0 and 1.1 read 0
 0x0010  HOST_COMMAND      RW     0            write starts an operation, [3:0] opcode
 0x0011  HOST_ARG0..4      RW     0            0x0011 to 0x0015, operation arguments
@@ -453,7 +465,8 @@ Opcode   Name         Arguments
 1        map write    ARG0 [8:0] set, [10] table, [11] way; ARG1 entry [31:0];
                       ARG2 [3:0] entry [35:32]
 2        config write ARG0 [9:0] tenant; ARG1..ARG4 configuration, low bits first
-3        state write  ARG0 [9:0] tenant; ARG1..ARG2 state, low bits first
+3        state write  ARG0 [9:0] tenant; ARG1..ARG2 state, low bits first. The
+                      stamp bits are ignored and the core stores ``now``
 4        snapshot     ARG0 [9:0] tenant; RESULT0..4 admitted, denied, expired
                       (three 48-bit counters, low bits first)
 5        delete       ARG0..ARG3 connection key, low bits first; RESULT5[0] found

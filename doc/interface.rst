@@ -377,8 +377,10 @@ gives the refill arithmetic.
 Idle expiry
 ~~~~~~~~~~~
 
-Scanner steps are SCAN_GAP + 1 issue slots (two core cycles each) apart, and a source
-step waits eight slots more for its probe. A walk visits the 8,192 buckets, the 16,384
+Scanner steps are scheduled SCAN_GAP + 1 issue slots (two core cycles each) apart. A step
+that has to wait does not delay the steps behind it, which follow 33 slots apart until
+the walk is back on its schedule, and a source step issues eight slots after its probe.
+The core chapter gives the schedule and the longest wait of a step. A walk visits the 8,192 buckets, the 16,384
 source entries and the 1,024 tenants, one step each (25,600 steps), and a bucket with
 several entries to read for expiry takes one step for each of them. Walk ``n``, counted
 from 0 after reset, ages the entries of a state whose divider ``d`` in AGE_DIVIDER is not
@@ -486,16 +488,16 @@ global reset.
      - SCAN_GAP
      - RW
      - 512
-     - [10:0] issue slots from a scanner step until the next is due, global write. A
+     - [10:0] scanner steps are scheduled SCAN_GAP + 1 issue slots apart, global write. A
        write below 32 leaves 32 and a write above 1,600 leaves 1,600, compared on all 32
-       bits (a write of 8,192 leaves 1,600). The register reads back the value in force,
-       which is also the value sent to the core
+       bits (a write of 8,192 leaves 1,600). The register reads back the clamped value
+       at once, and that value is sent to the core (host operations, below)
    * - 0x0008
      - AGE_DIVIDER
      - RW
      - 0x3C0C06
      - [7:0] TCP opening, [15:8] UDP, [23:16] TCP established, walks per age step, 0
-       stops ageing. Global write
+       stops ageing. Global write, read back at once (host operations, below)
    * - 0x0009
      - FEATURES
      - RO
@@ -517,8 +519,8 @@ global reset.
    * - 0x000C
      - VERSION
      - RO
-     - 0x00000102
-     - [15:8] major and [7:0] minor release number, 0x0102 on release 1.2. A constant of
+     - 0x00000103
+     - [15:8] major and [7:0] minor release number, 0x0103 on release 1.3. A constant of
        the RTL, so a rebuild of one tree gives one bitstream. Releases 1.0 and 1.1 have no
        register here and read 0
    * - 0x0010
@@ -612,8 +614,9 @@ An update erases the blocks of the update region, programs the bitstream page by
 0x400100, reads every page back and writes the key to REBOOT. Once the device has
 configured again, the host reads FEATURES and VERSION before any service operation.
 FEATURES bit 0 set means that a release with the service quota runs from the update
-region, and VERSION tells which (0 on release 1.1, 0x0102 on release 1.2). FEATURES bit
-0 clear means the golden image (release 1.0) runs, and VERSION then reads 0. The device is expected to boot the golden image when an update fails to
+region, and VERSION tells which (0 on release 1.1, 0x0102 on release 1.2, 0x0103 on
+release 1.3). Release 1.3 ships as the update image, and the golden image stays release
+1.0. FEATURES bit 0 clear means the golden image runs, and VERSION then reads 0. The device is expected to boot the golden image when an update fails to
 configure. That fallback is device behaviour that no simulation in this project exercises.
 
 An MDIO command runs only while neither master is busy and only with the opcode 1 or 2.
@@ -712,7 +715,15 @@ the meantime is ignored. Two writes of one register before it is sent reach the 
 the last value only. The core takes these four values from nothing else and resets them
 with the host unit at the global reset, so its SCAN_GAP is always 32 to 1,600 (512 after
 reset). The upper limit keeps the longest walk of the scanner inside the 14-bit elapsed
-time of the buckets (core chapter).
+time of the buckets, with the longest wait of every step counted (core chapter).
+
+A pending register waits behind the operation in progress, and that includes a second
+flush that the host unit holds until the first flush has ended. While such a flush is
+held, STATUS bit 6 stays set for up to two walks, and a SCAN_GAP or AGE_DIVIDER write
+reads back its new value (SCAN_GAP clamped) at once. The core keeps using the old value
+until the held flush has been sent and the register after it. SCAN_GAP and AGE_DIVIDER
+therefore read back the value that the core will use next, which is the value in force
+only while STATUS bit 6 is clear.
 
 Argument and result layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -747,7 +758,8 @@ word.
      - [0] rate bit 17, [1] ``host_exempt``, [2] ``enabled``
    * - state
      - ARG1
-     - [15:0] sessions, [29:16] stamp, [31:30] tokens bits 1:0
+     - [15:0] sessions, [29:16] ignored (the core stores the tick of the write), [31:30]
+       tokens bits 1:0
    * -
      - ARG2
      - [17:0] tokens bits 19:2
@@ -786,9 +798,11 @@ words 0 to 4 (bits 142 to 159 ignored), the map seed words 5 and 6 (bits 42 to 6
 ignored) and the source seed words 7 to 12. The host computes the map hash itself to
 place each map entry.
 
-A state write overwrites tokens, stamp and sessions, so it is meant for a tenant with no
-live entries, and seeds are written only while the tables are empty and every port is
-disabled.
+A state write overwrites tokens and sessions with the argument's and sets the stamp to
+the tick at which the core runs it. The stamp bits of ARG1 are ignored, because the host
+cannot read the tick count. A tenant written with 0 tokens therefore refills from the
+moment of the write, whatever stamp the argument carried. A state write is meant for a tenant with no live entries, and
+seeds are written only while the tables are empty and every port is disabled.
 
 Denial records
 --------------
@@ -925,9 +939,9 @@ is fixed:
        arrives after the host has read STATUS bit 6 clear uses the new one. Entries
        already live stay when a limit is lowered or the tenant is disabled.
    * - a state write and traffic of that tenant
-     - As for a configuration write. Written over live entries, its session count no
-       longer equals the tenant's live entries, which is why it is meant for a tenant
-       without them.
+     - As for a configuration write. The bucket refills from the tick of the write on.
+       Written over live entries, its session count no longer equals the tenant's live
+       entries, which is why it is meant for a tenant without them.
    * - a map write and openers of that selector
      - A lookup issued before the write sees the old map and one issued after the new
        map. An unmapped selector gives cause 3. A move (write the new place, then clear
@@ -958,6 +972,9 @@ is fixed:
      - If the frame's lookup verifies first, it refreshes the entry and the expiry
        removes nothing. Otherwise the entry expires, and the frame finds no entry (a
        UDP datagram then runs admission again).
+   * - a host operation and a due scanner step
+     - The step issues first. No host operation issues while a step is due, and a due
+       step issues at most 365 issue slots (9.7 us) after its due slot (core chapter).
    * - a scanner step and an insert into one bucket
      - The step ages the entries live at its issue. An entry inserted after it starts at
        age 0 and is not aged by that step.

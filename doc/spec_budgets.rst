@@ -41,8 +41,8 @@ Verify-pending table
 
 A pending entry is held from the first pass to the second pass, about 1 us on average
 and 2 us at worst with a refresh and a full queue. At 5.95 million verifies a second that
-is ``5.95 M x 2 us = 12`` entries deep. The table has 32 entries, of which 31 can be in
-use because one is held in reserve for ARB (core chapter). It fills only when the SDRAM
+is ``5.95 M x 2 us = 12`` entries deep. The table has 32 entries, of which traffic can
+hold 31, because the last free entry is kept for a scanner bucket step (core chapter). It fills only when the SDRAM
 stalls, and then it holds first passes only. The core rate runs saw at most 6 entries in
 use with one flow both ways on a link and 14 with mixed traffic on four ports, with a
 refresh stall of 1.2 us every 7.8 us (``runs/core_rate.md``).
@@ -134,7 +134,7 @@ core response queue         32                      one per pending entry, so ev
                                                     taken when it arrives
 host operation and result   4 each                  one operation at a time
 log ring                    512 records             drops and counts when full
-verify-pending table        32, 31 in use at most   12 deep at full rate (above)
+verify-pending table        32, 31 of them traffic  12 deep at full rate (above)
 restart queue               32                      one per pending entry
 transmit read-ahead queue   7 words per direction   four reads on their way through the
                                                     block RAM's output register and two

@@ -196,8 +196,9 @@ An operation issued in slot ``s`` passes the eight stages in slots ``s`` to ``s 
      - Cycle B
    * - ARB
      - ``s``
-     - choose among restarts, host operations, the scanner and the descriptor heads
-       (queue heads, room, free entry, scanner due, hold), and register the choice with
+     - choose among restarts, the scanner, host operations and the descriptor heads
+       (queue heads, room, free entries, scanner due and overdue, hold), and register the
+       choice with
        the entry on offer, the chosen descriptor head and the write enable of the pending
        table, which is set when the choice takes an entry and no returned read will be
        loaded in cycle B
@@ -1068,6 +1069,11 @@ service read  ARG0[10:0] pair
 ============= ==========================================================================
 
 A map table has 512 sets, so a map write takes its set from ARG0[8:0] and ignores ARG0[9].
+A state write takes tokens and sessions from its argument and stores ``stamp = now``, the
+tick that the operation carries from ARB, ignoring the argument's stamp bits. The host
+cannot read the tick count, and a tenant written empty with stamp 0 two seconds after
+reset (tick 9,155) would otherwise get the refill of every tick since 0 at its next
+opener, up to its whole burst.
 A host delete is traced as kind 6, and again as kind 6 when it restarts.
 
 Every host operation returns exactly one result. A delete returns it when it resolves,
@@ -1102,9 +1108,9 @@ Branch             Registers it resets
 ARB                phase, descriptor heads' valid bits and read requests, response and
                    restart queues and their heads, operation count,
                    registered choice, entry on offer, room flag and pending-table write
-                   enable, round robin, hold count, host busy, scanner wait, due and
-                   in-flight flags, busy, flush and stale bits, masks and slots of the
-                   pending table
+                   enable, round robin, hold count, host busy, the scanner's ``since``,
+                   ``lag``, overdue count and its due, overdue and in-flight flags, busy,
+                   flush and stale bits, masks and slots of the pending table
 MAP to READ        phases of MAP, KEY and READ, map read enable, valid bits of MAP, KEY
                    and READ
 SELECT             phase, read enables of the signature, source and tenant memories,

@@ -129,7 +129,8 @@ it, read it back, then reboot.
 4. Write the key ``0x424F4F54`` to REBOOT.
 5. After the device has configured again, read FEATURES and VERSION before any service
    operation. FEATURES bit 0 set means that the update region's image runs, and VERSION
-   gives its release (0x0102 for release 1.2, 0 for release 1.1). Bit 0 clear means the
+   gives its release (0x0103 for release 1.3, 0x0102 for release 1.2, 0 for release 1.1).
+   Release 1.3 ships as the update image. Bit 0 clear means the
    golden image, release 1.0, runs (after a power-up, or after an update that failed to
    configure), and no service quota is enforced.
 
