@@ -833,16 +833,17 @@ no descriptor and no host operation issues, so no new entry is taken except by t
 scanner, and until the first entry frees, nothing can insert, free or give a slot a new
 key, because each of those completes its operation and frees its entry. Until then every
 request that reaches the SDRAM is a read. The scanner's read was sent by a bucket step at
-least 33 slots before the due slot, so it was already in the controller's request path,
-which holds at most 43 requests (the FIFO's 32, the register in front of the window, the
-window's 8, the pick register and the engine's activated access). The window serves a read
-before every younger read of its bank, and reads of other banks fit between the accesses
-of that bank, so at most 42 accesses go ahead of it. Its commit then waits in the response
+least 33 slots before the due slot, so at the due slot it was already back or in the
+controller's request path, which holds at most 43 requests (the FIFO's 32, the register
+in front of the window, the window's 8, the pick register and the engine's activated
+access). The window serves a read before every younger read of its bank, and a read of
+another bank that goes first fits in the slack of the 10 cycles counted for each access,
+so at most 42 accesses go ahead of it. Its commit then waits in the response
 queue behind at most 31 responses, one for each other entry. Each of those either
 completes, which frees an entry and ends the wait sooner, or reads again, and the Room
 rule lets them issue only as the FIFO drains. The FIFO holds at most 31 requests when the
 scanner's read leaves it, each of the 31 returned reads ahead of the commit adds one, and
-a returned read issues only while the FIFO holds at most 21 (four free places more than
+a returned read has room whenever the FIFO holds at most 21 (four free places more than
 the 7 operations that can be in flight). At most ``31 + 31 - 21 = 41`` requests must
 therefore leave it. The commit passes WRITE 7 slots after it issues, the step takes the
 freed entry in the next slot, and it needs room once more:
@@ -893,9 +894,10 @@ Some terms add up and some cannot:
   them, so a step held by a rebuild is overdue when it ends and issues first. They add to
   no other term: after 298 empty slots the request FIFO has room and no probe is out.
 * The overdue threshold and Room add, and for a source step so do the redo and its
-  window. The last probe before the step was overdue can issue 1 slot before it. The
-  redo is known 7 slots later, and the probe's second issue waits for room, 64 + 7 + 25 +
-  8 = 104 slots.
+  window. A probe that issued before the step became overdue can still need a redo once
+  the operations behind it have passed READ, so the second probe is offered at the latest
+  7 slots after the step became overdue, waits for room and opens a window of 8 slots in
+  which nothing else issues, 64 + 7 + 25 + 8 = 104 slots.
 * The full pending table contains the overdue threshold, because the step is overdue
   long before its entry frees. If an entry frees earlier, the step waits at most 64 +
   25 slots.
@@ -935,8 +937,9 @@ does not break this. It puts the next point at ``I - 65,535 + G + 1``, and since
 at most ``W`` after its due slot and ``W`` is below 65,535, that point is still at most
 ``G + 1`` after the last due slot.
 
-A bucket is stored again after at most ``N = 8 x 8,192 + 16,384 + 1,024 = 82,944`` steps,
-when every way of every bucket expires and takes a step of its own. With ``m = 33`` and
+The scanner stores a tenant or source bucket again one walk later, after at most ``N = 8 x
+8,192 + 16,384 + 1,024 = 82,944`` steps, when every way of every signature bucket expires
+and takes a step of its own. With ``m = 33`` and
 ``W = 365`` the longest time between two stores is ``max(82,944 (G + 1), 33,011,712) +
 365`` slots:
 
@@ -981,14 +984,14 @@ An entry's idle time before removal is between ``14 d`` and ``15 d`` walks plus 
 of its tag read. Up to SCAN_GAP 32 walks take what they took in release 1.2. Above it a
 walk measured between issues can be shorter than its unloaded time by the lag carried
 into it, at most 65,535 slots (1.75 ms), because the schedule points themselves never
-come closer than ``G + 1``. With the defaults:
+come closer than ``G + 1``. With the defaults, walks of 0.350 s:
 
 ================= ======= ===================== ==================
 State             Divider Walks to age 15       Idle timeout
 ================= ======= ===================== ==================
-TCP opening       6       84 to 90              30 to 32 s
-UDP               12      168 to 180            59 to 64 s
-TCP established   60      840 to 900            297 to 318 s
+TCP opening       6       84 to 90              29 to 32 s
+UDP               12      168 to 180            59 to 63 s
+TCP established   60      840 to 900            294 to 315 s
 ================= ======= ===================== ==================
 
 The issue trace reports the advance of a bucket step in bit 20 (TCP opening), bit 19
@@ -1035,7 +1038,7 @@ bucket walk. Every bucket step still advances ages as usual, and reads every liv
 its bucket, one per step, whatever its tenant and age. The commit frees the entry when the
 read is not stale, the way is still live and the record is valid and names the flushed
 tenant. An entry of another tenant is kept, even at age 15, and expires on a later walk.
-At the default SCAN_GAP, a flush of a full table takes ``(8,192 + 32,768) x 512 x 2 /
+At the default SCAN_GAP, a flush of a full table takes ``(8,192 + 32,768) x 513 x 2 /
 75e6 = 0.56`` s and reads 512 KB of records, 0.94 MB/s.
 
 STATUS bit 7 is set from the flush command until the bucket walk has ended and every read
