@@ -8,7 +8,7 @@ CASES ?= $(sort $(wildcard $(ROOT)/tests/cases/model_core_*.txt))
 PROTO_CASES ?= $(sort $(wildcard $(ROOT)/tests/cases/proto_*.txt))
 MODEL_LIB := $(ROOT)/build/model/libcacmodel.a
 BINARY := $(BUILD)/obj/Vcore
-SOURCES := tb_core.cpp replay.cpp rate.cpp scan.cpp
+SOURCES := tb_core.cpp replay.cpp rate.cpp scan.cpp schedule.cpp
 # cases run side by side, each in its own simulation
 JOBS ?= 8
 
@@ -76,7 +76,7 @@ rules:
 $(MODEL_LIB): FORCE
 	$(MAKE) -C $(ROOT)/model lib
 
-$(BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt $(SOURCES) bench.hpp flows.hpp $(MODEL_LIB)
+$(BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt $(SOURCES) bench.hpp flows.hpp schedule.hpp $(MODEL_LIB)
 	@mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-style +define+CAC_ISSUE_TRACE \
 	  --top-module core $(RTL) $(ROOT)/rtl/core/core.vlt $(addprefix $(CURDIR)/,$(SOURCES)) \
@@ -93,7 +93,7 @@ collide: $(COLLIDE_BINARY)
 	  cat $(BUILD)/collide.log; test $$status -eq 0 && grep -Eq '^[1-9][0-9]* block RAM words read' $(BUILD)/collide.log \
 	  && grep -Eq '^[1-9][0-9]* session memory words read' $(BUILD)/collide.log
 
-$(COLLIDE_BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt collide.vlt $(SOURCES) bench.hpp flows.hpp $(MODEL_LIB)
+$(COLLIDE_BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt collide.vlt $(SOURCES) bench.hpp flows.hpp schedule.hpp $(MODEL_LIB)
 	@mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-style +define+CAC_ISSUE_TRACE \
 	  +define+CORE_RAM_SCRAMBLE_COLLISION \

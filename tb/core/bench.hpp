@@ -13,6 +13,7 @@
 #include "Vcore.h"
 #include "cac/core.hpp"
 #include "cac/service_place.hpp"
+#include "schedule.hpp"
 #include "verilated.h"
 
 namespace tb {
@@ -94,6 +95,31 @@ enum SdramMode {
   SDRAM_RATE     // measured controller latency, crossings and refresh stalls
 };
 
+// an issue since the last scanner step, for the checks of the step's wait
+struct Traced {
+  int64_t slot;
+  int kind;
+  bool restart;
+  SourceHash source;
+};
+
+// scanner steps against the schedule, by walk: buckets, source entries, tenants
+struct StepFigures {
+  uint64_t count[3] = {0, 0, 0};
+  uint64_t total[3] = {0, 0, 0};
+  uint64_t worst[3] = {0, 0, 0};
+  std::vector<uint64_t> histogram[3];
+  uint64_t overdue = 0, redone = 0, seed_held = 0, host_waits = 0;
+  // issued while a step was due: returned reads, restarts, host operations, first passes
+  uint64_t ahead[4] = {0, 0, 0, 0};
+  // empty slots of bucket and tenant waits: host write hold or seed rebuild, pending table full, room taken
+  uint64_t held_slots = 0, full_slots = 0, room_slots = 0;
+  int64_t worst_slot = -1;
+  void add(int walk, uint64_t wait);
+  double mean(int walk) const { return count[walk] ? double(total[walk]) / double(count[walk]) : 0.0; }
+  uint64_t percentile(int walk, double fraction) const;
+};
+
 struct LatencyFigures {
   uint64_t count = 0;
   uint64_t total = 0;
@@ -124,6 +150,9 @@ class Bench {
   void rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FILE* record);  // scan.cpp
 
   void error(const char* pattern, ...) __attribute__((format(printf, 2, 3)));
+
+  // the scanner's steps checked against the schedule (schedule.cpp)
+  bool schedule_checks = false;
 
   // presents the last operation of a pipeline case, and the frames of every after_free, this
   // many slots late, to see the spacing checks fail
@@ -179,6 +208,15 @@ class Bench {
   bool in_refresh() const;
   void rate_setup(int tenants);
   void rate_pair_setup(int tenants, uint16_t network_base, uint16_t host_base);
+
+  // scanner schedule (schedule.cpp)
+  SourceHash source_of(int kind, int pending, const Wide& payload) const;
+  void schedule_issue(int kind, int pending, const Wide& payload, uint64_t slot, bool restart);
+  std::string explain_wait(const ScanStep& step, int64_t last, int64_t due, int64_t slot, bool& redone);
+  void schedule_command(std::vector<std::string>& words);
+  void schedule_reset();
+  void schedule_cycle();
+  std::string schedule_summary() const;
 
   // service pairs (tb_core.cpp)
   PairKey pair_key(const std::vector<std::string>& words, size_t first);
@@ -289,6 +327,24 @@ class Bench {
   bool in_timed_ = false;
   std::vector<Timed> timed_;
   int next_label_ = 1000000;
+
+  // scanner schedule, the issues since the last step, holds after host writes and the slots
+  // in which the testbench took the room or the pending table was full
+  ScanTrack schedule_;
+  std::vector<Traced> since_step_;
+  std::vector<std::pair<int64_t, int64_t>> holds_;  // host write slot, last slot held
+  std::map<int64_t, int> seed_holds_;                // seed write slot, steps it held
+  std::set<int64_t> room_slots_, full_slots_;
+  SourceHash pending_source_[PENDING_ENTRIES] = {};
+  StepFigures steps_;
+  uint32_t seed_words_[13] = {};
+  int64_t walk_start_ = -1, walk_start_due_ = -1, walk_length_ = -1;
+  uint64_t walk_steps_ = 0, walk_steps_last_ = 0;
+  int64_t walk_gap_ = -1;
+  int64_t step_due_ = -1, step_wait_ = -1;  // of the last step, -1 when it was not due
+  int64_t room_until_ = -1;
+  int drip_spacing_ = 0;
+  uint64_t drip_next_ = 0;
 
   std::vector<Burst> bursts_;
   bool in_burst_ = false;

@@ -20,22 +20,14 @@ const double FRAME_NS = 672.0;
 // walk sizes and the elapsed range of the buckets
 const int64_t BUCKET_STEPS = 8192, SOURCE_STEPS = 16384, TENANT_STEPS = 1024;
 const int64_t WALK_STEPS = BUCKET_STEPS + SOURCE_STEPS + TENANT_STEPS;
-const int64_t LONGEST_BUCKET_STEPS = 8 * BUCKET_STEPS;
-const int64_t LONGEST_STEPS = LONGEST_BUCKET_STEPS + SOURCE_STEPS + TENANT_STEPS;
-const int64_t PROBE_SLOTS = 8;
-const int64_t ELAPSED_SLOTS = int64_t(1) << 27;
+const int64_t LONGEST_STEPS = 8 * BUCKET_STEPS + SOURCE_STEPS + TENANT_STEPS;
+const int64_t WALK_LIMIT = (int64_t(1) << 27) - (int64_t(1) << 13);
 const int64_t CEILING = 1600;
-const int64_t HOLD_SLOTS = 7;
 
-// A due step issues in the next slot when nothing waits, and a source step issues 8 slots
-// after its probe. Indexed by walk: buckets, source entries, tenants.
-const int64_t NOMINAL[3] = {1, 1 + PROBE_SLOTS, 1};
-
-// The longest walk at the SCAN_GAP ceiling leaves 1,293,312 slots of the elapsed range for
-// waits, 15.59 a step. A walk whose steps wait no more than that beyond their nominal
-// delays on average stays inside the range at any SCAN_GAP the host can set.
-const int64_t WAIT_BUDGET = ELAPSED_SLOTS - LONGEST_STEPS * (CEILING + 1) - SOURCE_STEPS * PROBE_SLOTS;
-double wait_budget(int64_t steps) { return double(WAIT_BUDGET) * double(steps) / double(LONGEST_STEPS); }
+// The walk bound between two steps n apart: max(n (G + 1), n (m + W)) + W.
+int64_t walk_bound(int64_t steps, int64_t gap) {
+  return std::max(steps * (gap + 1), steps * (ScanTrack::floor_of(gap) + WAIT_BOUND)) + WAIT_BOUND;
+}
 
 const char* WALK_NAMES[3] = {"bucket", "source", "tenant"};
 const char* STATE_NAMES[3] = {"TCP opening", "UDP", "TCP established"};
@@ -45,36 +37,6 @@ int state_index(int state) { return state == ENTRY_TCP_OPENING ? 0 : state == EN
 int advance_bit(int index) { return 2 - index; }
 
 double ms(int64_t slots) { return double(slots) * SLOT_NS / 1e6; }
-
-struct Delays {
-  std::vector<uint64_t> histogram;
-  uint64_t count = 0, total = 0, worst = 0;
-
-  void add(int64_t delay) {
-    uint64_t d = uint64_t(std::max<int64_t>(delay, 0));
-    count++;
-    total += d;
-    worst = std::max(worst, d);
-    if (histogram.size() <= d) histogram.resize(d + 1);
-    histogram[d]++;
-  }
-  double mean() const { return count ? double(total) / double(count) : 0.0; }
-  uint64_t percentile(double fraction) const {
-    uint64_t seen = 0;
-    for (size_t i = 0; i < histogram.size(); i++) {
-      seen += histogram[i];
-      if (double(seen) >= fraction * double(count)) return i;
-    }
-    return worst;
-  }
-};
-
-// an operation issued while a step was due, with its source sets for the probe of a source step
-struct Waited {
-  int64_t slot;
-  int kind;
-  SourceHash source;
-};
 
 struct Removal {
   int state;
@@ -108,110 +70,55 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
   std::vector<std::array<int64_t, 3>> visits(SLOTS / WAYS, std::array<int64_t, 3>{0, 0, 0});
   int read_slot[PENDING_ENTRIES] = {}, tag_state[PENDING_ENTRIES] = {};
   int64_t tag_visits[PENDING_ENTRIES] = {};
-  std::set<int> restart_due;
-  SourceHash pending_source[PENDING_ENTRIES] = {};  // of the descriptor or key that took the entry
   std::vector<Removal> removals;
   uint64_t removals_unmeasured = 0, tag_reads = 0;
 
-  // steps and what issued while one was due
-  Delays delays[3];
-  int64_t last_step = -1;
-  std::vector<Waited> waited;
-  std::vector<int64_t> host_writes;
-  std::set<int64_t> full_slots;
-  uint64_t ahead_reads = 0, ahead_restarts = 0, ahead_host = 0, ahead_descriptors = 0;
-  uint64_t hold_slots = 0, pending_full_slots = 0, unexplained = 0, probes_redone = 0;
-  std::string first_unexplained, first_descriptor;
+  // whole walks, from one step on bucket 0 to the next, with their steps and longest wait
+  int64_t walk_start = -1, walk_extra = 0, walk_wait_most = 0;
+  std::vector<int64_t> walk_lengths, walk_extras, walk_wait_mosts;
+  uint64_t walks_over = 0;
 
-  // walks, from one step on bucket 0 to the next, with their steps' waits beyond nominal
-  int64_t walk_start = -1, walk_extra = 0, walk_wait = 0;
-  std::vector<int64_t> walk_lengths, walk_extras, walk_waits;
+  // a full pending table and a full SDRAM request FIFO forced while steps are due
+  enum Force { FORCE_NONE, FORCE_PENDING, FORCE_REQUEST };
+  Force forcing = FORCE_NONE;
+  int64_t force_from = 0, force_full_due = -1;
+  int forced_pending = 0, forced_request[2] = {0, 0};
+  struct Window {
+    int kind;
+    int64_t from, to;
+  };
+  std::vector<Window> forced_windows;
+  std::vector<std::string> forced_notes;
+  uint64_t pending_full = 0;
 
   auto refresh = [&](int slot, int64_t at) {
     refreshed[slot] = at;
     refresh_visits[slot] = visits[slot >> 3];
   };
 
-  // Every slot of a step's wait must be explained by the core chapter's ARB: an operation
-  // ranked above the scanner, the hold after a host write, a full pending table for a bucket
-  // step, and for a source step its probe, the 8 slots until the probe leaves WRITE, the
-  // operations behind it passing READ, and a probe redone after one of them met the walked set.
-  auto check_wait = [&](int walk, const ScanStep& step, int64_t due, int64_t slot) -> std::string {
-    std::map<int64_t, const Waited*> issued;
-    for (const Waited& w : waited) issued[w.slot] = &w;
-    auto in_hold = [&](int64_t at) {
-      for (int64_t h : host_writes)
-        if (h < at && at <= h + HOLD_SLOTS) return true;
-      return false;
-    };
-    if (walk != 1) {
-      for (int64_t empty = due + 1; empty < slot; empty++) {
-        if (issued.count(empty)) continue;
-        if (in_hold(empty)) hold_slots++;
-        else if (walk == 0 && full_slots.count(empty)) pending_full_slots++;
-        else return "slot " + std::to_string(empty) + " of the wait empty";
-      }
-      return "";
-    }
-    int64_t probe = due + 1;
-    while (probe < slot && (issued.count(probe) || in_hold(probe))) probe++;
-    auto blocked = [&](int64_t at) {
-      for (int64_t k = 0; k <= 3; k++)
-        if (at - k > probe && issued.count(at - k)) return true;
-      return false;
-    };
-    int64_t expected = probe + PROBE_SLOTS;
-    while (blocked(expected)) expected++;
-    int half = (step.index >> 13) & 1, set = (step.index >> 3) & 0x3FF;
-    bool met = false, host = false;
-    for (const Waited& w : waited) {
-      if (w.slot <= probe) continue;
-      met = met || (half ? w.source.set_b : w.source.set_a) == set;
-      host = host || w.kind == ISSUE_HOST || w.kind == ISSUE_DELETE;
-    }
-    if (slot < expected) return "issued before its probe at slot " + std::to_string(probe) + " cleared";
-    if (slot > expected && !met)
-      return "probe at slot " + std::to_string(probe) + ", due to issue at " + std::to_string(expected);
-    if (host && !met) return "a host operation issued behind its probe";
-    if (slot > expected) probes_redone++;
-    return "";
-  };
-
   auto on_step = [&](const Issue& issue) {
     int64_t slot = int64_t(issue.slot);
     ScanStep step = ScanStep::unpack(issue.payload);
-    int walk = std::min(step.walk, 2);
-    int64_t extra = 0;
-    if (last_step >= 0) {
-      int64_t due = last_step + gap, delay = slot - due;
-      delays[walk].add(delay);
-      extra = delay - NOMINAL[walk];
-      std::string problem = check_wait(walk, step, due, slot);
-      if (!problem.empty() && unexplained++ == 0)
-        first_unexplained = std::string(WALK_NAMES[walk]) + " step " + std::to_string(step.index) + " at slot " +
-                            std::to_string(slot) + ", " + std::to_string(delay) + " slots after it was due: " +
-                            problem;
-    }
-    last_step = slot;
-    waited.clear();
-    host_writes.clear();
-    full_slots.clear();
+    walk_wait_most = std::max(walk_wait_most, step_wait_);
 
     if (step.walk == 0 && step.ways_read == 0) {
       for (int s = 0; s < 3; s++)
         if ((step.advance >> advance_bit(s)) & 1) visits[step.index & 0x1FFF][s]++;
       if ((step.index & 0x1FFF) == 0) {
         if (walk_start >= 0) {
-          walk_lengths.push_back(slot - walk_start);
+          int64_t length = slot - walk_start, steps = WALK_STEPS + walk_extra;
+          walk_lengths.push_back(length);
           walk_extras.push_back(walk_extra);
-          walk_waits.push_back(walk_wait);
+          walk_wait_mosts.push_back(walk_wait_most);
+          if (length > walk_bound(steps, gap) && walks_over++ == 0)
+            error("walk of %lld steps took %lld slots, above its bound of %lld", (long long)steps, (long long)length,
+                  (long long)walk_bound(steps, gap));
         }
         walk_start = slot;
         walk_extra = 0;
-        walk_wait = 0;
+        walk_wait_most = 0;
       }
     }
-    walk_wait += extra;
     if (step.walk == 0 && step.ways_read != 0) walk_extra++;
 
     // the tag read of an entry at age 15
@@ -225,8 +132,8 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
   };
 
   uint64_t start = cycle_, frames = 0, openers = 0, fins = 0, silent = 0, host_operations = 0, deletes = 0;
-  uint64_t next_host = cycle_, pending_full = 0;
-  int host_round = 0;
+  uint64_t next_host = cycle_;
+  int host_round = 0, walk_now = 0;
   double next[4];
   for (int p = 0; p < 4; p++) next[p] = p * FRAME_NS / 4;
   std::uniform_int_distribution<uint64_t> host_gap(uint64_t(6000 / CYCLE_NS), uint64_t(20000 / CYCLE_NS));
@@ -234,6 +141,8 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
   trace_.clear();
   recording_ = true;
   measure_latency_ = true;
+  schedule_checks = true;
+  steps_ = StepFigures();
   while (double(cycle_ - start) * CYCLE_NS < duration_us * 1000) {
     double now = double(cycle_ - start) * CYCLE_NS;
     for (int p = 0; p < 4; p++)
@@ -299,6 +208,46 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
       next_host = cycle_ + host_gap(traffic);
     }
 
+    // Once a run, in a bucket walk from a tenth of the run on, the SDRAM replies are held
+    // until every pending entry is busy and a bucket step has been due for 16 slots. Once
+    // for a bucket step and once for a source step, from a fifth of the run on, the SDRAM
+    // request FIFO reports no free place from two slots before the step is due to 100 slots
+    // after. The pending table is full and the room taken in no other way in this traffic.
+    int64_t now_slot = slots_known() ? int64_t(slot_of(cycle_)) : -1;
+    double share = double(cycle_ - start) * CYCLE_NS / (duration_us * 1000);
+    if (forcing == FORCE_NONE && now_slot >= 0) {
+      if (!forced_pending && share > 0.1 && walk_now == 0) {
+        forcing = FORCE_PENDING;
+        force_from = now_slot;
+        force_full_due = -1;
+        hold_ = true;
+      } else if (share > 0.2 && walk_now < 2 && !forced_request[walk_now]) {
+        int64_t due = schedule_.next_due(now_slot, 64);
+        if (due == now_slot + 2) {
+          forcing = FORCE_REQUEST;
+          force_from = now_slot;
+          force_full_due = due + 100;
+          request_space_ = 0;
+        }
+      }
+    } else if (forcing == FORCE_PENDING && now_slot >= 0) {
+      bool full = model_.pending_in_use() >= PENDING_ENTRIES;
+      if (full && force_full_due < 0 && walk_now == 0 && schedule_.due_at(now_slot)) force_full_due = now_slot;
+      if ((force_full_due >= 0 && now_slot >= force_full_due + 16) || now_slot > force_from + 4000) {
+        hold_ = false;
+        forcing = FORCE_NONE;
+        forced_pending++;
+        forced_windows.push_back({0, force_from, now_slot});
+        if (force_full_due < 0) error("the pending table was not full with a bucket step due by slot %lld",
+                                      (long long)now_slot);
+      }
+    } else if (forcing == FORCE_REQUEST && now_slot >= force_full_due) {
+      request_space_ = 32;
+      forcing = FORCE_NONE;
+      forced_request[walk_now]++;
+      forced_windows.push_back({1, force_from, now_slot});
+    }
+
     uint64_t restarts = model_.counters.restarts, failures = model_.counters.verify_failures;
     uint64_t frees = model_.counters.closes + model_.counters.deletes;
     step();
@@ -307,45 +256,6 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
       int64_t slot = int64_t(issue.slot);
       int pending = issue.pending;
 
-      // The source sets of an operation: a second pass has those of its descriptor or key,
-      // which differ from the record's after a false signature match, a commit those of its record.
-      SourceHash source{-1, -1, 0};
-      if (issue.kind == ISSUE_FIRST_PASS) {
-        Descriptor d = Descriptor::unpack(issue.payload);
-        int tenant = model_.lookup_tenant(d.sel_vni, d.sel_id);
-        if (tenant >= 0) source = model_.seeds().source(tenant, d.tuple.peer_addr);
-      } else if (issue.kind == ISSUE_DELETE) {
-        ConnKey key = ConnKey::unpack(issue.payload);
-        source = model_.seeds().source(key.tenant, key.tuple.peer_addr);
-      } else if (issue.kind == ISSUE_SECOND_PASS && pending >= 0) {
-        source = pending_source[pending];
-      } else if (issue.kind == ISSUE_COMMIT) {
-        KeyRecord record = KeyRecord::unpack(issue.payload);
-        source = model_.seeds().source(record.tenant, record.peer_addr);
-      }
-      if ((issue.kind == ISSUE_FIRST_PASS || issue.kind == ISSUE_DELETE) && pending >= 0)
-        pending_source[pending] = source;
-
-      // an operation issued while a scanner step was due
-      if (last_step >= 0 && issue.kind != ISSUE_SCANNER && slot > last_step + gap) {
-        waited.push_back({slot, issue.kind, source});
-        if (issue.kind == ISSUE_SECOND_PASS || issue.kind == ISSUE_COMMIT) ahead_reads++;
-        else if (issue.kind == ISSUE_HOST || issue.kind == ISSUE_DELETE) ahead_host++;
-        else if (issue.kind == ISSUE_FIRST_PASS && restart_due.count(pending)) ahead_restarts++;
-        else if (ahead_descriptors++ == 0)
-          first_descriptor = "first pass at slot " + std::to_string(slot) + ", " +
-                             std::to_string(slot - last_step - gap) + " slots after the step was due";
-      }
-      if (issue.kind == ISSUE_FIRST_PASS) restart_due.erase(pending);
-      if (issue.kind == ISSUE_SECOND_PASS && issue.out.restart) restart_due.insert(pending);
-      if (issue.kind == ISSUE_HOST) {
-        int opcode = HostRequest::unpack(issue.payload).opcode;
-        if (opcode == HOST_MAP_WRITE || opcode == HOST_CONFIG_WRITE || opcode == HOST_STATE_WRITE ||
-            opcode == HOST_SEED_WRITE || opcode == HOST_GLOBAL_WRITE || opcode == HOST_SERVICE_WRITE ||
-            opcode == HOST_QUOTA_WRITE)
-          host_writes.push_back(slot);
-      }
-
       // a verified second pass refreshes its slot, or frees it on a FIN or a delete
       if (issue.kind == ISSUE_SECOND_PASS && pending >= 0 && model_.counters.restarts == restarts &&
           model_.counters.verify_failures == failures) {
@@ -353,7 +263,21 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
         if (model_.counters.closes + model_.counters.deletes != frees) refreshed[read] = -1;
         else if (model_.entry(read).state != ENTRY_FREE) refresh(read, slot);
       }
-      if (issue.kind == ISSUE_SCANNER) on_step(issue);
+      if (issue.kind == ISSUE_SCANNER) {
+        on_step(issue);
+        walk_now = ScanStep::unpack(issue.payload).walk;
+        for (const auto& window : forced_windows)
+          if (step_due_ >= window.from && step_due_ <= window.to)
+            forced_notes.push_back(std::string(window.kind ? "request FIFO full" : "pending table held full") +
+                                   " in slots " + std::to_string(window.from) + " to " + std::to_string(window.to) +
+                                   ": " + WALK_NAMES[std::min(walk_now, 2)] + " step due in slot " +
+                                   std::to_string(step_due_) + " waited " + std::to_string(step_wait_) + " slots");
+        if (forcing != FORCE_NONE && step_due_ >= force_from)
+          forced_notes.push_back(std::string(forcing == FORCE_REQUEST ? "request FIFO full" : "pending table held full") +
+                                 " from slot " + std::to_string(force_from) + ": " +
+                                 WALK_NAMES[std::min(walk_now, 2)] + " step due in slot " +
+                                 std::to_string(step_due_) + " waited " + std::to_string(step_wait_) + " slots");
+      }
       if (issue.out.has_sdram) {
         if (issue.out.sdram.write) refresh(issue.out.sdram.slot, slot);
         else read_slot[issue.out.sdram.tag] = issue.out.sdram.slot;
@@ -369,39 +293,32 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
     }
     trace_.clear();
 
-    if (model_.pending_in_use() >= PENDING_ENTRIES) {
-      pending_full++;
-      if (slots_known()) full_slots.insert(int64_t(slot_of(cycle_)));
-    }
+    if (model_.pending_in_use() >= PENDING_ENTRIES && forcing != FORCE_PENDING) pending_full++;
     live_peak = std::max(live_peak, model_.live());
     if (errors_) break;
   }
+  if (forcing == FORCE_PENDING) hold_ = false;
+  request_space_ = 32;
   recording_ = false;
   int64_t run_slots = int64_t(cycle_ - start) / 2;
   idle();
+  schedule_checks = false;
   measure_latency_ = false;
   if (walk_start >= 0) walk_extras.push_back(walk_extra);
 
-  // every whole walk within the wait budget of its steps
-  uint64_t walks_over = 0;
-  double walk_share_most = 0;
-  for (size_t i = 0; i < walk_waits.size(); i++) {
-    int64_t steps = WALK_STEPS + walk_extras[i];
-    walk_share_most = std::max(walk_share_most, double(walk_waits[i]) / double(steps));
-    walks_over += double(walk_waits[i]) > wait_budget(steps);
-  }
-
-  // Idle window of an entry: at least 14 d unloaded walks, at most 15 d walks whose steps
-  // use their whole wait budget while the bucket steps read as many entries as two walks of
-  // this run did, plus the tag read: up to seven more steps on the bucket, the request at
-  // WRITE, the slowest SDRAM read with its refresh stall, and a returned read for every
-  // pending entry ahead of the commit.
-  int64_t walk_nominal = WALK_STEPS * (gap + 1) + SOURCE_STEPS * PROBE_SLOTS;
+  // Idle window of an entry: at least 14 d walks without waits, at most 15 d walks as long as
+  // the longest of this run with as many bucket steps for tag reads again as its walks had at
+  // most, plus the tag read: up to seven more steps on the bucket at the longest bucket wait of
+  // the run, the request at WRITE, the slowest SDRAM read with its refresh stall, and a
+  // returned read for every pending entry ahead of the commit.
+  int64_t source_spacing = std::max({gap + 1, ScanTrack::floor_of(gap) + PROBE_WINDOW, INFLIGHT_SLOTS + PROBE_WINDOW});
+  int64_t walk_nominal = (BUCKET_STEPS + TENANT_STEPS) * std::max(gap + 1, INFLIGHT_SLOTS) + SOURCE_STEPS * source_spacing;
   int64_t extra_most = walk_extras.empty() ? 0 : *std::max_element(walk_extras.begin(), walk_extras.end());
-  int64_t steps_most = WALK_STEPS + 2 * extra_most;
-  int64_t walk_bound = steps_most * (gap + 1) + SOURCE_STEPS * PROBE_SLOTS + int64_t(std::ceil(wait_budget(steps_most)));
+  int64_t walk_most = walk_lengths.empty() ? 0 : *std::max_element(walk_lengths.begin(), walk_lengths.end());
+  int64_t bucket_step_most = gap + 1 + int64_t(steps_.worst[0]);
+  int64_t walk_high = walk_most + extra_most * bucket_step_most;
   int64_t read_slots = int64_t(std::ceil((latency_ns_max_ + double(refresh_stall_) * CYCLE_NS) / SLOT_NS));
-  int64_t tag_bound = 7 * (gap + 1) + int64_t(std::ceil(wait_budget(7))) + 7 + read_slots + PENDING_ENTRIES;
+  int64_t tag_bound = 7 * bucket_step_most + 7 + read_slots + PENDING_ENTRIES;
 
   struct StateFigures {
     uint64_t count = 0, off_window = 0, off_walks = 0;
@@ -413,7 +330,7 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
   for (const Removal& r : removals) {
     StateFigures& f = figures[r.state];
     int64_t d = divider[r.state];
-    int64_t low = 14 * d * walk_nominal, high = 15 * d * walk_bound + tag_bound;
+    int64_t low = 14 * d * walk_nominal, high = 15 * d * walk_high + tag_bound;
     f.count++;
     f.total += double(r.idle);
     f.least = f.least < 0 ? r.idle : std::min(f.least, r.idle);
@@ -432,7 +349,6 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
   std::string text;
   char line[1200];
   int64_t walk_least = walk_lengths.empty() ? 0 : *std::min_element(walk_lengths.begin(), walk_lengths.end());
-  int64_t walk_most = walk_lengths.empty() ? 0 : *std::max_element(walk_lengths.begin(), walk_lengths.end());
   double walk_mean = 0;
   for (int64_t w : walk_lengths) walk_mean += double(w) / double(walk_lengths.size());
   snprintf(line, sizeof line,
@@ -445,36 +361,65 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
            (unsigned long long)model_.counters.deletes, (unsigned long long)host_operations, live_peak, model_.live());
   text += line;
   snprintf(line, sizeof line,
-           "walks: %zu whole, %lld to %lld slots (%.3f to %.3f ms), mean %.0f; unloaded walk %lld slots (%.3f ms); "
+           "walks: %zu whole, %lld to %lld slots (%.3f to %.3f ms), mean %.0f; without waits %lld slots (%.3f ms); "
            "at most %lld extra bucket steps in a walk; %llu tag reads\n",
            walk_lengths.size(), (long long)walk_least, (long long)walk_most, ms(walk_least), ms(walk_most), walk_mean,
            (long long)walk_nominal, ms(walk_nominal), (long long)extra_most, (unsigned long long)tag_reads);
   text += line;
   for (int w = 0; w < 3; w++) {
     snprintf(line, sizeof line,
-             "%s steps: %llu, delay from due to issue mean %.3f, 99.9%% %llu, max %llu slots, nominal %lld\n",
-             WALK_NAMES[w], (unsigned long long)delays[w].count, delays[w].mean(),
-             (unsigned long long)delays[w].percentile(0.999), (unsigned long long)delays[w].worst,
-             (long long)NOMINAL[w]);
+             "%s steps: %llu, wait from the due slot to the issue mean %.3f, 99.9%% %llu, max %llu slots\n",
+             WALK_NAMES[w], (unsigned long long)steps_.count[w], steps_.mean(w),
+             (unsigned long long)steps_.percentile(w, 0.999), (unsigned long long)steps_.worst[w]);
     text += line;
-    std::string histogram = std::string(WALK_NAMES[w]) + " delay histogram (slots: steps):";
-    for (size_t i = 0; i < delays[w].histogram.size(); i++)
-      if (delays[w].histogram[i]) histogram += " " + std::to_string(i) + ":" + std::to_string(delays[w].histogram[i]);
+    std::string histogram = std::string(WALK_NAMES[w]) + " wait histogram (slots: steps):";
+    for (size_t i = 0; i < steps_.histogram[w].size(); i++)
+      if (steps_.histogram[w][i])
+        histogram += " " + std::to_string(i) + ":" + std::to_string(steps_.histogram[w][i]);
     text += histogram + "\n";
   }
   snprintf(line, sizeof line,
-           "issued while a step was due: second passes and commits %llu, restarts %llu, host operations %llu, first "
-           "passes of descriptors %llu; empty slots of bucket and tenant waits: host write hold %llu, pending table "
-           "full %llu; probes redone %llu; steps whose wait the rules do not explain %llu; cycles with the pending "
-           "table full %llu\n",
-           (unsigned long long)ahead_reads, (unsigned long long)ahead_restarts, (unsigned long long)ahead_host,
-           (unsigned long long)ahead_descriptors, (unsigned long long)hold_slots,
-           (unsigned long long)pending_full_slots, (unsigned long long)probes_redone, (unsigned long long)unexplained,
-           (unsigned long long)pending_full);
+           "bound on a wait %lld slots, on a walk of n steps max(n (G + 1), n (%lld + %lld)) + %lld; longest wait %llu "
+           "slots in slot %lld; %llu steps overdue\n",
+           (long long)WAIT_BOUND, (long long)ScanTrack::floor_of(gap), (long long)WAIT_BOUND, (long long)WAIT_BOUND,
+           (unsigned long long)std::max({steps_.worst[0], steps_.worst[1], steps_.worst[2]}),
+           (long long)steps_.worst_slot, (unsigned long long)steps_.overdue);
   text += line;
   snprintf(line, sizeof line,
-           "wait beyond nominal: at most %.3f slots a step over a whole walk, %llu walks over the budget of %.3f\n",
-           walk_share_most, (unsigned long long)walks_over, wait_budget(1));
+           "issued while a step was due: second passes and commits %llu, restarts %llu, host operations %llu, first "
+           "passes of descriptors %llu; empty slots of bucket and tenant waits: host write hold %llu, pending table "
+           "full %llu, room taken %llu; probes redone %llu; cycles with the pending table full outside the forced "
+           "window %llu\n",
+           (unsigned long long)steps_.ahead[0], (unsigned long long)steps_.ahead[1],
+           (unsigned long long)steps_.ahead[2], (unsigned long long)steps_.ahead[3],
+           (unsigned long long)steps_.held_slots, (unsigned long long)steps_.full_slots,
+           (unsigned long long)steps_.room_slots, (unsigned long long)steps_.redone,
+           (unsigned long long)pending_full);
+  text += line;
+  for (const std::string& note : forced_notes) text += note + "\n";
+
+  // Each walk scaled to the SCAN_GAP ceiling with the schedule: step n is due n x 1,601 slots
+  // after the walk's start, and a wait below 1,601 - 33 slots is made up before the next step
+  // is due, so the same steps with the same waits take n x 1,601 slots plus the last step's
+  // wait, at most n x 1,601 plus the walk's longest wait.
+  int64_t ceiling_spacing = CEILING + 1;
+  for (size_t i = 0; i < walk_lengths.size(); i++) {
+    int64_t steps = WALK_STEPS + walk_extras[i];
+    int64_t scaled = steps * ceiling_spacing + walk_wait_mosts[i];
+    snprintf(line, sizeof line,
+             "walk %zu: %lld steps, %lld slots at SCAN_GAP %lld (%lld on the schedule without waits, bound %lld), "
+             "longest wait %lld; at SCAN_GAP %lld %lld slots, %.2f%% of 2^27 - 2^13\n",
+             i, (long long)steps, (long long)walk_lengths[i], (long long)gap, (long long)walk_nominal,
+             (long long)walk_bound(steps, gap), (long long)walk_wait_mosts[i], (long long)CEILING, (long long)scaled,
+             100.0 * double(scaled) / double(WALK_LIMIT));
+    text += line;
+  }
+  int64_t worst_wait = int64_t(std::max({steps_.worst[0], steps_.worst[1], steps_.worst[2]}));
+  snprintf(line, sizeof line,
+           "longest walk (%lld steps) at SCAN_GAP %lld: %lld slots with the longest wait of the run and %lld with the "
+           "bound W, against 2^27 - 2^13 = %lld\n",
+           (long long)LONGEST_STEPS, (long long)CEILING, (long long)(LONGEST_STEPS * ceiling_spacing + worst_wait),
+           (long long)(LONGEST_STEPS * ceiling_spacing + WAIT_BOUND), (long long)WALK_LIMIT);
   text += line;
   for (int s = 0; s < 3; s++) {
     const StateFigures& f = figures[s];
@@ -484,26 +429,9 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
              "steps from the last refresh to the tag read %lld to %lld (15 wanted)\n",
              STATE_NAMES[s], (long long)d, (unsigned long long)f.count, ms(f.least), ms(f.most),
              f.count ? f.total / double(f.count) * SLOT_NS / 1e6 : 0.0, ms(14 * d * walk_nominal),
-             ms(15 * d * walk_bound + tag_bound), (long long)f.visits_least, (long long)f.visits_most);
+             ms(15 * d * walk_high + tag_bound), (long long)f.visits_least, (long long)f.visits_most);
     text += line;
   }
-
-  // the same steps at the SCAN_GAP ceiling
-  auto longest = [&](double bucket, double source, double tenant) {
-    return double(LONGEST_BUCKET_STEPS) * (CEILING + bucket) + double(SOURCE_STEPS) * (CEILING + source) +
-           double(TENANT_STEPS) * (CEILING + tenant);
-  };
-  double longest_worst = longest(double(delays[0].worst), double(delays[1].worst), double(delays[2].worst));
-  double longest_mean = longest(delays[0].mean(), delays[1].mean(), delays[2].mean());
-  double unloaded = double(WALK_STEPS * (CEILING + 1) + SOURCE_STEPS * PROBE_SLOTS);
-  double loaded = double(BUCKET_STEPS) * (CEILING + delays[0].mean()) +
-                  double(SOURCE_STEPS) * (CEILING + delays[1].mean()) + double(TENANT_STEPS) * (CEILING + delays[2].mean());
-  snprintf(line, sizeof line,
-           "at SCAN_GAP %lld: walk %.0f slots unloaded and %.0f with the mean delays; longest walk (%lld steps) %.0f "
-           "slots with every step at the worst delay of its kind and %.0f with the mean, against 2^27 = %lld\n",
-           (long long)CEILING, unloaded, loaded, (long long)LONGEST_STEPS, longest_worst, longest_mean,
-           (long long)ELAPSED_SLOTS);
-  text += line;
   snprintf(line, sizeof line,
            "descriptor FIFO peaks %zu %zu %zu %zu of %d, overflows %llu; verdict latency from FIFO read max %.0f ns; "
            "FIFO wait plus verdict latency of one frame at most %.0f ns; run %lld slots\n",
@@ -516,12 +444,11 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
 
   // checks
   if (walk_lengths.empty()) error("no whole walk in the run");
-  if (walks_over) error("%llu walks whose steps waited more than %.3f slots a step", (unsigned long long)walks_over,
-                        wait_budget(1));
-  if (ahead_descriptors) error("%llu first passes of descriptors issued while a scanner step was due, the first a %s",
-                               (unsigned long long)ahead_descriptors, first_descriptor.c_str());
-  if (unexplained) error("%llu steps waited beyond what ARB's rules explain, the first the %s",
-                         (unsigned long long)unexplained, first_unexplained.c_str());
+  if (walks_over) error("%llu walks above their bound", (unsigned long long)walks_over);
+  if (!forced_pending) error("the pending table was never forced full while a bucket step was due");
+  if (forced_request[0] + forced_request[1] < 2 && run_slots > 4 * walk_nominal)
+    error("the SDRAM request FIFO was forced full for %d bucket and %d source steps, not one each",
+          forced_request[0], forced_request[1]);
   if (removals_unmeasured) error("%llu removals of entries whose last refresh was not seen",
                                  (unsigned long long)removals_unmeasured);
   for (int s = 0; s < 3; s++) {
@@ -536,7 +463,8 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
                                    (long long)(15 * divider[s] + 3));
   }
   if (fifo_overflows_) error("%llu descriptor FIFO overflows", (unsigned long long)fifo_overflows_);
-  if (pending_full) error("the pending table was full for %llu cycles", (unsigned long long)pending_full);
+  if (pending_full) error("the pending table was full for %llu cycles outside the forced window",
+                          (unsigned long long)pending_full);
 }
 
 }  // namespace tb

@@ -166,6 +166,9 @@ void Bench::on_issue(int kind, int pending, int tick, const svBitVecVal* payload
   else if (int(cycle_ & 1) != b_parity_) error("issue in cycle A of a slot");
   uint64_t slot = slot_of(cycle_);
   Wide wide = wide_of(payload, 8);
+  bool restart = (kind == ISSUE_FIRST_PASS || kind == ISSUE_DELETE) && pending >= 0 && pending < PENDING_ENTRIES &&
+                 model_.pending(pending).busy;
+  schedule_issue(kind, pending, wide, slot, restart);
   if (kind == ISSUE_FIRST_PASS) {
     Descriptor d = Descriptor::unpack(wide);
     // A restart issues its descriptor again, so only the oldest unissued one of the port is a
@@ -358,9 +361,12 @@ void Bench::step() {
 
   // one reply a cycle, the oldest that is due
   int reply = -1;
-  if (!hold_ && !(sdram_mode_ == SDRAM_RATE && in_refresh()))
+  bool dripping = hold_ && drip_spacing_ && cycle_ >= drip_next_;
+  if ((!hold_ || dripping) && !(sdram_mode_ == SDRAM_RATE && in_refresh()))
     for (size_t i = 0; i < reads_.size(); i++)
       if (reads_[i].due <= cycle_ && (reply < 0 || reads_[i].due < reads_[reply].due)) reply = int(i);
+  if (dripping && reply >= 0) drip_next_ += 2 * uint64_t(drip_spacing_);
+  schedule_cycle();
 
   // spacing 1 after a free: the frames go in with the freeing pass's reply
   if (armed_.on && !armed_.pushed && !model_failed_) {
@@ -449,6 +455,7 @@ void Bench::reset() {
   }
   top_->rst = 0;
   cycle_ = 0;
+  schedule_reset();
   for (int i = 0; i < RESET_LIMIT && !top_->ready; i++) step();
   if (!top_->ready) error("core not ready %d cycles after reset", RESET_LIMIT);
 }
@@ -664,11 +671,15 @@ void Bench::command(std::vector<std::string>& w) {
 
   if (op == "seeds") {
     std::mt19937 seeds(uint32_t(number(arg(1))));
-    for (int i = 0; i < 13; i++) host(host_seed_write(i, seeds()));
+    for (int i = 0; i < 13; i++) {
+      seed_words_[i] = seeds();
+      host(host_seed_write(i, seed_words_[i]));
+    }
   } else if (op == "conn_seed") {
     for (int i = 0; i < 5; i++) {
       uint32_t word = arg(1) == "zero" ? 0 : uint32_t(random_());
       if (w.size() == 6) word = uint32_t(number(w[1 + i]));
+      seed_words_[i] = word;
       host(host_seed_write(i, word));
     }
   } else if (op == "tenant") {
@@ -761,6 +772,7 @@ void Bench::command(std::vector<std::string>& w) {
     top_->rst = 0;
     cycle_ = 0;
     b_parity_ = -1;
+    schedule_reset();
     host(host_snapshot(0));
     if (!top_->ready) error("core not ready after reset");
   } else if (op == "latency") {
@@ -1006,6 +1018,9 @@ void Bench::command(std::vector<std::string>& w) {
     if (seen <= steps && !model_failed_) error("scan_spacing: %d of %d steps in %llu cycles", seen - 1, steps,
                                                (unsigned long long)limit);
     if (wrong) error("scan_spacing: %d steps off their spacing, the first at %s", wrong, first_wrong.c_str());
+  } else if (op == "schedule" || op == "seed_repeat" || op == "wait_walk" || op == "walk_length" || op == "drip" ||
+             op == "wait_tick" || op == "state") {
+    schedule_command(w);
   } else if (op == "wait_sources") {
     int sources = int(number(arg(1)));
     int cycles = 0;
@@ -1118,6 +1133,7 @@ void Bench::command(std::vector<std::string>& w) {
     std::string what = arg(1);
     uint64_t got = 0, want = number(w.back());
     bool at_least = w.size() > 3 && w[w.size() - 2] == ">=";
+    bool at_most = w.size() > 3 && w[w.size() - 2] == "<=";
     if (what == "admitted") got = model_.tenant_counters(int(number(arg(2)))).admitted;
     else if (what == "denied") got = model_.tenant_counters(int(number(arg(2)))).denied;
     else if (what == "expired") got = model_.tenant_counters(int(number(arg(2)))).expired;
@@ -1133,10 +1149,15 @@ void Bench::command(std::vector<std::string>& w) {
     else if (what == "source_frees_decrement") got = model_.counters.source_frees_decrement;
     else if (what == "source_frees_scanner") got = model_.counters.source_frees_scanner;
     else if (what == "pair_moves") got = pair_moves_;
+    else if (what == "tokens") got = model_.tenant_state(int(number(arg(2)))).tokens;
+    else if (what == "wait_max") got = steps_.worst[std::min<uint64_t>(number(arg(2)), 2)];
+    else if (what == "overdue") got = steps_.overdue;
+    else if (what == "redone") got = steps_.redone;
+    else if (what == "seed_held") got = steps_.seed_held;
     else throw std::runtime_error("unknown expectation " + what);
-    if (at_least ? got < want : got != want)
+    if (at_least ? got < want : at_most ? got > want : got != want)
       error("expect %s: model has %llu, case wants %s%llu", what.c_str(), (unsigned long long)got,
-            at_least ? ">= " : "", (unsigned long long)want);
+            at_least ? ">= " : at_most ? "<= " : "", (unsigned long long)want);
   } else {
     throw std::runtime_error("unknown command " + op);
   }
@@ -1597,6 +1618,7 @@ void Bench::run_file(const std::string& path) {
       error("model recount: %s", violation.what());
     }
   }
+  if (schedule_checks) printf("  %s %s\n", name_.c_str(), schedule_summary().c_str());
 }
 
 }  // namespace tb
