@@ -334,7 +334,7 @@ class Bench {
   std::vector<Traced> since_step_;
   std::vector<std::pair<int64_t, int64_t>> holds_;  // host write slot, last slot held
   std::map<int64_t, int> seed_holds_;                // seed write slot, steps it held
-  std::set<int64_t> room_slots_, full_slots_;
+  std::set<int64_t> room_slots_, room_tail_, full_slots_;
   SourceHash pending_source_[PENDING_ENTRIES] = {};
   StepFigures steps_;
   uint32_t seed_words_[13] = {};

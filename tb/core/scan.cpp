@@ -89,7 +89,8 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
   };
   std::vector<Window> forced_windows;
   std::vector<std::string> forced_notes;
-  uint64_t pending_full = 0;
+  uint64_t pending_full = 0, traffic_full = 0;
+  bool tag_read_now = false;
 
   auto refresh = [&](int slot, int64_t at) {
     refreshed[slot] = at;
@@ -128,6 +129,7 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
       tag_state[tag] = s;
       tag_visits[tag] = refreshed[read] >= 0 ? visits[read >> 3][s] - refresh_visits[read][s] : -1;
       tag_reads++;
+      tag_read_now = step.walk == 0;
     }
   };
 
@@ -143,6 +145,9 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
   measure_latency_ = true;
   schedule_checks = true;
   steps_ = StepFigures();
+  // The first walk starts while the setup's host writes wait behind its first step, so it
+  // is measured from there.
+  walk_start = walk_start_;
   while (double(cycle_ - start) * CYCLE_NS < duration_us * 1000) {
     double now = double(cycle_ - start) * CYCLE_NS;
     for (int p = 0; p < 4; p++)
@@ -208,15 +213,16 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
       next_host = cycle_ + host_gap(traffic);
     }
 
-    // Once a run, in a bucket walk from a tenth of the run on, the SDRAM replies are held
-    // until every pending entry is busy and a bucket step has been due for 16 slots. Once
-    // for a bucket step and once for a source step, from a fifth of the run on, the SDRAM
+    // Once a run, from a tenth of the run on, the SDRAM replies are held from a bucket step's
+    // tag read until every pending entry is busy and a bucket step has been due for 16 slots.
+    // Traffic takes at most 31 entries, so the table is full only while a tag read is out.
+    // Once for a bucket step and once for a source step, from a fifth of the run on, the SDRAM
     // request FIFO reports no free place from two slots before the step is due to 100 slots
     // after. The pending table is full and the room taken in no other way in this traffic.
     int64_t now_slot = slots_known() ? int64_t(slot_of(cycle_)) : -1;
     double share = double(cycle_ - start) * CYCLE_NS / (duration_us * 1000);
     if (forcing == FORCE_NONE && now_slot >= 0) {
-      if (!forced_pending && share > 0.1 && walk_now == 0) {
+      if (!forced_pending && share > 0.1 && walk_now == 0 && tag_read_now) {
         forcing = FORCE_PENDING;
         force_from = now_slot;
         force_full_due = -1;
@@ -250,6 +256,7 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
 
     uint64_t restarts = model_.counters.restarts, failures = model_.counters.verify_failures;
     uint64_t frees = model_.counters.closes + model_.counters.deletes;
+    tag_read_now = false;
     step();
     if (trace_.size() > 1) error("%zu issues in one cycle", trace_.size());
     for (const Issue& issue : trace_) {
@@ -293,7 +300,17 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
     }
     trace_.clear();
 
-    if (model_.pending_in_use() >= PENDING_ENTRIES && forcing != FORCE_PENDING) pending_full++;
+    // the held replies take a while to free the first entry after the forced window
+    bool after_force = !forced_windows.empty() && forced_windows.back().kind == 0 &&
+                       now_slot <= forced_windows.back().to + 64;
+    if (model_.pending_in_use() >= PENDING_ENTRIES && forcing != FORCE_PENDING && !after_force) pending_full++;
+    int traffic_entries = 0;
+    for (int e = 0; e < PENDING_ENTRIES && model_.pending_in_use() >= PENDING_ENTRIES; e++) {
+      const Pending& entry = model_.pending(e);
+      traffic_entries += entry.busy && (entry.kind == PENDING_LOOKUP || entry.kind == PENDING_DELETE);
+    }
+    if (traffic_entries >= PENDING_ENTRIES && traffic_full++ == 0)
+      error("descriptors and host deletes hold all %d pending entries", PENDING_ENTRIES);
     live_peak = std::max(live_peak, model_.live());
     if (errors_) break;
   }
@@ -445,7 +462,8 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
   // checks
   if (walk_lengths.empty()) error("no whole walk in the run");
   if (walks_over) error("%llu walks above their bound", (unsigned long long)walks_over);
-  if (!forced_pending) error("the pending table was never forced full while a bucket step was due");
+  if (!forced_pending && tag_reads) error("the pending table was never forced full while a bucket step was due");
+  if (!forced_pending && !tag_reads) printf("pending table not forced full: no tag read in the run\n");
   if (forced_request[0] + forced_request[1] < 2 && run_slots > 4 * walk_nominal)
     error("the SDRAM request FIFO was forced full for %d bucket and %d source steps, not one each",
           forced_request[0], forced_request[1]);

@@ -74,6 +74,7 @@ void Bench::schedule_reset() {
   holds_.clear();
   seed_holds_.clear();
   room_slots_.clear();
+  room_tail_.clear();
   full_slots_.clear();
   walk_start_ = walk_start_due_ = walk_length_ = -1;
   walk_steps_ = walk_steps_last_ = 0;
@@ -84,9 +85,14 @@ void Bench::schedule_reset() {
 void Bench::schedule_cycle() {
   if (!slots_known()) return;
   int64_t slot = int64_t(slot_of(cycle_));
-  // the core's room flags are registered, so they come back a little after the space
-  if (verdict_space_ < 16 || request_space_ < 16) room_until_ = slot + 2;
-  if (slot <= room_until_) room_slots_.insert(slot);
+  // The core's room flags are registered, so ARB can still see no room in the slot after the
+  // space came back.
+  if (verdict_space_ < 16 || request_space_ < 16) {
+    room_slots_.insert(slot);
+    room_until_ = slot + 1;
+  } else if (slot <= room_until_) {
+    room_tail_.insert(slot);
+  }
   if (model_.pending_in_use() >= PENDING_ENTRIES) full_slots_.insert(slot);
 }
 
@@ -106,19 +112,23 @@ std::string Bench::explain_wait(const ScanStep& step, int64_t last, int64_t due,
     return false;
   };
   auto blocked = [&](int64_t at) {
-    return held(at) || at < last + INFLIGHT_SLOTS || room_slots_.count(at) ||
+    return held(at) || at < last + INFLIGHT_SLOTS || room_slots_.count(at) || room_tail_.count(at) ||
            (walk == 0 && full_slots_.count(at));
   };
 
+  // From the due slot on no host operation and no descriptor issues, also while the step
+  // waits for room or a pending entry, and once it is overdue only the returned reads that
+  // free an entry for a bucket step. The last step short of WRITE keeps the step from being
+  // offered at all.
   for (const auto& entry : issued) {
     int64_t at = entry.first;
     const Traced& t = *entry.second;
-    if (at < due || at >= slot) continue;
-    if (at >= due + OVERDUE_SLOTS && !blocked(at))
+    if (at < due || at >= slot || at < last + INFLIGHT_SLOTS) continue;
+    bool ahead = t.kind == ISSUE_SECOND_PASS || t.kind == ISSUE_COMMIT || t.restart;
+    if (at >= due + OVERDUE_SLOTS && !(ahead && walk == 0 && full_slots_.count(at)))
       return std::string(kind_name(t.kind, t.restart)) + " issued in slot " + std::to_string(at) +
              " while the step was overdue";
-    bool ahead = t.kind == ISSUE_SECOND_PASS || t.kind == ISSUE_COMMIT || t.restart;
-    if (!ahead && !blocked(at))
+    if (!ahead)
       return std::string(kind_name(t.kind, t.restart)) + " issued in slot " + std::to_string(at) +
              " while the step was due";
   }
@@ -129,15 +139,22 @@ std::string Bench::explain_wait(const ScanStep& step, int64_t last, int64_t due,
     return "";
   }
 
+  // the probe's slot, earliest and latest as the room flags may come back
   int64_t probe = due;
-  while (probe < slot && (issued.count(probe) || blocked(probe))) probe++;
-  auto behind_probe = [&](int64_t at) {
-    for (int64_t k = 0; k <= 3; k++)
-      if (at - k > probe && issued.count(at - k)) return true;
-    return false;
+  while (probe < slot && (issued.count(probe) || (blocked(probe) && !room_tail_.count(probe)))) probe++;
+  int64_t probe_late = probe;
+  while (probe_late < slot && (issued.count(probe_late) || blocked(probe_late))) probe_late++;
+  auto expected_after = [&](int64_t at_probe) {
+    auto behind_probe = [&](int64_t at) {
+      for (int64_t k = 0; k <= 3; k++)
+        if (at - k > at_probe && issued.count(at - k)) return true;
+      return false;
+    };
+    int64_t at = at_probe + PROBE_WINDOW;
+    while (behind_probe(at) || room_slots_.count(at)) at++;
+    return at;
   };
-  int64_t expected = probe + PROBE_WINDOW;
-  while (behind_probe(expected) || room_slots_.count(expected)) expected++;
+  int64_t expected = expected_after(probe), expected_late = expected_after(probe_late);
   int half = (step.index >> 13) & 1, set = (step.index >> 3) & 0x3FF;
   bool met = false;
   for (const Traced& t : since_step_) {
@@ -148,9 +165,9 @@ std::string Bench::explain_wait(const ScanStep& step, int64_t last, int64_t due,
     met = met || (half ? t.source.set_b : t.source.set_a) == set;
   }
   if (slot < expected) return "issued before its probe of slot " + std::to_string(probe) + " cleared";
-  if (slot > expected && !met)
-    return "probe in slot " + std::to_string(probe) + ", due to issue in slot " + std::to_string(expected);
-  redone = slot > expected;
+  if (slot > expected_late && !met)
+    return "probe in slot " + std::to_string(probe) + ", due to issue in slot " + std::to_string(expected_late);
+  redone = slot > expected_late;
   return "";
 }
 
@@ -261,6 +278,7 @@ void Bench::schedule_issue(int kind, int pending, const Wide& payload, uint64_t 
     it = it->first + HOLD_SLOTS + REBUILD_SLOTS < slot ? seed_holds_.erase(it) : std::next(it);
   room_slots_.erase(room_slots_.begin(), room_slots_.upper_bound(slot));
   full_slots_.erase(full_slots_.begin(), full_slots_.upper_bound(slot));
+  room_tail_.erase(room_tail_.begin(), room_tail_.upper_bound(slot));
 }
 
 std::string Bench::schedule_summary() const {

@@ -17,8 +17,8 @@ const int64_t HOLD_SLOTS = 7;
 // The seed rebuild takes 290 slots from h + 8, and its busy flag clears one cycle after the
 // last column, in cycle A of slot h + 298, too late for ARB's choice in that slot.
 const int64_t REBUILD_SLOTS = 291;
-// longest wait of a due step, placeholder until the model gives SCAN_WAIT_BOUND
-const int64_t WAIT_BOUND = 1585;
+// longest wait of a due step from its due slot to its issue (core chapter, scanner)
+const int64_t WAIT_BOUND = 365;
 
 // A step is due in slot t once (t - last) + lag >= G + 1 and t - last >= min(G, 32) + 1,
 // with G the SCAN_GAP in force in slot t. The lag is kept from the issue slots alone.
