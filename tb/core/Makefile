@@ -63,13 +63,15 @@ rate: $(BINARY)
 	  --pairs 2048 --rate link 10000 --rate mixed 60000 32
 
 # the scanner at the SCAN_GAP floor under full load, 1.4 s of core time with every state
-# ageing at its own divider, outside CI
+# ageing at its own divider, then 120 ms at SCAN_GAP 64, where a late step pulls the next
+# ones to 33 slots, outside CI
 scan: $(BINARY)
 	@mkdir -p $(BUILD)
-	timeout 7200 $(BINARY) --record $(BUILD)/scan_gap.txt --rate scan 1400000 32 0x030201
+	timeout 7200 $(BINARY) --record $(BUILD)/scan_gap.txt --rate scan 1400000 32 0x030201 \
+	  --rate scan 120000 64 0x030201
 
-# the race, new-key, commit-close and source-free cases on copies of the core with one rule
-# taken out (rules.py), each of which must fail, outside CI
+# the race, new-key, commit-close, source-free, probe and scanner schedule cases on copies of
+# the core with one rule taken out (rules.py), each of which must fail, outside CI
 rules:
 	python3 rules.py --jobs 2
 

@@ -43,7 +43,64 @@ RULES = [
      "line": "source_freed[h] = write_source_hit && wf.source_half == 1'(h) && wf.source_released;",
      "replacement": "source_freed[h] = 1'b0;",
      "rule": "the source way freed by the operation ahead, counted free in DECIDE"},
+    # The probe waits for the walked entry to settle and is never sent again.
+    {"id": "probe_redo", "case": "model_core_probe", "changes": [
+        ("rtl/core/core_scanner.sv",
+         "assign probe_clear = !probe_unchecked && !(probe_live ? probe_freeing : probe_disturbed);",
+         "assign probe_clear = !probe_unchecked;"),
+        ("rtl/core/core_scanner.sv",
+         "else if (probe_state == 2'd2 && (probe_live ? probe_freeing : probe_disturbed)) probe_state <= 2'd0;",
+         "else if (1'b0) probe_state <= 2'd0;")],
+     "rule": "the probe redone after an operation behind it met the walked set"},
+    # Steps due SCAN_GAP + 1 slots after the last issue, the rule of release 1.2, with the
+    # core's own schedule check brought along. Up to SCAN_GAP 32 the two rules give the same
+    # slots, so the scan run at 32 cannot tell them apart and the run at 64 is used.
+    {"id": "schedule_12", "runs": ["model_core_seed_repeat", ["--rate", "scan", "120000", "64", "0x030201"]],
+     "changes": [
+        ("rtl/core/core_scanner.sv",
+         "due_ahead <= 17'(since_next) + 17'(scan_lag) >= 17'(gap_next) && since_next >= 14'(floor);",
+         "due_ahead <= since_next >= 14'(gap_next);"),
+        ("rtl/core/core_scanner.sv",
+         "reference_due = since + reference_lag >= gap && since >= (gap < 32 ? gap : 32);",
+         "reference_due = since >= gap;")],
+     "rule": "the step due from the schedule point (lag) rather than from the last issue"},
+    {"id": "host_first", "case": "model_core_seed_repeat", "file": "rtl/core/core.sv",
+     "line": """        if (scan_ready && room_now) begin
+          choice_scan_now = 1'b1;
+          choice_allocates_now = scan_needs_entry;
+        end else if (host_allowed && (room_now || host_request.opcode != HOST_DELETE)) begin
+          choice_host_now = 1'b1;
+          choice_allocates_now = host_request.opcode == HOST_DELETE;
+        end else if""",
+     "replacement": """        if (host_allowed && (room_now || host_request.opcode != HOST_DELETE)) begin
+          choice_host_now = 1'b1;
+          choice_allocates_now = host_request.opcode == HOST_DELETE;
+        end else if (scan_ready && room_now) begin
+          choice_scan_now = 1'b1;
+          choice_allocates_now = scan_needs_entry;
+        end else if""",
+     "rule": "a due step ahead of host operations"},
+    {"id": "overdue", "case": "model_core_probe_window", "file": "rtl/core/core.sv",
+     "line": "scan_first_now = scan_overdue && (probe_state != 2'd0 || (scan_ready && room_now));",
+     "replacement": "scan_first_now = 1'b0;",
+     "rule": "an overdue step ahead of returned reads, nothing else while its probe is out"},
+    {"id": "state_stamp", "case": "model_core_state_stamp", "file": "rtl/core/core_admission.sv",
+     "line": "        state_write_data.stamp <= decide_op.now;\n",
+     "replacement": "",
+     "rule": "a host state write stamped with its own tick"},
 ]
+
+
+def changes_of(row):
+    return row.get("changes") or [(row["file"], row["line"], row["replacement"])]
+
+
+def runs_of(row):
+    return row.get("runs") or [row["case"]]
+
+
+def run_name(run):
+    return run if isinstance(run, str) else " ".join(run)
 
 
 def core_files():
@@ -60,21 +117,22 @@ def plant(row, directory):
         target = os.path.join(directory, name)
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copy2(os.path.join(ROOT, name), target)
-    path = os.path.join(directory, row["file"])
-    if not os.path.exists(path):
-        return f"{row['file']} is not a core file"
-    with open(path) as handle:
-        text = handle.read()
-    count = text.count(row["line"])
-    if count != 1:
-        return f"the line occurs {count} times in {row['file']}"
-    with open(path, "w") as handle:
-        handle.write(text.replace(row["line"], row["replacement"]))
+    for name, line, replacement in changes_of(row):
+        path = os.path.join(directory, name)
+        if not os.path.exists(path):
+            return f"{name} is not a core file"
+        with open(path) as handle:
+            text = handle.read()
+        count = text.count(line)
+        if count != 1:
+            return f"the line occurs {count} times in {name}"
+        with open(path, "w") as handle:
+            handle.write(text.replace(line, replacement))
     return None
 
 
-def first_errors(log, case, count=3):
-    found = [line.strip() for line in log.splitlines() if line.strip().startswith(case + ".txt:")]
+def first_errors(log, name, count=3):
+    found = [line.strip() for line in log.splitlines() if line.strip().startswith(name + ":")]
     return found[:count]
 
 
@@ -92,16 +150,23 @@ def run_row(row, timeout):
         with open(os.path.join(directory, "build.log"), "w") as handle:
             handle.write(made.stdout)
         return row, "DOES NOT BUILD", made.stdout.splitlines()[-3:], time.time() - start
-    case = os.path.join(ROOT, "tests", "cases", row["case"] + ".txt")
-    try:
-        ran = subprocess.run([f"{build}/obj/Vcore", case], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                             text=True, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        return row, "TIMED OUT", [], time.time() - start
-    with open(os.path.join(directory, "case.log"), "w") as handle:
-        handle.write(ran.stdout)
-    failed = ran.returncode != 0 and f"FAIL {row['case']}.txt" in ran.stdout
-    return row, "caught" if failed else "SURVIVED", first_errors(ran.stdout, row["case"]), time.time() - start
+    caught, lines = True, []
+    for number, run in enumerate(runs_of(row)):
+        if isinstance(run, str):
+            arguments, name = [os.path.join(ROOT, "tests", "cases", run + ".txt")], run + ".txt"
+        else:
+            arguments, name = run, "rate_" + run[1]
+        try:
+            ran = subprocess.run([f"{build}/obj/Vcore"] + arguments, stdout=subprocess.PIPE,
+                                 stderr=subprocess.STDOUT, text=True, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return row, "TIMED OUT", [run_name(run)], time.time() - start
+        with open(os.path.join(directory, f"run{number}.log"), "w") as handle:
+            handle.write(ran.stdout)
+        failed = ran.returncode != 0 and f"FAIL {name}" in ran.stdout
+        caught = caught and failed
+        lines += [f"{run_name(run)}: {'fails' if failed else 'PASSES'}"] + first_errors(ran.stdout, name)
+    return row, "caught" if caught else "SURVIVED", lines, time.time() - start
 
 
 def main():
@@ -125,7 +190,8 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         for row, result, lines, seconds in pool.map(lambda r: run_row(r, arguments.timeout), rows):
             misses += result != "caught"
-            print(f"{row['id']:16} {row['case']:26} {result:14} {seconds:5.0f} s  {row['rule']}")
+            runs = ", ".join(run_name(run) for run in runs_of(row))
+            print(f"{row['id']:16} {runs:26} {result:14} {seconds:5.0f} s  {row['rule']}")
             for line in lines:
                 print(f"    {line}")
     print(f"{len(rows)} copies, {len(rows) - misses} caught, {time.time() - start:.0f} s")

@@ -662,6 +662,13 @@ Descriptor Bench::frame(const std::vector<std::string>& words, size_t first, int
 //                                         [COUNT], quota CLASS VALUE, or a placement of one write
 //                                         (a list "at 0,20" gives one slot to each write)
 //   expect verdict X forward|deny R | expect pair INDEX N | expect pair_moves [>=] N
+//   expect tokens T [<=|>=] N             the model's tenant tokens in sixteenths, and the step
+//   expect wait_max WALK [<=|>=] N        figures since schedule on: longest wait of a walk's
+//   expect overdue|redone|seed_held N     steps (0 buckets, 1 sources, 2 tenants), steps overdue,
+//                                         steps behind a redone probe, steps held by a seed rebuild
+//   schedule on|off | seed_repeat COUNT [WORD] | wait_walk | walk_length [SLOTS]
+//   drip SPACING START | wait_tick N | state T TOKENS STAMP|+N
+//                                         scanner schedule commands, listed in schedule.cpp
 void Bench::command(std::vector<std::string>& w) {
   const std::string& op = w[0];
   auto arg = [&](size_t i) -> const std::string& {
