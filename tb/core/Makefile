@@ -32,8 +32,8 @@ test: $(BINARY) selftest
 	 cat $(BUILD)/cases/*.log; \
 	 if [ -s $(BUILD)/cases/exits ]; then cat $(BUILD)/cases/exits; rm -f $(BUILD)/cases/exits; exit 1; fi
 
-# the replay must reject a wrong expected outcome and an operation issued off its slot, and
-# after_free frames a slot late
+# the replay must reject a wrong expected outcome and an operation issued off its slot,
+# after_free frames a slot late, and the spacing case a source spacing of 15 at SCAN_GAP 2
 selftest: $(BINARY)
 	@mkdir -p $(BUILD)/selftest
 	sed 's/^expect 3 deny 4$$/expect 3 deny 2/' $(ROOT)/tests/cases/proto_spacing3_last_session.txt \
@@ -48,6 +48,11 @@ selftest: $(BINARY)
 	grep -q "issued at slot 4 of the case, not 3" $(BUILD)/selftest/skew.log
 	! timeout 60 $(BINARY) --skew 1 $(ROOT)/tests/cases/model_core_source_free.txt > $(BUILD)/selftest/after_free.log
 	grep -q "after_free: frames issued at 2 slots after the free" $(BUILD)/selftest/after_free.log
+	sed 's/^scan_spacing 25700 8 16$$/scan_spacing 25700 8 15/' $(ROOT)/tests/cases/model_core_scan_spacing.txt \
+	  > $(BUILD)/selftest/model_core_scan_spacing.txt
+	! timeout 120 $(BINARY) $(BUILD)/selftest/model_core_scan_spacing.txt > $(BUILD)/selftest/spacing.log
+	grep -q "16384 steps off their spacing, the first at walk 1 index 0 16 slots after the step before, not 15" \
+	  $(BUILD)/selftest/spacing.log
 
 proto: $(BINARY)
 	timeout 600 $(BINARY) $(PROTO_CASES)

@@ -50,7 +50,7 @@ command, as does any frame that issues off its slot.
 | `make -C tb/core proto` | the protocol model cases alone |
 | `make -C tb/core rate-short` | the short rate runs alone |
 | `make -C tb/core rate` | the full rate runs, outside CI, figures in `build/tb_core/core_rate.txt` |
-| `make -C tb/core scan` | the scanner run below at SCAN_GAP 32 for 1.4 s of core time, outside CI (12 minutes on a loaded machine), figures in `build/tb_core/scan_gap.txt` and runs/scan_gap.md |
+| `make -C tb/core scan` | the scanner run below at SCAN_GAP 32 for 1.4 s of core time and at 64 for 120 ms, outside CI (12 minutes on a loaded machine), figures in `build/tb_core/scan_gap.txt` and runs/scan_gap.md |
 | `make -C tb/core collide` | every case again on block RAMs that invert a word read at the edge of a write to it, outside CI; on 61e5806 40 of 40 pass with 13,678 such words read, 48 of them in the session memory (13 min 39 s with the build) |
 | `make -C tb/core rules` | the race, new-key, commit-close and source-free cases on copies of the core with one rule taken out (`rules.py`), each of which must fail, outside CI; 6 of 6 fail on 61e5806 (535 s one copy at a time) |
 
@@ -65,7 +65,7 @@ time-out.
 | `model_core_race` | two openers of one tenant, source and bucket issued 1 to 5 slots apart at the last tenant token, tenant session, source token and source session (made by `race_case.py`) |
 | `model_core_collide` | signature collisions (zero connection seed): a new flow's second datagram inside the first one's verify window, a key matching two slots, 8 new flows of 3 datagrams |
 | `model_core_room` | traffic with five free places in the verdict and SDRAM request FIFOs, so that the room flags throttle ARB; the core checks in simulation that its early flags imply the rule of the core chapter |
-| `model_core_stall` | SDRAM replies held until the 32 pending entries are taken, a host operation meanwhile, then released |
+| `model_core_stall` | SDRAM replies held until 31 pending entries are taken (the last one is the scanner's), a host operation meanwhile, then released |
 | `model_core_stale` | verifies made stale by a close or a delete, restarts without a second verdict, refreshes that mark nothing stale |
 | `model_core_expiry` | idle expiry, tenant flush, and an entry of another tenant at age 15 when the flush walk reads it |
 | `model_core_traffic` | 8,000 random frames of five tenants over a small key space at random latency |
@@ -73,7 +73,10 @@ time-out.
 | `model_core_new_key` | two openers of one new source, and of one new connection (a SYN twice, a flow's first two datagrams), issued 1 to 5 slots apart at a source session limit of 1, and openers right behind the walk's free of an idle source, one of another tenant taking the freed way first |
 | `model_core_commit_close` | an expiry commit followed by the second pass of the same connection's FIN 1 to 5 slots later, and by a new connection in the freed way 1 to 5 slots behind the commit with the FIN after it (connection seed of one bit, so the keys' buckets and signatures are chosen by address) |
 | `model_core_probe` | the source walk's probe window: the walked source freed at its last decrement and its way taken by another tenant's source between the probe and the source step |
-| `model_core_scan_spacing` | one whole walk at SCAN_GAP 10 on an empty table: every source step 19 slots after the step before (its probe waits 8), every other step 11 |
+| `model_core_scan_spacing` | one whole walk at SCAN_GAP 10 on an empty table, every source step 19 slots after the step before (its probe waits 8) and every other step 11, then one at 2, every source step 16 and every other step 8 (the next step waits until the last has passed WRITE), both checked against the schedule |
+| `model_core_seed_repeat` | a source seed word written again as soon as its result returns, ten times in the bucket walk and ten in the source walk at SCAN_GAP 40: each write holds exactly one step, and the walk catches up and takes exactly 25,600 x 41 slots |
+| `model_core_probe_window` | thirty replies of the walked source set presented one every 3 slots from the slot after the probe at SCAN_GAP 32: the probe is redone behind them until the step is overdue, then goes first, and the step must have been overdue with its wait within the bound |
+| `model_core_state_stamp` | tenant state writes at tick 40 with stamp 0 and with a stamp three ticks ahead: the next three openers see at most one tick's refill, one admitted and two denied for the rate, and the tokens left are checked |
 | `model_core_service_spacing` | two openers of one pair at the last unit of its quota, 1 to 5 slots apart, network side, host side, host-exempt with no tokens and UDP, on one port and on two; three openers with two units left; an opener denied by its source limit ahead of one that takes the unit |
 | `model_core_service_decrement` | a FIN close, a host delete and a flush commit of a counted connection meeting an opener of its pair 1 to 3 slots apart, the decrement first or the opener first |
 | `model_core_service_expiry` | the same with expiry commits, nine connections aged together |
@@ -89,10 +92,11 @@ of their reads, so a case can put one returned read an exact number of slots beh
 `wait_step` runs until the source walk steps on a given source's entry (or one before it), and
 `after_free source` places frames behind the next free of a source entry.
 
-`model_core_probe` was seen to fail on a copy of the core without the probe redo. The header
-of each case says how its fault shows. The race, new-key, commit-close and source-free cases
-are run by `make rules` on copies of the core with one rule taken out (`rules.py`), and each
-must fail there. On 61e5806 all six copies fail (runs/mutants.md):
+The header of each case says how its fault shows. The race, new-key, commit-close,
+source-free, probe and scanner cases are run by `make rules` on copies of the core with one
+rule taken out (`rules.py`), and each must fail there. A copy may change several lines and
+run several cases or runs, all of which must fail. On 61e5806 the first six copies failed
+(runs/mutants.md):
 
 | Copy | Rule taken out | Case |
 |---|---|---|
@@ -102,6 +106,11 @@ must fail there. On 61e5806 all six copies fail (runs/mutants.md):
 | `source_taken` | the source way taken by the operation ahead, withdrawn from DECIDE's free ways | `model_core_new_key` |
 | `stale_compare` | DECIDE's compare with the slot that the operation ahead frees | `model_core_commit_close` |
 | `source_freed` | the source way freed by the operation ahead, counted free in DECIDE | `model_core_source_free` |
+| `probe_redo` | the probe sent again after an operation behind it met the walked set | `model_core_probe` |
+| `schedule_12` | the step due from its schedule point: due SCAN_GAP + 1 slots after the last issue instead, with the core's own schedule check changed alike | `model_core_seed_repeat`, the scan run at SCAN_GAP 64 |
+| `host_first` | a due step ahead of host operations | `model_core_seed_repeat` |
+| `overdue` | an overdue step ahead of returned reads, and nothing else while its probe is out | `model_core_probe_window` |
+| `state_stamp` | a host state write stamped with its own tick | `model_core_state_stamp` |
 
 `model_core_race` passes without the tenant state forward, because its keys share one bucket
 and signature: its second opener matches the first one's new entry, verifies it and decides in
@@ -310,6 +319,40 @@ walk starts and ends inside the run (a walk takes about 9.6 ms at that gap, beca
 step waits for its probe to pass WRITE), and the mixed run again with the pairs. The full runs
 are 10 ms and 60 ms at SCAN_GAP 32.
 
+## Scanner schedule
+
+The testbench keeps the scanner's schedule from the issue trace alone, as the core chapter
+gives it: with `G` the SCAN_GAP in force (a global write issued in slot `h` counts from
+`h + 8`) and `m = min(G, 32) + 1`, a step is due in slot `t` once `(t - t_last) + lag >= G + 1`
+and `t - t_last >= m`, and when it issues the lag grows by `(t - t_last) - (G + 1)`, up to
+65,535. The first step after a reset sets the schedule going and is not checked. Its due
+slot is the first slot of the unbroken run of due slots that ends at its issue, and its wait
+runs from there. After `schedule on` in a case, and all through the scanner run, every step
+must issue in a due slot, within W = 365 slots of its due slot (`WAIT_BOUND` in
+`schedule.hpp`, the bound that the core chapter derives), and with every slot of its wait
+explained:
+
+* from the due slot on, nothing but returned reads and restarts issues, except while the
+  last step has not passed WRITE (8 slots after it issued), which keeps the step from being
+  offered at SCAN_GAP below 8,
+* an empty slot of a bucket or tenant step's wait lies in the hold after a host write (7
+  slots), in a seed rebuild (298 empty slots after a source seed write in all), before the
+  last step has passed WRITE, in a slot where the testbench gave the request or verdict FIFO
+  fewer than 16 free places (and the slot after, as the core's room flags are registered),
+  or, for a bucket step, with every pending entry busy,
+* a source step's probe takes the first slot that none of these takes, and the step issues
+  in the first slot from 8 after the probe in which no operation issued behind the probe is
+  still in MAP, KEY or READ. It may issue later only when one of those had the walked source
+  set, which redoes the probe, and only returned reads and restarts issue behind the probe,
+* from 64 slots after the due slot the step is overdue, and nothing issues ahead of it but
+  the returned reads that free an entry for a bucket step that has none,
+* a step's wait lies in at most one seed rebuild, and a seed write holds at most one step.
+
+`schedule off` prints the longest wait of each kind of step, the steps overdue, those behind
+a redone probe and those held by a seed rebuild, and `expect` can check these figures.
+`walk_length` checks the walk that ends against `max(n (G + 1), n (m + W)) + W` for its `n`
+steps, and against an exact length when given one.
+
 ## Scanner run
 
 `--rate scan US GAP DIVIDER` runs the scanner at SCAN_GAP `GAP` and AGE_DIVIDER `DIVIDER`
@@ -322,33 +365,39 @@ time, because the SPI at 10 MHz needs 5.6 us for the shortest HOST_COMMAND write
 snapshots, configuration writes, GLOBAL_LIMIT and SCAN_GAP written again with their
 values, service reads and host deletes of pool flows.
 
-A step's delay is counted from the slot in which it becomes due, SCAN_GAP slots after the
-step before, to its issue. It is 1 slot when nothing waits, and 9 for a source step, whose
-probe leaves WRITE 8 slots after it issues. Every slot beyond that must be explained by
-ARB's rules, or the run fails:
+Every step is checked against the schedule as above. The traffic alone never fills the
+pending table and never takes the room, so the run forces both while steps are due. Once
+a run, from a tenth of it on, the SDRAM replies are held from a bucket step's tag read until
+every pending entry is busy and a bucket step has been due for 16 slots, then let go.
+Descriptors and host deletes may take at most 31 entries, so the table is full only while a
+tag read is out, and the run fails if they ever hold all 32. From a fifth of the run on,
+once before a bucket step and once before a source step, the SDRAM request FIFO reports no
+free place from two slots before the step is due until 100 slots after. The waits of the
+steps due in these windows are printed. A run too short to see a tag read says that the
+pending table was not forced, and a run shorter than four walks need not force the FIFO.
 
-* a bucket or tenant step waits only for second passes, commits, restarts and host
-  operations issued ahead of it, for the seven slots of hold after a host write, and (a
-  bucket step) for a full pending table,
-* a source step's probe takes the first slot that none of these takes, and the step issues
-  in the first slot from 8 after the probe in which no returned read or restart issues and
-  none issued behind the probe is still in MAP, KEY or READ. It may issue later only when
-  one of those had the walked source set, which redoes the probe,
-* no descriptor's first pass issues while a step is due.
-
-The core chapter gives no bound for one step. It bounds the walk: at SCAN_GAP 1,600 the
-longest walk can absorb 1,293,312 slots of waiting, 15.59 a step. Each whole walk of the run
-must keep its steps' waits beyond their nominal delays within 15.59 slots a step on average.
+Each whole walk, from one first step on bucket 0 to the next, must fit
+`max(n (G + 1), n (m + W)) + W` for its `n` steps. The record also scales each walk to the
+SCAN_GAP ceiling of 1,600 with the schedule, not with the waits: step `k` is due `k x 1,601`
+slots after the walk's start, and a wait shorter than `1,601 - 33` slots is made up before
+the next step is due, so the same steps with the same waits take `n x 1,601` slots plus the
+last step's wait, which we bound by the walk's longest wait. The longest walk of 82,944 steps
+is given the same way, with the run's longest wait and with W, against `2^27 - 2^13`.
 
 An entry's idle time runs from the issue of the operation that last refreshed it (its
 admission or a verified second pass) to the issue of the commit that frees it. The
 advancing steps on its bucket between the two must number exactly 15. For a state of
-divider d the idle time must lie between 14 d unloaded walks (25,600 steps SCAN_GAP + 1
-slots apart, 8 more for each source step) and 15 d walks that use their whole wait budget,
-with as many bucket steps for tag reads as two walks of the run had, plus the tag read: up
-to seven more steps on the bucket, the request at WRITE, the slowest SDRAM read with a
-refresh stall, and a returned read for every pending entry ahead of the commit. Each state
-must see a removal once the run lasts longer than 15 d + 3 walks. `make scan` ages TCP
-opening, UDP and TCP established at dividers 1, 2 and 3, so that a divider applied to the
-wrong state moves its removals out of their window. CI runs 30 ms of it, one whole walk
-with the checks of every step, in which no entry reaches age 15.
+divider d the idle time must lie between 14 d walks without waits and 15 d walks as long as
+the longest whole walk of the run, with as many bucket steps for tag reads again as a walk of
+the run had at most, plus the tag read: up to seven more steps on the bucket at the longest
+bucket step wait of the run, the request at WRITE, the slowest SDRAM read with a refresh
+stall, and a returned read for every pending entry ahead of the commit. Up to SCAN_GAP 32 a
+walk without waits takes what it took in release 1.2, `25,600 (G + 1) + 16,384 x 8` slots.
+Each state must see a removal once the run lasts longer than 15 d + 3 walks. `make scan` ages
+TCP opening, UDP and TCP established at dividers 1, 2 and 3, so that a divider applied to
+the wrong state moves its removals out of their window, and runs 120 ms more at SCAN_GAP 64,
+where the probe window is absorbed and a late step pulls the next ones to 33 slots. Up to
+SCAN_GAP 32 the schedule gives the due slots of release 1.2, so only the run at 64 tells the
+two rules apart. CI runs 30 ms of it at 32, one whole walk with the checks of every step, in
+which no entry reaches age 15. Its first walk starts while the setup's host writes wait
+behind the first step, and it is measured from there.
