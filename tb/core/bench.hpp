@@ -342,6 +342,7 @@ class Bench {
   uint64_t walk_steps_ = 0, walk_steps_last_ = 0;
   int64_t walk_gap_ = -1;
   int64_t step_due_ = -1, step_wait_ = -1;  // of the last step, -1 when it was not due
+  bool first_step_ = true;
   int64_t room_until_ = -1;
   int drip_spacing_ = 0;
   uint64_t drip_next_ = 0;

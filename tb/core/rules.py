@@ -80,9 +80,14 @@ RULES = [
           choice_allocates_now = scan_needs_entry;
         end else if""",
      "rule": "a due step ahead of host operations"},
-    {"id": "overdue", "case": "model_core_probe_window", "file": "rtl/core/core.sv",
-     "line": "scan_first_now = scan_overdue && (probe_state != 2'd0 || (scan_ready && room_now));",
-     "replacement": "scan_first_now = 1'b0;",
+    # The core's own check of the rule goes too, so that the case's checks must see it.
+    {"id": "overdue", "case": "model_core_probe_window", "changes": [
+        ("rtl/core/core.sv",
+         "scan_first_now = scan_overdue && (probe_state != 2'd0 || (scan_ready && room_now));",
+         "scan_first_now = 1'b0;"),
+        ("rtl/core/core.sv",
+         "if (take_any && !take_scan && scan_overdue && probe_state != 2'd0)",
+         "if (1'b0)")],
      "rule": "an overdue step ahead of returned reads, nothing else while its probe is out"},
     {"id": "state_stamp", "case": "model_core_state_stamp", "file": "rtl/core/core_admission.sv",
      "line": "        state_write_data.stamp <= decide_op.now;\n",

@@ -221,7 +221,7 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
     // after. The pending table is full and the room taken in no other way in this traffic.
     int64_t now_slot = slots_known() ? int64_t(slot_of(cycle_)) : -1;
     double share = double(cycle_ - start) * CYCLE_NS / (duration_us * 1000);
-    if (forcing == FORCE_NONE && now_slot >= 0) {
+    if (forcing == FORCE_NONE && now_slot >= 0 && schedule_.known) {
       if (!forced_pending && share > 0.1 && walk_now == 0 && tag_read_now) {
         forcing = FORCE_PENDING;
         force_from = now_slot;

@@ -69,7 +69,8 @@ SourceHash Bench::source_of(int kind, int pending, const Wide& payload) const {
 }
 
 void Bench::schedule_reset() {
-  schedule_.reset(int64_t(model_.scan_gap()));
+  schedule_.reset(RESET_SCAN_GAP);
+  first_step_ = true;
   since_step_.clear();
   holds_.clear();
   seed_holds_.clear();
@@ -192,18 +193,24 @@ void Bench::schedule_issue(int kind, int pending, const Wide& payload, uint64_t 
     return;
   }
 
+  // The first step after a reset issues once ARB may issue at all, and that wait sets its lag.
+  // ARB leaves reset two cycles after the testbench releases it, through the root and branch
+  // flops of the reset tree, and the reset counts as a step in the slot before.
   ScanStep step = ScanStep::unpack(payload);
   int walk = std::min(step.walk, 2);
+  if (!schedule_.known) schedule_.start(int64_t(slot_of(2)) - 1);
   int64_t last = schedule_.last;
   step_due_ = step_wait_ = -1;
-  if (last >= 0) {
+  if (first_step_) {
+    first_step_ = false;
+  } else {
     int64_t due = schedule_.due_slot(slot);
     step_due_ = due;
     if (due < 0) {
       if (schedule_checks)
         error("%s step %d issued in slot %lld, not due: last step in slot %lld, lag %lld, SCAN_GAP %lld, next due "
               "slot %lld", WALK_NAMES[walk], step.index, (long long)slot, (long long)last, (long long)schedule_.lag,
-              (long long)schedule_.gap_at(slot), (long long)schedule_.next_due(last + 1, 1 << 20));
+              (long long)schedule_.gap_at(slot), (long long)schedule_.next_due(last + 1, 1 << 17));
     } else {
       int64_t wait = slot - due;
       step_wait_ = wait;
@@ -301,6 +308,8 @@ std::string Bench::schedule_summary() const {
 //                                         the figures)
 //   seed_repeat COUNT [WORD]              source seed word WORD (7) written again with its value,
 //                                         each write presented as soon as the one before returns
+//   write_repeat COUNT                    SCAN_GAP written again with its value, each write
+//                                         presented as soon as the one before returns
 //   wait_walk                             until the first step of a bucket walk
 //   walk_length [SLOTS]                   until the next walk starts; the walk that ended must fit
 //                                         the walk bound, and take SLOTS slots when given
@@ -327,6 +336,9 @@ void Bench::schedule_command(std::vector<std::string>& w) {
     int word = w.size() > 2 ? int(number(w[2])) : 7;
     if (word < 7 || word > 12) throw std::runtime_error("seed_repeat takes a source seed word, 7 to 12");
     for (int i = 0; i < count && !model_failed_; i++) host(host_seed_write(word, seed_words_[word]));
+  } else if (op == "write_repeat") {
+    int count = int(number(arg(1)));
+    for (int i = 0; i < count && !model_failed_; i++) host(host_global_write(REG_SCAN_GAP, model_.scan_gap()));
   } else if (op == "wait_walk" || op == "walk_length") {
     int64_t start = walk_start_;
     for (int cycles = 0; walk_start_ == start && cycles < 64 * IDLE_LIMIT && !model_failed_; cycles++) step();
@@ -348,7 +360,7 @@ void Bench::schedule_command(std::vector<std::string>& w) {
     if (w.size() > 1 && walk_length_ != int64_t(number(w[1])))
       error("walk of %lld slots, the case wants %s", (long long)walk_length_, w[1].c_str());
   } else if (op == "drip") {
-    if (schedule_.last < 0 || !slots_known()) throw std::runtime_error("drip: no step seen yet");
+    if (!schedule_.known || !slots_known()) throw std::runtime_error("drip: no step seen yet");
     drip_spacing_ = int(number(arg(1)));
     if (drip_spacing_ < 1) throw std::runtime_error("drip needs a spacing of 1 or more");
     drip_next_ = a_cycle(uint64_t(schedule_.last + int64_t(number(arg(2)))));

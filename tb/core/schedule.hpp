@@ -8,6 +8,7 @@
 namespace tb {
 
 const int64_t SCAN_LAG_LIMIT = 65535;
+const int64_t RESET_SCAN_GAP = 512;
 const int64_t OVERDUE_SLOTS = 64;
 const int64_t FLOOR_SPACING = 32;
 // the next step or probe waits until the last step has passed WRITE
@@ -23,15 +24,22 @@ const int64_t WAIT_BOUND = 365;
 // A step is due in slot t once (t - last) + lag >= G + 1 and t - last >= min(G, 32) + 1,
 // with G the SCAN_GAP in force in slot t. The lag is kept from the issue slots alone.
 struct ScanTrack {
+  bool known = false;
   int64_t last = -1;
   int64_t lag = 0;
   std::map<int64_t, int64_t> gaps;  // SCAN_GAP in force from each slot
 
+  // A core reset acts as a step issued in the slot before the reset ended.
   void reset(int64_t gap) {
+    known = false;
     last = -1;
     lag = 0;
     gaps.clear();
     gaps[INT64_MIN] = gap;
+  }
+  void start(int64_t slot) {
+    known = true;
+    last = slot;
   }
   void set_gap(int64_t from, int64_t gap) { gaps[from] = gap; }
   int64_t gap_at(int64_t slot) const { return std::prev(gaps.upper_bound(slot))->second; }
@@ -44,7 +52,7 @@ struct ScanTrack {
 
   // first slot of the unbroken run of due slots that ends in slot t, or -1 when t is not due
   int64_t due_slot(int64_t t) const {
-    if (last < 0 || !due_at(t)) return -1;
+    if (!known || !due_at(t)) return -1;
     int64_t d = t;
     while (d - 1 > last && due_at(d - 1)) d--;
     return d;
@@ -59,11 +67,10 @@ struct ScanTrack {
 
   // a step issued in slot t
   void issue(int64_t t) {
-    if (last >= 0) {
-      int64_t grown = lag + (t - last) - (gap_at(t) + 1);
-      lag = std::min(SCAN_LAG_LIMIT, std::max<int64_t>(grown, 0));
-    }
+    int64_t grown = lag + (t - last) - (gap_at(t) + 1);
+    lag = std::min(SCAN_LAG_LIMIT, std::max<int64_t>(grown, 0));
     last = t;
+    known = true;
     // SCAN_GAP values that no later slot can see
     auto in_force = std::prev(gaps.upper_bound(t));
     if (in_force != gaps.begin()) {

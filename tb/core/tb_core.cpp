@@ -666,7 +666,7 @@ Descriptor Bench::frame(const std::vector<std::string>& words, size_t first, int
 //   expect wait_max WALK [<=|>=] N        figures since schedule on: longest wait of a walk's
 //   expect overdue|redone|seed_held N     steps (0 buckets, 1 sources, 2 tenants), steps overdue,
 //                                         steps behind a redone probe, steps held by a seed rebuild
-//   schedule on|off | seed_repeat COUNT [WORD] | wait_walk | walk_length [SLOTS]
+//   schedule on|off | seed_repeat COUNT [WORD] | write_repeat COUNT | wait_walk | walk_length [SLOTS]
 //   drip SPACING START | wait_tick N | state T TOKENS STAMP|+N
 //                                         scanner schedule commands, listed in schedule.cpp
 void Bench::command(std::vector<std::string>& w) {
@@ -1025,7 +1025,7 @@ void Bench::command(std::vector<std::string>& w) {
     if (seen <= steps && !model_failed_) error("scan_spacing: %d of %d steps in %llu cycles", seen - 1, steps,
                                                (unsigned long long)limit);
     if (wrong) error("scan_spacing: %d steps off their spacing, the first at %s", wrong, first_wrong.c_str());
-  } else if (op == "schedule" || op == "seed_repeat" || op == "wait_walk" || op == "walk_length" || op == "drip" ||
+  } else if (op == "schedule" || op == "seed_repeat" || op == "write_repeat" || op == "wait_walk" || op == "walk_length" || op == "drip" ||
              op == "wait_tick" || op == "state") {
     schedule_command(w);
   } else if (op == "wait_sources") {
