@@ -8,7 +8,7 @@ CASES ?= $(sort $(wildcard $(ROOT)/tests/cases/model_core_*.txt))
 PROTO_CASES ?= $(sort $(wildcard $(ROOT)/tests/cases/proto_*.txt))
 MODEL_LIB := $(ROOT)/build/model/libcacmodel.a
 BINARY := $(BUILD)/obj/Vcore
-SOURCES := tb_core.cpp replay.cpp rate.cpp scan.cpp
+SOURCES := tb_core.cpp replay.cpp rate.cpp scan.cpp schedule.cpp
 # cases run side by side, each in its own simulation
 JOBS ?= 8
 
@@ -32,8 +32,8 @@ test: $(BINARY) selftest
 	 cat $(BUILD)/cases/*.log; \
 	 if [ -s $(BUILD)/cases/exits ]; then cat $(BUILD)/cases/exits; rm -f $(BUILD)/cases/exits; exit 1; fi
 
-# the replay must reject a wrong expected outcome and an operation issued off its slot, and
-# after_free frames a slot late
+# the replay must reject a wrong expected outcome and an operation issued off its slot,
+# after_free frames a slot late, and the spacing case a source spacing of 15 at SCAN_GAP 2
 selftest: $(BINARY)
 	@mkdir -p $(BUILD)/selftest
 	sed 's/^expect 3 deny 4$$/expect 3 deny 2/' $(ROOT)/tests/cases/proto_spacing3_last_session.txt \
@@ -48,6 +48,11 @@ selftest: $(BINARY)
 	grep -q "issued at slot 4 of the case, not 3" $(BUILD)/selftest/skew.log
 	! timeout 60 $(BINARY) --skew 1 $(ROOT)/tests/cases/model_core_source_free.txt > $(BUILD)/selftest/after_free.log
 	grep -q "after_free: frames issued at 2 slots after the free" $(BUILD)/selftest/after_free.log
+	sed 's/^scan_spacing 25700 8 16$$/scan_spacing 25700 8 15/' $(ROOT)/tests/cases/model_core_scan_spacing.txt \
+	  > $(BUILD)/selftest/model_core_scan_spacing.txt
+	! timeout 120 $(BINARY) $(BUILD)/selftest/model_core_scan_spacing.txt > $(BUILD)/selftest/spacing.log
+	grep -q "16384 steps off their spacing, the first at walk 1 index 0 16 slots after the step before, not 15" \
+	  $(BUILD)/selftest/spacing.log
 
 proto: $(BINARY)
 	timeout 600 $(BINARY) $(PROTO_CASES)
@@ -63,20 +68,22 @@ rate: $(BINARY)
 	  --pairs 2048 --rate link 10000 --rate mixed 60000 32
 
 # the scanner at the SCAN_GAP floor under full load, 1.4 s of core time with every state
-# ageing at its own divider, outside CI
+# ageing at its own divider, then 120 ms at SCAN_GAP 64, where a late step pulls the next
+# ones to 33 slots, outside CI
 scan: $(BINARY)
 	@mkdir -p $(BUILD)
-	timeout 7200 $(BINARY) --record $(BUILD)/scan_gap.txt --rate scan 1400000 32 0x030201
+	timeout 7200 $(BINARY) --record $(BUILD)/scan_gap.txt --rate scan 1400000 32 0x030201 \
+	  --rate scan 120000 64 0x030201
 
-# the race, new-key, commit-close and source-free cases on copies of the core with one rule
-# taken out (rules.py), each of which must fail, outside CI
+# the race, new-key, commit-close, source-free, probe and scanner schedule cases on copies of
+# the core with one rule taken out (rules.py), each of which must fail, outside CI
 rules:
 	python3 rules.py --jobs 2
 
 $(MODEL_LIB): FORCE
 	$(MAKE) -C $(ROOT)/model lib
 
-$(BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt $(SOURCES) bench.hpp flows.hpp $(MODEL_LIB)
+$(BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt $(SOURCES) bench.hpp flows.hpp schedule.hpp $(MODEL_LIB)
 	@mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-style +define+CAC_ISSUE_TRACE \
 	  --top-module core $(RTL) $(ROOT)/rtl/core/core.vlt $(addprefix $(CURDIR)/,$(SOURCES)) \
@@ -93,7 +100,7 @@ collide: $(COLLIDE_BINARY)
 	  cat $(BUILD)/collide.log; test $$status -eq 0 && grep -Eq '^[1-9][0-9]* block RAM words read' $(BUILD)/collide.log \
 	  && grep -Eq '^[1-9][0-9]* session memory words read' $(BUILD)/collide.log
 
-$(COLLIDE_BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt collide.vlt $(SOURCES) bench.hpp flows.hpp $(MODEL_LIB)
+$(COLLIDE_BINARY): $(RTL) $(ROOT)/rtl/core/core.vlt collide.vlt $(SOURCES) bench.hpp flows.hpp schedule.hpp $(MODEL_LIB)
 	@mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-style +define+CAC_ISSUE_TRACE \
 	  +define+CORE_RAM_SCRAMBLE_COLLISION \
