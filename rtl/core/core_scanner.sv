@@ -154,8 +154,11 @@ module core_scanner
 
   logic                    step_taken;
   logic                    gap_write_at_write;
-  logic [12:0]             gap_next;
-  logic                    due_ahead, gap_zero_ahead;
+  logic [12:0]             gap_next, gap_ahead;
+  logic [16:0]             reach_ahead;
+  logic [13:0]             since_ahead;
+  logic                    since_past_floor;
+  logic                    due_next;
   logic [15:0]             lag_ahead;
   logic [OVERDUE_BITS-1:0] overdue_count;
 
@@ -166,24 +169,25 @@ module core_scanner
                            && write_op.host.opcode == HOST_GLOBAL_WRITE && write_op.host.args[15:0] == 16'h0007;
   assign gap_next = gap_write_at_write ? write_op.host.args[44:32] : scan_gap;
 
-  // The registers change only at the slot edge, so cycle A forms the due test of the next slot
-  // and the lag of a step taken in this one. That keeps the adds off the edge's own cycle.
+  // The registers change only at the slot edge, so cycle A registers the gap, the sums of the
+  // next slot and the lag of a step taken in this one, and the slot edge only compares. The
+  // reach leaves out the saturation of scan_since, which changes no due test.
   always_ff @(posedge clk) begin
-    logic [13:0] since_next;
-    logic [12:0] floor;
     logic [16:0] late;
 
     if (!phase_arb) begin
-      since_next = scan_since + 14'(scan_since != '1);
-      floor = gap_next < 13'd32 ? gap_next : 13'd32;
-      due_ahead <= 17'(since_next) + 17'(scan_lag) >= 17'(gap_next) && since_next >= 14'(floor);
-      gap_zero_ahead <= gap_next == 13'd0;
+      gap_ahead <= gap_next;
+      reach_ahead <= 17'(scan_since) + 17'(scan_lag) + 17'd1;
+      since_ahead <= scan_since + 14'(scan_since != '1);
+      since_past_floor <= scan_since >= 14'd31;
 
       // a step issues only when due, so this never goes below zero
       late = 17'(scan_since) + 17'(scan_lag) - 17'(scan_gap);
       lag_ahead <= late > 17'(SCAN_LAG_MAX) ? 16'(SCAN_LAG_MAX) : late[15:0];
     end
   end
+
+  assign due_next = reach_ahead >= 17'(gap_ahead) && (since_past_floor || since_ahead >= 14'(gap_ahead));
 
   // pacing, at the slot edge
   always_ff @(posedge clk or posedge reset_arb) begin
@@ -198,14 +202,14 @@ module core_scanner
       if (step_taken) begin
         scan_since <= '0;
         scan_lag <= lag_ahead;
-        scan_due <= gap_zero_ahead;
+        scan_due <= gap_ahead == 13'd0;
       end else begin
-        if (scan_since != '1) scan_since <= scan_since + 1'b1;
-        scan_due <= due_ahead;
+        scan_since <= since_ahead;
+        scan_due <= due_next;
       end
 
       // slots since the due slot, through a source step's probe window
-      if (!step_taken && scan_due && due_ahead) begin
+      if (!step_taken && scan_due && due_next) begin
         if (!scan_overdue) overdue_count <= overdue_count + 1'b1;
         if (overdue_count == OVERDUE_BITS'(SCAN_OVERDUE_SLOTS - 1)) scan_overdue <= 1'b1;
       end else begin
