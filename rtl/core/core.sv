@@ -449,7 +449,7 @@ module core
   // the descriptor on offer, taken whole before its fields are read, which Icarus needs
   descriptor_t desc_offered;
   logic        choice_restart_now, choice_host_now, choice_scan_now, choice_desc_now;
-  logic        choice_allocates_now, scan_first_now;
+  logic        scan_allocates_now, other_allocates_now, scan_first_now;
 
   always_comb begin
     logic [3:0] desc_waiting;
@@ -476,28 +476,30 @@ module core
     // at most once after the step fell overdue.
     scan_first_now = scan_overdue && (probe_state != 2'd0 || (scan_ready && room_now));
 
+    // a bucket step's entry, formed beside the priority chain, which is ARB's longest path
+    scan_allocates_now = can_issue && probe_state == 2'd0 && scan_ready && room_now && scan_needs_entry
+                      && (scan_overdue || (!response_loaded && !restart_loaded));
+
     choice_restart_now = 1'b0;
     choice_host_now = 1'b0;
     choice_scan_now = 1'b0;
     choice_desc_now = 1'b0;
-    choice_allocates_now = 1'b0;
+    other_allocates_now = 1'b0;
     if (can_issue && scan_first_now) begin
       choice_scan_now = probe_state == 2'd0 || (probe_state == 2'd2 && room_now && probe_clear);
-      choice_allocates_now = probe_state == 2'd0 && scan_needs_entry;
     end else if (can_issue && !response_loaded) begin
       if (restart_loaded && room_now) choice_restart_now = 1'b1;
       else if (probe_state == 2'd2) choice_scan_now = room_now && probe_clear;
       else if (probe_state == 2'd0) begin
         if (scan_ready && room_now) begin
           choice_scan_now = 1'b1;
-          choice_allocates_now = scan_needs_entry;
         end else if (host_allowed && (room_now || host_request.opcode != HOST_DELETE)) begin
           choice_host_now = 1'b1;
-          choice_allocates_now = host_request.opcode == HOST_DELETE;
+          other_allocates_now = host_request.opcode == HOST_DELETE;
         end else if (|desc_waiting && pend_available_now && room_now) begin
           choice_desc_now = 1'b1;
-          choice_allocates_now = desc_offered.cls != CLASS_UNTRACKED
-                              && desc_offered.cause == CAUSE_NONE;
+          other_allocates_now = desc_offered.cls != CLASS_UNTRACKED
+                             && desc_offered.cause == CAUSE_NONE;
         end
       end
     end
@@ -655,12 +657,14 @@ module core
   end
 
   // The pending entry is allocated in cycle B unless a returned read is loaded by then and
-  // goes first. Cycle A knows that already (the head loads at its end from the queue or the
-  // SDRAM port), so the write enable of the pending table comes straight from a register.
+  // goes first, which an overdue step never lets it do. Cycle A knows that already (the head
+  // loads at its end from the queue or the SDRAM port), so the write enable of the pending
+  // table comes straight from a register.
   always_ff @(posedge clk or posedge reset_arb) begin
     if (reset_arb) arb_allocate <= 1'b0;
-    else arb_allocate <= !phase_arb && choice_allocates_now
-                      && (scan_first_now || (response_queue_empty && !sdram_response_valid));
+    else arb_allocate <= !phase_arb
+                      && ((scan_allocates_now && (scan_overdue || (response_queue_empty && !sdram_response_valid)))
+                          || (other_allocates_now && response_queue_empty && !sdram_response_valid));
   end
 
 `ifndef SYNTHESIS
@@ -2221,6 +2225,7 @@ module core
     .read_set,
     .decide_op(s_decide),
     .write_forward,
+    .host_at_decide,
     .probe_entry(decide_entry),
     .bucket_memory(d_bucket_data),
     .bucket_equal(d_bucket_equal),

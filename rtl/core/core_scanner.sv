@@ -43,6 +43,7 @@ module core_scanner
   input  forward_t              write_forward,
   input  source_entry_t         probe_entry,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                  host_at_decide,
   input  sig_entry_t [1:0][7:0] bucket_memory,
   input  logic [1:0]            bucket_equal,
   input  logic                  probe_found,
@@ -164,9 +165,8 @@ module core_scanner
 
   assign step_taken = take_scan && !scan_probe;
 
-  // the gap that ARB sees in the next slot, a global write included
-  assign gap_write_at_write = write_valid && write_op.kind == OP_HOST
-                           && write_op.host.opcode == HOST_GLOBAL_WRITE && write_op.host.args[15:0] == 16'h0007;
+  // The gap that ARB sees in the next slot, a global write included. The write is decoded as
+  // it enters WRITE, so the gap and its register's enable come from a flag.
   assign gap_next = gap_write_at_write ? write_op.host.args[44:32] : scan_gap;
 
   // The registers change only at the slot edge, so cycle A registers the gap, the sums of the
@@ -375,14 +375,14 @@ module core_scanner
       age_divider <= 24'h3C0C06;
       flush_pending <= 1'b0;
       flush_tenant <= '0;
+      gap_write_at_write <= 1'b0;
     end else begin
-      if (host_op_at_write && write_op.host.opcode == HOST_GLOBAL_WRITE) begin
-        case (write_op.host.args[15:0])
-          16'h0007: scan_gap <= write_op.host.args[44:32];
-          16'h0008: age_divider <= write_op.host.args[55:32];
-          default: ;
-        endcase
-      end
+      if (phase_write)
+        gap_write_at_write <= host_at_decide && decide_op.host.opcode == HOST_GLOBAL_WRITE
+                           && decide_op.host.args[15:0] == 16'h0007;
+      if (phase_write && gap_write_at_write) scan_gap <= write_op.host.args[44:32];
+      if (host_op_at_write && write_op.host.opcode == HOST_GLOBAL_WRITE && write_op.host.args[15:0] == 16'h0008)
+        age_divider <= write_op.host.args[55:32];
       if (host_op_at_write && write_op.host.opcode == HOST_FLUSH) begin
         flush_pending <= 1'b1;
         flush_tenant <= write_op.host.args[9:0];
