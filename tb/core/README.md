@@ -46,13 +46,13 @@ command, as does any frame that issues off its slot.
 
 | Target | Runs |
 |---|---|
-| `make -C tb/core test` | the self-test below, then every `tests/cases/model_core_*.txt`, every `tests/cases/proto_*.txt` and the short rate runs (the mixed one also with 2,048 pairs, and one walk of the scanner run at SCAN_GAP 32), each case in a simulation of its own, eight at a time (`JOBS`); 2 min 59 s on the RTL of 07a33cf against about 11 minutes in one simulation, and 4 min 17 s four at a time with the build on c03088e, the core with descriptor heads (43 of 43 pass), and 3 min 18 s in `make tb-core JOBS=4` on a91ee8d with the build made beforehand (46 of 46 pass) |
+| `make -C tb/core test` | the self-test below, then every `tests/cases/model_core_*.txt`, every `tests/cases/proto_*.txt` and the short rate runs (the mixed one also with 2,048 pairs, and one walk of the scanner run at SCAN_GAP 32), each case in a simulation of its own, eight at a time (`JOBS`); 2 min 59 s on the RTL of 07a33cf against about 11 minutes in one simulation, and 4 min 17 s four at a time with the build on c03088e, the core with descriptor heads (43 of 43 pass), 3 min 18 s in `make tb-core JOBS=4` on a91ee8d with the build made beforehand (46 of 46 pass), and 2 min 25 s eight at a time on 40396bb with the build made beforehand (49 of 50 pass; `model_core_source_free` fails, see below) |
 | `make -C tb/core proto` | the protocol model cases alone |
 | `make -C tb/core rate-short` | the short rate runs alone |
 | `make -C tb/core rate` | the full rate runs, outside CI, figures in `build/tb_core/core_rate.txt` |
-| `make -C tb/core scan` | the scanner run below at SCAN_GAP 32 for 1.4 s of core time and at 64 for 120 ms, outside CI (12 minutes on a loaded machine), figures in `build/tb_core/scan_gap.txt` and runs/scan_gap.md |
+| `make -C tb/core scan` | the scanner run below at SCAN_GAP 32 for 1.4 s of core time and at 64 for 120 ms, outside CI (12 minutes on a loaded machine; 12 min 16 s on 40396bb, both runs pass), figures in `build/tb_core/scan_gap.txt` and runs/scan_gap.md |
 | `make -C tb/core collide` | every case again on block RAMs that invert a word read at the edge of a write to it, outside CI; on 61e5806 40 of 40 pass with 13,678 such words read, 48 of them in the session memory (13 min 39 s with the build) |
-| `make -C tb/core rules` | the race, new-key, commit-close and source-free cases on copies of the core with one rule taken out (`rules.py`), each of which must fail, outside CI; 6 of 6 fail on 61e5806 (535 s one copy at a time) |
+| `make -C tb/core rules` | the race, new-key, commit-close and source-free cases on copies of the core with one rule taken out (`rules.py`), each of which must fail, outside CI; 6 of 6 fail on 61e5806 (535 s one copy at a time), and 10 of 11 on 40396bb (777 s one copy at a time), `probe_redo` surviving |
 
 Each run fails on a mismatch with the model, a model violation, a failed expectation or a
 time-out.
@@ -74,8 +74,8 @@ time-out.
 | `model_core_commit_close` | an expiry commit followed by the second pass of the same connection's FIN 1 to 5 slots later, and by a new connection in the freed way 1 to 5 slots behind the commit with the FIN after it (connection seed of one bit, so the keys' buckets and signatures are chosen by address) |
 | `model_core_probe` | the source walk's probe window: the walked source freed at its last decrement and its way taken by another tenant's source between the probe and the source step |
 | `model_core_scan_spacing` | one whole walk at SCAN_GAP 10 on an empty table, every source step 19 slots after the step before (its probe waits 8) and every other step 11, then one at 2, every source step 16 and every other step 8 (the next step waits until the last has passed WRITE), both checked against the schedule |
-| `model_core_seed_repeat` | a source seed word written again as soon as its result returns, ten times in the bucket walk and ten in the source walk at SCAN_GAP 40: each write holds exactly one step, and the walk catches up and takes exactly 25,600 x 41 slots |
-| `model_core_probe_window` | thirty replies of the walked source set presented one every 3 slots from the slot after the probe at SCAN_GAP 32: the probe is redone behind them until the step is overdue, then goes first, and the step must have been overdue with its wait within the bound |
+| `model_core_seed_repeat` | host writes repeated as soon as each result returns at SCAN_GAP 40: a hundred SCAN_GAP writes, behind which no step waits more than one hold of 7 slots, then a source seed word ten times in the bucket walk and ten in the source walk, each holding exactly one step; the walk catches up and takes exactly 25,600 x 41 slots |
+| `model_core_probe_window` | thirty replies of the walked source set presented one every 3 slots from the slot after the probe at SCAN_GAP 32: the probe is redone behind them until the step is overdue, then goes first, and the step must have been overdue with its wait within the 104 slots that the core chapter gives an overdue source step |
 | `model_core_state_stamp` | tenant state writes at tick 40 with stamp 0 and with a stamp three ticks ahead: the next three openers see at most one tick's refill, one admitted and two denied for the rate, and the tokens left are checked |
 | `model_core_service_spacing` | two openers of one pair at the last unit of its quota, 1 to 5 slots apart, network side, host side, host-exempt with no tokens and UDP, on one port and on two; three openers with two units left; an opener denied by its source limit ahead of one that takes the unit |
 | `model_core_service_decrement` | a FIN close, a host delete and a flush commit of a counted connection meeting an opener of its pair 1 to 3 slots apart, the decrement first or the opener first |
@@ -96,7 +96,7 @@ The header of each case says how its fault shows. The race, new-key, commit-clos
 source-free, probe and scanner cases are run by `make rules` on copies of the core with one
 rule taken out (`rules.py`), and each must fail there. A copy may change several lines and
 run several cases or runs, all of which must fail. On 61e5806 the first six copies failed
-(runs/mutants.md):
+(runs/mutants.md). On 40396bb every copy fails but `probe_redo`:
 
 | Copy | Rule taken out | Case |
 |---|---|---|
@@ -109,8 +109,39 @@ run several cases or runs, all of which must fail. On 61e5806 the first six copi
 | `probe_redo` | the probe sent again after an operation behind it met the walked set | `model_core_probe` |
 | `schedule_12` | the step due from its schedule point: due SCAN_GAP + 1 slots after the last issue instead, with the core's own schedule check changed alike | `model_core_seed_repeat`, the scan run at SCAN_GAP 64 |
 | `host_first` | a due step ahead of host operations | `model_core_seed_repeat` |
-| `overdue` | an overdue step ahead of returned reads, and nothing else while its probe is out | `model_core_probe_window` |
+| `overdue` | an overdue step ahead of returned reads, and nothing else while its probe is out, with the core's own check of it | `model_core_probe_window` |
 | `state_stamp` | a host state write stamped with its own tick | `model_core_state_stamp` |
+
+`model_core_probe` passes on the copy without the probe redo, and it does so on the RTL of
+release 1.2 (dfb5e9e) as well, so the case lost its hold on the redo before release 1.3. Its
+two second passes issue one and two slots before the probe: the room flags are registered,
+so the probe issues two slots after the verdict FIFO's room comes back, and the replies,
+released one slot after it, go first. With `wait 2` in place of the `wait 1` after `space
+verdict 32` the case passes on the core and fails on the copy as its header says (the last
+of @1's openers denied with reason 8). `model_core_probe_window` fails on the copy too,
+because no probe is redone.
+
+On 40396bb the copies fail with these first lines:
+
+```
+schedule_12  model_core_seed_repeat.txt:17 bucket step 1 in slot 1182957, 8 slots after its due slot 1182949: slot 1182949 of the wait empty
+             rate_scan:0 bucket step 5 in slot 2633, 32 slots after its due slot 2601: first pass issued in slot 2603 while the step was due
+host_first   model_core_seed_repeat.txt:18 bucket step 49 in slot 1053602, 64 slots after its due slot 1053538: host operation issued in slot 1053538 while the step was due
+overdue      model_core_probe_window.txt:86 source step 216 in slot 281551, 107 slots after its due slot 281444: second pass issued in slot 281508 while the step was overdue
+state_stamp  model_core_state_stamp.txt:15 verdict port 1 seq 0 forward, model port 1 seq 0 drop
+```
+
+`make selftest` sees the spacing case fail with a source spacing of 15 at SCAN_GAP 2
+("16384 steps off their spacing, the first at walk 1 index 0 16 slots after the step before,
+not 15").
+
+`model_core_source_free` fails on 40396bb. It walks at SCAN_GAP 2 and then sets 8191, and
+the lag of that walk, saturated at 65,535, brings about eight steps 33 slots apart after the
+change. One lands between the close of @15 and the frames of the `after_free 1` on line 53,
+which then issue 5 slots after the free. A `wait 1000` after the change lets them pass, and
+the case then passes. `model_core_stall` still expects 32 entries in use, where the core
+chapter now reserves the last one for the scanner; the RTL of 40396bb has no reservation yet,
+and the case passes.
 
 `model_core_race` passes without the tenant state forward, because its keys share one bucket
 and signature: its second opener matches the first one's new entry, verifies it and decides in
@@ -348,7 +379,9 @@ explained:
   the returned reads that free an entry for a bucket step that has none,
 * a step's wait lies in at most one seed rebuild, and a seed write holds at most one step.
 
-`schedule off` prints the longest wait of each kind of step, the steps overdue, those behind
+`seed_repeat` and `write_repeat` present a host write again as soon as the one before has
+returned, as a host that polls STATUS would. `drip` presents held replies one every so many
+slots from a slot counted from the last step. `schedule off` prints the longest wait of each kind of step, the steps overdue, those behind
 a redone probe and those held by a seed rebuild, and `expect` can check these figures.
 `walk_length` checks the walk that ends against `max(n (G + 1), n (m + W)) + W` for its `n`
 steps, and against an exact length when given one.
