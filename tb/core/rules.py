@@ -64,22 +64,22 @@ RULES = [
          "reference_due = since + reference_lag >= gap && since >= (gap < 32 ? gap : 32);",
          "reference_due = since >= gap;")],
      "rule": "the step due from the schedule point (lag) rather than from the last issue"},
-    {"id": "host_first", "case": "model_core_seed_repeat", "file": "rtl/core/core.sv",
-     "line": """        if (scan_ready && room_now) begin
-          choice_scan_now = 1'b1;
-          choice_allocates_now = scan_needs_entry;
-        end else if (host_allowed && (room_now || host_request.opcode != HOST_DELETE)) begin
-          choice_host_now = 1'b1;
-          choice_allocates_now = host_request.opcode == HOST_DELETE;
-        end else if""",
-     "replacement": """        if (host_allowed && (room_now || host_request.opcode != HOST_DELETE)) begin
-          choice_host_now = 1'b1;
-          choice_allocates_now = host_request.opcode == HOST_DELETE;
-        end else if (scan_ready && room_now) begin
-          choice_scan_now = 1'b1;
-          choice_allocates_now = scan_needs_entry;
-        end else if""",
+    {"id": "host_first", "case": "model_core_seed_repeat", "changes": [
+        ("rtl/core/core.sv",
+         "        if (scan_ready && room_now) begin\n          choice_scan_now = 1'b1;\n",
+         "        if (scan_ready && room_now && !host_allowed) begin\n          choice_scan_now = 1'b1;\n"),
+        ("rtl/core/core.sv",
+         "end else if (!scan_request && host_allowed && (room_now || host_request.opcode != HOST_DELETE)) begin",
+         "end else if (host_allowed && (room_now || host_request.opcode != HOST_DELETE)) begin"),
+        ("rtl/core/core.sv",
+         "&& (scan_overdue || (!response_loaded && !restart_loaded));",
+         "&& (scan_overdue || (!response_loaded && !restart_loaded && !host_allowed));")],
      "rule": "a due step ahead of host operations"},
+    {"id": "reserve", "case": "model_core_stall", "changes": [
+        ("rtl/core/core.sv",
+         "pend_spare_now = two_set32(~pend_busy);",
+         "pend_spare_now = pend_available_now;")],
+     "rule": "the last free pending entry kept for the scanner"},
     # The core's own check of the rule goes too, so that the case's checks must see it.
     {"id": "overdue", "case": "model_core_probe_window", "changes": [
         ("rtl/core/core.sv",

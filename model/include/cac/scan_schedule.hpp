@@ -16,9 +16,8 @@ constexpr uint32_t SCAN_GAP_LOW = 32;
 constexpr uint32_t SCAN_GAP_HIGH = 1600;
 
 // The longest that a due step can wait from its due slot to its issue, a source step's
-// probe window included, as the specification derives it. Provisional until the Scanner
-// section of the core chapter fixes the value.
-constexpr uint32_t SCAN_WAIT_BOUND = 1500;
+// probe window included, as the core chapter (Scanner) derives it
+constexpr uint32_t SCAN_WAIT_BOUND = 365;
 
 // Step n is due n (G + 1) slots after the schedule's start, or m = min(G, 32) + 1 slots
 // after step n - 1 issued if that is later. The scanner keeps only the slots since the last

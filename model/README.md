@@ -68,7 +68,7 @@ changes only G.
 | `issue(gap)` | a step issues in the current slot: `lag += since - (G + 1)`, `since = 0` |
 
 SCAN_WAIT_BOUND is the longest that a due step can wait (W), as the specification derives
-it, and is provisionally 1,500 slots. The walk tests in `tests/test_walk.cpp` run the
+it, 365 slots (core chapter, Scanner). The walk tests in `tests/test_walk.cpp` run the
 longest walk (82,944 steps, every bucket full of expiring entries) at SCAN_GAP 1,600 with
 every step held W slots past its due slot, with the watched tenant's first store in the last
 slot of a tick, and require it to fit 2^27 - 2^13 slots with the unwrapped refill. The same
