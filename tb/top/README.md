@@ -150,7 +150,7 @@ way). So the same cases read in cycles now and in slots on a slot core. Only gap
 | `map_race TENANT COUNT` | maps VNI 7000 upwards to the tenant one host operation at a time, then unmaps each. Just before HOST_COMMAND is shifted out, VXLAN openers of the VNI are placed on all four ports so that their first passes land from two units before the write's issue to six units after it. Each opener is placed by its own end, with the HOST_COMMAND latency and the frame-end-to-first-pass latency learnt as the run goes, the latter only from openers that issued ahead of their write, which did not wait out its hold. The openers are exact frames: one that is due cuts the stretched gap after the port's last frame short, after 12 bytes, so it starts on time | every later write has an opener of its VNI issued 1 to 16 units behind it, and some opener issues ahead of its write |
 | `commit_race expiry\|flush COUNT TENANT_X TENANT_Y` | opens connections X that each sit alone in way 0 of their half-A bucket and solves an opener Y of the other tenant for each, whose half-A candidate is that bucket. A few steps before the scanner reads X (at age 14, or on the flush walk, whose command it writes), a FIN of X is placed to issue from 6 units before that step to 12 after it, and Y to issue 1 to 5 units after the commit. At the end an ACK of every X and every Y is sent | the core restarts every FIN whose second pass comes behind the commit, admits every Y, verifies the ACK of every Y and of no X, and the run has a FIN behind a commit, a FIN ahead of one, a Y between a commit and the FIN's second pass, and a Y in the freed way |
 | `flash_update` | the field update at the registers over the span of release 1.1's image (2,319,467 bytes from 0x400100, so its last byte is at 0x63656A): erases and programs of the golden image and a misaligned erase, each of the 36 blocks from 0x400000 to 0x630000 erased with a reboot during the first erase, the first block read back as 0xFF, the first two pages of the image and its last page (0x636500, padded with 0xFF) written through the page buffer, programmed and read back, a golden page read back, a wrong key, and the keyed reboot | FLASH_STATUS is as the host chapter says after every step, the flash carries out exactly those 36 erases and three programs, and PROGRAMN goes low once, after the keyed write, for 64 control cycles (1.28 us, 50 ns allowed) |
-| `scan_floor` | writes SCAN_GAP 2, 1,601 and 32, each read back, and follows the scanner's next 400, 6 and 100 steps in the issue trace, from the step after the core issued the write | each read gives 32, 1,600 and 32 and the core's global write carries it, no step comes sooner than SCAN_GAP + 1 slots after the one before (9 more for a source step), bucket and tenant steps come most often exactly SCAN_GAP + 1 apart, and the steps wait no more than 15.59 slots each beyond that on average, the wait budget of the longest walk at the ceiling |
+| `scan_floor` | writes SCAN_GAP 2, 1,601 and 32, each read back, and follows the scanner's next 400, 6 and 100 steps in the issue trace, from the step after the core issued the write | each read gives 32, 1,600 and 32 and the core's global write carries it, no step comes sooner than min(SCAN_GAP, 32) + 1 slots after the one before, step k of a phase comes no later than max(k (SCAN_GAP + 1), k (33 + W)) + W slots after the phase's first step (W = 365, the core chapter's bound, whatever lag the schedule carried in), and at 32, where the schedule cannot catch up, steps come most often exactly 33 slots apart |
 | `mdio` | clause 22 frames on both buses: identifier reads, a write and read-back on each link, an untouched register, absent PHYs, a link B write while link A is busy and an unknown opcode | every read returns what the PHY models hold (0xFFFF for an absent PHY), MDIO_COMMAND keeps the command that started, each bus carries exactly the frames started on it, and the PHY models report no error |
 
 Every flash starts with part of a golden image (0x000000 to 0x000FFF and the block at
@@ -191,7 +191,7 @@ twice as long, so the flush race will take about twice its time.
 | `top_long_expiry_fin_race` | the same with idle expiry, every state ageing each walk. The 15 walks take 68 ms of simulated time, so it runs only under `make test-long` | 9 min 7 s (12 min 41 s on a loaded machine) |
 | `top_flash_update` | the field update over the span of release 1.1, under traffic for its first 300 us, 11.8 ms simulated | 134 s, run alone |
 | `top_mdio` | both MDIO buses under traffic | 16 s |
-| `top_floor_scan_gap` | the scanner at the floor of 32 and the ceiling of 1,600 under minimum frames at line rate, on the floor build (b65713a: 375 of 400 spacings at 33 slots, none shorter, at most 34; six at 1,601; 95 of 100 at 33 after the write of 32) | 37 s on the floor build, which adds one Verilator build |
+| `top_floor_scan_gap` | the scanner at the floor of 32 and the ceiling of 1,600 under minimum frames at line rate, on the floor build (b65713a: 375 of 400 spacings at 33 slots, none shorter, at most 34; six at 1,601; 95 of 100 at 33 after the write of 32; on the release 1.3 RTL of a2f3bd1, 375 of 400 at 33, six of 1,600 to 1,602 slots taking 9,606 slots, exactly six times 1,601, and 98 of 100 at 33) | 37 s on the floor build, which adds one Verilator build |
 
 `top_map_write_openers` and `top_rx_clock_loss_fifo` took 41 s and 28 s in `make tb-top
 JOBS=3` on eaeb95d, the core with ARB's heads, where all 42 cases passed in 10 minutes 2
