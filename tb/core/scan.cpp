@@ -129,7 +129,7 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
       tag_state[tag] = s;
       tag_visits[tag] = refreshed[read] >= 0 ? visits[read >> 3][s] - refresh_visits[read][s] : -1;
       tag_reads++;
-      tag_read_now = step.walk == 0;
+      tag_read_now = step.walk == 0 && issue.out.scan_more;
     }
   };
 
@@ -214,8 +214,9 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
     }
 
     // Once a run, from a tenth of the run on, the SDRAM replies are held from a bucket step's
-    // tag read until every pending entry is busy and a bucket step has been due for 16 slots.
-    // Traffic takes at most 31 entries, so the table is full only while a tag read is out.
+    // tag read that leaves more of its bucket to read, until every pending entry is busy and a
+    // bucket step has been due for 16 slots. Traffic takes at most 31 entries and the last free
+    // one is the scanner's, so the table fills only once two tag reads are out.
     // Once for a bucket step and once for a source step, from a fifth of the run on, the SDRAM
     // request FIFO reports no free place from two slots before the step is due to 100 slots
     // after. The pending table is full and the room taken in no other way in this traffic.
