@@ -702,7 +702,7 @@ module core
   // nothing but the step while an overdue step's probe is out
   always @(posedge clk) begin
     if (!reset_arb && phase_arb) begin
-      if (!$onehot0({pick_response, pick_restart, pick_host, pick_scan, pick_desc}))
+      if (int'(pick_response) + int'(pick_restart) + int'(pick_host) + int'(pick_scan) + int'(pick_desc) > 1)
         $error("core: ARB picked %b (returned read, restart, host, scanner, descriptor)",
                {pick_response, pick_restart, pick_host, pick_scan, pick_desc});
       if (take_any != (pick_response || pick_restart || pick_host || pick_scan || pick_desc))
