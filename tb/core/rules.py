@@ -58,8 +58,8 @@ RULES = [
     {"id": "schedule_12", "runs": ["model_core_seed_repeat", ["--rate", "scan", "120000", "64", "0x030201"]],
      "changes": [
         ("rtl/core/core_scanner.sv",
-         "due_ahead <= 17'(since_next) + 17'(scan_lag) >= 17'(gap_next) && since_next >= 14'(floor);",
-         "due_ahead <= since_next >= 14'(gap_next);"),
+         "assign due_next = reach_ahead >= 17'(gap_ahead) && (since_past_floor || since_ahead >= 14'(gap_ahead));",
+         "assign due_next = since_ahead >= 14'(gap_ahead);"),
         ("rtl/core/core_scanner.sv",
          "reference_due = since + reference_lag >= gap && since >= (gap < 32 ? gap : 32);",
          "reference_due = since >= gap;")],
