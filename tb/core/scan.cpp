@@ -83,6 +83,7 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
   Force forcing = FORCE_NONE;
   int64_t force_from = 0, force_full_due = -1;
   int forced_pending = 0, forced_request[2] = {0, 0};
+  uint64_t held_overflows = 0;
   struct Window {
     int kind;
     int64_t from, to;
@@ -177,8 +178,14 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
           fins += next_frame(pool, index, pick < 50, d);
         }
         describe(f, d);
-        if (fifo_[p].size() + 2 > size_t(DESCRIPTOR_FIFO_DEPTH)) fifo_overflows_++;
-        else push(p, d), frames++;
+        // While the replies are held to force the table full, far longer than any SDRAM read,
+        // the ports back up; frames that find their FIFO full then are counted apart.
+        if (fifo_[p].size() + 2 > size_t(DESCRIPTOR_FIFO_DEPTH)) {
+          if (forcing == FORCE_PENDING) held_overflows++;
+          else fifo_overflows_++;
+        } else {
+          push(p, d), frames++;
+        }
       }
 
     // A host operation every 6 to 20 us, one at a time: the SPI at 10 MHz needs 5.6 us for
@@ -451,10 +458,11 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
     text += line;
   }
   snprintf(line, sizeof line,
-           "descriptor FIFO peaks %zu %zu %zu %zu of %d, overflows %llu; verdict latency from FIFO read max %.0f ns; "
-           "FIFO wait plus verdict latency of one frame at most %.0f ns; run %lld slots\n",
+           "descriptor FIFO peaks %zu %zu %zu %zu of %d, overflows %llu and %llu more while the replies were held; "
+           "verdict latency from FIFO read max %.0f ns; FIFO wait plus verdict latency of one frame at most %.0f ns; "
+           "run %lld slots\n",
            fifo_peak_[0], fifo_peak_[1], fifo_peak_[2], fifo_peak_[3], DESCRIPTOR_FIFO_DEPTH,
-           (unsigned long long)fifo_overflows_, double(latency_.worst) * CYCLE_NS, double(frame_worst_) * CYCLE_NS,
+           (unsigned long long)fifo_overflows_, (unsigned long long)held_overflows, double(latency_.worst) * CYCLE_NS, double(frame_worst_) * CYCLE_NS,
            (long long)run_slots);
   text += line;
   printf("%s", text.c_str());
