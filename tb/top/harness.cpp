@@ -185,7 +185,8 @@ void load_case(const std::string& path, bool included = false) {
     else if (key == "expect" && need(2)) {
       for (size_t i = 1; i < w.size(); i++) {
         if (w[i] == "no_restarts") test.expect_no_restarts = true;
-        else if (w[i] == "pending_full") test.expect_pending = cac::PENDING_ENTRIES;
+        // the last free entry is the scanner's, so traffic alone fills all but one
+        else if (w[i] == "pending_full") test.expect_pending = cac::PENDING_ENTRIES - 1;
         else if (w[i].rfind("pending=", 0) == 0) test.expect_pending = int(number(w[i].substr(8)));
         else if (w[i] == "spacings") test.expect_spacings = true;
         else if (w[i] == "scanner_frees") test.expect_scanner_frees = true;
