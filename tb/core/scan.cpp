@@ -84,6 +84,7 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
   int64_t force_from = 0, force_full_due = -1;
   int forced_pending = 0, forced_request[2] = {0, 0};
   uint64_t held_overflows = 0;
+  bool held_backlog = false;
   struct Window {
     int kind;
     int64_t from, to;
@@ -179,9 +180,12 @@ void Bench::rate_scan(double duration_us, int scan_gap, uint32_t age_divider, FI
         }
         describe(f, d);
         // While the replies are held to force the table full, far longer than any SDRAM read,
-        // the ports back up; frames that find their FIFO full then are counted apart.
+        // the ports back up; frames that find their FIFO full then, and until a FIFO has
+        // drained to half after the replies resume, are counted apart.
+        if (forcing == FORCE_PENDING) held_backlog = true;
+        else if (held_backlog && fifo_[p].size() * 2 < size_t(DESCRIPTOR_FIFO_DEPTH)) held_backlog = false;
         if (fifo_[p].size() + 2 > size_t(DESCRIPTOR_FIFO_DEPTH)) {
-          if (forcing == FORCE_PENDING) held_overflows++;
+          if (held_backlog) held_overflows++;
           else fifo_overflows_++;
         } else {
           push(p, d), frames++;
