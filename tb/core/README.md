@@ -46,13 +46,13 @@ command, as does any frame that issues off its slot.
 
 | Target | Runs |
 |---|---|
-| `make -C tb/core test` | the self-test below, then every `tests/cases/model_core_*.txt`, every `tests/cases/proto_*.txt` and the short rate runs (the mixed one also with 2,048 pairs, and one walk of the scanner run at SCAN_GAP 32), each case in a simulation of its own, eight at a time (`JOBS`); 2 min 59 s on the RTL of 07a33cf against about 11 minutes in one simulation, and 4 min 17 s four at a time with the build on c03088e, the core with descriptor heads (43 of 43 pass), 3 min 18 s in `make tb-core JOBS=4` on a91ee8d with the build made beforehand (46 of 46 pass), and 2 min 25 s eight at a time on 40396bb with the build made beforehand (49 of 50 pass; `model_core_source_free` fails, see below) |
+| `make -C tb/core test` | the self-test below, then every `tests/cases/model_core_*.txt`, every `tests/cases/proto_*.txt` and the short rate runs (the mixed one also with 2,048 pairs, and one walk of the scanner run at SCAN_GAP 32), each case in a simulation of its own, eight at a time (`JOBS`); 2 min 59 s on the RTL of 07a33cf against about 11 minutes in one simulation, and 4 min 17 s four at a time with the build on c03088e, the core with descriptor heads (43 of 43 pass), 3 min 18 s in `make tb-core JOBS=4` on a91ee8d with the build made beforehand (46 of 46 pass), and 4 min 16 s three at a time (`JOBS=3`) on f834056 with the build made beforehand, on a loaded machine (50 of 50 pass) |
 | `make -C tb/core proto` | the protocol model cases alone |
 | `make -C tb/core rate-short` | the short rate runs alone |
 | `make -C tb/core rate` | the full rate runs, outside CI, figures in `build/tb_core/core_rate.txt` |
-| `make -C tb/core scan` | the scanner run below at SCAN_GAP 32 for 1.4 s of core time and at 64 for 120 ms, outside CI (12 minutes on a loaded machine; 12 min 16 s on 40396bb, both runs pass), figures in `build/tb_core/scan_gap.txt` and runs/scan_gap.md |
+| `make -C tb/core scan` | the scanner run below at SCAN_GAP 32 for 1.4 s of core time and at 64 for 120 ms, outside CI (16 min 4 s on f834056 on a loaded machine, where the run at 64 passes and the run at 32 fails on 5 descriptor FIFO overflows just after its forced hold), figures in `build/tb_core/scan_gap.txt` and runs/scan_gap.md |
 | `make -C tb/core collide` | every case again on block RAMs that invert a word read at the edge of a write to it, outside CI; on 61e5806 40 of 40 pass with 13,678 such words read, 48 of them in the session memory (13 min 39 s with the build) |
-| `make -C tb/core rules` | the race, new-key, commit-close and source-free cases on copies of the core with one rule taken out (`rules.py`), each of which must fail, outside CI; 6 of 6 fail on 61e5806 (535 s one copy at a time), and 10 of 11 on 40396bb (777 s one copy at a time), `probe_redo` surviving |
+| `make -C tb/core rules` | the race, new-key, commit-close, source-free, probe and scanner cases and the scanner run at SCAN_GAP 64 on copies of the core with one rule taken out (`rules.py`), each of which must fail, outside CI; 6 of 6 fail on 61e5806 (535 s one copy at a time), and 12 of 12 on the RTL of release 1.3 (11 in 468 s, and `schedule_12` in 78 s once a335650 had brought its lines to the RTL) |
 
 Each run fails on a mismatch with the model, a model violation, a failed expectation or a
 time-out.
@@ -96,7 +96,7 @@ The header of each case says how its fault shows. The race, new-key, commit-clos
 source-free, probe and scanner cases are run by `make rules` on copies of the core with one
 rule taken out (`rules.py`), and each must fail there. A copy may change several lines and
 run several cases or runs, all of which must fail. On 61e5806 the first six copies failed
-(runs/mutants.md). On 40396bb every copy fails but `probe_redo`:
+(runs/mutants.md). On the RTL of release 1.3 every copy fails:
 
 | Copy | Rule taken out | Case |
 |---|---|---|
@@ -109,24 +109,27 @@ run several cases or runs, all of which must fail. On 61e5806 the first six copi
 | `probe_redo` | the probe sent again after an operation behind it met the walked set | `model_core_probe` |
 | `schedule_12` | the step due from its schedule point: due SCAN_GAP + 1 slots after the last issue instead, with the core's own schedule check changed alike | `model_core_seed_repeat`, the scan run at SCAN_GAP 64 |
 | `host_first` | a due step ahead of host operations | `model_core_seed_repeat` |
+| `reserve` | the last free pending entry kept for the scanner | `model_core_stall` |
 | `overdue` | an overdue step ahead of returned reads, and nothing else while its probe is out, with the core's own check of it | `model_core_probe_window` |
 | `state_stamp` | a host state write stamped with its own tick | `model_core_state_stamp` |
 
-`model_core_probe` passes on the copy without the probe redo, and it does so on the RTL of
-release 1.2 (dfb5e9e) as well, so the case lost its hold on the redo before release 1.3. Its
-two second passes issue one and two slots before the probe: the room flags are registered,
-so the probe issues two slots after the verdict FIFO's room comes back, and the replies,
-released one slot after it, go first. With `wait 2` in place of the `wait 1` after `space
-verdict 32` the case passes on the core and fails on the copy as its header says (the last
-of @1's openers denied with reason 8). `model_core_probe_window` fails on the copy too,
-because no probe is redone.
+`model_core_probe` had lost its hold on the redo before release 1.3, and it passed on the
+copy, on the RTL of release 1.2 (dfb5e9e) as well. Its two second passes issued one and two
+slots before the probe: the room flags are registered, so the probe issues two slots after
+the verdict FIFO's room comes back, and the replies, released one slot after it, went
+first. Since 50757b4 the case releases them two slots after the room (`wait 2` after `space
+verdict 32`), passes on the core and fails on the copy as its header says (the last of @1's
+openers denied with reason 8). `model_core_probe_window` fails on the copy too, because no
+probe is redone.
 
-On 40396bb the copies fail with these first lines:
+On the RTL of release 1.3 the copies fail with these first lines:
 
 ```
+probe_redo   model_core_probe.txt:49 verdict port 1 seq 2 drop, model port 1 seq 2 forward
 schedule_12  model_core_seed_repeat.txt:17 bucket step 1 in slot 1182957, 8 slots after its due slot 1182949: slot 1182949 of the wait empty
              rate_scan:0 bucket step 5 in slot 2633, 32 slots after its due slot 2601: first pass issued in slot 2603 while the step was due
 host_first   model_core_seed_repeat.txt:18 bucket step 49 in slot 1053602, 64 slots after its due slot 1053538: host operation issued in slot 1053538 while the step was due
+reserve      model_core_stall.txt:73 expect pending: model has 32, case wants 31
 overdue      model_core_probe_window.txt:86 source step 216 in slot 281551, 107 slots after its due slot 281444: second pass issued in slot 281508 while the step was overdue
 state_stamp  model_core_state_stamp.txt:15 verdict port 1 seq 0 forward, model port 1 seq 0 drop
 ```
@@ -134,14 +137,6 @@ state_stamp  model_core_state_stamp.txt:15 verdict port 1 seq 0 forward, model p
 `make selftest` sees the spacing case fail with a source spacing of 15 at SCAN_GAP 2
 ("16384 steps off their spacing, the first at walk 1 index 0 16 slots after the step before,
 not 15").
-
-`model_core_source_free` fails on 40396bb. It walks at SCAN_GAP 2 and then sets 8191, and
-the lag of that walk, saturated at 65,535, brings about eight steps 33 slots apart after the
-change. One lands between the close of @15 and the frames of the `after_free 1` on line 53,
-which then issue 5 slots after the free. A `wait 1000` after the change lets them pass, and
-the case then passes. `model_core_stall` still expects 32 entries in use, where the core
-chapter now reserves the last one for the scanner; the RTL of 40396bb has no reservation yet,
-and the case passes.
 
 `model_core_race` passes without the tenant state forward, because its keys share one bucket
 and signature: its second opener matches the first one's new entry, verifies it and decides in
@@ -399,13 +394,15 @@ snapshots, configuration writes, GLOBAL_LIMIT and SCAN_GAP written again with th
 values, service reads and host deletes of pool flows.
 
 Every step is checked against the schedule as above. The traffic alone never fills the
-pending table and never takes the room, so the run forces both while steps are due. Once
-a run, from a tenth of it on, the SDRAM replies are held from a bucket step's tag read until
-every pending entry is busy and a bucket step has been due for 16 slots, then let go.
-Descriptors and host deletes may take at most 31 entries, so the table is full only while a
-tag read is out, and the run fails if they ever hold all 32. From a fifth of the run on,
-once before a bucket step and once before a source step, the SDRAM request FIFO reports no
-free place from two slots before the step is due until 100 slots after. The waits of the
+pending table and never takes the room, so the run forces both while steps are due. Once a
+run, from a tenth of it on, the SDRAM replies are held from a bucket step's tag read that
+leaves more of its bucket to read, until every pending entry is busy and a bucket step has
+been due for 16 slots, then let go. Descriptors and host deletes may take at most 31
+entries, so the table fills only once two tag reads are out, and the run fails if it is ever
+full outside the hold. The ports back up during the hold, and frames that find their FIFO
+full then are counted apart from the overflows that fail the run. From a fifth of the run
+on, once before a bucket step and once before a source step, the SDRAM request FIFO reports
+no free place from two slots before the step is due until 100 slots after. The waits of the
 steps due in these windows are printed. A run too short to see a tag read says that the
 pending table was not forced, and a run shorter than four walks need not force the FIFO.
 
