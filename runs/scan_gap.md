@@ -43,8 +43,9 @@ on f834056, the release 1.3 commit. Its core RTL is that of a2f3bd1 apart from A
 one-pick check in simulation (6d0468b). It took 964 s (16 min 4 s) of wall clock on a
 machine loaded by other work (load 18 to 21 on 15 cores), Verilator 5.046.
 
-**The run fails.** The part at SCAN_GAP 32 ends with 5 descriptor FIFO overflows, and
-every other check that ran in either part passes:
+**The run fails on f834056** (the testbench's count, fixed in 8d9e83f, below). The part at
+SCAN_GAP 32 ends with 5 descriptor FIFO overflows, and every other check that ran in either
+part passes:
 
 ```
 scan run: 1400000 us, SCAN_GAP 32, AGE_DIVIDER 0x030201, 8332969 frames (33576 openers, 2636 FINs, 24435 flows fell silent), 45684 admitted, 1737 closed, 11519 expired, 15949 deleted, 107621 host operations, live peak 16992, live at end 16479
@@ -176,10 +177,12 @@ On f834056, 360 overflows fell while the replies were held and 5 after. A copy o
 testbench that prints each overflow (not committed) placed the 5 in slots 21,435,384 to
 21,435,410, 5 to 31 slots after the replies were let go in slot 21,435,379, with all four
 FIFOs at 31 and the pending table draining from 27 entries to 1. They are the tail of the
-same backlog. The count stops at the end of the hold, and it would have to run on until
-the FIFOs have drained. That change to the testbench is not made here, so the scan target
-fails on f834056. The 87,400 ns of FIFO wait and verdict latency also come from the hold,
-and the scan run does not check latency.
+same backlog. 8d9e83f counts them apart as well, until a FIFO has drained to half after the
+replies resume. The same run on 8d9e83f (`build/scan_gap_full3.txt`) passes both parts, with
+every figure above unchanged and `overflows 0 and 365 more while the replies were held`.
+The 87,400 ns of FIFO wait and verdict latency also come from the hold, and the scan run
+does not check latency. The message of f834056 names 6d0468b for the run that overflowed
+365 times; that run was on 75d80b6's tree.
 
 ### Seeing the checks fail
 
@@ -196,7 +199,7 @@ rate_scan:0 cycle 5267: bucket step 5 in slot 2633, 32 slots after its due slot 
 The run at 32 cannot see that copy, as both rules give the same due slots up to SCAN_GAP 32.
 The copies `host_first` and `overdue` fail the same schedule checks
 in `model_core_seed_repeat` and `model_core_probe_window` (tb/core/README.md), not in this
-run. The overflow check failed on 75d80b6 and on f834056 as above.
+run. The overflow check failed on 75d80b6 and on f834056 as above, on frames that the hold itself backed up.
 
 ### Not covered
 

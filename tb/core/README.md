@@ -50,7 +50,7 @@ command, as does any frame that issues off its slot.
 | `make -C tb/core proto` | the protocol model cases alone |
 | `make -C tb/core rate-short` | the short rate runs alone |
 | `make -C tb/core rate` | the full rate runs, outside CI, figures in `build/tb_core/core_rate.txt` |
-| `make -C tb/core scan` | the scanner run below at SCAN_GAP 32 for 1.4 s of core time and at 64 for 120 ms, outside CI (16 min 4 s on f834056 on a loaded machine, where the run at 64 passes and the run at 32 fails on 5 descriptor FIFO overflows just after its forced hold), figures in `build/tb_core/scan_gap.txt` and runs/scan_gap.md |
+| `make -C tb/core scan` | the scanner run below at SCAN_GAP 32 for 1.4 s of core time and at 64 for 120 ms, outside CI (16 min 4 s on f834056 on a loaded machine, where the run at 32 failed on 5 descriptor FIFO overflows just after its forced hold; both runs pass on 8d9e83f, which counts those frames with the hold's), figures in `build/tb_core/scan_gap.txt` and runs/scan_gap.md |
 | `make -C tb/core collide` | every case again on block RAMs that invert a word read at the edge of a write to it, outside CI; on 61e5806 40 of 40 pass with 13,678 such words read, 48 of them in the session memory (13 min 39 s with the build) |
 | `make -C tb/core rules` | the race, new-key, commit-close, source-free, probe and scanner cases and the scanner run at SCAN_GAP 64 on copies of the core with one rule taken out (`rules.py`), each of which must fail, outside CI; 6 of 6 fail on 61e5806 (535 s one copy at a time), and 12 of 12 on the RTL of release 1.3 (11 in 468 s, and `schedule_12` in 78 s once a335650 had brought its lines to the RTL) |
 
