@@ -620,8 +620,7 @@ specification: the Room rule and a full pending table hold due steps too, so the
 run forces both; a backlog of 32 returned reads takes 32 slots before any read is issued
 again; the single-step waits of release 1.2 are 21, 38 and 19 slots; ``elapsed`` is formed
 in SELECT and its product in MATCH; and the interface chapter states what SCAN_GAP and
-AGE_DIVIDER read back while a held second flush keeps STATUS bit 6 set. "Open" means that
-the named case or run has not yet been run on the release 1.3 RTL.
+AGE_DIVIDER read back while a held second flush keeps STATUS bit 6 set.
 
 .. list-table::
    :header-rows: 1
@@ -645,7 +644,9 @@ the named case or run has not yet been run on the release 1.3 RTL.
        empty slots at most (core chapter)
      - A core case that repeats a seed write ahead of due steps, with each step's due
        slot checked against the schedule and its wait against W
-     - open
+     - passes on f834056: ``model_core_seed_repeat``, each seed write holding exactly one
+       step and the walk exactly 25,600 x 41 slots; fails on a core with host operations
+       ahead of a due step (``tb/core/README.md``)
    * - 47
      - The probe is redone for every second pass of the walked set that returns in its
        window, a refresh included, and the rules let the 32 pending entries re-read up to
@@ -658,7 +659,9 @@ the named case or run has not yet been run on the release 1.3 RTL.
        306 slots (core chapter)
      - A core case with the walked source set's reads returning through the probe
        window, its wait against W
-     - open
+     - passes on f834056: ``model_core_probe_window``; fails on a core without the overdue
+       rule, and ``model_core_probe`` fails on a core without the redo
+       (``tb/core/README.md``)
    * - 48
      - A state write stored the stamp that the host gave, and the host cannot read the
        tick count. A tenant written empty with stamp 0 two seconds after reset got 9,200
@@ -669,7 +672,9 @@ the named case or run has not yet been run on the release 1.3 RTL.
        bits (interface and formats chapters)
      - A core case writing a tenant's state at a late tick with stamp 0 and with a stamp
        ahead of the tick, the next opener's tokens against the model
-     - open
+     - passes on f834056: ``model_core_state_stamp`` and the model's
+       ``state_write_stamps_its_own_tick``; both fail on the argument's stamp
+       (``tb/core/README.md``, ``model/README.md``)
    * - 49
      - Two stores ``L`` slots apart give ``floor(L / 8,192)`` ticks or one more, so a
        walk of ``2^27 - 7,728`` slots can wrap a bucket stored in the last slot of a tick
@@ -679,7 +684,9 @@ the named case or run has not yet been run on the release 1.3 RTL.
        at most 132,793,709 slots with every wait counted (core chapter)
      - The model's longest walk at the worst tick phase with every step held W slots,
        and the same walk failing under the rule of release 1.2
-     - open
+     - passes on f834056: ``longest_walk_held_on_schedule``, 132,793,709 slots and 16,211
+       ticks with the refill unwrapped; ``longest_walk_held_breaks_release_1_2_rule``,
+       163,067,904 slots on the old rule (``model/README.md``)
    * - 50
      - With all 32 pending entries busy, an overdue bucket step waits until one frees,
        and 32 lookups can each run a chain of up to 17 SDRAM reads (a stale read, one

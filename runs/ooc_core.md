@@ -1,3 +1,34 @@
+# The scanner on a schedule, at 105 MHz out of context
+
+Release 1.3 puts the scanner on a schedule (a since and a lag register and an overdue count
+beside ARB), lets an overdue step go ahead of returned reads, holds host operations and
+descriptors behind a due step, keeps the last free pending entry for the scanner and stamps a
+host state write with its own tick. We timed the core of a2f3bd1, whose RTL is that of
+release 1.3 (75d80b6), with the file list of `make ooc-core` at 105 MHz, seeds 1 and 2 side by
+side, on a machine shared with a place-and-route run and testbenches:
+
+    scripts/ooc.sh core 105 build/ooc/core_sN N -- <COMMON of the Makefile> rtl/core/*.sv
+
+| Figure | Release 1.2 (bf19a9c) | a2f3bd1 |
+|---|---|---|
+| Seed 1 | 105.67 MHz, met | 106.19 MHz, met |
+| Seed 2 | 107.34 MHz, met | 101.25 MHz, missed by 3.6% |
+| TRELLIS_COMB | 27,856 | 28,053 |
+| TRELLIS_FF | 19,458 | 19,545 |
+| DP16KD, MULT18X18D, TRELLIS_RAMW | 156, 4, 246 | 156, 4, 246 |
+
+Seed 1's worst path runs from the free entry index of the pending table into the release
+flag of WRITE (9.42 ns, 7.09 ns of it routing), and seed 2's from the WRITE register into the
+clock enable of the live count's limit flag in DECIDE (9.88 ns, 6.71 ns routing). Neither
+path passes through the new schedule registers. Earlier states of the change gave 96.29
+(6b31bdd, seed 1), 103.10 and 96.37 (c3a420d) and 97.48 and 96.49 MHz (056287e): the due
+test's add after the SCAN_GAP write decode and the pending allocation behind ARB's priority
+chain were the worst paths until the gap and the sums were registered in cycle A and the
+allocation formed beside the chain, and on 056287e the DECIDE source-idle add of release 1.2
+led. a2f3bd1 adds only the reserved entry and the order behind a due step to 056287e, so the
+spread of about 5% between these close netlists is mostly placement. Both seeds meet the 100 MHz of `make ooc-core`, and seed 2
+misses the 105 MHz that release 1.2 asked of the core alone (known issue 21).
+
 # Descriptor heads and the signature pick beside the RAMs, at 105 MHz out of context
 
 Release 1.2 asks the core alone to meet 105 MHz on seeds 1 and 2. Commit bf19a9c gives ARB a

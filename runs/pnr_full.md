@@ -1,5 +1,55 @@
 # Full device
 
+## Scanner on a schedule, 75d80b6 (release 1.3's netlist)
+
+`make pnr-seeds` on /work's checkout of 75d80b6 from 18:37 to 19:14 UTC (36 min 26 s, the
+synthesis of `make unit-sizes` before it), after `make unit-sizes` had passed on the same
+tree (runs/unit_sizes.md). The machine was not idle: a release run of the same RTL, core
+testbenches and an out-of-context run ran beside it, and the one-minute load average rose
+from 4 to about 16. The release commit f834056 changes only simulation code and
+testbenches after 75d80b6, and its synthesis gives the same netlist (runs/release.md). The
+change against release 1.2 is the scanner's schedule and overdue count, ARB's order behind a
+due step, the scanner's reserved pending entry and the state write's stamp (core chapter).
+
+`make closure-bars`:
+
+| Clock | Target (MHz) | Bar (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Lowest margin | Release 1.2 (ce3c72b) lowest |
+|---|---|---|---|---|---|---|---|---|
+| clk_core | 75 | 82.5 | 94.30 | 100.89 | 92.38 | 93.51 | 23.2% | 91.26, 21.7% |
+| clk_ctrl | 50 | 55 | 88.18 | 88.90 | 95.09 | 90.75 | 76.4% | 86.16, 72.3% |
+| clk_sdram | 100 | 110 | 135.10 | 138.85 | 134.03 | 132.70 | 32.7% | 135.91, 35.9% |
+| clk_tx | 125 | 137.5 | 148.50 | 153.94 | 149.23 | 146.03 | 16.8% | 143.12, 14.5% |
+| rx_clk 0 | 125 | 137.5 | 167.62 | 169.03 | 150.69 | 171.38 | 20.6% | 164.72, 31.8% |
+| rx_clk 1 | 125 | 137.5 | 168.80 | 164.23 | 178.35 | 171.76 | 31.4% | 168.49, 34.8% |
+| rx_clk 2 | 125 | 137.5 | 150.88 | 162.10 | 172.98 | 165.10 | 20.7% | 147.43, 17.9% |
+| rx_clk 3 | 125 | 137.5 | 178.86 | 171.88 | 180.38 | 186.32 | 37.5% | 174.98, 40.0% |
+
+    PASS every clock 10% above its target on 4 seeds, no hold violation, 169 DP16KD
+
+Every seed reports 3,370 crossing paths of the netlist on rows of the list, all 41 routed
+clock-pair paths within their bounds and 0 failures, and no hold violation. The design uses
+44,569 TRELLIS_COMB (44,394 in release 1.2), 30,686 TRELLIS_FF (30,599), 823 TRELLIS_RAMW,
+169 DP16KD and 4 MULT18X18D.
+
+router1's own figures (`make router-figures`), with the seeds routing beside other work:
+
+| Seed | Run time (s) | Placement (s) | Route (s) | Arcs | Iterations | Ripped up | Remaining at 25, 50, 75% | Slowest batch |
+|---|---|---|---|---|---|---|---|---|
+| seed 1 | 1968 | 289 | 1347 | 216,960 | 464,568 | 116,452 | 108,609, 68,098, 33,446 | 8.7 s at 283,000 |
+| seed 2 | 2174 | 341 | 1494 | 216,830 | 488,863 | 129,707 | 105,313, 65,502, 27,887 | 10.3 s at 303,000 |
+| seed 3 | 2146 | 348 | 1458 | 216,789 | 487,030 | 126,801 | 106,348, 65,241, 27,818 | 10.6 s at 314,000 |
+| seed 4 | 1906 | 243 | 1329 | 217,039 | 445,700 | 112,295 | 104,852, 55,605, 28,254 | 9.6 s at 333,000 |
+
+Iterations moved by -4.2%, +9.4%, +3.0% and -1.4% against ce3c72b on seeds 1 to 4. Route
+times are not compared, because this run shared the machine.
+
+The core's worst path on seeds 1, 3 and 4 ends at the pending table's release register and
+starts in ARB's choice or the pending read (10.60, 10.82 and 10.69 ns, 76 to 78% routing,
+9 or 10 LUT levels), the region that takes the reserved entry and the order behind a due
+step. On seed 2 it is the source hash rebuild's column register (9.91 ns). None of them
+passes through the schedule's registers. The placement of seed 1 is in
+`runs/pnr_full_75d80b6_seed1.png`.
+
 ## Back to back on an idle machine: release 1.1 and the closure change
 
 `make pnr-seeds` ran on detached checkouts of c503569 (release 1.1) and ce3c72b (the

@@ -260,6 +260,37 @@ that were left, so 385 of the 907 remain. The heads are flip-flops loaded throug
 clock enables, and the signature pick only moved from MATCH to SELECT, so neither adds
 much logic. The lookup unit's +29 against release 1.0 is charged to admission.
 
+## Growth with the scanner on a schedule
+
+`make unit-sizes` on feaf9d5, whose RTL is that of release 1.3 (a2f3bd1): the scanner's
+schedule and overdue count, ARB's order behind a due step and the reserved pending entry,
+and the state write's stamp. It passed at 18:37 UTC, before the full-device run of the change
+(75d80b6, runs/pnr_full.md), which started once it had passed.
+
+| Unit | LUTs before | after | change | block RAMs before | after | change | multipliers before | after | change |
+|---|---|---|---|---|---|---|---|---|---|
+| ports | 8,897 | 8,880 | -17 | 8 | 8 | +0 | 0 | 0 | +0 |
+| parser | 900 | 896 | -4 | 0 | 0 | +0 | 0 | 0 | +0 |
+| lookup | 16,286 | 16,358 | +72 | 68 | 68 | +0 | 0 | 0 | +0 |
+| admission | 9,075 | 9,515 | +440 | 73 | 80 | +7 | 4 | 4 | +0 |
+| scanner | 1,339 | 1,474 | +135 | 0 | 0 | +0 | 0 | 0 | +0 |
+| sdram | 2,318 | 2,318 | +0 | 0 | 0 | +0 | 0 | 0 | +0 |
+| egress | 763 | 763 | +0 | 8 | 8 | +0 | 0 | 0 | +0 |
+| host | 3,597 | 3,601 | +4 | 5 | 5 | +0 | 0 | 0 | +0 |
+| design | 43,175 | 43,805 | +630 | 162 | 169 | +7 | 4 | 4 | +0 |
+
+    PASS admission LUTs: charge +647 (own +440, other units +207) against 907, a tenth of 9,075
+    PASS admission block RAMs: charge +7 (own +7, other units +0) against 7, a tenth of 73
+    PASS host LUTs: charge +4 (own +4) against 359, a tenth of 3,597
+    PASS unit growth: admission and host each within a tenth of release 1.0
+
+Against release 1.2 (charge +522) the change costs the quota's allowance 125 LUTs, so 260 of
+the 907 remain. The scanner unit grew by 135 LUTs (the since and lag registers with their
+adds and compares and the overdue count) and the lookup unit, which holds ARB, by 43 against
+release 1.2 (the reserved-entry test and the order behind a due step). None of this is the
+quota's, but the check charges all growth outside admission and host to admission (known
+issue 16), so the schedule uses part of the field upgrade's allowance.
+
 ## Open
 
 `make test` runs the synthesis and the growth check since fdf9cd9, beside `make synth` under

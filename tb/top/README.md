@@ -447,6 +447,7 @@ copies is kept.
 | MDIO read data | read data taken one bit late (`host_mdio.sv`) | `link A PHY 1 register 4 reads 00009234, expected 1234` and the other reads |
 | MDIO command while busy, frames per bus | a link B command accepted while link A is busy (`host.sv`) | `MDIO_COMMAND reads 60645555 while busy, expected 80010000`, `link B carried 6 frames, expected 5` |
 | SCAN_GAP at the floor of 32 | `top_floor_scan_gap` run on the build with the floor at 2 | `the core got SCAN_GAP 2 after a write of 2, expected 32` and `SCAN_GAP reads 2 after a write of 2, expected 32`; the steps came 8 and 9 slots apart |
+| scanner steps on their schedule at the floor | steps due only 400 slots past SCAN_GAP after the last step, the lag left out (`core_scanner.sv`, with the core's own schedule check off), `top_floor_scan_gap` on the floor build of 75d80b6's tree | `384 steps later than the schedule's bound at SCAN_GAP 32, by up to 13428 slots` and `steps most often 433 slots apart at SCAN_GAP 32, not 33`, and the case then runs out of time |
 | MDIO bus errors | the master released two bits late on a read (`host_mdio.sv`) | the PHY model's `master drives the first turnaround bit of a read` and `master and PHY drive the bus together`, then `the PHY models of link A reported 9 errors` |
 | SDRAM clock edges across a hold | the freeze of the parent of 70afee5, which releases each clock in its high phase (`git show 70afee5 -- tb/top/tb_top.sv \| patch -R -p1` on an exported tree), `top_verdict_order` | at the first hold `SDRAM clock hold 1, 2005.0 ns: controller 1 edge(s), part 1, 8.5 ns apart`, at the second `the SDRAM controller saw 2 clock edges between two at the part` at 889.953 us, the same edge at which the SDRAM model logged its `WRITE to bank 0 within tRCD` |
 | distance between the edges across a hold | the controller's clock released 2 ns after its edge, in its high phase, and the shifted clock with it (`tb_top.sv`), `top_verdict_order` | `SDRAM clock hold 1, 2010.0 ns: controller 1 edge(s), part 1, 3.5 ns apart`, then `the part's SDRAM clock edge came 3.5 ns after the controller's, not 8.5` at 858.938 us. The edge count alone passes this hold |
