@@ -1,5 +1,69 @@
 # Clock crossings against the list
 
+## Release 1.3, 75d80b6
+
+Release 1.3 changes only the scanner's pacing and ARB's order in the core. `make crossings`
+was run on seed 1 of the `make pnr-seeds` run of 75d80b6, against the crossing list of
+doc/spec_clocks.rst, whose table is unchanged since ce3c72b. The netlist it read was
+synthesized again for f834056, the release commit, which differs from 75d80b6 only in
+simulation code and testbenches. It is byte for byte the netlist that the four seeds were
+routed from, because the stage stamp of each seed's place and route matches it. Seeds 2 to
+4 were not checked again. Their figures below are the same check as written to each
+seed's `summary.txt` by the run itself, and for seed 1 the two agree line for line.
+
+    make crossings SEED=1
+
+| Seed | Crossing paths in the netlist | Routed pair paths | Failures | Longest against 8.00 ns | Longest against 13.33 ns |
+|---|---|---|---|---|---|
+| 75d80b6, 1 | 3,370 | 41 | 0 | 4.56 ns, clk_core to rx_clk[3], row 8 | 4.74 ns, clk_core to clk_ctrl, row 35 |
+| 75d80b6, 2 | 3,370 | 41 | 0 | 6.12 ns, clk_core to rx_clk[1], row 8 | 3.44 ns, clk_ctrl to clk_core, row 36 |
+| 75d80b6, 3 | 3,370 | 41 | 0 | 5.12 ns, clk_core to rx_clk[0], row 8 | 3.92 ns, clk_ctrl to clk_core, row 36 |
+| 75d80b6, 4 | 3,370 | 41 | 0 | 5.63 ns, clk_core to rx_clk[1], row 8 | 4.42 ns, clk_ctrl to clk_core, row 36 |
+| release 1.2, ce3c72b, 1 to 4 | 3,371 | 41 | 0 | 4.90 to 6.23 ns | 3.31 to 3.90 ns |
+
+Seed 1:
+
+    cross clk_core -> clk_ctrl: 4.74 ns on row 35, bound 13.33 ns (row 26)  ok
+    cross clk_core -> rx_clk[3]: 4.56 ns on row 8 (p=3), bound 8.00 ns (row 7 (p=3))  ok
+    cross clk_ctrl -> clk_core: 4.01 ns on row 36, bound 13.33 ns (row 24)  ok
+    cross clk_tx -> clk_core: 1.90 ns on row 13, bound 8.00 ns (row 11)  ok
+    pins -> clk_ctrl: 11.30 ns on row 46, no launch clock
+    3370 crossing paths in the netlist, 41 routed clock-pair paths, 0 failures
+
+Every routed pair is within the tightest bound of its rows on every seed. The longest is
+again the core reset clearing a port's kept write pointer, 6.12 ns of 8.00 on seed 2 (port
+1), from the core's reset register at x 87, y 45 to the pointer at x 26, y 27. Every
+receive-to-core pair is a descriptor FIFO pointer bit (row 5) of 1.06 to 1.58 ns over the
+four seeds. The flash MISO path of row 46 (11.30 to 12.18 ns) goes into the budgets chapter
+(runs/io_budgets.md).
+
+The netlist has one crossing path fewer than ce3c72b's. The per-row counts of `summary.txt`
+of seed 1 of the two runs differ on row 25 only (host operations and global register
+writes, control clock to core clock), which drops from 753 to 752. We listed the paths of
+both netlists with the check's own scan (`Netlist.crossings` of scripts/check_crossings.py,
+the ce3c72b netlist taken from the build folder of its seed run) and grouped those of row
+25 by launch cell and by the always block of the capture register, which the cell's source
+attribute names:
+
+| Row 25, launch cell `host_unit.request_fifo.storage.0.40` | ce3c72b | 75d80b6 |
+|---|---|---|
+| registers of ARB's choice block (`choice_host`, `choice_scan`, `choice_desc`, `choice_any`, and so on) | 4 | 3 |
+| every other always block, and every other launch cell | equal counts | equal counts |
+
+That storage cell holds bits 160 to 163 of the host operation word, the opcode. On ce3c72b
+the scanner was considered only after a host operation had been refused, and the refusal
+tests the opcode (a flush during a flush, a delete without a free entry), so `choice_host`,
+`choice_scan`, `choice_desc` and `choice_any` all depended on it. On 75d80b6 a ready step is
+chosen ahead of a host operation, and a host operation or descriptor only while no step is
+requested, so `choice_scan` no longer reads the opcode. The path that is gone is therefore
+the host opcode into ARB's `choice_scan` register. Yosys names a flip-flop after a net it
+drives, so the cell names alone do not say which register each is. The register was found
+from the block counts and the RTL, not from a cell matched by name.
+
+The check on bad inputs and `make crossings-test` were not run on 75d80b6, and the
+crossing list was not changed. doc/spec_clocks.rst still quotes the figures of ce3c72b
+(3,371 paths, receive-to-core pointer bits of 1.09 to 1.39 ns).
+
 ## Closure headroom change, ce3c72b
 
 `make crossings` was run in a checkout of ce3c72b on its netlist and the routed report of

@@ -1,8 +1,82 @@
 # Hold margin of each clock on the routed seed 1
 
-Commits: ce3c72b (the closure headroom change, seeds 1 to 4) in the first section, 07a33cf
-(release 1.1, seeds 1 to 4) in the second; 3517e46 for the update and golden images and
-34744f9 for the first quota design further down.
+Commits: 75d80b6 (release 1.3, seeds 1 to 4) in the first section, ce3c72b (the closure
+headroom change of release 1.2, seeds 1 to 4) in the second, 07a33cf (release 1.1, seeds 1
+to 4) in the third; 3517e46 for the update and golden images and 34744f9 for the first
+quota design further down.
+
+## Release 1.3, 75d80b6
+
+Release 1.3 changes only the scanner's pacing and ARB's order in the core. `make pnr-seeds`
+placed and routed its netlist (75d80b6), and every clock met release 1.2's bars on all four
+seeds (`make closure-bars`, core 94.30, 100.89, 92.38 and 93.51 MHz). `make hold-margin`
+then ran on each routed seed, one after the other. It reloads the seed's `routed.json`
+against the netlist synthesized again for f834056, the release commit, which is byte for
+byte the netlist that the seeds were routed from (runs/crossings.md):
+
+    make hold-margin SEED=1      # then SEED=2, 3, 4
+
+All four ended with exit 0. The script refuses a reload unless its router line says
+`Routing 0 arcs` and every clock comes back with the run's own fmax and target to 0.005
+MHz, so each reload is the routed run again. Each `reanalysis.log` says `Routing 0 arcs`,
+and a direct comparison of the `fmax` sections of `report.json` and `detailed_report.json`
+found no difference at all on any clock of any seed:
+
+| Seed of 75d80b6 | clk_core | clk_tx | rx_clk 0 to 3 | clk_sdram | clk_ctrl |
+|---|---|---|---|---|---|
+| 1 | 94.30 | 148.50 | 167.62, 168.80, 150.88, 178.86 | 135.10 | 88.18 |
+| 2 | 100.89 | 153.94 | 169.03, 164.23, 162.10, 171.88 | 138.85 | 88.90 |
+| 3 | 92.38 | 149.23 | 150.69, 178.35, 172.98, 180.38 | 134.03 | 95.09 |
+| 4 | 93.51 | 146.03 | 171.38, 171.76, 165.10, 186.32 | 132.70 | 90.75 |
+
+(MHz, the routed run and its reload alike.)
+
+| Clock | Inputs | Seed 1 (ns) | Seed 2 (ns) | Seed 3 (ns) | Seed 4 (ns) | ce3c72b, seeds 1 to 4 (ns) |
+|---|---|---|---|---|---|---|
+| clk_core | 55,821 | 0.437 | 0.437 | 0.471 | 0.437 | 0.400, 0.462, 0.462, 0.237 |
+| clk_tx | 5,697 | 0.372 | 0.372 | 0.372 | 0.471 | 0.471, 0.372, 0.372, 0.372 |
+| clk_ctrl | 7,003 | 0.471 | 0.437 | 0.237 | 0.471 | 0.471, 0.471, 0.471, 0.437 |
+| clk_sdram | 4,629 | 0.471 | 0.471 | 0.471 | 0.471 | 0.471 on each |
+| rx_clk 0 to 3 | 3,947 each | 0.471 | 0.471 | 0.471, 0.471, 0.471, 0.462 | 0.462, 0.471, 0.471, 0.471 | 0.462 to 0.471 |
+| smallest | | **0.372, clk_tx** | **0.372, clk_tx** | **0.237, clk_ctrl** | **0.437, clk_core** | 0.400, 0.372, 0.372, 0.237 |
+
+The core clock has 216 inputs more than on ce3c72b (55,605), and every other clock keeps
+its count. The minima are inputs at the floor of the model, of five kinds:
+
+| Margin | Arrival | Hold | Input | Seeds |
+|---|---|---|---|---|
+| 0.237 ns | 0.465 ns | 0.228 ns | the flash page buffer's DP16KD data input (DIB5), from its data register | 3 (clk_ctrl) |
+| 0.372 ns | 0.465 ns | 0.093 ns | a packet buffer DP16KD read address (ADB), from its read address register | 1, 2, 3 (clk_tx) |
+| 0.437 ns | 0.465 ns | 0.028 ns | a DP16KD data input on port A: a signature table (DIA5, from `sig_write_data`), the log ring (DIA1, from `w_log`) or the flash page buffer (DIA11) | 1, 2, 4 (clk_core), 2 (clk_ctrl) |
+| 0.462 ns | 0.465 ns | 0.003 ns | a packet buffer DP16KD write address (ADA), from its write address register | 3, 4 (receive) |
+| 0.471 ns | 0.740 ns | 0.269 ns | a slice register's M input from a neighbouring register | all |
+
+    clk_core  55821  0.740  0.269  0.471  admission_core.admission.d_config_TRELLIS_FF_Q_31.M (TRELLIS_FF, hold from database)
+                     from admission_core.admission.m_config_TRELLIS_FF_Q_39.Q, 136 inputs at this margin
+    clk_ctrl   7003  0.465  0.228  0.237  host_unit.flash.page.0.0.DIB5 (DP16KD, hold from database)
+                     from host_unit.flash.page.0.0_DIB5_TRELLIS_FF_Q.Q, 1 inputs at this margin
+    clk_tx     5697  0.465  0.093  0.372  g_direction[1].direction_unit.buffer.g_block[1].ram.ADB6 (DP16KD, hold from database)
+    smallest margin 0.237 ns at host_unit.flash.page.0.0.DIB5
+
+The lines are from seed 3. Its 0.237 ns is the same figure as ce3c72b's seed 4 and the
+golden image, set by the same kind of input: a block RAM data input on port B, whose hold
+(0.228 ns) is far above that of an address or a port A data input, fed from a register in
+the next slice. This time it is the flash page buffer on the control clock rather than the
+log ring on the core clock. The change touches neither the flash controller nor any
+control-clock logic, so the figure follows from where the placer put the data register.
+The core's own minimum is 0.437 ns (a port A data input) on seeds 1, 2 and 4 and 0.471 ns
+on seed 3. It rose on seeds 1, 3 and 4 and fell by 25 ps on seed 2, where ce3c72b had a
+write address at 0.462 ns. No signature table clock enable (0.400 ns) or log ring port B
+input (0.237 ns) sets it any more. Seed 4's transmit clock reaches 0.471 ns
+because no packet buffer read address landed next to its register, as on ce3c72b's seed 1.
+
+Against the hold of each actual input, a primary clock skew under 0.237 ns is covered on all
+four seeds, and under 0.372 ns on seeds 1, 2 and 4. The skew itself is still not entered,
+because the device data sheet is not at hand, so `--skew-ns` was not used. Mixed-clock
+inputs (6 on clk_core, 39 on clk_ctrl, 3 on clk_tx, 20 on each receive clock) enter with
+their earliest arrival over all launch clocks, as before, and 20 pad inputs of I/O cells
+are left out. The script on bad inputs was not run again on 75d80b6, and the next-smallest
+input of each clock was not listed.
 
 ## Closure headroom change, ce3c72b
 

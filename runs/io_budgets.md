@@ -1,5 +1,82 @@
 # Pin paths of the routed design, for the interface budgets
 
+## Release 1.3, 75d80b6
+
+The budgets chapter now reads its routed figures from seed 1 of `make pnr-seeds` on 75d80b6,
+the netlist of release 1.3, whose four seeds all met release 1.2's bars. The pin paths come
+from the reload that `make hold-margin` made of each routed seed, which equals the run's own
+analysis on every clock of all four seeds (runs/hold_margin.md), and `scripts/pin_paths.py`
+reads them from that report:
+
+    make hold-margin SEED=1      # then SEED=2, 3, 4
+    python3 scripts/pin_paths.py <build folder>/hold_margin/seed1/detailed_report.json
+
+As before, the flash clock's path into USRMCLK is the `flash_clock` endpoint of the same
+report. The flash MISO path to any register is row 46 of the crossing check, from
+`make crossings SEED=1` on seed 1 and from each seed's `summary.txt` on seeds 2 to 4
+(runs/crossings.md). The budgets were worked out with the chapter's formulas from these
+figures rounded to 10 ps, as on ce3c72b. Four margins came out at an exact half (the flash
+read setup, 5.145, 4.685, 4.775 and 4.855 ns on seeds 1 to 4), and each was rounded down.
+Done the same way on the reloads of ce3c72b's four seeds, the figures give back every
+ce3c72b budget of the table below.
+
+| Pin path | ce3c72b seed 1 | ce3c72b seeds 2 to 4 | 75d80b6 seed 1 | 75d80b6 seeds 2 to 4 |
+|---|---|---|---|---|
+| `flash_sck` register to the USRMCLK input | 9.15 to 9.24 ns | 8.62 to 9.18 ns | 8.42 to 8.50 ns | 7.83 to 8.48 ns |
+| flash MOSI register to pad | 8.54 to 8.62 ns | 7.76 to 8.58 ns | 8.45 to 8.53 ns | 7.86 to 8.41 ns |
+| flash CS_N register to pad | 8.33 to 8.41 ns | 7.87 to 8.23 ns | 8.18 to 8.26 ns | 7.94 to 8.55 ns |
+| flash MISO pad to its first registers | 8.59 to 8.89 ns | 6.96 to 7.85 ns | 7.70 to 7.90 ns | 6.97 to 8.31 ns |
+| flash MISO pad to any register (row 46) | 13.29 ns | 11.67 to 12.10 ns | 11.30 ns | 11.69 to 12.18 ns |
+| MDC register to pad, link A, link B | 5.97 to 6.05, 2.52 to 2.60 ns | 5.37 to 5.60, 2.47 to 2.60 ns | 6.64 to 6.72, 2.47 to 2.55 ns | 5.29 to 5.44, 2.67 to 2.78 ns |
+| MDIO data and enable registers to pad, link A, link B | 5.78 to 6.06, 2.48 to 3.36 ns | 5.19 to 6.69, 2.65 to 3.57 ns | 6.45 to 7.34, 2.71 to 3.76 ns | 4.92 to 6.31, 2.54 to 3.79 ns |
+| MDIO pad to synchronizer, link A, link B | 5.85, 2.54 ns | 5.57 to 6.40, 2.15 to 3.37 ns | 5.83, 2.84 ns | 5.56 to 6.07, 2.40 to 2.62 ns |
+| SPI SCK, MOSI, CS_N pad to synchronizer | 4.61, 5.02, 2.79 ns | SCK 3.82 to 4.80, MOSI 4.33 to 5.05, CS_N 2.19 to 3.31 ns | 4.11, 4.33, 2.53 ns | SCK 3.73 to 4.04, MOSI 4.32 to 5.08, CS_N 2.29 to 2.94 ns |
+| SPI MISO register to pad | 6.79 to 6.87 ns | 5.89 to 6.77 ns | 6.82 to 6.90 ns | 5.56 to 7.26 ns |
+| SPI CS_N pad to MISO tristate | 4.33 to 7.28 ns | 3.58 to 6.50 ns | 3.13 to 5.35 ns | 3.24 to 5.52 ns |
+| SDRAM DQ output enable register to the 32 tristate inputs | 1.90 to 3.85 ns | 1.93 to 4.69 ns | 2.12 to 3.53 ns | 1.88 to 4.08 ns |
+| PHY reset outputs, ports 0 to 3 | 3.31 to 4.29 ns | 2.75 to 5.53 ns | 3.06 to 4.78 ns | 2.00 to 5.74 ns |
+
+The I/O cells are those of the release on all four seeds (read from each `routed.json`):
+101 in mode IDDRX1_ODDRX1, the 20 RGMII receive cells with `DELAY.DEL_VALUE` 81 and the
+other 81 with 0, and the receive clocks enter through LDCC2, LDCC3, RDCC0 and RDCC1
+(seed 1).
+
+| Budget | ce3c72b seed 1 | ce3c72b, lowest of seeds 2 to 4 | 75d80b6 seed 1 | 75d80b6, lowest of seeds 2 to 4 |
+|---|---|---|---|---|
+| SDRAM write data, pads driving before the first beat | 6.13 ns | 5.29 ns (seed 3) | 6.45 ns | **5.90 ns** (seed 3) |
+| SDRAM idle bus between read and write data | 8.26 ns | 8.29 ns (seed 3) | 8.48 ns | 8.24 ns (seed 2) |
+| Flash read setup, hold | 2.41, 23.43 ns | 3.66 (seed 2), 21.27 ns | 5.14, 21.81 ns | **4.68** (seed 2), 20.84 ns (seed 4) |
+| Flash write setup, hold | 19.10, 12.20 ns | 18.86, 11.48 ns | 18.46, 12.85 ns | 18.12 (seed 4), 12.29 ns (seed 2) |
+| MDIO write setup, hold | 166.46, 206.43 ns | 165.83, 207.05 ns | 165.13, 205.99 ns | 166.39 (seed 2), 207.10 ns (seed 4) |
+| MDIO read setup, hold | 44.32, 48.49 ns | 44.23, 48.10 ns | 43.67, 48.74 ns | 44.71 (seed 4), 48.50 ns (seed 3) |
+| SPI MOSI hold against the interface chapter | 5.31 ns | 4.68 ns (seed 2) | **5.12 ns** | 5.18 ns (seed 3) |
+| SPI MISO against 40 to 90 ns | 14.26, 15.03 ns | 13.06, 14.94 ns | 13.79, 15.50 ns | 12.46 (seed 3), 15.23 ns (seed 4) |
+
+Every budget is met on all four seeds. The smallest routed margins are the flash read setup
+(4.68 ns on seed 2, 5.14 ns on seed 1), the SPI MOSI hold (5.12 ns on seed 1) and the SDRAM
+write data (5.90 ns on seed 3), against 2.41, 4.68 and 5.29 ns on ce3c72b.
+
+The flash read setup of seed 1 is back from 2.41 to 5.14 ns. Its MISO path to the deepest
+register is 11.30 ns, one route of 7.87 ns from the pad at x 11, y 95 to a register at
+x 106, y 50, where ce3c72b had 13.29 ns with a route of 9.30 ns to x 105, y 42. The clock
+path into USRMCLK is 8.50 ns instead of 9.24 ns, with the `flash_sck` register at x 110,
+y 49 (x 113, y 41 on ce3c72b). The flash controller is still placed with the host, right of
+the middle, while its pins are at the bottom left, so the margin depends on placement as
+before. The SPI MOSI hold of seed 1 went from 5.31 to 5.12 ns. Both SCK and MOSI paths
+shrank (4.61 to 4.11 ns and 5.02 to 4.33 ns), the MOSI path by 0.19 ns more, with the SCK
+synchronizer at x 100, y 30 and the MOSI synchronizer at x 96, y 39, while the pins stay at
+x 54 to 56 on the top edge. Seed 2, which left 4.68 ns on ce3c72b, now leaves 6.02 ns. The
+flash read hold of seed 1 fell by 1.62 ns with the shorter clock and MISO paths, and the
+other budgets moved by less than 1.4 ns and keep 8 ns or more. The RGMII and SDRAM command
+and read budgets use no routed path delay and do not change. Clock insertion and skew of the
+global network, the tap delay and the path from USRMCLK to the CCLK pin remain assumed, and
+no figure was measured on a board.
+
+The budgets chapter now names 75d80b6 seed 1 for its pin paths and the budgets worked out
+from them. Its sentence on the receive delay setting still names the routed design of
+ce3c72b, which is not a pin path, and 75d80b6 carries the same setting on all four seeds
+(above).
+
 ## Closure headroom change, ce3c72b
 
 The budgets chapter now reads its routed figures from seed 1 of `make pnr-seeds` on ce3c72b,
