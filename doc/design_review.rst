@@ -701,4 +701,7 @@ AGE_DIVIDER read back while a held second flush keeps STATUS bit 6 set.
      - The scanner run at the floor, forcing a full pending table and a full SDRAM
        request FIFO while steps are due, each step's due slot against the schedule and
        each wait against W
-     - open
+     - passes on 8d9e83f: with the table held full a bucket step waited 48 slots, with the
+       request FIFO full 101 and 109, every wait within W (``runs/scan_gap.md``); the run
+       failed on f834056 on frames that its own hold backed up; ``model_core_stall``
+       fails on a core without the reserved entry

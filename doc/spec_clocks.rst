@@ -56,8 +56,8 @@ their pointers cross in the fabric. The descriptor FIFO also clears its kept wri
 from both resets.
 
 The table below is the list of crossings. It was drawn from the RTL, and the netlist of
-the closure headroom change (ce3c72b) and its four routed seeds pass the check with 3,371
-crossing paths and 41 routed clock pairs, no failure (``runs/crossings.md``). The service quota runs on
+release 1.3 (75d80b6) and its four routed seeds pass the check with 3,370 crossing paths
+and 41 routed clock pairs, no failure (``runs/crossings.md``). The service quota runs on
 ``clk_core`` and added no row. ``scripts/check_crossings.py`` reads the list from this
 page:
 
@@ -188,7 +188,7 @@ pins (``async``)   none here                    A pin has no launch clock. The s
 ================== ============================ =================================================
 
 The statement about FIFO words rests on nextpnr's report. In the four routed seeds of
-ce3c72b the longest receive-to-core path of each port is a pointer bit of 1.09 to 1.39 ns
+75d80b6 the longest receive-to-core path of each port is a pointer bit of 1.06 to 1.58 ns
 (``runs/crossings.md``). A descriptor word goes from the FIFO's RAM straight into the
 core's descriptor head, loaded through its clock enable, and is read only after its
 pointer has crossed.

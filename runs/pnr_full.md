@@ -7,7 +7,8 @@ synthesis of `make unit-sizes` before it), after `make unit-sizes` had passed on
 tree (runs/unit_sizes.md). The machine was not idle: a release run of the same RTL, core
 testbenches and an out-of-context run ran beside it, and the one-minute load average rose
 from 4 to about 16. The release commit f834056 changes only simulation code and
-testbenches after 75d80b6, and its synthesis gives the same netlist (runs/release.md). The
+testbenches after 75d80b6, and its release run gave the same clock figures on all four
+seeds and the same placement of seed 1, cell for cell (runs/release.md). The
 change against release 1.2 is the scanner's schedule and overdue count, ARB's order behind a
 due step, the scanner's reserved pending entry and the state write's stamp (core chapter).
 
