@@ -1,3 +1,129 @@
+# Release run of 1.3 on commit f834056
+
+`make release` ran on a clean clone of f834056 into an empty build folder, from 19:15 UTC,
+beside a `make pnr-seeds` run of 75d80b6, core and top-level testbenches, a CI run and the
+records' own reruns, at a one-minute load of about 8 to 21 on 15 cores. It took 1 hour 44 minutes
+and **failed on two steps**, both on expectations of the testbenches rather than on the
+design; every other step passed. Synthesis gave the netlist of 75d80b6, and each seed placed
+and routed as in the `make pnr-seeds` run of 75d80b6 (runs/pnr_full.md): the same clock
+figures on all four seeds and the same placement of seed 1, cell for cell.
+
+* `coverage` ran the top-level cases with line coverage, and `top_sdram_stall` failed with
+  `the pending table held at most 31 entries, expected 32`. The case waited for traffic to
+  take all 32 pending entries, which release 1.3 no longer allows, since the last free one
+  is the scanner's. 1ae2f3c expects the 31 that traffic may take; `make tb-top` then passes
+  43 of 43, and `make coverage` run alone on 00d654d gives 98.4% of RTL line points.
+* `core-scan` failed on `5 descriptor FIFO overflows`. The run holds every SDRAM reply for
+  3,249 slots to force the pending table full, and the frames that back up meanwhile were
+  counted apart only until the replies resumed; the 5 came in the 31 slots after that.
+  8d9e83f counts them with the hold's until a FIFO has drained to half, and both parts of
+  the scanner run then pass (runs/scan_gap.md).
+
+So no single release run has passed on release 1.3's tree yet. The two fixes change no RTL,
+constraint or flow file, and a full `make release` on the fixed tree is still to be run.
+Two earlier attempts were stopped: the one on 75d80b6 when its four-state step failed
+(Icarus's `$onehot0` in a new simulation check of ARB, replaced in 6d0468b), and the one on
+6d0468b once the scanner run had shown the overflows in the forced hold.
+
+The summary it wrote (build/release/summary.md) gives, for every step:
+
+| Step | Command | Result | Time |
+|---|---|---|---|
+| model-library | `make -C model lib` | pass | 12 s |
+| synth | `make synth` | pass | 5 min 44 s |
+| pnr-seed-1 | `make pnr SEED=1` | pass | 30 min 21 s |
+| pnr-seed-2 | `make pnr SEED=2` | pass | 32 min 55 s |
+| pnr-seed-3 | `make pnr SEED=3` | pass | 32 min 49 s |
+| pnr-seed-4 | `make pnr SEED=4` | pass | 29 min 52 s |
+| golden | `make golden` | pass | 38 min 19 s |
+| closure-bars | `make closure-bars SEEDS=1 2 3 4` | pass | 0 s |
+| router-figures | `make router-figures SEEDS=1 2 3 4` | pass | 1 s |
+| crossings | `make crossings SEED=1` | pass | 3 s |
+| hold-margin | `make hold-margin SEED=1` | pass | 2 min 12 s |
+| netlist | `make tb-netlist` | pass | 11 min 37 s |
+| fourstate | `make tb-fourstate` | pass | 1 min 07 s |
+| coverage | `make coverage` | FAIL (exit 2) | 11 min 47 s |
+| core-rate | `make -C tb/core rate` | pass | 1 min 56 s |
+| core-scan | `make -C tb/core scan` | FAIL (exit 2) | 14 min 29 s |
+| top-long | `make -C tb/top test-long` | pass | 1 h 14 min |
+| model | `make model` | pass | 28 min 52 s |
+| runs | `make -C model runs RUNS=/var/cache/oakham-cac/rel-f834056/release/model_runs` | pass | 4 min 15 s |
+| unit-sizes | `make unit-sizes` | pass | 3 min 55 s |
+| images | `make images SEED=1` | pass | 10 s |
+| flash-image | `make -C tb/flash test-full-image UPDATE_IMAGE=/var/cache/oakham-cac/rel-f834056/images/update.bit` | pass | 18 min 49 s |
+
+Tools were Yosys 0.69, nextpnr-0.11.1, Verilator 5.046, Icarus Verilog 13.0 and Rumur
+v2025.02.02-1.
+
+## Full device and the bars of release 1.2
+
+```
+| Clock | Target (MHz) | Bar (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Lowest margin |
+|---|---|---|---|---|---|---|---|
+| clk_core | 75 | 82.5 | 94.30 | 100.89 | 92.38 | 93.51 | 23.2% |
+| clk_ctrl | 50 | 55 | 88.18 | 88.90 | 95.09 | 90.75 | 76.4% |
+| clk_sdram | 100 | 110 | 135.10 | 138.85 | 134.03 | 132.70 | 32.7% |
+| clk_tx | 125 | 137.5 | 148.50 | 153.94 | 149.23 | 146.03 | 16.8% |
+| rx_clk 0 | 125 | 137.5 | 167.62 | 169.03 | 150.69 | 171.38 | 20.6% |
+| rx_clk 1 | 125 | 137.5 | 168.80 | 164.23 | 178.35 | 171.76 | 31.4% |
+| rx_clk 2 | 125 | 137.5 | 150.88 | 162.10 | 172.98 | 165.10 | 20.7% |
+| rx_clk 3 | 125 | 137.5 | 178.86 | 171.88 | 180.38 | 186.32 | 37.5% |
+PASS every clock 10% above its target on 4 seeds, no hold violation, 169 DP16KD
+```
+
+The crossing check found 3,370 crossing paths, each on a row of the list, and 41 routed
+clock-pair paths, 0 failures. The hold margin of seed 1 is 0.372 ns (clk_tx); the four seeds
+are in runs/hold_margin.md.
+
+## Simulation, models and sizes
+
+| Step | Figures |
+|---|---|
+| Netlist smoke test | `PASS netlist_rtl`, `PASS netlist_gate`, `PASS netlist_compare` |
+| Four-state run | 84,450 checks, 0 unknown values; 4,347 checks of the heads and descriptor reads, none set while the core was not ready |
+| Top-level line coverage | failed on `top_sdram_stall` (above); 98.4% (3,440 of 3,497 line points) when run alone on 00d654d |
+| Core rate runs | FIFO wait plus verdict latency at most 2,253 ns (link) and 2,867 ns (mixed) without pairs, 2,227 and 2,853 ns with 2,048 pairs, against 2,291 and 3,299 (release 1.2: 2,240, 2,973, 2,240, 2,587) |
+| Scanner at SCAN_GAP 32 and 64 | failed on 5 FIFO overflows after the forced hold (above); every schedule, wait and removal check passed, and both parts pass on 8d9e83f (runs/scan_gap.md) |
+| Protocol models | table 2,242,957 states (113 s), pipeline 13,264,476 (170 s), with a quota write 12,096,192 (240 s), with a map move 1,247,358 and without the hold 2,756,436, no error; all 19 variants stop at their counterexample; every case matches its counterexample |
+| Model runs | no bucket or source set overflow, no shared source entry, 0 failures to place in 11,340,320 service map adds |
+| Unit sizes | admission charged 647 LUTs of 907, 7 of 7 block RAMs; `PASS unit growth` |
+| Images | golden image rebuilt from aaa7967 (2,303,241 bytes, 54.9% of its region), update image of f834056 seed 1 (2,319,467 bytes, 55.3%), flash image checked against the flash map |
+| Update image at the host unit | 2,319,467 bytes, 9,061 pages, 36 blocks: erase 15.3 ms, program 3,089.3 ms, read-back 2,790.8 ms simulated, `PASS full_image` |
+
+The top-level long runs (`top: 20 passed, 0 failed`, five at a time) refused no frame at
+the SFD, and every frame taken went out except those dropped by their verdict. The worst
+added latency is the largest of the four directions, against 4,000 ns, with release 1.2's
+figure beside it. The minimum-frame runs at 2,696 ns are bound by the drift backlog, not by
+the core, and equal release 1.2's.
+
+| Case | Traffic (ms) | Worst added latency, f834056 (ns) | Release 1.2, 52bcaeb (ns) |
+|---|---|---|---|
+| top_long_rate_min_frames | 100 | 2,696 | 2,696 |
+| top_long_rate_mixed_sizes | 120 | 2,299 | 2,528 |
+| top_long_rate_table_fill | 40 | 1,569 | 1,820 |
+| top_long_drift_fast_min_frames | 40 | 2,696 | 2,696 |
+| top_long_drift_fast_mixed_sizes | 40 | 2,297 | 2,297 |
+| top_long_drift_slow_min_frames | 20 | 1,192 | 1,200 |
+| top_long_drift_slow_mixed_sizes | 20 | 2,193 | 2,292 |
+| top_long_churn_full_table | 90 | 1,750 | 2,000 |
+| top_long_expiry_fin_race | 134 | 1,096 | 1,096 |
+| top_long_flush | 10 | 2,000 | 2,037 |
+| top_long_service_rate_min_frames | 100 | 2,696 | 2,696 |
+| top_long_service_rate_mixed_sizes | 120 | 2,290 | 2,361 |
+| top_long_service_rate_table_fill | 40 | 1,608 | 1,800 |
+| top_long_service_drift_fast_min_frames | 40 | 2,696 | 2,696 |
+| top_long_service_drift_fast_mixed_sizes | 40 | 2,376 | 2,288 |
+| top_long_service_drift_slow_min_frames | 20 | 1,610 | 1,717 |
+| top_long_service_drift_slow_mixed_sizes | 20 | 2,298 | 2,378 |
+| top_long_service_churn_full_table | 90 | 1,681 | 1,763 |
+| top_long_service_expiry | 135 | 2,216 | 2,216 |
+| top_long_service_flush | 11 | 2,080 | 2,285 |
+
+Every case is within 251 ns of release 1.2 (`top_long_rate_table_fill`, 1,569 against
+1,820 ns), all but one of them equal or lower; `top_long_service_drift_fast_mixed_sizes`
+rose by 88 ns to 2,376 ns. The largest figure apart from the drift-bound 2,696 ns is
+2,376 ns, 1.62 us inside the limit.
+
 # Release run of 1.2 on commit 52bcaeb
 
 `make release` ran on a clean clone of 52bcaeb into an empty build folder, from 07:19 UTC,
