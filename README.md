@@ -135,7 +135,7 @@ tree is still to be made.
 | Release run | failed on `coverage` (`top_sdram_stall` expecting 32 entries) and `core-scan` (5 frames backed up by the forced hold counted as overflows); both testbenches fixed and both steps pass alone, but no whole release run has passed on the fixed tree | f834056, 1ae2f3c, 8d9e83f | runs/release.md |
 | Core alone at 105 MHz, seed 2 | 101.25 MHz, 3.6% short of the 105 MHz asked of the core alone since release 1.2 and above the 100 MHz of `make ooc-core`; the full device keeps 23.2% on its lowest seed | a2f3bd1 | runs/ooc_core.md (known issue 21) |
 | Scanner walk at SCAN_GAP 1,600 under load | calculated from the schedule and W and run in the model, not run under load; the scanner run steps at 32 and 64 | f834056 | runs/scan_gap.md |
-| Traffic's share of the pending table | 31 of the 32 entries, where release 1.2 let traffic take all 32; `model_core_stall` now expects 31 | f834056 | doc/spec_core.rst (known issue 22) |
+| Traffic's share of the pending table | 31 of the 32 entries, where release 1.2 let traffic take all 32; `model_core_stall` and `top_sdram_stall` now expect 31 | f834056 | doc/spec_core.rst (known issue 22) |
 | Hold margin against the primary clock skew | the data sheet's skew is not among the documents here | 75d80b6 | runs/hold_margin.md (known issue 14) |
 | Whole update image at the top level | not simulated there (about 18 hours); written and read back at the host unit | f834056 | known issue 12 |
 | Multiboot, reboot and fallback on a failed boot | not simulated and not shown on a board | f834056 | known issue 7 |
@@ -293,7 +293,8 @@ target.
     32 and the last is the scanner's (core chapter, "Operations"). Release 1.2 let traffic take
     all 32. The full-length core rate runs held at most 15 (runs/core_rate.md), but a burst of
     matching lookups behind slow SDRAM reads reaches the limit one entry sooner, and
-    `model_core_stall`, which holds every reply, now expects 31 entries in use.
+    `model_core_stall` and `top_sdram_stall`, which hold every reply, now expect 31 entries
+    in use.
 23. **Lag carried from a low SCAN_GAP.** At a SCAN_GAP of 32 or less the schedule cannot catch
     up, so the lag of every wait and probe window collects and saturates at 65,535 slots. A
     later write of a higher SCAN_GAP then brings up to 65,535 / (SCAN_GAP - 32) steps 33 slots
