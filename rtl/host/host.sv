@@ -80,6 +80,7 @@ module host
   localparam logic [15:0] ADDR_TX_STATS         = 16'h0060;
 
   localparam logic [31:0] DEVICE_ID = 32'h43414331;
+  localparam int VXLAN_HOLD_CYCLES = 8;
   localparam int VXLAN_SETTLE_CYCLES = 16;
 
   // A scanner walk with every bucket expiring must end before a bucket's 14-bit elapsed
@@ -362,22 +363,32 @@ module host
     end
   end
 
-  // Port configuration. The ports synchronize the VXLAN port bit by bit, so a new value
-  // goes out only while every port enable is clear, and the enables then stay clear for
-  // VXLAN_SETTLE_CYCLES so that each parser sees a settled value before its next frame.
+  // Port configuration. Each parser takes the VXLAN port with no synchronizer at the start
+  // of each frame and keeps it to the frame's end. A new value therefore goes out only
+  // VXLAN_HOLD_CYCLES after every port enable has gone clear, when every receive side has
+  // seen its enable clear and takes no frame, and the enables then stay clear for
+  // VXLAN_SETTLE_CYCLES, so that no frame is taken while the value may be changing.
   logic [4:0] vxlan_settle;
+  logic [3:0] vxlan_hold;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       vxlan_port   <= 16'd4789;
       vxlan_settle <= '0;
+      vxlan_hold   <= '0;
       port_enable  <= '0;
     end else begin
       if (port_enable == '0 && vxlan_port != vxlan_port_register) begin
-        vxlan_port   <= vxlan_port_register;
-        vxlan_settle <= 5'(VXLAN_SETTLE_CYCLES);
-      end else if (vxlan_settle != '0) begin
-        vxlan_settle <= vxlan_settle - 1'b1;
+        if (vxlan_hold == 4'(VXLAN_HOLD_CYCLES)) begin
+          vxlan_port   <= vxlan_port_register;
+          vxlan_settle <= 5'(VXLAN_SETTLE_CYCLES);
+          vxlan_hold   <= '0;
+        end else begin
+          vxlan_hold   <= vxlan_hold + 1'b1;
+        end
+      end else begin
+        vxlan_hold <= '0;
+        if (vxlan_settle != '0) vxlan_settle <= vxlan_settle - 1'b1;
       end
 
       if (vxlan_settle != '0 || (port_enable == '0 && vxlan_port != vxlan_port_register))

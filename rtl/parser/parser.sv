@@ -58,6 +58,8 @@ module parser
   logic                in_step;
   logic [15:0]         in_vxlan_port;
 
+  initial in_vxlan_port = 16'd4789;
+
   // byte values the walk branches on, compared as the byte is registered
   logic in_zero;
   logic in_one;
@@ -91,7 +93,8 @@ module parser
     in_good       <= frame_good;
     in_runt       <= frame_runt;
     in_aborted    <= frame_aborted;
-    in_vxlan_port <= vxlan_port;
+    // one value for the whole frame, taken at its start (clocks chapter, crossing 41)
+    if (frame_start) in_vxlan_port <= vxlan_port;
     if (local_reset) begin
       in_valid <= 1'b0;
       in_start <= 1'b0;
@@ -498,7 +501,13 @@ module parser
     end
   end
 
-  // decision, then the descriptor register
+  // decision, then the descriptor register. The receive side takes desc_valid on every
+  // edge, also while this domain is in reset, so both strobes start at zero.
+  initial begin
+    emit_pending = 1'b0;
+    desc_valid   = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (local_reset) begin
       emit_pending <= 1'b0;

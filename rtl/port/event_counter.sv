@@ -10,20 +10,25 @@ module event_counter
 );
 
   // No reset: the counts run from configuration, so the host's differences stay exact
-  // through a reset of this domain or of the control domain.
-  logic [COUNTERS-1:0][EVENT_BITS-1:0] count;
+  // through a reset of this domain or of the control domain. Each count is held only as
+  // its Gray code, so an event changes exactly one register bit. The increments come from
+  // registers that this domain's reset sets asynchronously, so a reset that lands on an
+  // event's clock edge can only leave that one bit old or new: the event is counted or
+  // not, and the count never jumps.
+  function automatic logic [EVENT_BITS-1:0] gray_step(logic [EVENT_BITS-1:0] value);
+    logic [EVENT_BITS-1:0] binary;
+    binary[EVENT_BITS-1] = value[EVENT_BITS-1];
+    for (int bit_index = EVENT_BITS - 2; bit_index >= 0; bit_index--)
+      binary[bit_index] = binary[bit_index + 1] ^ value[bit_index];
+    binary = binary + 1'b1;
+    return binary ^ (binary >> 1);
+  endfunction
 
-  initial begin
-    count = '0;
-    gray  = '0;
-  end
+  initial gray = '0;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
-      if (increment[i]) begin
-        count[i] <= count[i] + 1'b1;
-        gray[i]  <= (count[i] + 1'b1) ^ ((count[i] + 1'b1) >> 1);
-      end
+      if (increment[i]) gray[i] <= gray_step(gray[i]);
     end
   end
 

@@ -2,7 +2,8 @@
 // verdict store and RGMII transmit on port PORT ^ 1.
 // Frames go into a 4 KB buffer as they arrive and leave in sequence once their verdicts
 // are in, so a frame can be on both wires at once. The buffer position, the sequence count
-// and the statistics survive a reset of any one domain. A receive reset closes the open
+// and the statistics survive a reset of any one domain; the global reset clears all but the
+// statistics. A receive reset closes the open
 // frame as aborted; a transmit or core reset makes the transmitter drop what was buffered.
 module port_direction
   import cac_pkg::*;
@@ -76,6 +77,14 @@ module port_direction
     else receive_rst <= 1'b0;
   end
 
+  // The kept counts of both sides clear while both sides are in reset. Only the global
+  // reset does that, since a lost receive clock resets the receive side alone. The clear
+  // releases with the transmit reset, while the receive side is still held by its own, so
+  // the receive registers it reaches are not stepping when it ends.
+  logic transmit_rst, kept_clear;
+
+  assign kept_clear = receive_rst && transmit_rst;
+
   // receive MAC
   logic       rx_valid, rx_error;
   logic [7:0] rx_data;
@@ -117,7 +126,7 @@ module port_direction
   logic [7:0][EVENT_BITS-1:0] receive_stats;
 
   port_receive #(.PORT(PORT), .ADDRESS_BITS(ADDRESS_BITS)) receive (
-    .clk(rx_clk), .rst(receive_rst),
+    .clk(rx_clk), .rst(receive_rst), .kept_clear(kept_clear),
     .mac_start(mac_start), .mac_valid(mac_valid), .mac_data(mac_data), .mac_end(mac_end),
     .mac_fcs_error(mac_fcs_error), .mac_receive_error(mac_receive_error),
     .mac_runt(mac_runt), .mac_oversize(mac_oversize),
@@ -208,7 +217,7 @@ module port_direction
   // Transmit side. A core reset loses the verdicts of the frames already described, so it
   // holds the transmitter at the next frame boundary until the FIFO is drained, and the
   // transmitter then discards what was buffered up to that point.
-  logic transmit_rst, core_flushed_at_tx;
+  logic core_flushed_at_tx;
 
   reset_sync transmit_reset (
     .clk(tx_clk), .rst_in(tx_rst), .rst_out(transmit_rst)
@@ -222,7 +231,7 @@ module port_direction
   logic [3:0][EVENT_BITS-1:0] transmit_stats;
 
   port_transmit #(.ADDRESS_BITS(ADDRESS_BITS)) transmit (
-    .clk(tx_clk), .rst(transmit_rst), .hold(!core_flushed_at_tx),
+    .clk(tx_clk), .rst(transmit_rst), .kept_clear(kept_clear), .hold(!core_flushed_at_tx),
     .buffer_address(buffer_read_address), .buffer_address_next(buffer_next_address),
     .buffer_data(buffer_read_data),
     .write_gray(write_gray), .read_gray(read_gray),

@@ -2,9 +2,11 @@
 // parser's byte stream and the descriptor FIFO. A frame is taken at its SFD only when the
 // buffer has room for a whole 2,000-byte frame, the descriptor FIFO for three messages and
 // the verdict store for one more sequence number; otherwise it is dropped whole and counted.
-// The write pointer, the counts and the open-frame flag survive a reset of this domain, so
-// after one we close the open frame with an abort marker and send an untracked descriptor
-// with cause aborted for every frame that still owes one.
+// The write pointer, the counts and the open-frame flag survive a reset of this domain alone,
+// so after one we close the open frame with an abort marker and send an untracked
+// descriptor with cause aborted for every frame that still owes one. They clear while
+// kept_clear is asserted, which is while the transmit side is in reset too (the global
+// reset), so both ends of the direction start that round from zero.
 module port_receive
   import cac_pkg::*;
 #(
@@ -13,6 +15,7 @@ module port_receive
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    kept_clear,
 
   // framing from the receive MAC
   input  logic                    mac_start,
@@ -227,14 +230,15 @@ module port_receive
   end
 
   // The buffer registers the write, and the published write pointer follows a cycle behind
-  // the internal one to match. None of these registers resets, so a word caught by a reset
-  // is still written and counted once the clock runs again.
+  // the internal one to match. A reset of this domain alone does not reach these registers,
+  // so a word caught by one is still written and counted once the clock runs again.
   assign buffer_write   = word_write;
   assign buffer_address = write_pointer[ADDRESS_BITS-1:0];
   assign buffer_data    = word;
 
-  always_ff @(posedge clk) begin
-    write_gray <= pointer_to_gray(write_pointer);
+  always_ff @(posedge clk or posedge kept_clear) begin
+    if (kept_clear) write_gray <= '0;
+    else            write_gray <= pointer_to_gray(write_pointer);
   end
 
   // parser stream
@@ -248,8 +252,9 @@ module port_receive
   assign parse_aborted = 1'b0;
 
   // Descriptors from the parser, or aborted ones owed after a reset, wait in a register
-  // until the FIFO takes them. The register is kept through a reset, so a descriptor caught
-  // by one is written once the reset is over and the FIFO pointers have settled.
+  // until the FIFO takes them. The register is kept through a reset of this domain alone, so
+  // a descriptor caught by one is written once the reset is over and the FIFO pointers have
+  // settled.
   logic owed;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -262,34 +267,54 @@ module port_receive
   assign descriptor       = pending_descriptor;
 
   always_ff @(posedge clk) begin
-    if (parsed_valid || owed) begin
-      pending            <= 1'b1;
+    if (parsed_valid || owed)
       pending_descriptor <= parsed_valid ? parsed : aborted_descriptor(described_count[SEQ_BITS-1:0]);
+  end
+
+  // Kept state updates. The events that step them come from registers that this domain's
+  // reset sets asynchronously, so a global reset that lands on a clock edge may leave these
+  // counts apart from each other and from the transmit side's. They are therefore cleared
+  // asynchronously while both sides are in reset; a reset of this domain alone (a lost
+  // receive clock) keeps them.
+  always_ff @(posedge clk or posedge kept_clear) begin
+    if (kept_clear) begin
+      pending <= 1'b0;
+    end else if (parsed_valid || owed) begin
+      pending <= 1'b1;
     end else if (descriptor_write && !descriptor_full) begin
       pending <= 1'b0;
     end
   end
 
-  // kept state updates, driven only by flops that reset, so nothing moves during a reset
-  always_ff @(posedge clk) begin
-    if (word_write) write_pointer <= write_pointer + 1'b1;
+  always_ff @(posedge clk or posedge kept_clear) begin
+    if (kept_clear) begin
+      write_pointer    <= '0;
+      seq_count        <= '0;
+      frame_open       <= 1'b0;
+      done_delay       <= '0;
+      frames_done      <= '0;
+      frames_done_gray <= '0;
+      described_count  <= '0;
+    end else begin
+      if (word_write) write_pointer <= write_pointer + 1'b1;
 
-    if (take) begin
-      seq_count  <= seq_count + 1'b1;
-      frame_open <= 1'b1;
-    end else if (write_end || write_abort) begin
-      frame_open <= 1'b0;
+      if (take) begin
+        seq_count  <= seq_count + 1'b1;
+        frame_open <= 1'b1;
+      end else if (write_end || write_abort) begin
+        frame_open <= 1'b0;
+      end
+
+      // a finished frame is published three cycles after its marker, two after the write
+      // pointer that covers the marker, so the transmit side never sees it complete first
+      done_delay <= {done_delay[1:0], write_end || write_abort};
+      if (done_delay[2]) begin
+        frames_done      <= frames_done + 1'b1;
+        frames_done_gray <= (frames_done + 1'b1) ^ ((frames_done + 1'b1) >> 1);
+      end
+
+      if ((parsed_valid && !parsed.close) || owed) described_count <= described_count + 1'b1;
     end
-
-    // a finished frame is published three cycles after its marker, two after the write
-    // pointer that covers the marker, so the transmit side never sees it complete first
-    done_delay <= {done_delay[1:0], write_end || write_abort};
-    if (done_delay[2]) begin
-      frames_done      <= frames_done + 1'b1;
-      frames_done_gray <= (frames_done + 1'b1) ^ ((frames_done + 1'b1) >> 1);
-    end
-
-    if ((parsed_valid && !parsed.close) || owed) described_count <= described_count + 1'b1;
   end
 
   // statistics

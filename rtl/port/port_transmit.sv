@@ -14,6 +14,7 @@ module port_transmit
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    kept_clear,
   input  logic                    hold,
 
   // packet buffer read port and the counts that cross to and from the receive side
@@ -96,7 +97,8 @@ module port_transmit
     end
   end
 
-  // state kept through a reset of this side: the buffer position and the frames released
+  // state kept through a reset of this side alone: the buffer position and the frames
+  // released, cleared while kept_clear is asserted (both sides of the direction in reset)
   logic [ADDRESS_BITS:0] read_pointer, read_pointer_next;
   logic [ADDRESS_BITS:0] start_mark, backlog_mark;
   logic [7:0]            released, released_next;
@@ -568,23 +570,41 @@ module port_transmit
 
   initial popped = 1'b0;
 
-  always_ff @(posedge clk) begin
-    popped <= pop;
-    if (popped) begin
-      read_pointer      <= read_pointer_next;
-      read_pointer_next <= read_pointer_next + 1'b1;
-      start_mark        <= start_mark + 1'b1;
-      backlog_mark      <= backlog_mark + 1'b1;
-      read_gray         <= pointer_to_gray(read_pointer_next);
-    end
-    if (pop) begin
-      if (is_end(head))   between_frames <= 1'b1;
-      if (is_start(head)) between_frames <= 1'b0;
-    end
-    if (release_frame) begin
-      released      <= released_next;
-      released_next <= released_next + 1'b1;
-      released_gray <= released_next ^ (released_next >> 1);
+  //
+  // pop and release_frame come from registers that this side's reset sets asynchronously,
+  // so a global reset that lands on a clock edge may leave these registers apart from each
+  // other and from the receive side's counts. They are therefore cleared asynchronously,
+  // to the values they start from, while both sides of the direction are in reset.
+  always_ff @(posedge clk or posedge kept_clear) begin
+    if (kept_clear) begin
+      popped            <= 1'b0;
+      read_pointer      <= '0;
+      read_pointer_next <= (ADDRESS_BITS + 1)'(1);
+      start_mark        <= (ADDRESS_BITS + 1)'(START_WORDS);
+      backlog_mark      <= (ADDRESS_BITS + 1)'(GAP_WATERMARK + 1);
+      read_gray         <= '0;
+      between_frames    <= 1'b1;
+      released          <= '0;
+      released_next     <= 8'd1;
+      released_gray     <= '0;
+    end else begin
+      popped <= pop;
+      if (popped) begin
+        read_pointer      <= read_pointer_next;
+        read_pointer_next <= read_pointer_next + 1'b1;
+        start_mark        <= start_mark + 1'b1;
+        backlog_mark      <= backlog_mark + 1'b1;
+        read_gray         <= pointer_to_gray(read_pointer_next);
+      end
+      if (pop) begin
+        if (is_end(head))   between_frames <= 1'b1;
+        if (is_start(head)) between_frames <= 1'b0;
+      end
+      if (release_frame) begin
+        released      <= released_next;
+        released_next <= released_next + 1'b1;
+        released_gray <= released_next ^ (released_next >> 1);
+      end
     end
   end
 
