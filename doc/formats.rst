@@ -148,6 +148,9 @@ local_addr   32
 peer_addr    32
 ============ ===== =========================================
 
+The record is one four-beat burst. Beat 0 of the burst, at the record's lowest address,
+carries bits 31:0 (peer_addr) and beat 3 bits 127:96.
+
 A verify succeeds when the record is valid and its tenant, protocol and tuple equal the
 operation's key. A record is never cleared on free. Its slot state says whether it is
 live.
@@ -265,7 +268,9 @@ Token arithmetic
 ----------------
 
 A tick is 2^14 core cycles, 2^13 issue slots (218.45 us at 75 MHz). ``now`` is the 14-bit
-tick count, and a stamp holds ``now`` at its last update. Tokens are in 1/16 token, rates
+tick count, and a stamp holds ``now`` at its last update. The tick count is 0 when the core
+leaves the global reset, within 100 ns of the reset's end, and steps every 2^14 core
+cycles. Tokens are in 1/16 token, rates
 in 2^-12 token per tick (so a tenant rate of 2^17 is 32 tokens a tick, about 146,000 a
 second). For a bucket with ``tokens``, ``stamp``, ``rate`` and ``burst``::
 

@@ -230,7 +230,9 @@ to 150 ppm faster than the transmit clock, and no gap is ever shorter than 8 byt
 The added latency of every forwarded frame, from its first preamble bit at the receive
 pins to its first preamble bit at the transmit pins, is under 4 us. This holds on all four
 ports at line rate, at every frame size from 64 to 2,000 bytes, and with the receive
-clocks anywhere within their tolerance.
+clocks anywhere within their tolerance. It assumes keys spread by secret random seeds
+(about one false match in 500 lookups). Keys chosen to share one bucket pair and signature
+can wait longer.
 
 Taking a frame
 ~~~~~~~~~~~~~~
@@ -261,13 +263,15 @@ of room:
      - RX_FRAMES
 
 Every frame that is taken gets exactly one verdict and is counted in exactly one of the
-four transmit counters of the paired port.
+four transmit counters of the paired port, unless a global reset drops it first (Resets).
 
 Damaged frames
 ~~~~~~~~~~~~~~
 
 A frame is classified at its end, in this order of precedence: aborted, oversize, runt,
 receive error, bad FCS, good. The length counts the bytes after the SFD, FCS included.
+RX_ER on a preamble byte or on the SFD is ignored, and only RX_ER on a byte after the SFD
+marks a receive error.
 
 .. list-table::
    :header-rows: 1
@@ -466,8 +470,9 @@ global reset.
      - RW
      - 4789
      - [15:0] outer UDP destination port of VXLAN. A new value reaches the parsers only
-       while every port enable is clear, and the ports then stay disabled for 16 control
-       cycles (320 ns)
+       once every port enable has been clear for 8 control cycles (160 ns), and the ports
+       then stay disabled for 16 control cycles (320 ns). A frame is parsed against the
+       value in force when its SFD was taken
    * - 0x0004
      - UNTRACKED_POLICY
      - RW
@@ -528,7 +533,7 @@ global reset.
      - RW
      - 0
      - [3:0] opcode 1 to 7 or 9 to 11. A write starts the operation and the register
-       reads back the last opcode started
+       reads back the last opcode started. Bits [31:4] of a write are ignored
    * - 0x0011 to 0x0015
      - HOST_ARG0 to HOST_ARG4
      - RW
@@ -626,7 +631,8 @@ Port counters
 ~~~~~~~~~~~~~
 
 The counters are 32 bits, count from configuration, wrap, and are cleared by no reset, so
-software works with differences. The receive counters of port ``p`` count the frames
+software works with differences. A frame's receive event comes within 40 ns of its SFD at
+the receive pins. The receive counters of port ``p`` count the frames
 received on ``p``, and its transmit counters the frames leaving on ``p`` (received on
 ``p ^ 1``).
 
@@ -646,12 +652,14 @@ TX 0    TX_FRAMES         frames sent without a transmit error
 TX 1    TX_DROPPED        frames discarded by a drop verdict
 TX 2    TX_ERRORS         frames sent with TX_ER (bad, oversize, aborted, or cut by an
                           underrun)
-TX 3    TX_FLUSHED        frames discarded without a verdict after a global reset
+TX 3    TX_FLUSHED        frames discarded without a verdict after a global reset. The
+                          reset empties the buffer, so none is left to discard and the
+                          count does not move
 ======= ================= ===============================================================
 
 A taken frame falls in at most one of RX 1 to RX 5, by the precedence above. Once a
 direction is idle, RX_FRAMES of port ``p`` equals the sum of the four transmit counters of
-port ``p ^ 1``.
+port ``p ^ 1`` plus the frames that global resets dropped from the direction (Resets).
 
 Host operations
 ---------------
@@ -708,7 +716,8 @@ flush returns once the tenant is recorded, long before its walk. STATUS bit 7 is
 the flush command until the walk has ended and all its reads are done.
 
 UNTRACKED_POLICY, GLOBAL_LIMIT, SCAN_GAP and AGE_DIVIDER reach the core as global writes,
-which the host unit sends by itself. A write of one of them reads back at once and marks
+which the host unit sends by itself. A global write leaves HOST_RESULT0 to HOST_RESULT5
+unchanged. A write of one of them reads back at once and marks
 it pending, and the host unit sends the pending ones in address order whenever no
 operation runs. STATUS bit 6 stays set until none is pending, so a HOST_COMMAND write in
 the meantime is ignored. Two writes of one register before it is sent reach the core as
@@ -850,13 +859,18 @@ During the global reset every output is idle. TX_EN and TX_ER are low on all fou
 MISO is high impedance, CKE is low, the PHY reset pins are low and ``program_n`` is high.
 A frame that was leaving is cut short without TX_ER, so its receiver sees a bad FCS. The
 tables, the tenant counters, the registers, the log ring and LOG_DROPS return to their
-reset values. Frames buffered before the reset are discarded without a verdict and counted
-in TX_FLUSHED, and transmission resumes at the next frame start.
+reset values. Each direction's packet buffer and sequence numbers start again from empty
+and 0, so the frames buffered or arriving when the reset comes are dropped without a
+verdict. They are counted in no transmit counter and not in RX_ABORTED, after RX_FRAMES
+counted each at its SFD, and a frame that the reset cuts while it leaves is counted in no
+transmit counter either.
 
 In the first control cycle after the global reset:
 
 * An SPI transfer whose CS_N falls in that cycle is served and reads the reset values. A
-  transfer whose CS_N fell during the reset is ignored until CS_N rises.
+  transfer whose CS_N falls while the global reset is asserted is ignored until CS_N
+  rises, and one whose CS_N falls 100 ns or more after the reset ends (``card_reset_n``
+  high with both PLLs locked) is served.
 * Every port is disabled, and each receive domain stays in reset until its clock monitor
   has seen the clock for about 1 us. A frame whose SFD arrives in the first receive cycle
   after that is dropped and counted in RX_DISABLED.
@@ -867,14 +881,15 @@ In the first control cycle after the global reset:
   initialized.
 
 A receive clock that stops for 1.28 us is declared lost. Its STATUS bit clears, and its
-receive domain is held in reset until the clock has run again for about 1 us. The paired
-transmitter goes on, the other link never sees the event, and the connections of the port
-age out as usual. An open frame is closed as aborted (RX_ABORTED) and leaves nothing, or
-the bytes already sent ending with TX_ER, and every frame keeps exactly one verdict. When
-the reset ends, a frame whose SFD arrives while the receive side settles (eight receive
-cycles) is dropped whole and counted in RX_NO_ROOM, and a frame already in progress is
-ignored up to the next idle and gets no sequence number. The clocks chapter gives the
-reset of each domain in full.
+receive domain is held in reset until the clock has run again for about 1 us. A frame
+whose SFD arrives while its receive domain is in reset is ignored and counted nowhere. The
+paired transmitter goes on, the other link never sees the event, and the connections of
+the port age out as usual. An open frame is closed as aborted (RX_ABORTED) and leaves
+nothing, or the bytes already sent ending with TX_ER, and every frame keeps exactly one
+verdict. When the reset ends, a frame whose SFD arrives while the receive side settles
+(eight receive cycles) is dropped whole and counted in RX_NO_ROOM, and a frame already in
+progress is ignored up to the next idle and gets no sequence number. The clocks chapter
+gives the reset of each domain in full.
 
 Where requests meet
 -------------------
@@ -990,7 +1005,8 @@ is fixed:
    * - a PORT_ENABLE change during a frame
      - takes effect at the next SFD, and the frame completes
    * - a VXLAN_PORT write with a port enabled
-     - held until all four ports are disabled, then passed on
+     - held until all four ports are disabled, then passed on. A frame taken before is
+       parsed against the old value to its end
    * - FLASH_COMMAND, FLASH_ADDRESS or FLASH_PAGE written while the flash controller is
        busy
      - ignored

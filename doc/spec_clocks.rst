@@ -52,8 +52,8 @@ Every crossing is one of five synchronizers, and nothing else crosses:
 * the VXLAN port, a quasi-static bus that changes only while every port is disabled
 
 The log ring and the packet buffers are built like the FIFO around block RAM, so only
-their pointers cross in the fabric. The descriptor FIFO also clears its kept write pointer
-from both resets.
+their pointers cross in the fabric. The descriptor FIFO clears its kept write pointer, and
+each direction its kept counts, from two resets of different clocks.
 
 The table below is the list of crossings. It was drawn from the RTL, and the netlist of
 release 1.3 (75d80b6) and its four routed seeds pass the check with 3,370 crossing paths
@@ -135,6 +135,8 @@ read from, since it lands in whatever registers the reader keeps it in.
    46, async, clk_ctrl, flash MISO, synchronous input, flash_miso*, *, -
    47, async, rx_clk[p], RGMII receive data and control, I/O register, phy{p}_rx*, g_direction[p].direction_unit.receive_io.g_pin[*].capture, -
    48, async, clk_sdram, SDRAM read data, I/O register, sdram_dq*, key_store.io.capture.g_bit[*].input_cell, -
+   49, clk_tx, rx_clk[p], global reset clearing the receive side's kept counts, pointer clear, *, g_direction[p].direction_unit.receive.*/LSR, 8.00
+   50, rx_clk[p], clk_tx, global reset clearing the transmit side's kept counts, pointer clear, *, g_direction[p].direction_unit.transmit.*/LSR, 8.00
 
 The packet buffer and log ring data stay in their block RAMs, written on one clock and
 read on the other, so they cross no fabric path. The flash clock is made by
@@ -169,11 +171,14 @@ two-flop bit       destination period           The first flip-flop may go metas
 reset synchronizer destination period           Assertion is asynchronous and release is
                                                 synchronous. The bound keeps the assertion
                                                 within one destination cycle of its source.
-pointer clear      destination period           The clear lands while the receive side is still
-                                                in reset, and its writer stays full for four
-                                                cycles after the reset ends.
-quasi-static bus   320 ns                       The VXLAN port changes only while every port
-                                                enable is clear, and the enables stay clear for
+pointer clear      destination period           The clear lands while the side it reaches is in
+                                                reset, and ends while the registers it clears
+                                                are held by that side's own reset (the
+                                                descriptor FIFO's writer stays full for four
+                                                cycles after the reset ends).
+quasi-static bus   320 ns                       The VXLAN port changes only while no receive
+                                                side takes a frame, 8 control cycles after the
+                                                enables clear, and the enables stay clear for
                                                 16 control cycles (320 ns) after it.
 FIFO word          not timed                    The word is written at the edge that advances
                                                 the write pointer, and the reader uses it three
@@ -193,15 +198,18 @@ The statement about FIFO words rests on nextpnr's report. In the four routed see
 core's descriptor head, loaded through its clock enable, and is read only after its
 pointer has crossed.
 
-Each port statistic crosses as a 5-bit event count (#37, #38) that its event steps
-directly in a register (``event_counter``), so every change is a single bit, and two
-changes of one count are at least two source cycles apart. The host unit's counter bank
+Each port statistic crosses as a 5-bit event count (#37, #38). The count is held only as
+its Gray code (``event_counter``), and its event flips exactly one register bit, so every
+change is a single bit, and two changes of one count are at least two source cycles
+apart. A reset that lands on the edge of an event can only leave that bit old or new, so
+the event is counted or not and the count never jumps. The host unit's counter bank
 of the port samples each count every 12 control cycles and adds the difference into the
 32-bit counter, and the data path chapter shows that 5 bits cannot wrap between two
 samples. An event reaches the counter within one source cycle, the crossing, three
 control cycles of synchronizer, up to 12 of waiting for its turn and two of the add, at
 most ``8 + 8 + 17 x 20 = 356`` ns. Neither the event counts nor the bank take a reset,
-so a reset of the source domain or of the control domain loses no event and adds none.
+so a reset of the source domain or of the control domain loses no event and adds none,
+apart from an event on whose edge the reset lands.
 The live count (#33) moves by at most one step a cycle.
 
 Each side of an ``async_fifo`` forms its flag (full or empty) and its fill level a cycle
@@ -222,11 +230,14 @@ Configuration registers in the control domain reach the core as host operations 
 so the core changes its own copy of UNTRACKED_POLICY, GLOBAL_LIMIT, SCAN_GAP and
 AGE_DIVIDER between operations. The port enable is a single bit that each receive MAC
 samples only at an SFD, so a change never splits a frame. The VXLAN port is a 16-bit bus
-that each parser registers once (``in_vxlan_port``) with no second stage. The host unit
-passes a new value to the ports only while all four port enables are clear and holds the
-enables clear for 16 control cycles after it, so every parser sees a settled value before
-its port can accept a frame, and a metastable bit in that register has settled long
-before.
+(#41) that each parser registers with no second stage, only in the cycle in which its
+receive side takes a frame (``in_vxlan_port``), and compares bytes 36 and 37 of that frame
+with that one value. The host unit passes a new value to the ports only once every port
+enable has been clear for 8 control cycles (160 ns). By then every receive side has seen
+its enable clear, at most three receive cycles after it changed, and takes no frame. The
+enables then stay clear for 16 control cycles (320 ns), so the bus has settled long before
+the next frame is taken. A frame in flight across the change keeps the value it was taken
+with, old or new, and never meets a mix of the two.
 
 Hold
 ----
@@ -306,20 +317,41 @@ Global reset
 While the global reset is asserted every output is idle: TX_EN and TX_ER are low on all
 four ports, MISO is high impedance, the SDRAM sees CKE low, and the PHY reset pins are
 asserted. A frame that was leaving when the reset came is cut short without TX_ER, and
-its receiver sees a bad FCS. Every table, register, verdict store and FIFO pointer on the
-core, transmit, SDRAM and control side returns to its reset value, except the port
-counters, whose event counts and 32-bit sums have no reset.
+its receiver sees a bad FCS. Every table, register, verdict store, FIFO pointer and buffer
+pointer returns to its reset value, except the port counters, whose event counts and
+32-bit sums have no reset.
 
-The receive side's kept state (sequence counter, descriptor FIFO write pointer, buffer
-write pointer, open-frame flag, port counters) has no reset, so the two ends of the
-descriptor FIFO and of the packet buffer disagree after a global reset. Two rules bring
-them back together. The core side of each descriptor FIFO reads away every entry left
-between the pointers before the core sees the FIFO. The transmit side is held while the
-core side of its descriptor FIFO drains, then discards every frame buffered up to the end
-of that hold, counts each in transmit counter 3, and resumes at the next frame start. A
-descriptor that ARB had already taken into its descriptor head is lost with the core's
-state, and its frame is among those discarded. No verdict is therefore ever applied to a
-frame of another round.
+Each direction keeps some state through a reset of one of its domains alone. On the
+receive side this is the sequence count, the count of frames described, the buffer write
+pointer, the open-frame flag, the count of finished frames and the pending descriptor; on
+the transmit side the read pointer, the start and backlog marks and the count of frames
+released. The events that step these registers come from registers that the domain's own
+reset sets asynchronously, and the global reset asserts asynchronously to the receive
+clocks and ``clk_tx``, which keep running. A global reset that lands on an edge that
+takes, writes or releases a frame can therefore resolve the bits of one count
+independently (``0x3F`` to ``0x40`` ending as ``0x7F``), or step one count and not the
+others. Nothing would bring them together again: a receive side whose sequence count ran
+64 or more ahead of the released count would refuse every frame, and a transmitter one
+frame out would apply every verdict to another frame.
+
+The rule that brings them together is a clear. Every one of these registers clears
+asynchronously while both the receive reset and the transmit reset of its direction are
+asserted (``kept_clear`` in ``port_direction``, #49 and #50). Only the global reset does
+that, so a lost receive clock still keeps them. The clear ends with the transmit reset,
+while the receive side is still held by its own (its clock monitor needs about 1 us), and
+in reset no register of either side steps, so its release moves nothing. Both ends then
+start from an empty buffer and sequence number 0. The frames buffered or arriving when the
+reset came are dropped with the buffer, get no descriptor, and are counted in no transmit
+counter and not in RX_ABORTED. RX_FRAMES had counted each at its SFD.
+
+The descriptor FIFO's kept write pointer clears the same way (#8), and its core side reads
+away any entry left between the pointers before the core sees the FIFO. The transmit side
+is held while the core side of its descriptor FIFO drains, then discards every frame
+buffered up to the end of that hold, counts each in transmit counter 3, and resumes at the
+next frame start. After the clear no frame is buffered by then, so the count does not move
+at a global reset. A descriptor that ARB had already taken into its descriptor head is
+lost with the core's state, and its frame with the buffer. No verdict is therefore ever
+applied to a frame of another round.
 
 The hold is latched. A frame that is leaving when the hold rises finishes first, and a
 hold that rises and falls meanwhile is kept until the transmitter has stopped and waited

@@ -233,8 +233,8 @@ The rules of a lost clock keep every sequence number paired with exactly one des
 and one verdict, so a lost clock never misaligns or replays verdicts:
 
 * The sequence counter, the descriptor FIFO write pointer, the buffer write pointer, the
-  open-frame flag and the port's receive counters have no reset at all. They start from
-  zero at configuration and survive every reset.
+  open-frame flag and the port's receive counters start from zero at configuration and
+  survive a reset of the receive domain alone.
 * A frame that was open when the clock stopped is closed with an abort mark in the buffer
   when the clock returns.
 * If that frame's descriptor had not been sent yet, the receive side sends an untracked
@@ -247,13 +247,27 @@ and one verdict, so a lost clock never misaligns or replays verdicts:
 * The core side of the descriptor FIFO is not touched. Descriptors in the FIFO and the
   one in the core's descriptor head keep their order and get their verdicts.
 
+Global reset
+------------
+
+The global reset resets the transmit side too, and it lands at any point of the receive
+and transmit clocks, which keep running. The registers that the lost-clock rules keep, and
+their transmit-side partners (read pointer, start and backlog marks, released count),
+clear asynchronously while both sides of the direction are in reset, which only the
+global reset does. A reset that lands on the edge of a frame's start, word or release may
+leave these counts apart, so the clear is the rule that brings both ends of every
+direction together again: each starts the next round with an empty buffer and sequence
+number 0, and the frames of the old round are dropped with the buffer and described
+nowhere. The clocks chapter gives the timing of the clear. The receive and transmit
+counters are not cleared.
+
 Frame counters
 --------------
 
 Every direction counts eight receive events on its receive clock and four transmit events
 on the transmit clock (the interface chapter lists them). Each event steps its own 5-bit
-Gray-coded event count (``event_counter``), which starts at zero from configuration, has no
-reset and wraps every 32 events. Only these 48 counts of 5 bits cross to the host unit
+event count (``event_counter``), held only as its Gray code, which starts at zero from
+configuration, has no reset and wraps every 32 events. Only these 48 counts of 5 bits cross to the host unit
 (clocks chapter). There a counter bank for each port adds them up into the 32-bit counters
 that the host reads (host chapter). Those count from configuration, wrap at 2^32 and are
 cleared by no reset.

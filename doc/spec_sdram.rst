@@ -30,7 +30,8 @@ Controller
 ----------
 
 The assumed part is a 256 Mbit SDR SDRAM organized as 4 banks of 8,192 rows and 256
-columns of 32 bits. The controller (``sdram_ctrl``) runs on ``clk_sdram``. Requests
+columns of 32 bits. The controller waits tRCD, tRP and tRRD of 2 cycles, tRAS 5, tRC and
+tRFC 7, tWR and tMRD 2 (at 100 MHz), so the part must be no slower. The controller (``sdram_ctrl``) runs on ``clk_sdram``. Requests
 arrive from the core through a 32-entry asynchronous FIFO and pass through one register
 into a request window of eight entries, which all four banks share. Read data goes back
 to the core, tagged with the pending entry, through a second asynchronous FIFO of 16

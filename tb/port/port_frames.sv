@@ -62,6 +62,7 @@ package port_frames;
     bit               bad_fcs;
     int               error_at = -1;
     bit               aborted;
+    bit               dropped;
 
     // what the testbench saw
     int               seq = -1;

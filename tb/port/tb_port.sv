@@ -37,6 +37,14 @@ module tb_port;
   int read_stall = 20;
   int early = 0;
 
+  // kept counts set apart before the first frame, and the reset that follows
+  int    kept_released = 0;
+  int    kept_read = 0;
+  int    skew_seq = 0;
+  int    skew_described = 0;
+  int    skew_words = 0;
+  string skew_reset = "";
+
   int    event_frame[$];
   string event_kind[$];
   int    event_argument[$];
@@ -138,10 +146,15 @@ module tb_port;
     end
   end
 
+  // A global reset drops the buffer with its frames, so TX_FLUSHED must stay put after
+  // one until a transmit or core reset of its own.
+  bit flush_forbidden = 1'b0;
+
   always @(negedge tx_clk) begin
     foreach (tx_total[i]) begin
       automatic logic [EVENT_BITS-1:0] step = from_gray(tx_stats_gray[i]) - tx_last[i];
       if (step > 1) fail($sformatf("TX event count %0d moved by %0d in one cycle", i, step));
+      if (i == 3 && step != 0 && flush_forbidden) fail("TX_FLUSHED moved after a global reset");
       tx_total[i] += step;
       tx_last[i]  = from_gray(tx_stats_gray[i]);
     end
@@ -185,6 +198,11 @@ module tb_port;
         event_argument.push_back(argument);
         continue;
       end
+      if ($sscanf(line, "%s", key) == 1 && key == "skew_reset") begin
+        if ($sscanf(line, "%s %s", key, kind) != 2) fail($sformatf("bad case line: %s", line));
+        skew_reset = kind;
+        continue;
+      end
       if ($sscanf(line, "%s %d", key, value) != 2) begin
         fail($sformatf("bad case line: %s", line));
         continue;
@@ -210,6 +228,11 @@ module tb_port;
         "reorder":    reorder = value;
         "read_stall": read_stall = value;
         "early":      early = value;
+        "kept_released":  kept_released = value;
+        "kept_read":      kept_read = value;
+        "skew_seq":       skew_seq = value;
+        "skew_described": skew_described = value;
+        "skew_words":     skew_words = value;
         default:      fail($sformatf("unknown case key %s", key));
       endcase
     end
@@ -274,6 +297,21 @@ module tb_port;
   always @(negedge rx_rst) rx_reset_fell = $realtime;
   always @(port_enable) enable_changed = $realtime;
 
+  // Every global reset starts a round. Sequence numbers restart at 0, and frames of the
+  // round before that are still buffered are gone: no descriptor, no transmit count. The
+  // counts are sampled while the reset is still asserted, when no event can be in flight.
+  realtime     global_start[$];
+  int unsigned global_rx_frames[$];
+  int unsigned global_tx_frames[$];
+  int          seq_origin = 0;
+  int unsigned origin_frames = 0;
+
+  function automatic int round_of(realtime time_value);
+    int round = 0;
+    foreach (global_start[i]) if (global_start[i] < time_value) round++;
+    return round;
+  endfunction
+
   // RGMII PHY: low nibble and RX_DV ahead of the rising edge, high nibble and RX_DV xor
   // RX_ER ahead of the falling edge, both centered between the edges. After a stopped
   // clock restarts low, the next low nibble goes out before its first rising edge.
@@ -300,13 +338,15 @@ module tb_port;
 
   task automatic watch_take(frame f, bit in_reset_window);
     int unsigned taken, disabled, no_room;
+    int          first_seq = seq_origin;
+    int unsigned first_frame = origin_frames;
     repeat (10) @(posedge rx_clk);
     taken    = rx_total[0];
     disabled = rx_total[6];
     no_room  = rx_total[7];
     if (taken - seen_frames > 1) fail($sformatf("frame %0d: RX_FRAMES moved by %0d", f.number, taken - seen_frames));
     if (taken != seen_frames) begin
-      f.seq = int'(seen_frames % 128);
+      f.seq = int'((first_seq + seen_frames - first_frame) % 128);
       if (f.early) begin
         early_owed[f.seq]       = 1'b1;
         early_time[f.seq]       = -1.0;
@@ -360,16 +400,33 @@ module tb_port;
     realtime started = $realtime;
     case (kind)
       "rx_reset": rx_rst_in = 1'b1;
-      "tx_reset": tx_rst_in = 1'b1;
-      "core_reset": core_rst_in = 1'b1;
+      "tx_reset": begin
+        tx_rst_in = 1'b1;
+        flush_forbidden = 1'b0;
+      end
+      "core_reset": begin
+        core_rst_in = 1'b1;
+        flush_forbidden = 1'b0;
+      end
       default: begin
         rx_rst_in   = 1'b1;
         tx_rst_in   = 1'b1;
         core_rst_in = 1'b1;
         port_enable = 1'b0;
+        global_start.push_back(started);
+        flush_forbidden = 1'b1;
       end
     endcase
     #(duration);
+
+    // new round
+    if (kind == "global_reset") begin
+      global_rx_frames.push_back(rx_total[0]);
+      global_tx_frames.push_back(tx_total[0] + tx_total[1] + tx_total[2] + tx_total[3]);
+      seq_origin    = 0;
+      origin_frames = rx_total[0];
+      early_owed    = '{default: 1'b0};
+    end
 
     // a transmit reset lasts until a verdict waits for it, so one goes out in its first cycle
     if (kind == "tx_reset") begin
@@ -385,6 +442,50 @@ module tb_port;
     window_start.push_back(started);
     window_end.push_back($realtime + 40.0);
     window_kind.push_back(kind);
+  endtask
+
+  // Kept counts set apart, as a reset that lands on a clock edge could leave them. The
+  // transmit side's released count and read pointer are deposited, the receive side's
+  // sequence count, described count and write pointer ahead of them by the skews, and the
+  // finished-frame count equal to the released count. Every next value, Gray copy and mark
+  // goes with its count, so each side is consistent in itself.
+  localparam int POINTER_BITS = 13;
+
+  task automatic show_kept_counts(string label);
+    $display("%0.1f kept counts %s: seq_count %0d, described_count %0d, write_pointer %0d, frames_done %0d, released %0d, read_pointer %0d",
+             $realtime, label, dut.receive.seq_count, dut.receive.described_count, dut.receive.write_pointer,
+             dut.receive.frames_done, dut.transmit.released, dut.transmit.read_pointer);
+  endtask
+
+  task automatic set_kept_counts();
+    logic [7:0]              released = 8'(kept_released);
+    logic [7:0]              seq = 8'(kept_released + skew_seq);
+    logic [POINTER_BITS-1:0] read = POINTER_BITS'(kept_read);
+    logic [POINTER_BITS-1:0] write = POINTER_BITS'(kept_read + skew_words);
+
+    // The transmitter fetches from where its last reset left it, so moved pointers need
+    // the transmit reset of a global reset behind them.
+    if (skew_reset != "global_reset" && (kept_read != 0 || skew_words != 0))
+      fail("buffer pointers can be set apart only ahead of a global reset");
+
+    dut.transmit.start_mark        = dut.transmit.start_mark - dut.transmit.read_pointer + read;
+    dut.transmit.backlog_mark      = dut.transmit.backlog_mark - dut.transmit.read_pointer + read;
+    dut.transmit.read_pointer      = read;
+    dut.transmit.read_pointer_next = read + 1'b1;
+    dut.transmit.read_gray         = read ^ (read >> 1);
+    dut.transmit.released          = released;
+    dut.transmit.released_next     = released + 1'b1;
+    dut.transmit.released_gray     = released ^ (released >> 1);
+
+    dut.receive.frames_done      = released;
+    dut.receive.frames_done_gray = released ^ (released >> 1);
+    dut.receive.seq_count        = seq;
+    dut.receive.described_count  = seq + 8'(skew_described);
+    dut.receive.write_pointer    = write;
+
+    seq_origin    = int'(seq % 128);
+    origin_frames = rx_total[0];
+    show_kept_counts("set apart");
   endtask
 
   task automatic send_frame(frame f, string kind, int argument);
@@ -419,6 +520,7 @@ module tb_port;
             // the reset cuts the frame, the PHY then drops the rest of it, and the next
             // frame's RX_DV rises in the first receive cycle after the reset
             f.aborted = 1'b1;
+            f.dropped = kind == "global_reset";
             f.sent_bytes = i;
             fork
               pulse_reset(kind, realtime'(argument));
@@ -575,6 +677,7 @@ module tb_port;
   byte unsigned sent_data[$][$];
   bit           sent_error[$][$];
   realtime      sent_start[$];
+  realtime      sent_end[$];
   bit           sent_sfd[$];
   int           gaps_short = 0;
   int           gaps_normal = 0;
@@ -632,6 +735,7 @@ module tb_port;
           sent_data.push_back(bytes);
           sent_error.push_back(flags);
           sent_sfd.push_back(in_data);
+          sent_end.push_back($realtime);
           seen_frame = 1'b1;
           active = 1'b0;
         end
@@ -737,6 +841,12 @@ module tb_port;
     end
   endtask
 
+  // Frames taken after a global reset must all be described, so its window has no tail.
+  function automatic bit may_lack_descriptor(frame f);
+    return in_window(f.sfd_time, "core_reset", 30000.0, 3000.0)
+           || in_window(f.sfd_time, "global_reset", 30000.0, 0.0);
+  endfunction
+
   task automatic score();
     frame accepted[$];
     int   descriptor_for[$];
@@ -757,18 +867,22 @@ module tb_port;
       end
     end
 
-    // exactly one descriptor per accepted frame, in sequence, except where a core reset
-    // read stale entries away
+    // Exactly one descriptor per accepted frame, in sequence and read in the frame's own
+    // round, except where a core reset read stale entries away or a global reset dropped
+    // the frame before it was described.
     foreach (descriptors[k]) begin
       descriptor_t d = descriptors[k];
+      int round = round_of(descriptor_time[k]);
       if (d.close) continue;
-      while (pointer < accepted.size() && accepted[pointer].seq != int'(d.seq)) begin
-        if (!in_window(accepted[pointer].sfd_time, "core_reset global_reset", 30000.0, 3000.0))
+      while (pointer < accepted.size()
+             && (round_of(accepted[pointer].sfd_time) < round
+                 || (round_of(accepted[pointer].sfd_time) == round && accepted[pointer].seq != int'(d.seq)))) begin
+        if (!may_lack_descriptor(accepted[pointer]))
           fail($sformatf("frame %0d (seq %0d) got no descriptor", accepted[pointer].number, accepted[pointer].seq));
         pointer++;
       end
-      if (pointer == accepted.size()) begin
-        fail($sformatf("descriptor for seq %0d matches no accepted frame", d.seq));
+      if (pointer == accepted.size() || round_of(accepted[pointer].sfd_time) != round) begin
+        fail($sformatf("descriptor for seq %0d matches no accepted frame of its round", d.seq));
         continue;
       end
       descriptor_for[pointer] = k;
@@ -776,7 +890,7 @@ module tb_port;
       pointer++;
     end
     for (; pointer < accepted.size(); pointer++)
-      if (!in_window(accepted[pointer].sfd_time, "core_reset global_reset", 30000.0, 3000.0))
+      if (!may_lack_descriptor(accepted[pointer]))
         fail($sformatf("frame %0d (seq %0d) got no descriptor", accepted[pointer].number, accepted[pointer].seq));
 
     // close messages: one for each long good TCP frame with FIN or RST that is no opener
@@ -798,7 +912,8 @@ module tb_port;
       int fate;
       bit forward = k >= 0 && verdict_of[k] == 1 && verdict_time[k] >= 0.0;
       bit reset_near = in_window(f.end_time, "tx_reset core_reset global_reset", 40000.0, 0.0)
-                       || in_window(f.sfd_time, "tx_reset core_reset global_reset", 40000.0, 3000.0);
+                       || in_window(f.sfd_time, "tx_reset core_reset", 40000.0, 3000.0)
+                       || in_window(f.sfd_time, "global_reset", 40000.0, 0.0);
       if (!forward)                                  fate = reset_near ? OUT_OPTIONAL : OUT_ABSENT;
       else if (reset_near)                           fate = OUT_OPTIONAL;
       else if (f.aborted)                            fate = OUT_TRUNCATED;
@@ -825,6 +940,16 @@ module tb_port;
       for (int m = output_index; m < found; m++)
         if (fates[m] != OUT_ABSENT && fates[m] != OUT_OPTIONAL)
           fail($sformatf("frame %0d (seq %0d) missing from the output", accepted[m].number, accepted[m].seq));
+      if (round_of(sent_start[j]) != round_of(accepted[found].sfd_time))
+        fail($sformatf("frame %0d, taken before a global reset, left after it", accepted[found].number));
+
+      // a frame leaving when a global reset comes is cut short without TX_ER
+      foreach (global_start[g])
+        if (sent_start[j] < global_start[g] && sent_end[j] > global_start[g]
+            && sent_data[j].size() < (accepted[found].oversize() ? 2000 : accepted[found].length())
+            && sent_error[j].sum() with (int'(item)) != 0)
+          fail($sformatf("frame %0d, cut by a global reset, left with TX_ER", accepted[found].number));
+
       if (fates[found] != OUT_OPTIONAL) begin
         int k = descriptor_for[found];
         if (sent_start[j] < verdict_time[k])
@@ -838,6 +963,19 @@ module tb_port;
       int fate = fates[output_index];
       if (fate != OUT_ABSENT && fate != OUT_OPTIONAL)
         fail($sformatf("frame %0d (seq %0d) missing at the end", accepted[output_index].number, accepted[output_index].seq));
+    end
+
+    // first frame taken after each receive or global reset
+    foreach (window_kind[w]) begin
+      if (window_kind[w] != "rx" && window_kind[w] != "rx_reset" && window_kind[w] != "global_reset") continue;
+      foreach (accepted[i]) begin
+        if (accepted[i].sfd_time < window_end[w]) continue;
+        $display("first frame taken after the %s at %0.1f ns: frame %0d, seq %0d expected, %s",
+                 window_kind[w] == "rx" ? "lost receive clock" : window_kind[w], window_start[w],
+                 accepted[i].number, accepted[i].seq,
+                 descriptor_for[i] >= 0 ? $sformatf("descriptor seq %0d", descriptors[descriptor_for[i]].seq) : "no descriptor");
+        break;
+      end
     end
 
     $display("frames sent %0d, accepted %0d, descriptors %0d, transmitted %0d",
@@ -872,7 +1010,7 @@ module tb_port;
       if (tx[i] != tx_total[i]) fail($sformatf("bank TX counter %0d is %0d, the events add up to %0d", i, tx[i], tx_total[i]));
     foreach (frames[i]) begin
       frame f = frames[i];
-      if (f.seq < 0) continue;
+      if (f.seq < 0 || f.dropped) continue;
       if (f.aborted)               expected[5]++;
       else if (f.oversize())       expected[4]++;
       else if (f.runt())           expected[3]++;
@@ -881,9 +1019,29 @@ module tb_port;
     end
     for (int i = 1; i <= 5; i++)
       if (rx[i] != expected[i]) fail($sformatf("RX counter %0d is %0d, expected %0d", i, rx[i], expected[i]));
-    if (tx[0] + tx[1] + tx[2] + tx[3] != rx[0])
-      fail($sformatf("transmit counters %0d+%0d+%0d+%0d do not add up to RX_FRAMES %0d",
-                     tx[0], tx[1], tx[2], tx[3], rx[0]));
+
+    // Each round's frames are counted in at most one transmit counter, and those still
+    // buffered when a global reset ends the round in none. The last round counts them all.
+    begin
+      int unsigned rx_before = 0;
+      int unsigned tx_before = 0;
+      string       dropped_list = "";
+      foreach (global_start[g]) begin
+        int unsigned rx_round = global_rx_frames[g] - rx_before;
+        int unsigned tx_round = global_tx_frames[g] - tx_before;
+        if (tx_round > rx_round)
+          fail($sformatf("%0d transmit counts for %0d frames taken before the global reset at %0.1f ns",
+                         tx_round, rx_round, global_start[g]));
+        else
+          dropped_list = {dropped_list, $sformatf(" %0d", rx_round - tx_round)};
+        rx_before = global_rx_frames[g];
+        tx_before = global_tx_frames[g];
+      end
+      if (tx[0] + tx[1] + tx[2] + tx[3] - tx_before != rx[0] - rx_before)
+        fail($sformatf("transmit counters %0d+%0d+%0d+%0d do not add up to RX_FRAMES %0d less %0d dropped at global resets",
+                       tx[0], tx[1], tx[2], tx[3], rx[0], rx_before - tx_before));
+      if (global_start.size() > 0) $display("frames dropped with the buffer at each global reset:%s", dropped_list);
+    end
     $display("RX counters %0d %0d %0d %0d %0d %0d %0d %0d, TX counters %0d %0d %0d %0d",
              rx[0], rx[1], rx[2], rx[3], rx[4], rx[5], rx[6], rx[7], tx[0], tx[1], tx[2], tx[3]);
   endtask
@@ -906,6 +1064,27 @@ module tb_port;
     tx_rst_in   = 1'b0;
     core_rst_in = 1'b0;
     #(500.0);
+
+    // kept counts set apart, then the reset that must clear them or keep them
+    if (skew_reset != "") begin
+      set_kept_counts();
+      #(20.0);
+      case (skew_reset)
+        "global_reset": begin
+          pulse_reset("global_reset", 500.0);
+          #(2000.0);
+        end
+        "rx_reset": pulse_reset("rx_reset", 500.0);
+        "rx_stop": begin
+          lose_clock(3000.0);
+          @(negedge rx_rst);
+        end
+        default: fail($sformatf("unknown skew_reset %s", skew_reset));
+      endcase
+      #(100.0);
+      show_kept_counts({"after the ", skew_reset});
+    end
+
     port_enable = 1'b1;
     #(1000.0);
 
