@@ -8,14 +8,14 @@ PRIMITIVES := $(wildcard tb/primitives/*.v)
 TESTBENCHES := core parser port sdram host top fourstate flash
 STAGE := python3 scripts/stage.py
 
-.PHONY: test lint model-test tb-test $(addprefix tb-,$(TESTBENCHES)) synth pack pins \
+.PHONY: test lint model-test tb-test $(addprefix tb-,$(TESTBENCHES)) tb-fourstate-netlist synth pack pins \
         mutants model runs ooc ooc-core ooc-parser ooc-port ooc-sdram ooc-host pnr pnr-seeds hold-probe tb-netlist clean \
         crossings crossings-test golden images coverage release plan-check plan-reference hold-margin \
         closure-bars router-figures router2-diagnostic \
         unit-sizes unit-sizes-report unit-sizes-baseline unit-sizes-test
 
 # everything CI runs
-test: lint pins plan-check unit-sizes model-test tb-test pack hold-probe crossings-test
+test: lint pins plan-check unit-sizes model-test tb-test tb-fourstate-netlist pack hold-probe crossings-test
 
 lint:
 	@mkdir -p $(BUILD)
@@ -42,6 +42,11 @@ tb-test: $(addprefix tb-,$(TESTBENCHES))
 
 $(addprefix tb-,$(TESTBENCHES)): tb-%:
 	python3 scripts/check_tb.py tb-$* $(MAKE) --no-print-directory -C tb/$* test
+
+# four-state run of the synthesized netlist through the first frames (about 2.5 minutes)
+tb-fourstate-netlist:
+	python3 scripts/check_tb.py tb-fourstate-netlist $(MAKE) --no-print-directory -C tb/fourstate test-netlist \
+	  BUILD=$(abspath $(BUILD))/fourstate_netlist
 
 # nextpnr's hold report on a register pair with a late capture clock, and on its match
 hold-probe:

@@ -52,8 +52,8 @@ Every crossing is one of five synchronizers, and nothing else crosses:
 * the VXLAN port, a quasi-static bus that changes only while every port is disabled
 
 The log ring and the packet buffers are built like the FIFO around block RAM, so only
-their pointers cross in the fabric. The descriptor FIFO clears its kept write pointer, and
-each direction its kept counts, from two resets of different clocks.
+their pointers cross in the fabric. The descriptor FIFO clears its kept write pointer from
+two resets of different clocks.
 
 The table below is the list of crossings. It was drawn from the RTL, and the netlist of
 release 1.3 (75d80b6) and its four routed seeds pass the check with 3,370 crossing paths
@@ -135,8 +135,8 @@ read from, since it lands in whatever registers the reader keeps it in.
    46, async, clk_ctrl, flash MISO, synchronous input, flash_miso*, *, -
    47, async, rx_clk[p], RGMII receive data and control, I/O register, phy{p}_rx*, g_direction[p].direction_unit.receive_io.g_pin[*].capture, -
    48, async, clk_sdram, SDRAM read data, I/O register, sdram_dq*, key_store.io.capture.g_bit[*].input_cell, -
-   49, clk_tx, rx_clk[p], global reset clearing the receive side's kept counts, pointer clear, *, g_direction[p].direction_unit.receive.*/LSR, 8.00
-   50, rx_clk[p], clk_tx, global reset clearing the transmit side's kept counts, pointer clear, *, g_direction[p].direction_unit.transmit.*/LSR, 8.00
+   49, clk_tx, rx_clk[p], transmit reset into the receive side's clear of its kept counts, reset synchronizer, *, @reset_sync/LSR, 8.00
+   50, rx_clk[p], clk_tx, receive reset into the transmit side's clear of its kept counts, reset synchronizer, *, @reset_sync/LSR, 8.00
 
 The packet buffer and log ring data stay in their block RAMs, written on one clock and
 read on the other, so they cross no fabric path. The flash clock is made by
@@ -171,11 +171,9 @@ two-flop bit       destination period           The first flip-flop may go metas
 reset synchronizer destination period           Assertion is asynchronous and release is
                                                 synchronous. The bound keeps the assertion
                                                 within one destination cycle of its source.
-pointer clear      destination period           The clear lands while the side it reaches is in
-                                                reset, and ends while the registers it clears
-                                                are held by that side's own reset (the
-                                                descriptor FIFO's writer stays full for four
-                                                cycles after the reset ends).
+pointer clear      destination period           The clear lands while the receive side is still
+                                                in reset, and its writer stays full for four
+                                                cycles after the reset ends.
 quasi-static bus   320 ns                       The VXLAN port changes only while no receive
                                                 side takes a frame, 8 control cycles after the
                                                 enables clear, and the enables stay clear for
@@ -336,15 +334,16 @@ frame out would apply every verdict to another frame.
 
 The rule that brings them together is a clear. Every one of these registers clears
 asynchronously while both the receive reset and the transmit reset of its direction are
-asserted (``kept_clear`` in ``port_direction``, #49 and #50). Only the global reset does
-that, so a lost receive clock still keeps them. The clear ends with the transmit reset,
-while the receive side is still held by its own (its clock monitor needs about 1 us), and
-in reset no register of either side steps, so its release moves nothing. Both ends then
+asserted. Only the global reset does that, so a lost receive clock still keeps them. Each
+side forms its own clear from its reset and the other side's, taken through a reset
+synchronizer on its own clock (#49, #50), so the clear asserts at once and releases on the
+side's own clock. It releases with the first of its two inputs, while the side is still in
+reset or settling after it, so no register it reaches steps in that cycle. Both ends then
 start from an empty buffer and sequence number 0. The frames buffered or arriving when the
 reset came are dropped with the buffer, get no descriptor, and are counted in no transmit
 counter and not in RX_ABORTED. RX_FRAMES had counted each at its SFD.
 
-The descriptor FIFO's kept write pointer clears the same way (#8), and its core side reads
+The descriptor FIFO's kept write pointer clears while both of its sides are in reset (#8), and its core side reads
 away any entry left between the pointers before the core sees the FIFO. The transmit side
 is held while the core side of its descriptor FIFO drains, then discards every frame
 buffered up to the end of that hold, counts each in transmit counter 3, and resumes at the

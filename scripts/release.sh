@@ -152,6 +152,7 @@ device() {
 
 simulation() {
   step fourstate make tb-fourstate
+  step fourstate-netlist make tb-fourstate-netlist
   step coverage make coverage
   step core-rate make -C tb/core rate
   step core-scan make -C tb/core scan
@@ -263,7 +264,7 @@ write_summary() {
     echo
     echo "| Step | Command | Result | Time | Largest process |"
     echo "|---|---|---|---|---|"
-    for name in model-library synth $(printf 'pnr-seed-%s ' $seeds) golden closure-bars router-figures crossings hold-margin netlist fourstate coverage \
+    for name in model-library synth $(printf 'pnr-seed-%s ' $seeds) golden closure-bars router-figures crossings hold-margin netlist fourstate fourstate-netlist coverage \
                 core-rate core-scan top-long model runs unit-sizes images flash-image; do
       step_row "$name"
     done
@@ -312,6 +313,10 @@ write_summary() {
     echo
     echo "## Four-state run"
     figures fourstate '^(ERROR|PASS|FAIL|domain|[0-9]+ checks)' build/fourstate/run.log
+
+    echo
+    echo "## Four-state run of the synthesized netlist"
+    figures fourstate-netlist '^(ERROR|PASS|FAIL|ports|frame)' build/fourstate_netlist/run.log
 
     echo
     echo "## Top-level line coverage"

@@ -78,12 +78,18 @@ module port_direction
   end
 
   // The kept counts of both sides clear while both sides are in reset. Only the global
-  // reset does that, since a lost receive clock resets the receive side alone. The clear
-  // releases with the transmit reset, while the receive side is still held by its own, so
-  // the receive registers it reaches are not stepping when it ends.
-  logic transmit_rst, kept_clear;
+  // reset does that, since a lost receive clock resets the receive side alone. Each side
+  // forms its own clear from its reset and a synchronized copy of the other side's, so the
+  // clear releases on the side's own clock, while that side's registers are still held by
+  // the reset that ends later or by the copy.
+  logic transmit_rst, transmit_rst_at_rx, receive_rst_at_tx;
+  logic receive_kept_clear, transmit_kept_clear;
 
-  assign kept_clear = receive_rst && transmit_rst;
+  reset_sync #(.STAGES(2)) transmit_reset_at_rx (
+    .clk(rx_clk), .rst_in(transmit_rst), .rst_out(transmit_rst_at_rx)
+  );
+
+  assign receive_kept_clear = receive_rst && transmit_rst_at_rx;
 
   // receive MAC
   logic       rx_valid, rx_error;
@@ -126,7 +132,7 @@ module port_direction
   logic [7:0][EVENT_BITS-1:0] receive_stats;
 
   port_receive #(.PORT(PORT), .ADDRESS_BITS(ADDRESS_BITS)) receive (
-    .clk(rx_clk), .rst(receive_rst), .kept_clear(kept_clear),
+    .clk(rx_clk), .rst(receive_rst), .kept_clear(receive_kept_clear),
     .mac_start(mac_start), .mac_valid(mac_valid), .mac_data(mac_data), .mac_end(mac_end),
     .mac_fcs_error(mac_fcs_error), .mac_receive_error(mac_receive_error),
     .mac_runt(mac_runt), .mac_oversize(mac_oversize),
@@ -222,6 +228,12 @@ module port_direction
   reset_sync transmit_reset (
     .clk(tx_clk), .rst_in(tx_rst), .rst_out(transmit_rst)
   );
+  reset_sync #(.STAGES(2)) receive_reset_at_tx (
+    .clk(tx_clk), .rst_in(receive_rst), .rst_out(receive_rst_at_tx)
+  );
+
+  assign transmit_kept_clear = transmit_rst && receive_rst_at_tx;
+
   sync_bit flushed_sync (
     .clk(tx_clk), .rst(transmit_rst), .in(core_flushed), .out(core_flushed_at_tx)
   );
@@ -231,7 +243,7 @@ module port_direction
   logic [3:0][EVENT_BITS-1:0] transmit_stats;
 
   port_transmit #(.ADDRESS_BITS(ADDRESS_BITS)) transmit (
-    .clk(tx_clk), .rst(transmit_rst), .kept_clear(kept_clear), .hold(!core_flushed_at_tx),
+    .clk(tx_clk), .rst(transmit_rst), .kept_clear(transmit_kept_clear), .hold(!core_flushed_at_tx),
     .buffer_address(buffer_read_address), .buffer_address_next(buffer_next_address),
     .buffer_data(buffer_read_data),
     .write_gray(write_gray), .read_gray(read_gray),

@@ -23,8 +23,8 @@ MDIO_MODEL := $(ROOT)/tb/flash/mdio_phy_model.sv
 
 RTL := $(addprefix $(ROOT)/,$(shell grep -v '^\s*#' $(ROOT)/rtl/files.f))
 PRIMITIVES := $(sort $(wildcard $(ROOT)/tb/primitives/*.v))
-TB := tb_top.sv flash_model.sv
-HARNESS := harness.cpp packet.cpp scenarios.cpp service.cpp resets.cpp scan.cpp
+TB := tb_top.sv flash_model.sv vxlan_probe.sv
+HARNESS := harness.cpp packet.cpp scenarios.cpp service.cpp resets.cpp scan.cpp ports.cpp
 # The reset cases probe the core through a module bound into cac_top, in this build only.
 # HEADS=0 leaves ARB's heads out of it, for a core without them (use a BUILD of its own).
 PROBE := resets_probe.sv

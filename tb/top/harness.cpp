@@ -117,6 +117,8 @@ struct TestCase {
   uint32_t expect_sources = 0;     // source entries holding sessions at the end, at least
   bool latency_limit = true;
   std::vector<std::string> expect_denials;  // reasons that must occur
+  double first_reset_us = 0.2;     // card reset held from time zero
+  std::map<int, std::map<std::string, uint32_t>> kept;  // kept counts set before the first reset
 };
 
 TestCase test;
@@ -180,6 +182,17 @@ void load_case(const std::string& path, bool included = false) {
       else if (w[1] != "pool") fail("%s:%d: closes takes table or pool", path.c_str(), line_number);
     }
     else if (key == "overload") test.latency_limit = false;
+    else if (key == "first_reset" && need(2)) test.first_reset_us = std::stod(w[1]);
+    else if (key == "kept" && need(4)) {
+      static const std::set<std::string> fields = {"write", "seq", "described", "done", "open", "pending",
+                                                   "read", "released", "between"};
+      int direction = int(number(w[1])) & 3;
+      test.kept[direction];
+      for (size_t i = 2; i + 1 < w.size(); i += 2) {
+        if (!fields.count(w[i])) fail("%s:%d: unknown kept field %s", path.c_str(), line_number, w[i].c_str());
+        test.kept[direction][w[i]] = number(w[i + 1]);
+      }
+    }
     else if (key == "peers" && need(2)) test.peers = int(number(w[1]));
     else if (key == "locals" && need(2)) test.locals = int(number(w[1]));
     else if (key == "expect" && need(2)) {
@@ -647,6 +660,7 @@ bool prefix_of(const Output& got, const Sent& frame) {
 void check_output(int direction, const Output& got) {
   Direction& dir = directions[direction];
   dir.outputs_seen++;
+  ports_output(direction, got);
   if (model_failed) return;
   while (dir.output_from < dir.sent.size() &&
          (dir.sent[dir.output_from].output_done || dir.sent[dir.output_from].dropped_at_sfd))
@@ -1271,6 +1285,19 @@ void phy_step(PhyRx& phy) {
 // a whole number of picoseconds, so that the PLL models take up the offset exactly
 extern "C" double tb_ref_half_period() { return std::round(20000.0 / (1.0 + test.reference_ppm * 1e-6)) / 1000.0; }
 
+// A kept count of a direction as the case sets it before the first reset, with the
+// between-frames flag starting set and everything else at zero. -1 when the case leaves
+// the direction alone.
+extern "C" int tb_kept_value(int direction, int field) {
+  static const char* names[9] = {"write", "seq", "described", "done", "open", "pending", "read", "released",
+                                 "between"};
+  auto it = test.kept.find(direction & 3);
+  if (it == test.kept.end() || field < 0 || field > 8) return -1;
+  auto value = it->second.find(names[field]);
+  if (value != it->second.end()) return int(value->second);
+  return field == 8 ? 1 : 0;
+}
+
 extern "C" double tb_rx_half_period(int port) {
   PhyRx& phy = phys[port & 3];
   if (phy.stopped) {
@@ -1890,7 +1917,7 @@ extern "C" int tb_tick(double now, int miso, int program_n, int irq) {
   }
   spi.tick(miso);
 
-  int card_reset_n = now_ns() < 200.0 || control_bits_card ? 0 : 1;
+  int card_reset_n = now_ns() < test.first_reset_us * 1000.0 || control_bits_card ? 0 : 1;
   int bits = spi.wire.mosi | spi.wire.sck << 1 | spi.wire.cs_n << 2 | card_reset_n << 3 | control_bits_pll << 4 |
              control_bits_freeze << 5;
   if (finishing && spi.steps.empty() && !spi.wire.busy) bits |= 1 << 7;

@@ -120,6 +120,9 @@ void host_operation(const cac::HostRequest& request,
                     std::function<void(const std::vector<uint32_t>&)> on_result = nullptr);
 
 // the harness's own host state
+extern uint16_t vxlan_port_setting;  // as the ports use it
+extern uint16_t vxlan_register;      // as the host last wrote it
+bool enabled_at(int port, double t);
 int traffic_tenant_count();  // tenants 1 to N carry the traffic
 bool traffic_running();
 void card_reset(double us);
@@ -164,6 +167,14 @@ void resets_tick();
 bool resets_busy();
 void resets_issue(int kind, const cac::Descriptor& descriptor, const cac::Outputs& out);
 void resets_end_checks();
+
+// kept counts across the global reset and the VXLAN port at the parsers (ports.cpp)
+bool ports_start(const std::string& name, const std::vector<std::string>& args);
+void ports_tick();
+bool ports_busy();
+void ports_issue(int kind, const cac::Descriptor& descriptor, const cac::Outputs& out);
+void ports_output(int direction, const Output& got);
+void ports_end_checks();
 
 // SCAN_GAP at the host's floor and ceiling (scan.cpp)
 void scan_floor_start();

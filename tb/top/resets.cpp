@@ -2,7 +2,6 @@
 #include <algorithm>
 #include <cstdio>
 #include <cstdlib>
-#include <set>
 #include <string>
 #include <vector>
 
@@ -46,30 +45,28 @@ struct Rules {
 
 Rules rules;
 
-// Descriptors of each direction against its receive side's sequence count. After a core
-// reset the frames taken before it and not yet issued (the window) must never issue, since
-// the drain reads their descriptors away. Only the descriptors that had not reached the
-// FIFO may still come: the one held in the receive side's register and the aborted ones of
-// the frames that owed one (its described count behind its sequence count). The first new
-// descriptor takes the next number.
+// Descriptors of each direction against its receive side's sequence count. The core reset
+// comes only with the global reset, which clears the sequence counts of both ends of every
+// direction and drops the frames taken before it with the buffer. None of their
+// descriptors may issue after it, neither the one held in the receive side's register nor
+// an aborted one for a frame that owed one (its described count behind its sequence count),
+// and the first new descriptor takes sequence number 0.
 struct Track {
   int last_new = SEQ_NUMBERS - 1;
-  int window_from = 0, window_size = 0;
-  int owed_from = 0, owed_size = 0;
-  int held_seq = -1;
+  int owed_size = 0;                  // taken and still owing their descriptor at the reset
+  int outstanding = 0;                // taken and not yet released by the transmit side
   int next_at_reset = 0;
   int new_after_reset = 0;
   long new_total = 0;
-  std::set<int> aborted_seen;
+  int aborted_after_reset = 0;
   double last_issue_ns = -1;
 };
 
 Track track[PORTS];
+int dropped_at_resets[PORTS] = {};
 int core_resets = 0;
 double core_reset_ns = -1;
 int open_at_reset = 0;
-
-bool in_range(int seq, int from, int size) { return seq_distance(from, seq) < size; }
 
 uint32_t next_peer = 0xC0A86400;
 
@@ -110,7 +107,7 @@ struct HeadsReset {
   uint32_t rx_before[PORTS] = {}, tx_before[16] = {};
   int reads = 0;
   int valid_at_reset = -1, empty_at_reset = -1;
-  int flushed_expected[PORTS] = {};
+  int outstanding[PORTS] = {};
   int first_passes[PORTS] = {}, forwarded[PORTS] = {};
   int admissions = 0;
 };
@@ -168,11 +165,11 @@ void heads_reset_at_reset() {
   for (int d = 0; d < PORTS; d++) {
     uint32_t sent = 0;
     for (int k = 0; k < 4; k++) sent += h.tx_before[(d ^ 1) * 4 + k];
-    h.flushed_expected[d] = int(h.rx_before[d] - sent);
+    h.outstanding[d] = int(h.rx_before[d] - sent);
   }
   note("heads_reset: core reset with heads %x and FIFOs not empty %x; frames outstanding %d %d %d %d",
-       h.valid_at_reset, ~h.empty_at_reset & 0xF, h.flushed_expected[0], h.flushed_expected[1],
-       h.flushed_expected[2], h.flushed_expected[3]);
+       h.valid_at_reset, ~h.empty_at_reset & 0xF, h.outstanding[0], h.outstanding[1], h.outstanding[2],
+       h.outstanding[3]);
   h.state = HeadsReset::AFTER;
   arm_first_frames();
 }
@@ -194,8 +191,8 @@ void heads_reset_end_checks() {
                                          h.valid_at_reset);
   if (h.empty_at_reset != 0) fail("heads_reset: FIFOs %x were empty behind their heads at the reset", h.empty_at_reset);
   for (int d = 0; d < PORTS; d++) {
-    if (h.flushed_expected[d] < 2) fail("heads_reset: direction %d had %d frames outstanding at the reset, expected "
-                                        "the head's and more", d, h.flushed_expected[d]);
+    if (h.outstanding[d] < 2) fail("heads_reset: direction %d had %d frames outstanding at the reset, expected "
+                                   "the head's and more", d, h.outstanding[d]);
     if (h.first_passes[d] < 20) fail("heads_reset: direction %d issued %d first passes after the reset", d,
                                      h.first_passes[d]);
     if (h.forwarded[d] < 10) fail("heads_reset: direction %d forwarded %d frames after the reset", d, h.forwarded[d]);
@@ -533,15 +530,15 @@ void global_cut_end_checks() {
   if (!g.active) return;
   int aborted = 0, owed = 0;
   for (int p = 0; p < PORTS; p++) {
-    aborted += int(track[p].aborted_seen.size());
+    aborted += track[p].aborted_after_reset;
     owed += track[p].owed_size;
   }
   std::printf("global_cut: %d tries, frames open at the reset %x, transmitters cut %x (%d frames cut, %d with "
-              "TX_ER), %d of %d owed aborted descriptors issued after it; %d of %d first-cycle checks; MDC %d and PHY resets "
-              "%d at the release, PHY resets %d after two control cycles; a descriptor waited while the core was "
-              "not ready: %s\n", g.tries + 1, g.open_at_reset, g.cut_at_reset, rules.cut_frames,
-              rules.cut_with_error, aborted, owed, g.checks_done, g.checks_queued, g.mdc_at_release,
-              g.phy_reset_at_release, g.phy_reset_after, rules.offered_ns >= 0 ? "yes" : "no");
+              "TX_ER), %d frames owing a descriptor at the reset and %d aborted descriptors issued after it; %d of %d "
+              "first-cycle checks; MDC %d and PHY resets %d at the release, PHY resets %d after two control cycles; a "
+              "descriptor waited while the core was not ready: %s\n", g.tries + 1, g.open_at_reset, g.cut_at_reset,
+              rules.cut_frames, rules.cut_with_error, owed, aborted, g.checks_done, g.checks_queued,
+              g.mdc_at_release, g.phy_reset_at_release, g.phy_reset_after, rules.offered_ns >= 0 ? "yes" : "no");
   if (g.state == GlobalCut::SEND || g.state == GlobalCut::WAIT_CUT || g.state == GlobalCut::RESETTING) {
     fail("global_cut: the reset never came");
     return;
@@ -550,15 +547,14 @@ void global_cut_end_checks() {
                                        g.open_at_reset);
   if (g.cut_at_reset == 0) fail("global_cut: no transmitter was sending at the reset");
   if (rules.cut_with_error) fail("global_cut: %d frames cut by the reset carried TX_ER", rules.cut_with_error);
-  // every frame that owed its descriptor at the reset gets an aborted one, the cut 120-byte
-  // frames of ports 0 and 1 among them
+  // the frames that owed their descriptor at the reset, the cut 120-byte frames of ports 0
+  // and 1 among them, were dropped with the buffer and get no aborted descriptor
   for (int p = 0; p < PORTS; p++) {
     const Track& t = track[p];
     if (p < 2 && t.owed_size == 0) fail("global_cut: port %d owed no descriptor at the reset", p);
-    for (int i = 0; i < t.owed_size; i++) {
-      int seq = (t.owed_from + i) & 127;
-      if (!t.aborted_seen.count(seq)) fail("global_cut: port %d seq %d never got its aborted descriptor", p, seq);
-    }
+    if (t.aborted_after_reset != 0)
+      fail("global_cut: port %d issued %d aborted descriptors after the reset, expected none", p,
+           t.aborted_after_reset);
   }
   if (!g.program_queued || g.checks_done != g.checks_queued)
     fail("global_cut: %d of %d first-cycle checks done", g.checks_done, g.checks_queued);
@@ -566,13 +562,16 @@ void global_cut_end_checks() {
                                   g.mdc_at_release);
   if (g.phy_reset_at_release != 0) fail("global_cut: PHY reset pins released before the control domain");
   if (g.phy_reset_after != 1) fail("global_cut: PHY reset pins not released two control cycles after the reset");
-  if (rules.offered_ns < 0) fail("global_cut: no descriptor waited in a FIFO while the core was not ready");
+  if (rules.offered_ns >= 0)
+    fail("global_cut: a FIFO offered a descriptor at %.3f us while the core was not ready, and the reset owes none",
+         rules.offered_ns / 1000.0);
   if (g.state != GlobalCut::FINISHED) fail("global_cut: the program after the bring-up did not finish");
 }
 
 // ---------------------------------------------------------------------------
 // counters_add_up: every frame taken is counted in exactly one transmit counter of the
-// paired port, and the frames that a reset discarded in TX_FLUSHED
+// paired port, apart from those that a global reset dropped with the buffer, which are
+// counted in none
 
 struct CounterCheck {
   bool active = false, done = false;
@@ -603,20 +602,22 @@ void counters_start() {
       const uint32_t* t = &c.tx[(d ^ 1) * 4];
       uint64_t sum = uint64_t(t[0]) + t[1] + t[2] + t[3];
       note("counters_add_up: port %d took %u frames (%u aborted), port %d sent %u, dropped %u, sent %u with error, "
-           "flushed %u", d, c.rx[d * 8], c.rx[d * 8 + 5], d ^ 1, t[0], t[1], t[2], t[3]);
-      if (sum != c.rx[d * 8])
-        fail("counters_add_up: port %d took %u frames, and port %d counts %llu in its transmit counters", d,
-             c.rx[d * 8], d ^ 1, (unsigned long long)sum);
+           "flushed %u; %d dropped at global resets", d, c.rx[d * 8], c.rx[d * 8 + 5], d ^ 1, t[0], t[1], t[2], t[3],
+           dropped_at_resets[d]);
+      if (sum + uint64_t(dropped_at_resets[d]) != c.rx[d * 8])
+        fail("counters_add_up: port %d took %u frames, and port %d counts %llu in its transmit counters and %d "
+             "outstanding at global resets", d, c.rx[d * 8], d ^ 1, (unsigned long long)sum, dropped_at_resets[d]);
       if (heads_reset.state == HeadsReset::AFTER) {
         uint32_t flushed = t[3] - heads_reset.tx_before[(d ^ 1) * 4 + 3];
-        if (int(flushed) != heads_reset.flushed_expected[d])
-          fail("counters_add_up: port %d flushed %u frames after the reset, and %d were outstanding", d ^ 1, flushed,
-               heads_reset.flushed_expected[d]);
+        if (flushed != 0)
+          fail("counters_add_up: port %d flushed %u frames after the reset, expected none", d ^ 1, flushed);
+        if (dropped_at_resets[d] != heads_reset.outstanding[d])
+          fail("counters_add_up: port %d had %d frames outstanding at the reset by its counters and %d by its "
+               "sequence and released counts", d, heads_reset.outstanding[d], dropped_at_resets[d]);
       }
-      if (cut.active && cut.state != GlobalCut::SEND && cut.state != GlobalCut::WAIT_CUT &&
-          c.rx[d * 8 + 5] != uint32_t((cut.open_at_reset >> d) & 1))
-        fail("counters_add_up: port %d RX_ABORTED reads %u, and %d frames were open at the reset", d,
-             c.rx[d * 8 + 5], (cut.open_at_reset >> d) & 1);
+      if (cut.active && cut.state != GlobalCut::SEND && cut.state != GlobalCut::WAIT_CUT && c.rx[d * 8 + 5] != 0)
+        fail("counters_add_up: port %d RX_ABORTED reads %u, expected 0 after a global reset with %d frames open",
+             d, c.rx[d * 8 + 5], (cut.open_at_reset >> d) & 1);
     }
   });
 }
@@ -677,15 +678,9 @@ void resets_issue(int kind, const cac::Descriptor& d, const cac::Outputs& out) {
     Track& t = track[p];
     t.last_issue_ns = now_ns();
     bool aborted = d.cause == cac::CAUSE_ABORTED;
-    if (t.window_size > 0 && in_range(d.seq, t.window_from, t.window_size)) {
-      if (aborted && in_range(d.seq, t.owed_from, t.owed_size) && !t.aborted_seen.count(d.seq)) {
-        t.aborted_seen.insert(d.seq);
-      } else if (d.seq == t.held_seq) {
-        t.held_seq = -1;
-      } else if (t.new_after_reset < 64) {
-        fail("port %d seq %d: a descriptor taken before the core reset issued after it (%s)", p, d.seq,
-             d.text().c_str());
-      }
+    if (core_resets > 0 && t.new_after_reset == 0 && aborted) {
+      t.aborted_after_reset++;
+      fail("port %d seq %d: an aborted descriptor issued after the global reset (%s)", p, d.seq, d.text().c_str());
     } else if (seq_distance(t.last_new, d.seq) >= 1 && seq_distance(t.last_new, d.seq) < 64) {
       if (core_resets > 0 && t.new_after_reset == 0 && d.seq != t.next_at_reset)
         fail("port %d: the first descriptor after the core reset has seq %d, expected %d", p, d.seq, t.next_at_reset);
@@ -760,7 +755,7 @@ extern "C" void tb_resets_core(int state) {
   probe.core_reset = reset;
 }
 
-extern "C" void tb_resets_reset(int domain, int asserted, int open, int seqs, int described) {
+extern "C" void tb_resets_reset(int domain, int asserted, int open, int seqs, int described, int released) {
   if (domain == 1 && asserted) {
     core_resets++;
     core_reset_ns = now_ns();
@@ -768,15 +763,13 @@ extern "C" void tb_resets_reset(int domain, int asserted, int open, int seqs, in
     for (int p = 0; p < PORTS; p++) {
       Track& t = track[p];
       int next = (seqs >> (7 * p)) & 127, owed = (described >> (7 * p)) & 127;
-      t.window_from = (t.last_new + 1) & 127;
-      t.window_size = seq_distance(t.window_from, next);
-      t.owed_from = owed;
       t.owed_size = seq_distance(owed, next);
-      t.held_seq = (open >> (4 + p)) & 1 ? (owed + 127) & 127 : -1;
-      t.next_at_reset = next;
-      t.last_new = (next + 127) & 127;
+      t.outstanding = seq_distance((released >> (7 * p)) & 127, next);
+      dropped_at_resets[p] += t.outstanding;
+      t.next_at_reset = 0;
+      t.last_new = SEQ_NUMBERS - 1;
       t.new_after_reset = 0;
-      t.aborted_seen.clear();
+      t.aborted_after_reset = 0;
     }
     heads_reset_at_reset();
     global_cut_at_reset(open & 15);

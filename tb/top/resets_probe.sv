@@ -23,13 +23,15 @@ module resets_probe (
   input logic [3:0]  frame_open,
   input logic [3:0]  descriptor_pending,
   input logic [27:0] seq_counts,
-  input logic [27:0] described_counts
+  input logic [27:0] described_counts,
+  input logic [27:0] released_counts,
+  input logic        global_reset
 );
 
   import "DPI-C" function void tb_resets_heads(input int present);
   import "DPI-C" function void tb_resets_core(input int state);
   import "DPI-C" function void tb_resets_reset(input int domain, input int asserted, input int open,
-                                               input int seqs, input int described);
+                                               input int seqs, input int described, input int released);
   import "DPI-C" function void tb_resets_control(input int edge_number, input int phy_reset, input int mdc_pins);
   import "DPI-C" function void tb_resets_tx(input int state);
   import "DPI-C" function void tb_resets_enable(input int mask);
@@ -50,18 +52,36 @@ module resets_probe (
     core_state = state;
   end
 
-  // reset edges, with each receive side's open frame, held descriptor, sequence count and
-  // described count at that moment
-  always @(rst_core) tb_resets_reset(1, int'(rst_core), int'({descriptor_pending, frame_open}), int'(seq_counts), int'(described_counts));
-  always @(rst_ctrl) tb_resets_reset(0, int'(rst_ctrl), int'({descriptor_pending, frame_open}), int'(seq_counts), int'(described_counts));
-  always @(rst_tx) tb_resets_reset(2, int'(rst_tx), int'({descriptor_pending, frame_open}), int'(seq_counts), int'(described_counts));
+  // Each receive side's open frame, held descriptor, sequence count and described count, and
+  // each transmit side's released count, as they stood when the global reset came. The
+  // reset clears them at the instant it asserts, so the copy stops following them first.
+  logic [7:0]  open_before;
+  logic [27:0] seq_before, described_before, released_before;
+
+  always @(descriptor_pending or frame_open or seq_counts or described_counts or released_counts or global_reset) begin
+    if (!global_reset) begin
+      open_before      = {descriptor_pending, frame_open};
+      seq_before       = seq_counts;
+      described_before = described_counts;
+      released_before  = released_counts;
+    end
+  end
+
+  function automatic void report_reset(int domain, logic asserted);
+    tb_resets_reset(domain, int'(asserted), int'(open_before), int'(seq_before), int'(described_before),
+                    int'(released_before));
+  endfunction
+
+  // reset edges, with the state above
+  always @(rst_core) report_reset(1, rst_core);
+  always @(rst_ctrl) report_reset(0, rst_ctrl);
+  always @(rst_tx) report_reset(2, rst_tx);
 
   logic [3:0] rx_reset_seen = 4'b0000;
 
   always @(rst_rx) begin
     for (int p = 0; p < 4; p++)
-      if (rst_rx[p] !== rx_reset_seen[p])
-        tb_resets_reset(4 + p, int'(rst_rx[p]), int'({descriptor_pending, frame_open}), int'(seq_counts), int'(described_counts));
+      if (rst_rx[p] !== rx_reset_seen[p]) report_reset(4 + p, rst_rx[p]);
     rx_reset_seen = rst_rx;
   end
 
@@ -119,5 +139,10 @@ bind cac_top resets_probe probe (
   .described_counts({g_direction[3].direction_unit.receive.described_count[6:0],
                      g_direction[2].direction_unit.receive.described_count[6:0],
                      g_direction[1].direction_unit.receive.described_count[6:0],
-                     g_direction[0].direction_unit.receive.described_count[6:0]})
+                     g_direction[0].direction_unit.receive.described_count[6:0]}),
+  .released_counts({g_direction[3].direction_unit.transmit.released[6:0],
+                    g_direction[2].direction_unit.transmit.released[6:0],
+                    g_direction[1].direction_unit.transmit.released[6:0],
+                    g_direction[0].direction_unit.transmit.released[6:0]}),
+  .global_reset(resets.global_rst)
 );

@@ -1064,6 +1064,7 @@ bool start_scenario(const std::string& name, const std::vector<std::string>& arg
     return true;
   }
   if (resets_start(name, args)) return true;
+  if (ports_start(name, args)) return true;
   if (name == "scan_floor") {
     scan_floor_start();
     return true;
@@ -1075,17 +1076,20 @@ void scenario_tick() {
   race_tick();
   commit_tick();
   resets_tick();
+  ports_tick();
   service_tick();
 }
 
 bool scenario_busy() {
-  return race_busy() || map_busy() || commit_busy() || resets_busy() || service_busy() || scan_floor_busy();
+  return race_busy() || map_busy() || commit_busy() || resets_busy() || ports_busy() || service_busy() ||
+         scan_floor_busy();
 }
 
 void scenario_issue(int kind, const cac::Descriptor& descriptor, const cac::Outputs& out, const cac::Wide& payload) {
   map_issue(kind, descriptor, payload);
   commit_issue(kind, descriptor, out, payload);
   resets_issue(kind, descriptor, out);
+  ports_issue(kind, descriptor, out);
   service_issue(kind, descriptor, out, payload);
   scan_floor_issue(kind, payload);
 }
@@ -1097,6 +1101,7 @@ void scenario_end_checks() {
   flash_end_checks();
   mdio_end_checks();
   resets_end_checks();
+  ports_end_checks();
   scan_floor_end_checks();
 }
 

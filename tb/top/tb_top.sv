@@ -314,6 +314,73 @@ module tb_top;
     end
   end
 
+  // Kept counts of a direction set apart as a global reset that came on a clock edge could
+  // have left them, for the cases with kept lines. They are written 1 ns in, after the
+  // RTL's own initial values and before any clock edge, with each Gray copy and the marks
+  // that ride on the read pointer kept consistent.
+  import "DPI-C" function int tb_kept_value(input int direction, input int field);
+
+  function automatic logic [12:0] pointer_gray(int value);
+    return 13'(value) ^ (13'(value) >> 1);
+  endfunction
+
+  function automatic logic [7:0] count_gray(int value);
+    return 8'(value) ^ (8'(value) >> 1);
+  endfunction
+
+  for (genvar p = 0; p < 4; p++) begin : g_kept
+    int write, seq, described, done, read, released;
+
+    initial begin
+      #1;
+      if (tb_kept_value(p, 0) >= 0) begin
+        write = tb_kept_value(p, 0);
+        seq = tb_kept_value(p, 1);
+        described = tb_kept_value(p, 2);
+        done = tb_kept_value(p, 3);
+        read = tb_kept_value(p, 6);
+        released = tb_kept_value(p, 7);
+
+        dut.g_direction[p].direction_unit.receive.write_pointer = 13'(write);
+        dut.g_direction[p].direction_unit.receive.write_gray = pointer_gray(write);
+        dut.g_direction[p].direction_unit.receive.seq_count = 8'(seq);
+        dut.g_direction[p].direction_unit.receive.described_count = 8'(described);
+        dut.g_direction[p].direction_unit.receive.frames_done = 8'(done);
+        dut.g_direction[p].direction_unit.receive.frames_done_gray = count_gray(done);
+        dut.g_direction[p].direction_unit.receive.frame_open = 1'(tb_kept_value(p, 4));
+        dut.g_direction[p].direction_unit.receive.pending = 1'(tb_kept_value(p, 5));
+
+        dut.g_direction[p].direction_unit.transmit.read_pointer = 13'(read);
+        dut.g_direction[p].direction_unit.transmit.read_pointer_next = 13'(read + 1);
+        dut.g_direction[p].direction_unit.transmit.start_mark = 13'(read + 66);
+        dut.g_direction[p].direction_unit.transmit.backlog_mark = 13'(read + 257);
+        dut.g_direction[p].direction_unit.transmit.read_gray = pointer_gray(read);
+        dut.g_direction[p].direction_unit.transmit.released = 8'(released);
+        dut.g_direction[p].direction_unit.transmit.released_next = 8'(released + 1);
+        dut.g_direction[p].direction_unit.transmit.released_gray = count_gray(released);
+        dut.g_direction[p].direction_unit.transmit.between_frames = 1'(tb_kept_value(p, 8));
+
+        $display("direction %0d kept counts set at %0.1f ns: write %03x seq %02x described %02x done %02x open %0d pending %0d, read %03x released %02x between %0d",
+                 p, $realtime, write, seq, described, done, tb_kept_value(p, 4), tb_kept_value(p, 5), read, released,
+                 tb_kept_value(p, 8));
+
+        // and as they stand once the transmit side has left the global reset
+        @(negedge dut.rst_tx);
+        #2000;
+        $display("direction %0d kept counts 2 us after the transmit reset: write %03x seq %02x described %02x done %02x open %0d pending %0d, read %03x released %02x between %0d",
+                 p, dut.g_direction[p].direction_unit.receive.write_pointer,
+                 dut.g_direction[p].direction_unit.receive.seq_count,
+                 dut.g_direction[p].direction_unit.receive.described_count,
+                 dut.g_direction[p].direction_unit.receive.frames_done,
+                 dut.g_direction[p].direction_unit.receive.frame_open,
+                 dut.g_direction[p].direction_unit.receive.pending,
+                 dut.g_direction[p].direction_unit.transmit.read_pointer,
+                 dut.g_direction[p].direction_unit.transmit.released,
+                 dut.g_direction[p].direction_unit.transmit.between_frames);
+      end
+    end
+  end
+
   // resets of each domain, for the harness's reset handling and first-cycle accesses
   always @(dut.rst_ctrl) begin
     if (tb_reset_edge(0, int'(dut.rst_ctrl), $realtime) != 0) spi_cs_n = 1'b0;

@@ -66,3 +66,131 @@ of the heads and descriptor reads from 2,038.7 ns, none unknown and none set, in
 The run sends no frame and no SPI transfer, so it shows only the state right after
 reset. It does not check the data buses between the units, the outputs during reset, or
 any reset of one domain alone.
+
+## Synthesized netlist through the first frames
+
+The same check runs on the synthesized design, and it goes on past reset until every port
+has forwarded its first frames. In the RTL an `if` on an unknown takes its else branch, so a
+register that samples an unknown strobe can look clean there and still carry X in the
+device. The netlist has no `if` left where that matters: every enable is a multiplexer.
+
+`make -C tb/fourstate test-netlist` builds into `build/fourstate_netlist/` (or the `BUILD`
+given on the command line) in three steps:
+
+| Step | What it does |
+|---|---|
+| `netlist.tcl` | reads the design exactly as `scripts/synth.tcl` does, then runs the coarse part of `synth` without FSM recoding and `alumacc`, every optimization with `-keepdc`, `memory -nomap -nordff` (memories stay arrays, their read registers stay flip-flops), `pmuxtree` and the other mux maps, and `dffunmap`, and writes `cac_top.v`: about 20,700 word-level cells, among them 2,620 flip-flops, 1,108 flip-flops with an asynchronous reset, 7,224 multiplexers, 207 memories and the 8 instantiated DP16KD |
+| `netlist_checks.py` | adds the checks below and writes `cac_top_checked.v` |
+| Icarus Verilog | compiles it with `tb/primitives` and `tb_fourstate_netlist.sv`, and runs it |
+
+The run fails on a missing tool, a Yosys or compile error, a crash, a time-out (30 minutes,
+`NETLIST_TIMEOUT`), any `ERROR` line or a missing `PASS fourstate_netlist` line. A block RAM
+model that meets an unknown address stops the run, which then prints its counts and a
+`FAIL` line. `run.log` holds everything, and `+vcd` on the `vvp` command line writes
+`fourstate_netlist.vcd`.
+
+### What write_verilog leaves and how it is checked
+
+Three kinds of cell are still written with an `if` or can still drop an X, so
+`netlist_checks.py` adds a check to each. A check reports from the moment the domains leave
+reset. The script stops with an error on any other `if` or clocked block, so an enable that
+is not a multiplexer cannot slip through.
+
+| Cell | Written as | Check at its clock edge |
+|---|---|---|
+| inferred memory, 227 write statements | `if (enable) memory[address] <= data` | enable not 0 while the enable or the address has an X |
+| flip-flop with an asynchronous reset, 57 controls by clock | `if (reset) q <= value; else q <= d;` | reset neither 0 nor 1 |
+| DP16KD write port, 8 | the model writes an unknown word on an unknown write enable | clock enable not 0 while the clock enable, write enable or chip selects have an X, or the write enable is not 0 while the address has an X |
+
+A simulator applies an asynchronous reset only on an edge of its control. The PLL model's
+lock is low from time 0, so the global reset is high before any flip-flop waits on it. The
+transmit, core, control and SDRAM synchronizers are still set by their first clock edge, but
+the receive clocks are stopped during the card reset, and in the device those domains rely on
+the level: their reset synchronizers, the kept counts (`kept_clear` needs the receive and
+transmit resets together) and the descriptor FIFOs' kept write pointers. The script
+therefore gives each flip-flop with an asynchronous reset a second block that applies the
+reset's level once, when the testbench's `power_on` rises at 1 ns.
+
+### Stimulus
+
+| Time | Event |
+|---|---|
+| 0 to 9 us | as in the RTL run above, with `power_on` at 1 ns |
+| 10 us | SPI read of ID, which must be `CAC1` |
+| from 16.7 us | STATUS read every 6.7 us until bits 0 and 1 are set (110.5 us, 14 reads) |
+| 117.4 us | PORT_ENABLE written with 0xF, then on every port a 64-byte ARP request and an 80-byte UDP datagram of VLAN 999, which no tenant maps |
+| until all 8 frames are out, at most 40 us | end 2 us later |
+
+UNTRACKED_POLICY keeps its reset value 1, so both frames of each port are forwarded. The SPI
+host runs mode 0 at 10 MHz. No SDRAM or flash model runs, because Icarus takes neither
+(associative arrays, DPI), so flash MISO floats high and SDRAM data floats.
+
+### Checks
+
+| Check | Rule |
+|---|---|
+| pins and unit handshakes of the RTL run | as in the table above, on every change from the release of the domain resets to the end, except `log_space`, which does not survive synthesis |
+| descriptor heads of `admission_core` | as in the RTL run, at every core edge |
+| netlist checks | none reported |
+| SPI reads | every bit of a read word known |
+| frames | each port sends exactly the frames received on its pair, byte for byte with the FCS, without TX_ER and in order |
+| SDRAM commands | no READ or WRITE, since nothing checks the data; the initialization is counted |
+| receive resets | released by the time the core is ready |
+
+### Results and bad inputs
+
+On 3a1bc48 the run passes:
+
+```
+core and SDRAM ready at 110500.0 ns after 14 STATUS reads (STATUS 0000003f)
+frame 1 out of port 2 at 120010.0 ns: 80 bytes as sent on port 3
+55176 checks of the pins and unit handshakes from 2052.0 ns to 122100.0 ns
+9004 checks of the heads and descriptor reads at core edges, 0 with the core not ready and a head or read set
+0 memory writes, 0 asynchronous controls and 0 block RAM writes unknown in the netlist checks
+PASS fourstate_netlist
+```
+
+On 8717b4f, whose parser strobes `emit_pending` and `desc_valid` have no initial value, it
+fails. The receive side takes `desc_valid` into its kept `pending` on every receive edge, so
+`pending` is X from the first edge, and the descriptor FIFO's write enable is X once the
+receive reset ends:
+
+```
+ERROR 5170.1 ns: memory g_direction[2].direction_unit.descriptor_fifo.storage: enable x address 00000
+ERROR 5212.0 ns: desc_empty is 1x11
+core and SDRAM ready at 110500.0 ns after 14 STATUS reads (STATUS 000000Xf)
+ERROR 117500.0 ns: block RAM g_direction[0].direction_unit.buffer.g_block[0].ram port A: clock enable 1 write enable x address 00000000000000 (first of its kind)
+ERROR: DP16KD tb_fourstate_netlist.dut.g_direction[0].direction_unit.buffer.g_block[0].ram.unknown_write: port A may write at an unknown address at 117516.0 ns
+141978 memory writes, 0 asynchronous controls and 14 block RAM writes unknown in the netlist checks
+FAIL fourstate_netlist: stopped at 117516.0 ns before the end of the run, 201580 errors before
+```
+
+Two copies of 3a1bc48 were run as bad inputs for the other two netlist checks:
+
+| Bad input | The run reported |
+|---|---|
+| `receive_rst` of `port_direction` without its asynchronous set | `ERROR 2158.7 ns: desc_empty is xxxx`, `ERROR 4004.0 ns: asynchronous reset g_direction[0].direction_unit.receive_rst: x`, block RAM and memory writes unknown from 4.0 us, the block RAM model stopped at 5,194 ns, `FAIL` |
+| the buffer write of `port_receive` ORed with a register that never gets a value | `ERROR 4012.0 ns: block RAM g_direction[0].direction_unit.buffer.g_block[0].ram port A: clock enable 1 write enable x address 00000000000000`, 58,451 block RAM writes unknown, `FAIL`. Every frame still left with the right bytes, so only this check sees it |
+
+Run times from an empty build folder on an otherwise idle machine, one core each:
+
+| Step | 3a1bc48 | 8717b4f |
+|---|---|---|
+| netlist written (Yosys) | 28 s | 28 s |
+| checks added and compiled (Icarus) | 19 s | 11 s |
+| simulation, 122.1 us and 117.5 us | 1 min 45 s | 1 min 24 s |
+| whole `make test-netlist` | 2 min 32 s | 2 min 3 s |
+
+Bring-up to core ready takes 110 of the 122 simulated microseconds.
+
+### Not covered
+
+The netlist is the generic one, not the ECP5 mapping that is placed, so LUT, carry and
+block RAM mapping of the inferred memories are outside the run. An X on a data bus that no
+checked net, memory write or frame byte depends on goes unseen, and the DP16KD read ports
+are not checked. The run has no SDRAM or flash traffic, no tracked frame, no MDIO access and
+no reset after bring-up. The checks start when the transmit, core, control and SDRAM resets
+are released, so the outputs during reset are not checked. Note that the RTL run above has no
+power-on step: there the receive reset synchronizers stay X until their clocks start, and the
+descriptor FIFOs' kept write pointers stay X through the whole run (`write_gray` was read at
+50 us). No checked net shows it, because `desc_empty` is held by the unfinished drain.

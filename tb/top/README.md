@@ -50,6 +50,7 @@ coverage build (`COVERAGE=1`) leaves the release 1.0 build out.
 | spacings of racing openers, of map writes and the openers behind them, of commits and the FINs that meet them | the issue trace, in cycles or slots as the core issues |
 | one admission per race and the loser's denial reason | the core's verdicts, key record writes and denial records |
 | MDIO frames, read data and bus errors | the PHY models |
+| the VXLAN port at each parser's input: no frame taken within 8 receive cycles after it changes, and no change within 8 receive cycles after a frame was taken | the clocks chapter, crossing 41, through `vxlan_probe.sv` |
 | SDRAM clock edges: one rising edge of the controller's clock between two at the part and always the same distance ahead of it (8.5 ns), across every `sdram_freeze` hold as anywhere else, and each hold asked for seen at the part within 1 us of its release | the two clocks in `tb_top.sv` |
 
 Whether the device took a frame at its SFD is read from the port's own event counts
@@ -81,8 +82,10 @@ bring-up.
 | `flows N`, `peers N`, `locals N`, `single_flow`, `collide_seed` | flow pools; `collide_seed` makes the connection hash blind to the peer port |
 | `closes table` | `fin`, `rst` and `live` frames go to a random TCP connection of the model's whole table rather than of the link's flow pool |
 | `overload` | lookups may take longer than the budget: no latency limit, and frames may be dropped at their SFD for lack of room |
+| `first_reset US` | card reset held from time zero for US (0.2 by default); the PLLs lock after about 1.3 us |
+| `kept DIRECTION FIELD VALUE ...` | kept counts of a direction written 1 ns into the run, before any clock edge: `write` and `read` (buffer pointers), `seq`, `described`, `done` (finished frames), `released`, `open`, `pending`, `between`. Fields left out take their start values |
 | `spi_first_cycle`, `rx_first_cycle PORT` | accesses in the first cycle after each control reset or receive reset of the port |
-| `at US EVENT ARGS` | `rx_stop PORT US [empty \| waiting N] [check N]`, `card_reset US`, `pll_b_unlock US`, `sdram_freeze US` (holds the SDRAM clocks, controller and part together), `enable MASK`, `write ADDRESS VALUE`, `config TENANT FIELD VALUE`, `flush TENANT [nowait]`, `flash_erase ADDRESS`, `reboot`, `checkpoint` (a snapshot of every tenant and a LIVE_ENTRIES read under traffic), the directed scenarios `race`, `map_race`, `commit_race`, `flash_update` and `mdio` below, and the service events and scenarios of the service quota section |
+| `at US EVENT ARGS` | `rx_stop PORT US [empty \| waiting N] [check N]`, `card_reset US`, `pll_b_unlock US`, `sdram_freeze US` (holds the SDRAM clocks, controller and part together), `enable MASK`, `write ADDRESS VALUE`, `config TENANT FIELD VALUE`, `flush TENANT [nowait]`, `flash_erase ADDRESS`, `reboot`, `checkpoint` (a snapshot of every tenant and a LIVE_ENTRIES read under traffic), the directed scenarios `race`, `map_race`, `commit_race`, `flash_update` and `mdio` below, `kept_apart` and `vxlan_change POINTS` (Kept counts and the VXLAN port), and the service events and scenarios of the service quota section |
 | `expect ...` | denial reasons that must occur (`service_quota` for reason 9), or `spacings`, `pending_full`, `no_restarts`, `scanner_frees`, `flush_frees`, `no_reboot`, `no_denials`, `no_overflow` (no opener denied for a full bucket or a full source set), `live=N` (live connections reached, at least), `sources=N` (source entries holding sessions at the end, at least), `backlog=N` (lowest backlog of every millisecond of traffic, at most, in bytes) |
 
 Traffic kinds for the mix: `syn`, `synfin`, `synack`, `tcp`, `live` (an ACK of a
@@ -342,8 +345,9 @@ to do it, so the core reset of these cases is the card reset.
 The core is watched through `resets_probe.sv`, a module that the build binds into
 `cac_top`. It reports the heads' valid and request bits, the descriptor reads and empty
 flags, `ready`, every reset edge with each receive side's sequence count, described count,
-held descriptor and open frame at that moment, the transmit MACs and the TX_CTL pins, and
-the port enables. `make -C tb/top HEADS=0 BUILD=...` builds the probe without the heads,
+held descriptor and open frame and each transmit side's released count as they stood when
+the global reset came (the reset clears them at the instant it asserts), the transmit MACs
+and the TX_CTL pins, and the port enables. `make -C tb/top HEADS=0 BUILD=...` builds the probe without the heads,
 for a core that has none, and a case that must show a full head then fails with
 `head_valid is not probed in this build`.
 
@@ -352,16 +356,16 @@ These rules are checked in every case of the target, not only in the cases below
 | Rule | Fails with |
 |---|---|
 | no descriptor read, head request or full head while `ready` is low | `core: descriptor read 1 while the core is not ready` (and the same for requests and heads) |
-| no descriptor of a frame taken before a core reset issues after it, except the one held in the receive side's register and the aborted descriptors of frames that owed one, and the first new descriptor takes the next sequence number | `port 2 seq 17: a descriptor taken before the core reset issued after it`, `the first descriptor after the core reset has seq 19, expected 18` |
+| no aborted descriptor issues after a core reset, which comes only with the global reset, and the first new descriptor of each port takes sequence number 0 | `port 0 seq 30: an aborted descriptor issued after the global reset`, `the first descriptor after the core reset has seq 31, expected 0` |
 | no frame leaves between a transmit reset and the next port enable | `direction 0: a frame left after a transmit reset before any port was enabled again` |
 | TX_CTL low from the third transmit cycle of a reset | `TX_CTL pins not low during the transmit reset` |
 
 | Event | What it does | Fails unless |
 |---|---|---|
-| `heads_reset` | waits until every head is full with its FIFO not empty behind it and the core and the transmitters have been idle for 5 us, reads RX_FRAMES of each port and the transmit counters, then asserts the card reset for 2 us. A frame is sent on every port in the first receive cycle after its receive reset ends | all four heads full and all four FIFOs not empty at the reset, at least two frames outstanding in each direction, each direction's TX_FLUSHED grown by exactly the frames outstanding (RX_FRAMES less the four transmit counters of the paired port, as read before the reset), every first-cycle frame dropped, and after the bring-up at least 20 first passes and 10 forwarded frames a direction and an admission |
+| `heads_reset` | waits until every head is full with its FIFO not empty behind it and the core and the transmitters have been idle for 5 us, reads RX_FRAMES of each port and the transmit counters, then asserts the card reset for 2 us. A frame is sent on every port in the first receive cycle after its receive reset ends | all four heads full and all four FIFOs not empty at the reset, at least two frames outstanding in each direction (RX_FRAMES less the four transmit counters of the paired port, as read before the reset), the same number as the direction's sequence count less its released count at the reset, TX_FLUSHED unchanged by the reset, every first-cycle frame dropped, and after the bring-up at least 20 first passes and 10 forwarded frames a direction and an admission |
 | `head_frames PORT COUNT clock\|disable ADMIT DENY` | waits until no first pass has issued for 2 us with a head full, then sends COUNT frames on PORT, whose traffic the case has stopped: a SYN of tenant DENY, a SYN of tenant ADMIT, a UDP datagram of DENY and an ACK of ADMIT with no entry, in turn. Once all are taken, `clock` waits for the receive reset of an `rx_stop` of the case, and `disable` clears the port's enable. After every verdict, `disable` enables the port again | the head full and the FIFO behind it not empty at the receive reset or at the fall of the enable, the first frame being the head's (the sequence number after the last one issued), the frames issued in order after the event with consecutive sequence numbers, exactly one verdict each, drop for DENY and forward for ADMIT, and with `disable` a frame whose SFD comes about 200 ns after the enable falls dropped, and one 200 ns after it rises taken |
-| `global_cut` | sends 120-byte frames on ports 0 and 1 and asserts the card reset for 2 us when both are 60 to 100 bytes in and a transmitter is sending (up to eight tries). At the first control edge after the reset it puts a program right behind the first-cycle ID read of `spi_first_cycle`: a REBOOT write, FLASH_ADDRESS and FLASH_COMMAND writes, an MDIO read of PHY 0 register 2 and a snapshot written before the core is ready. A frame is sent on every port in the first receive cycle after its receive reset ends | open frames on ports 0 and 1 and a frame leaving at the reset, no TX_ER in the cut frame, MDC low and the PHY resets asserted as the control reset ends and released two control cycles later, FLASH_STATUS 5 (busy, reboot refused, no command refused) and FLASH_ADDRESS 0 after the writes, and 4 once the flash is idle, STATUS bits 0 and 1 clear and then bit 6 set with the operation waiting, MDIO_COMMAND as written and MDIO_STATUS 0x0141, the snapshot all zero, a descriptor waiting in a FIFO while the core was not ready, the aborted descriptor of ports 0 and 1 issued once after it, and every first-cycle frame dropped |
-| `counters_add_up` | reads the receive and transmit counters of every port, once the traffic has drained | each port's RX_FRAMES equal to the sum of the four transmit counters of the paired port, TX_FLUSHED as `heads_reset` worked out, and RX_ABORTED equal to the frames open at the reset of `global_cut` |
+| `global_cut` | sends 120-byte frames on ports 0 and 1 and asserts the card reset for 2 us when both are 60 to 100 bytes in and a transmitter is sending (up to eight tries). At the first control edge after the reset it puts a program right behind the first-cycle ID read of `spi_first_cycle`: a REBOOT write, FLASH_ADDRESS and FLASH_COMMAND writes, an MDIO read of PHY 0 register 2 and a snapshot written before the core is ready. A frame is sent on every port in the first receive cycle after its receive reset ends | open frames on ports 0 and 1 and a frame leaving at the reset, no TX_ER in the cut frame, MDC low and the PHY resets asserted as the control reset ends and released two control cycles later, FLASH_STATUS 5 (busy, reboot refused, no command refused) and FLASH_ADDRESS 0 after the writes, and 4 once the flash is idle, STATUS bits 0 and 1 clear and then bit 6 set with the operation waiting, MDIO_COMMAND as written and MDIO_STATUS 0x0141, the snapshot all zero, ports 0 and 1 owing a descriptor at the reset but no aborted descriptor issued after it and no descriptor in a FIFO while the core was not ready, and every first-cycle frame dropped |
+| `counters_add_up` | reads the receive and transmit counters of every port, once the traffic has drained | each port's RX_FRAMES equal to the sum of the four transmit counters of the paired port plus the frames outstanding at every global reset (sequence count less released count), and RX_ABORTED 0 after the reset of `global_cut` |
 
 | Case | What it covers | Wall time |
 |---|---|---|
@@ -389,6 +393,47 @@ f82fadd) with `HEADS=0`. `top_reset_cut_frame` passes there, and each of the oth
 fails with the head check alone (`head_valid is not probed in this build`), since that
 core has no heads. Every other check of theirs passes on release 1.1.
 
+### The global reset since 3a1bc48
+
+The runs above were made before 3a1bc48. Since then the global reset clears the kept
+counts of both ends of every direction (interface chapter, Resets), so the frames that are
+buffered or arriving when it comes are dropped with the buffer. They get no descriptor,
+aborted or not, no transmit counter counts them and RX_ABORTED does not, and the sequence
+numbers start again at 0. Five cases failed on 3a1bc48 on that rule alone
+(`top_reset_cut_frame`, `top_reset_global`, `top_reset_pll_b`, `top_reset_heads_full` and
+`top_service_reset`, mostly with `a descriptor taken before the core reset issued after
+it`, since the new numbers fall in the old window), and these expectations changed:
+
+| Check | Before | Now |
+|---|---|---|
+| first descriptor of a port after a core reset | the receive side's sequence count at the reset | sequence number 0 |
+| descriptors after a core reset | the held one and one aborted descriptor for every frame that owed one, none other of the old window | no aborted descriptor before the port's first new one; the window check is gone, because the new numbers reuse the old |
+| `global_cut`, frames owing a descriptor at the reset | each gets its aborted descriptor | none gets one |
+| `global_cut`, FIFOs while the core is not ready | a descriptor waits in one | none offers a descriptor |
+| `counters_add_up`, RX_FRAMES of port p | the transmit sum of port p ^ 1 | the transmit sum plus the frames outstanding at each global reset |
+| `counters_add_up` after `heads_reset`, TX_FLUSHED | grown by the frames outstanding | unchanged, and the outstanding frames by the counters equal to the sequence count less the released count |
+| `counters_add_up` after `global_cut`, RX_ABORTED | 1 on each port with a frame open at the reset | 0 |
+
+With these, all 45 runs of `make -C tb/top test JOBS=6` pass on 0483fe7, whose RTL is
+that of 3a1bc48 (6 minutes 57 seconds and, after the last harness edits, 7 minutes 31 seconds, each with the three Verilator builds). In
+`top_reset_cut_frame` one frame of each direction was outstanding at the reset, RX_FRAMES
+exceeds the transmit sum by exactly that frame on every port, RX_ABORTED reads 0 and no
+aborted descriptor issued. In `top_reset_heads_full` 15, 14, 15 and 16 frames were
+outstanding, TX_FLUSHED stayed at 0 and the directions issued 29 to 32 first passes after
+the bring-up. The five cases fail on the RTL of 8717b4f with the changed checks:
+`an aborted descriptor issued after the global reset` (every case but
+`top_reset_heads_full`), `the first descriptor after the core reset has seq 31, expected
+0`, `port 0 took 119 frames, and port 1 counts 119 in its transmit counters and 1
+outstanding at global resets`, `port 0 RX_ABORTED reads 1, expected 0`, `port 1 flushed
+15 frames after the reset, expected none` and `a FIFO offered a descriptor at 724.825 us
+while the core was not ready`.
+
+Because the global reset now owes no descriptor, no top-level case puts a descriptor in a
+FIFO while the core is not ready, so the rule that the core reads none then has no
+stimulus here. The rows of the table below were run before 3a1bc48. The case files of
+`top_reset_heads_full` and `top_reset_cut_frame` still describe the frames as flushed and
+the aborted descriptors as waiting.
+
 Each check below was seen to fail on a bad input, a copy of the tree or of the case with
 one change. None of the copies is kept.
 
@@ -415,6 +460,54 @@ the reset, MDC and the PHY reset pins at the release, STATUS bit 6 with an opera
 waiting, the first-cycle frames dropped, all four heads full at the reset of
 `heads_reset` (the release 1.1 run takes the branch without heads instead), and the first
 new descriptor taking the next sequence number.
+
+## Kept counts and the VXLAN port
+
+Each direction keeps its sequence, described, finished and released counts, its buffer
+pointers and a few flags through a reset of one side alone. A global reset that asserts on
+a clock edge that steps them could leave the two ends apart for good, and since 3a1bc48
+they clear while both sides of the direction are in reset. `top_kept_apart` sets them
+apart with `kept` lines, written into the registers by `tb_top.sv` 1 ns into the run,
+while the card reset (held 3 us by `first_reset`) is already asserted but before any
+clock edge. Direction 0 has its receive counts one ahead of the released count, direction
+1 is 64 ahead, direction 2 has a described count one ahead of its sequence count, and
+direction 3 has its pointers apart and arbitrary counts with a frame open. After the
+bring-up (the seed words and PORT_ENABLE 0xF only, so UNTRACKED_POLICY stays 1) the
+`kept_apart` event sends four ARP frames on every port, 2 us apart. It fails unless every
+port sends exactly the four frames of its paired port, unchanged and in order, and RX_FRAMES
+and TX_FRAMES read 4 on every port with every other counter at 0. `tb_top.sv` prints the
+kept counts as written and 2 us after the transmit reset.
+
+The parsers take the VXLAN port from the host unit with no synchronizer, once per frame at
+its SFD. `vxlan_probe.sv` is bound into every `port_direction` of every build and reports
+each change of the bus at the parser and the first frame taken after it, in receive
+cycles. The harness fails any take within 8 cycles after a change and any change within 8
+cycles after a take, and prints the nearest of each on its `vxlan rule` line.
+`top_vxlan_change` maps tenant 95 (disabled) from VLAN 0 and tenant 96 (enabled, full
+bucket) from VNI 0x123456, with every port enabled and VXLAN_PORT at 0x12B5. Each of its
+39 steps writes VXLAN_PORT 0x34C6, which is held, then PORT_ENABLE 0, then restores
+0x12B5 and enables the ports again. The first step measures the time from the start of the
+enable write to the change at the parsers, and in the other 38 every port gets one
+untagged VXLAN frame (VNI 0x123456, inner UDP) to UDP port 0x12C6, the old value's high
+byte and the new value's low byte. Its SFD is planned from 450 ns before the change to
+154 ns after it in 4 ns steps, 152 points over the four ports. Each frame must be dropped
+at its SFD and counted in RX_DISABLED, or be taken as a plain UDP datagram of tenant 95,
+denied with reason 1, dropped, and found in the log ring, which the case drains. No
+frame may leave, be parsed as VXLAN or write a key record, tenant 96 must admit nothing, and
+some frame must be taken with its bytes 36 and 37 reaching the parser after the change.
+
+| Case | 3a1bc48 (0483fe7) | 8717b4f |
+|---|---|---|
+| `top_kept_apart` | pass, 848 us simulated, 13 to 15 s in two runs. The kept counts read 0 2 us after the transmit reset, every port took and sent its four frames | fail, 536 errors, 257 of them the reset rule's `an aborted descriptor issued after the global reset`. The counts were still apart after the reset. Port 1 refused all four frames for room (`port 1 RX_FRAMES reads 0, expected 4`, RX_NO_ROOM 4). Port 2 sent 255 aborted descriptors until its described count wrapped, and its four frames were then dropped although their verdicts were forward (`port 3 TX_FRAMES reads 0`, TX_DROPPED 4). Ports 0 and 3 forwarded theirs with the wrong sequence numbers (`port 0 frame 0: sequence number 1, expected 0`, 73 on port 3), and port 3 counted an RX_ABORTED and a TX_FLUSHED |
+| `top_vxlan_change` | pass, 3.3 ms simulated, 45 to 58 s in two runs. The change came 5,929 ns after the enable write began, 60 frames were taken (SFD up to 206 ns before the change) and 92 dropped, 32 were taken with bytes 36 and 37 after the change (2 of them with byte 36 before it), all 60 denied for tenant 95 and read from the ring. Nearest take 22 receive cycles before a change | fail, 29 errors. The two frames whose byte 36 came before the change and byte 37 after it were parsed as VXLAN, admitted for tenant 96 and sent on port 1 (`port 0 seq 28 was parsed as VXLAN (VNI 123456 ...) and forwarded`, `the core wrote 2 key records during the sweep`), and 14 takes came 2 to 8 receive cycles before a change (`the VXLAN port at the parser changed to 34c6 2 receive cycles after it took a frame`) |
+
+The rule check was given a bad input in a copy of 3a1bc48 with `VXLAN_HOLD_CYCLES` set to
+0 in `host.sv`, so that a new value goes out as soon as the enables clear, as before
+3a1bc48. `top_vxlan_change` then failed with the rule alone, 14 times (`port 2: the VXLAN
+port at the parser changed to 34c6 8 receive cycles after it took a frame`, down to 2
+cycles), while every frame was still parsed as plain UDP, because the parser keeps the
+value taken at the SFD. A take within 8 cycles after a change has not been given a bad
+input. The copy is not kept.
 
 ## Seeing the checks fail
 
