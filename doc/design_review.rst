@@ -705,3 +705,71 @@ AGE_DIVIDER read back while a held second flush keeps STATUS bit 6 set.
        request FIFO full 101 and 109, every wait within W (``runs/scan_gap.md``); the run
        failed on f834056 on frames that its own hold backed up; ``model_core_stall``
        fails on a core without the reserved entry
+
+Review of the ports at a global reset
+-------------------------------------
+
+After release 1.3's first layout, the port RTL was read against the clocks chapter's
+reset rules, and runs from random power-up values in Verilator and of a generic netlist in
+Icarus found three faults. Each mend went into the device and was laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 11 24 21 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - 51
+     - The global reset asserts asynchronously to the receive clocks and ``clk_tx``,
+       which keep running, and the events that step the kept counts of a direction come
+       from registers that the reset sets. A reset on such an edge can resolve a count
+       bit by bit or step one count and not another, and nothing brought them together
+       again. A direction then refused every frame (sequence count 64 ahead of the
+       released count) or applied every verdict to another frame (described count one
+       ahead), until the FPGA was configured again.
+     - a link that forwards nothing, or verdicts applied to the wrong frames
+     - The kept counts of both sides clear while both sides are in reset, which only the
+       global reset does; each side forms its clear from its reset and a synchronized copy
+       of the other's. Frames buffered at a global reset are dropped with the buffer and
+       counted in no transmit counter. The port event counts are held as Gray codes only,
+       so a reset on an event's edge counts it or not (clocks, data path and interface
+       chapters)
+     - ``top_kept_apart`` and ``port_skew_global_1``, ``port_skew_global_64`` set the
+       counts apart before one global reset; ``port_skew_lost_clock`` shows a lost
+       receive clock keeping them
+     - passes on ec2091e: every direction forwards its four frames; fails on 8717b4f
+       (536 errors: direction 1 refuses every frame, direction 2 sends 255 aborted
+       descriptors and drops its frames) (``tb/top/README.md``, ``tb/port/README.md``)
+   * - 52
+     - The parser's ``emit_pending`` and ``desc_valid`` had neither reset nor initial
+       value, and the receive side takes ``desc_valid`` on every edge, in reset too. From
+       unknown power-up state the first frame writes both packet buffer RAMs of every
+       direction at an unknown address. Configuration zeroes them in the device.
+     - unknown control after reset in a four-state run
+     - Both start at zero
+     - ``make tb-fourstate-netlist``: a word-level netlist of the synthesized design in
+       Icarus through bring-up and two frames on every port, every memory write,
+       asynchronous reset and block RAM port checked
+     - passes on ec2091e, all eight frames out by 120.0 us; fails on 8717b4f at 5.2 us
+       (unknown descriptor FIFO write enable) and 117.5 us (unknown block RAM write
+       enable) (``tb/fourstate/README.md``)
+   * - 53
+     - The parser compared byte 36 and byte 37 with the live VXLAN port, which the host
+       unit changed one control cycle after the enables cleared, while a frame taken
+       before could still be in the parser. A frame on port 0x12C6 was compared with
+       the old high byte and the new low byte, decapsulated and admitted under the
+       VNI's tenant.
+     - a frame admitted under a tenant that neither value gives
+     - Each parser takes the VXLAN port at the frame's start and keeps it to the frame's
+       end; the host unit passes a new value 8 control cycles after every enable has
+       gone clear, so no frame is taken while the bus may change (clocks chapter, #41)
+     - ``top_vxlan_change``: a VXLAN frame on port 0x12C6 swept over the change in 4 ns
+       steps on every port, and a check in every top-level run that no frame is taken
+       within 8 receive cycles of a VXLAN port change
+     - passes on ec2091e, 152 points, 32 taken with bytes 36 and 37 after the change,
+       every one denied with reason 1; fails on 8717b4f (two frames decapsulated and
+       forwarded); the check fails on a host copy with no hold (``tb/top/README.md``)

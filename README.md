@@ -302,3 +302,21 @@ target.
     ready count as lag of the first steps in the same way (core chapter, Scanner). Both are
     within the rate budgets, which the scanner run at 32 covers, but a walk right after such a
     change is shorter than its schedule by up to the lag carried in.
+24. **Frames at a global reset are counted nowhere.** The global reset clears the kept
+    counts of both ends of every direction (clocks chapter, Global reset), so the frames
+    buffered or arriving when it comes are dropped with the buffer. RX_FRAMES counted them
+    at their SFD, and no transmit counter or RX_ABORTED does, so after a global reset
+    RX_FRAMES of a port exceeds the sum of its pair's transmit counters by those frames,
+    and TX_FLUSHED no longer moves. Release 1.3 before this change counted them in
+    TX_FLUSHED, but could leave a direction refusing every frame after a reset that landed
+    on a clock edge (review row 51).
+25. **RTL four-state run from a stopped receive clock.** Icarus applies an asynchronous set
+    only on an edge, and the receive clocks are stopped during the card reset, so in the
+    RTL four-state run (`make tb-fourstate`) the receive reset synchronizers stay unknown
+    until their clocks start, the descriptor FIFOs' kept write pointers stay unknown for the
+    whole run and the core's drain never ends, which none of its checks flags. The netlist
+    run (`make tb-fourstate-netlist`) applies every asynchronous reset level at 1 ns and is
+    the one that reaches the first frames; the RTL run was left as it was.
+26. **Repetition in the netlist four-state testbench.** Its pin declarations, clocks and
+    stimulus repeat about 50 lines of the RTL four-state testbench, and its netlist script
+    reads the RTL with the same lines as the synthesis script; `duplicates` lists both.

@@ -114,3 +114,10 @@ the flash controller was added.
 The flash pins (MOSI, MISO, chip select, and CCLK through USRMCLK), the MDIO pins and
 PROGRAMN are unconstrained in this run. The flash read path leaves about 30 ns in each
 40 ns CCLK period for the CCLK output and MISO input paths, by calculation only.
+
+## VXLAN port hold, 3a1bc48
+
+The host unit passes a new VXLAN port only 8 control cycles after every port enable has
+gone clear. `make ooc-host` on seed 1: the control clock 92.17 MHz and the core clock
+130.87 MHz against 67, 3,686 TRELLIS_COMB and 2,489 TRELLIS_FF. The host RTL is the same in
+ec2091e.

@@ -146,3 +146,9 @@ That comparison bench is not part of the repository.
 No full-device run was made with 933146a, so the receive clocks in the device are
 still to be confirmed. Hold time is not reported here.
 
+
+## VXLAN port taken once per frame, 3a1bc48
+
+The parser registers the VXLAN port only in the cycle that its receive side takes a frame,
+and its two descriptor strobes start at zero. `make ooc-parser` on seed 1: 239.12 MHz
+against 167, 239 TRELLIS_COMB and 456 TRELLIS_FF. The parser RTL is the same in ec2091e.

@@ -574,3 +574,17 @@ Pad timing, hold and the unit inside the whole device were not part of this roun
 block RAM stacking is a property of the static placer that we met here by accident. The
 full device's failed legalizations (runs/pnr_full.md) left 32 block RAMs at 17.6%
 overlap, which may have the same cause.
+
+## Clear of the kept counts, 3a1bc48 and ec2091e
+
+The kept counts of both sides of a direction now clear while both sides are in reset, the
+event counts are held as Gray codes only, and the parser takes the VXLAN port once per
+frame. `make ooc-port` on seed 1, with every clock at 167 MHz:
+
+| Tree | Receive clock | Transmit clock | Core clock | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|
+| 3a1bc48, one clear for both sides | 189.29 MHz | 185.32 MHz | 224.92 MHz | 2,590 | 1,702 |
+| ec2091e, each side's clear from a synchronized copy of the other's reset | 184.33 MHz | 190.59 MHz | 207.47 MHz | 2,588 | 1,706 |
+
+Both stay a third above the 125 MHz of the receive and transmit clocks. Only seed 1 was
+run, and hold is not reported here.

@@ -1,5 +1,40 @@
 # Full device
 
+## First layout of the kept-count clear, 3a1bc48
+
+`make pnr-seeds` on /work's checkout of 3a1bc48 from 07:55 to 08:30 UTC, with testbenches
+and out-of-context runs beside it. The change against 75d80b6 is the ports' clear of the
+kept counts, the Gray-only event counts, the parser's strobes and its VXLAN port taken once
+per frame, and the host unit's VXLAN hold. `make closure-bars` failed:
+
+| Clock | Bar (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | 75d80b6 lowest |
+|---|---|---|---|---|---|---|
+| clk_core | 82.5 | 83.67 | 87.77 | 91.71 | 85.34 | 92.38 |
+| clk_ctrl | 55 | 94.22 | 93.62 | 93.20 | 95.52 | 88.18 |
+| clk_sdram | 110 | 133.23 | 128.17 | 130.68 | 137.42 | 132.70 |
+| clk_tx | 137.5 | 131.37 | 138.58 | 149.81 | 135.59 | 146.03 |
+| rx_clk 0 to 3 | 137.5 | 145.24 to 159.18 | 146.39 to 153.44 | 140.79 to 156.57 | 149.01 to 164.20 | 150.69 |
+
+    FAIL build/pnr/seed1/summary.txt: clk_tx 131.37 MHz below 137.50
+    FAIL build/pnr/seed4/summary.txt: clk_tx 135.59 MHz below 137.50
+
+No hold violation was reported, and the design used 44,693 TRELLIS_COMB. The crossing check
+failed on every seed with 99 failures among 3,974 paths, every one an asynchronous reset
+input that a register of the other clock reached through the clear's AND gate, for example
+
+    FAIL unlisted crossing g_direction[0].direction_unit.flushed_sync.rst_TRELLIS_FF_Q (clk_tx) -> g_direction[3].direction_unit.buffer.write_enable_..._TRELLIS_FF_Q/LSR (rx_clk[3])
+
+Synthesis had merged the four directions' transmit reset synchronizers, so one transmit
+reset net fed the clear of every direction's receive side. The worst transmit paths were
+direction 3's pop into the buffer's next read address on seed 1 (6 LUT levels, 5.90 ns of
+routing in 7.61) and direction 1's verdict capture register, placed at x 85, into its
+transmitter at x 3 on seed 4 (one net of 3.98 ns). Out of context the direction still met
+167 MHz on both clocks (runs/ooc_port.md), so the loss came with the placement of the
+whole device. The fix that followed (ec2091e) lets each side form its own clear from its
+reset and a two-stage synchronized copy of the other side's, which removes every clock
+crossing into the clear and the clear nets that spanned the directions. The placement of
+seed 1 is in `runs/pnr_full_3a1bc48_seed1.png`.
+
 ## Scanner on a schedule, 75d80b6 (release 1.3's netlist)
 
 `make pnr-seeds` on /work's checkout of 75d80b6 from 18:37 to 19:14 UTC (36 min 26 s, the
