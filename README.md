@@ -78,28 +78,32 @@ build folder can be a link to a cache folder outside the checkout.
 
 ## Status
 
-Release 1.3 is the RTL, constraints and flow of commit f834056, with the two testbench fixes
-that followed it (below). It puts the core's expiry scanner on a schedule, so that a
-step that waits no longer moves the steps behind it, and the walk that refills every tenant
-and source bucket stays inside the range of their `elapsed` field at every SCAN_GAP that the
-host accepts, under any load that the arbiter's rules allow. The core chapter (Scanner)
-derives the longest wait of a due step from those rules, W = 365 slots, and the longest walk
-at the SCAN_GAP ceiling of 1,600 from it, at most 132,793,709 slots against the
-2^27 - 2^13 = 134,209,536 that a bucket's `elapsed` allows. To bound W, a due step now goes
-ahead of host operations, a step due for 64 slots goes ahead of returned reads and
-restarts, and the last free pending entry is kept for the scanner, so traffic holds at most
-31 of the 32. A host state write stores the tick count as its stamp and ignores the stamp
-that the host gives. VERSION reads 0x0103. Apart from that share of the pending table, no function, pin or clock
-changes, and the bars of release 1.2 stand. It ships as the update image, with release 1.0 rebuilt from
-aaa7967 as the golden image.
+Release 1.3's RTL is now that of commit ec2091e. It puts the core's expiry scanner on a
+schedule, so that a step that waits no longer moves the steps behind it, and the walk that
+refills every tenant and source bucket stays inside the range of their `elapsed` field at
+every SCAN_GAP that the host accepts, under any load that the arbiter's rules allow (core
+chapter, Scanner: W = 365 slots, the longest walk at 1,600 at most 132,793,709 slots
+against 2^27 - 2^13). A due step goes ahead of host operations, a step due for 64 slots
+goes ahead of returned reads and restarts, and the last free pending entry is kept for the
+scanner, so traffic holds at most 31 of the 32. A host state write stores the tick count as
+its stamp. VERSION reads 0x0103.
 
-`make release` ran on a clean clone of f834056 into an empty build folder and failed two
-steps on expectations of the testbenches, not of the design (runs/release.md): the top-level
-stall case still waited for traffic to take all 32 pending entries, and the scanner run
-counted as overflows five frames backed up by its own forced hold. 1ae2f3c and 8d9e83f fix
-the two testbenches without touching RTL, constraints or flow, and the two steps pass when
-run alone on the fixed tree. Every other step passed, and a whole release run on the fixed
-tree is still to be made.
+On top of f834056, ec2091e mends three faults of the ports (review rows 51 to 53). The
+global reset now clears the kept counts of both ends of every direction, which a reset on a
+clock edge could leave apart for good; frames buffered at a global reset are therefore
+dropped uncounted (known issue 24). The port event counts are held as Gray codes only. The
+parser's descriptor strobes start at zero, and each parser takes the VXLAN port once per
+frame while the host unit passes a new value only 8 control cycles after the enables clear.
+Each mend has a case that fails on 8717b4f and passes on ec2091e, and the synthesized
+netlist now has a four-state run through the first frames (`make tb-fourstate-netlist`).
+
+**Release 1.3 is not closed.** `make release` on a clean clone of ec2091e (runs/release.md)
+passed every step but `closure-bars`: the transmit clock is 131.70, 131.44, 136.07 and
+140.88 MHz on seeds 1 to 4 against release 1.2's bar of 137.5, and receive clock 2 137.31
+MHz on seed 4. Every clock meets its target with no hold violation. A diagnostic run that
+clears the transmit side's kept registers with the transmit reset's own net passed every
+bar on all four seeds (runs/pnr_full.md), and is the next change to make. The figures of
+75d80b6 in the table below are those of the netlist before the port mends.
 
 ### Release 1.3: met
 
@@ -121,18 +125,20 @@ tree is still to be made.
 | Interface budgets on the routed pin paths | every budget met on all four seeds; smallest routed margins flash read setup 4.68 ns (seed 2; 5.14 ns on seed 1, 2.41 ns in release 1.2), SDRAM write data 5.90 ns, SPI MOSI hold 5.12 ns | 75d80b6 | runs/io_budgets.md, doc/spec_budgets.rst |
 | Clock crossings | 3,370 crossing paths, each on a row of the list; 41 routed pairs, 0 failures on every seed; the one path fewer than release 1.2 is the host opcode into the scanner's choice register, which a due step no longer reads | 75d80b6 | runs/crossings.md |
 | Top-level line coverage | 98.4% (3,440 of 3,497 line points) against 90%, run alone after the release run's coverage step failed on `top_sdram_stall` | 00d654d | runs/release.md |
-| Release run, every step but two | synthesis, the four seeds, release 1.0 rebuilt for the golden image, crossings, hold margin, netlist smoke test, four-state run, core rate runs, the top-level long runs (20 of 20, worst added latency 2,696 ns against 4 us, drift-bound as before, every case within 251 ns of release 1.2), both Murphi models with every variant, the model runs, unit sizes, the boot images and the whole update image at the host unit all pass | f834056 | runs/release.md |
+| Release run of f834056, every step but two | synthesis, the four seeds, release 1.0 rebuilt for the golden image, crossings, hold margin, netlist smoke test, four-state run, core rate runs, the top-level long runs (20 of 20, worst added latency 2,696 ns against 4 us, drift-bound as before, every case within 251 ns of release 1.2), both Murphi models with every variant, the model runs, unit sizes, the boot images and the whole update image at the host unit all pass | f834056 | runs/release.md |
 | Core rate runs | FIFO wait plus verdict latency at most 2,253 ns (link) and 2,867 ns (mixed), 2,227 and 2,853 ns with 2,048 pairs, against 2,291 and 3,299 | f834056 | runs/release.md |
 | Murphi models and model runs | table 2,242,957 states, pipeline 13,264,476, with a quota write 12,096,192, with a map move 1,247,358, no error; all 19 variants fail as they must; no bucket or source set overflow, 0 failures in 11,340,320 service map adds | f834056 | runs/release.md |
 | Boot images and the field update | golden image rebuilt from aaa7967 (2,303,241 bytes), update image of seed 1 (2,319,467 bytes, 55.3%, 36 blocks), the whole update image erased, programmed, read back and compared at the host unit | f834056 | runs/release.md |
 | VERSION register | reads 0x0103; the update sequence of the interface chapter reads it | f834056 | `make tb-host`, doc/interface.rst |
 | Testbenches and planted faults | core 50, parser 10, direction 12, SDRAM controller 1, host 15, flash 8, top level 43, four-state 1, all pass with no listed miss; 4 planted faults, 4 caught | 260f082 | `bash .ci/run` (12 min 14 s on a clean clone, beside the release run) |
+| Port mends | `top_kept_apart`, `port_skew_global_1` and `_64` (kept counts set apart, one global reset), `top_vxlan_change` (152 points across a VXLAN_PORT change, 32 taken with bytes 36 and 37 after it), `make tb-fourstate-netlist` (netlist in Icarus through two frames a port): each fails on 8717b4f and passes; top level 45 of 45, direction 15 of 15 | ec2091e | tb/top/README.md, tb/port/README.md, tb/fourstate/README.md, doc/design_review.rst rows 51 to 53 |
 
 ### Release 1.3: open
 
 | Figure | Result | Commit | Record |
 |---|---|---|---|
-| Release run | failed on `coverage` (`top_sdram_stall` expecting 32 entries) and `core-scan` (5 frames backed up by the forced hold counted as overflows); both testbenches fixed and both steps pass alone, but no whole release run has passed on the fixed tree | f834056, 1ae2f3c, 8d9e83f | runs/release.md |
+| Release run and release 1.2's bars | every step of `make release` passes but `closure-bars`: transmit clock 131.70, 131.44, 136.07, 140.88 MHz on seeds 1 to 4 against 137.5, receive clock 2 137.31 MHz on seed 4; every clock meets its target, crossings 3,386 paths and 0 failures, hold margin at least 0.237 ns; first layout of the mends 131.37 and 135.59 MHz on seeds 1 and 4; the diagnostic with the transmit reset's own clear net passes every bar, not adopted yet | ec2091e, 3a1bc48 | runs/release.md, runs/pnr_full.md |
+| Interface budgets on ec2091e | pin paths read on all four seeds, budgets not worked out again; flash CS_N 0.27 ns later than on 75d80b6 seed 1, within the range of its other seeds | ec2091e | runs/io_budgets.md |
 | Core alone at 105 MHz, seed 2 | 101.25 MHz, 3.6% short of the 105 MHz asked of the core alone since release 1.2 and above the 100 MHz of `make ooc-core`; the full device keeps 23.2% on its lowest seed | a2f3bd1 | runs/ooc_core.md (known issue 21) |
 | Scanner walk at SCAN_GAP 1,600 under load | calculated from the schedule and W and run in the model, not run under load; the scanner run steps at 32 and 64 | f834056 | runs/scan_gap.md |
 | Traffic's share of the pending table | 31 of the 32 entries, where release 1.2 let traffic take all 32; `model_core_stall` and `top_sdram_stall` now expect 31 | f834056 | doc/spec_core.rst (known issue 22) |

@@ -1,9 +1,29 @@
 # Hold margin of each clock on the routed seed 1
 
-Commits: 75d80b6 (release 1.3, seeds 1 to 4) in the first section, ce3c72b (the closure
-headroom change of release 1.2, seeds 1 to 4) in the second, 07a33cf (release 1.1, seeds 1
-to 4) in the third; 3517e46 for the update and golden images and 34744f9 for the first
+Commits: ec2091e (seeds 1 to 4) in the first section, 75d80b6 (release 1.3's first
+netlist, seeds 1 to 4) in the second, ce3c72b (the closure headroom change of release 1.2,
+seeds 1 to 4) in the third, 07a33cf (release 1.1, seeds 1 to 4) in the fourth; 3517e46 for the update and golden images and 34744f9 for the first
 quota design further down.
+
+## Each side's own clear of the kept counts, ec2091e
+
+`make hold-margin` on the four routed seeds of the release run of ec2091e (runs/release.md):
+seed 1 as the release's own step, seeds 2 to 4 afterwards in the release's clean clone, all
+exit 0. These seeds missed release 1.2's bars on the transmit clock and, on seed 4, receive
+clock 2 (runs/pnr_full.md), so the margins below are those of a layout that is not closed.
+
+| Clock | Inputs | Seed 1 (ns) | Seed 2 (ns) | Seed 3 (ns) | Seed 4 (ns) | 75d80b6, seeds 1 to 4 (ns) |
+|---|---|---|---|---|---|---|
+| clk_core | 55,821 | 0.372 | 0.471 | 0.471 | 0.437 | 0.437, 0.437, 0.471, 0.437 |
+| clk_tx | 5,929 | 0.372 | 0.372 | 0.471 | 0.372 | 0.372, 0.372, 0.372, 0.471 |
+| clk_ctrl | 7,011 | 0.237 | 0.464 | 0.471 | 0.437 | 0.471, 0.437, 0.237, 0.471 |
+| clk_sdram | 4,629 | 0.471 | 0.471 | 0.471 | 0.471 | 0.471 on each |
+| rx_clk 0 to 3 | 3,964 each | 0.471 | 0.471 | 0.471 | 0.471 | 0.462 to 0.471 |
+
+The smallest is again clk_ctrl into the flash page buffer's data input (seed 1,
+`host_unit.flash.page.0.0.DIB13`, 0.237 ns). The transmit clock has 232 more inputs, the
+kept registers' clears and the receive reset synchronizers. As before, the margins are not
+set against the skew of the clock network, which the documents here do not give.
 
 ## Release 1.3, 75d80b6
 

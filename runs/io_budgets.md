@@ -1,5 +1,26 @@
 # Pin paths of the routed design, for the interface budgets
 
+## Each side's own clear of the kept counts, ec2091e
+
+The pin paths of the four routed seeds of the release run of ec2091e, from the reloads of
+`make hold-margin` (runs/hold_margin.md), read with `scripts/pin_paths.py`. Those seeds
+missed release 1.2's bars on the transmit clock (runs/pnr_full.md). The budgets chapter's
+margins were not worked out again from these figures, so its table stays that of 75d80b6
+seed 1; the paths that matter most are set beside it here. The flash clock's path into
+USRMCLK is not among the pin paths that the script lists and was not read for this run.
+
+| Pin path (ns, earliest to latest) | 75d80b6 seed 1 | ec2091e seed 1 | ec2091e seeds 2 to 4 |
+|---|---|---|---|
+| flash MOSI register to pad | 8.45 to 8.53 | 8.37 to 8.45 | 7.84 to 8.55 |
+| flash CS_N register to pad | 8.18 to 8.26 | 8.45 to 8.53 | 7.95 to 8.54 |
+| flash MISO pad to its first registers | 7.70 to 7.90 | 6.89 to 7.21 | 7.07 to 7.98 |
+| MDC register to pad, link A | 6.64 to 6.72 | 5.58 to 5.66 | 5.24 to 5.48 |
+| SDRAM data enable | not listed here | 2.21 to 3.98 | 2.06 to 3.96 |
+
+Flash CS_N leaves 0.27 ns later than on 75d80b6 seed 1 and within the range of its seeds
+2 to 4 (7.94 to 8.55 ns). Every other listed path is shorter than or within the range that
+met its budget on 75d80b6, but the budgets themselves are not recomputed for ec2091e.
+
 ## Release 1.3, 75d80b6
 
 The budgets chapter now reads its routed figures from seed 1 of `make pnr-seeds` on 75d80b6,

@@ -1,5 +1,59 @@
 # Full device
 
+## Each side's own clear, ec2091e (release run)
+
+The four seeds of the release run of ec2091e (runs/release.md), from a clean clone into an
+empty build folder, 10:51 to 11:22 UTC, beside the release's simulations. Each side of a
+direction now forms its clear from its own reset and a two-stage synchronized copy of the
+other side's. `make closure-bars` failed:
+
+| Clock | Target (MHz) | Bar (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Lowest margin | 75d80b6 lowest |
+|---|---|---|---|---|---|---|---|---|
+| clk_core | 75 | 82.5 | 96.42 | 92.11 | 98.73 | 94.80 | 22.8% | 92.38, 23.2% |
+| clk_ctrl | 50 | 55 | 95.08 | 91.60 | 93.13 | 92.47 | 83.2% | 88.18, 76.4% |
+| clk_sdram | 100 | 110 | 136.18 | 127.78 | 140.25 | 134.41 | 27.8% | 132.70, 32.7% |
+| clk_tx | 125 | 137.5 | 131.70 | 131.44 | 136.07 | 140.88 | 5.2% | 146.03, 16.8% |
+| rx_clk 0 | 125 | 137.5 | 152.72 | 160.10 | 155.93 | 150.56 | 20.4% | 150.69, 20.6% |
+| rx_clk 1 | 125 | 137.5 | 142.98 | 150.74 | 148.99 | 143.08 | 14.4% | 164.23, 31.4% |
+| rx_clk 2 | 125 | 137.5 | 151.22 | 150.11 | 152.42 | 137.31 | 9.8% | 150.88, 20.7% |
+| rx_clk 3 | 125 | 137.5 | 161.00 | 155.45 | 164.53 | 161.11 | 24.4% | 171.88, 37.5% |
+
+    FAIL build/pnr/seed1/summary.txt: clk_tx 131.70 MHz below 137.50
+    FAIL build/pnr/seed2/summary.txt: clk_tx 131.44 MHz below 137.50
+    FAIL build/pnr/seed3/summary.txt: clk_tx 136.07 MHz below 137.50
+    FAIL build/pnr/seed4/summary.txt: rx_clk 2 137.31 MHz below 137.50
+
+Every clock meets its target on every seed, with no hold violation and 169 block RAMs, and
+every seed reports 3,386 crossing paths on rows of the list, 41 routed clock-pair paths
+within their bounds and 0 failures. The design uses 44,718 TRELLIS_COMB (44,569 in
+75d80b6), 30,514 TRELLIS_FF (30,686) and 4 MULT18X18D. The core clock came back above
+92 MHz on every seed. The transmit clock did not: its worst path on seeds 2 to 4 is
+direction 0's transmit pop, from the stall or verdict lookup register through `pop` into
+the buffer's next read address or the transmit queue (7 LUT levels, 1.92 ns logic, 5.18
+to 5.69 ns routing), and on seed 1 direction 0's verdict capture register, placed at x 80
+beside the verdict FIFO, into its transmitter at x 2 (one net of 4.01 ns). Neither path
+passes through a register of the clear, but the kept registers of the transmit side that
+`pop` and the release step now carry an asynchronous clear of their own, and an ECP5 slice
+holds only registers of one set/reset net. A diagnostic run, not committed, tested that:
+the same tree with the transmit side's kept registers cleared by the transmit reset itself
+(the net that clears every other transmit register, and asserted only with the global reset)
+gave the transmit clock 145.75, 144.13, 151.19 and 138.08 MHz on seeds 1 to 4 and the core
+89.56, 96.05, 93.48 and 82.64 MHz, every clock above release 1.2's bars. Its crossing check
+failed only on row 50, whose synchronizer that tree no longer has. It was not adopted
+in this round, because the direction testbench resets the transmit side alone, which the
+device never does, and its expectations for that case would change.
+
+router1's own figures (`make router-figures`):
+
+| Seed | Run time (s) | Placement (s) | Route (s) | Arcs | Iterations | Ripped up | Remaining at 25, 50, 75% | Slowest batch |
+|---|---|---|---|---|---|---|---|---|
+| seed 1 | 1646 | 256 | 1079 | 217,374 | 467,576 | 118,092 | 124,161, 78,334, 29,599 | 24.9 s at 168,000 |
+| seed 2 | 1675 | 230 | 1137 | 217,373 | 479,910 | 123,629 | 118,085, 66,557, 27,482 | 8.2 s at 1,000 |
+| seed 3 | 1746 | 266 | 1181 | 217,383 | 476,196 | 123,022 | 110,000, 61,019, 24,232 | 11.2 s at 459,000 |
+| seed 4 | 1833 | 256 | 1274 | 217,372 | 497,307 | 132,133 | 126,989, 78,644, 31,405 | 37.0 s at 94,000 |
+
+The placement of seed 1 is in `runs/pnr_full_ec2091e_seed1.png`.
+
 ## First layout of the kept-count clear, 3a1bc48
 
 `make pnr-seeds` on /work's checkout of 3a1bc48 from 07:55 to 08:30 UTC, with testbenches

@@ -1,4 +1,32 @@
-# Release run of 1.3 on commit f834056
+# Release run of 1.3 on commit ec2091e
+
+`make release` ran on a clean clone of ec2091e into an empty build folder, from 10:46 to
+12:49 UTC, beside a diagnostic `make pnr-seeds` run and the records' hold-margin reloads. It
+**failed at `closure-bars`**: the transmit clock is below release 1.2's bar of 137.5 MHz on
+seeds 1 to 3 (131.70, 131.44, 136.07 MHz) and receive clock 2 on seed 4 (137.31 MHz)
+(runs/pnr_full.md). Every clock meets its target on every seed with no hold violation, and
+every other step passed:
+
+| Step | Result | Time |
+|---|---|---|
+| synth, pnr seeds 1 to 4 | pass, 169 block RAMs, no hold violation | 4 min 18 s, 27 min 37 s to 30 min 39 s |
+| golden (release 1.0 from aaa7967) | pass | 35 min 47 s |
+| crossings (seed 1) | pass, 3,386 paths, 41 routed pairs, 0 failures | 3 s |
+| hold-margin (seed 1) | pass, smallest 0.237 ns (clk_ctrl into the flash page buffer) | 2 min 31 s |
+| netlist smoke test | pass | 12 min 02 s |
+| fourstate, fourstate-netlist | pass, pass | 1 min 07 s, 1 min 40 s |
+| coverage | pass, 98.3% (3,477 of 3,536 line points) against 90% | 11 min 14 s |
+| core-rate | pass, FIFO wait plus verdict latency at most 2,253 and 2,867 ns (2,227 and 2,853 ns with 2,048 pairs) against 2,291 and 3,299 | 2 min 02 s |
+| core-scan | pass | 13 min 02 s |
+| top-long | pass | 1 h 33 min |
+| model (Murphi), runs | pass, pass | 25 min 05 s, 4 min 28 s |
+| unit-sizes | pass, design 43,964 LUTs, admission +440 against release 1.0 | 4 min 09 s |
+| images, flash-image | pass, pass | 11 s, 19 min 12 s |
+
+The core rate figures equal those of f834056, since the core did not change. The summary is
+`build/release/summary.md` of that run and is not committed.
+
+## Release run of 1.3 on commit f834056
 
 `make release` ran on a clean clone of f834056 into an empty build folder, from 19:15 UTC,
 beside a `make pnr-seeds` run of 75d80b6, core and top-level testbenches, a CI run and the
