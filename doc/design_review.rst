@@ -733,8 +733,9 @@ Icarus found three faults. Each mend went into the device and was laid out again
        ahead), until the FPGA was configured again.
      - a link that forwards nothing, or verdicts applied to the wrong frames
      - The kept counts of both sides clear while both sides are in reset, which only the
-       global reset does; each side forms its clear from its reset and a synchronized copy
-       of the other's. Frames buffered at a global reset are dropped with the buffer and
+       global reset does; the receive side forms its clear from its reset and a
+       synchronized copy of the transmit reset, and the transmit side, reset only with the
+       global reset, clears them with its own reset. Frames buffered at a global reset are dropped with the buffer and
        counted in no transmit counter. The port event counts are held as Gray codes only,
        so a reset on an event's edge counts it or not (clocks, data path and interface
        chapters)

@@ -136,7 +136,6 @@ read from, since it lands in whatever registers the reader keeps it in.
    47, async, rx_clk[p], RGMII receive data and control, I/O register, phy{p}_rx*, g_direction[p].direction_unit.receive_io.g_pin[*].capture, -
    48, async, clk_sdram, SDRAM read data, I/O register, sdram_dq*, key_store.io.capture.g_bit[*].input_cell, -
    49, clk_tx, rx_clk[p], transmit reset into the receive side's clear of its kept counts, reset synchronizer, *, @reset_sync/LSR, 8.00
-   50, rx_clk[p], clk_tx, receive reset into the transmit side's clear of its kept counts, reset synchronizer, *, @reset_sync/LSR, 8.00
 
 The packet buffer and log ring data stay in their block RAMs, written on one clock and
 read on the other, so they cross no fabric path. The flash clock is made by
@@ -334,11 +333,14 @@ frame out would apply every verdict to another frame.
 
 The rule that brings them together is a clear. Every one of these registers clears
 asynchronously while both the receive reset and the transmit reset of its direction are
-asserted. Only the global reset does that, so a lost receive clock still keeps them. Each
-side forms its own clear from its reset and the other side's, taken through a reset
-synchronizer on its own clock (#49, #50), so the clear asserts at once and releases on the
-side's own clock. It releases with the first of its two inputs, while the side is still in
-reset or settling after it, so no register it reaches steps in that cycle. Both ends then
+asserted. Only the global reset does that, so a lost receive clock still keeps them. The
+receive side forms its clear from its reset and the transmit reset, taken through a reset
+synchronizer on the receive clock (#49), so the clear asserts at once and releases on the
+receive clock. It releases with the first of its two inputs, while the receive side is
+still in reset or settling after it, so no register it reaches steps in that cycle. The
+transmit reset comes only with the global reset (Reset sources), which asserts the receive
+resets at the same time, so the transmit side clears its kept registers with its own reset
+and they stay on the set/reset net of the rest of the transmit side. Both ends then
 start from an empty buffer and sequence number 0. The frames buffered or arriving when the
 reset came are dropped with the buffer, get no descriptor, and are counted in no transmit
 counter and not in RX_ABORTED. RX_FRAMES had counted each at its SFD.

@@ -2,9 +2,10 @@
 // verdict store and RGMII transmit on port PORT ^ 1.
 // Frames go into a 4 KB buffer as they arrive and leave in sequence once their verdicts
 // are in, so a frame can be on both wires at once. The buffer position, the sequence count
-// and the statistics survive a reset of any one domain; the global reset clears all but the
-// statistics. A receive reset closes the open
-// frame as aborted; a transmit or core reset makes the transmitter drop what was buffered.
+// and the statistics survive a receive or core reset. The transmit reset (tx_rst) must come
+// only with the global reset, as cac_resets drives it, and the global reset clears all but
+// the statistics. A receive reset closes the open frame as aborted; a core reset makes the
+// transmitter drop what was buffered.
 module port_direction
   import cac_pkg::*;
 #(
@@ -61,7 +62,7 @@ module port_direction
   //   0              frame sent without error
   //   1              frame dropped by its verdict
   //   2              frame sent with a transmit error (bad FCS, receive error, cut, stall)
-  //   3              frame discarded without its verdict after a transmit-side reset
+  //   3              frame discarded without its verdict after a core reset
 
   localparam int ADDRESS_BITS = 12;
   localparam int DESCRIPTOR_DEPTH_BITS = 5;
@@ -78,12 +79,14 @@ module port_direction
   end
 
   // The kept counts of both sides clear while both sides are in reset. Only the global
-  // reset does that, since a lost receive clock resets the receive side alone. Each side
-  // forms its own clear from its reset and a synchronized copy of the other side's, so the
-  // clear releases on the side's own clock, while that side's registers are still held by
-  // the reset that ends later or by the copy.
-  logic transmit_rst, transmit_rst_at_rx, receive_rst_at_tx;
-  logic receive_kept_clear, transmit_kept_clear;
+  // reset does that, since a lost receive clock resets the receive side alone and the
+  // transmit reset comes only with the global reset (cac_resets). The receive side forms its
+  // clear from its reset and a synchronized copy of the transmit reset, so the clear releases
+  // on the receive clock while the receive registers are still held by the reset that ends
+  // later or by the copy. The transmit side's kept registers clear with the transmit reset
+  // itself, which keeps them on the reset net of the rest of the transmit side.
+  logic transmit_rst, transmit_rst_at_rx;
+  logic receive_kept_clear;
 
   reset_sync #(.STAGES(2)) transmit_reset_at_rx (
     .clk(rx_clk), .rst_in(transmit_rst), .rst_out(transmit_rst_at_rx)
@@ -228,12 +231,6 @@ module port_direction
   reset_sync transmit_reset (
     .clk(tx_clk), .rst_in(tx_rst), .rst_out(transmit_rst)
   );
-  reset_sync #(.STAGES(2)) receive_reset_at_tx (
-    .clk(tx_clk), .rst_in(receive_rst), .rst_out(receive_rst_at_tx)
-  );
-
-  assign transmit_kept_clear = transmit_rst && receive_rst_at_tx;
-
   sync_bit flushed_sync (
     .clk(tx_clk), .rst(transmit_rst), .in(core_flushed), .out(core_flushed_at_tx)
   );
@@ -243,7 +240,7 @@ module port_direction
   logic [3:0][EVENT_BITS-1:0] transmit_stats;
 
   port_transmit #(.ADDRESS_BITS(ADDRESS_BITS)) transmit (
-    .clk(tx_clk), .rst(transmit_rst), .kept_clear(transmit_kept_clear), .hold(!core_flushed_at_tx),
+    .clk(tx_clk), .rst(transmit_rst), .kept_clear(transmit_rst), .hold(!core_flushed_at_tx),
     .buffer_address(buffer_read_address), .buffer_address_next(buffer_next_address),
     .buffer_data(buffer_read_data),
     .write_gray(write_gray), .read_gray(read_gray),

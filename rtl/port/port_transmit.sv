@@ -97,8 +97,9 @@ module port_transmit
     end
   end
 
-  // state kept through a reset of this side alone: the buffer position and the frames
-  // released, cleared while kept_clear is asserted (both sides of the direction in reset)
+  // state kept through a reset of this side while kept_clear is low: the buffer position and
+  // the frames released, cleared while kept_clear is asserted. port_direction drives
+  // kept_clear with this side's reset, which comes only with the global reset.
   logic [ADDRESS_BITS:0] read_pointer, read_pointer_next;
   logic [ADDRESS_BITS:0] start_mark, backlog_mark;
   logic [7:0]            released, released_next;
