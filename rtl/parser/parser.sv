@@ -56,8 +56,10 @@ module parser
   logic                in_runt;
   logic                in_aborted;
   logic                in_step;
+  logic [15:0]         sampled_vxlan_port;
   logic [15:0]         in_vxlan_port;
 
+  initial sampled_vxlan_port = 16'd4789;
   initial in_vxlan_port = 16'd4789;
 
   // byte values the walk branches on, compared as the byte is registered
@@ -93,8 +95,11 @@ module parser
     in_good       <= frame_good;
     in_runt       <= frame_runt;
     in_aborted    <= frame_aborted;
-    // one value for the whole frame, taken at its start (clocks chapter, crossing 41)
-    if (frame_start) in_vxlan_port <= vxlan_port;
+    // One value for the whole frame, taken at its start (clocks chapter, crossing 41). The
+    // bus is sampled every cycle first, so that the register loaded at the frame's start
+    // sits with the parser and not beside the host unit.
+    sampled_vxlan_port <= vxlan_port;
+    if (frame_start) in_vxlan_port <= sampled_vxlan_port;
     if (local_reset) begin
       in_valid <= 1'b0;
       in_start <= 1'b0;

@@ -78,21 +78,15 @@ module port_direction
     else receive_rst <= 1'b0;
   end
 
-  // The kept counts of both sides clear while both sides are in reset. Only the global
-  // reset does that, since a lost receive clock resets the receive side alone and the
-  // transmit reset comes only with the global reset (cac_resets). The receive side forms its
-  // clear from its reset and a synchronized copy of the transmit reset, so the clear releases
-  // on the receive clock while the receive registers are still held by the reset that ends
-  // later or by the copy. The transmit side's kept registers clear with the transmit reset
-  // itself, which keeps them on the reset net of the rest of the transmit side.
+  // The kept counts of both sides clear while the transmit reset is asserted. It comes only
+  // with the global reset (cac_resets), which resets the receive side at the same time, so a
+  // lost receive clock alone keeps them. Each side takes the transmit reset on its own clock
+  // and drives the clear straight from a register, with no gate in the reset path.
   logic transmit_rst, transmit_rst_at_rx;
-  logic receive_kept_clear;
 
   reset_sync #(.STAGES(2)) transmit_reset_at_rx (
     .clk(rx_clk), .rst_in(transmit_rst), .rst_out(transmit_rst_at_rx)
   );
-
-  assign receive_kept_clear = receive_rst && transmit_rst_at_rx;
 
   // receive MAC
   logic       rx_valid, rx_error;
@@ -135,7 +129,7 @@ module port_direction
   logic [7:0][EVENT_BITS-1:0] receive_stats;
 
   port_receive #(.PORT(PORT), .ADDRESS_BITS(ADDRESS_BITS)) receive (
-    .clk(rx_clk), .rst(receive_rst), .kept_clear(receive_kept_clear),
+    .clk(rx_clk), .rst(receive_rst), .kept_clear(transmit_rst_at_rx),
     .mac_start(mac_start), .mac_valid(mac_valid), .mac_data(mac_data), .mac_end(mac_end),
     .mac_fcs_error(mac_fcs_error), .mac_receive_error(mac_receive_error),
     .mac_runt(mac_runt), .mac_oversize(mac_oversize),

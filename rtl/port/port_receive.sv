@@ -5,8 +5,8 @@
 // The write pointer, the counts and the open-frame flag survive a reset of this domain alone,
 // so after one we close the open frame with an abort marker and send an untracked
 // descriptor with cause aborted for every frame that still owes one. They clear while
-// kept_clear is asserted, which is while the transmit side is in reset too (the global
-// reset), so both ends of the direction start that round from zero.
+// kept_clear is asserted, which port_direction drives from the transmit reset, asserted only
+// with the global reset, so both ends of the direction start that round from zero.
 module port_receive
   import cac_pkg::*;
 #(

@@ -450,8 +450,12 @@ class Bench {
     bool cut = length > MAX_FRAME;
     if (cut) wire.resize(MAX_FRAME);
 
-    top_->vxlan_port = f.vxlan_port;
+    // the parser samples the port a cycle before the frame's start takes it
     idle();
+    if (top_->vxlan_port != f.vxlan_port) {
+      top_->vxlan_port = f.vxlan_port;
+      tick();
+    }
     top_->frame_start = 1;
     top_->frame_seq = seq;
     start = cycle_;

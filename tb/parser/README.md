@@ -20,7 +20,9 @@ message within 32 cycles of the frame end.
 
 A case is a list of frames, each between `frame NAME [port=P] [gap=CYCLES]` and `end`.
 Frames are played in order with sequence numbers from 0, and `rounds N` at the top plays
-the whole list N times. `vxlan_port N` sets the VXLAN port for the frames that follow.
+the whole list N times. `vxlan_port N` sets the VXLAN port for the frames that follow. The
+bench puts a new value on the bus one idle cycle before the next frame's start, because
+the parser samples the bus every cycle and takes the sample at the start.
 
 | Line | Bytes |
 |---|---|
