@@ -732,17 +732,16 @@ Icarus found three faults. Each mend went into the device and was laid out again
        released count) or applied every verdict to another frame (described count one
        ahead), until the FPGA was configured again.
      - a link that forwards nothing, or verdicts applied to the wrong frames
-     - The kept counts of both sides clear while both sides are in reset, which only the
-       global reset does; the receive side forms its clear from its reset and a
-       synchronized copy of the transmit reset, and the transmit side, reset only with the
-       global reset, clears them with its own reset. Frames buffered at a global reset are dropped with the buffer and
+     - The kept counts of both sides clear while the transmit reset is asserted, which
+       only the global reset does, with the receive side in reset too; the receive side
+       takes the transmit reset through a reset synchronizer. Frames buffered at a global reset are dropped with the buffer and
        counted in no transmit counter. The port event counts are held as Gray codes only,
        so a reset on an event's edge counts it or not (clocks, data path and interface
        chapters)
      - ``top_kept_apart`` and ``port_skew_global_1``, ``port_skew_global_64`` set the
        counts apart before one global reset; ``port_skew_lost_clock`` shows a lost
        receive clock keeping them
-     - passes on ec2091e: every direction forwards its four frames; fails on 8717b4f
+     - passes on ec2091e and 411b6a0: every direction forwards its four frames; fails on 8717b4f
        (536 errors: direction 1 refuses every frame, direction 2 sends 255 aborted
        descriptors and drops its frames) (``tb/top/README.md``, ``tb/port/README.md``)
    * - 52
@@ -755,7 +754,7 @@ Icarus found three faults. Each mend went into the device and was laid out again
      - ``make tb-fourstate-netlist``: a word-level netlist of the synthesized design in
        Icarus through bring-up and two frames on every port, every memory write,
        asynchronous reset and block RAM port checked
-     - passes on ec2091e, all eight frames out by 120.0 us; fails on 8717b4f at 5.2 us
+     - passes on ec2091e and 411b6a0, all eight frames out by 120.0 us; fails on 8717b4f at 5.2 us
        (unknown descriptor FIFO write enable) and 117.5 us (unknown block RAM write
        enable) (``tb/fourstate/README.md``)
    * - 53
@@ -765,12 +764,12 @@ Icarus found three faults. Each mend went into the device and was laid out again
        the old high byte and the new low byte, decapsulated and admitted under the
        VNI's tenant.
      - a frame admitted under a tenant that neither value gives
-     - Each parser takes the VXLAN port at the frame's start and keeps it to the frame's
-       end; the host unit passes a new value 8 control cycles after every enable has
+     - Each parser takes the VXLAN port at the frame's start, from a register that
+       samples the bus every cycle, and keeps it to the frame's end; the host unit passes a new value 8 control cycles after every enable has
        gone clear, so no frame is taken while the bus may change (clocks chapter, #41)
      - ``top_vxlan_change``: a VXLAN frame on port 0x12C6 swept over the change in 4 ns
        steps on every port, and a check in every top-level run that no frame is taken
        within 8 receive cycles of a VXLAN port change
-     - passes on ec2091e, 152 points, 32 taken with bytes 36 and 37 after the change,
+     - passes on ec2091e and 411b6a0, 152 points, 32 taken with bytes 36 and 37 after the change,
        every one denied with reason 1; fails on 8717b4f (two frames decapsulated and
        forwarded); the check fails on a host copy with no hold (``tb/top/README.md``)

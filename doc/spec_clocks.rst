@@ -127,7 +127,7 @@ read from, since it lands in whatever registers the reader keeps it in.
    38, clk_tx, clk_ctrl, "four transmit event counts of each port, 5 bits each", Gray code, *, host_unit.g_port_stats[*].bank.g_counter[*].event_sync.meta*, 8.00
    39, rx_clk[p], clk_ctrl, receive clock activity (divider toggle), two-flop bit, *, resets.g_rx[p].monitor.heartbeat_sync.meta*, 20.00
    40, clk_ctrl, rx_clk[p], port enable, two-flop bit, *, g_direction[p].direction_unit.receive.enable_sync.meta*, 8.00
-   41, clk_ctrl, rx_clk[p], VXLAN port, quasi-static bus, host_unit.vxlan_port*, g_direction[p].direction_unit.header_parser.in_vxlan_port*, 320.00
+   41, clk_ctrl, rx_clk[p], VXLAN port, quasi-static bus, host_unit.vxlan_port*, g_direction[p].direction_unit.header_parser.sampled_vxlan_port*, 320.00
    42, clk_ctrl, rx_clk[p], receive-domain reset on a lost clock, reset synchronizer, *, @reset_sync/LSR, 8.00
    43, async, *, "global reset (card reset pin, PLL locks)", reset synchronizer, *, @reset_sync/LSR, -
    44, async, clk_ctrl, "SPI pins SCK, CS_N, MOSI", two-flop bit, spi_*, host_unit.spi.pin_sync.meta*, -
@@ -227,9 +227,9 @@ Configuration registers in the control domain reach the core as host operations 
 so the core changes its own copy of UNTRACKED_POLICY, GLOBAL_LIMIT, SCAN_GAP and
 AGE_DIVIDER between operations. The port enable is a single bit that each receive MAC
 samples only at an SFD, so a change never splits a frame. The VXLAN port is a 16-bit bus
-(#41) that each parser registers with no second stage, only in the cycle in which its
-receive side takes a frame (``in_vxlan_port``), and compares bytes 36 and 37 of that frame
-with that one value. The host unit passes a new value to the ports only once every port
+(#41) that each parser samples every receive cycle (``sampled_vxlan_port``) and takes
+from that sample only in the cycle in which its receive side takes a frame
+(``in_vxlan_port``). It compares bytes 36 and 37 of that frame with that one value. The host unit passes a new value to the ports only once every port
 enable has been clear for 8 control cycles (160 ns). By then every receive side has seen
 its enable clear, at most three receive cycles after it changed, and takes no frame. The
 enables then stay clear for 16 control cycles (320 ns), so the bus has settled long before
@@ -332,18 +332,17 @@ others. Nothing would bring them together again: a receive side whose sequence c
 frame out would apply every verdict to another frame.
 
 The rule that brings them together is a clear. Every one of these registers clears
-asynchronously while both the receive reset and the transmit reset of its direction are
-asserted. Only the global reset does that, so a lost receive clock still keeps them. The
-receive side forms its clear from its reset and the transmit reset, taken through a reset
-synchronizer on the receive clock (#49), so the clear asserts at once and releases on the
-receive clock. It releases with the first of its two inputs, while the receive side is
-still in reset or settling after it, so no register it reaches steps in that cycle. The
-transmit reset comes only with the global reset (Reset sources), which asserts the receive
-resets at the same time, so the transmit side clears its kept registers with its own reset
-and they stay on the set/reset net of the rest of the transmit side. Both ends then
-start from an empty buffer and sequence number 0. The frames buffered or arriving when the
-reset came are dropped with the buffer, get no descriptor, and are counted in no transmit
-counter and not in RX_ABORTED. RX_FRAMES had counted each at its SFD.
+asynchronously while the transmit reset of its direction is asserted. The transmit reset
+comes only with the global reset (Reset sources), which asserts the receive resets at the
+same time, so the clear acts only while both sides are in reset, and a lost receive clock
+still keeps the counts. The transmit side clears them with its own reset. The receive side
+takes the transmit reset through a reset synchronizer on the receive clock (#49), so its
+clear asserts at once and releases on the receive clock, while the receive side is still
+held by its own reset. Each clear comes straight from a register, so no gate sits in a
+reset path. Both ends then start from an empty buffer and sequence number 0. The frames
+buffered or arriving when the reset came are dropped with the buffer, get no descriptor,
+and are counted in no transmit counter and not in RX_ABORTED. RX_FRAMES had counted each
+at its SFD.
 
 The descriptor FIFO's kept write pointer clears while both of its sides are in reset (#8), and its core side reads
 away any entry left between the pointers before the core sees the FIFO. The transmit side

@@ -253,8 +253,8 @@ Global reset
 The global reset resets the transmit side too, and it lands at any point of the receive
 and transmit clocks, which keep running. The registers that the lost-clock rules keep, and
 their transmit-side partners (read pointer, start and backlog marks, released count),
-clear asynchronously while both sides of the direction are in reset, which only the
-global reset does. A reset that lands on the edge of a frame's start, word or release may
+clear asynchronously while the transmit reset of the direction is asserted. Only the
+global reset asserts it, and it resets the receive side at the same time. A reset that lands on the edge of a frame's start, word or release may
 leave these counts apart, so the clear is the rule that brings both ends of every
 direction together again: each starts the next round with an empty buffer and sequence
 number 0, and the frames of the old round are dropped with the buffer and described

@@ -326,11 +326,13 @@ target.
 26. **Repetition in the netlist four-state testbench.** Its pin declarations, clocks and
     stimulus repeat about 50 lines of the RTL four-state testbench, and its netlist script
     reads the RTL with the same lines as the synthesis script; `duplicates` lists both.
-27. **A direction does not survive a transmit reset alone.** From d7f7318 the transmit
-    side's kept counts clear with the transmit reset itself, so that they share the set/reset
-    net of the rest of the transmit side (an ECP5 slice takes one such net; with a net of
-    their own the transmit clock missed release 1.2's bar on three of four seeds, ec2091e).
-    The device asserts the transmit reset only with the global reset (clocks chapter, Reset
-    sources), which resets the receive side too. The direction unit alone, given a transmit
-    reset without a receive reset, keeps the receive side's counts and refuses every frame
-    afterwards: tb/port's `port_tx_reset` fails and is a listed miss.
+27. **A direction does not survive a transmit reset alone.** From 411b6a0 the kept counts
+    of both sides clear while the transmit reset is asserted, the transmit side's with the
+    transmit reset itself and the receive side's with its synchronized copy. That keeps
+    every clear on a register's output and the transmit side's registers on one set/reset
+    net (an ECP5 slice takes one such net, and with a net of their own the transmit clock
+    missed release 1.2's bar on three of four seeds, ec2091e). The device asserts the
+    transmit reset only with the global reset (clocks chapter, Reset sources), which resets
+    the receive side too. The direction unit alone, given a transmit reset without a receive
+    reset, clears the receive side's counts while it runs and restarts the sequence numbers:
+    tb/port's `port_tx_reset` fails and is a listed miss.

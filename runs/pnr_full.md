@@ -1,5 +1,44 @@
 # Full device
 
+## Transmit side cleared by its own reset, d7f7318 (release run, stopped)
+
+The four seeds of a release run of d7f7318, 15:25 to 15:57 UTC, in which the transmit
+side's kept registers clear with the transmit reset itself and the receive side keeps its
+clear from its reset and a synchronized copy of the transmit reset. The run was stopped
+after `closure-bars` failed on seed 4:
+
+| Clock | Bar (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | ec2091e lowest |
+|---|---|---|---|---|---|---|
+| clk_core | 82.5 | 94.17 | 88.67 | 92.41 | 92.79 | 92.11 |
+| clk_ctrl | 55 | 79.32 | 84.14 | 86.42 | 87.57 | 91.60 |
+| clk_sdram | 110 | 134.30 | 146.63 | 124.77 | 130.70 | 127.78 |
+| clk_tx | 137.5 | 150.04 | 137.63 | 146.86 | 149.19 | 131.44 |
+| rx_clk 0 | 137.5 | 145.31 | 148.65 | 160.64 | **136.93** | 150.56 |
+| rx_clk 1 | 137.5 | 137.57 | 148.54 | 155.69 | **131.94** | 142.98 |
+| rx_clk 2 | 137.5 | 159.80 | 159.36 | 140.59 | 155.38 | 137.31 |
+| rx_clk 3 | 137.5 | 161.94 | 147.30 | 162.34 | 155.88 | 155.45 |
+
+The transmit clock came back above its bar on every seed, as in the diagnostic. Every seed
+has 169 block RAMs, no hold violation, 3,378 crossing paths and 41 routed clock-pair paths
+with 0 failures; seed 1 uses 44,672 TRELLIS_COMB and 30,506 TRELLIS_FF. The receive misses
+of seed 4 and the near miss of seed 1 are two registers that the placer put beside the
+host unit, on the right, while their direction is on the left:
+
+    seed 4, rx_clk 1: routing 4.42 ns  Net g_direction[1].direction_unit.parse_start (25,33) -> (108,36)
+                      Sink ...header_parser.in_vxlan_port_TRELLIS_FF_Q_9.CE
+                      0.88 ns logic, 6.70 ns routing
+    seed 1, rx_clk 1: routing 5.03 ns  Net g_direction[1].direction_unit.receive_rst (102,35) -> (13,24)
+                      routing 1.22 ns  Net g_direction[1].direction_unit.receive_kept_clear (13,24) -> (15,32)
+                      Sink ...receive.done_delay_TRELLIS_FF_Q_2.LSR
+
+`in_vxlan_port` takes the VXLAN port from the host unit at each frame's start, so its data
+comes from the right and its clock enable from the parser. `receive_rst` was pulled right by
+the port enable synchronizer, the one register on the right that it resets, and the gate
+that formed the receive side's clear followed it. 411b6a0 puts a register that samples the
+VXLAN port every cycle ahead of `in_vxlan_port`, and takes the receive side's clear straight
+from the transmit reset's synchronizer, which is possible because the transmit reset comes
+only with the global reset. The placement of seed 4 is in `runs/pnr_full_d7f7318_seed4.png`.
+
 ## Each side's own clear, ec2091e (release run)
 
 The four seeds of the release run of ec2091e (runs/release.md), from a clean clone into an

@@ -106,8 +106,8 @@ A simulator applies an asynchronous reset only on an edge of its control. The PL
 lock is low from time 0, so the global reset is high before any flip-flop waits on it. The
 transmit, core, control and SDRAM synchronizers are still set by their first clock edge, but
 the receive clocks are stopped during the card reset, and in the device those domains rely on
-the level: their reset synchronizers, the receive side's kept counts (its `kept_clear` needs
-the receive and transmit resets together) and the descriptor FIFOs' kept write pointers. The script
+the level: their reset synchronizers, the receive side's kept counts (cleared by the
+transmit reset through a synchronizer on the receive clock) and the descriptor FIFOs' kept write pointers. The script
 therefore gives each flip-flop with an asynchronous reset a second block that applies the
 reset's level once, when the testbench's `power_on` rises at 1 ns.
 
@@ -139,7 +139,7 @@ host runs mode 0 at 10 MHz. No SDRAM or flash model runs, because Icarus takes n
 
 ### Results and bad inputs
 
-On 3a1bc48, and with the same figures on d7f7318, the run passes:
+On 3a1bc48, and with the same figures on 411b6a0, the run passes:
 
 ```
 core and SDRAM ready at 110500.0 ns after 14 STATUS reads (STATUS 0000003f)

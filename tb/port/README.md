@@ -124,25 +124,25 @@ happens in the middle of the frame that it names.
 Every case was run with `make -C tb/port test` on ec2091e and, with these testbench and
 case files copied in, on the design before the global reset cleared the kept counts
 (8717b4f), each with its own build folder. The two Verilator builds take about 26 s with
-`JOBS=6`, and the times below are for the cases alone. On d7f7318 the same command gave
+`JOBS=6`, and the times below are for the cases alone. On 411b6a0 the same command gave
 14 passes and `port_tx_reset` as a listed miss.
 
-| Case | d7f7318 | ec2091e | 8717b4f |
+| Case | 411b6a0 | ec2091e | 8717b4f |
 |---|---|---|---|
 | `port_global_reset` | pass | pass | fail (TX_FLUSHED moves after the reset, sequence numbers run on, RX_ABORTED 2 against 0) |
 | `port_skew_global_1` | pass | pass | fail (seq 201 kept, aborted descriptors owed until the described count wraps, 482 descriptors read against 228) |
 | `port_skew_global_64` | pass | pass | fail (every frame refused, RX_NO_ROOM 200) |
 | `port_skew_lost_clock` | pass | pass | pass |
-| `port_tx_reset` | fail, listed miss (RX_NO_ROOM 101, 102 errors) | pass | pass |
+| `port_tx_reset` | fail, listed miss (414 errors, sequence numbers restart) | pass | pass |
 | the other 10 cases | pass | pass | pass |
 | wall time, 15 cases | 1 min 11 s, builds included | 43 s | 40 s |
 
-From d7f7318 on, the transmit side's kept counts clear with the transmit reset itself,
-because in the device the transmit reset comes only with the global reset, which resets
-the receive side at the same time. A transmit reset alone, as `port_tx_reset` applies
-three times, therefore clears the transmit side's counts and not the receive side's, and
-from the first one the direction refuses every frame for room. The case stays in the
-suite as a listed miss (`tests/known_misses.txt`).
+From 411b6a0 on, the kept counts of both sides clear while the transmit reset is
+asserted, because in the device the transmit reset comes only with the global reset,
+which resets the receive side at the same time. A transmit reset alone, as
+`port_tx_reset` applies three times, therefore clears the receive side's counts while it
+runs, and the sequence numbers restart where the bench expects them to run on. The case
+stays in the suite as a listed miss (`tests/known_misses.txt`).
 
 The four global and skew cases also passed on the current design with eight other seeds
 each, as did four cases that add a global reset in mid-frame and a lost clock on top of
