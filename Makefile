@@ -15,7 +15,7 @@ STAGE := python3 scripts/stage.py
         unit-sizes unit-sizes-report unit-sizes-baseline unit-sizes-test
 
 # everything CI runs
-test: lint pins plan-check unit-sizes model-test tb-test tb-fourstate-netlist pack hold-probe crossings-test
+test: lint pins plan-check unit-sizes model-test tb-test tb-fourstate-netlist pack hold-probe crossings-test io-budgets-test
 
 lint:
 	@mkdir -p $(BUILD)
@@ -192,6 +192,19 @@ router2-diagnostic:
 crossings:
 	python3 scripts/check_crossings.py --list doc/spec_clocks.rst --netlist $(BUILD)/synth/cac_top.json \
 	  --report $(BUILD)/pnr/seed$(SEED)/report.json
+
+# interface budgets of a routed seed, from its reload by hold-margin and row 46 of the crossing check,
+# outside CI. The crossing check's own verdict belongs to make crossings, so only its row 46 line is
+# taken here, and a missing line fails.
+.PHONY: io-budgets io-budgets-test
+io-budgets:
+	python3 scripts/check_crossings.py --list doc/spec_clocks.rst --netlist $(BUILD)/synth/cac_top.json \
+	  --report $(BUILD)/pnr/seed$(SEED)/report.json | \
+	  python3 scripts/io_budgets.py $(BUILD)/hold_margin/seed$(SEED)/detailed_report.json --crossings -
+
+# budgets from the pin paths stated for 75d80b6 seed 1, then on bad inputs
+io-budgets-test:
+	scripts/io_budgets_test.sh $(BUILD)/io_budgets_test
 
 # release 1.0 rebuilt from its commit with its own flow and seed, for the golden image
 GOLDEN_COMMIT := aaa7967

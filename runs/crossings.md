@@ -1,5 +1,29 @@
 # Clock crossings against the list
 
+## Release 1.3, 55c299e
+
+`make crossings` ran on each of the four routed seeds of the release run of 55c299e, seed 1
+as the release's own step and seeds 2 to 4 from the main checkout with `BUILD=` set to the
+release's build folder, against the crossing list of doc/spec_clocks.rst at 55c299e. Against
+75d80b6 the list gained row 49 (the transmit reset into the receive side's clear of its
+kept counts, through a reset synchronizer), and row 41 now captures in the parser's
+free-running sample of the VXLAN port (`sampled_vxlan_port`). A row 50 for the receive reset into the
+transmit side's clear was in the list of ec2091e and went with its synchronizer.
+
+    make crossings SEED=1      # and SEED=2, 3, 4 with BUILD=<release build folder>
+
+| Seed | Crossing paths in the netlist | Routed pair paths | Failures | Longest against 8.00 ns | Longest against 13.33 ns | Row 46 |
+|---|---|---|---|---|---|---|
+| 55c299e, 1 | 3,378 | 41 | 0 | 6.14 ns, clk_core to rx_clk[0], row 8 | 3.53 ns, clk_core to clk_ctrl, row 35 | 12.24 ns |
+| 55c299e, 2 | 3,378 | 41 | 0 | 5.13 ns, clk_core to rx_clk[0], row 8 | 4.77 ns, clk_ctrl to clk_core, row 36 | 11.54 ns |
+| 55c299e, 3 | 3,378 | 41 | 0 | 6.39 ns, clk_core to rx_clk[0], row 8 | 4.48 ns, clk_ctrl to clk_core, row 36 | 12.48 ns |
+| 55c299e, 4 | 3,378 | 41 | 0 | 5.59 ns, clk_core to rx_clk[0], row 8 | 3.65 ns, clk_ctrl to clk_core, row 36 | 12.59 ns |
+
+The list was seen to fail on this netlist once. The release run of 411b6a0, whose RTL is
+that of 55c299e, still listed `in_vxlan_port` on row 41, and every seed's own check
+reported the 16 bits of each direction as unlisted crossings into `sampled_vxlan_port`,
+which stopped that run.
+
 ## Release 1.3, 75d80b6
 
 Release 1.3 changes only the scanner's pacing and ARB's order in the core. `make crossings`

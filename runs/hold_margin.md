@@ -1,9 +1,33 @@
 # Hold margin of each clock on the routed seed 1
 
-Commits: ec2091e (seeds 1 to 4) in the first section, 75d80b6 (release 1.3's first
-netlist, seeds 1 to 4) in the second, ce3c72b (the closure headroom change of release 1.2,
-seeds 1 to 4) in the third, 07a33cf (release 1.1, seeds 1 to 4) in the fourth; 3517e46 for the update and golden images and 34744f9 for the first
-quota design further down.
+Commits: 55c299e (seeds 1 to 4, release 1.3) in the first section, ec2091e (seeds 1 to 4) in
+the second, 75d80b6 (release 1.3's first netlist, seeds 1 to 4) in the third, ce3c72b (the
+closure headroom change of release 1.2, seeds 1 to 4) in the fourth, 07a33cf (release 1.1,
+seeds 1 to 4) in the fifth; 3517e46 for the update and golden images and 34744f9 for the
+first quota design further down.
+
+## Release 1.3, 55c299e
+
+`make hold-margin` on the four routed seeds of the release run of 55c299e (runs/release.md):
+seed 1 as the release's own step, seeds 2 to 4 beside the release, from the main checkout
+with `BUILD=` set to the release's build folder, all exit 0. Every reload came back with the
+run's own fmax on every clock. These seeds met release 1.2's bars (runs/pnr_full.md).
+
+| Clock | Inputs | Seed 1 (ns) | Seed 2 (ns) | Seed 3 (ns) | Seed 4 (ns) | ec2091e, seeds 1 to 4 (ns) |
+|---|---|---|---|---|---|---|
+| clk_core | 55,821 | 0.471 | 0.437 | 0.400 | 0.437 | 0.372, 0.471, 0.471, 0.437 |
+| clk_tx | 5,925 | 0.372 | 0.372 | 0.372 | 0.372 | 0.372, 0.372, 0.471, 0.372 |
+| clk_ctrl | 7,011 | 0.237 | 0.471 | 0.464 | 0.471 | 0.237, 0.464, 0.471, 0.437 |
+| clk_sdram | 4,629 | 0.471 | 0.471 | 0.471 | 0.471 | 0.471 on each |
+| rx_clk 0 to 3 | 3,980 each | 0.471 | 0.462 to 0.471 | 0.462 to 0.471 | 0.471 | 0.471 |
+
+The smallest is clk_ctrl into the flash page buffer's data input on seed 1
+(`host_unit.flash.page.0.0.DIB11`, 0.237 ns), as on ec2091e. The input counts moved from
+ec2091e by 4 fewer on the transmit clock (5,929), which lost the receive reset
+synchronizers, and by 16 more on each receive clock (3,964), which gained the parser's 16-bit
+VXLAN port sample. They were not traced input by input. The smallest transmit margin, 0.372 ns on every
+seed, is a packet buffer read address into its block RAM. As before, the margins are not set
+against the skew of the clock network, which the documents here do not give.
 
 ## Each side's own clear of the kept counts, ec2091e
 

@@ -1,5 +1,69 @@
 # Pin paths of the routed design, for the interface budgets
 
+## Release 1.3, 55c299e
+
+The budgets chapter now reads its routed figures from seed 1 of the release run of 55c299e,
+whose four seeds met release 1.2's bars (runs/pnr_full.md). The pin paths come from the
+reload that `make hold-margin` made of each routed seed (runs/hold_margin.md), and row 46
+from `make crossings` on the same seed (runs/crossings.md). `scripts/io_budgets.py` reads
+both and works out every budget with the chapter's formulas, rounding each figure to 10 ps
+and a margin at an exact half down, as these records did by hand before. `make
+io-budgets-test` feeds it the 75d80b6 seed 1 figures stated in the section below and gets
+back every budget of that seed, and it fails on a missing pin path, a missing row 46 line,
+an unreadable report entry and a MISO path long enough to break the flash read setup.
+
+    make hold-margin SEED=1      # and SEED=2, 3, 4
+    make io-budgets SEED=1       # and SEED=2, 3, 4
+
+For seeds 2 to 4 both ran from the main checkout with `BUILD=` set to the release's build
+folder, beside the release. The I/O cells are those of the release on all four seeds (read
+from each `routed.json`): 101 in mode IDDRX1_ODDRX1, the 20 RGMII receive cells with
+`DELAY.DEL_VALUE` 81 and the other 81 with 0, and the receive clocks enter through LDCC2,
+LDCC3, RDCC0 and RDCC1.
+
+| Pin path (ns) | 75d80b6 seed 1 | 55c299e seed 1 | 55c299e seeds 2 to 4 |
+|---|---|---|---|
+| `flash_sck` register to the USRMCLK input | 8.42 to 8.50 | 8.25 to 8.33 | 7.74 to 8.80 |
+| flash MOSI register to pad | 8.45 to 8.53 | 8.08 to 8.16 | 7.93 to 8.48 |
+| flash CS_N register to pad | 8.18 to 8.26 | 7.98 to 8.06 | 7.79 to 7.90 |
+| flash MISO pad to its first registers | 7.70 to 7.90 | 7.76 to 7.99 | 6.89 to 8.08 |
+| flash MISO pad to any register (row 46) | 11.30 | 12.24 | 11.54 to 12.59 |
+| MDC register to pad, both links | 2.47 to 6.72 | 2.59 to 6.25 | 2.65 to 6.20 |
+| MDIO data and enable registers to pad, both links | 2.71 to 7.34 | 2.67 to 6.90 | 2.43 to 6.63 |
+| MDIO pad to synchronizer, both links | 2.84 to 5.83 | 2.64 to 6.37 | 2.28 to 6.64 |
+| SPI SCK, MOSI, CS_N pad to synchronizer | 4.11, 4.33, 2.53 | 4.61, 4.59, 3.03 | SCK 3.53 to 4.83, MOSI 4.25 to 5.37, CS_N 2.82 to 3.36 |
+| SPI MISO register to pad | 6.82 to 6.90 | 6.05 to 6.13 | 6.30 to 7.02 |
+| SPI CS_N pad to MISO tristate | 3.13 to 5.35 | 3.00 to 5.09 | 2.67 to 4.84 |
+| SDRAM DQ output enable register to the 32 tristate inputs | 2.12 to 3.53 | 2.01 to 4.19 | 2.01 to 4.02 |
+
+| Budget (ns) | 75d80b6 seed 1 | 55c299e seed 1 | 55c299e, lowest of seeds 2 to 4 |
+|---|---|---|---|
+| SDRAM write data, pads driving before the first beat | 6.45 | 5.79 | 5.96 (seed 2) |
+| SDRAM idle bus between read and write data | 8.48 | 8.37 | 8.37 (seed 4) |
+| Flash read setup, hold | 5.14, 21.81 | 4.37, 21.70 | **3.66** (seed 3), 20.40 (seed 2) |
+| Flash write setup, hold | 18.46, 12.85 | 18.66, 12.65 | 18.29 (seed 2), 12.28 (seed 3) |
+| Flash CS_N setup, hold | 58.73, 12.58 | 58.76, 12.55 | 58.41 (seed 2), 11.91 (seed 3) |
+| MDIO write setup, hold | 165.13, 205.99 | 165.69, 206.42 | 166.11 (seed 4), 206.23 (seed 3) |
+| MDIO read setup, hold | 43.67, 48.74 | 43.60, 48.66 | 43.75 (seed 2), 48.36 (seed 3) |
+| SPI MOSI hold against the interface chapter | 5.12 | **4.88** | 4.93 (seed 3) |
+| SPI MISO against 40 to 90 ns | 13.79, 15.50 | 13.52, 15.77 | 12.69 (seed 2), 14.66 (seed 3) |
+
+Every budget is met on all four seeds. The smallest margins are the flash read setup (3.66
+ns on seed 3, 4.37 ns on seed 1), the SPI MOSI hold (4.88 ns on seed 1) and the SDRAM write
+data (5.79 ns on seed 1), against 4.68, 5.12 and 5.90 ns on 75d80b6. The flash read setup
+of seed 3 is 40 ns less the clock path into USRMCLK (8.80 ns), the MISO path to its deepest
+register (12.48 ns) and the assumed figures. On seed 1 the deepest MISO path, 12.24 ns, is
+one route of 8.63 ns from the pad at x 11, y 95 to a LUT at x 113, y 43 and on to a register
+at x 103, y 43, and the `flash_sck` register sits at x 105, y 43: the flash controller is
+still placed with the host, right of the middle, while its pins are at the bottom left, so
+this margin moves with the placement as on every earlier release. The SPI MOSI hold lost
+0.24 ns on seed 1 because the SCK path grew against the MOSI path (4.61 against 4.59 ns,
+where 75d80b6 had 4.11 against 4.33 ns). The SDRAM write data margin of seed 1 comes from
+one enable path of 4.19 ns. The other budgets moved by 0.56 ns or less. The RGMII and SDRAM
+command and read budgets use no routed path delay and do not change. Clock insertion and
+skew of the global network, the tap delay and the path from USRMCLK to the CCLK pin remain
+assumed, and no figure was measured on a board.
+
 ## Each side's own clear of the kept counts, ec2091e
 
 The pin paths of the four routed seeds of the release run of ec2091e, from the reloads of
@@ -20,6 +84,36 @@ USRMCLK is not among the pin paths that the script lists and was not read for th
 Flash CS_N leaves 0.27 ns later than on 75d80b6 seed 1 and within the range of its seeds
 2 to 4 (7.94 to 8.55 ns). Every other listed path is shorter than or within the range that
 met its budget on 75d80b6, but the budgets themselves are not recomputed for ec2091e.
+
+### Budgets of ec2091e, worked out afterwards
+
+The budgets of ec2091e were not worked out for the record above. They were worked out
+later with `scripts/io_budgets.py` from the same four reloads, with the flash clock's path
+into USRMCLK (8.56 to 8.64 ns on seed 1, 8.43 to 8.81 ns on seeds 2 to 4) and row 46 of
+the crossing check run against the crossing list as it stands at ec2091e, whose row 50 is
+gone from later lists. Row 46 gives 11.25, 11.35, 12.19 and 11.69 ns on seeds 1 to 4, the
+figures of each seed's `summary.txt`, and the check passes on every seed (3,386 paths, 0
+failures).
+
+    git show ec2091e:doc/spec_clocks.rst > spec_clocks_ec2091e.rst
+    python3 scripts/check_crossings.py --list spec_clocks_ec2091e.rst --netlist <build folder>/synth/cac_top.json \
+      --report <build folder>/pnr/seed1/report.json > crossings_seed1.txt      # and seeds 2, 3, 4
+    python3 scripts/io_budgets.py <build folder>/hold_margin/seed1/detailed_report.json --crossings crossings_seed1.txt
+
+| Budget | 75d80b6 seed 1 | ec2091e seed 1 | ec2091e, lowest of seeds 2 to 4 |
+|---|---|---|---|
+| SDRAM write data, pads driving before the first beat | 6.45 ns | 6.00 ns | 6.02 ns (seed 2) |
+| SDRAM idle bus between read and write data | 8.48 ns | 8.57 ns | 8.42 ns (seed 2) |
+| Flash read setup, hold | 5.14, 21.81 ns | 5.05, 21.14 ns | 4.21 (seed 3), 21.22 ns (seed 3) |
+| Flash write setup, hold | 18.46, 12.85 ns | 18.68, 12.63 ns | 18.49 (seed 2), 12.20 ns (seed 3) |
+| Flash CS_N setup, hold | 58.73, 12.58 ns | 58.60, 12.71 ns | 58.48 (seed 2), 12.04 ns (seed 4) |
+| MDIO write setup, hold | 165.13, 205.99 ns | 166.36, 206.83 ns | 166.49 (seed 3), 207.06 ns (seed 2) |
+| MDIO read setup, hold | 43.67, 48.74 ns | 45.02, 49.34 ns | 45.01 (seed 3), 48.41 ns (seed 3) |
+| SPI MOSI hold against the interface chapter | 5.12 ns | 4.99 ns | 4.74 ns (seed 3) |
+| SPI MISO against 40 to 90 ns | 13.79, 15.50 ns | 13.35, 15.94 ns | 13.30 (seed 3), 15.36 ns (seed 4) |
+
+Every budget is met on all four seeds of ec2091e. The smallest is the flash read setup of
+seed 3, 4.21 ns, whose MISO path to any register is the longest of the run (12.19 ns).
 
 ## Release 1.3, 75d80b6
 

@@ -152,3 +152,13 @@ still to be confirmed. Hold time is not reported here.
 The parser registers the VXLAN port only in the cycle that its receive side takes a frame,
 and its two descriptor strobes start at zero. `make ooc-parser` on seed 1: 239.12 MHz
 against 167, 239 TRELLIS_COMB and 456 TRELLIS_FF. The parser RTL is the same in ec2091e.
+
+## VXLAN port sampled every cycle, 411b6a0
+
+In the full device the register that takes the VXLAN port at the frame's start was put
+beside the host unit on one seed, with its clock enable coming across the die from the
+parser (runs/pnr_full.md, d7f7318). 411b6a0 samples the bus every cycle into a register of
+its own and takes the frame's value from that sample. `make ooc-parser` on seed 1: 238.83
+MHz against 167, 234 TRELLIS_COMB and 472 TRELLIS_FF, the 16 more flip-flops being the
+sample. A parser alone has the host bus at its pins, so this run cannot show the placement
+that the change is for.

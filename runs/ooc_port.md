@@ -575,7 +575,7 @@ block RAM stacking is a property of the static placer that we met here by accide
 full device's failed legalizations (runs/pnr_full.md) left 32 block RAMs at 17.6%
 overlap, which may have the same cause.
 
-## Clear of the kept counts, 3a1bc48 and ec2091e
+## Clear of the kept counts, 3a1bc48 to 411b6a0
 
 The kept counts of both sides of a direction now clear while both sides are in reset, the
 event counts are held as Gray codes only, and the parser takes the VXLAN port once per
@@ -585,6 +585,10 @@ frame. `make ooc-port` on seed 1, with every clock at 167 MHz:
 |---|---|---|---|---|---|
 | 3a1bc48, one clear for both sides | 189.29 MHz | 185.32 MHz | 224.92 MHz | 2,590 | 1,702 |
 | ec2091e, each side's clear from a synchronized copy of the other's reset | 184.33 MHz | 190.59 MHz | 207.47 MHz | 2,588 | 1,706 |
+| d7f7318, the transmit side's kept registers on the transmit reset | 181.23 MHz | 191.09 MHz | 215.80 MHz | 2,589 | 1,704 |
+| 411b6a0, both sides' kept registers cleared from the transmit reset, VXLAN port sampled every cycle | 195.77 MHz | 178.09 MHz | 204.58 MHz | 2,587 | 1,720 |
 
-Both stay a third above the 125 MHz of the receive and transmit clocks. Only seed 1 was
-run, and hold is not reported here.
+Every row stays a third above the 125 MHz of the receive and transmit clocks. Only seed 1
+was run, and hold is not reported here. The placements that the two later rows mend in the
+full device (runs/pnr_full.md) come from the host unit's pull on registers of the
+direction, which a direction alone does not have.

@@ -1,5 +1,50 @@
 # Full device
 
+## Release 1.3 closed, 55c299e (release run)
+
+The four seeds of the release run of 55c299e (runs/release.md), from a clean clone into an
+empty build folder, 16:59 to 17:31 UTC, beside the release's simulations. The kept counts of
+both sides of a direction clear while the transmit reset is asserted, straight from the
+transmit reset and its synchronizer on the receive clock, and each parser samples the VXLAN
+port every cycle before taking it at a frame's start. The RTL is that of 411b6a0, whose
+stopped release run gave the same figures on every clock of every seed. `make closure-bars`
+passed:
+
+| Clock | Target (MHz) | Bar (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Lowest margin | 75d80b6 lowest |
+|---|---|---|---|---|---|---|---|---|
+| clk_core | 75 | 82.5 | 85.34 | 90.40 | 86.88 | 92.61 | 13.8% | 92.38, 23.2% |
+| clk_ctrl | 50 | 55 | 94.12 | 90.41 | 93.02 | 92.19 | 80.8% | 88.18, 76.4% |
+| clk_sdram | 100 | 110 | 128.57 | 133.01 | 127.76 | 129.68 | 27.8% | 132.70, 32.7% |
+| clk_tx | 125 | 137.5 | 149.39 | 152.79 | 143.06 | 157.28 | 14.4% | 146.03, 16.8% |
+| rx_clk 0 | 125 | 137.5 | 160.57 | 158.18 | 158.88 | 151.84 | 21.5% | 150.69, 20.6% |
+| rx_clk 1 | 125 | 137.5 | 155.86 | 158.65 | 153.12 | 157.13 | 22.5% | 164.23, 31.4% |
+| rx_clk 2 | 125 | 137.5 | 155.21 | 156.49 | 151.45 | 162.13 | 21.2% | 150.88, 20.7% |
+| rx_clk 3 | 125 | 137.5 | 157.85 | 161.71 | 157.38 | 158.18 | 25.9% | 171.88, 37.5% |
+
+    PASS every clock 10% above its target on 4 seeds, no hold violation, 169 DP16KD
+
+Every seed has no hold violation and 169 block RAMs, and `make crossings` on each seed
+reports 3,378 crossing paths on rows of the list, 41 routed clock-pair paths and 0
+failures. The design uses 44,714 TRELLIS_COMB (44,569 in 75d80b6), 30,570 TRELLIS_FF
+(30,686) and 4 MULT18X18D. The transmit clock is back above 143 MHz on every seed. The
+lowest margin is now the core clock of seed 1, 85.34 MHz, 3.4% above its bar: the arbiter's
+descriptor choice into the pending table's release register, 10 LUT levels with 2.54 ns of
+logic and 9.18 ns of routing, the path that has limited the core since release 1.1 and
+that this change does not touch. Its four seeds spread from 85.34 to 92.61 MHz, where
+75d80b6 gave 92.38 to 100.89 MHz with the same core RTL, so the spread is that of a new
+placement.
+
+router1's own figures (`make router-figures`):
+
+| Seed | Run time (s) | Placement (s) | Route (s) | Arcs | Iterations | Ripped up | Remaining at 25, 50, 75% | Slowest batch |
+|---|---|---|---|---|---|---|---|---|
+| seed 1 | 1582 | 270 | 1022 | 217,626 | 443,009 | 111,308 | 109,784, 62,474, 24,089 | 8.4 s at 1,000 |
+| seed 2 | 1876 | 226 | 1362 | 217,617 | 494,026 | 129,733 | 110,728, 64,842, 28,931 | 26.7 s at 481,000 |
+| seed 3 | 1607 | 231 | 1085 | 217,593 | 455,691 | 111,635 | 108,629, 59,488, 25,446 | 8.0 s at 1,000 |
+| seed 4 | 1682 | 248 | 1145 | 217,486 | 462,972 | 121,671 | 104,922, 55,579, 21,233 | 8.1 s at 410,000 |
+
+The placement of seed 1 is in `runs/pnr_full_55c299e_seed1.png`.
+
 ## Transmit side cleared by its own reset, d7f7318 (release run, stopped)
 
 The four seeds of a release run of d7f7318, 15:25 to 15:57 UTC, in which the transmit
