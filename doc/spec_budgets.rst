@@ -240,12 +240,12 @@ from:
 
 * *device*: the speed-grade 7 timing database that nextpnr uses for the LFE5U-85F (I/O
   cell and pad delays, register setup and hold).
-* *routed*: seed 1 of ``make pnr-seeds`` on commit 75d80b6, the netlist of release 1.3,
+* *routed*: seed 1 of the release run of commit 55c299e, release 1.3,
   either a clock path or I/O cell setting of its routed design or a path delay that
   nextpnr reports. The single pin paths come from nextpnr's detailed net timing of that
-  routed design, loaded again with no arc routed anew (``runs/hold_margin.md``,
-  ``runs/io_budgets.md``), and the release 1.2 figures (ce3c72b) and those of seeds 2 to 4
-  stand beside them there.
+  routed design, loaded again with no arc routed anew (``make hold-margin``), and
+  ``make io-budgets`` works out every budget below from them. The figures of 75d80b6 and
+  those of seeds 2 to 4 stand beside them in ``runs/io_budgets.md``.
 * *assumed*: a typical figure for the PHY, the SDRAM, the flash, the SPI host or the
   board, or a device figure that no tool here gives (clock network insertion and skew,
   the input delay tap, the path behind USRMCLK). Each must be replaced by the data sheet
@@ -298,7 +298,7 @@ tap.
 DEL_VALUE over the preset of any mode, so a mode beside a number has no effect (the
 routed run of 67dd1a6 set 0 taps this way and missed hold by 1.71 ns). SCLK_CENTERED
 alone would give its preset of 39 taps (0.98 ns) and still miss hold by 0.73 ns. The
-routed design of ce3c72b carries ``DELAY.DEL_VALUE`` 81 in all 20 receive I/O cells on
+routed design of 55c299e carries ``DELAY.DEL_VALUE`` 81 in all 20 receive I/O cells on
 all four seeds (``runs/io_budgets.md``). The tap and the insertion are not in the timing
 database, so both must come from the device data sheet or a measurement before the setting
 is final.
@@ -377,12 +377,12 @@ enable on.
 ============================================================ ================== ========
 Figure                                                       Value              Source
 ============================================================ ================== ========
-enable register to the tristate input of the pad, over the   2.12 to 3.53 ns    routed
+enable register to the tristate input of the pad, over the   2.01 to 4.19 ns    routed
 32 pins
 tristate input to pad, LVCMOS33                              2.158 to 2.783 ns  device
-pads driving, latest, 3.53 + 2.783                           6.313 ns
+pads driving, latest, 4.19 + 2.783                           6.973 ns
 first beat at the pin, earliest, 10.0 + 2.764                12.764 ns
-pads driving before the first beat arrives, 12.764 - 6.313   6.45 ns
+pads driving before the first beat arrives, 12.764 - 6.973   5.79 ns
 setup slack, every beat                                      2.42 ns
 hold slack, last beat (the enable falls and the data changes 3.12 ns
 one cycle later, as for a command)
@@ -390,21 +390,21 @@ SDRAM output turn-off tHZ after the edge of its last beat    6.0 ns             
 board trace delay, each way                                  0.5 ns             assumed
 read data released at the FPGA pin, latest, -20.0 + 5.0 +    -4.702 ns
 3.298 + 0.5 + 6.0 + 0.5
-pads driving, earliest, 2.12 + 2.158                         4.278 ns
+pads driving, earliest, 2.01 + 2.158                         4.168 ns
 skew of the two PLL B clocks, PLL B jitter                   0.3, 0.2 ns        assumed
-idle bus between read and write data, 4.278 + 4.702 - 0.3 -  8.48 ns
+idle bus between read and write data, 4.168 + 4.702 - 0.3 -  8.37 ns
 0.2
 ============================================================ ================== ========
 
 The part's clock edge for the last read beat lies 5.0 ns (the shifted clock), the clock
 pin's output delay and the trace after the ``clk_sdram`` edge two cycles ahead of the
-enable. With one idle bus cycle instead of two, the idle time would be -1.52 ns, so the
+enable. With one idle bus cycle instead of two, the idle time would be -1.63 ns, so the
 pads could turn on while the part still drives.
 
 The second idle cycle costs about 1.2 points of bus efficiency on the lookup mix, which
 drops from 89.7% to 88.5% on three seeds, and the longest read of the paced run at the
 budget rate grows from 520.0 to 533.4 ns (b2d5eec, ``runs/io_fix.md``). The enable
-path figures are those of the routed design of 75d80b6, seed 1, in which the enable is a
+path figures are those of the routed design of 55c299e, seed 1, in which the enable is a
 register per pin driving the pad through a LUT.
 
 The controller testbench checks the rule in every cycle of the part's clock and fails
@@ -457,30 +457,36 @@ E0.
 ============================================================ ================== ========
 Figure                                                       Value              Source
 ============================================================ ================== ========
-flash_sck register to USRMCLK                                8.42 to 8.50 ns    routed
+flash_sck register to USRMCLK                                8.25 to 8.33 ns    routed
 USRMCLK to the CCLK pin                                      3.0 to 6.0 ns      assumed
-MOSI register to its pad                                     8.45 to 8.53 ns    routed
-CS_N register to its pad                                     8.18 to 8.26 ns    routed
+MOSI register to its pad                                     8.08 to 8.16 ns    routed
+CS_N register to its pad                                     7.98 to 8.06 ns    routed
 output pad, LVCMOS33                                         1.903 to 2.433 ns  device
-MISO pad to its registers                                    7.70 to 11.30 ns   routed
+MISO pad to its registers                                    7.76 to 12.24 ns   routed
 input pad, LVCMOS33                                          0.956 to 1.055 ns  device
 register hold                                                0.27 ns            device
 board trace, each way                                        0.5 ns             assumed
 flash clock-low to output valid, output hold                 7.0, 1.0 ns        assumed
 flash input setup and hold                                   2.0, 3.0 ns        assumed
-read setup slack, 40 - (8.50 + 6.0 + 0.5 + 7.0 + 0.5 + 1.055 5.14 ns
-+ 11.30)
-read hold slack, 8.42 + 3.0 + 0.5 + 1.0 - 0.27 + 0.5 + 0.956 21.81 ns
-+ 7.70
-write setup slack, (20 + 8.42 + 3.0 + 0.5) - (8.53 + 2.433 + 18.46 ns
+read setup slack, 40 - (8.33 + 6.0 + 0.5 + 7.0 + 0.5 + 1.055 4.37 ns
++ 12.24)
+read hold slack, 8.25 + 3.0 + 0.5 + 1.0 - 0.27 + 0.5 + 0.956 21.70 ns
++ 7.76
+write setup slack, (20 + 8.25 + 3.0 + 0.5) - (8.16 + 2.433 + 18.66 ns
 0.5) - 2.0
-write hold slack, (40 + 8.45 + 1.903 + 0.5) - (20 + 8.50 +   12.85 ns
+write hold slack, (40 + 8.08 + 1.903 + 0.5) - (20 + 8.33 +   12.65 ns
+6.0 + 0.5) - 3.0
+CS_N setup slack, (60 + 8.25 + 3.0 + 0.5) - (8.06 + 2.433 +  58.76 ns
+0.5) - 2.0
+CS_N hold slack, (40 + 7.98 + 1.903 + 0.5) - (20 + 8.33 +    12.55 ns
 6.0 + 0.5) - 3.0
 ============================================================ ================== ========
 
-CS_N falls two control cycles before the first rising edge of CCLK and rises with the
-last falling edge, so it has the MOSI margins and more. All three outputs cross most of
-the die in the fabric (8 to 9 ns of routing), because the flash controller is placed
+CS_N falls two control cycles before the first rising edge of CCLK, which gives it 40 ns
+more setup than MOSI, and rises with the last falling edge, where MOSI changes too. Its
+hold is then that of MOSI with the CS_N path in place of the MOSI path, and it is smaller
+than MOSI's when CS_N leaves on a shorter path. All three outputs cross most of
+the die in the fabric (about 8 ns of routing), because the flash controller is placed
 with the host right of the middle while CCLK and the flash pins sit at the bottom left.
 
 MDIO
@@ -495,22 +501,22 @@ sample is the pin value of 40 ns before that edge.
 ============================================================ ================== ========
 Figure                                                       Value              Source
 ============================================================ ================== ========
-MDC register to its pad, both links                          2.47 to 6.72 ns    routed
-MDIO data and enable registers to its pad, both links        2.71 to 7.34 ns    routed
-MDIO pad to its synchronizer, both links                     2.84 to 5.83 ns    routed
+MDC register to its pad, both links                          2.59 to 6.25 ns    routed
+MDIO data and enable registers to its pad, both links        2.67 to 6.90 ns    routed
+MDIO pad to its synchronizer, both links                     2.64 to 6.37 ns    routed
 output pad, LVCMOS25                                         1.841 to 1.844 ns  device
 input pad, LVCMOS25                                          0.857 to 0.940 ns  device
 register hold                                                0.27 ns            device
 board trace, each way                                        0.5 ns             assumed
 PHY setup and hold at the rising edge of MDC                 10, 10 ns          assumed
 PHY read output delay after the rising edge of MDC           0 to 300 ns        assumed
-write setup slack, 180 + (2.47 + 1.841) - (7.34 + 1.844) -   165.13 ns
+write setup slack, 180 + (2.59 + 1.841) - (6.90 + 1.844) -   165.69 ns
 10
-write hold slack, 220 + (2.71 + 1.841) - (6.72 + 1.844) - 10 205.99 ns
-read setup slack, 400 - 40 - (6.72 + 1.844 + 0.5 + 300 + 0.5 43.67 ns
-+ 0.940 + 5.83)
-read hold slack, 40 + 2.47 + 1.841 + 0.5 + 0.5 + 0.857 +     48.74 ns
-2.84 - 0.27
+write hold slack, 220 + (2.67 + 1.841) - (6.25 + 1.844) - 10 206.42 ns
+read setup slack, 400 - 40 - (6.25 + 1.844 + 0.5 + 300 + 0.5 43.60 ns
++ 0.940 + 6.37)
+read hold slack, 40 + 2.59 + 1.841 + 0.5 + 0.5 + 0.857 +     48.66 ns
+2.64 - 0.27
 ============================================================ ================== ========
 
 SPI slave
@@ -526,24 +532,26 @@ rising edge of SCK, and that MISO changes 40 to 90 ns after it.
 ============================================================ ================== ========
 Figure                                                       Value              Source
 ============================================================ ================== ========
-SCK pad to its synchronizer                                  4.11 ns            routed
-MOSI pad to its synchronizer                                 4.33 ns            routed
-CS_N pad to its synchronizer                                 2.53 ns            routed
-MISO register to its pad                                     6.82 to 6.90 ns    routed
-CS_N pad to the tristate input of MISO                       3.13 to 5.35 ns    routed
+SCK pad to its synchronizer                                  4.61 ns            routed
+MOSI pad to its synchronizer                                 4.59 ns            routed
+CS_N pad to its synchronizer                                 3.03 ns            routed
+MISO register to its pad                                     6.05 to 6.13 ns    routed
+CS_N pad to the tristate input of MISO                       3.00 to 5.09 ns    routed
 input pad, LVCMOS33                                          0.956 to 1.055 ns  device
 output pad, LVCMOS33                                         1.903 to 2.433 ns  device
-SCK path less MOSI path, at the synchronizer                 -0.32 to -0.12 ns
-MOSI sampled after the SCK edge at the pins, (SCK path -     -0.32 to 19.88 ns
+SCK path less MOSI path, at the synchronizer                 -0.08 to 0.12 ns
+MOSI sampled after the SCK edge at the pins, (SCK path -     -0.08 to 20.12 ns
 MOSI path) + 0 to 20
-MOSI hold slack against the promised 25 ns, 25 - 19.88       5.12 ns
-MISO change after the SCK edge at the pins, SCK path + 40 to 53.79 to 74.50 ns
+MOSI hold slack against the promised 25 ns, 25 - 20.12       4.88 ns
+MISO change after the SCK edge at the pins, SCK path + 40 to 53.52 to 74.23 ns
 60 + MISO path
-MISO slack against the promised 40 to 90 ns                  13.79 and 15.50 ns
+MISO slack against the promised 40 to 90 ns                  13.52 and 15.77 ns
 ============================================================ ================== ========
 
 The three pins sit together on the top edge, but their synchronizers are placed with the
-host, some 30 to 40 rows down (SCK and MOSI at x 96 to 100, CS_N at x 58), and the paths
-differ by up to 1.80 ns. An SCK path that grows against the MOSI path takes from the 5.12 ns
-one for one (seeds 2 to 4 of the same run leave 5.18 to 6.02 ns), so a new placement must be
-read against this budget again.
+host, some 38 to 44 rows down (at x 95, 98 and 61), and the paths differ by up to 1.58 ns.
+The SCK and MOSI paths are within 0.12 ns of each other, so MOSI can be sampled up to
+0.08 ns ahead of the SCK edge at the pins, which the host's half period of setup in mode 0
+covers. An SCK path that grows against the MOSI path takes from the 4.88 ns one for one
+(seeds 2 to 4 of the same run leave 4.93 to 5.62 ns), so a new placement must be read
+against this budget again.
