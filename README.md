@@ -60,6 +60,8 @@ Runs outside CI:
 | `make tb-netlist` | the synthesized netlist against the RTL at the pins (about 15 minutes after synthesis) |
 | `make hold-probe` | nextpnr's hold report on a probe design (also part of `make test`) |
 | `make crossings-test` | the crossing check on a routed two-clock probe and on bad inputs (also part of `make test`) |
+| `make io-budgets` | every interface budget of the budgets chapter from the pin paths of a routed seed's `make hold-margin` reload and row 46 of its crossing check (`SEED=`; runs/io_budgets.md) |
+| `make io-budgets-test` | the budget script on the pin paths stated for 75d80b6 seed 1 and on bad inputs (also part of `make test`) |
 | `make crossings` | every clock crossing of the netlist and of the routed report of the committed seed against the list in doc/spec_clocks.rst |
 | `make unit-sizes` | size of every unit of the requirements' table from one synthesis with the units' hierarchy kept (`scripts/unit_map.txt`), checked to sum to the design and compared with `make synth`, then the service quota's growth of the admission and host units against `runs/unit_sizes_1.0.json` (about five minutes beside `make synth`, runs/unit_sizes.md) |
 | `make unit-sizes-baseline` | the same sizes written once to `runs/unit_sizes_1.0.json` on the release 1.0 tree |
@@ -78,32 +80,34 @@ build folder can be a link to a cache folder outside the checkout.
 
 ## Status
 
-Release 1.3's RTL is now that of commit ec2091e. It puts the core's expiry scanner on a
-schedule, so that a step that waits no longer moves the steps behind it, and the walk that
-refills every tenant and source bucket stays inside the range of their `elapsed` field at
-every SCAN_GAP that the host accepts, under any load that the arbiter's rules allow (core
-chapter, Scanner: W = 365 slots, the longest walk at 1,600 at most 132,793,709 slots
-against 2^27 - 2^13). A due step goes ahead of host operations, a step due for 64 slots
-goes ahead of returned reads and restarts, and the last free pending entry is kept for the
-scanner, so traffic holds at most 31 of the 32. A host state write stores the tick count as
-its stamp. VERSION reads 0x0103.
+Release 1.3 is commit 55c299e. It puts the core's expiry scanner on a schedule, so that a
+step that waits no longer moves the steps behind it, and the walk that refills every tenant
+and source bucket stays inside the range of their `elapsed` field at every SCAN_GAP that the
+host accepts, under any load that the arbiter's rules allow (core chapter, Scanner: W = 365
+slots, the longest walk at 1,600 at most 132,793,709 slots against 2^27 - 2^13). A due step
+goes ahead of host operations, a step due for 64 slots goes ahead of returned reads and
+restarts, and the last free pending entry is kept for the scanner, so traffic holds at most
+31 of the 32. A host state write stores the tick count as its stamp. VERSION reads 0x0103.
 
-On top of f834056, ec2091e mends three faults of the ports (review rows 51 to 53). The
-global reset now clears the kept counts of both ends of every direction, which a reset on a
-clock edge could leave apart for good; frames buffered at a global reset are therefore
-dropped uncounted (known issue 24). The port event counts are held as Gray codes only. The
-parser's descriptor strobes start at zero, and each parser takes the VXLAN port once per
-frame while the host unit passes a new value only 8 control cycles after the enables clear.
-Each mend has a case that fails on 8717b4f and passes on ec2091e, and the synthesized
-netlist now has a four-state run through the first frames (`make tb-fourstate-netlist`).
+On top of f834056 it mends three faults of the ports (review rows 51 to 53). The global
+reset clears the kept counts of both ends of every direction, which a reset on a clock edge
+could leave apart for good; frames buffered at a global reset are therefore dropped
+uncounted (known issue 24). The clear is the transmit reset itself, which comes only with
+the global reset, on the transmit side, and its synchronized copy on the receive side, so
+the direction unit alone no longer survives a transmit reset without a receive reset (known
+issue 27). The port event counts are held as Gray codes only. The parser's descriptor
+strobes start at zero, and each parser takes the VXLAN port once per frame, from a register
+that samples the bus every cycle, while the host unit passes a new value only 8 control
+cycles after the enables clear. Each mend has a case that fails on 8717b4f and passes on
+55c299e's RTL, and the synthesized netlist has a four-state run through the first frames
+(`make tb-fourstate-netlist`).
 
-**Release 1.3 is not closed.** `make release` on a clean clone of ec2091e (runs/release.md)
-passed every step but `closure-bars`: the transmit clock is 131.70, 131.44, 136.07 and
-140.88 MHz on seeds 1 to 4 against release 1.2's bar of 137.5, and receive clock 2 137.31
-MHz on seed 4. Every clock meets its target with no hold violation. A diagnostic run that
-clears the transmit side's kept registers with the transmit reset's own net passed every
-bar on all four seeds (runs/pnr_full.md), and is the next change to make. The figures of
-75d80b6 in the table below are those of the netlist before the port mends.
+The mends took four layouts. ec2091e and 3a1bc48 missed release 1.2's bar on the transmit
+clock, because the transmit side's kept registers had a set/reset net of their own. d7f7318
+cleared them with the transmit reset and missed on two receive clocks of seed 4, where two
+registers of a direction had been placed beside the host unit. 55c299e (RTL of 411b6a0)
+meets every bar on all four seeds (runs/pnr_full.md), and its release run is in
+runs/release.md.
 
 ### Release 1.3: met
 
@@ -116,36 +120,35 @@ bar on all four seeds (runs/pnr_full.md), and is the next change to make. The fi
 | Core copies with a rule taken out | 12 of 12 fail: the release 1.2 schedule, host operations ahead of a due step, no overdue rule, no reserved entry, the argument's stamp, no probe redo (`model_core_probe` exercises the redo again) and the six earlier copies | f834056 | tb/core/README.md |
 | Scanner run at the SCAN_GAP floor | 1.4 s at SCAN_GAP 32 and 120 ms at 64 under four ports of line rate, SDRAM stalls and host operations: every step on its schedule, every wait within W and every slot of it explained (longest 109 slots with the request FIFO forced full, 48 with the pending table forced full, at most 18, 32 and 14 slots for bucket, source and tenant steps otherwise, against 21, 38 and 19 in release 1.2), no host operation or descriptor while a step was due, every removal inside its window, each walk scaled to SCAN_GAP 1,600 at most 30.58% of 2^27 - 2^13; fails on the release 1.2 schedule | 8d9e83f | runs/scan_gap.md |
 | Top-level scan floor case | steps at 32 after a write of 2, 1,600 and 32, each against the schedule and W: six steps at 1,600 took exactly 6 x 1,601 slots; fails on a core whose steps come 400 slots late | 75d80b6 | tb/top/README.md |
-| Full device, all four seeds, against release 1.2's bars | every clock at least 10% above its target on seeds 1 to 4: core 94.30, 100.89, 92.38, 93.51 MHz against 82.5 (release 1.2: 91.26 lowest), transmit 148.50, 153.94, 149.23, 146.03 against 137.5 (143.12), receive 150.69 to 186.32, SDRAM 132.70 to 138.85, control 88.18 to 95.09; no hold violation; 169 block RAMs; 3,370 crossing paths and 41 routed clock-pair paths, 0 failures on every seed | 75d80b6 | runs/pnr_full.md |
+| Full device, all four seeds, against release 1.2's bars | every clock at least 10% above its target on seeds 1 to 4: core 85.34, 90.40, 86.88, 92.61 MHz against 82.5 (75d80b6: 92.38 lowest), transmit 149.39, 152.79, 143.06, 157.28 against 137.5 (146.03), receive 151.45 to 162.13, SDRAM 127.76 to 133.01, control 90.41 to 94.12; no hold violation; 169 block RAMs | 55c299e | runs/pnr_full.md |
 | Growth of admission and host against a tenth of release 1.0, before the first full-device run | admission charged 647 LUTs of 907 (522 in release 1.2; the scanner's 135 and ARB's 43 charged to it), 7 of 7 block RAMs; host 4 LUTs | feaf9d5 | runs/unit_sizes.md |
 | Core alone at 105 MHz | 106.19 MHz on seed 1; seed 2 in the open table | a2f3bd1 | runs/ooc_core.md |
-| Utilization | 44,569 TRELLIS_COMB (53%), 30,686 TRELLIS_FF, 169 of 208 block RAMs, 4 MULT18X18D | 75d80b6 | runs/pnr_full.md |
+| Utilization | 44,714 TRELLIS_COMB (53%), 30,570 TRELLIS_FF, 169 of 208 block RAMs, 4 MULT18X18D | 55c299e | runs/pnr_full.md |
 | Pin and clock plan against release 1.0 | 124 pins, 2 PLLs and 9 clocks, no difference | f834056 | `make plan-check` |
-| Hold margin of each clock | smallest same-clock margin 0.372, 0.372, 0.237 and 0.437 ns on seeds 1 to 4 (seed 3: clk_ctrl into the flash page buffer's data input); each reload equals its run on every clock | 75d80b6 | runs/hold_margin.md |
-| Interface budgets on the routed pin paths | every budget met on all four seeds; smallest routed margins flash read setup 4.68 ns (seed 2; 5.14 ns on seed 1, 2.41 ns in release 1.2), SDRAM write data 5.90 ns, SPI MOSI hold 5.12 ns | 75d80b6 | runs/io_budgets.md, doc/spec_budgets.rst |
-| Clock crossings | 3,370 crossing paths, each on a row of the list; 41 routed pairs, 0 failures on every seed; the one path fewer than release 1.2 is the host opcode into the scanner's choice register, which a due step no longer reads | 75d80b6 | runs/crossings.md |
-| Top-level line coverage | 98.4% (3,440 of 3,497 line points) against 90%, run alone after the release run's coverage step failed on `top_sdram_stall` | 00d654d | runs/release.md |
-| Release run of f834056, every step but two | synthesis, the four seeds, release 1.0 rebuilt for the golden image, crossings, hold margin, netlist smoke test, four-state run, core rate runs, the top-level long runs (20 of 20, worst added latency 2,696 ns against 4 us, drift-bound as before, every case within 251 ns of release 1.2), both Murphi models with every variant, the model runs, unit sizes, the boot images and the whole update image at the host unit all pass | f834056 | runs/release.md |
-| Core rate runs | FIFO wait plus verdict latency at most 2,253 ns (link) and 2,867 ns (mixed), 2,227 and 2,853 ns with 2,048 pairs, against 2,291 and 3,299 | f834056 | runs/release.md |
-| Murphi models and model runs | table 2,242,957 states, pipeline 13,264,476, with a quota write 12,096,192, with a map move 1,247,358, no error; all 19 variants fail as they must; no bucket or source set overflow, 0 failures in 11,340,320 service map adds | f834056 | runs/release.md |
-| Boot images and the field update | golden image rebuilt from aaa7967 (2,303,241 bytes), update image of seed 1 (2,319,467 bytes, 55.3%, 36 blocks), the whole update image erased, programmed, read back and compared at the host unit | f834056 | runs/release.md |
+| Hold margin of each clock | smallest same-clock margin 0.237, 0.372, 0.372 and 0.372 ns on seeds 1 to 4 (seed 1: clk_ctrl into the flash page buffer's data input); each reload equals its run on every clock | 55c299e | runs/hold_margin.md |
+| Interface budgets on the routed pin paths | every budget met on all four seeds, worked out by `make io-budgets`; smallest routed margins flash read setup 3.66 ns (seed 3; 4.37 ns on seed 1, 4.68 ns on 75d80b6), SPI MOSI hold 4.88 ns, SDRAM write data 5.79 ns | 55c299e | runs/io_budgets.md, doc/spec_budgets.rst |
+| Clock crossings | 3,378 crossing paths, each on a row of the list; 41 routed pairs, 0 failures on every seed; row 49 (the transmit reset into the receive side's clear) added, row 41 captured by the parser's VXLAN port sample; the list seen failing on this netlist while it still named the old capture register | 55c299e | runs/crossings.md |
+| Top-level line coverage | 98.3% (3,479 of 3,538 line points) against 90% | 55c299e | runs/release.md |
+| Release run of 55c299e | `make release` from a clean clone into an empty build folder passes in 1 h 53 min: synthesis, the four seeds against release 1.2's bars, release 1.0 rebuilt for the golden image, crossings, hold margin, netlist smoke test, both four-state runs, coverage, core rate and scanner runs, the top-level long runs (20 of 20, worst added latency 2,696 ns against 4 us), both Murphi models with every variant, the model runs, unit sizes, the boot images and the whole update image at the host unit | 55c299e | runs/release.md |
+| Core rate runs | FIFO wait plus verdict latency at most 2,253 ns (link) and 2,867 ns (mixed), 2,227 and 2,853 ns with 2,048 pairs, against 2,291 and 3,299 | 55c299e | runs/release.md |
+| Murphi models and model runs | table 2,242,957 states, pipeline 13,264,476, with a quota write 12,096,192, with a map move 1,247,358, no error; all 19 variants fail as they must; no bucket or source set overflow, 0 failures in 11,340,320 service map adds | 55c299e | runs/release.md |
+| Boot images and the field update | golden image rebuilt from aaa7967 (2,303,241 bytes), update image of seed 1 (2,319,467 bytes, 55.3%, 36 blocks), the whole update image erased, programmed, read back and compared at the host unit | 55c299e | runs/release.md |
 | VERSION register | reads 0x0103; the update sequence of the interface chapter reads it | f834056 | `make tb-host`, doc/interface.rst |
-| Testbenches and planted faults | core 50, parser 10, direction 12, SDRAM controller 1, host 15, flash 8, top level 43, four-state 1, all pass with no listed miss; 4 planted faults, 4 caught | 260f082 | `bash .ci/run` (12 min 14 s on a clean clone, beside the release run) |
-| Port mends | `top_kept_apart`, `port_skew_global_1` and `_64` (kept counts set apart, one global reset), `top_vxlan_change` (152 points across a VXLAN_PORT change, 32 taken with bytes 36 and 37 after it), `make tb-fourstate-netlist` (netlist in Icarus through two frames a port): each fails on 8717b4f and passes; top level 45 of 45, direction 15 of 15 | ec2091e | tb/top/README.md, tb/port/README.md, tb/fourstate/README.md, doc/design_review.rst rows 51 to 53 |
+| Testbenches and planted faults | core 50, parser 10, direction 14 and `port_tx_reset` a listed miss, SDRAM controller 1, host 15, flash 8, top level 45, four-state 1, netlist four-state 1, interface budget script and crossing check on their good and bad inputs; 4 planted faults, 4 caught | cac4bea | `bash .ci/run` (13 min 13 s on a clean clone, beside the release run) |
+| Port mends | `top_kept_apart`, `port_skew_global_1` and `_64` (kept counts set apart, one global reset), `top_vxlan_change` (152 points across a VXLAN_PORT change, 32 taken with bytes 36 and 37 after it), `make tb-fourstate-netlist` (netlist in Icarus through two frames a port): each fails on 8717b4f and passes on ec2091e and on 411b6a0, the RTL of 55c299e | 411b6a0 | tb/top/README.md, tb/port/README.md, tb/fourstate/README.md, doc/design_review.rst rows 51 to 53 |
 
 ### Release 1.3: open
 
 | Figure | Result | Commit | Record |
 |---|---|---|---|
-| Release run and release 1.2's bars | every step of `make release` passes but `closure-bars`: transmit clock 131.70, 131.44, 136.07, 140.88 MHz on seeds 1 to 4 against 137.5, receive clock 2 137.31 MHz on seed 4; every clock meets its target, crossings 3,386 paths and 0 failures, hold margin at least 0.237 ns; first layout of the mends 131.37 and 135.59 MHz on seeds 1 and 4; the diagnostic with the transmit reset's own clear net passes every bar, not adopted yet | ec2091e, 3a1bc48 | runs/release.md, runs/pnr_full.md |
-| Interface budgets on ec2091e | pin paths read on all four seeds, budgets not worked out again; flash CS_N 0.27 ns later than on 75d80b6 seed 1, within the range of its other seeds | ec2091e | runs/io_budgets.md |
-| Core alone at 105 MHz, seed 2 | 101.25 MHz, 3.6% short of the 105 MHz asked of the core alone since release 1.2 and above the 100 MHz of `make ooc-core`; the full device keeps 23.2% on its lowest seed | a2f3bd1 | runs/ooc_core.md (known issue 21) |
+| Direction unit under a transmit reset alone | `port_tx_reset` fails and is a listed miss: the kept counts of both sides clear with the transmit reset, which the device asserts only with the global reset | 411b6a0 | tb/port/README.md (known issue 27) |
+| Core alone at 105 MHz, seed 2 | 101.25 MHz, 3.6% short of the 105 MHz asked of the core alone since release 1.2 and above the 100 MHz of `make ooc-core`; the full device keeps 13.8% over the 75 MHz target on its lowest seed (55c299e) | a2f3bd1 | runs/ooc_core.md (known issue 21) |
 | Scanner walk at SCAN_GAP 1,600 under load | calculated from the schedule and W and run in the model, not run under load; the scanner run steps at 32 and 64 | f834056 | runs/scan_gap.md |
 | Traffic's share of the pending table | 31 of the 32 entries, where release 1.2 let traffic take all 32; `model_core_stall` and `top_sdram_stall` now expect 31 | f834056 | doc/spec_core.rst (known issue 22) |
-| Hold margin against the primary clock skew | the data sheet's skew is not among the documents here | 75d80b6 | runs/hold_margin.md (known issue 14) |
+| Hold margin against the primary clock skew | the data sheet's skew is not among the documents here | 55c299e | runs/hold_margin.md (known issue 14) |
 | Whole update image at the top level | not simulated there (about 18 hours); written and read back at the host unit | f834056 | known issue 12 |
 | Multiboot, reboot and fallback on a failed boot | not simulated and not shown on a board | f834056 | known issue 7 |
-| Descriptor heads beside ARB | the placer puts each head beside its FIFO; not changed in this release | 75d80b6 | known issue 17 |
+| Descriptor heads beside ARB | the placer puts each head beside its FIFO; not changed in this release | 55c299e | known issue 17 |
 
 ### Earlier releases
 
@@ -188,10 +191,10 @@ target.
 3. **I/O timing.** Every external interface has a calculated budget in the budgets
    chapter, all met on their figures: RGMII receive at 81 taps of input delay gives
    0.33 ns setup and 0.32 ns hold, RGMII transmit 0.44 ns each way, the SDRAM commands
-   2.42 ns setup. The routed pin paths are those of the four seeds of 75d80b6
-   (runs/io_budgets.md); the flash read setup is the smallest routed margin, 4.68 ns on
-   seed 2 and 5.14 ns on seed 1 (2.41 ns in release 1.2), and the SPI MOSI hold is 5.12 ns
-   on seed 1. The tap delay, the receive clock
+   2.42 ns setup. The routed pin paths are those of the four seeds of 55c299e
+   (runs/io_budgets.md, `make io-budgets`); the flash read setup is the smallest routed
+   margin, 3.66 ns on seed 3 and 4.37 ns on seed 1 (2.41 ns in release 1.2), and the SPI
+   MOSI hold is 4.88 ns on seed 1. The tap delay, the receive clock
    insertion and the global network's insertion and skew are assumed, since nextpnr gives
    global nets no delay, as are every PHY, SDRAM, flash and board figure.
 4. **Hold analysis.** nextpnr-ecp5 checks hold inside each clock after routing and fails
@@ -206,8 +209,8 @@ target.
    violation shows no margin against it. The release of an asynchronous reset is timed:
    nextpnr checks the LSR pin as a register input with a setup time, and a probe whose
    reset crosses the die fails its clock there (runs/hold_probe.md).
-5. **Size.** The release 1.3 netlist uses 44,569 TRELLIS_COMB (53%) and 169 block RAMs
-   (81%) (75d80b6), against 44,394 and 169 in release 1.2 (ce3c72b), 44,175 and 169 in
+5. **Size.** The release 1.3 netlist uses 44,714 TRELLIS_COMB (53%) and 169 block RAMs
+   (81%) (55c299e; 44,569 before the port mends, 75d80b6), against 44,394 and 169 in release 1.2 (ce3c72b), 44,175 and 169 in
    release 1.1 (c503569) and 43,098 and 162 in release 1.0 (aaa7967). In release 1.0 the
    core alone takes 26,833 TRELLIS_COMB against the 16,000 LUTs estimated for its units.
    Since ce3c72b only the 16 signature words of the key's buckets cross to MATCH with the
@@ -245,9 +248,9 @@ target.
     sheet's primary clock skew is not among the documents here, so the margin is not set
     against it. By calculation the margin is at least 0.108 ns, the smallest arrival
     (0.378 ns clock-to-output and 0.087 ns of route) less the largest hold time in the
-    database (runs/hold_margin.md). On the four seeds of 75d80b6 the smallest margin is
-    0.237 ns (seed 3, clk_ctrl into the flash page buffer's data input) and 0.372 to
-    0.437 ns on the others; release 1.2 had 0.237 ns on its seed 4.
+    database (runs/hold_margin.md). On the four seeds of 55c299e the smallest margin is
+    0.237 ns (seed 1, clk_ctrl into the flash page buffer's data input) and 0.372 ns on
+    the others; release 1.2 had 0.237 ns on its seed 4.
 15. **Service pipeline model scope.** The Murphi pipeline model has one pair a run. A quota
     write and a map move race the pair's operations (since 1bf2ebf), but no service read,
     no second host write and no scanner step run beside them; those cases are covered
@@ -293,7 +296,7 @@ target.
     index into WRITE's release flag and from WRITE into the live count's limit flag, neither
     through the new schedule (a2f3bd1, runs/ooc_core.md). Close netlists of the same change
     gave 96 to 103 MHz, so the figure moves by about 5% with placement. Release 1.2's core met
-    it by 0.6 and 2.2%. The full device keeps 23.2% on its lowest seed.
+    it by 0.6 and 2.2%. The full device keeps 13.8% over 75 MHz on its lowest seed (55c299e).
 22. **Traffic holds 31 pending entries.** To bound a bucket step's wait, descriptors and host
     deletes take a pending entry only while two are free, so traffic holds at most 31 of the
     32 and the last is the scanner's (core chapter, "Operations"). Release 1.2 let traffic take

@@ -1,3 +1,39 @@
+# Release run of 1.3 on commit 55c299e
+
+`make release` ran on a clean clone of 55c299e into an empty build folder, from 16:54 to
+18:48 UTC, beside the records' hold-margin reloads and crossing checks of seeds 2 to 4, the
+out-of-context runs of the direction and the parser, and a CI run. It **passed** in 1 h 53
+min. Every clock of the four seeds is at least 10% above its target (runs/pnr_full.md), so
+release 1.2's bars hold, and every other step passed:
+
+| Step | Result | Time |
+|---|---|---|
+| synth, pnr seeds 1 to 4 | pass, 169 block RAMs, no hold violation | 4 min 18 s, 26 min 30 s to 31 min 24 s |
+| golden (release 1.0 from aaa7967) | pass | 35 min 53 s |
+| closure-bars | pass, lowest core 85.34, transmit 143.06, receive 151.45, SDRAM 127.76, control 90.41 MHz | 1 s |
+| crossings (seed 1) | pass, 3,378 paths, 41 routed pairs, 0 failures | 4 s |
+| hold-margin (seed 1) | pass, smallest 0.237 ns (clk_ctrl into the flash page buffer) | 3 min 02 s |
+| netlist smoke test | pass, 3 of 3 | 12 min 59 s |
+| fourstate, fourstate-netlist | pass, pass | 1 min 07 s, 1 min 46 s |
+| coverage | pass, 98.3% (3,479 of 3,538 line points) against 90% | 10 min 33 s |
+| core-rate | pass, FIFO wait plus verdict latency at most 2,253 and 2,867 ns (2,227 and 2,853 ns with 2,048 pairs) against 2,291 and 3,299 | 1 min 49 s |
+| core-scan | pass | 13 min 17 s |
+| top-long | pass, 20 of 20, worst added latency 2,696 ns against 4 us | 1 h 24 min |
+| model (Murphi), runs | pass (table 2,242,957 states, pipeline 13,264,476, every variant with its counterexample), pass (0 failures in 11,340,320 service map adds) | 24 min 13 s, 4 min 44 s |
+| unit-sizes | pass, design 44,019 LUTs, admission charged +835 against 907 | 4 min 01 s |
+| images, flash-image | pass (update image 2,319,467 bytes, 55.3% of its region), pass (9,061 pages, 36 blocks) | 14 s, 19 min 02 s |
+
+The core rate figures and the worst added latency equal those of ec2091e and f834056, since
+the core did not change. The summary is `build/release/summary.md` of that run and is not
+committed.
+
+Two earlier release runs of this round were stopped. The one of d7f7318 was stopped once
+its seed 4 missed the bars on two receive clocks (runs/pnr_full.md). The one of 411b6a0, the
+same RTL as 55c299e, placed and routed every seed to the figures above, but each seed's own
+crossing check failed: the list still named `in_vxlan_port` as the capture of row 41, and
+the 64 paths into the new `sampled_vxlan_port` were unlisted. 55c299e brings the row up to
+date and changes no RTL, constraint or flow file.
+
 # Release run of 1.3 on commit ec2091e
 
 `make release` ran on a clean clone of ec2091e into an empty build folder, from 10:46 to
