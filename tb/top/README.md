@@ -464,9 +464,10 @@ new descriptor taking the next sequence number.
 ## Kept counts and the VXLAN port
 
 Each direction keeps its sequence, described, finished and released counts, its buffer
-pointers and a few flags through a reset of one side alone. A global reset that asserts on
-a clock edge that steps them could leave the two ends apart for good, and since 3a1bc48
-they clear while both sides of the direction are in reset. `top_kept_apart` sets them
+pointers and a few flags through a reset of the receive side alone (a lost receive
+clock). A global reset that asserts on a clock edge that steps them could leave the two ends
+apart for good, and since 3a1bc48 they clear at the global reset, since 411b6a0 with the
+transmit reset, which comes only with it. `top_kept_apart` sets them
 apart with `kept` lines, written into the registers by `tb_top.sv` 1 ns into the run,
 while the card reset (held 3 us by `first_reset`) is already asserted but before any
 clock edge. Direction 0 has its receive counts one ahead of the released count, direction
